@@ -1,0 +1,565 @@
+Bradawl-CSP specification
+=========================
+
+Bradawl-CSP is one of the two coherent stash ports of a DPU, with its own 64 KB device cache.
+Over one host link the host pushes lines into the cache (stash), asks the block to fetch a line
+(prefetch) and snoops it. The packet engines read and write whole lines through their own port.
+Lines that the cache cannot keep are written to memory over an AXI4 write port, and configuration
+and error status are on AXI4-Lite. The block runs at 850 MHz in ASAP7 and is planned at about
+112,000 placed cells and 26 SRAM macros.
+
+Data flow
+---------
+
+A host request flit is captured in ``csp_host_rx`` and enters ``csp_ingress``, a queue of six
+entries that keeps stashes, prefetches and snoops in arrival order. The head of the queue is sent
+to the bank chosen by address bits [7:6], through that bank's arbiter ``csp_bank_arb``. Each of
+the four banks (``csp_bank``) holds 128 sets of two ways. It looks a request up in its tag macro,
+writes or reads the line in its data macros, and answers on its response port. Stash accepts and
+declines go back to the host through ``csp_host_tx``. A snoop is sent to its bank and, in the same
+cycle, to the tracker's snoop match, and ``csp_snoop`` merges the two answers into the snoop
+response.
+
+Engine requests enter through ``csp_eng_if``, which steers them by the same address bits. Each
+takes a tracker entry before it enters its bank and gives it back when the bank completes it. An
+engine read that misses, an engine write to a line not held in E or M, and a prefetch that misses
+become upgrades. For these the tracker (``csp_tracker``) sends a read-shared or own-without-data
+request to the host, collects the GO and the fill, and installs the line into its bank. Declined
+stashes and refused owned installs are written to memory by ``csp_mem_wr``.
+
+Levels
+------
+
+.. csv-table::
+   :header: "Level", "Instances", "Planned cells", "Macros", "Routing", "Supply"
+
+   "``csp_bank``", "4 (``u_bank0`` to ``u_bank3``), one master", "20,000", "6", "M1 to M5", "up to M5"
+   "``csp_tracker``", "1 (``u_tracker``)", "20,000 at 32 entries", "2", "M1 to M6", "up to M6"
+   "``csp_top``", "1", "12,000 of its own", "the five partitions", "M1 to M7", "M8 and M9 mesh"
+
+The tracker's size is set by ``TRK_ENTRIES``, default 32, accepted range 24 to 32 (entry ids are
+5 bits). It is a module default and is never overridden at instantiation, so that every hardened
+copy matches its RTL. No other level is parameterised, and all four banks are one RTL module and
+one layout.
+
+Address split and memories
+--------------------------
+
+Addresses are 44-bit byte addresses of 64-byte lines. In byte-address bit numbers, bits [7:6]
+select the bank, bits [14:8] the set and bits [43:15] the tag (29 bits). With 4 banks of 128 sets
+and 2 ways this gives 1,024 lines, 64 KB.
+
+.. csv-table::
+   :header: "Wrapper", "Macro", "Size (um)", "Per bank", "Total", "Word"
+
+   "``csp_sram_tag``", "``fakeram7_128x64``", "16.72 x 21.6", "1", "4", "one set: way 0 in [31:0], way 1 in [63:32], each {tag 29, state 2, parity 1}"
+   "``csp_sram_data``", "``fakeram_256x128``", "16.72 x 84.0", "4", "16", "row {set, way}, macro d holds line bits [128d+127:128d]"
+   "``csp_sram_check``", "``fakeram_256x64``", "16.72 x 42.0", "1", "4", "row {set, way}, check bits of word w in [8w+7:8w]"
+   "``csp_sram_tbuf``", "``fakeram7_64x256``", "33.25 x 46.8", "", "2", "row {entry, slot}, one macro for each 256-bit half"
+
+The parity bit of a way makes the 32 bits of the way even. State is coded I 0, S 1, E 2, M 3.
+Every macro is single-ported and samples its inputs on the rising edge. Read data is valid 218 ps
+after the edge in the typical-only view, taken as 240 ps with a 10% derate, and input setup is
+50 ps, taken as 55 ps. Read data holds until the next access. Each macro stands behind its wrapper,
+and ``rtl/`` holds a behavioural model of each macro, because two of the four ship none. A model
+writes the whole word, not the kit's OR of old and new data. Since no macro has a write mask,
+every tag write carries the whole set word.
+
+Units
+-----
+
+.. csv-table::
+   :header: "Unit", "Role"
+
+   "``csp_host_rx``", "input registers of the three inbound host channels, credit return"
+   "``csp_ingress``", "six-entry queue of stashes, prefetches and snoops, bypassed when empty, steering by address"
+   "``csp_snoop``", "four snoop slots, tracker match request, merge of bank and tracker answers, response order"
+   "``csp_bank_arb`` (4)", "chooses each bank's next request among install, ingress and engine"
+   "``csp_host_tx``", "output registers and arbitration of the three outbound host channels, credit counters"
+   "``csp_eng_if``", "engine request steering, same-line match, entry allocation, return buffer and mux"
+   "``csp_mem_wr``", "AXI4 write master with a two-line buffer and a table of lines in flight"
+   "``csp_cfg``", "AXI4-Lite slave, registers, error status and ``cfg_irq``"
+   "``csp_clk_div``, ``csp_rst_sync``", "divided clock and reset synchronisers, behind ``csp_clk_gate`` and ``csp_sync_reset``"
+   "``csp_bank``", "request queue, tag pipeline, SEC-DED encoder and decoder, data and check macros"
+   "``csp_tracker``", "entry array, allocation, snoop match, upgrades, GO and fill handling, transient buffer, installs"
+
+The bank arbiter gives an install priority and alternates between the ingress and the engine.
+It drives the bank's request port directly and sends a request only when the bank's room flag for
+that kind of request is high.
+
+Bank pipeline
+-------------
+
+Request queue
+~~~~~~~~~~~~~
+
+The bank captures each request in its request register and queues it in an eight-entry queue of
+{op, set, tag, id, attr, data}, served in order. The queue is bypassed when it is empty. Requests
+other than installs may use at most seven entries, so one is always left for an install. Because
+every request takes its tracker entry before it enters a bank, no request in a bank ever waits for
+the tracker, and the reserved entry lets an install, which frees an entry, always enter
+(design review, R4).
+
+The room flags ``req_room`` and ``req_room_install`` are registered. Each flag is high in a cycle
+only if the queue can take a request sent in that cycle even when a request was sent in the cycle
+before and is not yet counted in the queue. Every entry's op and set are kept in flops, which
+revision B reads.
+
+Tag pipeline
+~~~~~~~~~~~~
+
+A lookup samples the tag macro at the edge that starts cycle k, with the set from the queue head
+or from the bypass. Within cycle k the bank checks both ways' parity, compares both tags, selects
+the victim, decides, and drives the inputs of the tag, data and check-bit macros, which are written
+at the edge that starts k+1. The budget for this logic is 1,176 ps less 35 ps of setup
+uncertainty, 240 ps of read data and 55 ps of macro setup, which leaves 846 ps. The path is about
+20 gates deep (a 31-bit parity tree beside a 29-bit compare, then victim select, decision and
+the buffering of write enables and row addresses into five macros), so it closes at about 40 ps
+per gate at the slow corner.
+
+The tag macro has one port. A request that can change state (stash, install, every snoop and an
+engine write) uses it for its read at k and its write at k+1, so the bank starts no lookup at k+1
+and the next lookup reads at k+2. That read returns the word just written, so no forwarding from a
+decision to a later compare is needed (design review, R1). Engine reads and prefetches write no
+tag and may look up in consecutive cycles.
+
+Data macros are written at k+1 by a stash, an install and an engine write hit. They are read at
+k+1 for an engine read hit and a snoop hit in M. Read data and check bits arrive 240 ps after that
+edge and are decoded, corrected and registered into the response register at the end of k+1.
+Since each lookup owns the data macros only at its own k+1, two requests never meet there.
+
+Response port
+~~~~~~~~~~~~~
+
+The response register is loaded at the end of k+1, one response per cycle. When ``rsp_ready`` is
+low the response stays and the pipeline stalls behind it. A stalled read keeps its data, since the
+macro output holds until the next access. The top raises a bank's ``rsp_ready`` only when every
+consumer of that response type can take it in that cycle.
+
+Data path
+~~~~~~~~~
+
+Each 64-bit word of a line carries a (72,64) SEC-DED code. The encoder sits before the data and
+check-bit macros, and the decoder after them. The bank is bit-sliced: line bits [255:0] (queue
+data, words 0 to 3, request and response pins) use the logic channel between data macros 0 and 1,
+and bits [511:256] the channel between macros 2 and 3. Only control, tag traffic and the 64 check
+bits cross between the halves. After ``rst_n`` the bank writes zero set words to its 128 sets,
+one per cycle, and raises ``init_done``. The sweep is not subject to error injection.
+
+Latency
+-------
+
+Cycle 0 is the cycle in which a host flit is held in the input register of ``csp_host_rx``. A unit
+named against cycle n computes in cycle n and loads its register at the end of it.
+
+.. csv-table::
+   :header: "Cycle", "Stash", "Snoop"
+
+   "1", "ingress and arbiter, bank request register, tag macro sampled at the end", "the same, and the tracker's snoop match"
+   "2", "tag compare and decision", "tag compare, tracker match result registered"
+   "3", "tag and data write, bank response register", "bank response register"
+   "4", "d2h response output register", "merge in ``csp_snoop``"
+   "5", "", "d2h response output register"
+
+A stash's accept or decline is in the output register at the end of cycle 4 and a snoop response
+header at the end of cycle 5. The specification's limits in the same count are 8 and 9 cycles, so
+each path has four cycles of margin, which may be spent on repeater stages across the top if
+placement calls for them. The guarantee as seen at the pins is given in Interface, Latency.
+
+Throughput
+----------
+
+Stashes
+~~~~~~~
+
+The ingress moves one flit per cycle. With uniform addresses each bank receives a quarter of the
+stashes, 0.25 per cycle, and serves a state-changing request every second cycle, so each bank is
+busy half the time. A run to one bank fills its queue. Taking arrivals as independent and the
+usable depth as six (seven entries less the request that the registered room flag must allow
+for), a bank is full when a stash arrives with a probability of about 3 x 10\ :sup:`-6`, about one
+lost cycle in 350,000, and each further entry divides that by about nine. The figure holds for
+stash traffic alone. An install or engine request granted ahead of a stash costs the ingress that
+cycle.
+
+The host request credit loop is four cycles. A flit is driven in cycle -1, leaves the ingress in
+cycle 1, its credit is on the pins in cycle 2, and the host can reuse it in cycle 3. Six request
+and six data credits therefore sustain one stash per cycle with two spare, and four response
+credits sustain one GO per cycle, since GOs are sunk at once.
+
+Upgrades
+~~~~~~~~
+
+An entry is live for the host round trip (64 cycles in the testbench's host model) plus its local
+cycles, which are budgeted at 4 from allocation to issue and 4 from GO to free. That is 72 cycles,
+so the tracker sustains ``TRK_ENTRIES`` / 72 upgrades per cycle, 0.44 at 32 entries and 0.33 at
+24. Engine reads are further bounded by the four return slots of ``csp_eng_if``, so engine read
+misses alone reach about 4 / 72, 0.06 per cycle, and the tracker's rate is reached with prefetches
+and engine writes.
+
+A fill is written to its slot and loaded into the install register in the same cycle, so a
+read-shared upgrade takes one access of the transient buffer's single port and an
+own-without-data upgrade two (its engine line is written to slot 0 and read back for the install).
+At 0.44 upgrades per cycle the port is busy about half the time, which leaves room for snoop reads
+(design review, R10).
+
+Coherence rules
+---------------
+
+Bank requests
+~~~~~~~~~~~~~
+
+The table gives a bank's action by the line's state in the set. A way with a parity error is
+taken as invalid and counts as a tag parity error.
+
+.. csv-table::
+   :header: "Request", "Line absent", "S", "E", "M"
+
+   "stash", "victim, state E (clean) or M (dirty), accept. Declined when both ways are M", "overwrite, E or M, accept", "overwrite, E or M, accept", "overwrite, E or M, accept"
+   "prefetch", "miss to the tracker", "``prefetch_hit``, entry freed", "``prefetch_hit``", "``prefetch_hit``"
+   "``snp_inv``", "I", "I", "I", "I, forward"
+   "``snp_data``", "I", "S", "S", "S, forward"
+   "``snp_cur``", "I", "S", "E", "M, forward"
+   "engine read", "miss to the tracker (read-shared)", "data", "data", "data"
+   "engine write", "miss with data (own-without-data)", "miss with data, present state S", "write, M, done", "write, M, done"
+   "install, clean (S or E)", "victim, granted state. Refused and dropped when both ways are M", "dropped", "dropped", "dropped"
+   "install, owned (M)", "victim, M. Refused and written to memory when both ways are M", "overwrite, M", "overwrite, M", "overwrite, M"
+
+A snoop reports the state before the snoop and forwards the line when that state is M. A clean
+install never replaces a present line, because a present line came from a later stash and is
+newer. An owned install always replaces it, because it carries the engine's own write or the
+host's dirty line. The base revision declines a stash, and refuses an install, only when both ways
+of the set are M and the line is absent, so a victim is never dirty and no eviction needs data.
+
+Victim select takes, in order, the way that already holds the line, an invalid way (way 0 when
+both are invalid), and a clean way. When both ways are clean the bank's round-robin bit names the
+victim and then toggles. The bit is 0 after reset, and each bank has one bit for all its sets.
+
+Tracker entries
+~~~~~~~~~~~~~~~
+
+An entry is allocated to an engine request as it is sent to its bank, or to a prefetch as it
+leaves the ingress, and is live until it is freed. The bank frees it at once for an engine read or
+write that completes in the bank and for a prefetch hit. On a miss the entry issues its upgrade,
+read-shared for an engine read or prefetch and own-without-data for an engine write, whose line is
+kept in slot 0 of the transient buffer. It then collects the GO and, for read-shared, the fill,
+which is written to slot 1. GO and fill may arrive in either order. The install state is the GO
+state for read-shared and M for own-without-data.
+
+Once GO and data are complete the entry sends its install to the bank and is freed by
+``install_done``, ``install_dropped`` or a refused clean install. A refused owned install is
+written to memory with the entry's id, and the entry stays live until that write's B response. An
+engine read is answered with the fill's data once both GO and fill have arrived. An engine write
+completes when its install is done, or refused and written, or cancelled by a snoop, and an
+entry whose install is cancelled completes at once. A GO with
+state 0 (GO-error) is taken as I, and the entry completes without an install. A waiting engine
+read still receives the fill's data with status 0, and an engine write completes without effect.
+
+Snoop answer by progress
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker compares each snoop with every live entry and with the entry allocated in the same
+cycle, so an entry allocated in the cycle before is always seen. The answer depends on how far the
+matching entry has come.
+
+.. csv-table::
+   :header: "Entry progress", "Answer", "Effect on the entry"
+
+   "no match, or request still in its bank lookup", "bank", "none"
+   "upgrade not yet answered by a GO", "bank", "none"
+   "GO received, data incomplete", "waits, then buffer once the data is complete", "as for buffer"
+   "GO and data complete, install not yet granted", "buffer", "``snp_inv`` cancels the install, ``snp_data`` makes it S, ``snp_cur`` none"
+   "install granted to the bank ahead of the snoop", "bank", "none"
+   "owned line being written to memory", "waits, then bank after the B response", "none"
+   "GO-error received", "bank", "none"
+
+A buffer answer gives the install state and forwards the entry's line when that state is M.
+``csp_snoop`` merges it with the bank's answer. The reported state is the higher of the two (in the
+order I, S, E, M), the line is forwarded when either forwards, and the forwarded data is the
+tracker's when the tracker forwards and the bank's otherwise. The tracker's line wins because an
+owned install will replace the bank's copy. An install is ahead of a snoop when its bank arbiter
+granted it in an earlier cycle. Otherwise the snoop is answered from the buffer and takes effect on
+that install. Only one snoop waits at a time. While it waits no later snoop
+leaves the ingress, so snoop responses keep the order of arrival. A waiting snoop cannot block its
+own fill, because the ingress then holds at most five stashes and the host keeps at least one data
+credit (design review, S4).
+
+A snoop never passes an older request to its bank, since it travels in order with stashes and
+prefetches through the ingress, the arbiter and the bank queue, and its bank answer therefore
+includes every stash and install that was ahead of it (design review, R3).
+
+Engine request match
+~~~~~~~~~~~~~~~~~~~~
+
+``csp_eng_if`` presents the line address of its oldest request to the tracker in every cycle. It
+sends the request to its bank only when the tracker reported for that address, from the cycle
+before, that no live entry holds the line, and no entry has been allocated to that line since.
+Two engine requests to one line are therefore never in the block together, and an engine request
+also waits for a live prefetch entry of its line. Prefetches and stashes are not matched, and the
+install rule keeps the newest line when their entries overlap an engine request's (design review,
+S1).
+
+An engine read is sent only when one of the four return slots of ``csp_eng_if`` is free, and the
+slot stays reserved until the engine takes the response. A bank therefore never waits for the
+engine port, and a stalled engine response never holds up stashes or snoops (design review, S6).
+Write completions go to a queue of 32 tags that always has room.
+
+Prefetch drop
+~~~~~~~~~~~~~
+
+A prefetch takes the entry offered to the ingress as it leaves. When none is offered it is
+dropped without any message, so a prefetch never waits at the ingress head and never holds the
+snoops behind it (design review, S3). The tracker always offers two different free entries, one
+to the engine port and one to the ingress, when two are free.
+
+Memory writes in flight
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A declined stash line is written with ``mem_awid`` 32 to 47 (one of 16 decline slots) and a
+refused owned install with its tracker entry id (0 to 31). ``csp_mem_wr`` keeps the address of
+each line from the bank's response until its B response. While a line is in that table, a snoop
+response for it waits for the B, a d2h request for it waits in ``csp_host_tx``, and a second
+memory write of the same line is not issued, so memory always ends with the later line (design
+review, S2). When all 16 decline slots and both buffer lines are in use, the next decline waits in
+its bank's response register.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. csv-table::
+   :header: "Clock", "Source", "Functional", "Shift"
+
+   "``clk``", "pin ``clk``", "1.176 ns (850 MHz)", "10.0 ns (100 MHz)"
+   "``cfg_clk``", "``clk`` through the clock gate in ``csp_clk_div``", "2.352 ns (425 MHz)", "not created, the gate passes every edge"
+
+``cfg_clk`` clocks only the AXI4-Lite slave and the configuration registers in the top's west
+column. The divider's enable is a flop that samples the input ``clk_div_phase`` at every ``clk``
+edge, and the gate is a ``csp_clk_gate`` (``ICGx1_ASAP7_75t_R``) with its test enable on
+``scan_mode``. The DPU's clock controller drives ``clk_div_phase`` high in each core cycle that
+starts a period of its own 425 MHz clock. The enable flop and the gate then pass the edge that
+ends the following core cycle, two core cycles after the marked one, which is again a rising edge
+of the master's clock, so ``cfg_clk`` has the master's phase at the boundary (design review, R5).
+Its high phase is half a core period. The generated clock is defined on the gate output.
+
+The divider has no reset, so it runs through either reset, and a four-state simulation sees
+``cfg_clk`` known one core cycle after ``clk`` starts. The two clocks are synchronous, and paths
+between them are timed as ordinary related-clock paths without synchronisers. The registered enable, ``cfg_phase``, is high in the core cycle that ends with a
+``cfg_clk`` edge. A one-cycle core strobe is never sampled in ``cfg_clk``. Error events set sticky
+bits and counters in the ``clk`` domain, which ``cfg_clk`` reads as levels, and a write strobe
+from the ``cfg_clk`` side acts in the ``clk`` domain only in the cycle that ``cfg_phase`` marks,
+so it acts exactly once (design review, R7).
+
+Resets
+~~~~~~
+
+``rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released synchronously in
+``csp_rst_sync``. Each passes two ``DFFASRHQNx1`` stages behind ``csp_sync_reset``, clocked by its
+own domain, and one plain register (``rst_q_n``) that feeds every partition's synchronous reset.
+ASAP7 has no scan flop with an asynchronous reset, so every functional control register uses a
+synchronous reset, and only the synchronisers use the asynchronous flop. Data and address
+registers are not reset. In ``scan_mode`` the synchroniser output is replaced by the reset pin.
+SRAM contents are not reset.
+
+``rst_n`` alone returns every ``clk``-domain register to reset, which includes the ingress, the
+banks, the tracker, credits, ``csp_mem_wr``, ``csp_host_tx`` and the ``clk``-domain status bits
+and counters. After release each bank sweeps its tag sets, and only then are host credits returned
+and ``eng_req_ready`` raised. The DPU resets its host link layer and memory write fabric with the
+same reset, and the fabric drops outstanding B responses. ``cfg_clk`` keeps running, the
+AXI4-Lite registers keep their values, and reads of ``clk``-domain registers return reset values.
+
+``cfg_rst_n`` alone resets the AXI4-Lite slave and the ``cfg_clk`` registers (``IRQ_MASK``,
+``INJECT`` and ``cfg_irq``). The core keeps running, and a transfer in progress is abandoned, since
+the DPU resets the AXI4-Lite master with it.
+
+Both host credit counts start at zero with ``rst_n``, and the block returns its initial credits
+only after the sweep, so a flit can never be lost against a credit across a core reset
+(design review, R6). No port accepts a transfer while the logic behind it is in reset, and the
+cycle-exact rules and minimum lengths are given in Interface, Resets. The block itself is cleared
+two edges of its clock after a reset is asserted, and the minimum lengths are set well above that
+so that they also cover the DPU units that share each reset.
+
+Modes
+~~~~~
+
+The modes are functional and scan shift. Scan is full scan with clock gating. ``scan_en`` selects
+shift, and ``scan_mode`` is held at 1 in shift, where it turns on the test enable of every clock
+gate and replaces both reset synchronisers by their pins. Every clock gate in the design is a
+``csp_clk_gate`` with its test enable on ``scan_mode``.
+
+Scan
+----
+
+Each partition has 8 chains with its own ports (``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
+``scan_out[7:0]``). The top has 48, which are 8 for each bank, 8 for the tracker and 8 for the top's
+own flops, mapped as in Interface, Clock, reset and test. Chains are balanced within a level. The
+reset synchroniser stages and the SRAMs are the only sequential elements outside the chains. In
+shift ``cfg_clk`` equals ``clk``, so ``cfg_clk`` flops join the top's chains. Scan outputs are tied
+low in the RTL until insertion.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is a rectangle of about 5:3. The host link strip runs along the north edge, the engine
+strip along the south edge, and the memory write and configuration logic stands in a column on the
+west edge. The four banks stand in two rows of two between them. The tracker stands in the north
+row between banks 0 and 1, next to the host strip that carries its upgrades, GOs and fills, and
+the top's centre region (bank arbiters, response and return muxes) stands in the south row between
+banks 2 and 3. Because the tracker routes to M6, only vertical M7 crosses it, so the east-west
+buses between the east banks and the west column run through the centre region (design review,
+R8).
+
+::
+
+   +------------------------------------------------------------+
+   |  host strip: input and output registers, ingress, snoop    |
+   +------+---------------+------------+------------------------+
+   | mem  |    bank 0     |  tracker   |        bank 1          |
+   | and  +---------------+------------+------------------------+
+   | cfg  |    bank 2     | top centre |        bank 3          |
+   +------+---------------+------------+------------------------+
+   |  engine strip: request steering, return buffer             |
+   +------------------------------------------------------------+
+
+Plain channels between partitions are at most 12 um wide and hold only routing and repeaters. The
+top's buses to the banks run on M6 and M7 over them. Bank instances are placed R0 (bank 0), MY
+(bank 1), MX (bank 2) and R180 (bank 3), so that every bank's control end faces the middle column
+and every bank's pin edge faces the strip beside it. Outlines are whole numbers of placement rows
+and of even row count, so that mirrored instances keep their rails aligned.
+
+Outlines
+~~~~~~~~
+
+Outlines come from the utilisation targets, counted as standard-cell area over core area less
+macro area. The figures below use the plan's first estimate and will be replaced by those of the
+first scan-inserted synthesis.
+
+.. csv-table::
+   :header: "Level", "Macro area (um2)", "Cell estimate (um2)", "Target", "Outline (um)"
+
+   "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "3,900", "52%", "150 x 95"
+   "``csp_tracker``", "3,112 (2 x 1,556.1)", "2,900", "54%", "90 x 95"
+   "``csp_top``", "the partitions", "", "5:3", "440 x 265"
+
+For the bank, 150 x 95 um gives 14,250 um2, of which 7,569 um2 lie outside the macros and hold
+3,936 um2 of cells at 52%. The estimate is 5,600 scan flops of queue and port registers at
+0.36 um2 (``SDFHx1``), about 2,000 um2, and about 14,400 further cells at an average of 0.13 um2.
+For the tracker, 90 x 95 um leaves 5,438 um2 outside its macros and holds 2,936 um2 at 54%. For
+the top, a bank row is 30 um of west column, 150 um of bank, 10 um of channel, 90 um of tracker
+or centre region, 10 um of channel and 150 um of bank, which is 440 um. At 5:3 the height is
+264 um, rounded to 265, of which two bank rows and a channel take 200 um. The host strip takes
+35 um and the engine strip 30 um, and both are sized by their bus routing rather than by cell area.
+
+Bank
+~~~~
+
+The data macros stand in a row along the south edge with their pin edges facing two logic
+channels, each shared by two macros. From west to east the bank holds data macro 0 (MY, pins
+east), channel A of about 20 um, macro 1 (R0, pins west) back to back with macro 2 (MY, pins
+east), channel B of about 20 um, macro 3 (R0, pins west), the control region, and a column at the
+east edge with the check-bit macro and the tag macro (R0, pins west toward the control). Macro
+pins are all on one vertical M4 edge, so only R0, MX, MY and R180 are allowed.
+
+The macros block M1 to M4 and the bank may not use M6, so nothing wide can cross the macro row
+east to west. The request and response pins of bits [255:0] therefore stand on M5 on the north
+edge above macros 0 and 1 and channel A, and those of bits [511:256] above macros 2 and 3 and
+channel B. Each half is 512 pins over about 55 um of edge, about two M5 tracks (0.096 um) a pin.
+Control, error, reset and scan pins stand above the control region. The 11 um strip between the
+macros and the north edge holds the port registers (design review, R9).
+
+Tracker
+~~~~~~~
+
+The two buffer macros stand one above the other along the west edge (MY, pins facing east toward
+the logic), taking 33.25 x 93.6 um (design review, R12). The host-side ports (snoop match, snoop
+data, upgrade, GO, fill and the prefetch allocation) stand on M5 on the north edge. The bank-side
+and engine-side ports (installs, bank responses, engine allocation and match, engine fill data,
+write completions and memory write completions) stand on M5 on the south edge, with the engine
+fill data on M6 on the east edge. The tracker has five 512-bit ports, about 3,000 signal pins in all.
+
+Layers
+~~~~~~
+
+.. csv-table::
+   :header: "Level", "Signal routing", "Signal pins", "Supply"
+
+   "``csp_bank``", "M1 to M5", "M5, north edge", "M1 and M2 rails, M3 and M5 straps, supply pins on M5"
+   "``csp_tracker``", "M1 to M6", "M5 north and south, M6 east", "M1 and M2 rails, M3, M5 and M6 straps, supply pins on M6"
+   "``csp_top``", "M1 to M7", "M7 on the north and south edges, M6 on the west edge", "rails in its own regions, sparse M6 and M7 straps, M8 and M9 mesh"
+
+Clock tree
+----------
+
+The clock pin is at the centre of the north edge. The top's tree is a balanced trunk to the five
+partition clock pins, the three strips and the divider in the west column, and each partition
+builds its own tree. SRAM clock pins join the register tree. Insertion is limited to 590 ps from
+``clk`` to any flop or SRAM clock pin and 700 ps in the ``cfg_clk`` domain, and skew to 100 ps
+across the block.
+
+.. csv-table::
+   :header: "Segment", "Insertion budget", "Skew budget"
+
+   "top trunk, pin to partition clock pins and strip leaves", "300 ps", "50 ps"
+   "partition tree, clock pin to leaves", "250 ps", "50 ps"
+   "``clk`` total", "550 ps against 590 ps", "100 ps"
+   "``cfg_clk``, pin through the gate to its leaves", "balanced to the ``clk`` leaves, 550 ps against 700 ps", "100 ps to the ``clk`` leaves"
+
+All four banks are one layout, so their insertion is identical, and the trunk balances the
+tracker and the strips to it. The ``cfg_clk`` leaves are balanced to the ``clk`` leaves rather
+than made as short as possible, because paths between the two domains are timed as synchronous
+paths.
+
+Power grid
+----------
+
+Each partition has M1 and M2 rails under the rows, M3 and M5 straps, and supply pins on its highest
+supply layer. The top has an M8 and M9 mesh, fed at the modelled bump positions given in
+Integration notes, Power, and sparse M6 and M7 straps that leave tracks for the bank buses and drop
+onto the partitions' supply pins. Macros connect through their M4 supply pins to the M5 straps.
+
+The static IR-drop limit of 3% per rail is 18.9 mV at 0.63 V. It is shared as 2% (12.6 mV) in the
+top, from the bumps to the partition supply pins, and 1% (6.3 mV) inside each partition, from its
+supply pins to any cell or macro. Macro power for the analysis is 3 mW for each ``fakeram_256x128``,
+2 mW for each ``fakeram_256x64`` and ``fakeram7_64x256``, and 1 mW for each ``fakeram7_128x64``,
+which is 15 mW for each bank, 4 mW for the tracker and 64 mW in all. Cell power comes from the
+activity of the testbench's workload run.
+
+Timing budgets between levels
+-----------------------------
+
+Every partition port is registered inside the partition, except clock, scan and the registered
+synchronous reset, so each path across the top runs from a flop in one level to a flop in another
+with only wire, repeaters and the top's arbitration in between. A cycle of 1,176 ps is shared as
+follows, with the skew limit set aside.
+
+.. csv-table::
+   :header: "Path", "Source level", "Top", "Destination level", "Reserved"
+
+   "partition to partition", "300 ps", "441 ps", "300 ps", "35 ps uncertainty, 100 ps skew"
+   "top to partition", "top, 741 ps", "", "300 ps", "35 ps, 100 ps"
+   "partition to top", "300 ps", "top, 741 ps", "", "35 ps, 100 ps"
+
+The partitions' input and output delays are derived from this table in their own constraints and
+checked by flat timing across the hierarchy. One input is an exception. A bank request that finds
+the queue empty is looked up in the same cycle, so ``req_set`` runs from the pin to the tag macro
+address and its 300 ps include the macro's 55 ps setup. SLVT cells are at most 35% of cells at
+every level, and flops and clock buffers are RVT or LVT.
+
+Revision B
+----------
+
+Revision B also declines a stash that misses when its victim way holds a valid line and an engine
+read to the same set is waiting in the bank's request queue at the stash's lookup. The stash's set
+is compared with the set of every queued engine read, and the result feeds victim select beside
+the tag macro, about 100 gates and two flops. The base revision already keeps each queue entry's
+op and set in flops and leaves free area around victim select.
+
+The change is made as an ECO script on the routed bank database, proved equivalent to the patched
+RTL. It adds or moves at most 200 cells, all in the bank, keeps tracker and top placement and the
+clock tree frozen, and joins its new flops to existing clock leaves and scan chains. Revision B is
+built and signed off as the variant ``revb`` of the bank and the top. The tracker is the same in
+both revisions.
