@@ -1,0 +1,200 @@
+module csp_bank_lookup
+  import csp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        inject_parity,
+  output logic        init_done,
+
+  input  logic        lookup_valid,
+  input  logic        lookup_fire,
+  input  logic        lookup_updates,
+  input  logic [2:0]  op,
+  input  logic [6:0]  set,
+  input  logic [28:0] tag,
+  input  logic [1:0]  attr,
+  input  logic        read_issue,
+  input  logic [6:0]  read_set,
+
+  output logic        tag_enable,
+  output logic        tag_write,
+  output logic [6:0]  tag_addr,
+  output logic [63:0] tag_wdata,
+  input  logic [63:0] tag_rdata,
+
+  output logic        data_enable,
+  output logic        data_write,
+  output logic [7:0]  data_addr,
+
+  output logic [3:0]  rsp_type,
+  output logic [1:0]  present_state,
+  output logic        forward,
+  output logic        read_line,
+  output logic        return_line,
+  output logic        parity_error
+);
+
+  logic [31:0] way_word  [2];
+  logic [1:0]  way_state [2];
+  logic [1:0]  parity_ok;
+  logic [1:0]  valid;
+  logic [1:0]  hit;
+  logic [1:0]  dirty;
+  logic        hit_any;
+  logic        both_dirty;
+  logic        both_clean;
+  logic        victim;
+  logic        way;
+  logic        round_robin;
+  logic        place;
+  logic        update;
+  logic [1:0]  new_state;
+  logic [31:0] fresh_word;
+  logic [31:0] kept_word [2];
+  logic [6:0]  sweep_set;
+
+  // way check
+  // A way with bad parity counts as invalid and is cleared by the next write of its set.
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      way_word[w] = tag_rdata[32*w +: 32];
+      way_state[w] = way_word[w][2:1];
+      parity_ok[w] = ~^way_word[w];
+      valid[w] = parity_ok[w] && (way_state[w] != ST_I);
+      hit[w] = valid[w] && (way_word[w][31:3] == tag);
+      dirty[w] = valid[w] && (way_state[w] == ST_M);
+      kept_word[w] = parity_ok[w] ? way_word[w] : 32'd0;
+    end
+  end
+
+  assign hit_any = |hit;
+  assign both_dirty = &dirty;
+  assign both_clean = (&valid) && !(|dirty);
+  assign present_state = hit[0] ? way_state[0] : (hit[1] ? way_state[1] : ST_I);
+
+  // victim select
+  always_comb begin
+    if (!valid[0]) begin
+      victim = 1'b0;
+    end else if (!valid[1]) begin
+      victim = 1'b1;
+    end else if (both_clean) begin
+      victim = round_robin;
+    end else begin
+      victim = dirty[0];
+    end
+  end
+
+  assign way = hit[0] ? 1'b0 : (hit[1] ? 1'b1 : victim);
+
+  // decision
+  always_comb begin
+    place = 1'b0;
+    update = 1'b0;
+    read_line = 1'b0;
+    new_state = ST_I;
+    rsp_type = RSP_MISS;
+    case (op)
+      BK_STASH: begin
+        place = hit_any || !both_dirty;
+        new_state = attr[0] ? ST_M : ST_E;
+        rsp_type = place ? RSP_STASH_ACCEPT : RSP_STASH_DECLINE;
+      end
+      BK_INSTALL: begin
+        place = hit_any ? (attr == ST_M) : !both_dirty;
+        new_state = attr;
+        if (place) begin
+          rsp_type = RSP_INSTALL_DONE;
+        end else if (hit_any) begin
+          rsp_type = RSP_INSTALL_DROPPED;
+        end else begin
+          rsp_type = RSP_INSTALL_REFUSED;
+        end
+      end
+      BK_SNP_INV: begin
+        update = hit_any;
+        read_line = present_state == ST_M;
+        new_state = ST_I;
+        rsp_type = RSP_SNOOP;
+      end
+      BK_SNP_DATA: begin
+        update = present_state[1];
+        read_line = present_state == ST_M;
+        new_state = ST_S;
+        rsp_type = RSP_SNOOP;
+      end
+      BK_SNP_CUR: begin
+        read_line = present_state == ST_M;
+        rsp_type = RSP_SNOOP;
+      end
+      BK_ENG_RD: begin
+        read_line = hit_any;
+        rsp_type = hit_any ? RSP_ENG_RD_DATA : RSP_MISS;
+      end
+      BK_ENG_WR: begin
+        place = present_state[1];
+        new_state = ST_M;
+        rsp_type = place ? RSP_ENG_WR_DONE : RSP_MISS;
+      end
+      default: begin
+        rsp_type = hit_any ? RSP_PREFETCH_HIT : RSP_MISS;
+      end
+    endcase
+  end
+
+  assign return_line = (rsp_type == RSP_STASH_DECLINE) || (rsp_type == RSP_INSTALL_REFUSED) || (op == BK_ENG_WR && !place);
+  assign forward = (op == BK_SNP_INV || op == BK_SNP_DATA || op == BK_SNP_CUR) && read_line;
+  assign parity_error = lookup_fire && !(&parity_ok);
+
+  // data and check macros
+  assign data_enable = lookup_fire && (place || read_line);
+  assign data_write = place;
+  assign data_addr = {set, way};
+
+  // tag macro
+  assign fresh_word = {tag, new_state, (^{tag, new_state}) ^ inject_parity};
+
+  always_comb begin
+    if (!init_done) begin
+      tag_enable = 1'b1;
+      tag_write = 1'b1;
+      tag_addr = sweep_set;
+    end else if (lookup_valid && lookup_updates) begin
+      tag_enable = lookup_fire && (place || update);
+      tag_write = 1'b1;
+      tag_addr = set;
+    end else begin
+      tag_enable = read_issue;
+      tag_write = 1'b0;
+      tag_addr = read_set;
+    end
+  end
+
+  always_comb begin
+    if (!init_done) begin
+      tag_wdata = 64'd0;
+    end else if (way) begin
+      tag_wdata = {fresh_word, kept_word[0]};
+    end else begin
+      tag_wdata = {kept_word[1], fresh_word};
+    end
+  end
+
+  // sweep and round robin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_done <= 1'b0;
+      sweep_set <= 7'd0;
+      round_robin <= 1'b0;
+    end else begin
+      if (!init_done) begin
+        sweep_set <= sweep_set + 7'd1;
+        init_done <= &sweep_set;
+      end
+      if (lookup_fire && place && !hit_any && both_clean) begin
+        round_robin <= !round_robin;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,68 @@
+module csp_bank_slice (
+  input  logic         clk,
+
+  input  logic [255:0] req_data,
+  input  logic [7:0]   entry_write,
+  input  logic [2:0]   selected,
+  input  logic [1:0]   flip,
+
+  output logic [255:0] macro_wdata,
+  output logic [31:0]  check_wdata,
+  input  logic [255:0] macro_rdata,
+  input  logic [31:0]  check_rdata,
+
+  input  logic         rsp_load,
+  input  logic         rsp_from_macro,
+  output logic [255:0] rsp_data,
+  output logic         corrected,
+  output logic         uncorrectable
+);
+
+  logic [255:0] entry_data [8];
+  logic [255:0] line;
+  logic [255:0] read_data;
+  logic [3:0]   word_corrected;
+  logic [3:0]   word_uncorrectable;
+
+  // queue lines
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (entry_write[i]) begin
+        entry_data[i] <= req_data;
+      end
+    end
+  end
+
+  assign line = entry_data[selected];
+
+  // encode and write
+  for (genvar w = 0; w < 4; w++) begin : g_encode
+    csp_secded_enc u_encode (
+      .data  (line[64*w +: 64]),
+      .check (check_wdata[8*w +: 8])
+    );
+  end
+
+  assign macro_wdata = line ^ {254'd0, flip};
+
+  // read and correct
+  for (genvar w = 0; w < 4; w++) begin : g_decode
+    csp_secded_dec u_decode (
+      .data           (macro_rdata[64*w +: 64]),
+      .check          (check_rdata[8*w +: 8]),
+      .corrected_data (read_data[64*w +: 64]),
+      .corrected      (word_corrected[w]),
+      .uncorrectable  (word_uncorrectable[w])
+    );
+  end
+
+  assign corrected = |word_corrected;
+  assign uncorrectable = |word_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (rsp_load) begin
+      rsp_data <= rsp_from_macro ? read_data : line;
+    end
+  end
+
+endmodule
