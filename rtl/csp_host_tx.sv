@@ -1,0 +1,187 @@
+module csp_host_tx
+  import csp_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  output logic             d2h_req_valid,
+  output logic [1:0]       d2h_req_opcode,
+  output logic [43:6]      d2h_req_addr,
+  output logic [11:0]      d2h_req_cqid,
+  input  logic             d2h_req_crd,
+  output logic             d2h_rsp_valid,
+  output logic [1:0]       d2h_rsp_opcode,
+  output logic [1:0]       d2h_rsp_state,
+  output logic             d2h_rsp_fwd,
+  output logic [11:0]      d2h_rsp_uqid,
+  input  logic             d2h_rsp_crd,
+  output logic             d2h_data_valid,
+  output logic [511:0]     d2h_data_data,
+  output logic [11:0]      d2h_data_uqid,
+  output logic             d2h_data_poison,
+  input  logic             d2h_data_crd,
+
+  input  logic [3:0]       accept_valid,
+  input  logic [3:0][11:0] accept_uqid,
+  output logic [3:0]       accept_grant,
+
+  output logic             decline_ok,
+  input  logic             decline_valid,
+  input  logic [11:0]      decline_uqid,
+
+  input  logic             snoop_valid,
+  input  logic [11:0]      snoop_uqid,
+  input  logic [1:0]       snoop_state,
+  input  logic             snoop_fwd,
+  input  logic             snoop_poison,
+  input  logic [511:0]     snoop_data,
+  output logic             snoop_take,
+
+  input  logic             up_valid,
+  input  logic [1:0]       up_opcode,
+  input  logic [43:6]      up_addr,
+  input  logic [4:0]       up_cqid,
+  output logic             up_ready,
+
+  output logic [43:6]      hold_addr,
+  input  logic             hold_inflight
+);
+
+  logic [5:0]  req_credits;
+  logic [5:0]  rsp_credits;
+  logic [5:0]  data_credits;
+  logic        accept_turn;
+  logic [2:0]  last;
+  logic [2:0]  index;
+  logic [3:0]  position;
+  logic [4:0]  request;
+  logic [4:0]  grant;
+  logic        rsp_send;
+  logic        data_send;
+  logic        req_send;
+  logic        hold_valid;
+  logic [1:0]  hold_opcode;
+  logic [4:0]  hold_cqid;
+  logic [11:0] accept_pick;
+
+  // response channel: a decline from the shared bus goes first, the rest in turn
+  assign decline_ok = rsp_credits != '0 && !accept_turn;
+  assign request[3:0] = accept_valid & {4{rsp_credits != '0 && !decline_valid}};
+  assign request[4] = snoop_valid && rsp_credits != '0 && !decline_valid && (!snoop_fwd || data_credits != '0);
+
+  always_comb begin
+    grant = '0;
+    for (int k = 1; k <= 5; k++) begin
+      position = 4'(last) + 4'(k);
+      index = position >= 4'd5 ? 3'(position - 4'd5) : 3'(position);
+      if (request[index] && grant == '0) begin
+        grant[index] = 1'b1;
+      end
+    end
+  end
+
+  assign accept_grant = grant[3:0];
+  assign snoop_take = grant[4];
+  assign rsp_send = decline_valid || grant != '0;
+  assign data_send = snoop_take && snoop_fwd;
+
+  always_comb begin
+    accept_pick = '0;
+    for (int b = 0; b < 4; b++) begin
+      accept_pick = accept_pick | ({12{grant[b]}} & accept_uqid[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last <= 3'd4;
+      accept_turn <= 1'b0;
+    end else begin
+      for (int k = 0; k < 5; k++) begin
+        if (grant[k]) begin
+          last <= 3'(k);
+        end
+      end
+      if (grant != '0) begin
+        accept_turn <= 1'b0;
+      end else if (decline_valid && (accept_valid != '0 || snoop_valid)) begin
+        accept_turn <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d2h_rsp_valid <= 1'b0;
+      d2h_data_valid <= 1'b0;
+    end else begin
+      d2h_rsp_valid <= rsp_send;
+      d2h_data_valid <= data_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decline_valid) begin
+      d2h_rsp_opcode <= D2H_STASH_DECLINE;
+      d2h_rsp_state <= ST_I;
+      d2h_rsp_fwd <= 1'b0;
+      d2h_rsp_uqid <= decline_uqid;
+    end else if (snoop_take) begin
+      d2h_rsp_opcode <= D2H_SNOOP_RSP;
+      d2h_rsp_state <= snoop_state;
+      d2h_rsp_fwd <= snoop_fwd;
+      d2h_rsp_uqid <= snoop_uqid;
+    end else if (grant != '0) begin
+      d2h_rsp_opcode <= D2H_STASH_ACCEPT;
+      d2h_rsp_state <= ST_I;
+      d2h_rsp_fwd <= 1'b0;
+      d2h_rsp_uqid <= accept_pick;
+    end
+    if (data_send) begin
+      d2h_data_data <= snoop_data;
+      d2h_data_uqid <= snoop_uqid;
+      d2h_data_poison <= snoop_poison;
+    end
+  end
+
+  // request channel, held while a write of its line is in flight
+  assign up_ready = !hold_valid;
+  assign req_send = hold_valid && req_credits != '0 && !hold_inflight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      d2h_req_valid <= 1'b0;
+    end else begin
+      hold_valid <= (hold_valid && !req_send) || (up_valid && up_ready);
+      d2h_req_valid <= req_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (up_valid && up_ready) begin
+      hold_opcode <= up_opcode;
+      hold_addr <= up_addr;
+      hold_cqid <= up_cqid;
+    end
+    if (req_send) begin
+      d2h_req_opcode <= hold_opcode;
+      d2h_req_addr <= hold_addr;
+      d2h_req_cqid <= {7'd0, hold_cqid};
+    end
+  end
+
+  // outbound credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_credits <= '0;
+      rsp_credits <= '0;
+      data_credits <= '0;
+    end else begin
+      req_credits <= req_credits + 6'(d2h_req_crd) - 6'(req_send);
+      rsp_credits <= rsp_credits + 6'(d2h_rsp_crd) - 6'(rsp_send);
+      data_credits <= data_credits + 6'(d2h_data_crd) - 6'(data_send);
+    end
+  end
+
+endmodule
