@@ -1,0 +1,2 @@
+# port buffers come after the grid, so their supply pins join it here
+global_connect

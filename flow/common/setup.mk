@@ -1,0 +1,45 @@
+export PLATFORM = asap7
+export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export PLATFORM_LIB = $(PLATFORM_DIR)/lib/NLDM
+export PLATFORM_LEF = $(PLATFORM_DIR)/lef
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(shell python3 $(PROJECT_DIR)/scripts/design_files.py $(PROJECT_DIR) $(DESIGN_JSON))
+export SDC_FILE = $(FLOW_DIR)/sdc/$(DESIGN_NAME).sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_SCRIPT = $(FLOW_DIR)/common/synth.tcl
+export ADDER_MAP_FILE =
+export SYNTH_DONT_USE = *_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# corners
+export CORNERS = slow fast
+export ADDITIONAL_LIBS = $(SLOW_VIEWS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_VIEWS)
+
+# floorplan and power
+export FOOTPRINT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/power.tcl
+export MACRO_PLACE_HALO = 2.16 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# placement
+export GPL_TIMING_DRIVEN = 0
+export SKIP_REPORT_METRICS = 0
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/eco.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/connect.tcl

@@ -1,0 +1,26 @@
+export DESIGN_NAME = csp_bank
+export DESIGN_NICKNAME = csp_bank
+export DESIGN_JSON = designs/csp_bank.json
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/setup.mk
+
+# memories
+export BANK_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LEF)/$(macro).lef)
+# the SRAM views are typical only and serve both corners
+export SLOW_VIEWS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LIB)/$(macro).lib)
+export FAST_VIEWS = $(SLOW_VIEWS)
+
+# floorplan
+export CORE_UTILIZATION = 52
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PIN_LAYER = M5
+
+# routing stays below the top's bank buses on M6 and M7
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100

@@ -1,0 +1,64 @@
+source $::env(FLOW_DIR)/common/floorplan_util.tcl
+
+# outline
+# The macros take the full height but for a band of rows along the north edge, which carries the pins'
+# wiring to both channels and the control logic. The width follows from the utilisation target.
+set utilisation 0.52
+set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+lassign [master_size fakeram_256x128] data_width data_height
+lassign [master_size fakeram_256x64] check_width check_height
+lassign [master_size fakeram7_128x64] tag_width tag_height
+set band [expr {40 * $row}]
+set height [snap [expr {$data_height + $band}] $row]
+set macro_area [expr {4 * $data_width * $data_height + $check_width * $check_height + $tag_width * $tag_height}]
+set width [snap [expr {([standard_cell_area] / $utilisation + $macro_area) / $height}] 0.216]
+set margin 0.54
+outline $width $height $margin
+puts "bank core $width x $height um"
+
+# macro row
+# Data macros pair up around two channels, [D0 pins east] A [pins west D1 | D2 pins east] B [pins west D3],
+# so each channel holds one half of the line. Tag and check bits stand at the east end with the control logic.
+set data [instances_of fakeram_256x128]
+set halo $::env(MACRO_ROWS_HALO_X)
+set gap [expr {2 * $halo}]
+set free [expr {$width - 4 * $data_width - $check_width - $gap}]
+set channel [snap [expr {0.36 * $free}] 0.216]
+set x(0) $margin
+set x(1) [expr {$x(0) + $data_width + $channel}]
+set x(2) [expr {$x(1) + $data_width + $gap}]
+set x(3) [expr {$x(2) + $data_width + $channel}]
+set orientation(0) MY
+set orientation(1) R0
+set orientation(2) MY
+set orientation(3) R0
+foreach index {0 1 2 3} inst $data {
+  place_macro -macro_name $inst -location [list $x($index) $margin] -orientation $orientation($index)
+}
+set east [expr {$margin + $width - $check_width}]
+place_macro -macro_name [instances_of fakeram_256x64] -location [list $east $margin] -orientation R0
+place_macro -macro_name [instances_of fakeram7_128x64] -location [list $east [expr {$margin + $check_height + $gap}]] -orientation R0
+
+# pins
+# Line bits run north to south over their own channel, so bits [255:0] stand above channel A and
+# bits [511:256] above channel B, with request and response bits interleaved.
+set layer $::env(PIN_LAYER)
+set span 50
+foreach half {0 1} left {0 2} {
+  set low [expr {256 * $half}]
+  set high [expr {$low + 255}]
+  set centre [expr {$x($left) + $data_width + $channel / 2}]
+  set names {}
+  foreach request [port_bits req_data* $low $high] response [port_bits rsp_data* $low $high] {
+    lappend names $request $response
+  }
+  pins_on_edge $names north $layer [expr {$centre - $span / 2}] [expr {$centre + $span / 2}]
+}
+set control {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {[string match req_data* $name] || [string match rsp_data* $name] || [$bterm getSigType] in {POWER GROUND}} continue
+  lappend control $name
+}
+set control_west [expr {max($x(3) + $data_width, $centre + $span / 2) + 1.0}]
+pins_on_edge [lsort -dictionary $control] north $layer $control_west [expr {$margin + $width - 1.0}]

@@ -1,0 +1,25 @@
+export DESIGN_NAME = csp_tracker
+export DESIGN_NICKNAME = csp_tracker
+export DESIGN_JSON = designs/csp_tracker.json
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/setup.mk
+
+# memories
+export TRACKER_MACROS = fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(TRACKER_MACROS),$(PLATFORM_LEF)/$(macro).lef)
+# the SRAM views are typical only and serve both corners
+export SLOW_VIEWS = $(foreach macro,$(TRACKER_MACROS),$(PLATFORM_LIB)/$(macro).lib)
+export FAST_VIEWS = $(SLOW_VIEWS)
+
+# floorplan
+export CORE_UTILIZATION = 54
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.64
+export TNS_END_PERCENT = 100

@@ -1,0 +1,39 @@
+include = "signoff/csp_tracker.limits.toml"
+design = "designs/csp_tracker.json"
+
+[files]
+synth = "build/csp_tracker/1_2_yosys.v"
+odb = "build/csp_tracker/6_final.odb"
+gds = "build/csp_tracker/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/csp_tracker.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/csp_tracker.sdc"]
+
+# port budgets
+# Every port is registered inside the partition, so a path across the top runs from a register in one
+# partition to a register in another with only the top's wiring and arbitration between. Each end keeps
+# 400 ps of the 1.176 ns cycle inside its partition, which leaves 776 ps outside each pin and about
+# 410 ps for the top once the path's single uncertainty is counted.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.776]
+output_ns = [0.0, 0.776]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
