@@ -1,0 +1,574 @@
+module csp_tracker
+  import csp_pkg::*;
+#(
+  parameter int TRK_ENTRIES = 32
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         scan_mode,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out,
+
+  output logic         eng_alloc_avail,
+  output logic [4:0]   eng_alloc_id,
+  input  logic         eng_alloc_valid,
+  input  logic [43:6]  eng_alloc_addr,
+  input  logic         eng_alloc_write,
+  input  logic [7:0]   eng_alloc_tag,
+
+  output logic         pf_alloc_avail,
+  output logic [4:0]   pf_alloc_id,
+  input  logic         pf_alloc_valid,
+  input  logic [43:6]  pf_alloc_addr,
+
+  input  logic [43:6]  eng_match_addr,
+  output logic         eng_match_hit,
+
+  input  logic         snp_valid,
+  input  logic [43:6]  snp_addr,
+  input  logic [1:0]   snp_slot,
+  input  logic [2:0]   snp_op,
+  output logic         snp_res_valid,
+  output logic [1:0]   snp_res_slot,
+  output logic [1:0]   snp_res_kind,
+  output logic [1:0]   snp_res_state,
+  output logic         snp_res_fwd,
+  output logic         snp_data_valid,
+  output logic [1:0]   snp_data_slot,
+  output logic [511:0] snp_data,
+
+  input  logic         brsp_valid,
+  input  logic [3:0]   brsp_type,
+  input  logic [4:0]   brsp_id,
+  input  logic [1:0]   brsp_state,
+  input  logic [511:0] brsp_data,
+  output logic         brsp_ready,
+
+  output logic         up_valid,
+  output logic [1:0]   up_opcode,
+  output logic [43:6]  up_addr,
+  output logic [4:0]   up_cqid,
+  input  logic         up_ready,
+
+  input  logic         go_valid,
+  input  logic [1:0]   go_state,
+  input  logic [4:0]   go_cqid,
+
+  input  logic         fill_valid,
+  input  logic [4:0]   fill_cqid,
+  input  logic [511:0] fill_data,
+
+  output logic         eng_fill_valid,
+  output logic [7:0]   eng_fill_tag,
+  output logic [511:0] eng_fill_data,
+
+  output logic         ins_valid,
+  output logic [1:0]   ins_bank,
+  output logic [4:0]   ins_id,
+  output logic [6:0]   ins_set,
+  output logic [28:0]  ins_tag,
+  output logic [1:0]   ins_attr,
+  output logic [511:0] ins_data,
+  input  logic         ins_ready,
+
+  input  logic         memwr_done_valid,
+  input  logic [4:0]   memwr_done_id,
+
+  output logic         eng_wr_done_valid,
+  output logic [7:0]   eng_wr_done_tag,
+
+  output logic [5:0]   live_count
+);
+
+  localparam int N = TRK_ENTRIES;
+
+  logic [N-1:0][43:6] entry_addr;
+  logic [N-1:0][7:0]  entry_tag;
+  logic [N-1:0][1:0]  entry_state;
+  logic [N-1:0]       live;
+  logic [N-1:0]       need_upgrade;
+  logic [N-1:0]       write_origin;
+  logic [N-1:0]       read_origin;
+  logic [N-1:0]       pending;
+  logic [N-1:0]       have_go;
+  logic [N-1:0]       have_data;
+  logic [N-1:0]       ready;
+  logic [N-1:0]       wait_class;
+  logic [N-1:0]       want_install;
+  logic [N-1:0]       report_wr;
+  logic [N-1:0]       state_s;
+  logic [N-1:0]       state_e;
+  logic [N-1:0]       state_m;
+
+  logic [N-1:0]       alloc_eng;
+  logic [N-1:0]       alloc_pf;
+  logic [N-1:0]       brsp_event;
+  logic [N-1:0]       go_event;
+  logic [N-1:0]       fill_event;
+  logic [N-1:0]       memwr_event;
+  logic [N-1:0]       hold_event;
+  logic [N-1:0]       upgrade_taken;
+  logic [N-1:0]       install_granted;
+  logic [N-1:0]       snoop_effect;
+  logic [2:0]         snoop_op;
+  logic [N-1:0]       wr_reported;
+  logic [N-1:0]       waited;
+  logic [N-1:0]       read_pending;
+
+  logic               unused_inputs;
+
+  assign scan_out = '0;
+  assign unused_inputs = ^{scan_en, scan_mode, scan_in, brsp_state};
+
+  // event decode
+  logic eng_take;
+  logic pf_take;
+  logic brsp_take;
+
+  assign eng_take = eng_alloc_valid && eng_alloc_avail;
+  assign pf_take = pf_alloc_valid && pf_alloc_avail;
+  assign brsp_take = brsp_valid && brsp_ready;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      alloc_eng[i] = eng_take && (eng_alloc_id == 5'(i));
+      alloc_pf[i] = pf_take && (pf_alloc_id == 5'(i));
+      brsp_event[i] = brsp_take && (brsp_id == 5'(i));
+      go_event[i] = go_valid && (go_cqid == 5'(i));
+      fill_event[i] = fill_valid && (fill_cqid == 5'(i));
+      memwr_event[i] = memwr_done_valid && (memwr_done_id == 5'(i));
+      state_s[i] = entry_state[i] == ST_S;
+      state_e[i] = entry_state[i] == ST_E;
+      state_m[i] = entry_state[i] == ST_M;
+    end
+  end
+
+  // entry array
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    csp_tracker_entry u_entry (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .alloc           (alloc_eng[i] || alloc_pf[i]),
+      .alloc_addr      (alloc_eng[i] ? eng_alloc_addr : pf_alloc_addr),
+      .alloc_write     (alloc_eng[i] && eng_alloc_write),
+      .alloc_prefetch  (!alloc_eng[i]),
+      .alloc_tag       (eng_alloc_tag),
+      .brsp            (brsp_event[i]),
+      .brsp_type       (brsp_type),
+      .upgrade_taken   (upgrade_taken[i]),
+      .go              (go_event[i]),
+      .go_state        (go_state),
+      .fill            (fill_event[i]),
+      .slot0_written   (hold_event[i]),
+      .install_granted (install_granted[i]),
+      .snoop_effect    (snoop_effect[i]),
+      .snoop_op        (snoop_op),
+      .memwr_done      (memwr_event[i]),
+      .wr_reported     (wr_reported[i]),
+      .waited          (waited[i]),
+      .read_pending    (read_pending[i]),
+      .addr            (entry_addr[i]),
+      .tag             (entry_tag[i]),
+      .live            (live[i]),
+      .need_upgrade    (need_upgrade[i]),
+      .write_origin    (write_origin[i]),
+      .read_origin     (read_origin[i]),
+      .pending         (pending[i]),
+      .have_go         (have_go[i]),
+      .have_data       (have_data[i]),
+      .ready           (ready[i]),
+      .wait_class      (wait_class[i]),
+      .install_state   (entry_state[i]),
+      .want_install    (want_install[i]),
+      .report_wr       (report_wr[i])
+    );
+  end
+
+  // allocation offers
+  logic [N-1:0] offer_free;
+  logic [N-1:0] offer_free_reversed;
+  logic [N-1:0] unused_low_grant;
+  logic [N-1:0] unused_high_grant;
+  logic [4:0]   offer_low;
+  logic [4:0]   offer_high_reversed;
+  logic [4:0]   offer_high;
+  logic         offer_any;
+  logic         offer_any_reversed;
+
+  assign offer_free = ~live & ~alloc_eng & ~alloc_pf;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      offer_free_reversed[i] = offer_free[N-1-i];
+    end
+  end
+
+  csp_tracker_first #(
+    .WIDTH (N)
+  ) u_offer_low (
+    .request (offer_free),
+    .grant   (unused_low_grant),
+    .index   (offer_low),
+    .any     (offer_any)
+  );
+
+  csp_tracker_first #(
+    .WIDTH (N)
+  ) u_offer_high (
+    .request (offer_free_reversed),
+    .grant   (unused_high_grant),
+    .index   (offer_high_reversed),
+    .any     (offer_any_reversed)
+  );
+
+  assign offer_high = 5'(N - 1) - offer_high_reversed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_alloc_avail <= 1'b0;
+      pf_alloc_avail <= 1'b0;
+    end else begin
+      eng_alloc_avail <= offer_any;
+      pf_alloc_avail <= offer_any_reversed && (offer_high != offer_low);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    eng_alloc_id <= offer_low;
+    pf_alloc_id <= offer_high;
+  end
+
+  // engine request match, counting this cycle's allocations
+  logic [N-1:0] eng_hit;
+  logic         eng_alloc_same;
+  logic         pf_alloc_same;
+
+  csp_tracker_match #(
+    .ENTRIES (N)
+  ) u_eng_match (
+    .entry_addr (entry_addr),
+    .live       (live),
+    .key        (eng_match_addr),
+    .hit        (eng_hit)
+  );
+
+  assign eng_alloc_same = eng_take && (eng_alloc_addr == eng_match_addr);
+  assign pf_alloc_same = pf_take && (pf_alloc_addr == eng_match_addr);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_match_hit <= 1'b0;
+    end else begin
+      eng_match_hit <= (|eng_hit) || eng_alloc_same || pf_alloc_same;
+    end
+  end
+
+  // snoop match; an entry allocated in the snoop's own cycle is in lookup and leaves the answer to the bank
+  logic [N-1:0] snp_hit;
+  logic         forward_valid;
+  logic [1:0]   forward_slot;
+  logic [N-1:0] forward_entries;
+  logic         forward_taken;
+
+  csp_tracker_match #(
+    .ENTRIES (N)
+  ) u_snp_match (
+    .entry_addr (entry_addr),
+    .live       (live),
+    .key        (snp_addr),
+    .hit        (snp_hit)
+  );
+
+  csp_tracker_snoop #(
+    .ENTRIES (N)
+  ) u_snoop (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .snp_valid       (snp_valid),
+    .snp_slot        (snp_slot),
+    .snp_op          (snp_op),
+    .hit             (snp_hit),
+    .wait_class      (wait_class),
+    .ready           (ready),
+    .state_s         (state_s),
+    .state_e         (state_e),
+    .state_m         (state_m),
+    .waited          (waited),
+    .read_pending    (read_pending),
+    .effect          (snoop_effect),
+    .effect_op       (snoop_op),
+    .snp_res_valid   (snp_res_valid),
+    .snp_res_slot    (snp_res_slot),
+    .snp_res_kind    (snp_res_kind),
+    .snp_res_state   (snp_res_state),
+    .snp_res_fwd     (snp_res_fwd),
+    .forward_valid   (forward_valid),
+    .forward_slot    (forward_slot),
+    .forward_entries (forward_entries),
+    .forward_taken   (forward_taken)
+  );
+
+  // upgrade issue
+  logic [N-1:0] upgrade_pick;
+  logic [4:0]   upgrade_id;
+  logic         upgrade_any;
+  logic         upgrade_load;
+
+  csp_tracker_first #(
+    .WIDTH (N)
+  ) u_upgrade (
+    .request (need_upgrade),
+    .grant   (upgrade_pick),
+    .index   (upgrade_id),
+    .any     (upgrade_any)
+  );
+
+  assign upgrade_load = upgrade_any && (!up_valid || up_ready);
+  assign upgrade_taken = {N{upgrade_load}} & upgrade_pick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_valid <= 1'b0;
+    end else if (upgrade_load) begin
+      up_valid <= 1'b1;
+    end else if (up_ready) begin
+      up_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (upgrade_load) begin
+      up_cqid <= upgrade_id;
+      up_addr <= entry_addr[upgrade_id];
+      up_opcode <= (|(upgrade_pick & write_origin)) ? D2H_OWN_NO_DATA : D2H_RD_SHARED;
+    end
+  end
+
+  // engine write data waits here for the buffer port
+  logic         hold_valid;
+  logic [4:0]   hold_id;
+  logic [511:0] hold_data;
+  logic         hold_capture;
+  logic         hold_write;
+
+  assign hold_capture = brsp_take && (brsp_type == RSP_MISS) && (|(brsp_event & write_origin));
+  assign hold_write = hold_valid && !fill_valid;
+  assign hold_event = {N{hold_write}} & (N'(1) << hold_id);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      brsp_ready <= 1'b0;
+    end else begin
+      hold_valid <= hold_capture || (hold_valid && !hold_write);
+      brsp_ready <= !(hold_capture || (hold_valid && !hold_write));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_capture) begin
+      hold_id <= brsp_id;
+      hold_data <= brsp_data;
+    end
+  end
+
+  // fills: engine read data and the direct install load
+  logic         fill_to_engine;
+  logic         fill_go_now;
+  logic [N-1:0] fill_install_ok;
+  logic         fill_load;
+  logic [7:0]   fill_tag;
+
+  assign fill_go_now = go_valid && (go_cqid == fill_cqid) && (go_state != ST_I);
+  assign fill_install_ok = pending & ~write_origin & ~have_data & ((have_go & ~state_i_vector()) | {N{fill_go_now}});
+  assign fill_load = |(fill_event & fill_install_ok);
+  assign fill_to_engine = |(fill_event & read_origin & pending & ~have_data);
+
+  function automatic logic [N-1:0] state_i_vector();
+    for (int i = 0; i < N; i++) begin
+      state_i_vector[i] = entry_state[i] == ST_I;
+    end
+  endfunction
+
+  always_comb begin
+    fill_tag = '0;
+    for (int i = 0; i < N; i++) begin
+      fill_tag = fill_tag | ({8{fill_event[i]}} & entry_tag[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_fill_valid <= 1'b0;
+    end else begin
+      eng_fill_valid <= fill_to_engine;
+    end
+  end
+
+  // data registers load every cycle and count only with their valid
+  always_ff @(posedge clk) begin
+    eng_fill_tag <= fill_tag;
+    eng_fill_data <= fill_data;
+  end
+
+  // install register
+  logic         install_read_request;
+  logic [5:0]   install_read_row;
+  logic         install_read_granted;
+  logic [511:0] buffer_rdata;
+
+  csp_tracker_install #(
+    .ENTRIES (N)
+  ) u_install (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .entry_addr   (entry_addr),
+    .entry_state  (entry_state),
+    .write_origin (write_origin),
+    .want_install (want_install),
+    .waited       (waited),
+    .fill_load    (fill_load),
+    .fill_id      (fill_cqid),
+    .fill_data    (fill_data),
+    .read_request (install_read_request),
+    .read_row     (install_read_row),
+    .read_granted (install_read_granted),
+    .read_data    (buffer_rdata),
+    .snp_valid    (snp_valid),
+    .snp_addr     (snp_addr),
+    .ins_valid    (ins_valid),
+    .ins_bank     (ins_bank),
+    .ins_id       (ins_id),
+    .ins_set      (ins_set),
+    .ins_tag      (ins_tag),
+    .ins_attr     (ins_attr),
+    .ins_data     (ins_data),
+    .ins_ready    (ins_ready),
+    .granted      (install_granted)
+  );
+
+  // transient buffer port: fill, then slot 0 write, then snoop forward, then install read-back
+  logic [N-1:0] forward_pick;
+  logic [4:0]   forward_id;
+  logic         unused_forward_any;
+  logic         forward_read;
+  logic         buffer_ce;
+  logic         buffer_we;
+  logic [5:0]   buffer_addr;
+  logic [511:0] buffer_wdata;
+  logic         forward_sent;
+  logic [1:0]   forward_sent_slot;
+
+  csp_tracker_first #(
+    .WIDTH (N)
+  ) u_forward (
+    .request (forward_entries),
+    .grant   (forward_pick),
+    .index   (forward_id),
+    .any     (unused_forward_any)
+  );
+
+  assign forward_read = forward_valid && !fill_valid && !hold_valid;
+  assign forward_taken = forward_read;
+  assign install_read_granted = !fill_valid && !hold_valid && !forward_valid;
+
+  assign buffer_ce = fill_valid || hold_valid || forward_valid || install_read_request;
+  assign buffer_we = fill_valid || hold_valid;
+  assign buffer_wdata = fill_valid ? fill_data : hold_data;
+
+  always_comb begin
+    if (fill_valid) begin
+      buffer_addr = {fill_cqid, 1'b1};
+    end else if (hold_valid) begin
+      buffer_addr = {hold_id, 1'b0};
+    end else if (forward_valid) begin
+      buffer_addr = {forward_id, !(|(forward_pick & write_origin))};
+    end else begin
+      buffer_addr = install_read_row;
+    end
+  end
+
+  csp_sram_tbuf u_tbuf (
+    .clk   (clk),
+    .ce    (buffer_ce),
+    .we    (buffer_we),
+    .addr  (buffer_addr),
+    .wdata (buffer_wdata),
+    .rdata (buffer_rdata)
+  );
+
+  // snoop data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_sent <= 1'b0;
+      snp_data_valid <= 1'b0;
+    end else begin
+      forward_sent <= forward_read;
+      snp_data_valid <= forward_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_sent_slot <= forward_slot;
+    snp_data_slot <= forward_sent_slot;
+    snp_data <= buffer_rdata;
+  end
+
+  // engine write completion
+  logic [N-1:0] report_pick;
+  logic [4:0]   unused_report_id;
+  logic         report_any;
+  logic [7:0]   report_tag;
+
+  csp_tracker_first #(
+    .WIDTH (N)
+  ) u_report (
+    .request (report_wr),
+    .grant   (report_pick),
+    .index   (unused_report_id),
+    .any     (report_any)
+  );
+
+  assign wr_reported = report_pick;
+
+  always_comb begin
+    report_tag = '0;
+    for (int i = 0; i < N; i++) begin
+      report_tag = report_tag | ({8{report_pick[i]}} & entry_tag[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_wr_done_valid <= 1'b0;
+    end else begin
+      eng_wr_done_valid <= report_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_any) begin
+      eng_wr_done_tag <= report_tag;
+    end
+  end
+
+  // live entries
+  logic [5:0] live_sum;
+
+  always_comb begin
+    live_sum = '0;
+    for (int i = 0; i < N; i++) begin
+      live_sum = live_sum + 6'(live[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_count <= '0;
+    end else begin
+      live_count <= live_sum;
+    end
+  end
+
+endmodule

@@ -1,0 +1,183 @@
+module csp_tracker_entry
+  import csp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        alloc,
+  input  logic [43:6] alloc_addr,
+  input  logic        alloc_write,
+  input  logic        alloc_prefetch,
+  input  logic [7:0]  alloc_tag,
+
+  input  logic        brsp,
+  input  logic [3:0]  brsp_type,
+  input  logic        upgrade_taken,
+  input  logic        go,
+  input  logic [1:0]  go_state,
+  input  logic        fill,
+  input  logic        slot0_written,
+  input  logic        install_granted,
+  input  logic        snoop_effect,
+  input  logic [2:0]  snoop_op,
+  input  logic        memwr_done,
+  input  logic        wr_reported,
+  input  logic        waited,
+  input  logic        read_pending,
+
+  output logic [43:6] addr,
+  output logic [7:0]  tag,
+  output logic        live,
+  output logic        need_upgrade,
+  output logic        write_origin,
+  output logic        read_origin,
+  output logic        pending,
+  output logic        have_go,
+  output logic        have_data,
+  output logic        ready,
+  output logic        wait_class,
+  output logic [1:0]  install_state,
+  output logic        want_install,
+  output logic        report_wr
+);
+
+  localparam logic [2:0] FREE = 3'd0;
+  localparam logic [2:0] LOOKUP = 3'd1;
+  localparam logic [2:0] UPGRADE = 3'd2;
+  localparam logic [2:0] PENDING = 3'd3;
+  localparam logic [2:0] INSTALL = 3'd4;
+  localparam logic [2:0] MEMWR = 3'd5;
+  localparam logic [2:0] DONE = 3'd6;
+
+  logic [2:0] state;
+  logic [2:0] state_next;
+  logic       prefetch_origin;
+  logic       reported;
+  logic       lookup_done;
+  logic       install_result;
+  logic       drained;
+
+  assign lookup_done = (brsp_type == RSP_PREFETCH_HIT) || (brsp_type == RSP_ENG_RD_DATA) || (brsp_type == RSP_ENG_WR_DONE);
+  assign install_result = (brsp_type == RSP_INSTALL_DONE) || (brsp_type == RSP_INSTALL_DROPPED) || (brsp_type == RSP_INSTALL_REFUSED);
+  assign drained = (!write_origin || reported) && !read_pending && !waited;
+
+  // lifecycle
+  always_comb begin
+    state_next = state;
+    case (state)
+      FREE: begin
+        if (alloc) begin
+          state_next = LOOKUP;
+        end
+      end
+      LOOKUP: begin
+        if (brsp && brsp_type == RSP_MISS) begin
+          state_next = UPGRADE;
+        end else if (brsp && lookup_done) begin
+          state_next = FREE;
+        end
+      end
+      UPGRADE: begin
+        if (upgrade_taken) begin
+          state_next = PENDING;
+        end
+      end
+      PENDING: begin
+        if (ready && install_state == ST_I) begin
+          state_next = DONE;
+        end else if (ready && install_granted) begin
+          state_next = INSTALL;
+        end
+      end
+      INSTALL: begin
+        if (brsp && brsp_type == RSP_INSTALL_REFUSED && install_state == ST_M) begin
+          state_next = MEMWR;
+        end else if (brsp && install_result) begin
+          state_next = DONE;
+        end
+      end
+      MEMWR: begin
+        if (memwr_done) begin
+          state_next = DONE;
+        end
+      end
+      DONE: begin
+        if (drained) begin
+          state_next = FREE;
+        end
+      end
+      default: begin
+        state_next = FREE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= FREE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // progress flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      have_go <= 1'b0;
+      have_data <= 1'b0;
+      reported <= 1'b0;
+    end else if (state == FREE && alloc) begin
+      have_go <= 1'b0;
+      have_data <= 1'b0;
+      reported <= 1'b0;
+    end else begin
+      if (state == PENDING && go) begin
+        have_go <= 1'b1;
+      end
+      if (state == PENDING && fill && !write_origin) begin
+        have_data <= 1'b1;
+      end
+      if (state != FREE && slot0_written && write_origin) begin
+        have_data <= 1'b1;
+      end
+      if (wr_reported) begin
+        reported <= 1'b1;
+      end
+    end
+  end
+
+  // install state: an engine write dirties the line, so any granted ownership installs as M
+  always_ff @(posedge clk) begin
+    if (state == PENDING && go && !have_go) begin
+      if (write_origin && go_state != ST_I) begin
+        install_state <= ST_M;
+      end else begin
+        install_state <= go_state;
+      end
+    end else if (snoop_effect && snoop_op == H2D_SNP_INV) begin
+      install_state <= ST_I;
+    end else if (snoop_effect && snoop_op == H2D_SNP_DATA && install_state != ST_I) begin
+      install_state <= ST_S;
+    end
+  end
+
+  // request fields
+  always_ff @(posedge clk) begin
+    if (state == FREE && alloc) begin
+      addr <= alloc_addr;
+      tag <= alloc_tag;
+      write_origin <= alloc_write;
+      prefetch_origin <= alloc_prefetch;
+    end
+  end
+
+  assign live = state != FREE;
+  assign need_upgrade = state == UPGRADE;
+  assign read_origin = !write_origin && !prefetch_origin;
+  assign pending = state == PENDING;
+  assign ready = pending && have_go && have_data;
+  assign wait_class = (pending && have_go && !have_data) || state == MEMWR;
+  assign want_install = ready && install_state != ST_I;
+  assign report_wr = state == DONE && write_origin && !reported;
+
+endmodule

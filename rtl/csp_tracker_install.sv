@@ -1,0 +1,142 @@
+module csp_tracker_install #(
+  parameter int ENTRIES = 32
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  input  logic [ENTRIES-1:0][43:6] entry_addr,
+  input  logic [ENTRIES-1:0][1:0]  entry_state,
+  input  logic [ENTRIES-1:0]       write_origin,
+  input  logic [ENTRIES-1:0]       want_install,
+  input  logic [ENTRIES-1:0]       waited,
+
+  input  logic                     fill_load,
+  input  logic [4:0]               fill_id,
+  input  logic [511:0]             fill_data,
+
+  output logic                     read_request,
+  output logic [5:0]               read_row,
+  input  logic                     read_granted,
+  input  logic [511:0]             read_data,
+
+  input  logic                     snp_valid,
+  input  logic [43:6]              snp_addr,
+
+  output logic                     ins_valid,
+  output logic [1:0]               ins_bank,
+  output logic [4:0]               ins_id,
+  output logic [6:0]               ins_set,
+  output logic [28:0]              ins_tag,
+  output logic [1:0]               ins_attr,
+  output logic [511:0]             ins_data,
+  input  logic                     ins_ready,
+
+  output logic [ENTRIES-1:0]       granted
+);
+
+  logic                     occupied;
+  logic                     loaded;
+  logic                     read_sent;
+  logic [43:6]              line;
+  logic [ENTRIES-1:0]       held;
+  logic                     grant;
+  logic                     drop;
+  logic                     vacant;
+  logic                     take_fill;
+  logic [ENTRIES-1:0]       candidates;
+  logic [ENTRIES-1:0]       reserve_pick;
+  logic [4:0]               reserve_id;
+  logic                     reserve_any;
+  logic                     reserve;
+  logic [4:0]               next_id;
+  logic [4:0]               read_id;
+  logic                     read_arrives;
+  logic                     eligible;
+  logic                     touched;
+
+  always_comb begin
+    held = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      held[i] = occupied && (ins_id == 5'(i));
+    end
+  end
+
+  // release on grant, or when a snoop has cancelled the entry's install
+  assign grant = ins_valid && ins_ready;
+  assign drop = occupied && !(|(held & want_install));
+  assign vacant = !occupied || grant || drop;
+
+  // a fill goes straight in, otherwise a completed entry is read back from the buffer
+  assign take_fill = vacant && fill_load;
+  assign candidates = want_install & ~waited & ~held;
+
+  csp_tracker_first #(
+    .WIDTH (ENTRIES)
+  ) u_reserve (
+    .request (candidates),
+    .grant   (reserve_pick),
+    .index   (reserve_id),
+    .any     (reserve_any)
+  );
+
+  assign reserve = vacant && !take_fill && reserve_any;
+  assign next_id = take_fill ? fill_id : reserve_id;
+
+  // read-back request
+  assign read_id = reserve ? reserve_id : ins_id;
+  assign read_request = reserve || (occupied && !loaded && !read_sent && !drop && !grant);
+  assign read_row = {read_id, !(|(write_origin & (reserve ? reserve_pick : held)))};
+  assign read_arrives = read_sent && occupied && !grant && !drop;
+
+  // a snoop on the held line may change its install, so the request drops for a cycle
+  assign touched = snp_valid && (snp_addr == line);
+  assign eligible = |(held & want_install & ~waited);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied <= 1'b0;
+      loaded <= 1'b0;
+      read_sent <= 1'b0;
+      ins_valid <= 1'b0;
+    end else begin
+      read_sent <= read_request && read_granted;
+      if (take_fill || reserve) begin
+        occupied <= 1'b1;
+        loaded <= take_fill;
+        ins_valid <= 1'b0;
+      end else if (grant || drop) begin
+        occupied <= 1'b0;
+        loaded <= 1'b0;
+        ins_valid <= 1'b0;
+      end else begin
+        loaded <= loaded || read_arrives;
+        ins_valid <= (loaded || read_arrives) && eligible && !touched;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_fill || reserve) begin
+      ins_id <= next_id;
+      line <= entry_addr[next_id];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_fill) begin
+      ins_data <= fill_data;
+    end else if (read_arrives) begin
+      ins_data <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ins_attr <= entry_state[ins_id];
+  end
+
+  assign ins_bank = line[7:6];
+  assign ins_set = line[14:8];
+  assign ins_tag = line[43:15];
+  assign granted = {ENTRIES{grant}} & held;
+
+endmodule
