@@ -54,13 +54,12 @@ module csp_eng_if
   logic         input_write;
   logic [43:6]  input_addr;
   logic [7:0]   input_tag;
-  logic [511:0] input_data;
   logic         head_valid;
   logic         head_write;
   logic [43:6]  head_addr;
   logic [7:0]   head_tag;
-  logic [511:0] head_data;
   logic         head_fresh;
+  logic [511:0] line_q;
   logic         last_alloc_valid;
   logic [43:6]  last_alloc_addr;
   logic [2:0]   reads_reserved;
@@ -73,13 +72,21 @@ module csp_eng_if
   logic         advance;
   logic         accept;
   logic         input_valid_next;
+  logic         input_write_next;
   logic         head_valid_next;
+  logic         head_write_next;
+  logic         write_held_next;
 
   // request intake
+  // Both stages share one line register, so a request is accepted only while neither stage will
+  // hold a write; reads still follow each other in consecutive cycles.
   assign accept = eng_req_ready && eng_req_valid;
   assign advance = !head_valid || send;
   assign head_valid_next = advance ? input_valid : head_valid;
+  assign head_write_next = advance ? input_write : head_write;
   assign input_valid_next = (input_valid && !advance) || accept;
+  assign input_write_next = accept ? eng_req_write : input_write;
+  assign write_held_next = (input_valid_next && input_write_next) || (head_valid_next && head_write_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,7 +98,7 @@ module csp_eng_if
       input_valid <= input_valid_next;
       head_valid <= head_valid_next;
       head_fresh <= advance ? !present_head : present_head;
-      eng_req_ready <= sweep_done && (!input_valid_next || !head_valid_next);
+      eng_req_ready <= sweep_done && (!input_valid_next || !head_valid_next) && !write_held_next;
     end
   end
 
@@ -100,13 +107,14 @@ module csp_eng_if
       input_write <= eng_req_write;
       input_addr <= eng_req_addr;
       input_tag <= eng_req_tag;
-      input_data <= eng_req_data;
+    end
+    if (accept && eng_req_write) begin
+      line_q <= eng_req_data;
     end
     if (advance && input_valid) begin
       head_write <= input_write;
       head_addr <= input_addr;
       head_tag <= input_tag;
-      head_data <= input_data;
     end
   end
 
@@ -130,7 +138,7 @@ module csp_eng_if
   assign bank_set = head_addr[14:8];
   assign bank_tag = head_addr[43:15];
   assign bank_id = alloc_id;
-  assign bank_data = head_data;
+  assign bank_data = line_q;
   assign send = bank_grant;
 
   assign alloc_valid = send;
@@ -157,7 +165,7 @@ module csp_eng_if
   logic [READ_SLOTS-1:0] slot_valid;
   logic [7:0]            slot_tag [READ_SLOTS];
   logic [1:0]            slot_status [READ_SLOTS];
-  logic [511:0]          slot_data [READ_SLOTS];
+  logic [511:0]          slot_inverted [READ_SLOTS];
   logic [READ_SLOTS-1:0] slot_write;
   logic                  slot_in_valid;
   logic [7:0]            slot_in_tag;
@@ -179,12 +187,14 @@ module csp_eng_if
     end
   end
 
+  // Slots hold the line inverted because the library's flops have only a QN output, which then
+  // feeds the return mux in true polarity without an inverter per bit.
   always_ff @(posedge clk) begin
     for (int s = 0; s < READ_SLOTS; s++) begin
       if (slot_write[s]) begin
         slot_tag[s] <= slot_in_tag;
         slot_status[s] <= slot_in_status;
-        slot_data[s] <= slot_in_data;
+        slot_inverted[s] <= ~slot_in_data;
       end
     end
   end
@@ -208,28 +218,39 @@ module csp_eng_if
   // response port
   logic                  out_valid;
   logic                  out_read;
-  logic [1:0]            out_slot;
+  logic [READ_SLOTS-1:0] out_slot;
   logic                  prefer_write;
   logic                  out_fire;
   logic                  out_load;
   logic [READ_SLOTS-1:0] ready_slots;
   logic                  pick_read;
   logic                  pick_write;
-  logic [1:0]            pick_slot;
+  logic [READ_SLOTS-1:0] pick_slot;
+  logic [7:0]            pick_tag;
+  logic [1:0]            pick_status;
 
   assign out_fire = out_valid && eng_rsp_ready;
   assign out_load = !out_valid || out_fire;
 
+  // slots are picked one-hot, lowest first
   always_comb begin
-    ready_slots = slot_valid;
-    if (out_valid && out_read) begin
-      ready_slots[out_slot] = 1'b0;
-    end
+    ready_slots = slot_valid & ~({READ_SLOTS{out_valid && out_read}} & out_slot);
     pick_slot = '0;
     for (int s = READ_SLOTS - 1; s >= 0; s--) begin
       if (ready_slots[s]) begin
-        pick_slot = 2'(s);
+        pick_slot = READ_SLOTS'(1) << s;
       end
+    end
+  end
+
+  always_comb begin
+    pick_tag = '0;
+    pick_status = '0;
+    eng_rsp_data = '0;
+    for (int s = 0; s < READ_SLOTS; s++) begin
+      pick_tag = pick_tag | ({8{pick_slot[s]}} & slot_tag[s]);
+      pick_status = pick_status | ({2{pick_slot[s]}} & slot_status[s]);
+      eng_rsp_data = eng_rsp_data | ({512{out_slot[s]}} & ~slot_inverted[s]);
     end
   end
 
@@ -240,6 +261,7 @@ module csp_eng_if
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_read <= 1'b0;
       prefer_write <= 1'b0;
       slot_valid <= '0;
       done_write_ptr <= '0;
@@ -250,13 +272,14 @@ module csp_eng_if
     end else begin
       if (out_load) begin
         out_valid <= pick_read || pick_write;
+        out_read <= pick_read;
       end
       if (pick_read) begin
         prefer_write <= 1'b1;
       end else if (pick_write) begin
         prefer_write <= 1'b0;
       end
-      slot_valid <= (slot_valid | slot_write) & ~({READ_SLOTS{out_fire && out_read}} & (READ_SLOTS'(1) << out_slot));
+      slot_valid <= (slot_valid | slot_write) & ~({READ_SLOTS{out_fire && out_read}} & out_slot);
       if (done_push) begin
         done_write_ptr <= done_write_ptr + 5'd1;
       end
@@ -271,18 +294,15 @@ module csp_eng_if
 
   always_ff @(posedge clk) begin
     if (pick_read) begin
-      out_read <= 1'b1;
       out_slot <= pick_slot;
-      eng_rsp_tag <= slot_tag[pick_slot];
-      eng_rsp_status <= slot_status[pick_slot];
+      eng_rsp_tag <= pick_tag;
+      eng_rsp_status <= pick_status;
     end else if (pick_write) begin
-      out_read <= 1'b0;
       eng_rsp_tag <= done_tag[done_read_ptr];
       eng_rsp_status <= ENG_OK;
     end
   end
 
   assign eng_rsp_valid = out_valid;
-  assign eng_rsp_data = slot_data[out_slot];
 
 endmodule

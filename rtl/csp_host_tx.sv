@@ -25,11 +25,13 @@ module csp_host_tx
   input  logic [3:0][11:0] accept_uqid,
   output logic [3:0]       accept_grant,
 
-  output logic             decline_ok,
+  output logic             shared_ok,
+  output logic             pass_ok,
   input  logic             decline_valid,
   input  logic [11:0]      decline_uqid,
 
   input  logic             snoop_valid,
+  input  logic             snoop_pass,
   input  logic [11:0]      snoop_uqid,
   input  logic [1:0]       snoop_state,
   input  logic             snoop_fwd,
@@ -56,6 +58,8 @@ module csp_host_tx
   logic [3:0]  position;
   logic [4:0]  request;
   logic [4:0]  grant;
+  logic        shared_send;
+  logic        snoop_send;
   logic        rsp_send;
   logic        data_send;
   logic        req_send;
@@ -63,11 +67,14 @@ module csp_host_tx
   logic [1:0]  hold_opcode;
   logic [4:0]  hold_cqid;
   logic [11:0] accept_pick;
+  logic [511:0] data_inverted;
 
-  // response channel: a decline from the shared bus goes first, the rest in turn
-  assign decline_ok = rsp_credits != '0 && !accept_turn;
-  assign request[3:0] = accept_valid & {4{rsp_credits != '0 && !decline_valid}};
-  assign request[4] = snoop_valid && rsp_credits != '0 && !decline_valid && (!snoop_fwd || data_credits != '0);
+  // response channel: a decline or a passing snoop answer from the shared bus goes first, the rest in turn
+  assign shared_ok = rsp_credits != '0 && !accept_turn;
+  assign pass_ok = shared_ok && data_credits != '0;
+  assign shared_send = decline_valid || snoop_pass;
+  assign request[3:0] = accept_valid & {4{rsp_credits != '0 && !shared_send}};
+  assign request[4] = snoop_valid && rsp_credits != '0 && !shared_send && (!snoop_fwd || data_credits != '0);
 
   always_comb begin
     grant = '0;
@@ -82,8 +89,9 @@ module csp_host_tx
 
   assign accept_grant = grant[3:0];
   assign snoop_take = grant[4];
-  assign rsp_send = decline_valid || grant != '0;
-  assign data_send = snoop_take && snoop_fwd;
+  assign snoop_send = snoop_take || snoop_pass;
+  assign rsp_send = shared_send || grant != '0;
+  assign data_send = snoop_send && snoop_fwd;
 
   always_comb begin
     accept_pick = '0;
@@ -104,7 +112,7 @@ module csp_host_tx
       end
       if (grant != '0) begin
         accept_turn <= 1'b0;
-      end else if (decline_valid && (accept_valid != '0 || snoop_valid)) begin
+      end else if (shared_send && (accept_valid != '0 || snoop_valid)) begin
         accept_turn <= 1'b1;
       end
     end
@@ -126,7 +134,7 @@ module csp_host_tx
       d2h_rsp_state <= ST_I;
       d2h_rsp_fwd <= 1'b0;
       d2h_rsp_uqid <= decline_uqid;
-    end else if (snoop_take) begin
+    end else if (snoop_send) begin
       d2h_rsp_opcode <= D2H_SNOOP_RSP;
       d2h_rsp_state <= snoop_state;
       d2h_rsp_fwd <= snoop_fwd;
@@ -138,11 +146,15 @@ module csp_host_tx
       d2h_rsp_uqid <= accept_pick;
     end
     if (data_send) begin
-      d2h_data_data <= snoop_data;
+      data_inverted <= ~snoop_data;
       d2h_data_uqid <= snoop_uqid;
       d2h_data_poison <= snoop_poison;
     end
   end
+
+  // The line is held inverted because the library's flops have only a QN output, which then
+  // drives the pins without an inverter per bit.
+  assign d2h_data_data = ~data_inverted;
 
   // request channel, held while a write of its line is in flight
   assign up_ready = !hold_valid;

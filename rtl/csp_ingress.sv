@@ -38,16 +38,17 @@ module csp_ingress
 
   localparam int DEPTH = 6;
 
-  logic [2:0]   op_q [DEPTH];
-  logic [43:6]  addr_q [DEPTH];
-  logic [11:0]  uqid_q [DEPTH];
-  logic         dirty_q [DEPTH];
-  logic [511:0] data_q [DEPTH];
-  logic [2:0]   write_ptr;
-  logic [2:0]   read_ptr;
-  logic [2:0]   count;
+  logic [2:0]       op_q [DEPTH];
+  logic [43:6]      addr_q [DEPTH];
+  logic [11:0]      uqid_q [DEPTH];
+  logic [DEPTH-1:0] dirty_q;
+  logic [511:0]     data_q [DEPTH];
+  logic [DEPTH-1:0] write_sel;
+  logic [DEPTH-1:0] read_sel;
+  logic             empty;
+  logic [2:0]       count;
+  logic [2:0]       count_next;
 
-  logic         empty;
   logic         head_valid;
   logic [2:0]   head_op;
   logic [43:6]  head_addr;
@@ -63,13 +64,24 @@ module csp_ingress
   logic         push;
 
   // head, bypassed when empty
-  assign empty = count == '0;
-  assign head_valid = empty ? flit_valid : 1'b1;
-  assign head_op = empty ? flit_op : op_q[read_ptr];
-  assign head_addr = empty ? flit_addr : addr_q[read_ptr];
-  assign head_uqid = empty ? flit_uqid : uqid_q[read_ptr];
-  assign head_dirty = empty ? flit_dirty : dirty_q[read_ptr];
-  assign bank_data = empty ? flit_data : data_q[read_ptr];
+  // Positions are one-hot and read_sel is zero while the queue is empty, so the head is an AND-OR
+  // over the entries and the flit.
+  always_comb begin
+    head_op = {3{empty}} & flit_op;
+    head_addr = {38{empty}} & flit_addr;
+    head_uqid = {12{empty}} & flit_uqid;
+    head_dirty = empty && flit_dirty;
+    bank_data = {512{empty}} & flit_data;
+    for (int k = 0; k < DEPTH; k++) begin
+      head_op = head_op | ({3{read_sel[k]}} & op_q[k]);
+      head_addr = head_addr | ({38{read_sel[k]}} & addr_q[k]);
+      head_uqid = head_uqid | ({12{read_sel[k]}} & uqid_q[k]);
+      head_dirty = head_dirty | (read_sel[k] & dirty_q[k]);
+      bank_data = bank_data | ({512{read_sel[k]}} & data_q[k]);
+    end
+  end
+
+  assign head_valid = !empty || flit_valid;
 
   assign is_stash = head_op == H2D_STASH;
   assign is_prefetch = head_op == H2D_PREFETCH;
@@ -113,30 +125,37 @@ module csp_ingress
   // queue
   assign bypass = empty && pop;
   assign push = flit_valid && !bypass;
+  assign count_next = count + 3'(push) - 3'(pop && !empty);
 
   always_ff @(posedge clk) begin
-    if (flit_valid) begin
-      op_q[write_ptr] <= flit_op;
-      addr_q[write_ptr] <= flit_addr;
-      uqid_q[write_ptr] <= flit_uqid;
-      dirty_q[write_ptr] <= flit_dirty;
-      data_q[write_ptr] <= flit_data;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (flit_valid && write_sel[k]) begin
+        op_q[k] <= flit_op;
+        addr_q[k] <= flit_addr;
+        uqid_q[k] <= flit_uqid;
+        dirty_q[k] <= flit_dirty;
+        data_q[k] <= flit_data;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
+      write_sel <= DEPTH'(1);
+      read_sel <= '0;
+      empty <= 1'b1;
       count <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr == 3'(DEPTH - 1) ? '0 : write_ptr + 3'd1;
+        write_sel <= {write_sel[DEPTH-2:0], write_sel[DEPTH-1]};
       end
-      if (pop && !empty) begin
-        read_ptr <= read_ptr == 3'(DEPTH - 1) ? '0 : read_ptr + 3'd1;
+      if (empty) begin
+        read_sel <= push ? write_sel : '0;
+      end else if (pop) begin
+        read_sel <= count == 3'd1 && !push ? '0 : {read_sel[DEPTH-2:0], read_sel[DEPTH-1]};
       end
-      count <= count + 3'(push) - 3'(pop && !empty);
+      empty <= count_next == '0;
+      count <= count_next;
     end
   end
 

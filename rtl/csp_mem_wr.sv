@@ -49,6 +49,8 @@ module csp_mem_wr
   logic [3:0]       take_index;
   logic [5:0]       take_id;
   logic [SLOTS-1:0] valid_next;
+  logic [SLOTS-1:0] line_older;
+  logic             snoop_match;
 
   logic             b_valid;
   logic [5:0]       b_id;
@@ -94,31 +96,57 @@ module csp_mem_wr
     end
   end
 
+  // a line waits for the B of every older write of the same line
   always_comb begin
-    snoop_inflight = 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      line_older[k] = slot_valid[k] && !slot_free[k] && slot_addr[k] == line_addr;
+    end
+  end
+
+  always_comb begin
+    snoop_match = 1'b0;
     request_inflight = 1'b0;
     for (int k = 0; k < SLOTS; k++) begin
-      snoop_inflight = snoop_inflight || (slot_valid[k] && slot_addr[k] == snoop_addr);
+      snoop_match = snoop_match || (slot_valid[k] && slot_addr[k] == snoop_addr);
       request_inflight = request_inflight || (slot_valid[k] && slot_addr[k] == request_addr);
     end
   end
 
-  // two-line buffer: line 0 drives the channels, line 1 waits
-  logic         aw_pending;
-  logic         w_pending;
-  logic [5:0]   out_id;
-  logic [43:6]  out_addr;
-  logic         wait_valid;
-  logic [5:0]   wait_id;
-  logic [43:6]  wait_addr;
-  logic [511:0] wait_data;
-  logic         out_free;
-  logic         load_from_wait;
-  logic         load_from_line;
-  logic         wait_load;
-  logic         wait_valid_next;
+  // The snoop check is registered to keep it off the response arbitration path. A line entering
+  // the table in the same cycle may be the snoop's, so it counts as a match.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_inflight <= 1'b1;
+    end else begin
+      snoop_inflight <= snoop_match || line_valid;
+    end
+  end
 
-  assign out_free = (!aw_pending || mem_awready) && (!w_pending || mem_wready);
+  // two-line buffer: line 0 drives the channels, line 1 waits
+  logic             aw_pending;
+  logic             w_pending;
+  logic [5:0]       out_id;
+  logic [43:6]      out_addr;
+  logic [SLOTS-1:0] out_older;
+  logic             out_blocked;
+  logic             wait_valid;
+  logic [5:0]       wait_id;
+  logic [43:6]      wait_addr;
+  logic [SLOTS-1:0] wait_older;
+  logic [511:0]     wait_data;
+  logic [511:0]     wdata_inverted;
+  logic             aw_fire;
+  logic             w_fire;
+  logic             out_free;
+  logic             load_from_wait;
+  logic             load_from_line;
+  logic             wait_load;
+  logic             wait_valid_next;
+
+  assign out_blocked = out_older != '0;
+  assign aw_fire = mem_awvalid && mem_awready;
+  assign w_fire = mem_wvalid && mem_wready;
+  assign out_free = (!aw_pending || aw_fire) && (!w_pending || w_fire);
   assign load_from_wait = out_free && wait_valid;
   assign load_from_line = out_free && !wait_valid && line_valid;
   assign wait_load = line_valid && !load_from_line;
@@ -135,8 +163,8 @@ module csp_mem_wr
         aw_pending <= 1'b1;
         w_pending <= 1'b1;
       end else begin
-        aw_pending <= aw_pending && !mem_awready;
-        w_pending <= w_pending && !mem_wready;
+        aw_pending <= aw_pending && !aw_fire;
+        w_pending <= w_pending && !w_fire;
       end
       wait_valid <= wait_valid_next;
       line_ready <= !wait_valid_next && valid_next != '1;
@@ -147,11 +175,11 @@ module csp_mem_wr
     if (load_from_wait) begin
       out_id <= wait_id;
       out_addr <= wait_addr;
-      mem_wdata <= wait_data;
+      wdata_inverted <= ~wait_data;
     end else if (load_from_line) begin
       out_id <= take_id;
       out_addr <= line_addr;
-      mem_wdata <= line_data;
+      wdata_inverted <= ~line_data;
     end
     if (wait_load) begin
       wait_id <= take_id;
@@ -160,13 +188,30 @@ module csp_mem_wr
     end
   end
 
-  assign mem_awvalid = aw_pending;
+  always_ff @(posedge clk) begin
+    if (load_from_wait) begin
+      out_older <= wait_older & ~slot_free;
+    end else if (load_from_line) begin
+      out_older <= line_older;
+    end else begin
+      out_older <= out_older & ~slot_free;
+    end
+    if (wait_load) begin
+      wait_older <= line_older;
+    end else begin
+      wait_older <= wait_older & ~slot_free;
+    end
+  end
+
+  assign mem_awvalid = aw_pending && !out_blocked;
   assign mem_awid = out_id;
   assign mem_awaddr = {out_addr, 6'd0};
   assign mem_awlen = 8'd0;
   assign mem_awsize = 3'd6;
   assign mem_awburst = 2'd1;
-  assign mem_wvalid = w_pending;
+  assign mem_wvalid = w_pending && !out_blocked;
+  // the write line is held inverted, so the QN-only flops drive the pins without an inverter per bit
+  assign mem_wdata = ~wdata_inverted;
   assign mem_wstrb = '1;
   assign mem_wlast = 1'b1;
 

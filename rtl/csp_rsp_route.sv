@@ -20,8 +20,8 @@ module csp_rsp_route
 
   input  logic                 brsp_ready,
   input  logic                 memwr_ready,
-  input  logic                 decline_ok,
-  input  logic                 snoop_data_busy,
+  input  logic                 shared_ok,
+  input  logic [3:0]           snoop_open,
   input  logic                 fill_busy,
   input  logic                 write_done_busy,
 
@@ -40,6 +40,9 @@ module csp_rsp_route
   output logic                 shared_owned
 );
 
+  localparam logic [1:0] ATTR_M_OWNED = 2'b11;
+  localparam logic [1:0] ATTR_S_OWNED = 2'b00;
+
   logic [3:0] request;
   logic [3:0] grant;
   logic [1:0] last;
@@ -47,16 +50,21 @@ module csp_rsp_route
   logic [1:0] shared_bank;
   logic [31:0] owned_install;
   logic [3:0] owned;
+  logic [3:0] snoop_taken;
 
   // a refused install reports the line's present state, so ownership is kept per entry as the install is granted
   always_ff @(posedge clk) begin
     if (install_taken) begin
-      owned_install[install_id] <= install_attr == ST_M;
+      owned_install[install_id] <= install_attr == ATTR_M_OWNED || install_attr == ATTR_S_OWNED;
     end
   end
 
   assign owned = {owned_install[rsp_id[3][4:0]], owned_install[rsp_id[2][4:0]],
                   owned_install[rsp_id[1][4:0]], owned_install[rsp_id[0][4:0]]};
+
+  // a snoop answer without data is always taken, a forwarded line only when csp_snoop can use it
+  assign snoop_taken = ~rsp_fwd | {snoop_open[rsp_id[3][1:0]], snoop_open[rsp_id[2][1:0]],
+                                   snoop_open[rsp_id[1][1:0]], snoop_open[rsp_id[0][1:0]]};
 
   // every consumer of the type must be ready in the same cycle
   always_comb begin
@@ -64,8 +72,8 @@ module csp_rsp_route
       accept_valid[b] = rsp_valid[b] && rsp_type[b] == RSP_STASH_ACCEPT;
       case (rsp_type[b])
         RSP_STASH_ACCEPT:    request[b] = 1'b0;
-        RSP_STASH_DECLINE:   request[b] = memwr_ready && decline_ok;
-        RSP_SNOOP:           request[b] = !snoop_data_busy;
+        RSP_STASH_DECLINE:   request[b] = memwr_ready && shared_ok;
+        RSP_SNOOP:           request[b] = snoop_taken[b];
         RSP_ENG_RD_DATA:     request[b] = brsp_ready && !fill_busy;
         RSP_ENG_WR_DONE:     request[b] = brsp_ready && !write_done_busy;
         RSP_MISS,

@@ -17,9 +17,9 @@ module csp_snoop
   input  logic         result_fwd,
 
   input  logic         tracker_data_valid,
-  input  logic [1:0]   tracker_data_slot,
   input  logic [511:0] tracker_data,
 
+  output logic [3:0]   bank_open,
   input  logic         bank_valid,
   input  logic [1:0]   bank_slot,
   input  logic [1:0]   bank_state,
@@ -27,7 +27,9 @@ module csp_snoop
   input  logic [1:0]   bank_status,
   input  logic [511:0] bank_data,
 
+  input  logic         pass_ok,
   output logic         head_valid,
+  output logic         head_pass,
   output logic [11:0]  head_uqid,
   output logic [1:0]   head_state,
   output logic         head_fwd,
@@ -41,48 +43,45 @@ module csp_snoop
   localparam logic [1:0] KIND_BUFFER = 2'd1;
   localparam logic [1:0] KIND_WAIT = 2'd2;
 
-  logic [3:0]         slot_valid;
-  logic [11:0]        uqid_q [4];
-  logic [43:6]        addr_q [4];
-  logic [3:0]         bank_done;
-  logic [1:0]         bank_state_q [4];
-  logic [3:0]         bank_fwd_q;
-  logic [3:0]         bank_poison_q;
-  logic [3:0]         tracker_done;
-  logic [3:0]         from_buffer;
-  logic [1:0]         tracker_state_q [4];
-  logic [3:0]         tracker_fwd_q;
-  logic [3:0]         buffer_data_done;
-  logic [511:0]       data_q [4];
-  logic [1:0]         alloc_ptr;
-  logic [1:0]         head_ptr;
-  logic               waiting;
-  logic               pending;
+  logic [3:0]   slot_valid;
+  logic [11:0]  uqid_q [4];
+  logic [43:6]  addr_q [4];
+  logic [3:0]   bank_done;
+  logic [1:0]   bank_state_q [4];
+  logic [3:0]   bank_fwd_q;
+  logic [3:0]   bank_poison_q;
+  logic [3:0]   tracker_done;
+  logic [1:0]   tracker_state_q [4];
+  logic [3:0]   tracker_fwd_q;
+  logic [511:0] line_q;
+  logic         line_reserved;
+  logic         line_full;
+  logic [1:0]   alloc_ptr;
+  logic [1:0]   head_ptr;
+  logic         waiting;
+  logic         pending;
+  logic         head_moved;
 
-  logic               head_complete;
-  logic [3:0]         write_bank;
-  logic [3:0]         write_tracker;
-  logic [511:0]       data_in;
+  logic         head_ready;
+  logic         head_open;
+  logic         head_done;
+  logic         tracker_answer;
+  logic [1:0]   merge_state;
+  logic         merge_fwd;
+  logic         merge_poison;
 
   // one snoop may wait in the tracker, and its match result must be seen before the next goes
   assign issue_slot = alloc_ptr;
-  assign issue_ready = !slot_valid[alloc_ptr] && !waiting && !pending;
+  assign issue_ready = !slot_valid[alloc_ptr] && !waiting && !pending && !line_reserved;
 
-  // slot data, the tracker's line has priority and the route holds bank data back meanwhile
-  assign data_in = tracker_data_valid ? tracker_data : bank_data;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      write_tracker[s] = tracker_data_valid && tracker_data_slot == 2'(s);
-      write_bank[s] = bank_valid && bank_fwd && bank_slot == 2'(s) && !(tracker_done[s] && from_buffer[s]);
-    end
-  end
+  // tracker line
+  // The tracker's snoop data has no ready, so the single line register is reserved by a forwarding
+  // buffer answer and no later snoop is issued until that response has left.
+  assign tracker_answer = result_valid && result_kind != KIND_WAIT;
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (write_tracker[s] || write_bank[s]) begin
-        data_q[s] <= data_in;
-      end
+    if (tracker_data_valid) begin
+      line_q <= tracker_data;
     end
   end
 
@@ -92,39 +91,44 @@ module csp_snoop
       slot_valid <= '0;
       bank_done <= '0;
       tracker_done <= '0;
-      buffer_data_done <= '0;
+      line_reserved <= 1'b0;
+      line_full <= 1'b0;
       alloc_ptr <= '0;
       head_ptr <= '0;
       waiting <= 1'b0;
       pending <= 1'b0;
+      head_moved <= 1'b0;
     end else begin
       pending <= issue_valid;
+      head_moved <= head_done;
       if (issue_valid) begin
         slot_valid[alloc_ptr] <= 1'b1;
         alloc_ptr <= alloc_ptr + 2'd1;
       end
       if (result_valid) begin
-        if (result_kind == KIND_WAIT) begin
-          waiting <= 1'b1;
-        end else begin
-          waiting <= 1'b0;
-          tracker_done[result_slot] <= 1'b1;
-        end
+        waiting <= result_kind == KIND_WAIT;
       end
-      if (bank_valid) begin
+      if (tracker_answer) begin
+        tracker_done[result_slot] <= 1'b1;
+      end
+      if (tracker_answer && result_kind == KIND_BUFFER && result_fwd) begin
+        line_reserved <= 1'b1;
+      end
+      if (tracker_data_valid) begin
+        line_full <= 1'b1;
+      end
+      if (bank_valid && !head_pass) begin
         bank_done[bank_slot] <= 1'b1;
       end
-      for (int s = 0; s < 4; s++) begin
-        if (write_tracker[s]) begin
-          buffer_data_done[s] <= 1'b1;
-        end
-      end
-      if (head_take) begin
+      if (head_done) begin
         slot_valid[head_ptr] <= 1'b0;
         bank_done[head_ptr] <= 1'b0;
         tracker_done[head_ptr] <= 1'b0;
-        buffer_data_done[head_ptr] <= 1'b0;
         head_ptr <= head_ptr + 2'd1;
+        if (tracker_fwd_q[head_ptr]) begin
+          line_reserved <= 1'b0;
+          line_full <= 1'b0;
+        end
       end
     end
   end
@@ -134,10 +138,9 @@ module csp_snoop
       uqid_q[alloc_ptr] <= issue_uqid;
       addr_q[alloc_ptr] <= issue_addr;
     end
-    if (result_valid && result_kind != KIND_WAIT) begin
-      from_buffer[result_slot] <= result_kind == KIND_BUFFER;
-      tracker_state_q[result_slot] <= result_state;
-      tracker_fwd_q[result_slot] <= result_fwd;
+    if (tracker_answer) begin
+      tracker_state_q[result_slot] <= result_kind == KIND_BUFFER ? result_state : ST_I;
+      tracker_fwd_q[result_slot] <= result_kind == KIND_BUFFER && result_fwd;
     end
     if (bank_valid) begin
       bank_state_q[bank_slot] <= bank_state;
@@ -146,15 +149,46 @@ module csp_snoop
     end
   end
 
+  // bank answers
+  // An answer without data is stored at once. A forwarded line is dropped when the tracker
+  // forwards its own, and otherwise stays in the bank's response register until the head can
+  // pass it straight to the host. The in-flight check arrives a cycle after the address, so a new
+  // head waits one cycle for its own.
+  assign head_ready = slot_valid[head_ptr] && tracker_done[head_ptr] && !head_inflight && !head_moved
+                   && (!tracker_fwd_q[head_ptr] || line_full);
+  assign head_open = head_ready && !bank_done[head_ptr] && pass_ok;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      bank_open[s] = (tracker_done[s] && tracker_fwd_q[s]) || (head_open && head_ptr == 2'(s));
+    end
+  end
+
+  assign head_pass = head_open && bank_valid && bank_slot == head_ptr;
+
   // merged answer, in order of arrival
-  assign head_complete = slot_valid[head_ptr] && bank_done[head_ptr] && tracker_done[head_ptr]
-                      && (!from_buffer[head_ptr] || !tracker_fwd_q[head_ptr] || buffer_data_done[head_ptr]);
-  assign head_valid = head_complete && !head_inflight;
+  always_comb begin
+    if (head_pass) begin
+      merge_state = bank_state;
+      merge_fwd = bank_fwd;
+      merge_poison = bank_fwd && bank_status == ENG_UNCORRECTABLE;
+    end else begin
+      merge_state = bank_state_q[head_ptr];
+      merge_fwd = bank_fwd_q[head_ptr];
+      merge_poison = bank_poison_q[head_ptr];
+    end
+    if (tracker_state_q[head_ptr] > merge_state) begin
+      merge_state = tracker_state_q[head_ptr];
+    end
+  end
+
+  assign head_valid = head_ready && bank_done[head_ptr];
+  assign head_done = head_take || head_pass;
   assign head_addr = addr_q[head_ptr];
   assign head_uqid = uqid_q[head_ptr];
-  assign head_state = from_buffer[head_ptr] ? tracker_state_q[head_ptr] : bank_state_q[head_ptr];
-  assign head_fwd = from_buffer[head_ptr] ? tracker_fwd_q[head_ptr] : bank_fwd_q[head_ptr];
-  assign head_poison = !from_buffer[head_ptr] && bank_poison_q[head_ptr];
-  assign head_data = data_q[head_ptr];
+  assign head_state = merge_state;
+  assign head_fwd = merge_fwd || tracker_fwd_q[head_ptr];
+  assign head_poison = merge_poison && !tracker_fwd_q[head_ptr];
+  assign head_data = tracker_fwd_q[head_ptr] ? line_q : bank_data;
 
 endmodule

@@ -163,7 +163,6 @@ module csp_top
   logic [1:0]   snp_res_state;
   logic         snp_res_fwd;
   logic         snp_data_valid;
-  logic [1:0]   snp_data_slot;
   logic [511:0] snp_data;
   logic         brsp_valid;
   logic         brsp_ready;
@@ -193,6 +192,8 @@ module csp_top
   logic         eng_wr_done_valid;
   logic [7:0]   eng_wr_done_tag;
   logic [5:0]   live_count;
+  logic         tracker_protocol_error;
+  logic [1:0]   unused_snoop_data_slot;
 
   // shared response bus
   logic         shared_valid;
@@ -215,7 +216,7 @@ module csp_top
   logic [511:0] flit_data;
   logic         req_freed;
   logic         data_freed;
-  logic         protocol_error;
+  logic         link_protocol_error;
   logic [3:0]   ingress_valid;
   logic [2:0]   ingress_op;
   logic [6:0]   ingress_set;
@@ -236,7 +237,10 @@ module csp_top
   logic [3:0]   install_grant;
   logic [3:0]   accept_valid;
   logic [3:0]   accept_grant;
-  logic         decline_ok;
+  logic         shared_ok;
+  logic         pass_ok;
+  logic [3:0]   snoop_open;
+  logic         snoop_head_pass;
   logic         memwr_ready;
   logic         memwr_line_valid;
   logic         memwr_line_decline;
@@ -427,7 +431,7 @@ module csp_top
     .snp_res_state     (snp_res_state),
     .snp_res_fwd       (snp_res_fwd),
     .snp_data_valid    (snp_data_valid),
-    .snp_data_slot     (snp_data_slot),
+    .snp_data_slot     (unused_snoop_data_slot),
     .snp_data          (snp_data),
     .brsp_valid        (brsp_valid),
     .brsp_type         (shared_type),
@@ -461,7 +465,8 @@ module csp_top
     .memwr_done_id     (memwr_done_id),
     .eng_wr_done_valid (eng_wr_done_valid),
     .eng_wr_done_tag   (eng_wr_done_tag),
-    .live_count        (live_count)
+    .live_count        (live_count),
+    .proto_err         (tracker_protocol_error)
   );
 
   // own scan chains stay open until insertion
@@ -502,7 +507,7 @@ module csp_top
     .go_valid       (go_valid),
     .go_state       (go_state),
     .go_cqid        (go_cqid),
-    .protocol_error (protocol_error)
+    .protocol_error (link_protocol_error)
   );
 
   csp_ingress u_ingress (
@@ -701,8 +706,8 @@ module csp_top
     .accept_grant    (accept_grant),
     .brsp_ready      (brsp_ready),
     .memwr_ready     (memwr_ready),
-    .decline_ok      (decline_ok),
-    .snoop_data_busy (snp_data_valid),
+    .shared_ok       (shared_ok),
+    .snoop_open      (snoop_open),
     .fill_busy       (eng_fill_valid),
     .write_done_busy (eng_wr_done_valid),
     .install_taken   (ins_ready),
@@ -742,15 +747,17 @@ module csp_top
     .result_state       (snp_res_state),
     .result_fwd         (snp_res_fwd),
     .tracker_data_valid (snp_data_valid),
-    .tracker_data_slot  (snp_data_slot),
     .tracker_data       (snp_data),
+    .bank_open          (snoop_open),
     .bank_valid         (snoop_bank_valid),
     .bank_slot          (shared_id[1:0]),
     .bank_state         (shared_state),
     .bank_fwd           (shared_fwd),
     .bank_status        (shared_status),
     .bank_data          (shared_data),
+    .pass_ok            (pass_ok),
     .head_valid         (snoop_head_valid),
+    .head_pass          (snoop_head_pass),
     .head_uqid          (snoop_head_uqid),
     .head_state         (snoop_head_state),
     .head_fwd           (snoop_head_fwd),
@@ -784,10 +791,12 @@ module csp_top
     .accept_valid    (accept_valid),
     .accept_uqid     (bank_rsp_id),
     .accept_grant    (accept_grant),
-    .decline_ok      (decline_ok),
+    .shared_ok       (shared_ok),
+    .pass_ok         (pass_ok),
     .decline_valid   (decline_valid),
     .decline_uqid    (shared_id),
     .snoop_valid     (snoop_head_valid),
+    .snoop_pass      (snoop_head_pass),
     .snoop_uqid      (snoop_head_uqid),
     .snoop_state     (snoop_head_state),
     .snoop_fwd       (snoop_head_fwd),
@@ -910,7 +919,7 @@ module csp_top
     .err_uncorr     (bank_err_uncorr),
     .err_parity     (bank_err_parity),
     .write_error    (write_error),
-    .protocol_error (protocol_error),
+    .protocol_error (link_protocol_error || tracker_protocol_error),
     .live_count     (live_count),
     .sweep_done     (sweep_done),
     .inject_mode    (inject_mode)
