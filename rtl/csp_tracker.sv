@@ -1,7 +1,7 @@
 module csp_tracker
   import csp_pkg::*;
 #(
-  parameter int TRK_ENTRIES = 32
+  parameter int TRK_ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -78,14 +78,17 @@ module csp_tracker
   output logic         eng_wr_done_valid,
   output logic [7:0]   eng_wr_done_tag,
 
-  output logic [5:0]   live_count
+  output logic [5:0]   live_count,
+  output logic         proto_err
 );
 
   localparam int N = TRK_ENTRIES;
 
   logic [N-1:0][43:6] entry_addr;
   logic [N-1:0][7:0]  entry_tag;
-  logic [N-1:0][1:0]  entry_state;
+  logic [N-1:0][1:0]  install_attr;
+  logic [N-1:0]       no_install;
+  logic [N-1:0]       memory_write;
   logic [N-1:0]       live;
   logic [N-1:0]       need_upgrade;
   logic [N-1:0]       write_origin;
@@ -101,6 +104,8 @@ module csp_tracker
   logic [N-1:0]       state_e;
   logic [N-1:0]       state_m;
 
+  logic [N-1:0]       eng_offered;
+  logic [N-1:0]       pf_offered;
   logic [N-1:0]       alloc_eng;
   logic [N-1:0]       alloc_pf;
   logic [N-1:0]       brsp_event;
@@ -121,26 +126,53 @@ module csp_tracker
   assign scan_out = '0;
   assign unused_inputs = ^{scan_en, scan_mode, scan_in, brsp_state};
 
+  // Bank responses, fills and memory write responses are registered before use, and the engine fill
+  // register carries the fill's data, so no lookup by their entry id starts from a pin.
+  logic       brsp_in_valid;
+  logic [3:0] brsp_in_type;
+  logic [4:0] brsp_in_id;
+  logic       fill_in_valid;
+  logic [4:0] fill_in_cqid;
+  logic       memwr_in_valid;
+  logic [4:0] memwr_in_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      brsp_in_valid <= 1'b0;
+      fill_in_valid <= 1'b0;
+      memwr_in_valid <= 1'b0;
+    end else begin
+      brsp_in_valid <= brsp_valid && brsp_ready;
+      fill_in_valid <= fill_valid;
+      memwr_in_valid <= memwr_done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    brsp_in_type <= brsp_type;
+    brsp_in_id <= brsp_id;
+    fill_in_cqid <= fill_cqid;
+    memwr_in_id <= memwr_done_id;
+  end
+
   // event decode
   logic eng_take;
   logic pf_take;
-  logic brsp_take;
 
   assign eng_take = eng_alloc_valid && eng_alloc_avail;
   assign pf_take = pf_alloc_valid && pf_alloc_avail;
-  assign brsp_take = brsp_valid && brsp_ready;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      alloc_eng[i] = eng_take && (eng_alloc_id == 5'(i));
-      alloc_pf[i] = pf_take && (pf_alloc_id == 5'(i));
-      brsp_event[i] = brsp_take && (brsp_id == 5'(i));
+      alloc_eng[i] = eng_take && eng_offered[i];
+      alloc_pf[i] = pf_take && pf_offered[i];
+      brsp_event[i] = brsp_in_valid && (brsp_in_id == 5'(i));
       go_event[i] = go_valid && (go_cqid == 5'(i));
-      fill_event[i] = fill_valid && (fill_cqid == 5'(i));
-      memwr_event[i] = memwr_done_valid && (memwr_done_id == 5'(i));
-      state_s[i] = entry_state[i] == ST_S;
-      state_e[i] = entry_state[i] == ST_E;
-      state_m[i] = entry_state[i] == ST_M;
+      fill_event[i] = fill_in_valid && (fill_in_cqid == 5'(i));
+      memwr_event[i] = memwr_in_valid && (memwr_in_id == 5'(i));
+      state_s[i] = !no_install[i] && !install_attr[i][1];
+      state_e[i] = !no_install[i] && install_attr[i] == 2'b10;
+      state_m[i] = !no_install[i] && install_attr[i] == 2'b11;
     end
   end
 
@@ -150,12 +182,12 @@ module csp_tracker
       .clk             (clk),
       .rst_n           (rst_n),
       .alloc           (alloc_eng[i] || alloc_pf[i]),
-      .alloc_addr      (alloc_eng[i] ? eng_alloc_addr : pf_alloc_addr),
+      .alloc_addr      (eng_offered[i] ? eng_alloc_addr : pf_alloc_addr),
       .alloc_write     (alloc_eng[i] && eng_alloc_write),
       .alloc_prefetch  (!alloc_eng[i]),
       .alloc_tag       (eng_alloc_tag),
       .brsp            (brsp_event[i]),
-      .brsp_type       (brsp_type),
+      .brsp_type       (brsp_in_type),
       .upgrade_taken   (upgrade_taken[i]),
       .go              (go_event[i]),
       .go_state        (go_state),
@@ -179,13 +211,17 @@ module csp_tracker
       .have_data       (have_data[i]),
       .ready           (ready[i]),
       .wait_class      (wait_class[i]),
-      .install_state   (entry_state[i]),
+      .memory_write    (memory_write[i]),
+      .install_attr    (install_attr[i]),
+      .no_install      (no_install[i]),
       .want_install    (want_install[i]),
       .report_wr       (report_wr[i])
     );
   end
 
   // allocation offers
+  // Offers are picked among free entries other than the two on offer, so a take only steers the id registers.
+  // The engine gets the last free entry, and takes it over from the prefetch offer if it has to.
   logic [N-1:0] offer_free;
   logic [N-1:0] offer_free_reversed;
   logic [N-1:0] unused_low_grant;
@@ -194,9 +230,20 @@ module csp_tracker
   logic [4:0]   offer_high_reversed;
   logic [4:0]   offer_high;
   logic         offer_any;
-  logic         offer_any_reversed;
+  logic         unused_offer_any_reversed;
+  logic         offer_two;
+  logic         eng_refill;
+  logic         pf_refill;
+  logic         takeover;
 
-  assign offer_free = ~live & ~alloc_eng & ~alloc_pf;
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      eng_offered[i] = eng_alloc_avail && (eng_alloc_id == 5'(i));
+      pf_offered[i] = pf_alloc_avail && (pf_alloc_id == 5'(i));
+    end
+  end
+
+  assign offer_free = ~live & ~eng_offered & ~pf_offered;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -219,24 +266,38 @@ module csp_tracker
     .request (offer_free_reversed),
     .grant   (unused_high_grant),
     .index   (offer_high_reversed),
-    .any     (offer_any_reversed)
+    .any     (unused_offer_any_reversed)
   );
 
   assign offer_high = 5'(N - 1) - offer_high_reversed;
+  assign offer_two = offer_high != offer_low;
+  assign eng_refill = eng_take || !eng_alloc_avail;
+  assign pf_refill = pf_take || !pf_alloc_avail;
+  assign takeover = eng_refill && !offer_any && pf_alloc_avail && !pf_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eng_alloc_avail <= 1'b0;
       pf_alloc_avail <= 1'b0;
     end else begin
-      eng_alloc_avail <= offer_any;
-      pf_alloc_avail <= offer_any_reversed && (offer_high != offer_low);
+      if (eng_refill) begin
+        eng_alloc_avail <= offer_any || takeover;
+      end
+      if (takeover) begin
+        pf_alloc_avail <= 1'b0;
+      end else if (pf_refill) begin
+        pf_alloc_avail <= offer_any && (offer_two || !eng_refill);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    eng_alloc_id <= offer_low;
-    pf_alloc_id <= offer_high;
+    if (eng_refill) begin
+      eng_alloc_id <= offer_any ? offer_low : pf_alloc_id;
+    end
+    if (pf_refill) begin
+      pf_alloc_id <= offer_high;
+    end
   end
 
   // engine request match, counting this cycle's allocations
@@ -352,8 +413,23 @@ module csp_tracker
   logic         hold_capture;
   logic         hold_write;
 
-  assign hold_capture = brsp_take && (brsp_type == RSP_MISS) && (|(brsp_event & write_origin));
-  assign hold_write = hold_valid && !fill_valid;
+  // The port closes in the cycle after a write miss, before the registered response is decoded, and the
+  // data register stops loading once the capture is known.
+  logic [31:0]  write_waits;
+  logic         write_miss;
+  logic         hold_open;
+
+  always_comb begin
+    write_waits = '0;
+    for (int i = 0; i < N; i++) begin
+      write_waits[i] = write_origin[i];
+    end
+  end
+
+  assign write_miss = brsp_valid && brsp_ready && (brsp_type == RSP_MISS) && write_waits[brsp_id];
+  assign hold_capture = brsp_in_valid && (brsp_in_type == RSP_MISS) && (|(brsp_event & write_origin));
+  assign hold_open = !hold_valid && !hold_capture;
+  assign hold_write = hold_valid && !fill_in_valid;
   assign hold_event = {N{hold_write}} & (N'(1) << hold_id);
 
   always_ff @(posedge clk) begin
@@ -362,47 +438,43 @@ module csp_tracker
       brsp_ready <= 1'b0;
     end else begin
       hold_valid <= hold_capture || (hold_valid && !hold_write);
-      brsp_ready <= !(hold_capture || (hold_valid && !hold_write));
+      brsp_ready <= !(write_miss || hold_capture || (hold_valid && !hold_write));
     end
   end
 
   always_ff @(posedge clk) begin
     if (hold_capture) begin
-      hold_id <= brsp_id;
+      hold_id <= brsp_in_id;
+    end
+    if (hold_open) begin
       hold_data <= brsp_data;
     end
   end
 
-  // fills: engine read data and the direct install load
-  logic         fill_to_engine;
-  logic         fill_go_now;
+  // fills: engine read data, then the direct install load a cycle later
+  logic [31:0]  engine_waits;
+  logic [N-1:0] fill_arrival;
+  logic [7:0]   fill_tag;
   logic [N-1:0] fill_install_ok;
   logic         fill_load;
-  logic [7:0]   fill_tag;
-
-  assign fill_go_now = go_valid && (go_cqid == fill_cqid) && (go_state != ST_I);
-  assign fill_install_ok = pending & ~write_origin & ~have_data & ((have_go & ~state_i_vector()) | {N{fill_go_now}});
-  assign fill_load = |(fill_event & fill_install_ok);
-  assign fill_to_engine = |(fill_event & read_origin & pending & ~have_data);
-
-  function automatic logic [N-1:0] state_i_vector();
-    for (int i = 0; i < N; i++) begin
-      state_i_vector[i] = entry_state[i] == ST_I;
-    end
-  endfunction
 
   always_comb begin
+    engine_waits = '0;
     fill_tag = '0;
     for (int i = 0; i < N; i++) begin
-      fill_tag = fill_tag | ({8{fill_event[i]}} & entry_tag[i]);
+      engine_waits[i] = read_origin[i] && pending[i] && !have_data[i];
+      fill_arrival[i] = fill_cqid == 5'(i);
+      fill_tag = fill_tag | ({8{fill_arrival[i]}} & entry_tag[i]);
     end
   end
+  assign fill_install_ok = pending & ~write_origin & ~have_data & have_go & ~no_install;
+  assign fill_load = |(fill_event & fill_install_ok);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eng_fill_valid <= 1'b0;
     end else begin
-      eng_fill_valid <= fill_to_engine;
+      eng_fill_valid <= fill_valid && engine_waits[fill_cqid];
     end
   end
 
@@ -424,19 +496,19 @@ module csp_tracker
     .clk          (clk),
     .rst_n        (rst_n),
     .entry_addr   (entry_addr),
-    .entry_state  (entry_state),
+    .install_attr (install_attr),
     .write_origin (write_origin),
     .want_install (want_install),
-    .waited       (waited),
+    .blocked      (waited | snoop_effect),
     .fill_load    (fill_load),
-    .fill_id      (fill_cqid),
-    .fill_data    (fill_data),
+    .fill_id      (fill_in_cqid),
+    .fill_data    (eng_fill_data),
     .read_request (install_read_request),
     .read_row     (install_read_row),
     .read_granted (install_read_granted),
     .read_data    (buffer_rdata),
     .snp_valid    (snp_valid),
-    .snp_addr     (snp_addr),
+    .snp_bank     (snp_addr[7:6]),
     .ins_valid    (ins_valid),
     .ins_bank     (ins_bank),
     .ins_id       (ins_id),
@@ -469,17 +541,17 @@ module csp_tracker
     .any     (unused_forward_any)
   );
 
-  assign forward_read = forward_valid && !fill_valid && !hold_valid;
+  assign forward_read = forward_valid && !fill_in_valid && !hold_valid;
   assign forward_taken = forward_read;
-  assign install_read_granted = !fill_valid && !hold_valid && !forward_valid;
+  assign install_read_granted = !fill_in_valid && !hold_valid && !forward_valid;
 
-  assign buffer_ce = fill_valid || hold_valid || forward_valid || install_read_request;
-  assign buffer_we = fill_valid || hold_valid;
-  assign buffer_wdata = fill_valid ? fill_data : hold_data;
+  assign buffer_ce = fill_in_valid || hold_valid || forward_valid || install_read_request;
+  assign buffer_we = fill_in_valid || hold_valid;
+  assign buffer_wdata = fill_in_valid ? eng_fill_data : hold_data;
 
   always_comb begin
-    if (fill_valid) begin
-      buffer_addr = {fill_cqid, 1'b1};
+    if (fill_in_valid) begin
+      buffer_addr = {fill_in_cqid, 1'b1};
     end else if (hold_valid) begin
       buffer_addr = {hold_id, 1'b0};
     end else if (forward_valid) begin
@@ -550,6 +622,31 @@ module csp_tracker
   always_ff @(posedge clk) begin
     if (report_any) begin
       eng_wr_done_tag <= report_tag;
+    end
+  end
+
+  // host and memory events that no entry expects
+  logic [31:0] go_expected;
+  logic go_unexpected;
+  logic fill_unexpected;
+  logic memwr_unexpected;
+
+  assign go_unexpected = go_valid && !go_expected[go_cqid];
+  always_comb begin
+    go_expected = '0;
+    for (int i = 0; i < N; i++) begin
+      go_expected[i] = pending[i] && !have_go[i];
+    end
+  end
+
+  assign fill_unexpected = fill_in_valid && !(|(fill_event & pending & ~write_origin & ~have_data));
+  assign memwr_unexpected = memwr_in_valid && !(|(memwr_event & memory_write));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      proto_err <= 1'b0;
+    end else begin
+      proto_err <= go_unexpected || fill_unexpected || memwr_unexpected;
     end
   end
 

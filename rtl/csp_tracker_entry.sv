@@ -36,7 +36,9 @@ module csp_tracker_entry
   output logic        have_data,
   output logic        ready,
   output logic        wait_class,
-  output logic [1:0]  install_state,
+  output logic        memory_write,
+  output logic [1:0]  install_attr,
+  output logic        no_install,
   output logic        want_install,
   output logic        report_wr
 );
@@ -55,10 +57,12 @@ module csp_tracker_entry
   logic       reported;
   logic       lookup_done;
   logic       install_result;
+  logic       owned;
   logic       drained;
 
   assign lookup_done = (brsp_type == RSP_PREFETCH_HIT) || (brsp_type == RSP_ENG_RD_DATA) || (brsp_type == RSP_ENG_WR_DONE);
   assign install_result = (brsp_type == RSP_INSTALL_DONE) || (brsp_type == RSP_INSTALL_DROPPED) || (brsp_type == RSP_INSTALL_REFUSED);
+  assign owned = install_attr[1] == install_attr[0];
   assign drained = (!write_origin || reported) && !read_pending && !waited;
 
   // lifecycle
@@ -83,14 +87,14 @@ module csp_tracker_entry
         end
       end
       PENDING: begin
-        if (ready && install_state == ST_I) begin
+        if (ready && no_install) begin
           state_next = DONE;
         end else if (ready && install_granted) begin
           state_next = INSTALL;
         end
       end
       INSTALL: begin
-        if (brsp && brsp_type == RSP_INSTALL_REFUSED && install_state == ST_M) begin
+        if (brsp && brsp_type == RSP_INSTALL_REFUSED && owned) begin
           state_next = MEMWR;
         end else if (brsp && install_result) begin
           state_next = DONE;
@@ -146,18 +150,21 @@ module csp_tracker_entry
     end
   end
 
-  // install state: an engine write dirties the line, so any granted ownership installs as M
+  // install attribute: 01 S clean, 10 E clean, 11 M owned, 00 S owned
+  // An engine write dirties the line, so any granted ownership installs as M. A data snoop leaves an owned
+  // line owned, because the bank drops a clean install when the line is present and the write would be lost.
   always_ff @(posedge clk) begin
     if (state == PENDING && go && !have_go) begin
-      if (write_origin && go_state != ST_I) begin
-        install_state <= ST_M;
+      no_install <= go_state == ST_I;
+      if (write_origin) begin
+        install_attr <= 2'b11;
       end else begin
-        install_state <= go_state;
+        install_attr <= go_state;
       end
     end else if (snoop_effect && snoop_op == H2D_SNP_INV) begin
-      install_state <= ST_I;
-    end else if (snoop_effect && snoop_op == H2D_SNP_DATA && install_state != ST_I) begin
-      install_state <= ST_S;
+      no_install <= 1'b1;
+    end else if (snoop_effect && snoop_op == H2D_SNP_DATA) begin
+      install_attr <= {1'b0, install_attr[1] ^ install_attr[0]};
     end
   end
 
@@ -176,8 +183,9 @@ module csp_tracker_entry
   assign read_origin = !write_origin && !prefetch_origin;
   assign pending = state == PENDING;
   assign ready = pending && have_go && have_data;
-  assign wait_class = (pending && have_go && !have_data) || state == MEMWR;
-  assign want_install = ready && install_state != ST_I;
+  assign memory_write = state == MEMWR;
+  assign wait_class = (pending && have_go && !have_data) || memory_write;
+  assign want_install = ready && !no_install;
   assign report_wr = state == DONE && write_origin && !reported;
 
 endmodule

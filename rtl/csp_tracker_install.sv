@@ -5,10 +5,10 @@ module csp_tracker_install #(
   input  logic                     rst_n,
 
   input  logic [ENTRIES-1:0][43:6] entry_addr,
-  input  logic [ENTRIES-1:0][1:0]  entry_state,
+  input  logic [ENTRIES-1:0][1:0]  install_attr,
   input  logic [ENTRIES-1:0]       write_origin,
   input  logic [ENTRIES-1:0]       want_install,
-  input  logic [ENTRIES-1:0]       waited,
+  input  logic [ENTRIES-1:0]       blocked,
 
   input  logic                     fill_load,
   input  logic [4:0]               fill_id,
@@ -20,7 +20,7 @@ module csp_tracker_install #(
   input  logic [511:0]             read_data,
 
   input  logic                     snp_valid,
-  input  logic [43:6]              snp_addr,
+  input  logic [1:0]               snp_bank,
 
   output logic                     ins_valid,
   output logic [1:0]               ins_bank,
@@ -44,11 +44,19 @@ module csp_tracker_install #(
   logic                     vacant;
   logic                     take_fill;
   logic [ENTRIES-1:0]       candidates;
+  logic [ENTRIES-1:0]       candidates_above;
   logic [ENTRIES-1:0]       reserve_pick;
+  logic [ENTRIES-1:0]       reserve_pick_above;
+  logic [ENTRIES-1:0]       reserve_pick_any;
   logic [4:0]               reserve_id;
+  logic [4:0]               reserve_id_above;
+  logic [4:0]               reserve_id_any;
   logic                     reserve_any;
+  logic                     reserve_above;
+  logic [4:0]               last_reserved;
   logic                     reserve;
   logic [4:0]               next_id;
+  logic [1:0]               held_bank;
   logic [4:0]               read_id;
   logic                     read_arrives;
   logic                     eligible;
@@ -68,29 +76,52 @@ module csp_tracker_install #(
 
   // a fill goes straight in, otherwise a completed entry is read back from the buffer
   assign take_fill = vacant && fill_load;
-  assign candidates = want_install & ~waited & ~held;
+  assign candidates = want_install & ~blocked & ~held;
+
+  // read-back in round robin, so a high entry is not starved under load
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      candidates_above[i] = candidates[i] && (5'(i) > last_reserved);
+    end
+  end
+
+  csp_tracker_first #(
+    .WIDTH (ENTRIES)
+  ) u_reserve_above (
+    .request (candidates_above),
+    .grant   (reserve_pick_above),
+    .index   (reserve_id_above),
+    .any     (reserve_above)
+  );
 
   csp_tracker_first #(
     .WIDTH (ENTRIES)
   ) u_reserve (
     .request (candidates),
-    .grant   (reserve_pick),
-    .index   (reserve_id),
+    .grant   (reserve_pick_any),
+    .index   (reserve_id_any),
     .any     (reserve_any)
   );
 
-  assign reserve = vacant && !take_fill && reserve_any;
+  assign reserve_pick = reserve_above ? reserve_pick_above : reserve_pick_any;
+  assign reserve_id = reserve_above ? reserve_id_above : reserve_id_any;
+
+  // A read-back waits for a cycle without a grant, which keeps ins_ready off the buffer address. An install
+  // is offered only once its data is loaded, so a grant never meets a read in flight.
+  assign reserve = (!occupied || drop) && !fill_load && reserve_any;
   assign next_id = take_fill ? fill_id : reserve_id;
 
   // read-back request
   assign read_id = reserve ? reserve_id : ins_id;
-  assign read_request = reserve || (occupied && !loaded && !read_sent && !drop && !grant);
+  assign read_request = reserve || (occupied && !loaded && !read_sent && !drop);
   assign read_row = {read_id, !(|(write_origin & (reserve ? reserve_pick : held)))};
-  assign read_arrives = read_sent && occupied && !grant && !drop;
+  assign read_arrives = read_sent && occupied && !drop;
 
-  // a snoop on the held line may change its install, so the request drops for a cycle
-  assign touched = snp_valid && (snp_addr == line);
-  assign eligible = |(held & want_install & ~waited);
+  // A snoop to the held line's bank may change the install, so the request drops for a cycle and stays
+  // down while the snoop's effect is pending (blocked). Comparing the bank alone keeps the pins off a long compare.
+  assign held_bank = entry_addr[ins_id][7:6];
+  assign touched = snp_valid && (snp_bank == held_bank);
+  assign eligible = |(held & want_install & ~blocked);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,10 +147,22 @@ module csp_tracker_install #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_reserved <= '0;
+    end else if (reserve) begin
+      last_reserved <= reserve_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (take_fill || reserve) begin
       ins_id <= next_id;
-      line <= entry_addr[next_id];
     end
+  end
+
+  // the line follows the held id a cycle later, before the install can be offered
+  always_ff @(posedge clk) begin
+    line <= entry_addr[ins_id];
   end
 
   always_ff @(posedge clk) begin
@@ -131,7 +174,7 @@ module csp_tracker_install #(
   end
 
   always_ff @(posedge clk) begin
-    ins_attr <= entry_state[ins_id];
+    ins_attr <= install_attr[ins_id];
   end
 
   assign ins_bank = line[7:6];

@@ -34,7 +34,6 @@ module csp_tracker_snoop
   input  logic               forward_taken
 );
 
-  localparam logic [1:0] KIND_BANK = 2'd0;
   localparam logic [1:0] KIND_BUFFER = 2'd1;
   localparam logic [1:0] KIND_WAIT = 2'd2;
 
@@ -54,59 +53,81 @@ module csp_tracker_snoop
   logic [1:0]                    read_head;
   logic [1:0]                    read_tail;
 
+  logic                          push_wait;
+  logic                          push_forward;
+  logic [ENTRIES-1:0]            queue_waited;
+  logic [ENTRIES-1:0]            queue_reads;
+  logic [ENTRIES-1:0]            hold_back;
+  logic [ENTRIES-1:0]            answer_ready;
+  logic [ENTRIES-1:0]            answer_m_flag;
+  logic [ENTRIES-1:0]            answer_e_flag;
+  logic [ENTRIES-1:0]            answer_s_flag;
   logic                          must_wait;
-  logic                          answer_now;
+  logic                          now_any;
+  logic                          now_m;
+  logic                          now_e;
+  logic                          now_s;
   logic                          resolve;
-  logic                          answer;
-  logic [ENTRIES-1:0]            answer_entries;
-  logic [1:0]                    answer_slot;
-  logic                          answer_m;
-  logic                          answer_e;
-  logic                          answer_s;
-  logic [1:0]                    answer_state;
-  logic                          answer_buffer;
-  logic                          forward_push;
+  logic [ENTRIES-1:0]            resolve_entries;
+  logic                          resolve_any;
+  logic                          resolve_m;
+  logic                          resolve_e;
+  logic                          resolve_s;
+  logic                          state_m_now;
+  logic                          state_e_now;
+  logic                          state_s_now;
 
-  // entries that older waiting snoops are ordered on
+  logic [ENTRIES-1:0]            answer_entries;
+  logic [ENTRIES-1:0]            forward_entries_next;
+  logic [ENTRIES-1:0]            wait_entries_next;
+  logic [2:0]                    answer_op;
+
+  // The match leaves the snoop in one cycle, so its effects, queue pushes and forwards are registered and
+  // act in the next cycle. Until then the entries involved count as waited on.
+  assign push_wait = snp_res_valid && snp_res_kind == KIND_WAIT;
+  assign push_forward = snp_res_valid && snp_res_fwd;
+  assign effect = {ENTRIES{snp_res_valid && snp_res_kind == KIND_BUFFER}} & answer_entries;
+  assign effect_op = answer_op;
+
+  // entries that older snoops are ordered on
   always_comb begin
-    waited = '0;
-    read_pending = '0;
+    queue_waited = '0;
+    queue_reads = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      waited = waited | ({ENTRIES{wait_valid[k]}} & wait_entries[k]);
-      read_pending = read_pending | ({ENTRIES{read_valid[k]}} & read_entries[k]);
+      queue_waited = queue_waited | ({ENTRIES{wait_valid[k]}} & wait_entries[k]);
+      queue_reads = queue_reads | ({ENTRIES{read_valid[k]}} & read_entries[k]);
     end
   end
+
+  assign waited = queue_waited | ({ENTRIES{push_wait}} & wait_entries_next);
+  assign read_pending = queue_reads | ({ENTRIES{push_forward}} & forward_entries_next);
+
+  // per-entry classes, ready before the address arrives
+  assign hold_back = wait_class | waited | effect;
+  assign answer_ready = ready & ~waited;
+  assign answer_m_flag = answer_ready & state_m;
+  assign answer_e_flag = answer_ready & state_e;
+  assign answer_s_flag = answer_ready & state_s;
 
   // classify the new snoop
-  assign must_wait = |(hit & (wait_class | waited));
-  assign answer_now = snp_valid && !must_wait;
+  assign must_wait = |(hit & hold_back);
+  assign now_any = |(hit & answer_ready);
+  assign now_m = |(hit & answer_m_flag);
+  assign now_e = |(hit & answer_e_flag);
+  assign now_s = |(hit & answer_s_flag);
 
-  // release the oldest waiting snoop once none of its entries waits for data or memory
-  assign resolve = !snp_valid && wait_valid[wait_head] && !(|(wait_entries[wait_head] & wait_class));
-
-  assign answer = answer_now || resolve;
-  assign answer_entries = ({ENTRIES{snp_valid}} & hit & ready & ~waited) | ({ENTRIES{resolve}} & wait_entries[wait_head] & ready);
-  assign answer_slot = snp_valid ? snp_slot : wait_slot[wait_head];
-  assign effect_op = snp_valid ? snp_op : wait_op[wait_head];
-  assign effect = {ENTRIES{answer}} & answer_entries;
+  // release the oldest waiting snoop once none of its entries waits for data, memory or an earlier effect
+  assign resolve = !snp_valid && wait_valid[wait_head] && !(|(wait_entries[wait_head] & (wait_class | effect)));
+  assign resolve_entries = {ENTRIES{resolve}} & wait_entries[wait_head] & ready;
+  assign resolve_any = |resolve_entries;
+  assign resolve_m = |(resolve_entries & state_m);
+  assign resolve_e = |(resolve_entries & state_e);
+  assign resolve_s = |(resolve_entries & state_s);
 
   // state before the snoop
-  assign answer_m = |(answer_entries & state_m);
-  assign answer_e = |(answer_entries & state_e);
-  assign answer_s = |(answer_entries & state_s);
-  assign answer_buffer = |answer_entries;
-
-  always_comb begin
-    if (answer_m) begin
-      answer_state = ST_M;
-    end else if (answer_e) begin
-      answer_state = ST_E;
-    end else if (answer_s) begin
-      answer_state = ST_S;
-    end else begin
-      answer_state = ST_I;
-    end
-  end
+  assign state_m_now = snp_valid ? now_m : resolve_m;
+  assign state_e_now = snp_valid ? now_e : resolve_e;
+  assign state_s_now = snp_valid ? now_s : resolve_s;
 
   // result register
   always_ff @(posedge clk) begin
@@ -118,16 +139,20 @@ module csp_tracker_snoop
   end
 
   always_ff @(posedge clk) begin
-    snp_res_slot <= answer_slot;
-    snp_res_state <= answer_state;
-    snp_res_fwd <= answer && answer_m;
-    if (snp_valid && must_wait) begin
-      snp_res_kind <= KIND_WAIT;
-    end else if (answer_buffer) begin
-      snp_res_kind <= KIND_BUFFER;
-    end else begin
-      snp_res_kind <= KIND_BANK;
-    end
+    snp_res_slot <= snp_valid ? snp_slot : wait_slot[wait_head];
+    snp_res_state[1] <= state_m_now || state_e_now;
+    snp_res_state[0] <= state_m_now || (state_s_now && !state_e_now);
+    snp_res_fwd <= snp_valid ? (now_m && !must_wait) : resolve_m;
+    snp_res_kind[1] <= snp_valid && must_wait;
+    snp_res_kind[0] <= snp_valid ? (now_any && !must_wait) : resolve_any;
+  end
+
+  // answer details for the next cycle
+  always_ff @(posedge clk) begin
+    answer_entries <= snp_valid ? (hit & answer_ready) : resolve_entries;
+    forward_entries_next <= snp_valid ? (hit & answer_m_flag) : (resolve_entries & state_m);
+    wait_entries_next <= hit & (wait_class | ready | waited);
+    answer_op <= snp_valid ? snp_op : wait_op[wait_head];
   end
 
   // waiting snoops
@@ -136,26 +161,28 @@ module csp_tracker_snoop
       wait_valid <= '0;
       wait_head <= '0;
       wait_tail <= '0;
-    end else if (snp_valid && must_wait) begin
-      wait_valid[wait_tail] <= 1'b1;
-      wait_tail <= wait_tail + 2'd1;
-    end else if (resolve) begin
-      wait_valid[wait_head] <= 1'b0;
-      wait_head <= wait_head + 2'd1;
+    end else begin
+      if (push_wait) begin
+        wait_valid[wait_tail] <= 1'b1;
+        wait_tail <= wait_tail + 2'd1;
+      end
+      if (resolve) begin
+        wait_valid[wait_head] <= 1'b0;
+        wait_head <= wait_head + 2'd1;
+      end
     end
   end
 
   // only entries that hold the line for the tracker are recorded, since they cannot free while waited on
   always_ff @(posedge clk) begin
-    if (snp_valid && must_wait) begin
-      wait_slot[wait_tail] <= snp_slot;
-      wait_op[wait_tail] <= snp_op;
-      wait_entries[wait_tail] <= hit & (wait_class | ready | waited);
+    if (push_wait) begin
+      wait_slot[wait_tail] <= snp_res_slot;
+      wait_op[wait_tail] <= answer_op;
+      wait_entries[wait_tail] <= wait_entries_next;
     end
   end
 
   // forwards waiting for the buffer port
-  assign forward_push = answer && answer_m;
   assign forward_valid = read_valid[read_head];
   assign forward_slot = read_slot[read_head];
   assign forward_entries = read_entries[read_head];
@@ -166,7 +193,7 @@ module csp_tracker_snoop
       read_head <= '0;
       read_tail <= '0;
     end else begin
-      if (forward_push) begin
+      if (push_forward) begin
         read_valid[read_tail] <= 1'b1;
         read_tail <= read_tail + 2'd1;
       end
@@ -178,9 +205,9 @@ module csp_tracker_snoop
   end
 
   always_ff @(posedge clk) begin
-    if (forward_push) begin
-      read_slot[read_tail] <= answer_slot;
-      read_entries[read_tail] <= answer_entries & state_m;
+    if (push_forward) begin
+      read_slot[read_tail] <= snp_res_slot;
+      read_entries[read_tail] <= forward_entries_next;
     end
   end
 
