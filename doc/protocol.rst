@@ -1,0 +1,237 @@
+Protocol models
+===============
+
+The coherence protocol of Bradawl-CSP and the tag pipeline of its banks are checked with two
+Murphi models, run by Rumur. ``protocol/csp_messages.m`` models the messages between the host,
+the ingress, one bank, the tracker and the memory write port. ``protocol/csp_pipeline.m``
+models one bank's request port, queue, tag pipeline and response register cycle by cycle,
+with the tracker entries that feed it installs. Both are written at the smallest size at which
+requests to one line or one set collide. Each rule that the block or the host must keep is a
+constant in the model, so that a run with the rule turned off shows the trace that the rule
+removes.
+
+Running the models
+------------------
+
+``make -C protocol model`` generates each verifier with ``rumur --threads 2
+--deadlock-detection stuck``, compiles it with ``cc -O2 -mcx16 -lpthread`` and runs it under
+``timeout 300``. The target fails on any error, on a deadlock and on a run longer than five
+minutes. Binaries and logs go to ``build/protocol/``. ``make -C protocol counterexamples``
+builds one copy of a model per rule with that rule turned off and fails unless every copy
+finds an error. ``make -C protocol clean`` removes the build directory.
+
+.. csv-table:: Runs of ``make -C protocol model``
+   :header: "Model", "States", "Rules fired", "Time"
+   :widths: 25, 20, 20, 15
+
+   "``csp_messages``", "3,326,715", "12,204,793", "40 s"
+   "``csp_pipeline``", "4,443,402", "14,382,426", "143 s"
+
+Times are wall-clock times with two threads on a shared 15-core machine. Neither run reports
+an error, a deadlock or a failed liveness property.
+
+Message model
+-------------
+
+Scope
+~~~~~
+
+The host is the home agent and memory of the modelled lines. It keeps a directory entry for
+the block (I, S or owner), writes lines itself, stashes them clean or dirty, sends prefetches
+and the three snoops, and answers read-shared and own-without-data requests with a GO and, for
+read-shared, a fill. GO and fill travel on independent channels and arrive in either order, as
+do snoop responses and their data. The engine issues one read or write at a time.
+
+Inside the block the model has the ingress queue, one bank with its queue (one slot kept for
+installs), the tracker entries with their transient buffer answers, one ``csp_snoop`` slot
+with its merge, the ``csp_mem_wr`` in-flight table with write responses that return in any
+order, the engine return slot, and the start-up credit exchange. A message that its receiver
+does not expect in its present state is an error.
+
+Size
+~~~~
+
+.. csv-table::
+   :header: "Item", "Size"
+   :widths: 45, 20
+
+   "lines, all in one set", "2"
+   "free ways in that set", "1"
+   "tracker entries", "2"
+   "ingress queue", "1"
+   "bank queue, including the install slot", "2"
+   "memory write table", "2"
+   "D2H response and data channels", "1 each"
+   "``csp_snoop`` slots", "1"
+   "engine requests outstanding, return slots", "1, 1"
+   "writes per line (versions 0 and 1)", "1"
+   "host and engine operations per run", "6"
+
+The set's other way is taken to hold a dirty line of a third address that is never touched,
+so that declines and refused installs occur with two lines. The counterexamples of the prefetch
+drop and of the return-slot reservation need a larger configuration (an ingress queue of 2, an
+engine that never takes its responses), which the ``counterexamples`` target sets.
+
+Properties
+~~~~~~~~~~
+
+.. csv-table::
+   :header: "Property", "Check"
+   :widths: 25, 75
+
+   "ownership", "When the host records the block as I, the block holds no valid copy and no entry that will install one. When it records S, the block holds no E or M copy. Each way holds a different line."
+   "data", "Each line's newest version is held somewhere: memory, a valid way, a stash or install in a queue, a live entry, a memory write or forwarded snoop data. Memory is current whenever the host does not record the block as owner, and a memory write never replaces a newer version."
+   "order", "An engine read hit returns the newest version. An engine read never returns a version older than one it has already seen or written. A snoop answered without data leaves memory at least as new as the line was when the snoop was sent, and forwarded data is at least that new."
+   "deadlock", "With the six operations spent, every reachable state either can move or is quiet: every queue, entry, channel and table empty and the host idle."
+
+Left out
+~~~~~~~~
+
+The model leaves out the other three banks, the round-robin arbitration between ingress and
+engine, credits as counters (a channel's depth stands for its credits), GO-error from the host
+except as the answer described below, the E grant to a read-shared (the host grants S), SEC-DED
+and parity errors, and resets after start-up. Timing is abstract: the tracker match is
+evaluated when a snoop enters the bank queue, and a waiting snoop is answered in the same step
+as the fill that completes its entry.
+
+Pipeline model
+--------------
+
+Scope
+~~~~~
+
+One transition is one clock cycle. In each cycle the arbiter sends at most one request,
+chosen from an install (which has priority), a dirty stash, a snoop-invalidate or snoop-data,
+or an engine read or write, as the registered ``req_room`` and ``req_room_install`` flags of
+that cycle allow. The consumers raise ``rsp_ready`` or not in each cycle. The bank registers
+the request, queues it or sends it straight to the lookup when the queue is empty, reads the
+tag macro at the edge that starts cycle k, decides in cycle k, writes the whole set word at
+the edge that starts k+1 and loads the response register at the end of k+1. A state-changing
+request blocks the read at the edge of its write. A stall in the response register holds the
+lookup and write stages, and the macro's read data stays valid while they are held.
+
+A ghost copy of the set is updated in the order in which requests enter the request port, and
+each request carries the answer the ghost gave it. Every answer that leaves the response
+register must equal that in-order answer, which checks R1 and R3 of the design review at the
+bank. Any write that turns a way holding a dirty line into another line or into I, other than
+by a snoop-invalidate, is an error (R2). A request that finds its queue full, or a non-install
+request that takes the install slot, is an error. A liveness property requires that every
+request and install can still complete from every reachable state.
+
+Size
+~~~~
+
+One set of two ways, three lines, a bank queue of two (one kept for installs), one tracker
+entry, and at most four requests in the request register, queue, lookup, write and response
+stages together.
+
+Left out
+~~~~~~~~
+
+Clean stashes and snoop-current are left out (a dirty stash and snoop-data exercise the same
+timing), as are prefetch lookups (the same timing as an engine read), the data and check-bit
+macros, error injection, the sweep, and more than one set. The ghost copy checks the tag state
+and answers, not the data.
+
+Rules
+-----
+
+The models rest on these rules. Each must stand in the specification, and the constant that
+turns it off in the model is given.
+
+.. csv-table::
+   :header: "Rule", "Constant"
+   :widths: 85, 15
+
+   "An engine request waits while its line matches a live tracker entry, including one in LOOKUP.", "``ENG_MATCH``"
+   "A prefetch whose line matches a live tracker entry is dropped, like one that finds no free entry.", "``PREFETCH_MATCH``"
+   "A prefetch that finds no free tracker entry is dropped.", "``PREFETCH_DROP``"
+   "Every engine request takes its tracker entry before it enters the bank.", "``ENTRY_BEFORE_BANK``"
+   "An engine read is admitted only with a return slot reserved for it.", "``RETURN_SLOT``"
+   "The snoop answer is chosen by the matching entry's progress: before GO the bank, after GO with the fill missing wait, with the data complete the buffer, after the install entered the bank queue ahead of the snoop the bank, and in a refused owned write wait for its write response.", "``SNOOP_BY_PROGRESS``"
+   "``csp_snoop`` sends a snoop response only when its line is not in the memory write table. The check is made when the response is sent, because a stash ahead of the snoop in the bank queue can be declined after the snoop has left the ingress.", "``MEMWR_HOLD``"
+   "``csp_mem_wr`` issues no write to a line while an earlier write to that line waits for its write response.", "``MEMWR_ORDER``"
+   "The merged snoop response carries the higher of the bank's and the buffer's states. Its data is the buffer's line when the buffer answers M, otherwise the bank's line when the bank held M. When both hold M the buffer's line is the newer one.", "``MERGE_BOTH``"
+   "The host returns its initial D2H credits only after the block's first credit pulse.", "``CREDIT_AFTER_BLOCK``"
+   "A snoop to a line never passes a GO for that line on the host link.", "``SNOOP_BEHIND_GO``"
+   "The host answers a read-shared for a line that it records as owned by the block with GO-error and the memory line. The entry completes without an install, and a waiting engine read gets the fill.", "``OWNER_READ_GO_I``"
+   "The host sends no GO for a line while its stash or snoop of that line waits for the block's response. GOs for other lines are not held back.", "``HOST_WAITS_PER_LINE``"
+   "A state-changing request's tag write blocks the tag read at the same edge, so the next lookup in the bank is no earlier than k+2.", "``R1_STALL``"
+   "An install into a set whose both ways hold dirty lines, when its own line is absent, is refused.", "``R2_REFUSE``"
+   "``req_room`` and ``req_room_install`` count the queue, the request register and the request that may be sent in the cycle they are valid.", "``ROOM_COUNTS_FLIGHT``"
+
+These further decisions are fixed in the models without a constant.
+
+* An install carries an overwrite flag apart from its state. The flag is set for an engine
+  write's line and stays set when a snoop-data has demoted the install to S, so that the
+  newer line replaces an older copy in the bank. A clean install never replaces a present line.
+* An engine write whose install was demoted to S and then refused completes without a memory
+  write, since its line has already been forwarded to the host.
+* An entry with a waiting snoop answers it as its data completes, before it requests its
+  install.
+* After a stash decline or a refused owned install the host still records the block as owner.
+  It learns that the line is in memory from a snoop answered I, which the block sends only
+  after the write response.
+* The bank's victim choice is a way holding the line, then an invalid way, then the only clean
+  way. With both ways clean the round-robin bit chooses, and after a clean line is replaced it
+  points at the other way.
+* The macro's chip enable stays low while a decided request is held in the lookup stage, so
+  that its write happens once, at the edge where it leaves the stage.
+
+Counterexamples
+---------------
+
+Each trace below was found with its rule turned off. Lines A and B are the modelled lines, and
+D is the dirty line that fills the other way of the set.
+
+.. csv-table::
+   :header: "Rule off", "Trace", "Error"
+   :widths: 18, 64, 18
+
+   "``ENG_MATCH``", "Prefetch B misses (entry 1), gets GO-S and its fill, and waits to install. Engine write B misses in turn (entry 2), gets GO-M and installs, and a snoop-data demotes the line to S. A clean stash of A replaces the S copy, entry 1 then installs its older B, and an engine read of B hits it.", "stale engine read hit"
+   "``MEMWR_HOLD``", "Dirty stash B is accepted, dirty stash A is declined and goes to the memory write table. Snoop-invalidate A misses in the bank and is answered I before the write response.", "snoop answered from stale memory"
+   "``PREFETCH_DROP``", "With an ingress of two and ``PREFETCH_MATCH`` also off: dirty stash A, an engine read of B and a prefetch of B take both entries and wait for GOs. A second prefetch of B waits at the ingress head for an entry, and the host's stash of B waits behind it. The host holds the GOs for B until its stash is answered.", "deadlock"
+   "``ENTRY_BEFORE_BANK``", "With ``ENG_MATCH`` also off: prefetches of B and A hold both entries. An engine read of A enters the bank without an entry, misses and holds the queue head while no entry is free. Entry 1's install waits behind it, and the host holds the GO of entry 2 until its stash of A, which cannot enter the full queue, is answered.", "deadlock"
+   "``RETURN_SLOT``", "With an engine that stops taking responses: an engine read of A completes from its fill into the return slot. A second engine read of A is admitted, hits and holds the bank's response with no slot free, and everything behind it in the bank stops.", "deadlock"
+   "``SNOOP_BY_PROGRESS``", "Engine write A misses and sends own-without-data. The host stashes A clean (accepted, E) and snoop-invalidates A. The snoop is answered from the entry before its GO, which cancels the install. GO-M arrives and the entry completes without an install.", "engine write lost"
+   "``CREDIT_AFTER_BLOCK``", "The host returns its D2H credits while the block is in reset. A stash is then accepted by the bank but its response can never be sent.", "deadlock"
+   "``MEMWR_ORDER``", "With A dirty in the way: engine write B misses. The host stashes B clean, which is declined and written to memory. GO-M arrives, B's install is refused and B is written again. The second write's response returns first, and the older stash line lands last.", "memory goes back to an older version"
+   "``PREFETCH_MATCH``", "Engine write B misses (entry 1) and prefetch B misses (entry 2). The host grants S to the prefetch with memory data and M to the write. After a snoop-data and a clean stash of A that takes the way, entry 2 installs the older B, and an engine read hits it.", "stale engine read hit"
+   "``OWNER_READ_GO_I``", "Prefetch A misses and sends read-shared. Dirty stash A is then accepted. The host grants S with memory data, a snoop-data forwards the stash line, a clean stash of B takes the way, and the prefetch installs the older A, which an engine read hits.", "stale engine read hit"
+   "``SNOOP_BEHIND_GO``", "Prefetch A misses and the host grants GO-S, then snoop-invalidates A. The snoop passes the GO, is answered I by the bank, and the host records I. The GO then arrives and the entry goes on to install A.", "block holds a line the host records as I"
+   "``MERGE_BOTH``", "Engine read A misses, dirty stash A is accepted, the host answers the read-shared with GO-error. A snoop-invalidate finds the entry complete and takes the buffer's answer alone, so the bank's dirty A is invalidated without being forwarded.", "newest line lost"
+   "``HOST_WAITS_PER_LINE``", "The host stashes A clean, and while the stash waits in the ingress an engine write of A misses and gets GO-M. The install puts the engine's line in the way, and the older stash then overwrites it.", "newest line lost"
+   "``R1_STALL``", "In the pipeline: a lookup reads the set at the edge where the previous request writes it, decides from the old word, and its whole-word write removes a dirty line that the earlier stash had placed.", "dirty line lost"
+   "``R2_REFUSE``", "In the pipeline: an engine read of C misses, dirty stashes of A and B fill the set, and the install of C takes a dirty way.", "dirty line lost"
+   "``ROOM_COUNTS_FLIGHT``", "In the pipeline: with the response port stalled, an install and two stashes are sent on flags that did not count the request in the request register, and the second stash lands in the install slot.", "install slot taken"
+
+Directed tests from the models
+------------------------------
+
+Each test uses bank 0, set 5 and these line addresses (``addr[43:6]``), one tag each: A
+``0x08500``, B ``0x10500``, C ``0x18500`` and D ``0x20500``. "Full set" means that dirty stashes
+of D and then of another line have been accepted into set 5 before the test. Each step starts
+only after the previous step's effect is visible at the ports, unless a cycle is given. Data
+values are distinct per line and per write, and every test ends by reading each line it used
+with a snoop-data, checking the state and forwarded data, or with an engine read.
+
+.. csv-table::
+   :header: "Test", "Initial state and flits", "Expected"
+   :widths: 14, 56, 30
+
+   "``match_read_then_write``", "Set 5 holds D dirty. Engine read A misses and the block sends read-shared A. The host sends the fill of A (data a0) and withholds the GO. The engine gets a0 and issues engine write A (a1).", "The write is not sent to the bank while the read's entry is live. After the GO-S, the write's own-without-data and its GO-M, an engine read of A returns a1."
+   "``decline_snoop_waits_for_b``", "Set 5 holds D dirty. Dirty stash B is accepted, dirty stash A (a1) is declined. The memory model takes the write of A and withholds ``mem_bvalid``. The host then sends snoop-invalidate A.", "No snoop response until the write response of A. Then the response is I without data, and memory holds a1."
+   "``prefetch_without_entry``", "All tracker entries live with their GOs withheld, one of them for B. The host sends prefetch C and, in the next cycle, a clean stash of C.", "The prefetch is dropped without a D2H request. The stash of C is answered within 8 cycles. After the GOs are released every entry frees."
+   "``engine_without_entry``", "All tracker entries live with their GOs withheld. Engine read A is presented, and the host then stashes B.", "``eng_req_ready`` stays low until an entry frees. The stash of B is answered. After the GOs every request completes."
+   "``stalled_engine``", "``eng_rsp_ready`` held low. Engine reads of A hit until every return slot is reserved, then one more engine read and a snoop-data to a line of bank 0.", "The extra read is not accepted while the slots are taken. The snoop response leaves within 9 cycles of the snoop."
+   "``snoop_before_go``", "Set 5 holds D dirty. Engine write A misses and the block sends own-without-data. The host stashes A clean (accepted, E) and then sends snoop-invalidate A, and after its response GO-M.", "The snoop response is E without data. The engine write completes, and a snoop-data of A returns M with the engine's line."
+   "``credits_after_reset``", "The host model returns its D2H credits only after the first ``host_h2d_req_crd`` pulse following ``rst_n``. A stash is sent in the first cycle it is allowed.", "The stash response leaves within 8 cycles. A credit pulse on a ``_crd`` input while ``rst_n`` is low has no effect."
+   "``two_writes_of_one_line``", "Full set (D and A dirty). Engine write B misses. The host stashes B clean (declined, memory write 1 of B) and then sends GO-M (install refused, memory write 2 of B). The memory model returns write responses out of order.", "The AW of write 2 is not sent before the B of write 1. Memory ends with the engine's line of B."
+   "``prefetch_behind_write``", "Set 5 holds D dirty. Engine write B misses and sends own-without-data. The host then sends prefetch B.", "The prefetch is dropped without a read-shared. After GO-M an engine read of B returns the engine's line."
+   "``read_shared_from_owner``", "Set 5 holds D dirty. Prefetch A misses and the block sends read-shared A. The host stashes A dirty (a1, accepted), then answers the read-shared with GO-error and the memory line a0.", "No install from the prefetch. Snoop-data A returns M with a1."
+   "``snoop_behind_go``", "Prefetch A misses. The host sends GO-S and snoop-invalidate A in the same cycle and the fill four cycles later.", "The snoop response waits for the fill, is S without data, and the install is cancelled. A later snoop-current of A returns I."
+   "``merge_bank_and_buffer``", "Set 5 holds D dirty. Prefetch A misses. Dirty stash A (a1) is accepted. The host answers the read-shared with GO-error and fill a0, then sends snoop-invalidate A.", "The response is M with data a1."
+   "``stash_then_write_grant``", "Set 5 holds D dirty. The host stashes A clean and, before the stash response, receives own-without-data A from an engine write miss.", "The host model sends GO-M only after the stash response. An engine read of A then returns the engine's line."
+   "``same_set_back_to_back``", "Empty set 5. Dirty stashes A and B on consecutive cycles, with the bank queue empty, then a snoop-data in the next cycle.", "Both stashes accepted in different ways. Snoop-data of A and of B return M with their own lines."
+   "``install_into_dirty_set``", "Dirty stashes A and B fill set 5. Engine read C misses. The host sends GO-S and the fill of C.", "The engine gets C's fill, C is not installed, and snoop-data of A and B return M with their lines."
+   "``room_under_stall``", "D2H response credits withheld, so bank 0's responses stop. Stashes to bank 0 on every cycle its ``req_room`` allows, and an engine read miss whose GO and fill then arrive.", "No request is lost or repeated. The install enters bank 0 while other requests wait. After the credits return every response leaves in order."
