@@ -40,21 +40,25 @@ module csp_bank
 
   logic [1:0]   inject;
   logic         advance;
-  logic         rsp_free;
+  logic         room;
   logic         rsp_load;
+  logic         rsp_take;
 
   logic         lookup_valid;
   logic         lookup_fire;
   logic         lookup_updates;
-  logic [2:0]   selected;
   logic [2:0]   lookup_op;
   logic [6:0]   lookup_set;
   logic [28:0]  lookup_tag;
   logic [11:0]  lookup_id;
   logic [1:0]   lookup_attr;
   logic [7:0]   entry_write;
+  logic [7:0]   issue_select;
+  logic         lookup_load;
+  logic         lookup_port;
+  logic         line_busy;
+  logic         sweep;
   logic         read_issue;
-  logic [6:0]   read_set;
 
   logic         tag_enable;
   logic         tag_write;
@@ -85,6 +89,15 @@ module csp_bank
   logic         stage_fwd;
   logic         stage_from_macro;
   logic         stage_line;
+  logic [1:0]   status;
+
+  logic [3:0]   skid_type;
+  logic [11:0]  skid_id;
+  logic [1:0]   skid_state;
+  logic         skid_fwd;
+  logic [1:0]   skid_status;
+  logic [6:0]   skid_set;
+  logic [28:0]  skid_tag;
 
   logic [1:0]   corrected;
   logic [1:0]   uncorrectable;
@@ -100,14 +113,17 @@ module csp_bank
   end
 
   // pipeline flow
-  // A held response stalls the response stage, the lookup and every macro access behind it.
-  assign rsp_free = !rsp_valid || rsp_ready;
-  assign advance = !stage_valid || (rsp_free && !stage_line);
-  assign rsp_load = stage_valid && rsp_free;
+  // The stall decision comes from flops only. A response moves on whenever the skid register is
+  // empty (room) and lands there if the output is held, so rsp_ready reaches no macro or queue control.
+  assign rsp_load = stage_valid && room;
+  assign rsp_take = !rsp_valid || rsp_ready;
+  assign advance = !stage_valid || (room && !stage_line);
+  assign line_busy = stage_valid && stage_line && !room;
 
   csp_bank_queue u_queue (
     .clk              (clk),
     .rst_n            (rst_n),
+    .sweep            (sweep),
     .init_done        (init_done),
     .req_valid        (req_valid),
     .req_op           (req_op),
@@ -118,28 +134,30 @@ module csp_bank
     .req_room         (req_room),
     .req_room_install (req_room_install),
     .stage_valid      (stage_valid),
-    .stage_line       (stage_line),
+    .line_busy        (line_busy),
     .advance          (advance),
     .retire           (rsp_load),
     .lookup_valid     (lookup_valid),
     .lookup_fire      (lookup_fire),
     .lookup_updates   (lookup_updates),
-    .selected         (selected),
     .lookup_op        (lookup_op),
     .lookup_set       (lookup_set),
     .lookup_tag       (lookup_tag),
     .lookup_id        (lookup_id),
     .lookup_attr      (lookup_attr),
     .entry_write      (entry_write),
+    .issue_select     (issue_select),
+    .lookup_load      (lookup_load),
+    .lookup_port      (lookup_port),
     .read_issue       (read_issue),
-    .read_set         (read_set)
+    .tag_addr         (tag_addr)
   );
 
   csp_bank_lookup u_lookup (
     .clk            (clk),
     .rst_n          (rst_n),
     .inject_parity  (inject == 2'd3),
-    .init_done      (init_done),
+    .sweep          (sweep),
     .lookup_valid   (lookup_valid),
     .lookup_fire    (lookup_fire),
     .lookup_updates (lookup_updates),
@@ -148,10 +166,8 @@ module csp_bank
     .tag            (lookup_tag),
     .attr           (lookup_attr),
     .read_issue     (read_issue),
-    .read_set       (read_set),
     .tag_enable     (tag_enable),
     .tag_write      (tag_write),
-    .tag_addr       (tag_addr),
     .tag_wdata      (tag_wdata),
     .tag_rdata      (tag_rdata),
     .data_enable    (data_enable),
@@ -200,45 +216,52 @@ module csp_bank
     .clk            (clk),
     .req_data       (req_data[255:0]),
     .entry_write    (entry_write),
-    .selected       (selected),
+    .issue_select   (issue_select),
+    .lookup_load    (lookup_load),
+    .lookup_port    (lookup_port),
     .flip           ({inject == 2'd2, inject == 2'd1 || inject == 2'd2}),
     .macro_wdata    (data_wdata[255:0]),
     .check_wdata    (check_wdata[31:0]),
     .macro_rdata    (data_rdata[255:0]),
     .check_rdata    (check_rdata[31:0]),
-    .rsp_load       (rsp_load),
-    .rsp_from_macro (stage_from_macro),
-    .rsp_data       (rsp_data[255:0]),
+    .from_macro     (stage_from_macro),
     .corrected      (corrected[0]),
-    .uncorrectable  (uncorrectable[0])
+    .uncorrectable  (uncorrectable[0]),
+    .rsp_take       (rsp_take),
+    .room           (room),
+    .rsp_data       (rsp_data[255:0])
   );
 
   csp_bank_slice u_slice_high (
     .clk            (clk),
     .req_data       (req_data[511:256]),
     .entry_write    (entry_write),
-    .selected       (selected),
+    .issue_select   (issue_select),
+    .lookup_load    (lookup_load),
+    .lookup_port    (lookup_port),
     .flip           (2'b00),
     .macro_wdata    (data_wdata[511:256]),
     .check_wdata    (check_wdata[63:32]),
     .macro_rdata    (data_rdata[511:256]),
     .check_rdata    (check_rdata[63:32]),
-    .rsp_load       (rsp_load),
-    .rsp_from_macro (stage_from_macro),
-    .rsp_data       (rsp_data[511:256]),
+    .from_macro     (stage_from_macro),
     .corrected      (corrected[1]),
-    .uncorrectable  (uncorrectable[1])
+    .uncorrectable  (uncorrectable[1]),
+    .rsp_take       (rsp_take),
+    .room           (room),
+    .rsp_data       (rsp_data[511:256])
   );
 
   assign line_uncorrectable = stage_from_macro && (|uncorrectable);
   assign line_corrected = stage_from_macro && (|corrected) && !line_uncorrectable;
+  assign status = {line_uncorrectable, line_corrected};
 
   // decision stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= lookup_fire || (stage_valid && !rsp_free);
+      stage_valid <= lookup_fire || (stage_valid && !room);
     end
   end
 
@@ -255,15 +278,17 @@ module csp_bank
     end
   end
 
-  // response register
+  // response and skid registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+      room <= 1'b1;
       err_corr <= 1'b0;
       err_uncorr <= 1'b0;
       err_parity <= 1'b0;
     end else begin
-      rsp_valid <= stage_valid || (rsp_valid && !rsp_ready);
+      rsp_valid <= !room || rsp_load || !rsp_take;
+      room <= room ? (!rsp_load || rsp_take) : rsp_ready;
       err_corr <= rsp_load && line_corrected;
       err_uncorr <= rsp_load && line_uncorrectable;
       err_parity <= parity_error;
@@ -271,14 +296,23 @@ module csp_bank
   end
 
   always_ff @(posedge clk) begin
-    if (rsp_load) begin
-      rsp_type <= stage_type;
-      rsp_id <= stage_id;
-      rsp_state <= stage_state;
-      rsp_fwd <= stage_fwd;
-      rsp_status <= {line_uncorrectable, line_corrected};
-      rsp_set <= stage_set;
-      rsp_tag <= stage_tag;
+    if (room) begin
+      skid_type <= stage_type;
+      skid_id <= stage_id;
+      skid_state <= stage_state;
+      skid_fwd <= stage_fwd;
+      skid_status <= status;
+      skid_set <= stage_set;
+      skid_tag <= stage_tag;
+    end
+    if (rsp_take) begin
+      rsp_type <= room ? stage_type : skid_type;
+      rsp_id <= room ? stage_id : skid_id;
+      rsp_state <= room ? stage_state : skid_state;
+      rsp_fwd <= room ? stage_fwd : skid_fwd;
+      rsp_status <= room ? status : skid_status;
+      rsp_set <= room ? stage_set : skid_set;
+      rsp_tag <= room ? stage_tag : skid_tag;
     end
   end
 

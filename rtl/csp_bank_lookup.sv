@@ -4,7 +4,7 @@ module csp_bank_lookup
   input  logic        clk,
   input  logic        rst_n,
   input  logic        inject_parity,
-  output logic        init_done,
+  input  logic        sweep,
 
   input  logic        lookup_valid,
   input  logic        lookup_fire,
@@ -14,11 +14,9 @@ module csp_bank_lookup
   input  logic [28:0] tag,
   input  logic [1:0]  attr,
   input  logic        read_issue,
-  input  logic [6:0]  read_set,
 
   output logic        tag_enable,
   output logic        tag_write,
-  output logic [6:0]  tag_addr,
   output logic [63:0] tag_wdata,
   input  logic [63:0] tag_rdata,
 
@@ -51,17 +49,22 @@ module csp_bank_lookup
   logic [1:0]  new_state;
   logic [31:0] fresh_word;
   logic [31:0] kept_word [2];
-  logic [6:0]  sweep_set;
+  logic        tag_parity;
+  logic        owned;
 
   // way check
-  // A way with bad parity counts as invalid and is cleared by the next write of its set.
+  // A way with bad parity counts as invalid and is cleared by the next write of its set. A matching
+  // way holds the lookup tag, so its parity needs only the lookup tag's parity, the state and the
+  // parity bit, which keeps the long parity tree off the hit path.
+  assign tag_parity = ^tag;
+
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       way_word[w] = tag_rdata[32*w +: 32];
       way_state[w] = way_word[w][2:1];
       parity_ok[w] = ~^way_word[w];
       valid[w] = parity_ok[w] && (way_state[w] != ST_I);
-      hit[w] = valid[w] && (way_word[w][31:3] == tag);
+      hit[w] = (way_word[w][31:3] == tag) && (way_state[w] != ST_I) && !(tag_parity ^ (^way_word[w][2:0]));
       dirty[w] = valid[w] && (way_state[w] == ST_M);
       kept_word[w] = parity_ok[w] ? way_word[w] : 32'd0;
     end
@@ -88,6 +91,9 @@ module csp_bank_lookup
   assign way = hit[0] ? 1'b0 : (hit[1] ? 1'b1 : victim);
 
   // decision
+  // An owned install (attr 2'b11 for M, 2'b00 for an owned line demoted to S) replaces a present copy.
+  assign owned = attr[1] == attr[0];
+
   always_comb begin
     place = 1'b0;
     update = 1'b0;
@@ -101,8 +107,8 @@ module csp_bank_lookup
         rsp_type = place ? RSP_STASH_ACCEPT : RSP_STASH_DECLINE;
       end
       BK_INSTALL: begin
-        place = hit_any ? (attr == ST_M) : !both_dirty;
-        new_state = attr;
+        place = hit_any ? owned : !both_dirty;
+        new_state = (attr == 2'b00) ? ST_S : attr;
         if (place) begin
           rsp_type = RSP_INSTALL_DONE;
         end else if (hit_any) begin
@@ -147,31 +153,31 @@ module csp_bank_lookup
   assign parity_error = lookup_fire && !(&parity_ok);
 
   // data and check macros
-  assign data_enable = lookup_fire && (place || read_line);
+  // The enable leaves out the victim choice and the state, so a stash or install lookup always
+  // accesses and other lookups access on a hit. The extra reads are harmless, since the stage has
+  // taken the previous read data by then.
+  assign data_enable = lookup_fire && ((op == BK_STASH) || (op == BK_INSTALL) || (hit_any && (op != BK_PREFETCH)));
   assign data_write = place;
   assign data_addr = {set, way};
 
   // tag macro
-  assign fresh_word = {tag, new_state, (^{tag, new_state}) ^ inject_parity};
+  assign fresh_word = {tag, new_state, tag_parity ^ (^new_state) ^ inject_parity};
 
   always_comb begin
-    if (!init_done) begin
+    if (sweep) begin
       tag_enable = 1'b1;
       tag_write = 1'b1;
-      tag_addr = sweep_set;
     end else if (lookup_valid && lookup_updates) begin
       tag_enable = lookup_fire && (place || update);
       tag_write = 1'b1;
-      tag_addr = set;
     end else begin
       tag_enable = read_issue;
       tag_write = 1'b0;
-      tag_addr = read_set;
     end
   end
 
   always_comb begin
-    if (!init_done) begin
+    if (sweep) begin
       tag_wdata = 64'd0;
     end else if (way) begin
       tag_wdata = {fresh_word, kept_word[0]};
@@ -180,20 +186,12 @@ module csp_bank_lookup
     end
   end
 
-  // sweep and round robin
+  // round robin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      init_done <= 1'b0;
-      sweep_set <= 7'd0;
       round_robin <= 1'b0;
-    end else begin
-      if (!init_done) begin
-        sweep_set <= sweep_set + 7'd1;
-        init_done <= &sweep_set;
-      end
-      if (lookup_fire && place && !hit_any && both_clean) begin
-        round_robin <= !round_robin;
-      end
+    end else if (lookup_fire && place && !hit_any && both_clean) begin
+      round_robin <= !round_robin;
     end
   end
 

@@ -3,7 +3,9 @@ module csp_bank_slice (
 
   input  logic [255:0] req_data,
   input  logic [7:0]   entry_write,
-  input  logic [2:0]   selected,
+  input  logic [7:0]   issue_select,
+  input  logic         lookup_load,
+  input  logic         lookup_port,
   input  logic [1:0]   flip,
 
   output logic [255:0] macro_wdata,
@@ -11,16 +13,21 @@ module csp_bank_slice (
   input  logic [255:0] macro_rdata,
   input  logic [31:0]  check_rdata,
 
-  input  logic         rsp_load,
-  input  logic         rsp_from_macro,
-  output logic [255:0] rsp_data,
+  input  logic         from_macro,
   output logic         corrected,
-  output logic         uncorrectable
+  output logic         uncorrectable,
+
+  input  logic         rsp_take,
+  input  logic         room,
+  output logic [255:0] rsp_data
 );
 
   logic [255:0] entry_data [8];
+  logic [255:0] entry_line;
   logic [255:0] line;
   logic [255:0] read_data;
+  logic [255:0] result;
+  logic [255:0] skid_data;
   logic [3:0]   word_corrected;
   logic [3:0]   word_uncorrectable;
 
@@ -33,7 +40,21 @@ module csp_bank_slice (
     end
   end
 
-  assign line = entry_data[selected];
+  // lookup line
+  // The line is loaded with the tag read, from the port when the queue is bypassed. A response that
+  // returns the request line keeps it here, since no read issues while that response waits.
+  always_comb begin
+    entry_line = '0;
+    for (int i = 0; i < 8; i++) begin
+      entry_line = entry_line | (entry_data[i] & {256{issue_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_load) begin
+      line <= lookup_port ? req_data : entry_line;
+    end
+  end
 
   // encode and write
   for (genvar w = 0; w < 4; w++) begin : g_encode
@@ -58,10 +79,15 @@ module csp_bank_slice (
 
   assign corrected = |word_corrected;
   assign uncorrectable = |word_uncorrectable;
+  assign result = from_macro ? read_data : line;
 
+  // response and skid registers
   always_ff @(posedge clk) begin
-    if (rsp_load) begin
-      rsp_data <= rsp_from_macro ? read_data : line;
+    if (room) begin
+      skid_data <= result;
+    end
+    if (rsp_take) begin
+      rsp_data <= room ? result : skid_data;
     end
   end
 

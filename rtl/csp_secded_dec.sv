@@ -18,10 +18,28 @@ module csp_secded_dec (
     64'hf104_2258_44b1_2cb7
   };
 
+  // syndromes of the single-bit errors, the 64 data columns and the 8 check bits
+  function automatic logic [255:0] single_errors();
+    logic [255:0] single;
+    logic [7:0]   column;
+    single = '0;
+    for (int j = 0; j < 64; j++) begin
+      for (int i = 0; i < 8; i++) begin
+        column[i] = ROWS[64*i+j];
+      end
+      single[column] = 1'b1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      single[1 << i] = 1'b1;
+    end
+    return single;
+  endfunction
+
+  localparam logic [255:0] SINGLE = single_errors();
+
   logic [7:0]  expected;
   logic [7:0]  syndrome;
   logic [63:0] flip;
-  logic        check_bit_error;
 
   csp_secded_enc u_recompute (
     .data  (data),
@@ -40,9 +58,9 @@ module csp_secded_dec (
     end
   end
 
-  assign check_bit_error = (syndrome != 8'd0) && ((syndrome & (syndrome - 8'd1)) == 8'd0);
+  // The status comes from the syndrome alone, which keeps it off the 64 column compares.
   assign corrected_data = data ^ flip;
-  assign corrected = (|flip) || check_bit_error;
-  assign uncorrectable = (syndrome != 8'd0) && !corrected;
+  assign corrected = SINGLE[syndrome];
+  assign uncorrectable = (syndrome != 8'd0) && !SINGLE[syndrome];
 
 endmodule
