@@ -5,8 +5,9 @@ The architecture was reviewed before design work, against the requirements only,
 concrete cases through it: area and pin counts against the floorplan, timing budgets across levels
 and corners, the clock and power plans, and the design's own hazards. Each finding below was shown
 with its failing case and fixed in the plan. The changes made after the first review were
-reviewed the same way, and their findings are S1 to S6. Testbench runs are named by their
-``+test=`` value, and the Murphi models are described in Protocol models.
+reviewed the same way, and their findings are S1 to S6. The protocol models then found P1 to P5.
+Testbench runs are named by their ``+test=`` value and other checks by their make target, and the
+Murphi models are described in Protocol models.
 
 First review
 ------------
@@ -16,17 +17,17 @@ First review
    :widths: 4, 36, 8, 32, 20
 
    "R1", "The tag was written two cycles after it was read, so a second stash to the same set read the old word, chose the same way and overwrote a line already accepted.", "serious", "Read, compare and decide in one cycle and write the whole set word in the next. No lookup in the write cycle.", "``hazards``, pipeline model"
-   "R2", "With both ways of a set dirty, a prefetch fill or an owned engine line installed there took a dirty victim, and its data was lost while the host still held the device as owner.", "serious", "Such an install is refused like a stash. A clean line is dropped and an owned line goes to memory, with its entry live until the B response.", "``coherence``, message model"
-   "R3", "A dirty stash held at the ingress behind a full bank queue was overtaken by a later snoop to its line, which answered I before the stash was installed as M. An install in flight from the tracker did the same.", "serious", "Snoops travel in order with stashes through ingress, arbiter and bank queue. An entry stays live until its install's tag write, and a snoop that meets it then is answered by the bank.", "``hazards``, message model"
-   "R4", "With every tracker entry live and each bank's queue head an engine write waiting for an entry, the queues filled with stashes and the fills that would free entries could not enter any bank.", "serious", "Engine requests and prefetches take their entry before entering a bank. Installs have a reserved queue entry.", "``upgrades``, message model"
-   "R5", "The divider could start on either core edge, so the block's 425 MHz edge could trail the AXI4-Lite master's by a core period and leave 81 ps of the 1,060 ps budget. A core reset alone stopped or doubled ``cfg_clk``.", "serious", "The input ``clk_div_phase`` sets the gate's phase, and the divider has no reset.", "``resets``, four-state simulation"
+   "R2", "With both ways of a set dirty, a prefetch fill or an owned engine line installed there took a dirty victim, and its data was lost while the host still held the device as owner.", "serious", "Such an install is refused like a stash. A clean line is dropped and an owned line goes to memory, with its entry live until the B response.", "``hazards``, pipeline model"
+   "R3", "A dirty stash held at the ingress behind a full bank queue was overtaken by a later snoop to its line, which answered I before the stash was installed as M. An install in flight from the tracker did the same.", "serious", "Snoops travel in order with stashes through ingress, arbiter and bank queue. An entry stays live until its install's tag write, and a snoop that meets it then is answered by the bank.", "``hazards``, both models"
+   "R4", "With every tracker entry live and each bank's queue head an engine write waiting for an entry, the queues filled with stashes and the fills that would free entries could not enter any bank.", "serious", "Engine requests and prefetches take their entry before entering a bank. Installs have a reserved queue entry.", "``hazards``, both models"
+   "R5", "The divider could start on either core edge, so the block's 425 MHz edge could trail the AXI4-Lite master's by a core period and leave 81 ps of the 1,060 ps budget. A core reset alone stopped or doubled ``cfg_clk``.", "serious", "The input ``clk_div_phase`` sets the gate's phase, and the divider has no reset.", "``resets``"
    "R6", "A host sent two stashes during a core reset against credits the block then forgot, and was left short of two credits for good. A host that reset its count instead sent during the tag sweep.", "serious", "Both credit counts start at zero with ``rst_n``, and the block returns its initial credits after the sweep.", "``resets``"
    "R7", "A one-cycle double-error strobe on a core edge without a ``cfg_clk`` edge was never seen, so half the uncorrectable errors raised no interrupt. A ``cfg_clk`` write strobe acted on two core edges.", "serious", "Sticky bits and counters in the ``clk`` domain, read as levels. ``cfg_clk`` strobes act only in the cycle that ``cfg_phase`` marks.", "``errors``"
-   "R8", "A tracker column through both bank rows left only vertical M7 over it, so about 2,700 east-west nets had to pass through strips with about 1,640 tracks.", "serious", "The tracker stands in the north row only, and the top's centre region in the south row carries the east-west buses.", "global route of the top"
-   "R9", "With every bank pin at the east end, at least 1,044 nets had to pass the 84 um macro row through an 11 um strip of about 470 tracks.", "serious", "The bank is bit-sliced, with each data half's pins on M5 on the north edge above its own channel.", "global route of the bank"
-   "R10", "Two transient-buffer accesses per upgrade at one upgrade every two cycles used every cycle of the single port, so a snoop read delayed installs and a fill arriving during a read had nowhere to go.", "serious", "A fill is loaded into the install register as it is written, and an entry's local cycles are budgeted at 4 each way.", "``upgrades``"
-   "R11", "An outline of 135 x 95 um left 6,144 um2 beside the macros, 3,195 um2 of cells at 52%, while the queue, port registers, SEC-DED logic and hold buffers alone needed about 2,775 um2.", "moderate", "Outlines are derived from the first scan-inserted synthesis, the bank's estimated at 150 x 95 um.", "floorplan check"
-   "R12", "The tracker's buffer macros were placed at its north and south ends with pins toward its centre, which needs a horizontal pin edge the macro does not have.", "moderate", "Both macros stand at the tracker's west side with their pins facing east.", "floorplan check"
+   "R8", "A tracker column through both bank rows left only vertical M7 over it, so about 2,700 east-west nets had to pass through strips with about 1,640 tracks.", "serious", "The tracker stands in the north row only, and the top's centre region in the south row carries the east-west buses.", "``route-csp_top``"
+   "R9", "With every bank pin at the east end, at least 1,044 nets had to pass the 84 um macro row through an 11 um strip of about 470 tracks.", "serious", "The bank is bit-sliced, with each data half's pins on M5 on the north edge above its own channel.", "``check-floorplan-csp_bank``, ``route-csp_bank``"
+   "R10", "Two transient-buffer accesses per upgrade at one upgrade every two cycles used every cycle of the single port, so a snoop read delayed installs and a fill arriving during a read had nowhere to go.", "serious", "A fill is loaded into the install register as it is written, so a read-shared upgrade uses the buffer port once.", "``upgrades``"
+   "R11", "An outline of 135 x 95 um left 6,144 um2 beside the macros, 3,195 um2 of cells at 52%, while the queue, port registers, SEC-DED logic and hold buffers alone needed about 2,775 um2.", "moderate", "Outlines are derived from the first scan-inserted synthesis, the bank's estimated at 150 x 95 um.", "``check-floorplan-csp_bank``"
+   "R12", "The tracker's buffer macros were placed at its north and south ends with pins toward its centre, which needs a horizontal pin edge the macro does not have.", "moderate", "Both macros stand at the tracker's west side with their pins facing east.", "``check-floorplan-csp_tracker``"
 
 Second review
 -------------
@@ -35,9 +36,22 @@ Second review
    :header: "", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 4, 36, 8, 32, 20
 
-   "S1", "Two engine requests to one line both missed, took two entries and both upgraded, so the older line could be installed last over the newer one.", "serious", "Engine requests are matched against every live entry and wait while one matches. Prefetches and stashes are not matched, and the install rule keeps the newest line.", "``hazards``, ``coherence``"
-   "S2", "A declined stash on its way to memory was in neither the cache nor memory, so a snoop answered I and the host could read the old line from memory. An upgrade to the line had the same fault.", "serious", "``csp_mem_wr`` keeps each line's address until its B response, and snoop responses and upgrade requests for that line wait for it.", "``hazards``"
-   "S3", "A prefetch at the ingress head waiting for a tracker entry held the snoops behind it, while the entries could only be freed after the host had those snoop responses.", "serious", "A prefetch that finds no entry offered is dropped.", "``upgrades``"
-   "S4", "The plan did not say whether the bank or the buffer answers a snoop at each step of an entry, and the wrong choice reported a state the line no longer had.", "serious", "The answer follows the entry's progress, and the bank's and tracker's answers are merged.", "``coherence``"
-   "S5", "The host returned its initial credits while the block was still in reset or sweeping. The block's counters, held at zero, missed them, and the block could never send.", "serious", "The host returns its initial credits only after the block's first credit pulse.", "``resets``"
-   "S6", "An engine holding ``eng_rsp_ready`` low stopped a bank at its response register, and with it every stash and snoop to that bank, so their latency had no bound.", "serious", "An engine read takes a return slot in ``csp_eng_if`` before it enters its bank.", "``hazards``, ``latency``"
+   "S1", "Two engine requests to one line both missed, took two entries and both upgraded, so the older line could be installed last over the newer one.", "serious", "Engine requests are matched against every live entry and wait while one matches. Stashes are not matched, and the install rule keeps the newest line.", "``coherence``, message model"
+   "S2", "A declined stash on its way to memory was in neither the cache nor memory, so a snoop answered I and the host could read the old line from memory. An upgrade to the line had the same fault.", "serious", "``csp_mem_wr`` keeps each line's address until its B response, and snoop responses, upgrade requests and later writes of that line wait for it.", "``coherence``, message model"
+   "S3", "A prefetch at the ingress head waiting for a tracker entry held the snoops behind it, while the entries could only be freed after the host had those snoop responses.", "serious", "A prefetch that finds no entry offered is dropped.", "``coherence``, message model"
+   "S4", "The plan did not say whether the bank or the buffer answers a snoop at each step of an entry, and the wrong choice reported a state the line no longer had.", "serious", "The answer follows the entry's progress, and the bank's and tracker's answers are merged.", "``coherence``, ``hazards``, message model"
+   "S5", "The host returned its initial credits while the block was still in reset or sweeping. The block's counters, held at zero, missed them, and the block could never send.", "serious", "The host returns its initial credits only after the block's first credit pulse.", "``resets``, message model"
+   "S6", "An engine holding ``eng_rsp_ready`` low stopped a bank at its response register, and with it every stash and snoop to that bank, so their latency had no bound.", "serious", "An engine read takes a return slot in ``csp_eng_if`` before it enters its bank.", "``coherence``, message model"
+
+Protocol models
+---------------
+
+.. csv-table::
+   :header: "", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 36, 8, 32, 20
+
+   "P1", "An engine write of B missed and sent own-without-data, and a prefetch of B then missed with a second entry and sent read-shared. The host granted S with the memory line to the prefetch and M to the write. After a snoop-data and a clean stash that took the way, the prefetch installed its older B, which an engine read hit.", "serious", "A prefetch whose line matches a live tracker entry is dropped without an upgrade.", "message model"
+   "P2", "An engine read of A missed, a dirty stash of A was then accepted, and the host answered the read-shared with GO-error. A snoop-invalidate found the entry complete and took the buffer's answer alone, so the bank's dirty A was invalidated without being forwarded.", "serious", "The bank's and the buffer's answers are always merged. The line is the buffer's when it answers M, and otherwise the bank's.", "message model"
+   "P3", "A prefetch of A missed and the host granted S, then snoop-invalidated A. The snoop passed the GO and was answered I by the bank, and the host recorded I. The GO then arrived and the entry installed A.", "serious", "The host never lets a snoop of a line pass a GO for that line.", "``hazards``, message model"
+   "P4", "A prefetch of A missed and sent read-shared, and a dirty stash of A was then accepted. The host granted S with the memory line, a snoop-data forwarded the stash's line, a clean stash of B took the way, and the prefetch installed its older A, which an engine read hit.", "serious", "The host answers a read-shared of a line that it records as owned by the block with GO-error and the memory line. The entry completes without an install.", "message model"
+   "P5", "The host stashed A clean and, while the stash waited in the ingress, an engine write of A missed and got GO-M. The install put the engine's line in the way, and the older stash then overwrote it.", "serious", "The host sends no GO for a line while its own stash or snoop of that line waits for the block's response.", "message model"

@@ -31,6 +31,13 @@ Resets. The DPU resets its host link layer and memory write fabric with ``rst_n`
 master with ``cfg_rst_n``. The two resets may be asserted and released in any order, and the block
 raises ``READY`` once the tag sweep after ``rst_n`` has finished.
 
+Host link
+---------
+
+The DPU's host link layer must keep the host obligations given in Interface, Host obligations.
+Some of them order the host's own messages for one line, so they bind the host's home agent as
+well as its link layer.
+
 Scan
 ----
 

@@ -39,13 +39,13 @@ slot, and outbound channels spend one credit per flit, which the host returns on
    "``host_h2d_req_uqid``", "in", "12", "host id, returned with the response"
    "``host_h2d_req_crd``", "out", "1", "request credit pulse"
    "``host_h2d_data_valid``", "in", "1", "data flit"
-   "``host_h2d_data_id``", "in", "12", "a stash's ``uqid``, or a fill's ``cqid``"
+   "``host_h2d_data_id``", "in", "12", "a stash's ``uqid``, or a fill's ``cqid`` with bits [11:5] zero"
    "``host_h2d_data_dirty``", "in", "1", "stash line is dirty, ignored for a fill"
    "``host_h2d_data_data``", "in", "512", "line"
    "``host_h2d_data_crd``", "out", "1", "data credit pulse"
    "``host_h2d_rsp_valid``", "in", "1", "GO"
    "``host_h2d_rsp_state``", "in", "2", "granted state: 0 GO-error, 1 S, 2 E, 3 M"
-   "``host_h2d_rsp_cqid``", "in", "12", "the request's ``cqid``"
+   "``host_h2d_rsp_cqid``", "in", "12", "the request's ``cqid``, bits [11:5] zero"
    "``host_h2d_rsp_crd``", "out", "1", "response credit pulse"
 
 .. csv-table:: Outbound channels
@@ -71,12 +71,12 @@ slot, and outbound channels spend one credit per flit, which the host returns on
 
 A stash is a request flit and a data flit in the same cycle, with the data flit's id equal to the
 ``uqid``. A data flit without a stash request in the same cycle is a fill, and its id names the
-tracker entry in bits [4:0]. The block ignores ``cqid`` bits [11:5] of fills and GOs. A request
-with a reserved opcode, and a GO or fill that names a free entry, are dropped, their credit is
-returned and they set the protocol error bit. A forwarded line leaves on the data channel in the
-same cycle as its snoop response, so a snoop response with ``fwd`` set needs a response and a data
-credit. Snoop responses leave in the order the snoops arrived. The order between stash responses,
-and between a stash response and a snoop response, is free.
+tracker entry in bits [4:0]. A flit that breaks these rules, or names an entry that does not expect
+it, is dropped, its credit is returned, and it sets the protocol error bit (Error events). A
+forwarded line leaves on the data channel in the same cycle as its snoop response, so a snoop
+response with ``fwd`` set needs a response and a data credit. Snoop responses leave in the order
+the snoops arrived. The order between stash responses, and between a stash response and a snoop
+response, is free.
 
 Credits
 ~~~~~~~
@@ -91,9 +91,9 @@ Credits
 
 The block's credit outputs are silent while it is in reset and during the tag sweep. From the end of
 the sweep each output pulses once per cycle until it has returned its initial count. After that
-each output pulses once for every freed slot, at most once per cycle, and returns that fall in the
-same cycle follow in the next cycles. The block's outbound credit counters start at zero with
-``rst_n`` and count the host's pulses, up to 63 per channel.
+each output pulses once for every freed slot, in the cycle after the slot frees and at most once
+per cycle, and returns that fall in the same cycle follow in the next cycles. The block's outbound
+credit counters start at zero with ``rst_n`` and count the host's pulses, up to 63 per channel.
 
 Host obligations
 ~~~~~~~~~~~~~~~~
@@ -104,8 +104,15 @@ The verification host model and the DPU's host link layer must keep these rules.
 * The host returns its initial outbound credits only after it has seen the block's first credit
   pulse after ``rst_n``.
 * Every upgrade request gets exactly one GO, and every read-shared exactly one fill, also after a
-  GO-error. A GO or a fill is never held back waiting for a response from the block, nor behind a
-  stash that waits for a request credit.
+  GO-error. An own-without-data is granted E or M, or answered with GO-error, and gets no fill.
+* A read-shared of a line that the host records as owned by the block is answered with GO-error
+  and the line from memory.
+* A snoop of a line never passes a GO for that line. The snoop may be sent in the same cycle as
+  the GO or later.
+* No GO for a line is sent while the host's own stash or snoop of that line waits for the block's
+  response. GOs for other lines are not held back by it.
+* A fill is never held back waiting for a response from the block, and neither a GO nor a fill
+  waits behind a request flit that waits for a credit.
 
 Engine port
 -----------
@@ -130,8 +137,9 @@ Every request gets exactly one response, in any order, identified by its tag. Th
 tags unique among its outstanding requests. A write response has status 0. A read response carries
 the status of the bank's SEC-DED decode, or 0 when its line came from a fill. Once
 ``eng_rsp_valid`` is high its payload holds until the response is taken. At most four engine reads
-are accepted and not yet answered at any time. ``eng_req_ready`` is low while ``rst_n`` is in
-effect and until the tag sweep ends.
+are inside the block and not yet answered. A further read waits in the port, which holds two
+requests, and ``eng_req_ready`` is low while both are held. ``eng_req_ready`` is also low while
+``rst_n`` is in effect and until the tag sweep ends.
 
 Memory write port
 -----------------
@@ -154,9 +162,9 @@ Memory write port
    "``mem_bid``", "in", "6", "the write's ``mem_awid``"
    "``mem_bresp``", "in", "2", "any value other than OKAY sets the memory write error bit"
 
-Each line is one address and one data beat, and the order of their two handshakes is free. An id
-has at most one write outstanding, and a line at most one. ``mem_bready`` is low while ``rst_n`` is
-in effect.
+Each line is one address and one data beat, and the order of their two handshakes is free. At most
+16 writes are outstanding, an id has at most one, and a line at most one. ``mem_bready`` is low
+while ``rst_n`` is in effect.
 
 Configuration port
 ------------------
@@ -166,14 +174,14 @@ Configuration port
    :widths: 22, 5, 6, 67
 
    "``cfg_awvalid``, ``cfg_awready``", "in, out", "1, 1", "write address handshake"
-   "``cfg_awaddr``", "in", "12", "byte address, bits [1:0] ignored"
+   "``cfg_awaddr``", "in", "12", "byte address, decoded on all 12 bits"
    "``cfg_wvalid``, ``cfg_wready``", "in, out", "1, 1", "write data handshake"
    "``cfg_wdata``", "in", "32", "write data"
-   "``cfg_wstrb``", "in", "4", "byte enables. Every field is in byte 0"
+   "``cfg_wstrb``", "in", "4", "byte enables, of which only [0] is used"
    "``cfg_bvalid``, ``cfg_bready``", "out, in", "1, 1", "write response handshake"
    "``cfg_bresp``", "out", "2", "always 0 (OKAY)"
    "``cfg_arvalid``, ``cfg_arready``", "in, out", "1, 1", "read address handshake"
-   "``cfg_araddr``", "in", "12", "byte address, bits [1:0] ignored"
+   "``cfg_araddr``", "in", "12", "byte address, decoded on all 12 bits"
    "``cfg_rvalid``, ``cfg_rready``", "out, in", "1, 1", "read data handshake"
    "``cfg_rdata``", "out", "32", "read data"
    "``cfg_rresp``", "out", "2", "always 0 (OKAY)"
@@ -182,8 +190,10 @@ Configuration port
 Registers
 ~~~~~~~~~
 
-Registers are 32 bits wide. Unmapped addresses read 0 and ignore writes, bits not listed read 0,
-and writes to read-only registers are ignored. A write changes only the bytes whose strobe is set.
+Registers are 32 bits wide. An address other than the nine offsets below, including one that is
+not a multiple of four, reads 0 and ignores writes. Bits not listed read 0, and writes to read-only
+registers are ignored. Every writable field is in byte 0, and a write acts only when
+``cfg_wstrb[0]`` is set.
 
 .. csv-table::
    :header: "Offset", "Name", "Access", "Reset", "Fields"
@@ -213,24 +223,37 @@ Error events
 
    "corrected ECC error", "a bank read with at least one corrected word and no uncorrectable word", "[0]", "``CNT_CORR``"
    "uncorrectable ECC error", "a bank read with at least one word in double error", "[1]", "``CNT_UNCORR``"
-   "tag parity error", "a lookup with a parity error in either way", "[2]", "``CNT_PARITY``"
+   "tag parity error", "a lookup with a parity error in either way, counted once per lookup", "[2]", "``CNT_PARITY``"
    "memory write error", "a B response other than OKAY", "[3]", ""
-   "protocol error", "a reserved request opcode, a GO or fill for a free entry", "[4]", ""
+   "protocol error", "a flit or response listed below", "[4]", ""
 
 A bank read is an engine read hit or a snoop that forwards an M line, and it gives at most one ECC
 event. An engine read returns status 1 or 2 with the event. A forwarded line is corrected, and has
 ``host_d2h_data_poison`` set when it is uncorrectable. Events from several banks in one cycle are
 each counted. Counters stop at 0xFFFF and are cleared only by ``rst_n``.
 
+Each of these is dropped and sets the protocol error bit. A flit's credit is returned, and the entry
+it names is not changed.
+
+* A request flit with a reserved opcode (5 to 7).
+* A stash request without a data flit in the same cycle.
+* A fill or GO whose id has any of bits [11:5] set.
+* A GO for an entry that does not wait for one: a free entry, an id of ``TRK_ENTRIES`` or above, an
+  entry whose upgrade has not been sent, or one that already has its GO.
+* A fill for an entry that does not wait for one: as for a GO, and also an own-without-data entry
+  or a read-shared entry that already has its fill.
+* A B response with an id of 0 to 31 for an entry whose refused install is not being written.
+
 Latency
 -------
 
-Counted in ``clk`` edges from the edge at which the block samples a request flit (edge 0), the host
-samples a stash's accept or decline at edge 6 and a snoop response header at edge 7 when there is
-no contention. The specification's limits are edge 10 for a stash and edge 11 for a snoop. No
-contention means that the bank's queue is empty and its previous response has been taken, that no
-other response competes in ``csp_host_tx`` in that cycle, that the block holds the outbound credits
-it needs, and, for a snoop, that no snoop is waiting and the snoop itself does not wait.
+Counting the cycle in which a request flit is on the host link pins as cycle 0, a stash's accept
+or decline and a snoop response header are on the pins in cycle 5 when there is no contention. The
+specification's limits are cycle 8 for a stash and cycle 9 for a snoop. No contention means that the
+ingress and the bank's queue are empty and its previous responses have been taken, that no other
+response competes in ``csp_host_tx`` in that cycle, that the block holds the outbound credits it
+needs, and, for a snoop, that no earlier snoop is still in ``csp_snoop`` and the snoop itself does
+not wait.
 
 Resets
 ------
@@ -243,7 +266,8 @@ Resets
    "``cfg_rst_n``", "8 ``cfg_clk`` periods (16 ``clk`` cycles)", "at the second ``cfg_clk`` edge after it falls", "3 or 4 ``cfg_clk`` edges after it rises", "``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``, ``cfg_rvalid`` and ``cfg_irq`` low"
 
 ``clk`` must run during either reset. A transfer that completes between a reset's fall and the
-edge at which it takes effect is lost with the rest of the state. The first host credit pulse and
+edge at which it takes effect is lost with the rest of the state, and an engine request accepted
+before ``rst_n`` takes effect gets no response. The first host credit pulse and
 the rise of ``eng_req_ready`` come within 140 ``clk`` cycles of ``rst_n`` rising. An engine request
 or AXI4-Lite transfer held valid from the first cycle after a reset is accepted once its ready
 rises. While ``rst_n`` alone is in effect the AXI4-Lite port keeps working, ``IRQ_MASK`` and
@@ -264,14 +288,14 @@ banks and the tracker that these rest on are in Bradawl-CSP specification, Coher
    "stash and snoop, one line", "served in the order of the inbound request channel, which carries one flit per cycle. The snoop's answer includes every earlier stash and no later one"
    "engine request and snoop, one line", "served in the order in which the bank arbiter grants them, which is free. The snoop's answer and the engine's result agree with that order"
    "two engine requests, one line", "the later one enters its bank only after the earlier one's tracker entry is free, so it sees the earlier one's effect. The two responses may reach the engine in either order"
-   "engine request and prefetch, one line", "an engine request waits while a prefetch's entry for the line is live. A prefetch is not held by a live engine entry, both may upgrade, and the install rule decides the line"
-   "stash and pending fill, one line", "the stash is written at once. A later clean install of the fill is dropped and the stash's line stays. An owned install replaces it. A waiting engine read receives the fill's line"
+   "engine request and prefetch, one line", "an engine request waits while a prefetch's entry for the line is live. A prefetch that misses while an entry for its line is live is dropped without a read-shared"
+   "stash and pending fill, one line", "the stash is written at once. A later clean install of the fill is dropped and the stash's line stays. A fill granted M installs as owned and replaces it. A waiting engine read receives the fill's line"
    "snoop and a tracker entry", "answered by the entry's progress (Bradawl-CSP specification, Snoop answer by progress). A waiting snoop's response follows the entry's fill or the B response of its memory write, and no later snoop is answered before it"
    "snoop and an in-flight memory write, one line", "the snoop response leaves in a cycle after the B handshake of that line's write. An upgrade request for the line is likewise held until that B"
    "install and stash, one line", "applied in bank grant order, with the install first when both reach the arbiter in one cycle. Stash then clean install keeps the stash's line. Stash then owned install keeps the install's line. Install then stash keeps the stash's line"
    "two installs, one line", "applied in bank grant order by the install rule. A clean install never replaces the present line, and an owned install always does"
    "credits at reset", "no credit pulse from the block before the sweep ends, then the initial credits as in Credits. The host's own initial credits follow the block's first pulse"
-   "engine response stall", "with ``eng_rsp_ready`` low, stashes, snoops, prefetches and installs go on. A read beyond four unanswered ones is not accepted, and the requests behind it wait with it"
+   "engine response stall", "with ``eng_rsp_ready`` low, stashes, snoops, prefetches and installs go on. A read beyond four unanswered ones waits in the port, and the requests behind it wait with it"
    "AXI4-Lite write and read in one cycle", "a read accepted in the same cycle as a write (the later of its AW and W handshakes) returns the value before the write. A read accepted after the write's B handshake returns the value after it. In between, either"
    "W1C of a ``STATUS`` bit and an error setting it", "a W1C acts at the ``clk`` edge that is the first ``cfg_clk`` edge after the edge that accepts the write. When an error sets the same bit at that edge, the bit stays set"
    "error strobes from two banks in one cycle", "both set the bit and both are counted, so the counter rises by two"
@@ -298,18 +322,18 @@ partition, except the clock, scan and reset inputs. Each partition also has ``cl
    "``req_set``", "in", "7", "set"
    "``req_tag``", "in", "29", "tag"
    "``req_id``", "in", "12", "stash ``uqid``, snoop slot in [1:0], tracker entry in [4:0] for the others"
-   "``req_attr``", "in", "2", "stash: [0] dirty. Install: granted state 1 S, 2 E, 3 M, with [1] set for owned"
+   "``req_attr``", "in", "2", "stash: [0] dirty. Install: the install attribute (Bradawl-CSP specification, Install attributes)"
    "``req_data``", "in", "512", "stash, engine write or install line"
-   "``req_room``", "out", "1", "a non-install request may be sent this cycle"
-   "``req_room_install``", "out", "1", "an install may be sent this cycle"
+   "``req_room``", "out", "1", "registered, a non-install request may be sent this cycle"
+   "``req_room_install``", "out", "1", "registered, an install may be sent this cycle"
    "``rsp_valid``", "out", "1", "response"
-   "``rsp_ready``", "in", "1", "response taken, the pipeline stalls while low"
+   "``rsp_ready``", "in", "1", "response taken. The bank takes one more response after it falls"
    "``rsp_type``", "out", "4", "0 stash accept, 1 stash decline, 2 snoop, 3 engine read data, 4 engine write done, 5 miss, 6 prefetch hit, 7 install done, 8 install dropped, 9 install refused"
    "``rsp_id``", "out", "12", "the request's id"
-   "``rsp_state``", "out", "2", "snoop: state before. Miss: present state, I or S"
+   "``rsp_state``", "out", "2", "state of the line before the request, for every type"
    "``rsp_fwd``", "out", "1", "snoop forwards the line"
    "``rsp_status``", "out", "2", "read status, as ``eng_rsp_status``"
-   "``rsp_set``, ``rsp_tag``", "out", "7, 29", "line of a decline or refused install"
+   "``rsp_set``, ``rsp_tag``", "out", "7, 29", "the request's line"
    "``rsp_data``", "out", "512", "read, forwarded, declined, refused or engine write line"
    "``init_done``", "out", "1", "tag sweep done"
    "``err_corr``, ``err_uncorr``, ``err_parity``", "out", "1 each", "one-cycle error strobes"
@@ -321,15 +345,15 @@ partition, except the clock, scan and reset inputs. Each partition also has ``cl
    :header: "Port", "Dir", "Width", "Meaning"
    :widths: 22, 5, 6, 67
 
-   "``eng_alloc_avail``, ``eng_alloc_id``", "out", "1, 5", "free entry offered to the engine port"
+   "``eng_alloc_avail``, ``eng_alloc_id``", "out", "1, 5", "lowest free entry, offered to the engine port"
    "``eng_alloc_valid``", "in", "1", "the offered entry is taken"
    "``eng_alloc_addr``, ``eng_alloc_write``, ``eng_alloc_tag``", "in", "38, 1, 8", "line, kind and tag of the engine request"
-   "``pf_alloc_avail``, ``pf_alloc_id``", "out", "1, 5", "free entry offered to the ingress, never the engine's"
+   "``pf_alloc_avail``, ``pf_alloc_id``", "out", "1, 5", "highest free entry other than the engine's, offered to the ingress while two are free"
    "``pf_alloc_valid``, ``pf_alloc_addr``", "in", "1, 38", "the offered entry is taken by a prefetch"
    "``eng_match_addr``", "in", "38", "line of the engine port's oldest request"
-   "``eng_match_hit``", "out", "1", "that line was held by a live entry or allocated, in the cycle before"
+   "``eng_match_hit``", "out", "1", "two cycles after the address, the line was held by an entry live or allocated in the address's cycle"
    "``snp_valid``, ``snp_addr``, ``snp_slot``, ``snp_op``", "in", "1, 38, 2, 3", "snoop, in the cycle it is granted to its bank"
-   "``snp_res_valid``, ``snp_res_slot``", "out", "1, 2", "snoop answer, in the cycle after, and again later for a snoop that waits"
+   "``snp_res_valid``, ``snp_res_slot``", "out", "1, 2", "snoop answer, two cycles after ``snp_valid``, and again later for a snoop that waits"
    "``snp_res_kind``", "out", "2", "0 bank, 1 buffer, 2 wait"
    "``snp_res_state``, ``snp_res_fwd``", "out", "2, 1", "buffer answer"
    "``snp_data_valid``, ``snp_data_slot``, ``snp_data``", "out", "1, 2, 512", "line of a forwarding buffer answer"
@@ -347,7 +371,9 @@ partition, except the clock, scan and reset inputs. Each partition also has ``cl
    "``ins_ready``", "in", "1", "install granted by its bank arbiter"
    "``memwr_done_valid``, ``memwr_done_id``", "in", "1, 5", "B response of a refused owned install"
    "``live_count``", "out", "6", "live entries, for ``TRK_LIVE``"
+   "``proto_err``", "out", "1", "one-cycle strobe for a GO, fill or memory write response that no entry expects"
 
-Bank responses that name an entry (engine read data, engine write done, miss, prefetch hit and
-the three install results) reach the tracker through one round-robin arbiter over the four banks.
-Engine read data and engine write done also go to ``csp_eng_if``, and free the entry.
+Every bank response except a stash accept reaches the top's units over one shared response bus,
+granted to the banks in round robin. The tracker takes the responses that name an entry (engine
+read data, engine write done, miss, prefetch hit and the three install results). Engine read data
+and engine write done also go to ``csp_eng_if``, and free the entry.

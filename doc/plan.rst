@@ -15,10 +15,10 @@ A host request flit is captured in ``csp_host_rx`` and enters ``csp_ingress``, a
 entries that keeps stashes, prefetches and snoops in arrival order. The head of the queue is sent
 to the bank chosen by address bits [7:6], through that bank's arbiter ``csp_bank_arb``. Each of
 the four banks (``csp_bank``) holds 128 sets of two ways. It looks a request up in its tag macro,
-writes or reads the line in its data macros, and answers on its response port. Stash accepts and
-declines go back to the host through ``csp_host_tx``. A snoop is sent to its bank and, in the same
-cycle, to the tracker's snoop match, and ``csp_snoop`` merges the two answers into the snoop
-response.
+writes or reads the line in its data macros, and answers on its response port. Stash accepts go
+straight to ``csp_host_tx``, and every other bank response reaches its consumers over one shared
+response bus. A snoop is sent to its bank and, in the same cycle, to the tracker's snoop match,
+and ``csp_snoop`` merges the two answers into the snoop response.
 
 Engine requests enter through ``csp_eng_if``, which steers them by the same address bits. Each
 takes a tracker entry before it enters its bank and gives it back when the bank completes it. An
@@ -31,16 +31,26 @@ Levels
 ------
 
 .. csv-table::
-   :header: "Level", "Instances", "Planned cells", "Macros", "Routing", "Supply"
+   :header: "Level", "Instances", "Planned cells", "Cells as built", "Macros", "Routing", "Supply"
 
-   "``csp_bank``", "4 (``u_bank0`` to ``u_bank3``), one master", "20,000", "6", "M1 to M5", "up to M5"
-   "``csp_tracker``", "1 (``u_tracker``)", "20,000 at 32 entries", "2", "M1 to M6", "up to M6"
-   "``csp_top``", "1", "12,000 of its own", "the five partitions", "M1 to M7", "M8 and M9 mesh"
+   "``csp_bank``", "4 (``u_bank0`` to ``u_bank3``), one master", "20,000", "23,115 placed", "6", "M1 to M5", "up to M5"
+   "``csp_tracker``", "1 (``u_tracker``)", "20,000", "21,594 at 24 entries", "2", "M1 to M6", "up to M6"
+   "``csp_top``", "1", "12,000 of its own", "32,432 of its own, 29,161 without buffers", "the five partitions", "M1 to M7", "M8 and M9 mesh"
 
-The tracker's size is set by ``TRK_ENTRIES``, default 32, accepted range 24 to 32 (entry ids are
-5 bits). It is a module default and is never overridden at instantiation, so that every hardened
-copy matches its RTL. No other level is parameterised, and all four banks are one RTL module and
-one layout.
+The tracker's size is set by ``TRK_ENTRIES``, 24 by default, with an accepted range of 24 to 32
+(entry ids are 5 bits). It is a module default and is never overridden at instantiation, so that
+every hardened copy matches its RTL. The tracker grows by about 600 cells for each entry, and 24
+entries is the size nearest to the planned 20,000 cells.
+
+.. csv-table:: Tracker cells after synthesis
+   :header: "``TRK_ENTRIES``", "Cells"
+
+   "24", "21,594"
+   "26", "22,799"
+   "28", "23,979"
+   "32", "26,450"
+
+No other level is parameterised, and all four banks are one RTL module and one layout.
 
 Address split and memories
 --------------------------
@@ -71,13 +81,14 @@ Units
 .. csv-table::
    :header: "Unit", "Role"
 
-   "``csp_host_rx``", "input registers of the three inbound host channels, credit return"
+   "``csp_host_rx``", "input registers of the three inbound host channels, protocol checks, credit return"
    "``csp_ingress``", "six-entry queue of stashes, prefetches and snoops, bypassed when empty, steering by address"
    "``csp_snoop``", "four snoop slots, tracker match request, merge of bank and tracker answers, response order"
    "``csp_bank_arb`` (4)", "chooses each bank's next request among install, ingress and engine"
+   "``csp_rsp_route``", "round robin of the banks' responses, other than stash accepts, onto the shared response bus"
    "``csp_host_tx``", "output registers and arbitration of the three outbound host channels, credit counters"
-   "``csp_eng_if``", "engine request steering, same-line match, entry allocation, return buffer and mux"
-   "``csp_mem_wr``", "AXI4 write master with a two-line buffer and a table of lines in flight"
+   "``csp_eng_if``", "engine request stages, same-line match, entry allocation, return slots, write completion queue"
+   "``csp_mem_wr``", "AXI4 write master with a two-line buffer and 16 in-flight slots"
    "``csp_cfg``", "AXI4-Lite slave, registers, error status and ``cfg_irq``"
    "``csp_clk_div``, ``csp_rst_sync``", "divided clock and reset synchronisers, behind ``csp_clk_gate`` and ``csp_sync_reset``"
    "``csp_bank``", "request queue, tag pipeline, SEC-DED encoder and decoder, data and check macros"
@@ -85,7 +96,9 @@ Units
 
 The bank arbiter gives an install priority and alternates between the ingress and the engine.
 It drives the bank's request port directly and sends a request only when the bank's room flag for
-that kind of request is high.
+that kind of request is high. ``csp_rsp_route`` grants a bank's response only in a cycle in which
+every consumer of its type can take it, and the stash accepts of the four banks are arbitrated in
+``csp_host_tx`` directly.
 
 Bank pipeline
 -------------
@@ -93,29 +106,31 @@ Bank pipeline
 Request queue
 ~~~~~~~~~~~~~
 
-The bank captures each request in its request register and queues it in an eight-entry queue of
-{op, set, tag, id, attr, data}, served in order. The queue is bypassed when it is empty. Requests
-other than installs may use at most seven entries, so one is always left for an install. Because
-every request takes its tracker entry before it enters a bank, no request in a bank ever waits for
-the tracker, and the reserved entry lets an install, which frees an entry, always enter
-(design review, R4).
+Each request is written into the tail of an eight-entry queue of {op, set, tag, id, attr, data}
+and served in order. When no queued request waits for its tag read, the tag macro takes the set
+straight from the request port. A request is counted from its arrival until its response is
+registered. Requests other than installs may use at most seven entries, so one is always left for
+an install. Because every request takes its tracker entry before it enters a bank, no request in
+a bank ever waits for the tracker, and the reserved entry lets an install, which frees an entry,
+always enter (design review, R4).
 
-The room flags ``req_room`` and ``req_room_install`` are registered. Each flag is high in a cycle
-only if the queue can take a request sent in that cycle even when a request was sent in the cycle
-before and is not yet counted in the queue. Every entry's op and set are kept in flops, which
-revision B reads.
+The room flags ``req_room`` and ``req_room_install`` are registered. In each cycle the bank adds
+one to its count when ``req_room_install`` is high, because the arbiter may send a request in that
+cycle that the count does not yet hold. When the sum is at most 6, ``req_room`` is high in the next
+cycle, and when it is at most 7, ``req_room_install`` is. Both flags stay low until the tag sweep
+ends. Every entry's op and set are kept in flops, which revision B reads.
 
 Tag pipeline
 ~~~~~~~~~~~~
 
-A lookup samples the tag macro at the edge that starts cycle k, with the set from the queue head
-or from the bypass. Within cycle k the bank checks both ways' parity, compares both tags, selects
-the victim, decides, and drives the inputs of the tag, data and check-bit macros, which are written
-at the edge that starts k+1. The budget for this logic is 1,176 ps less 35 ps of setup
-uncertainty, 240 ps of read data and 55 ps of macro setup, which leaves 846 ps. The path is about
-20 gates deep (a 31-bit parity tree beside a 29-bit compare, then victim select, decision and
-the buffering of write enables and row addresses into five macros), so it closes at about 40 ps
-per gate at the slow corner.
+A lookup samples the tag macro at the edge that starts cycle k, with the set from the queue or
+from the request port, and loads the request's fields at the same edge. Within cycle k the bank
+checks both ways' parity, compares both tags, selects the victim, decides, and drives the inputs
+of the tag, data and check-bit macros, which are written at the edge that starts k+1. The budget
+for this logic is 1,176 ps less 35 ps of setup uncertainty, 240 ps of read data and 55 ps of macro
+setup, which leaves 846 ps. The path is about 20 gates deep (a 31-bit parity tree beside a 29-bit
+compare, then victim select, decision and the buffering of write enables and row addresses into
+five macros), so it closes at about 40 ps per gate at the slow corner.
 
 The tag macro has one port. A request that can change state (stash, install, every snoop and an
 engine write) uses it for its read at k and its write at k+1, so the bank starts no lookup at k+1
@@ -124,17 +139,24 @@ decision to a later compare is needed (design review, R1). Engine reads and pref
 tag and may look up in consecutive cycles.
 
 Data macros are written at k+1 by a stash, an install and an engine write hit. They are read at
-k+1 for an engine read hit and a snoop hit in M. Read data and check bits arrive 240 ps after that
-edge and are decoded, corrected and registered into the response register at the end of k+1.
-Since each lookup owns the data macros only at its own k+1, two requests never meet there.
+k+1 for an engine read hit and a snoop hit in M. The data and check-bit macros are enabled for every
+stash and install lookup and for every other lookup that hits except a prefetch, without waiting
+for the victim choice or the state, which keeps the enable short. The extra reads are harmless,
+because the stage that used the previous read has taken its data by then. Read data and check bits
+arrive 240 ps after the edge and are decoded, corrected and registered at the end of k+1. Since
+each lookup owns the data macros only at its own k+1, two requests never meet there.
 
 Response port
 ~~~~~~~~~~~~~
 
-The response register is loaded at the end of k+1, one response per cycle. When ``rsp_ready`` is
-low the response stays and the pipeline stalls behind it. A stalled read keeps its data, since the
-macro output holds until the next access. The top raises a bank's ``rsp_ready`` only when every
-consumer of that response type can take it in that cycle.
+The decision is registered at the end of k and the response register is loaded at the end of k+1,
+one response per cycle. A skid register stands behind the response register, so that the stall is
+decided from flops only. A response moves on while the skid register is empty and lands in it when
+the response register is held, so the bank takes one more response after ``rsp_ready`` falls and
+stops its lookups only once the skid register is full. A stalled read keeps its data, since the
+macro output holds until the next access. A response that carries its request's own line (a
+decline, a refused install or an engine write miss) keeps that line in the lookup's line register,
+so the lookup behind it waits a cycle.
 
 Data path
 ~~~~~~~~~
@@ -144,27 +166,27 @@ check-bit macros, and the decoder after them. The bank is bit-sliced: line bits 
 data, words 0 to 3, request and response pins) use the logic channel between data macros 0 and 1,
 and bits [511:256] the channel between macros 2 and 3. Only control, tag traffic and the 64 check
 bits cross between the halves. After ``rst_n`` the bank writes zero set words to its 128 sets,
-one per cycle, and raises ``init_done``. The sweep is not subject to error injection.
+one per cycle, and raises ``init_done``.
 
 Latency
 -------
 
-Cycle 0 is the cycle in which a host flit is held in the input register of ``csp_host_rx``. A unit
-named against cycle n computes in cycle n and loads its register at the end of it.
+Cycle 0 is the cycle in which a host flit is on the pins, and ``csp_host_rx`` captures it at its
+end. A unit named against cycle n computes in cycle n and loads its register at the end of it.
 
 .. csv-table::
    :header: "Cycle", "Stash", "Snoop"
 
-   "1", "ingress and arbiter, bank request register, tag macro sampled at the end", "the same, and the tracker's snoop match"
-   "2", "tag compare and decision", "tag compare, tracker match result registered"
-   "3", "tag and data write, bank response register", "bank response register"
-   "4", "d2h response output register", "merge in ``csp_snoop``"
-   "5", "", "d2h response output register"
+   "1", "input register, ingress bypass and bank arbiter, tag macro sampled at the end", "the same, and the tracker registers the snoop"
+   "2", "tag compare and decision, tag and data macros written at the end", "tag compare and decision, tracker match against every live entry, result registered"
+   "3", "bank response register", "bank response register, ``csp_snoop`` records the tracker's answer"
+   "4", "arbitration in ``csp_host_tx``, d2h response output register", "shared response bus, merge in ``csp_snoop``, d2h response output register"
+   "5", "response on the pins", "response on the pins"
 
-A stash's accept or decline is in the output register at the end of cycle 4 and a snoop response
-header at the end of cycle 5. The specification's limits in the same count are 8 and 9 cycles, so
-each path has four cycles of margin, which may be spent on repeater stages across the top if
-placement calls for them. The guarantee as seen at the pins is given in Interface, Latency.
+A stash's accept or decline and a snoop response header are both on the pins in cycle 5. The
+specification's limits in the same count are cycles 8 and 9, which leaves three cycles of margin
+on the stash path and four on the snoop path for repeater stages across the top if placement calls
+for them. The conditions for these figures are given in Interface, Latency.
 
 Throughput
 ----------
@@ -181,26 +203,53 @@ lost cycle in 350,000, and each further entry divides that by about nine. The fi
 stash traffic alone. An install or engine request granted ahead of a stash costs the ingress that
 cycle.
 
-The host request credit loop is four cycles. A flit is driven in cycle -1, leaves the ingress in
-cycle 1, its credit is on the pins in cycle 2, and the host can reuse it in cycle 3. Six request
-and six data credits therefore sustain one stash per cycle with two spare, and four response
-credits sustain one GO per cycle, since GOs are sunk at once.
+The host request credit loop is three cycles. A flit on the pins in cycle 0 leaves the ingress in
+cycle 1, its credit pulse is on the pins in cycle 2, and the host can send against it in cycle 3.
+Six request and six data credits therefore sustain one stash per cycle with three spare, and four
+response credits sustain one GO per cycle, since GOs are taken at once.
+
+Snoops
+~~~~~~
+
+A snoop leaves the ingress at most every third cycle, because the next one waits for the previous
+one's match result, which comes two cycles after its grant. Requests behind a snoop at the ingress
+head wait with it.
 
 Upgrades
 ~~~~~~~~
 
-An entry is live for the host round trip (64 cycles in the testbench's host model) plus its local
-cycles, which are budgeted at 4 from allocation to issue and 4 from GO to free. That is 72 cycles,
-so the tracker sustains ``TRK_ENTRIES`` / 72 upgrades per cycle, 0.44 at 32 entries and 0.33 at
-24. Engine reads are further bounded by the four return slots of ``csp_eng_if``, so engine read
-misses alone reach about 4 / 72, 0.06 per cycle, and the tracker's rate is reached with prefetches
-and engine writes.
+An entry is held for the host round trip plus its local cycles, which are given below for an
+upgrade without contention. The host's part is counted from the request on the pins to the later
+of GO and fill on the pins.
+
+.. csv-table:: Local cycles of an upgrade
+   :header: "Step", "Read-shared", "Own-without-data"
+
+   "allocation to the request on the pins", "8", "8"
+   "GO and fill on the pins to the install's grant", "4", "4"
+   "install grant to the entry's next allocation", "7", "8"
+   "total", "19", "20"
+
+With the testbench host's round trip of 64 cycles an entry serves one upgrade every 83 cycles, so
+the tracker sustains ``TRK_ENTRIES`` / 83 upgrades per cycle, 24 / 83 = 0.29 at 24 entries, and
+24 / 84 = 0.29 for engine writes alone. Engine reads are further bounded by the four return slots
+of ``csp_eng_if``. A read miss holds its slot for about 76 cycles, from its allocation to the
+delivery of its fill, so engine read misses alone reach about 0.05 per cycle, and the tracker's
+rate is reached with prefetches and engine writes.
 
 A fill is written to its slot and loaded into the install register in the same cycle, so a
 read-shared upgrade takes one access of the transient buffer's single port and an
 own-without-data upgrade two (its engine line is written to slot 0 and read back for the install).
-At 0.44 upgrades per cycle the port is busy about half the time, which leaves room for snoop reads
-(design review, R10).
+At 0.29 upgrades per cycle the port is busy at most 58% of the time, which leaves room for snoop
+reads (design review, R10).
+
+Engine requests
+~~~~~~~~~~~~~~~
+
+``csp_eng_if`` holds a request in an input stage and another in a head stage, and accepts reads in
+pairs of consecutive cycles, one read every two cycles on average. A write's line occupies the
+port's only line register until the write is sent to its bank, so the port accepts one write every
+four cycles. Engine writes are sent while fewer than 32 are outstanding.
 
 Coherence rules
 ---------------
@@ -208,8 +257,7 @@ Coherence rules
 Bank requests
 ~~~~~~~~~~~~~
 
-The table gives a bank's action by the line's state in the set. A way with a parity error is
-taken as invalid and counts as a tag parity error.
+The table gives a bank's action by the line's state in the set.
 
 .. csv-table::
    :header: "Request", "Line absent", "S", "E", "M"
@@ -221,106 +269,180 @@ taken as invalid and counts as a tag parity error.
    "``snp_cur``", "I", "S", "E", "M, forward"
    "engine read", "miss to the tracker (read-shared)", "data", "data", "data"
    "engine write", "miss with data (own-without-data)", "miss with data, present state S", "write, M, done", "write, M, done"
-   "install, clean (S or E)", "victim, granted state. Refused and dropped when both ways are M", "dropped", "dropped", "dropped"
-   "install, owned (M)", "victim, M. Refused and written to memory when both ways are M", "overwrite, M", "overwrite, M", "overwrite, M"
+   "install, clean S or E", "victim, its state. Refused and dropped when both ways are M", "dropped", "dropped", "dropped"
+   "install, owned M", "victim, M. Refused and written to memory when both ways are M", "overwrite, M", "overwrite, M", "overwrite, M"
+   "install, owned S", "victim, S. Refused and written to memory when both ways are M", "overwrite, S", "overwrite, S", "overwrite, S"
 
 A snoop reports the state before the snoop and forwards the line when that state is M. A clean
 install never replaces a present line, because a present line came from a later stash and is
-newer. An owned install always replaces it, because it carries the engine's own write or the
-host's dirty line. The base revision declines a stash, and refuses an install, only when both ways
-of the set are M and the line is absent, so a victim is never dirty and no eviction needs data.
+newer. An owned install always replaces it, because it carries the newest line, the engine's own
+write or a line the host granted in M. The base revision declines a stash, and refuses an install,
+only when both ways of the set are M and the line is absent, so a victim is never dirty and no
+eviction needs data.
 
-Victim select takes, in order, the way that already holds the line, an invalid way (way 0 when
-both are invalid), and a clean way. When both ways are clean the bank's round-robin bit names the
-victim and then toggles. The bit is 0 after reset, and each bank has one bit for all its sets.
+Victim select takes the way that holds the line. When the line is absent it takes an invalid way
+(way 0 when both are invalid), and otherwise the clean way when the other is M. When both ways are
+clean the bank's round-robin bit names the victim and then toggles. The bit is 0 after reset, and
+each bank has one bit for all its sets. When both ways are M there is no victim.
+
+A way whose parity fails is taken as invalid, and the lookup counts one tag parity error however
+many ways fail. The next write of the set word, by any request that changes the set, rewrites that
+way as invalid with good parity.
+
+Install attributes
+~~~~~~~~~~~~~~~~~~
+
+An install carries a 2-bit attribute on ``req_attr`` that gives the state it installs and whether
+it is owned.
+
+.. csv-table::
+   :header: "Attribute", "State", "Kind", "Carried by"
+
+   "01", "S", "clean", "a read-shared granted S, or granted E and then demoted by a ``snp_data``"
+   "10", "E", "clean", "a read-shared granted E"
+   "11", "M", "owned", "a read-shared granted M, or an own-without-data granted E or M"
+   "00", "S", "owned", "an owned install demoted by a ``snp_data``"
+
+An engine write installs owned M whatever non-error state the host grants, because it dirties the
+line. A ``snp_data`` answered from the buffer turns 11 into 00 and 10 into 01, so an owned line
+stays owned and still replaces an older copy in the bank. A ``snp_inv`` answered from the buffer
+cancels the install.
 
 Tracker entries
 ~~~~~~~~~~~~~~~
 
 An entry is allocated to an engine request as it is sent to its bank, or to a prefetch as it
-leaves the ingress, and is live until it is freed. The bank frees it at once for an engine read or
-write that completes in the bank and for a prefetch hit. On a miss the entry issues its upgrade,
-read-shared for an engine read or prefetch and own-without-data for an engine write, whose line is
-kept in slot 0 of the transient buffer. It then collects the GO and, for read-shared, the fill,
-which is written to slot 1. GO and fill may arrive in either order. The install state is the GO
-state for read-shared and M for own-without-data.
+leaves the ingress, and is live until it is freed. The engine port is offered the lowest free entry
+and the ingress the highest free entry other than that one. The ingress is offered an entry only
+while at least two are free, so a prefetch never takes the last entry from the engine. Offers are
+registered, so an entry freed in one cycle is offered in the next.
 
-Once GO and data are complete the entry sends its install to the bank and is freed by
-``install_done``, ``install_dropped`` or a refused clean install. A refused owned install is
-written to memory with the entry's id, and the entry stays live until that write's B response. An
-engine read is answered with the fill's data once both GO and fill have arrived. An engine write
-completes when its install is done, or refused and written, or cancelled by a snoop, and an
-entry whose install is cancelled completes at once. A GO with
-state 0 (GO-error) is taken as I, and the entry completes without an install. A waiting engine
-read still receives the fill's data with status 0, and an engine write completes without effect.
+The bank frees an entry at once for an engine read or write that completes in the bank and for a
+prefetch hit. On a miss the entry issues its upgrade, read-shared for an engine read or prefetch
+and own-without-data for an engine write, whose line is kept in slot 0 of the transient buffer. It
+then collects the GO and, for read-shared, the fill, which is written to slot 1. GO and fill may
+arrive in either order. An engine read receives the fill's data, with status 0, in the cycle after
+the tracker takes the fill, whether or not its GO has arrived.
+
+Once GO and data are complete the entry offers its install to its bank arbiter through the
+tracker's single install register, which is loaded straight from a fill or by reading the entry's
+line back from the buffer. The entry is freed by ``install_done``, ``install_dropped`` or a refused
+clean install. A refused owned install is written to memory with the entry's id, and the entry
+stays live until that write's B response. An engine write completes when its install is done,
+dropped, refused and written, or cancelled by a snoop.
+
+A GO with state 0 (GO-error) is taken as I. A read-shared entry still waits for its fill, delivers
+it to a waiting engine read and is then freed without an install. An own-without-data entry
+completes at once and its engine write completes without effect, so its line is lost.
+
+A GO, fill or memory write response that no entry expects is dropped and raises the tracker's
+protocol error strobe, as listed in Interface, Error events.
 
 Snoop answer by progress
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker compares each snoop with every live entry and with the entry allocated in the same
-cycle, so an entry allocated in the cycle before is always seen. The answer depends on how far the
-matching entry has come.
+The tracker registers each snoop in the cycle the snoop is granted to its bank, compares it in the
+next cycle with every live entry and registers the answer, which ``csp_snoop`` receives two cycles
+after the grant. The compare therefore sees every entry allocated up to the cycle of the grant. An
+entry allocated later belongs to a request that enters the bank behind the snoop. The answer
+depends on how far the matching entry has come.
 
 .. csv-table::
    :header: "Entry progress", "Answer", "Effect on the entry"
 
    "no match, or request still in its bank lookup", "bank", "none"
    "upgrade not yet answered by a GO", "bank", "none"
-   "GO received, data incomplete", "waits, then buffer once the data is complete", "as for buffer"
-   "GO and data complete, install not yet granted", "buffer", "``snp_inv`` cancels the install, ``snp_data`` makes it S, ``snp_cur`` none"
+   "GO received, data incomplete, also after a GO-error", "waits, then buffer once the data is complete", "as for buffer"
+   "GO and data complete, install not yet granted", "buffer", "``snp_inv`` cancels the install, ``snp_data`` demotes it, ``snp_cur`` none"
    "install granted to the bank ahead of the snoop", "bank", "none"
-   "owned line being written to memory", "waits, then bank after the B response", "none"
-   "GO-error received", "bank", "none"
+   "refused owned install being written to memory", "waits, then bank after the B response", "none"
+   "install result received, entry being freed", "bank", "none"
 
-A buffer answer gives the install state and forwards the entry's line when that state is M.
-``csp_snoop`` merges it with the bank's answer. The reported state is the higher of the two (in the
-order I, S, E, M), the line is forwarded when either forwards, and the forwarded data is the
-tracker's when the tracker forwards and the bank's otherwise. The tracker's line wins because an
-owned install will replace the bank's copy. An install is ahead of a snoop when its bank arbiter
-granted it in an earlier cycle. Otherwise the snoop is answered from the buffer and takes effect on
-that install. Only one snoop waits at a time. While it waits no later snoop
-leaves the ingress, so snoop responses keep the order of arrival. A waiting snoop cannot block its
-own fill, because the ingress then holds at most five stashes and the host keeps at least one data
-credit (design review, S4).
+A buffer answer gives the install state, which is I after a GO-error or a cancelled install, and
+forwards the entry's line when that state is M. When several live entries hold the snoop's line,
+the buffer answer is the highest of their states, forwards when any of them is M, and takes effect
+on all of them. The snoop waits when any of them must wait.
+
+An install is ahead of a snoop when its bank arbiter granted it in an earlier cycle. The tracker
+withholds its install request from a bank in the cycle a snoop to that bank is granted and in the
+snoop's match cycle, and then while the effect of a buffer answer on the held entry is pending, so
+an install is never granted between a snoop's grant and the snoop's effect on it.
+
+Only one snoop waits at a time. While it waits no later snoop leaves the ingress, so snoop
+responses keep the order of arrival. A waiting snoop cannot block its own fill, because the ingress
+then holds at most five stashes and the host keeps at least one data credit (design review, S4).
 
 A snoop never passes an older request to its bank, since it travels in order with stashes and
 prefetches through the ingress, the arbiter and the bank queue, and its bank answer therefore
 includes every stash and install that was ahead of it (design review, R3).
 
+Snoop responses
+~~~~~~~~~~~~~~~
+
+``csp_snoop`` keeps four slots in arrival order and sends a response when its snoop is the oldest
+and both answers are in. The response carries the higher of the bank's and the buffer's states, in
+the order I, S, E, M, and forwards a line when either forwards. The line is the buffer's when the
+buffer forwards, because the owned install will replace the bank's copy, and otherwise the bank's,
+which is poisoned when it is uncorrectable (design review, P2).
+
+A response also waits while its line is in the memory write table and until the block holds its
+credits. A response that forwards a line needs a response credit and a data credit, and both flits
+leave in the same cycle.
+
+A snoop leaves the ingress only when a slot is free, no snoop waits in the tracker, the previous
+snoop's match result has arrived, and ``csp_snoop``'s single line register is free. The tracker's
+snoop data has no handshake, so a buffer answer that forwards reserves that register until its
+response has left. A bank answer that forwards a line stays in its bank's response register, and
+holds that bank, until the response is sent, because the line passes from there straight to the
+output register. When the buffer has forwarded, the bank's line is taken at once and dropped.
+
+On the d2h response channel a decline, or a snoop response passed straight from a bank, goes
+first. After one of these the next cycle is left to a waiting stash accept or snoop response, and
+otherwise the stash accepts of the four banks and the oldest snoop response take turns.
+
 Engine request match
 ~~~~~~~~~~~~~~~~~~~~
 
-``csp_eng_if`` presents the line address of its oldest request to the tracker in every cycle. It
-sends the request to its bank only when the tracker reported for that address, from the cycle
-before, that no live entry holds the line, and no entry has been allocated to that line since.
-Two engine requests to one line are therefore never in the block together, and an engine request
-also waits for a live prefetch entry of its line. Prefetches and stashes are not matched, and the
-install rule keeps the newest line when their entries overlap an engine request's (design review,
-S1).
+``csp_eng_if`` presents one line address to the tracker in every cycle, normally that of its head
+request. The tracker registers the address, compares it in the next cycle with every live entry and
+registers the result, so the result covers every entry allocated up to the cycle in which the
+address was presented. The head is sent to its bank only when the result for its own address,
+presented two cycles before, is a miss and the port's own allocation of the cycle before was to
+another line. Two engine requests to one line are therefore never in the block together, and an
+engine request also waits for a live prefetch entry of its line. A prefetch allocated in the two
+cycles before the send is not seen, and ends at its lookup, by a hit or by the prefetch match
+(Prefetch drop). Stashes are not matched, and the
+install rule keeps the newest line when a stash meets an entry of its line (design review, S1).
 
 An engine read is sent only when one of the four return slots of ``csp_eng_if`` is free, and the
 slot stays reserved until the engine takes the response. A bank therefore never waits for the
 engine port, and a stalled engine response never holds up stashes or snoops (design review, S6).
-Write completions go to a queue of 32 tags that always has room.
+Write completions go to a queue of 32 tags, which always has room because no more than 32 writes
+are outstanding.
 
 Prefetch drop
 ~~~~~~~~~~~~~
 
-A prefetch takes the entry offered to the ingress as it leaves. When none is offered it is
-dropped without any message, so a prefetch never waits at the ingress head and never holds the
-snoops behind it (design review, S3). The tracker always offers two different free entries, one
-to the engine port and one to the ingress, when two are free.
+A prefetch takes the entry offered to the ingress as it leaves. When none is offered it is dropped
+without any message, so a prefetch never waits at the ingress head and never holds the snoops
+behind it (design review, S3). A prefetch that misses while another live entry holds its line is
+dropped as well, and its entry is freed without an upgrade, so an older fill is never installed
+over a line that another entry brings in (design review, P1).
 
 Memory writes in flight
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A declined stash line is written with ``mem_awid`` 32 to 47 (one of 16 decline slots) and a
-refused owned install with its tracker entry id (0 to 31). ``csp_mem_wr`` keeps the address of
-each line from the bank's response until its B response. While a line is in that table, a snoop
-response for it waits for the B, a d2h request for it waits in ``csp_host_tx``, and a second
-memory write of the same line is not issued, so memory always ends with the later line (design
-review, S2). When all 16 decline slots and both buffer lines are in use, the next decline waits in
-its bank's response register.
+``csp_mem_wr`` keeps one pool of 16 in-flight slots for declined stashes and refused owned
+installs. A decline in slot k is written with ``mem_awid`` 32 + k and a refused owned install with
+its tracker entry id (0 to 31). A slot holds the line's address from the bank's response until the
+write's B response. While a line is in that table a snoop response for it waits, and so does a d2h
+request for it in ``csp_host_tx``. ``csp_mem_wr`` registers the snoop's check, counting a line
+that enters the table in the same cycle, and the check is applied when the response is sent,
+because a stash ahead of the snoop in its bank can be declined after the snoop has left the
+ingress. A write of a line whose earlier write still waits for its B holds its AW and W until that
+B, so memory always ends with the later line (design review, S2). Lines pass through a two-line
+buffer, one driving the channels and one waiting. When all 16 slots are in use or a line already
+waits, the next decline or refused owned install waits in its bank's response register.
 
 Clocks, resets and modes
 ------------------------
@@ -343,13 +465,14 @@ ends the following core cycle, two core cycles after the marked one, which is ag
 of the master's clock, so ``cfg_clk`` has the master's phase at the boundary (design review, R5).
 Its high phase is half a core period. The generated clock is defined on the gate output.
 
-The divider has no reset, so it runs through either reset, and a four-state simulation sees
-``cfg_clk`` known one core cycle after ``clk`` starts. The two clocks are synchronous, and paths
-between them are timed as ordinary related-clock paths without synchronisers. The registered enable, ``cfg_phase``, is high in the core cycle that ends with a
-``cfg_clk`` edge. A one-cycle core strobe is never sampled in ``cfg_clk``. Error events set sticky
-bits and counters in the ``clk`` domain, which ``cfg_clk`` reads as levels, and a write strobe
-from the ``cfg_clk`` side acts in the ``clk`` domain only in the cycle that ``cfg_phase`` marks,
-so it acts exactly once (design review, R7).
+The divider has no reset, so it runs through either reset, and ``cfg_clk`` is known one core
+cycle after ``clk`` starts. The two clocks are synchronous, and paths between them are timed as
+ordinary related-clock paths without synchronisers. The registered enable, ``cfg_phase``, is high
+in the core cycle that ends with a ``cfg_clk`` edge. A one-cycle core strobe is never sampled in
+``cfg_clk``. Error strobes are registered once in the ``clk`` domain and then set sticky bits and
+counters there, which ``cfg_clk`` reads as levels, and a write strobe from the ``cfg_clk`` side
+acts in the ``clk`` domain only in the cycle that ``cfg_phase`` marks, so it acts exactly once
+(design review, R7).
 
 Resets
 ~~~~~~
