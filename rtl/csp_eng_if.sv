@@ -58,7 +58,9 @@ module csp_eng_if
   logic         head_write;
   logic [43:6]  head_addr;
   logic [7:0]   head_tag;
-  logic         head_fresh;
+  logic         input_shown;
+  logic         head_shown;
+  logic         head_checked;
   logic [511:0] line_q;
   logic         last_alloc_valid;
   logic [43:6]  last_alloc_addr;
@@ -66,7 +68,7 @@ module csp_eng_if
   logic [5:0]   writes_outstanding;
   logic [7:0]   tag_table [32];
 
-  logic         present_head;
+  logic         show_head;
   logic         send_ok;
   logic         send;
   logic         advance;
@@ -92,12 +94,16 @@ module csp_eng_if
     if (!rst_n) begin
       input_valid <= 1'b0;
       head_valid <= 1'b0;
-      head_fresh <= 1'b0;
+      input_shown <= 1'b0;
+      head_shown <= 1'b0;
+      head_checked <= 1'b0;
       eng_req_ready <= 1'b0;
     end else begin
       input_valid <= input_valid_next;
       head_valid <= head_valid_next;
-      head_fresh <= advance ? !present_head : present_head;
+      input_shown <= input_valid && !advance && !show_head;
+      head_shown <= advance ? (input_valid && !show_head) : show_head;
+      head_checked <= advance ? (input_valid && input_shown) : head_shown;
       eng_req_ready <= sweep_done && (!input_valid_next || !head_valid_next) && !write_held_next;
     end
   end
@@ -118,12 +124,14 @@ module csp_eng_if
     end
   end
 
-  // the tracker's match result arrives a cycle after the address, so the head is sent only
-  // when its own address was shown in the previous cycle; a blocked head shows it again
-  assign present_head = head_valid && !head_fresh;
-  assign match_addr = present_head ? head_addr : input_addr;
+  // The tracker's match result arrives two cycles after the address and counts allocations up to the
+  // address's cycle, so the head is sent only when its address was shown two cycles before and the
+  // previous cycle's allocation is for another line. The head shows its address every cycle, except
+  // once for a new request behind it while the head's own result is due.
+  assign show_head = head_valid && !(input_valid && !input_shown && (head_shown || head_checked));
+  assign match_addr = show_head ? head_addr : input_addr;
 
-  assign send_ok = head_valid && head_fresh && !match_hit
+  assign send_ok = head_valid && head_checked && !match_hit
                 && !(last_alloc_valid && last_alloc_addr == head_addr)
                 && alloc_avail
                 && (head_write ? writes_outstanding < 6'(WRITE_TAGS) : reads_reserved < 3'(READ_SLOTS));

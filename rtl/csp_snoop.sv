@@ -59,7 +59,7 @@ module csp_snoop
   logic [1:0]   alloc_ptr;
   logic [1:0]   head_ptr;
   logic         waiting;
-  logic         pending;
+  logic [1:0]   pending;
   logic         head_moved;
 
   logic         head_ready;
@@ -70,9 +70,10 @@ module csp_snoop
   logic         merge_fwd;
   logic         merge_poison;
 
-  // one snoop may wait in the tracker, and its match result must be seen before the next goes
+  // One snoop may wait in the tracker, and its match result must be seen before the next goes. The
+  // result comes two cycles after the issue, so pending covers both cycles.
   assign issue_slot = alloc_ptr;
-  assign issue_ready = !slot_valid[alloc_ptr] && !waiting && !pending && !line_reserved;
+  assign issue_ready = !slot_valid[alloc_ptr] && !waiting && pending == '0 && !line_reserved;
 
   // tracker line
   // The tracker's snoop data has no ready, so the single line register is reserved by a forwarding
@@ -96,10 +97,10 @@ module csp_snoop
       alloc_ptr <= '0;
       head_ptr <= '0;
       waiting <= 1'b0;
-      pending <= 1'b0;
+      pending <= '0;
       head_moved <= 1'b0;
     end else begin
-      pending <= issue_valid;
+      pending <= {pending[0], issue_valid};
       head_moved <= head_done;
       if (issue_valid) begin
         slot_valid[alloc_ptr] <= 1'b1;

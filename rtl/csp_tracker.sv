@@ -155,6 +155,30 @@ module csp_tracker
     memwr_in_id <= memwr_done_id;
   end
 
+  // match inputs
+  // Snoops and the engine's address are compared a cycle after they arrive, so the compares start from
+  // flops and see every allocation made up to the cycle of arrival.
+  logic        snoop_in_valid;
+  logic [43:6] snoop_in_addr;
+  logic [1:0]  snoop_in_slot;
+  logic [2:0]  snoop_in_op;
+  logic [43:6] eng_match_in_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_in_valid <= 1'b0;
+    end else begin
+      snoop_in_valid <= snp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    snoop_in_addr <= snp_addr;
+    snoop_in_slot <= snp_slot;
+    snoop_in_op <= snp_op;
+    eng_match_in_addr <= eng_match_addr;
+  end
+
   // event decode
   logic eng_take;
   logic pf_take;
@@ -300,32 +324,27 @@ module csp_tracker
     end
   end
 
-  // engine request match, counting this cycle's allocations
+  // engine request match
   logic [N-1:0] eng_hit;
-  logic         eng_alloc_same;
-  logic         pf_alloc_same;
 
   csp_tracker_match #(
     .ENTRIES (N)
   ) u_eng_match (
     .entry_addr (entry_addr),
     .live       (live),
-    .key        (eng_match_addr),
+    .key        (eng_match_in_addr),
     .hit        (eng_hit)
   );
-
-  assign eng_alloc_same = eng_take && (eng_alloc_addr == eng_match_addr);
-  assign pf_alloc_same = pf_take && (pf_alloc_addr == eng_match_addr);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eng_match_hit <= 1'b0;
     end else begin
-      eng_match_hit <= (|eng_hit) || eng_alloc_same || pf_alloc_same;
+      eng_match_hit <= |eng_hit;
     end
   end
 
-  // snoop match; an entry allocated in the snoop's own cycle is in lookup and leaves the answer to the bank
+  // snoop match
   logic [N-1:0] snp_hit;
   logic         forward_valid;
   logic [1:0]   forward_slot;
@@ -337,7 +356,7 @@ module csp_tracker
   ) u_snp_match (
     .entry_addr (entry_addr),
     .live       (live),
-    .key        (snp_addr),
+    .key        (snoop_in_addr),
     .hit        (snp_hit)
   );
 
@@ -346,9 +365,9 @@ module csp_tracker
   ) u_snoop (
     .clk             (clk),
     .rst_n           (rst_n),
-    .snp_valid       (snp_valid),
-    .snp_slot        (snp_slot),
-    .snp_op          (snp_op),
+    .snp_valid       (snoop_in_valid),
+    .snp_slot        (snoop_in_slot),
+    .snp_op          (snoop_in_op),
     .hit             (snp_hit),
     .wait_class      (wait_class),
     .ready           (ready),
@@ -509,6 +528,8 @@ module csp_tracker
     .read_data    (buffer_rdata),
     .snp_valid    (snp_valid),
     .snp_bank     (snp_addr[7:6]),
+    .match_valid  (snoop_in_valid),
+    .match_bank   (snoop_in_addr[7:6]),
     .ins_valid    (ins_valid),
     .ins_bank     (ins_bank),
     .ins_id       (ins_id),

@@ -21,6 +21,8 @@ module csp_tracker_install #(
 
   input  logic                     snp_valid,
   input  logic [1:0]               snp_bank,
+  input  logic                     match_valid,
+  input  logic [1:0]               match_bank,
 
   output logic                     ins_valid,
   output logic [1:0]               ins_bank,
@@ -117,10 +119,12 @@ module csp_tracker_install #(
   assign read_row = {read_id, !(|(write_origin & (reserve ? reserve_pick : held)))};
   assign read_arrives = read_sent && occupied && !drop;
 
-  // A snoop to the held line's bank may change the install, so the request drops for a cycle and stays
-  // down while the snoop's effect is pending (blocked). Comparing the bank alone keeps the pins off a long compare.
+  // A snoop to the held line's bank may change the install, so the request stays down from the snoop's
+  // grant through its match cycle, and then while its effect is pending (blocked). An install granted in
+  // that time would sit behind the snoop in the bank and carry the attribute from before it. Comparing the
+  // bank alone keeps the pins off a long compare.
   assign held_bank = entry_addr[ins_id][7:6];
-  assign touched = snp_valid && (snp_bank == held_bank);
+  assign touched = (snp_valid && snp_bank == held_bank) || (match_valid && match_bank == held_bank);
   assign eligible = |(held & want_install & ~blocked);
 
   always_ff @(posedge clk) begin
