@@ -15,6 +15,11 @@ export CORE_UTILIZATION = 54
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 
+# supply straps: width, spacing between the pair, offset from the core edge, pitch
+# The floorplan keeps pins off the tracks that these straps take where they reach the edges.
+export STRAPS_M5 = 0.12 0.072 0.3 5.4
+export STRAPS_M6 = 0.288 0.096 0.513 5.4
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
