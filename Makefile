@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 LEVELS := csp_bank csp_tracker csp_top
 PARTITIONS := csp_bank csp_tracker
-THREADS ?= 8
+THREADS ?= 4
 BUILD := $(CURDIR)/build
 
 # one flow run per level, with its databases straight under build/LEVEL
@@ -18,43 +18,103 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SET_RC_TCL=$(CURDIR)/flow/common/rc.tcl \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
-.PHONY: all synth signoff ci
+.PHONY: all synth signoff
 all: $(addprefix final-,$(LEVELS))
 synth: $(addprefix synth-,$(LEVELS))
 
 # stages
+# Each target is one call of the flow, which remakes whatever earlier stage is out of date.
 $(addprefix synth-,$(LEVELS)): synth-%:
 	$(call orfs,$*) $(BUILD)/$*/1_2_yosys.v
 	@grep -E "cells$$|Chip area" $(BUILD)/$*/reports/synth_stat.txt | tail -2
 
-$(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
+$(addprefix floorplan-,$(LEVELS)): floorplan-%:
 	$(call orfs,$*) floorplan
 
-$(addprefix place-,$(LEVELS)): place-%: floorplan-%
+$(addprefix place-,$(LEVELS)): place-%:
 	$(call orfs,$*) $(BUILD)/$*/3_3_place_gp.odb
 	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_3_place_report run
 
-$(addprefix cts-,$(LEVELS)): cts-%: place-%
+$(addprefix cts-,$(LEVELS)): cts-%:
 	$(call orfs,$*) cts
 
-$(addprefix route-,$(LEVELS)): route-%: cts-%
+$(addprefix route-,$(LEVELS)): route-%:
 	$(call orfs,$*) route
 
-$(addprefix final-,$(LEVELS)): final-%: route-%
+$(addprefix final-,$(LEVELS)): final-%:
 	$(call orfs,$*) finish
+
+# partition views for the top
+# The LEF abstract and one Liberty model per corner, each corner in a session of its own, from the routed
+# database once there is one and from global placement until then.
+VIEW_CORNERS := slow fast typical
+view_source = $(if $(wildcard $(BUILD)/$(1)/6_final.odb),6_final.odb,3_3_place_gp.odb)
+
+.PHONY: views
+views: $(addprefix views-,$(PARTITIONS))
+
+$(addprefix views-,$(PARTITIONS)): views-%:
+	$(foreach corner,$(VIEW_CORNERS),$(call orfs,$*) CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" \
+		VIEW_SOURCE=$(call view_source,$*) RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
+	@ls -l $(BUILD)/$*/views
+
+# layout picture of a level's latest database, a quarter or half micron a pixel
+PICTURE_RESOLUTION ?= 0.5
+latest = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,2_floorplan.odb 3_3_place_gp.odb 4_cts.odb 5_route.odb 6_final.odb)))
+$(addprefix picture-,$(LEVELS)): picture-%:
+	QT_QPA_PLATFORM=offscreen PICTURE_SOURCE=$(call latest,$*) PICTURE=$(BUILD)/$*/reports/layout.png \
+		PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_splash -exit flow/common/picture.tcl
+	@echo "$(BUILD)/$*/reports/layout.png from $(notdir $(call latest,$*))"
 
 # checks
 $(addprefix check-floorplan-,$(PARTITIONS)): check-floorplan-%:
-	openroad -python -exit scripts/check_floorplan.py --level $* --odb build/$*/3_3_place_gp.odb
+	openroad -python -exit scripts/check_floorplan.py --level $* --odb $(BUILD)/$*/3_3_place_gp.odb
 
+# a turned macro that the floorplan check must refuse
+check-floorplan-case:
+	if openroad -python -exit scripts/check_floorplan.py --level csp_bank --odb $(BUILD)/csp_bank/3_3_place_gp.odb \
+	    --case tests/cases/bank_turned_macro.json >$(BUILD)/csp_bank/reports/turned_macro.log 2>&1; then \
+	  echo "check_floorplan.py passed a turned macro" >&2; exit 1; \
+	fi
+
+# Each level is held to its constraints on its placed database, or on its netlist where it has none.
+# CI places only the bank, so another level's database counts only if it was placed during this run,
+# and a stale one under build/ is never judged.
+CI_STAMP := $(BUILD)/ci.start
 $(addprefix early-,$(LEVELS)): early-%:
-	signoff run signoff/$*.toml --early $(if $(filter $*,$(PARTITIONS)),build/$*/3_3_place_gp.odb,build/$*/1_2_yosys.v)
+	placed=$(BUILD)/$*/3_3_place_gp.odb; \
+	if [ -f $$placed ] && { [ $* = csp_bank ] || [ ! $(CI_STAMP) -nt $$placed ]; }; then source=$$placed; \
+	else source=$(BUILD)/$*/1_2_yosys.v; fi; \
+	echo "early $* on $$source"; \
+	signoff run signoff/$*.toml --early $$source
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+model-tests:
+	python3 -m pytest -q model
 
 signoff: all
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml &&) true
 
+# continuous integration
+# Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
+# for its placement, and the netlist levels for their synthesis.
+CI_STEPS := model-tests $(addprefix bench-,$(LEVELS)) place-csp_bank check-floorplan-csp_bank check-floorplan-case \
+	early-csp_bank early-csp_tracker early-csp_top
+ifdef CI
+check-floorplan-csp_bank check-floorplan-case early-csp_bank: place-csp_bank
+early-csp_tracker: synth-csp_tracker
+early-csp_top: synth-csp_top
+endif
+
+.PHONY: ci ci-steps model-tests check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
-	.ci/run
+	mkdir -p $(BUILD)
+	touch $(CI_STAMP)
+	$(MAKE) --no-print-directory -k ci-steps CI=1
+
+ci-steps: $(CI_STEPS)
 
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf $(BUILD)/$*

@@ -26,15 +26,15 @@ load_ff = 10
 
 [[macro]]
 name = "csp_bank"
-lef = "build/csp_bank/csp_bank.lef"
+lef = "build/csp_bank/views/csp_bank.lef"
 gds = "build/csp_bank/6_final.gds"
-lib = { slow = "build/csp_bank/csp_bank_slow.lib", fast = "build/csp_bank/csp_bank_fast.lib" }
+lib = { slow = "build/csp_bank/views/csp_bank_slow.lib", fast = "build/csp_bank/views/csp_bank_fast.lib", typical = "build/csp_bank/views/csp_bank_typical.lib" }
 
 [[macro]]
 name = "csp_tracker"
-lef = "build/csp_tracker/csp_tracker.lef"
+lef = "build/csp_tracker/views/csp_tracker.lef"
 gds = "build/csp_tracker/6_final.gds"
-lib = { slow = "build/csp_tracker/csp_tracker_slow.lib", fast = "build/csp_tracker/csp_tracker_fast.lib" }
+lib = { slow = "build/csp_tracker/views/csp_tracker_slow.lib", fast = "build/csp_tracker/views/csp_tracker_fast.lib", typical = "build/csp_tracker/views/csp_tracker_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

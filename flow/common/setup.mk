@@ -24,6 +24,9 @@ export CORNERS = slow fast
 export ADDITIONAL_LIBS = $(SLOW_VIEWS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_VIEWS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_VIEWS)
+# the typical corner serves only the partitions' timing views and sign-off's typical checks
+export TYPICAL_VIEWS ?= $(SLOW_VIEWS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_VIEWS)
 
 # floorplan and power
 export FOOTPRINT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl

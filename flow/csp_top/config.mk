@@ -13,14 +13,32 @@ export MEMORIES = fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
 export KIT_CELLS = ICGx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R
 export SYNTH_BLACKBOXES = $(PARTITIONS) $(MEMORIES) $(KIT_CELLS)
 # Their views are read once the partitions are built, so that synthesis of the top can start earlier.
-export ADDITIONAL_LEFS = $(wildcard $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/$(block).lef))
-export SLOW_VIEWS = $(wildcard $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/$(block)_slow.lib))
-export FAST_VIEWS = $(wildcard $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/$(block)_fast.lib))
+export ADDITIONAL_LEFS = $(wildcard $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block).lef))
+export SLOW_VIEWS = $(wildcard $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block)_slow.lib))
+export FAST_VIEWS = $(wildcard $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block)_fast.lib))
+export TYPICAL_VIEWS = $(wildcard $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/views/$(block)_typical.lib))
+# Synthesis leaves the partitions' Liberty out: the reader passes their generate variables as parameters,
+# which a Liberty cell lacks, so only timing reads these views.
+export ADDITIONAL_LIBS =
 
 # floorplan
+# The outline comes from the partitions' abstracts, channels between them and strips sized for the
+# top's own cells at STRIP_UTILISATION.
 export CORE_UTILIZATION = 40
+export PARTITION_CHANNEL = 10.8
+export STRIP_UTILISATION = 0.35
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# placement
+# In routability mode the placer inflated the top's cells to 2.7 times their area against a congestion
+# of 1.43 and then diverged (GPL-0305), so the top is placed for wirelength alone until its buses are
+# planned onto M6 and M7.
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0

@@ -28,7 +28,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # boundary
 set inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The partition's timing views are written without the driving cell, because write_timing_model would
+# count it into every arc and the top's own SDC already drives these pins.
+if {![info exists ::env(VIEW_CORNER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # partition ports
