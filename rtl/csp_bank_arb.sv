@@ -41,10 +41,15 @@ module csp_bank_arb
   output logic [511:0] req_data
 );
 
+  logic [2:0] engine_wait;
   logic prefer_engine;
   logic open_for_request;
 
-  // installs first, then ingress and engine in turn
+  // installs first, then ingress; the engine waits for an idle ingress cycle
+  // An engine request that has lost seven cycles in a row wins the next one, so a run of
+  // stashes to one bank cannot starve it. Plain alternation cost the host a stash slot for
+  // every engine grant, which the six-credit loop never wins back.
+  assign prefer_engine = &engine_wait;
   assign install_grant = install_valid && room_install;
   assign open_for_request = room && !install_grant;
   assign engine_grant = open_for_request && engine_valid && (!ingress_valid || prefer_engine);
@@ -52,11 +57,11 @@ module csp_bank_arb
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefer_engine <= 1'b0;
+      engine_wait <= 3'd0;
+    end else if (engine_grant || !engine_valid) begin
+      engine_wait <= 3'd0;
     end else if (ingress_grant) begin
-      prefer_engine <= 1'b1;
-    end else if (engine_grant) begin
-      prefer_engine <= 1'b0;
+      engine_wait <= engine_wait + 3'd1;
     end
   end
 
