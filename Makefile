@@ -70,11 +70,19 @@ $(addprefix picture-,$(LEVELS)): picture-%:
 $(addprefix check-floorplan-,$(PARTITIONS)): check-floorplan-%:
 	openroad -python -exit scripts/check_floorplan.py --level $* --odb $(BUILD)/$*/3_3_place_gp.odb
 
-# a turned macro that the floorplan check must refuse
+# the top's own scan chains, the only part of its floorplan checked here
+check-floorplan-csp_top:
+	openroad -python -exit scripts/check_floorplan.py --level csp_top --only scan --odb $(BUILD)/csp_top/3_3_place_gp.odb
+
+# a turned macro and a cut scan chain, which the floorplan check must refuse
 check-floorplan-case:
 	if openroad -python -exit scripts/check_floorplan.py --level csp_bank --odb $(BUILD)/csp_bank/3_3_place_gp.odb \
 	    --case tests/cases/bank_turned_macro.json >$(BUILD)/csp_bank/reports/turned_macro.log 2>&1; then \
 	  echo "check_floorplan.py passed a turned macro" >&2; exit 1; \
+	fi
+	if openroad -python -exit scripts/check_floorplan.py --level csp_bank --odb $(BUILD)/csp_bank/3_3_place_gp.odb \
+	    --case tests/cases/bank_cut_chain.json >$(BUILD)/csp_bank/reports/cut_chain.log 2>&1; then \
+	  echo "check_floorplan.py passed a cut scan chain" >&2; exit 1; \
 	fi
 
 # Each level is held to its constraints on its placed database, or on its netlist where it has none.
@@ -89,10 +97,14 @@ $(addprefix early-,$(LEVELS)): early-%:
 	signoff run signoff/$*.toml --early $$source
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS)
 
 model-tests:
 	python3 -m pytest -q model
+
+# protocol models, outside CI (rumur)
+model:
+	$(MAKE) -C protocol model
 
 signoff: all
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml &&) true
@@ -108,11 +120,11 @@ early-csp_tracker: synth-csp_tracker
 early-csp_top: synth-csp_top
 endif
 
-.PHONY: ci ci-steps model-tests check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: ci ci-steps model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
 	mkdir -p $(BUILD)
 	touch $(CI_STAMP)
-	$(MAKE) --no-print-directory -k ci-steps CI=1
+	$(MAKE) --no-print-directory -k -j 3 ci-steps CI=1
 
 ci-steps: $(CI_STEPS)
 

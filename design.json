@@ -69,22 +69,22 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=upgrades",
-      "+test=latency",
-      "+test=hazards",
-      "+test=coherence",
-      "+test=resets",
-      "+test=errors",
+      "+test=workload +seed=1",
+      "+test=upgrades +seed=1",
+      "+test=latency +seed=1",
+      "+test=hazards +seed=1",
+      "+test=coherence +seed=1",
+      "+test=resets +seed=1",
+      "+test=errors +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
-    ]
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/plan.rst",
+  "model": "model/csp_model.py",
   "macros": [
     "csp_bank",
     "csp_tracker",

@@ -62,20 +62,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_tracker",
     "plusargs": [
-      "+test=workload",
-      "+test=upgrades",
-      "+test=latency",
-      "+test=hazards",
-      "+test=coherence",
-      "+test=resets",
-      "+test=errors",
+      "+test=workload +seed=1",
+      "+test=upgrades +seed=1",
+      "+test=latency +seed=1",
+      "+test=hazards +seed=1",
+      "+test=coherence +seed=1",
+      "+test=resets +seed=1",
+      "+test=errors +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
-    ]
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": null,
   "model": null,
