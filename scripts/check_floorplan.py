@@ -27,9 +27,14 @@ LEVELS = {
                   ("snp_res_*", "north"), ("*", "south")],
         "orientations": {"*": "MY"},
     },
+    # the top's floorplan is judged elsewhere, and only its own chains here
+    "csp_top": {
+        "chains": 8,
+    },
 }
 LEGAL_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 UTILISATION_HEADROOM = 8.0
+CHAIN_BALANCE = 1.10
 
 
 def settings(level):
@@ -65,7 +70,7 @@ def edge_of(block, box):
     return sides
 
 
-# a test case names macro turns and flow settings to apply before the checks
+# a test case names macro turns, chain cuts and flow settings to apply before the checks
 def apply_case(block, case):
     edits = json.loads(Path(case).read_text())
     for pattern, orientation in edits.get("orient", {}).items():
@@ -75,6 +80,13 @@ def apply_case(block, case):
                 inst.setPlacementStatus("PLACED")
                 inst.setOrient(orientation)
                 inst.setPlacementStatus(status)
+    for port, flops in edits.get("cut_chain", {}).items():
+        net = block.findBTerm(port).getNet()
+        for _ in range(flops):
+            scan_inputs, _ = next_links(net)
+            net = scan_inputs[0][0].getInst().findITerm("QN").getNet()
+        scan_inputs, _ = next_links(net)
+        scan_inputs[0][0].disconnect()
     return edits.get("settings", {})
 
 
@@ -83,8 +95,11 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--odb", required=True)
     parser.add_argument("--case", help="edits applied in memory before the checks")
+    parser.add_argument("--only", choices=["scan"], help="the scan chains alone")
     options = parser.parse_args()
     target = LEVELS[options.level]
+    if "utilisation" not in target and not options.only:
+        parser.error(f"{options.level} has only the scan check here (--only scan)")
 
     db = odb.dbDatabase.create()
     odb.read_db(db, options.odb)
@@ -94,7 +109,17 @@ def main():
         flow |= apply_case(block, options.case)
     limits = tomllib.loads((ROOT / f"signoff/{options.level}.limits.toml").read_text())
     failures = []
+    if not options.only:
+        check_floorplan(block, target, flow, limits, failures, options.level)
+    check_scan(block, target, int(flow.get("SCAN_FIRST_CHAIN", 0)), failures)
 
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"{options.level}: {'FAIL' if failures else 'PASS'}, {len(failures)} faults")
+    sys.exit(1 if failures else 0)
+
+
+def check_floorplan(block, target, flow, limits, failures, level):
     # utilisation over the core less its macros
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
@@ -171,7 +196,7 @@ def main():
                     failures.append(f"pin {name} on {' '.join(sides) or 'no edge'}, not {wanted}")
         if not supply and not bterm.getBPins():
             failures.append(f"pin {name} is not placed")
-    if options.level == "csp_bank":
+    if level == "csp_bank":
         check_bank_slices(block, failures)
 
     # every supply pin on a net that the top can feed
@@ -197,19 +222,6 @@ def main():
                     failures.append(f"supply wire of {net.getName()} on {layer.getName()}")
                     break
 
-    # scan chains
-    inputs = [b for b in block.getBTerms() if fnmatch.fnmatchcase(b.getName(), "scan_in*")]
-    outputs = [b for b in block.getBTerms() if fnmatch.fnmatchcase(b.getName(), "scan_out*")]
-    print(f"scan ports {len(inputs)} in, {len(outputs)} out, {target['chains']} chains planned")
-    if len(inputs) != target["chains"] or len(outputs) != target["chains"]:
-        failures.append(f"{len(inputs)} scan inputs and {len(outputs)} scan outputs for {target['chains']} chains")
-    check_chains(block, inputs, failures)
-
-    for failure in failures:
-        print(f"FAIL {failure}")
-    print(f"{options.level}: {'FAIL' if failures else 'PASS'}, {len(failures)} faults")
-    sys.exit(1 if failures else 0)
-
 
 # each half of the line stands above its own channel
 def check_bank_slices(block, failures):
@@ -231,33 +243,131 @@ def check_bank_slices(block, failures):
                 failures.append(f"pin {bterm.getName()} is not above its channel")
 
 
-# chains run from each scan input through scan flops to its scan output
-def check_chains(block, inputs, failures):
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
-    if not scan_flops:
-        print("chains not stitched yet: no scan flops")
-        return
-    for bterm in inputs:
+def indexed_ports(block, pattern, first, count):
+    ports = {}
+    for bterm in block.getBTerms():
+        match = re.fullmatch(pattern + r"\[(\d+)\]", bterm.getName())
+        if match and first <= int(match.group(1)) < first + count:
+            ports[int(match.group(1))] = bterm
+    return ports
+
+
+def is_buffer(inst):
+    directions = [mterm.getIoType() for mterm in inst.getMaster().getMTerms() if mterm.getSigType() == "SIGNAL"]
+    return not inst.getMaster().isBlock() and sorted(directions) == ["INPUT", "OUTPUT"]
+
+
+def is_inverter(inst):
+    return inst.getMaster().getName().startswith("INV")
+
+
+def is_flop(inst):
+    return inst.getMaster().getName().startswith(("DFF", "SDF"))
+
+
+def is_synchroniser(inst):
+    return inst.getMaster().getName().startswith("DFFASR")
+
+
+# scan inputs and output ports that a net reaches through buffers and inverters, each with its inversion
+def next_links(net):
+    scan_inputs = []
+    ports = []
+    pending = [(net, 0)]
+    while pending:
+        net, inverted = pending.pop()
+        ports += [(bterm.getName(), inverted) for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI" and is_flop(inst):
+                scan_inputs.append((iterm, inverted))
+            elif is_buffer(inst):
+                output = next(o for o in inst.getITerms() if o.isOutputSignal())
+                if output.getNet() is not None:
+                    pending.append((output.getNet(), inverted ^ is_inverter(inst)))
+    return scan_inputs, ports
+
+
+# the port that drives a pin through buffers
+def source_port(iterm):
+    net = iterm.getNet()
+    while net is not None:
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
+        if driver is None or not is_buffer(driver.getInst()):
+            return None
+        net = driver.getInst().getFirstInput().getNet()
+    return None
+
+
+# chains run from each scan input through every flop but the synchronisers to the scan output of the same index
+def check_scan(block, target, first, failures):
+    count = target["chains"]
+    inputs = indexed_ports(block, "scan_in", first, count)
+    outputs = indexed_ports(block, "scan_out", first, count)
+    print(f"scan ports {len(inputs)} in, {len(outputs)} out from index {first}, {count} chains planned")
+    if len(inputs) != count or len(outputs) != count:
+        failures.append(f"{len(inputs)} scan inputs and {len(outputs)} scan outputs for {count} chains")
+
+    flops = [inst for inst in block.getInsts() if is_flop(inst) and not is_synchroniser(inst)]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
+    if plain:
+        failures.append(f"{len(plain)} flops without scan, such as {plain[0]}")
+
+    # links
+    chained = {}
+    lengths = {}
+    for index, bterm in sorted(inputs.items()):
         net = bterm.getNet()
         length = 0
-        seen = set()
+        inverted = 0
         while net is not None:
-            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-            scan_loads = [iterm for iterm in loads if iterm.getMTerm().getName() == "SI"]
-            if not scan_loads:
+            scan_inputs, ports = next_links(net)
+            if len(scan_inputs) > 1:
+                failures.append(f"chain {index} forks after {length} flops")
                 break
-            inst = scan_loads[0].getInst()
-            if inst.getName() in seen:
-                failures.append(f"chain from {bterm.getName()} loops at {inst.getName()}")
+            if not scan_inputs:
+                wanted = [polarity for name, polarity in ports if name == f"scan_out[{index}]"]
+                if not wanted:
+                    failures.append(f"chain {index} ends after {length} flops short of scan_out[{index}]")
+                    length = None
+                else:
+                    inverted ^= wanted[0]
                 break
-            seen.add(inst.getName())
+            iterm, polarity = scan_inputs[0]
+            inst = iterm.getInst()
+            if inst.getName() in chained:
+                failures.append(f"chain {index} meets chain {chained[inst.getName()]} at {inst.getName()}")
+                length = None
+                break
+            chained[inst.getName()] = index
             length += 1
-            output = next(iterm for iterm in inst.getITerms() if iterm.isOutputSignal())
-            net = output.getNet()
-        ends = [b.getName() for b in (net.getBTerms() if net else [])]
-        if not any(name.startswith("scan_out") for name in ends):
-            failures.append(f"chain from {bterm.getName()} ends after {length} flops short of a scan output")
-        print(f"chain {bterm.getName()}: {length} flops")
+            inverted ^= polarity ^ 1
+            net = inst.findITerm("QN").getNet()
+        if length is not None:
+            lengths[index] = length
+            print(f"chain {index}: {length} flops, {'inverting' if inverted else 'not inverting'}")
+
+    missing = [inst.getName() for inst in flops if inst.getName() not in chained]
+    if missing:
+        failures.append(f"{len(missing)} flops on no chain, such as {missing[0]}")
+    if len(lengths) == count and min(lengths.values()) * CHAIN_BALANCE < max(lengths.values()):
+        failures.append(f"chains of {min(lengths.values())} to {max(lengths.values())} flops, "
+                        f"more than {CHAIN_BALANCE - 1:.0%} apart")
+
+    # shift enable and clock gates
+    enables = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDF")
+               and source_port(inst.findITerm("SE")) != "scan_en"]
+    if enables:
+        failures.append(f"{len(enables)} scan flops without scan_en, such as {enables[0]}")
+    gates = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")
+             and source_port(inst.findITerm("SE")) != "scan_mode"]
+    if gates:
+        failures.append(f"{len(gates)} clock gates without scan_mode, such as {gates[0]}")
 
 
 main()

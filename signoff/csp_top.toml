@@ -64,4 +64,4 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+reason = "the flow makes every own flop but the reset synchronisers a scan flop before floorplanning, puts the clock gates that synthesis added on scan_mode, and after placement stitches the chains of scan_in[47:40] in place of the tie on scan_out[47:40]"

@@ -36,4 +36,4 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+reason = "the flow makes every flop a scan flop before floorplanning, puts the clock gates that synthesis added on scan_mode, and after placement stitches the chains in place of the RTL's tie on scan_out"

@@ -45,4 +45,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/eco.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/connect.tcl
+
+# scan
+# Flops become scan flops ahead of the outline, which the partitions size from their cell area, and the
+# chains are stitched by location after global placement. A level's chains take scan_in and scan_out
+# from SCAN_FIRST_CHAIN on.
+export SCAN_CHAINS = 8
+export SCAN_FIRST_CHAIN = 0
+export SCAN_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_FANOUT = 24
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_chains.tcl

@@ -17,6 +17,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis $test [get_ports scan_en]
   # scan_mode follows scan_en in both modes
   set_case_analysis $test [get_ports scan_mode]
+} else {
+  # The flow times the scan controls against the functional clock, although they change only at the shift
+  # rate. Their setup gets the eight core cycles that fit in a shift period, and hold stays at the same edge.
+  set_multicycle_path -setup 8 -from [get_ports {scan_en scan_mode}]
+  set_multicycle_path -hold 7 -from [get_ports {scan_en scan_mode}]
 }
 
 # derates

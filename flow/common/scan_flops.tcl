@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/common/scan.tcl
+scan_replace_flops
