@@ -93,6 +93,10 @@ module csp_tracker
   logic [N-1:0]       need_upgrade;
   logic [N-1:0]       write_origin;
   logic [N-1:0]       read_origin;
+  logic [N-1:0]       prefetch_origin;
+  logic [N-1:0]       check_wait;
+  logic [N-1:0]       check_result;
+  logic               check_hit;
   logic [N-1:0]       pending;
   logic [N-1:0]       have_go;
   logic [N-1:0]       have_data;
@@ -172,8 +176,10 @@ module csp_tracker
     end
   end
 
+  logic [43:6] check_key;
+
   always_ff @(posedge clk) begin
-    snoop_in_addr <= snp_addr;
+    snoop_in_addr <= snp_valid ? snp_addr : check_key;
     snoop_in_slot <= snp_slot;
     snoop_in_op <= snp_op;
     eng_match_in_addr <= eng_match_addr;
@@ -224,12 +230,16 @@ module csp_tracker
       .wr_reported     (wr_reported[i]),
       .waited          (waited[i]),
       .read_pending    (read_pending[i]),
+      .check_result    (check_result[i]),
+      .check_hit       (check_hit),
       .addr            (entry_addr[i]),
       .tag             (entry_tag[i]),
       .live            (live[i]),
       .need_upgrade    (need_upgrade[i]),
       .write_origin    (write_origin[i]),
       .read_origin     (read_origin[i]),
+      .prefetch_origin (prefetch_origin[i]),
+      .check_wait      (check_wait[i]),
       .pending         (pending[i]),
       .have_go         (have_go[i]),
       .have_data       (have_data[i]),
@@ -388,6 +398,55 @@ module csp_tracker
     .forward_entries (forward_entries),
     .forward_taken   (forward_taken)
   );
+
+  // prefetch match
+  // A prefetch miss is compared with every other live entry before its upgrade, and a match frees it. The
+  // compare borrows the snoop match: the prefetch's line is loaded into the snoop address register in a
+  // cycle without a snoop and compared in the next. A prefetch that lost its cycle to a snoop goes first.
+  logic         check_event;
+  logic [N-1:0] retry_candidates;
+  logic [N-1:0] retry_pick;
+  logic [4:0]   unused_retry_id;
+  logic         retry_any;
+  logic [N-1:0] check_select;
+  logic         check_valid;
+  logic [N-1:0] check_entry;
+
+  assign check_event = brsp_in_valid && (brsp_in_type == RSP_MISS) && (|(brsp_event & prefetch_origin));
+  assign retry_candidates = check_wait & ~({N{check_valid}} & check_entry);
+
+  csp_tracker_first #(
+    .WIDTH (N)
+  ) u_retry (
+    .request (retry_candidates),
+    .grant   (retry_pick),
+    .index   (unused_retry_id),
+    .any     (retry_any)
+  );
+
+  assign check_select = retry_any ? retry_pick : brsp_event;
+
+  always_comb begin
+    check_key = '0;
+    for (int i = 0; i < N; i++) begin
+      check_key = check_key | ({38{check_select[i]}} & entry_addr[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      check_result <= '0;
+    end else begin
+      check_valid <= !snp_valid && (retry_any || check_event);
+      check_result <= {N{check_valid}} & check_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_entry <= check_select;
+    check_hit <= |(snp_hit & ~check_entry);
+  end
 
   // upgrade issue
   logic [N-1:0] upgrade_pick;

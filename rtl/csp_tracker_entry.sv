@@ -24,6 +24,8 @@ module csp_tracker_entry
   input  logic        wr_reported,
   input  logic        waited,
   input  logic        read_pending,
+  input  logic        check_result,
+  input  logic        check_hit,
 
   output logic [43:6] addr,
   output logic [7:0]  tag,
@@ -31,6 +33,8 @@ module csp_tracker_entry
   output logic        need_upgrade,
   output logic        write_origin,
   output logic        read_origin,
+  output logic        prefetch_origin,
+  output logic        check_wait,
   output logic        pending,
   output logic        have_go,
   output logic        have_data,
@@ -53,12 +57,12 @@ module csp_tracker_entry
 
   logic [2:0] state;
   logic [2:0] state_next;
-  logic       prefetch_origin;
   logic       reported;
   logic       lookup_done;
   logic       install_result;
   logic       owned;
   logic       drained;
+  logic       unchecked;
 
   assign lookup_done = (brsp_type == RSP_PREFETCH_HIT) || (brsp_type == RSP_ENG_RD_DATA) || (brsp_type == RSP_ENG_WR_DONE);
   assign install_result = (brsp_type == RSP_INSTALL_DONE) || (brsp_type == RSP_INSTALL_DROPPED) || (brsp_type == RSP_INSTALL_REFUSED);
@@ -84,6 +88,8 @@ module csp_tracker_entry
       UPGRADE: begin
         if (upgrade_taken) begin
           state_next = PENDING;
+        end else if (check_result && check_hit) begin
+          state_next = FREE;
         end
       end
       PENDING: begin
@@ -150,6 +156,17 @@ module csp_tracker_entry
     end
   end
 
+  // a prefetch miss waits for the prefetch match before its upgrade
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unchecked <= 1'b0;
+    end else if (state == LOOKUP && brsp && brsp_type == RSP_MISS) begin
+      unchecked <= prefetch_origin;
+    end else if (check_result) begin
+      unchecked <= 1'b0;
+    end
+  end
+
   // install attribute: 01 S clean, 10 E clean, 11 M owned, 00 S owned
   // An engine write dirties the line, so any granted ownership installs as M. A data snoop leaves an owned
   // line owned, because the bank drops a clean install when the line is present and the write would be lost.
@@ -179,7 +196,8 @@ module csp_tracker_entry
   end
 
   assign live = state != FREE;
-  assign need_upgrade = state == UPGRADE;
+  assign need_upgrade = state == UPGRADE && (!unchecked || (check_result && !check_hit));
+  assign check_wait = state == UPGRADE && unchecked && !check_result;
   assign read_origin = !write_origin && !prefetch_origin;
   assign pending = state == PENDING;
   assign ready = pending && have_go && have_data;
