@@ -33,7 +33,14 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%:
 
 $(addprefix place-,$(LEVELS)): place-%:
 	$(call orfs,$*) $(BUILD)/$*/3_3_place_gp.odb
-	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_3_place_report run
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_3_place_report \
+		PLACE_REPORT_ODB=3_3_place_gp.odb run
+
+# placement with repair_design and detailed placement, where placed timing is judged
+$(addprefix placed-,$(LEVELS)): placed-%:
+	$(call orfs,$*) $(BUILD)/$*/3_place.odb
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_place_report \
+		PLACE_REPORT_ODB=3_place.odb run
 
 $(addprefix cts-,$(LEVELS)): cts-%:
 	$(call orfs,$*) cts

@@ -4,3 +4,4 @@ csp_top-gp-1,2026-12-23,2c302a6+,csp_top,global placement diverged,,,,0.147,1.43
 csp_top-gp-2,2026-12-24,2c302a6+,csp_top,global placement,-1.590,-6007.8,-0.022,0.100,,,5804.7,36868
 csp_top-gp-3,2026-12-24,2c302a6+,csp_top,global placement,-1.702,-5363.5,-0.022,0.100,,,5804.7,36868
 csp_bank-gp-2,2026-12-24,54f2093,csp_bank,global placement,-0.033,-0.103,,,,,,23115
+csp_bank-pl-1,2026-12-24,913c9bf,csp_bank,detailed placement,-0.057,-0.160,,,1.26,,4142.3,24678
