@@ -5,3 +5,7 @@ csp_top-gp-2,2026-12-24,2c302a6+,csp_top,global placement,-1.590,-6007.8,-0.022,
 csp_top-gp-3,2026-12-24,2c302a6+,csp_top,global placement,-1.702,-5363.5,-0.022,0.100,,,5804.7,36868
 csp_bank-gp-2,2026-12-24,54f2093,csp_bank,global placement,-0.033,-0.103,,,,,,23115
 csp_bank-pl-1,2026-12-24,913c9bf,csp_bank,detailed placement,-0.057,-0.160,,,1.26,,4142.3,24678
+csp_top-place-1,2026-12-24,deded26+,csp_top,detailed placement,-1.055,-2698.8,-0.021,0.100,,,8370.3,46511
+csp_top-place-2,2026-12-24,deded26+,csp_top,global placement diverged,,,,,,,,
+csp_top-place-3,2026-12-24,deded26+,csp_top,detailed placement,-1.338,-4574.1,-8.204,0.100,,,10277.3,51685
+csp_top-grt-1,2026-12-24,deded26+,csp_top,global route trial,,,,598089,,,8370.3,46511

@@ -21,6 +21,10 @@ export TYPICAL_VIEWS = $(wildcard $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/b
 # which a Liberty cell lacks, so only timing reads these views.
 export ADDITIONAL_LIBS =
 
+# scan
+# The partitions' chains take scan_in and scan_out [39:0], and the top's own flops the eight above.
+export SCAN_FIRST_CHAIN = 40
+
 # floorplan
 # The outline comes from the partitions' abstracts, channels between them and strips sized for the
 # top's own cells at STRIP_UTILISATION.
@@ -42,3 +46,9 @@ export MAX_ROUTING_LAYER = M7
 # planned onto M6 and M7.
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# detailed placement
+# Repair buffers on the buses land over the partitions and must reach a channel or strip, up to half a
+# bank's height (48 um) away, beyond the detailed placer's default reach of 100 rows. The reach is in
+# microns.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {800 200}
