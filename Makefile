@@ -5,7 +5,8 @@ THREADS ?= 4
 BUILD := $(CURDIR)/build
 
 # one flow run per level, with its databases straight under build/LEVEL
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow runs serially even under make -j, since some of its files are made as side effects of others.
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	PROJECT_DIR=$(CURDIR) \
