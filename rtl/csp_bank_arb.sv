@@ -44,14 +44,33 @@ module csp_bank_arb
   logic [2:0] engine_wait;
   logic prefer_engine;
   logic open_for_request;
+  logic room_q;
+  logic room_install_q;
+  logic [1:0] missed;
+
+  // room flags
+  // The bank's flags are registered here, beside the ingress, so the grant starts from flops. The
+  // bank counts a possible grant for each of the last two cycles with the install flag up. When one
+  // of them passed without a grant, the install flag alone leaves room for any request.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_q <= 1'b0;
+      room_install_q <= 1'b0;
+      missed <= 2'd0;
+    end else begin
+      room_q <= room;
+      room_install_q <= room_install;
+      missed <= {missed[0], room_install_q && !req_valid};
+    end
+  end
 
   // installs first, then ingress; the engine waits for an idle ingress cycle
   // An engine request that has lost seven cycles in a row wins the next one, so a run of
   // stashes to one bank cannot starve it. Plain alternation cost the host a stash slot for
   // every engine grant, which the six-credit loop never wins back.
   assign prefer_engine = &engine_wait;
-  assign install_grant = install_valid && room_install;
-  assign open_for_request = room && !install_grant;
+  assign install_grant = install_valid && room_install_q;
+  assign open_for_request = (room_q || (room_install_q && missed != 2'd0)) && !install_grant;
   assign engine_grant = open_for_request && engine_valid && (!ingress_valid || prefer_engine);
   assign ingress_grant = open_for_request && ingress_valid && (!engine_valid || !prefer_engine);
 

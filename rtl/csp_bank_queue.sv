@@ -47,7 +47,9 @@ module csp_bank_queue
   logic [2:0]  issue;
   logic [3:0]  count;
   logic [3:0]  backlog;
+  logic [3:0]  occupancy;
   logic [3:0]  bound;
+  logic        room_install_q;
   logic [2:0]  tail;
   logic [2:0]  after;
   logic [2:0]  issue_op;
@@ -165,9 +167,11 @@ module csp_bank_queue
   end
 
   // occupancy and room flags
-  // The bound assumes a request arrives this cycle whenever the install flag is up and ignores pops.
+  // The top registers the flags once more and its request once more, so two grants the count cannot
+  // see yet may be on their way. One is assumed for each of the last two cycles with the install flag up.
   assign push = req_valid && !full;
-  assign bound = count + {3'd0, req_room_install};
+  assign occupancy = count + {3'd0, push} - {3'd0, retire};
+  assign bound = occupancy + {3'd0, req_room_install} + {3'd0, room_install_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,15 +183,17 @@ module csp_bank_queue
       lookup_updates <= 1'b0;
       req_room <= 1'b0;
       req_room_install <= 1'b0;
+      room_install_q <= 1'b0;
     end else begin
       head <= head + {2'd0, retire};
       issue <= issue + {2'd0, read_issue};
-      count <= count + {3'd0, push} - {3'd0, retire};
+      count <= occupancy;
       waiting <= waiting_next;
       lookup_valid <= lookup_valid_next;
       lookup_updates <= lookup_updates_next;
       req_room <= !sweep && (bound <= 4'd6);
       req_room_install <= !sweep && (bound <= 4'd7);
+      room_install_q <= req_room_install;
     end
   end
 

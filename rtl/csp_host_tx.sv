@@ -27,6 +27,7 @@ module csp_host_tx
 
   output logic             shared_ok,
   output logic             pass_ok,
+  input  logic             shared_pending,
   input  logic             decline_valid,
   input  logic [11:0]      decline_uqid,
 
@@ -35,6 +36,7 @@ module csp_host_tx
   input  logic [11:0]      snoop_uqid,
   input  logic [1:0]       snoop_state,
   input  logic             snoop_fwd,
+  input  logic             snoop_stored_fwd,
   input  logic             snoop_poison,
   input  logic [511:0]     snoop_data,
   output logic             snoop_take,
@@ -52,7 +54,8 @@ module csp_host_tx
   logic [5:0]  req_credits;
   logic [5:0]  rsp_credits;
   logic [5:0]  data_credits;
-  logic        accept_turn;
+  logic        shared_turn;
+  logic        direct_pending;
   logic [2:0]  last;
   logic [2:0]  index;
   logic [3:0]  position;
@@ -69,12 +72,17 @@ module csp_host_tx
   logic [11:0] accept_pick;
   logic [511:0] data_inverted;
 
-  // response channel: a decline or a passing snoop answer from the shared bus goes first, the rest in turn
-  assign shared_ok = rsp_credits != '0 && !accept_turn;
+  // response channel
+  // The channel belongs either to the shared bus or to the accepts and the snoop head, by a turn
+  // decided a cycle ahead, so neither side's grant waits for the other's and the banks' rsp_ready
+  // starts from flops. The shared bus gets a turn after a decline or a forwarded line shows at a
+  // bank, and gives it back at once when accepts wait. Its answers reach the pins a cycle later.
+  assign shared_ok = shared_turn && rsp_credits != '0;
   assign pass_ok = shared_ok && data_credits != '0;
   assign shared_send = decline_valid || snoop_pass;
-  assign request[3:0] = accept_valid & {4{rsp_credits != '0 && !shared_send}};
-  assign request[4] = snoop_valid && rsp_credits != '0 && !shared_send && (!snoop_fwd || data_credits != '0);
+  assign request[3:0] = accept_valid & {4{!shared_turn && rsp_credits != '0}};
+  assign request[4] = snoop_valid && !shared_turn && rsp_credits != '0 && (!snoop_stored_fwd || data_credits != '0);
+  assign direct_pending = accept_valid != '0 || snoop_valid;
 
   always_comb begin
     grant = '0;
@@ -103,18 +111,14 @@ module csp_host_tx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last <= 3'd4;
-      accept_turn <= 1'b0;
+      shared_turn <= 1'b0;
     end else begin
       for (int k = 0; k < 5; k++) begin
         if (grant[k]) begin
           last <= 3'(k);
         end
       end
-      if (grant != '0) begin
-        accept_turn <= 1'b0;
-      end else if (shared_send && (accept_valid != '0 || snoop_valid)) begin
-        accept_turn <= 1'b1;
-      end
+      shared_turn <= shared_pending && !(shared_turn && direct_pending);
     end
   end
 

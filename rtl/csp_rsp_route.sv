@@ -17,6 +17,7 @@ module csp_rsp_route
 
   output logic [3:0]           accept_valid,
   input  logic [3:0]           accept_grant,
+  output logic                 host_pending,
 
   input  logic                 brsp_ready,
   input  logic                 memwr_ready,
@@ -84,6 +85,15 @@ module csp_rsp_route
         default:             request[b] = 1'b1;
       endcase
       request[b] = request[b] && rsp_valid[b];
+    end
+  end
+
+  // a decline or a forwarded snoop line waits for a turn on the host response channel
+  always_comb begin
+    host_pending = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      host_pending = host_pending || (rsp_valid[b] && (rsp_type[b] == RSP_STASH_DECLINE
+                                                       || (rsp_type[b] == RSP_SNOOP && rsp_fwd[b])));
     end
   end
 

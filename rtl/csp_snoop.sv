@@ -33,6 +33,7 @@ module csp_snoop
   output logic [11:0]  head_uqid,
   output logic [1:0]   head_state,
   output logic         head_fwd,
+  output logic         head_stored_fwd,
   output logic         head_poison,
   output logic [511:0] head_data,
   input  logic         head_take,
@@ -159,9 +160,12 @@ module csp_snoop
                    && (!tracker_fwd_q[head_ptr] || line_full);
   assign head_open = head_ready && !bank_done[head_ptr] && pass_ok;
 
+  // Each slot's flag is built from that slot's own state, not through the head pointer's
+  // multiplexers, since it heads the banks' rsp_ready path.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      bank_open[s] = (tracker_done[s] && tracker_fwd_q[s]) || (head_open && head_ptr == 2'(s));
+      bank_open[s] = tracker_done[s] && (tracker_fwd_q[s] || (head_ptr == 2'(s) && slot_valid[s] && !bank_done[s]
+                                                               && !head_inflight && !head_moved && pass_ok));
     end
   end
 
@@ -189,6 +193,7 @@ module csp_snoop
   assign head_uqid = uqid_q[head_ptr];
   assign head_state = merge_state;
   assign head_fwd = merge_fwd || tracker_fwd_q[head_ptr];
+  assign head_stored_fwd = bank_fwd_q[head_ptr] || tracker_fwd_q[head_ptr];
   assign head_poison = merge_poison && !tracker_fwd_q[head_ptr];
   assign head_data = tracker_fwd_q[head_ptr] ? line_q : bank_data;
 

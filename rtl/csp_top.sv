@@ -122,6 +122,13 @@ module csp_top
   logic [3:0][11:0]    bank_req_id;
   logic [3:0][1:0]     bank_req_attr;
   logic [3:0][511:0]   bank_req_data;
+  logic [3:0]          grant_req_valid;
+  logic [3:0][2:0]     grant_req_op;
+  logic [3:0][6:0]     grant_req_set;
+  logic [3:0][28:0]    grant_req_tag;
+  logic [3:0][11:0]    grant_req_id;
+  logic [3:0][1:0]     grant_req_attr;
+  logic [3:0][511:0]   grant_req_data;
   logic [3:0]          bank_req_room;
   logic [3:0]          bank_req_room_install;
   logic [3:0]          bank_rsp_valid;
@@ -238,6 +245,7 @@ module csp_top
   logic [3:0]   accept_valid;
   logic [3:0]   accept_grant;
   logic         shared_ok;
+  logic         host_pending;
   logic         pass_ok;
   logic [3:0]   snoop_open;
   logic         snoop_head_pass;
@@ -253,6 +261,7 @@ module csp_top
   logic [11:0]  snoop_head_uqid;
   logic [1:0]   snoop_head_state;
   logic         snoop_head_fwd;
+  logic         snoop_head_stored_fwd;
   logic         snoop_head_poison;
   logic [511:0] snoop_head_data;
   logic         snoop_head_take;
@@ -569,13 +578,13 @@ module csp_top
     .engine_id     (engine_id),
     .engine_data   (engine_data),
     .engine_grant  (engine_grant[0]),
-    .req_valid     (bank_req_valid[0]),
-    .req_op        (bank_req_op[0]),
-    .req_set       (bank_req_set[0]),
-    .req_tag       (bank_req_tag[0]),
-    .req_id        (bank_req_id[0]),
-    .req_attr      (bank_req_attr[0]),
-    .req_data      (bank_req_data[0])
+    .req_valid     (grant_req_valid[0]),
+    .req_op        (grant_req_op[0]),
+    .req_set       (grant_req_set[0]),
+    .req_tag       (grant_req_tag[0]),
+    .req_id        (grant_req_id[0]),
+    .req_attr      (grant_req_attr[0]),
+    .req_data      (grant_req_data[0])
   );
 
   csp_bank_arb u_arb1 (
@@ -605,13 +614,13 @@ module csp_top
     .engine_id     (engine_id),
     .engine_data   (engine_data),
     .engine_grant  (engine_grant[1]),
-    .req_valid     (bank_req_valid[1]),
-    .req_op        (bank_req_op[1]),
-    .req_set       (bank_req_set[1]),
-    .req_tag       (bank_req_tag[1]),
-    .req_id        (bank_req_id[1]),
-    .req_attr      (bank_req_attr[1]),
-    .req_data      (bank_req_data[1])
+    .req_valid     (grant_req_valid[1]),
+    .req_op        (grant_req_op[1]),
+    .req_set       (grant_req_set[1]),
+    .req_tag       (grant_req_tag[1]),
+    .req_id        (grant_req_id[1]),
+    .req_attr      (grant_req_attr[1]),
+    .req_data      (grant_req_data[1])
   );
 
   csp_bank_arb u_arb2 (
@@ -641,13 +650,13 @@ module csp_top
     .engine_id     (engine_id),
     .engine_data   (engine_data),
     .engine_grant  (engine_grant[2]),
-    .req_valid     (bank_req_valid[2]),
-    .req_op        (bank_req_op[2]),
-    .req_set       (bank_req_set[2]),
-    .req_tag       (bank_req_tag[2]),
-    .req_id        (bank_req_id[2]),
-    .req_attr      (bank_req_attr[2]),
-    .req_data      (bank_req_data[2])
+    .req_valid     (grant_req_valid[2]),
+    .req_op        (grant_req_op[2]),
+    .req_set       (grant_req_set[2]),
+    .req_tag       (grant_req_tag[2]),
+    .req_id        (grant_req_id[2]),
+    .req_attr      (grant_req_attr[2]),
+    .req_data      (grant_req_data[2])
   );
 
   csp_bank_arb u_arb3 (
@@ -677,16 +686,36 @@ module csp_top
     .engine_id     (engine_id),
     .engine_data   (engine_data),
     .engine_grant  (engine_grant[3]),
-    .req_valid     (bank_req_valid[3]),
-    .req_op        (bank_req_op[3]),
-    .req_set       (bank_req_set[3]),
-    .req_tag       (bank_req_tag[3]),
-    .req_id        (bank_req_id[3]),
-    .req_attr      (bank_req_attr[3]),
-    .req_data      (bank_req_data[3])
+    .req_valid     (grant_req_valid[3]),
+    .req_op        (grant_req_op[3]),
+    .req_set       (grant_req_set[3]),
+    .req_tag       (grant_req_tag[3]),
+    .req_id        (grant_req_id[3]),
+    .req_attr      (grant_req_attr[3]),
+    .req_data      (grant_req_data[3])
   );
 
   assign ins_ready = install_grant != '0;
+
+  // bank request registers
+  // The arbiters stay beside the ingress and each bank takes its request from a register of its own,
+  // which the flow places by the bank's pins, so only wire crosses the die in the grant's cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      bank_req_valid <= '0;
+    end else begin
+      bank_req_valid <= grant_req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_req_op <= grant_req_op;
+    bank_req_set <= grant_req_set;
+    bank_req_tag <= grant_req_tag;
+    bank_req_id <= grant_req_id;
+    bank_req_attr <= grant_req_attr;
+    bank_req_data <= grant_req_data;
+  end
 
   // bank responses
   csp_rsp_route u_rsp_route (
@@ -704,6 +733,7 @@ module csp_top
     .rsp_ready       (bank_rsp_ready),
     .accept_valid    (accept_valid),
     .accept_grant    (accept_grant),
+    .host_pending    (host_pending),
     .brsp_ready      (brsp_ready),
     .memwr_ready     (memwr_ready),
     .shared_ok       (shared_ok),
@@ -761,6 +791,7 @@ module csp_top
     .head_uqid          (snoop_head_uqid),
     .head_state         (snoop_head_state),
     .head_fwd           (snoop_head_fwd),
+    .head_stored_fwd    (snoop_head_stored_fwd),
     .head_poison        (snoop_head_poison),
     .head_data          (snoop_head_data),
     .head_take          (snoop_head_take),
@@ -793,6 +824,7 @@ module csp_top
     .accept_grant    (accept_grant),
     .shared_ok       (shared_ok),
     .pass_ok         (pass_ok),
+    .shared_pending  (host_pending),
     .decline_valid   (decline_valid),
     .decline_uqid    (shared_id),
     .snoop_valid     (snoop_head_valid),
@@ -800,6 +832,7 @@ module csp_top
     .snoop_uqid      (snoop_head_uqid),
     .snoop_state     (snoop_head_state),
     .snoop_fwd       (snoop_head_fwd),
+    .snoop_stored_fwd (snoop_head_stored_fwd),
     .snoop_poison    (snoop_head_poison),
     .snoop_data      (snoop_head_data),
     .snoop_take      (snoop_head_take),
