@@ -107,6 +107,10 @@ $(addprefix early-,$(LEVELS)): early-%:
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS)
 
+# mutants are drawn at the top, over the RTL of every level
+mutants:
+	signoff run signoff/csp_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/csp_top.mutants
+
 model-tests:
 	python3 -m pytest -q model
 
@@ -120,7 +124,7 @@ signoff: all
 # continuous integration
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
 # for its placement, and the netlist levels for their synthesis.
-CI_STEPS := model-tests $(addprefix bench-,$(LEVELS)) place-csp_bank check-floorplan-csp_bank check-floorplan-case \
+CI_STEPS := mutants model-tests $(addprefix bench-,$(LEVELS)) place-csp_bank check-floorplan-csp_bank check-floorplan-case \
 	early-csp_bank early-csp_tracker early-csp_top
 ifdef CI
 check-floorplan-csp_bank check-floorplan-case early-csp_bank: place-csp_bank
@@ -128,7 +132,7 @@ early-csp_tracker: synth-csp_tracker
 early-csp_top: synth-csp_top
 endif
 
-.PHONY: ci ci-steps model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: ci ci-steps mutants model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
 	mkdir -p $(BUILD)
 	touch $(CI_STAMP)

@@ -94,9 +94,11 @@ Units
    "``csp_bank``", "request queue, tag pipeline, SEC-DED encoder and decoder, data and check macros"
    "``csp_tracker``", "entry array, allocation, snoop match, upgrades, GO and fill handling, transient buffer, installs"
 
-The bank arbiter gives an install priority and alternates between the ingress and the engine.
-It drives the bank's request port directly and sends a request only when the bank's room flag for
-that kind of request is high. ``csp_rsp_route`` grants a bank's response only in a cycle in which
+The bank arbiter gives an install priority, then the ingress. An engine request takes a cycle in
+which the ingress has nothing for that bank, and wins after it has lost seven cycles in a row. The
+arbiters stand by the ingress and grant from the bank's room flags registered once more there. A
+request register for each bank, placed by that bank's pin edge, drives its request port, so a
+granted request reaches the bank one cycle later. ``csp_rsp_route`` grants a bank's response only in a cycle in which
 every consumer of its type can take it, and the stash accepts of the four banks are arbitrated in
 ``csp_host_tx`` directly.
 
@@ -114,10 +116,12 @@ an install. Because every request takes its tracker entry before it enters a ban
 a bank ever waits for the tracker, and the reserved entry lets an install, which frees an entry,
 always enter (design review, R4).
 
-The room flags ``req_room`` and ``req_room_install`` are registered. In each cycle the bank adds
-one to its count when ``req_room_install`` is high, because the arbiter may send a request in that
-cycle that the count does not yet hold. When the sum is at most 6, ``req_room`` is high in the next
-cycle, and when it is at most 7, ``req_room_install`` is. Both flags stay low until the tag sweep
+The room flags ``req_room`` and ``req_room_install`` are registered, and the top registers them
+again before its arbiter and registers the granted request before the bank. Two requests can
+therefore be on their way that the bank's count does not hold. The bank adds to its occupancy after
+the current cycle one for each of the last two cycles in which ``req_room_install`` was high. When
+the sum is at most 6, ``req_room`` is high in the next cycle, and when it is at most 7,
+``req_room_install`` is. Requests other than installs then never fill more than seven entries. Both flags stay low until the tag sweep
 ends. Every entry's op and set are kept in flops, which revision B reads.
 
 Tag pipeline
@@ -177,16 +181,19 @@ end. A unit named against cycle n computes in cycle n and loads its register at 
 .. csv-table::
    :header: "Cycle", "Stash", "Snoop"
 
-   "1", "input register, ingress bypass and bank arbiter, tag macro sampled at the end", "the same, and the tracker registers the snoop"
-   "2", "tag compare and decision, tag and data macros written at the end", "tag compare and decision, tracker match against every live entry, result registered"
-   "3", "bank response register", "bank response register, ``csp_snoop`` records the tracker's answer"
-   "4", "arbitration in ``csp_host_tx``, d2h response output register", "shared response bus, merge in ``csp_snoop``, d2h response output register"
-   "5", "response on the pins", "response on the pins"
+   "1", "input register, ingress bypass and bank arbiter, request register in the top", "the same"
+   "2", "bank request register, tag macro sampled at the end", "the same, and the tracker registers the snoop"
+   "3", "tag compare and decision, tag and data macros written at the end", "tag compare and decision, tracker match against every live entry, result registered"
+   "4", "bank response register", "bank response register, ``csp_snoop`` records the tracker's answer"
+   "5", "turn of the d2h response channel decided in ``csp_host_tx``", "shared response bus, merge in ``csp_snoop``"
+   "6", "d2h response output register", "d2h response output register"
+   "7", "response on the pins", "response on the pins"
 
-A stash's accept or decline and a snoop response header are both on the pins in cycle 5. The
-specification's limits in the same count are cycles 8 and 9, which leaves three cycles of margin
-on the stash path and four on the snoop path for repeater stages across the top if placement calls
-for them. The conditions for these figures are given in Interface, Latency.
+A stash's accept or decline and a snoop response header are both on the pins in cycle 7, as
+measured by the testbench's latency run. The specification's limits in the same count are cycles 8
+and 9. The request register in front of each bank and the d2h channel's turn, decided a cycle
+ahead, spend two of the four cycles that the plan left for stages across the top (see the run
+record csp_top-place-4). The conditions for these figures are given in Interface, Latency.
 
 Throughput
 ----------
@@ -197,11 +204,11 @@ Stashes
 The ingress moves one flit per cycle. With uniform addresses each bank receives a quarter of the
 stashes, 0.25 per cycle, and serves a state-changing request every second cycle, so each bank is
 busy half the time. A run to one bank fills its queue. Taking arrivals as independent and the
-usable depth as six (seven entries less the request that the registered room flag must allow
-for), a bank is full when a stash arrives with a probability of about 3 x 10\ :sup:`-6`, about one
-lost cycle in 350,000, and each further entry divides that by about nine. The figure holds for
-stash traffic alone. An install or engine request granted ahead of a stash costs the ingress that
-cycle.
+usable depth as five (seven entries less the requests that the registered room flags must allow
+for), a bank is full when a stash arrives with a probability of about 3 x 10\ :sup:`-5`, about one
+lost cycle in 37,000, and each further entry divides that by about nine. The figure holds for
+stash traffic alone. An install granted ahead of a stash costs the ingress that cycle, while an
+engine request takes only cycles that the ingress leaves free, unless it has lost seven in a row.
 
 The host request credit loop is three cycles. A flit on the pins in cycle 0 leaves the ingress in
 cycle 1, its credit pulse is on the pins in cycle 2, and the host can send against it in cycle 3.
