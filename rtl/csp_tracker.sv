@@ -90,6 +90,7 @@ module csp_tracker
   logic [N-1:0]       no_install;
   logic [N-1:0]       memory_write;
   logic [N-1:0]       live;
+  logic [N-1:0]       lookup;
   logic [N-1:0]       need_upgrade;
   logic [N-1:0]       write_origin;
   logic [N-1:0]       read_origin;
@@ -130,18 +131,27 @@ module csp_tracker
   assign scan_out = '0;
   assign unused_inputs = ^{scan_en, scan_mode, scan_in, brsp_state};
 
-  // Bank responses, fills and memory write responses are registered before use, and the engine fill
-  // register carries the fill's data, so no lookup by their entry id starts from a pin.
+  // The reset is registered once more here, because its pin has the same budget as any other port and
+  // fans out to every control register. It stays low long enough for that extra cycle.
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // Bank responses, fills and memory write responses are registered before use, so no lookup by their
+  // entry id starts from a pin.
   logic       brsp_in_valid;
   logic [3:0] brsp_in_type;
   logic [4:0] brsp_in_id;
   logic       fill_in_valid;
   logic [4:0] fill_in_cqid;
+  logic [511:0] fill_in_data;
   logic       memwr_in_valid;
   logic [4:0] memwr_in_id;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       brsp_in_valid <= 1'b0;
       fill_in_valid <= 1'b0;
       memwr_in_valid <= 1'b0;
@@ -156,6 +166,7 @@ module csp_tracker
     brsp_in_type <= brsp_type;
     brsp_in_id <= brsp_id;
     fill_in_cqid <= fill_cqid;
+    fill_in_data <= fill_data;
     memwr_in_id <= memwr_done_id;
   end
 
@@ -169,7 +180,7 @@ module csp_tracker
   logic [43:6] eng_match_in_addr;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       snoop_in_valid <= 1'b0;
     end else begin
       snoop_in_valid <= snp_valid;
@@ -177,9 +188,12 @@ module csp_tracker
   end
 
   logic [43:6] check_key;
+  logic [43:6] check_in_addr;
+  logic [43:6] match_key;
 
   always_ff @(posedge clk) begin
-    snoop_in_addr <= snp_valid ? snp_addr : check_key;
+    snoop_in_addr <= snp_addr;
+    check_in_addr <= check_key;
     snoop_in_slot <= snp_slot;
     snoop_in_op <= snp_op;
     eng_match_in_addr <= eng_match_addr;
@@ -210,11 +224,12 @@ module csp_tracker
   for (genvar i = 0; i < N; i++) begin : g_entry
     csp_tracker_entry u_entry (
       .clk             (clk),
-      .rst_n           (rst_n),
-      .alloc           (alloc_eng[i] || alloc_pf[i]),
+      .rst_n           (local_rst_n),
+      .offered         (eng_offered[i] || pf_offered[i]),
+      .take            (alloc_eng[i] || alloc_pf[i]),
       .alloc_addr      (eng_offered[i] ? eng_alloc_addr : pf_alloc_addr),
-      .alloc_write     (alloc_eng[i] && eng_alloc_write),
-      .alloc_prefetch  (!alloc_eng[i]),
+      .alloc_write     (eng_offered[i] && eng_alloc_write),
+      .alloc_prefetch  (!eng_offered[i]),
       .alloc_tag       (eng_alloc_tag),
       .brsp            (brsp_event[i]),
       .brsp_type       (brsp_in_type),
@@ -235,6 +250,7 @@ module csp_tracker
       .addr            (entry_addr[i]),
       .tag             (entry_tag[i]),
       .live            (live[i]),
+      .lookup          (lookup[i]),
       .need_upgrade    (need_upgrade[i]),
       .write_origin    (write_origin[i]),
       .read_origin     (read_origin[i]),
@@ -310,7 +326,7 @@ module csp_tracker
   assign takeover = eng_refill && !offer_any && pf_alloc_avail && !pf_take;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       eng_alloc_avail <= 1'b0;
       pf_alloc_avail <= 1'b0;
     end else begin
@@ -347,7 +363,7 @@ module csp_tracker
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       eng_match_hit <= 1'b0;
     end else begin
       eng_match_hit <= |eng_hit;
@@ -366,7 +382,7 @@ module csp_tracker
   ) u_snp_match (
     .entry_addr (entry_addr),
     .live       (live),
-    .key        (snoop_in_addr),
+    .key        (match_key),
     .hit        (snp_hit)
   );
 
@@ -374,7 +390,7 @@ module csp_tracker
     .ENTRIES (N)
   ) u_snoop (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .snp_valid       (snoop_in_valid),
     .snp_slot        (snoop_in_slot),
     .snp_op          (snoop_in_op),
@@ -401,8 +417,9 @@ module csp_tracker
 
   // prefetch match
   // A prefetch miss is compared with every other live entry before its upgrade, and a match frees it. The
-  // compare borrows the snoop match: the prefetch's line is loaded into the snoop address register in a
-  // cycle without a snoop and compared in the next. A prefetch that lost its cycle to a snoop goes first.
+  // compare borrows the snoop match in a cycle without a snoop: the prefetch's line is registered beside
+  // the snoop's address and the registered snoop valid picks the key. A prefetch that lost its cycle to a
+  // snoop goes first.
   logic         check_event;
   logic [N-1:0] retry_candidates;
   logic [N-1:0] retry_pick;
@@ -433,8 +450,10 @@ module csp_tracker
     end
   end
 
+  assign match_key = snoop_in_valid ? snoop_in_addr : check_in_addr;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       check_valid <= 1'b0;
       check_result <= '0;
     end else begin
@@ -463,24 +482,50 @@ module csp_tracker
     .any     (upgrade_any)
   );
 
-  assign upgrade_load = upgrade_any && (!up_valid || up_ready);
+  // An entry hands its upgrade over whenever the spare register is empty, so up_ready moves only the
+  // output register. The new upgrade goes straight out when the output register is moving and the spare
+  // is empty, and waits in the spare otherwise.
+  logic         spare_valid;
+  logic [1:0]   spare_opcode;
+  logic [43:6]  spare_addr;
+  logic [4:0]   spare_cqid;
+  logic         up_move;
+  logic [1:0]   upgrade_opcode;
+  logic [43:6]  upgrade_addr;
+
+  assign upgrade_load = upgrade_any && !spare_valid;
   assign upgrade_taken = {N{upgrade_load}} & upgrade_pick;
+  assign upgrade_opcode = (|(upgrade_pick & write_origin)) ? D2H_OWN_NO_DATA : D2H_RD_SHARED;
+  assign upgrade_addr = entry_addr[upgrade_id];
+  assign up_move = !up_valid || up_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       up_valid <= 1'b0;
-    end else if (upgrade_load) begin
-      up_valid <= 1'b1;
-    end else if (up_ready) begin
-      up_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (up_move) begin
+        up_valid <= spare_valid || upgrade_load;
+        spare_valid <= 1'b0;
+      end else if (upgrade_load) begin
+        spare_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (upgrade_load) begin
-      up_cqid <= upgrade_id;
-      up_addr <= entry_addr[upgrade_id];
-      up_opcode <= (|(upgrade_pick & write_origin)) ? D2H_OWN_NO_DATA : D2H_RD_SHARED;
+      spare_cqid <= upgrade_id;
+      spare_addr <= upgrade_addr;
+      spare_opcode <= upgrade_opcode;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (up_move) begin
+      up_cqid <= spare_valid ? spare_cqid : upgrade_id;
+      up_addr <= spare_valid ? spare_addr : upgrade_addr;
+      up_opcode <= spare_valid ? spare_opcode : upgrade_opcode;
     end
   end
 
@@ -491,27 +536,25 @@ module csp_tracker
   logic         hold_capture;
   logic         hold_write;
 
-  // The port closes in the cycle after a write miss, before the registered response is decoded, and the
-  // data register stops loading once the capture is known.
-  logic [31:0]  write_waits;
+  // The port closes in the cycle after a miss while an engine write is in its lookup, before the registered
+  // response is decoded, and the data register stops loading once the capture is known. Looking up the
+  // missing entry's origin by brsp_id would not fit behind the pin.
+  logic         write_lookup;
   logic         write_miss;
   logic         hold_open;
 
-  always_comb begin
-    write_waits = '0;
-    for (int i = 0; i < N; i++) begin
-      write_waits[i] = write_origin[i];
-    end
+  always_ff @(posedge clk) begin
+    write_lookup <= |(write_origin & lookup);
   end
 
-  assign write_miss = brsp_valid && brsp_ready && (brsp_type == RSP_MISS) && write_waits[brsp_id];
+  assign write_miss = brsp_valid && brsp_ready && (brsp_type == RSP_MISS) && write_lookup;
   assign hold_capture = brsp_in_valid && (brsp_in_type == RSP_MISS) && (|(brsp_event & write_origin));
   assign hold_open = !hold_valid && !hold_capture;
   assign hold_write = hold_valid && !fill_in_valid;
   assign hold_event = {N{hold_write}} & (N'(1) << hold_id);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       hold_valid <= 1'b0;
       brsp_ready <= 1'b0;
     end else begin
@@ -529,7 +572,7 @@ module csp_tracker
     end
   end
 
-  // fills: engine read data, then the direct install load a cycle later
+  // fills: registered, then written to the buffer, loaded into the install register and sent to the engine
   logic [31:0]  engine_waits;
   logic [N-1:0] fill_arrival;
   logic [7:0]   fill_tag;
@@ -541,7 +584,7 @@ module csp_tracker
     fill_tag = '0;
     for (int i = 0; i < N; i++) begin
       engine_waits[i] = read_origin[i] && pending[i] && !have_data[i];
-      fill_arrival[i] = fill_cqid == 5'(i);
+      fill_arrival[i] = fill_in_cqid == 5'(i);
       fill_tag = fill_tag | ({8{fill_arrival[i]}} & entry_tag[i]);
     end
   end
@@ -549,17 +592,17 @@ module csp_tracker
   assign fill_load = |(fill_event & fill_install_ok);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       eng_fill_valid <= 1'b0;
     end else begin
-      eng_fill_valid <= fill_valid && engine_waits[fill_cqid];
+      eng_fill_valid <= fill_in_valid && engine_waits[fill_in_cqid];
     end
   end
 
   // data registers load every cycle and count only with their valid
   always_ff @(posedge clk) begin
     eng_fill_tag <= fill_tag;
-    eng_fill_data <= fill_data;
+    eng_fill_data <= fill_in_data;
   end
 
   // install register
@@ -572,7 +615,7 @@ module csp_tracker
     .ENTRIES (N)
   ) u_install (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .entry_addr   (entry_addr),
     .install_attr (install_attr),
     .write_origin (write_origin),
@@ -580,7 +623,7 @@ module csp_tracker
     .blocked      (waited | snoop_effect),
     .fill_load    (fill_load),
     .fill_id      (fill_in_cqid),
-    .fill_data    (eng_fill_data),
+    .fill_data    (fill_in_data),
     .read_request (install_read_request),
     .read_row     (install_read_row),
     .read_granted (install_read_granted),
@@ -627,7 +670,7 @@ module csp_tracker
 
   assign buffer_ce = fill_in_valid || hold_valid || forward_valid || install_read_request;
   assign buffer_we = fill_in_valid || hold_valid;
-  assign buffer_wdata = fill_in_valid ? eng_fill_data : hold_data;
+  assign buffer_wdata = fill_in_valid ? fill_in_data : hold_data;
 
   always_comb begin
     if (fill_in_valid) begin
@@ -652,7 +695,7 @@ module csp_tracker
 
   // snoop data
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       forward_sent <= 1'b0;
       snp_data_valid <= 1'b0;
     end else begin
@@ -692,7 +735,7 @@ module csp_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       eng_wr_done_valid <= 1'b0;
     end else begin
       eng_wr_done_valid <= report_any;
@@ -711,7 +754,11 @@ module csp_tracker
   logic fill_unexpected;
   logic memwr_unexpected;
 
-  assign go_unexpected = go_valid && !go_expected[go_cqid];
+  // the GO check runs a cycle late against the entries' state of the GO's cycle
+  logic        go_in_valid;
+  logic [4:0]  go_in_cqid;
+  logic [31:0] go_expected_last;
+
   always_comb begin
     go_expected = '0;
     for (int i = 0; i < N; i++) begin
@@ -719,11 +766,26 @@ module csp_tracker
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      go_in_valid <= 1'b0;
+    end else begin
+      go_in_valid <= go_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    go_in_cqid <= go_cqid;
+    go_expected_last <= go_expected;
+  end
+
+  assign go_unexpected = go_in_valid && !go_expected_last[go_in_cqid];
+
   assign fill_unexpected = fill_in_valid && !(|(fill_event & pending & ~write_origin & ~have_data));
   assign memwr_unexpected = memwr_in_valid && !(|(memwr_event & memory_write));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       proto_err <= 1'b0;
     end else begin
       proto_err <= go_unexpected || fill_unexpected || memwr_unexpected;
@@ -741,7 +803,7 @@ module csp_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       live_count <= '0;
     end else begin
       live_count <= live_sum;

@@ -4,7 +4,8 @@ module csp_tracker_entry
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        alloc,
+  input  logic        offered,
+  input  logic        take,
   input  logic [43:6] alloc_addr,
   input  logic        alloc_write,
   input  logic        alloc_prefetch,
@@ -30,6 +31,7 @@ module csp_tracker_entry
   output logic [43:6] addr,
   output logic [7:0]  tag,
   output logic        live,
+  output logic        lookup,
   output logic        need_upgrade,
   output logic        write_origin,
   output logic        read_origin,
@@ -57,6 +59,7 @@ module csp_tracker_entry
 
   logic [2:0] state;
   logic [2:0] state_next;
+  logic       allocated;
   logic       reported;
   logic       lookup_done;
   logic       install_result;
@@ -74,7 +77,7 @@ module csp_tracker_entry
     state_next = state;
     case (state)
       FREE: begin
-        if (alloc) begin
+        if (allocated) begin
           state_next = LOOKUP;
         end
       end
@@ -130,13 +133,23 @@ module csp_tracker_entry
     end
   end
 
+  // The take from a port is registered. The entry counts as live from then on and its state follows a
+  // cycle later, and in that cycle only the address compares see it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated <= 1'b0;
+    end else begin
+      allocated <= take;
+    end
+  end
+
   // progress flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       have_go <= 1'b0;
       have_data <= 1'b0;
       reported <= 1'b0;
-    end else if (state == FREE && alloc) begin
+    end else if (state == FREE) begin
       have_go <= 1'b0;
       have_data <= 1'b0;
       reported <= 1'b0;
@@ -170,8 +183,9 @@ module csp_tracker_entry
   // install attribute: 01 S clean, 10 E clean, 11 M owned, 00 S owned
   // An engine write dirties the line, so any granted ownership installs as M. A data snoop leaves an owned
   // line owned, because the bank drops a clean install when the line is present and the write would be lost.
+  // The GO state is sampled in every cycle until the GO arrives, which keeps go_cqid off the enables.
   always_ff @(posedge clk) begin
-    if (state == PENDING && go && !have_go) begin
+    if (state == PENDING && !have_go) begin
       no_install <= go_state == ST_I;
       if (write_origin) begin
         install_attr <= 2'b11;
@@ -186,8 +200,10 @@ module csp_tracker_entry
   end
 
   // request fields
+  // An entry on offer samples its port's request in every cycle until the take, so the port's valid
+  // drives no enable here.
   always_ff @(posedge clk) begin
-    if (state == FREE && alloc) begin
+    if (state == FREE && !allocated && offered) begin
       addr <= alloc_addr;
       tag <= alloc_tag;
       write_origin <= alloc_write;
@@ -195,7 +211,8 @@ module csp_tracker_entry
     end
   end
 
-  assign live = state != FREE;
+  assign live = state != FREE || allocated;
+  assign lookup = state == LOOKUP || allocated;
   assign need_upgrade = state == UPGRADE && (!unchecked || (check_result && !check_hit));
   assign check_wait = state == UPGRADE && unchecked && !check_result;
   assign read_origin = !write_origin && !prefetch_origin;

@@ -42,6 +42,8 @@ module csp_tracker_install #(
   logic [43:6]              line;
   logic [ENTRIES-1:0]       held;
   logic                     grant;
+  logic                     granted_last;
+  logic [4:0]               held_id;
   logic                     drop;
   logic                     vacant;
   logic                     take_fill;
@@ -63,18 +65,25 @@ module csp_tracker_install #(
   logic                     read_arrives;
   logic                     eligible;
   logic                     touched;
+  logic [ENTRIES-1:0]       fill_pick;
+  logic [1:0]               fill_bank;
+  logic                     fill_eligible;
+  logic [4:0]               line_id;
 
   always_comb begin
     held = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      held[i] = occupied && (ins_id == 5'(i));
+      held[i] = occupied && (held_id == 5'(i));
     end
   end
 
-  // release on grant, or when a snoop has cancelled the entry's install
+  // The grant is registered, and the register is released and its entry told in the next cycle, or when
+  // a snoop has cancelled the install. This keeps ins_ready off the line register's enable and the entry
+  // array, and costs a fill that arrives in the grant cycle a read-back. No snoop to the granted line
+  // can be matched in that cycle, since the bank's arbiter granted the install instead.
   assign grant = ins_valid && ins_ready;
   assign drop = occupied && !(|(held & want_install));
-  assign vacant = !occupied || grant || drop;
+  assign vacant = !occupied || granted_last || drop;
 
   // a fill goes straight in, otherwise a completed entry is read back from the buffer
   assign take_fill = vacant && fill_load;
@@ -110,12 +119,12 @@ module csp_tracker_install #(
 
   // A read-back waits for a cycle without a grant, which keeps ins_ready off the buffer address. An install
   // is offered only once its data is loaded, so a grant never meets a read in flight.
-  assign reserve = (!occupied || drop) && !fill_load && reserve_any;
+  assign reserve = vacant && !fill_load && reserve_any;
   assign next_id = take_fill ? fill_id : reserve_id;
 
   // read-back request
-  assign read_id = reserve ? reserve_id : ins_id;
-  assign read_request = reserve || (occupied && !loaded && !read_sent && !drop);
+  assign read_id = reserve ? reserve_id : held_id;
+  assign read_request = reserve || (occupied && !loaded && !read_sent && !drop && !granted_last);
   assign read_row = {read_id, !(|(write_origin & (reserve ? reserve_pick : held)))};
   assign read_arrives = read_sent && occupied && !drop;
 
@@ -123,9 +132,21 @@ module csp_tracker_install #(
   // grant through its match cycle, and then while its effect is pending (blocked). An install granted in
   // that time would sit behind the snoop in the bank and carry the attribute from before it. Comparing the
   // bank alone keeps the pins off a long compare.
-  assign held_bank = entry_addr[ins_id][7:6];
+  assign held_bank = entry_addr[held_id][7:6];
   assign touched = (snp_valid && snp_bank == held_bank) || (match_valid && match_bank == held_bank);
   assign eligible = |(held & want_install & ~blocked);
+
+  // A fill loaded straight in is offered at once. Its entry wants the install from the next cycle, so only
+  // a snoop can hold it back, and the same checks are made against the fill's entry.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      fill_pick[i] = fill_id == 5'(i);
+    end
+  end
+
+  assign fill_bank = entry_addr[fill_id][7:6];
+  assign fill_eligible = !(|(fill_pick & blocked)) && !(snp_valid && snp_bank == fill_bank)
+                         && !(match_valid && match_bank == fill_bank);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,19 +154,21 @@ module csp_tracker_install #(
       loaded <= 1'b0;
       read_sent <= 1'b0;
       ins_valid <= 1'b0;
+      granted_last <= 1'b0;
     end else begin
       read_sent <= read_request && read_granted;
+      granted_last <= grant;
       if (take_fill || reserve) begin
         occupied <= 1'b1;
         loaded <= take_fill;
-        ins_valid <= 1'b0;
-      end else if (grant || drop) begin
+        ins_valid <= take_fill && fill_eligible;
+      end else if (granted_last || drop) begin
         occupied <= 1'b0;
         loaded <= 1'b0;
         ins_valid <= 1'b0;
       end else begin
         loaded <= loaded || read_arrives;
-        ins_valid <= (loaded || read_arrives) && eligible && !touched;
+        ins_valid <= !grant && (loaded || read_arrives) && eligible && !touched;
       end
     end
   end
@@ -158,15 +181,26 @@ module csp_tracker_install #(
     end
   end
 
+  // The port has its own copy of the held id, which drives the wide selects below. The copy loads
+  // whenever the register is free, so that synthesis keeps the two apart.
   always_ff @(posedge clk) begin
     if (take_fill || reserve) begin
       ins_id <= next_id;
     end
   end
 
-  // the line follows the held id a cycle later, before the install can be offered
   always_ff @(posedge clk) begin
-    line <= entry_addr[ins_id];
+    if (vacant) begin
+      held_id <= next_id;
+    end
+  end
+
+  // The line follows the held id a cycle later, which is before a read-back can be offered. A direct fill
+  // load takes the fill's line with its data.
+  assign line_id = take_fill ? fill_id : held_id;
+
+  always_ff @(posedge clk) begin
+    line <= entry_addr[line_id];
   end
 
   always_ff @(posedge clk) begin
@@ -178,12 +212,12 @@ module csp_tracker_install #(
   end
 
   always_ff @(posedge clk) begin
-    ins_attr <= install_attr[ins_id];
+    ins_attr <= install_attr[line_id];
   end
 
   assign ins_bank = line[7:6];
   assign ins_set = line[14:8];
   assign ins_tag = line[43:15];
-  assign granted = {ENTRIES{grant}} & held;
+  assign granted = {ENTRIES{granted_last}} & held;
 
 endmodule

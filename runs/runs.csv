@@ -10,3 +10,5 @@ csp_top-place-2,2026-12-24,deded26+,csp_top,global placement diverged,,,,,,,,
 csp_top-place-3,2026-12-24,deded26+,csp_top,detailed placement,-1.338,-4574.1,-8.204,0.100,,,10277.3,51685
 csp_top-grt-1,2026-12-24,deded26+,csp_top,global route trial,,,,598089,,,8370.3,46511
 csp_top-place-4,2026-12-24,e1918d4,csp_top,detailed placement,-0.638,-1686.0,,,,,6343,38090
+csp_tracker-gp-1,2026-12-24,913c9bf+,csp_tracker,detailed placement,-0.369,-154.004,,0.100,1.38,,3505.3,25947
+csp_tracker-gp-2,2026-12-24,913c9bf+,csp_tracker,detailed placement,0.019,0.000,,0.100,1.16,,3837.4,27647

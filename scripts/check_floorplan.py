@@ -22,7 +22,10 @@ LEVELS = {
     "csp_tracker": {
         "utilisation": 54.0,
         "chains": 8,
-        "edges": [("ins_data*", "north east"), ("fill_*", "north"), ("go_*", "north"), ("up_*", "north"),
+        # line bus halves beside their buffer macros, the low bits south and the high bits north
+        "halves": {"buses": ["fill_data", "eng_fill_data", "brsp_data", "ins_data", "snp_data"],
+                   "low": "south", "high": "north"},
+        "edges": [("fill_*", "north"), ("go_*", "north"), ("up_*", "north"),
                   ("snp_valid", "north"), ("snp_addr*", "north"), ("snp_slot*", "north"), ("snp_op*", "north"),
                   ("snp_res_*", "north"), ("*", "south")],
         "orientations": {"*": "MY"},
@@ -191,7 +194,8 @@ def check_floorplan(block, target, flow, limits, failures, level):
                 if layer not in allowed:
                     failures.append(f"pin {name} on {layer}, above {top_layer}")
                 sides = edge_of(block, box)
-                wanted = next(edge for pattern, edge in target["edges"] if fnmatch.fnmatchcase(name, pattern))
+                wanted = half_edge(target, name) or next(edge for pattern, edge in target["edges"]
+                                                         if fnmatch.fnmatchcase(name, pattern))
                 if not set(sides) & set(wanted.split()):
                     failures.append(f"pin {name} on {' '.join(sides) or 'no edge'}, not {wanted}")
         if not supply and not bterm.getBPins():
@@ -221,6 +225,15 @@ def check_floorplan(block, target, flow, limits, failures, level):
                 if layer is not None and layer.getName() not in allowed | {top_supply}:
                     failures.append(f"supply wire of {net.getName()} on {layer.getName()}")
                     break
+
+
+# the edge of a line bus bit that the level places by half, or None
+def half_edge(target, name):
+    halves = target.get("halves")
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+    if not halves or not match or match.group(1) not in halves["buses"]:
+        return None
+    return halves["high"] if int(match.group(2)) >= 256 else halves["low"]
 
 
 # each half of the line stands above its own channel

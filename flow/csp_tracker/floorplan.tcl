@@ -117,27 +117,38 @@ proc pins_on_tracks {names edge layers from to} {
 }
 
 # pins
-# Host traffic (fills, GOs, upgrades and the snoop request) leaves north toward the host strip. Installs
-# leave east toward the banks, and bank responses, snoop data, engine fills and the rest leave south
-# toward the top's centre region. Line buses are interleaved bit by bit, low bits nearest the macro
-# that holds them.
+# Each line bus is split by half to follow the buffer macros: bits [255:0] stand on the south edge below
+# u_low and bits [511:256] on the north edge above u_high, so that no half crosses the other's rows. The
+# five buses are interleaved bit by bit over the west three quarters of the logic's edge, and control
+# takes the east quarter, nearest the entry array. Host control (fills, GOs, upgrades and the snoop
+# request) stands north toward the host strip, and the rest south toward the top's centre region.
+set buses {fill_data eng_fill_data brsp_data ins_data snp_data}
 set north {}
 set south {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[regexp {^(\w+)\[\d+\]$} $name -> bus] && $bus in $buses} continue
   switch -glob $name {
     fill_* - go_* - up_* - snp_valid - snp_addr* - snp_slot* - snp_op* - snp_res_* { lappend north $name }
-    ins_data* - brsp_data* - snp_data\\\[* - eng_fill_data* { }
     default { lappend south $name }
   }
 }
-set lines {}
-foreach response [port_bits brsp_data*] snoop [port_bits snp_data\\\[*] fill [port_bits eng_fill_data*] {
-  lappend lines $response $snoop $fill
+
+proc line_bits {buses low high} {
+  set found {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    foreach bus $buses {
+      lappend found "$bus\[$bit\]"
+    }
+  }
+  return $found
 }
+
 set west [expr {$margin + $buffer_width + 1.0}]
 set east [expr {$margin + $width - 1.0}]
-pins_on_tracks [lsort -dictionary $north] north M5 $west $east
-pins_on_tracks [concat $lines [lsort -dictionary $south]] south {M3 M5} $west $east
-pins_on_tracks [port_bits ins_data*] east {M4 M6} [expr {$margin + 1.0}] [expr {$margin + $height - 1.0}]
+set split [expr {$west + 0.75 * ($east - $west)}]
+pins_on_tracks [line_bits $buses 0 255] south {M3 M5} $west $split
+pins_on_tracks [lsort -dictionary $south] south {M3 M5} $split $east
+pins_on_tracks [line_bits $buses 256 511] north {M3 M5} $west $split
+pins_on_tracks [lsort -dictionary $north] north {M3 M5} $split $east
