@@ -605,11 +605,14 @@ Tracker
 ~~~~~~~
 
 The two buffer macros stand one above the other along the west edge (MY, pins facing east toward
-the logic), taking 33.25 x 93.6 um (design review, R12). The host-side ports (snoop match, snoop
-data, upgrade, GO, fill and the prefetch allocation) stand on M5 on the north edge. The bank-side
-and engine-side ports (installs, bank responses, engine allocation and match, engine fill data,
-write completions and memory write completions) stand on M5 on the south edge, with the engine
-fill data on M6 on the east edge. The tracker has five 512-bit ports, about 3,000 signal pins in all.
+the logic), taking 33.25 x 93.6 um (design review, R12). The lower macro holds the low 256 bits of
+every line and the upper one the high bits, so each 512-bit port (fill, install, bank response,
+snoop data and engine fill data) is split by half: bits [255:0] stand on the south edge next to the
+lower macro and bits [511:256] on the north edge next to the upper one, on M3 and M5, interleaved
+bit by bit over the west three quarters of each edge. Control takes the east quarter, host-side
+control on the north edge and the rest on the south edge. With every line bus entering at one edge,
+about 1,000 line nets crossed the middle of the tracker and overflowed M3 and M5 (run record
+csp_tracker-gp-1). Split by half, a trial global route had no overflow (csp_tracker-gp-2). The tracker has five 512-bit ports, about 3,000 signal pins in all.
 
 Layers
 ~~~~~~
@@ -618,7 +621,7 @@ Layers
    :header: "Level", "Signal routing", "Signal pins", "Supply"
 
    "``csp_bank``", "M1 to M5", "M5, north edge", "M1 and M2 rails, M3 and M5 straps, supply pins on M5"
-   "``csp_tracker``", "M1 to M6", "M5 north and south, M6 east", "M1 and M2 rails, M3, M5 and M6 straps, supply pins on M6"
+   "``csp_tracker``", "M1 to M6", "M3 and M5, north and south", "M1 and M2 rails, M3, M5 and M6 straps, supply pins on M6"
    "``csp_top``", "M1 to M7", "M7 on the north and south edges, M6 on the west edge", "rails in its own regions, sparse M6 and M7 straps, M8 and M9 mesh"
 
 Clock tree
