@@ -27,6 +27,7 @@ module csp_tb;
   logic sample;
   logic rst_n;
   logic cfg_rst_n;
+  logic scan_mode;
 
   int engine_ready_percent;
   int tracker_entries;
@@ -124,7 +125,7 @@ module csp_tb;
     .rst_n                (rst_n),
     .cfg_rst_n            (cfg_rst_n),
     .scan_en              (1'b0),
-    .scan_mode            (1'b0),
+    .scan_mode            (scan_mode),
     .scan_in              (48'd0),
     .scan_out             (scan_out),
     .host_h2d_req_valid   (host_h2d_req_valid),
@@ -461,7 +462,64 @@ module csp_tb;
     foreach (gone[i]) engine_pending.delete(gone[i]);
   endtask
 
+  // one process each runs the long waits and register transfers, so that their code is built once
+  int idle_limit;
+  event idle_start;
+  event idle_done;
+  logic [11:0] read_addr;
+  logic [31:0] read_data;
+  bit read_ok;
+  event read_start;
+  event read_done;
+  logic [11:0] write_addr;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
+  bit write_ok;
+  event write_start;
+  event write_done;
+
+  initial forever begin
+    @(idle_start);
+    settle(idle_limit);
+    -> idle_done;
+  end
+
+  initial forever begin
+    @(read_start);
+    lite.read(read_addr, read_data, read_ok);
+    -> read_done;
+  end
+
+  initial forever begin
+    @(write_start);
+    lite.write(write_addr, write_data, write_ok, write_strobe);
+    -> write_done;
+  end
+
   task automatic wait_idle(int limit = 20000);
+    idle_limit = limit;
+    -> idle_start;
+    @(idle_done);
+  endtask
+
+  task automatic lite_read(logic [11:0] addr, output logic [31:0] data, output bit ok);
+    read_addr = addr;
+    -> read_start;
+    @(read_done);
+    data = read_data;
+    ok = read_ok;
+  endtask
+
+  task automatic lite_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, output bit ok);
+    write_addr = addr;
+    write_data = data;
+    write_strobe = strobe;
+    -> write_start;
+    @(write_done);
+    ok = write_ok;
+  endtask
+
+  task automatic settle(int limit);
     int n;
     n = 0;
     while (host_outstanding() > 0 || engine_outstanding() > 0 || grant_queue.size() > 0
@@ -543,13 +601,13 @@ module csp_tb;
 
   task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
     bit ok;
-    lite.read(addr, data, ok);
+    lite_read(addr, data, ok);
     if (!ok) fail($sformatf("AXI4-Lite read of %h abandoned", addr));
   endtask
 
   task automatic reg_write(logic [11:0] addr, logic [31:0] data);
     bit ok;
-    lite.write(addr, data, ok);
+    lite_write(addr, data, 4'hf, ok);
     if (!ok) fail($sformatf("AXI4-Lite write of %h abandoned", addr));
   endtask
 
@@ -573,6 +631,15 @@ module csp_tb;
 
   function automatic line_t fresh_any();
     return fresh_line(int'($urandom_range(3)), int'($urandom_range(127)));
+  endfunction
+
+  // a line alone in its set, so that its install cannot be refused
+  function automatic line_t fresh_empty();
+    line_t a;
+    a = fresh_any();
+    while (set_lines.exists(set_key(a)) && set_lines[set_key(a)].size() > 0) a = fresh_any();
+    touch(a);
+    return a;
   endfunction
 
   // random traffic
@@ -636,12 +703,14 @@ module csp_tb;
     longint stash_start;
     longint stashes;
     longint sent_before;
+    longint requests_before;
     int reads;
     int read_interval;
     window_cycles = 4000;
     if (!$value$plusargs("read_interval=%d", read_interval)) read_interval = 16;
     start_block();
     sent_before = stash_sent;
+    requests_before = d2h_requests;
     reads = 0;
     for (int c = 0; c < 600 + window_cycles; c++) begin
       step();
@@ -650,9 +719,10 @@ module csp_tb;
         stash_start = stash_sent;
       end
       if (c % 128 == 0) retire();
+      // two tags per set fit the two ways, so no stash evicts and every engine read hits
       while (host_queue.size() < 4) begin
         line_t a;
-        a = make_line(int'($urandom_range(3)), int'($urandom_range(127)), int'($urandom_range(7)));
+        a = make_line(int'($urandom_range(3)), int'($urandom_range(127)), int'($urandom_range(1)));
         if (!line_idle(a)) continue;
         void'(stash(a, 0, random_data()));
         recent.push_back(a);
@@ -674,6 +744,7 @@ module csp_tb;
     $display("FIGURE workload_engine_reads %0d", reads);
     if (stashes * 1000 / window_cycles < 1000)
       fail($sformatf("stash rate %0d per kcycle in the steady window", stashes * 1000 / window_cycles));
+    if (d2h_requests != requests_before) fail("engine read of a stashed line missed in the workload");
     wait_idle();
     check_credits();
 
@@ -918,6 +989,40 @@ module csp_tb;
     wait_idle();
   endtask
 
+  // every tracker entry answers a snoop of its line, for a line and for its complement
+  task automatic hazard_snoop_every_entry();
+    line_t base[$];
+    int n;
+    for (int k = 0; k < tracker_entries; k++) base.push_back(fresh_away());
+    for (int round = 0; round < 2; round++) begin
+      line_t wanted[$];
+      line_data_t value[$];
+      logic [7:0] tags[$];
+      hold_grants();
+      foreach (base[k]) begin
+        wanted.push_back((round == 0) ? base[k] : ~base[k]);
+        value.push_back(random_data());
+        tags.push_back(engine_send(1, wanted[k], value[k]));
+      end
+      n = 0;
+      while (cqid_line.size() < tracker_entries) begin
+        step();
+        n++;
+        if (n > 600) fail($sformatf("%0d of %0d tracker entries reached the host", cqid_line.size(), tracker_entries));
+      end
+      foreach (wanted[k]) begin
+        logic [11:0] s;
+        release_grant(wanted[k], 1, 2'd3);
+        step();
+        s = snoop(OP_SNP_DATA, wanted[k]);
+        expect_snoop(s, 2'd3, value[k]);
+      end
+      free_grants();
+      foreach (tags[k]) wait_engine(tags[k]);
+      wait_idle();
+    end
+  endtask
+
   // tracker full with grants withheld
   task automatic hazard_withheld();
     logic [11:0] stashes[$];
@@ -955,7 +1060,7 @@ module csp_tb;
     host_grant_state_rd = 2;
     for (int i = 0; i < 32; i++) begin
       line_t a;
-      a = fresh_any();
+      a = fresh_empty();
       wanted.push_back(a);
       is_write.push_back(i % 2 == 0);
       value.push_back(random_data());
@@ -984,6 +1089,1002 @@ module csp_tb;
     host_fill_delay = -1;
   endtask
 
+  // directed cases of the protocol models, in bank 0 set 5
+  localparam longint HELD = 64'd1000000;
+
+  function automatic line_t model_line(int tag);
+    return make_line(0, 5, tag);
+  endfunction
+
+  function automatic line_t fresh_away();
+    return fresh_line(1 + int'($urandom_range(2)), int'($urandom_range(127)));
+  endfunction
+
+  function automatic int requests_of(line_t a);
+    return request_count.exists(a) ? request_count[a] : 0;
+  endfunction
+
+  // grants wait until a test sends them
+  task automatic hold_grants();
+    host_go_delay_min = int'(HELD);
+    host_go_delay_max = int'(HELD);
+    host_fill_delay = -1;
+  endtask
+
+  task automatic free_grants();
+    foreach (grant_queue[i]) if (grant_queue[i].due > cycle) grant_queue[i].due = cycle;
+    host_go_delay_min = 8;
+    host_go_delay_max = 64;
+  endtask
+
+  function automatic void release_grant(line_t a, bit is_go, logic [1:0] state, int delay = 0);
+    foreach (grant_queue[i]) begin
+      if (grant_queue[i].addr == a && grant_queue[i].is_go == is_go && grant_queue[i].due > cycle + HELD / 2) begin
+        grant_queue[i].due = cycle + delay;
+        if (is_go) grant_queue[i].state = state;
+        return;
+      end
+    end
+    fail($sformatf("bench holds no %s for %s", is_go ? "GO" : "fill", hex_line(a)));
+  endfunction
+
+  task automatic wait_request(line_t a, int seen, int limit = 400);
+    int n;
+    n = 0;
+    while (requests_of(a) <= seen) begin
+      step();
+      n++;
+      if (n > limit) fail($sformatf("no d2h request for %s within %0d cycles", hex_line(a), limit));
+    end
+  endtask
+
+  task automatic wait_sent(logic [11:0] u, int limit = 400);
+    int n;
+    n = 0;
+    while (host_pending[int'(u)].sent < 0) begin
+      step();
+      n++;
+      if (n > limit) fail($sformatf("host request uqid %0d not sent within %0d cycles", u, limit));
+    end
+  endtask
+
+  task automatic expect_latency(logic [11:0] u, int most, string what);
+    longint took;
+    wait_host(u, 200);
+    took = host_pending[int'(u)].rsp_cycle - host_pending[int'(u)].sent;
+    if (took > most) fail($sformatf("%s answered after %0d cycles, limit %0d", what, took, most));
+  endtask
+
+  task automatic dirty_line(line_t a, line_data_t v);
+    logic [11:0] u;
+    u = stash(a, 1, v);
+    expect_stash(u, 2'd0);
+  endtask
+
+  task automatic clear_model_set();
+    line_t members[$];
+    wait_idle();
+    members = set_lines[set_key(model_line(1))];
+    foreach (members[i]) begin
+      while (host_queue.size() >= 4) step();
+      void'(snoop(OP_SNP_INV, members[i]));
+    end
+    wait_idle();
+    retire();
+  endtask
+
+  // the block then holds no response credit
+  task automatic drain_response_credits();
+    logic [11:0] us[$];
+    int n;
+    host_hold_returns[1] = 1;
+    n = host.given[1];
+    for (int i = 0; i < n; i++) us.push_back(stash(fresh_line(3, 100 + i), 0, random_data()));
+    foreach (us[i]) wait_host(us[i]);
+    step(4);
+    if (host.given[1] != 0) fail("bench left the block response credits");
+  endtask
+
+  task automatic model_match_read_then_write();
+    line_t a;
+    line_data_t a1;
+    logic [7:0] t;
+    logic [7:0] w;
+    int seen;
+    a = model_line(1);
+    dirty_line(model_line(4), random_data());
+    hold_grants();
+    seen = requests_of(a);
+    t = engine_send(0, a, '0);
+    wait_request(a, seen);
+    release_grant(a, 0, 2'd0);
+    wait_engine(t, 200);
+    if (engine_pending[int'(t)].rsp_data != lines[a].memory) fail("engine read of A did not get its fill before the GO");
+    a1 = random_data();
+    w = engine_send(1, a, a1);
+    step(120);
+    if (requests_of(a) != seen + 1 || engine_pending[int'(w)].done)
+      fail("engine write of A sent to its bank while the read's entry was live");
+    release_grant(a, 1, 2'd1);
+    wait_request(a, seen + 1);
+    release_grant(a, 1, 2'd3);
+    wait_engine(w);
+    t = engine_send(0, a, '0);
+    wait_engine(t);
+    if (engine_pending[int'(t)].rsp_data != a1) fail("engine read after the write of A returned an older line");
+    free_grants();
+    expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, a1);
+    clear_model_set();
+  endtask
+
+  task automatic model_decline_snoop_waits_for_b();
+    line_t a;
+    line_data_t a1;
+    logic [11:0] u;
+    logic [11:0] s;
+    int n;
+    a = model_line(1);
+    dirty_line(model_line(4), random_data());
+    dirty_line(model_line(2), random_data());
+    memory_hold_b = 1;
+    a1 = random_data();
+    u = stash(a, 1, a1);
+    expect_stash(u, 2'd1);
+    n = 0;
+    while (memory_outstanding == 0) begin
+      step();
+      n++;
+      if (n > 200) fail("declined line never reached the memory write port");
+    end
+    s = snoop(OP_SNP_INV, a);
+    step(150);
+    if (host_pending[int'(s)].done) fail("snoop of a declined line answered before its write response");
+    memory_hold_b = 0;
+    expect_snoop(s, 2'd0, '0);
+    if (!commit_cycle.exists(a) || host_pending[int'(s)].rsp_cycle <= commit_cycle[a])
+      fail("snoop of a declined line answered before its write response");
+    if (lines[a].memory != a1) fail("memory does not hold the declined line");
+    clear_model_set();
+  endtask
+
+  task automatic model_prefetch_without_entry();
+    line_t b;
+    line_t c;
+    logic [11:0] u;
+    logic [31:0] live;
+    longint prior;
+    int seen;
+    b = model_line(2);
+    c = model_line(3);
+    hold_grants();
+    seen = requests_of(b);
+    void'(host_send(OP_PREFETCH, b, 0, '0));
+    wait_request(b, seen);
+    for (int i = 0; i < TRACKER_MAX; i++) void'(engine_send(1, fresh_away(), random_data()));
+    step(300);
+    reg_read(REG_TRK_LIVE, live);
+    if (int'(live) != tracker_entries || cqid_line.size() != tracker_entries)
+      fail($sformatf("tracker holds %0d entries with %0d upgrades at the host, expected %0d", live, cqid_line.size(), tracker_entries));
+    prior = d2h_requests;
+    void'(host_send(OP_PREFETCH, c, 0, '0));
+    u = stash(c, 0, random_data());
+    expect_latency(u, 8, "stash behind a dropped prefetch");
+    expect_stash(u, 2'd0);
+    step(60);
+    if (d2h_requests != prior) fail("prefetch with every tracker entry live reached the host");
+    free_grants();
+    wait_idle();
+    reg_expect(REG_TRK_LIVE, 0, "tracker after the prefetch drop");
+    expect_snoop(snoop(OP_SNP_DATA, c), 2'd2, '0);
+    clear_model_set();
+  endtask
+
+  // a write waiting for an entry holds the port, and a read behind it is not taken
+  task automatic model_engine_without_entry();
+    line_t a;
+    logic [7:0] t;
+    logic [11:0] u;
+    a = model_line(1);
+    hold_grants();
+    for (int i = 0; i < tracker_entries + 1; i++) void'(engine_send(1, fresh_away(), random_data()));
+    step(300);
+    if (engine_queue.size() != 0 || cqid_line.size() != tracker_entries)
+      fail($sformatf("engine port left %0d writes waiting and %0d entries are live, expected 0 and %0d",
+                     engine_queue.size(), cqid_line.size(), tracker_entries));
+    t = engine_send(0, a, '0);
+    for (int i = 0; i < 100; i++) begin
+      step();
+      if (eng_req_ready) fail("eng_req_ready high with every tracker entry live and a write held");
+    end
+    u = stash(model_line(2), 0, random_data());
+    expect_stash(u, 2'd0);
+    if (engine_pending[int'(t)].sent >= 0) fail("engine read accepted with every tracker entry live");
+    free_grants();
+    wait_engine(t);
+    wait_idle();
+    clear_model_set();
+  endtask
+
+  task automatic model_stalled_engine();
+    line_t a;
+    line_t d;
+    line_data_t va;
+    line_data_t vd;
+    logic [7:0] tags[$];
+    logic [11:0] u;
+    logic [11:0] s;
+    int accepted;
+    a = model_line(1);
+    d = model_line(4);
+    va = random_data();
+    vd = random_data();
+    u = stash(a, 0, va);
+    expect_stash(u, 2'd0);
+    dirty_line(d, vd);
+    engine_ready_percent = 0;
+    step(2);
+    for (int i = 0; i < 7; i++) tags.push_back(engine_send(0, a, '0));
+    step(100);
+    accepted = 0;
+    foreach (tags[i]) if (engine_pending[int'(tags[i])].sent >= 0) accepted++;
+    if (accepted != 6) fail($sformatf("%0d engine reads accepted with responses stalled, expected 4 in the block and 2 in the port", accepted));
+    s = snoop(OP_SNP_DATA, d);
+    expect_latency(s, 9, "snoop with engine responses stalled");
+    expect_snoop(s, 2'd3, vd);
+    engine_ready_percent = 100;
+    foreach (tags[i]) wait_engine(tags[i]);
+    clear_model_set();
+  endtask
+
+  task automatic model_snoop_before_go();
+    line_t a;
+    line_data_t a1;
+    logic [7:0] w;
+    logic [11:0] u;
+    logic [11:0] s;
+    int seen;
+    a = model_line(1);
+    dirty_line(model_line(4), random_data());
+    hold_grants();
+    host_stash_during_upgrade = 1;
+    a1 = random_data();
+    seen = requests_of(a);
+    w = engine_send(1, a, a1);
+    wait_request(a, seen);
+    u = stash(a, 0, random_data());
+    expect_stash(u, 2'd0);
+    s = snoop(OP_SNP_INV, a);
+    expect_snoop(s, 2'd2, '0);
+    release_grant(a, 1, 2'd3);
+    wait_engine(w);
+    host_stash_during_upgrade = 0;
+    free_grants();
+    expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, a1);
+    clear_model_set();
+  endtask
+
+  // the block counts no credit pulse from reset, and sends a flit only against one
+  task automatic credit_held(int channel, logic [11:0] u, logic [11:0] v);
+    step(100);
+    if (!host_pending[int'(u)].done) fail($sformatf("first flit on d2h channel %0d not sent", channel));
+    if (host_pending[int'(v)].done) fail($sformatf("d2h channel %0d used a credit pulsed in reset", channel));
+    host_hold_returns[channel] = 0;
+    host.initial_left[channel] += HOST_CREDITS - 1;
+    wait_host(v);
+  endtask
+
+  task automatic model_credits_after_reset();
+    line_t a;
+    line_t b;
+    line_t x;
+    line_t y;
+    line_data_t va;
+    line_data_t vb;
+    logic [11:0] u1;
+    logic [11:0] u2;
+    logic [7:0] t1;
+    logic [7:0] t2;
+    longint prior;
+    a = model_line(1);
+    b = model_line(2);
+    va = random_data();
+    vb = random_data();
+    wait_idle();
+    host_pulse_in_reset = 1;
+    for (int c = 0; c < 3; c++) begin
+      host_initial_credits[c] = 1;
+      host_hold_returns[c] = 1;
+    end
+    wait_phase(0);
+    rst_n = 0;
+    core_reset_cycle = cycle;
+    step(2);
+    reset_reference();
+    step(RESET_CYCLES - 2);
+    u1 = stash(a, 1, va);
+    rst_n = 1;
+    core_release_cycle = cycle + 1;
+    first_credit_cycle = -1;
+    host_pulse_in_reset = 0;
+    expect_latency(u1, 8, "first stash after reset");
+    for (int c = 0; c < 3; c++) host_initial_credits[c] = HOST_CREDITS;
+
+    // response channel
+    u2 = stash(b, 1, vb);
+    credit_held(1, u1, u2);
+
+    // request channel
+    x = fresh_line(1, 70);
+    y = fresh_line(1, 71);
+    prior = d2h_requests;
+    t1 = engine_send(0, x, '0);
+    t2 = engine_send(0, y, '0);
+    step(100);
+    if (d2h_requests != prior + 1) fail($sformatf("%0d d2h requests with one request credit", d2h_requests - prior));
+    host_hold_returns[0] = 0;
+    host.initial_left[0] += HOST_CREDITS - 1;
+    wait_engine(t1);
+    wait_engine(t2);
+
+    // data channel
+    u1 = snoop(OP_SNP_DATA, a);
+    u2 = snoop(OP_SNP_DATA, b);
+    credit_held(2, u1, u2);
+    expect_snoop(u1, 2'd3, va);
+    expect_snoop(u2, 2'd3, vb);
+    wait_idle();
+    check_credits();
+    clear_model_set();
+  endtask
+
+  task automatic model_two_writes_of_one_line();
+    line_t a;
+    line_t b;
+    line_t d;
+    line_data_t va;
+    line_data_t vb;
+    line_data_t vd;
+    logic [7:0] w;
+    logic [7:0] t;
+    logic [11:0] u;
+    int seen;
+    a = model_line(1);
+    b = model_line(2);
+    d = model_line(4);
+    va = random_data();
+    vb = random_data();
+    vd = random_data();
+    dirty_line(d, vd);
+    dirty_line(a, va);
+    hold_grants();
+    host_stash_during_upgrade = 1;
+    memory_latency_min = 10;
+    memory_latency_max = 200;
+    seen = requests_of(b);
+    w = engine_send(1, b, vb);
+    wait_request(b, seen);
+    memory_hold_b = 1;
+    u = stash(b, 0, random_data());
+    expect_stash(u, 2'd1);
+    release_grant(b, 1, 2'd3);
+    step(150);
+    if (memory_outstanding != 1) fail($sformatf("%0d memory writes outstanding for one line", memory_outstanding));
+    if (engine_pending[int'(w)].done) fail("engine write of B answered before its refused install was written");
+    memory_hold_b = 0;
+    wait_engine(w);
+    wait_idle();
+    if (lines[b].memory != vb) fail("memory does not end with the engine's line of B");
+    host_stash_during_upgrade = 0;
+    memory_latency_min = 40;
+    memory_latency_max = 80;
+    free_grants();
+    t = engine_send(0, b, '0);
+    wait_engine(t);
+    expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, va);
+    expect_snoop(snoop(OP_SNP_DATA, d), 2'd3, vd);
+    clear_model_set();
+  endtask
+
+  // prefetches that meet a live entry of their line
+  task automatic model_prefetch_behind_write();
+    line_t a;
+    line_t b;
+    line_t c;
+    line_data_t vb;
+    logic [7:0] w;
+    logic [7:0] t;
+    int seen;
+    a = model_line(1);
+    b = model_line(2);
+    c = model_line(3);
+    dirty_line(model_line(4), random_data());
+    hold_grants();
+    vb = random_data();
+    seen = requests_of(b);
+    w = engine_send(1, b, vb);
+    wait_request(b, seen);
+    void'(host_send(OP_PREFETCH, b, 0, '0));
+    step(100);
+    if (requests_of(b) != seen + 1) fail("prefetch of B sent a read-shared while the engine write's entry was live");
+    release_grant(b, 1, 2'd3);
+    wait_engine(w);
+    t = engine_send(0, b, '0);
+    wait_engine(t);
+    if (engine_pending[int'(t)].rsp_data != vb) fail("engine read of B after the prefetch returned an older line");
+
+    // behind a prefetch, and behind an engine read
+    seen = requests_of(a);
+    void'(host_send(OP_PREFETCH, a, 0, '0));
+    wait_request(a, seen);
+    void'(host_send(OP_PREFETCH, a, 0, '0));
+    step(100);
+    if (requests_of(a) != seen + 1) fail("prefetch of A sent a read-shared while another prefetch's entry was live");
+    seen = requests_of(c);
+    t = engine_send(0, c, '0);
+    wait_request(c, seen);
+    void'(host_send(OP_PREFETCH, c, 0, '0));
+    step(100);
+    if (requests_of(c) != seen + 1) fail("prefetch of C sent a read-shared while the engine read's entry was live");
+    free_grants();
+    wait_engine(t);
+    wait_idle();
+    clear_model_set();
+  endtask
+
+  task automatic model_read_shared_from_owner();
+    line_t a;
+    line_data_t a1;
+    logic [11:0] u;
+    int seen;
+    a = model_line(1);
+    dirty_line(model_line(4), random_data());
+    hold_grants();
+    host_stash_during_upgrade = 1;
+    seen = requests_of(a);
+    void'(host_send(OP_PREFETCH, a, 0, '0));
+    wait_request(a, seen);
+    a1 = random_data();
+    u = stash(a, 1, a1);
+    expect_stash(u, 2'd0);
+    release_grant(a, 1, 2'd0);
+    release_grant(a, 0, 2'd0);
+    wait_idle();
+    reg_expect(REG_TRK_LIVE, 0, "entry after GO-error");
+    host_stash_during_upgrade = 0;
+    free_grants();
+    expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, a1);
+    clear_model_set();
+  endtask
+
+  task automatic model_snoop_behind_go();
+    line_t a;
+    logic [11:0] s;
+    int seen;
+    a = model_line(1);
+    hold_grants();
+    seen = requests_of(a);
+    void'(host_send(OP_PREFETCH, a, 0, '0));
+    wait_request(a, seen);
+    release_grant(a, 1, 2'd1);
+    release_grant(a, 0, 2'd0, 4);
+    s = snoop(OP_SNP_INV, a);
+    wait_host(s);
+    if (host_pending[int'(s)].sent != go_sent_cycle) fail("bench did not send the GO and the snoop in one cycle");
+    if (fill_sent_cycle != go_sent_cycle + 4) fail("bench did not send the fill four cycles after the GO");
+    if (host_pending[int'(s)].rsp_cycle <= fill_sent_cycle) fail("snoop behind a GO answered before the fill");
+    expect_snoop(s, 2'd1, '0);
+    wait_idle();
+    free_grants();
+    expect_snoop(snoop(OP_SNP_CUR, a), 2'd0, '0);
+    clear_model_set();
+  endtask
+
+  // the snoop meets the entry at every step from its fill to its release
+  task automatic model_merge_bank_and_buffer();
+    line_t a;
+    line_data_t a1;
+    logic [11:0] u;
+    int seen;
+    a = model_line(1);
+    dirty_line(model_line(4), random_data());
+    host_stash_during_upgrade = 1;
+    for (int offset = 0; offset < 4; offset++) begin
+      hold_grants();
+      seen = requests_of(a);
+      void'(host_send(OP_PREFETCH, a, 0, '0));
+      wait_request(a, seen);
+      a1 = random_data();
+      u = stash(a, 1, a1);
+      expect_stash(u, 2'd0);
+      release_grant(a, 1, 2'd0);
+      release_grant(a, 0, 2'd0);
+      step(offset);
+      expect_snoop(snoop(OP_SNP_INV, a), 2'd3, a1);
+      wait_idle();
+    end
+    host_stash_during_upgrade = 0;
+    free_grants();
+    clear_model_set();
+  endtask
+
+  task automatic model_stash_then_write_grant();
+    line_t a;
+    line_data_t vw;
+    logic [11:0] blockers[$];
+    logic [11:0] u;
+    logic [7:0] w;
+    logic [7:0] t;
+    int seen;
+    a = model_line(1);
+    dirty_line(model_line(4), random_data());
+    drain_response_credits();
+
+    // bank 1 stalls at its response register and holds the ingress, so the stash of A waits there
+    for (int i = 0; i < 12; i++) blockers.push_back(stash(fresh_line(1, 40 + i), 0, random_data()));
+    u = stash(a, 0, random_data());
+    wait_sent(u);
+    step(10);
+    hold_grants();
+    vw = random_data();
+    seen = requests_of(a);
+    w = engine_send(1, a, vw);
+    wait_request(a, seen, 300);
+    release_grant(a, 1, 2'd3);
+    step(60);
+    if (engine_pending[int'(w)].done) fail("engine write of A completed before its GO");
+    host_hold_returns[1] = 0;
+    wait_host(u);
+    foreach (blockers[i]) wait_host(blockers[i]);
+    wait_engine(w);
+    if (lines[a].write_granted <= host_pending[int'(u)].rsp_cycle) fail("bench sent GO-M before the stash response");
+    t = engine_send(0, a, '0);
+    wait_engine(t);
+    if (engine_pending[int'(t)].rsp_data != vw) fail("engine read of A after its owned install returned the stash's line");
+    free_grants();
+    expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, vw);
+    clear_model_set();
+  endtask
+
+  task automatic model_same_set_back_to_back();
+    line_t a;
+    line_t b;
+    line_data_t va;
+    line_data_t vb;
+    logic [11:0] ua;
+    logic [11:0] ub;
+    logic [11:0] s;
+    a = model_line(1);
+    b = model_line(2);
+    va = random_data();
+    vb = random_data();
+    ua = stash(a, 1, va);
+    ub = stash(b, 1, vb);
+    s = snoop(OP_SNP_DATA, a);
+    expect_stash(ua, 2'd0);
+    expect_stash(ub, 2'd0);
+    expect_snoop(s, 2'd3, va);
+    if (host_pending[int'(ub)].sent != host_pending[int'(ua)].sent + 1 || host_pending[int'(s)].sent != host_pending[int'(ua)].sent + 2)
+      fail("bench did not send the two stashes and the snoop in consecutive cycles");
+    expect_snoop(snoop(OP_SNP_DATA, b), 2'd3, vb);
+    clear_model_set();
+  endtask
+
+  task automatic model_install_into_dirty_set();
+    line_t a;
+    line_t b;
+    line_t c;
+    line_data_t va;
+    line_data_t vb;
+    logic [7:0] t;
+    int seen;
+    a = model_line(1);
+    b = model_line(2);
+    c = model_line(3);
+    va = random_data();
+    vb = random_data();
+    dirty_line(a, va);
+    dirty_line(b, vb);
+    hold_grants();
+    seen = requests_of(c);
+    t = engine_send(0, c, '0);
+    wait_request(c, seen);
+    release_grant(c, 1, 2'd1);
+    release_grant(c, 0, 2'd0);
+    wait_engine(t);
+    if (engine_pending[int'(t)].rsp_data != lines[c].memory) fail("engine read of C did not get its fill");
+    wait_idle();
+    free_grants();
+    expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, va);
+    expect_snoop(snoop(OP_SNP_DATA, b), 2'd3, vb);
+    expect_snoop(snoop(OP_SNP_CUR, c), 2'd0, '0);
+    clear_model_set();
+  endtask
+
+  task automatic model_room_under_stall();
+    line_t c;
+    logic [11:0] us[$];
+    logic [7:0] t;
+    int seen;
+    c = make_line(0, 6, 1);
+    drain_response_credits();
+    hold_grants();
+    seen = requests_of(c);
+    t = engine_send(0, c, '0);
+    wait_request(c, seen);
+    for (int i = 0; i < 16; i++) us.push_back(stash(fresh_line(0, 10 + i), 0, random_data()));
+    step(100);
+    release_grant(c, 1, 2'd1);
+    release_grant(c, 0, 2'd0);
+    wait_engine(t, 200);
+    step(50);
+    host_hold_returns[1] = 0;
+    foreach (us[i]) wait_host(us[i]);
+    free_grants();
+    wait_idle();
+    reg_expect(REG_TRK_LIVE, 0, "entry installed under a stalled bank");
+    expect_snoop(snoop(OP_SNP_CUR, c), 2'd1, '0);
+    clear_model_set();
+  endtask
+
+  // GO-error on a read and on an engine write
+  task automatic go_error_cases();
+    line_t a;
+    line_t b;
+    line_data_t vb;
+    logic [7:0] t;
+    longint writes;
+    int seen;
+    a = model_line(1);
+    b = model_line(2);
+    hold_grants();
+    seen = requests_of(a);
+    t = engine_send(0, a, '0);
+    wait_request(a, seen);
+    release_grant(a, 1, 2'd0);
+    step(20);
+    if (engine_pending[int'(t)].done) fail("engine read completed by a GO-error without its fill");
+    release_grant(a, 0, 2'd0);
+    wait_engine(t);
+    if (engine_pending[int'(t)].status != 2'd0 || engine_pending[int'(t)].rsp_data != lines[a].memory)
+      fail("engine read after a GO-error did not get its fill");
+    wait_idle();
+    expect_snoop(snoop(OP_SNP_CUR, a), 2'd0, '0);
+    t = engine_send(0, a, '0);
+    wait_request(a, seen + 1);
+    free_grants();
+    wait_engine(t);
+
+    hold_grants();
+    writes = memory_writes;
+    vb = random_data();
+    seen = requests_of(b);
+    t = engine_send(1, b, vb);
+    wait_request(b, seen);
+    release_grant(b, 1, 2'd0);
+    wait_engine(t, 200);
+    if (engine_pending[int'(t)].status != 2'd0) fail("engine write after a GO-error answered with an error status");
+    wait_idle();
+    reg_expect(REG_TRK_LIVE, 0, "entries after GO-errors");
+    if (memory_writes != writes) fail("engine write after a GO-error reached memory");
+    expect_snoop(snoop(OP_SNP_CUR, b), 2'd0, '0);
+    free_grants();
+    t = engine_send(0, b, '0);
+    wait_engine(t);
+    if (engine_pending[int'(t)].rsp_data == vb) fail("line of an engine write refused by GO-error was kept");
+    clear_model_set();
+  endtask
+
+  // an upgrade for a line on its way to memory waits for the write response
+  task automatic collision_upgrade_behind_write();
+    line_t a;
+    line_data_t a1;
+    logic [11:0] u;
+    logic [7:0] t;
+    logic [7:0] others[$];
+    int seen;
+    int n;
+    a = model_line(1);
+    dirty_line(model_line(4), random_data());
+    dirty_line(model_line(2), random_data());
+    memory_hold_b = 1;
+    a1 = random_data();
+    u = stash(a, 1, a1);
+    expect_stash(u, 2'd1);
+    n = 0;
+    while (memory_outstanding == 0) begin
+      step();
+      n++;
+      if (n > 200) fail("declined line never reached the memory write port");
+    end
+    seen = requests_of(a);
+    t = engine_send(0, a, '0);
+    step(40);
+
+    // later upgrades queue behind the held one and must not disturb it
+    for (int i = 0; i < 3; i++) others.push_back(engine_send(1, fresh_line(2, 80 + i), random_data()));
+    step(110);
+    if (requests_of(a) != seen) fail("read-shared sent while the line's declined write waited for its response");
+    memory_hold_b = 0;
+    wait_engine(t);
+    foreach (others[i]) wait_engine(others[i]);
+    if (engine_pending[int'(t)].rsp_data != a1) fail("engine read of a declined line returned an older line");
+    clear_model_set();
+  endtask
+
+  // the bank arbiter orders an engine write and a snoop freely, and both answers agree
+  task automatic collision_write_and_snoop();
+    line_t a;
+    line_data_t vw;
+    logic [11:0] u;
+    logic [11:0] s;
+    logic [7:0] w;
+    int seen;
+    a = model_line(1);
+    for (int offset = -4; offset <= 4; offset++) begin
+      u = stash(a, 0, random_data());
+      expect_stash(u, 2'd0);
+      wait_idle();
+      seen = requests_of(a);
+      vw = random_data();
+      if (offset < 0) begin
+        s = snoop(OP_SNP_INV, a);
+        step(-offset);
+        w = engine_send(1, a, vw);
+      end else begin
+        w = engine_send(1, a, vw);
+        step(offset);
+        s = snoop(OP_SNP_INV, a);
+      end
+      wait_host(s);
+      wait_engine(w);
+      wait_idle();
+      if (host_pending[int'(s)].rsp_state == 2'd3) begin
+        if (requests_of(a) != seen) fail("engine write that the snoop saw as M still asked for ownership");
+        expect_snoop(snoop(OP_SNP_CUR, a), 2'd0, '0);
+      end else begin
+        if (host_pending[int'(s)].rsp_state != 2'd2) fail("snoop racing an engine write answered neither E nor M");
+        if (requests_of(a) != seen + 1) fail("engine write behind a snoop-invalidate did not ask for ownership");
+        expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, vw);
+      end
+      clear_model_set();
+    end
+  endtask
+
+  // a stash meets a pending fill of its line
+  task automatic collision_stash_and_fill();
+    line_t a;
+    line_data_t a0;
+    line_data_t a1;
+    logic [11:0] u;
+    logic [7:0] t;
+    int seen;
+    a = model_line(1);
+    host_stash_during_upgrade = 1;
+
+    // a fill granted M replaces the stash
+    hold_grants();
+    seen = requests_of(a);
+    void'(host_send(OP_PREFETCH, a, 0, '0));
+    wait_request(a, seen);
+    a0 = lines[a].memory;
+    a1 = random_data();
+    u = stash(a, 1, a1);
+    expect_stash(u, 2'd0);
+    release_grant(a, 1, 2'd3);
+    release_grant(a, 0, 2'd0);
+    wait_idle();
+    lines[a].value = a0;
+    expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, a0);
+    clear_model_set();
+
+    // a waiting engine read gets the fill's line, and the stash stays
+    checks_relaxed = 1;
+    hold_grants();
+    seen = requests_of(a);
+    t = engine_send(0, a, '0);
+    wait_request(a, seen);
+    a0 = lines[a].memory;
+    a1 = random_data();
+    u = stash(a, 1, a1);
+    expect_stash(u, 2'd0);
+    release_grant(a, 1, 2'd0);
+    release_grant(a, 0, 2'd0);
+    wait_engine(t);
+    if (engine_pending[int'(t)].rsp_data != a0) fail("engine read waiting for a fill did not get the fill's line");
+    wait_idle();
+    checks_relaxed = 0;
+    expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, a1);
+    host_stash_during_upgrade = 0;
+    free_grants();
+    clear_model_set();
+  endtask
+
+  // AXI4-Lite handshakes, for the write and read collision
+  longint lite_aw_cycle;
+  longint lite_w_cycle;
+  longint lite_ar_cycle;
+  longint lite_b_cycle;
+  bit irq_must_hold;
+  bit error_stream_on;
+
+  always @(posedge sample) begin
+    if (cfg_awvalid && cfg_awready) lite_aw_cycle = cycle;
+    if (cfg_wvalid && cfg_wready) lite_w_cycle = cycle;
+    if (cfg_arvalid && cfg_arready) lite_ar_cycle = cycle;
+    if (cfg_bvalid && cfg_bready) lite_b_cycle = cycle;
+    if (irq_must_hold && cfg_irq !== 1'b1) fail("cfg_irq fell while protocol errors kept setting STATUS");
+  end
+
+  task automatic reg_write_strobe(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+    bit ok;
+    lite_write(addr, data, strobe, ok);
+    if (!ok) fail($sformatf("AXI4-Lite write of %h abandoned", addr));
+  endtask
+
+  // writable fields take byte lane 0 and full offsets only
+  task automatic errors_strobes();
+    reg_write(REG_IRQ_MASK, 32'h0);
+    reg_write_strobe(REG_IRQ_MASK, 32'h1f, 4'b1110);
+    reg_expect(REG_IRQ_MASK, 32'h0, "IRQ_MASK after a write without byte 0");
+    reg_write_strobe(REG_IRQ_MASK, 32'hffff_ff15, 4'b0001);
+    reg_expect(REG_IRQ_MASK, 32'h15, "IRQ_MASK after a byte 0 write");
+    reg_write(REG_IRQ_MASK + 12'h1, 32'h0);
+    reg_write(REG_IRQ_MASK | 12'h800, 32'h0);
+    reg_expect(REG_IRQ_MASK, 32'h15, "IRQ_MASK after writes to unmapped offsets");
+    reg_expect(REG_IRQ_MASK + 12'h2, 32'h0, "unaligned offset");
+    reg_expect(REG_ID | 12'h400, 32'h0, "ID offset with a high address bit");
+    reg_write_strobe(REG_INJECT, 32'h3, 4'b1110);
+    reg_expect(REG_INJECT, 32'h0, "INJECT after a write without byte 0");
+    reg_write_strobe(REG_INJECT, 32'hffff_fffe, 4'b0001);
+    reg_expect(REG_INJECT, 32'h2, "INJECT after a byte 0 write");
+    reg_write(REG_INJECT, 32'h0);
+    reg_expect(REG_INJECT, 32'h0, "INJECT off");
+    void'(host_send(3'd5, fresh_any(), 0, '0));
+    step(20);
+    reg_write_strobe(REG_STATUS, 32'h1f, 4'b1110);
+    reg_expect(REG_STATUS, 32'h10, "STATUS after a W1C without byte 0");
+    reg_write_strobe(REG_STATUS, 32'h10, 4'b0001);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a byte 0 W1C");
+    reg_write(REG_IRQ_MASK, 32'h0);
+  endtask
+
+  // a read accepted with a write sees the old value, after its response the new one
+  task automatic errors_write_and_read();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    longint accepted;
+    int together;
+    together = 0;
+    for (int offset = 0; offset < 4; offset++) begin
+      old_value = 32'(offset);
+      new_value = 32'(offset + 16);
+      reg_write(REG_IRQ_MASK, old_value);
+      fork
+        reg_write(REG_IRQ_MASK, new_value);
+        begin
+          step(2 * offset);
+          reg_read(REG_IRQ_MASK, data);
+        end
+      join
+      accepted = (lite_aw_cycle > lite_w_cycle) ? lite_aw_cycle : lite_w_cycle;
+      if (lite_ar_cycle == accepted) together++;
+      if (lite_ar_cycle == accepted && data != old_value)
+        fail($sformatf("read accepted with a write returned %h, expected the old %h", data, old_value));
+      if (lite_ar_cycle > lite_b_cycle && data != new_value)
+        fail($sformatf("read accepted after a write response returned %h, expected the new %h", data, new_value));
+      if (data != old_value && data != new_value) fail($sformatf("read racing a write returned %h", data));
+    end
+    if (together == 0) fail("bench never had a read accepted in the cycle of a write");
+    reg_write(REG_IRQ_MASK, 32'h0);
+  endtask
+
+  // errors on every second core edge, in either phase, keep the bit set through a W1C
+  task automatic errors_w1c_race();
+    reg_write(REG_STATUS, 32'h1f);
+    reg_write(REG_IRQ_MASK, 32'h10);
+    for (int phase = 0; phase < 2; phase++) begin
+      error_stream_on = 1;
+      fork
+        begin
+          wait_phase(phase);
+          for (int i = 0; i < 80; i++) begin
+            void'(host_send(3'd5, fresh_any(), 0, '0));
+            step(2);
+          end
+          error_stream_on = 0;
+        end
+      join_none
+      while (cfg_irq !== 1'b1) step();
+      irq_must_hold = 1;
+      reg_write(REG_STATUS, 32'h10);
+      reg_write(REG_STATUS, 32'h10);
+      reg_write(REG_STATUS, 32'h10);
+      if (!error_stream_on) fail("bench stream of protocol errors ended before the W1C writes");
+      while (error_stream_on) step();
+      step(20);
+      irq_must_hold = 0;
+      reg_write(REG_STATUS, 32'h10);
+      expect_irq(0, "W1C after the error stream");
+    end
+    check_credits();
+    reg_write(REG_IRQ_MASK, 32'h0);
+  endtask
+
+  // corrected errors from two banks in one cycle both count
+  task automatic errors_two_banks();
+    line_t x;
+    line_t y;
+    line_data_t vx;
+    logic [31:0] prior;
+    logic [31:0] later;
+    logic [11:0] s;
+    logic [7:0] t;
+    int pairs;
+    x = make_line(1, 60, 1);
+    y = make_line(0, 60, 1);
+    vx = random_data();
+    reg_write(REG_INJECT, 1);
+    dirty_line(x, vx);
+    s = stash(y, 0, random_data());
+    expect_stash(s, 2'd0);
+    reg_write(REG_INJECT, 0);
+    reg_read(REG_CNT_CORR, prior);
+    pairs = 0;
+    for (int offset = -8; offset <= 8; offset++) begin
+      if (offset < 0) begin
+        t = engine_send(0, y, '0);
+        step(-offset);
+        s = snoop(OP_SNP_CUR, x);
+      end else begin
+        s = snoop(OP_SNP_CUR, x);
+        step(offset);
+        t = engine_send(0, y, '0);
+      end
+      expect_snoop(s, 2'd3, vx);
+      if (host_pending[int'(s)].poison) fail("corrected forwarded line poisoned");
+      wait_engine(t);
+      if (engine_pending[int'(t)].status != 2'd1) fail($sformatf("engine read of a corrected line status %0d", engine_pending[int'(t)].status));
+      pairs++;
+      step(4);
+    end
+    reg_read(REG_CNT_CORR, later);
+    if (later - prior != 2 * pairs)
+      fail($sformatf("CNT_CORR rose by %0d for %0d corrected reads", later - prior, 2 * pairs));
+    reg_write(REG_STATUS, 32'h1f);
+  endtask
+
+  // a counter stops at 0xFFFF
+  task automatic errors_counter_saturates();
+    line_t pool[$];
+    logic [31:0] data;
+    int sent;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 0; set < 4; set++) pool.push_back(make_line(bank, 110 + set, 1));
+    end
+    reg_write(REG_INJECT, 3);
+    sent = 0;
+    for (int c = 0; sent < 65600; c++) begin
+      line_t a;
+      a = pool[c % pool.size()];
+      if (host_queue.size() < 4 && line_idle(a)) begin
+        void'(stash(a, 0, random_data()));
+        sent++;
+      end
+      step();
+      if (c % 256 == 0) begin
+        retire();
+        stash_times.delete();
+      end
+    end
+    wait_idle();
+    reg_write(REG_INJECT, 0);
+    reg_expect(REG_CNT_PARITY, 32'hffff, "CNT_PARITY after more than 65,535 parity errors");
+    reg_read(REG_STATUS, data);
+    if (!data[2]) fail("STATUS parity bit clear after parity errors");
+    reg_write(REG_STATUS, 32'h1f);
+  endtask
+
   task automatic test_hazards();
     start_block();
     host_grant_state_rd = 2;
@@ -992,6 +2093,16 @@ module csp_tb;
     hazard_snoop_order();
     hazard_withheld();
     hazard_pending_fill();
+    hazard_snoop_every_entry();
+    clear_model_set();
+    model_same_set_back_to_back();
+    model_install_into_dirty_set();
+    model_snoop_behind_go();
+    model_engine_without_entry();
+    model_prefetch_without_entry();
+    model_stalled_engine();
+    model_two_writes_of_one_line();
+    model_room_under_stall();
     check_credits();
   endtask
 
@@ -1185,6 +2296,19 @@ module csp_tb;
     coherence_prefetch_full();
     coherence_progress();
     coherence_stalled_engine();
+    clear_model_set();
+    model_match_read_then_write();
+    model_decline_snoop_waits_for_b();
+    model_snoop_before_go();
+    model_read_shared_from_owner();
+    model_merge_bank_and_buffer();
+    model_stash_then_write_grant();
+    go_error_cases();
+    collision_upgrade_behind_write();
+    collision_write_and_snoop();
+    collision_stash_and_fill();
+    model_credits_after_reset();
+    model_prefetch_behind_write();
     check_credits();
   endtask
 
@@ -1207,7 +2331,7 @@ module csp_tb;
     fork
       begin
         bit done;
-        lite.write(REG_IRQ_MASK, 32'h1f, done);
+        lite_write(REG_IRQ_MASK, 32'h1f, 4'hf, done);
         if (!cfg && !done) fail("AXI4-Lite write abandoned by a core reset");
         lite_busy = 0;
       end
@@ -1242,7 +2366,7 @@ module csp_tb;
     while (lite_busy) step();
 
     if (cfg) begin
-      lite.read(REG_ID, data, ok);
+      lite_read(REG_ID, data, ok);
       if (!ok || data != 32'h4353_5001) fail($sformatf("ID read after cfg reset gave %h", data));
       reg_expect(REG_IRQ_MASK, 0, "IRQ_MASK after cfg reset");
       reg_expect(REG_INJECT, 0, "INJECT after cfg reset");
@@ -1295,6 +2419,18 @@ module csp_tb;
       wait_ready();
       check_credits();
     end
+
+    // in scan mode the reset pin bypasses its synchroniser
+    reg_write(REG_IRQ_MASK, 32'h0);
+    reg_write(REG_STATUS, 32'h1f);
+    wait_idle();
+    scan_mode = 1;
+    step(2);
+    apply_reset(1, 0, 0, RESET_CYCLES);
+    step(6);
+    scan_mode = 0;
+    wait_ready();
+    check_credits();
     sweep_lines();
     check_credits();
   endtask
@@ -1458,6 +2594,11 @@ module csp_tb;
     expect_irq(1, "unmasked error");
     reg_write(REG_STATUS, 32'h1f);
     expect_irq(0, "all cleared");
+    errors_strobes();
+    errors_write_and_read();
+    errors_w1c_race();
+    errors_two_banks();
+    errors_counter_saturates();
     checks_relaxed = 0;
     wait_idle();
     check_credits();
@@ -1487,6 +2628,7 @@ module csp_tb;
   initial begin
     rst_n = 0;
     cfg_rst_n = 0;
+    scan_mode = 0;
     engine_ready_percent = 100;
     memory_latency_min = 40;
     memory_latency_max = 80;

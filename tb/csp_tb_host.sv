@@ -71,7 +71,7 @@ module csp_tb_host
     block_data_credits = 0;
     block_rsp_credits = 0;
     for (int c = 0; c < 3; c++) begin
-      initial_left[c] = HOST_CREDITS;
+      initial_left[c] = host_initial_credits[c];
       given[c] = 0;
     end
     owed_req.delete();
@@ -118,7 +118,8 @@ module csp_tb_host
     if (cqid_line.exists(q)) fail($sformatf("d2h request reuses live cqid %0d", q));
     if (opcode != 2'd0 && opcode != 2'd2) fail($sformatf("d2h request opcode %0d", opcode));
     if (opcode == 2'd0) begin
-      if (!lines[a].states[0] && set_quiet(a, cycle) && lines[a].upgrades == 0)
+      // a prefetch that missed just before a stash of its line still asks
+      if (!lines[a].states[0] && set_quiet(a, cycle) && lines[a].upgrades == 0 && lines[a].lock_until < cycle)
         fail($sformatf("read-shared for present %s", hex_line(a)));
       if (lines[a].memory != lines[a].value && !checks_relaxed)
         fail($sformatf("read-shared for %s while its newest data is not in memory", hex_line(a)));
@@ -247,6 +248,12 @@ module csp_tb_host
     d2h_req_crd <= 0;
     d2h_rsp_crd <= 0;
     d2h_data_crd <= 0;
+    // a misbehaving host: pulses that the block must ignore in reset
+    if (!link_rst_n && host_pulse_in_reset) begin
+      d2h_req_crd <= 1;
+      d2h_rsp_crd <= 1;
+      d2h_data_crd <= 1;
+    end
     if (link_rst_n && seen_block_credit) begin
       for (int c = 0; c < 3; c++) begin
         bit pulse;
@@ -254,6 +261,8 @@ module csp_tb_host
         if (initial_left[c] > 0) begin
           initial_left[c]--;
           pulse = 1;
+        end else if (host_hold_returns[c]) begin
+          pulse = 0;
         end else if (c == 0 && owed_req.size() > 0 && owed_req[0] <= cycle) begin
           void'(owed_req.pop_front());
           pulse = 1;
@@ -277,10 +286,12 @@ module csp_tb_host
   // flits to the block
   always @(negedge clk) begin
     bit data_busy;
+    bit fill_owed;
     h2d_req_valid <= 0;
     h2d_data_valid <= 0;
     h2d_rsp_valid <= 0;
     data_busy = 0;
+    fill_owed = 0;
     if (link_rst_n && seen_block_credit) begin
 
       // grants
@@ -290,7 +301,11 @@ module csp_tb_host
         for (int i = 0; i < grant_queue.size(); i++) begin
           host_grant_t g;
           g = grant_queue[i];
+          if (!g.is_go) fill_owed = 1;
           if (g.due > cycle) continue;
+
+          // no GO for a line while the host's own stash or snoop of it is unanswered
+          if (g.is_go && lines[g.addr].host_waiting > 0) continue;
           if (g.is_go && !go_done && block_rsp_credits > 0) begin
             block_rsp_credits--;
             go_done = 1;
@@ -299,6 +314,7 @@ module csp_tb_host
             h2d_rsp_cqid <= g.cqid;
             if (cqid_line.exists(int'(g.cqid))) lines[g.addr].last_grant = cycle + 1;
             if (cqid_line.exists(int'(g.cqid)) && g.state == 2'd3) lines[g.addr].write_granted = cycle + 1;
+            if (cqid_line.exists(int'(g.cqid)) && g.state == 2'd0 && cqid_opcode[int'(g.cqid)] == 2'd2) lines[g.addr].write_failed = 1;
             go_sent_cycle = cycle + 1;
             if (cqid_line.exists(int'(g.cqid)) && g.state != 2'd0) begin
               lines[g.addr].granted = state_mask(g.state);
@@ -331,7 +347,11 @@ module csp_tb_host
         bit go;
         r = host_queue[0];
         go = 1;
-        if (r.op == OP_STASH && (data_busy || block_data_credits == 0 || lines[r.addr].upgrades > 0)) go = 0;
+        if (r.op == OP_STASH && (data_busy || block_data_credits == 0)) go = 0;
+
+        // the host keeps a data credit for the fills it owes
+        if (r.op == OP_STASH && fill_owed && block_data_credits < 2) go = 0;
+        if (r.op == OP_STASH && lines[r.addr].upgrades > 0 && !host_stash_during_upgrade) go = 0;
         if (go) begin
           int u;
           u = int'(r.uqid);
@@ -346,6 +366,7 @@ module csp_tb_host
           host_pending[u].states_at_send = lines[r.addr].states;
           host_pending[u].rsp_cycle = 0;
           lines[r.addr].last_change = cycle + 1;
+          if (r.op == OP_STASH || r.op == OP_SNP_INV || r.op == OP_SNP_DATA || r.op == OP_SNP_CUR) lines[r.addr].host_waiting++;
           case (r.op)
             OP_STASH: begin
               line_t d0;

@@ -64,7 +64,7 @@ module csp_tb_lite
     @(negedge clk);
   endtask
 
-  task automatic write(input logic [11:0] addr, input logic [31:0] data, output bit ok);
+  task automatic write(input logic [11:0] addr, input logic [31:0] data, output bit ok, input logic [3:0] strobe = 4'hf);
     bit address_done;
     bit data_done;
     ok = 0;
@@ -74,7 +74,7 @@ module csp_tb_lite
     awaddr = addr;
     wvalid = 1;
     wdata = data;
-    wstrb = 4'hf;
+    wstrb = strobe;
     bready = 1;
     address_done = 0;
     data_done = 0;

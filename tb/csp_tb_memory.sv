@@ -146,7 +146,7 @@ module csp_tb_memory
       wready <= ($urandom_range(3) != 0);
       if (!(bvalid && !bready_seen)) begin
         bvalid <= 0;
-        foreach (writes[i]) begin
+        if (!memory_hold_b) foreach (writes[i]) begin
           if (writes[i].due <= cycle) begin
             bvalid <= 1;
             bid <= writes[i].id;

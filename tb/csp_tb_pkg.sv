@@ -43,6 +43,8 @@ package csp_tb_pkg;
     logic write_missed;
     logic write_refused;
     logic [3:0] write_snooped;
+    bit write_failed;
+    int host_waiting;
     longint lock_until;
   } line_record_t;
 
@@ -115,6 +117,11 @@ package csp_tb_pkg;
   int host_fill_delay = -1;
   bit host_hold_grants;
   int host_grant_state_rd = 2;
+  bit host_stash_during_upgrade;
+  int host_initial_credits[3] = '{HOST_CREDITS, HOST_CREDITS, HOST_CREDITS};
+  bit host_hold_returns[3];
+  bit host_pulse_in_reset;
+  bit memory_hold_b;
 
   // host link
   host_request_t host_queue[$];
@@ -214,6 +221,8 @@ package csp_tb_pkg;
       r.write_missed = 0;
       r.write_refused = 0;
       r.write_snooped = 0;
+      r.write_failed = 0;
+      r.host_waiting = 0;
       r.lock_until = 0;
       lines[a] = r;
       set_lines[set_key(a)].push_back(a);
@@ -496,6 +505,7 @@ package csp_tb_pkg;
       fail($sformatf("stash uqid %0d answered with opcode %0d", u, opcode));
     end
     lines[a].busy--;
+    lines[a].host_waiting--;
     lines[a].last_change = cycle;
     stash_responses++;
   endfunction
@@ -509,6 +519,7 @@ package csp_tb_pkg;
     p = host_pending[u];
     a = p.addr;
     allowed = p.states_at_send | lines[a].states;
+    if (lines[a].write_pending && (allowed & (MASK_E | MASK_M)) != 0) allowed |= MASK_M;
     if (lines[a].write_pending && lines[a].last_grant >= 0) allowed |= lines[a].granted;
     if (!set_quiet(a, p.sent) && (allowed & MASK_CLEAN) != 0) allowed |= MASK_I;
     if (lines[a].upgrades > 0 || lines[a].last_grant >= p.sent - QUIET_CYCLES) allowed |= lines[a].granted | MASK_I;
@@ -537,11 +548,14 @@ package csp_tb_pkg;
       default: next = state_mask(p.rsp_state);
     endcase
     if (lines[a].upgrades > 0 || lines[a].last_grant >= p.sent - 4) next |= lines[a].granted;
-    if ((next & MASK_CLEAN) != 0 && install_nearby(a)) next |= MASK_I;
+
+    // a clean install of the line itself may still be refused by a set of two dirty lines
+    if ((next & MASK_CLEAN) != 0 && (install_nearby(a) || lines[a].last_grant >= p.sent - QUIET_CYCLES)) next |= MASK_I;
     if (lines[a].write_pending) lines[a].write_snooped |= next;
     snoop_responses++;
     lines[a].states = next;
     lines[a].busy--;
+    lines[a].host_waiting--;
     lines[a].last_change = cycle;
   endfunction
 
@@ -557,7 +571,7 @@ package csp_tb_pkg;
       if (p.status != 2'd0) fail($sformatf("engine write tag %0d status %0d", t, p.status));
       if (quiet && (p.states_at_send == MASK_I || p.states_at_send == MASK_S) && !lines[a].write_missed)
         fail($sformatf("engine write tag %0d to %s completed without ownership", t, hex_line(a)));
-      lines[a].value = p.data;
+      if (!lines[a].write_failed) lines[a].value = p.data;
       if (lines[a].write_missed && !lines[a].write_refused && lines[a].write_granted > p.sent) begin
         finish_cycles += cycle + 1 - lines[a].write_granted;
         finish_count++;
@@ -565,7 +579,7 @@ package csp_tb_pkg;
       if (lines[a].write_refused) begin
         if (lines[a].memory != p.data) fail($sformatf("engine write tag %0d answered before its line reached memory", t));
         lines[a].states = MASK_I;
-      end else begin
+      end else if (!lines[a].write_failed) begin
 
         // the install came at some point after the grant, when the set may have held more lines
         if (lines[a].write_missed) begin
@@ -587,6 +601,7 @@ package csp_tb_pkg;
       lines[a].write_missed = 0;
       lines[a].write_refused = 0;
       lines[a].write_snooped = 0;
+      lines[a].write_failed = 0;
     end else begin
       if (p.status == 2'd3) fail($sformatf("engine read tag %0d reserved status", t));
       if (p.status != 2'd2 && p.rsp_data != lines[a].value && !checks_relaxed)
@@ -613,6 +628,8 @@ package csp_tb_pkg;
       lines[a].write_missed = 0;
       lines[a].write_refused = 0;
       lines[a].write_snooped = 0;
+      lines[a].write_failed = 0;
+      lines[a].host_waiting = 0;
       lines[a].lock_until = 0;
       lines[a].last_change = cycle;
     end
