@@ -551,6 +551,9 @@ package csp_tb_pkg;
 
     // a clean install of the line itself may still be refused by a set of two dirty lines
     if ((next & MASK_CLEAN) != 0 && (install_nearby(a) || lines[a].last_grant >= p.sent - QUIET_CYCLES)) next |= MASK_I;
+
+    // a stash answered ahead of this snoop may have taken the clean way after the snoop's lookup
+    if ((next & MASK_CLEAN) != 0 && !set_quiet(a, p.sent)) next |= MASK_I;
     if (lines[a].write_pending) lines[a].write_snooped |= next;
     snoop_responses++;
     lines[a].states = next;
