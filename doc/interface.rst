@@ -138,8 +138,8 @@ tags unique among its outstanding requests. A write response has status 0. A rea
 the status of the bank's SEC-DED decode, or 0 when its line came from a fill. Once
 ``eng_rsp_valid`` is high its payload holds until the response is taken. At most four engine reads
 are inside the block and not yet answered. A further read waits in the port, which holds two
-requests, and ``eng_req_ready`` is low while both are held. ``eng_req_ready`` is also low while
-``rst_n`` is in effect and until the tag sweep ends.
+requests, and ``eng_req_ready`` is low while both are held, and also while the port holds a write.
+``eng_req_ready`` is low while ``rst_n`` is in effect and until the tag sweep ends.
 
 Memory write port
 -----------------
@@ -291,7 +291,7 @@ banks and the tracker that these rest on are in Bradawl-CSP specification, Coher
    "engine request and prefetch, one line", "an engine request waits while a prefetch's entry for the line is live. A prefetch that misses while an entry for its line is live is dropped without a read-shared"
    "stash and pending fill, one line", "the stash is written at once. A later clean install of the fill is dropped and the stash's line stays. A fill granted M installs as owned and replaces it. A waiting engine read receives the fill's line"
    "snoop and a tracker entry", "answered by the entry's progress (Bradawl-CSP specification, Snoop answer by progress). A waiting snoop's response follows the entry's fill or the B response of its memory write, and no later snoop is answered before it"
-   "snoop and an in-flight memory write, one line", "the snoop response leaves in a cycle after the B handshake of that line's write. An upgrade request for the line is likewise held until that B"
+   "snoop and an in-flight memory write, one line", "the snoop response leaves in a cycle after the B handshake of that line's write. An upgrade request for the line is likewise held until that B, and upgrade requests behind it leave in order after it"
    "install and stash, one line", "applied in bank grant order, with the install first when both reach the arbiter in one cycle. Stash then clean install keeps the stash's line. Stash then owned install keeps the install's line. Install then stash keeps the stash's line"
    "two installs, one line", "applied in bank grant order by the install rule. A clean install never replaces the present line, and an owned install always does"
    "credits at reset", "no credit pulse from the block before the sweep ends, then the initial credits as in Credits. The host's own initial credits follow the block's first pulse"
