@@ -50,12 +50,14 @@ cycles (bench `upgrades`, figure `engine_write_to_upgrade_cycles` 18 and
 `go_to_engine_response_cycles` 19). The top misses placed timing on the shared response bus
 (csp_top-place-4 gives the paths and the planned register stage).
 
-Coverage and mutants were last measured at the top level (`signoff run --only coverage,mutants`)
-on a working state of the RTL and bench from before the bank request registers and the tracker's
-registered inputs: 99.75% of lines and 99.64% of branches, 28 of 30 drawn mutants caught (26
-required) and 17 of 20 in control logic (14 required). The five survivors change only stall cycles,
-arbitration order that the specification leaves free, or a SEC-DED word that the injection control
-cannot reach. CI draws the mutants at the top on every landing.
+Mutants were drawn at the top level on commit bdcb36c (`signoff run --only mutants`, 1,419 s): 27 of
+30 caught (26 required) and 18 of 20 in control logic (14 required). The five survivors are listed
+as weaknesses of the bench: the response route's round-robin reset value (arbitration order, which
+the specification leaves free), the SEC-DED decoder of word 3 (the injection control reaches only
+word 0), the reset synchroniser's asynchronous reset pin held inactive, the bank's line-busy stall
+term and the snoop unit's waiting flag (each changes only stall cycles). Coverage was measured on an
+earlier state of the RTL and bench, before the bank request registers: 99.75% of lines and 99.64%
+of branches.
 
 ## Using the repository
 
