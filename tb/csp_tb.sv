@@ -370,6 +370,7 @@ module csp_tb;
   longint cfg_reset_cycle;
   longint core_release_cycle;
   longint first_credit_cycle;
+  longint release_gap;
 
   always @(posedge sample) begin
     if (!rst_n && cycle > core_reset_cycle + 2) begin
@@ -386,6 +387,7 @@ module csp_tb;
     end
     if (rst_n && first_credit_cycle < 0 && (host_h2d_req_crd || host_h2d_data_crd || host_h2d_rsp_crd)) begin
       first_credit_cycle = cycle + 1;
+      release_gap = first_credit_cycle - core_release_cycle;
       if (first_credit_cycle - core_release_cycle < SWEEP_CYCLES)
         fail($sformatf("first credit %0d cycles after reset, before the tag sweep", first_credit_cycle - core_release_cycle));
       if (first_credit_cycle - core_release_cycle > SWEEP_CYCLES + 12)
@@ -1579,6 +1581,41 @@ module csp_tb;
     clear_model_set();
   endtask
 
+  // a snoop behind one that waits for its fill stays at the ingress head, and so does the stash behind it
+  task automatic hazard_snoop_behind_waiting();
+    line_t a;
+    line_t b;
+    line_t c;
+    logic [11:0] first;
+    logic [11:0] second;
+    logic [11:0] u;
+    int seen;
+    a = model_line(1);
+    b = fresh_line(2, 90);
+    c = fresh_line(3, 90);
+    hold_grants();
+    seen = requests_of(a);
+    void'(host_send(OP_PREFETCH, a, 0, '0));
+    wait_request(a, seen);
+    release_grant(a, 1, 2'd1);
+    first = snoop(OP_SNP_CUR, a);
+    second = snoop(OP_SNP_CUR, b);
+    u = stash(c, 0, random_data());
+    wait_sent(u);
+    step(100);
+    if (host_pending[int'(second)].done || host_pending[int'(u)].done)
+      fail("requests behind a second snoop answered while the first waited for its fill");
+    release_grant(a, 0, 2'd0);
+    expect_snoop(first, 2'd1, '0);
+    expect_snoop(second, 2'd0, '0);
+    expect_stash(u, 2'd0);
+    if (host_pending[int'(u)].rsp_cycle <= fill_sent_cycle)
+      fail("stash behind a second snoop answered before the first snoop's fill");
+    free_grants();
+    wait_idle();
+    clear_model_set();
+  endtask
+
   // the snoop meets the entry at every step from its fill to its release
   task automatic model_merge_bank_and_buffer();
     line_t a;
@@ -1899,6 +1936,119 @@ module csp_tb;
     clear_model_set();
   endtask
 
+  // an install of a line and a stash of it close behind, in either bank order
+  task automatic collision_install_then_stash();
+    line_t a;
+    line_data_t vs;
+    line_data_t vw;
+    line_data_t seen_data;
+    logic [11:0] u;
+    logic [11:0] s;
+    logic [7:0] w;
+    int seen;
+    int turn;
+    host_stash_during_upgrade = 1;
+
+    // a clean install never replaces the stash, whichever is granted first
+    for (int offset = 0; offset < 7; offset++) begin
+      a = fresh_empty();
+      hold_grants();
+      seen = requests_of(a);
+      void'(host_send(OP_PREFETCH, a, 0, '0));
+      wait_request(a, seen);
+      release_grant(a, 1, (offset % 2 == 0) ? 2'd2 : 2'd1);
+      release_grant(a, 0, 2'd0);
+      step(offset);
+      vs = random_data();
+      u = stash(a, 1, vs);
+      expect_stash(u, 2'd0);
+      free_grants();
+      wait_idle();
+      reg_expect(REG_TRK_LIVE, 0, "entry after a clean install met a stash of its line");
+      expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, vs);
+    end
+
+    // An owned install replaces a stash granted ahead of it and not one behind it, so the line kept
+    // turns from the engine's to the stash's once as the stash moves later.
+    turn = -1;
+    for (int offset = 0; offset < 8; offset++) begin
+      a = fresh_empty();
+      hold_grants();
+      vw = random_data();
+      seen = requests_of(a);
+      w = engine_send(1, a, vw);
+      wait_request(a, seen);
+      release_grant(a, 1, 2'd3);
+      step(offset);
+      vs = random_data();
+      u = stash(a, 1, vs);
+      expect_stash(u, 2'd0);
+      wait_engine(w);
+      free_grants();
+      wait_idle();
+      reg_expect(REG_TRK_LIVE, 0, "entry after an owned install met a stash of its line");
+      checks_relaxed = 1;
+      s = snoop(OP_SNP_DATA, a);
+      wait_host(s);
+      checks_relaxed = 0;
+      seen_data = host_pending[int'(s)].fwd_data;
+      if (host_pending[int'(s)].rsp_state != 2'd3 || host_pending[int'(s)].poison || (seen_data != vw && seen_data != vs))
+        fail($sformatf("owned install and stash of %s %0d cycles after its GO left state %0d and neither line",
+                       hex_line(a), offset, host_pending[int'(s)].rsp_state));
+      if (seen_data == vs && turn < 0) turn = offset;
+      if (seen_data == vw && turn >= 0)
+        fail($sformatf("owned install replaced a stash sent %0d cycles after its GO, though one sent %0d cycles after was kept",
+                       offset, turn));
+      lines[a].value = seen_data;
+      expect_snoop(snoop(OP_SNP_CUR, a), 2'd1, '0);
+    end
+    if (turn <= 0) fail($sformatf("stashes behind a GO-M all met the owned install on one side (turn %0d)", turn));
+    host_stash_during_upgrade = 0;
+  endtask
+
+  // an engine write and a prefetch of one line sent close together, and two prefetches ahead of a write
+  task automatic collision_racing_installs();
+    line_t a;
+    line_data_t vw;
+    logic [7:0] w;
+    host_go_delay_min = 16;
+    host_go_delay_max = 24;
+    for (int offset = -3; offset <= 4; offset++) begin
+      a = fresh_empty();
+      vw = random_data();
+      host_grant_state_rd = 1 + (offset & 1);
+      if (offset < 0) begin
+        void'(host_send(OP_PREFETCH, a, 0, '0));
+        step(-offset);
+        w = engine_send(1, a, vw);
+      end else if (offset < 4) begin
+        w = engine_send(1, a, vw);
+        step(offset);
+        void'(host_send(OP_PREFETCH, a, 0, '0));
+      end else begin
+        void'(host_send(OP_PREFETCH, a, 0, '0));
+        void'(host_send(OP_PREFETCH, a, 0, '0));
+        w = engine_send(1, a, vw);
+      end
+      watch_upgrades(a);
+      wait_engine(w);
+      wait_idle();
+      reg_expect(REG_TRK_LIVE, 0, "entries after a write and a prefetch of one line");
+      expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, vw);
+    end
+    host_grant_state_rd = 2;
+    host_go_delay_min = 8;
+    host_go_delay_max = 64;
+  endtask
+
+  // one upgrade of a line at a time, until its requests have settled
+  task automatic watch_upgrades(line_t a, int limit = 600);
+    for (int n = 0; n < limit && (lines[a].busy > 0 || lines[a].upgrades > 0 || n < 40); n++) begin
+      step();
+      if (lines[a].upgrades > 1) fail($sformatf("two upgrades of %s live at once", hex_line(a)));
+    end
+  endtask
+
   // AXI4-Lite handshakes, for the write and read collision
   longint lite_aw_cycle;
   longint lite_w_cycle;
@@ -2098,6 +2248,7 @@ module csp_tb;
     model_same_set_back_to_back();
     model_install_into_dirty_set();
     model_snoop_behind_go();
+    hazard_snoop_behind_waiting();
     model_engine_without_entry();
     model_prefetch_without_entry();
     model_stalled_engine();
@@ -2307,6 +2458,8 @@ module csp_tb;
     collision_upgrade_behind_write();
     collision_write_and_snoop();
     collision_stash_and_fill();
+    collision_install_then_stash();
+    collision_racing_installs();
     model_credits_after_reset();
     model_prefetch_behind_write();
     check_credits();
@@ -2398,6 +2551,7 @@ module csp_tb;
   endtask
 
   task automatic test_resets();
+    longint functional_gap;
     start_block();
     reg_write(REG_IRQ_MASK, 32'h10);
     void'(host_send(3'd5, fresh_any(), 0, '0));
@@ -2419,6 +2573,7 @@ module csp_tb;
       wait_ready();
       check_credits();
     end
+    functional_gap = release_gap;
 
     // in scan mode the reset pin bypasses its synchroniser
     reg_write(REG_IRQ_MASK, 32'h0);
@@ -2431,6 +2586,12 @@ module csp_tb;
     scan_mode = 0;
     wait_ready();
     check_credits();
+
+    // The pin rises half a cycle from any clock edge, so the two synchroniser stages that scan mode
+    // bypasses delay the first credit by exactly two cycles.
+    if (functional_gap - release_gap != 2)
+      fail($sformatf("first credit %0d cycles after a functional reset and %0d after a scan-mode reset, expected two apart",
+                     functional_gap, release_gap));
     sweep_lines();
     check_credits();
   endtask
