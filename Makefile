@@ -16,6 +16,7 @@ orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(BUILD)/$(1)/reports \
 	OBJECTS_DIR=$(BUILD)/$(1)/objects \
 	NUM_CORES=$(THREADS) \
+	BUILD_HOME=$(BUILD) \
 	SET_RC_TCL=$(CURDIR)/flow/common/rc.tcl \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
@@ -104,12 +105,73 @@ $(addprefix early-,$(LEVELS)): early-%:
 	echo "early $* on $$source"; \
 	signoff run signoff/$*.toml --early $$source
 
+# scan shift through every chain, on the final database or the latest placed one until there is one
+scan_database = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.odb 3_place.odb 3_3_place_gp.odb)) $(BUILD)/$(1)/6_final.odb)
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
+	openroad -python -exit -no_splash scripts/scan_shift.py --level $* --odb $(call scan_database,$*) \
+		--work $(BUILD)/$*/scan_shift
+
+# a cut chain and two swapped scan outputs, which the shift simulation must refuse
+SCAN_CASES := bank_cut_chain bank_swapped_scan_outputs
+scan-shift-case:
+	mkdir -p $(BUILD)/csp_bank/reports
+	for case in $(SCAN_CASES); do \
+	  openroad -python -exit -no_splash scripts/scan_shift.py --level csp_bank --odb $(call scan_database,csp_bank) \
+	    --case tests/cases/$$case.json --work $(BUILD)/csp_bank/scan_shift_$$case >$(BUILD)/csp_bank/reports/scan_shift_$$case.log 2>&1; \
+	  grep -q "^FAIL scan_out" $(BUILD)/csp_bank/reports/scan_shift_$$case.log || { echo "scan_shift.py did not refuse $$case" >&2; exit 1; }; \
+	done
+
+# no control output of csp_top unknown after reset, and a register left without reset refused
+four-state:
+	python3 scripts/four_state.py --work $(BUILD)/four_state
+
+four-state-case:
+	mkdir -p $(BUILD)/four_state_case
+	python3 scripts/four_state.py --case tests/cases/top_cfg_bvalid_without_reset.json --work $(BUILD)/four_state_case \
+		>$(BUILD)/four_state_case/result.log 2>&1; \
+	grep -q "^FAIL cfg_bvalid unknown" $(BUILD)/four_state_case/result.log || { echo "four_state.py did not refuse a register without reset" >&2; exit 1; }
+
+# layout figures that sign-off does not judge: utilisation, channels, SLVT share and clock-pin slew
+$(addprefix check-utilisation-,$(PARTITIONS)): check-utilisation-%:
+	openroad -python -exit scripts/check_layout.py utilisation --level $* --odb $(BUILD)/$*/6_final.odb
+
+$(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
+	openroad -python -exit scripts/check_layout.py slvt --level $* --odb $(BUILD)/$*/6_final.odb \
+		$(foreach level,$(PARTITIONS),--partition $(level)=$(BUILD)/$(level)/6_final.odb)
+
+$(addprefix check-clock-slew-,$(LEVELS)): check-clock-slew-%:
+	openroad -python -exit scripts/check_layout.py clock-slew --level $* --odb $(BUILD)/$*/6_final.odb
+
+check-channels:
+	openroad -python -exit scripts/check_layout.py channels --level csp_top --odb $(BUILD)/csp_top/6_final.odb
+
+check-layout: check-channels $(addprefix check-utilisation-,$(PARTITIONS)) $(addprefix check-slvt-,$(LEVELS)) \
+	$(addprefix check-clock-slew-,$(LEVELS))
+
+# extra cells, SLVT cells and an open channel, which the layout checks must refuse
+# The status must be 1: a 2 means the database could not be read, which is no refusal of the case.
+check-layout-case:
+	openroad -python -exit scripts/check_layout.py utilisation --level csp_bank --odb $(BUILD)/csp_bank/2_floorplan.odb \
+	    --case tests/cases/bank_extra_cells.json >$(BUILD)/csp_bank/reports/extra_cells.log 2>&1; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on a bank with extra cells" >&2; exit 1; fi
+	openroad -python -exit scripts/check_layout.py slvt --level csp_bank --odb $(BUILD)/csp_bank/3_3_place_gp.odb \
+	    --case tests/cases/bank_slvt_cells.json >$(BUILD)/csp_bank/reports/slvt_cells.log 2>&1; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on a bank of SLVT cells" >&2; exit 1; fi
+
+check-channels-case:
+	openroad -python -exit scripts/check_layout.py channels --level csp_top --odb $(BUILD)/csp_top/2_floorplan.odb \
+	    --case tests/cases/top_open_channel.json >$(BUILD)/csp_top/reports/open_channel.log 2>&1; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on an open channel" >&2; exit 1; fi
+
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS)
 
-# mutants are drawn at the top, over the RTL of every level
+# mutants are drawn at the top, over the RTL of every level, and coverage is measured there too
 mutants:
 	signoff run signoff/csp_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/csp_top.mutants
+
+coverage:
+	signoff run signoff/csp_top.toml --only coverage -j $(THREADS) --out $(BUILD)/signoff/csp_top.coverage
 
 model-tests:
 	python3 -m pytest -q model
@@ -124,7 +186,7 @@ signoff: all
 # continuous integration
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
 # for its placement, and the netlist levels for their synthesis.
-CI_STEPS := mutants model-tests $(addprefix bench-,$(LEVELS)) place-csp_bank check-floorplan-csp_bank check-floorplan-case \
+CI_STEPS := mutants coverage model-tests $(addprefix bench-,$(LEVELS)) place-csp_bank check-floorplan-csp_bank check-floorplan-case \
 	early-csp_bank early-csp_tracker early-csp_top
 ifdef CI
 check-floorplan-csp_bank check-floorplan-case early-csp_bank: place-csp_bank
@@ -132,11 +194,14 @@ early-csp_tracker: synth-csp_tracker
 early-csp_top: synth-csp_top
 endif
 
-.PHONY: ci ci-steps mutants model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
+.PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
+.PHONY: four-state four-state-case scan-shift-case $(addprefix scan-shift-,$(LEVELS))
+.PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
 	mkdir -p $(BUILD)
 	touch $(CI_STAMP)
-	$(MAKE) --no-print-directory -k -j 3 ci-steps CI=1
+	$(MAKE) --no-print-directory -k -j 5 ci-steps CI=1
 
 ci-steps: $(CI_STEPS)
 

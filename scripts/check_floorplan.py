@@ -271,7 +271,7 @@ def is_buffer(inst):
 
 
 def is_inverter(inst):
-    return inst.getMaster().getName().startswith("INV")
+    return inst.getMaster().getName().startswith(("INV", "CKINV"))
 
 
 def is_flop(inst):

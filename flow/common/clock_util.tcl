@@ -34,7 +34,7 @@ proc attach_memory_clocks {} {
   }
 }
 
-# nets of the tree below a root whose loads are registers
+# nets of the tree below a root whose loads are registers, clock gates not counted
 proc clock_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -45,7 +45,8 @@ proc clock_leaf_nets {root} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential]} {
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![is_clock_gate $master]} {
         incr registers
         continue
       }
@@ -60,4 +61,145 @@ proc clock_leaf_nets {root} {
     }
   }
   return $leaves
+}
+
+proc is_clock_gate {master} {
+  return [string match ICG* [$master getName]]
+}
+
+# clock gates split by location
+# Synthesis gives each enable one gate, which may clock hundreds of registers across the whole
+# partition. The tree builder hangs gates on its macro tree and builds a deep tree below each, so gated
+# registers were clocked up to 350 ps after free ones. Each gate's registers are cut in halves across
+# their longer extent until no group has more than the limit, and each group gets a copy of the gate at
+# its centre, strong enough to clock the group without a buffer.
+proc split_clock_gates {limit master_name {keep {}}} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_clock_gate $master] || ($keep ne {} && [string match $keep [$inst getName]])} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] <= $limit} continue
+    set master [[ord::get_db] findMaster $master_name]
+    $inst swapMaster $master
+    set groups [bisect_sinks $sinks $limit]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block $master "[$inst getName]_copy$index"]
+        set gate_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$gate findITerm GCLK] connect $gate_net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $gate_net
+        }
+        incr copies
+      }
+      lassign [group_centre $group] x y
+      $gate setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "split clock gates: $copies copies, at most $limit registers a gate"
+}
+
+proc group_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] -> sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+proc bisect_sinks {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] -> x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set low [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set high [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [bisect_sinks $low $limit] [bisect_sinks $high $limit]]
+}
+
+# gated registers on the register tree
+# The tree builder hangs clock gates on its macro tree with a deeper tree below each, and the gated
+# registers came out up to 180 ps later than free ones, beyond what hold repair at the ports could
+# absorb. While the tree is built, each gate's registers are moved onto the gate's clock net and the
+# gate is taken off it, so that one balanced tree reaches every register. Afterwards each gate takes
+# the place of its registers on the leaf net that clocks most of them, and clocks them again.
+proc ungate_registers {{keep {}}} {
+  set ::gated_registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate [$inst getMaster]] || ($keep ne {} && [string match $keep [$inst getName]])} continue
+    set clock [$inst findITerm CLK]
+    set root [$clock getNet]
+    set output [[$inst findITerm GCLK] getNet]
+    if {$root eq "NULL" || $output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    $clock disconnect
+    lappend ::gated_registers [list $inst $root $output $sinks]
+  }
+  puts "ungated [llength $::gated_registers] clock gates for the tree"
+}
+
+proc regate_registers {} {
+  foreach entry $::gated_registers {
+    lassign $entry inst root output sinks
+    set count [dict create]
+    foreach iterm $sinks {
+      dict incr count [[$iterm getNet] getName]
+    }
+    set leaf ""
+    set most 0
+    dict for {name number} $count {
+      if {$number > $most} {
+        set most $number
+        set leaf $name
+      }
+    }
+    set leaf_net [[ord::get_db_block] findNet $leaf]
+    [$inst findITerm CLK] connect $leaf_net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  puts "regated [llength $::gated_registers] clock gates on the tree's leaves"
 }

@@ -209,10 +209,9 @@ proc scan_fanout_tree {port loads} {
     set next {}
     set ordered [scan_serpentine [dict keys $pins]]
     for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
-      set name "${port}_tree_$index"
+      set buffer [odb::dbInst_create $block $buffer_master "${port}_buffer_$index"]
+      set net [odb::dbNet_create $block "${port}_tree_$index"]
       incr index
-      set buffer [odb::dbInst_create $block $buffer_master $name]
-      set net [odb::dbNet_create $block $name]
       [$buffer findITerm Y] connect $net
       set x 0
       set y 0

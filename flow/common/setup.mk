@@ -18,6 +18,8 @@ export ADDER_MAP_FILE =
 export SYNTH_DONT_USE = *_ASAP7_75t_SL
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
+export CLOCK_GATE_SINKS = 24
+export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_R
 
 # corners
 export CORNERS = slow fast
@@ -40,10 +42,14 @@ export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 0
 
 # clock tree
+# The clock gates that synthesis adds are split so that none clocks more than CLOCK_GATE_SINKS registers
+# (clock.tcl), and the tree builder treats the copies as macro sinks: clustering them in larger groups
+# than its default of four keeps their branch as shallow as the register tree's.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 16 -macro_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/clock.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/eco.tcl
-export HOLD_SLACK_MARGIN = 15
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # scan

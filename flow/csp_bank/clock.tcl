@@ -2,3 +2,8 @@ source $::env(FLOW_DIR)/common/clock_util.tcl
 
 # memories join the register tree after it is built
 detach_memory_clocks
+
+# gates near their registers, and one tree for gated and free registers
+split_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_SPLIT_CELL)
+global_connect
+ungate_registers

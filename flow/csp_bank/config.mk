@@ -11,7 +11,9 @@ export SLOW_VIEWS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LIB)/$(macro).lib)
 export FAST_VIEWS = $(SLOW_VIEWS)
 
 # floorplan
-export CORE_UTILIZATION = 52
+# The outline is sized from the synthesised cells with scan. Placement repair, the clock tree and hold
+# repair added about a quarter to them, and the routed partition must stay within the specification's 52%.
+export CORE_UTILIZATION = 40
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PIN_LAYER = M5

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common/floorplan_util.tcl
 # outline
 # The macros take the full height but for a band of rows along the north edge, which carries the pins'
 # wiring to both channels and the control logic. The width follows from the utilisation target.
-set utilisation 0.52
+set utilisation [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 lassign [master_size fakeram_256x128] data_width data_height
 lassign [master_size fakeram_256x64] check_width check_height

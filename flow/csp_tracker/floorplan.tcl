@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common/floorplan_util.tcl
 # outline
 # The two buffer macros stand one above the other along the west edge and set the height, which is
 # also the height of the top's north row. The width follows from the utilisation target.
-set utilisation 0.54
+set utilisation [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 lassign [master_size fakeram7_64x256] buffer_width buffer_height
 set halo $::env(MACRO_ROWS_HALO_Y)
@@ -17,7 +17,7 @@ puts [format "tracker core %.3f x %.3f um, cells %.1f um2, %.1f%% of the area be
   $width $height $cell_area [expr {100.0 * $cell_area / ($width * $height - $macro_area)}]]
 
 # buffer macros, pins east toward the entry array
-# The low half of the line sits in the lower macro, nearest the south pins and the low install bits.
+# The low half of the line sits in the lower macro and the high half in the upper one.
 set y $margin
 foreach inst {u_tbuf.u_low u_tbuf.u_high} {
   place_macro -macro_name $inst -location [list $margin $y] -orientation MY
@@ -117,20 +117,22 @@ proc pins_on_tracks {names edge layers from to} {
 }
 
 # pins
-# Each line bus is split by half to follow the buffer macros: bits [255:0] stand on the south edge below
-# u_low and bits [511:256] on the north edge above u_high, so that no half crosses the other's rows. The
-# five buses are interleaved bit by bit over the west three quarters of the logic's edge, and control
-# takes the east quarter, nearest the entry array. Host control (fills, GOs, upgrades and the snoop
-# request) stands north toward the host strip, and the rest south toward the top's centre region.
-set buses {fill_data eng_fill_data brsp_data ins_data snp_data}
+# Each line bus stands whole on the edge that faces its other end at the top: fills, snoop data and
+# installs on the north edge toward the host strip and the bank arbiters beside the ingress, bank
+# responses and engine fills on the south edge toward the centre region and the engine strip. Only
+# vertical M7 crosses the tracker at the top, so a bus split over both edges would have to cross it
+# there. The buses are interleaved bit by bit over the west three quarters of each edge, and control
+# takes the east quarter, nearest the entry array.
+set north_buses {fill_data snp_data ins_data}
+set south_buses {brsp_data eng_fill_data}
 set north {}
 set south {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  if {[regexp {^(\w+)\[\d+\]$} $name -> bus] && $bus in $buses} continue
+  if {[regexp {^(\w+)\[\d+\]$} $name -> bus] && $bus in [concat $north_buses $south_buses]} continue
   switch -glob $name {
-    fill_* - go_* - up_* - snp_valid - snp_addr* - snp_slot* - snp_op* - snp_res_* { lappend north $name }
+    fill_* - go_* - up_* - snp_* - ins_* - pf_alloc_* { lappend north $name }
     default { lappend south $name }
   }
 }
@@ -148,7 +150,7 @@ proc line_bits {buses low high} {
 set west [expr {$margin + $buffer_width + 1.0}]
 set east [expr {$margin + $width - 1.0}]
 set split [expr {$west + 0.75 * ($east - $west)}]
-pins_on_tracks [line_bits $buses 0 255] south {M3 M5} $west $split
+pins_on_tracks [line_bits $south_buses 0 511] south {M3 M5} $west $split
 pins_on_tracks [lsort -dictionary $south] south {M3 M5} $split $east
-pins_on_tracks [line_bits $buses 256 511] north {M3 M5} $west $split
+pins_on_tracks [line_bits $north_buses 0 511] north {M3 M5} $west $split
 pins_on_tracks [lsort -dictionary $north] north {M3 M5} $split $east
