@@ -85,7 +85,7 @@ Units
    "``csp_ingress``", "six-entry queue of stashes, prefetches and snoops, bypassed when empty, steering by address"
    "``csp_snoop``", "four snoop slots, tracker match request, merge of bank and tracker answers, response order"
    "``csp_bank_arb`` (4)", "chooses each bank's next request among install, ingress and engine"
-   "``csp_rsp_route``", "round robin of the banks' responses, other than stash accepts, onto the shared response bus"
+   "``csp_rsp_route``", "round robin of the banks' responses, other than stash accepts, onto the shared response bus and its register"
    "``csp_host_tx``", "output registers and arbitration of the three outbound host channels, credit counters"
    "``csp_eng_if``", "engine request stages, same-line match, entry allocation, return slots, write completion queue"
    "``csp_mem_wr``", "AXI4 write master with a two-line buffer and 16 in-flight slots"
@@ -98,9 +98,17 @@ The bank arbiter gives an install priority, then the ingress. An engine request 
 which the ingress has nothing for that bank, and wins after it has lost seven cycles in a row. The
 arbiters stand by the ingress and grant from the bank's room flags registered once more there. A
 request register for each bank, placed by that bank's pin edge, drives its request port, so a
-granted request reaches the bank one cycle later. ``csp_rsp_route`` grants a bank's response only in a cycle in which
-every consumer of its type can take it, and the stash accepts of the four banks are arbitrated in
-``csp_host_tx`` directly.
+granted request reaches the bank one cycle later. ``csp_rsp_route`` grants a bank's response only when
+every consumer of its type can take it in the next cycle, and the stash accepts of the four banks are arbitrated in
+``csp_host_tx`` directly. The granted response is selected and registered beside the select, and
+the register drives the bus across the top to every consumer in the next cycle. A consumer whose
+ready flag stands for room for one line, ``csp_mem_wr`` and ``csp_snoop``'s pass to the host, is
+not granted a second response while the register holds one for it. The tracker is not granted a
+response while the register holds a miss, since ``brsp_ready`` falls in the cycle after it takes an
+engine write's miss. Engine read data is not granted in the cycle after a fill leaves
+``csp_host_rx``, because the tracker passes that fill to the engine's return slots in the cycle in
+which the read would arrive. Engine write completions from the tracker and from a bank may arrive
+together, and the completion queue takes both.
 
 Bank pipeline
 -------------
@@ -179,21 +187,22 @@ Cycle 0 is the cycle in which a host flit is on the pins, and ``csp_host_rx`` ca
 end. A unit named against cycle n computes in cycle n and loads its register at the end of it.
 
 .. csv-table::
-   :header: "Cycle", "Stash", "Snoop"
+   :header: "Cycle", "Stash accept", "Stash decline", "Snoop"
 
-   "1", "input register, ingress bypass and bank arbiter, request register in the top", "the same"
-   "2", "bank request register, tag macro sampled at the end", "the same, and the tracker registers the snoop"
-   "3", "tag compare and decision, tag and data macros written at the end", "tag compare and decision, tracker match against every live entry, result registered"
-   "4", "bank response register", "bank response register, ``csp_snoop`` records the tracker's answer"
-   "5", "turn of the d2h response channel decided in ``csp_host_tx``", "shared response bus, merge in ``csp_snoop``"
-   "6", "d2h response output register", "d2h response output register"
-   "7", "response on the pins", "response on the pins"
+   "1", "input register, ingress bypass and bank arbiter, request register in the top", "the same", "the same"
+   "2", "bank request register, tag macro sampled at the end", "the same", "the same, and the tracker registers the snoop"
+   "3", "tag compare and decision, tag and data macros written at the end", "the same", "tag compare and decision, tracker match against every live entry, result registered"
+   "4", "bank response register", "the same", "bank response register, ``csp_snoop`` records the tracker's answer"
+   "5", "turn of the d2h response channel decided in ``csp_host_tx``", "grant and select of the shared response bus, bus register loaded at the end", "the same"
+   "6", "d2h response output register", "shared response bus register", "shared response bus register, merge in ``csp_snoop``"
+   "7", "response on the pins", "d2h response output register", "d2h response output register"
+   "8", "", "response on the pins", "response on the pins"
 
-A stash's accept or decline and a snoop response header are both on the pins in cycle 7, as
-measured by the testbench's latency run. The specification's limits in the same count are cycles 8
-and 9. The request register in front of each bank and the d2h channel's turn, decided a cycle
-ahead, spend two of the four cycles that the plan left for stages across the top (see the run
-record csp_top-place-4). The conditions for these figures are given in Interface, Latency.
+A stash's accept is on the pins in cycle 7, and a decline and a snoop response header in cycle 8,
+as measured by the testbench's latency run. The specification's limits in the same count are
+cycles 8 and 9. The request register in front of each bank, the d2h channel's turn decided a cycle
+ahead and the shared response bus register spend three of the four cycles that the plan left for
+stages across the top (see the run record csp_top-place-4). The conditions for these figures are given in Interface, Latency.
 
 Throughput
 ----------
@@ -232,14 +241,14 @@ of GO and fill on the pins.
 .. csv-table:: Local cycles of an upgrade
    :header: "Step", "Read-shared", "Own-without-data"
 
-   "allocation to the request on the pins", "8", "8"
+   "allocation to the request on the pins", "9", "9"
    "GO and fill on the pins to the install's grant", "4", "4"
-   "install grant to the entry's next allocation", "7", "8"
-   "total", "19", "20"
+   "install grant to the entry's next allocation", "8", "9"
+   "total", "21", "22"
 
-With the testbench host's round trip of 64 cycles an entry serves one upgrade every 83 cycles, so
-the tracker sustains ``TRK_ENTRIES`` / 83 upgrades per cycle, 24 / 83 = 0.29 at 24 entries, and
-24 / 84 = 0.29 for engine writes alone. Engine reads are further bounded by the four return slots
+With the testbench host's round trip of 64 cycles an entry serves one upgrade every 85 cycles, so
+the tracker sustains ``TRK_ENTRIES`` / 85 upgrades per cycle, 24 / 85 = 0.28 at 24 entries, and
+24 / 86 = 0.28 for engine writes alone. Engine reads are further bounded by the four return slots
 of ``csp_eng_if``. A read miss holds its slot for about 76 cycles, from its allocation to the
 delivery of its fill, so engine read misses alone reach about 0.05 per cycle, and the tracker's
 rate is reached with prefetches and engine writes.
@@ -400,12 +409,16 @@ A snoop leaves the ingress only when a slot is free, no snoop waits in the track
 snoop's match result has arrived, and ``csp_snoop``'s single line register is free. The tracker's
 snoop data has no handshake, so a buffer answer that forwards reserves that register until its
 response has left. A bank answer that forwards a line stays in its bank's response register, and
-holds that bank, until the response is sent, because the line passes from there straight to the
-output register. When the buffer has forwarded, the bank's line is taken at once and dropped.
+holds that bank, until its snoop is the oldest and can be sent. It is then granted, and passes
+from the shared response bus register straight to the output register in the next cycle. When the buffer has forwarded, the bank's line is taken at once and dropped.
 
 On the d2h response channel a decline, or a snoop response passed straight from a bank, goes
-first. After one of these the next cycle is left to a waiting stash accept or snoop response, and
-otherwise the stash accepts of the four banks and the oldest snoop response take turns.
+first. The shared bus is granted these in its turn, which ``csp_host_tx`` decides a cycle ahead,
+and a response granted in the turn arrives in the next cycle, which is closed to stash accepts
+and stored snoop responses. The grant keeps a response credit, and a data credit for a line, for
+that cycle beside those spent in the grant's own cycle. After a turn the next cycle is left to a
+waiting stash accept or snoop response, and otherwise the stash accepts of the four banks and the
+oldest snoop response take turns.
 
 Engine request match
 ~~~~~~~~~~~~~~~~~~~~

@@ -212,14 +212,20 @@ module csp_eng_if
   logic [4:0] done_write_ptr;
   logic [4:0] done_read_ptr;
   logic [5:0] done_count;
-  logic       done_push;
+  logic [5:0] done_push_count;
+  logic [4:0] done_bank_ptr;
   logic       done_pop;
 
-  assign done_push = tracker_write_done_valid || write_done_valid;
+  // the tracker's and a bank's completions may arrive together, the tracker's first
+  assign done_push_count = 6'(tracker_write_done_valid) + 6'(write_done_valid);
+  assign done_bank_ptr = done_write_ptr + 5'(tracker_write_done_valid);
 
   always_ff @(posedge clk) begin
-    if (done_push) begin
-      done_tag[done_write_ptr] <= tracker_write_done_valid ? tracker_write_done_tag : tag_table[response_id];
+    if (tracker_write_done_valid) begin
+      done_tag[done_write_ptr] <= tracker_write_done_tag;
+    end
+    if (write_done_valid) begin
+      done_tag[done_bank_ptr] <= tag_table[response_id];
     end
   end
 
@@ -288,13 +294,11 @@ module csp_eng_if
         prefer_write <= 1'b0;
       end
       slot_valid <= (slot_valid | slot_write) & ~({READ_SLOTS{out_fire && out_read}} & out_slot);
-      if (done_push) begin
-        done_write_ptr <= done_write_ptr + 5'd1;
-      end
+      done_write_ptr <= done_write_ptr + 5'(done_push_count);
       if (done_pop) begin
         done_read_ptr <= done_read_ptr + 5'd1;
       end
-      done_count <= done_count + 6'(done_push) - 6'(done_pop);
+      done_count <= done_count + done_push_count - 6'(done_pop);
       reads_reserved <= reads_reserved + 3'(send && !head_write) - 3'(out_fire && out_read);
       writes_outstanding <= writes_outstanding + 6'(send && head_write) - 6'(out_fire && !out_read);
     end

@@ -55,6 +55,8 @@ module csp_host_tx
   logic [5:0]  rsp_credits;
   logic [5:0]  data_credits;
   logic        shared_turn;
+  logic        shared_arrival;
+  logic        direct_ok;
   logic        direct_pending;
   logic [2:0]  last;
   logic [2:0]  index;
@@ -73,15 +75,18 @@ module csp_host_tx
   logic [511:0] data_inverted;
 
   // response channel
-  // The channel belongs either to the shared bus or to the accepts and the snoop head, by a turn
-  // decided a cycle ahead, so neither side's grant waits for the other's and the banks' rsp_ready
-  // starts from flops. The shared bus gets a turn after a decline or a forwarded line shows at a
-  // bank, and gives it back at once when accepts wait. Its answers reach the pins a cycle later.
-  assign shared_ok = shared_turn && rsp_credits != '0;
-  assign pass_ok = shared_ok && data_credits != '0;
+  // The shared bus may be granted in a cycle of its turn, decided a cycle ahead, and its answer
+  // arrives in the next cycle, which is then closed to the accepts and the snoop head. So neither
+  // side's grant waits for the other's and the banks' rsp_ready starts from flops. The shared bus
+  // gets a turn after a decline or a forwarded line shows at a bank, and gives it back at once when
+  // accepts wait. Its grant keeps a credit of each kind for the arrival, beside whatever this cycle's
+  // send spends.
+  assign shared_ok = shared_turn && (rsp_credits > 6'd1 || (rsp_credits != '0 && !shared_arrival));
+  assign pass_ok = shared_ok && (data_credits > 6'd1 || (data_credits != '0 && !shared_arrival));
   assign shared_send = decline_valid || snoop_pass;
-  assign request[3:0] = accept_valid & {4{!shared_turn && rsp_credits != '0}};
-  assign request[4] = snoop_valid && !shared_turn && rsp_credits != '0 && (!snoop_stored_fwd || data_credits != '0);
+  assign direct_ok = !shared_arrival && rsp_credits != '0 && !(shared_turn && rsp_credits == 6'd1);
+  assign request[3:0] = accept_valid & {4{direct_ok}};
+  assign request[4] = snoop_valid && direct_ok && (!snoop_stored_fwd || data_credits != '0);
   assign direct_pending = accept_valid != '0 || snoop_valid;
 
   always_comb begin
@@ -112,6 +117,7 @@ module csp_host_tx
     if (!rst_n) begin
       last <= 3'd4;
       shared_turn <= 1'b0;
+      shared_arrival <= 1'b0;
     end else begin
       for (int k = 0; k < 5; k++) begin
         if (grant[k]) begin
@@ -119,6 +125,7 @@ module csp_host_tx
         end
       end
       shared_turn <= shared_pending && !(shared_turn && direct_pending);
+      shared_arrival <= shared_turn;
     end
   end
 

@@ -23,8 +23,7 @@ module csp_rsp_route
   input  logic                 memwr_ready,
   input  logic                 shared_ok,
   input  logic [3:0]           snoop_open,
-  input  logic                 fill_busy,
-  input  logic                 write_done_busy,
+  input  logic                 fill_valid,
 
   input  logic                 install_taken,
   input  logic [4:0]           install_id,
@@ -52,6 +51,19 @@ module csp_rsp_route
   logic [31:0] owned_install;
   logic [3:0] owned;
   logic [3:0] snoop_taken;
+  logic       fill_due;
+  logic       stage_memory;
+  logic       stage_miss;
+  logic       memory_ready;
+  logic       tracker_ready;
+  logic [3:0]  select_type;
+  logic [11:0] select_id;
+  logic [1:0]  select_state;
+  logic        select_fwd;
+  logic [1:0]  select_status;
+  logic [43:6] select_addr;
+  logic [511:0] select_data;
+  logic        select_owned;
 
   // a refused install reports the line's present state, so ownership is kept per entry as the install is granted
   always_ff @(posedge clk) begin
@@ -63,25 +75,45 @@ module csp_rsp_route
   assign owned = {owned_install[rsp_id[3][4:0]], owned_install[rsp_id[2][4:0]],
                   owned_install[rsp_id[1][4:0]], owned_install[rsp_id[0][4:0]]};
 
-  // a snoop answer without data is always taken, a forwarded line only when csp_snoop can use it
-  assign snoop_taken = ~rsp_fwd | {snoop_open[rsp_id[3][1:0]], snoop_open[rsp_id[2][1:0]],
-                                   snoop_open[rsp_id[1][1:0]], snoop_open[rsp_id[0][1:0]]};
+  // Consumers see the bus a cycle after the grant, so a ready flag that stands for room for one line
+  // is not used while the bus register holds a line for that consumer.
+  assign stage_memory = shared_valid && (shared_type == RSP_STASH_DECLINE || (shared_type == RSP_INSTALL_REFUSED && shared_owned));
+  assign memory_ready = memwr_ready && !stage_memory;
 
-  // every consumer of the type must be ready in the same cycle
+  // brsp_ready falls in the cycle after a write's miss arrives, too late for a grant in the arrival cycle
+  assign stage_miss = shared_valid && shared_type == RSP_MISS;
+  assign tracker_ready = brsp_ready && !stage_miss;
+
+  // A host fill is passed to the engine two cycles after it leaves csp_host_rx, which is the cycle
+  // in which a read granted now reaches csp_eng_if, and the return slots take one line per cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_due <= 1'b0;
+    end else begin
+      fill_due <= fill_valid;
+    end
+  end
+
+  // a snoop answer without data is always taken, a forwarded line only when csp_snoop can pass it on,
+  // and not behind a memory write whose table entry its in-flight check would not yet see
+  assign snoop_taken = ~rsp_fwd | ({4{!stage_memory}} & {snoop_open[rsp_id[3][1:0]], snoop_open[rsp_id[2][1:0]],
+                                                          snoop_open[rsp_id[1][1:0]], snoop_open[rsp_id[0][1:0]]});
+
+  // every consumer of the type must be ready in the next cycle
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       accept_valid[b] = rsp_valid[b] && rsp_type[b] == RSP_STASH_ACCEPT;
       case (rsp_type[b])
         RSP_STASH_ACCEPT:    request[b] = 1'b0;
-        RSP_STASH_DECLINE:   request[b] = memwr_ready && shared_ok;
+        RSP_STASH_DECLINE:   request[b] = memory_ready && shared_ok;
         RSP_SNOOP:           request[b] = snoop_taken[b];
-        RSP_ENG_RD_DATA:     request[b] = brsp_ready && !fill_busy;
-        RSP_ENG_WR_DONE:     request[b] = brsp_ready && !write_done_busy;
+        RSP_ENG_RD_DATA:     request[b] = tracker_ready && !fill_due;
+        RSP_ENG_WR_DONE,
         RSP_MISS,
         RSP_PREFETCH_HIT,
         RSP_INSTALL_DONE,
-        RSP_INSTALL_DROPPED: request[b] = brsp_ready;
-        RSP_INSTALL_REFUSED: request[b] = brsp_ready && (!owned[b] || memwr_ready);
+        RSP_INSTALL_DROPPED: request[b] = tracker_ready;
+        RSP_INSTALL_REFUSED: request[b] = tracker_ready && (!owned[b] || memory_ready);
         default:             request[b] = 1'b1;
       endcase
       request[b] = request[b] && rsp_valid[b];
@@ -118,30 +150,48 @@ module csp_rsp_route
 
   assign rsp_ready = grant | accept_grant;
 
-  // shared response bus
+  // select
   always_comb begin
     shared_bank = '0;
-    shared_type = '0;
-    shared_id = '0;
-    shared_state = '0;
-    shared_fwd = 1'b0;
-    shared_status = '0;
-    shared_addr = '0;
-    shared_data = '0;
-    shared_owned = 1'b0;
+    select_type = '0;
+    select_id = '0;
+    select_state = '0;
+    select_fwd = 1'b0;
+    select_status = '0;
+    select_addr = '0;
+    select_data = '0;
+    select_owned = 1'b0;
     for (int b = 0; b < 4; b++) begin
       shared_bank = shared_bank | ({2{grant[b]}} & 2'(b));
-      shared_type = shared_type | ({4{grant[b]}} & rsp_type[b]);
-      shared_id = shared_id | ({12{grant[b]}} & rsp_id[b]);
-      shared_state = shared_state | ({2{grant[b]}} & rsp_state[b]);
-      shared_fwd = shared_fwd | (grant[b] & rsp_fwd[b]);
-      shared_status = shared_status | ({2{grant[b]}} & rsp_status[b]);
-      shared_addr = shared_addr | ({38{grant[b]}} & {rsp_tag[b], rsp_set[b], 2'(b)});
-      shared_data = shared_data | ({512{grant[b]}} & rsp_data[b]);
-      shared_owned = shared_owned | (grant[b] & owned[b]);
+      select_type = select_type | ({4{grant[b]}} & rsp_type[b]);
+      select_id = select_id | ({12{grant[b]}} & rsp_id[b]);
+      select_state = select_state | ({2{grant[b]}} & rsp_state[b]);
+      select_fwd = select_fwd | (grant[b] & rsp_fwd[b]);
+      select_status = select_status | ({2{grant[b]}} & rsp_status[b]);
+      select_addr = select_addr | ({38{grant[b]}} & {rsp_tag[b], rsp_set[b], 2'(b)});
+      select_data = select_data | ({512{grant[b]}} & rsp_data[b]);
+      select_owned = select_owned | (grant[b] & owned[b]);
     end
   end
 
-  assign shared_valid = grant != '0;
+  // shared response bus register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shared_valid <= 1'b0;
+    end else begin
+      shared_valid <= grant != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shared_type <= select_type;
+    shared_id <= select_id;
+    shared_state <= select_state;
+    shared_fwd <= select_fwd;
+    shared_status <= select_status;
+    shared_addr <= select_addr;
+    shared_data <= select_data;
+    shared_owned <= select_owned;
+  end
 
 endmodule

@@ -65,6 +65,7 @@ module csp_snoop
 
   logic         head_ready;
   logic         head_open;
+  logic         pass_open;
   logic         head_done;
   logic         tracker_answer;
   logic [1:0]   merge_state;
@@ -100,9 +101,11 @@ module csp_snoop
       waiting <= 1'b0;
       pending <= '0;
       head_moved <= 1'b0;
+      pass_open <= 1'b0;
     end else begin
       pending <= {pending[0], issue_valid};
       head_moved <= head_done;
+      pass_open <= head_open && !head_done;
       if (issue_valid) begin
         slot_valid[alloc_ptr] <= 1'b1;
         alloc_ptr <= alloc_ptr + 2'd1;
@@ -155,7 +158,8 @@ module csp_snoop
   // An answer without data is stored at once. A forwarded line is dropped when the tracker
   // forwards its own, and otherwise stays in the bank's response register until the head can
   // pass it straight to the host. The in-flight check arrives a cycle after the address, so a new
-  // head waits one cycle for its own.
+  // head waits one cycle for its own. The line is granted while the head is open and passes in the
+  // next cycle, when the shared bus delivers it on the host credits kept at the grant.
   assign head_ready = slot_valid[head_ptr] && tracker_done[head_ptr] && !head_inflight && !head_moved
                    && (!tracker_fwd_q[head_ptr] || line_full);
   assign head_open = head_ready && !bank_done[head_ptr] && pass_ok;
@@ -169,7 +173,7 @@ module csp_snoop
     end
   end
 
-  assign head_pass = head_open && bank_valid && bank_slot == head_ptr;
+  assign head_pass = pass_open && bank_valid && bank_slot == head_ptr && !head_inflight;
 
   // merged answer, in order of arrival
   always_comb begin
