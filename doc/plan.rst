@@ -248,7 +248,10 @@ of GO and fill on the pins.
 
 With the testbench host's round trip of 64 cycles an entry serves one upgrade every 85 cycles, so
 the tracker sustains ``TRK_ENTRIES`` / 85 upgrades per cycle, 24 / 85 = 0.28 at 24 entries, and
-24 / 86 = 0.28 for engine writes alone. Engine reads are further bounded by the four return slots
+24 / 86 = 0.28 for engine writes alone. Under load the entries queue for the bank, the shared
+response bus and the transient buffer's port, and the testbench's upgrades run measures 0.233 per
+cycle (233 per kcycle), against the statement of work's one every two cycles at 32 entries, or 0.33
+at 24. Engine reads are further bounded by the four return slots
 of ``csp_eng_if``. A read miss holds its slot for about 76 cycles, from its allocation to the
 delivery of its fill, so engine read misses alone reach about 0.05 per cycle, and the tracker's
 rate is reached with prefetches and engine writes.

@@ -214,7 +214,7 @@ module csp_tracker
       go_event[i] = go_valid && (go_cqid == 5'(i));
       fill_event[i] = fill_in_valid && (fill_in_cqid == 5'(i));
       memwr_event[i] = memwr_in_valid && (memwr_in_id == 5'(i));
-      state_s[i] = !no_install[i] && !install_attr[i][1];
+      state_s[i] = !no_install[i] && install_attr[i] < 2'b10;
       state_e[i] = !no_install[i] && install_attr[i] == 2'b10;
       state_m[i] = !no_install[i] && install_attr[i] == 2'b11;
     end
@@ -493,8 +493,21 @@ module csp_tracker
   logic [1:0]   upgrade_opcode;
   logic [43:6]  upgrade_addr;
 
+  // An engine miss is handed over from the registered bank response when no entry waits with its
+  // upgrade, and its entry goes straight to waiting for the GO. Its line is the prefetch match key, which
+  // the response selects while no prefetch retries.
+  logic         direct_miss;
+  logic         direct_load;
+  logic [1:0]   direct_opcode;
+  logic         direct_select;
+
+  assign direct_miss = brsp_in_valid && (brsp_in_type == RSP_MISS) && !(|(brsp_event & prefetch_origin));
+  assign direct_load = direct_miss && !upgrade_any && !spare_valid && !retry_any;
+  assign direct_opcode = (|(brsp_event & write_origin)) ? D2H_OWN_NO_DATA : D2H_RD_SHARED;
+  assign direct_select = spare_valid || !upgrade_any;
+
   assign upgrade_load = upgrade_any && !spare_valid;
-  assign upgrade_taken = {N{upgrade_load}} & upgrade_pick;
+  assign upgrade_taken = ({N{upgrade_load}} & upgrade_pick) | ({N{direct_load}} & brsp_event);
   assign upgrade_opcode = (|(upgrade_pick & write_origin)) ? D2H_OWN_NO_DATA : D2H_RD_SHARED;
   assign upgrade_addr = entry_addr[upgrade_id];
   assign up_move = !up_valid || up_ready;
@@ -505,9 +518,9 @@ module csp_tracker
       spare_valid <= 1'b0;
     end else begin
       if (up_move) begin
-        up_valid <= spare_valid || upgrade_load;
+        up_valid <= spare_valid || upgrade_load || direct_load;
         spare_valid <= 1'b0;
-      end else if (upgrade_load) begin
+      end else if (upgrade_load || direct_load) begin
         spare_valid <= 1'b1;
       end
     end
@@ -518,27 +531,43 @@ module csp_tracker
       spare_cqid <= upgrade_id;
       spare_addr <= upgrade_addr;
       spare_opcode <= upgrade_opcode;
+    end else if (direct_load) begin
+      spare_cqid <= brsp_in_id;
+      spare_addr <= check_key;
+      spare_opcode <= direct_opcode;
     end
   end
 
+  // The picked upgrade arrives last, so it passes a single select.
   always_ff @(posedge clk) begin
     if (up_move) begin
-      up_cqid <= spare_valid ? spare_cqid : upgrade_id;
-      up_addr <= spare_valid ? spare_addr : upgrade_addr;
-      up_opcode <= spare_valid ? spare_opcode : upgrade_opcode;
+      if (direct_select) begin
+        up_cqid <= spare_valid ? spare_cqid : brsp_in_id;
+        up_addr <= spare_valid ? spare_addr : check_key;
+        up_opcode <= spare_valid ? spare_opcode : direct_opcode;
+      end else begin
+        up_cqid <= upgrade_id;
+        up_addr <= upgrade_addr;
+        up_opcode <= upgrade_opcode;
+      end
     end
   end
 
   // engine write data waits here for the buffer port
   logic         hold_valid;
+  logic         hold_arrive;
+  logic         hold_pending;
   logic [4:0]   hold_id;
+  logic [4:0]   hold_row_id;
   logic [511:0] hold_data;
-  logic         hold_capture;
   logic         hold_write;
 
-  // The port closes in the cycle after a miss while an engine write is in its lookup, before the registered
-  // response is decoded, and the data register stops loading once the capture is known. Looking up the
-  // missing entry's origin by brsp_id would not fit behind the pin.
+  // A line that may belong to an engine write's miss is taken from the pins whenever the register is open,
+  // and written to slot 0 in the next cycle unless a fill has the port, in which case it waits here. The
+  // port closes for the cycle after a miss while an engine write is in its lookup, because a fill in that
+  // cycle, which would hold the line back, is not known from a flop. A read's miss writes slot 0 of its
+  // own entry, which no read uses. Looking up the missing entry's origin by brsp_id would not fit behind
+  // the pin.
   logic         write_lookup;
   logic         write_miss;
   logic         hold_open;
@@ -548,23 +577,26 @@ module csp_tracker
   end
 
   assign write_miss = brsp_valid && brsp_ready && (brsp_type == RSP_MISS) && write_lookup;
-  assign hold_capture = brsp_in_valid && (brsp_in_type == RSP_MISS) && (|(brsp_event & write_origin));
-  assign hold_open = !hold_valid && !hold_capture;
-  assign hold_write = hold_valid && !fill_in_valid;
-  assign hold_event = {N{hold_write}} & (N'(1) << hold_id);
+  assign hold_pending = hold_valid || hold_arrive;
+  assign hold_write = hold_pending && !fill_in_valid;
+  assign hold_open = !hold_pending || hold_write;
+  assign hold_row_id = hold_valid ? hold_id : brsp_in_id;
+  assign hold_event = {N{hold_write}} & (N'(1) << hold_row_id);
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       hold_valid <= 1'b0;
+      hold_arrive <= 1'b0;
       brsp_ready <= 1'b0;
     end else begin
-      hold_valid <= hold_capture || (hold_valid && !hold_write);
-      brsp_ready <= !(write_miss || hold_capture || (hold_valid && !hold_write));
+      hold_valid <= hold_pending && fill_in_valid;
+      hold_arrive <= write_miss;
+      brsp_ready <= !(write_miss || (hold_pending && fill_in_valid));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hold_capture) begin
+    if (!hold_valid) begin
       hold_id <= brsp_in_id;
     end
     if (hold_open) begin
@@ -664,19 +696,19 @@ module csp_tracker
     .any     (unused_forward_any)
   );
 
-  assign forward_read = forward_valid && !fill_in_valid && !hold_valid;
+  assign forward_read = forward_valid && !fill_in_valid && !hold_pending;
   assign forward_taken = forward_read;
-  assign install_read_granted = !fill_in_valid && !hold_valid && !forward_valid;
+  assign install_read_granted = !fill_in_valid && !hold_pending && !forward_valid;
 
-  assign buffer_ce = fill_in_valid || hold_valid || forward_valid || install_read_request;
-  assign buffer_we = fill_in_valid || hold_valid;
+  assign buffer_ce = fill_in_valid || hold_pending || forward_valid || install_read_request;
+  assign buffer_we = fill_in_valid || hold_pending;
   assign buffer_wdata = fill_in_valid ? fill_in_data : hold_data;
 
   always_comb begin
     if (fill_in_valid) begin
       buffer_addr = {fill_in_cqid, 1'b1};
-    end else if (hold_valid) begin
-      buffer_addr = {hold_id, 1'b0};
+    end else if (hold_pending) begin
+      buffer_addr = {hold_row_id, 1'b0};
     end else if (forward_valid) begin
       buffer_addr = {forward_id, !(|(forward_pick & write_origin))};
     end else begin

@@ -70,7 +70,7 @@ module csp_tracker_entry
   assign lookup_done = (brsp_type == RSP_PREFETCH_HIT) || (brsp_type == RSP_ENG_RD_DATA) || (brsp_type == RSP_ENG_WR_DONE);
   assign install_result = (brsp_type == RSP_INSTALL_DONE) || (brsp_type == RSP_INSTALL_DROPPED) || (brsp_type == RSP_INSTALL_REFUSED);
   assign owned = install_attr[1] == install_attr[0];
-  assign drained = (!write_origin || reported) && !read_pending && !waited;
+  assign drained = (!write_origin || reported || wr_reported) && !read_pending && !waited;
 
   // lifecycle
   always_comb begin
@@ -82,7 +82,9 @@ module csp_tracker_entry
         end
       end
       LOOKUP: begin
-        if (brsp && brsp_type == RSP_MISS) begin
+        if (brsp && brsp_type == RSP_MISS && upgrade_taken) begin
+          state_next = PENDING;
+        end else if (brsp && brsp_type == RSP_MISS) begin
           state_next = UPGRADE;
         end else if (brsp && lookup_done) begin
           state_next = FREE;

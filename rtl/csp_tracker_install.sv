@@ -46,6 +46,7 @@ module csp_tracker_install #(
   logic [4:0]               held_id;
   logic                     drop;
   logic                     vacant;
+  logic                     open;
   logic                     take_fill;
   logic [ENTRIES-1:0]       candidates;
   logic [ENTRIES-1:0]       candidates_above;
@@ -61,13 +62,23 @@ module csp_tracker_install #(
   logic                     reserve;
   logic [4:0]               next_id;
   logic [1:0]               held_bank;
+  logic [43:6]              held_line;
+  logic [43:6]              direct_line;
   logic [4:0]               read_id;
   logic                     read_arrives;
   logic                     eligible;
   logic                     touched;
-  logic [ENTRIES-1:0]       fill_pick;
-  logic [1:0]               fill_bank;
-  logic                     fill_eligible;
+  logic                     read_held;
+  logic                     early_issue;
+  logic                     early_sent;
+  logic                     early_ready;
+  logic [4:0]               early_id;
+  logic [4:0]               direct_id;
+  logic [ENTRIES-1:0]       direct_pick;
+  logic [1:0]               direct_bank;
+  logic                     direct_clear;
+  logic                     early_wanted;
+  logic [4:0]               base_id;
   logic [4:0]               line_id;
 
   always_comb begin
@@ -85,8 +96,15 @@ module csp_tracker_install #(
   assign drop = occupied && !(|(held & want_install));
   assign vacant = !occupied || granted_last || drop;
 
+  // A read-back for the next install is started while the held one is offered, and its data is taken
+  // from the buffer's output in the cycle after the grant, so an install can leave every second cycle.
+  // Without the grant the early read is lost and the entry is read back again later, and a fill that
+  // arrives as the early data is taken is read back too.
+  assign early_ready = early_sent && granted_last;
+  assign open = vacant && !early_ready;
+
   // a fill goes straight in, otherwise a completed entry is read back from the buffer
-  assign take_fill = vacant && fill_load;
+  assign take_fill = open && fill_load;
   assign candidates = want_install & ~blocked & ~held;
 
   // read-back in round robin, so a high entry is not starved under load
@@ -118,35 +136,43 @@ module csp_tracker_install #(
   assign reserve_id = reserve_above ? reserve_id_above : reserve_id_any;
 
   // A read-back waits for a cycle without a grant, which keeps ins_ready off the buffer address. An install
-  // is offered only once its data is loaded, so a grant never meets a read in flight.
-  assign reserve = vacant && !fill_load && reserve_any;
+  // is offered only once its data is loaded, so a grant never meets its own read in flight.
+  assign reserve = open && !fill_load && reserve_any;
   assign next_id = take_fill ? fill_id : reserve_id;
 
   // read-back request
-  assign read_id = reserve ? reserve_id : held_id;
-  assign read_request = reserve || (occupied && !loaded && !read_sent && !drop && !granted_last);
-  assign read_row = {read_id, !(|(write_origin & (reserve ? reserve_pick : held)))};
+  assign read_held = occupied && !loaded && !drop && !granted_last;
+  assign early_issue = ins_valid && !granted_last && !drop && reserve_any;
+  assign read_id = read_held ? held_id : reserve_id;
+  assign read_request = reserve || (read_held && !read_sent) || early_issue;
+  assign read_row = {read_id, !(|(write_origin & (read_held ? held : reserve_pick)))};
   assign read_arrives = read_sent && occupied && !drop;
 
   // A snoop to the held line's bank may change the install, so the request stays down from the snoop's
   // grant through its match cycle, and then while its effect is pending (blocked). An install granted in
   // that time would sit behind the snoop in the bank and carry the attribute from before it. Comparing the
   // bank alone keeps the pins off a long compare.
-  assign held_bank = entry_addr[held_id][7:6];
+  assign held_line = entry_addr[held_id];
+  assign held_bank = held_line[7:6];
   assign touched = (snp_valid && snp_bank == held_bank) || (match_valid && match_bank == held_bank);
   assign eligible = |(held & want_install & ~blocked);
 
-  // A fill loaded straight in is offered at once. Its entry wants the install from the next cycle, so only
-  // a snoop can hold it back, and the same checks are made against the fill's entry.
+  // A fill loaded straight in, or an early read-back, is offered at once. A fill's entry wants the install
+  // from the next cycle, so only a snoop can hold it back, and the same checks are made against the entry
+  // loaded.
+  assign direct_id = early_ready ? early_id : fill_id;
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      fill_pick[i] = fill_id == 5'(i);
+      direct_pick[i] = direct_id == 5'(i);
     end
   end
 
-  assign fill_bank = entry_addr[fill_id][7:6];
-  assign fill_eligible = !(|(fill_pick & blocked)) && !(snp_valid && snp_bank == fill_bank)
-                         && !(match_valid && match_bank == fill_bank);
+  assign direct_line = entry_addr[direct_id];
+  assign direct_bank = direct_line[7:6];
+  assign direct_clear = !(|(direct_pick & blocked)) && !(snp_valid && snp_bank == direct_bank)
+                        && !(match_valid && match_bank == direct_bank);
+  assign early_wanted = |(direct_pick & want_install);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,13 +181,19 @@ module csp_tracker_install #(
       read_sent <= 1'b0;
       ins_valid <= 1'b0;
       granted_last <= 1'b0;
+      early_sent <= 1'b0;
     end else begin
-      read_sent <= read_request && read_granted;
+      read_sent <= (reserve || (read_held && !read_sent)) && read_granted;
+      early_sent <= early_issue && read_granted;
       granted_last <= grant;
       if (take_fill || reserve) begin
         occupied <= 1'b1;
         loaded <= take_fill;
-        ins_valid <= take_fill && fill_eligible;
+        ins_valid <= take_fill && direct_clear;
+      end else if (early_ready) begin
+        occupied <= 1'b1;
+        loaded <= 1'b1;
+        ins_valid <= early_wanted && direct_clear;
       end else if (granted_last || drop) begin
         occupied <= 1'b0;
         loaded <= 1'b0;
@@ -178,7 +210,13 @@ module csp_tracker_install #(
       last_reserved <= '0;
     end else if (reserve) begin
       last_reserved <= reserve_id;
+    end else if (early_ready) begin
+      last_reserved <= early_id;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    early_id <= reserve_id;
   end
 
   // The port has its own copy of the held id, which drives the wide selects below. The copy loads
@@ -186,27 +224,36 @@ module csp_tracker_install #(
   always_ff @(posedge clk) begin
     if (take_fill || reserve) begin
       ins_id <= next_id;
+    end else if (early_ready) begin
+      ins_id <= early_id;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (vacant) begin
+    if (early_ready) begin
+      held_id <= early_id;
+    end else if (vacant) begin
       held_id <= next_id;
     end
   end
 
-  // The line follows the held id a cycle later, which is before a read-back can be offered. A direct fill
-  // load takes the fill's line with its data.
-  assign line_id = take_fill ? fill_id : held_id;
+  // The line follows the held id a cycle later, which is before a read-back can be offered. While the
+  // register is open the line is the fill's, which a direct fill load needs with its data and a
+  // reserved read-back replaces in the next cycle. Selecting on the open register rather than on the
+  // fill load keeps the fill's entry lookup off the line select.
+  assign base_id = early_ready ? early_id : held_id;
+  assign line_id = open ? fill_id : base_id;
 
   always_ff @(posedge clk) begin
     line <= entry_addr[line_id];
   end
 
+  // The data register also takes the fill's line in every cycle that it is open, like the line register,
+  // so neither its select nor its enable waits for the fill's entry lookup.
   always_ff @(posedge clk) begin
-    if (take_fill) begin
+    if (open) begin
       ins_data <= fill_data;
-    end else if (read_arrives) begin
+    end else if (read_arrives || early_ready) begin
       ins_data <= read_data;
     end
   end
