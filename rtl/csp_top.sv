@@ -193,6 +193,7 @@ module csp_top
   logic [28:0]  ins_tag;
   logic [1:0]   ins_attr;
   logic [511:0] ins_data;
+  logic [511:0] ins_data_south;
   logic         ins_ready;
   logic         memwr_done_valid;
   logic [4:0]   memwr_done_id;
@@ -469,6 +470,7 @@ module csp_top
     .ins_tag           (ins_tag),
     .ins_attr          (ins_attr),
     .ins_data          (ins_data),
+    .ins_data_south    (ins_data_south),
     .ins_ready         (ins_ready),
     .memwr_done_valid  (memwr_done_valid),
     .memwr_done_id     (memwr_done_id),
@@ -633,7 +635,7 @@ module csp_top
     .install_tag   (ins_tag),
     .install_id    (ins_id),
     .install_attr  (ins_attr),
-    .install_data  (ins_data),
+    .install_data  (ins_data_south),
     .install_grant (install_grant[2]),
     .ingress_valid (ingress_valid[2]),
     .ingress_op    (ingress_op),
@@ -669,7 +671,7 @@ module csp_top
     .install_tag   (ins_tag),
     .install_id    (ins_id),
     .install_attr  (ins_attr),
-    .install_data  (ins_data),
+    .install_data  (ins_data_south),
     .install_grant (install_grant[3]),
     .ingress_valid (ingress_valid[3]),
     .ingress_op    (ingress_op),

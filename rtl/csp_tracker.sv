@@ -70,6 +70,7 @@ module csp_tracker
   output logic [28:0]  ins_tag,
   output logic [1:0]   ins_attr,
   output logic [511:0] ins_data,
+  output logic [511:0] ins_data_south,
   input  logic         ins_ready,
 
   input  logic         memwr_done_valid,
@@ -841,5 +842,9 @@ module csp_tracker
       live_count <= live_sum;
     end
   end
+
+  // The install line leaves on the north edge for the north row's banks and on the south edge for the
+  // south row's, so that the top does not carry it across the tracker, where only M7 is free.
+  assign ins_data_south = ins_data;
 
 endmodule

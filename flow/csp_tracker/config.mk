@@ -13,7 +13,9 @@ export FAST_VIEWS = $(SLOW_VIEWS)
 # floorplan
 # The outline is sized from the synthesised cells with scan. Placement repair, the clock tree and hold
 # repair added about a quarter to them, and the routed partition must stay within the specification's 54%.
-export CORE_UTILIZATION = 42
+# The tracker is wider still, since the top's north-south buses cross it on M7 alone: at 42% a global
+# route trial of the top overflowed over it (csp_top-grt-2).
+export CORE_UTILIZATION = 34
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 

@@ -118,13 +118,13 @@ proc pins_on_tracks {names edge layers from to} {
 
 # pins
 # Each line bus stands whole on the edge that faces its other end at the top: fills, snoop data and
-# installs on the north edge toward the host strip and the bank arbiters beside the ingress, bank
-# responses and engine fills on the south edge toward the centre region and the engine strip. Only
+# the north row's installs on the north edge toward the host strip, bank responses, engine fills and
+# the south row's installs on the south edge toward the centre region and the engine strip. Only
 # vertical M7 crosses the tracker at the top, so a bus split over both edges would have to cross it
 # there. The buses are interleaved bit by bit over the west three quarters of each edge, and control
 # takes the east quarter, nearest the entry array.
 set north_buses {fill_data snp_data ins_data}
-set south_buses {brsp_data eng_fill_data}
+set south_buses {brsp_data eng_fill_data ins_data_south}
 set north {}
 set south {}
 foreach bterm [[ord::get_db_block] getBTerms] {
