@@ -163,6 +163,30 @@ check-channels-case:
 	    --case tests/cases/top_open_channel.json >$(BUILD)/csp_top/reports/open_channel.log 2>&1; \
 	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on an open channel" >&2; exit 1; fi
 
+# flat timing across the hierarchy and clock insertion and skew over every level, on the final databases
+FLAT := $(BUILD)/flat
+flat-timing:
+	python3 scripts/flat_sta.py timing -j 2 --work $(FLAT)
+
+flat-clock:
+	python3 scripts/flat_sta.py clock --work $(FLAT)
+
+$(addprefix flat-clock-,$(PARTITIONS)): flat-clock-%:
+	python3 scripts/flat_sta.py clock --level $* --work $(FLAT)
+
+# a slow path and a slow clock buffer, which the flat checks must refuse
+flat-case:
+	mkdir -p $(FLAT)/case
+	! python3 scripts/flat_sta.py timing --case tests/cases/top_slow_path.json --work $(FLAT)/case >$(FLAT)/case/slow_path.log 2>&1
+	grep -q "setup FAIL worst slack" $(FLAT)/case/slow_path.log
+	! python3 scripts/flat_sta.py clock --case tests/cases/top_slow_clock_buffer.json --work $(FLAT)/case >$(FLAT)/case/slow_clock_buffer.log 2>&1
+	grep -q "^clk skew .*FAIL" $(FLAT)/case/slow_clock_buffer.log
+
+flat-clock-case-csp_bank:
+	mkdir -p $(FLAT)/case
+	! python3 scripts/flat_sta.py clock --level csp_bank --case tests/cases/bank_slow_clock_buffer.json --work $(FLAT)/case >$(FLAT)/case/bank_slow_clock_buffer.log 2>&1
+	grep -q "^clk skew .*FAIL" $(FLAT)/case/bank_slow_clock_buffer.log
+
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS)
 
@@ -196,6 +220,7 @@ endif
 
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
+.PHONY: flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
 .PHONY: four-state four-state-case scan-shift-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:

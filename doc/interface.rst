@@ -368,6 +368,7 @@ partition, except the clock, scan and reset inputs. Each partition also has ``cl
    "``eng_wr_done_valid``, ``eng_wr_done_tag``", "out", "1, 8", "engine write completed by the tracker, always taken"
    "``ins_valid``, ``ins_bank``, ``ins_id``", "out", "1, 2, 5", "install request"
    "``ins_set``, ``ins_tag``, ``ins_attr``, ``ins_data``", "out", "7, 29, 2, 512", "install line, ``ins_attr`` as ``req_attr``"
+   "``ins_data_south``", "out", "512", "the install line again, on the south edge for the south row's banks"
    "``ins_ready``", "in", "1", "install granted by its bank arbiter"
    "``memwr_done_valid``, ``memwr_done_id``", "in", "1, 5", "B response of a refused owned install"
    "``live_count``", "out", "6", "live entries, for ``TRK_LIVE``"

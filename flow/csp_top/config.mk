@@ -37,6 +37,10 @@ export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 
 # routing
+# The buses between the strips and the partitions run on M6 and M7, whose wide pitch and few pins
+# leave detailed routing room, so global routing keeps only a tenth of their tracks in reserve.
+export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export LAYER_ADJUSTMENTS = M6 0.1 M7 0.1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
