@@ -13,3 +13,4 @@ csp_top-place-4,2026-12-24,e1918d4,csp_top,detailed placement,-0.638,-1686.0,,,,
 csp_tracker-gp-1,2026-12-24,913c9bf+,csp_tracker,detailed placement,-0.369,-154.004,,0.100,1.38,,3505.3,25947
 csp_tracker-gp-2,2026-12-24,913c9bf+,csp_tracker,detailed placement,0.019,0.000,,0.100,1.16,,3837.4,27647
 csp_top-grt-2,2026-12-24,14bbe86,csp_top,global route trial,,,,392163,,,6558,39079
+csp_bank-grt-1,2026-12-24,d00c69b,csp_bank,global route trial,,,,38647,,,,
