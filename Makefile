@@ -55,9 +55,9 @@ $(addprefix final-,$(LEVELS)): final-%:
 
 # partition views for the top
 # The LEF abstract and one Liberty model per corner, each corner in a session of its own, from the routed
-# database once there is one and from global placement until then.
+# database once there is one, from global placement until then, and from the floorplan before that.
 VIEW_CORNERS := slow fast typical
-view_source = $(if $(wildcard $(BUILD)/$(1)/6_final.odb),6_final.odb,3_3_place_gp.odb)
+view_source = $(notdir $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.odb 3_3_place_gp.odb)) 2_floorplan.odb))
 
 .PHONY: views
 views: $(addprefix views-,$(PARTITIONS))

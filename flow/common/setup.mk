@@ -42,10 +42,12 @@ export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 0
 
 # clock tree
-# The clock gates that synthesis adds are split so that none clocks more than CLOCK_GATE_SINKS registers
-# (clock.tcl), and the tree builder treats the copies as macro sinks: clustering them in larger groups
-# than its default of four keeps their branch as shallow as the register tree's.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 16 -macro_clustering_max_diameter 40
+# The clock gates that synthesis adds are split so that none clocks more than CLOCK_GATE_SINKS registers,
+# and stand aside while the register tree is built (clock.tcl). What the tree builder still takes as
+# macro sinks, the top's partitions and its divider gate, it clusters in groups of up to 16 rather than
+# four. Timing repair after the tree stopped on the bank with ODB-0445 while the tree's non-default rule
+# stood, so the tree has none.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 16 -macro_clustering_max_diameter 40 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
