@@ -211,9 +211,9 @@ signoff: all
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
 # for its placement, and the netlist levels for their synthesis.
 CI_STEPS := mutants coverage model-tests $(addprefix bench-,$(LEVELS)) place-csp_bank check-floorplan-csp_bank check-floorplan-case \
-	early-csp_bank early-csp_tracker early-csp_top
+	check-layout-case scan-shift-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top
 ifdef CI
-check-floorplan-csp_bank check-floorplan-case early-csp_bank: place-csp_bank
+check-floorplan-csp_bank check-floorplan-case check-layout-case scan-shift-case early-csp_bank: place-csp_bank
 early-csp_tracker: synth-csp_tracker
 early-csp_top: synth-csp_top
 endif

@@ -32,6 +32,13 @@ export SCAN_FIRST_CHAIN = 40
 export CORE_UTILIZATION = 40
 export PARTITION_CHANNEL = 10.8
 export STRIP_UTILISATION = 0.35
+# Every line bus of the host link and the tracker's north edge meets in the host strip, and the memory
+# write master's ports stand on the west edge: at the widths that the cell areas gave (47.5 and 16.0 um)
+# a global route trial overflowed around the tracker (csp_top-grt-3) and the memory ports missed timing
+# by 536 ps.
+export HOST_STRIP_MIN = 80
+export ENGINE_STRIP_MIN = 44
+export COLUMN_MIN = 70
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54

@@ -36,11 +36,11 @@ set host_area [expr {[register_share {u_host_rx u_host_tx u_ingress u_snoop}] * 
 set engine_area [expr {[register_share {u_eng_if}] * $cells / $utilisation}]
 
 # outline
-# The column and strips first take their areas. A flat outline then gets taller strips, and the column
+# The column and strips first take their areas, or the least width that routing needs. A flat outline then gets taller strips, and the column
 # finally widens to make the outline 5:3 on the placement grid.
-set column [expr {$west_area / $block_height}]
-set host_strip [expr {$host_area / $block_width}]
-set engine_strip [expr {$engine_area / $block_width}]
+set column [expr {max($west_area / $block_height, $::env(COLUMN_MIN))}]
+set host_strip [expr {max($host_area / $block_width, $::env(HOST_STRIP_MIN))}]
+set engine_strip [expr {max($engine_area / $block_width, $::env(ENGINE_STRIP_MIN))}]
 set width [expr {$column + $block_width}]
 set height [expr {$host_strip + $engine_strip + $block_height}]
 if {$width > 5.0 / 3.0 * $height} {
