@@ -15,3 +15,4 @@ csp_tracker-gp-2,2026-12-24,913c9bf+,csp_tracker,detailed placement,0.019,0.000,
 csp_top-grt-2,2026-12-24,14bbe86,csp_top,global route trial,,,,392163,,,6558,39079
 csp_bank-grt-1,2026-12-24,d00c69b,csp_bank,global route trial,,,,38647,,,,
 csp_top-grt-3,2026-12-24,f7de6e1,csp_top,detailed placement and global route trial,-0.536,-523.3,,499889,,,,
+csp_bank-grt-2,2026-12-24,e29a8bf,csp_bank,global route,,,,18946,,,,

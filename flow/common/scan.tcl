@@ -169,18 +169,33 @@ proc scan_stitch_chains {} {
   scan_fanout_tree scan_mode $gates
 }
 
-# instances along a serpentine of bands, north to south
-# Bands are about as tall as the instances stand apart within one, so each step is short both ways.
+# instances along a serpentine of bands, north to south, or west to east where SCAN_ORDER is columns
+# Bands are about as wide as the instances stand apart within one, so each step is short both ways. A
+# partition whose macros stand in a row of tall columns takes column bands, since a row band crosses
+# every macro, where no layer runs east to west.
 proc scan_serpentine {insts} {
   set core [[ord::get_db_block] getCoreArea]
   set count [llength $insts]
-  set bands [expr {max(1, int(round(sqrt($count * double([$core dy]) / [$core dx]))))}]
-  set band_height [expr {double([$core dy]) / $bands}]
+  set columns [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "columns"}]
+  if {$columns} {
+    set across [$core dx]
+    set along_span [$core dy]
+  } else {
+    set across [$core dy]
+    set along_span [$core dx]
+  }
+  set bands [expr {max(1, int(round(sqrt($count * double($across) / $along_span))))}]
+  set band_width [expr {double($across) / $bands}]
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set band [expr {max(0, min($bands - 1, int(([$core yMax] - $y) / $band_height)))}]
-    set along [expr {$band % 2 ? [$core xMax] - $x : $x - [$core xMin]}]
+    if {$columns} {
+      set band [expr {max(0, min($bands - 1, int(($x - [$core xMin]) / $band_width)))}]
+      set along [expr {$band % 2 ? $y - [$core yMin] : [$core yMax] - $y}]
+    } else {
+      set band [expr {max(0, min($bands - 1, int(([$core yMax] - $y) / $band_width)))}]
+      set along [expr {$band % 2 ? [$core xMax] - $x : $x - [$core xMin]}]
+    }
     lappend keyed [list $band $along $inst]
   }
   set ordered {}

@@ -23,6 +23,9 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 
+# scan chains run north and south in column bands, so that they cross the macro row only at its ends
+export SCAN_ORDER = columns
+
 # placement
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
