@@ -75,6 +75,10 @@ $(addprefix picture-,$(LEVELS)): picture-%:
 		PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_splash -exit flow/common/picture.tcl
 	@echo "$(BUILD)/$*/reports/layout.png from $(notdir $(call latest,$*))"
 
+# the top's modelled bumps, sign-off's feed points for its supply nets, from its final database
+bumps:
+	openroad -python -exit -no_splash scripts/bumps.py --odb build/csp_top/6_final.odb --out signoff/csp_top.bumps.toml
+
 # checks
 $(addprefix check-floorplan-,$(PARTITIONS)): check-floorplan-%:
 	openroad -python -exit scripts/check_floorplan.py --level $* --odb $(BUILD)/$*/3_3_place_gp.odb
@@ -220,7 +224,7 @@ endif
 
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
-.PHONY: flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
+.PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
 .PHONY: four-state four-state-case scan-shift-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:

@@ -581,54 +581,60 @@ Outlines
 ~~~~~~~~
 
 Outlines come from the utilisation targets, counted as standard-cell area over core area less
-macro area. The figures below use the plan's first estimate and will be replaced by those of the
-first scan-inserted synthesis.
+macro area, at most 52% in a bank and 54% in the tracker. The flow sizes each partition from its
+synthesised cells with scan flops, which grew by about a quarter through placement repair, the clock
+tree and hold repair (bank from 44% to 53.9% at the clock tree, csp_bank-grt-1), so the floorplans
+size the bank at 40% and the tracker at 34%, the tracker lower still for the top's sake (below). The
+measured utilisation after routing is the figure held to the targets.
 
 .. csv-table::
-   :header: "Level", "Macro area (um2)", "Cell estimate (um2)", "Target", "Outline (um)"
+   :header: "Level", "Macro area (um2)", "Sized at", "Core (um)"
 
-   "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "3,900", "52%", "150 x 95"
-   "``csp_tracker``", "3,112 (2 x 1,556.1)", "2,900", "54%", "90 x 95"
-   "``csp_top``", "the partitions", "", "5:3", "440 x 265"
+   "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "40%", "see RTL freeze"
+   "``csp_tracker``", "3,112 (2 x 1,556.1)", "34%", "144.9 x 95.9 (csp_tracker-route-1)"
+   "``csp_top``", "the partitions", "5:3", "see RTL freeze"
 
-For the bank, 150 x 95 um gives 14,250 um2, of which 7,569 um2 lie outside the macros and hold
-3,936 um2 of cells at 52%. The estimate is 5,600 scan flops of queue and port registers at
-0.36 um2 (``SDFHx1``), about 2,000 um2, and about 14,400 further cells at an average of 0.13 um2.
-For the tracker, 90 x 95 um leaves 5,438 um2 outside its macros and holds 2,936 um2 at 54%. For
-the top, a bank row is 30 um of west column, 150 um of bank, 10 um of channel, 90 um of tracker
-or centre region, 10 um of channel and 150 um of bank, which is 440 um. At 5:3 the height is
-264 um, rounded to 265, of which two bank rows and a channel take 200 um. The host strip takes
-35 um and the engine strip 30 um, and both are sized by their bus routing rather than by cell area.
+For the top, a bank row is the west column, two banks, the tracker or centre region and two
+channels of 10.8 um. The column and the two strips take their cell area at 35%, but no less than
+70 um for the column and 80 um and 44 um for the host and engine strips, which routing needs
+(csp_top-grt-3): every line bus of the host link, the north banks and the tracker's north edge meets
+in the host strip, and the memory write master's ports stand on the west edge. The column then
+widens until the outline is 5:3.
 
 Bank
 ~~~~
 
 The data macros stand in a row along the south edge with their pin edges facing two logic
 channels, each shared by two macros. From west to east the bank holds data macro 0 (MY, pins
-east), channel A of about 20 um, macro 1 (R0, pins west) back to back with macro 2 (MY, pins
-east), channel B of about 20 um, macro 3 (R0, pins west), the control region, and a column at the
-east edge with the check-bit macro and the tag macro (R0, pins west toward the control). Macro
-pins are all on one vertical M4 edge, so only R0, MX, MY and R180 are allowed.
+east), channel A, macro 1 (R0, pins west) back to back with macro 2 (MY, pins east), channel B,
+macro 3 (R0, pins west), the control region, and a column at the east edge with the check-bit
+macro and the tag macro (R0, pins west toward the control). Macro pins are all on one vertical M4
+edge, so only R0, MX, MY and R180 are allowed.
 
-The macros block M1 to M4 and the bank may not use M6, so nothing wide can cross the macro row
-east to west. The request and response pins of bits [255:0] therefore stand on M5 on the north
-edge above macros 0 and 1 and channel A, and those of bits [511:256] above macros 2 and 3 and
-channel B. Each half is 512 pins over about 55 um of edge, about two M5 tracks (0.096 um) a pin.
-Control, error, reset and scan pins stand above the control region. The 11 um strip between the
-macros and the north edge holds the port registers (design review, R9).
+The macros block M1 to M4 and the bank may not use M6, so nothing crosses the macro row east to
+west: over it only M5 runs, north to south. The request and response pins of bits [255:0] therefore
+stand on M5 on the north edge above channel A, and those of bits [511:256] above channel B, and a
+band of 120 rows (32.4 um) between the macros and the north edge carries every wire between the
+channels and the control region and holds the port registers (design review, R9). With 40 rows the
+bank's global route overflowed over the macros (csp_bank-grt-1); with 80 rows and scan chains in
+row bands it still did, in stripes where each chain crossed the row (csp_bank-grt-2), and with the
+chains in column bands the write data, check bits and read data between the channels and the
+check-bit macro at the east end still overflowed the band (csp_bank-grt-3).
 
 Tracker
 ~~~~~~~
 
 The two buffer macros stand one above the other along the west edge (MY, pins facing east toward
 the logic), taking 33.25 x 93.6 um (design review, R12). The lower macro holds the low 256 bits of
-every line and the upper one the high bits, so each 512-bit port (fill, install, bank response,
-snoop data and engine fill data) is split by half: bits [255:0] stand on the south edge next to the
-lower macro and bits [511:256] on the north edge next to the upper one, on M3 and M5, interleaved
-bit by bit over the west three quarters of each edge. Control takes the east quarter, host-side
-control on the north edge and the rest on the south edge. With every line bus entering at one edge,
-about 1,000 line nets crossed the middle of the tracker and overflowed M3 and M5 (run record
-csp_tracker-gp-1). Split by half, a trial global route had no overflow (csp_tracker-gp-2). The tracker has five 512-bit ports, about 3,000 signal pins in all.
+every line and the upper one the high bits. Each 512-bit port stands whole on the edge that faces
+its other end at the top, on M3 and M5, interleaved bit by bit over the west three quarters of the
+edge: fills, snoop data and the install line on the north edge, and bank responses, engine fill data
+and a second copy of the install line (``ins_data_south``, driven by the same register) on the south
+edge. Control takes the east quarter, host-side control and installs on the north edge and the
+rest on the south edge. At the top only vertical M7 crosses the tracker, and with each bus split by
+half over both edges (csp_tracker-gp-2) the top's global route overflowed over the tracker's column
+(csp_top-grt-2); the tracker's own route carries the halves instead, and the tracker is sized at 34%
+for more M7 tracks over it.
 
 Layers
 ~~~~~~

@@ -4,14 +4,14 @@ source $::env(FLOW_DIR)/common/floorplan_util.tcl
 # The macros take the full height but for a band of rows along the north edge, which carries the pins'
 # wiring to both channels and the control logic. Only the band carries wires east to west, since the
 # macros block M1 to M4 and M5 runs north to south: with 40 rows a global route trial overflowed by
-# 38,647, nearly all of it horizontal over the data macros (csp_bank-grt-1). The width follows from the
-# utilisation target.
+# 38,647 and with 80 rows by 12,962, nearly all of it horizontal over the data macros (csp_bank-grt-1
+# to -3). The width follows from the utilisation target.
 set utilisation [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 lassign [master_size fakeram_256x128] data_width data_height
 lassign [master_size fakeram_256x64] check_width check_height
 lassign [master_size fakeram7_128x64] tag_width tag_height
-set band [expr {80 * $row}]
+set band [expr {120 * $row}]
 set height [snap [expr {$data_height + $band}] $row]
 set macro_area [expr {4 * $data_width * $data_height + $check_width * $check_height + $tag_width * $tag_height}]
 set width [snap [expr {([standard_cell_area] / $utilisation + $macro_area) / $height}] 0.216]

@@ -18,6 +18,7 @@ export ADDITIONAL_LEFS = $(wildcard $(foreach block,$(PARTITIONS),$(BUILD_HOME)/
 export SLOW_VIEWS = $(wildcard $(foreach block,$(PARTITIONS),$(BUILD_HOME)/$(block)/views/$(block)_slow.lib))
 export FAST_VIEWS = $(wildcard $(foreach block,$(PARTITIONS),$(BUILD_HOME)/$(block)/views/$(block)_fast.lib))
 export TYPICAL_VIEWS = $(wildcard $(foreach block,$(PARTITIONS),$(BUILD_HOME)/$(block)/views/$(block)_typical.lib))
+export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(BUILD_HOME)/$(block)/6_final.gds)
 # Synthesis leaves the partitions' Liberty out: the reader passes their generate variables as parameters,
 # which a Liberty cell lacks, so only timing reads these views.
 export ADDITIONAL_LIBS =
@@ -42,6 +43,9 @@ export COLUMN_MIN = 70
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
+
+# final report with the supply mesh's resistance
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/csp_top/final.tcl
 
 # routing
 # The buses between the strips and the partitions run on M6 and M7, whose wide pitch and few pins

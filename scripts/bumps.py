@@ -1,0 +1,75 @@
+import argparse
+
+import odb
+
+
+def straps(block, net_name, layer_name):
+    net = block.findNet(net_name)
+    if net is None:
+        raise SystemExit(f"no net {net_name}")
+    found = []
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            if box.isVia() or box.getTechLayer().getName() != layer_name:
+                continue
+            found.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    if not found:
+        raise SystemExit(f"no {layer_name} strap on {net_name}")
+    return found
+
+
+# the strap of the net nearest a bump, and the point on its centre line level with the bump
+def feed_point(boxes, x, y):
+    best = None
+    for x_min, y_min, x_max, y_max in boxes:
+        centre = (x_min + x_max) // 2
+        along = min(max(y, y_min), y_max)
+        distance = abs(centre - x) + abs(along - y)
+        if best is None or distance < best[0]:
+            best = (distance, centre, along)
+    return best[1], best[2]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="modelled bump positions of the top as sign-off's power sources")
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--pitch", type=float, default=40.0, help="um between bumps of one rail")
+    parser.add_argument("--layer", default="M9")
+    args = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    unit = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    pitch = round(args.pitch * unit)
+
+    lines = [
+        "# modelled bump positions of csp_top, as sign-off's feed points",
+        f"# written by scripts/bumps.py from {args.odb.split('build/')[-1]}: each rail's bumps stand {args.pitch:g} um",
+        "# apart in a square array, the two rails offset by half a pitch both ways, each fed at the nearest",
+        f"# {args.layer} strap of its net",
+        "[power]",
+    ]
+    for net_name, offset in (("VDD", pitch // 4), ("VSS", pitch // 4 + pitch // 2)):
+        boxes = straps(block, net_name, args.layer)
+        points = []
+        y = die.yMin() + offset
+        while y < die.yMax():
+            x = die.xMin() + offset
+            while x < die.xMax():
+                point = feed_point(boxes, x, y)
+                if point not in points:
+                    points.append(point)
+                x += pitch
+            y += pitch
+        text = ", ".join(f'["{args.layer}", {px / unit:.3f}, {py / unit:.3f}]' for px, py in points)
+        lines.append(f"sources.{net_name} = [{text}]")
+        print(f"{net_name}: {len(points)} bumps on {args.layer}")
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
