@@ -37,3 +37,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow makes every flop a scan flop before floorplanning, puts the clock gates that synthesis added on scan_mode, and after placement stitches the chains in place of the RTL's tie on scan_out"
+
+[[allow]]
+what = "constant_output"
+names = ["live_count[5]", "up_opcode[0]"]
+reason = "live_count counts at most TRK_ENTRIES (24) live entries, so its top bit stays 0; the tracker issues read-shared (0) and own-without-data (2) upgrades, never read-own (1), so bit 0 of the opcode stays 0"
+
+[[allow]]
+what = "unread_input"
+names = ["brsp_state"]
+reason = "the bank's state report rides the shared response bus for every consumer; the tracker decides from the response type alone"
