@@ -208,8 +208,11 @@ model-tests:
 model:
 	$(MAKE) -C protocol model
 
+# sign-off, then the project's own checks of what the command does not measure
+OWN_CHECKS := check-layout $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing flat-clock
 signoff: all
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml &&) true
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 # continuous integration
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
