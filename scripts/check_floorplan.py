@@ -22,12 +22,9 @@ LEVELS = {
     "csp_tracker": {
         "utilisation": 54.0,
         "chains": 8,
-        # line bus halves beside their buffer macros, the low bits south and the high bits north
-        "halves": {"buses": ["fill_data", "eng_fill_data", "brsp_data", "ins_data", "snp_data"],
-                   "low": "south", "high": "north"},
-        "edges": [("fill_*", "north"), ("go_*", "north"), ("up_*", "north"),
-                  ("snp_valid", "north"), ("snp_addr*", "north"), ("snp_slot*", "north"), ("snp_op*", "north"),
-                  ("snp_res_*", "north"), ("*", "south")],
+        # each line bus whole on the edge that faces its other end at the top
+        "edges": [("ins_data_south*", "south"), ("fill_*", "north"), ("go_*", "north"), ("up_*", "north"),
+                  ("snp_*", "north"), ("ins_*", "north"), ("pf_alloc_*", "north"), ("*", "south")],
         "orientations": {"*": "MY"},
     },
     # the top's floorplan is judged elsewhere, and only its own chains here
@@ -36,7 +33,10 @@ LEVELS = {
     },
 }
 LEGAL_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
-UTILISATION_HEADROOM = 8.0
+# At global placement a partition leaves room for the cells that repair, the clock tree and hold repair
+# add, about 9 points in the routed tracker (csp_tracker-route-1), and is not sized absurdly low.
+GROWTH_ROOM = 8.0
+UTILISATION_FLOOR = 25.0
 CHAIN_BALANCE = 1.10
 
 
@@ -139,9 +139,9 @@ def check_floorplan(block, target, flow, limits, failures, level):
             cell_area += area
     utilisation = 100.0 * cell_area / (core_area - macro_area)
     print(f"utilisation {utilisation:.1f}% against {target['utilisation']:.0f}%")
-    if not target["utilisation"] - 2.0 <= utilisation <= target["utilisation"] + UTILISATION_HEADROOM:
-        failures.append(f"utilisation {utilisation:.1f}% outside {target['utilisation']:.0f}% to "
-                        f"{target['utilisation'] + UTILISATION_HEADROOM:.0f}%")
+    if not UTILISATION_FLOOR <= utilisation <= target["utilisation"] - GROWTH_ROOM:
+        failures.append(f"utilisation {utilisation:.1f}% outside {UTILISATION_FLOOR:.0f}% to "
+                        f"{target['utilisation'] - GROWTH_ROOM:.0f}%")
 
     # macros: placement, orientation and keep-outs
     halo_x = float(flow["MACRO_ROWS_HALO_X"])
