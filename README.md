@@ -55,16 +55,18 @@ than when the install's result returns, would be the next change; it touches ref
 and engine write completion. The top's own cell count is 144 over sign-off's size bar: the line
 storage that the design needs is in flops with only inverted outputs.
 
-Mutants were drawn at the top level on commit bdcb36c (`signoff run --only mutants`, 1,419 s): 27 of
-30 caught (26 required) and 18 of 20 in control logic (14 required). Of its five survivors, the
-bench now catches two (the reset synchroniser's asynchronous pin, by the depth of the reset
-pipeline, and the snoop unit's waiting flag, by a snoop held behind a waiting one), each checked on a
-hand-made copy of the mutant. Three still survive: the response route's round-robin reset value
+Mutants and coverage are measured at the top level in CI. On commit a682704 (CI dry run, `signoff run
+--only mutants`, 1,657 s) the bench caught 27 of 30 mutants (26 required) and 19 of 20 in control
+logic (14 required). The bench now catches two survivors of the previous draw, the reset
+synchroniser's asynchronous pin (by the depth of the reset pipeline) and the snoop unit's waiting
+flag (by a snoop held behind a waiting one), each checked on a hand-made copy of the mutant. Four
+survive and stand as weaknesses of the bench: the response route's round-robin reset value
 (arbitration order between lines, which the specification leaves free), the SEC-DED decoder of word
-3 (the injection control reaches only word 0) and the bank's line-busy stall term (stall cycles
-only). CI runs the mutants on every landing. Coverage on commit a5ceed7's RTL and an earlier bench
-(`signoff run --only coverage`, 1,309 s) was 99.76% of lines and 99.64% of branches, missing only the
-unreachable defaults of two full case statements; CI now measures it on every landing.
+3 (the injection control reaches only word 0), the bank's line-busy stall term (stall cycles only)
+and, new in this draw, bit 1 of the tracker install unit's direct pick (which entry's block and want
+flags a directly offered install is checked against). Coverage on the same commit (1,401 s) was
+99.77% of lines and 99.65% of branches, missing only the unreachable defaults of two full case
+statements.
 
 ## Using the repository
 
