@@ -668,6 +668,15 @@ tracker and the strips to it. The ``cfg_clk`` leaves are balanced to the ``clk``
 than made as short as possible, because paths between the two domains are timed as synchronous
 paths.
 
+Synthesis gives each register enable one clock gate, which may clock several hundred registers
+across a partition, and the tree builder hangs gates on a tree of their own with a deeper tree below
+each: in the bank, gated registers were clocked up to 350 ps after free ones. The flow therefore
+splits each gate into copies of at most 24 registers (``ICGx4``), each at its group's centre, takes
+the registers off their gates while the tree is built, and afterwards puts each copy on the leaf
+that clocks most of its registers. SRAM clock pins join the nearest leaf likewise. In the routed
+tracker this leaves 366 ps of insertion and 196 ps of skew, the lower transient buffer macro last
+(csp_tracker-route-1), against the budgets above.
+
 Power grid
 ----------
 
