@@ -35,6 +35,12 @@ The flow's final report (reports/6_finish.rpt):
    max slew violation count 1836
    hold violation count 0
 
+Sign-off's equivalence check (``signoff run``, equiv, 2,516 s) refused the layout: the lower
+transient buffer macro's clock pin (``u_tbuf.u_low/clk``) differs from the synthesised netlist. The
+flow hung each SRAM clock pin on the nearest leaf of the tree, and that leaf lay behind a clock gate,
+so the macro would lose the edges that the gate holds back. The flow now takes leaves only from the
+ungated tree; this database is wrong on that pin and the tracker must be rerun from its clock tree.
+
 The worst path is the new south copy of the install line: one INVx1 after the install register
 drives wires to both edges, 37.6 fF at a 601 ps slew, which repair after global route left as it was.
 Most slew violations are 14 to 34 ps over the 320 ps limit on pins fed by the same kind of net and

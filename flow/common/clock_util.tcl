@@ -34,7 +34,9 @@ proc attach_memory_clocks {} {
   }
 }
 
-# nets of the tree below a root whose loads are registers, clock gates not counted
+# nets of the tree below a root whose loads are registers, not behind a clock gate
+# An SRAM hung on a gated leaf would lose the edges that its gate holds back (the routed tracker's
+# lower buffer macro did, csp_tracker-route-1, found by sign-off's equivalence check).
 proc clock_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -46,7 +48,10 @@ proc clock_leaf_nets {root} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isSequential] && ![is_clock_gate $master]} {
+      if {[is_clock_gate $master]} {
+        continue
+      }
+      if {[$master isSequential]} {
         incr registers
         continue
       }
