@@ -47,3 +47,9 @@ Most slew violations are 14 to 34 ps over the 320 ps limit on pins fed by the sa
 by hold buffers. The clock's latest sink is the lower transient buffer macro, hung on a late leaf.
 Next: an ECO on the routed database that buffers the install line's two branches and the slow nets,
 and the memory clocks on leaves near the register mean.
+
+A full ``signoff run signoff/csp_tracker.toml`` on this database was stopped unfinished at the end of
+the working session. Passed by then: lock, placement, grid, size, design, lvs (metal traced to the
+cells' pins, the kit having no LVS deck), crossings, macros and routing. Failed: structure (two
+constant outputs and an unread input, since listed with reasons under [[allow]]) and equiv (the SRAM
+clock above). Not reached: bench on the netlists, rtl, timing, electrical, power, IR drop and DRC.
