@@ -51,7 +51,18 @@ $(addprefix route-,$(LEVELS)): route-%:
 	$(call orfs,$*) route
 
 $(addprefix final-,$(LEVELS)): final-%:
+	$(call orfs,$*) route
+	$(MAKE) --no-print-directory eco-$*
 	$(call orfs,$*) finish
+
+# ECO on the routed layout (flow/common/eco.tcl): repair against the extracted parasitics, reroute the
+# touched nets, and hand the patched database to the flow's finishing steps as 5_route.odb. It runs once
+# for each new routed database.
+$(addprefix eco-,$(LEVELS)): eco-%:
+	@if [ ! $(BUILD)/$*/5_4_eco.odb -nt $(BUILD)/$*/5_3_fillcell.odb ]; then \
+		$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+		cp $(BUILD)/$*/5_4_eco.odb $(BUILD)/$*/5_route.odb && cp $(BUILD)/$*/5_4_eco.sdc $(BUILD)/$*/5_route.sdc; \
+	else echo "eco-$*: 5_4_eco.odb is up to date"; fi
 
 # partition views for the top
 # The LEF abstract and one Liberty model per corner, each corner in a session of its own, from the routed

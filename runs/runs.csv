@@ -19,3 +19,4 @@ csp_bank-grt-2,2026-12-24,e29a8bf,csp_bank,global route,,,,18946,,,,
 csp_bank-grt-3,2026-12-24,e591be4,csp_bank,global route,,,,12962,,,,
 csp_tracker-route-1,2026-12-24,f7de6e1,csp_tracker,final,-0.196,-14.635,0.000,0,,0,,
 csp_bank-grt-4,2026-12-24,a682704,csp_bank,global route,,,,4891,,,,
+csp_bank-grt-5,2026-12-24,d3ff60b+,csp_bank,global route trial (band 160 rows),,,,6014,,,,

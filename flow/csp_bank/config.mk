@@ -29,3 +29,11 @@ export SCAN_ORDER = columns
 # placement
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
+
+# global route
+# The band leaves a few thousand overflows over the macros beside the control column (csp_bank-grt-4);
+# the global route keeps them and detailed routing takes them up.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The incremental global route after repair_design had not ended after 50 minutes on that overflow
+# (csp_bank-route-1), so repair waits for the ECO stage on the routed bank.
+export SKIP_INCREMENTAL_REPAIR = 1

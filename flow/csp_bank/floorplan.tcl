@@ -11,7 +11,8 @@ set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 lassign [master_size fakeram_256x128] data_width data_height
 lassign [master_size fakeram_256x64] check_width check_height
 lassign [master_size fakeram7_128x64] tag_width tag_height
-set band [expr {120 * $row}]
+set band_rows [expr {[info exists ::env(BANK_BAND_ROWS)] ? $::env(BANK_BAND_ROWS) : 120}]
+set band [expr {$band_rows * $row}]
 set height [snap [expr {$data_height + $band}] $row]
 set macro_area [expr {4 * $data_width * $data_height + $check_width * $check_height + $tag_width * $tag_height}]
 set width [snap [expr {([standard_cell_area] / $utilisation + $macro_area) / $height}] 0.216]
