@@ -2420,6 +2420,56 @@ module csp_tb;
     host_go_delay_max = 64;
   endtask
 
+  // a snoop waits for the fill of an entry that has its GO, and takes effect before the install
+  task automatic coherence_snoop_waiting_for_fill();
+    line_t a;
+    logic [7:0] t;
+    logic [11:0] s;
+    logic [11:0] id;
+    logic [2:0] op;
+    logic [1:0] later;
+    longint go_cycle;
+    int seen;
+    bit [1:0] id_bit;
+    id_bit = '0;
+    wait_idle();
+    for (int c = 0; c < 4; c++) begin
+      a = fresh_empty();
+      op = c[0] ? OP_SNP_DATA : OP_SNP_INV;
+      later = c[0] ? 2'd1 : 2'd0;
+      hold_grants();
+      seen = requests_of(a);
+      if (c[1]) t = engine_send(0, a, '0);
+      else void'(host_send(OP_PREFETCH, a, 0, '0));
+      wait_request(a, seen);
+
+      // The engine read takes the lowest entry and the prefetch the highest, so the entry ids differ in
+      // bit 1, and the install is checked against the flags of the right entry for either value.
+      id = '0;
+      foreach (grant_queue[i]) if (grant_queue[i].addr == a && grant_queue[i].is_go) id = grant_queue[i].cqid;
+      id_bit[id[1]] = 1'b1;
+
+      go_cycle = go_sent_cycle;
+      release_grant(a, 1, 2'd2);
+      while (go_sent_cycle == go_cycle) step();
+      step(10);
+      s = snoop(op, a);
+      step(60);
+      if (host_pending[int'(s)].done) fail($sformatf("snoop of %s answered before its fill", hex_line(a)));
+      release_grant(a, 0, 2'd0);
+      expect_snoop(s, 2'd2, '0);
+      if (host_pending[int'(s)].rsp_cycle <= fill_sent_cycle) fail("snoop waiting for its fill answered before it");
+      if (c[1]) wait_engine(t);
+      wait_idle();
+      free_grants();
+
+      // the install carries the snoop's effect, cancelled or demoted
+      expect_snoop(snoop(OP_SNP_CUR, a), later, '0);
+      wait_idle();
+    end
+    if (id_bit != 2'b11) fail("waiting snoops met entry ids of one value in bit 1 only");
+  endtask
+
   // engine responses stalled while fills keep arriving
   task automatic coherence_stalled_engine();
     logic [7:0] tags[$];
@@ -2462,6 +2512,7 @@ module csp_tb;
     collision_racing_installs();
     model_credits_after_reset();
     model_prefetch_behind_write();
+    coherence_snoop_waiting_for_fill();
     check_credits();
   endtask
 
