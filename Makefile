@@ -48,9 +48,21 @@ $(addprefix cts-,$(LEVELS)): cts-%:
 	$(call orfs,$*) cts
 
 $(addprefix route-,$(LEVELS)): route-%:
+	$(MAKE) --no-print-directory grt-$*
 	$(call orfs,$*) route
 
+# global route, by the flow's step or, for a level whose overflow detailed routing takes up, by
+# flow/common/global_route_congested.tcl
+CONGESTED_LEVELS := csp_bank
+$(addprefix grt-,$(LEVELS)): grt-%:
+	$(call orfs,$*) cts
+	@if [ -z "$(filter $*,$(CONGESTED_LEVELS))" ]; then $(call orfs,$*) $(BUILD)/$*/5_1_grt.odb; \
+	elif [ ! $(BUILD)/$*/5_1_grt.odb -nt $(BUILD)/$*/4_cts.odb ]; then \
+		$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt run; \
+	else echo "grt-$*: 5_1_grt.odb is up to date"; fi
+
 $(addprefix final-,$(LEVELS)): final-%:
+	$(MAKE) --no-print-directory grt-$*
 	$(call orfs,$*) route
 	$(MAKE) --no-print-directory eco-$*
 	$(call orfs,$*) finish

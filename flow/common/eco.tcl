@@ -53,9 +53,13 @@ foreach inst $held {
 }
 check_placement
 
-# every signal net is routed again from the updated guides
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# every signal net is routed again from the guides
 # Rerouting only the touched nets left the detailed router with over a million violations and a broken
-# connection on a scan input (csp_tracker-eco-1), so every signal wire is destroyed and the guides kept.
+# connection on a scan input (csp_tracker-eco-1), and destroying
+# every wire ahead of the incremental global route left that route running for over 20 minutes. The
+# guides are therefore updated first, and then every signal wire is destroyed.
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -72,7 +76,6 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \

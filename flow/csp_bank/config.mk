@@ -33,7 +33,6 @@ export TNS_END_PERCENT = 100
 # global route
 # The band leaves a few thousand overflows over the macros beside the control column (csp_bank-grt-4);
 # the global route keeps them and detailed routing takes them up.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The incremental global route after repair_design had not ended after 50 minutes on that overflow
-# (csp_bank-route-1), so repair waits for the ECO stage on the routed bank.
-export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# The incremental global route after repair_design had not ended after 50 minutes on that overflow, so
+# the bank is routed by the project's own step (CONGESTED_LEVELS in the Makefile) and repaired by the ECO.
