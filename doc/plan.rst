@@ -619,7 +619,9 @@ channels and the control region and holds the port registers (design review, R9)
 bank's global route overflowed over the macros (csp_bank-grt-1); with 80 rows and scan chains in
 row bands it still did, in stripes where each chain crossed the row (csp_bank-grt-2), and with the
 chains in column bands the write data, check bits and read data between the channels and the
-check-bit macro at the east end still overflowed the band (csp_bank-grt-3).
+check-bit macro at the east end still overflowed the band (csp_bank-grt-3). At 120 rows the overflow
+stands over the macros themselves, where the router takes the short way between the channels and
+the east end, and 160 rows did not lower it (csp_bank-grt-5).
 
 Tracker
 ~~~~~~~
@@ -645,6 +647,12 @@ Layers
    "``csp_bank``", "M1 to M5", "M5, north edge", "M1 and M2 rails, M3 and M5 straps, supply pins on M5"
    "``csp_tracker``", "M1 to M6", "M3 and M5, north and south", "M1 and M2 rails, M3, M5 and M6 straps, supply pins on M6"
    "``csp_top``", "M1 to M7", "M7 on the north and south edges, M6 on the west edge", "rails in its own regions, sparse M6 and M7 straps, M8 and M9 mesh"
+
+Each level's routed layout goes through an ECO stage before its GDS is written: its parasitics are
+extracted, slew, capacitance, setup and hold are repaired against them with every unchanged cell
+held in place, and every signal net is routed again from the updated guides. The bank's global
+route keeps its overflow over the macros for detailed routing to take up, and its repair waits for
+that stage.
 
 Clock tree
 ----------
@@ -673,9 +681,10 @@ across a partition, and the tree builder hangs gates on a tree of their own with
 each: in the bank, gated registers were clocked up to 350 ps after free ones. The flow therefore
 splits each gate into copies of at most 24 registers (``ICGx4``), each at its group's centre, takes
 the registers off their gates while the tree is built, and afterwards puts each copy on the leaf
-that clocks most of its registers. SRAM clock pins join the nearest leaf likewise. In the routed
-tracker this leaves 366 ps of insertion and 196 ps of skew, the lower transient buffer macro last
-(csp_tracker-route-1), against the budgets above.
+that clocks most of its registers. SRAM clock pins join the nearest leaf of the ungated tree, since
+a leaf behind a gate would hold back the macro's edges. In the routed tracker this leaves 353 ps of
+insertion and 176 ps of skew (csp_tracker-route-2), against the budgets above, and the leaves behind
+the gate copies reach 156 ps of slew at the typical corner, against sign-off's 60 ps.
 
 Power grid
 ----------

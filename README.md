@@ -8,11 +8,12 @@ and writes over a 512-bit valid/ready port. Configuration and error status are o
 target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from one master),
 `csp_tracker` and `csp_top`, with 26 SRAM macros.
 
-![tracker routed, run csp_tracker-route-1](runs/csp_tracker-route-1.png)
+![tracker routed, run csp_tracker-route-2](runs/csp_tracker-route-2.png)
 
-The design is **not signed off**, and RTL freeze is not declared: the first full pass has taken the
-tracker to GDS, the bank to global route, and the top to placement and global route trials, and the
-top's timing still calls for RTL changes (below). Open items stand in `signoff/pending`.
+The design is **not signed off**, and RTL freeze is not declared. The first full pass has taken the
+tracker to GDS with a full sign-off run and an ECO, the bank into detailed routing with its global
+route overflow kept, and the top to placement and global route trials; the top's timing still calls
+for RTL changes (below). Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,27 +28,37 @@ placement parasitics, after routing from the flow's final report with extracted 
 | stash accept or decline latency | at most 8 cycles | accept 7, decline 8 | bench `latency`, commit e782e14 |
 | snoop response header latency | at most 9 cycles | 8 | bench `latency`, commit e782e14 |
 | upgrade throughput | entries over the host round trip (24 / 72, 333 per kcycle) | 233 per kcycle | bench `upgrades`, commit e782e14 |
-| `csp_tracker` routed setup WNS, 1.176 ns | 0 | -196.3 ps (register to register -109.9 ps), TNS -14.6 ns | csp_tracker-route-1 |
-| `csp_tracker` hold, DRC, global route overflow | 0 | 0, 0, 0 | csp_tracker-route-1 |
-| `csp_tracker` slew and capacitance | within Liberty's limits | 1,836 slew and 2 capacitance violations | csp_tracker-route-1 |
-| `csp_tracker` utilisation | at most 54% | 42.7% (`scripts/check_layout.py`) | csp_tracker-route-1 |
-| `csp_tracker` clock insertion and skew, own level | 250 ps, skew within 100 ps | 366.2 ps, 195.8 ps (`scripts/flat_sta.py clock`) | csp_tracker-route-1 |
-| SLVT share | at most 35% of cells | tracker 1.1% | csp_tracker-route-1 |
-| `csp_bank` global route overflow | 0 | 4,891 (band of 120 rows) | csp_bank-grt-4 |
+| `csp_tracker` routed setup WNS, 1.176 ns | 0 | -211.3 ps, TNS -11.1 ns after the ECO; -272.5 ps before it | csp_tracker-eco-1, csp_tracker-route-2 |
+| `csp_tracker` hold | 0 | 6 endpoints, worst -23.5 ps, after the ECO; 0 before it | csp_tracker-eco-1, csp_tracker-route-2 |
+| `csp_tracker` DRC, global route overflow | 0 | 0, 0 (detailed route and sign-off's drc) | csp_tracker-route-2, csp_tracker-eco-1 |
+| `csp_tracker` slew and capacitance | within Liberty's limits | 319 slew and 1 capacitance violations after the ECO; 1,551 and 2 before it | csp_tracker-eco-1, csp_tracker-route-2 |
+| `csp_tracker` clock pin slew and port skew | 60 ps at TT, 58.8 ps (sign-off's clocks) | 155.6 ps, 111.9 ps | csp_tracker-route-2 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | FAIL: 22 checks pass; mutants, clocks and record fail, slack and electrical open | csp_tracker-route-2 |
+| `csp_tracker` utilisation | at most 54% | 42.2% (`scripts/check_layout.py`) | csp_tracker-route-2 |
+| `csp_tracker` clock insertion and skew, own level | 250 ps, skew within 100 ps | 353.2 ps, 176.2 ps (`scripts/flat_sta.py clock`) | csp_tracker-route-2 |
+| `csp_tracker` scan shift | every chain shifts | 8 chains of 590 to 591 flops, 0 faults (`scripts/scan_shift.py`) | csp_tracker-route-2 |
+| SLVT share | at most 35% of cells | tracker 1.1% | csp_tracker-route-2 |
+| `csp_bank` global route overflow | 0 | 4,034 after the clock tree (band of 120 rows); 6,014 with 160 rows | csp_bank-route-1, csp_bank-grt-5 |
 | `csp_top` placed setup WNS | 0 | -535.9 ps, TNS -523 ns | csp_top-grt-3 |
 | `csp_top` global route overflow | 0 | 499,889 (two congestion iterations) | csp_top-grt-3 |
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 36,144 (sign-off's size check) | commit f7de6e1 |
 | channels between partitions | at most 12 um | 10.75 to 10.85 um | csp_top-grt-3 floorplan |
 | top outline | about 5:3 | 587.1 x 352.1 um core in the latest floorplan | commit a0c0662 |
-| IR drop, hold at the top, flat timing, DRC and LVS at every level | as the statement of work | not run on a routed top | |
+| IR drop, DRC and LVS | as the statement of work | tracker: sign-off's ir, drc and lvs pass; bank and top not run | csp_tracker-route-2 |
+| flat timing, hold at the top | as the statement of work | not run: no routed top | |
 
-The tracker is the first level through the flow to GDS; its misses are an unbuffered south copy of
-the install line, slow pins after hold buffers, and a clock tree whose gated and memory branches
-spread 196 ps. The bank's global route still overflows over its data macros, where no layer runs
-east to west: three floorplans and a change of scan stitching took it from 38,647 to 4,891
-(csp_bank-grt-1 to -4). The top misses timing on the memory write port, the bank request lines and the
-engine response port, all wire-bound across the die, and its global route overflows around the
-tracker; its floorplan now gives the host strip and the west column least widths for routing.
+The tracker met timing after its clock tree and lost it in routing: nets that the global-route
+estimates left within limits came out slower and over the slew limit once extracted. The ECO stage
+on the routed layout (`make eco-LEVEL`, part of `make final-LEVEL`) fixed the install line's south
+copy and most slew misses, but its full reroute made the engine match path 100 ps slower; estimates
+read about 130 ps better than the extraction, so repair needs margin at global route. The tracker's
+full sign-off run passed 22 checks, among them equivalence, LVS, DRC, IR drop, routing and the bench
+on its netlists, and failed clock pin slew behind the split clock gates, port skew and the tracker's
+mutants (19 of 30 caught through the top-level bench). The bank's global route still overflows over
+its data macros, where no layer runs east to west, and a taller band did not help (csp_bank-grt-5);
+the bank is routed with the overflow kept for detailed routing. The top misses timing on the memory
+write port, the bank request lines and the engine response port, all wire-bound across the die, and
+its global route overflows around the tracker.
 
 The upgrade throughput misses the statement of work: an entry spends about 21 local cycles beside the
 host's 64 against the plan's 8, and more under load. Freeing an entry at its install's grant, rather
@@ -59,12 +70,16 @@ Mutants and coverage are measured at the top level in CI. On commit a682704 (CI 
 --only mutants`, 1,657 s) the bench caught 27 of 30 mutants (26 required) and 19 of 20 in control
 logic (14 required). The bench now catches two survivors of the previous draw, the reset
 synchroniser's asynchronous pin (by the depth of the reset pipeline) and the snoop unit's waiting
-flag (by a snoop held behind a waiting one), each checked on a hand-made copy of the mutant. Four
-survive and stand as weaknesses of the bench: the response route's round-robin reset value
-(arbitration order between lines, which the specification leaves free), the SEC-DED decoder of word
-3 (the injection control reaches only word 0), the bank's line-busy stall term (stall cycles only)
-and, new in this draw, bit 1 of the tracker install unit's direct pick (which entry's block and want
-flags a directly offered install is checked against). Coverage on the same commit (1,401 s) was
+flag (by a snoop held behind a waiting one), each checked on a hand-made copy of the mutant. A
+check of a snoop waiting for its entry's fill, on entries that differ in bit 1, now catches the
+tracker install unit's direct pick (`direct_id[1]` stuck at 0 or at 1, each hand-made copy fails
+the coherence test). Three survive and stand as weaknesses of the bench: the response route's
+round-robin reset value (arbitration order between lines, which the specification leaves free), the
+SEC-DED decoder of word 3, and the bank's line-busy stall term (stall cycles only). The word-3
+mutant changes only the data of a read that is reported uncorrectable, which the specification does
+not define, so no legal test sees it. The tracker's own mutants, drawn by its sign-off run over its
+RTL and tested through the top (csp_tracker-route-2), were caught 19 of 30, against 85%.
+Coverage on commit a682704 (1,401 s) was
 99.77% of lines and 99.65% of branches, missing only the unreachable defaults of two full case
 statements.
 
