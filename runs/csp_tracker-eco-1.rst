@@ -45,3 +45,23 @@ Two earlier attempts on the same database failed and set the routing order. Rero
 nets that the repair touched left 1.4 million violations after the first iteration and stopped on a
 broken connection of ``scan_in[3]`` (segmentation fault). Destroying every wire before the incremental
 global route kept that route busy for over 20 minutes, and the run was stopped.
+
+Sign-off's timing checks on the patched database (``signoff run --only
+slack,electrical,clocks,equiv``, -j 4, 710 s):
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   fail setup/func/SS: -0.21132 ns, eng_match_in_addr[13]$_DFF_P_/QN to eng_match_hit$_SDFF_PN0_/D;
+     157 of 10113 endpoints miss
+   fail output_setup/func/SS: -0.094739 ns, ins_data[355]$_DFFE_PP_/QN to ins_data_south[355]
+   fail hold/func/FF: -0.021436 ns, fill_in_data[242]$_DFF_P_/QN to ins_data[242]$_DFFE_PP_/D;
+     6 of 10113 endpoints miss
+   fail slew/func/SS: 319 pins over; worst _39959_/A 0.5019 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst load_slew7631/Y 26.24 fF (at most 23.04)
+   fail port_skew/func/SS/clk: 0.11063 ns (at most 0.0588); 509 of 4065 port registers over
+   fail slew/func/TT: 160.18 ps (at most 60), entry_addr[783]$_DFFE_PP_/CLK; 1184 of 4726 pins over
+
+The patch keeps the layout equivalent to the synthesised netlist. The remaining hold misses are
+between the fill input registers and the install line at the fast corner, on wires the reroute made
+shorter than the repair assumed.
