@@ -63,5 +63,5 @@ slack,electrical,clocks,equiv``, -j 4, 710 s):
    fail slew/func/TT: 160.18 ps (at most 60), entry_addr[783]$_DFFE_PP_/CLK; 1184 of 4726 pins over
 
 The patch keeps the layout equivalent to the synthesised netlist. The remaining hold misses are
-between the fill input registers and the install line at the fast corner, on wires the reroute made
-shorter than the repair assumed.
+between the fill input registers and the install line at the fast corner; the ECO's hold repair had
+left every endpoint at +10 ps against the parasitics of the layout before its reroute.
