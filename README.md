@@ -94,7 +94,9 @@ project's own checks on a bad design, and `signoff run --early` on every level.
 |---|---|
 | `make synth-LEVEL` | Yosys synthesis with clock gates (`csp_bank`, `csp_tracker`, `csp_top`) |
 | `make place-LEVEL`, `make placed-LEVEL` | floorplan, power grid and placement, to global placement or through repair |
-| `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`) |
+| `make grt-LEVEL` | through global route; the bank by its own step, which keeps the overflow |
+| `make eco-LEVEL` | ECO on the routed layout: repair against extracted parasitics, then route again |
+| `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`), the ECO included |
 | `make views` | LEF and one Liberty view per corner for each partition, a corner a session |
 | `make picture-LEVEL` | a picture of the level's latest database |
 | `make bumps` | the top's modelled bump positions for sign-off's IR drop, from its final database |
