@@ -71,14 +71,17 @@ Mutants and coverage are measured at the top level in CI. On commit a682704 (CI 
 logic (14 required). The bench now catches two survivors of the previous draw, the reset
 synchroniser's asynchronous pin (by the depth of the reset pipeline) and the snoop unit's waiting
 flag (by a snoop held behind a waiting one), each checked on a hand-made copy of the mutant. A
-check of a snoop waiting for its entry's fill, on entries that differ in bit 1, now catches the
-tracker install unit's direct pick (`direct_id[1]` stuck at 0 or at 1, each hand-made copy fails
-the coherence test). Three survive and stand as weaknesses of the bench: the response route's
-round-robin reset value (arbitration order between lines, which the specification leaves free), the
-SEC-DED decoder of word 3, and the bank's line-busy stall term (stall cycles only). The word-3
-mutant changes only the data of a read that is reported uncorrectable, which the specification does
-not define, so no legal test sees it. The tracker's own mutants, drawn by its sign-off run over its
-RTL and tested through the top (csp_tracker-route-2), were caught 19 of 30, against 85%.
+check of a snoop waiting for its entry's fill, on entries that differ in bit 1, fails hand-made
+copies of the tracker install unit's direct pick with `direct_id[1]` stuck at 0 or at 1 in the
+coherence test (fast Verilator build of the bench), yet sign-off's mutant run of the CI dry run on
+commit 56eb0fe (1,715 s, PASS) still lists that mutant as a survivor; why the two differ is not
+found. Four survivors therefore stand as weaknesses of the bench: that direct pick, the response
+route's round-robin reset value (arbitration order between lines, which the specification leaves
+free), the SEC-DED decoder of word 3, and the bank's line-busy stall term (stall cycles only). The
+word-3 mutant changes only the data of a read that is reported uncorrectable, which the
+specification does not define, so no legal test sees it. The tracker's own mutants, drawn by its
+sign-off run over its RTL and tested through the top (csp_tracker-route-2), were caught 19 of 30,
+against 85%.
 Coverage on commit a682704 (1,401 s) was
 99.77% of lines and 99.65% of branches, missing only the unreachable defaults of two full case
 statements.
