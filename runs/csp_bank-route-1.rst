@@ -12,7 +12,7 @@ stage                                  figure
 clock tree, after repair               setup met, hold -10.4 ps on one scan input (stage_set[0])
 global route, 30 iterations            overflow 4,034, worst cell 7 over
 after global route, estimates          setup WNS -1,148.7 ps, hold -386.9 ps
-detailed route                         22,714 violations after the first iteration, 698 after 12
+detailed route                         22,714 violations after the first iteration, 681 after 13
 =====================================  ==========================================================
 
 ::
