@@ -23,3 +23,6 @@ csp_bank-grt-5,2026-12-24,d3ff60b+,csp_bank,global route trial (band 160 rows),,
 csp_tracker-route-2,2026-12-24,d3ff60b,csp_tracker,final,-0.272,-15.844,0.000,0,,0,4590.6,35212
 csp_tracker-eco-1,2026-12-24,56eb0fe,csp_tracker,ECO and final,-0.211,-11.099,-0.024,0,,0,4660.3,36130
 csp_bank-route-1,2026-12-24,56eb0fe,csp_bank,detailed route (unfinished),-1.149,,-0.387,4034,,681,,
+csp_bank-grt-6,2026-12-24,1fb4baf+,csp_bank,global route trial (placement regions),,,,57533,,,,
+csp_bank-grt-7,2026-12-24,1fb4baf+,csp_bank,global route trial (placement regions),-0.192,-5.912,,30735,,,,
+csp_bank-grt-8,2026-12-24,1fb4baf+,csp_bank,global route trial (regions and wider channels),-0.125,-0.228,,926,,,,

@@ -18,7 +18,9 @@ export ADDER_MAP_FILE =
 export SYNTH_DONT_USE = *_ASAP7_75t_SL
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
-export CLOCK_GATE_SINKS = 24
+# Groups of 24 registers behind an ICGx4 gave clock pins 155.6 ps of slew at the typical corner (the
+# tracker's sign-off run on csp_tracker-route-2, 60 ps allowed); groups of up to 12 stayed under.
+export CLOCK_GATE_SINKS = 12
 export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_R
 
 # corners

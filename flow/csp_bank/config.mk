@@ -13,7 +13,9 @@ export FAST_VIEWS = $(SLOW_VIEWS)
 # floorplan
 # The outline is sized from the synthesised cells with scan. Placement repair, the clock tree and hold
 # repair added about a quarter to them, and the routed partition must stay within the specification's 52%.
-export CORE_UTILIZATION = 40
+# With the placement regions the channels carry all of the line logic, and 40% left them overflowing by
+# 30,735 at global route (csp_bank-grt-7), so the outline is a tenth wider.
+export CORE_UTILIZATION = 36
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PIN_LAYER = M5
@@ -27,8 +29,19 @@ export MAX_ROUTING_LAYER = M5
 export SCAN_ORDER = columns
 
 # placement
+# Each cell is placed in the part of the core of the data half or control that it feeds, so that short
+# nets do not cross a macro (flow/csp_bank/regions.tcl); the port buffers are inserted there too.
 export PLACE_DENSITY = 0.62
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/csp_bank/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/csp_bank/post_global_place.tcl
+# the flow drops the halo variables after the floorplan
+export BANK_REGION_HALO_X = $(MACRO_ROWS_HALO_X)
+export BANK_REGION_HALO_Y = $(MACRO_ROWS_HALO_Y)
 export TNS_END_PERCENT = 100
+# Repair after the clock tree aims 100 ps past zero, since the routed bank is only repaired again by the ECO
+# stage and the tracker's estimates read about 130 ps better than its extracted routing (csp_tracker-eco-1).
+export SETUP_SLACK_MARGIN = 100
 
 # global route
 # The band leaves a few thousand overflows over the macros beside the control column (csp_bank-grt-4);

@@ -27,7 +27,9 @@ set data [instances_of fakeram_256x128]
 set halo $::env(MACRO_ROWS_HALO_X)
 set gap [expr {2 * $halo}]
 set free [expr {$width - 4 * $data_width - $check_width - $gap}]
-set channel [snap [expr {0.36 * $free}] 0.216]
+# The channels take most of the free width, since the placement regions keep the control logic to the
+# east column and the band (flow/csp_bank/regions.tcl).
+set channel [snap [expr {0.42 * $free}] 0.216]
 set x(0) $margin
 set x(1) [expr {$x(0) + $data_width + $channel}]
 set x(2) [expr {$x(1) + $data_width + $gap}]

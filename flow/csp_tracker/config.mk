@@ -32,3 +32,6 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.64
 export TNS_END_PERCENT = 100
+# Repair after the clock tree and global route aims 100 ps past zero: on csp_tracker-eco-1 the global
+# route's estimate read about 130 ps better than the extracted routing (-79 against -211 ps).
+export SETUP_SLACK_MARGIN = 100
