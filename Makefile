@@ -61,10 +61,13 @@ $(addprefix grt-,$(LEVELS)): grt-%:
 		$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt run; \
 	else echo "grt-$*: 5_1_grt.odb is up to date"; fi
 
+# The ECO reroutes every signal net, which cost the tracker 66 ps of setup against its routed layout
+# (csp_tracker-route-3), so only the levels in ECO_LEVELS take it.
+ECO_LEVELS := csp_bank csp_top
 $(addprefix final-,$(LEVELS)): final-%:
 	$(MAKE) --no-print-directory grt-$*
 	$(call orfs,$*) route
-	$(MAKE) --no-print-directory eco-$*
+	$(if $(filter $*,$(ECO_LEVELS)),$(MAKE) --no-print-directory eco-$*)
 	$(call orfs,$*) finish
 
 # ECO on the routed layout (flow/common/eco.tcl): repair against the extracted parasitics, reroute the
