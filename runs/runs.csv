@@ -26,3 +26,4 @@ csp_bank-route-1,2026-12-24,56eb0fe,csp_bank,detailed route (unfinished),-1.149,
 csp_bank-grt-6,2026-12-24,1fb4baf+,csp_bank,global route trial (placement regions),,,,57533,,,,
 csp_bank-grt-7,2026-12-24,1fb4baf+,csp_bank,global route trial (placement regions),-0.192,-5.912,,30735,,,,
 csp_bank-grt-8,2026-12-24,1fb4baf+,csp_bank,global route trial (regions and wider channels),-0.125,-0.228,,926,,,,
+csp_tracker-route-3,2026-12-24,c02d486,csp_tracker,final (ECO result not kept),-0.026,-0.059,0.000,0,,0,4544,33224

@@ -1091,6 +1091,134 @@ module csp_tb;
     host_fill_delay = -1;
   endtask
 
+  // The ingress is offered the highest free entry other than the engine's and the one just taken, so a
+  // prefetch hit taking another entry moves the offer to the entry under test.
+  bit prefetch_offered;
+
+  task automatic steer_prefetch(line_t present);
+    if (prefetch_offered) return;
+    void'(host_send(OP_PREFETCH, present, 0, '0));
+    step(40);
+    prefetch_offered = 1;
+  endtask
+
+  // a prefetch that misses while an engine write holds its line is dropped, on every entry it can take
+  task automatic hazard_prefetch_every_entry();
+    line_t b;
+    line_t f;
+    line_t present;
+    logic [7:0] w;
+    int seen;
+    wait_idle();
+    present = fresh_empty();
+    dirty_line(present, random_data());
+
+    // a prefetch that misses shows the entry on offer
+    f = fresh_empty();
+    seen = requests_of(f);
+    void'(host_send(OP_PREFETCH, f, 0, '0));
+    wait_request(f, seen);
+    prefetch_offered = entry_of(f) != tracker_entries - 1;
+    wait_idle();
+
+    // a read hit moves the engine's offer to entry 0 or 1
+    hold_grants();
+    w = engine_send(0, present, '0);
+    wait_engine(w);
+    b = fresh_empty();
+    seen = requests_of(b);
+    w = engine_send(1, b, random_data());
+    wait_request(b, seen);
+    if (entry_of(b) > 1) fail($sformatf("engine write took entry %0d after a read hit with the tracker idle", entry_of(b)));
+    for (int k = tracker_entries - 1; k >= 2; k--) begin
+      retire();
+      steer_prefetch(present);
+      void'(host_send(OP_PREFETCH, b, 0, '0));
+      prefetch_offered = 0;
+      step(60);
+      if (requests_of(b) != seen + 1)
+        fail($sformatf("prefetch of %s in entry %0d sent a read-shared while an engine write held the line", hex_line(b), k));
+      if (k > 2) begin
+        int filler_seen;
+        steer_prefetch(present);
+        f = fresh_empty();
+        filler_seen = requests_of(f);
+        void'(host_send(OP_PREFETCH, f, 0, '0));
+        wait_request(f, filler_seen);
+        expect_entry(f, k);
+      end
+    end
+    release_grant(b, 1, 2'd3);
+    wait_engine(w);
+    free_grants();
+    wait_idle();
+    reg_expect(REG_TRK_LIVE, 0, "tracker after prefetches on every entry");
+  endtask
+
+  // A forwarded line waits for the buffer port behind a stream of fills, and the entry it came from stays
+  // live until the read, though a write waiting at the engine port would take the entry at once.
+  task automatic hazard_forward_behind_fills();
+    line_t fills[$];
+    line_t w;
+    line_t later;
+    line_data_t vw;
+    logic [7:0] tw;
+    logic [7:0] tl;
+    logic [7:0] t;
+    logic [11:0] s;
+    int last;
+    int seen;
+    wait_idle();
+    hold_grants();
+    last = tracker_entries - 1;
+    for (int i = 0; i < last; i++) begin
+      line_t a;
+      a = fresh_empty();
+      seen = requests_of(a);
+      void'(host_send(OP_PREFETCH, a, 0, '0));
+      wait_request(a, seen);
+      fills.push_back(a);
+    end
+    w = fresh_away();
+    seen = requests_of(w);
+    t = engine_send(1, w, random_data());
+    wait_request(w, seen);
+    wait_live(tracker_entries, "tracker filled by prefetches and a write");
+
+    // the last entry frees, and the next engine write takes it
+    foreach (fills[i]) begin
+      if (entry_of(fills[i]) == last) begin
+        release_grant(fills[i], 1, 2'd2);
+        release_grant(fills[i], 0, 2'd0);
+        fills.delete(i);
+        break;
+      end
+    end
+    if (fills.size() != last - 1) fail($sformatf("no prefetch took entry %0d", last));
+    wait_live(last, "tracker after one prefetch completed");
+    w = fresh_empty();
+    vw = random_data();
+    seen = requests_of(w);
+    tw = engine_send(1, w, vw);
+    wait_request(w, seen);
+    expect_entry(w, last);
+    later = fresh_empty();
+    tl = engine_send(1, later, random_data());
+
+    // the GO of the write and the fills of every prefetch, then a snoop that the buffer answers
+    release_grant(w, 1, 2'd3);
+    foreach (fills[i]) release_grant(fills[i], 0, 2'd0);
+    step(4);
+    s = snoop(OP_SNP_INV, w);
+    expect_snoop(s, 2'd3, vw);
+    wait_engine(tw);
+    free_grants();
+    wait_engine(tl);
+    wait_engine(t);
+    wait_idle();
+    reg_expect(REG_TRK_LIVE, 0, "tracker after a forward behind a stream of fills");
+  endtask
+
   // directed cases of the protocol models, in bank 0 set 5
   localparam longint HELD = 64'd1000000;
 
@@ -1137,6 +1265,26 @@ module csp_tb;
       step();
       n++;
       if (n > limit) fail($sformatf("no d2h request for %s within %0d cycles", hex_line(a), limit));
+    end
+  endtask
+
+  function automatic int entry_of(line_t a);
+    foreach (cqid_line[q]) if (cqid_line[q] == a) return q;
+    return -1;
+  endfunction
+
+  task automatic expect_entry(line_t a, int k);
+    if (entry_of(a) != k) fail($sformatf("request for %s took tracker entry %0d, expected %0d", hex_line(a), entry_of(a), k));
+  endtask
+
+  task automatic wait_live(int n, string what, int limit = 600);
+    logic [31:0] live;
+    longint start;
+    start = cycle;
+    reg_read(REG_TRK_LIVE, live);
+    while (int'(live) != n) begin
+      if (cycle - start > limit) fail($sformatf("%s: %0d tracker entries live, expected %0d", what, live, n));
+      reg_read(REG_TRK_LIVE, live);
     end
   endtask
 
@@ -2254,7 +2402,10 @@ module csp_tb;
     model_stalled_engine();
     model_two_writes_of_one_line();
     model_room_under_stall();
+    hazard_prefetch_every_entry();
+    hazard_forward_behind_fills();
     check_credits();
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the hazard cases");
   endtask
 
   // second engine request to a line in flight, and prefetch against stash
@@ -2420,54 +2571,185 @@ module csp_tb;
     host_go_delay_max = 64;
   endtask
 
+  // The engine port is offered the lowest free entry other than the one just taken, so a read hit
+  // taking another entry moves the offer to the entry under test.
+  bit entry_offered;
+
+  task automatic steer_offer(int k, line_t present);
+    logic [7:0] t;
+    if (entry_offered) return;
+    t = engine_send(0, present, '0);
+    wait_engine(t);
+    wait_live(k, "entries after a read hit");
+    entry_offered = 1;
+  endtask
+
   // a snoop waits for the fill of an entry that has its GO, and takes effect before the install
-  task automatic coherence_snoop_waiting_for_fill();
+  task automatic entry_snoop_waiting(int k, line_t present);
     line_t a;
     logic [7:0] t;
     logic [11:0] s;
-    logic [11:0] id;
     logic [2:0] op;
-    logic [1:0] later;
+    logic [1:0] granted;
     longint go_cycle;
     int seen;
-    bit [1:0] id_bit;
-    id_bit = '0;
-    wait_idle();
-    for (int c = 0; c < 4; c++) begin
-      a = fresh_empty();
-      op = c[0] ? OP_SNP_DATA : OP_SNP_INV;
-      later = c[0] ? 2'd1 : 2'd0;
-      hold_grants();
-      seen = requests_of(a);
-      if (c[1]) t = engine_send(0, a, '0);
-      else void'(host_send(OP_PREFETCH, a, 0, '0));
-      wait_request(a, seen);
+    a = fresh_empty();
+    op = k[0] ? OP_SNP_DATA : OP_SNP_INV;
+    granted = k[1] ? 2'd3 : 2'd2;
+    steer_offer(k, present);
+    seen = requests_of(a);
+    t = engine_send(0, a, '0);
+    wait_request(a, seen);
+    expect_entry(a, k);
+    entry_offered = 0;
+    go_cycle = go_sent_cycle;
+    release_grant(a, 1, granted);
+    while (go_sent_cycle == go_cycle) step();
+    step(10);
+    s = snoop(op, a);
+    step(60);
+    if (host_pending[int'(s)].done) fail($sformatf("snoop of %s answered before its fill", hex_line(a)));
+    release_grant(a, 0, 2'd0);
+    expect_snoop(s, granted, lines[a].memory);
+    if (host_pending[int'(s)].rsp_cycle <= fill_sent_cycle) fail("snoop waiting for its fill answered before it");
+    wait_engine(t);
+    wait_live(k, "entry after a snoop that waited for its fill");
 
-      // The engine read takes the lowest entry and the prefetch the highest, so the entry ids differ in
-      // bit 1, and the install is checked against the flags of the right entry for either value.
-      id = '0;
-      foreach (grant_queue[i]) if (grant_queue[i].addr == a && grant_queue[i].is_go) id = grant_queue[i].cqid;
-      id_bit[id[1]] = 1'b1;
+    // the install carries the snoop's effect, cancelled or demoted
+    expect_snoop(snoop(OP_SNP_CUR, a), k[0] ? 2'd1 : 2'd0, '0);
+  endtask
 
-      go_cycle = go_sent_cycle;
-      release_grant(a, 1, 2'd2);
-      while (go_sent_cycle == go_cycle) step();
-      step(10);
-      s = snoop(op, a);
-      step(60);
-      if (host_pending[int'(s)].done) fail($sformatf("snoop of %s answered before its fill", hex_line(a)));
-      release_grant(a, 0, 2'd0);
-      expect_snoop(s, 2'd2, '0);
-      if (host_pending[int'(s)].rsp_cycle <= fill_sent_cycle) fail("snoop waiting for its fill answered before it");
-      if (c[1]) wait_engine(t);
-      wait_idle();
-      free_grants();
+  // a GO-error leaves a read with its fill and a write without effect
+  task automatic entry_go_error(int k, line_t present);
+    line_t a;
+    line_t b;
+    logic [7:0] t;
+    int seen;
+    a = fresh_empty();
+    steer_offer(k, present);
+    seen = requests_of(a);
+    t = engine_send(0, a, '0);
+    wait_request(a, seen);
+    expect_entry(a, k);
+    entry_offered = 0;
+    release_grant(a, 1, 2'd0);
+    release_grant(a, 0, 2'd0);
+    wait_engine(t);
+    if (engine_pending[int'(t)].status != 2'd0 || engine_pending[int'(t)].rsp_data != lines[a].memory)
+      fail("engine read after a GO-error did not get its fill");
+    wait_live(k, "entry after a GO-error on a read");
+    expect_snoop(snoop(OP_SNP_CUR, a), 2'd0, '0);
 
-      // the install carries the snoop's effect, cancelled or demoted
-      expect_snoop(snoop(OP_SNP_CUR, a), later, '0);
-      wait_idle();
+    b = fresh_empty();
+    steer_offer(k, present);
+    seen = requests_of(b);
+    t = engine_send(1, b, random_data());
+    wait_request(b, seen);
+    expect_entry(b, k);
+    entry_offered = 0;
+    release_grant(b, 1, 2'd0);
+    wait_engine(t);
+    wait_live(k, "entry after a GO-error on a write");
+    expect_snoop(snoop(OP_SNP_CUR, b), 2'd0, '0);
+  endtask
+
+  // a refused owned install is written to memory with a snoop of its line waiting for the response
+  task automatic entry_refused_install(int k, line_t dirty);
+    line_t w;
+    logic [7:0] t;
+    logic [11:0] s;
+    int seen;
+    int n;
+    w = fresh_line(int'(dirty[1:0]), int'(dirty[8:2]));
+    steer_offer(k, dirty);
+    seen = requests_of(w);
+    t = engine_send(1, w, random_data());
+    wait_request(w, seen);
+    expect_entry(w, k);
+    entry_offered = 0;
+    memory_hold_b = 1;
+    release_grant(w, 1, 2'd3);
+    n = 0;
+    while (memory_outstanding == 0) begin
+      step();
+      n++;
+      if (n > 300) fail($sformatf("refused install of %s never reached the memory write port", hex_line(w)));
     end
-    if (id_bit != 2'b11) fail("waiting snoops met entry ids of one value in bit 1 only");
+    s = snoop(OP_SNP_INV, w);
+    step(40);
+    if (host_pending[int'(s)].done) fail($sformatf("snoop of %s answered before its refused install was written", hex_line(w)));
+    memory_hold_b = 0;
+    expect_snoop(s, 2'd0, '0);
+    wait_engine(t);
+    wait_live(k, "entry after its refused install was written");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the write response of a refused install");
+  endtask
+
+  // snoops right behind the GO and fill of a read see the granted state, from the buffer or the bank
+  task automatic entry_buffer_answer(int k, line_t present);
+    for (int offset = 0; offset < 3; offset++) begin
+      line_t a;
+      logic [7:0] t;
+      int seen;
+      a = fresh_empty();
+      steer_offer(k, present);
+      seen = requests_of(a);
+      t = engine_send(0, a, '0);
+      wait_request(a, seen);
+      expect_entry(a, k);
+      entry_offered = 0;
+      release_grant(a, 1, 2'd2);
+      release_grant(a, 0, 2'd0);
+      step(offset);
+      expect_snoop(snoop(OP_SNP_CUR, a), 2'd2, '0);
+      wait_engine(t);
+      wait_live(k, "entry after a snoop behind its GO and fill");
+    end
+  endtask
+
+  // Every tracker entry in turn meets the cases above. Held engine writes take the entries below the
+  // one under test.
+  task automatic coherence_every_entry();
+    line_t dirty;
+    line_t f;
+    logic [7:0] t;
+    logic [7:0] tags[$];
+    int seen;
+    wait_idle();
+    dirty = fresh_empty();
+    dirty_line(dirty, random_data());
+    dirty_line(fresh_line(int'(dirty[1:0]), int'(dirty[8:2])), random_data());
+    hold_grants();
+
+    // a write that misses shows the entry on offer
+    f = fresh_away();
+    seen = requests_of(f);
+    t = engine_send(1, f, random_data());
+    wait_request(f, seen);
+    entry_offered = entry_of(f) != 0;
+    release_grant(f, 1, 2'd3);
+    wait_engine(t);
+    wait_live(0, "tracker before the sweep of every entry");
+
+    for (int k = 0; k < tracker_entries; k++) begin
+      retire();
+      entry_snoop_waiting(k, dirty);
+      entry_go_error(k, dirty);
+      entry_refused_install(k, dirty);
+      entry_buffer_answer(k, dirty);
+      if (k < tracker_entries - 1) begin
+        steer_offer(k, dirty);
+        f = fresh_away();
+        seen = requests_of(f);
+        tags.push_back(engine_send(1, f, random_data()));
+        wait_request(f, seen);
+        expect_entry(f, k);
+      end
+    end
+    free_grants();
+    foreach (tags[i]) wait_engine(tags[i]);
+    wait_idle();
+    reg_expect(REG_TRK_LIVE, 0, "tracker after every entry was visited");
   endtask
 
   // engine responses stalled while fills keep arriving
@@ -2512,8 +2794,9 @@ module csp_tb;
     collision_racing_installs();
     model_credits_after_reset();
     model_prefetch_behind_write();
-    coherence_snoop_waiting_for_fill();
+    coherence_every_entry();
     check_credits();
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
 
   // resets
@@ -2772,24 +3055,23 @@ module csp_tb;
     reg_write(REG_STATUS, 32'h10);
     reg_expect(REG_STATUS, 0, "STATUS after W1C");
     expect_irq(0, "protocol error cleared");
-    begin
-      host_grant_t g;
-      g.due = cycle;
-      g.is_go = 1;
-      g.cqid = 12'd7;
-      g.state = 2'd2;
-      g.addr = '0;
-      grant_queue.push_back(g);
-      step(20);
-      reg_expect(REG_STATUS, 32'h10, "STATUS after GO for a free entry");
-      reg_write(REG_STATUS, 32'h10);
-      g.due = cycle;
-      g.is_go = 0;
-      g.cqid = 12'd9;
-      grant_queue.push_back(g);
-      step(20);
-      reg_expect(REG_STATUS, 32'h10, "STATUS after fill for a free entry");
-      reg_write(REG_STATUS, 32'h10);
+
+    // a GO and a fill for each free entry, and for each id past the tracker
+    for (int id = 0; id < TRACKER_MAX; id++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        host_grant_t g;
+        string what;
+        what = (kind == 0) ? "GO" : "fill";
+        g.due = cycle;
+        g.is_go = kind == 0;
+        g.cqid = 12'(id);
+        g.state = 2'd2;
+        g.addr = '0;
+        grant_queue.push_back(g);
+        step(20);
+        reg_expect(REG_STATUS, 32'h10, $sformatf("STATUS after a %s for idle id %0d", what, id));
+        reg_write(REG_STATUS, 32'h10);
+      end
     end
     step(20);
     check_credits();

@@ -360,7 +360,7 @@ package csp_tb_pkg;
   function automatic logic [11:0] new_uqid();
     logic [11:0] u;
     u = uqid_next;
-    for (int n = 0; host_pending.exists(int'(u)); n++) begin
+    for (int n = 0; host_pending.exists(int'(u)) && !failed; n++) begin
       if (n > 4096) fail("bench ran out of uqids");
       u = u + 1;
     end
@@ -390,7 +390,7 @@ package csp_tb_pkg;
     engine_request_t r;
     logic [7:0] t;
     t = tag_next;
-    for (int n = 0; engine_pending.exists(int'(t)); n++) begin
+    for (int n = 0; engine_pending.exists(int'(t)) && !failed; n++) begin
       if (n > 256) fail("bench ran out of engine tags");
       t = t + 1;
     end
