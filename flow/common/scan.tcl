@@ -141,7 +141,7 @@ proc scan_stitch_chains {} {
     set index [expr {$first + $chain}]
     set start [expr {$chain * $count / $chains}]
     set end [expr {($chain + 1) * $count / $chains - 1}]
-    set previous [scan_port_net "scan_in\[$index\]"]
+    set previous [scan_input_buffer "scan_in\[$index\]"]
     foreach inst [lrange $ordered $start $end] {
       set scan_input [$inst findITerm SI]
       $scan_input disconnect
@@ -251,6 +251,26 @@ proc scan_fanout_tree {port loads} {
     $iterm connect $root
   }
   puts "scan: $index buffers under $port"
+}
+
+# a buffer at each scan input
+# The netlist leaves scan_in unread until the chains are stitched, so the flow's port buffering passes it by
+# and the first flop's scan input would hang on the pin.
+proc scan_input_buffer {name} {
+  set block [ord::get_db_block]
+  set net [scan_port_net $name]
+  set bterm [$block findBTerm $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] "${name}_buffer"]
+  set output [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 # the port's buffer, or the port itself, moves from the tie to the chain
