@@ -30,3 +30,4 @@ csp_tracker-route-3,2026-12-24,c02d486,csp_tracker,final (ECO result not kept),-
 csp_bank-route-2,2026-12-24,c02d486,csp_bank,detailed route (stopped),-1.084,,-0.094,4144,,1114,,
 csp_top-grt-4,2026-12-24,c02d486,csp_top,placement and global route trial,-1.116,-862.1,,452110,,,,
 csp_top-grt-5,2026-12-24,c02d486+,csp_top,fence trials (T4 shown; none kept),-0.787,-365.0,,584018,,,,
+csp_bank-grt-9,2026-12-24,c02d486+,csp_bank,global route trial (clock tree without hold repair),,,,2783,,,,
