@@ -43,3 +43,21 @@ repaired 502 slew misses with 665 buffers and 120 hold buffers, but its reroute 
 made the engine match path slower again (eng_match_in_addr[17] to eng_match_hit, -92.2 ps) and left
 six hold misses. The routed layout without the ECO is kept (the Makefile's ECO_LEVELS no longer lists
 the tracker), and its slew misses stand open.
+
+A full ``signoff run --record signoff/csp_tracker.toml`` on this layout (-j 4) was stopped by the end
+of the session after 8,400 s, while it built the gate-level simulation; it had judged 18 checks:
+
+::
+
+   PASS  lock, placement, grid, size, structure, design, lvs, macros, crossings, parasitics, corners,
+         equiv, exceptions, constrained, sdc
+   OPEN  slack        fail setup/func/SS: -0.026373 ns (at least 0), g_entry[16].u_entry.state[1]$_SDFFE_PN0P_/QN
+                      to up_addr[37]$_DFFE_PP_/D; 7 of 10245 endpoints miss, by 0.05935 ns in all
+   OPEN  electrical   fail slew/func/SS: 1170 pins over; worst eng_fill_data[186]$_DFF_P_/D 0.4783 ns (at most 0.32)
+                      fail slew/func/TT: 9 pins over
+                      fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1]
+   OPEN  clocks       fail slew/func/TT: 106.65 ps (at most 60), entry_addr[194]$_DFFE_PP_/CLK; 275 of 4726 pins over
+                      fail port_skew/func/SS/clk: 0.09002 ns (at most 0.0588); 97 of 4065 port registers over
+
+Hold passed at every corner in the slack check. The bench, gate-level simulation, mutants, drc, ir,
+power, routing and record checks were not reached, so runs/signoff.csv has no tracker row yet.
