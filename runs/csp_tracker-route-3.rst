@@ -44,8 +44,9 @@ made the engine match path slower again (eng_match_in_addr[17] to eng_match_hit,
 six hold misses. The routed layout without the ECO is kept (the Makefile's ECO_LEVELS no longer lists
 the tracker), and its slew misses stand open.
 
-A full ``signoff run --record signoff/csp_tracker.toml`` on this layout (-j 4) was stopped by the end
-of the session after 8,400 s, while it built the gate-level simulation; it had judged 18 checks:
+A full ``signoff run --record signoff/csp_tracker.toml`` on this layout (-j 4) was still running when
+the session ended (building the gate-level simulation after 8,400 s when last read) and stops with it.
+It had judged 18 checks:
 
 ::
 

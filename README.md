@@ -34,7 +34,7 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_tracker` DRC, global route overflow | 0 | 0, 0 (detailed route) | csp_tracker-route-3 |
 | `csp_tracker` slew and capacitance | within Liberty's limits | 1,170 pins over at SS, worst 478 ps against 320 on the engine fill data inputs; 0 capacitance (sign-off's electrical) | csp_tracker-route-3 |
 | `csp_tracker` clock pin slew and port skew | 60 ps at TT, 58.8 ps (sign-off's clocks) | 106.7 ps (275 of 4,726 pins), 90.0 ps (97 of 4,065 port registers); 155.6 and 111.9 ps with gates of 24 registers | csp_tracker-route-3, csp_tracker-route-2 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | stopped at the session's end after 18 checks: 15 pass (equiv and lvs among them), slack, electrical and clocks open; bench, gatesim, mutants, drc, ir, power, routing and record not reached. The full run on csp_tracker-route-2 ended FAIL with 22 checks passing | csp_tracker-route-3, csp_tracker-route-2 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | cut off by the session's end after 18 checks: 15 pass (equiv and lvs among them), slack, electrical and clocks open; bench, gatesim, mutants, drc, ir, power, routing and record not reached. The full run on csp_tracker-route-2 ended FAIL with 22 checks passing | csp_tracker-route-3, csp_tracker-route-2 |
 | `csp_tracker` utilisation | at most 54% | 42.2% (`scripts/check_layout.py`) | csp_tracker-route-3 |
 | `csp_tracker` clock insertion and skew, own level | 250 ps, skew within 100 ps | 309.6 ps, 142.2 ps (`scripts/flat_sta.py clock`) | csp_tracker-route-3 |
 | `csp_tracker` scan shift | every chain shifts | 8 chains of 590 to 591 flops, 0 faults (`scripts/scan_shift.py`) | csp_tracker-route-3 |
