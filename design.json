@@ -33,6 +33,7 @@
     "rtl/csp_rsp_route.sv",
     "rtl/csp_host_tx.sv",
     "rtl/csp_eng_if.sv",
+    "rtl/csp_mem_port.sv",
     "rtl/csp_mem_wr.sv",
     "rtl/csp_cfg.sv",
     "rtl/csp_top.sv"

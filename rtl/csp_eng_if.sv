@@ -70,6 +70,7 @@ module csp_eng_if
 
   logic         show_head;
   logic         send_ok;
+  logic [3:0]   offer;
   logic         send;
   logic         advance;
   logic         accept;
@@ -136,11 +137,22 @@ module csp_eng_if
                 && alloc_avail
                 && (head_write ? writes_outstanding < 6'(WRITE_TAGS) : reads_reserved < 3'(READ_SLOTS));
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_valid[b] = send_ok && head_addr[7:6] == 2'(b);
+  // The head is offered to its bank's arbiter from a register, so the tracker's flags and the checks
+  // here settle a cycle before the grant steers the bank request lines. An offer stands until it is
+  // granted, and the next is decided in the cycle after the grant, when the tracker offers a fresh entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer <= '0;
+    end else if (offer != '0) begin
+      offer <= send ? '0 : offer;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        offer[b] <= send_ok && head_addr[7:6] == 2'(b);
+      end
     end
   end
+
+  assign bank_valid = offer;
 
   assign bank_write = head_write;
   assign bank_set = head_addr[14:8];
@@ -233,6 +245,7 @@ module csp_eng_if
   logic                  out_valid;
   logic                  out_read;
   logic [READ_SLOTS-1:0] out_slot;
+  logic [READ_SLOTS-1:0] out_slot_high;
   logic                  prefer_write;
   logic                  out_fire;
   logic                  out_load;
@@ -264,7 +277,8 @@ module csp_eng_if
     for (int s = 0; s < READ_SLOTS; s++) begin
       pick_tag = pick_tag | ({8{pick_slot[s]}} & slot_tag[s]);
       pick_status = pick_status | ({2{pick_slot[s]}} & slot_status[s]);
-      eng_rsp_data = eng_rsp_data | ({512{out_slot[s]}} & ~slot_inverted[s]);
+      eng_rsp_data[255:0] = eng_rsp_data[255:0] | ({256{out_slot[s]}} & ~slot_inverted[s][255:0]);
+      eng_rsp_data[511:256] = eng_rsp_data[511:256] | ({256{out_slot_high[s]}} & ~slot_inverted[s][511:256]);
     end
   end
 
@@ -304,9 +318,24 @@ module csp_eng_if
     end
   end
 
+  // The upper half of the line takes its select from a copy, so that neither copy drives more than
+  // a few hundred loads. Both are kept apart in synthesis.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (pick_read) begin
       out_slot <= pick_slot;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (pick_read) begin
+      out_slot_high <= pick_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_read) begin
       eng_rsp_tag <= pick_tag;
       eng_rsp_status <= pick_status;
     end else if (pick_write) begin

@@ -46,6 +46,10 @@ module csp_ingress
   logic [DEPTH-1:0] write_sel;
   logic [DEPTH-1:0] read_sel;
   logic             empty;
+  logic [DEPTH-1:0] read_sel_next;
+  logic             empty_next;
+  logic [DEPTH-1:0] read_sel_high;
+  logic             empty_high;
   logic [2:0]       count;
   logic [2:0]       count_next;
 
@@ -65,19 +69,22 @@ module csp_ingress
 
   // head, bypassed when empty
   // Positions are one-hot and read_sel is zero while the queue is empty, so the head is an AND-OR
-  // over the entries and the flit.
+  // over the entries and the flit. The upper half of the line takes its select from a copy of the
+  // position, so that neither copy drives more than a few hundred loads.
   always_comb begin
     head_op = {3{empty}} & flit_op;
     head_addr = {38{empty}} & flit_addr;
     head_uqid = {12{empty}} & flit_uqid;
     head_dirty = empty && flit_dirty;
-    bank_data = {512{empty}} & flit_data;
+    bank_data[255:0] = {256{empty}} & flit_data[255:0];
+    bank_data[511:256] = {256{empty_high}} & flit_data[511:256];
     for (int k = 0; k < DEPTH; k++) begin
       head_op = head_op | ({3{read_sel[k]}} & op_q[k]);
       head_addr = head_addr | ({38{read_sel[k]}} & addr_q[k]);
       head_uqid = head_uqid | ({12{read_sel[k]}} & uqid_q[k]);
       head_dirty = head_dirty | (read_sel[k] & dirty_q[k]);
-      bank_data = bank_data | ({512{read_sel[k]}} & data_q[k]);
+      bank_data[255:0] = bank_data[255:0] | ({256{read_sel[k]}} & data_q[k][255:0]);
+      bank_data[511:256] = bank_data[511:256] | ({256{read_sel_high[k]}} & data_q[k][511:256]);
     end
   end
 
@@ -139,23 +146,49 @@ module csp_ingress
     end
   end
 
+  always_comb begin
+    read_sel_next = read_sel;
+    if (empty) begin
+      read_sel_next = push ? write_sel : '0;
+    end else if (pop) begin
+      read_sel_next = count == 3'd1 && !push ? '0 : {read_sel[DEPTH-2:0], read_sel[DEPTH-1]};
+    end
+  end
+
+  assign empty_next = count_next == '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_sel <= DEPTH'(1);
-      read_sel <= '0;
-      empty <= 1'b1;
       count <= '0;
     end else begin
       if (push) begin
         write_sel <= {write_sel[DEPTH-2:0], write_sel[DEPTH-1]};
       end
-      if (empty) begin
-        read_sel <= push ? write_sel : '0;
-      end else if (pop) begin
-        read_sel <= count == 3'd1 && !push ? '0 : {read_sel[DEPTH-2:0], read_sel[DEPTH-1]};
-      end
-      empty <= count_next == '0;
       count <= count_next;
+    end
+  end
+
+  // position and its copy, kept apart in synthesis
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_sel <= '0;
+      empty <= 1'b1;
+    end else begin
+      read_sel <= read_sel_next;
+      empty <= empty_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_sel_high <= '0;
+      empty_high <= 1'b1;
+    end else begin
+      read_sel_high <= read_sel_next;
+      empty_high <= empty_next;
     end
   end
 

@@ -8,25 +8,13 @@ module csp_mem_wr
   input  logic         line_decline,
   input  logic [4:0]   line_entry,
   input  logic [43:6]  line_addr,
-  input  logic [511:0] line_data,
   output logic         line_ready,
+  output logic [5:0]   line_id,
+  output logic         wait_clear,
 
-  output logic         mem_awvalid,
-  input  logic         mem_awready,
-  output logic [5:0]   mem_awid,
-  output logic [43:0]  mem_awaddr,
-  output logic [7:0]   mem_awlen,
-  output logic [2:0]   mem_awsize,
-  output logic [1:0]   mem_awburst,
-  output logic         mem_wvalid,
-  input  logic         mem_wready,
-  output logic [511:0] mem_wdata,
-  output logic [63:0]  mem_wstrb,
-  output logic         mem_wlast,
-  input  logic         mem_bvalid,
-  output logic         mem_bready,
-  input  logic [5:0]   mem_bid,
-  input  logic [1:0]   mem_bresp,
+  input  logic         b_valid,
+  input  logic [5:0]   b_id,
+  input  logic [1:0]   b_resp,
 
   output logic         done_valid,
   output logic [4:0]   done_id,
@@ -52,10 +40,6 @@ module csp_mem_wr
   logic [SLOTS-1:0] line_older;
   logic             snoop_match;
 
-  logic             b_valid;
-  logic [5:0]       b_id;
-  logic [1:0]       b_resp;
-
   always_comb begin
     slot_take = '0;
     take_index = '0;
@@ -70,6 +54,7 @@ module csp_mem_wr
   end
 
   assign take_id = line_decline ? (MEM_ID_DECLINE_BASE | 6'(take_index)) : {1'b0, line_entry};
+  assign line_id = take_id;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -122,113 +107,25 @@ module csp_mem_wr
     end
   end
 
-  // two-line buffer: line 0 drives the channels, line 1 waits
-  logic             aw_pending;
-  logic             w_pending;
-  logic [5:0]       out_id;
-  logic [43:6]      out_addr;
-  logic [SLOTS-1:0] out_older;
-  logic             out_blocked;
-  logic             wait_valid;
-  logic [5:0]       wait_id;
-  logic [43:6]      wait_addr;
+  // The line buffer stands beside the memory ports. The waiting line is held there until every
+  // older write of its line has had its B, which the table tells it through a register.
   logic [SLOTS-1:0] wait_older;
-  logic [511:0]     wait_data;
-  logic [511:0]     wdata_inverted;
-  logic             aw_fire;
-  logic             w_fire;
-  logic             out_free;
-  logic             load_from_wait;
-  logic             load_from_line;
-  logic             wait_load;
-  logic             wait_valid_next;
+  logic [SLOTS-1:0] wait_older_next;
 
-  assign out_blocked = out_older != '0;
-  assign aw_fire = mem_awvalid && mem_awready;
-  assign w_fire = mem_wvalid && mem_wready;
-  assign out_free = (!aw_pending || aw_fire) && (!w_pending || w_fire);
-  assign load_from_wait = out_free && wait_valid;
-  assign load_from_line = out_free && !wait_valid && line_valid;
-  assign wait_load = line_valid && !load_from_line;
-  assign wait_valid_next = wait_load || (wait_valid && !load_from_wait);
+  assign wait_older_next = line_valid ? line_older : (wait_older & ~slot_free);
+
+  always_ff @(posedge clk) begin
+    wait_older <= wait_older_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_pending <= 1'b0;
-      w_pending <= 1'b0;
-      wait_valid <= 1'b0;
+      wait_clear <= 1'b0;
       line_ready <= 1'b0;
     end else begin
-      if (load_from_wait || load_from_line) begin
-        aw_pending <= 1'b1;
-        w_pending <= 1'b1;
-      end else begin
-        aw_pending <= aw_pending && !aw_fire;
-        w_pending <= w_pending && !w_fire;
-      end
-      wait_valid <= wait_valid_next;
-      line_ready <= !wait_valid_next && valid_next != '1;
+      wait_clear <= wait_older_next == '0;
+      line_ready <= valid_next != '1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_from_wait) begin
-      out_id <= wait_id;
-      out_addr <= wait_addr;
-      wdata_inverted <= ~wait_data;
-    end else if (load_from_line) begin
-      out_id <= take_id;
-      out_addr <= line_addr;
-      wdata_inverted <= ~line_data;
-    end
-    if (wait_load) begin
-      wait_id <= take_id;
-      wait_addr <= line_addr;
-      wait_data <= line_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_from_wait) begin
-      out_older <= wait_older & ~slot_free;
-    end else if (load_from_line) begin
-      out_older <= line_older;
-    end else begin
-      out_older <= out_older & ~slot_free;
-    end
-    if (wait_load) begin
-      wait_older <= line_older;
-    end else begin
-      wait_older <= wait_older & ~slot_free;
-    end
-  end
-
-  assign mem_awvalid = aw_pending && !out_blocked;
-  assign mem_awid = out_id;
-  assign mem_awaddr = {out_addr, 6'd0};
-  assign mem_awlen = 8'd0;
-  assign mem_awsize = 3'd6;
-  assign mem_awburst = 2'd1;
-  assign mem_wvalid = w_pending && !out_blocked;
-  // the write line is held inverted, so the QN-only flops drive the pins without an inverter per bit
-  assign mem_wdata = ~wdata_inverted;
-  assign mem_wstrb = '1;
-  assign mem_wlast = 1'b1;
-
-  // write responses
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mem_bready <= 1'b0;
-      b_valid <= 1'b0;
-    end else begin
-      mem_bready <= 1'b1;
-      b_valid <= mem_bvalid && mem_bready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    b_id <= mem_bid;
-    b_resp <= mem_bresp;
   end
 
   assign done_valid = b_valid && !b_id[5];

@@ -29,15 +29,19 @@ module csp_rsp_route
   input  logic [4:0]           install_id,
   input  logic [1:0]           install_attr,
 
-  output logic                 shared_valid,
+  output logic                 tracker_valid,
+  output logic                 memory_valid,
+  output logic                 decline_valid,
+  output logic                 snoop_valid,
+  output logic                 read_valid,
+  output logic                 write_done_valid,
   output logic [3:0]           shared_type,
   output logic [11:0]          shared_id,
   output logic [1:0]           shared_state,
   output logic                 shared_fwd,
   output logic [1:0]           shared_status,
   output logic [43:6]          shared_addr,
-  output logic [511:0]         shared_data,
-  output logic                 shared_owned
+  output logic [511:0]         shared_data
 );
 
   localparam logic [1:0] ATTR_M_OWNED = 2'b11;
@@ -52,8 +56,14 @@ module csp_rsp_route
   logic [3:0] owned;
   logic [3:0] snoop_taken;
   logic       fill_due;
-  logic       stage_memory;
-  logic       stage_miss;
+  logic       miss_valid;
+  logic [3:0] to_tracker;
+  logic [3:0] to_memory;
+  logic [3:0] is_decline;
+  logic [3:0] is_snoop;
+  logic [3:0] is_read;
+  logic [3:0] is_write_done;
+  logic [3:0] is_miss;
   logic       memory_ready;
   logic       tracker_ready;
   logic [3:0]  select_type;
@@ -63,7 +73,6 @@ module csp_rsp_route
   logic [1:0]  select_status;
   logic [43:6] select_addr;
   logic [511:0] select_data;
-  logic        select_owned;
 
   // a refused install reports the line's present state, so ownership is kept per entry as the install is granted
   always_ff @(posedge clk) begin
@@ -77,12 +86,10 @@ module csp_rsp_route
 
   // Consumers see the bus a cycle after the grant, so a ready flag that stands for room for one line
   // is not used while the bus register holds a line for that consumer.
-  assign stage_memory = shared_valid && (shared_type == RSP_STASH_DECLINE || (shared_type == RSP_INSTALL_REFUSED && shared_owned));
-  assign memory_ready = memwr_ready && !stage_memory;
+  assign memory_ready = memwr_ready && !memory_valid;
 
   // brsp_ready falls in the cycle after a write's miss arrives, too late for a grant in the arrival cycle
-  assign stage_miss = shared_valid && shared_type == RSP_MISS;
-  assign tracker_ready = brsp_ready && !stage_miss;
+  assign tracker_ready = brsp_ready && !miss_valid;
 
   // A host fill is passed to the engine two cycles after it leaves csp_host_rx, which is the cycle
   // in which a read granted now reaches csp_eng_if, and the return slots take one line per cycle.
@@ -96,7 +103,7 @@ module csp_rsp_route
 
   // a snoop answer without data is always taken, a forwarded line only when csp_snoop can pass it on,
   // and not behind a memory write whose table entry its in-flight check would not yet see
-  assign snoop_taken = ~rsp_fwd | ({4{!stage_memory}} & {snoop_open[rsp_id[3][1:0]], snoop_open[rsp_id[2][1:0]],
+  assign snoop_taken = ~rsp_fwd | ({4{!memory_valid}} & {snoop_open[rsp_id[3][1:0]], snoop_open[rsp_id[2][1:0]],
                                                           snoop_open[rsp_id[1][1:0]], snoop_open[rsp_id[0][1:0]]});
 
   // every consumer of the type must be ready in the next cycle
@@ -160,7 +167,6 @@ module csp_rsp_route
     select_status = '0;
     select_addr = '0;
     select_data = '0;
-    select_owned = 1'b0;
     for (int b = 0; b < 4; b++) begin
       shared_bank = shared_bank | ({2{grant[b]}} & 2'(b));
       select_type = select_type | ({4{grant[b]}} & rsp_type[b]);
@@ -170,19 +176,45 @@ module csp_rsp_route
       select_status = select_status | ({2{grant[b]}} & rsp_status[b]);
       select_addr = select_addr | ({38{grant[b]}} & {rsp_tag[b], rsp_set[b], 2'(b)});
       select_data = select_data | ({512{grant[b]}} & rsp_data[b]);
-      select_owned = select_owned | (grant[b] & owned[b]);
+    end
+  end
+
+  // consumer flags
+  // Each bank's type is decoded ahead of the grant, and every consumer takes its own registered flag,
+  // so neither the banks' rsp_ready nor a consumer's line enable waits for the bus type.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      to_tracker[b] = rsp_type[b] >= RSP_ENG_RD_DATA && rsp_type[b] <= RSP_INSTALL_REFUSED;
+      is_decline[b] = rsp_type[b] == RSP_STASH_DECLINE;
+      to_memory[b] = is_decline[b] || (rsp_type[b] == RSP_INSTALL_REFUSED && owned[b]);
+      is_snoop[b] = rsp_type[b] == RSP_SNOOP;
+      is_read[b] = rsp_type[b] == RSP_ENG_RD_DATA;
+      is_write_done[b] = rsp_type[b] == RSP_ENG_WR_DONE;
+      is_miss[b] = rsp_type[b] == RSP_MISS;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracker_valid <= 1'b0;
+      memory_valid <= 1'b0;
+      decline_valid <= 1'b0;
+      snoop_valid <= 1'b0;
+      read_valid <= 1'b0;
+      write_done_valid <= 1'b0;
+      miss_valid <= 1'b0;
+    end else begin
+      tracker_valid <= (grant & to_tracker) != '0;
+      memory_valid <= (grant & to_memory) != '0;
+      decline_valid <= (grant & is_decline) != '0;
+      snoop_valid <= (grant & is_snoop) != '0;
+      read_valid <= (grant & is_read) != '0;
+      write_done_valid <= (grant & is_write_done) != '0;
+      miss_valid <= (grant & is_miss) != '0;
     end
   end
 
   // shared response bus register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shared_valid <= 1'b0;
-    end else begin
-      shared_valid <= grant != '0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     shared_type <= select_type;
     shared_id <= select_id;
@@ -191,7 +223,6 @@ module csp_rsp_route
     shared_status <= select_status;
     shared_addr <= select_addr;
     shared_data <= select_data;
-    shared_owned <= select_owned;
   end
 
 endmodule

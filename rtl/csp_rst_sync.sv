@@ -1,15 +1,18 @@
-module csp_rst_sync (
-  input  logic clk,
-  input  logic cfg_clk,
-  input  logic scan_mode,
-  input  logic rst_n,
-  input  logic cfg_rst_n,
-  output logic rst_q_n,
-  output logic cfg_rst_q_n
+module csp_rst_sync #(
+  parameter int REGIONS = 9
+) (
+  input  logic               clk,
+  input  logic               cfg_clk,
+  input  logic               scan_mode,
+  input  logic               rst_n,
+  input  logic               cfg_rst_n,
+  output logic [REGIONS-1:0] rst_q_n,
+  output logic               cfg_rst_q_n
 );
 
   logic core_sync_n;
   logic cfg_sync_n;
+  logic core_release_n;
 
   csp_sync_reset u_core_sync (
     .clk         (clk),
@@ -24,8 +27,15 @@ module csp_rst_sync (
   );
 
   // scan mode hands both resets to the test controller
-  always_ff @(posedge clk) begin
-    rst_q_n <= scan_mode ? rst_n : core_sync_n;
+  assign core_release_n = scan_mode ? rst_n : core_sync_n;
+
+  // One register per region and partition, each placed among its own loads, so that the reset tree
+  // is never wider than a region. The copies must stay apart in synthesis, hence the keep.
+  for (genvar r = 0; r < REGIONS; r++) begin : g_region
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_q_n[r] <= core_release_n;
+    end
   end
 
   always_ff @(posedge cfg_clk) begin

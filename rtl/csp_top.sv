@@ -91,10 +91,23 @@ module csp_top
 );
 
   // clocks and resets
-  logic cfg_clk;
-  logic cfg_phase;
-  logic rst_q_n;
-  logic cfg_rst_q_n;
+  // The core reset leaves the synchroniser through one register per partition and per region of the
+  // top's own logic.
+  localparam int RST_BANK0 = 0;
+  localparam int RST_BANK1 = 1;
+  localparam int RST_BANK2 = 2;
+  localparam int RST_BANK3 = 3;
+  localparam int RST_TRACKER = 4;
+  localparam int RST_HOST = 5;
+  localparam int RST_COLUMN = 6;
+  localparam int RST_ENGINE = 7;
+  localparam int RST_CENTRE = 8;
+  localparam int REGIONS = 9;
+
+  logic               cfg_clk;
+  logic               cfg_phase;
+  logic [REGIONS-1:0] region_rst_n;
+  logic               cfg_rst_q_n;
 
   csp_clk_div u_clk_div (
     .clk           (clk),
@@ -104,13 +117,15 @@ module csp_top
     .cfg_phase     (cfg_phase)
   );
 
-  csp_rst_sync u_rst_sync (
+  csp_rst_sync #(
+    .REGIONS (REGIONS)
+  ) u_rst_sync (
     .clk         (clk),
     .cfg_clk     (cfg_clk),
     .scan_mode   (scan_mode),
     .rst_n       (rst_n),
     .cfg_rst_n   (cfg_rst_n),
-    .rst_q_n     (rst_q_n),
+    .rst_q_n     (region_rst_n),
     .cfg_rst_q_n (cfg_rst_q_n)
   );
 
@@ -146,6 +161,7 @@ module csp_top
   logic [3:0]          bank_err_uncorr;
   logic [3:0]          bank_err_parity;
   logic [1:0]          inject_mode;
+  logic [3:0][1:0]     bank_inject_mode;
 
   // tracker ports
   logic         eng_alloc_avail;
@@ -204,7 +220,6 @@ module csp_top
   logic [1:0]   unused_snoop_data_slot;
 
   // shared response bus
-  logic         shared_valid;
   logic [3:0]   shared_type;
   logic [11:0]  shared_id;
   logic [1:0]   shared_state;
@@ -212,7 +227,6 @@ module csp_top
   logic [1:0]   shared_status;
   logic [43:6]  shared_addr;
   logic [511:0] shared_data;
-  logic         shared_owned;
 
   // top units
   logic         sweep_done;
@@ -251,8 +265,14 @@ module csp_top
   logic [3:0]   snoop_open;
   logic         snoop_head_pass;
   logic         memwr_ready;
+  logic         memwr_table_ready;
+  logic         memwr_port_ready;
   logic         memwr_line_valid;
-  logic         memwr_line_decline;
+  logic [5:0]   memwr_line_id;
+  logic         memwr_wait_clear;
+  logic         memwr_b_valid;
+  logic [5:0]   memwr_b_id;
+  logic [1:0]   memwr_b_resp;
   logic         snoop_bank_valid;
   logic         decline_valid;
   logic         engine_read_valid;
@@ -272,22 +292,32 @@ module csp_top
   logic         request_hold_inflight;
 
   always_ff @(posedge clk) begin
-    if (!rst_q_n) begin
+    if (!region_rst_n[RST_CENTRE]) begin
       sweep_done <= 1'b0;
     end else begin
       sweep_done <= bank_init_done == '1;
     end
   end
 
+  // inject mode, one copy beside each bank
+  // The mode is quasi-static, and each bank takes it from a register of its own placed by its pins.
+  // The copies are kept apart in synthesis.
+  for (genvar b = 0; b < 4; b++) begin : g_inject
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_inject_mode[b] <= inject_mode;
+    end
+  end
+
   // partitions
   csp_bank u_bank0 (
     .clk              (clk),
-    .rst_n            (rst_q_n),
+    .rst_n            (region_rst_n[RST_BANK0]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[7:0]),
     .scan_out         (scan_out[7:0]),
-    .inject_mode      (inject_mode),
+    .inject_mode      (bank_inject_mode[0]),
     .req_valid        (bank_req_valid[0]),
     .req_op           (bank_req_op[0]),
     .req_set          (bank_req_set[0]),
@@ -315,12 +345,12 @@ module csp_top
 
   csp_bank u_bank1 (
     .clk              (clk),
-    .rst_n            (rst_q_n),
+    .rst_n            (region_rst_n[RST_BANK1]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[15:8]),
     .scan_out         (scan_out[15:8]),
-    .inject_mode      (inject_mode),
+    .inject_mode      (bank_inject_mode[1]),
     .req_valid        (bank_req_valid[1]),
     .req_op           (bank_req_op[1]),
     .req_set          (bank_req_set[1]),
@@ -348,12 +378,12 @@ module csp_top
 
   csp_bank u_bank2 (
     .clk              (clk),
-    .rst_n            (rst_q_n),
+    .rst_n            (region_rst_n[RST_BANK2]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[23:16]),
     .scan_out         (scan_out[23:16]),
-    .inject_mode      (inject_mode),
+    .inject_mode      (bank_inject_mode[2]),
     .req_valid        (bank_req_valid[2]),
     .req_op           (bank_req_op[2]),
     .req_set          (bank_req_set[2]),
@@ -381,12 +411,12 @@ module csp_top
 
   csp_bank u_bank3 (
     .clk              (clk),
-    .rst_n            (rst_q_n),
+    .rst_n            (region_rst_n[RST_BANK3]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[31:24]),
     .scan_out         (scan_out[31:24]),
-    .inject_mode      (inject_mode),
+    .inject_mode      (bank_inject_mode[3]),
     .req_valid        (bank_req_valid[3]),
     .req_op           (bank_req_op[3]),
     .req_set          (bank_req_set[3]),
@@ -414,7 +444,7 @@ module csp_top
 
   csp_tracker u_tracker (
     .clk               (clk),
-    .rst_n             (rst_q_n),
+    .rst_n             (region_rst_n[RST_TRACKER]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .scan_in           (scan_in[39:32]),
@@ -489,7 +519,7 @@ module csp_top
   // host inbound
   csp_host_rx u_host_rx (
     .clk            (clk),
-    .rst_n          (rst_q_n),
+    .rst_n          (region_rst_n[RST_HOST]),
     .sweep_done     (sweep_done),
     .h2d_req_valid  (host_h2d_req_valid),
     .h2d_req_opcode (host_h2d_req_opcode),
@@ -523,7 +553,7 @@ module csp_top
 
   csp_ingress u_ingress (
     .clk            (clk),
-    .rst_n          (rst_q_n),
+    .rst_n          (region_rst_n[RST_HOST]),
     .flit_valid     (flit_valid),
     .flit_op        (flit_op),
     .flit_addr      (flit_addr),
@@ -555,7 +585,7 @@ module csp_top
   // bank request arbiters
   csp_bank_arb u_arb0 (
     .clk           (clk),
-    .rst_n         (rst_q_n),
+    .rst_n         (region_rst_n[RST_CENTRE]),
     .room          (bank_req_room[0]),
     .room_install  (bank_req_room_install[0]),
     .install_valid (ins_valid && ins_bank == 2'd0),
@@ -591,7 +621,7 @@ module csp_top
 
   csp_bank_arb u_arb1 (
     .clk           (clk),
-    .rst_n         (rst_q_n),
+    .rst_n         (region_rst_n[RST_CENTRE]),
     .room          (bank_req_room[1]),
     .room_install  (bank_req_room_install[1]),
     .install_valid (ins_valid && ins_bank == 2'd1),
@@ -627,7 +657,7 @@ module csp_top
 
   csp_bank_arb u_arb2 (
     .clk           (clk),
-    .rst_n         (rst_q_n),
+    .rst_n         (region_rst_n[RST_CENTRE]),
     .room          (bank_req_room[2]),
     .room_install  (bank_req_room_install[2]),
     .install_valid (ins_valid && ins_bank == 2'd2),
@@ -663,7 +693,7 @@ module csp_top
 
   csp_bank_arb u_arb3 (
     .clk           (clk),
-    .rst_n         (rst_q_n),
+    .rst_n         (region_rst_n[RST_CENTRE]),
     .room          (bank_req_room[3]),
     .room_install  (bank_req_room_install[3]),
     .install_valid (ins_valid && ins_bank == 2'd3),
@@ -702,11 +732,13 @@ module csp_top
   // bank request registers
   // The arbiters stay beside the ingress and each bank takes its request from a register of its own,
   // which the flow places by the bank's pins, so only wire crosses the die in the grant's cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_q_n) begin
-      bank_req_valid <= '0;
-    end else begin
-      bank_req_valid <= grant_req_valid;
+  for (genvar b = 0; b < 4; b++) begin : g_request
+    always_ff @(posedge clk) begin
+      if (!region_rst_n[RST_BANK0 + b]) begin
+        bank_req_valid[b] <= 1'b0;
+      end else begin
+        bank_req_valid[b] <= grant_req_valid[b];
+      end
     end
   end
 
@@ -721,52 +753,50 @@ module csp_top
 
   // bank responses
   csp_rsp_route u_rsp_route (
-    .clk             (clk),
-    .rst_n           (rst_q_n),
-    .rsp_valid       (bank_rsp_valid),
-    .rsp_type        (bank_rsp_type),
-    .rsp_id          (bank_rsp_id),
-    .rsp_state       (bank_rsp_state),
-    .rsp_fwd         (bank_rsp_fwd),
-    .rsp_status      (bank_rsp_status),
-    .rsp_set         (bank_rsp_set),
-    .rsp_tag         (bank_rsp_tag),
-    .rsp_data        (bank_rsp_data),
-    .rsp_ready       (bank_rsp_ready),
-    .accept_valid    (accept_valid),
-    .accept_grant    (accept_grant),
-    .host_pending    (host_pending),
-    .brsp_ready      (brsp_ready),
-    .memwr_ready     (memwr_ready),
-    .shared_ok       (shared_ok),
-    .snoop_open      (snoop_open),
-    .fill_valid      (fill_valid),
-    .install_taken   (ins_ready),
-    .install_id      (ins_id),
-    .install_attr    (ins_attr),
-    .shared_valid    (shared_valid),
-    .shared_type     (shared_type),
-    .shared_id       (shared_id),
-    .shared_state    (shared_state),
-    .shared_fwd      (shared_fwd),
-    .shared_status   (shared_status),
-    .shared_addr     (shared_addr),
-    .shared_data     (shared_data),
-    .shared_owned    (shared_owned)
+    .clk              (clk),
+    .rst_n            (region_rst_n[RST_CENTRE]),
+    .rsp_valid        (bank_rsp_valid),
+    .rsp_type         (bank_rsp_type),
+    .rsp_id           (bank_rsp_id),
+    .rsp_state        (bank_rsp_state),
+    .rsp_fwd          (bank_rsp_fwd),
+    .rsp_status       (bank_rsp_status),
+    .rsp_set          (bank_rsp_set),
+    .rsp_tag          (bank_rsp_tag),
+    .rsp_data         (bank_rsp_data),
+    .rsp_ready        (bank_rsp_ready),
+    .accept_valid     (accept_valid),
+    .accept_grant     (accept_grant),
+    .host_pending     (host_pending),
+    .brsp_ready       (brsp_ready),
+    .memwr_ready      (memwr_ready),
+    .shared_ok        (shared_ok),
+    .snoop_open       (snoop_open),
+    .fill_valid       (fill_valid),
+    .install_taken    (ins_ready),
+    .install_id       (ins_id),
+    .install_attr     (ins_attr),
+    .tracker_valid    (brsp_valid),
+    .memory_valid     (memwr_line_valid),
+    .decline_valid    (decline_valid),
+    .snoop_valid      (snoop_bank_valid),
+    .read_valid       (engine_read_valid),
+    .write_done_valid (engine_write_done_valid),
+    .shared_type      (shared_type),
+    .shared_id        (shared_id),
+    .shared_state     (shared_state),
+    .shared_fwd       (shared_fwd),
+    .shared_status    (shared_status),
+    .shared_addr      (shared_addr),
+    .shared_data      (shared_data)
   );
 
-  assign brsp_valid = shared_valid && shared_type >= RSP_ENG_RD_DATA && shared_type <= RSP_INSTALL_REFUSED;
-  assign memwr_line_decline = shared_type == RSP_STASH_DECLINE;
-  assign memwr_line_valid = shared_valid && (memwr_line_decline || (shared_type == RSP_INSTALL_REFUSED && shared_owned));
-  assign snoop_bank_valid = shared_valid && shared_type == RSP_SNOOP;
-  assign decline_valid = shared_valid && memwr_line_decline;
-  assign engine_read_valid = shared_valid && shared_type == RSP_ENG_RD_DATA;
-  assign engine_write_done_valid = shared_valid && shared_type == RSP_ENG_WR_DONE;
+  assign memwr_ready = memwr_table_ready && memwr_port_ready;
 
   // snoops
   csp_snoop u_snoop (
     .clk                (clk),
-    .rst_n              (rst_q_n),
+    .rst_n              (region_rst_n[RST_HOST]),
     .issue_ready        (snoop_ready),
     .issue_slot         (snp_slot),
     .issue_valid        (snp_valid),
@@ -803,7 +833,7 @@ module csp_top
   // host outbound
   csp_host_tx u_host_tx (
     .clk             (clk),
-    .rst_n           (rst_q_n),
+    .rst_n           (region_rst_n[RST_HOST]),
     .d2h_req_valid   (host_d2h_req_valid),
     .d2h_req_opcode  (host_d2h_req_opcode),
     .d2h_req_addr    (host_d2h_req_addr),
@@ -849,7 +879,7 @@ module csp_top
   // engine port
   csp_eng_if u_eng_if (
     .clk                      (clk),
-    .rst_n                    (rst_q_n),
+    .rst_n                    (region_rst_n[RST_ENGINE]),
     .sweep_done               (sweep_done),
     .eng_req_valid            (eng_req_valid),
     .eng_req_ready            (eng_req_ready),
@@ -892,29 +922,17 @@ module csp_top
   // memory writes
   csp_mem_wr u_mem_wr (
     .clk              (clk),
-    .rst_n            (rst_q_n),
+    .rst_n            (region_rst_n[RST_COLUMN]),
     .line_valid       (memwr_line_valid),
-    .line_decline     (memwr_line_decline),
+    .line_decline     (decline_valid),
     .line_entry       (shared_id[4:0]),
     .line_addr        (shared_addr),
-    .line_data        (shared_data),
-    .line_ready       (memwr_ready),
-    .mem_awvalid      (mem_awvalid),
-    .mem_awready      (mem_awready),
-    .mem_awid         (mem_awid),
-    .mem_awaddr       (mem_awaddr),
-    .mem_awlen        (mem_awlen),
-    .mem_awsize       (mem_awsize),
-    .mem_awburst      (mem_awburst),
-    .mem_wvalid       (mem_wvalid),
-    .mem_wready       (mem_wready),
-    .mem_wdata        (mem_wdata),
-    .mem_wstrb        (mem_wstrb),
-    .mem_wlast        (mem_wlast),
-    .mem_bvalid       (mem_bvalid),
-    .mem_bready       (mem_bready),
-    .mem_bid          (mem_bid),
-    .mem_bresp        (mem_bresp),
+    .line_ready       (memwr_table_ready),
+    .line_id          (memwr_line_id),
+    .wait_clear       (memwr_wait_clear),
+    .b_valid          (memwr_b_valid),
+    .b_id             (memwr_b_id),
+    .b_resp           (memwr_b_resp),
     .done_valid       (memwr_done_valid),
     .done_id          (memwr_done_id),
     .write_error      (write_error),
@@ -924,10 +942,40 @@ module csp_top
     .request_inflight (request_hold_inflight)
   );
 
+  csp_mem_port u_mem_port (
+    .clk         (clk),
+    .rst_n       (region_rst_n[RST_COLUMN]),
+    .line_valid  (memwr_line_valid),
+    .line_id     (memwr_line_id),
+    .line_addr   (shared_addr),
+    .line_data   (shared_data),
+    .line_ready  (memwr_port_ready),
+    .wait_clear  (memwr_wait_clear),
+    .mem_awvalid (mem_awvalid),
+    .mem_awready (mem_awready),
+    .mem_awid    (mem_awid),
+    .mem_awaddr  (mem_awaddr),
+    .mem_awlen   (mem_awlen),
+    .mem_awsize  (mem_awsize),
+    .mem_awburst (mem_awburst),
+    .mem_wvalid  (mem_wvalid),
+    .mem_wready  (mem_wready),
+    .mem_wdata   (mem_wdata),
+    .mem_wstrb   (mem_wstrb),
+    .mem_wlast   (mem_wlast),
+    .mem_bvalid  (mem_bvalid),
+    .mem_bready  (mem_bready),
+    .mem_bid     (mem_bid),
+    .mem_bresp   (mem_bresp),
+    .b_valid     (memwr_b_valid),
+    .b_id        (memwr_b_id),
+    .b_resp      (memwr_b_resp)
+  );
+
   // configuration
   csp_cfg u_cfg (
     .clk            (clk),
-    .rst_n          (rst_q_n),
+    .rst_n          (region_rst_n[RST_COLUMN]),
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_q_n),
     .cfg_phase      (cfg_phase),

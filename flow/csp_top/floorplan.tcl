@@ -31,7 +31,7 @@ proc register_share {prefixes} {
 }
 set utilisation $::env(STRIP_UTILISATION)
 set cells [standard_cell_area]
-set west_area [expr {[register_share {u_mem_wr u_cfg}] * $cells / $utilisation}]
+set west_area [expr {[register_share {u_mem_port u_mem_wr u_cfg}] * $cells / $utilisation}]
 set host_area [expr {[register_share {u_host_rx u_host_tx u_ingress u_snoop}] * $cells / $utilisation}]
 set engine_area [expr {[register_share {u_eng_if}] * $cells / $utilisation}]
 
