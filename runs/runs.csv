@@ -31,3 +31,5 @@ csp_bank-route-2,2026-12-24,c02d486,csp_bank,detailed route (stopped),-1.084,,-0
 csp_top-grt-4,2026-12-24,c02d486,csp_top,placement and global route trial,-1.116,-862.1,,452110,,,,
 csp_top-grt-5,2026-12-24,c02d486+,csp_top,fence trials (T4 shown; none kept),-0.787,-365.0,,584018,,,,
 csp_bank-grt-9,2026-12-24,c02d486+,csp_bank,global route trial (clock tree without hold repair),,,,2783,,,,
+csp_bank-cts-2,2026-12-25,98f5a5a+,csp_bank,clock tree trial (gates above the leaves; not kept),,,-0.056,,,,,
+csp_bank-grt-10,2026-12-25,98f5a5a+,csp_bank,global route trial (ungated port registers; not kept),-1.416,,-0.040,8235,,,11181,36338

@@ -11,26 +11,35 @@ proc detach_memory_clocks {} {
   puts "detached [llength $::memory_clocks] memory clock pins"
 }
 
-# each pin joins the leaf net of its clock whose driver stands nearest
+# each pin joins the net one level above the leaves whose driver stands nearest
+# An SRAM needs 50 ps of hold at every input. Clocked one buffer ahead of the registers that feed it,
+# it needs no delay cells there, and its read data gains the same time. Hung on the net above the
+# nearest leaf instead, the tag macro's clock pin was 72 ps of wire from its driver, with 166 ps of slew.
 proc attach_memory_clocks {} {
   foreach entry $::memory_clocks {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] -> x y
     set best ""
     set distance 1e18
+    set candidates [dict create]
     foreach leaf [clock_leaf_nets $root] {
-      lassign [[$leaf getFirstOutput] getAvgXY] -> leaf_x leaf_y
-      set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      dict set candidates [clock_parent_net $leaf] 1
+    }
+    foreach net [dict keys $candidates] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} continue
+      lassign [$driver getAvgXY] -> driver_x driver_y
+      set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$d < $distance} {
         set distance $d
-        set best $leaf
+        set best $net
       }
     }
     if {$best eq ""} {
       set best $root
     }
     $iterm connect $best
-    puts "[[$iterm getInst] getName] clock on [$best getName]"
+    puts "[[$iterm getInst] getName] clock on [$best getName], [format %.1f [expr {$distance / 1000.0}]] um from its driver"
   }
 }
 
@@ -68,6 +77,23 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
+# the net on a leaf buffer's input, or the leaf itself where a port or no buffer drives it
+proc clock_parent_net {leaf} {
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return $leaf
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return $leaf
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} {
+    return $leaf
+  }
+  return $input
+}
+
 proc is_clock_gate {master} {
   return [string match ICG* [$master getName]]
 }
@@ -76,10 +102,13 @@ proc is_clock_gate {master} {
 # Synthesis gives each enable one gate, which may clock hundreds of registers across the whole
 # partition. The tree builder hangs gates on its macro tree and builds a deep tree below each, so gated
 # registers were clocked up to 350 ps after free ones. Each gate's registers are cut in halves across
-# their longer extent until no group has more than the limit, and each group gets a copy of the gate at
-# its centre, strong enough to clock the group without a buffer.
+# their longer extent until no group has more than the limit or spans more than CLOCK_GATE_SPAN um
+# (half perimeter), and each group gets a copy of the gate at its centre, strong enough to clock the
+# group without a buffer. Groups of 12 spread across the tracker gave 106.7 ps of clock pin slew at the
+# typical corner, where 60 are allowed (csp_tracker-route-3).
 proc split_clock_gates {limit master_name {keep {}}} {
   set block [ord::get_db_block]
+  set ::clock_gate_span [expr {round($::env(CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
   set copies 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -93,7 +122,6 @@ proc split_clock_gates {limit master_name {keep {}}} {
         lappend sinks $iterm
       }
     }
-    if {[llength $sinks] <= $limit} continue
     set master [[ord::get_db] findMaster $master_name]
     $inst swapMaster $master
     set groups [bisect_sinks $sinks $limit]
@@ -136,7 +164,7 @@ proc group_centre {iterms} {
 }
 
 proc bisect_sinks {iterms limit} {
-  if {[llength $iterms] <= $limit} {
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set points {}
@@ -146,6 +174,10 @@ proc bisect_sinks {iterms limit} {
   }
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
   set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $iterms] <= $limit && $span <= $::clock_gate_span} {
+    return [list $iterms]
+  }
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set points [lsort -integer -index $axis $points]
   set half [expr {[llength $points] / 2}]
@@ -159,7 +191,9 @@ proc bisect_sinks {iterms limit} {
 # registers came out up to 180 ps later than free ones, beyond what hold repair at the ports could
 # absorb. While the tree is built, each gate's registers are moved onto the gate's clock net and the
 # gate is taken off it, so that one balanced tree reaches every register. Afterwards each gate takes
-# the place of its registers on the leaf net that clocks most of them, and clocks them again.
+# the place of its registers on the leaf net that clocks most of them, and clocks them again, about
+# 40 ps after the free registers. Hung one level higher instead, the gates loaded those nets with 40 to
+# 50 pins, and their slow input slew made them 85 to 90 ps late.
 proc ungate_registers {{keep {}}} {
   set ::gated_registers {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -17,5 +17,10 @@ unset_dont_use [get_lib_cells HB*]
 
 # timing repair
 repair_timing_helper
+
+# hold at the ports
+# The first pass keeps the setup margin and left the bank's port-fed registers up to 56 ps short of
+# hold (csp_bank-cts-2). A second pass may spend setup slack down to zero.
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement

@@ -18,9 +18,11 @@ export ADDER_MAP_FILE =
 export SYNTH_DONT_USE = *_ASAP7_75t_SL
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
+export UNGATED_PORT_REGISTERS ?= 1
 # Groups of 24 registers behind an ICGx4 gave clock pins 155.6 ps of slew at the typical corner (the
 # tracker's sign-off run on csp_tracker-route-2, 60 ps allowed); groups of up to 12 stayed under.
 export CLOCK_GATE_SINKS = 12
+export CLOCK_GATE_SPAN = 20
 export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_R
 
 # corners
@@ -53,6 +55,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_s
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_global_route.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -14,6 +14,13 @@ splitnets
 yosys rename -wire t:\$_*DFF*
 
 # clock gates ahead of flop mapping
+# Registers that take a port's data or drive a port keep their enable as a mux. Their clock must stay
+# within 5% of the mean arrival for the port budgets, and behind a gate they came 80 to 90 ps late and
+# needed hold repair on every input bit, which the repair could not finish (csp_bank-route-2,
+# csp_tracker-route-3).
+if {$::env(UNGATED_PORT_REGISTERS)} {
+  dffunmap -ce-only i:* %co1:+\[D\] o:* %ci1:+\[Q\] %u
+}
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # flops and logic

@@ -10,6 +10,12 @@ export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LEF)/$(macro)
 export SLOW_VIEWS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LIB)/$(macro).lib)
 export FAST_VIEWS = $(SLOW_VIEWS)
 
+# clock gates
+# With its port registers ungated the bank grew from 23,139 to 36,338 cells, the enables' muxes spread
+# the line's selects over both channels, and global route overflowed by 8,235 (csp_bank-grt-10), so
+# the bank keeps its port registers behind gates.
+export UNGATED_PORT_REGISTERS = 0
+
 # floorplan
 # The outline is sized from the synthesised cells with scan. Placement repair, the clock tree and hold
 # repair added about a quarter to them, and the routed partition must stay within the specification's 52%.

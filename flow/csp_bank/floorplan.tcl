@@ -29,7 +29,8 @@ set gap [expr {2 * $halo}]
 set free [expr {$width - 4 * $data_width - $check_width - $gap}]
 # The channels take most of the free width, since the placement regions keep the control logic to the
 # east column and the band (flow/csp_bank/regions.tcl).
-set channel [snap [expr {0.42 * $free}] 0.216]
+set channel_share [expr {[info exists ::env(BANK_CHANNEL_SHARE)] ? $::env(BANK_CHANNEL_SHARE) : 0.42}]
+set channel [snap [expr {$channel_share * $free}] 0.216]
 set x(0) $margin
 set x(1) [expr {$x(0) + $data_width + $channel}]
 set x(2) [expr {$x(1) + $data_width + $gap}]

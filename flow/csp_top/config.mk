@@ -23,6 +23,12 @@ export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(BUILD_HOME)/$(block)/6_f
 # which a Liberty cell lacks, so only timing reads these views.
 export ADDITIONAL_LIBS =
 
+# clock gates
+# The top's line storage takes its data from the pins, and muxes in place of its gates would cost three
+# cells for each of several thousand registers (the bank went from 23,139 to 36,338 cells), which the
+# top's cell limit does not leave. Its port registers stay gated.
+export UNGATED_PORT_REGISTERS = 0
+
 # scan
 # The partitions' chains take scan_in and scan_out [39:0], and the top's own flops the eight above.
 export SCAN_FIRST_CHAIN = 40
@@ -68,3 +74,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # bank's height (48 um) away, beyond the detailed placer's default reach of 100 rows. The reach is in
 # microns.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {800 200}
+
+# port fences
+# The memory write port's registers missed their west pins by up to 954 ps and the engine port's by
+# 214 ps, placed in the centre region after the buses that feed them. Each listed port unit gets a
+# fence along its edge, with a quarter of its area in registers and a gap between fences.
+export PORT_FENCES = memory engine
+export PORT_FENCE_FILL = 0.25
+export PORT_FENCE_GAP = 2.16

@@ -110,3 +110,139 @@ pins_on_edge [port_bits eng_rsp_*] south M5 [expr {$centre + $clock_gap}] [expr 
 set control [concat rst_n clk_div_phase scan_en scan_mode [port_bits scan_in*] [port_bits scan_out*] cfg_rst_n]
 set configuration [lsearch -all -inline -not -exact [port_bits cfg_*] cfg_rst_n]
 pins_on_edge [concat [port_bits mem_*] $control $configuration] west M4 $margin [expr {$die_height - $margin}]
+
+# port fences
+# Only registers keep their unit's name after synthesis, so a fence holds the registers of a port unit
+# and those that meet its pins through at most one buffer or inverter, and the unit's logic follows them
+# to the fence's edge. Every fence sits on the placement grid: a fence edge off the site grid left a
+# register straddling it, which the detailed placement check rejects (DPL-0033).
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master isSequential]}]
+}
+
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc port_registers {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        lappend found $inst
+        continue
+      }
+      set through [signal_nets $inst]
+      if {[llength $through] != 2} continue
+      foreach other $through {
+        if {$other eq $net} continue
+        foreach next [$other getITerms] {
+          if {[is_register [$next getInst]]} {
+            lappend found [$next getInst]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc unit_registers {unit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst] && [string match $unit.* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc register_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc fence {name box insts} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {[$core xMin] + int(ceil((round($x0 * $units) - [$core xMin]) / double($site_width))) * $site_width}]
+  set x1 [expr {[$core xMin] + int(floor((round($x1 * $units) - [$core xMin]) / double($site_width))) * $site_width}]
+  set y0 [expr {[$core yMin] + int(ceil((round($y0 * $units) - [$core yMin]) / double($row_height))) * $row_height}]
+  set y1 [expr {[$core yMin] + int(floor((round($y1 * $units) - [$core yMin]) / double($row_height))) * $row_height}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  set area [expr {($x1 - $x0) * ($y1 - $y0) / double($units * $units)}]
+  puts [format "fence %s: %d registers, %.1f um2 of %.1f um2, (%.3f %.3f) to (%.3f %.3f)" $name [llength $insts] \
+    [register_area $insts] $area [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+}
+
+proc pin_span {pattern axis} {
+  set low {}
+  set high {}
+  foreach name [port_bits $pattern] {
+    foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
+      set box [$bpin getBBox]
+      set value [microns [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]]
+      if {$low eq "" || $value < $low} { set low $value }
+      if {$high eq "" || $value > $high} { set high $value }
+    }
+  }
+  return [list $low $high]
+}
+
+proc blockage_area {} {
+  set area 0.0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    set area [expr {$area + [microns [$box getDX]] * [microns [$box getDY]]}]
+  }
+  return $area
+}
+
+# The registers take PORT_FENCE_FILL of a fence's area. The global placer counts every placement blockage
+# of the block as fixed area inside each fence, whatever its position, and with the channels' 5,860 um2
+# a smaller fence came out with negative free area and diverged (GPL-0302, GPL-0305). Each fence is
+# enlarged by that area.
+set fill $::env(PORT_FENCE_FILL)
+set blocked [blockage_area]
+set engine_top $margin
+if {"engine" in $::env(PORT_FENCES)} {
+  set registers [lsort -unique [concat [unit_registers u_eng_if] [port_registers eng_*]]]
+  set depth [expr {([register_area $registers] / $fill + $blocked) / $width}]
+  set engine_top [expr {$margin + $depth}]
+  fence engine_port [list $margin $margin [expr {$margin + $width}] $engine_top] $registers
+}
+if {"memory" in $::env(PORT_FENCES)} {
+  set registers [lsort -unique [concat [unit_registers u_mem_port] [port_registers mem_*]]]
+  lassign [pin_span mem_* y] low high
+  set low [expr {max($low, $engine_top + $::env(PORT_FENCE_GAP))}]
+  set depth [expr {([register_area $registers] / $fill + $blocked) / ($high - $low)}]
+  fence memory_port [list $margin $low [expr {$margin + $depth}] $high] $registers
+}
