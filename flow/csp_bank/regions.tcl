@@ -136,16 +136,26 @@ proc region_rectangles {} {
   set band [expr {[lindex $data(0) 3] + $hy}]
   set split [expr {([lindex $data(1) 2] + [lindex $data(2) 0]) / 2}]
   set east [expr {[lindex $data(3) 2] + $hx}]
+  # a band along the south edge, where the floorplan leaves one below the macro row, is shared the same way
+  set floor $bottom
+  if {[lindex $data(0) 1] - $hy > $bottom + 1.0} {
+    set floor [expr {[lindex $data(0) 1] - $hy}]
+  }
   set rectangles(low) [list \
-    [list [expr {[lindex $data(0) 2] + $hx}] $bottom [expr {[lindex $data(1) 0] - $hx}] $band] \
+    [list [expr {[lindex $data(0) 2] + $hx}] $floor [expr {[lindex $data(1) 0] - $hx}] $band] \
     [list $left $band $split $top]]
   set rectangles(high) [list \
-    [list [expr {[lindex $data(2) 2] + $hx}] $bottom [expr {[lindex $data(3) 0] - $hx}] $band] \
+    [list [expr {[lindex $data(2) 2] + $hx}] $floor [expr {[lindex $data(3) 0] - $hx}] $band] \
     [list $split $band $east $top]]
   set rectangles(ctl) [list \
-    [list $east $bottom [expr {[lindex $check 0] - $hx}] $band] \
+    [list $east $floor [expr {[lindex $check 0] - $hx}] $band] \
     [list $east $band $right $top] \
     [list [expr {[lindex $check 0] - $hx}] [expr {[lindex $tag 3] + $hy}] $right $band]]
+  if {$floor > $bottom} {
+    lappend rectangles(low) [list $left $bottom $split $floor]
+    lappend rectangles(high) [list $split $bottom $east $floor]
+    lappend rectangles(ctl) [list $east $bottom $right $floor]
+  }
   return [array get rectangles]
 }
 
