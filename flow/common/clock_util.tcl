@@ -235,6 +235,7 @@ proc regate_registers {} {
     }
     set leaf_net [[ord::get_db_block] findNet $leaf]
     [$inst findITerm CLK] connect $leaf_net
+    $output setSigType CLOCK
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $output

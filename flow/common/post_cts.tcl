@@ -15,6 +15,18 @@ estimate_parasitics -placement
 # every other xp cell; hold repair may use them.
 unset_dont_use [get_lib_cells HB*]
 
+# clock nets kept out of repair
+# Setup repair once put a BUFx2 on the root net ahead of three of its four branches, 65 ps late with
+# 139 ps of slew, and two more after a gate (csp_bank-grt-14).
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+puts "[llength $clock_nets] clock nets held from repair"
+
 # timing repair
 repair_timing_helper
 
@@ -22,5 +34,8 @@ repair_timing_helper
 # The first pass keeps the setup margin and left the bank's port-fed registers up to 56 ps short of
 # hold (csp_bank-cts-2). A second pass may spend setup slack down to zero.
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_placement

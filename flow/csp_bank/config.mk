@@ -22,6 +22,8 @@ export UNGATED_PORT_REGISTERS = 0
 # With the placement regions the channels carry all of the line logic, and 40% left them overflowing by
 # 30,735 at global route (csp_bank-grt-7), so the outline is a tenth wider.
 export CORE_UTILIZATION = 36
+export BANK_BAND_ROWS ?= 160
+export BANK_SOUTH_ROWS ?= 40
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PIN_LAYER = M5

@@ -2,18 +2,23 @@ source $::env(FLOW_DIR)/common/floorplan_util.tcl
 
 # outline
 # The macros take the full height but for a band of rows along the north edge, which carries the pins'
-# wiring to both channels and the control logic. Only the band carries wires east to west, since the
-# macros block M1 to M4 and M5 runs north to south: with 40 rows a global route trial overflowed by
-# 38,647 and with 80 rows by 12,962, nearly all of it horizontal over the data macros (csp_bank-grt-1
-# to -3). The width follows from the utilisation target.
+# wiring to both channels and the control logic, and a narrower one along the south edge. Only the bands
+# carry wires east to west, since the macros block M1 to M4 and M5 runs north to south. A north band of
+# 40 rows overflowed by 38,647 and one of 80 by 12,962 (csp_bank-grt-1 to -3). With placement regions,
+# 120 rows left 4,141 after the clock tree and 160 rows 1,479, mostly check-bit and control nets that
+# cross the fourth data macro low down on their way to the check macro; 200 rows left 8,210, since the
+# narrower core squeezed the channels. 160 rows with 40 more along the south edge left 413
+# (csp_bank-grt-11 to -14). The width follows from the utilisation target.
 set utilisation [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 lassign [master_size fakeram_256x128] data_width data_height
 lassign [master_size fakeram_256x64] check_width check_height
 lassign [master_size fakeram7_128x64] tag_width tag_height
-set band_rows [expr {[info exists ::env(BANK_BAND_ROWS)] ? $::env(BANK_BAND_ROWS) : 120}]
+set band_rows $::env(BANK_BAND_ROWS)
 set band [expr {$band_rows * $row}]
-set height [snap [expr {$data_height + $band}] $row]
+set south_rows $::env(BANK_SOUTH_ROWS)
+set south [expr {$south_rows * $row}]
+set height [snap [expr {$data_height + $band + $south}] $row]
 set macro_area [expr {4 * $data_width * $data_height + $check_width * $check_height + $tag_width * $tag_height}]
 set width [snap [expr {([standard_cell_area] / $utilisation + $macro_area) / $height}] 0.216]
 set margin 0.54
@@ -40,11 +45,11 @@ set orientation(1) R0
 set orientation(2) MY
 set orientation(3) R0
 foreach index {0 1 2 3} inst $data {
-  place_macro -macro_name $inst -location [list $x($index) $margin] -orientation $orientation($index)
+  place_macro -macro_name $inst -location [list $x($index) [expr {$margin + $south}]] -orientation $orientation($index)
 }
 set east [expr {$margin + $width - $check_width}]
-place_macro -macro_name [instances_of fakeram_256x64] -location [list $east $margin] -orientation R0
-place_macro -macro_name [instances_of fakeram7_128x64] -location [list $east [expr {$margin + $check_height + $gap}]] -orientation R0
+place_macro -macro_name [instances_of fakeram_256x64] -location [list $east [expr {$margin + $south}]] -orientation R0
+place_macro -macro_name [instances_of fakeram7_128x64] -location [list $east [expr {$margin + $south + $check_height + $gap}]] -orientation R0
 
 # pins
 # Line bits run north to south over their own channel, so bits [255:0] stand above channel A and

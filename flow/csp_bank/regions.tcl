@@ -210,6 +210,12 @@ proc regions_create {density} {
     set index 0
     foreach rectangle $rectangles($owner) {
       lassign $rectangle x1 y1 x2 y2
+      # a region without cells stops the global placer (GPL-0304)
+      if {![llength $members($owner,$index)]} {
+        puts [format "region bank_%s_%d (%.1f %.1f %.1f %.1f): no cells, not made" $owner $index $x1 $y1 $x2 $y2]
+        incr index
+        continue
+      }
       set region [odb::dbRegion_create $block "bank_${owner}_$index"]
       odb::dbBox_create $region [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}] \
         [expr {round($x2 * 1000)}] [expr {round($y2 * 1000)}]
