@@ -33,3 +33,7 @@ csp_top-grt-5,2026-12-24,c02d486+,csp_top,fence trials (T4 shown; none kept),-0.
 csp_bank-grt-9,2026-12-24,c02d486+,csp_bank,global route trial (clock tree without hold repair),,,,2783,,,,
 csp_bank-cts-2,2026-12-25,98f5a5a+,csp_bank,clock tree trial (gates above the leaves; not kept),,,-0.056,,,,,
 csp_bank-grt-10,2026-12-25,98f5a5a+,csp_bank,global route trial (ungated port registers; not kept),-1.416,,-0.040,8235,,,11181,36338
+csp_bank-grt-11,2026-12-25,29b9054,csp_bank,global route (120-row band),-0.826,,-0.048,4141,,,,23139
+csp_bank-grt-12,2026-12-25,29b9054,csp_bank,global route (160-row band),-0.906,,-0.053,1479,,,,23139
+csp_bank-grt-13,2026-12-25,29b9054,csp_bank,global route (200-row band; not kept),-0.821,,-0.031,8210,,,,23139
+csp_bank-grt-14,2026-12-25,50a2e0a+,csp_bank,global route (160 + 40 rows; tree with clock rebuffers),-0.520,,-0.139,413,,,,23139
