@@ -37,3 +37,5 @@ csp_bank-grt-11,2026-12-25,29b9054,csp_bank,global route (120-row band),-0.826,,
 csp_bank-grt-12,2026-12-25,29b9054,csp_bank,global route (160-row band),-0.906,,-0.053,1479,,,,23139
 csp_bank-grt-13,2026-12-25,29b9054,csp_bank,global route (200-row band; not kept),-0.821,,-0.031,8210,,,,23139
 csp_bank-grt-14,2026-12-25,50a2e0a+,csp_bank,global route (160 + 40 rows; tree with clock rebuffers),-0.520,,-0.139,413,,,,23139
+csp_top-grt-6,2026-12-25,98f5a5a,csp_top,placement and global route trial,-0.468,-101.8,,396096,,,,35032
+csp_top-grt-7,2026-12-25,ddf85de+,csp_top,placement and global route trial (tracker routing view),-0.667,-257.6,,86637,,,,35032

@@ -6,8 +6,8 @@ lassign [master_size csp_tracker] tracker_width tracker_height
 set channel $::env(PARTITION_CHANNEL)
 set block_width [expr {2 * $bank_width + $tracker_width + 2 * $channel}]
 set block_height [expr {2 * $bank_height + $channel}]
-if {$tracker_height > $bank_height + $channel} {
-  error "tracker $tracker_height um tall, more than a bank row and its channel"
+if {$tracker_height > $bank_height} {
+  error "tracker $tracker_height um tall, more than a bank row"
 }
 
 # strip areas
@@ -65,8 +65,10 @@ puts [format "top core %.3f x %.3f um: column %.3f, host strip %.3f, engine stri
 set west [expr {$margin + $column}]
 set middle [expr {$west + $bank_width + $channel}]
 set east [expr {$middle + $tracker_width + $channel}]
-# Bank rows stand one channel apart whatever the tracker's height, which hangs from the north row's
-# top edge into the centre region.
+# Bank rows stand one channel apart. The tracker stands on the north row's bottom edge: hung from its
+# top edge, it left the band it does not fill unused below it, while global routing overflowed in the
+# host strip above it, where the north banks' lines meet the tracker's north pins. The band now widens
+# the host strip there.
 set south [expr {$margin + $engine_strip}]
 set north [expr {$south + $bank_height + $channel}]
 set top_edge [expr {$margin + $engine_strip + $block_height}]
@@ -74,7 +76,7 @@ place_macro -macro_name u_bank0 -location [list $west [expr {$top_edge - $bank_h
 place_macro -macro_name u_bank1 -location [list $east [expr {$top_edge - $bank_height}]] -orientation MY
 place_macro -macro_name u_bank2 -location [list $west $south] -orientation MX
 place_macro -macro_name u_bank3 -location [list $east $south] -orientation R180
-place_macro -macro_name u_tracker -location [list $middle [expr {$top_edge - $tracker_height}]] -orientation R0
+place_macro -macro_name u_tracker -location [list $middle $north] -orientation R0
 
 # plain channels
 # Soft blockages keep logic out of the channels between partitions and leave them to routing and repeaters.
@@ -85,6 +87,37 @@ foreach region [list \
     [list $east [expr {$south + $bank_height}] [expr {$east + $bank_width}] [expr {$top_edge - $bank_height}]]] {
   create_blockage -region $region -soft
 }
+
+# tracker routing view
+# Global routing takes half of the layer above a block's top obstruction, and all of it when that layer
+# is the top's highest, so it saw no M7 over the tracker, the one layer the plan leaves the top there.
+# On csp_top-grt-6's placement the trial global route overflowed by 396,096 with the tracker's view as
+# read, three quarters of it over the tracker, and by 167,524 with its M6 obstruction moved. The tracker
+# is read again without that obstruction, which the top's block takes instead, where detailed routing
+# keeps to it as before. The tracker stands R0, so the obstruction keeps its offsets.
+set tracker [[ord::get_db_block] findInst u_tracker]
+set view $::env(OBJECTS_DIR)/csp_tracker_routing.lef
+set in [open [lsearch -inline $::env(ADDITIONAL_LEFS) */csp_tracker.lef]]
+set out [open $view w]
+set obstruction 0
+set skip 0
+foreach line [split [read $in] \n] {
+  if {[regexp {^  OBS} $line]} { set obstruction 1 }
+  if {$obstruction && [regexp {^\s+LAYER (\S+)} $line -> layer]} { set skip [expr {$layer eq "M6"}] }
+  if {[regexp {^  END} $line]} { set obstruction 0; set skip 0 }
+  if {!$skip} { puts $out $line }
+}
+close $in
+close $out
+read_lef -library $view
+set bbox [$tracker getBBox]
+foreach box [[$tracker getMaster] getObstructions] {
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    odb::dbObstruction_create [ord::get_db_block] [$box getTechLayer] [expr {[$bbox xMin] + [$box xMin]}] \
+      [expr {[$bbox yMin] + [$box yMin]}] [expr {[$bbox xMin] + [$box xMax]}] [expr {[$bbox yMin] + [$box yMax]}]
+  }
+}
+$tracker swapMaster [[[ord::get_db] findLib csp_tracker_routing] findMaster csp_tracker]
 
 # pins
 # Host inputs stand west of the clock pin and host outputs east of it, engine requests west and
