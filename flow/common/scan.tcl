@@ -260,8 +260,11 @@ proc scan_input_buffer {name} {
   set block [ord::get_db_block]
   set net [scan_port_net $name]
   set bterm [$block findBTerm $name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] "${name}_buffer"]
-  set output [odb::dbNet_create $block "${name}_buffered"]
+  # Brackets in the new names left these nets without parasitics in sign-off's reading of the SPEF
+  # (csp_tracker-route-4, csp_bank-route-4), so the index joins the name.
+  set plain [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] "${plain}_buffer"]
+  set output [odb::dbNet_create $block "${plain}_buffered"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   set pin [$bterm getBBox]
