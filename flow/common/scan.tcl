@@ -260,8 +260,8 @@ proc scan_input_buffer {name} {
   set block [ord::get_db_block]
   set net [scan_port_net $name]
   set bterm [$block findBTerm $name]
-  # Brackets in the new names left these nets without parasitics in sign-off's reading of the SPEF
-  # (csp_tracker-route-4, csp_bank-route-4), so the index joins the name.
+  # Every net that sign-off read without parasitics in csp_tracker-route-4 and csp_bank-route-4 touched
+  # one of these buffers, then named with the port's bracketed index, so the index joins the name.
   set plain [string map {[ _ ] {}} $name]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] "${plain}_buffer"]
   set output [odb::dbNet_create $block "${plain}_buffered"]
