@@ -79,6 +79,11 @@ $(addprefix eco-,$(LEVELS)): eco-%:
 		cp $(BUILD)/$*/5_4_eco.odb $(BUILD)/$*/5_route.odb && cp $(BUILD)/$*/5_4_eco.sdc $(BUILD)/$*/5_route.sdc; \
 	else echo "eco-$*: 5_4_eco.odb is up to date"; fi
 
+# scan input buffers renamed on a routed database that was stitched with bracketed names (before commit
+# f3aff2f); names only
+$(addprefix rename-scan-buffers-,$(PARTITIONS)): rename-scan-buffers-%:
+	RENAME_IN=$(BUILD)/$*/6_final.odb RENAME_OUT=$(BUILD)/$*/6_final.odb openroad -no_splash -exit flow/common/rename_scan_buffers.tcl
+
 # partition views for the top
 # The LEF abstract and one Liberty model per corner, each corner in a session of its own, from the routed
 # database once there is one, from global placement until then, and from the floorplan before that.

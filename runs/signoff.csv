@@ -1,0 +1,23 @@
+name,figure,value
+csp_tracker,bench_cycles,5661
+csp_tracker,bench_engine_write_to_upgrade_cycles,20
+csp_tracker,bench_go_to_engine_response_cycles,21
+csp_tracker,bench_snoop_response_cycles,8
+csp_tracker,bench_stash_lines_per_kcycle,1000
+csp_tracker,bench_stash_response_cycles,8
+csp_tracker,bench_tracker_entries,24
+csp_tracker,bench_upgrades_at_host,15
+csp_tracker,bench_upgrades_per_kcycle,234
+csp_tracker,bench_workload_engine_reads,277
+csp_tracker,bench_workload_stashes,4603
+csp_tracker,cell_area_um2,4702.81
+csp_tracker,core_area_um2,14554.6
+csp_tracker,die_area_um2,14823.3
+csp_tracker,excepted_endpoints,0
+csp_tracker,exceptions,2
+csp_tracker,hold_slack_ns,-0.023105
+csp_tracker,period_ns,1.176
+csp_tracker,setup_slack_ns,-0.004321
+csp_tracker,synth_cells,27526
+csp_tracker,timed_endpoints,24794
+csp_tracker,wire_length_um,543009

@@ -8,13 +8,14 @@ and writes over a 512-bit valid/ready port. Configuration and error status are o
 target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from one master),
 `csp_tracker` and `csp_top`, with 26 SRAM macros.
 
-![tracker routed, run csp_tracker-route-3](runs/csp_tracker-route-3.png)
+![tracker routed, run csp_tracker-route-4](runs/csp_tracker-route-4.png)
 
 The design is **not signed off**, and RTL freeze is not declared. The first full pass has taken the
-tracker to GDS twice, with a full sign-off run on the first and one stopped before its end on the second, the bank through its clock tree into detailed routing,
-now with placement regions that keep each half of the line beside its own macros, and the top to
-placement and global route trials; the top's timing still calls for RTL changes (below). Open items
-stand in `signoff/pending`.
+tracker to GDS three times, with full sign-off runs on the latest (csp_tracker-route-4), the bank to
+GDS once with a full sign-off run (csp_bank-route-4, routed with 97 violations left and without its ECO
+stage), and the top to placement and global route trials. The top's timing still calls for RTL
+changes, and its global route overflows over the tracker (below). Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -25,56 +26,74 @@ placement parasitics, after routing from the flow's final report with extracted 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench `workload`, commit e782e14 |
+| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench `workload`, tracker sign-off run of csp_tracker-route-4 |
 | stash accept or decline latency | at most 8 cycles | accept 7, decline 8 | bench `latency`, commit e782e14 |
-| snoop response header latency | at most 9 cycles | 8 | bench `latency`, commit e782e14 |
-| upgrade throughput | entries over the host round trip (24 / 72, 333 per kcycle) | 233 per kcycle | bench `upgrades`, commit e782e14 |
-| `csp_tracker` routed setup WNS, 1.176 ns | 0 | -26.4 ps, TNS -0.06 ns, 7 endpoints (sign-off's slack); -92.2 ps after the ECO, which is no longer run on the tracker | csp_tracker-route-3 |
-| `csp_tracker` hold | 0 | met at FF (sign-off's slack); 6 misses after the ECO | csp_tracker-route-3 |
-| `csp_tracker` DRC, global route overflow | 0 | 0, 0 (detailed route) | csp_tracker-route-3 |
-| `csp_tracker` slew and capacitance | within Liberty's limits | 1,170 pins over at SS, worst 478 ps against 320 on the engine fill data inputs; 0 capacitance (sign-off's electrical) | csp_tracker-route-3 |
-| `csp_tracker` clock pin slew and port skew | 60 ps at TT, 58.8 ps (sign-off's clocks) | 106.7 ps (275 of 4,726 pins), 90.0 ps (97 of 4,065 port registers); 155.6 and 111.9 ps with gates of 24 registers | csp_tracker-route-3, csp_tracker-route-2 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | cut off by the session's end after 18 checks: 15 pass (equiv and lvs among them), slack, electrical and clocks open; bench, gatesim, mutants, drc, ir, power, routing and record not reached. The full run on csp_tracker-route-2 ended FAIL with 22 checks passing | csp_tracker-route-3, csp_tracker-route-2 |
-| `csp_tracker` utilisation | at most 54% | 42.2% (`scripts/check_layout.py`) | csp_tracker-route-3 |
-| `csp_tracker` clock insertion and skew, own level | 250 ps, skew within 100 ps | 309.6 ps, 142.2 ps (`scripts/flat_sta.py clock`) | csp_tracker-route-3 |
-| `csp_tracker` scan shift | every chain shifts | 8 chains of 590 to 591 flops, 0 faults (`scripts/scan_shift.py`) | csp_tracker-route-3 |
-| SLVT share | at most 35% of cells | tracker 4.1% | csp_tracker-route-3 |
-| `csp_bank` global route overflow | 0 | 926 before the clock tree with placement regions (4,891 without); 4,144 after the clock tree | csp_bank-grt-8, csp_bank-grt-4, csp_bank-route-2 |
-| `csp_bank` detailed route | 0 violations | 1,114 after 15 iterations when stopped, no longer converging | csp_bank-route-2 |
-| `csp_top` placed setup WNS | 0 | -535.9 ps, TNS -523 ns | csp_top-grt-3 |
-| `csp_top` global route overflow | 0 | 499,889 (two congestion iterations) | csp_top-grt-3 |
-| `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 36,144 (sign-off's size check) | commit f7de6e1 |
-| channels between partitions | at most 12 um | 10.75 to 10.85 um | csp_top-grt-3 floorplan |
-| top outline | about 5:3 | 587.1 x 352.1 um core in the latest floorplan | commit a0c0662 |
-| IR drop, DRC and LVS | as the statement of work | tracker: sign-off's lvs passes on csp_tracker-route-3; ir and drc passed on csp_tracker-route-2; bank and top not run | csp_tracker-route-3, csp_tracker-route-2 |
+| snoop response header latency | at most 9 cycles | 8 | bench `latency`, tracker sign-off run of csp_tracker-route-4 |
+| upgrade throughput | entries over the host round trip (24 / 72, 333 per kcycle) | 234 per kcycle | bench `upgrades`, CI dry run of commit 29b9054 |
+| `csp_tracker` routed setup, 1.176 ns | 0 | internal paths met (+7.7 ps in the flow's report); one output path -4.3 ps (sign-off's slack) | csp_tracker-route-4 |
+| `csp_tracker` hold | 0 | 7 misses at FF, worst -23.1 ps, all from the scan inputs (sign-off's slack) | csp_tracker-route-4 |
+| `csp_tracker` DRC, global route overflow | 0 | 0 (sign-off's drc on 36 of 160 windows), 0 | csp_tracker-route-4 |
+| `csp_tracker` slew and capacitance | within Liberty's limits | 1,169 pins over at SS, worst 406 ps against 320; 0 capacitance (sign-off's electrical) | csp_tracker-route-4 |
+| `csp_tracker` clock pin slew and port skew | 60 ps at TT, 58.8 ps (sign-off's clocks) | 29.1 ps (passes); 71.6 ps (62 of 4,070 port registers) | csp_tracker-route-4 |
+| `csp_tracker` mutants | 85% and 70% (sign-off's mutants) | 27 of 30 (90%), 19 of 20 in control (95%) | csp_tracker-route-4 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | FAIL, 20 checks passing; power and ir stopped on the scan buffers' bracketed names, parasitics failed on the same 16 nets; slack, clocks and electrical open | csp_tracker-route-4 |
+| `csp_tracker` utilisation | at most 54% | 41.1% (`scripts/check_layout.py`) | csp_tracker-route-4 |
+| `csp_tracker` clock insertion and skew, own level | 250 ps, skew within 100 ps | 286.2 ps, 97.7 ps (`scripts/flat_sta.py clock`) | csp_tracker-route-4 |
+| `csp_tracker` scan shift | every chain shifts | 8 chains of 590 to 591 flops, 0 faults (`scripts/scan_shift.py`) | csp_tracker-route-4 |
+| SLVT share | at most 35% of cells | tracker 5.6%, bank 0.9% (`scripts/check_layout.py`) | csp_tracker-route-4, csp_bank-route-4 |
+| `csp_bank` global route overflow | 0 | 475 after the clock tree (413 in the trial before the clock nets were held) | csp_bank-route-4, csp_bank-grt-14 |
+| `csp_bank` detailed route | 0 violations | 97 after the 20 iterations allowed | csp_bank-route-4 |
+| `csp_bank` routed setup and hold | 0 | setup -570.4 ps, TNS -73.2 ns; hold 359 misses, worst -72.8 ps (flow's final report, without the ECO stage) | csp_bank-route-4 |
+| `csp_bank` utilisation | at most 52% | 44.3% (`scripts/check_layout.py`) | csp_bank-route-4 |
+| `csp_bank` clock insertion and skew, own level | 250 ps, skew within 100 ps | 340.1 ps, 154.7 ps (`scripts/flat_sta.py clock`) | csp_bank-route-4 |
+| `csp_bank` scan shift | every chain shifts | 8 chains of 789 to 790 flops, 0 faults (`scripts/scan_shift.py`) | csp_bank-route-4 |
+| `csp_bank` full sign-off run | SIGNOFF PASS | a full run with --record was started on this layout; parasitics, electrical, slack, lvs and clocks fail, power and ir stopped on the scan buffers' names, the rest had not ended when this table was written | csp_bank-route-4 |
+| `csp_top` placed setup WNS | 0 | -468.2 ps, TNS -101.8 ns; -667.3 ps after the tracker was moved | csp_top-grt-6, csp_top-grt-7 |
+| `csp_top` global route overflow | 0 | 86,637 (two congestion iterations) | csp_top-grt-7 |
+| `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
+| channels between partitions | at most 12 um | 10.8 um | csp_top-grt-6 floorplan |
+| top outline | about 5:3 | 622.9 x 373.7 um core on the bank's earlier view (152.5 x 116.6 um); not yet laid out on the 128.5 x 138.2 um bank | csp_top-grt-6 |
+| IR drop, DRC and LVS | as the statement of work | tracker: drc and lvs pass, ir stopped (above); bank: lvs finds 2 shorts (one between VDD and VSS); top not run | csp_tracker-route-4, csp_bank-route-4 |
 | flat timing, hold at the top | as the statement of work | not run: no routed top | |
 
 The tracker met timing after its clock tree and lost it in routing in its first runs, since the
 global-route estimates read about 130 ps better than the extraction. With 100 ps of repair margin at
-the clock tree and global route, and clock gates of at most 12 registers, it now routes to -26.4 ps
-with hold met (csp_tracker-route-3). The ECO stage's full reroute cost it 66 ps and six hold misses, so
-`make final-csp_tracker` no longer runs it; the routed layout keeps 1,170 slew misses at the slow
-corner, on long nets from the engine fill data inputs, and its clock pin slew and port skew are
-lower but still over the limits. The bank's
-global route overflowed over its data macros, where no layer runs east to west, because the placer
-spread each half of the line into the control column and the control into the channels. Placement
-regions now keep every cell in the channel and band of the half, or the control area, that it feeds
-(flow/csp_bank/regions.tcl), and the channels are wider: overflow before the clock tree fell from 4,891
-to 926 and wirelength by a quarter (csp_bank-grt-8). After the clock tree and its hold repair the
-overflow rose again to 4,144, and detailed routing stalled at 1,114 violations beside the fourth data
-macro (csp_bank-route-2); the bank has no routed database yet. The top misses timing on the memory
-write port, the bank request lines and the engine response port, all wire-bound across the die, and
-its global route overflows around the tracker.
+the clock tree and global route, clock gates split by count (12) and by span (20 um), its port
+registers left ungated and a slew repair after global route, it now routes with internal setup met
+(+7.7 ps in the flow's final report, csp_tracker-route-4); what sign-off still finds is listed in the
+table. Its slew misses remain, on nets of about 24 fF driven by INVx1 from the line registers across
+the tracker, which the global-route estimates did not show.
+
+The bank's global route overflowed over its data macros, where no layer runs east to west: the nets
+from each channel to the check macro and the control column at the east end cross the fourth data
+macro low in the core, and the band along the north edge was their only way round. Placement regions
+keep every cell in the channel, band or control area that it feeds (flow/csp_bank/regions.tcl), and a
+second band of 40 rows along the south edge, left to routing, took the overflow after the clock tree
+from 4,141 (120-row band) and 1,479 (160 rows) to 475 (csp_bank-grt-11, -12, csp_bank-route-4). A
+taller north band alone made it worse (8,210 at 200 rows, csp_bank-grt-13). Setup repair after the
+tree had put buffers on clock nets (csp_bank-grt-14); clock nets are now held from it. The routed
+bank misses setup by 570 ps on its line selects, fanned out to both halves through chains of small
+buffers, since the bank is repaired against routed parasitics only by its ECO stage, which the
+sign-off run did not include.
+
+The top's global router saw no M7 over the tracker, whose top obstruction is M6, so every wire across
+it counted as overflow (csp_top-grt-6: 396,096, three quarters over the tracker). The tracker is now read
+for routing without that obstruction, which the top's block carries instead, and stands on the north
+row's bottom edge: overflow 86,637 in the same two-iteration trial (csp_top-grt-7). About 2,030 nets
+still cross the tracker north to south, against about 1,980 M7 tracks, mostly the host flit data and
+engine write data to the bank request registers and the shared response bus. The memory write port
+meets timing at its pins since its registered boundary (csp_top-grt-6); the host flit header to the
+bank request registers is the worst remaining group and needs a register stage in the RTL.
 
 The upgrade throughput misses the statement of work: an entry spends about 21 local cycles beside the
 host's 64 against the plan's 8, and more under load. Freeing an entry at its install's grant, rather
 than when the install's result returns, would be the next change; it touches refused owned installs
-and engine write completion. The top's own cell count is 144 over sign-off's size bar: the line
-storage that the design needs is in flops with only inverted outputs.
+and engine write completion. The top's own cells are 35,032 against sign-off's bar of 36,000 since its
+registered boundaries (commit 98f5a5a).
 
-Mutants and coverage are measured at the top level in CI. In the CI dry run of commit d451bbc
-(`signoff run --only mutants`, 2,253 s) the bench caught 28 of 30 mutants (26 required) and 19 of 20
-in control logic (14 required). The tracker install unit's direct pick, which had survived earlier
+Mutants and coverage are measured at the top level in CI. In the CI dry runs of commits 29b9054 and
+ddf85de (`signoff run --only mutants`, about 2,040 s) the bench caught 28 of 30 mutants (26 required)
+and 19 of 20 in control logic (14 required), as in that of commit d451bbc. The tracker install unit's direct pick, which had survived earlier
 draws, is now caught: the tool had mutated one of its 24 comparators, and the old check used only two
 entry ids, so the check now sweeps every entry. Three survivors stand as weaknesses of the bench: the
 response route's round-robin reset value (arbitration order between lines, which the specification
@@ -93,7 +112,7 @@ optimised Verilator build outside sign-off the resets test fails on the unchange
 (first credit 131 cycles after both resets, expected two apart), while the `-O0` build and sign-off's
 bench pass; the cause is not found and stands as a weakness.
 
-Coverage in the same CI dry run was 99.77% of lines and 99.65% of branches, missing only the
+Coverage in the same CI dry runs was 99.77% of lines and 99.65% of branches, missing only the
 unreachable defaults of two full case statements.
 
 ## Using the repository
@@ -111,6 +130,7 @@ project's own checks on a bad design, and `signoff run --early` on every level.
 | `make eco-LEVEL` | ECO on the routed layout: repair against extracted parasitics, then route again |
 | `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`), with the ECO for the levels in `ECO_LEVELS` (bank and top) |
 | `make views` | LEF and one Liberty view per corner for each partition, a corner a session |
+| `make rename-scan-buffers-LEVEL` | the scan input buffers of a routed partition stitched before commit f3aff2f renamed without brackets (names only) |
 | `make picture-LEVEL` | a picture of the level's latest database |
 | `make bumps` | the top's modelled bump positions for sign-off's IR drop, from its final database |
 | `make model` | the protocol models under rumur (not part of CI) |
@@ -142,4 +162,4 @@ installs what is missing). `build/` holds every generated file and is not commit
 | `flow/` | synthesis, floorplan, power, clock and ECO scripts per level, and the SDC per level |
 | `scripts/` | the project's own checks and database scripts |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, `signoff.csv` (the figures that `signoff run --record` writes) and a record of each run that decided something |
