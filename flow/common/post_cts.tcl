@@ -27,6 +27,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "[llength $clock_nets] clock nets held from repair"
 
+# slew of the gates' shared nets
+# Every copy of a split clock gate hangs on its original's enable and scan_mode nets, which the bank
+# left unbuffered to 703 copies (17.3 ns of slew at the gates' SE pins in csp_bank-route-4's sign-off).
+repair_design_helper
+
 # timing repair
 repair_timing_helper
 
