@@ -49,3 +49,30 @@ The worst paths are the line selects, a control register fanned out to both halv
 chains of BUFx2 with 300 to 470 ps of slew, and unbuffered nets of up to 65 fF. The bank is not repaired
 after global route (its global route keeps the overflow, and every incremental pass stopped on it), so
 these wait for the ECO stage; a copy of the select register for each half would shorten them in the RTL.
+
+A full ``signoff run --record signoff/csp_bank.toml`` (-j 6, 1 h 39 min) on this layout ended FAIL with
+16 checks passing (lock, design, bench, coverage, gatesim, size, equiv, structure, crossings,
+placement, macros, grid, corners, sdc, constrained, exceptions). Its figures are in runs/signoff.csv.
+
+::
+
+   FAIL  mutants      19 of 30 caught (63.3%, at least 85); 19 of 20 in control (95%)
+   FAIL  rtl          512 of 6315 registers' next states differ from the RTL: u_slice_low.entry_data[1][0] ...
+                      105 of 705 macro inputs are undecided (u_sram_tag.u_macro/ce_in, wd_in[39] ...)
+   FAIL  routing      123 router violations; 22 shorts: VSS to _15047_ on M4 at 5.466 54.396 um ...
+   FAIL  drc          M5.S.1 and M5.S.2, 2 each, at the north pins (37 of 182 windows)
+   FAIL  lvs          2 shorts: VDD to VSS to _01371_ to _01503_, req_data[221] to rsp_data[221]
+   FAIL  parasitics   16 of 30758 loaded nets have no or partial parasitics: scan_in[2], scan_in[3] ...
+   ERROR power, ir    the parasitics do not fit the layout (net scan_in\[7\]_buffer not found)
+   FAIL  slack        setup/func/SS -0.5704 ns, 705 of 14043 endpoints; hold/func/FF -0.066769 ns,
+                      data_addr[3] to u_sram_check.u_macro/addr_in[3], 278 endpoints
+   FAIL  clocks       port_skew/func/SS 82.4 ps (at most 58.8), 149 of 5689 port registers
+   FAIL  electrical   slew/func/SS 2120 pins over; worst _38632_/SE 17.33 ns (at most 0.32)
+
+Eight of the eleven surviving mutants sit in the SEC-DED decoder's correction terms and two in the tag
+parity and valid terms: the bench injects no memory errors, so no test reads a corrected word or a
+tag with bad parity. The eleventh is the reset term of ``room``. The SE slew comes from the split clock
+gates, whose 703 copies all hang on the original gates' scan_mode net, unbuffered since the tree step
+does no design repair; the flow repairs it from commit 729923f on, not yet run. The rtl check's
+difference on the low slice's entry data is not understood: equiv, gatesim and the bench pass on the
+same netlist, and 256 registers of the final netlist have no partner in its matching.

@@ -54,3 +54,15 @@ other change), and parasitics, power, IR and slack were run again on it (below).
 The slew misses are nets of about 24 fF, 90 um long, driven by INVx1 from the line registers' inverted
 outputs across the tracker (``fill_in_data[223]`` from (73, 90) to (65, 10) um); the estimates that the
 repairs saw did not show them. The remaining port skew is on gated entry registers.
+
+On the renamed layout (``signoff run --only parasitics,power,ir,slack``, -j 4, 28 minutes):
+
+::
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  power        3 of 3 items passed (24.646 mW)
+   PASS  ir           2 of 2 items passed
+   OPEN  slack        output_setup/func/SS -0.004321 ns, ins_data[409] to ins_data_south[409];
+                      hold/func/FF -0.00178 ns, brsp_type[3] to brsp_in_type[3]$_DFF_P_/D, 3 of 10201
+
+The scan input hold misses of the full run came from the buffers' missing parasitics.

@@ -40,4 +40,5 @@ csp_bank-grt-14,2026-12-25,50a2e0a+,csp_bank,global route (160 + 40 rows; tree w
 csp_top-grt-6,2026-12-25,98f5a5a,csp_top,placement and global route trial,-0.468,-101.8,,396096,,,,35032
 csp_top-grt-7,2026-12-25,ddf85de+,csp_top,placement and global route trial (tracker routing view),-0.667,-257.6,,86637,,,,35032
 csp_bank-route-3,2026-12-25,29b9054,csp_bank,detailed route (160-row band; stopped),,,,1479,,386,,
-csp_bank-route-4,2026-12-25,91b09cf,csp_bank,final without the ECO stage,-0.570,-73.2,-0.073,475,,97,4908,29820
+csp_bank-route-4,2026-12-25,91b09cf,csp_bank,final without the ECO stage and full sign-off (FAIL; 16 checks pass),-0.570,-73.2,-0.073,475,,97,4908,29820
+csp_tracker-route-4,2026-12-25,29b9054,csp_tracker,final and full sign-off (FAIL; 20 checks pass),-0.004,-0.004,-0.023,0,,0,4703,34735

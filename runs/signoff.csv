@@ -1,4 +1,26 @@
 name,figure,value
+csp_bank,bench_cycles,5661
+csp_bank,bench_engine_write_to_upgrade_cycles,20
+csp_bank,bench_go_to_engine_response_cycles,21
+csp_bank,bench_snoop_response_cycles,8
+csp_bank,bench_stash_lines_per_kcycle,1000
+csp_bank,bench_stash_response_cycles,8
+csp_bank,bench_tracker_entries,24
+csp_bank,bench_upgrades_at_host,15
+csp_bank,bench_upgrades_per_kcycle,234
+csp_bank,bench_workload_engine_reads,277
+csp_bank,bench_workload_stashes,4603
+csp_bank,cell_area_um2,4908.05
+csp_bank,core_area_um2,17766.6
+csp_bank,die_area_um2,18055.9
+csp_bank,excepted_endpoints,0
+csp_bank,exceptions,2
+csp_bank,hold_slack_ns,-0.066769
+csp_bank,period_ns,1.176
+csp_bank,setup_slack_ns,-0.570398
+csp_bank,synth_cells,23133
+csp_bank,timed_endpoints,29254
+csp_bank,wire_length_um,362082
 csp_tracker,bench_cycles,5661
 csp_tracker,bench_engine_write_to_upgrade_cycles,20
 csp_tracker,bench_go_to_engine_response_cycles,21

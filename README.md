@@ -36,7 +36,7 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_tracker` slew and capacitance | within Liberty's limits | 1,169 pins over at SS, worst 406 ps against 320; 0 capacitance (sign-off's electrical) | csp_tracker-route-4 |
 | `csp_tracker` clock pin slew and port skew | 60 ps at TT, 58.8 ps (sign-off's clocks) | 29.1 ps (passes); 71.6 ps (62 of 4,070 port registers) | csp_tracker-route-4 |
 | `csp_tracker` mutants | 85% and 70% (sign-off's mutants) | 27 of 30 (90%), 19 of 20 in control (95%) | csp_tracker-route-4 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | FAIL, 20 checks passing; power and ir stopped on the scan buffers' bracketed names, parasitics failed on the same 16 nets; slack, clocks and electrical open | csp_tracker-route-4 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | FAIL, 20 checks passing (equiv, lvs, drc, gatesim, bench, mutants' bars); power and ir stopped and parasitics failed on the scan buffers' bracketed names, and pass on the same layout with them renamed (24.6 mW); slack, clocks and electrical open | csp_tracker-route-4 |
 | `csp_tracker` utilisation | at most 54% | 41.1% (`scripts/check_layout.py`) | csp_tracker-route-4 |
 | `csp_tracker` clock insertion and skew, own level | 250 ps, skew within 100 ps | 286.2 ps, 97.7 ps (`scripts/flat_sta.py clock`) | csp_tracker-route-4 |
 | `csp_tracker` scan shift | every chain shifts | 8 chains of 590 to 591 flops, 0 faults (`scripts/scan_shift.py`) | csp_tracker-route-4 |
@@ -47,13 +47,13 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_bank` utilisation | at most 52% | 44.3% (`scripts/check_layout.py`) | csp_bank-route-4 |
 | `csp_bank` clock insertion and skew, own level | 250 ps, skew within 100 ps | 340.1 ps, 154.7 ps (`scripts/flat_sta.py clock`) | csp_bank-route-4 |
 | `csp_bank` scan shift | every chain shifts | 8 chains of 789 to 790 flops, 0 faults (`scripts/scan_shift.py`) | csp_bank-route-4 |
-| `csp_bank` full sign-off run | SIGNOFF PASS | a full run with --record was started on this layout; parasitics, electrical, slack, lvs and clocks fail, power and ir stopped on the scan buffers' names, the rest had not ended when this table was written | csp_bank-route-4 |
+| `csp_bank` full sign-off run | SIGNOFF PASS | FAIL, 16 checks passing (equiv, gatesim and bench among them); mutants 19 of 30, rtl, routing (123 violations, 22 shorts), drc (4), lvs (2 shorts), parasitics, slack, clocks and electrical fail, power and ir stopped on the scan buffers' names | csp_bank-route-4 |
 | `csp_top` placed setup WNS | 0 | -468.2 ps, TNS -101.8 ns; -667.3 ps after the tracker was moved | csp_top-grt-6, csp_top-grt-7 |
 | `csp_top` global route overflow | 0 | 86,637 (two congestion iterations) | csp_top-grt-7 |
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
 | channels between partitions | at most 12 um | 10.8 um | csp_top-grt-6 floorplan |
 | top outline | about 5:3 | 622.9 x 373.7 um core on the bank's earlier view (152.5 x 116.6 um); not yet laid out on the 128.5 x 138.2 um bank | csp_top-grt-6 |
-| IR drop, DRC and LVS | as the statement of work | tracker: drc and lvs pass, ir stopped (above); bank: lvs finds 2 shorts (one between VDD and VSS); top not run | csp_tracker-route-4, csp_bank-route-4 |
+| IR drop, DRC and LVS | as the statement of work | tracker: drc and lvs pass, ir passes on the renamed layout; bank: drc 4 markers, lvs 2 shorts (one from VDD to VSS), ir stopped; top not run | csp_tracker-route-4, csp_bank-route-4 |
 | flat timing, hold at the top | as the statement of work | not run: no routed top | |
 
 The tracker met timing after its clock tree and lost it in routing in its first runs, since the
@@ -100,8 +100,14 @@ response route's round-robin reset value (arbitration order between lines, which
 leaves free), the SEC-DED decoder of word 3, which changes only the data of a read reported
 uncorrectable and so no legal test sees it, and the bank's line-busy stall term (stall cycles only).
 
-The tracker's own mutants, drawn by its sign-off run and tested through the top, were caught 19 of 30
-on csp_tracker-route-2 (85% required). Of its 11 survivors and four in control logic, ten now fail
+The tracker's own mutants, drawn by its sign-off run and tested through the top, are now caught 27 of
+30 and 19 of 20 in control logic (csp_tracker-route-4); its survivors (the write term of `hold_open`, bit 5
+of `write_origin` in `fill_install_ok`, an entry's `pending` term in `wait_class`, and the engine write
+compare of `lookup_done`) are not yet examined. The bank's are caught 19 of 30 (csp_bank-route-4):
+eight survivors sit in the SEC-DED correction terms and two in the tag parity and valid terms, which no
+test reaches because the bench injects no memory errors, and one in the reset term of `room`; the
+bench needs error injection in its memory models. On csp_tracker-route-2 the tracker's were caught 19
+of 30 (85% required). Of its 11 survivors and four in control logic, ten now fail
 checks on hand-made copies (entry sweeps for the prefetch drop, snoops against GO-E and GO-error entries, GO and fill for
 every idle id, STATUS clean after the hazards and coherence tests, a forward behind a stream of fills);
 three are equivalent by construction (an entry waiting for its data with its GO is always PENDING, a
