@@ -48,11 +48,11 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_bank` clock insertion and skew, own level | 250 ps, skew within 100 ps | 340.1 ps, 154.7 ps (`scripts/flat_sta.py clock`) | csp_bank-route-4 |
 | `csp_bank` scan shift | every chain shifts | 8 chains of 789 to 790 flops, 0 faults (`scripts/scan_shift.py`) | csp_bank-route-4 |
 | `csp_bank` full sign-off run | SIGNOFF PASS | FAIL, 16 checks passing (equiv, gatesim and bench among them); mutants 19 of 30, rtl, routing (123 violations, 22 shorts), drc (4), lvs (2 shorts), parasitics, slack, clocks and electrical fail, power and ir stopped on the scan buffers' names | csp_bank-route-4 |
-| `csp_top` placed setup WNS | 0 | -468.2 ps, TNS -101.8 ns; -667.3 ps after the tracker was moved | csp_top-grt-6, csp_top-grt-7 |
-| `csp_top` global route overflow | 0 | 86,637 (two congestion iterations) | csp_top-grt-7 |
+| `csp_top` placed setup WNS | 0 | -468.2 ps, TNS -101.8 ns; -667.3 ps after the tracker was moved; -1,297.8 ps on the routed partitions' views (memory port ready into the banks' rsp_ready) | csp_top-grt-6, -7, -8 |
+| `csp_top` global route overflow | 0 | 42,422 on the routed partitions' views, 86,637 on the earlier ones (two congestion iterations) | csp_top-grt-8, csp_top-grt-7 |
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
 | channels between partitions | at most 12 um | 10.8 um | csp_top-grt-6 floorplan |
-| top outline | about 5:3 | 622.9 x 373.7 um core on the bank's earlier view (152.5 x 116.6 um); not yet laid out on the 128.5 x 138.2 um bank | csp_top-grt-6 |
+| top outline | about 5:3 | 695.1 x 416.9 um core on the routed partitions (west column 261.4 um, more than its logic needs) | csp_top-grt-8 |
 | IR drop, DRC and LVS | as the statement of work | tracker: drc and lvs pass, ir passes on the renamed layout; bank: drc 4 markers, lvs 2 shorts (one from VDD to VSS), ir stopped; top not run | csp_tracker-route-4, csp_bank-route-4 |
 | flat timing, hold at the top | as the statement of work | not run: no routed top | |
 
@@ -79,11 +79,25 @@ sign-off run did not include.
 The top's global router saw no M7 over the tracker, whose top obstruction is M6, so every wire across
 it counted as overflow (csp_top-grt-6: 396,096, three quarters over the tracker). The tracker is now read
 for routing without that obstruction, which the top's block carries instead, and stands on the north
-row's bottom edge: overflow 86,637 in the same two-iteration trial (csp_top-grt-7). About 2,030 nets
+row's bottom edge: overflow 86,637 in the same two-iteration trial (csp_top-grt-7), and 42,422 on the
+routed partitions' views in a larger outline (csp_top-grt-8). About 2,030 nets
 still cross the tracker north to south, against about 1,980 M7 tracks, mostly the host flit data and
 engine write data to the bank request registers and the shared response bus. The memory write port
-meets timing at its pins since its registered boundary (csp_top-grt-6); the host flit header to the
-bank request registers is the worst remaining group and needs a register stage in the RTL.
+meets timing at its pins since its registered boundary (csp_top-grt-6). The host flit header to the
+bank request registers and the memory port's ready into the shared response bus and the banks'
+`rsp_ready` are the worst remaining groups (csp_top-grt-8) and need register stages in the RTL.
+
+The partitions' areas after routing, for the outlines that RTL freeze will fix (standard cells without
+taps and fill, by `scripts/check_layout.py`; the outline area is the cells over the utilisation target
+plus the macros, before halos):
+
+| partition | standard cells after routing | macros | core now | core at the target | run |
+|---|---|---|---|---|---|
+| `csp_bank` | 4,908 um2 | 6,682 um2 | 128.5 x 138.2 um (17,767 um2, 44.3%) | 16,120 um2 at 52% | csp_bank-route-4 |
+| `csp_tracker` | 4,703 um2 | 3,113 um2 | 151.8 x 95.9 um (14,555 um2, 41.1%) | 11,822 um2 at 54% | csp_tracker-route-4 |
+
+Both figures will move with the RTL changes still called for, so they are not yet the outlines of the
+limits.
 
 The upgrade throughput misses the statement of work: an entry spends about 21 local cycles beside the
 host's 64 against the plan's 8, and more under load. Freeing an entry at its install's grant, rather
