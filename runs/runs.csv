@@ -43,3 +43,4 @@ csp_bank-route-3,2026-12-25,29b9054,csp_bank,detailed route (160-row band; stopp
 csp_bank-route-4,2026-12-25,91b09cf,csp_bank,final without the ECO stage and full sign-off (FAIL; 16 checks pass),-0.570,-73.2,-0.073,475,,97,4908,29820
 csp_tracker-route-4,2026-12-25,29b9054,csp_tracker,final and full sign-off (FAIL; 20 checks pass),-0.004,-0.004,-0.023,0,,0,4703,34735
 csp_top-grt-8,2026-12-25,0362186,csp_top,placement and global route trial (routed partitions' views),-1.298,-339.4,,42422,,,,35032
+csp_bank-eco-1,2026-12-25,91b09cf,csp_bank,ECO on csp_bank-route-4 (reroute stopped),-0.386,-3.97,,,,526,,
