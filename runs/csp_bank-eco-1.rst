@@ -18,5 +18,5 @@ The repair took setup from -570.4 to -385.8 ps and met hold at its margin, with 
 ``rsp_ready`` into the split clock gates' shared enable. Its reroute of every net went from 21,768
 violations to 491 by the 17th iteration and then wandered (1,915, 617, 526); it did not take the run's
 cap of 20 iterations, since the variable does not reach the ECO script through the flow's make, and was
-stopped after 20. No patched database was kept. Rerouting only the nets that the repair touched, as
-the tracker's notes on ECOs advise, is the next change to this stage.
+stopped after 20. No patched database was kept. The repair touched 1,604 instances of about 30,000, so
+rerouting only their nets is the next change to this stage.
