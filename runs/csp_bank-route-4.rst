@@ -74,5 +74,7 @@ parity and valid terms: the bench injects no memory errors, so no test reads a c
 tag with bad parity. The eleventh is the reset term of ``room``. The SE slew comes from the split clock
 gates, whose 703 copies all hang on the original gates' scan_mode net, unbuffered since the tree step
 does no design repair; the flow repairs it from commit 729923f on, not yet run. The rtl check's
-difference on the low slice's entry data is not understood: equiv, gatesim and the bench pass on the
-same netlist, and 256 registers of the final netlist have no partner in its matching.
+difference is on the low slice's entry data: synthesis stored that memory, 8 words of 256 bits in the
+RTL, as 2 words of 1,024 bits (the final netlist holds entry_data[0][0] to entry_data[1][1023]), so the
+registers' names no longer match the RTL's, while equiv, gatesim and the bench pass on the same
+netlist. Synthesis has to keep the words as written; that change is not made yet.
