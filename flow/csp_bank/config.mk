@@ -57,3 +57,8 @@ export SETUP_SLACK_MARGIN = 100
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # The incremental global route after repair_design had not ended after 50 minutes on that overflow, so
 # the bank is routed by the project's own step (CONGESTED_LEVELS in the Makefile) and repaired by the ECO.
+
+# detailed route
+# From the 160 + 40-row floorplan the router reached 97 violations in 20 iterations and held at 52 from
+# its 40th (csp_bank-route-4), so it stops at 20.
+export DETAILED_ROUTE_END_ITERATION = 20
