@@ -23,6 +23,9 @@ module csp_host_rx
   output logic         flit_valid,
   output logic [2:0]   flit_op,
   output logic [43:6]  flit_addr,
+  output logic [3:0]   flit_bank,
+  output logic         flit_stash,
+  output logic         flit_prefetch,
   output logic [11:0]  flit_uqid,
   output logic         flit_dirty,
   output logic [511:0] flit_data,
@@ -42,6 +45,10 @@ module csp_host_rx
   logic [2:0]   req_op_q;
   logic [43:6]  req_addr_q;
   logic [11:0]  req_uqid_q;
+  logic         req_known_q;
+  logic         req_stash_q;
+  logic         req_prefetch_q;
+  logic [3:0]   req_bank_q;
   logic         data_valid_q;
   logic [11:0]  data_id_q;
   logic         data_dirty_q;
@@ -82,6 +89,10 @@ module csp_host_rx
     req_op_q <= h2d_req_opcode;
     req_addr_q <= h2d_req_addr;
     req_uqid_q <= h2d_req_uqid;
+    req_known_q <= h2d_req_opcode <= H2D_SNP_CUR;
+    req_stash_q <= h2d_req_opcode == H2D_STASH;
+    req_prefetch_q <= h2d_req_opcode == H2D_PREFETCH;
+    req_bank_q <= 4'd1 << h2d_req_addr[7:6];
     data_id_q <= h2d_data_id;
     data_dirty_q <= h2d_data_dirty;
     data_q <= h2d_data_data;
@@ -90,12 +101,17 @@ module csp_host_rx
   end
 
   // channel split
-  assign known_op = req_op_q <= H2D_SNP_CUR;
-  assign stash_req = req_valid_q && req_op_q == H2D_STASH;
+  // The opcode class and the bank are decoded ahead of the input registers, since the ingress
+  // offers a flit to its bank's arbiter in the cycle that it leaves them.
+  assign known_op = req_known_q;
+  assign stash_req = req_valid_q && req_stash_q;
   assign flit_valid = req_valid_q && known_op && (!stash_req || data_valid_q);
   assign req_drop = req_valid_q && !flit_valid;
   assign flit_op = req_op_q;
   assign flit_addr = req_addr_q;
+  assign flit_bank = req_bank_q;
+  assign flit_stash = req_stash_q;
+  assign flit_prefetch = req_prefetch_q;
   assign flit_uqid = req_uqid_q;
   assign flit_dirty = data_dirty_q;
   assign flit_data = data_q;

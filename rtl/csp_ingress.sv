@@ -7,6 +7,9 @@ module csp_ingress
   input  logic         flit_valid,
   input  logic [2:0]   flit_op,
   input  logic [43:6]  flit_addr,
+  input  logic [3:0]   flit_bank,
+  input  logic         flit_stash,
+  input  logic         flit_prefetch,
   input  logic [11:0]  flit_uqid,
   input  logic         flit_dirty,
   input  logic [511:0] flit_data,
@@ -42,6 +45,9 @@ module csp_ingress
   logic [43:6]      addr_q [DEPTH];
   logic [11:0]      uqid_q [DEPTH];
   logic [DEPTH-1:0] dirty_q;
+  logic [3:0]       bank_q [DEPTH];
+  logic [DEPTH-1:0] stash_q;
+  logic [DEPTH-1:0] prefetch_q;
   logic [511:0]     data_q [DEPTH];
   logic [DEPTH-1:0] write_sel;
   logic [DEPTH-1:0] read_sel;
@@ -58,6 +64,9 @@ module csp_ingress
   logic [43:6]  head_addr;
   logic [11:0]  head_uqid;
   logic         head_dirty;
+  logic [3:0]   head_bank;
+  logic         head_stash;
+  logic         head_prefetch;
   logic         is_stash;
   logic         is_prefetch;
   logic         is_snoop;
@@ -76,6 +85,9 @@ module csp_ingress
     head_addr = {38{empty}} & flit_addr;
     head_uqid = {12{empty}} & flit_uqid;
     head_dirty = empty && flit_dirty;
+    head_bank = {4{empty}} & flit_bank;
+    head_stash = empty && flit_stash;
+    head_prefetch = empty && flit_prefetch;
     bank_data[255:0] = {256{empty}} & flit_data[255:0];
     bank_data[511:256] = {256{empty_high}} & flit_data[511:256];
     for (int k = 0; k < DEPTH; k++) begin
@@ -83,6 +95,9 @@ module csp_ingress
       head_addr = head_addr | ({38{read_sel[k]}} & addr_q[k]);
       head_uqid = head_uqid | ({12{read_sel[k]}} & uqid_q[k]);
       head_dirty = head_dirty | (read_sel[k] & dirty_q[k]);
+      head_bank = head_bank | ({4{read_sel[k]}} & bank_q[k]);
+      head_stash = head_stash | (read_sel[k] & stash_q[k]);
+      head_prefetch = head_prefetch | (read_sel[k] & prefetch_q[k]);
       bank_data[255:0] = bank_data[255:0] | ({256{read_sel[k]}} & data_q[k][255:0]);
       bank_data[511:256] = bank_data[511:256] | ({256{read_sel_high[k]}} & data_q[k][511:256]);
     end
@@ -90,8 +105,8 @@ module csp_ingress
 
   assign head_valid = !empty || flit_valid;
 
-  assign is_stash = head_op == H2D_STASH;
-  assign is_prefetch = head_op == H2D_PREFETCH;
+  assign is_stash = head_stash;
+  assign is_prefetch = head_prefetch;
   assign is_snoop = !is_stash && !is_prefetch;
 
   // a prefetch with no tracker entry on offer is dropped
@@ -100,7 +115,7 @@ module csp_ingress
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_valid[b] = offer && head_addr[7:6] == 2'(b);
+      bank_valid[b] = offer && head_bank[b];
     end
   end
 
@@ -141,6 +156,9 @@ module csp_ingress
         addr_q[k] <= flit_addr;
         uqid_q[k] <= flit_uqid;
         dirty_q[k] <= flit_dirty;
+        bank_q[k] <= flit_bank;
+        stash_q[k] <= flit_stash;
+        prefetch_q[k] <= flit_prefetch;
         data_q[k] <= flit_data;
       end
     end

@@ -6,7 +6,7 @@ module csp_mem_port (
   input  logic [5:0]   line_id,
   input  logic [43:6]  line_addr,
   input  logic [511:0] line_data,
-  output logic         line_ready,
+  output logic         line_room,
   input  logic         wait_clear,
 
   output logic         mem_awvalid,
@@ -48,18 +48,17 @@ module csp_mem_port (
   // mem_wready reach just the two pending flags and never the line enables.
   assign move = wait_valid && wait_clear && !aw_pending && !w_pending;
   assign wait_valid_next = line_valid || (wait_valid && !move);
+  assign line_room = !wait_valid_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_valid <= 1'b0;
       aw_pending <= 1'b0;
       w_pending <= 1'b0;
-      line_ready <= 1'b0;
     end else begin
       wait_valid <= wait_valid_next;
       aw_pending <= move || (aw_pending && !mem_awready);
       w_pending <= move || (w_pending && !mem_wready);
-      line_ready <= !wait_valid_next;
     end
   end
 

@@ -8,7 +8,7 @@ module csp_mem_wr
   input  logic         line_decline,
   input  logic [4:0]   line_entry,
   input  logic [43:6]  line_addr,
-  output logic         line_ready,
+  output logic         line_room,
   output logic [5:0]   line_id,
   output logic         wait_clear,
 
@@ -121,12 +121,12 @@ module csp_mem_wr
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_clear <= 1'b0;
-      line_ready <= 1'b0;
     end else begin
       wait_clear <= wait_older_next == '0;
-      line_ready <= valid_next != '1;
     end
   end
+
+  assign line_room = valid_next != '1;
 
   assign done_valid = b_valid && !b_id[5];
   assign done_id = b_id[4:0];

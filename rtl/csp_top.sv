@@ -233,6 +233,9 @@ module csp_top
   logic         flit_valid;
   logic [2:0]   flit_op;
   logic [43:6]  flit_addr;
+  logic [3:0]   flit_bank;
+  logic         flit_stash;
+  logic         flit_prefetch;
   logic [11:0]  flit_uqid;
   logic         flit_dirty;
   logic [511:0] flit_data;
@@ -265,8 +268,8 @@ module csp_top
   logic [3:0]   snoop_open;
   logic         snoop_head_pass;
   logic         memwr_ready;
-  logic         memwr_table_ready;
-  logic         memwr_port_ready;
+  logic         memwr_table_room;
+  logic         memwr_port_room;
   logic         memwr_line_valid;
   logic [5:0]   memwr_line_id;
   logic         memwr_wait_clear;
@@ -538,6 +541,9 @@ module csp_top
     .flit_valid     (flit_valid),
     .flit_op        (flit_op),
     .flit_addr      (flit_addr),
+    .flit_bank      (flit_bank),
+    .flit_stash     (flit_stash),
+    .flit_prefetch  (flit_prefetch),
     .flit_uqid      (flit_uqid),
     .flit_dirty     (flit_dirty),
     .flit_data      (flit_data),
@@ -557,6 +563,9 @@ module csp_top
     .flit_valid     (flit_valid),
     .flit_op        (flit_op),
     .flit_addr      (flit_addr),
+    .flit_bank      (flit_bank),
+    .flit_stash     (flit_stash),
+    .flit_prefetch  (flit_prefetch),
     .flit_uqid      (flit_uqid),
     .flit_dirty     (flit_dirty),
     .flit_data      (flit_data),
@@ -791,7 +800,17 @@ module csp_top
     .shared_data      (shared_data)
   );
 
-  assign memwr_ready = memwr_table_ready && memwr_port_ready;
+  // memory write room
+  // The table and the line buffer stand in the west column, and the router's grant takes the shared
+  // bus select and every bank's rsp_ready in the same cycle, so their room flags are registered here,
+  // where the placer keeps the register beside the router.
+  always_ff @(posedge clk) begin
+    if (!region_rst_n[RST_COLUMN]) begin
+      memwr_ready <= 1'b0;
+    end else begin
+      memwr_ready <= memwr_table_room && memwr_port_room;
+    end
+  end
 
   // snoops
   csp_snoop u_snoop (
@@ -927,7 +946,7 @@ module csp_top
     .line_decline     (decline_valid),
     .line_entry       (shared_id[4:0]),
     .line_addr        (shared_addr),
-    .line_ready       (memwr_table_ready),
+    .line_room        (memwr_table_room),
     .line_id          (memwr_line_id),
     .wait_clear       (memwr_wait_clear),
     .b_valid          (memwr_b_valid),
@@ -949,7 +968,7 @@ module csp_top
     .line_id     (memwr_line_id),
     .line_addr   (shared_addr),
     .line_data   (shared_data),
-    .line_ready  (memwr_port_ready),
+    .line_room   (memwr_port_room),
     .wait_clear  (memwr_wait_clear),
     .mem_awvalid (mem_awvalid),
     .mem_awready (mem_awready),
