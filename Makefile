@@ -53,7 +53,7 @@ $(addprefix route-,$(LEVELS)): route-%:
 
 # global route, by the flow's step or, for a level whose overflow detailed routing takes up, by
 # flow/common/global_route_congested.tcl
-CONGESTED_LEVELS := csp_bank
+CONGESTED_LEVELS := csp_bank csp_top
 $(addprefix grt-,$(LEVELS)): grt-%:
 	$(call orfs,$*) cts
 	@if [ -z "$(filter $*,$(CONGESTED_LEVELS))" ]; then $(call orfs,$*) $(BUILD)/$*/5_1_grt.odb; \
@@ -62,8 +62,9 @@ $(addprefix grt-,$(LEVELS)): grt-%:
 	else echo "grt-$*: 5_1_grt.odb is up to date"; fi
 
 # The ECO reroutes every signal net, which cost the tracker 66 ps of setup against its routed layout
-# (csp_tracker-route-3), so only the levels in ECO_LEVELS take it.
-ECO_LEVELS := csp_bank csp_top
+# (csp_tracker-route-3), so only the levels in ECO_LEVELS take it. The top's first routed layout is
+# taken without it.
+ECO_LEVELS := csp_bank
 $(addprefix final-,$(LEVELS)): final-%:
 	$(MAKE) --no-print-directory grt-$*
 	$(call orfs,$*) route

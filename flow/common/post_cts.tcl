@@ -32,13 +32,29 @@ puts "[llength $clock_nets] clock nets held from repair"
 # left unbuffered to 703 copies (17.3 ns of slew at the gates' SE pins in csp_bank-route-4's sign-off).
 repair_design_helper
 
+# A trial may stop before timing repair, to read the built tree's timing.
+if {[info exists ::env(POST_CTS_TREE_ONLY)]} {
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+  return
+}
+
 # timing repair
-repair_timing_helper
+# Without a flag repair_timing mends hold too, so a level that skips hold repair asks for setup alone.
+set skip_hold [expr {[info exists ::env(SKIP_HOLD_REPAIR)] && $::env(SKIP_HOLD_REPAIR)}]
+if {$skip_hold} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 
 # hold at the ports
 # The first pass keeps the setup margin and left the bank's port-fed registers up to 56 ps short of
 # hold (csp_bank-cts-2). A second pass may spend setup slack down to zero.
-repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {!$skip_hold} {
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }

@@ -50,6 +50,14 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 
+# timing repair
+# The bank responses reach the shared bus and the banks' rsp_ready across the die in one cycle, which
+# repair cannot mend (6,398 endpoints after the tree, csp_top-route-1), so repair works on the worst tenth.
+export TNS_END_PERCENT = 10
+# The stock register tree spans the die with 580 to 875 ps of insertion at the fast corner, and hold repair
+# on it reached 11,177 endpoints. The first routed layout skips hold repair; the top's own trunk comes first.
+export SKIP_HOLD_REPAIR = 1
+
 # final report with the supply mesh's resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/csp_top/final.tcl
 
@@ -61,6 +69,11 @@ export LAYER_ADJUSTMENTS = M6 0.1 M7 0.1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+# The north row's crossings exceed the tracks over the tracker (csp_top-grt-8), so the top is globally
+# routed by the project's step that keeps the overflow (CONGESTED_LEVELS in the Makefile), and its first
+# detailed route stops after a few iterations, enough for a GDS and a sign-off run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # placement
 # In routability mode the placer inflated the top's cells to 2.7 times their area against a congestion
