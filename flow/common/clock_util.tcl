@@ -15,7 +15,12 @@ proc detach_memory_clocks {} {
 # An SRAM needs 50 ps of hold at every input. Clocked one buffer ahead of the registers that feed it,
 # it needs no delay cells there, and its read data gains the same time. Hung on the net above the
 # nearest leaf instead, the tag macro's clock pin was 72 ps of wire from its driver, with 166 ps of slew.
-proc attach_memory_clocks {} {
+# With MEMORY_CLOCK_BUFFER set, each pin gets a copy of that net's driver instead, placed beside the driver
+# and fed from the driver's input. Hung on the shared net, the tracker's SRAM pins gave its other leaf
+# buffers 120 ps of input slew, which made their registers 45 ps late (csp_tracker-route-4).
+proc attach_memory_clocks {{own_buffer 0}} {
+  set block [ord::get_db_block]
+  set index 0
   foreach entry $::memory_clocks {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] -> x y
@@ -38,8 +43,26 @@ proc attach_memory_clocks {} {
     if {$best eq ""} {
       set best $root
     }
+    set driver [$best getFirstOutput]
+    if {$own_buffer && $driver ne "NULL" && $driver ne "" && [clock_parent_net $best] ne $best} {
+      set buffer [$driver getInst]
+      set copy [odb::dbInst_create $block [$buffer getMaster] "clkbuf_memory_$index"]
+      set net [odb::dbNet_create $block "clknet_memory_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+      [$copy findITerm Y] connect $net
+      $copy setLocation {*}[$buffer getLocation]
+      $copy setPlacementStatus PLACED
+      $iterm connect $net
+      puts "[[$iterm getInst] getName] clock on [$copy getName], beside the driver of [$best getName], [format %.1f [expr {$distance / 1000.0}]] um away"
+      incr index
+      continue
+    }
     $iterm connect $best
     puts "[[$iterm getInst] getName] clock on [$best getName], [format %.1f [expr {$distance / 1000.0}]] um from its driver"
+  }
+  if {$index} {
+    global_connect
   }
 }
 
@@ -218,7 +241,11 @@ proc ungate_registers {{keep {}}} {
   puts "ungated [llength $::gated_registers] clock gates for the tree"
 }
 
-proc regate_registers {} {
+# With CLOCK_GATE_TAP = parent, each gate takes the input of that leaf's buffer instead, so that the gate's
+# delay stands in for the buffer's. That suits gates split as small as the tracker's, whose nets above the
+# leaves then carry about 15 pins, and its gated registers came 13 ps after the free ones on average
+# instead of 35.
+proc regate_registers {{tap leaf}} {
   foreach entry $::gated_registers {
     lassign $entry inst root output sinks
     set count [dict create]
@@ -234,6 +261,9 @@ proc regate_registers {} {
       }
     }
     set leaf_net [[ord::get_db_block] findNet $leaf]
+    if {$tap eq "parent"} {
+      set leaf_net [clock_parent_net $leaf_net]
+    }
     [$inst findITerm CLK] connect $leaf_net
     $output setSigType CLOCK
     foreach iterm $sinks {
@@ -241,5 +271,5 @@ proc regate_registers {} {
       $iterm connect $output
     }
   }
-  puts "regated [llength $::gated_registers] clock gates on the tree's leaves"
+  puts "regated [llength $::gated_registers] clock gates on the tree's [expr {$tap eq "parent" ? "nets above the leaves" : "leaves"}]"
 }

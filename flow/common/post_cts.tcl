@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/common/clock_util.tcl
 
 # gates and memory clocks on the built tree
-regate_registers
-attach_memory_clocks
+regate_registers [expr {[info exists ::env(CLOCK_GATE_TAP)] ? $::env(CLOCK_GATE_TAP) : "leaf"}]
+attach_memory_clocks [expr {[info exists ::env(MEMORY_CLOCK_BUFFER)] ? $::env(MEMORY_CLOCK_BUFFER) : 0}]
 
 # port budgets from the mean clock arrival
 set ::clock_tree_built 1

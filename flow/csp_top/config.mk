@@ -29,6 +29,34 @@ export ADDITIONAL_LIBS =
 # top's cell limit does not leave. Its port registers stay gated.
 export UNGATED_PORT_REGISTERS = 0
 
+# clock tree
+# The top builds its own trunk (clock.tcl): an H from the clock pin to the four bank pins, the tracker
+# pin off its hub, and a copy of it with taps for groups of the top's registers and for the divider's
+# gate. The tree builder grows only the leaves below the taps, and pad buffers after it (trunk.tcl)
+# balance the taps against the partitions. The stock tree clocked the bank pins 1,302 to 1,382 ps after
+# the clock pin at the slow corner, and the top's registers 595 to 897 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export POST_CTS_TCL = $(FLOW_DIR)/csp_top/trunk.tcl
+export CLOCK_GATE_TAP = parent
+# SLVT buffers 110 um apart gave the fastest trunk, 325 ps to the bank pins at the slow corner against
+# 393 ps with BUFx16f in LVT.
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export TRUNK_STEP = 110
+export TRUNK_PAD_BUFFER = BUFx4_ASAP7_75t_L
+export TRUNK_PAD_DELAY = 26
+export TRUNK_GROUP_SINKS = 1000
+export TRUNK_GROUP_SPAN = 170
+# Offsets from the bank pins at the slow corner. The tracker's view carries 63 ps less insertion than
+# the bank's (288 against 351 ps). The top's registers are aimed 185 ps after the bank pins on average,
+# among the bank's own registers (187 to 351 ps inside it), which leaves about 70 ps below the 590 ps
+# limit for the spread of the leaves. A tap branches where the trunk reaches it at least
+# TRUNK_LEAF_DELAY ahead of its registers, which leaves room for its leaf tree (70 to 170 ps) and pads.
+# The divider's gate and the cfg_clk leaves take about 125 ps.
+export TRUNK_TRACKER_OFFSET = 63
+export TRUNK_REGISTER_OFFSET = 185
+export TRUNK_LEAF_DELAY = 230
+export TRUNK_DIVIDER_DELAY = 125
+
 # scan
 # The partitions' chains take scan_in and scan_out [39:0], and the top's own flops the eight above.
 export SCAN_FIRST_CHAIN = 40
@@ -54,9 +82,9 @@ export MACRO_ROWS_HALO_Y = 0.54
 # The bank responses reach the shared bus and the banks' rsp_ready across the die in one cycle, which
 # repair cannot mend (6,398 endpoints after the tree, csp_top-route-1), so repair works on the worst tenth.
 export TNS_END_PERCENT = 10
-# The stock register tree spans the die with 580 to 875 ps of insertion at the fast corner, and hold repair
-# on it reached 11,177 endpoints. The first routed layout skips hold repair; the top's own trunk comes first.
-export SKIP_HOLD_REPAIR = 1
+# On the stock register tree (580 to 875 ps of insertion at the fast corner) hold repair met 11,177
+# endpoints, so csp_top-route-1 was routed with SKIP_HOLD_REPAIR = 1. On the top's own trunk it met 6,308
+# and cleared them with 6,523 delay cells.
 
 # final report with the supply mesh's resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/csp_top/final.tcl
@@ -71,9 +99,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 # The north row's crossings exceed the tracks over the tracker (csp_top-grt-8), so the top is globally
 # routed by the project's step that keeps the overflow (CONGESTED_LEVELS in the Makefile), and its first
-# detailed route stops after a few iterations, enough for a GDS and a sign-off run.
+# detailed route stops after three iterations, enough for a GDS and a sign-off run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # placement
 # In routability mode the placer inflated the top's cells to 2.7 times their area against a congestion
