@@ -62,9 +62,10 @@ $(addprefix grt-,$(LEVELS)): grt-%:
 	else echo "grt-$*: 5_1_grt.odb is up to date"; fi
 
 # The ECO reroutes every signal net, which cost the tracker 66 ps of setup against its routed layout
-# (csp_tracker-route-3), so only the levels in ECO_LEVELS take it. The top's first routed layout is
-# taken without it.
-ECO_LEVELS := csp_bank
+# (csp_tracker-route-3), so only the levels in ECO_LEVELS take it. On csp_bank-route-5 the reroute of
+# only the touched nets ended in a segmentation fault in detailed routing's first pass, after 1,066,311
+# violations at 60%, so no level takes it in make final until that is understood; make eco-LEVEL runs it.
+ECO_LEVELS :=
 $(addprefix final-,$(LEVELS)): final-%:
 	$(MAKE) --no-print-directory grt-$*
 	$(call orfs,$*) route

@@ -87,7 +87,6 @@ module csp_bank
   logic [28:0]  stage_tag;
   logic [1:0]   stage_state;
   logic         stage_fwd;
-  logic         stage_from_macro;
   logic         stage_line;
   logic [1:0]   status;
 
@@ -224,7 +223,8 @@ module csp_bank
     .check_wdata    (check_wdata[31:0]),
     .macro_rdata    (data_rdata[255:0]),
     .check_rdata    (check_rdata[31:0]),
-    .from_macro     (stage_from_macro),
+    .stage_load     (lookup_fire),
+    .read_line      (read_line),
     .corrected      (corrected[0]),
     .uncorrectable  (uncorrectable[0]),
     .rsp_take       (rsp_take),
@@ -244,7 +244,8 @@ module csp_bank
     .check_wdata    (check_wdata[63:32]),
     .macro_rdata    (data_rdata[511:256]),
     .check_rdata    (check_rdata[63:32]),
-    .from_macro     (stage_from_macro),
+    .stage_load     (lookup_fire),
+    .read_line      (read_line),
     .corrected      (corrected[1]),
     .uncorrectable  (uncorrectable[1]),
     .rsp_take       (rsp_take),
@@ -252,8 +253,8 @@ module csp_bank
     .rsp_data       (rsp_data[511:256])
   );
 
-  assign line_uncorrectable = stage_from_macro && (|uncorrectable);
-  assign line_corrected = stage_from_macro && (|corrected) && !line_uncorrectable;
+  assign line_uncorrectable = |uncorrectable;
+  assign line_corrected = (|corrected) && !line_uncorrectable;
   assign status = {line_uncorrectable, line_corrected};
 
   // decision stage
@@ -273,7 +274,6 @@ module csp_bank
       stage_tag <= lookup_tag;
       stage_state <= present_state;
       stage_fwd <= forward;
-      stage_from_macro <= read_line;
       stage_line <= return_line;
     end
   end

@@ -13,7 +13,8 @@ module csp_bank_slice (
   input  logic [255:0] macro_rdata,
   input  logic [31:0]  check_rdata,
 
-  input  logic         from_macro,
+  input  logic         stage_load,
+  input  logic         read_line,
   output logic         corrected,
   output logic         uncorrectable,
 
@@ -28,6 +29,7 @@ module csp_bank_slice (
   logic [255:0] read_data;
   logic [255:0] result;
   logic [255:0] skid_data;
+  logic         from_macro;
   logic [3:0]   word_corrected;
   logic [3:0]   word_uncorrectable;
 
@@ -77,8 +79,18 @@ module csp_bank_slice (
     );
   end
 
-  assign corrected = |word_corrected;
-  assign uncorrectable = |word_uncorrectable;
+  // line source
+  // Each half keeps its own copy of the select, kept apart in synthesis, since one register for both
+  // halves reached them through chains of buffers and missed setup by 570 ps (csp_bank-route-4).
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      from_macro <= read_line;
+    end
+  end
+
+  assign corrected = from_macro && (|word_corrected);
+  assign uncorrectable = from_macro && (|word_uncorrectable);
   assign result = from_macro ? read_data : line;
 
   // response and skid registers

@@ -3,7 +3,26 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # coarse synthesis, flat below the level's own module
-synth -top $::env(DESIGN_NAME) -flatten -run :fine -noabc
+# These are synth's coarse steps written out, so that a level can give the memory step options of its
+# own (SYNTH_MEMORY_ARGS).
+synth -top $::env(DESIGN_NAME) -flatten -run :coarse -noabc
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap {*}[expr {[info exists ::env(SYNTH_MEMORY_ARGS)] ? $::env(SYNTH_MEMORY_ARGS) : ""}]
+opt_clean
 synth -top $::env(DESIGN_NAME) -run fine: -noabc
 chformal -remove
 delete t:\$print

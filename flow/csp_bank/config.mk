@@ -10,6 +10,12 @@ export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LEF)/$(macro)
 export SLOW_VIEWS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LIB)/$(macro).lib)
 export FAST_VIEWS = $(SLOW_VIEWS)
 
+# synthesis
+# Port widening stored the low slice's eight 256-bit queue lines as two words of 1,024 bits, so that
+# the registers no longer had the RTL's names (sign-off's rtl check on csp_bank-route-4). The memories
+# keep the words as written.
+export SYNTH_MEMORY_ARGS = -nowiden
+
 # clock gates
 # With its port registers ungated the bank grew from 23,139 to 36,338 cells, the enables' muxes spread
 # the line's selects over both channels, and global route overflowed by 8,235 (csp_bank-grt-10), so
@@ -22,6 +28,10 @@ export UNGATED_PORT_REGISTERS = 0
 # With the placement regions the channels carry all of the line logic, and 40% left them overflowing by
 # 30,735 at global route (csp_bank-grt-7), so the outline is a tenth wider.
 export CORE_UTILIZATION = 36
+# The top is placed on the bank's outline and pins, so the width is held at the one that the utilisation
+# gave in csp_bank-route-4. Synthesis with the split line select came out 2.8 um2 larger, which moved it
+# to 128.736 um.
+export BANK_CORE_WIDTH = 128.52
 export BANK_BAND_ROWS ?= 160
 export BANK_SOUTH_ROWS ?= 40
 export MACRO_ROWS_HALO_X = 2.16

@@ -21,6 +21,9 @@ set south [expr {$south_rows * $row}]
 set height [snap [expr {$data_height + $band + $south}] $row]
 set macro_area [expr {4 * $data_width * $data_height + $check_width * $check_height + $tag_width * $tag_height}]
 set width [snap [expr {([standard_cell_area] / $utilisation + $macro_area) / $height}] 0.216]
+if {[info exists ::env(BANK_CORE_WIDTH)]} {
+  set width $::env(BANK_CORE_WIDTH)
+}
 set margin 0.54
 outline $width $height $margin
 puts "bank core $width x $height um"
