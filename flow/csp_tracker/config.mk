@@ -31,7 +31,23 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.64
+# Every repair of slew and capacitance aims 35% under the Liberty limit. The extracted routing of
+# csp_tracker-route-4 read up to 1.51 times the slew that global route's estimate had given the same pins
+# (net2123, 17.3 fF estimated against 23.5 fF extracted), and left 1,169 pins over 320 ps at SS.
+export SLEW_MARGIN = 35
+export GRT_SLEW_PASSES = 2
 export TNS_END_PERCENT = 100
 # Repair after the clock tree and global route aims 100 ps past zero: on csp_tracker-eco-1 the global
 # route's estimate read about 130 ps better than the extracted routing (-79 against -211 ps).
 export SETUP_SLACK_MARGIN = 100
+# The sign-off run on csp_tracker-route-4 found hold 1.8 ps short at FF on an input port with the flow at 10.
+export HOLD_SLACK_MARGIN = 20
+
+# clock tree
+# In trials of the tree on one placement, SLVT tree buffers, LVT gates hung on the nets above the leaves
+# and a buffer of its own for each SRAM clock took the estimated insertion below the clock port from 277 to
+# 219 ps, and the skew from 81 to 50 ps. The routed tree of csp_tracker-route-4 had 286 and 98 ps.
+export CTS_ARGS += -buf_list BUFx24_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
+export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_TAP = parent
+export MEMORY_CLOCK_BUFFER = 1
