@@ -2352,6 +2352,131 @@ module csp_tb;
     reg_write(REG_STATUS, 32'h1f);
   endtask
 
+  // a line whose way fails parity is gone, and memory holds its newest copy
+  function automatic void lose_line(line_t a);
+    lines[a].states = MASK_I;
+    lines[a].value = lines[a].memory;
+    lines[a].last_change = cycle;
+  endfunction
+
+  // injection on an engine write hit and on an install
+  task automatic errors_write_paths();
+    line_t d;
+    line_t e;
+    line_data_t vd;
+    logic [31:0] prior;
+    logic [7:0] t;
+    d = make_line(1, 74, 1);
+    e = make_line(0, 75, 1);
+    dirty_line(d, random_data());
+    reg_read(REG_CNT_CORR, prior);
+    reg_write(REG_INJECT, 1);
+    vd = random_data();
+    t = engine_send(1, d, vd);
+    wait_engine(t);
+    if (engine_pending[t].status != 2'd0) fail($sformatf("engine write status %0d", engine_pending[t].status));
+    t = engine_send(0, e, '0);
+    wait_engine(t);
+    if (engine_pending[t].status != 2'd0) fail($sformatf("engine read from a fill status %0d", engine_pending[t].status));
+    wait_idle();
+    reg_write(REG_INJECT, 0);
+    reg_expect(REG_TRK_LIVE, 0, "TRK_LIVE after the install");
+    reg_expect(REG_CNT_CORR, prior, "CNT_CORR before the lines are read");
+    error_read(d, 0, 2'd1);
+    error_read(e, 1, 2'd1);
+    reg_expect(REG_CNT_CORR, prior + 2, "CNT_CORR after reads of an engine write and an install");
+    reg_write(REG_STATUS, 32'h1);
+  endtask
+
+  // A way with bad parity counts as invalid, so a dirty line there no longer blocks its set. Way 0
+  // and way 1 are each tried with the other way dirty, and a new dirty stash must take the bad way.
+  task automatic errors_parity_ways();
+    logic [31:0] prior;
+    logic [11:0] u;
+    reg_write(REG_IRQ_MASK, 32'h4);
+    for (int bad = 0; bad < 2; bad++) begin
+      line_t a;
+      line_t b;
+      line_t c;
+      line_t lost;
+      line_t kept;
+      line_data_t kept_value;
+      line_data_t vc;
+      a = make_line(2, 70 + bad, 1);
+      b = make_line(2, 70 + bad, 2);
+      c = make_line(2, 70 + bad, 3);
+      lost = (bad == 1) ? b : a;
+      kept = (bad == 1) ? a : b;
+      dirty_line(a, random_data());
+      dirty_line(b, random_data());
+      kept_value = lines[kept].value;
+      reg_read(REG_CNT_PARITY, prior);
+      reg_write(REG_INJECT, 3);
+      dirty_line(lost, random_data());
+      reg_write(REG_INJECT, 0);
+      lose_line(lost);
+      reg_expect(REG_CNT_PARITY, prior, "CNT_PARITY before the set is looked up");
+      reg_expect(REG_STATUS, 0, "STATUS before the set is looked up");
+
+      vc = random_data();
+      u = stash(c, 1, vc);
+      wait_host(u);
+      if (host_pending[int'(u)].rsp_opcode != 2'd0)
+        fail($sformatf("dirty stash declined with way %0d dirty and way %0d failing parity", 1 - bad, bad));
+      reg_expect(REG_CNT_PARITY, prior + 1, "CNT_PARITY after one lookup of a set with a bad way");
+      reg_expect(REG_STATUS, 32'h4, "STATUS after a parity error");
+      expect_irq(1, "parity error");
+
+      expect_snoop(snoop(OP_SNP_DATA, kept), 2'd3, kept_value);
+      expect_snoop(snoop(OP_SNP_DATA, c), 2'd3, vc);
+      expect_snoop(snoop(OP_SNP_CUR, lost), 2'd0, '0);
+      reg_expect(REG_CNT_PARITY, prior + 1, "CNT_PARITY after the bad way was replaced");
+      reg_write(REG_STATUS, 32'h4);
+      expect_irq(0, "parity error cleared");
+    end
+    reg_write(REG_IRQ_MASK, 32'h0);
+  endtask
+
+  // a write of the set word for the other way clears the bad way with good parity
+  task automatic errors_parity_rewrite();
+    line_t a;
+    line_t b;
+    line_data_t va;
+    logic [31:0] prior;
+    logic [11:0] u;
+    a = make_line(3, 72, 1);
+    b = make_line(3, 72, 2);
+    va = random_data();
+    dirty_line(a, va);
+    reg_write(REG_INJECT, 3);
+    u = stash(b, 0, random_data());
+    expect_stash(u, 2'd0);
+    reg_write(REG_INJECT, 0);
+    lose_line(b);
+    reg_read(REG_CNT_PARITY, prior);
+    expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, va);
+    reg_expect(REG_CNT_PARITY, prior + 1, "CNT_PARITY after the snoop that rewrites the set");
+    expect_snoop(snoop(OP_SNP_CUR, a), 2'd1, '0);
+    expect_snoop(snoop(OP_SNP_CUR, b), 2'd0, '0);
+    reg_expect(REG_CNT_PARITY, prior + 1, "CNT_PARITY after lookups of the rewritten set");
+    reg_write(REG_STATUS, 32'h1f);
+  endtask
+
+  // INJECT survives a core reset, and the tag sweep is written with good parity
+  task automatic errors_sweep_parity();
+    wait_idle();
+    reg_write(REG_INJECT, 3);
+    apply_reset(1, 0, 0, RESET_CYCLES);
+    wait_ready();
+    reg_expect(REG_INJECT, 3, "INJECT across a core reset");
+    reg_write(REG_INJECT, 0);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int k = 0; k < 3; k++) expect_snoop(snoop(OP_SNP_CUR, fresh_line(bank, int'($urandom_range(127)))), 2'd0, '0);
+    end
+    reg_expect(REG_CNT_PARITY, 0, "CNT_PARITY after lookups of swept sets");
+    reg_expect(REG_STATUS, 0, "STATUS after lookups of swept sets");
+  endtask
+
   // a counter stops at 0xFFFF
   task automatic errors_counter_saturates();
     line_t pool[$];
@@ -2884,6 +3009,21 @@ module csp_tb;
     check_credits();
   endtask
 
+  // a core reset while a bank holds a response and a second one behind it
+  task automatic reset_stalled_bank();
+    wait_idle();
+    drain_response_credits();
+    for (int i = 0; i < 4; i++) void'(stash(fresh_line(0, 20 + i), 0, random_data()));
+    step(60);
+    apply_reset(1, 0, 0, RESET_CYCLES);
+    host_hold_returns[1] = 0;
+    wait_ready();
+    step(100);
+    expect_stash(stash(fresh_line(0, 24), 0, random_data()), 2'd0);
+    wait_idle();
+    check_credits();
+  endtask
+
   task automatic test_resets();
     longint functional_gap;
     start_block();
@@ -2898,6 +3038,7 @@ module csp_tb;
       cfg = (i % 3) != 0;
       reset_case(core, cfg, i / 3);
     end
+    reset_stalled_bank();
 
     // both resets at once, released in either cycle of a cfg period
     for (int phase = 0; phase < 2; phase++) begin
@@ -3015,6 +3156,7 @@ module csp_tb;
     wait_host(u);
     if (host_pending[u].rsp_state != 2'd3 || !host_pending[u].poison) fail("snoop of a double-error line not poisoned");
     reg_expect(REG_CNT_UNCORR, 2, "CNT_UNCORR after snoop");
+    reg_expect(REG_CNT_CORR, corrected, "CNT_CORR after uncorrectable reads");
     reg_write(REG_STATUS, 32'h2);
     expect_irq(0, "after W1C");
     u = snoop(OP_SNP_INV, b);
@@ -3092,6 +3234,10 @@ module csp_tb;
     errors_write_and_read();
     errors_w1c_race();
     errors_two_banks();
+    errors_write_paths();
+    errors_parity_ways();
+    errors_parity_rewrite();
+    errors_sweep_parity();
     errors_counter_saturates();
     checks_relaxed = 0;
     wait_idle();
