@@ -97,9 +97,11 @@ Power
 -----
 
 The block has one supply, ``VDD``, with ``VSS``. The top's M8 and M9 mesh is fed from power bumps
-on M9. For the IR-drop analysis the bumps are modelled on a 50 um pitch over the core. Columns stand
-at x = 20 + 50i um (i = 0 to 8) and rows at y = 32.5 + 50j um (j = 0 to 4), measured from the
-south-west corner, with ``VDD`` where i + j is even and ``VSS`` where it is odd, 23 and 22 bumps.
+on M9. For the IR-drop analysis the bumps are modelled on a 50 um grid over the die. Columns stand
+at x = 20 + 50i um and rows at y = 32.5 + 50j um, measured from the die's south-west corner, for
+every position inside the die, with ``VDD`` where i + j is even and ``VSS`` where it is odd. On the
+697 x 419 um die of the first routed top this is 14 columns and 8 rows, 56 bumps on each rail.
+Each bump feeds the nearest M9 strap of its net (``make bumps``).
 These are planned values, to be confirmed by the first power-grid run. The block's static IR drop
 stays within 3% of the supply from its bumps, 2% in the top and 1% in each partition, so the
 chip's drop above the bumps is outside this budget.

@@ -34,7 +34,8 @@ def main():
     parser = argparse.ArgumentParser(description="modelled bump positions of the top as sign-off's power sources")
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--pitch", type=float, default=40.0, help="um between bumps of one rail")
+    parser.add_argument("--pitch", type=float, default=50.0, help="um between neighbouring bumps")
+    parser.add_argument("--origin", type=float, nargs=2, default=(20.0, 32.5), help="first bump, um from the die's south-west corner")
     parser.add_argument("--layer", default="M9")
     args = parser.parse_args()
 
@@ -47,26 +48,33 @@ def main():
 
     lines = [
         "# modelled bump positions of csp_top, as sign-off's feed points",
-        f"# written by scripts/bumps.py from {args.odb.split('build/')[-1]}: each rail's bumps stand {args.pitch:g} um",
-        "# apart in a square array, the two rails offset by half a pitch both ways, each fed at the nearest",
-        f"# {args.layer} strap of its net",
+        f"# written by scripts/bumps.py from {args.odb.split('build/')[-1]}: bumps on a {args.pitch:g} um grid from",
+        f"# ({args.origin[0]:g}, {args.origin[1]:g}) um, VDD where column plus row is even and VSS where it is odd, each fed",
+        f"# at the nearest {args.layer} strap of its net",
         "[power]",
     ]
-    for net_name, offset in (("VDD", pitch // 4), ("VSS", pitch // 4 + pitch // 2)):
+    sites = {"VDD": [], "VSS": []}
+    row = 0
+    y = die.yMin() + round(args.origin[1] * unit)
+    while y < die.yMax():
+        column = 0
+        x = die.xMin() + round(args.origin[0] * unit)
+        while x < die.xMax():
+            sites["VDD" if (row + column) % 2 == 0 else "VSS"].append((x, y))
+            x += pitch
+            column += 1
+        y += pitch
+        row += 1
+    for net_name, bumps in sites.items():
         boxes = straps(block, net_name, args.layer)
         points = []
-        y = die.yMin() + offset
-        while y < die.yMax():
-            x = die.xMin() + offset
-            while x < die.xMax():
-                point = feed_point(boxes, x, y)
-                if point not in points:
-                    points.append(point)
-                x += pitch
-            y += pitch
+        for x, y in bumps:
+            point = feed_point(boxes, x, y)
+            if point not in points:
+                points.append(point)
         text = ", ".join(f'["{args.layer}", {px / unit:.3f}, {py / unit:.3f}]' for px, py in points)
         lines.append(f"sources.{net_name} = [{text}]")
-        print(f"{net_name}: {len(points)} bumps on {args.layer}")
+        print(f"{net_name}: {len(bumps)} bumps, {len(points)} feed points on {args.layer}")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
 

@@ -1,4 +1,4 @@
-include = "signoff/csp_top.limits.toml"
+include = ["signoff/csp_top.limits.toml", "signoff/csp_top.bumps.toml"]
 design = "design.json"
 patience = 3
 
