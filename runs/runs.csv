@@ -44,3 +44,7 @@ csp_bank-route-4,2026-12-25,91b09cf,csp_bank,final without the ECO stage and ful
 csp_tracker-route-4,2026-12-25,29b9054,csp_tracker,final and full sign-off (FAIL; 20 checks pass),-0.004,-0.004,-0.023,0,,0,4703,34735
 csp_top-grt-8,2026-12-25,0362186,csp_top,placement and global route trial (routed partitions' views),-1.298,-339.4,,42422,,,,35032
 csp_bank-eco-1,2026-12-25,91b09cf,csp_bank,ECO on csp_bank-route-4 (reroute stopped),-0.386,-3.97,,,,526,,
+csp_bank-route-5,2026-12-25,f8f1fac,csp_bank,final without the ECO stage (ECO crashed in detailed route),-0.366,-20.0,-0.078,116,,16,5000,29886
+csp_tracker-route-5,2026-12-25,3cd6b2a,csp_tracker,final (no sign-off run yet),-0.046,-0.24,0.007,0,,0,5326,39919
+csp_top-route-1,2026-12-25,abb79d7,csp_top,final with detailed route stopped at 4 iterations,-2.704,-5321.6,-1.083,1261,,11909,14081,
+csp_top-grt-9,2026-12-25,42b2acc,csp_top,own clock trunk through global route,-1.560,,-0.101,1362,,,,

@@ -1,0 +1,47 @@
+csp_bank-route-5: the bank with a line select in each half, to GDS
+===================================================================
+
+The bank of commit f8f1fac (a copy of the line select register in each slice, memory words kept as
+written, width held at 128.52 um) was run from synthesis to GDS at THREADS=4, on the 160 + 40-row
+floorplan of csp_bank-route-4. Its LEF has the size, pins and supply pins of csp_bank-route-4's, so
+the top's placement stands on it. The ECO stage was run on a copy and crashed (below); the layout was
+finished without it.
+
+.. image:: csp_bank-route-5.png
+
+=====================================  ==========================================================
+stage                                  figure
+=====================================  ==========================================================
+synthesis                              23,257 cells (23,139), 6,316 registers, entry_data kept as
+                                       u_slice_low.entry_data[0..7][0..255]
+clock tree (137 s)                     719 gate copies; after repair setup +23.2 ps, hold -35.2 ps
+                                       on placement parasitics
+global route (7 min 55 s)              overflow 116 (M2 30, M3 41, M4 7, M5 38), 475 in
+                                       csp_bank-route-4; estimates setup -379.5 ps, hold -100.8 ps
+detailed route (42 min, 20 iter.)      15,459 violations after the first iteration, 98 after the
+                                       20th, 16 in the final check (8 M4 shorts on net ``_01036_``
+                                       across data macro 3, 8 M5 spacing and end-of-line at the
+                                       north pins beside the straps)
+final, slow corner setup               WNS -365.7 ps, TNS -20.0 ns, 199 endpoints (check macro
+                                       ``rd_out`` through SEC-DED into ``u_slice_low.skid_data``)
+final, hold                            68 endpoints, worst -77.7 ps (``data_addr[4]`` to the check
+                                       macro)
+final, electrical                      619 slew pins (worst 1,618.7 ps), 14 capacitance pins
+utilisation (check_layout.py)          44.4% against 52%
+SLVT share (check_layout.py)           0.9% of 29,886 cells
+clock (flat_sta.py clock, own level)   insertion 265.7 ps against 250, skew 119.8 ps against 100
+scan shift (scan_shift.py)             8 chains of 789 to 790 flops, 0 faults
+=====================================  ==========================================================
+
+The line select paths that missed by 570 ps in csp_bank-route-4 now have +113.1 ps (low copy) and
++194.1 ps (high copy). The worst paths are the check macro's read data through the decoder into the
+skid registers, with an unbuffered 61 fF net (920 ps of slew) that only post-route repair would mend.
+The split gates' shared scan_mode net no longer has its 17 ns slew (worst clock gate ENA now 468.6 ps,
+worst flop SE 567 ps).
+
+The ECO stage (repair against the extracted parasitics, then a reroute of only the nets whose cells or
+pins changed) took setup from -365.7 to -120.4 ps and met hold with 284 buffers, touching 841 instances
+and 1,716 nets. Its detailed route reached 1,066,311 violations at 60% of its first pass, reported
+broken connectivity on 5,258 nets including ``clk``, which no edit touched, and stopped with a
+segmentation fault. A detailed route of the routed database without edits stayed at 10 to 12
+violations, so the edits together with the destroyed wires cause it; the exact cause is not found.

@@ -11,11 +11,10 @@ target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from 
 ![tracker routed, run csp_tracker-route-4](runs/csp_tracker-route-4.png)
 
 The design is **not signed off**, and RTL freeze is not declared. The first full pass has taken the
-tracker to GDS three times, with full sign-off runs on the latest (csp_tracker-route-4), the bank to
-GDS once with a full sign-off run (csp_bank-route-4, routed with 97 violations left and without its ECO
-stage), and the top to placement and global route trials. The top's timing still calls for RTL
-changes, and its global route overflows over the tracker (below). Open items stand in
-`signoff/pending`.
+tracker to GDS four times, with full sign-off runs on csp_tracker-route-4, the bank to GDS twice with
+full sign-off runs, and the top to its first routed layout and GDS (csp_top-route-1, detailed routing
+stopped after four iterations with 11,909 violations). The top's timing still calls for an RTL change
+in the bank response path (below). Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -40,21 +39,24 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_tracker` utilisation | at most 54% | 41.1% (`scripts/check_layout.py`) | csp_tracker-route-4 |
 | `csp_tracker` clock insertion and skew, own level | 250 ps, skew within 100 ps | 286.2 ps, 97.7 ps (`scripts/flat_sta.py clock`) | csp_tracker-route-4 |
 | `csp_tracker` scan shift | every chain shifts | 8 chains of 590 to 591 flops, 0 faults (`scripts/scan_shift.py`) | csp_tracker-route-4 |
-| SLVT share | at most 35% of cells | tracker 5.6%, bank 0.9% (`scripts/check_layout.py`) | csp_tracker-route-4, csp_bank-route-4 |
-| `csp_bank` global route overflow | 0 | 475 after the clock tree (413 in the trial before the clock nets were held) | csp_bank-route-4, csp_bank-grt-14 |
-| `csp_bank` detailed route | 0 violations | 97 after the 20 iterations allowed | csp_bank-route-4 |
-| `csp_bank` routed setup and hold | 0 | setup -570.4 ps, TNS -73.2 ns; hold 359 misses, worst -72.8 ps (flow's final report, without the ECO stage) | csp_bank-route-4 |
-| `csp_bank` utilisation | at most 52% | 44.3% (`scripts/check_layout.py`) | csp_bank-route-4 |
-| `csp_bank` clock insertion and skew, own level | 250 ps, skew within 100 ps | 340.1 ps, 154.7 ps (`scripts/flat_sta.py clock`) | csp_bank-route-4 |
-| `csp_bank` scan shift | every chain shifts | 8 chains of 789 to 790 flops, 0 faults (`scripts/scan_shift.py`) | csp_bank-route-4 |
+| `csp_tracker`, rerun | as above | 0 slew and capacitance pins at every corner, own insertion 209.1 ps and skew 50.3 ps, hold +7.0 ps, internal setup -45.9 ps on 19 endpoints, utilisation 46.2%, scan shift passes (flow's final report and own checks; no sign-off run yet) | csp_tracker-route-5 |
+| SLVT share | at most 35% of cells | tracker 6.5%, bank 0.9% (`scripts/check_layout.py`) | csp_tracker-route-5, csp_bank-route-5 |
+| `csp_bank` global route overflow | 0 | 116 after the clock tree (475 in csp_bank-route-4) | csp_bank-route-5 |
+| `csp_bank` detailed route | 0 violations | 16 after the 20 iterations allowed (8 M4 shorts of one net across data macro 3, 8 M5 markers at the north pins) | csp_bank-route-5 |
+| `csp_bank` routed setup and hold | 0 | setup -365.7 ps, TNS -20.0 ns (check macro read data into the skid registers); hold 68 misses, worst -77.7 ps (flow's final report; the ECO stage crashed) | csp_bank-route-5 |
+| `csp_bank` utilisation | at most 52% | 44.4% (`scripts/check_layout.py`) | csp_bank-route-5 |
+| `csp_bank` clock insertion and skew, own level | 250 ps, skew within 100 ps | 265.7 ps, 119.8 ps (`scripts/flat_sta.py clock`) | csp_bank-route-5 |
+| `csp_bank` scan shift | every chain shifts | 8 chains of 789 to 790 flops, 0 faults (`scripts/scan_shift.py`) | csp_bank-route-5 |
 | `csp_bank` full sign-off run | SIGNOFF PASS | FAIL, 16 checks passing (equiv, gatesim and bench among them); mutants 19 of 30, rtl, routing (123 violations, 22 shorts), drc (4), lvs (2 shorts), parasitics, slack, clocks and electrical fail, power and ir stopped on the scan buffers' names | csp_bank-route-4 |
-| `csp_top` placed setup WNS | 0 | -468.2 ps, TNS -101.8 ns; -667.3 ps after the tracker was moved; -1,297.8 ps on the routed partitions' views (memory port ready into the banks' rsp_ready) | csp_top-grt-6, -7, -8 |
-| `csp_top` global route overflow | 0 | 42,422 on the routed partitions' views, 86,637 on the earlier ones (two congestion iterations) | csp_top-grt-8, csp_top-grt-7 |
+| `csp_top` placed setup WNS | 0 | -1,372.0 ps, TNS -281.7 ns (bank response type into the shared bus and rsp_ready); -1,297.8 ps before the memory write room was registered | csp_top-route-1, csp_top-grt-8 |
+| `csp_top` global route overflow | 0 | 1,261 after ten congestion iterations (449 over the tracker, on M6), 1,362 on the top's own trunk; 42,422 with two iterations | csp_top-route-1, csp_top-grt-9, csp_top-grt-8 |
+| `csp_top` routed setup, hold, detailed route | 0 | setup -2,704.4 ps, TNS -5,321.6 ns; hold -1,082.5 ps, 8,083 endpoints (stock clock tree, no hold repair); 11,909 violations after four iterations (flow's final report) | csp_top-route-1 |
+| `csp_top` clock trunk | 300 ps to the partition pins, 590 ps and skew within 100 ps across the levels | 333.5 to 333.9 ps to the bank pins, top registers 475 to 604 ps (spread 130 ps) at the clock-tree stage; not yet routed | csp_top-grt-9 |
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
 | channels between partitions | at most 12 um | 10.8 um | csp_top-grt-6 floorplan |
-| top outline | about 5:3 | 695.1 x 416.9 um core on the routed partitions (west column 261.4 um, more than its logic needs) | csp_top-grt-8 |
+| top outline | about 5:3 | 695.1 x 416.9 um core (west column 261.4 um, more than its logic needs) | csp_top-route-1 |
 | IR drop, DRC and LVS | as the statement of work | tracker: drc and lvs pass, ir passes on the renamed layout; bank: drc 4 markers, lvs 2 shorts (one from VDD to VSS), ir stopped; top not run | csp_tracker-route-4, csp_bank-route-4 |
-| flat timing, hold at the top | as the statement of work | not run: no routed top | |
+| flat timing, hold at the top | as the statement of work | func, slow corner: setup -2,757.5 ps (u_bank2/rsp_type to shared_data), hold -911.7 ps (bank_req_set into u_bank3's queue); 2,006 drivers without parasitics (`scripts/flat_sta.py timing`) | csp_top-route-1 with csp_bank-route-5 and csp_tracker-route-5 |
 
 The tracker met timing after its clock tree and lost it in routing in its first runs, since the
 global-route estimates read about 130 ps better than the extraction. With 100 ps of repair margin at
@@ -80,12 +82,17 @@ The top's global router saw no M7 over the tracker, whose top obstruction is M6,
 it counted as overflow (csp_top-grt-6: 396,096, three quarters over the tracker). The tracker is now read
 for routing without that obstruction, which the top's block carries instead, and stands on the north
 row's bottom edge: overflow 86,637 in the same two-iteration trial (csp_top-grt-7), and 42,422 on the
-routed partitions' views in a larger outline (csp_top-grt-8). About 2,030 nets
-still cross the tracker north to south, against about 1,980 M7 tracks, mostly the host flit data and
-engine write data to the bank request registers and the shared response bus. The memory write port
-meets timing at its pins since its registered boundary (csp_top-grt-6). The host flit header to the
-bank request registers and the memory port's ready into the shared response bus and the banks'
-`rsp_ready` are the worst remaining groups (csp_top-grt-8) and need register stages in the RTL.
+routed partitions' views in a larger outline (csp_top-grt-8). With ten congestion iterations in place of
+two, the router found room for the north row's crossings over the banks, and the first routed top
+overflowed by 1,261 (csp_top-route-1), 449 of it on M6 over the tracker, whose obstruction holds that
+layer; its detailed route was stopped after four iterations with 11,909 violations. The memory port's
+ready is registered beside the router and the host header's class and bank are decoded ahead of the
+input registers (commit 0a28afd): the worst placed group is now the banks' response type, which the
+router's grant waits for from across the die before it selects the 512-bit shared bus and returns
+`rsp_ready`, all in one cycle (-1,394 ps at global route on the top's own trunk, csp_top-grt-9). That
+is the RTL change that the top still calls for, ahead of RTL freeze. The stock clock tree clocked the
+top's registers 580 to 875 ps after the clock pin even at the fast corner; the top now builds its own
+trunk (flow/csp_top/clock.tcl, trunk.tcl), which csp_top-route-1 predates.
 
 The partitions' areas after routing, for the outlines that RTL freeze will fix (standard cells without
 taps and fill, by `scripts/check_layout.py`; the outline area is the cells over the utilisation target
@@ -93,8 +100,8 @@ plus the macros, before halos):
 
 | partition | standard cells after routing | macros | core now | core at the target | run |
 |---|---|---|---|---|---|
-| `csp_bank` | 4,908 um2 | 6,682 um2 | 128.5 x 138.2 um (17,767 um2, 44.3%) | 16,120 um2 at 52% | csp_bank-route-4 |
-| `csp_tracker` | 4,703 um2 | 3,113 um2 | 151.8 x 95.9 um (14,555 um2, 41.1%) | 11,822 um2 at 54% | csp_tracker-route-4 |
+| `csp_bank` | 5,000 um2 | 6,682 um2 | 128.5 x 138.2 um (17,767 um2, 44.4%) | 16,297 um2 at 52% | csp_bank-route-5 |
+| `csp_tracker` | 5,326 um2 | 3,113 um2 | 151.8 x 95.9 um (14,555 um2, 46.2%) | 12,976 um2 at 54% | csp_tracker-route-5 |
 
 Both figures will move with the RTL changes still called for, so they are not yet the outlines of the
 limits.
@@ -117,10 +124,12 @@ uncorrectable and so no legal test sees it, and the bank's line-busy stall term 
 The tracker's own mutants, drawn by its sign-off run and tested through the top, are now caught 27 of
 30 and 19 of 20 in control logic (csp_tracker-route-4); its survivors (the write term of `hold_open`, bit 5
 of `write_origin` in `fill_install_ok`, an entry's `pending` term in `wait_class`, and the engine write
-compare of `lookup_done`) are not yet examined. The bank's are caught 19 of 30 (csp_bank-route-4):
-eight survivors sit in the SEC-DED correction terms and two in the tag parity and valid terms, which no
-test reaches because the bench injects no memory errors, and one in the reset term of `room`; the
-bench needs error injection in its memory models. On csp_tracker-route-2 the tracker's were caught 19
+compare of `lookup_done`) are not yet examined. The bank's were caught 19 of 30 (csp_bank-route-4); with error tests through the `INJECT`
+register on every write path, tag parity on each way, and a core reset behind a stalled response, a
+mutant run on commit b8fa96d's bench catches 22 of 30 and 19 of 20 in control logic. The eight
+survivors are syndrome terms of the SEC-DED decoder for bits that `INJECT` cannot reach (it flips bits 0
+and 1 of word 0 only), and sign-off's design check refuses a bench that reaches into the SRAM models,
+so no test can reach them; the bank's mutant bar stays open. On csp_tracker-route-2 the tracker's were caught 19
 of 30 (85% required). Of its 11 survivors and four in control logic, ten now fail
 checks on hand-made copies (entry sweeps for the prefetch drop, snoops against GO-E and GO-error entries, GO and fill for
 every idle id, STATUS clean after the hazards and coherence tests, a forward behind a stream of fills);
