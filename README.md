@@ -13,8 +13,12 @@ target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from 
 The design is **not signed off**, and RTL freeze is not declared. The first full pass has taken the
 tracker to GDS four times, with full sign-off runs on csp_tracker-route-4, the bank to GDS twice with
 full sign-off runs, and the top to its first routed layout and GDS (csp_top-route-1, detailed routing
-stopped after four iterations with 11,909 violations). The top's timing still calls for an RTL change
-in the bank response path (below). Open items stand in `signoff/pending`.
+stopped after four iterations with 11,909 violations). A sign-off run of the top's logic, layout and
+timing groups and of its lvs passed size, equiv, rtl, placement, grid, power, parasitics and corners,
+and failed structure, crossings, macros, lvs, slack and electrical (each in `signoff/pending`); its
+drc, routing, ir, clocks and function checks, and the bank's full run on csp_bank-route-5, had not
+ended when the session closed. The top's timing still calls for an RTL change in the bank response
+path (below). Open items stand in `signoff/pending`.
 
 ## Targets and results
 
