@@ -17,6 +17,11 @@ if {$mode eq "func"} {
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# tied partition outputs
+# The tracker ties live_count[5] (at most 24 live entries) and up_opcode[0] (it never issues read-own) low,
+# so its timing views give those pins no arc; holding them at 0 keeps their readers constrained.
+set_case_analysis 0 [get_pins {u_tracker/live_count[5] u_tracker/up_opcode[0]}]
+
 # test mode
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set test [expr {$mode eq "shift" ? 1 : 0}]
