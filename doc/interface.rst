@@ -248,7 +248,7 @@ Latency
 -------
 
 Counting the cycle in which a request flit is on the host link pins as cycle 0, a stash's accept
-is on the pins in cycle 7, and a decline and a snoop response header in cycle 8, when there is no contention. The
+or decline and a snoop response header are on the pins in cycle 8, when there is no contention. The
 specification's limits are cycle 8 for a stash and cycle 9 for a snoop. No contention means that the
 ingress and the bank's queue are empty and its previous responses have been taken, that no other
 response competes in ``csp_host_tx`` in that cycle, that the block holds the outbound credits it
@@ -375,7 +375,8 @@ partition, except the clock, scan and reset inputs. Each partition also has ``cl
    "``proto_err``", "out", "1", "one-cycle strobe for a GO, fill or memory write response that no entry expects"
 
 Every bank response except a stash accept reaches the top's units over one shared response bus,
-granted to the banks in round robin and registered once, so a response reaches the tracker in the
-cycle after its grant. The tracker takes the responses that name an entry (engine
+granted to the banks in round robin, so a response reaches the tracker in the cycle after its
+grant. Its header is registered at the grant, and its line comes from the bank's pins in that next
+cycle, when the bank's ``rsp_ready`` is raised. The tracker takes the responses that name an entry (engine
 read data, engine write done, miss, prefetch hit and the three install results). Engine read data
 and engine write done also go to ``csp_eng_if``, and free the entry.

@@ -15,9 +15,9 @@ A host request flit is captured in ``csp_host_rx`` and enters ``csp_ingress``, a
 entries that keeps stashes, prefetches and snoops in arrival order. The head of the queue is sent
 to the bank chosen by address bits [7:6], through that bank's arbiter ``csp_bank_arb``. Each of
 the four banks (``csp_bank``) holds 128 sets of two ways. It looks a request up in its tag macro,
-writes or reads the line in its data macros, and answers on its response port. Stash accepts go
-straight to ``csp_host_tx``, and every other bank response reaches its consumers over one shared
-response bus. A snoop is sent to its bank and, in the same cycle, to the tracker's snoop match,
+writes or reads the line in its data macros, and answers on its response port. Stash accepts
+enter a small queue for each bank and go from there to ``csp_host_tx``, and every other bank
+response reaches its consumers over one shared response bus. A snoop is sent to its bank and, in the same cycle, to the tracker's snoop match,
 and ``csp_snoop`` merges the two answers into the snoop response.
 
 Engine requests enter through ``csp_eng_if``, which steers them by the same address bits. Each
@@ -85,7 +85,7 @@ Units
    "``csp_ingress``", "six-entry queue of stashes, prefetches and snoops, bypassed when empty, steering by address"
    "``csp_snoop``", "four snoop slots, tracker match request, merge of bank and tracker answers, response order"
    "``csp_bank_arb`` (4)", "chooses each bank's next request among install, ingress and engine"
-   "``csp_rsp_route``", "round robin of the banks' responses, other than stash accepts, onto the shared response bus and its register"
+   "``csp_rsp_route``", "round robin of the banks' responses, other than stash accepts, onto the shared response bus, and a two-entry accept queue for each bank"
    "``csp_host_tx``", "output registers and arbitration of the three outbound host channels, credit counters"
    "``csp_eng_if``", "engine request stages, same-line match, entry allocation, return slots, write completion queue"
    "``csp_mem_wr``", "AXI4 write master with a two-line buffer and 16 in-flight slots"
@@ -99,9 +99,17 @@ which the ingress has nothing for that bank, and wins after it has lost seven cy
 arbiters stand by the ingress and grant from the bank's room flags registered once more there. A
 request register for each bank, placed by that bank's pin edge, drives its request port, so a
 granted request reaches the bank one cycle later. ``csp_rsp_route`` grants a bank's response only when
-every consumer of its type can take it in the next cycle, and the stash accepts of the four banks are arbitrated in
-``csp_host_tx`` directly. The granted response is selected and registered beside the select, and
-the register drives the bus across the top to every consumer in the next cycle. A consumer whose
+every consumer of its type can take it in the next cycle. The granted response's header is selected
+and registered beside the select. The bank's ``rsp_ready`` is raised in the next cycle, from a
+register, so the bank still shows the granted line then, and the line is selected from the bank
+pins by that register and taken by the consumer in the same cycle. A bank is not granted again in
+that cycle, so a bank delivers at most one response every second cycle over the shared bus. The
+router cannot wait for the banks' response types and then return ``rsp_ready`` in the same cycle: a
+bank's ``rsp_type`` leaves its pin 424 ps after the clock and its ``rsp_ready`` must arrive 431 ps
+before the next edge, which left 245 ps for wire across the top and the round robin
+(csp_top-grt-9, -1,559.5 ps). For the same reason a stash accept is taken at once, without
+arbitration, into a two-entry queue of its bank whenever the queue has room, and the four queues'
+heads are arbitrated in ``csp_host_tx`` in the next cycle. A consumer whose
 ready flag stands for room for one line, ``csp_mem_wr`` and ``csp_snoop``'s pass to the host, is
 not granted a second response while the register holds one for it. The tracker is not granted a
 response while the register holds a miss, since ``brsp_ready`` falls in the cycle after it takes an
@@ -193,15 +201,15 @@ end. A unit named against cycle n computes in cycle n and loads its register at 
    "2", "bank request register, tag macro sampled at the end", "the same", "the same, and the tracker registers the snoop"
    "3", "tag compare and decision, tag and data macros written at the end", "the same", "tag compare and decision, tracker match against every live entry, result registered"
    "4", "bank response register", "the same", "bank response register, ``csp_snoop`` records the tracker's answer"
-   "5", "turn of the d2h response channel decided in ``csp_host_tx``", "grant and select of the shared response bus, bus register loaded at the end", "the same"
-   "6", "d2h response output register", "shared response bus register", "shared response bus register, merge in ``csp_snoop``"
-   "7", "response on the pins", "d2h response output register", "d2h response output register"
-   "8", "", "response on the pins", "response on the pins"
+   "5", "accept queue of the bank loaded at the end", "grant of the shared response bus, header register loaded at the end", "the same"
+   "6", "turn of the d2h response channel decided in ``csp_host_tx``", "shared response header register, line selected from the bank's pins by the grant register", "the same, and merge in ``csp_snoop``"
+   "7", "d2h response output register", "d2h response output register", "d2h response output register"
+   "8", "response on the pins", "response on the pins", "response on the pins"
 
-A stash's accept is on the pins in cycle 7, and a decline and a snoop response header in cycle 8,
+A stash's accept, a decline and a snoop response header are on the pins in cycle 8,
 as measured by the testbench's latency run. The specification's limits in the same count are
 cycles 8 and 9. The request register in front of each bank, the d2h channel's turn decided a cycle
-ahead and the shared response bus register spend three of the four cycles that the plan left for
+ahead and the shared response header register, or an accept's queue, spend three of the four cycles that the plan left for
 stages across the top (see the run record csp_top-place-4). The conditions for these figures are given in Interface, Latency.
 
 Throughput
@@ -413,7 +421,7 @@ snoop's match result has arrived, and ``csp_snoop``'s single line register is fr
 snoop data has no handshake, so a buffer answer that forwards reserves that register until its
 response has left. A bank answer that forwards a line stays in its bank's response register, and
 holds that bank, until its snoop is the oldest and can be sent. It is then granted, and passes
-from the shared response bus register straight to the output register in the next cycle. When the buffer has forwarded, the bank's line is taken at once and dropped.
+from the bank's pins over the shared response bus straight to the output register in the next cycle. When the buffer has forwarded, the bank's line is taken at once and dropped.
 
 On the d2h response channel a decline, or a snoop response passed straight from a bank, goes
 first. The shared bus is granted these in its turn, which ``csp_host_tx`` decides a cycle ahead,

@@ -16,6 +16,7 @@ module csp_rsp_route
   output logic [3:0]           rsp_ready,
 
   output logic [3:0]           accept_valid,
+  output logic [3:0][11:0]     accept_uqid,
   input  logic [3:0]           accept_grant,
   output logic                 host_pending,
 
@@ -49,6 +50,10 @@ module csp_rsp_route
 
   logic [3:0] request;
   logic [3:0] grant;
+  logic [3:0] granted;
+  logic [3:0] accept_push;
+  logic [3:0][1:0] accept_count;
+  logic [3:0][11:0] accept_next;
   logic [1:0] last;
   logic [1:0] index;
   logic [1:0] shared_bank;
@@ -72,7 +77,6 @@ module csp_rsp_route
   logic        select_fwd;
   logic [1:0]  select_status;
   logic [43:6] select_addr;
-  logic [511:0] select_data;
 
   // a refused install reports the line's present state, so ownership is kept per entry as the install is granted
   always_ff @(posedge clk) begin
@@ -109,7 +113,7 @@ module csp_rsp_route
   // every consumer of the type must be ready in the next cycle
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      accept_valid[b] = rsp_valid[b] && rsp_type[b] == RSP_STASH_ACCEPT;
+      accept_push[b] = rsp_valid[b] && rsp_type[b] == RSP_STASH_ACCEPT && accept_count[b] != 2'd2;
       case (rsp_type[b])
         RSP_STASH_ACCEPT:    request[b] = 1'b0;
         RSP_STASH_DECLINE:   request[b] = memory_ready && shared_ok;
@@ -123,7 +127,7 @@ module csp_rsp_route
         RSP_INSTALL_REFUSED: request[b] = tracker_ready && (!owned[b] || memory_ready);
         default:             request[b] = 1'b1;
       endcase
-      request[b] = request[b] && rsp_valid[b];
+      request[b] = request[b] && rsp_valid[b] && !granted[b];
     end
   end
 
@@ -131,8 +135,8 @@ module csp_rsp_route
   always_comb begin
     host_pending = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      host_pending = host_pending || (rsp_valid[b] && (rsp_type[b] == RSP_STASH_DECLINE
-                                                       || (rsp_type[b] == RSP_SNOOP && rsp_fwd[b])));
+      host_pending = host_pending || (rsp_valid[b] && !granted[b] && (rsp_type[b] == RSP_STASH_DECLINE
+                                                                      || (rsp_type[b] == RSP_SNOOP && rsp_fwd[b])));
     end
   end
 
@@ -155,7 +159,47 @@ module csp_rsp_route
     end
   end
 
-  assign rsp_ready = grant | accept_grant;
+  // late ready
+  // A granted bank is released a cycle after its grant, so it still shows the granted line while the
+  // consumers take it. The wide select then runs from the granted register beside the router instead
+  // of waiting for the banks' response types, and the banks' rsp_ready starts from a flop. A bank
+  // is not granted in that cycle, since it still shows the line already granted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= '0;
+    end else begin
+      granted <= grant;
+    end
+  end
+
+  assign rsp_ready = granted | accept_push;
+
+  // accept queues
+  // Each bank's accepts are taken at once into two entries of their own, beside the bank's pins, so
+  // that rsp_ready does not wait for the d2h channel's turn in csp_host_tx, and the turn is taken from
+  // the queues' heads in the next cycle.
+  for (genvar b = 0; b < 4; b++) begin : g_accept
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        accept_count[b] <= '0;
+      end else begin
+        accept_count[b] <= accept_count[b] + 2'(accept_push[b]) - 2'(accept_grant[b]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (accept_push[b] && (accept_count[b] == 2'd0 || (accept_count[b] == 2'd1 && accept_grant[b]))) begin
+        accept_uqid[b] <= rsp_id[b];
+      end else if (accept_grant[b]) begin
+        accept_uqid[b] <= accept_next[b];
+      end
+      if (accept_push[b]) begin
+        accept_next[b] <= rsp_id[b];
+      end
+    end
+
+    assign accept_valid[b] = accept_count[b] != 2'd0;
+  end
 
   // select
   always_comb begin
@@ -166,7 +210,6 @@ module csp_rsp_route
     select_fwd = 1'b0;
     select_status = '0;
     select_addr = '0;
-    select_data = '0;
     for (int b = 0; b < 4; b++) begin
       shared_bank = shared_bank | ({2{grant[b]}} & 2'(b));
       select_type = select_type | ({4{grant[b]}} & rsp_type[b]);
@@ -175,7 +218,6 @@ module csp_rsp_route
       select_fwd = select_fwd | (grant[b] & rsp_fwd[b]);
       select_status = select_status | ({2{grant[b]}} & rsp_status[b]);
       select_addr = select_addr | ({38{grant[b]}} & {rsp_tag[b], rsp_set[b], 2'(b)});
-      select_data = select_data | ({512{grant[b]}} & rsp_data[b]);
     end
   end
 
@@ -214,7 +256,7 @@ module csp_rsp_route
     end
   end
 
-  // shared response bus register
+  // shared response header register
   always_ff @(posedge clk) begin
     shared_type <= select_type;
     shared_id <= select_id;
@@ -222,7 +264,14 @@ module csp_rsp_route
     shared_fwd <= select_fwd;
     shared_status <= select_status;
     shared_addr <= select_addr;
-    shared_data <= select_data;
+  end
+
+  // line select
+  always_comb begin
+    shared_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      shared_data = shared_data | ({512{granted[b]}} & rsp_data[b]);
+    end
   end
 
 endmodule

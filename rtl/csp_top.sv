@@ -262,6 +262,7 @@ module csp_top
   logic [3:0]   install_grant;
   logic [3:0]   accept_valid;
   logic [3:0]   accept_grant;
+  logic [3:0][11:0] accept_uqid;
   logic         shared_ok;
   logic         host_pending;
   logic         pass_ok;
@@ -775,6 +776,7 @@ module csp_top
     .rsp_data         (bank_rsp_data),
     .rsp_ready        (bank_rsp_ready),
     .accept_valid     (accept_valid),
+    .accept_uqid      (accept_uqid),
     .accept_grant     (accept_grant),
     .host_pending     (host_pending),
     .brsp_ready       (brsp_ready),
@@ -801,9 +803,9 @@ module csp_top
   );
 
   // memory write room
-  // The table and the line buffer stand in the west column, and the router's grant takes the shared
-  // bus select and every bank's rsp_ready in the same cycle, so their room flags are registered here,
-  // where the placer keeps the register beside the router.
+  // The table and the line buffer stand in the west column, and the router's grant waits for the
+  // banks' response types, so their room flags are registered here, where the placer keeps the
+  // register beside the router.
   always_ff @(posedge clk) begin
     if (!region_rst_n[RST_COLUMN]) begin
       memwr_ready <= 1'b0;
@@ -870,7 +872,7 @@ module csp_top
     .d2h_data_poison (host_d2h_data_poison),
     .d2h_data_crd    (host_d2h_data_crd),
     .accept_valid    (accept_valid),
-    .accept_uqid     (bank_rsp_id),
+    .accept_uqid     (accept_uqid),
     .accept_grant    (accept_grant),
     .shared_ok       (shared_ok),
     .pass_ok         (pass_ok),
