@@ -272,8 +272,16 @@ if {"engine" in $::env(PORT_FENCES)} {
   set engine_top [expr {$margin + $depth}]
   fence engine_port [list $margin $margin [expr {$margin + $width}] $engine_top] $registers
 }
+# The waiting line's registers stay out of the memory port's fence. They take the line from the bank
+# pins in the cycle after its grant, and from the fence they were 350 to 590 um from the banks.
 if {"memory" in $::env(PORT_FENCES)} {
-  set registers [lsort -unique [concat [unit_registers u_mem_port] [port_registers mem_*]]]
+  set unit {}
+  foreach inst [unit_registers u_mem_port] {
+    if {![string match u_mem_port.wait_* [$inst getName]]} {
+      lappend unit $inst
+    }
+  }
+  set registers [lsort -unique [concat $unit [port_registers mem_*]]]
   lassign [pin_span mem_* y] low high
   set low [expr {max($low, $engine_top + $::env(PORT_FENCE_GAP))}]
   set depth [expr {([register_area $registers] / $fill + $blocked) / ($high - $low)}]
