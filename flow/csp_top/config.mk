@@ -79,9 +79,11 @@ export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 
 # timing repair
-# The bank responses reach the shared bus and the banks' rsp_ready across the die in one cycle, which
-# repair cannot mend (6,398 endpoints after the tree, csp_top-route-1), so repair works on the worst tenth.
-export TNS_END_PERCENT = 10
+# Repair worked on the worst tenth of the endpoints while the bank responses reached the shared bus and
+# the banks' rsp_ready across the die in one cycle (6,398 endpoints after the tree, csp_top-route-1),
+# which left the ingress head into the bank request registers unsized (-453.8 ps over 910 endpoints in
+# csp_top-grt-9, through a BUFx2 on 50 fF and a NAND2x1 at 308 ps). With the response path registered
+# (commit 02ad1df) it works on every endpoint again.
 # On the stock register tree (580 to 875 ps of insertion at the fast corner) hold repair met 11,177
 # endpoints, so csp_top-route-1 was routed with SKIP_HOLD_REPAIR = 1. On the top's own trunk it met 6,308
 # and cleared them with 6,523 delay cells.
