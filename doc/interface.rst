@@ -248,7 +248,7 @@ Latency
 -------
 
 Counting the cycle in which a request flit is on the host link pins as cycle 0, a stash's accept
-or decline and a snoop response header are on the pins in cycle 8, when there is no contention. The
+is on the pins in cycle 7, and a decline and a snoop response header in cycle 8, when there is no contention. The
 specification's limits are cycle 8 for a stash and cycle 9 for a snoop. No contention means that the
 ingress and the bank's queue are empty and its previous responses have been taken, that no other
 response competes in ``csp_host_tx`` in that cycle, that the block holds the outbound credits it

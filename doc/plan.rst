@@ -201,12 +201,12 @@ end. A unit named against cycle n computes in cycle n and loads its register at 
    "2", "bank request register, tag macro sampled at the end", "the same", "the same, and the tracker registers the snoop"
    "3", "tag compare and decision, tag and data macros written at the end", "the same", "tag compare and decision, tracker match against every live entry, result registered"
    "4", "bank response register", "the same", "bank response register, ``csp_snoop`` records the tracker's answer"
-   "5", "accept queue of the bank loaded at the end", "grant of the shared response bus, header register loaded at the end", "the same"
-   "6", "turn of the d2h response channel decided in ``csp_host_tx``", "shared response header register, line selected from the bank's pins by the grant register", "the same, and merge in ``csp_snoop``"
-   "7", "d2h response output register", "d2h response output register", "d2h response output register"
-   "8", "response on the pins", "response on the pins", "response on the pins"
+   "5", "accept queue of the bank loaded at the end", "turn of the d2h response channel decided in ``csp_host_tx``", "the same"
+   "6", "turn of the d2h response channel, d2h response output register loaded at the end", "grant of the shared response bus, header register loaded at the end", "the same"
+   "7", "response on the pins", "shared response header register, line taken from the bank's pins, d2h response output register loaded at the end", "the same, and merge in ``csp_snoop``"
+   "8", "", "response on the pins", "response on the pins"
 
-A stash's accept, a decline and a snoop response header are on the pins in cycle 8,
+A stash's accept is on the pins in cycle 7, and a decline and a snoop response header in cycle 8,
 as measured by the testbench's latency run. The specification's limits in the same count are
 cycles 8 and 9. The request register in front of each bank, the d2h channel's turn decided a cycle
 ahead and the shared response header register, or an accept's queue, spend three of the four cycles that the plan left for
@@ -429,7 +429,9 @@ and a response granted in the turn arrives in the next cycle, which is closed to
 and stored snoop responses. The grant keeps a response credit, and a data credit for a line, for
 that cycle beside those spent in the grant's own cycle. After a turn the next cycle is left to a
 waiting stash accept or snoop response, and otherwise the stash accepts of the four banks and the
-oldest snoop response take turns.
+oldest snoop response take turns. A stash accept counts as waiting from the cycle in which it enters
+its bank's accept queue, so that a forwarded snoop answer that waits in another bank does not hold the
+turn while the accept passes through the queue.
 
 Engine request match
 ~~~~~~~~~~~~~~~~~~~~

@@ -23,6 +23,7 @@ module csp_host_tx
 
   input  logic [3:0]       accept_valid,
   input  logic [3:0][11:0] accept_uqid,
+  input  logic             accept_arriving,
   output logic [3:0]       accept_grant,
 
   output logic             shared_ok,
@@ -87,7 +88,7 @@ module csp_host_tx
   assign direct_ok = !shared_arrival && rsp_credits != '0 && !(shared_turn && rsp_credits == 6'd1);
   assign request[3:0] = accept_valid & {4{direct_ok}};
   assign request[4] = snoop_valid && direct_ok && (!snoop_stored_fwd || data_credits != '0);
-  assign direct_pending = accept_valid != '0 || snoop_valid;
+  assign direct_pending = accept_valid != '0 || accept_arriving || snoop_valid;
 
   always_comb begin
     grant = '0;

@@ -17,6 +17,7 @@ module csp_rsp_route
 
   output logic [3:0]           accept_valid,
   output logic [3:0][11:0]     accept_uqid,
+  output logic                 accept_arriving,
   input  logic [3:0]           accept_grant,
   output logic                 host_pending,
 
@@ -200,6 +201,9 @@ module csp_rsp_route
 
     assign accept_valid[b] = accept_count[b] != 2'd0;
   end
+
+  // an accept entering its queue gives the d2h channel's turn back, as one at a queue's head does
+  assign accept_arriving = accept_push != '0;
 
   // select
   always_comb begin

@@ -263,6 +263,7 @@ module csp_top
   logic [3:0]   accept_valid;
   logic [3:0]   accept_grant;
   logic [3:0][11:0] accept_uqid;
+  logic         accept_arriving;
   logic         shared_ok;
   logic         host_pending;
   logic         pass_ok;
@@ -777,6 +778,7 @@ module csp_top
     .rsp_ready        (bank_rsp_ready),
     .accept_valid     (accept_valid),
     .accept_uqid      (accept_uqid),
+    .accept_arriving  (accept_arriving),
     .accept_grant     (accept_grant),
     .host_pending     (host_pending),
     .brsp_ready       (brsp_ready),
@@ -873,6 +875,7 @@ module csp_top
     .d2h_data_crd    (host_d2h_data_crd),
     .accept_valid    (accept_valid),
     .accept_uqid     (accept_uqid),
+    .accept_arriving (accept_arriving),
     .accept_grant    (accept_grant),
     .shared_ok       (shared_ok),
     .pass_ok         (pass_ok),

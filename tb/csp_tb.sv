@@ -860,6 +860,41 @@ module csp_tb;
     if (snoop_worst > 9) fail($sformatf("snoop answered after %0d cycles", snoop_worst));
     wait_idle();
     check_credits();
+    latency_beside_waiting_forward();
+    wait_idle();
+    check_credits();
+  endtask
+
+  // A forwarded snoop answer that waits in its bank keeps asking for the d2h channel's turn, which
+  // must still be given back to a stash accept of another, idle bank in time.
+  task automatic latency_beside_waiting_forward();
+    line_t a;
+    line_t y;
+    line_data_t value;
+    logic [11:0] u;
+    logic [11:0] s;
+    int seen;
+    a = model_line(1);
+    hold_grants();
+    host_stash_during_upgrade = 1;
+    seen = requests_of(a);
+    void'(host_send(OP_PREFETCH, a, 0, '0));
+    wait_request(a, seen);
+    value = random_data();
+    u = stash(a, 1, value);
+    expect_stash(u, 2'd0);
+    release_grant(a, 1, 2'd0);
+    step(30);
+    s = snoop(OP_SNP_DATA, a);
+    step(30);
+    y = fresh_line(1, 9);
+    u = stash(y, 0, random_data());
+    expect_latency(u, 8, "stash beside a waiting forwarded snoop answer");
+    release_grant(a, 0, 2'd0);
+    expect_snoop(s, 2'd3, value);
+    wait_idle();
+    host_stash_during_upgrade = 0;
+    free_grants();
   endtask
 
   // back-to-back requests to one set, and to one line
