@@ -44,8 +44,9 @@ Scan
 ``scan_en`` selects shift, and ``scan_mode`` is held at 1 through a scan test and at 0 in
 functional mode. In ``scan_mode`` the reset pins act directly on the block and every clock gate is
 open. The 48 chains are ``scan_in[47:0]`` and ``scan_out[47:0]``, with bits [8b+7:8b] for bank b,
-[39:32] for the tracker and [47:40] for the top's own flops. Chain lengths are reported with the
-hand-off views.
+[39:32] for the tracker and [47:40] for the top's own flops. The chains of banks 1 and 3 and of the
+tracker have their pins on the east edge, from south to north, and the others on the west edge with
+the control pins. Chain lengths are reported with the hand-off views.
 
 Port timing
 -----------

@@ -140,7 +140,40 @@ pins_on_edge $outputs north M5 [expr {$centre + $clock_gap}] [expr {$die_width -
 place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -pin_size {0.024 0.24} -force_to_die_boundary
 pins_on_edge [port_bits eng_req_*] south M5 $margin [expr {$centre - $clock_gap}]
 pins_on_edge [port_bits eng_rsp_*] south M5 [expr {$centre + $clock_gap}] [expr {$die_width - $margin}]
-set control [concat rst_n clk_div_phase scan_en scan_mode [port_bits scan_in*] [port_bits scan_out*] cfg_rst_n]
+# A partition east of the die's centre takes its chains on the east edge, which no other port uses, in
+# the order of the partitions from south to north. In func mode the scan ports keep every port's 470 ps
+# budget, and from the west edge the chains into bank 3 missed by 1,227 ps (csp_top-grt-10).
+set east_partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] > $centre} {
+    lappend east_partitions [list [$box yMin] [$inst getName]]
+  }
+}
+set east_scan {}
+foreach entry [lsort -integer -index 0 $east_partitions] {
+  set name [lindex $entry 1]
+  foreach port [concat [port_bits scan_in*] [port_bits scan_out*]] {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] eq $name} {
+        lappend east_scan $port
+      }
+    }
+  }
+}
+set south_end [microns [[[ord::get_db_block] findInst u_bank3] getBBox] yMin]]
+set north_end [microns [[[ord::get_db_block] findInst u_bank1] getBBox] yMax]]
+pins_on_edge $east_scan east M4 $south_end $north_end
+set west_scan {}
+foreach port [concat [port_bits scan_in*] [port_bits scan_out*]] {
+  if {$port ni $east_scan} {
+    lappend west_scan $port
+  }
+}
+set control [concat rst_n clk_div_phase scan_en scan_mode $west_scan cfg_rst_n]
 set configuration [lsearch -all -inline -not -exact [port_bits cfg_*] cfg_rst_n]
 pins_on_edge [concat [port_bits mem_*] $control $configuration] west M4 $margin [expr {$die_height - $margin}]
 
