@@ -164,8 +164,8 @@ foreach entry [lsort -integer -index 0 $east_partitions] {
     }
   }
 }
-set south_end [microns [[[ord::get_db_block] findInst u_bank3] getBBox] yMin]]
-set north_end [microns [[[ord::get_db_block] findInst u_bank1] getBBox] yMax]]
+set south_end [microns [[[[ord::get_db_block] findInst u_bank3] getBBox] yMin]]
+set north_end [microns [[[[ord::get_db_block] findInst u_bank1] getBBox] yMax]]
 pins_on_edge $east_scan east M4 $south_end $north_end
 set west_scan {}
 foreach port [concat [port_bits scan_in*] [port_bits scan_out*]] {
