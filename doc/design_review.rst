@@ -6,6 +6,8 @@ concrete cases through it: area and pin counts against the floorplan, timing bud
 and corners, the clock and power plans, and the design's own hazards. Each finding below was shown
 with its failing case and fixed in the plan. The changes made after the first review were
 reviewed the same way, and their findings are S1 to S6. The protocol models then found P1 to P5.
+The registered response path (a bank released a cycle after its shared-bus grant, and accepts taken
+into a queue per bank) was reviewed in the same way, and its findings are T1 and T2.
 Testbench runs are named by their ``+test=`` value and other checks by their make target, and the
 Murphi models are described in Protocol models.
 
@@ -42,6 +44,16 @@ Second review
    "S4", "The plan did not say whether the bank or the buffer answers a snoop at each step of an entry, and the wrong choice reported a state the line no longer had.", "serious", "The answer follows the entry's progress, and the bank's and tracker's answers are merged.", "``coherence``, ``hazards``, message model"
    "S5", "The host returned its initial credits while the block was still in reset or sweeping. The block's counters, held at zero, missed them, and the block could never send.", "serious", "The host returns its initial credits only after the block's first credit pulse.", "``resets``, message model"
    "S6", "An engine holding ``eng_rsp_ready`` low stopped a bank at its response register, and with it every stash and snoop to that bank, so their latency had no bound.", "serious", "An engine read takes a return slot in ``csp_eng_if`` before it enters its bank.", "``coherence``, message model"
+
+Response path review
+--------------------
+
+.. csv-table::
+   :header: "", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 36, 8, 32, 20
+
+   "T1", "A forwarded snoop answer waited in bank 0 for the tracker, so the d2h channel's turn kept being asked for. A clean stash to idle bank 1 had its accept pushed into the empty queue, where the turn did not see it in the push cycle, and the turn was given back a cycle late. The accept reached the pins 9 cycles after the flit, with no contention.", "serious", "An accept entering its queue counts as waiting for the turn, as one at a queue's head does.", "``latency``"
+   "T2", "A decline to bank 0 and, one cycle later, a stash to bank 1: the accept was pushed in the decline's grant cycle and waited for the turn's two cycles, reaching the pins after 9 cycles (6 before the change). The decline competes in ``csp_host_tx``, so this is contention by the interface's definition.", "minor", "The fix of T1 gives the turn back in the push cycle, and the case then takes 8 cycles by the same count (a run of the review's case on commit fa09fd5's RTL, outside the testbench).", "none"
 
 Protocol models
 ---------------

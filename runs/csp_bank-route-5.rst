@@ -45,3 +45,25 @@ and 1,716 nets. Its detailed route reached 1,066,311 violations at 60% of its fi
 broken connectivity on 5,258 nets including ``clk``, which no edit touched, and stopped with a
 segmentation fault. A detailed route of the routed database without edits stayed at 10 to 12
 violations, so the edits together with the destroyed wires cause it; the exact cause is not found.
+
+Sign-off
+--------
+
+``signoff run --record`` on this layout (commit 04a5b68's checkout, -j 4, 11,942 s): lock,
+placement, grid, design, size, structure, crossings, macros, equiv, rtl, corners, constrained, sdc,
+exceptions, gatesim and the bench pass, and so do clocks, parasitics, power (42.6 mW) and ir (0.70%),
+which failed on csp_bank-route-4; their pending rows are removed. Open, each in the pending list:
+
+::
+
+   OPEN  lvs          1 shorts: VDD to VSS to _01036_
+   OPEN  routing      10 M4 shorts of _01036_ across data macro 3, 7 M5 spacing and 1 end-of-line at the north pins
+   OPEN  drc          M5.S.1 and M5.S.2, two markers each at (22.7, 139.0 um), on 37 of 182 windows
+   OPEN  slack        setup -365.7 ps at SS (310 endpoints), output setup -313.4 ps (rsp_data[274]), hold -73.4 ps at FF (56)
+   OPEN  electrical   619 slew pins at SS (worst 1.619 ns), 14 capacitance pins (75.11 fF)
+   OPEN  mutants      22 of 30 caught (73.3%), 19 of 20 in control
+   SIGNOFF FAIL csp_bank (not signed off): 17 passed; failed: power, ir, parasitics, clocks; open: mutants, routing, drc, lvs, slack, electrical
+
+The four failed checks passed and failed only on their stale pending rows. The M5 markers sit where
+request and response pins of the north edge meet the supply straps, and the shorts are one net that
+the router took across data macro 3 on M4; both need a detailed route that the flow has not yet had.

@@ -38,4 +38,23 @@ late from the gates' own delay on the leaf nets and from the SRAM clock pins' sl
 The new miss is internal setup on 19 endpoints: weak drivers on nets whose load the estimate
 under-reads, and the SRAM clocks, now about 29 ps ahead of the register mean (14 ps before), on their
 input paths. Hold repair at the 20 ps margin took 4,775 endpoints after the tree (2,005 before) and
-5.6% more area. No sign-off run has been made on this layout.
+5.6% more area.
+
+Sign-off
+--------
+
+``signoff run --record`` on this layout (commit 04a5b68's checkout, -j 4, 11,826 s): every check
+passes but slack, among them equiv, lvs, drc (36 of 160 windows), routing, gatesim, the bench, the
+mutants (27 of 30, 19 of 20 in control), electrical (0 slew and capacitance pins at every corner),
+clocks, parasitics, power (26.8 mW) and ir (0.52%). Open: setup -45.9 ps at SS
+(``fill_in_cqid[4]`` to ``u_tbuf.u_high/ce_in``, 18 of 10,202 endpoints); hold and output setup are
+met. The run failed besides on five pending rows written for csp_tracker-route-4 (power, ir,
+parasitics, clocks, electrical) whose checks now pass, and the rows are removed.
+
+::
+
+   FAIL  electrical   13 of 14 items passed   (pending row only)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.045897 ns, fill_in_cqid[4]$_DFF_P_/QN to u_tbuf.u_high/ce_in; 18 of 10202 endpoints
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF FAIL csp_tracker (not signed off): 21 passed; failed: power, ir, parasitics, clocks, electrical; open: slack

@@ -10,17 +10,18 @@ csp_bank,bench_upgrades_at_host,15
 csp_bank,bench_upgrades_per_kcycle,234
 csp_bank,bench_workload_engine_reads,277
 csp_bank,bench_workload_stashes,4603
-csp_bank,cell_area_um2,4908.05
+csp_bank,cell_area_um2,4919.55
 csp_bank,core_area_um2,17766.6
 csp_bank,die_area_um2,18055.9
 csp_bank,excepted_endpoints,0
 csp_bank,exceptions,2
-csp_bank,hold_slack_ns,-0.066769
+csp_bank,hold_slack_ns,-0.073423
 csp_bank,period_ns,1.176
-csp_bank,setup_slack_ns,-0.570398
-csp_bank,synth_cells,23133
-csp_bank,timed_endpoints,29254
-csp_bank,wire_length_um,362082
+csp_bank,power_mw,42.6405
+csp_bank,setup_slack_ns,-0.365702
+csp_bank,synth_cells,23251
+csp_bank,timed_endpoints,29290
+csp_bank,wire_length_um,348242
 csp_tracker,bench_cycles,5661
 csp_tracker,bench_engine_write_to_upgrade_cycles,20
 csp_tracker,bench_go_to_engine_response_cycles,21
@@ -32,14 +33,15 @@ csp_tracker,bench_upgrades_at_host,15
 csp_tracker,bench_upgrades_per_kcycle,234
 csp_tracker,bench_workload_engine_reads,277
 csp_tracker,bench_workload_stashes,4603
-csp_tracker,cell_area_um2,4702.81
+csp_tracker,cell_area_um2,5285.26
 csp_tracker,core_area_um2,14554.6
 csp_tracker,die_area_um2,14823.3
 csp_tracker,excepted_endpoints,0
 csp_tracker,exceptions,2
-csp_tracker,hold_slack_ns,-0.023105
+csp_tracker,hold_slack_ns,0.006786
 csp_tracker,period_ns,1.176
-csp_tracker,setup_slack_ns,-0.004321
+csp_tracker,power_mw,26.7504
+csp_tracker,setup_slack_ns,-0.045897
 csp_tracker,synth_cells,27526
-csp_tracker,timed_endpoints,24794
-csp_tracker,wire_length_um,543009
+csp_tracker,timed_endpoints,24796
+csp_tracker,wire_length_um,568685

@@ -8,17 +8,15 @@ and writes over a 512-bit valid/ready port. Configuration and error status are o
 target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from one master),
 `csp_tracker` and `csp_top`, with 26 SRAM macros.
 
-![tracker routed, run csp_tracker-route-4](runs/csp_tracker-route-4.png)
+![tracker routed, run csp_tracker-route-5](runs/csp_tracker-route-5.png)
 
-The design is **not signed off**, and RTL freeze is not declared. The first full pass has taken the
-tracker to GDS four times, with full sign-off runs on csp_tracker-route-4, the bank to GDS twice with
-full sign-off runs, and the top to its first routed layout and GDS (csp_top-route-1, detailed routing
-stopped after four iterations with 11,909 violations). A sign-off run of the top's logic, layout and
-timing groups and of its lvs passed size, equiv, rtl, placement, grid, power, parasitics and corners,
-and failed structure, crossings, macros, lvs, slack and electrical (each in `signoff/pending`); its
-drc, routing, ir, clocks and function checks, and the bank's full run on csp_bank-route-5, had not
-ended when the session closed. The top's timing still calls for an RTL change in the bank response
-path (below). Open items stand in `signoff/pending`.
+The design is **not signed off**. RTL freeze is declared at commit fa09fd5 (below). Every level
+has a GDS and a full sign-off run: the tracker's (csp_tracker-route-5) passes every check but slack
+(45.9 ps of setup on 18 endpoints), the bank's (csp_bank-route-5) leaves its routing, drc, lvs,
+slack, electrical and mutants open, and the top's first routed layout (csp_top-route-1, detailed
+routing stopped after four iterations) was built on the RTL before the response path change. That
+change took the top's global route from 1,362 to 171 overflow and its worst response paths out of
+the misses (csp_top-grt-10); the top is not routed on it yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,21 +27,20 @@ placement parasitics, after routing from the flow's final report with extracted 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench `workload`, tracker sign-off run of csp_tracker-route-4 |
-| stash accept or decline latency | at most 8 cycles | accept 7, decline 8 | bench `latency`, commit e782e14 |
-| snoop response header latency | at most 9 cycles | 8 | bench `latency`, tracker sign-off run of csp_tracker-route-4 |
-| upgrade throughput | entries over the host round trip (24 / 72, 333 per kcycle) | 234 per kcycle | bench `upgrades`, CI dry run of commit 29b9054 |
-| `csp_tracker` routed setup, 1.176 ns | 0 | internal paths met (+7.7 ps in the flow's report); one output path -4.3 ps (sign-off's slack) | csp_tracker-route-4 |
-| `csp_tracker` hold | 0 | 7 misses at FF, worst -23.1 ps, all from the scan inputs (sign-off's slack) | csp_tracker-route-4 |
-| `csp_tracker` DRC, global route overflow | 0 | 0 (sign-off's drc on 36 of 160 windows), 0 | csp_tracker-route-4 |
-| `csp_tracker` slew and capacitance | within Liberty's limits | 1,169 pins over at SS, worst 406 ps against 320; 0 capacitance (sign-off's electrical) | csp_tracker-route-4 |
-| `csp_tracker` clock pin slew and port skew | 60 ps at TT, 58.8 ps (sign-off's clocks) | 29.1 ps (passes); 71.6 ps (62 of 4,070 port registers) | csp_tracker-route-4 |
-| `csp_tracker` mutants | 85% and 70% (sign-off's mutants) | 27 of 30 (90%), 19 of 20 in control (95%) | csp_tracker-route-4 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | FAIL, 20 checks passing (equiv, lvs, drc, gatesim, bench, mutants' bars); power and ir stopped and parasitics failed on the scan buffers' bracketed names, and pass on the same layout with them renamed (24.6 mW); slack, clocks and electrical open | csp_tracker-route-4 |
-| `csp_tracker` utilisation | at most 54% | 41.1% (`scripts/check_layout.py`) | csp_tracker-route-4 |
-| `csp_tracker` clock insertion and skew, own level | 250 ps, skew within 100 ps | 286.2 ps, 97.7 ps (`scripts/flat_sta.py clock`) | csp_tracker-route-4 |
-| `csp_tracker` scan shift | every chain shifts | 8 chains of 590 to 591 flops, 0 faults (`scripts/scan_shift.py`) | csp_tracker-route-4 |
-| `csp_tracker`, rerun | as above | 0 slew and capacitance pins at every corner, own insertion 209.1 ps and skew 50.3 ps, hold +7.0 ps, internal setup -45.9 ps on 19 endpoints, utilisation 46.2%, scan shift passes (flow's final report and own checks; no sign-off run yet) | csp_tracker-route-5 |
+| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench `workload`, CI dry run of commit fa09fd5 |
+| stash accept or decline latency | at most 8 cycles | accept 7, decline 8 | bench `latency` in the CI dry run of commit fa09fd5 (worst 8), the accept from a trace of the same test |
+| snoop response header latency | at most 9 cycles | 8 | bench `latency` in the CI dry run of commit fa09fd5 |
+| upgrade throughput | entries over the host round trip (24 / 72, 333 per kcycle) | 227 per kcycle (234 before the response path change) | bench `upgrades`, sign-off's bench on commit 02ad1df |
+| `csp_tracker` routed setup, 1.176 ns | 0 | -45.9 ps at SS on 18 endpoints (`fill_in_cqid[4]` to the buffer macro's `ce_in`), output setup met (sign-off's slack) | csp_tracker-route-5 |
+| `csp_tracker` hold | 0 | met at every corner (sign-off's slack) | csp_tracker-route-5 |
+| `csp_tracker` DRC, global route overflow | 0 | 0 (sign-off's drc on 36 of 160 windows), 0 | csp_tracker-route-5 |
+| `csp_tracker` slew and capacitance | within Liberty's limits | 0 pins at every corner (sign-off's electrical) | csp_tracker-route-5 |
+| `csp_tracker` clock pin slew and port skew | 60 ps at TT, 58.8 ps (sign-off's clocks) | pass | csp_tracker-route-5 |
+| `csp_tracker` mutants | 85% and 70% (sign-off's mutants) | 27 of 30 (90%), 19 of 20 in control (95%) | csp_tracker-route-5 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | FAIL: every check passes but slack (equiv, lvs, drc, routing, gatesim, bench, power 26.8 mW, IR drop 0.52% among them); five checks failed only on pending rows written for csp_tracker-route-4, now removed | csp_tracker-route-5 |
+| `csp_tracker` utilisation | at most 54% | 46.2% (`scripts/check_layout.py`) | csp_tracker-route-5 |
+| `csp_tracker` clock insertion and skew, own level | 250 ps, skew within 100 ps | 209.1 ps, 50.3 ps (`scripts/flat_sta.py clock`) | csp_tracker-route-5 |
+| `csp_tracker` scan shift | every chain shifts | 8 chains of 590 to 591 flops, 0 faults (`scripts/scan_shift.py`) | csp_tracker-route-5 |
 | SLVT share | at most 35% of cells | tracker 6.5%, bank 0.9% (`scripts/check_layout.py`) | csp_tracker-route-5, csp_bank-route-5 |
 | `csp_bank` global route overflow | 0 | 116 after the clock tree (475 in csp_bank-route-4) | csp_bank-route-5 |
 | `csp_bank` detailed route | 0 violations | 16 after the 20 iterations allowed (8 M4 shorts of one net across data macro 3, 8 M5 markers at the north pins) | csp_bank-route-5 |
@@ -51,25 +48,28 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_bank` utilisation | at most 52% | 44.4% (`scripts/check_layout.py`) | csp_bank-route-5 |
 | `csp_bank` clock insertion and skew, own level | 250 ps, skew within 100 ps | 265.7 ps, 119.8 ps (`scripts/flat_sta.py clock`) | csp_bank-route-5 |
 | `csp_bank` scan shift | every chain shifts | 8 chains of 789 to 790 flops, 0 faults (`scripts/scan_shift.py`) | csp_bank-route-5 |
-| `csp_bank` full sign-off run | SIGNOFF PASS | FAIL, 16 checks passing (equiv, gatesim and bench among them); mutants 19 of 30, rtl, routing (123 violations, 22 shorts), drc (4), lvs (2 shorts), parasitics, slack, clocks and electrical fail, power and ir stopped on the scan buffers' names | csp_bank-route-4 |
+| `csp_bank` full sign-off run | SIGNOFF PASS | FAIL, 17 checks passing (equiv, rtl, gatesim, bench, clocks, parasitics, power 42.6 mW and IR drop 0.70% among them); open: mutants 22 of 30, routing (18 violations, 2 shorts of one net), drc (4 markers at the north pins), lvs (1 short), slack, electrical; four checks failed only on pending rows written for csp_bank-route-4, now removed | csp_bank-route-5 |
 | `csp_top` placed setup WNS | 0 | -1,372.0 ps, TNS -281.7 ns (bank response type into the shared bus and rsp_ready); -1,297.8 ps before the memory write room was registered | csp_top-route-1, csp_top-grt-8 |
-| `csp_top` global route overflow | 0 | 1,261 after ten congestion iterations (449 over the tracker, on M6), 1,362 on the top's own trunk; 42,422 with two iterations | csp_top-route-1, csp_top-grt-9, csp_top-grt-8 |
+| `csp_top` global route overflow | 0 | 171 with the registered response path (95 over the tracker, on M6); 1,261 after ten congestion iterations before it, 1,362 on the top's own trunk | csp_top-grt-10, csp_top-route-1, csp_top-grt-9 |
+| `csp_top` setup at global route | 0 | -1,227.2 ps (scan_in into bank 3's chains from the west edge), 5,144 endpoints; without the scan ports -624.2 ps (memory port clock gate enables) and -446.8 ps (bank lines into the consumers); -1,559.5 ps before the response path change | csp_top-grt-10, csp_top-grt-9 |
 | `csp_top` routed setup, hold, detailed route | 0 | setup -2,704.4 ps, TNS -5,321.6 ns; hold -1,082.5 ps, 8,083 endpoints (stock clock tree, no hold repair); 11,909 violations after four iterations (flow's final report) | csp_top-route-1 |
 | `csp_top` clock trunk | 300 ps to the partition pins, 590 ps and skew within 100 ps across the levels | 333.5 to 333.9 ps to the bank pins, top registers 475 to 604 ps (spread 130 ps) at the clock-tree stage; not yet routed | csp_top-grt-9 |
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
 | channels between partitions | at most 12 um | 10.8 um | csp_top-grt-6 floorplan |
 | top outline | about 5:3 | 695.1 x 416.9 um core (west column 261.4 um, more than its logic needs) | csp_top-route-1 |
-| IR drop, DRC and LVS | as the statement of work | tracker: drc and lvs pass, ir passes on the renamed layout (csp_tracker-route-4); bank: lvs 1 short from VDD to VSS on the router's shorts (csp_bank-route-5); top: lvs 358 shorts from the unfinished detailed route, drc and ir not yet run | csp_tracker-route-4, csp_bank-route-5, csp_top-route-1 |
+| IR drop, DRC and LVS | 3% per rail, shared between the levels; no DRC or LVS error | tracker: IR drop 0.52%, drc and lvs pass (csp_tracker-route-5); bank: IR drop 0.70%, drc 4 markers, lvs 1 short from VDD to VSS on the router's shorts (csp_bank-route-5); top: lvs 358 shorts from the unfinished detailed route (csp_top-route-1), drc and ir in the running sign-off run | csp_tracker-route-5, csp_bank-route-5, csp_top-route-1 |
 | flat timing, hold at the top | as the statement of work | func: setup -2,757.5 ps slow (u_bank2/rsp_type to shared_data) and -1,955.9 ps fast, hold -911.7 ps slow and -682.0 ps fast; shift: setup met, hold -908.4 ps; 2,006 drivers without parasitics (`scripts/flat_sta.py timing`) | csp_top-route-1 with csp_bank-route-5 and csp_tracker-route-5 |
 | clock insertion and skew across the levels | 590 ps (700 ps for `cfg_clk`), skew within 100 ps; trunk 300 ps | clk 1,686.3 ps, skew 1,072.3 ps; cfg_clk 1,589.7 ps; trunk to the bank pins 1,351 to 1,407 ps, to the tracker 1,281 ps; banks' own 274.6 to 297.6 ps, tracker's 217.5 ps (`scripts/flat_sta.py clock`, stock tree) | csp_top-route-1 |
 
 The tracker met timing after its clock tree and lost it in routing in its first runs, since the
 global-route estimates read about 130 ps better than the extraction. With 100 ps of repair margin at
 the clock tree and global route, clock gates split by count (12) and by span (20 um), its port
-registers left ungated and a slew repair after global route, it now routes with internal setup met
-(+7.7 ps in the flow's final report, csp_tracker-route-4); what sign-off still finds is listed in the
-table. Its slew misses remain, on nets of about 24 fF driven by INVx1 from the line registers across
-the tracker, which the global-route estimates did not show.
+registers left ungated and a slew repair after global route, it routed with internal setup met
+(+7.7 ps in the flow's final report, csp_tracker-route-4) but with 1,169 slew pins, on nets of about
+24 fF driven by INVx1 that the global-route estimates under-read. With every slew repair aimed 35%
+under the limit, two slew passes after global route, SLVT tree buffers and gates above the leaves, its
+sign-off run on csp_tracker-route-5 passes every check but slack, which misses by 45.9 ps on 18
+endpoints into a buffer macro's enable.
 
 The bank's global route overflowed over its data macros, where no layer runs east to west: the nets
 from each channel to the check macro and the control column at the east end cross the fourth data
@@ -92,12 +92,23 @@ two, the router found room for the north row's crossings over the banks, and the
 overflowed by 1,261 (csp_top-route-1), 449 of it on M6 over the tracker, whose obstruction holds that
 layer; its detailed route was stopped after four iterations with 11,909 violations. The memory port's
 ready is registered beside the router and the host header's class and bank are decoded ahead of the
-input registers (commit 0a28afd): the worst placed group is now the banks' response type, which the
-router's grant waits for from across the die before it selects the 512-bit shared bus and returns
-`rsp_ready`, all in one cycle (-1,394 ps at global route on the top's own trunk, csp_top-grt-9). That
-is the RTL change that the top still calls for, ahead of RTL freeze. The stock clock tree clocked the
-top's registers 580 to 875 ps after the clock pin even at the fast corner; the top now builds its own
-trunk (flow/csp_top/clock.tcl, trunk.tcl), which csp_top-route-1 predates.
+input registers (commit 0a28afd). The worst group was then the banks' response type, which the
+router's grant waited for from across the die before it selected the 512-bit shared bus and returned
+`rsp_ready`, all in one cycle (-1,559.5 ps into `rsp_ready` and -1,394 ps into the bus at global route
+on the top's own trunk, csp_top-grt-9). A bank's `rsp_type` leaves its pin 424 ps after the clock and
+its `rsp_ready` must arrive 431 ps before the next edge, which leaves 245 ps for wire across the top
+and the round robin, so no placement could close it. Since commits 02ad1df and fa09fd5 a bank is
+released a cycle after its grant, from a register, and still shows the granted line then, when the
+line is selected from its pins by that register; stash accepts are taken at once into a two-entry
+queue per bank. A bank now sends at most one response every second cycle over the shared bus. Accept
+latency rose from 6 to 7 cycles (limit 8), declines and snoops stay at 8, and the workload run still
+takes 1,000 stashes per kcycle. A review of the change found an accept at 9 cycles beside a waiting
+forwarded snoop answer (design review T1), fixed in fa09fd5 with a latency check that fails on
+02ad1df. Through global route (csp_top-grt-10) the overflow fell to 171 and the response groups are
+gone; what remains is physical (scan ports on the far edge, lines from unbuffered bank pins through a
+select in the middle of the die, the ingress and arbiters into the bank request registers). The stock
+clock tree clocked the top's registers 580 to 875 ps after the clock pin even at the fast corner; the
+top now builds its own trunk (flow/csp_top/clock.tcl, trunk.tcl), which csp_top-route-1 predates.
 
 The partitions' areas after routing, for the outlines that RTL freeze will fix (standard cells without
 taps and fill, by `scripts/check_layout.py`; the outline area is the cells over the utilisation target
@@ -108,8 +119,17 @@ plus the macros, before halos):
 | `csp_bank` | 5,000 um2 | 6,682 um2 | 128.5 x 138.2 um (17,767 um2, 44.4%) | 16,297 um2 at 52% | csp_bank-route-5 |
 | `csp_tracker` | 5,326 um2 | 3,113 um2 | 151.8 x 95.9 um (14,555 um2, 46.2%) | 12,976 um2 at 54% | csp_tracker-route-5 |
 
-Both figures will move with the RTL changes still called for, so they are not yet the outlines of the
-limits.
+## RTL freeze
+
+RTL freeze is declared at commit fa09fd5. The last changes were the top's response path (commits
+02ad1df and fa09fd5, from csp_top-grt-9's -1,559.5 ps into the banks' `rsp_ready` and -1,394 ps into
+the shared bus, and the review finding T1), and what the top's global route on it still misses is
+physical (csp_top-grt-10). The bank's and the tracker's RTL did not change in these commits, so the
+areas above stand: the bank's outline at 52% is 16,297 um2 and the tracker's at 54% is 12,976 um2.
+Held at today's widths (128.5 and 151.8 um), they are 126.8 and 85.5 um tall, and the top's
+floorplan rule (strips as today, the west column widened to 5:3) then gives a core of about 656.7 x
+394.0 um, against 695.1 x 416.9 um today. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 The upgrade throughput misses the statement of work: an entry spends about 21 local cycles beside the
 host's 64 against the plan's 8, and more under load. Freeing an entry at its install's grant, rather
