@@ -137,9 +137,9 @@ than when the install's result returns, would be the next change; it touches ref
 and engine write completion. The top's own cells are 35,032 against sign-off's bar of 36,000 since its
 registered boundaries (commit 98f5a5a).
 
-Mutants and coverage are measured at the top level in CI. In the CI dry runs of commits 29b9054 and
-ddf85de (`signoff run --only mutants`, about 2,040 s) the bench caught 28 of 30 mutants (26 required)
-and 19 of 20 in control logic (14 required), as in that of commit d451bbc. The tracker install unit's direct pick, which had survived earlier
+Mutants and coverage are measured at the top level in CI. In the CI dry run of commit fa09fd5
+(`signoff run --only mutants`, 2,328 s) the bench caught 28 of 30 mutants (26 required) and 19 of 20
+in control logic (14 required), as in those of commits 29b9054, ddf85de and d451bbc. The tracker install unit's direct pick, which had survived earlier
 draws, is now caught: the tool had mutated one of its 24 comparators, and the old check used only two
 entry ids, so the check now sweeps every entry. Three survivors stand as weaknesses of the bench: the
 response route's round-robin reset value (arbitration order between lines, which the specification
@@ -166,7 +166,7 @@ optimised Verilator build outside sign-off the resets test fails on the unchange
 (first credit 131 cycles after both resets, expected two apart), while the `-O0` build and sign-off's
 bench pass; the cause is not found and stands as a weakness.
 
-Coverage in the same CI dry runs was 99.77% of lines and 99.65% of branches, missing only the
+Coverage in the CI dry run of commit fa09fd5 was 99.78% of lines and 99.66% of branches, missing only the
 unreachable defaults of two full case statements.
 
 ## Using the repository
