@@ -15,8 +15,9 @@ has a GDS and a full sign-off run: the tracker's (csp_tracker-route-5) passes ev
 (45.9 ps of setup on 18 endpoints), the bank's (csp_bank-route-5) leaves its routing, drc, lvs,
 slack, electrical and mutants open, and the top's first routed layout (csp_top-route-1, detailed
 routing stopped after four iterations) was built on the RTL before the response path change. That
-change took the top's global route from 1,362 to 171 overflow and its worst response paths out of
-the misses (csp_top-grt-10); the top is not routed on it yet. Open items stand in `signoff/pending`.
+change took the top's worst response paths out of the misses, and with its scan pins moved the top
+on the frozen RTL misses by 581.1 ps at global route (csp_top-grt-11, against -1,559.5 ps in
+csp_top-grt-9); it is not detailed-routed yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -50,8 +51,8 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_bank` scan shift | every chain shifts | 8 chains of 789 to 790 flops, 0 faults (`scripts/scan_shift.py`) | csp_bank-route-5 |
 | `csp_bank` full sign-off run | SIGNOFF PASS | FAIL, 17 checks passing (equiv, rtl, gatesim, bench, clocks, parasitics, power 42.6 mW and IR drop 0.70% among them); open: mutants 22 of 30, routing (18 violations, 2 shorts of one net), drc (4 markers at the north pins), lvs (1 short), slack, electrical; four checks failed only on pending rows written for csp_bank-route-4, now removed | csp_bank-route-5 |
 | `csp_top` placed setup WNS | 0 | -1,372.0 ps, TNS -281.7 ns (bank response type into the shared bus and rsp_ready); -1,297.8 ps before the memory write room was registered | csp_top-route-1, csp_top-grt-8 |
-| `csp_top` global route overflow | 0 | 171 with the registered response path (95 over the tracker, on M6); 1,261 after ten congestion iterations before it, 1,362 on the top's own trunk | csp_top-grt-10, csp_top-route-1, csp_top-grt-9 |
-| `csp_top` setup at global route | 0 | -1,227.2 ps (scan_in into bank 3's chains from the west edge), 5,144 endpoints; without the scan ports -624.2 ps (memory port clock gate enables) and -446.8 ps (bank lines into the consumers); -1,559.5 ps before the response path change | csp_top-grt-10, csp_top-grt-9 |
+| `csp_top` global route overflow | 0 | 278 on the frozen RTL (176 over the tracker, on M6), 171 in the first trial of the registered response path; 1,261 and 1,362 before it | csp_top-grt-11, csp_top-grt-10, csp_top-route-1, csp_top-grt-9 |
+| `csp_top` setup at global route | 0 | -581.1 ps on the frozen RTL with the east partitions' scan pins on the east edge, 4,533 endpoints (bank lines from unbuffered bank pins into the consumers); -1,227.2 ps with every scan pin on the west edge; -1,559.5 ps before the response path change | csp_top-grt-11, csp_top-grt-10, csp_top-grt-9 |
 | `csp_top` routed setup, hold, detailed route | 0 | setup -2,704.4 ps, TNS -5,321.6 ns; hold -1,082.5 ps, 8,083 endpoints (stock clock tree, no hold repair); 11,909 violations after four iterations (flow's final report) | csp_top-route-1 |
 | `csp_top` clock trunk | 300 ps to the partition pins, 590 ps and skew within 100 ps across the levels | 333.5 to 333.9 ps to the bank pins, top registers 475 to 604 ps (spread 130 ps) at the clock-tree stage; not yet routed | csp_top-grt-9 |
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
