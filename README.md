@@ -58,7 +58,7 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
 | channels between partitions | at most 12 um | 10.8 um | csp_top-grt-6 floorplan |
 | top outline | about 5:3 | 695.1 x 416.9 um core (west column 261.4 um, more than its logic needs) | csp_top-route-1 |
-| IR drop, DRC and LVS | 3% per rail, shared between the levels; no DRC or LVS error | tracker: IR drop 0.52%, drc and lvs pass (csp_tracker-route-5); bank: IR drop 0.70%, drc 4 markers, lvs 1 short from VDD to VSS on the router's shorts (csp_bank-route-5); top: lvs 358 shorts from the unfinished detailed route (csp_top-route-1), drc and ir in the running sign-off run | csp_tracker-route-5, csp_bank-route-5, csp_top-route-1 |
+| IR drop, DRC and LVS | 3% per rail, shared between the levels; no DRC or LVS error | tracker: IR drop 0.52%, drc and lvs pass (csp_tracker-route-5); bank: IR drop 0.70%, drc 4 markers, lvs 1 short from VDD to VSS on the router's shorts (csp_bank-route-5); top: static IR drop 49.8% on VDD and 28.3% on VSS against 2%, worst in the band just above the tracker, and lvs 358 shorts from the unfinished detailed route (csp_top-route-1) | csp_tracker-route-5, csp_bank-route-5, csp_top-route-1 |
 | flat timing, hold at the top | as the statement of work | func: setup -2,757.5 ps slow (u_bank2/rsp_type to shared_data) and -1,955.9 ps fast, hold -911.7 ps slow and -682.0 ps fast; shift: setup met, hold -908.4 ps; 2,006 drivers without parasitics (`scripts/flat_sta.py timing`) | csp_top-route-1 with csp_bank-route-5 and csp_tracker-route-5 |
 | clock insertion and skew across the levels | 590 ps (700 ps for `cfg_clk`), skew within 100 ps; trunk 300 ps | clk 1,686.3 ps, skew 1,072.3 ps; cfg_clk 1,589.7 ps; trunk to the bank pins 1,351 to 1,407 ps, to the tracker 1,281 ps; banks' own 274.6 to 297.6 ps, tracker's 217.5 ps (`scripts/flat_sta.py clock`, stock tree) | csp_top-route-1 |
 
