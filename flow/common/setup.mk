@@ -69,7 +69,3 @@ export SCAN_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_FANOUT = 24
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_chains.tcl
-
-# partition views
-# An output pin's load limit in the views, the port budget's load in femtofarads.
-export VIEW_OUTPUT_LOAD = 10
