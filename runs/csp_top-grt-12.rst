@@ -21,6 +21,6 @@ global route overflow                   278                  336
 
 Every bank line group got worse: the buffers beside the pins add a stage without shortening the wire
 to the consumers, so the pin load was not what held these paths. The limit was reverted (commit
-641668d, the revert). What remains to try is the place of the line select, which stands in the middle
+fd17238). What remains to try is the place of the line select, which stands in the middle
 of the die between the four banks and every consumer. No picture was made; this database was not
 detailed-routed.
