@@ -55,6 +55,7 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_top` setup at global route | 0 | -581.1 ps on the frozen RTL with the east partitions' scan pins on the east edge, 4,533 endpoints (bank lines from unbuffered bank pins into the consumers); -1,227.2 ps with every scan pin on the west edge; -1,559.5 ps before the response path change | csp_top-grt-11, csp_top-grt-10, csp_top-grt-9 |
 | `csp_top` routed setup, hold, detailed route | 0 | setup -2,704.4 ps, TNS -5,321.6 ns; hold -1,082.5 ps, 8,083 endpoints (stock clock tree, no hold repair); 11,909 violations after four iterations (flow's final report) | csp_top-route-1 |
 | `csp_top` clock trunk | 300 ps to the partition pins, 590 ps and skew within 100 ps across the levels | 333.5 to 333.9 ps to the bank pins, top registers 475 to 604 ps (spread 130 ps) at the clock-tree stage; not yet routed | csp_top-grt-9 |
+| `csp_top` full sign-off run | SIGNOFF PASS | on the RTL before the response path change: lock, size, structure, design, equiv, rtl, placement, bench, coverage, gatesim, mutants (28 of 30), grid, parasitics, power, corners, exceptions, constrained and sdc pass; open: slack, electrical, clocks, macros, lvs (358 shorts), routing (11,987 violations), ir (49.8%); crossings failed only on its stale pending row; drc had not ended after 5 h 20 min when the run was stopped at the session's close, so the run wrote no record | csp_top-route-1 |
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
 | channels between partitions | at most 12 um | 10.8 um | csp_top-grt-6 floorplan |
 | top outline | about 5:3 | 695.1 x 416.9 um core (west column 261.4 um, more than its logic needs) | csp_top-route-1 |
