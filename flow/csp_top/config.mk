@@ -103,9 +103,9 @@ export MAX_ROUTING_LAYER = M7
 # routed by the project's step that keeps the overflow (CONGESTED_LEVELS in the Makefile). Its first
 # detailed route (csp_top-route-1, from a global route overflow of 1,261) was stopped after four
 # iterations with 11,909 violations left; from the frozen RTL's overflow of 278 (csp_top-grt-11) it
-# runs up to eleven.
+# runs up to seven.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # placement
 # In routability mode the placer inflated the top's cells to 2.7 times their area against a congestion
