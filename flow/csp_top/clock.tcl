@@ -1,5 +1,16 @@
 source $::env(FLOW_DIR)/common/clock_util.tcl
 
+# line select fence
+# The fence only steers global placement. The clock gate copies and leaf buffers of its registers land
+# inside it, where the legaliser could not move them out (DPL-0036), so it is dropped before the tree.
+set region [[ord::get_db_block] findRegion line_select]
+if {$region ne "NULL"} {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # memories join the register tree after it is built
 detach_memory_clocks
 

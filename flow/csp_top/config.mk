@@ -127,3 +127,6 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {800 200}
 export PORT_FENCES = memory engine
 export PORT_FENCE_FILL = 0.25
 export PORT_FENCE_GAP = 2.16
+# The line select's last stage and the memory port's waiting registers get a fence of their own in the
+# centre (floorplan.tcl).
+export LINE_SELECT_FENCE = 1

@@ -320,3 +320,39 @@ if {"memory" in $::env(PORT_FENCES)} {
   set depth [expr {([register_area $registers] / $fill + $blocked) / ($high - $low)}]
   fence memory_port [list $margin $low [expr {$margin + $depth}] $high] $registers
 }
+
+# line select
+# The granted bank's line is selected from the four banks' pins in the cycle after the grant and goes to
+# the host, engine, memory and tracker ports. Placed for wirelength, the select's last stage sat beside
+# the south banks, so a north bank's line ran down to it and back up to the host port, and the memory
+# port's waiting registers took it over most of the die's width (csp_top-grt-11, -581.1 ps). The last
+# stage of each bit and the waiting registers are held in the centre, below the tracker.
+if {[info exists ::env(LINE_SELECT_FENCE)] && $::env(LINE_SELECT_FENCE)} {
+  set block [ord::get_db_block]
+  set select {}
+  for {set bit 0} {$bit < 512} {incr bit} {
+    set net [$block findNet "shared_data\\\[$bit\\\]"]
+    if {$net eq "NULL"} {
+      error "no net shared_data\[$bit\]"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend select [$iterm getInst]
+      }
+    }
+  }
+  foreach inst [unit_registers u_mem_port] {
+    if {[string match u_mem_port.wait_data* [$inst getName]]} {
+      lappend select $inst
+    }
+  }
+  set select [lsort -unique $select]
+  set west_box [[$block findInst u_bank2] getBBox]
+  set east_box [[$block findInst u_bank3] getBBox]
+  set tracker_box [[$block findInst u_tracker] getBBox]
+  set x0 [expr {[microns [$west_box xMax]] + $channel}]
+  set x1 [expr {[microns [$east_box xMin]] - $channel}]
+  set y1 [microns [$tracker_box yMin]]
+  set depth [expr {([register_area $select] / $fill + $blocked) / ($x1 - $x0)}]
+  fence line_select [list $x0 [expr {$y1 - $depth}] $x1 $y1] $select
+}
