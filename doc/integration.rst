@@ -102,7 +102,12 @@ on M9. For the IR-drop analysis the bumps are modelled on a 50 um grid over the 
 at x = 20 + 50i um and rows at y = 32.5 + 50j um, measured from the die's south-west corner, for
 every position inside the die, with ``VDD`` where i + j is even and ``VSS`` where it is odd. On the
 697 x 419 um die of the first routed top this is 14 columns and 8 rows, 56 bumps on each rail.
-Each bump feeds the nearest M9 strap of its net (``make bumps``).
-These are planned values, to be confirmed by the first power-grid run. The block's static IR drop
-stays within 3% of the supply from its bumps, 2% in the top and 1% in each partition, so the
-chip's drop above the bumps is outside this budget.
+Each bump stands on a 20 um square pad, which meets every M9 strap of its net lying wholly under it.
+A bump at this pitch is about 25 um across, and its pad is taken a little smaller than the bump.
+Sign-off sees a pad as points along those straps, one strap width apart, written by ``make bumps``
+from the routed top, so they are written again after each route. With one point on the nearest strap
+for each bump, the model drew a bump's whole current through one square of M9. On the grid of
+csp_top-route-1, with its rows cut 1.08 um from the partitions, the worst bank read 10.5% that way and
+6.8% with the pads (csp_top-ir-1). The pitch and the pad are planned values until the package is
+chosen. The block's static IR drop stays within 3% of the supply from its bumps, 2% in the top and 1%
+in each partition, so the chip's drop above the bumps is outside this budget.

@@ -19,7 +19,7 @@ def straps(block, net_name, layer_name):
 
 
 # the strap of the net nearest a bump, and the point on its centre line level with the bump
-def feed_point(boxes, x, y):
+def nearest_point(boxes, x, y):
     best = None
     for x_min, y_min, x_max, y_max in boxes:
         centre = (x_min + x_max) // 2
@@ -27,15 +27,35 @@ def feed_point(boxes, x, y):
         distance = abs(centre - x) + abs(along - y)
         if best is None or distance < best[0]:
             best = (distance, centre, along)
-    return best[1], best[2]
+    return [(best[1], best[2])]
+
+
+# points one strap width apart on each strap of the net wholly under the pad
+def pad_points(boxes, x, y, half):
+    points = []
+    for x_min, y_min, x_max, y_max in boxes:
+        if x_min < x - half or x_max > x + half:
+            continue
+        width = x_max - x_min
+        low = max(y - half, y_min) + width // 2
+        high = min(y + half, y_max) - width // 2
+        if high < low:
+            continue
+        along = low
+        while along < high:
+            points.append(((x_min + x_max) // 2, along))
+            along += width
+        points.append(((x_min + x_max) // 2, high))
+    return points
 
 
 def main():
-    parser = argparse.ArgumentParser(description="modelled bump positions of the top as sign-off's power sources")
+    parser = argparse.ArgumentParser(description="modelled bumps of the top as sign-off's power sources")
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--pitch", type=float, default=50.0, help="um between neighbouring bumps")
     parser.add_argument("--origin", type=float, nargs=2, default=(20.0, 32.5), help="first bump, um from the die's south-west corner")
+    parser.add_argument("--pad", type=float, default=20.0, help="side of a bump's square pad in um, 0 for one point a bump")
     parser.add_argument("--layer", default="M9")
     args = parser.parse_args()
 
@@ -45,12 +65,17 @@ def main():
     unit = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     pitch = round(args.pitch * unit)
+    half = round(args.pad * unit / 2)
 
+    if args.pad:
+        feed = f"fed on every {args.layer} strap of its net under a {args.pad:g} um square pad, at points one strap width apart"
+    else:
+        feed = f"fed at the nearest {args.layer} strap of its net"
     lines = [
-        "# modelled bump positions of csp_top, as sign-off's feed points",
+        "# modelled bumps of csp_top, as sign-off's feed points",
         f"# written by scripts/bumps.py from {args.odb.split('build/')[-1]}: bumps on a {args.pitch:g} um grid from",
-        f"# ({args.origin[0]:g}, {args.origin[1]:g}) um, VDD where column plus row is even and VSS where it is odd, each fed",
-        f"# at the nearest {args.layer} strap of its net",
+        f"# ({args.origin[0]:g}, {args.origin[1]:g}) um, VDD where column plus row is even and VSS where it is odd, each",
+        f"# {feed}",
         "[power]",
     ]
     sites = {"VDD": [], "VSS": []}
@@ -69,9 +94,10 @@ def main():
         boxes = straps(block, net_name, args.layer)
         points = []
         for x, y in bumps:
-            point = feed_point(boxes, x, y)
-            if point not in points:
-                points.append(point)
+            found = pad_points(boxes, x, y, half) if half else []
+            for point in found or nearest_point(boxes, x, y):
+                if point not in points:
+                    points.append(point)
         text = ", ".join(f'["{args.layer}", {px / unit:.3f}, {py / unit:.3f}]' for px, py in points)
         lines.append(f"sources.{net_name} = [{text}]")
         print(f"{net_name}: {len(bumps)} bumps, {len(points)} feed points on {args.layer}")

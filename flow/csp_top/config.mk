@@ -76,7 +76,8 @@ export ENGINE_STRIP_MIN = 44
 export COLUMN_MIN = 70
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 0.54
-export MACRO_ROWS_HALO_Y = 0.54
+# Rows cut at the grids' 0.54 um halo left each partition edge's first rail without M5 vias (csp_top-ir-1).
+export MACRO_ROWS_HALO_Y = 1.08
 
 # timing repair
 # Repair worked on the worst tenth of the endpoints while the bank responses reached the shared bus and
