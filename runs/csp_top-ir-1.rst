@@ -102,7 +102,7 @@ in the top row of the channel under bank 0, and 12.0 mV (1.71%) at u_bank2 on ``
 
 The changes one at a time, ``VDD`` only, on the copy without fillers. Each row adds its change to
 the one above, except the two marked alone, which each add theirs to the second row, and the last
-four, which change the grid they name:
+five, which change the grid they name:
 
 ::
 
@@ -119,6 +119,7 @@ four, which change the grid they name:
    new grid, bank M7 0.288 at 10.8 um                         2.62    2.62       1.71        1.69
    new grid, no bank M7 (top's 0.544 at 21.6 um)              2.24    2.24       1.71        2.10
    new grid, top M6 pairs centred in the bank row channel     1.94    1.77       1.94        1.65
+   new grid, top M6 pairs 2.16 um higher (VSS 1.76)           1.77    1.77       1.59        1.71
    25 um pads in place of 20 on the sixth row                 2.99    2.99       2.53        2.77
 
 On the seventh row's grid the banks read 2.08 to 2.51%. With M8, M9, V7 and V8 of no
