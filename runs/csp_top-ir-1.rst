@@ -131,6 +131,10 @@ new grid): M6 over a bank 3.5% and 3.5%, M7 over a bank 3.3% and 11.3%, M7 over 
 4.1%. Over the host strip above bank 0 M6 goes from 3.7% to 6.4% and M7 from 2.9% to 5.1%. The bank
 M7 is the largest cost, 162 more of the 2,025 M7 tracks across each bank.
 
+Tapcell at the new halo and this power.tcl, run on csp_top-route-1's 2_2_floorplan_macro.odb as the
+flow runs them, built the same grid without a warning, check_power_grid found both nets in one piece,
+and no rail was left without vias.
+
 Not checked. No layout was built with this grid, so neither the router's use of the remaining M6 and
 M7 tracks nor drc on the new vias and straps has been run. Only the deck's spacing rules were read.
 The power is csp_top-route-1's, on its netlist and placement, and the cells of the lost rows were
