@@ -143,3 +143,26 @@ was not analysed again. The margin under 2% is small (0.17% on ``VDD``). The bum
 in signoff/ is written from csp_top-route-1's M9 (1.2 um at 10.8 um pitch), and on the new mesh it
 would feed only half the straps under each pad, so ``make bumps`` has to run on the next routed top
 before sign-off.
+
+Grid adopted
+------------
+
+The flow takes the rows at 1.08 um, the pads, the top's M6 at 10.8 um pitch with its offset, M7 of
+0.544 um at 21.6 um, M8 and M9 of 1.6 um at 5.4 um and the via pitches, but not the partition grids'
+own straps on the pin nodes. Those lower the drop only at the two points where the solver hangs each
+pin's current, while a bank draws its current along the whole length of its pins, so they would
+improve the analysis more than the supply. The partition grids keep their plain connections (M5 to M6
+over a bank, M6 to M7 over the tracker). On the same copy without fillers this grid reads:
+
+::
+
+   net    worst                          top's own cells   north bank pins   south bank pins
+   VDD    4.81% at u_bank3 (633.20, 148.87)     1.80%          2.80, 2.99        4.65, 4.81
+   VSS    4.63% at u_bank3 (633.39, 148.87)     1.61%          2.52, 2.67        4.52, 4.63
+
+Every logic cell of the top stays under 2%, and the four bank pin nodes do not: 2.5 to 4.8%, against
+2.1 to 2.5% with the pin-node straps. The south banks' nodes lie at the closed end of their pins, 8.8
+um along 0.12 um of M5 from the nearest top M6 strap in csp_top-route-1's placement. Whether a
+partition's current should be drawn at its pin nodes or along its pins is a question about sign-off's
+model of a hard partition; until it is settled the top's ir row stays open with these figures. The
+grid was then built through the flow in csp_top-grt-14 to judge its cost in routing.

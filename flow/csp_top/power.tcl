@@ -26,36 +26,9 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# banks
-# Sign-off draws a partition's current at the middle of each supply pin and at the short piece that
-# closes the pin at one end. The bank's own M6 straps put one pair on the pin ends and one across the
-# middle, VDD nearer one line and VSS nearer the other, so that little current runs along the 0.12 um
-# M5 pins. A mirrored bank has its pin ends at the top, so each orientation gets its own offset.
-# The banks' own M7 takes 11% of the M7 tracks over a bank, against 3% for the top's, and read the bank
-# pins 0.5% lower (csp_top-ir-1).
-set upright {}
-set mirrored {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "csp_bank"} continue
-  if {[$inst getOrient] in {R0 MY}} {
-    lappend upright [$inst getName]
-  } else {
-    lappend mirrored [$inst getName]
-  }
-}
-foreach {grid banks offset} [list banks_upright $upright 0.144 banks_mirrored $mirrored 0.84] {
-  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $banks -starts_with POWER -halo {0.54 0.54 0.54 0.54}
-  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 22.992 -offset $offset
-  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7
-  add_pdn_connect -grid $grid -layers {M5 M6}
-  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.078
-}
-
-# tracker
-# Its pins are M6 straps across the whole width, closed at both ends, so its own M7 pairs stand on
-# both ends and beside the middle.
-define_pdn_grid -name tracker -voltage_domains CORE -macro -cells csp_tracker -starts_with POWER -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid tracker -layer M7 -width 0.288 -spacing 0.096 -pitch 19.032 -offset 0.144
+# partitions
+# Bank supply pins are M5 straps, met by the top's M6 straps; the tracker's are M6 straps, met by M7.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells csp_bank -halo {0.54 0.54 0.54 0.54}
+add_pdn_connect -grid banks -layers {M5 M6}
+define_pdn_grid -name tracker -voltage_domains CORE -macro -cells csp_tracker -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid tracker -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid tracker -layers {M7 M8} -cut_pitch 0.078
