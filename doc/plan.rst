@@ -700,9 +700,11 @@ Power grid
 ----------
 
 Each partition has M1 and M2 rails under the rows, M3 and M5 straps, and supply pins on its highest
-supply layer. The top has an M8 and M9 mesh, fed at the modelled bump positions given in
-Integration notes, Power, and sparse M6 and M7 straps that leave tracks for the bank buses and drop
-onto the partitions' supply pins. Macros connect through their M4 supply pins to the M5 straps.
+supply layer. The top has an M8 and M9 mesh of 1.6 um straps at 5.4 um pitch, fed at the modelled
+bump pads given in Integration notes, Power. Below it, M6 pairs at 10.8 um and M7 pairs of 0.544 um
+at 21.6 um drop onto the partitions' supply pins and leave most of those layers' tracks to the bank
+buses. The top's rows stop 1.08 um from each partition, so that every rail meets an M5 strap. Macros
+connect through their M4 supply pins to the M5 straps.
 
 The static IR-drop limit of 3% per rail is 18.9 mV at 0.63 V. It is shared as 2% (12.6 mV) in the
 top, from the bumps to the partition supply pins, and 1% (6.3 mV) inside each partition, from its
