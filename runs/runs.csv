@@ -52,3 +52,4 @@ csp_top-grt-10,2026-12-25,02ad1df,csp_top,registered response path through globa
 csp_top-grt-11,2026-12-25,fa09fd5,csp_top,frozen RTL and east scan pins through global route (flow 64e1449),-0.581,-437.6,-0.177,278,,,,
 csp_top-grt-12,2026-12-25,fa09fd5,csp_top,partition output pins limited to 10 fF (flow 68ddffd; reverted),-0.601,-533.4,-0.190,336,,,,
 csp_top-grt-13,2026-12-25,5f73f3a,csp_top,line select fence through global route,-0.499,-369.9,-0.254,565,,,,
+csp_top-grt-14,2026-12-25,7cf8816,csp_top,new supply grid through global route,-0.541,-288.1,-0.182,786,,,,
