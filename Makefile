@@ -61,11 +61,11 @@ $(addprefix grt-,$(LEVELS)): grt-%:
 		$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt run; \
 	else echo "grt-$*: 5_1_grt.odb is up to date"; fi
 
-# The ECO reroutes every signal net, which cost the tracker 66 ps of setup against its routed layout
-# (csp_tracker-route-3), so only the levels in ECO_LEVELS take it. On csp_bank-route-5 the reroute of
-# only the touched nets ended in a segmentation fault in detailed routing's first pass, after 1,066,311
-# violations at 60%, so no level takes it in make final until that is understood; make eco-LEVEL runs it.
-ECO_LEVELS :=
+# The ECO runs on the levels in ECO_LEVELS only. The tracker's is a flavour swap that leaves every cell
+# and wire in place (ECO_SWAP_ONLY in its config). On csp_bank-route-5 the reroute of the touched nets
+# ended in a segmentation fault in detailed routing's first pass, after 1,066,311 violations at 60%, so
+# the bank takes it through make eco-csp_bank only.
+ECO_LEVELS := csp_tracker
 $(addprefix final-,$(LEVELS)): final-%:
 	$(MAKE) --no-print-directory grt-$*
 	$(call orfs,$*) route

@@ -20,111 +20,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -format end
 
-remove_fillers
-
-# instances and connections before the edits
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+if {[env_var_equals ECO_SWAP_ONLY 1]} {
+  source $::env(FLOW_DIR)/common/eco_swap.tcl
+  puts "ECO: after repair, extracted parasitics"
+} else {
+  source $::env(FLOW_DIR)/common/eco_reroute.tcl
+  estimate_parasitics -global_routing
+  puts "ECO: after repair, global-route parasitics"
 }
-proc eco_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-array set pins_before {}
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [eco_net_pins $net]
-}
-
-# clock nets held from repair
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend clock_nets $net
-  }
-}
-
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -skip_pin_swap -skip_buffer_removal
-foreach net $clock_nets {
-  $net setDoNotTouch 0
-}
-
-# Only the new and resized cells move: the rest are held while the rows are legalised.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# wires of the touched nets
-# A net is rerouted when a cell on it was added, resized or moved, or when its pins changed. Every
-# other net keeps its routing, since the full reroute of csp_bank-eco-1 did not converge in 20
-# iterations. The wires go before the incremental global route, which then routes these nets again.
-set touched_insts 0
-set touched_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[info exists before($name)] && $before($name) eq $now} continue
-  incr touched_insts
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && $net ne ""} {
-      lappend touched_nets $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![info exists pins_before($name)] || $pins_before($name) ne [eco_net_pins $net]} {
-    lappend touched_nets $net
-  }
-}
-set rerouted 0
-foreach net [lsort -unique $touched_nets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "ECO: $touched_insts instances added, resized or moved, $rerouted nets to route again"
-
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-set_thread_count $::env(NUM_CORES)
-set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
-puts "ECO: detailed route of at most $iterations iterations"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 -droute_end_iter $iterations
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-estimate_parasitics -global_routing
-puts "ECO: after repair, global-route parasitics"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators -format end
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -51,3 +51,10 @@ export CTS_ARGS += -buf_list BUFx24_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_TAP = parent
 export MEMORY_CLOCK_BUFFER = 1
+
+# ECO on the routed layout
+# The tracker's misses are a few paths of small logic cells and two input ports' hold buffers, which a
+# flavour swap mends without moving a cell or a wire: the top is routed on the tracker's LEF as it stands.
+export ECO_SWAP_ONLY = 1
+export ECO_SETUP_TARGET = 20
+export ECO_HOLD_MARGIN = 10
