@@ -8,12 +8,12 @@ set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells HB*]
 
 # parasitics of the routed layout, by the flow's extraction rules, read for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-write_spef $spef
+# The extraction runs in a session of its own. In this one it rewrites every net's wires in its own order,
+# which the router's checker then reads as shorts and spacing errors by the thousand: 53,413 markers in
+# a 30 um square of the tracker's first swap-only ECO, none on the same wires written before extraction.
+exec $::env(OPENROAD_EXE) -no_splash -exit $::env(FLOW_DIR)/common/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
 }
 puts "ECO: before repair"
 report_worst_slack -max -digits 1
