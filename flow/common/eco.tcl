@@ -9,8 +9,9 @@ unset_dont_use [get_lib_cells HB*]
 
 # parasitics of the routed layout, by the flow's extraction rules, read for both corners
 # The extraction runs in a session of its own. In this one it rewrites every net's wires in its own order,
-# which the router's checker then reads as shorts and spacing errors by the thousand: 53,413 markers in
-# a 30 um square of the tracker's first swap-only ECO, none on the same wires written before extraction.
+# which the router then reads as shorts and spacing errors by the thousand: 53,413 markers in a 30 um
+# square of the tracker (none before), and the million violations that stopped the reroutes of
+# csp_tracker-eco-1 and of the bank's ECO on csp_bank-route-5.
 exec $::env(OPENROAD_EXE) -no_splash -exit $::env(FLOW_DIR)/common/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef

@@ -53,9 +53,9 @@ foreach inst $held {
 check_placement
 
 # wires of the touched nets
-# A net is rerouted when a cell on it was added, resized or moved, or when its pins changed. Every
-# other net keeps its routing, since the full reroute of csp_bank-eco-1 did not converge in 20
-# iterations. The wires go before the incremental global route, which then routes these nets again.
+# A net is rerouted when a cell on it was added, resized or moved, when its pins changed, or when it is
+# listed in ECO_REROUTE_NETS. The wires go before the incremental global route ends, which then routes
+# these nets again.
 set touched_insts 0
 set touched_nets {}
 foreach inst [$block getInsts] {
@@ -76,18 +76,35 @@ foreach net [$block getNets] {
     lappend touched_nets $net
   }
 }
-set rerouted 0
+
+# listed nets
+# A pin taken off the net and put back marks it for the incremental global route, which would otherwise
+# keep its old guides.
+if {[info exists ::env(ECO_REROUTE_NETS)]} {
+  foreach name $::env(ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    lappend touched_nets $net
+  }
+}
+
+array set rerouted {}
 foreach net [lsort -unique $touched_nets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  set rerouted([$net getName]) 1
 }
-puts "ECO: $touched_insts instances added, resized or moved, $rerouted nets to route again"
+puts "ECO: $touched_insts instances added, resized or moved, [array size rerouted] nets to route again"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# a copy to resume from should the detailed route be stopped
+write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 
 set_thread_count $::env(NUM_CORES)
 set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]

@@ -72,3 +72,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # From the 160 + 40-row floorplan the router reached 97 violations in 20 iterations and held at 52 from
 # its 40th (csp_bank-route-4), so it stops at 20.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# ECO on the routed layout
+# Net _01036_ (rsp_data[274] into the next scan flop) was routed on M4 across data macro 3 and shorts to
+# its supply pins. Six north pins on M5 stand 12 nm beside a supply strap's end, and their wires ran down
+# past it (M5.S.1, M5.S.2 at sign-off). The ECO routes these nets again with the nets that its repairs touch.
+export ECO_REROUTE_NETS = _01036_ req_data[110] req_data[112] rsp_data[111] rsp_data[280] req_data[308] req_data[418]
