@@ -62,10 +62,10 @@ $(addprefix grt-,$(LEVELS)): grt-%:
 	else echo "grt-$*: 5_1_grt.odb is up to date"; fi
 
 # The ECO runs on the levels in ECO_LEVELS only. The tracker's is a flavour swap that leaves every cell
-# and wire in place (ECO_SWAP_ONLY in its config). On csp_bank-route-5 the reroute of the touched nets
-# ended in a segmentation fault in detailed routing's first pass, after 1,066,311 violations at 60%, so
-# the bank takes it through make eco-csp_bank only.
-ECO_LEVELS := csp_tracker
+# and wire in place (ECO_SWAP_ONLY in its config). The bank's ECO repairs timing and routes the touched nets:
+# on csp_bank-eco-2 it met hold and took setup from -365.7 to -255.8 ps, and left 80 router violations
+# against 18, M4 shorts of five nets across data macros 2 and 3.
+ECO_LEVELS := csp_tracker csp_bank
 $(addprefix final-,$(LEVELS)): final-%:
 	$(MAKE) --no-print-directory grt-$*
 	$(call orfs,$*) route
