@@ -52,3 +52,4 @@ csp_top-grt-10,2026-12-25,02ad1df,csp_top,registered response path through globa
 csp_top-grt-11,2026-12-25,fa09fd5,csp_top,frozen RTL and east scan pins through global route (flow 64e1449),-0.581,-437.6,-0.177,278,,,,
 csp_top-grt-12,2026-12-25,fa09fd5,csp_top,partition output pins limited to 10 fF (flow 68ddffd; reverted),-0.601,-533.4,-0.190,336,,,,
 csp_bank-eco-2,2026-12-25,349ef33,csp_bank,ECO with touched-net reroute and final (sign-off --only: drc passes; routing 80),-0.256,-22.6,0.010,,,70,,30279
+csp_tracker-eco-2,2026-12-25,22f36e0,csp_tracker,ECO flavour swaps and final (full sign-off PASS),0.026,0.0,0.007,0,,0,5326,39919

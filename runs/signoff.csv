@@ -22,16 +22,16 @@ csp_bank,setup_slack_ns,-0.365702
 csp_bank,synth_cells,23251
 csp_bank,timed_endpoints,29290
 csp_bank,wire_length_um,348242
-csp_tracker,bench_cycles,5661
-csp_tracker,bench_engine_write_to_upgrade_cycles,20
-csp_tracker,bench_go_to_engine_response_cycles,21
+csp_tracker,bench_cycles,5680
+csp_tracker,bench_engine_write_to_upgrade_cycles,23
+csp_tracker,bench_go_to_engine_response_cycles,22
 csp_tracker,bench_snoop_response_cycles,8
 csp_tracker,bench_stash_lines_per_kcycle,1000
 csp_tracker,bench_stash_response_cycles,8
 csp_tracker,bench_tracker_entries,24
-csp_tracker,bench_upgrades_at_host,15
-csp_tracker,bench_upgrades_per_kcycle,234
-csp_tracker,bench_workload_engine_reads,277
+csp_tracker,bench_upgrades_at_host,14
+csp_tracker,bench_upgrades_per_kcycle,227
+csp_tracker,bench_workload_engine_reads,281
 csp_tracker,bench_workload_stashes,4603
 csp_tracker,cell_area_um2,5285.26
 csp_tracker,core_area_um2,14554.6
@@ -40,8 +40,8 @@ csp_tracker,excepted_endpoints,0
 csp_tracker,exceptions,2
 csp_tracker,hold_slack_ns,0.006786
 csp_tracker,period_ns,1.176
-csp_tracker,power_mw,26.7504
-csp_tracker,setup_slack_ns,-0.045897
+csp_tracker,power_mw,26.7472
+csp_tracker,setup_slack_ns,0.026303
 csp_tracker,synth_cells,27526
 csp_tracker,timed_endpoints,24796
 csp_tracker,wire_length_um,568685
