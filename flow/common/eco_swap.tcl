@@ -1,5 +1,3 @@
-# Same-footprint swaps only: a cell changes its threshold flavour, so that every pin, wire and fill cell
-# stays where it is and the layout needs no new routing.
 set target $::env(ECO_SETUP_TARGET)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
