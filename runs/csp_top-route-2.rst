@@ -1,0 +1,71 @@
+csp_top-route-2: the frozen RTL routed
+======================================
+
+The top of the frozen RTL (commit fa09fd5) was run on from csp_top-grt-11's global route (flow of
+commit 64e1449, the top's own trunk, hold repair at the tree) through detailed routing and the
+finishing steps on the flow of commit d40428c, at THREADS=8, with the views and GDS of
+csp_bank-route-5 and csp_tracker-route-5. Detailed routing was allowed seven iterations. A first
+start with eleven allowed was stopped by the kernel's out-of-memory killer in its second iteration
+(18.0 GB resident while other runs shared the machine) and was started again.
+
+.. image:: csp_top-route-2.png
+
+======================================  ===================  ===================
+figure                                  csp_top-route-1      csp_top-route-2
+======================================  ===================  ===================
+RTL                                     before the response  frozen (fa09fd5)
+                                        path change
+clock tree                              stock                own trunk
+global route overflow                   1,261                278
+detailed route violations by iteration  50,734, 22,737,      47,680, 17,746,
+                                        22,090, 11,909       17,453, 5,796, 3,721,
+                                                             3,021, 2,627
+detailed route time                     1 h 42 min (6 thr.)  1 h 8 min (8 thr.)
+setup WNS, TNS (flow's final report)    -2,704.4 ps,         -623.5 ps,
+                                        -5,321.6 ns          -1,130.5 ns
+setup, hold violations (same report)    6,318, 8,083         6,157, 2,892
+slew and capacitance pins (same)        5,891, 124           5,336, 3
+flat insertion of clk, skew             1,686.3 ps,          845.0 ps, 383.5 ps
+                                        1,072.3 ps
+cfg_clk insertion                       1,589.7 ps           509.9 ps (limit 700)
+trunk to the bank pins                  1,351 to 1,407 ps    392.5 to 473.8 ps
+======================================  ===================  ===================
+
+The router converged steadily after its third iteration, at about 3 minutes an iteration, so the
+2,627 violations left are a matter of iterations allowed, not of congestion that it could not
+resolve. The trunk's arrival at the bank pins is over its 300 ps budget by 92 to 174 ps and the top's
+registers spread by 383.5 ps: the trunk was balanced against placement estimates, and no post-route
+clock or timing repair runs at the top (its repair waits for an ECO stage that the flow does not yet
+have), which also leaves the 5,336 slew pins.
+
+The project's own checks on this layout (`make check-layout`, flat-timing, flat-clock): channel
+10.848 um against 12, SLVT share 4.4% of the top's cells and 2.9% flat, clock pins without an SDC
+slew limit. Flat timing over the three databases: func setup -697.3 ps at the slow corner (scan_in[20]
+into bank 2's chain) and -379.7 ps fast, func hold -236.6 ps slow and -232.1 ps fast (a host flit
+register into a scan input of ``u_host_tx``), shift setup met and hold -223.1 ps (a host port into
+the flit registers); 2,035 drivers without parasitics.
+
+Sign-off
+--------
+
+``signoff run --only layout,timing,lvs,structure,size,crossings`` on this layout (commit d3cdb53's
+checkout, -j 6), with the bumps written from this database (one 20 um pad a bump, ``make bumps``).
+drc, the bench, coverage, mutants, gatesim, equiv and rtl were left out for the session's time, so
+this is no full sign-off run and wrote no record.
+
+::
+
+   PASS  size, structure, placement, crossings, grid, parasitics, corners, exceptions, constrained, sdc, power
+   FAIL  macros       11 of 12: only its stale pending row (the LEF differences of csp_top-route-1 are gone)
+   OPEN  slack        setup -623.5 ps at SS (u_bank1/rsp_data[72] to u_host_tx.data_inverted[72], 5,669 endpoints),
+                      output setup -241.4 ps, hold -236.6 ps at SS and -232.1 ps at FF (flit_data into scan inputs)
+   OPEN  electrical   5,336 slew pins at SS (worst 1.964 ns), 3 capacitance pins
+   OPEN  clocks       port register skew 222.9 ps at SS, clock pin slew 168.7 ps at TT on 37 pins
+   OPEN  lvs          167 shorts, VDD to VSS among them
+   OPEN  ir           VDD 16.6% at (506.8, 294.0), VSS 28.4% at (695.5, 336.4)
+
+The ir figures leave the partitions out: the run's build folder held no partition sign-off reports,
+so sign-off gave the banks and the tracker no power (48.8 mW in all, against 248 mW in the run on
+csp_top-route-1). Both worst points lie on the rails without M5 vias that csp_top-ir-1 traced, which
+this layout still has, since its floorplan predates the new grid. The routing check had not ended when
+this record was written.

@@ -32,36 +32,36 @@ placement parasitics, after routing from the flow's final report with extracted 
 | stash accept or decline latency | at most 8 cycles | accept 7, decline 8 | bench `latency` in the CI dry run of commit fa09fd5 (worst 8), the accept from a trace of the same test |
 | snoop response header latency | at most 9 cycles | 8 | bench `latency` in the CI dry run of commit fa09fd5 |
 | upgrade throughput | entries over the host round trip (24 / 72, 333 per kcycle) | 227 per kcycle (234 before the response path change) | bench `upgrades`, sign-off's bench on commit 02ad1df |
-| `csp_tracker` routed setup, 1.176 ns | 0 | -45.9 ps at SS on 18 endpoints (`fill_in_cqid[4]` to the buffer macro's `ce_in`), output setup met (sign-off's slack) | csp_tracker-route-5 |
-| `csp_tracker` hold | 0 | met at every corner (sign-off's slack) | csp_tracker-route-5 |
-| `csp_tracker` DRC, global route overflow | 0 | 0 (sign-off's drc on 36 of 160 windows), 0 | csp_tracker-route-5 |
-| `csp_tracker` slew and capacitance | within Liberty's limits | 0 pins at every corner (sign-off's electrical) | csp_tracker-route-5 |
-| `csp_tracker` clock pin slew and port skew | 60 ps at TT, 58.8 ps (sign-off's clocks) | pass | csp_tracker-route-5 |
-| `csp_tracker` mutants | 85% and 70% (sign-off's mutants) | 27 of 30 (90%), 19 of 20 in control (95%) | csp_tracker-route-5 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | FAIL: every check passes but slack (equiv, lvs, drc, routing, gatesim, bench, power 26.8 mW, IR drop 0.52% among them); five checks failed only on pending rows written for csp_tracker-route-4, now removed | csp_tracker-route-5 |
+| `csp_tracker` routed setup, 1.176 ns | 0 | +26.3 ps at SS, +118.4 ps at TT, +155.7 ps at FF (sign-off's slack); -45.9 ps on 18 endpoints before the ECO's flavour swaps (csp_tracker-route-5) | csp_tracker-eco-2 |
+| `csp_tracker` hold | 0 | +6.8 ps at FF, met at every corner (sign-off's slack) | csp_tracker-eco-2 |
+| `csp_tracker` DRC, global route overflow | 0 | 0 (sign-off's drc on 36 of 160 windows), 0 | csp_tracker-eco-2 |
+| `csp_tracker` slew and capacitance | within Liberty's limits | 0 pins at every corner (sign-off's electrical) | csp_tracker-eco-2 |
+| `csp_tracker` clock pin slew and port skew | 60 ps at TT, 58.8 ps (sign-off's clocks) | pass | csp_tracker-eco-2 |
+| `csp_tracker` mutants | 85% and 70% (sign-off's mutants) | 27 of 30 (90%), 19 of 20 in control (95%) | csp_tracker-eco-2 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks (power 26.7 mW, IR drop 0.52%, drc on 36 of 160 windows); route-5 failed only on slack | csp_tracker-eco-2 |
 | `csp_tracker` utilisation | at most 54% | 46.2% (`scripts/check_layout.py`) | csp_tracker-route-5 |
 | `csp_tracker` clock insertion and skew, own level | 250 ps, skew within 100 ps | 209.1 ps, 50.3 ps (`scripts/flat_sta.py clock`) | csp_tracker-route-5 |
 | `csp_tracker` scan shift | every chain shifts | 8 chains of 590 to 591 flops, 0 faults (`scripts/scan_shift.py`) | csp_tracker-route-5 |
-| SLVT share | at most 35% of cells | tracker 6.5%, bank 0.9% (`scripts/check_layout.py`) | csp_tracker-route-5, csp_bank-route-5 |
+| SLVT share | at most 35% of cells | tracker 7.5% (csp_tracker-eco-2), bank 0.9% (csp_bank-route-5), top 4.4% and 2.9% of the flat design (csp_top-route-2) (`scripts/check_layout.py`) | as named |
 | `csp_bank` global route overflow | 0 | 116 after the clock tree (475 in csp_bank-route-4) | csp_bank-route-5 |
-| `csp_bank` detailed route | 0 violations | 16 after the 20 iterations allowed (8 M4 shorts of one net across data macro 3, 8 M5 markers at the north pins) | csp_bank-route-5 |
-| `csp_bank` routed setup and hold | 0 | setup -365.7 ps, TNS -20.0 ns (check macro read data into the skid registers); hold 68 misses, worst -77.7 ps (flow's final report; the ECO stage crashed) | csp_bank-route-5 |
+| `csp_bank` detailed route | 0 violations | 70 after the ECO reroute's 20 iterations, 80 in sign-off's routing check (M4 shorts of five nets across data macros 2 and 3); 16 before the ECO (csp_bank-route-5) | csp_bank-eco-2 |
+| `csp_bank` routed setup and hold | 0 | setup -255.8 ps at SS, 344 endpoints (an input through the SEC-DED encoder into the check macro); hold and output setup met at every corner (sign-off's slack, --only); -365.7 ps and hold -73.4 ps before the ECO (csp_bank-route-5) | csp_bank-eco-2 |
 | `csp_bank` utilisation | at most 52% | 44.4% (`scripts/check_layout.py`) | csp_bank-route-5 |
 | `csp_bank` clock insertion and skew, own level | 250 ps, skew within 100 ps | 265.7 ps, 119.8 ps (`scripts/flat_sta.py clock`) | csp_bank-route-5 |
 | `csp_bank` scan shift | every chain shifts | 8 chains of 789 to 790 flops, 0 faults (`scripts/scan_shift.py`) | csp_bank-route-5 |
-| `csp_bank` full sign-off run | SIGNOFF PASS | FAIL, 17 checks passing (equiv, rtl, gatesim, bench, clocks, parasitics, power 42.6 mW and IR drop 0.70% among them); open: mutants 22 of 30, routing (18 violations, 2 shorts of one net), drc (4 markers at the north pins), lvs (1 short), slack, electrical; four checks failed only on pending rows written for csp_bank-route-4, now removed | csp_bank-route-5 |
-| `csp_top` placed setup WNS | 0 | -1,372.0 ps, TNS -281.7 ns (bank response type into the shared bus and rsp_ready); -1,297.8 ps before the memory write room was registered | csp_top-route-1, csp_top-grt-8 |
-| `csp_top` global route overflow | 0 | 278 on the frozen RTL (176 over the tracker, on M6), 171 in the first trial of the registered response path; 1,261 and 1,362 before it | csp_top-grt-11, csp_top-grt-10, csp_top-route-1, csp_top-grt-9 |
-| `csp_top` setup at global route | 0 | -581.1 ps on the frozen RTL with the east partitions' scan pins on the east edge, 4,533 endpoints (bank lines from unbuffered bank pins into the consumers); -1,227.2 ps with every scan pin on the west edge; -1,559.5 ps before the response path change | csp_top-grt-11, csp_top-grt-10, csp_top-grt-9 |
-| `csp_top` routed setup, hold, detailed route | 0 | setup -2,704.4 ps, TNS -5,321.6 ns; hold -1,082.5 ps, 8,083 endpoints (stock clock tree, no hold repair); 11,909 violations after four iterations (flow's final report) | csp_top-route-1 |
-| `csp_top` clock trunk | 300 ps to the partition pins, 590 ps and skew within 100 ps across the levels | 333.5 to 333.9 ps to the bank pins, top registers 475 to 604 ps (spread 130 ps) at the clock-tree stage; not yet routed | csp_top-grt-9 |
+| `csp_bank` full sign-off run | SIGNOFF PASS | FAIL, 17 checks passing (equiv, rtl, gatesim, bench, clocks, parasitics, power 42.6 mW and IR drop 0.70% among them); open: mutants 22 of 30, routing, drc, lvs, slack, electrical (csp_bank-route-5). Sign-off's layout and timing checks on csp_bank-eco-2 (--only): drc passes, routing 80, lvs 1 short, slack -255.8 ps, electrical 370 slew and 14 capacitance pins; no full run on it yet | csp_bank-route-5, csp_bank-eco-2 |
+| `csp_top` setup after the clock tree's repair | 0 | -269.0 ps over 260 endpoints with the line select fence and the new supply grid (placement parasitics); -293.9 ps over 1,961 on the frozen RTL before them | csp_top-grt-14, csp_top-grt-11 |
+| `csp_top` global route overflow | 0 | 786 with the new supply grid, 565 with the line select fence, 278 on the frozen RTL before them (most of each on M6 about the tracker) | csp_top-grt-14, csp_top-grt-13, csp_top-grt-11 |
+| `csp_top` setup at global route | 0 | -541.4 ps, 3,855 endpoints, -288.1 ns (new supply grid); -499.1 ps, 3,337, -369.9 ns (line select fence); -581.1 ps, 4,533, -437.6 ns (frozen RTL) | csp_top-grt-14, csp_top-grt-13, csp_top-grt-11 |
+| `csp_top` routed setup, hold, detailed route | 0 | frozen RTL: setup -623.5 ps at SS, 5,669 endpoints, -1,090 ns (sign-off's slack); hold -236.6 ps at SS and -232.1 ps at FF, 1,400 and 2,782 endpoints; 2,627 router violations after the seven iterations allowed | csp_top-route-2 |
+| `csp_top` clock trunk | 300 ps to the partition pins, 590 ps and skew within 100 ps across the levels | 392.5 to 473.8 ps to the bank pins and 452.8 ps to the tracker's (`scripts/flat_sta.py clock`) | csp_top-route-2 |
 | `csp_top` full sign-off run | SIGNOFF PASS | on the RTL before the response path change: lock, size, structure, design, equiv, rtl, placement, bench, coverage, gatesim, mutants (28 of 30), grid, parasitics, power, corners, exceptions, constrained and sdc pass; open: slack, electrical, clocks, macros, lvs (358 shorts), routing (11,987 violations), ir (49.8%); crossings failed only on its stale pending row; drc had not ended after 5 h 20 min when the run was stopped at the session's close, so the run wrote no record | csp_top-route-1 |
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
-| channels between partitions | at most 12 um | 10.8 um | csp_top-grt-6 floorplan |
+| channels between partitions | at most 12 um | 10.848 um (`scripts/check_layout.py`) | csp_top-route-2 |
 | top outline | about 5:3 | 695.1 x 416.9 um core (west column 261.4 um, more than its logic needs) | csp_top-route-1 |
 | IR drop, DRC and LVS | 3% per rail, shared between the levels; no DRC or LVS error | tracker: IR drop 0.52%, drc and lvs pass (csp_tracker-route-5); bank: IR drop 0.70%, drc 4 markers, lvs 1 short from VDD to VSS on the router's shorts (csp_bank-route-5); top: static IR drop 49.8% on VDD and 28.3% on VSS against 2%, worst in the band just above the tracker, and lvs 358 shorts from the unfinished detailed route (csp_top-route-1) | csp_tracker-route-5, csp_bank-route-5, csp_top-route-1 |
-| flat timing, hold at the top | as the statement of work | func: setup -2,757.5 ps slow (u_bank2/rsp_type to shared_data) and -1,955.9 ps fast, hold -911.7 ps slow and -682.0 ps fast; shift: setup met, hold -908.4 ps; 2,006 drivers without parasitics (`scripts/flat_sta.py timing`) | csp_top-route-1 with csp_bank-route-5 and csp_tracker-route-5 |
-| clock insertion and skew across the levels | 590 ps (700 ps for `cfg_clk`), skew within 100 ps; trunk 300 ps | clk 1,686.3 ps, skew 1,072.3 ps; cfg_clk 1,589.7 ps; trunk to the bank pins 1,351 to 1,407 ps, to the tracker 1,281 ps; banks' own 274.6 to 297.6 ps, tracker's 217.5 ps (`scripts/flat_sta.py clock`, stock tree) | csp_top-route-1 |
+| flat timing, hold at the top | as the statement of work | func: setup -697.3 ps slow (a scan input into bank 2's chain) and -379.7 ps fast, hold -236.6 ps slow and -232.1 ps fast; shift: setup met, hold -223.1 ps; 2,035 drivers without parasitics (`scripts/flat_sta.py timing`) | csp_top-route-2 with csp_bank-route-5 and csp_tracker-route-5 |
+| clock insertion and skew across the levels | 590 ps (700 ps for `cfg_clk`), skew within 100 ps; trunk 300 ps | clk 845.0 ps, skew 383.5 ps; cfg_clk 509.9 ps and 13.9 ps (pass); trunk to the bank pins 392.5 to 473.8 ps, to the tracker 452.8 ps; banks' own 261.1 to 261.8 ps, tracker's 204.7 ps (`scripts/flat_sta.py clock`) | csp_top-route-2 |
 
 The tracker met timing after its clock tree and lost it in routing in its first runs, since the
 global-route estimates read about 130 ps better than the extraction. With 100 ps of repair margin at
