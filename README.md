@@ -10,14 +10,15 @@ target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from 
 
 ![tracker routed, run csp_tracker-route-5](runs/csp_tracker-route-5.png)
 
-The design is **not signed off**. RTL freeze is declared at commit fa09fd5 (below). Every level
-has a GDS and a full sign-off run: the tracker's (csp_tracker-route-5) passes every check but slack
-(45.9 ps of setup on 18 endpoints), the bank's (csp_bank-route-5) leaves its routing, drc, lvs,
-slack, electrical and mutants open, and the top's first routed layout (csp_top-route-1, detailed
-routing stopped after four iterations) was built on the RTL before the response path change. That
-change took the top's worst response paths out of the misses, and with its scan pins moved the top
-on the frozen RTL misses by 581.1 ps at global route (csp_top-grt-11, against -1,559.5 ps in
-csp_top-grt-9); it is not detailed-routed yet. Open items stand in `signoff/pending`.
+The design is **not signed off**. RTL freeze is declared at commit fa09fd5 (below). The tracker
+passes its full sign-off run after an ECO of flavour swaps on its routed layout (csp_tracker-eco-2),
+the first level to do so. The bank's full sign-off run (csp_bank-route-5) leaves routing, drc, lvs,
+slack, electrical and mutants open; its ECO (csp_bank-eco-2) clears drc and hold and takes setup to
+-255.8 ps but leaves 80 router violations, and has had only sign-off's layout and timing checks. The
+top on the frozen RTL is routed to GDS (csp_top-route-2: setup -623.5 ps, 2,627 router violations
+after seven iterations, lvs 167 shorts) and has had sign-off's layout and timing checks but no full
+run; its supply grid and a line select fence were reworked since and are measured through global
+route only (csp_top-grt-13, -14). Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -55,11 +56,12 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_top` setup at global route | 0 | -541.4 ps, 3,855 endpoints, -288.1 ns (new supply grid); -499.1 ps, 3,337, -369.9 ns (line select fence); -581.1 ps, 4,533, -437.6 ns (frozen RTL) | csp_top-grt-14, csp_top-grt-13, csp_top-grt-11 |
 | `csp_top` routed setup, hold, detailed route | 0 | frozen RTL: setup -623.5 ps at SS, 5,669 endpoints, -1,090 ns (sign-off's slack); hold -236.6 ps at SS and -232.1 ps at FF, 1,400 and 2,782 endpoints; 2,627 router violations after the seven iterations allowed | csp_top-route-2 |
 | `csp_top` clock trunk | 300 ps to the partition pins, 590 ps and skew within 100 ps across the levels | 392.5 to 473.8 ps to the bank pins and 452.8 ps to the tracker's (`scripts/flat_sta.py clock`) | csp_top-route-2 |
-| `csp_top` full sign-off run | SIGNOFF PASS | on the RTL before the response path change: lock, size, structure, design, equiv, rtl, placement, bench, coverage, gatesim, mutants (28 of 30), grid, parasitics, power, corners, exceptions, constrained and sdc pass; open: slack, electrical, clocks, macros, lvs (358 shorts), routing (11,987 violations), ir (49.8%); crossings failed only on its stale pending row; drc had not ended after 5 h 20 min when the run was stopped at the session's close, so the run wrote no record | csp_top-route-1 |
+| `csp_top` full sign-off run | SIGNOFF PASS | no full run on the frozen RTL. Sign-off's layout and timing checks, lvs, structure and crossings on csp_top-route-2 (--only): size, structure, placement, crossings, grid, parasitics, corners, exceptions, constrained, sdc, power and macros pass; open: slack, electrical, clocks, lvs (167 shorts), ir (see below), routing; drc, the bench, coverage, mutants, gatesim, equiv and rtl were not run on it. The full run on csp_top-route-1 (RTL before the response path change) passed 18 checks and did not finish drc | csp_top-route-2, csp_top-route-1 |
+| `csp_top` scan shift | every chain shifts | the top's 8 chains of 1,663 to 1,664 flops shift, 0 faults; the partitions' 40 chains checked as connections through their instances (`scripts/scan_shift.py`) | csp_top-route-2 |
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
 | channels between partitions | at most 12 um | 10.848 um (`scripts/check_layout.py`) | csp_top-route-2 |
 | top outline | about 5:3 | 695.1 x 416.9 um core (west column 261.4 um, more than its logic needs) | csp_top-route-1 |
-| IR drop, DRC and LVS | 3% per rail, shared between the levels; no DRC or LVS error | tracker: IR drop 0.52%, drc and lvs pass (csp_tracker-route-5); bank: IR drop 0.70%, drc 4 markers, lvs 1 short from VDD to VSS on the router's shorts (csp_bank-route-5); top: static IR drop 49.8% on VDD and 28.3% on VSS against 2%, worst in the band just above the tracker, and lvs 358 shorts from the unfinished detailed route (csp_top-route-1) | csp_tracker-route-5, csp_bank-route-5, csp_top-route-1 |
+| IR drop, DRC and LVS | 3% per rail, shared between the levels; no DRC or LVS error | tracker: IR drop 0.52%, drc and lvs pass (csp_tracker-eco-2); bank: IR drop 0.70%, drc 4 markers and lvs 1 short (csp_bank-route-5), drc passes and lvs 1 short after the ECO (csp_bank-eco-2); top: sign-off's ir 16.6% on VDD and 28.4% on VSS with the partitions drawing nothing (csp_top-route-2; 49.8% and 28.3% with them, csp_top-route-1), both on rails without M5 vias; the new grid reads 1.80% and 1.61% over the top's cells and up to 4.81% at the bank pin nodes in the project's own analysis (csp_top-ir-1), not yet routed; lvs 167 shorts (csp_top-route-2) | as named |
 | flat timing, hold at the top | as the statement of work | func: setup -697.3 ps slow (a scan input into bank 2's chain) and -379.7 ps fast, hold -236.6 ps slow and -232.1 ps fast; shift: setup met, hold -223.1 ps; 2,035 drivers without parasitics (`scripts/flat_sta.py timing`) | csp_top-route-2 with csp_bank-route-5 and csp_tracker-route-5 |
 | clock insertion and skew across the levels | 590 ps (700 ps for `cfg_clk`), skew within 100 ps; trunk 300 ps | clk 845.0 ps, skew 383.5 ps; cfg_clk 509.9 ps and 13.9 ps (pass); trunk to the bank pins 392.5 to 473.8 ps, to the tracker 452.8 ps; banks' own 261.1 to 261.8 ps, tracker's 204.7 ps (`scripts/flat_sta.py clock`) | csp_top-route-2 |
 
