@@ -53,4 +53,6 @@ global route:
 
 The grid is kept, since the top's drop cannot meet its 2% without it, and the M6 pitch over the
 tracker's surroundings is the first thing to revisit if detailed routing does not converge there.
-Neither this database nor the grid has been detailed-routed or run through drc.
+A detailed route of this database (nineteen iterations allowed, on the make command line) was ended
+by the out-of-memory killer 15 minutes in, while sign-off's checks of csp_top-route-2 shared the
+machine, so neither this database nor the grid has been detailed-routed or run through drc.
