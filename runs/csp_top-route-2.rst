@@ -63,9 +63,11 @@ this is no full sign-off run and wrote no record.
    OPEN  clocks       port register skew 222.9 ps at SS, clock pin slew 168.7 ps at TT on 37 pins
    OPEN  lvs          167 shorts, VDD to VSS among them
    OPEN  ir           VDD 16.6% at (506.8, 294.0), VSS 28.4% at (695.5, 336.4)
+   OPEN  routing      2,681 violations, 1,522 in the row channel under the tracker (y 180 to 200 um)
+                      and 753 in the band just above it (y 290 to 310 um)
+   SIGNOFF FAIL csp_top (not signed off): 11 passed; failed: macros; open: routing, ir, lvs, slack, clocks, electrical
 
 The ir figures leave the partitions out: the run's build folder held no partition sign-off reports,
 so sign-off gave the banks and the tracker no power (48.8 mW in all, against 248 mW in the run on
 csp_top-route-1). Both worst points lie on the rails without M5 vias that csp_top-ir-1 traced, which
-this layout still has, since its floorplan predates the new grid. The routing check had not ended when
-this record was written.
+this layout still has, since its floorplan predates the new grid.

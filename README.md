@@ -56,7 +56,7 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_top` setup at global route | 0 | -541.4 ps, 3,855 endpoints, -288.1 ns (new supply grid); -499.1 ps, 3,337, -369.9 ns (line select fence); -581.1 ps, 4,533, -437.6 ns (frozen RTL) | csp_top-grt-14, csp_top-grt-13, csp_top-grt-11 |
 | `csp_top` routed setup, hold, detailed route | 0 | frozen RTL: setup -623.5 ps at SS, 5,669 endpoints, -1,090 ns (sign-off's slack); hold -236.6 ps at SS and -232.1 ps at FF, 1,400 and 2,782 endpoints; 2,627 router violations after the seven iterations allowed | csp_top-route-2 |
 | `csp_top` clock trunk | 300 ps to the partition pins, 590 ps and skew within 100 ps across the levels | 392.5 to 473.8 ps to the bank pins and 452.8 ps to the tracker's (`scripts/flat_sta.py clock`) | csp_top-route-2 |
-| `csp_top` full sign-off run | SIGNOFF PASS | no full run on the frozen RTL. Sign-off's layout and timing checks, lvs, structure and crossings on csp_top-route-2 (--only): size, structure, placement, crossings, grid, parasitics, corners, exceptions, constrained, sdc, power and macros pass; open: slack, electrical, clocks, lvs (167 shorts), ir (see below), routing; drc, the bench, coverage, mutants, gatesim, equiv and rtl were not run on it. The full run on csp_top-route-1 (RTL before the response path change) passed 18 checks and did not finish drc | csp_top-route-2, csp_top-route-1 |
+| `csp_top` full sign-off run | SIGNOFF PASS | no full run on the frozen RTL. Sign-off's layout and timing checks, lvs, structure and crossings on csp_top-route-2 (--only): size, structure, placement, crossings, grid, parasitics, corners, exceptions, constrained, sdc, power and macros pass; open: slack, electrical, clocks, lvs (167 shorts), ir (see below), routing (2,681 violations); drc, the bench, coverage, mutants, gatesim, equiv and rtl were not run on it. The full run on csp_top-route-1 (RTL before the response path change) passed 18 checks and did not finish drc | csp_top-route-2, csp_top-route-1 |
 | `csp_top` scan shift | every chain shifts | the top's 8 chains of 1,663 to 1,664 flops shift, 0 faults; the partitions' 40 chains checked as connections through their instances (`scripts/scan_shift.py`) | csp_top-route-2 |
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
 | channels between partitions | at most 12 um | 10.848 um (`scripts/check_layout.py`) | csp_top-route-2 |
