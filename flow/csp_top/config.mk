@@ -103,10 +103,11 @@ export MAX_ROUTING_LAYER = M7
 # The north row's crossings exceed the tracks over the tracker (csp_top-grt-8), so the top is globally
 # routed by the project's step that keeps the overflow (CONGESTED_LEVELS in the Makefile). Its first
 # detailed route (csp_top-route-1, from a global route overflow of 1,261) was stopped after four
-# iterations with 11,909 violations left; from the frozen RTL's overflow of 278 (csp_top-grt-11) it
-# runs up to seven.
+# iterations with 11,909 violations left; from the frozen RTL's overflow of 278 (csp_top-grt-11),
+# seven iterations left 2,627 (csp_top-route-2), still falling at the last, so the
+# router now has twenty.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
-export DETAILED_ROUTE_END_ITERATION = 6
+export DETAILED_ROUTE_END_ITERATION = 19
 
 # placement
 # In routability mode the placer inflated the top's cells to 2.7 times their area against a congestion
