@@ -71,3 +71,51 @@ The ir figures leave the partitions out: the run's build folder held no partitio
 so sign-off gave the banks and the tracker no power (48.8 mW in all, against 248 mW in the run on
 csp_top-route-1). Both worst points lie on the rails without M5 vias that csp_top-ir-1 traced, which
 this layout still has, since its floorplan predates the new grid.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/csp_top.toml --record -j 10`` on this layout (commit 3c7538f's checkout, both
+modes, 8,245 s), with csp_tracker-eco-2's full run under build/signoff, so that the tracker counted
+with its own run's 26.75 mW; the bank's only run under build/signoff was csp_bank-route-5's, on
+another GDS, so the banks counted with what their Liberty states, which is no power (75.5 mW in all).
+The 23 figures it recorded are in runs/signoff.csv. A detailed route of csp_top-grt-14 that ran beside
+it was ended twice by the out-of-memory killer (the run's own process held 12 GB, its ir step 7 GB and
+each routing tile 4 GB, the router 21 GB), and a third time beside the lvs run below (18 GB); the
+sign-off runs were not disturbed.
+
+::
+
+   PASS  lock, design, bench (12 of 12), coverage, mutants, gatesim (18 of 18), size, equiv, rtl,
+         structure, crossings, placement, macros, grid, power, corners, parasitics, sdc, constrained,
+         exceptions, goals
+   OPEN  routing      2,681 router violations (Short/M6 368, Lef58EolKeepOut/M2 534, Short/M2 243 ...),
+                      618 shorts in the trace
+   OPEN  ir           drop/VDD 16.735% at wire8490 (506.844, 294.03); drop/VSS 28.453% at output3104
+                      (694.305, 336.42)
+   OPEN  drc          gds/cells: csp_tracker and csp_bank are not drawn as in their libraries;
+                      197 markers in 11 rules on 588 of the die's 2,940 windows: M4.S.2 98, M5.S.2 24,
+                      M6.AUX.3 24, V4.S.1-2-3 13, M4.AUX.3 12, V6.S.1-2-3 8, M5.S.1 6, M4.S.1 4,
+                      V5.S.1-2-3 4, M6.S.2 2, M7.S.1 2
+   OPEN  lvs          gds/cells as in drc; the connections were not traced
+   OPEN  slack        setup/func/SS -626.9 ps (u_bank1/rsp_data[72] to u_host_tx.data_inverted[72], 5,677 of
+                      31,685 endpoints, 1,096 ns); TT -363.1 ps; FF -236.5 ps; output setup -241.4 ps at SS;
+                      hold -236.6 ps SS, -230.5 TT, -232.1 FF (flit_data[443] into u_host_tx's scan input,
+                      2,778 endpoints at FF); output hold -48.5 ps at FF (mem_wdata)
+   OPEN  clocks       port skew 222.9 ps at SS (2,096 of 4,455 port registers), clock pin slew 168.7 ps at TT
+                      on 37 pins
+   OPEN  electrical   5,323 slew pins at SS (worst _50614_/B2 1.964 ns), 2,145 at TT, 1,695 at FF;
+                      3 capacitance pins at SS
+   FAIL  levels       csp_bank: no run of its own has judged this GDS
+   SIGNOFF FAIL csp_top (not signed off): 21 passed; failed: levels; open: routing, ir, drc, lvs, slack,
+   clocks, electrical
+
+The layout was made in a build folder of its own, whose copies of the partitions' GDS were
+csp_bank-route-5's and csp_tracker-route-5's; the ECOs since (csp_bank-eco-2, csp_tracker-eco-2) changed
+both, and sign-off compares the top's GDS with the partitions' current GDS, hence gds/cells. The GDS was
+then merged again with the current partition GDS (the flow's gds step alone, 34 s) and lvs run on it
+(``--only lvs``, 1,323 s): the cells now agree, and 167 shorts remain, VDD to VSS among them, the same
+count as the earlier --only run. drc was not run again on the merged GDS; its 197 markers lie in the
+top's own cell, which the merge does not change. The drc markers sit where the router's violations are:
+the row channel under the tracker (y 187 to 193 um), the band just above it (y 298 to 302 um), and the
+tracker's west edge at x 403 um (M6, V6).

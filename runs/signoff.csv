@@ -45,3 +45,26 @@ csp_tracker,setup_slack_ns,0.026303
 csp_tracker,synth_cells,27526
 csp_tracker,timed_endpoints,24796
 csp_tracker,wire_length_um,568685
+csp_top,bench_cycles,5680
+csp_top,bench_engine_write_to_upgrade_cycles,23
+csp_top,bench_go_to_engine_response_cycles,22
+csp_top,bench_snoop_response_cycles,8
+csp_top,bench_stash_lines_per_kcycle,1000
+csp_top,bench_stash_response_cycles,8
+csp_top,bench_tracker_entries,24
+csp_top,bench_upgrades_at_host,14
+csp_top,bench_upgrades_per_kcycle,227
+csp_top,bench_workload_engine_reads,281
+csp_top,bench_workload_stashes,4603
+csp_top,cell_area_um2,13480.6
+csp_top,core_area_um2,289768
+csp_top,die_area_um2,292175
+csp_top,excepted_endpoints,0
+csp_top,exceptions,3
+csp_top,hold_slack_ns,-0.236575
+csp_top,period_ns,1.176
+csp_top,power_mw,75.5221
+csp_top,setup_slack_ns,-0.626942
+csp_top,synth_cells,37108
+csp_top,timed_endpoints,66884
+csp_top,wire_length_um,3.49203e+06
