@@ -187,7 +187,7 @@ project's own checks on a bad design, and `signoff run --early` on every level.
 | `make place-LEVEL`, `make placed-LEVEL` | floorplan, power grid and placement, to global placement or through repair |
 | `make grt-LEVEL` | through global route; the bank by its own step, which keeps the overflow |
 | `make eco-LEVEL` | ECO on the routed layout: repair against extracted parasitics, then route again |
-| `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`), with the ECO for the levels in `ECO_LEVELS` (bank and top) |
+| `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`), with the ECO for the levels in `ECO_LEVELS` (tracker and bank) |
 | `make views` | LEF and one Liberty view per corner for each partition, a corner a session |
 | `make rename-scan-buffers-LEVEL` | the scan input buffers of a routed partition stitched before commit f3aff2f renamed without brackets (names only) |
 | `make picture-LEVEL` | a picture of the level's latest database |
@@ -209,7 +209,10 @@ its input, and each has a case that it must refuse:
 The project needs these installed tools: `signoff` (the sign-off command, configured in `signoff/`),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and rumur for `make model` (`.ci/run`
-installs what is missing). `build/` holds every generated file and is not committed.
+installs what is missing). `build/` holds every generated file and is not committed. At the top,
+detailed routing holds about 21 GB and the full sign-off run up to about 30 GB at once (its own process
+12 GB, lvs 18 GB, the ir solve 7 GB, each routing tile 4 GB), so on a 47 GB machine the two don't run
+side by side: three detailed routes beside them were ended by the out-of-memory killer on 2026-12-26.
 
 | folder | contents |
 |---|---|
