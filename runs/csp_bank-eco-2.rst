@@ -91,3 +91,30 @@ whose M4 obstruction the incremental global route, run with congestion allowed, 
 pin markers are gone from the router's report: the six pin nets now drop from M5 to M4 inside their
 pins (``req_data[112]`` at y 139.164 um, ``req_data[418]`` at 139.212 um), where csp_bank-route-5 took
 them down to 138.972 and 139.068 um beside the straps' ends at 139.008 um.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/csp_bank.toml --record -j 3 --out /var/cache/so-bank-eco2`` on this layout
+(commit b209284's checkout, both modes, 11,672 s at three cores beside the top's runs), its report
+then put under build/signoff/csp_bank, where the top's levels and power checks look for it. The
+figures it recorded replace csp_bank-route-5's in runs/signoff.csv.
+
+::
+
+   PASS  lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement,
+         macros, grid, power (42.9 mW), ir (VDD 0.55%, VSS 0.71%), drc (37 of 182 windows),
+         corners, parasitics, clocks, sdc, constrained, exceptions
+   OPEN  mutants      22 of 30 caught (73.3%, at least 85); control 19 of 20
+   OPEN  routing      80: Short/M4 77, Metal_Spacing/M4 2 (_01036_ and _01570_ to data macro 3),
+                      Lef58CutSpacingTable/V4 1; 9 shorts in the trace (VDD to _09176_, _01662_ to
+                      data_wdata[388], VDD to _01036_ ...)
+   OPEN  lvs          1 short: VDD to VSS to _01036_ to _01662_
+   OPEN  slack        setup/func/SS -255.8 ps (data_wdata[254] to u_sram_check.u_macro/wd_in[30], 344 of
+                      14,061 endpoints, 23.71 ns), setup/func/TT -84.9 ps (2 endpoints); hold met
+                      (+9.8 ps)
+   OPEN  electrical   370 slew pins at SS (worst _23348_/A 1.191 ns), 14 capacitance pins
+   SIGNOFF OPEN csp_bank (not signed off): 22 passed; open: mutants, routing, lvs, slack, electrical
+
+Every miss stands in signoff/pending. With this run under build/signoff, the top's levels check
+(``--only levels`` on csp_top-route-2) reads the bank's run as OPEN, not as missing.

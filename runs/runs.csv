@@ -53,6 +53,6 @@ csp_top-grt-11,2026-12-25,fa09fd5,csp_top,frozen RTL and east scan pins through 
 csp_top-grt-12,2026-12-25,fa09fd5,csp_top,partition output pins limited to 10 fF (flow 68ddffd; reverted),-0.601,-533.4,-0.190,336,,,,
 csp_top-grt-13,2026-12-25,5f73f3a,csp_top,line select fence through global route,-0.499,-369.9,-0.254,565,,,,
 csp_top-grt-14,2026-12-25,7cf8816,csp_top,new supply grid through global route,-0.541,-288.1,-0.182,786,,,,
-csp_bank-eco-2,2026-12-25,349ef33,csp_bank,ECO with touched-net reroute and final (sign-off --only: drc passes; routing 80),-0.256,-22.6,0.010,,,70,,30279
+csp_bank-eco-2,2026-12-25,349ef33,csp_bank,ECO with touched-net reroute and final (full sign-off run 2026-12-26 OPEN; drc passes; routing 80),-0.256,-22.6,0.010,,,70,,30279
 csp_tracker-eco-2,2026-12-25,22f36e0,csp_tracker,ECO flavour swaps and final (full sign-off PASS),0.026,0.0,0.007,0,,0,5326,39919
 csp_top-route-2,2026-12-25,d40428c,csp_top,frozen RTL to GDS (7 detailed route iterations; full sign-off run 2026-12-26 FAIL),-0.624,-1130.5,-0.237,278,,2627,,

@@ -1,27 +1,27 @@
 name,figure,value
-csp_bank,bench_cycles,5661
-csp_bank,bench_engine_write_to_upgrade_cycles,20
-csp_bank,bench_go_to_engine_response_cycles,21
+csp_bank,bench_cycles,5680
+csp_bank,bench_engine_write_to_upgrade_cycles,23
+csp_bank,bench_go_to_engine_response_cycles,22
 csp_bank,bench_snoop_response_cycles,8
 csp_bank,bench_stash_lines_per_kcycle,1000
 csp_bank,bench_stash_response_cycles,8
 csp_bank,bench_tracker_entries,24
-csp_bank,bench_upgrades_at_host,15
-csp_bank,bench_upgrades_per_kcycle,234
-csp_bank,bench_workload_engine_reads,277
+csp_bank,bench_upgrades_at_host,14
+csp_bank,bench_upgrades_per_kcycle,227
+csp_bank,bench_workload_engine_reads,281
 csp_bank,bench_workload_stashes,4603
-csp_bank,cell_area_um2,4919.55
+csp_bank,cell_area_um2,4961.37
 csp_bank,core_area_um2,17766.6
 csp_bank,die_area_um2,18055.9
 csp_bank,excepted_endpoints,0
 csp_bank,exceptions,2
-csp_bank,hold_slack_ns,-0.073423
+csp_bank,hold_slack_ns,0.009757
 csp_bank,period_ns,1.176
-csp_bank,power_mw,42.6405
-csp_bank,setup_slack_ns,-0.365702
+csp_bank,power_mw,42.8879
+csp_bank,setup_slack_ns,-0.255767
 csp_bank,synth_cells,23251
 csp_bank,timed_endpoints,29290
-csp_bank,wire_length_um,348242
+csp_bank,wire_length_um,352086
 csp_tracker,bench_cycles,5680
 csp_tracker,bench_engine_write_to_upgrade_cycles,23
 csp_tracker,bench_go_to_engine_response_cycles,22
