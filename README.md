@@ -12,14 +12,15 @@ target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from 
 
 The design is **not signed off**. RTL freeze is declared at commit fa09fd5 (below). The tracker
 passes its full sign-off run after an ECO of flavour swaps on its routed layout (csp_tracker-eco-2),
-the first level to do so. The bank's full sign-off run (csp_bank-route-5) leaves routing, drc, lvs,
-slack, electrical and mutants open; its ECO (csp_bank-eco-2) clears drc and hold and takes setup to
--255.8 ps but leaves 80 router violations. The top on the frozen RTL is routed to GDS (csp_top-route-2)
-and has had its full sign-off run: 21 checks pass, among them the bench, coverage, mutants, gatesim,
-equiv and rtl; routing (2,681 violations after seven detailed route iterations), drc, lvs, ir, slack,
-clocks and electrical are open, and levels fails until the bank's ECO'd GDS has a run of its own. Its
-supply grid and a line select fence were reworked since and are measured through global route only
-(csp_top-grt-13, -14). Open items stand in `signoff/pending`.
+the first level to do so. The bank after its ECO (csp_bank-eco-2) has had its full sign-off run: 22
+checks pass, drc and hold among them, and mutants, routing (80 violations), lvs, slack (-255.8 ps)
+and electrical stand open in the pending list. The top on the frozen RTL is routed to GDS (csp_top-
+route-2) and has had its full sign-off run: 21 checks pass, among them the bench, coverage, mutants,
+gatesim, equiv and rtl; routing (2,681 violations after seven detailed route iterations), drc, lvs,
+ir, slack, clocks and electrical are open, and levels failed for want of a run on the bank's ECO'd
+GDS, which is open now that it has one. Its supply grid and a line select fence were reworked since
+and are measured through global route only (csp_top-grt-13, -14). Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -51,7 +52,7 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_bank` utilisation | at most 52% | 44.4% (`scripts/check_layout.py`) | csp_bank-route-5 |
 | `csp_bank` clock insertion and skew, own level | 250 ps, skew within 100 ps | 265.7 ps, 119.8 ps (`scripts/flat_sta.py clock`) | csp_bank-route-5 |
 | `csp_bank` scan shift | every chain shifts | 8 chains of 789 to 790 flops, 0 faults (`scripts/scan_shift.py`) | csp_bank-route-5 |
-| `csp_bank` full sign-off run | SIGNOFF PASS | FAIL, 17 checks passing (equiv, rtl, gatesim, bench, clocks, parasitics, power 42.6 mW and IR drop 0.70% among them); open: mutants 22 of 30, routing, drc, lvs, slack, electrical (csp_bank-route-5). Sign-off's layout and timing checks on csp_bank-eco-2 (--only): drc passes, routing 80, lvs 1 short, slack -255.8 ps, electrical 370 slew and 14 capacitance pins; no full run on it yet | csp_bank-route-5, csp_bank-eco-2 |
+| `csp_bank` full sign-off run | SIGNOFF PASS | OPEN, 22 checks passing (drc on 37 of 182 windows, power 42.9 mW, IR drop 0.71%, bench, coverage, gatesim, equiv, rtl, clocks among them); open: mutants 22 of 30, routing 80, lvs 1 short, slack -255.8 ps, electrical 370 slew pins, every one in signoff/pending (csp_bank-eco-2). Before the ECO: FAIL, 17 passing, drc 4 markers, hold -73.4 ps (csp_bank-route-5) | csp_bank-eco-2, csp_bank-route-5 |
 | `csp_top` setup after the clock tree's repair | 0 | -269.0 ps over 260 endpoints with the line select fence and the new supply grid (placement parasitics); -293.9 ps over 1,961 on the frozen RTL before them | csp_top-grt-14, csp_top-grt-11 |
 | `csp_top` global route overflow | 0 | 786 with the new supply grid, 565 with the line select fence, 278 on the frozen RTL before them (most of each on M6 about the tracker) | csp_top-grt-14, csp_top-grt-13, csp_top-grt-11 |
 | `csp_top` setup at global route | 0 | -541.4 ps, 3,855 endpoints, -288.1 ns (new supply grid); -499.1 ps, 3,337, -369.9 ns (line select fence); -581.1 ps, 4,533, -437.6 ns (frozen RTL) | csp_top-grt-14, csp_top-grt-13, csp_top-grt-11 |
@@ -62,7 +63,7 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
 | channels between partitions | at most 12 um | 10.848 um (`scripts/check_layout.py`) | csp_top-route-2 |
 | top outline | about 5:3 | 695.1 x 416.9 um core (west column 261.4 um, more than its logic needs) | csp_top-route-1 |
-| IR drop, DRC and LVS | 3% per rail, shared between the levels; no DRC or LVS error | tracker: IR drop 0.52%, drc and lvs pass (csp_tracker-eco-2); bank: IR drop 0.70%, drc 4 markers and lvs 1 short (csp_bank-route-5), drc passes and lvs 1 short after the ECO (csp_bank-eco-2); top: sign-off's ir 16.7% on VDD and 28.5% on VSS with the tracker at its run's 26.75 mW and the banks at none (full run on csp_top-route-2; 49.8% and 28.3% on csp_top-route-1), both on rails without M5 vias; the new grid reads 1.80% and 1.61% over the top's cells and up to 4.81% at the bank pin nodes in the project's own analysis (csp_top-ir-1), not yet routed; drc 197 markers on 588 of 2,940 windows and lvs 167 shorts (csp_top-route-2) | as named |
+| IR drop, DRC and LVS | 3% per rail, shared between the levels; no DRC or LVS error | tracker: IR drop 0.52%, drc and lvs pass (csp_tracker-eco-2); bank: IR drop 0.71%, drc passes, lvs 1 short (full run on csp_bank-eco-2; drc 4 markers on csp_bank-route-5); top: sign-off's ir 16.7% on VDD and 28.5% on VSS with the tracker at its run's 26.75 mW and the banks at none (full run on csp_top-route-2; 49.8% and 28.3% on csp_top-route-1), both on rails without M5 vias; the new grid reads 1.80% and 1.61% over the top's cells and up to 4.81% at the bank pin nodes in the project's own analysis (csp_top-ir-1), not yet routed; drc 197 markers on 588 of 2,940 windows and lvs 167 shorts (csp_top-route-2) | as named |
 | flat timing, hold at the top | as the statement of work | func: setup -697.3 ps slow (a scan input into bank 2's chain) and -379.7 ps fast, hold -236.6 ps slow and -232.1 ps fast; shift: setup met, hold -223.1 ps; 2,035 drivers without parasitics (`scripts/flat_sta.py timing`) | csp_top-route-2 with csp_bank-route-5 and csp_tracker-route-5 |
 | clock insertion and skew across the levels | 590 ps (700 ps for `cfg_clk`), skew within 100 ps; trunk 300 ps | clk 845.0 ps, skew 383.5 ps; cfg_clk 509.9 ps and 13.9 ps (pass); trunk to the bank pins 392.5 to 473.8 ps, to the tracker 452.8 ps; banks' own 261.1 to 261.8 ps, tracker's 204.7 ps (`scripts/flat_sta.py clock`) | csp_top-route-2 |
 
