@@ -14,12 +14,12 @@ The design is **not signed off**. RTL freeze is declared at commit fa09fd5 (belo
 passes its full sign-off run after an ECO of flavour swaps on its routed layout (csp_tracker-eco-2),
 the first level to do so. The bank after its ECO (csp_bank-eco-2) has had its full sign-off run: 22
 checks pass, drc and hold among them, and mutants, routing (80 violations), lvs, slack (-255.8 ps)
-and electrical stand open in the pending list. The top on the frozen RTL is routed to GDS (csp_top-
-route-2) and has had its full sign-off run: 21 checks pass, among them the bench, coverage, mutants,
-gatesim, equiv and rtl; routing (2,681 violations after seven detailed route iterations), drc, lvs,
-ir, slack, clocks and electrical are open, and levels failed for want of a run on the bank's ECO'd
-GDS, which is open now that it has one. Its supply grid and a line select fence were reworked since
-and are measured through global route only (csp_top-grt-13, -14). Open items stand in
+and electrical stand open in the pending list. The top on the frozen RTL is routed to GDS
+(csp_top-route-2) and has had its full sign-off run: 21 checks pass, among them the bench, coverage,
+mutants, gatesim, equiv and rtl; routing (2,681 violations after seven detailed route iterations),
+drc, lvs, ir, slack, clocks and electrical are open, and levels failed for want of a run on the
+bank's ECO'd GDS, which is open now that it has one. Its supply grid and a line select fence were
+reworked since and are measured through global route only (csp_top-grt-13, -14). Open items stand in
 `signoff/pending`.
 
 ## Targets and results
