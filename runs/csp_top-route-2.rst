@@ -119,3 +119,24 @@ count as the earlier --only run. drc was not run again on the merged GDS; its 19
 top's own cell, which the merge does not change. The drc markers sit where the router's violations are:
 the row channel under the tracker (y 187 to 193 um), the band just above it (y 298 to 302 um), and the
 tracker's west edge at x 403 um (M6, V6).
+
+Flat timing and clock with the ECO'd partitions
+-----------------------------------------------
+
+``scripts/flat_sta.py timing -j 2`` and ``clock`` on this layout with csp_bank-eco-2 and
+csp_tracker-eco-2 (each read from its flow's final netlist and SPEF, every copy by its instance path):
+
+::
+
+   func  slow setup FAIL worst slack   -697.2 ps, clk: scan_in[20] to u_bank2/u_slice_high.entry_data[1][35]/SI
+   func  slow hold  FAIL worst slack   -236.6 ps, clk: flit_data[443] to u_host_tx.data_inverted[98]/SI
+   func  fast setup FAIL worst slack   -379.9 ps
+   func  fast hold  FAIL worst slack   -232.1 ps
+   shift slow hold  FAIL worst slack   -223.8 ps, clk: host_h2d_req_addr[31] to flit_addr[31]/D
+   shift fast hold  FAIL worst slack   -222.4 ps
+   clk insertion 845.0 ps (590), skew 383.5 ps (100); cfg_clk 509.9 ps (700), 13.9 ps: pass
+   trunk to u_bank0..3 474.5, 419.0, 406.2, 393.2 ps, to u_tracker 452.8 ps (300)
+   banks' own insertion 259.1 to 259.8 ps (250), tracker's 204.7 ps
+
+The partitions' ECOs moved the flat figures by under 2 ps against the run with csp_bank-route-5 and
+csp_tracker-route-5; 2,035 drivers are without parasitics in both.

@@ -57,15 +57,15 @@ placement parasitics, after routing from the flow's final report with extracted 
 | `csp_top` global route overflow | 0 | 786 with the new supply grid, 565 with the line select fence, 278 on the frozen RTL before them (most of each on M6 about the tracker) | csp_top-grt-14, csp_top-grt-13, csp_top-grt-11 |
 | `csp_top` setup at global route | 0 | -541.4 ps, 3,855 endpoints, -288.1 ns (new supply grid); -499.1 ps, 3,337, -369.9 ns (line select fence); -581.1 ps, 4,533, -437.6 ns (frozen RTL) | csp_top-grt-14, csp_top-grt-13, csp_top-grt-11 |
 | `csp_top` routed setup, hold, detailed route | 0 | frozen RTL: setup -626.9 ps at SS, 5,677 endpoints, -1,096 ns (sign-off's slack in the full run); hold -236.6 ps at SS and -232.1 ps at FF, 1,401 and 2,778 endpoints; 2,627 router violations after the seven iterations allowed | csp_top-route-2 |
-| `csp_top` clock trunk | 300 ps to the partition pins, 590 ps and skew within 100 ps across the levels | 392.5 to 473.8 ps to the bank pins and 452.8 ps to the tracker's (`scripts/flat_sta.py clock`) | csp_top-route-2 |
+| `csp_top` clock trunk | 300 ps to the partition pins, 590 ps and skew within 100 ps across the levels | 393.2 to 474.5 ps to the bank pins and 452.8 ps to the tracker's (`scripts/flat_sta.py clock`) | csp_top-route-2 with the ECO'd partitions |
 | `csp_top` full sign-off run | SIGNOFF PASS | FAIL on the frozen RTL, 21 checks passing (bench 12 of 12, coverage, mutants, gatesim, equiv, rtl, crossings, structure, placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions among them); open: routing (2,681 violations), ir (16.7% and 28.5%), drc (197 markers on 588 of 2,940 windows, and the partitions' pre-ECO layouts in the GDS), lvs (167 shorts once the GDS was merged again), slack (setup -626.9 ps, hold -236.6 ps), clocks (port skew 222.9 ps), electrical (5,323 slew pins); failed: levels (no bank run on its ECO'd GDS yet). Record in runs/csp_top-route-2.rst | csp_top-route-2 |
 | `csp_top` scan shift | every chain shifts | the top's 8 chains of 1,663 to 1,664 flops shift, 0 faults; the partitions' 40 chains checked as connections through their instances (`scripts/scan_shift.py`) | csp_top-route-2 |
 | `csp_top` own cells | at most 36,000 (1.5 x 24,000 locked), buffers and ties aside | 35,032 (sign-off's size check) | commit 98f5a5a |
 | channels between partitions | at most 12 um | 10.848 um (`scripts/check_layout.py`) | csp_top-route-2 |
 | top outline | about 5:3 | 695.1 x 416.9 um core (west column 261.4 um, more than its logic needs) | csp_top-route-1 |
 | IR drop, DRC and LVS | 3% per rail, shared between the levels; no DRC or LVS error | tracker: IR drop 0.52%, drc and lvs pass (csp_tracker-eco-2); bank: IR drop 0.71%, drc passes, lvs 1 short (full run on csp_bank-eco-2; drc 4 markers on csp_bank-route-5); top: sign-off's ir 16.7% on VDD and 28.5% on VSS with the tracker at its run's 26.75 mW and the banks at none (full run on csp_top-route-2; 49.8% and 28.3% on csp_top-route-1), both on rails without M5 vias; the new grid reads 1.80% and 1.61% over the top's cells and up to 4.81% at the bank pin nodes in the project's own analysis (csp_top-ir-1), not yet routed; drc 197 markers on 588 of 2,940 windows and lvs 167 shorts (csp_top-route-2) | as named |
-| flat timing, hold at the top | as the statement of work | func: setup -697.3 ps slow (a scan input into bank 2's chain) and -379.7 ps fast, hold -236.6 ps slow and -232.1 ps fast; shift: setup met, hold -223.1 ps; 2,035 drivers without parasitics (`scripts/flat_sta.py timing`) | csp_top-route-2 with csp_bank-route-5 and csp_tracker-route-5 |
-| clock insertion and skew across the levels | 590 ps (700 ps for `cfg_clk`), skew within 100 ps; trunk 300 ps | clk 845.0 ps, skew 383.5 ps; cfg_clk 509.9 ps and 13.9 ps (pass); trunk to the bank pins 392.5 to 473.8 ps, to the tracker 452.8 ps; banks' own 261.1 to 261.8 ps, tracker's 204.7 ps (`scripts/flat_sta.py clock`) | csp_top-route-2 |
+| flat timing, hold at the top | as the statement of work | func: setup -697.2 ps slow (a scan input into bank 2's chain) and -379.9 ps fast, hold -236.6 ps slow and -232.1 ps fast; shift: setup met, hold -223.8 ps; 2,035 drivers without parasitics (`scripts/flat_sta.py timing`) | csp_top-route-2 with csp_bank-eco-2 and csp_tracker-eco-2 |
+| clock insertion and skew across the levels | 590 ps (700 ps for `cfg_clk`), skew within 100 ps; trunk 300 ps | clk 845.0 ps, skew 383.5 ps; cfg_clk 509.9 ps and 13.9 ps (pass); trunk to the bank pins 393.2 to 474.5 ps, to the tracker 452.8 ps; banks' own 259.1 to 259.8 ps, tracker's 204.7 ps (`scripts/flat_sta.py clock`) | csp_top-route-2 with csp_bank-eco-2 and csp_tracker-eco-2 |
 
 The tracker met timing after its clock tree and lost it in routing in its first runs, since the
 global-route estimates read about 130 ps better than the extraction. With 100 ps of repair margin at
