@@ -56,3 +56,4 @@ csp_top-grt-14,2026-12-25,7cf8816,csp_top,new supply grid through global route,-
 csp_bank-eco-2,2026-12-25,349ef33,csp_bank,ECO with touched-net reroute and final (full sign-off run 2026-12-26 OPEN; drc passes; routing 80),-0.256,-22.6,0.010,,,70,,30279
 csp_tracker-eco-2,2026-12-25,22f36e0,csp_tracker,ECO flavour swaps and final (full sign-off PASS),0.026,0.0,0.007,0,,0,5326,39919
 csp_top-route-2,2026-12-25,d40428c,csp_top,frozen RTL to GDS (7 detailed route iterations; full sign-off run 2026-12-26 FAIL),-0.624,-1130.5,-0.237,278,,2627,,
+csp_top-route-3,2026-12-26,b209284,csp_top,detailed route of csp_top-grt-14 stopped in iteration 13 of 20 (no database),,,,786,,1798,,
