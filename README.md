@@ -19,7 +19,8 @@ and electrical stand open in the pending list. The top on the frozen RTL is rout
 mutants, gatesim, equiv and rtl; routing (2,681 violations after seven detailed route iterations),
 drc, lvs, ir, slack, clocks and electrical are open, and levels failed for want of a run on the
 bank's ECO'd GDS, which is open now that it has one. Its supply grid and a line select fence were
-reworked since and are measured through global route only (csp_top-grt-13, -14). Open items stand in
+reworked since and are measured through global route (csp_top-grt-13, -14) and 13 of 20 detailed
+route iterations, which left 1,798 violations and no database (csp_top-route-3). Open items stand in
 `signoff/pending`.
 
 ## Targets and results
