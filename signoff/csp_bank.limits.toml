@@ -25,3 +25,7 @@ top_supply_layer = "M5"
 fakeram7_128x64 = 1.0
 fakeram_256x128 = 3.0
 fakeram_256x64 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 16800

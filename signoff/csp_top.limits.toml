@@ -69,3 +69,12 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_stash_lines_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 165000
+
+[[goal]]
+figure = "upgrades_per_kcycle_at_72_cycle_lifetime"
+value = "bench_upgrades_per_kcycle * 72 / bench_tracker_entries"
+min = 1000

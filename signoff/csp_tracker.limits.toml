@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeram7_64x256 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 13450
