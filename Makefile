@@ -88,9 +88,12 @@ $(addprefix rename-scan-buffers-,$(PARTITIONS)): rename-scan-buffers-%:
 
 # partition views for the top
 # The LEF abstract and one Liberty model per corner, each corner in a session of its own, from the routed
-# database once there is one, from global placement until then, and from the floorplan before that.
+# database once there is one, from the clock tree or global placement until then, and from the floorplan
+# before that. A view without the partition's tree puts every clock pin of its registers on its clock
+# port (452 fF in the bank's, against 14 fF with the tree), which slowed the top's trunk to the bank
+# pins to 460 ps and to the tracker's to 1,113 ps (csp_top-grt-15).
 VIEW_CORNERS := slow fast typical
-view_source = $(notdir $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.odb 3_3_place_gp.odb)) 2_floorplan.odb))
+view_source = $(notdir $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.odb 4_cts.odb 3_3_place_gp.odb)) 2_floorplan.odb))
 
 .PHONY: views
 views: $(addprefix views-,$(PARTITIONS))
@@ -185,12 +188,17 @@ check-channels:
 check-layout: check-channels $(addprefix check-utilisation-,$(PARTITIONS)) $(addprefix check-slvt-,$(LEVELS)) \
 	$(addprefix check-clock-slew-,$(LEVELS))
 
-# extra cells, SLVT cells and an open channel, which the layout checks must refuse
+# extra cells, too few cells, SLVT cells and an open channel, which the layout checks must refuse
 # The status must be 1: a 2 means the database could not be read, which is no refusal of the case.
 check-layout-case:
 	openroad -python -exit scripts/check_layout.py utilisation --level csp_bank --odb $(BUILD)/csp_bank/2_floorplan.odb \
 	    --case tests/cases/bank_extra_cells.json >$(BUILD)/csp_bank/reports/extra_cells.log 2>&1; \
 	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on a bank with extra cells" >&2; exit 1; fi
+	grep -q "FAIL, above the band" $(BUILD)/csp_bank/reports/extra_cells.log
+	openroad -python -exit scripts/check_layout.py utilisation --level csp_bank --odb $(BUILD)/csp_bank/2_floorplan.odb \
+	    --case tests/cases/bank_spare_area.json >$(BUILD)/csp_bank/reports/spare_area.log 2>&1; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on a bank with spare area" >&2; exit 1; fi
+	grep -q "FAIL, below the band" $(BUILD)/csp_bank/reports/spare_area.log
 	openroad -python -exit scripts/check_layout.py slvt --level csp_bank --odb $(BUILD)/csp_bank/3_3_place_gp.odb \
 	    --case tests/cases/bank_slvt_cells.json >$(BUILD)/csp_bank/reports/slvt_cells.log 2>&1; \
 	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on a bank of SLVT cells" >&2; exit 1; fi

@@ -562,54 +562,60 @@ Top
 
 The top is a rectangle of about 5:3. The host link strip runs along the north edge, the engine
 strip along the south edge, and the memory write and configuration logic stands in a column on the
-west edge. The four banks stand in two rows of two between them. The tracker stands in the north
-row between banks 0 and 1, next to the host strip that carries its upgrades, GOs and fills, and
-the top's centre region (bank arbiters, response and return muxes) stands in the south row between
-banks 2 and 3. Because the tracker routes to M6, only vertical M7 crosses it, so the east-west
-buses between the east banks and the west column run through the centre region (design review,
-R8).
+west edge. The four banks stand in two rows of two between them, with the centre column between the
+two banks of each row. The centre column holds the line select, the bank arbiters and the return
+muxes, and carries the clock trunk, so every bank's line reaches it in one channel's width and leaves
+it toward the strip, the west column or the tracker. The tracker ends the north row on the east,
+next to the host strip that carries its upgrades, GOs and fills. Because the tracker routes to M6,
+only vertical M7 crosses it, so it stands where no east-west bus of the top has to cross it: the
+buses between the banks, the centre column and the west column run on M6 over the banks, and the
+host strip's buses end at the tracker. The region below the tracker joins the engine strip and takes
+the tracker's south edge (design review, R8).
 
 ::
 
-   +------------------------------------------------------------+
-   |  host strip: input and output registers, ingress, snoop    |
-   +------+---------------+------------+------------------------+
-   | mem  |    bank 0     |  tracker   |        bank 1          |
-   | and  +---------------+------------+------------------------+
-   | cfg  |    bank 2     | top centre |        bank 3          |
-   +------+---------------+------------+------------------------+
-   |  engine strip: request steering, return buffer             |
-   +------------------------------------------------------------+
+   +-------------------------------------------------------------------+
+   |  host strip: input and output registers, ingress, snoop           |
+   +------+------------+--------+------------+---+--------------------+
+   | mem  |   bank 0   | centre |   bank 1   |   |      tracker       |
+   | and  +------------+ column +------------+---+--------------------+
+   | cfg  |   bank 2   |        |   bank 3   |   east region          |
+   +------+------------+--------+------------+------------------------+
+   |  engine strip: request steering, return buffer                   |
+   +-------------------------------------------------------------------+
 
-Plain channels between partitions are at most 12 um wide and hold only routing and repeaters. The
+Plain channels between partitions are at most 12 um wide and hold only routing and repeaters: the
+row channel under each bank of the north row, and the channel between bank 1 and the tracker. The
 top's buses to the banks run on M6 and M7 over them. Bank instances are placed R0 (bank 0), MY
-(bank 1), MX (bank 2) and R180 (bank 3), so that every bank's control end faces the middle column
-and every bank's pin edge faces the strip beside it. Outlines are whole numbers of placement rows
-and of even row count, so that mirrored instances keep their rails aligned.
+(bank 1), MX (bank 2) and R180 (bank 3), so that every bank's control end, with its clock pin,
+faces the centre column and every bank's pin edge faces the strip beside it. Outlines are whole
+numbers of placement rows and of even row count, so that mirrored instances keep their rails
+aligned.
+
+The outline follows from the partitions. A bank row is two banks of 119.34 um and the row channel of
+10.8 um, 249.48 um in all. The strips take their units' share of the top's cell area at 35%, but no
+less than 28 um for the host strip and 22 um for the engine strip, snapped to 2.16 um: 28.08 and
+23.76 um, so the core is 301.32 um tall. Across, the west column takes 30.24 um, the banks 2 x
+140.616 um, the channel 10.8 um and the tracker 110.16 um, and the centre column takes the rest of
+the 5:3 width, 69.98 um. The core is 502.42 x 301.32 um and the die 504.58 x 303.48 um, 153,130 um2
+against the specification's 165,000 um2.
 
 Outlines
 ~~~~~~~~
 
-Outlines come from the utilisation targets, counted as standard-cell area over core area less
-macro area, at most 52% in a bank and 54% in the tracker. The flow sizes each partition from its
-synthesised cells with scan flops, which grew by about a quarter through placement repair, the clock
-tree and hold repair (bank from 44% to 53.9% at the clock tree, csp_bank-grt-1), so the floorplans
-size the bank at 40% and the tracker at 34%, the tracker lower still for the top's sake (below). The
-measured utilisation after routing is the figure held to the targets.
+Outlines come from the utilisation targets, counted as standard-cell area over core area less macro
+area: 52% in a bank and 54% in the tracker, within 1.5 points on the routed layout. The flow's
+synthesised cells grow by about a quarter through placement repair, the clock tree and hold repair,
+so each outline is set from the routed area of the first full pass. The bank's height is the data
+macros' 84 um and two routing bands (below), and the tracker takes the same height, so that both
+stand in one row at the top.
 
 .. csv-table::
-   :header: "Level", "Macro area (um2)", "Sized at", "Core (um)"
+   :header: "Level", "Macro area (um2)", "Routed cells (um2)", "Core (um)", "Die (um2)"
 
-   "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "40%", "see RTL freeze"
-   "``csp_tracker``", "3,112 (2 x 1,556.1)", "34%", "144.9 x 95.9 (csp_tracker-route-1)"
-   "``csp_top``", "the partitions", "5:3", "see RTL freeze"
-
-For the top, a bank row is the west column, two banks, the tracker or centre region and two
-channels of 10.8 um. The column and the two strips take their cell area at 35%, but no less than
-70 um for the column and 80 um and 44 um for the host and engine strips, which routing needs
-(csp_top-grt-3): every line bus of the host link, the north banks and the tracker's north edge meets
-in the host strip, and the memory write master's ports stand on the west edge. The column then
-widens until the outline is 5:3.
+   "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "4,922 and about 190 for the stored check bits", "139.536 x 118.26", "16,781 against 16,800"
+   "``csp_tracker``", "3,112 (2 x 1,556.1)", "5,290", "109.08 x 118.26", "13,146 against 13,450"
+   "``csp_top``", "the partitions", "", "502.42 x 301.32", "153,130 against 165,000"
 
 Bank
 ~~~~
@@ -637,16 +643,16 @@ Tracker
 ~~~~~~~
 
 The two buffer macros stand one above the other along the west edge (MY, pins facing east toward
-the logic), taking 33.25 x 93.6 um (design review, R12). The lower macro holds the low 256 bits of
-every line and the upper one the high bits. Each 512-bit port stands whole on the edge that faces
-its other end at the top, on M3 and M5, interleaved bit by bit over the west three quarters of the
-edge: fills, snoop data and the install line on the north edge, and bank responses, engine fill data
-and a second copy of the install line (``ins_data_south``, driven by the same register) on the south
-edge. Control takes the east quarter, host-side control and installs on the north edge and the
-rest on the south edge. At the top only vertical M7 crosses the tracker, and with each bus split by
-half over both edges (csp_tracker-gp-2) the top's global route overflowed over the tracker's column
-(csp_top-grt-2); the tracker's own route carries the halves instead, and the tracker is sized at 34%
-for more M7 tracks over it.
+the logic), taking 33.25 x 93.6 um (design review, R12), centred in the tracker's 118.26 um. The
+lower macro holds the low 256 bits of every line and the upper one the high bits. Each 512-bit port
+stands whole on the edge that faces its other end at the top, on M3 and M5, interleaved bit by bit
+over the west three quarters of the edge east of the macros: fills, snoop data and the install line
+on the north edge toward the host strip, and bank responses, engine fill data and a second copy of
+the install line (``ins_data_south``, driven by the same register) on the south edge toward the
+east region and the engine strip. Control takes the east quarter, host-side control and installs on
+the north edge and the rest on the south edge. With each bus split by half over both edges
+(csp_tracker-gp-2) the top's global route overflowed over the tracker's column (csp_top-grt-2),
+since only M7 crosses it, so the tracker's own route carries the halves instead.
 
 Layers
 ~~~~~~

@@ -13,15 +13,18 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 
 # the specification's layout limits
+# Utilisation is the floorplan's target, and the final layout must lie within a point and a half of it.
 UTILISATION = {"csp_bank": 52.0, "csp_tracker": 54.0}
+UTILISATION_BAND = 1.5
 PLAIN_CHANNEL = 12.0
 SLVT_SHARE = 35.0
 PARTITIONS = ("csp_bank", "csp_tracker")
 
-# Open areas of the top that hold its own cells: strips along three core edges, and the centre region
-# between the south banks under the tracker. Every other gap at the top is a plain channel.
-STRIP_EDGES = {"west", "north", "south"}
-OPEN_PAIRS = {frozenset(("u_bank2", "u_bank3"))}
+# Open areas of the top that hold its own cells: strips along the core edges (the region below the
+# tracker, which joins the engine strip, is the east one), and the centre column between the banks of
+# each row. Every other gap at the top is a plain channel.
+STRIP_EDGES = {"west", "north", "south", "east"}
+OPEN_PAIRS = {frozenset(("u_bank0", "u_bank1")), frozenset(("u_bank2", "u_bank3"))}
 
 # fill, decap and tap cells, by their LEF class
 FILL = {"CORE_SPACER"}
@@ -78,6 +81,10 @@ def apply_case(db, block, case):
             if twin is not None:
                 inst.swapMaster(twin)
                 wanted -= 1
+    if "remove_share" in edits:
+        cells = sorted((inst for inst in block.getInsts() if counted(inst)), key=lambda inst: inst.getName())
+        for inst in cells[:round(edits["remove_share"] * len(cells))]:
+            odb.dbInst.destroy(inst)
     for master_name, count in edits.get("add", {}).items():
         master = db.findMaster(master_name)
         if master is None:
@@ -119,11 +126,13 @@ def check_utilisation(level, block):
     free = core_area - macro_area
     utilisation = 100.0 * cell_area / free
     with_taps = 100.0 * (cell_area + tap_area) / free
-    limit = UTILISATION[level]
-    passed = utilisation <= limit
-    print(f"{level} utilisation {utilisation:.1f}% against at most {limit:.0f}% "
-          f"({with_taps:.1f}% with taps; {cell_area:.0f} of {free:.0f} um2 free of macros): "
-          f"{'PASS' if passed else 'FAIL'}")
+    target = UTILISATION[level]
+    low = target - UTILISATION_BAND
+    high = target + UTILISATION_BAND
+    passed = low <= utilisation <= high
+    verdict = "PASS" if passed else "FAIL, " + ("below" if utilisation < low else "above") + " the band"
+    print(f"{level} utilisation {utilisation:.1f}% against {low:.1f}% to {high:.1f}% "
+          f"({with_taps:.1f}% with taps; {cell_area:.0f} of {free:.0f} um2 free of macros): {verdict}")
     return passed
 
 

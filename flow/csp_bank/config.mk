@@ -23,17 +23,16 @@ export SYNTH_MEMORY_ARGS = -nowiden
 export UNGATED_PORT_REGISTERS = 0
 
 # floorplan
-# The outline is sized from the synthesised cells with scan. Placement repair, the clock tree and hold
-# repair added about a quarter to them, and the routed partition must stay within the specification's 52%.
-# With the placement regions the channels carry all of the line logic, and 40% left them overflowing by
-# 30,735 at global route (csp_bank-grt-7), so the outline is a tenth wider.
+# The outline is set by the top: two bank rows, a row channel and both strips make up three fifths of
+# the top's width, so the bank is made wider and shorter than its first outline (129.6 x 139.3 um). Its
+# die stays within the specification's 16,800 um2 (140.616 x 119.34 um), which leaves 9,821 um2 beside
+# the macros: 52% of it is 5,107 um2, the 4,922 um2 of cells of the routed bank (csp_bank-route-5) and
+# about 190 um2 for check bits stored in the request queue. Bands of 90 and 36 rows give the core's height.
+export BANK_CORE_WIDTH = 139.536
+export BANK_BAND_ROWS ?= 90
+export BANK_SOUTH_ROWS ?= 36
+# the stock sizing, which the width above overrides
 export CORE_UTILIZATION = 36
-# The top is placed on the bank's outline and pins, so the width is held at the one that the utilisation
-# gave in csp_bank-route-4. Synthesis with the split line select came out 2.8 um2 larger, which moved it
-# to 128.736 um.
-export BANK_CORE_WIDTH = 128.52
-export BANK_BAND_ROWS ?= 160
-export BANK_SOUTH_ROWS ?= 40
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PIN_LAYER = M5

@@ -218,46 +218,58 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# channels around the tracker and between the bank rows
+# centre column and row channel
 lassign [trunk_box $tracker] tx0 ty0 tx1 ty1
-set west_x1 1e9; set east_x0 0; set north_y0 1e9; set south_y1 0
+set middle 0.0
 foreach bank $banks {
   lassign [trunk_box $bank] x0 y0 x1 y1
-  if {$x1 <= $tx0} { set west_x1 [expr {min($west_x1, $x1)}] } else { set east_x0 [expr {max($east_x0, $x0)}] }
+  set middle [expr {$middle + ($x0 + $x1) / 8.0}]
+}
+set west_x1 0; set east_x0 1e9; set north_y0 1e9; set south_y1 0
+foreach bank $banks {
+  lassign [trunk_box $bank] x0 y0 x1 y1
+  if {$x1 <= $middle} { set west_x1 [expr {max($west_x1, $x1)}] } else { set east_x0 [expr {min($east_x0, $x0)}] }
   if {$y0 >= $ty0} { set north_y0 [expr {min($north_y0, $y0)}] } else { set south_y1 [expr {max($south_y1, $y1)}] }
 }
-set xw [expr {($west_x1 + $tx0) / 2}]
-set xe [expr {($tx1 + $east_x0) / 2}]
+set xc [expr {($west_x1 + $east_x0) / 2}]
 set yc [expr {($south_y1 + $north_y0) / 2}]
-set xc [expr {($xw + $xe) / 2}]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set px [trunk_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set py [expr {[trunk_um [$pin_box yMin]] - 5.0}]
-puts [format "trunk channels x %.1f and %.1f, y %.1f, hub %.1f" $xw $xe $yc $xc]
+puts [format "trunk column x %.1f, row channel y %.1f" $xc $yc]
 
 # root, feed and the H to the four bank pins
-# The feed runs down the west channel to the hub between the bank rows, and each arm goes back up or
-# down a channel to a driver beside its pin. Every bank pin is then as far from the root along the wire
-# as the farthest one is from the clock pin. The driver of an endpoint is no station.
+# The feed runs down the centre column to the hub in the row channel, and one arm goes back up and one
+# down the column to a driver beside the bank pins, which all stand next to the column. Every bank pin
+# is then as far from the root along the wire as the farthest one is from the clock pin. The driver
+# of an endpoint is no station.
 set ::trunk_stations {}
 set ::trunk_pad_count [dict create]
 set_propagated_clock [all_clocks]
 set ::trunk_endpoints {}
 set root [trunk_cell $::env(TRUNK_BUFFER) $px $py $root_net trunk_root]
-set hub [trunk_path $root [list [list $px $py] [list $xw $py] [list $xw $yc] [list $xc $yc]] trunk_feed]
-set arm(w) [trunk_path $hub [list [list $xc $yc] [list $xw $yc]] trunk_west]
-set arm(e) [trunk_path $hub [list [list $xc $yc] [list $xe $yc]] trunk_east]
+set hub [trunk_path $root [list [list $px $py] [list $xc $py] [list $xc $yc]] trunk_feed]
+set pin_y(n) {}
+set pin_y(s) {}
+foreach bank $banks {
+  lassign [[$bank findITerm clk] getAvgXY] -> bx by
+  set by [trunk_um $by]
+  lassign [trunk_box $bank] x0 y0 x1 y1
+  set side [expr {$y0 >= $ty0 ? "n" : "s"}]
+  set dy [expr {abs($by - $y1) < abs($by - $y0) ? 2.5 : -2.5}]
+  set pin_y($side) [expr {$by + $dy}]
+}
+foreach side {n s} {
+  set arm($side) [trunk_path $hub [list [list $xc $yc] [list $xc $pin_y($side)]] trunk_$side]
+}
 foreach bank $banks {
   set iterm [$bank findITerm clk]
   lassign [$iterm getAvgXY] -> bx by
   set bx [trunk_um $bx]
-  set by [trunk_um $by]
   lassign [trunk_box $bank] x0 y0 x1 y1
-  set dy [expr {abs($by - $y1) < abs($by - $y0) ? 2.5 : -2.5}]
-  set side [expr {$x1 <= $tx0 ? "w" : "e"}]
-  set column [expr {$side eq "w" ? $xw : $xe}]
+  set side [expr {$y0 >= $ty0 ? "n" : "s"}]
   set name "trunk_[$bank getName]"
-  set net [trunk_path $arm($side) [list [list $column $yc] [list $column [expr {$by + $dy}]] [list $bx [expr {$by + $dy}]]] $name]
+  set net [trunk_path $arm($side) [list [list $xc $pin_y($side)] [list $bx $pin_y($side)]] $name]
   $iterm connect $net
   set ::trunk_stations [lrange $::trunk_stations 0 end-1]
   set last [[$net getFirstOutput] getInst]
@@ -265,11 +277,13 @@ foreach bank $banks {
   dict set ::trunk_pad_count $name 0
 }
 
-# tracker pin off the hub
+# tracker pin off the hub, along the row channel
 set iterm [$tracker findITerm clk]
 lassign [$iterm getAvgXY] -> bx by
 set bx [trunk_um $bx]
-set net [trunk_path $hub [list [list $xc $yc] [list $bx $yc]] trunk_tracker]
+set by [trunk_um $by]
+set dy [expr {abs($by - $ty1) < abs($by - $ty0) ? 2.5 : -2.5}]
+set net [trunk_path $hub [list [list $xc $yc] [list $bx $yc] [list $bx [expr {$by + $dy}]]] trunk_tracker]
 $iterm connect $net
 set ::trunk_stations [lrange $::trunk_stations 0 end-1]
 set last [[$net getFirstOutput] getInst]
@@ -278,23 +292,22 @@ dict set ::trunk_pad_count trunk_tracker 0
 
 # register trunk
 # The registers and the divider get a copy of the partition trunk along the same paths, which leaves
-# the partition trunk unloaded.
+# the partition trunk unloaded, and arms along both strips and the row channel, from which the taps
+# reach the strips' ends, the west column and the region below the tracker.
 set ::trunk_stations {}
 set ::trunk_branches [dict create]
+set core [[ord::get_db_block] getCoreArea]
+set ends [list [expr {[trunk_um [$core xMin]] + 15.0}] [expr {[trunk_um [$core xMax]] - 20.0}]]
 set registers [trunk_cell $::env(TRUNK_BUFFER) $px [expr {$py - 1.0}] $root trunk_registers]
-set hub [trunk_path $registers [list [list $px [expr {$py - 1.0}]] [list $xw $py] [list $xw $yc] [list $xc $yc]] trunk_registers_feed]
-set arm(w) [trunk_path $hub [list [list $xc $yc] [list $xw $yc]] trunk_registers_west]
-set arm(e) [trunk_path $hub [list [list $xc $yc] [list $xe $yc]] trunk_registers_east]
-foreach bank $banks {
-  lassign [[$bank findITerm clk] getAvgXY] -> bx by
-  set bx [trunk_um $bx]
-  set by [trunk_um $by]
-  lassign [trunk_box $bank] x0 y0 x1 y1
-  set dy [expr {abs($by - $y1) < abs($by - $y0) ? 5.0 : -5.0}]
-  set side [expr {$x1 <= $tx0 ? "w" : "e"}]
-  set column [expr {$side eq "w" ? $xw : $xe}]
-  trunk_path $arm($side) [list [list $column $yc] [list $column [expr {$by + $dy}]] [list $bx [expr {$by + $dy}]]] \
-    "trunk_registers_[$bank getName]"
+set hub [trunk_path $registers [list [list $px [expr {$py - 1.0}]] [list $xc $py] [list $xc $yc]] trunk_registers_feed]
+foreach side {n s} {
+  set arm($side) [trunk_path $hub [list [list $xc $yc] [list $xc $pin_y($side)]] trunk_registers_$side]
+  foreach end $ends direction {west east} {
+    trunk_path $arm($side) [list [list $xc $pin_y($side)] [list $end $pin_y($side)]] "trunk_registers_${side}_$direction"
+  }
+}
+foreach end $ends direction {west east} {
+  trunk_path $hub [list [list $xc $yc] [list $end $yc]] "trunk_registers_$direction"
 }
 
 # trunk timing, for the stations that the taps branch from

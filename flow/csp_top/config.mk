@@ -63,17 +63,19 @@ export SCAN_FIRST_CHAIN = 40
 
 # floorplan
 # The outline comes from the partitions' abstracts, channels between them and strips sized for the
-# top's own cells at STRIP_UTILISATION.
+# top's own cells at STRIP_UTILISATION, and the centre column widens to make it 5:3 (floorplan.tcl).
+# With the tracker in the middle of the north row every east-west bus of the north row had to pass it
+# in the host strip or the row channel, and the strips and column were widened to give them room (80,
+# 44 and 70 um, csp_top-grt-3 to -11): the routed top measured 695 x 417 um. With the tracker at the
+# east end the buses cross the banks on M6 and M7, and the strips keep the 25 to 30 um that their
+# cells need.
 export CORE_UTILIZATION = 40
 export PARTITION_CHANNEL = 10.8
 export STRIP_UTILISATION = 0.35
-# Every line bus of the host link and the tracker's north edge meets in the host strip, and the memory
-# write master's ports stand on the west edge: at the widths that the cell areas gave (47.5 and 16.0 um)
-# a global route trial overflowed around the tracker (csp_top-grt-3) and the memory ports missed timing
-# by 536 ps.
-export HOST_STRIP_MIN = 80
-export ENGINE_STRIP_MIN = 44
-export COLUMN_MIN = 70
+export HOST_STRIP_MIN = 28
+export ENGINE_STRIP_MIN = 22
+export COLUMN_MIN = 30
+export CENTRE_MIN = 50
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 0.54
 # Rows cut at the grids' 0.54 um halo left each partition edge's first rail without M5 vias (csp_top-ir-1).

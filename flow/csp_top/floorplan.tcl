@@ -4,14 +4,12 @@ source $::env(FLOW_DIR)/common/floorplan_util.tcl
 lassign [master_size csp_bank] bank_width bank_height
 lassign [master_size csp_tracker] tracker_width tracker_height
 set channel $::env(PARTITION_CHANNEL)
-set block_width [expr {2 * $bank_width + $tracker_width + 2 * $channel}]
-set block_height [expr {2 * $bank_height + $channel}]
 if {$tracker_height > $bank_height} {
   error "tracker $tracker_height um tall, more than a bank row"
 }
 
 # strip areas
-# Only registers keep their unit's name after synthesis, so each strip gets the share of the top's cell
+# Only registers keep their unit's name after synthesis, so each region gets the share of the top's cell
 # area that its units hold of the named registers.
 proc register_share {prefixes} {
   set named 0
@@ -36,55 +34,56 @@ set host_area [expr {[register_share {u_host_rx u_host_tx u_ingress u_snoop}] * 
 set engine_area [expr {[register_share {u_eng_if}] * $cells / $utilisation}]
 
 # outline
-# The column and strips first take their areas, or the least width that routing needs. A flat outline then gets taller strips, and the column
-# finally widens to make the outline 5:3 on the placement grid.
+# The banks stand in two rows of two with the centre column between them, which holds the line select
+# and the bank arbiters and carries the clock trunk. The tracker ends the north row on the east, where
+# no east-west bus of the top has to cross its M6 obstruction, and the region below it joins the
+# engine strip. The west column and the strips take their areas, or the least width that routing needs,
+# and the centre column then widens until the outline is 5:3, or the strips grow where it is wider.
+set block_height [expr {2 * $bank_height + $channel}]
 set column [expr {max($west_area / $block_height, $::env(COLUMN_MIN))}]
-set host_strip [expr {max($host_area / $block_width, $::env(HOST_STRIP_MIN))}]
-set engine_strip [expr {max($engine_area / $block_width, $::env(ENGINE_STRIP_MIN))}]
-set width [expr {$column + $block_width}]
-set height [expr {$host_strip + $engine_strip + $block_height}]
-if {$width > 5.0 / 3.0 * $height} {
-  set scale [expr {(0.6 * $width - $block_height) / ($host_strip + $engine_strip)}]
-  set host_strip [expr {$scale * $host_strip}]
-  set engine_strip [expr {$scale * $engine_strip}]
-}
+set centre_column $::env(CENTRE_MIN)
+set fixed_width [expr {2 * $bank_width + $tracker_width + $channel}]
+set host_strip [expr {max($host_area / ($column + $fixed_width + $centre_column), $::env(HOST_STRIP_MIN))}]
+set engine_strip [expr {max($engine_area / ($column + $fixed_width + $centre_column), $::env(ENGINE_STRIP_MIN))}]
 set host_strip [snap $host_strip 2.16]
 set engine_strip [snap $engine_strip 2.16]
 set height [expr {$host_strip + $engine_strip + $block_height}]
-set column [snap [expr {max($column, 5.0 / 3.0 * $height - $block_width)}] 0.432]
-set width [expr {$column + $block_width}]
+set column [snap $column 0.432]
+set centre_column [snap [expr {max($centre_column, 5.0 / 3.0 * $height - $column - $fixed_width)}] 0.432]
+set width [expr {$column + $fixed_width + $centre_column}]
+if {$width > 5.0 / 3.0 * $height + 2.16} {
+  set extra [expr {0.6 * $width - $height}]
+  set host_strip [snap [expr {$host_strip + $extra / 2}] 2.16]
+  set engine_strip [snap [expr {$engine_strip + $extra / 2}] 2.16]
+  set height [expr {$host_strip + $engine_strip + $block_height}]
+}
 set margin 1.08
 outline $width $height $margin
-puts [format "top core %.3f x %.3f um: column %.3f, host strip %.3f, engine strip %.3f, channels %.3f" \
-  $width $height $column $host_strip $engine_strip $channel]
+puts [format "top core %.3f x %.3f um: column %.3f, centre %.3f, host strip %.3f, engine strip %.3f, channels %.3f" \
+  $width $height $column $centre_column $host_strip $engine_strip $channel]
 
 # partitions
 # Banks face their pin edge to the strip that feeds them: the north row to the host strip, the south row
-# to the engine strip. The copies east of the tracker are mirrored so that every bank's control pins
-# stand next to the tracker or the centre region.
+# to the engine strip. The copies east of the centre column are mirrored so that every bank's control
+# pins, its clock among them, stand next to the centre column.
 set west [expr {$margin + $column}]
-set middle [expr {$west + $bank_width + $channel}]
-set east [expr {$middle + $tracker_width + $channel}]
-# Bank rows stand one channel apart. The tracker stands on the north row's bottom edge: hung from its
-# top edge, it left the band it does not fill unused below it, while global routing overflowed in the
-# host strip above it, where the north banks' lines meet the tracker's north pins. The band now widens
-# the host strip there.
+set east [expr {$west + $bank_width + $centre_column}]
+set tracker_x [expr {$east + $bank_width + $channel}]
 set south [expr {$margin + $engine_strip}]
 set north [expr {$south + $bank_height + $channel}]
-set top_edge [expr {$margin + $engine_strip + $block_height}]
-place_macro -macro_name u_bank0 -location [list $west [expr {$top_edge - $bank_height}]] -orientation R0
-place_macro -macro_name u_bank1 -location [list $east [expr {$top_edge - $bank_height}]] -orientation MY
+set top_edge [expr {$north + $bank_height}]
+place_macro -macro_name u_bank0 -location [list $west $north] -orientation R0
+place_macro -macro_name u_bank1 -location [list $east $north] -orientation MY
 place_macro -macro_name u_bank2 -location [list $west $south] -orientation MX
 place_macro -macro_name u_bank3 -location [list $east $south] -orientation R180
-place_macro -macro_name u_tracker -location [list $middle $north] -orientation R0
+place_macro -macro_name u_tracker -location [list $tracker_x [expr {$top_edge - $tracker_height}]] -orientation R0
 
 # plain channels
 # Soft blockages keep logic out of the channels between partitions and leave them to routing and repeaters.
 foreach region [list \
-    [list [expr {$west + $bank_width}] $north $middle $top_edge] \
-    [list [expr {$middle + $tracker_width}] $north $east $top_edge] \
-    [list $west [expr {$south + $bank_height}] [expr {$west + $bank_width}] [expr {$top_edge - $bank_height}]] \
-    [list $east [expr {$south + $bank_height}] [expr {$east + $bank_width}] [expr {$top_edge - $bank_height}]]] {
+    [list $west [expr {$south + $bank_height}] [expr {$west + $bank_width}] $north] \
+    [list $east [expr {$south + $bank_height}] [expr {$east + $bank_width}] $north] \
+    [list [expr {$east + $bank_width}] $north $tracker_x $top_edge]] {
   create_blockage -region $region -soft
 }
 
@@ -164,8 +163,9 @@ foreach entry [lsort -integer -index 0 $east_partitions] {
     }
   }
 }
+# They stay below the tracker, whose obstruction no east-west wire crosses.
 set south_end [microns [[[[ord::get_db_block] findInst u_bank3] getBBox] yMin]]
-set north_end [microns [[[[ord::get_db_block] findInst u_bank1] getBBox] yMax]]
+set north_end [microns [[[[ord::get_db_block] findInst u_tracker] getBBox] yMin]]
 pins_on_edge $east_scan east M4 $south_end $north_end
 set west_scan {}
 foreach port [concat [port_bits scan_in*] [port_bits scan_out*]] {
@@ -326,7 +326,7 @@ if {"memory" in $::env(PORT_FENCES)} {
 # the host, engine, memory and tracker ports. Placed for wirelength, the select's last stage sat beside
 # the south banks, so a north bank's line ran down to it and back up to the host port, and the memory
 # port's waiting registers took it over most of the die's width (csp_top-grt-11, -581.1 ps). The last
-# stage of each bit and the waiting registers are held in the centre, below the tracker.
+# stage of each bit and the waiting registers are held in the centre column, level with the row channel.
 if {[info exists ::env(LINE_SELECT_FENCE)] && $::env(LINE_SELECT_FENCE)} {
   set block [ord::get_db_block]
   set select {}
@@ -349,10 +349,9 @@ if {[info exists ::env(LINE_SELECT_FENCE)] && $::env(LINE_SELECT_FENCE)} {
   set select [lsort -unique $select]
   set west_box [[$block findInst u_bank2] getBBox]
   set east_box [[$block findInst u_bank3] getBBox]
-  set tracker_box [[$block findInst u_tracker] getBBox]
-  set x0 [expr {[microns [$west_box xMax]] + $channel}]
-  set x1 [expr {[microns [$east_box xMin]] - $channel}]
-  set y1 [microns [$tracker_box yMin]]
+  set x0 [microns [$west_box xMax]]
+  set x1 [microns [$east_box xMin]]
+  set middle [expr {[microns [$west_box yMax]] + $channel / 2}]
   set depth [expr {([register_area $select] / $fill + $blocked) / ($x1 - $x0)}]
-  fence line_select [list $x0 [expr {$y1 - $depth}] $x1 $y1] $select
+  fence line_select [list $x0 [expr {$middle - $depth / 2}] $x1 [expr {$middle + $depth / 2}]] $select
 }

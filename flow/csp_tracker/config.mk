@@ -11,10 +11,13 @@ export SLOW_VIEWS = $(foreach macro,$(TRACKER_MACROS),$(PLATFORM_LIB)/$(macro).l
 export FAST_VIEWS = $(SLOW_VIEWS)
 
 # floorplan
-# The outline is sized from the synthesised cells with scan. Placement repair, the clock tree and hold
-# repair added about a quarter to them, and the routed partition must stay within the specification's 54%.
-# The tracker is wider still, since the top's north-south buses cross it on M7 alone: at 42% a global
-# route trial of the top overflowed over it (csp_top-grt-2).
+# The tracker stands at the east end of the top's north row, where no east-west bus of the top crosses
+# its M6 obstruction, and takes the bank's core height (118.26 um). Its width leaves the 5,290 um2 of
+# cells of the routed tracker (csp_tracker-route-5) at 54% of the area beside the buffer macros, and
+# the die (110.16 x 119.34 um) within the specification's 13,450 um2.
+export TRACKER_CORE_HEIGHT = 118.26
+export TRACKER_CORE_WIDTH = 109.08
+# the stock sizing, which the outline above overrides
 export CORE_UTILIZATION = 34
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08

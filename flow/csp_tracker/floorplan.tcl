@@ -1,24 +1,25 @@
 source $::env(FLOW_DIR)/common/floorplan_util.tcl
 
 # outline
-# The two buffer macros stand one above the other along the west edge and set the height, which is
-# also the height of the top's north row. The width follows from the utilisation target.
-set utilisation [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# The tracker takes the height of the top's north row, which the bank sets, and the width that leaves
+# its routed cells at the utilisation target beside the two buffer macros. They stand one above the
+# other along the west edge, centred in the height.
 set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 lassign [master_size fakeram7_64x256] buffer_width buffer_height
 set halo $::env(MACRO_ROWS_HALO_Y)
-set height [snap [expr {2 * $buffer_height + 2 * $halo}] $row]
+set stack [expr {2 * $buffer_height + 2 * $halo}]
+set height [snap [expr {max($stack, $::env(TRACKER_CORE_HEIGHT))}] $row]
+set width $::env(TRACKER_CORE_WIDTH)
 set macro_area [expr {2 * $buffer_width * $buffer_height}]
 set cell_area [standard_cell_area]
-set width [snap [expr {($cell_area / $utilisation + $macro_area) / $height}] 0.216]
 set margin 0.54
 outline $width $height $margin
-puts [format "tracker core %.3f x %.3f um, cells %.1f um2, %.1f%% of the area beside the macros" \
+puts [format "tracker core %.3f x %.3f um, synthesised cells %.1f um2, %.1f%% of the area beside the macros" \
   $width $height $cell_area [expr {100.0 * $cell_area / ($width * $height - $macro_area)}]]
 
 # buffer macros, pins east toward the entry array
 # The low half of the line sits in the lower macro and the high half in the upper one.
-set y $margin
+set y [expr {$margin + [snap [expr {($height - $stack) / 2}] $row]}]
 foreach inst {u_tbuf.u_low u_tbuf.u_high} {
   place_macro -macro_name $inst -location [list $margin $y] -orientation MY
   set y [expr {$y + $buffer_height + 2 * $halo}]
