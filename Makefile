@@ -100,6 +100,58 @@ $(addprefix views-,$(PARTITIONS)): views-%:
 		VIEW_SOURCE=$(call view_source,$*) RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
 	@ls -l $(BUILD)/$*/views
 
+# hand-off views
+# One folder for each revision and level under build/handoff. Revision B is the bank and the top
+# rebuilt by their ECO in folders of their own, with the tracker as it stands. Liberty and the LEF come
+# from the views step above, SPEF from one extraction a corner, and the netlists and each mode's SDC from
+# the final database, all in sessions of their own. A missing or stale input stops the target.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_REVISIONS ?= base revb
+HANDOFF_LEVELS ?= $(LEVELS)
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_RC_MODEL := 0
+REVB_LEVELS := csp_bank csp_top
+handoff_source = $(BUILD)/$(2)$(if $(and $(filter revb,$(1)),$(filter $(2),$(REVB_LEVELS))),-revb)
+HANDOFF_TARGETS := $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix handoff-$(revision)-,$(LEVELS)))
+
+.PHONY: handoff $(HANDOFF_TARGETS)
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix handoff-$(revision)-,$(HANDOFF_LEVELS)))
+	@du -sh $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF)/$(revision)/,$(HANDOFF_LEVELS)))
+
+# the top is timed on the Liberty of its own revision's partitions
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval handoff-$(revision)-csp_top: | \
+	$(addprefix handoff-$(revision)-,$(filter $(PARTITIONS),$(HANDOFF_LEVELS)))))
+
+$(HANDOFF_TARGETS): REVISION = $(firstword $(subst -, ,$*))
+$(HANDOFF_TARGETS): LEVEL = $(lastword $(subst -, ,$*))
+$(HANDOFF_TARGETS): SOURCE = $(call handoff_source,$(REVISION),$(LEVEL))
+$(HANDOFF_TARGETS): OUT = $(HANDOFF)/$(REVISION)/$(LEVEL)
+$(HANDOFF_TARGETS): AT_SOURCE = RESULTS_DIR=$(SOURCE) WORK_HOME=$(SOURCE) LOG_DIR=$(SOURCE)/logs \
+	REPORTS_DIR=$(SOURCE)/reports OBJECTS_DIR=$(SOURCE)/objects HANDOFF_DIR=$(OUT) \
+	$(if $(filter csp_top,$(LEVEL)),$(foreach corner,$(HANDOFF_CORNERS),$(call upper,$(corner))_VIEWS="$(PARTITION_VIEWS_$(corner))"))
+$(HANDOFF_TARGETS): PARTITION_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_VIEWS_$(corner)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_TARGETS): PARTITION_VIEWS_$(corner) = \
+	$$(foreach block,$(PARTITIONS),$(HANDOFF)/$$(REVISION)/$$(block)/$$(block)_$(corner).lib)))
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+$(HANDOFF_TARGETS): handoff-%:
+	python3 scripts/handoff.py inputs --revision $(REVISION) --level $(LEVEL) --source $(SOURCE) \
+		$(if $(filter csp_top,$(LEVEL)),--partition-gds $(foreach block,$(PARTITIONS),$(call handoff_source,$(REVISION),$(block))/6_final.gds) \
+		--needs $(PARTITION_VIEWS))
+	rm -rf $(OUT)
+	mkdir -p $(OUT)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call orfs,$(LEVEL)) $(AT_SOURCE) CORNERS=$(corner) VIEW_CORNERS="$(HANDOFF_CORNERS)" \
+		VIEW_SOURCE=6_final.odb RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
+	cp $(SOURCE)/views/$(LEVEL).lef $(foreach corner,$(HANDOFF_CORNERS),$(SOURCE)/views/$(LEVEL)_$(corner).lib) $(OUT)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call orfs,$(LEVEL)) $(AT_SOURCE) HANDOFF_CORNER=$(corner) HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL) \
+		RUN_SCRIPT=$(CURDIR)/flow/common/handoff_spef.tcl RUN_LOG_NAME_STEM=handoff_spef_$(corner) run &&) true
+	$(foreach mode,$(HANDOFF_MODES),$(call orfs,$(LEVEL)) $(AT_SOURCE) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODE=$(mode) \
+		HANDOFF_MODES="$(HANDOFF_MODES)" RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(mode) run &&) true
+	cp $(SOURCE)/6_final.gds $(OUT)/$(LEVEL).gds
+	python3 scripts/handoff.py manifest --revision $(REVISION) --level $(LEVEL) --source $(SOURCE) --dir $(OUT) \
+		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+
 # layout picture of a level's latest database, a quarter or half micron a pixel
 PICTURE_RESOLUTION ?= 0.5
 latest = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,2_floorplan.odb 3_3_place_gp.odb 4_cts.odb 5_route.odb 6_final.odb)))
