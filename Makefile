@@ -152,6 +152,13 @@ $(HANDOFF_TARGETS): handoff-%:
 	python3 scripts/handoff.py manifest --revision $(REVISION) --level $(LEVEL) --source $(SOURCE) --dir $(OUT) \
 		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 
+# pin order of each level from its final database
+$(addprefix pin-order-,$(LEVELS)): pin-order-%:
+	openroad -python -exit -no_splash scripts/pin_order.py --odb $(BUILD)/$*/6_final.odb --out doc/pins/$*.csv
+
+.PHONY: pin-order
+pin-order: $(addprefix pin-order-,$(LEVELS))
+
 # layout picture of a level's latest database, a quarter or half micron a pixel
 PICTURE_RESOLUTION ?= 0.5
 latest = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,2_floorplan.odb 3_3_place_gp.odb 4_cts.odb 5_route.odb 6_final.odb)))
