@@ -1,98 +1,179 @@
 Integration notes
 =================
 
-``csp_top`` is delivered as a hard block, one for each host link of the DPU. It contains four
-instances of the bank partition and one tracker partition, and its outline is about 440 x 265 um,
-an estimate until the first scan-inserted synthesis sets it. The ports and their behaviour are
-given in Interface.
+``csp_top`` is delivered as a hard block, one for each of the DPU's two host links. It contains
+four instances of the bank partition, all placed from one master, and one tracker partition. The
+DPU sees only the top's ports, which are given in Interface, and reads the top's hand-off views.
+The partitions' own views are delivered as well, for flat timing and for checks across the
+hierarchy. Two revisions are delivered. They differ only inside the bank (see Revisions), so the
+DPU can change from one to the other without touching its own netlist or floorplan.
 
-Clocking
---------
+The layout figures below are those of the routed top csp_top-route-2 and of its partitions
+csp_bank-eco-2 and csp_tracker-eco-2. The outlines will shrink when the levels are rebuilt to the
+die-area goals of the specification (bank 16,800 um2, tracker 13,450 um2, top 165,000 um2), and
+every position, pin file and insertion figure here will then be made again from the new databases.
 
-The core clock enters on ``clk`` at the centre of the north edge. Insertion inside the block is at
-most 590 ps to any flop or SRAM clock pin, and at most 700 ps in the divided domain, with skew
-within 100 ps. The DPU's clock spine balances the block against the host link layer and the packet
-engines, using the block's insertion from its Liberty view.
-
-The AXI4-Lite clock ``cfg_clk`` (425 MHz) is made inside the block by gating ``clk``. The chip
-provides only its phase on ``clk_div_phase``, which the DPU's clock controller drives high in each
-core cycle that starts a period of the 425 MHz clock it gives the AXI4-Lite master. The block's
-``cfg_clk`` then rises on the same core edges as the master's clock. ``clk_div_phase`` must be
-valid whenever ``clk`` runs, including during either reset, and is ignored when ``scan_mode`` is 1.
-Scan shift runs at 100 MHz on ``clk``, and ``cfg_clk`` then follows ``clk``.
-
-Resets
-------
-
-``rst_n`` resets the core domain and ``cfg_rst_n`` the AXI4-Lite domain. Both are active low and
-may be asserted at any time, with no relation to a clock, and each is released synchronously
-inside the block. ``clk`` must run during either reset. The minimum lengths are in Interface,
-Resets. The DPU resets its host link layer and memory write fabric with ``rst_n`` and its AXI4-Lite
-master with ``cfg_rst_n``. The two resets may be asserted and released in any order, and the block
-raises ``READY`` once the tag sweep after ``rst_n`` has finished.
-
-Host link
----------
-
-The DPU's host link layer must keep the host obligations given in Interface, Host obligations.
-Some of them order the host's own messages for one line, so they bind the host's home agent as
-well as its link layer.
-
-Scan
-----
-
-``scan_en`` selects shift, and ``scan_mode`` is held at 1 through a scan test and at 0 in
-functional mode. In ``scan_mode`` the reset pins act directly on the block and every clock gate is
-open. The 48 chains are ``scan_in[47:0]`` and ``scan_out[47:0]``, with bits [8b+7:8b] for bank b,
-[39:32] for the tracker and [47:40] for the top's own flops. The chains of banks 1 and 3 and of the
-tracker have their pins on the east edge, from south to north, and the others on the west edge with
-the control pins. Chain lengths are reported with the hand-off views.
-
-Port timing
------------
-
-External delays are measured from the clock at the DPU's flops, which the spine aligns with the
-block's insertion, and minimum delays are 0 ps. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and
-outputs load 10 fF.
+Levels and instances
+--------------------
 
 .. csv-table::
-   :header: "Interface", "Ports", "Clock", "External delay, in and out", "Left inside the block"
+   :header: "Instance", "Master", "Orientation", "Lower-left corner, um", "Outline, um"
 
-   "host link", "``host_*``", "``clk``, 1,176 ps", "470 ps", "671 ps"
-   "engine port", "``eng_*``", "``clk``", "590 ps", "551 ps"
-   "memory write", "``mem_*``", "``clk``", "530 ps", "611 ps"
-   "AXI4-Lite", "``cfg_*``", "``cfg_clk``, 2,352 ps", "1,060 ps", "1,257 ps"
-   "phase", "``clk_div_phase``", "``clk``", "470 ps", "671 ps"
+   "top", "``csp_top``", "", "", "697.248 x 419.040"
+   "``u_bank0``", "``csp_bank``", "R0", "262.464, 196.560", "129.600 x 139.320"
+   "``u_bank1``", "``csp_bank``", "MY", "566.568, 196.560", "129.600 x 139.320"
+   "``u_bank2``", "``csp_bank``", "MX", "262.464, 46.440", "129.600 x 139.320"
+   "``u_bank3``", "``csp_bank``", "R180", "566.568, 46.440", "129.600 x 139.320"
+   "``u_tracker``", "``csp_tracker``", "R0", "402.912, 196.560", "152.928 x 96.930"
 
-The last column is the period less the external delay and 35 ps of setup uncertainty.
+The banks stand in two rows of two, with the tracker between the north pair and the top's centre
+region between the south pair. Every bank pin is on the north edge of the master, so the north row
+is placed upright and faces the host strip, and the south row is flipped (MX, R180) to face the
+engine strip. The east copies are mirrored (MY, R180) so that each bank's control pins stand
+beside the tracker or the centre region. All four copies are the same GDS, LEF and Liberty, and
+their insertion and timing are identical apart from the wiring that the top adds to each.
 
 Pins
 ----
 
 .. csv-table::
-   :header: "Interface", "Edge", "Layer"
+   :header: "Interface", "Edge", "Layer", "Span along the edge, um"
 
-   "``clk``", "north, centre", "M7"
-   "host link", "north", "M7"
-   "engine port", "south", "M7"
-   "memory write, AXI4-Lite", "west", "M6"
-   "``clk_div_phase``, resets, scan", "west", "M6"
+   "``clk``", "north", "M5", "348.636"
+   "host link, ``host_h2d_*`` and ``host_d2h_*``", "north", "M5", "1.4 to 695.9"
+   "engine requests, ``eng_req_*``", "south", "M5", "1.4 to 346.3"
+   "engine responses, ``eng_rsp_*``", "south", "M5", "350.9 to 695.8"
+   "memory write, ``mem_*``", "west", "M4", "1.4 to 335.8"
+   "``rst_n``, ``clk_div_phase``, ``scan_en``, ``scan_mode``", "west", "M4", "336.3 to 337.8"
+   "scan chains of banks 0 and 2 and of the top", "west", "M4", "338.3 to 362.4"
+   "``cfg_rst_n`` and AXI4-Lite, ``cfg_*``", "west", "M4", "362.9 to 417.7"
+   "scan chains of banks 1 and 3 and of the tracker", "east", "M4", "49.5 to 332.8"
 
-Hand-off views
---------------
-
-Make builds these views for each level, from the block's own checkout. Revision B has its own set
-for the bank and the top, and the tracker is shared by both revisions.
+Every pin of every level, one row for each bit, is listed by side and position in the files below.
+Each file is written by ``make pin-order`` (``scripts/pin_order.py``) from the level's final
+database, and names its generator and database in its first line. Positions are pin centres in um from
+the die's south-west corner, and supply pins are left out. North and south pins are listed from
+west to east, east and west pins from south to north.
 
 .. csv-table::
-   :header: "View", "Contents"
+   :header: "File", "Made from", "Pins"
 
-   "GDS", "layout of the level, with the partitions' layouts merged into the top"
-   "LEF", "abstract with pins, blockages and supply pins"
-   "Liberty", "timing model at the slow (SS, 0.63 V, 100 C) and fast corners"
-   "netlist", "routed Verilog netlist with scan inserted"
-   "SPEF", "extracted parasitics of the routed level"
-   "SDC", "constraints for the functional and scan shift modes"
+   "``doc/pins/csp_top.csv``", "csp_top-route-2", "3,146"
+   "``doc/pins/csp_bank.csv``", "csp_bank-eco-2", "1,165, all on the north edge"
+   "``doc/pins/csp_tracker.csv``", "csp_tracker-eco-2", "3,437, on the north and south edges"
+
+Revision B adds no port, and its ECO is limited to cells inside the bank, so its pins are expected
+where they are in the base revision. ``make pin-order`` on its databases will show it.
+
+Clocks
+------
+
+.. csv-table::
+   :header: "Clock", "Source", "func", "shift"
+
+   "``clk``", "pin ``clk``", "1,176 ps (850 MHz)", "10,000 ps (100 MHz)"
+   "``cfg_clk``", "``clk`` through the clock gate in ``u_clk_div``", "2,352 ps (425 MHz), high for 588 ps", "not created, the gate passes every ``clk`` edge"
+
+``cfg_clk`` is made inside the block by gating ``clk``, and the DPU provides only its phase. The
+DPU's clock controller drives ``clk_div_phase`` high in each core cycle that starts a period of the
+425 MHz clock that it gives the AXI4-Lite master. A register samples the pin at every ``clk`` edge
+(``cfg_phase``), and the gate then passes the ``clk`` edge that ends the following core cycle. That
+edge is two core cycles after the start of the marked one, and so again a rising edge of the
+master's clock, so the block's ``cfg_clk`` has the master's phase at the boundary. The divider has
+no reset. ``clk_div_phase`` must be valid whenever ``clk`` runs, through either reset as well, and
+is ignored while ``scan_mode`` is 1, when the gate is held open.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The DPU's clock spine balances the block against the host link layer and the packet engines from
+the top's Liberty view, whose ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``
+give the insertion inside the block at each corner. The specification limits it to 590 ps from
+``clk`` to any flop or SRAM clock pin (700 ps in the ``cfg_clk`` domain), with 100 ps of skew
+across the block. The figures below are at the slow corner. They come from the latest routed top,
+which misses the limits, and they will change when the top is rebuilt and its trunk balanced again.
+
+.. csv-table::
+   :header: "Level", "Clock pin", "Insertion from the pin, slow corner", "Run"
+
+   "``csp_top``", "``clk``, north edge, M5, at x = 348.636 um", "845.0 ps to the latest register, 383.5 ps of skew", "csp_top-route-2 with csp_bank-eco-2 and csp_tracker-eco-2 (``make flat-clock``)"
+   "", "``cfg_clk`` registers", "509.9 ps, 13.9 ps of skew", "the same"
+   "", "partition clock pins", "393.2 to 474.5 ps to the four bank pins, 452.8 ps to the tracker's", "the same"
+   "``csp_bank``", "``clk``, north edge, M5, at x = 106.956 um", "259.1 to 259.8 ps to its latest register in the four copies", "the same"
+   "", "in its Liberty view", "144.8 ps earliest, 269.0 ps latest (rising edge, with the SDC's derates)", "``make handoff`` on csp_bank-eco-2"
+   "``csp_tracker``", "``clk``, south edge, M5, at x = 124.668 um", "204.7 ps to its latest register", "csp_top-route-2 with csp_tracker-eco-2 (``make flat-clock``)"
+   "", "in its Liberty view", "157.7 ps earliest, 213.5 ps latest (rising edge, with the SDC's derates)", "``make handoff`` on csp_tracker-eco-2"
+
+Port timing
+-----------
+
+Every external delay counts from the mean clock arrival at the block's own registers. The SDC
+measures that mean as it is read and names the register nearest it with ``-reference_pin``, so the
+delays follow the built tree at every corner. Minimum delays are 0 ps. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs load 10 fF.
+
+.. csv-table::
+   :header: "Interface", "Ports", "Clock", "External delay, in and out", "Left inside the block"
+
+   "host link", "``host_*``", "``clk``", "470 ps", "671 ps"
+   "engine port", "``eng_*``", "``clk``", "590 ps", "551 ps"
+   "memory write", "``mem_*``", "``clk``", "530 ps", "611 ps"
+   "AXI4-Lite", "``cfg_*``", "``cfg_clk``", "1,060 ps", "1,257 ps"
+   "phase, resets, scan", "``clk_div_phase``, ``rst_n``, ``scan_*``", "``clk``", "470 ps", "671 ps"
+
+The last column is the period less the external delay and 35 ps of setup uncertainty. In shift the
+ports keep their budgets against ``clk``, and the AXI4-Lite ports are timed against ``clk`` as well.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the AXI4-Lite domain. Both are active low and
+asserted asynchronously. Inside the top each passes a two-stage synchroniser of ``DFFASRHQNx1``
+flops in its own clock domain. The core reset is then registered once more for each of nine
+regions (the four banks, the tracker, the host strip, the west column, the engine strip and the
+centre region), and each partition receives that register's output as a synchronous reset on its
+``rst_n`` pin. In ``scan_mode`` both synchronisers are bypassed and the pins act directly.
+
+.. csv-table::
+   :header: "Reset", "Minimum low", "Takes effect", "Leaves reset", "Then"
+
+   "``rst_n``", "16 ``clk`` cycles", "second ``clk`` edge after it falls", "3 or 4 ``clk`` edges after it rises", "128-cycle tag sweep, then ``READY`` and the first host credit, within 140 ``clk`` cycles of the rise"
+   "``cfg_rst_n``", "8 ``cfg_clk`` periods (16 ``clk`` cycles)", "second ``cfg_clk`` edge after it falls", "3 or 4 ``cfg_clk`` edges after it rises", "AXI4-Lite transfers accepted"
+
+``clk`` must run and ``clk_div_phase`` must be valid during either reset. The two resets may be
+asserted and released in any order. The DPU resets its host link layer and memory write fabric with
+``rst_n``, and its AXI4-Lite master with ``cfg_rst_n``. At power-up the DPU starts ``clk`` with
+``clk_div_phase`` running, holds both resets low for at least 16 ``clk`` cycles and releases them.
+The block needs no other sequence. What each reset alone does and the cycle-exact rules are in
+Interface, Resets.
+
+Host link
+---------
+
+The DPU's host link layer must keep the rules in Interface, Host obligations, and some of them
+order the host's own messages for one line, so they bind the host's home agent as well as its link
+layer. For the link layer itself this means the following.
+
+* Credit counters for the three inbound channels start at zero with ``rst_n``. The block returns
+  its initial credits (Interface, Credits) only after its tag sweep, one pulse a cycle, so the link
+  layer sends nothing until then.
+* The host returns its own initial credits for the three outbound channels only after it has seen
+  the block's first credit pulse after ``rst_n``. The block counts at most 63 credits a channel.
+* A stash's request and data flits are sent in the same cycle, each against its own credit.
+* A fill is never held back waiting for a response from the block, and neither a fill nor a GO
+  waits behind a request flit that waits for a credit. A snoop of a line never passes a GO for that
+  line.
+
+Scan
+----
+
+``scan_en`` selects shift, and ``scan_mode`` is held at 1 through a scan test and at 0 in
+functional mode. In ``scan_mode`` the reset pins act directly and every clock gate is open, and
+``cfg_clk`` follows ``clk``. The 48 chains are ``scan_in[47:0]`` and ``scan_out[47:0]``, with bits
+[8b+7:8b] for bank b, [39:32] for the tracker and [47:40] for the top's own flops. Chain lengths on
+the routed levels are 789 to 790 flops in each bank (csp_bank-route-5), 590 to 591 in the tracker
+(csp_tracker-route-5) and 1,663 to 1,664 in the top (csp_top-route-2), all shifted by
+``make scan-shift-LEVEL``.
 
 Power
 -----
@@ -101,13 +182,91 @@ The block has one supply, ``VDD``, with ``VSS``. The top's M8 and M9 mesh is fed
 on M9. For the IR-drop analysis the bumps are modelled on a 50 um grid over the die. Columns stand
 at x = 20 + 50i um and rows at y = 32.5 + 50j um, measured from the die's south-west corner, for
 every position inside the die, with ``VDD`` where i + j is even and ``VSS`` where it is odd. On the
-697 x 419 um die of the first routed top this is 14 columns and 8 rows, 56 bumps on each rail.
+697.248 x 419.040 um die of csp_top-route-2 this is 14 columns and 8 rows, 56 bumps on each rail.
 Each bump stands on a 20 um square pad, which meets every M9 strap of its net lying wholly under it.
 A bump at this pitch is about 25 um across, and its pad is taken a little smaller than the bump.
-Sign-off sees a pad as points along those straps, one strap width apart, written by ``make bumps``
-from the routed top, so they are written again after each route. With one point on the nearest strap
-for each bump, the model drew a bump's whole current through one square of M9. On the grid of
-csp_top-route-1, with its rows cut 1.08 um from the partitions, the worst bank read 10.5% that way and
-6.8% with the pads (csp_top-ir-1). The pitch and the pad are planned values until the package is
-chosen. The block's static IR drop stays within 3% of the supply from its bumps, 2% in the top and 1%
-in each partition, so the chip's drop above the bumps is outside this budget.
+
+Sign-off sees a pad as points along those straps, one strap width apart, which ``make bumps``
+(``scripts/bumps.py``) writes into ``signoff/csp_top.bumps.toml`` from the routed top. The file in
+the repository holds 1,632 points on ``VDD`` and 1,700 on ``VSS``, taken from the M9 straps of an
+earlier routed top, and it must be written again on each new routed top before sign-off
+(csp_top-ir-1). With one point on the nearest strap for each bump, the model drew a bump's whole
+current through one square of M9. On the grid of csp_top-route-1 the worst bank read 10.5% that way
+and 6.8% with the pads. The present grid, not yet routed, reads 1.80% on ``VDD`` and 1.61% on
+``VSS`` over the top's cells and up to 4.81% at the bank pin nodes in the same analysis
+(csp_top-ir-1). Sign-off's ir on csp_top-route-2, whose grid left rails without M5 vias, read 16.7%
+on ``VDD`` and 28.5% on ``VSS``. The pitch and the pad are planned values until the package is
+chosen. The specification's 3% of the supply is shared as 2% in the top and 1% in each partition,
+counted from the bumps, so the chip's drop above the bumps is outside it.
+
+Revisions
+---------
+
+The base revision declines a stash only when both ways of its set are dirty. Revision B also
+declines a stash that misses when its chosen victim way holds a valid line and an engine read of
+the same set is waiting in the bank's request queue. Both revisions are delivered because the extra
+declines await approval for the DPU's driver software. The change is an ECO on the routed bank of
+about 100 gates and two flops, at most 200 cells added or moved (Bradawl-CSP specification,
+Revision B).
+
+.. csv-table::
+   :header: "Level", "Base", "Revision B"
+
+   "``csp_bank``", "``build/csp_bank``", "ECO'd layout in ``build/csp_bank-revb``: new netlist, GDS, SPEF and Liberty, the same pins and outline"
+   "``csp_tracker``", "``build/csp_tracker``", "the same database and views"
+   "``csp_top``", "``build/csp_top``", "``build/csp_top-revb``: the top's own cells, placement and clock tree frozen, the bank's new GDS merged and its Liberty read"
+
+At the ports revision B differs only in which stashes are declined (a ``host_d2h_rsp`` decline in
+place of an accept), and in the memory writes that follow each decline. Every port, pin, clock and
+reset is the same in both.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view of each revision and level into ``build/handoff/REVISION/LEVEL``.
+``HANDOFF_REVISIONS`` (``base revb``) and ``HANDOFF_LEVELS`` (all three) choose what is made, and
+the top of a revision is made after its partitions, whose Liberty it reads. The target stops with a
+message when a level's final database, GDS or SPEF is missing, or when the GDS or SPEF is older than
+the database. The top's GDS must also be newer than its partitions' GDS of the same revision, which
+it contains.
+
+.. csv-table::
+   :header: "File", "Contents", "Made by"
+
+   "``LEVEL.gds``", "layout, with the partitions' layouts merged into the top's", "the flow's final step, copied"
+   "``LEVEL.lef``", "abstract with pins, obstructions and supply pins", "the flow's views step"
+   "``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``", "timing model, one corner a file", "the flow's views step, one session a corner"
+   "``LEVEL.v``, ``LEVEL.pg.v``", "routed netlist with scan, without and with supply pins", "written from the final database"
+   "``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``", "extracted parasitics", "one extraction a corner"
+   "``LEVEL_func.sdc``, ``LEVEL_shift.sdc``", "constraints of each mode, as sign-off reads them", "the level's SDC read on the final database with every corner's parasitics"
+   "``MANIFEST.csv``", "size and SHA-256 of every view", "``scripts/handoff.py``"
+
+Times are in ps and capacitances in fF, as in the ASAP7 Liberty. The platform's extraction rules
+hold one model, so the three SPEF files of a level are the same. Each Liberty view is written in a
+session with only its own corner loaded, because with several corners loaded the fast view gets the
+slow corner's clock-to-output.
+
+The partitions' views are written from constraints without the input driving cell, since
+``write_timing_model`` would count it into every arc. The top's SDC still sets it on every input,
+``clk`` included, so until that SDC takes the same exception the top's Liberty counts a
+``BUFx4_ASAP7_75t_R`` drive into its arcs (about 25 ps on ``clk``).
+
+In shift, ``scan_mode`` holds the test enable of every clock gate at 1, and OpenSTA then passes no
+rising edge through an ``ICGx*`` cell, so a timer that reads the shift SDC as it stands leaves the
+gated registers untimed. Sign-off times them.
+
+The base views of both partitions have been made, each from copies of its routed database, and
+timed alone with OpenSTA in a session of their own. Their Liberty and LEF equal those of the flow's
+views step, their netlists the flow's final netlists, and their SPEF sign-off's extraction.
+
+.. csv-table::
+   :header: "Level", "Database", "Time", "func setup, slow", "func hold, fast", "Sign-off, setup and hold"
+
+   "``csp_tracker``", "csp_tracker-eco-2", "5 min", "+26.8 ps", "+6.8 ps", "+26.3 ps, +6.8 ps"
+   "``csp_bank``", "csp_bank-eco-2", "4 min", "-255.8 ps", "+9.8 ps", "-255.8 ps, +9.8 ps"
+
+The setup figures differ by the choice of reference register, which the handed-off SDC makes once
+for all three corners and sign-off once for each. In shift the tracker read 43.3 ps of hold against
+sign-off's 23.8 ps, for the reason above. The top's views have not been made yet, and revision B's
+cannot be until ``build/csp_bank-revb`` and ``build/csp_top-revb`` exist, so ``make handoff``
+stops at revision B's bank at present.
