@@ -99,7 +99,8 @@ which misses the limits, and they will change when the top is rebuilt and its tr
    "``csp_top``", "``clk``, north edge, M5, at x = 348.636 um", "845.0 ps to the latest register, 383.5 ps of skew", "csp_top-route-2 with csp_bank-eco-2 and csp_tracker-eco-2 (``make flat-clock``)"
    "", "``cfg_clk`` registers", "509.9 ps, 13.9 ps of skew", "the same"
    "", "partition clock pins", "393.2 to 474.5 ps to the four bank pins, 452.8 ps to the tracker's", "the same"
-   "``csp_bank``", "``clk``, north edge, M5, at x = 106.956 um", "259.1 to 259.8 ps to its latest register in the four copies", "the same"
+   "", "in its Liberty view", "448.3 ps earliest, 845.0 ps latest (rising edge, with the SDC's derates)", "``make handoff`` on csp_top-route-2"
+   "``csp_bank``", "``clk``, north edge, M5, at x = 106.956 um", "259.1 to 259.8 ps to its latest register in the four copies", "csp_top-route-2 with csp_bank-eco-2 (``make flat-clock``)"
    "", "in its Liberty view", "144.8 ps earliest, 269.0 ps latest (rising edge, with the SDC's derates)", "``make handoff`` on csp_bank-eco-2"
    "``csp_tracker``", "``clk``, south edge, M5, at x = 124.668 um", "204.7 ps to its latest register", "csp_top-route-2 with csp_tracker-eco-2 (``make flat-clock``)"
    "", "in its Liberty view", "157.7 ps earliest, 213.5 ps latest (rising edge, with the SDC's derates)", "``make handoff`` on csp_tracker-eco-2"
@@ -255,18 +256,20 @@ In shift, ``scan_mode`` holds the test enable of every clock gate at 1, and Open
 rising edge through an ``ICGx*`` cell, so a timer that reads the shift SDC as it stands leaves the
 gated registers untimed. Sign-off times them.
 
-The base views of both partitions have been made, each from copies of its routed database, and
-timed alone with OpenSTA in a session of their own. Their Liberty and LEF equal those of the flow's
-views step, their netlists the flow's final netlists, and their SPEF sign-off's extraction.
+The base views of every level have been made, each from copies of its routed database, and timed
+alone with OpenSTA in a session of their own, the top on its partitions' hand-off Liberty. The
+netlists equal the flow's final netlists and the SPEF the flow's extraction, which for the
+partitions is also sign-off's. The partitions' Liberty and LEF equal those of the flow's views step.
 
 .. csv-table::
    :header: "Level", "Database", "Time", "func setup, slow", "func hold, fast", "Sign-off, setup and hold"
 
    "``csp_tracker``", "csp_tracker-eco-2", "5 min", "+26.8 ps", "+6.8 ps", "+26.3 ps, +6.8 ps"
    "``csp_bank``", "csp_bank-eco-2", "4 min", "-255.8 ps", "+9.8 ps", "-255.8 ps, +9.8 ps"
+   "``csp_top``", "csp_top-route-2", "12 min", "-626.9 ps", "-232.1 ps", "-626.9 ps, -232.1 ps"
 
 The setup figures differ by the choice of reference register, which the handed-off SDC makes once
 for all three corners and sign-off once for each. In shift the tracker read 43.3 ps of hold against
-sign-off's 23.8 ps, for the reason above. The top's views have not been made yet, and revision B's
-cannot be until ``build/csp_bank-revb`` and ``build/csp_top-revb`` exist, so ``make handoff``
-stops at revision B's bank at present.
+sign-off's 23.8 ps, for the reason above. Revision B's views cannot be made until
+``build/csp_bank-revb`` and ``build/csp_top-revb`` exist, so ``make handoff`` stops at revision B's
+bank at present.
