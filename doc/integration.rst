@@ -213,13 +213,13 @@ Revision B).
 .. csv-table::
    :header: "Level", "Base", "Revision B"
 
-   "``csp_bank``", "``build/csp_bank``", "ECO'd layout in ``build/csp_bank-revb``: new netlist, GDS, SPEF and Liberty, the same pins and outline"
+   "``csp_bank``", "``build/csp_bank``", "the ECO'd layout in ``build/csp_bank-revb``, with a new netlist, GDS, SPEF and Liberty, and the same pins and outline"
    "``csp_tracker``", "``build/csp_tracker``", "the same database and views"
-   "``csp_top``", "``build/csp_top``", "``build/csp_top-revb``: the top's own cells, placement and clock tree frozen, the bank's new GDS merged and its Liberty read"
+   "``csp_top``", "``build/csp_top``", "``build/csp_top-revb``, with the top's own cells, placement and clock tree frozen, the bank's new GDS merged and its Liberty read"
 
 At the ports revision B differs only in which stashes are declined (a ``host_d2h_rsp`` decline in
-place of an accept), and in the memory writes that follow each decline. Every port, pin, clock and
-reset is the same in both.
+place of an accept), and in the memory writes that follow each decline. Every port, clock and reset
+is the same in both.
 
 Hand-off views
 --------------
