@@ -58,5 +58,5 @@ if {!$skip_hold} {
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement

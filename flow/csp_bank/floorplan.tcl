@@ -39,7 +39,7 @@ set data [instances_of fakeram_256x128]
 set halo $::env(MACRO_ROWS_HALO_X)
 set gap [expr {2 * $halo}]
 set free [expr {$width - 4 * $data_width - $check_width - $gap}]
-set channel_share [expr {[info exists ::env(BANK_CHANNEL_SHARE)] ? $::env(BANK_CHANNEL_SHARE) : 0.38}]
+set channel_share [expr {[info exists ::env(BANK_CHANNEL_SHARE)] ? $::env(BANK_CHANNEL_SHARE) : 0.42}]
 set channel [snap [expr {$channel_share * $free}] 0.216]
 set control [expr {$free - 2 * $channel}]
 set x(0) $margin

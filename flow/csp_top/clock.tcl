@@ -1,10 +1,11 @@
 source $::env(FLOW_DIR)/common/clock_util.tcl
 
-# line select fence
-# The fence only steers global placement. The clock gate copies and leaf buffers of its registers land
-# inside it, where the legaliser could not move them out (DPL-0036), so it is dropped before the tree.
-set region [[ord::get_db_block] findRegion line_select]
-if {$region ne "NULL"} {
+# fences
+# The fences only steer global placement. The clock gate copies and leaf buffers of the line select's
+# registers landed inside its fence, where the legaliser could not move them out (DPL-0036), and with
+# the port fences kept, 529 hold, repair and port buffers found no row outside them in the strips
+# after the tree (csp_top-grt-15). Every fence is dropped before the tree.
+foreach region [[ord::get_db_block] getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }

@@ -12,11 +12,14 @@ export FAST_VIEWS = $(SLOW_VIEWS)
 
 # floorplan
 # The tracker stands at the east end of the top's north row, where no east-west bus of the top crosses
-# its M6 obstruction, and takes the bank's core height (118.26 um). Its width leaves the 5,290 um2 of
-# cells of the routed tracker (csp_tracker-route-5) at 54% of the area beside the buffer macros, and
-# the die (110.16 x 119.34 um) within the specification's 13,450 um2.
-export TRACKER_CORE_HEIGHT = 118.26
-export TRACKER_CORE_WIDTH = 109.08
+# its M6 obstruction. Its height is that of the two buffer macros, as in its first outline: with the
+# bank's height (109.08 x 118.26 um) the vertical tracks fell by a quarter while the line buses between
+# its north and south edges grew longer, and its global route overflowed over the whole core
+# (csp_tracker-grt-1). The width leaves the 5,290 um2 of cells of the routed tracker
+# (csp_tracker-route-5) at 54% of the area beside the macros, and the die (135.648 x 96.93 um,
+# 13,148 um2) within the specification's 13,450 um2.
+export TRACKER_CORE_HEIGHT = 95.85
+export TRACKER_CORE_WIDTH = 134.568
 # the stock sizing, which the outline above overrides
 export CORE_UTILIZATION = 34
 export MACRO_ROWS_HALO_X = 2.16

@@ -1,9 +1,8 @@
 source $::env(FLOW_DIR)/common/floorplan_util.tcl
 
 # outline
-# The tracker takes the height of the top's north row, which the bank sets, and the width that leaves
-# its routed cells at the utilisation target beside the two buffer macros. They stand one above the
-# other along the west edge, centred in the height.
+# The two buffer macros stand one above the other along the west edge and set the height, and the
+# width leaves the routed cells at the utilisation target beside them.
 set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 lassign [master_size fakeram7_64x256] buffer_width buffer_height
 set halo $::env(MACRO_ROWS_HALO_Y)
@@ -19,7 +18,7 @@ puts [format "tracker core %.3f x %.3f um, synthesised cells %.1f um2, %.1f%% of
 
 # buffer macros, pins east toward the entry array
 # The low half of the line sits in the lower macro and the high half in the upper one.
-set y [expr {$margin + [snap [expr {($height - $stack) / 2}] $row]}]
+set y [expr {$margin + $row * floor(($height - $stack) / 2 / $row)}]
 foreach inst {u_tbuf.u_low u_tbuf.u_high} {
   place_macro -macro_name $inst -location [list $margin $y] -orientation MY
   set y [expr {$y + $buffer_height + 2 * $halo}]
