@@ -70,7 +70,7 @@ module csp_bank
   logic [7:0]   data_addr;
   logic [511:0] data_wdata;
   logic [511:0] data_rdata;
-  logic [63:0]  check_wdata;
+  logic [63:0]  write_check;
   logic [63:0]  check_rdata;
 
   logic [3:0]   decided_type;
@@ -206,7 +206,7 @@ module csp_bank
     .enable (data_enable),
     .write  (data_write),
     .addr   (data_addr),
-    .wdata  (check_wdata),
+    .wdata  (write_check),
     .rdata  (check_rdata)
   );
 
@@ -220,7 +220,7 @@ module csp_bank
     .lookup_port    (lookup_port),
     .flip           ({inject == 2'd2, inject == 2'd1 || inject == 2'd2}),
     .macro_wdata    (data_wdata[255:0]),
-    .check_wdata    (check_wdata[31:0]),
+    .check_wdata    (write_check[31:0]),
     .macro_rdata    (data_rdata[255:0]),
     .check_rdata    (check_rdata[31:0]),
     .stage_load     (lookup_fire),
@@ -241,7 +241,7 @@ module csp_bank
     .lookup_port    (lookup_port),
     .flip           (2'b00),
     .macro_wdata    (data_wdata[511:256]),
-    .check_wdata    (check_wdata[63:32]),
+    .check_wdata    (write_check[63:32]),
     .macro_rdata    (data_rdata[511:256]),
     .check_rdata    (check_rdata[63:32]),
     .stage_load     (lookup_fire),

@@ -51,6 +51,9 @@ module csp_bank_lookup
   logic [31:0] kept_word [2];
   logic        tag_parity;
   logic        owned;
+  logic        reads;
+  logic        write_pending;
+  logic [7:0]  write_row;
 
   // way check
   // A way with bad parity counts as invalid and is cleared by the next write of its set. A matching
@@ -153,12 +156,28 @@ module csp_bank_lookup
   assign parity_error = lookup_fire && !(&parity_ok);
 
   // data and check macros
-  // The enable leaves out the victim choice and the state, so a stash or install lookup always
-  // accesses and other lookups access on a hit. The extra reads are harmless, since the stage has
-  // taken the previous read data by then.
-  assign data_enable = lookup_fire && ((op == BK_STASH) || (op == BK_INSTALL) || (hit_any && (op != BK_PREFETCH)));
-  assign data_write = place;
-  assign data_addr = {set, way};
+  // A placed line is written one cycle after its lookup, from registers, while the line register
+  // still holds it. The macros are free in that cycle, since a placing lookup also writes the tag
+  // and so no lookup fires in the next cycle. Reads stay in the lookup cycle and leave out the state.
+  assign reads = (op == BK_SNP_INV) || (op == BK_SNP_DATA) || (op == BK_SNP_CUR) || (op == BK_ENG_RD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= lookup_fire && place;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_fire) begin
+      write_row <= {set, way};
+    end
+  end
+
+  assign data_enable = write_pending || (lookup_fire && hit_any && reads);
+  assign data_write = write_pending;
+  assign data_addr = write_pending ? write_row : {set, way};
 
   // tag macro
   assign fresh_word = {tag, new_state, tag_parity ^ (^new_state) ^ inject_parity};

@@ -26,6 +26,7 @@ module csp_bank_slice (
   logic [255:0] entry_data [8];
   logic [255:0] entry_line;
   logic [255:0] line;
+  logic [31:0]  line_check;
   logic [255:0] read_data;
   logic [255:0] result;
   logic [255:0] skid_data;
@@ -59,11 +60,17 @@ module csp_bank_slice (
   end
 
   // encode and write
+  // The check bits are registered beside the line, and the macros take them a cycle after the
+  // lookup while the line is still held, so only the registered bits cross to the check-bit macro.
   for (genvar w = 0; w < 4; w++) begin : g_encode
     csp_secded_enc u_encode (
       .data  (line[64*w +: 64]),
-      .check (check_wdata[8*w +: 8])
+      .check (line_check[8*w +: 8])
     );
+  end
+
+  always_ff @(posedge clk) begin
+    check_wdata <= line_check;
   end
 
   assign macro_wdata = line ^ {254'd0, flip};
