@@ -145,12 +145,13 @@ Tag pipeline
 
 A lookup samples the tag macro at the edge that starts cycle k, with the set from the queue or
 from the request port, and loads the request's fields at the same edge. Within cycle k the bank
-checks both ways' parity, compares both tags, selects the victim, decides, and drives the inputs
-of the tag, data and check-bit macros, which are written at the edge that starts k+1. The budget
-for this logic is 1,176 ps less 35 ps of setup uncertainty, 240 ps of read data and 55 ps of macro
-setup, which leaves 846 ps. The path is about 20 gates deep (a 31-bit parity tree beside a 29-bit
-compare, then victim select, decision and the buffering of write enables and row addresses into
-five macros), so it closes at about 40 ps per gate at the slow corner.
+checks both ways' parity, compares both tags, selects the victim and decides. It drives the inputs
+of the tag macro, which is written at the edge that starts k+1, and the read enable and row of the
+data and check-bit macros. The budget for this logic is 1,176 ps less 35 ps of setup uncertainty,
+240 ps of read data and 55 ps of macro setup, which leaves 846 ps. The path is about 20 gates deep
+(a 31-bit parity tree beside a 29-bit compare, then victim select, decision and the buffering of
+the tag write and of the read enables and rows into five macros), so it closes at about 40 ps per
+gate at the slow corner.
 
 The tag macro has one port. A request that can change state (stash, install, every snoop and an
 engine write) uses it for its read at k and its write at k+1, so the bank starts no lookup at k+1
@@ -158,13 +159,20 @@ and the next lookup reads at k+2. That read returns the word just written, so no
 decision to a later compare is needed (design review, R1). Engine reads and prefetches write no
 tag and may look up in consecutive cycles.
 
-Data macros are written at k+1 by a stash, an install and an engine write hit. They are read at
-k+1 for an engine read hit and a snoop hit in M. The data and check-bit macros are enabled for every
-stash and install lookup and for every other lookup that hits except a prefetch, without waiting
-for the victim choice or the state, which keeps the enable short. The extra reads are harmless,
-because the stage that used the previous read has taken its data by then. Read data and check bits
-arrive 240 ps after the edge and are decoded, corrected and registered at the end of k+1. Since
-each lookup owns the data macros only at its own k+1, two requests never meet there.
+A stash, an install and an engine write hit write their line into the data and check-bit macros
+at the edge that starts k+2, a cycle after the tag. The write enable and the row {set, way} are
+registered at the end of k, and so are the line's check bits (see Data path). The line register
+still holds the line in cycle k+1, because a lookup that writes also writes the tag, so no lookup
+loads behind it at the end of k. Every input of a macro write therefore comes from a flop, and
+neither victim select nor an encoder stands in front of a macro. For the same reason no lookup
+fires in cycle k+1, so the write finds the macros idle.
+
+An engine read hit and a snoop hit read the data and check-bit macros at the edge that starts k+1.
+The read enable waits for the tag compare but not for the state, which keeps it short. The extra
+reads of snoop hits in S or E are harmless, because the stage that used the previous read has
+taken its data by then. No other lookup accesses the macros. Read data and check bits arrive
+240 ps after the edge and are decoded, corrected and registered at the end of k+1. A read of a line
+comes no earlier than k+3 of the lookup that wrote it, one edge after the write.
 
 Response port
 ~~~~~~~~~~~~~
@@ -181,12 +189,18 @@ so the lookup behind it waits a cycle.
 Data path
 ~~~~~~~~~
 
-Each 64-bit word of a line carries a (72,64) SEC-DED code. The encoder sits before the data and
-check-bit macros, and the decoder after them. The bank is bit-sliced: line bits [255:0] (queue
-data, words 0 to 3, request and response pins) use the logic channel between data macros 0 and 1,
-and bits [511:256] the channel between macros 2 and 3. Only control, tag traffic and the 64 check
-bits cross between the halves. After ``rst_n`` the bank writes zero set words to its 128 sets,
-one per cycle, and raises ``init_done``.
+Each 64-bit word of a line carries a (72,64) SEC-DED code. The bank is bit-sliced: line bits
+[255:0] (queue data, words 0 to 3, request and response pins) use the logic channel between data
+macros 0 and 1, and bits [511:256] the channel between macros 2 and 3. Only control, tag traffic
+and the 64 check bits cross between the halves. After ``rst_n`` the bank writes zero set words to
+its 128 sets, one per cycle, and raises ``init_done``.
+
+Each half encodes its own four words from its line register in the lookup cycle and registers the
+32 check bits next to it. The encoders for words 0 to 3 thus stand in the low half and those for
+words 4 to 7 in the high half, beside the 256 line bits that they read, and only the registered
+check bits travel to the check-bit macro at the east end, with a whole cycle for the wire. The
+queue entries hold data only, since a line's check bits are needed no earlier than its write and
+the line register holds it until then. The decoders stand in each half after the macros.
 
 Latency
 -------
@@ -199,8 +213,8 @@ end. A unit named against cycle n computes in cycle n and loads its register at 
 
    "1", "input register, ingress bypass and bank arbiter, request register in the top", "the same", "the same"
    "2", "bank request register, tag macro sampled at the end", "the same", "the same, and the tracker registers the snoop"
-   "3", "tag compare and decision, tag and data macros written at the end", "the same", "tag compare and decision, tracker match against every live entry, result registered"
-   "4", "bank response register", "the same", "bank response register, ``csp_snoop`` records the tracker's answer"
+   "3", "tag compare and decision, tag macro written at the end", "the same", "tag compare and decision, tracker match against every live entry, result registered"
+   "4", "bank response register, data and check-bit macros written at the end", "bank response register", "bank response register, ``csp_snoop`` records the tracker's answer"
    "5", "accept queue of the bank loaded at the end", "turn of the d2h response channel decided in ``csp_host_tx``", "the same"
    "6", "turn of the d2h response channel, d2h response output register loaded at the end", "grant of the shared response bus, header register loaded at the end", "the same"
    "7", "response on the pins", "shared response header register, line taken from the bank's pins, d2h response output register loaded at the end", "the same, and merge in ``csp_snoop``"
