@@ -70,6 +70,8 @@ module csp_bank
   logic [7:0]   data_addr;
   logic [511:0] data_wdata;
   logic [511:0] data_rdata;
+  // Synthesis names a register after the alphabetically first name of its output net. This one sorts
+  // after u_slice_*, so the check registers keep their half's prefix, which the placement regions read.
   logic [63:0]  write_check;
   logic [63:0]  check_rdata;
 
