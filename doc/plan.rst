@@ -634,24 +634,24 @@ stand in one row at the top.
 Bank
 ~~~~
 
-The data macros stand in a row along the south edge with their pin edges facing two logic
-channels, each shared by two macros. From west to east the bank holds data macro 0 (MY, pins
-east), channel A, macro 1 (R0, pins west) back to back with macro 2 (MY, pins east), channel B,
-macro 3 (R0, pins west), the control region, and a column at the east edge with the check-bit
-macro and the tag macro (R0, pins west toward the control). Macro pins are all on one vertical M4
-edge, so only R0, MX, MY and R180 are allowed.
+The data macros stand in a row with their pin edges facing two logic channels, each shared by two
+macros. From west to east the bank holds data macro 0 (MY, pins east), channel A, macro 1 (R0, pins
+west), the control column, the check-bit macro below the tag macro (R0, pins west toward the
+control), macro 2 (MY, pins east), channel B and macro 3 (R0, pins west). Channel A holds the low
+half of the line and channel B the high half, and the control column between the two pairs serves
+both, so that a wire from the control to either channel crosses one data macro. Macro pins are all on
+one vertical M4 edge, so only R0, MX, MY and R180 are allowed.
 
 The macros block M1 to M4 and the bank may not use M6, so nothing crosses the macro row east to
 west: over it only M5 runs, north to south. The request and response pins of bits [255:0] therefore
-stand on M5 on the north edge above channel A, and those of bits [511:256] above channel B, and a
-band of 120 rows (32.4 um) between the macros and the north edge carries every wire between the
-channels and the control region and holds the port registers (design review, R9). With 40 rows the
-bank's global route overflowed over the macros (csp_bank-grt-1); with 80 rows and scan chains in
-row bands it still did, in stripes where each chain crossed the row (csp_bank-grt-2), and with the
-chains in column bands the write data, check bits and read data between the channels and the
-check-bit macro at the east end still overflowed the band (csp_bank-grt-3). At 120 rows the overflow
-stands over the macros themselves, where the router takes the short way between the channels and
-the east end, and 160 rows did not lower it (csp_bank-grt-5).
+stand on M5 on the north edge above channel A, those of bits [511:256] above channel B, and the
+control pins above the control column, and a band along the north edge carries every wire between
+the channels and the control column and holds the port registers (design review, R9). A narrower
+band along the south edge takes the wires that run low in the core. With the control column at the
+east end, a wire from channel A crossed three data macros in the band. Bands of 160 and 40 rows
+routed with an overflow of 116 at 44.8% (csp_bank-route-5), and in the outline of 118 um that the
+compact top needs, bands of 90 and 36 rows overflowed by 28,382 (csp_bank-grt-15), which moved the
+control column between the pairs.
 
 Tracker
 ~~~~~~~

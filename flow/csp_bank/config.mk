@@ -24,13 +24,17 @@ export UNGATED_PORT_REGISTERS = 0
 
 # floorplan
 # The outline is set by the top: two bank rows, a row channel and both strips make up three fifths of
-# the top's width, so the bank is made wider and shorter than its first outline (129.6 x 139.3 um). Its
-# die stays within the specification's 16,800 um2 (140.616 x 119.34 um), which leaves 9,821 um2 beside
-# the macros: 52% of it is 5,107 um2, the 4,922 um2 of cells of the routed bank (csp_bank-route-5) and
-# about 190 um2 for check bits stored in the request queue. Bands of 90 and 36 rows give the core's height.
-export BANK_CORE_WIDTH = 139.536
-export BANK_BAND_ROWS ?= 90
-export BANK_SOUTH_ROWS ?= 36
+# the top's width, so the bank is wider and shorter than its first outline (129.6 x 139.3 um). At the
+# specification's 52% within its 16,800 um2 of die, none of three floorplans routed: 139.536 x 118.26 um
+# with the control at the east end overflowed by 28,382 at global route, with the control between the
+# macro pairs by 37,984, and 146.88 x 112.32 um with wider channels still by about 15,000 grid cells
+# (csp_bank-grt-15 to -17), against 116 for csp_bank-route-5 at 44.8%. The bank therefore keeps
+# csp_bank-route-5's die area (18,068 um2) in the shape that the top needs: wider channels take the
+# vertical demand that overflowed in csp_bank-grt-16, and bands of 112 and 40 rows the crossings.
+# The core is 141.912 x 125.28 um and leaves 11,098 um2 beside the macros, 46.4% for 5,150 um2 of cells.
+export BANK_CORE_WIDTH = 141.912
+export BANK_BAND_ROWS ?= 112
+export BANK_SOUTH_ROWS ?= 40
 # the stock sizing, which the width above overrides
 export CORE_UTILIZATION = 36
 export MACRO_ROWS_HALO_X = 2.16

@@ -29,24 +29,22 @@ outline $width $height $margin
 puts "bank core $width x $height um"
 
 # macro row
-# Data macros pair up around two channels, [D0 pins east] A [pins west D1] and [D2 pins east] B
-# [pins west D3], so each channel holds one half of the line. The control column stands between the
-# pairs with the tag and check-bit macros at its east side, pins west toward the control logic, so
-# that a wire from the control to either channel crosses one data macro. With the control at the east
-# end, the low half's wires crossed three data macros in the north band, and a band of 90 rows
-# overflowed by 28,382 at global route (csp_bank-grt-15).
+# Data macros pair up around two channels, [D0 pins east] A [pins west D1 | D2 pins east] B [pins west D3],
+# so each channel holds one half of the line. Tag and check bits stand at the east end with the control logic.
+# With the control column between the pairs, so that a wire from the control to either channel crossed
+# one data macro, the global route overflowed by 37,984 against 28,382 with it at the east end
+# (csp_bank-grt-16, -15): the channels' vertical demand, not the band's crossings, sets the overflow.
 set data [instances_of fakeram_256x128]
 set halo $::env(MACRO_ROWS_HALO_X)
 set gap [expr {2 * $halo}]
 set free [expr {$width - 4 * $data_width - $check_width - $gap}]
+# The channels take most of the free width, since the placement regions keep the control logic to the
+# east column and the band (flow/csp_bank/regions.tcl).
 set channel_share [expr {[info exists ::env(BANK_CHANNEL_SHARE)] ? $::env(BANK_CHANNEL_SHARE) : 0.42}]
 set channel [snap [expr {$channel_share * $free}] 0.216]
-set control [expr {$free - 2 * $channel}]
 set x(0) $margin
 set x(1) [expr {$x(0) + $data_width + $channel}]
-set control_x [expr {$x(1) + $data_width}]
-set memory_x [expr {$control_x + $control}]
-set x(2) [expr {$memory_x + $check_width + $gap}]
+set x(2) [expr {$x(1) + $data_width + $gap}]
 set x(3) [expr {$x(2) + $data_width + $channel}]
 set orientation(0) MY
 set orientation(1) R0
@@ -55,14 +53,13 @@ set orientation(3) R0
 foreach index {0 1 2 3} inst $data {
   place_macro -macro_name $inst -location [list $x($index) [expr {$margin + $south}]] -orientation $orientation($index)
 }
-place_macro -macro_name [instances_of fakeram_256x64] -location [list $memory_x [expr {$margin + $south}]] -orientation R0
-place_macro -macro_name [instances_of fakeram7_128x64] -location [list $memory_x [expr {$margin + $south + $check_height + $gap}]] -orientation R0
-puts [format "bank channels %.3f um, control column %.3f um" $channel $control]
+set east [expr {$margin + $width - $check_width}]
+place_macro -macro_name [instances_of fakeram_256x64] -location [list $east [expr {$margin + $south}]] -orientation R0
+place_macro -macro_name [instances_of fakeram7_128x64] -location [list $east [expr {$margin + $south + $check_height + $gap}]] -orientation R0
 
 # pins
 # Line bits run north to south over their own channel, so bits [255:0] stand above channel A and
-# bits [511:256] above channel B, with request and response bits interleaved. Control pins stand
-# above the control column.
+# bits [511:256] above channel B, with request and response bits interleaved.
 set layer $::env(PIN_LAYER)
 set span 50
 foreach half {0 1} left {0 2} {
@@ -74,12 +71,12 @@ foreach half {0 1} left {0 2} {
     lappend names $request $response
   }
   pins_on_edge $names north $layer [expr {$centre - $span / 2}] [expr {$centre + $span / 2}]
-  set edge($half) [list [expr {$centre - $span / 2}] [expr {$centre + $span / 2}]]
 }
-set control_pins {}
+set control {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
   if {[string match req_data* $name] || [string match rsp_data* $name] || [$bterm getSigType] in {POWER GROUND}} continue
-  lappend control_pins $name
+  lappend control $name
 }
-pins_on_edge [lsort -dictionary $control_pins] north $layer [expr {[lindex $edge(0) 1] + 1.0}] [expr {[lindex $edge(1) 0] - 1.0}]
+set control_west [expr {max($x(3) + $data_width, $centre + $span / 2) + 1.0}]
+pins_on_edge [lsort -dictionary $control] north $layer $control_west [expr {$margin + $width - 1.0}]

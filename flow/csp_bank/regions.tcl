@@ -4,7 +4,7 @@
 # placer. Without regions the placer put about 800 cells of each data half in the control column and as
 # many control cells in the channels (csp_bank-route-1: 4,034 overflow over the macros). Here every cell
 # is given to one of three owners by the registers, macros and ports that it feeds: the low half of the
-# line (channel A), the high half (channel B) and the control (the column between the two pairs). Each owner
+# line (channel A), the high half (channel B) and the control (the column at the east end). Each owner
 # gets the macro-free rectangles of its part of the core, and each cell the nearest of its owner's
 # rectangles with room, by a first placement without regions. The regions are removed after global
 # placement (regions_clear, POST_GLOBAL_PLACE_TCL), so that repair and detailed placement move freely.
@@ -134,9 +134,8 @@ proc region_rectangles {} {
     }
   }
   set band [expr {[lindex $data(0) 3] + $hy}]
-  # the control column runs from the back of data macro 1 to data macro 2, the memories included
-  set west_split [lindex $data(1) 2]
-  set east_split [lindex $data(2) 0]
+  set split [expr {([lindex $data(1) 2] + [lindex $data(2) 0]) / 2}]
+  set east [expr {[lindex $data(3) 2] + $hx}]
   # a band along the south edge, where the floorplan leaves one below the macro row, is shared the same way
   set floor $bottom
   if {[lindex $data(0) 1] - $hy > $bottom + 1.0} {
@@ -144,18 +143,18 @@ proc region_rectangles {} {
   }
   set rectangles(low) [list \
     [list [expr {[lindex $data(0) 2] + $hx}] $floor [expr {[lindex $data(1) 0] - $hx}] $band] \
-    [list $left $band $west_split $top]]
+    [list $left $band $split $top]]
   set rectangles(high) [list \
     [list [expr {[lindex $data(2) 2] + $hx}] $floor [expr {[lindex $data(3) 0] - $hx}] $band] \
-    [list $east_split $band $right $top]]
+    [list $split $band $east $top]]
   set rectangles(ctl) [list \
-    [list [expr {$west_split + $hx}] $floor [expr {[lindex $check 0] - $hx}] $band] \
-    [list $west_split $band $east_split $top] \
-    [list [expr {[lindex $check 0] - $hx}] [expr {[lindex $tag 3] + $hy}] [expr {[lindex $check 2] + $hx}] $band]]
+    [list $east $floor [expr {[lindex $check 0] - $hx}] $band] \
+    [list $east $band $right $top] \
+    [list [expr {[lindex $check 0] - $hx}] [expr {[lindex $tag 3] + $hy}] $right $band]]
   if {$floor > $bottom} {
-    lappend rectangles(low) [list $left $bottom $west_split $floor]
-    lappend rectangles(high) [list $east_split $bottom $right $floor]
-    lappend rectangles(ctl) [list $west_split $bottom $east_split $floor]
+    lappend rectangles(low) [list $left $bottom $split $floor]
+    lappend rectangles(high) [list $split $bottom $east $floor]
+    lappend rectangles(ctl) [list $east $bottom $right $floor]
   }
   return [array get rectangles]
 }
