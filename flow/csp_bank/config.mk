@@ -29,8 +29,9 @@ export UNGATED_PORT_REGISTERS = 0
 # with the control at the east end overflowed by 28,382 at global route, with the control between the
 # macro pairs by 37,984, and 146.88 x 112.32 um with wider channels still by about 15,000 grid cells
 # (csp_bank-grt-15 to -17), against 116 for csp_bank-route-5 at 44.8%. The bank therefore keeps
-# csp_bank-route-5's die area (18,068 um2) in the shape that the top needs: wider channels take the
-# vertical demand that overflowed in csp_bank-grt-16, and bands of 112 and 40 rows the crossings.
+# csp_bank-route-5's die area (18,068 um2) in the shape that the top needs: wider channels for the
+# vertical demand, which they cut by two thirds in csp_bank-grt-17, and bands of 112 and 40 rows for
+# the crossings.
 # The core is 141.912 x 125.28 um and leaves 11,098 um2 beside the macros, 46.4% for 5,150 um2 of cells.
 export BANK_CORE_WIDTH = 141.912
 export BANK_BAND_ROWS ?= 112
