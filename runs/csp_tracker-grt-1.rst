@@ -7,8 +7,8 @@ the west edge and centred in the height, the line buses on the north and south e
 outline leaves 9,788 um2 beside the macros, 54% for the 5,290 um2 of cells that the routed tracker
 held (csp_tracker-route-5). The netlist is csp_tracker-route-5's synthesis, THREADS=4.
 
-Placement estimated -248.3 ps before repair, and the tree and its repair ran. Repair after the tree
-met 4,855 hold endpoints against 269 in csp_tracker-route-5, for 5.7% more cell area. The global route
+Placement estimated -248.3 ps before repair, and the tree and its repair ran (hold repair after the
+tree met 4,855 endpoints, against 4,775 in csp_tracker-route-5). The global route
 did not converge: after 25 of its 30 congestion iterations 14,703 grid cells still overflowed, most of
 them vertically over the whole core (the congestion report at iteration 25 below), and the run was
 stopped there.

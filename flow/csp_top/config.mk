@@ -67,13 +67,15 @@ export SCAN_FIRST_CHAIN = 40
 # With the tracker in the middle of the north row every east-west bus of the north row had to pass it
 # in the host strip or the row channel, and the strips and column were widened to give them room (80,
 # 44 and 70 um, csp_top-grt-3 to -11): the routed top measured 695 x 417 um. With the tracker at the
-# east end the buses cross the banks on M6 and M7, and the strips keep the 25 to 30 um that their
+# east end the buses cross the banks on M6 and M7, and the strips keep the 22 to 26 um that their
 # cells need.
 export CORE_UTILIZATION = 40
 export PARTITION_CHANNEL = 10.8
-export STRIP_UTILISATION = 0.35
-export HOST_STRIP_MIN = 28
-export ENGINE_STRIP_MIN = 22
+# The strips hold their cells at 38%, which keeps the die within 165,000 um2 around the banks'
+# 126.36 um rows.
+export STRIP_UTILISATION = 0.38
+export HOST_STRIP_MIN = 25
+export ENGINE_STRIP_MIN = 21
 export COLUMN_MIN = 30
 export CENTRE_MIN = 50
 export MACRO_PLACE_HALO = 1.08 1.08

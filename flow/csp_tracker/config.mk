@@ -15,11 +15,12 @@ export FAST_VIEWS = $(SLOW_VIEWS)
 # its M6 obstruction. Its height is that of the two buffer macros, as in its first outline: with the
 # bank's height (109.08 x 118.26 um) the vertical tracks fell by a quarter while the line buses between
 # its north and south edges grew longer, and its global route overflowed over the whole core
-# (csp_tracker-grt-1). The width leaves the 5,290 um2 of cells of the routed tracker
-# (csp_tracker-route-5) at 54% of the area beside the macros, and the die (135.648 x 96.93 um,
-# 13,148 um2) within the specification's 13,450 um2.
+# (csp_tracker-grt-1). At the macros' height and 54% (134.568 um wide) it overflowed by 1,205 under
+# its north pins (csp_tracker-grt-2), so it takes the widest core that the specification's 13,450 um2
+# of die allows (137.592 x 95.85 um, die 138.672 x 96.93 um, 13,441 um2), 52.5% for the 5,290 um2 of
+# cells of the routed tracker (csp_tracker-route-5).
 export TRACKER_CORE_HEIGHT = 95.85
-export TRACKER_CORE_WIDTH = 134.568
+export TRACKER_CORE_WIDTH = 137.592
 # the stock sizing, which the outline above overrides
 export CORE_UTILIZATION = 34
 export MACRO_ROWS_HALO_X = 2.16
