@@ -278,11 +278,14 @@ flat-clock:
 $(addprefix flat-clock-,$(PARTITIONS)): flat-clock-%:
 	python3 scripts/flat_sta.py clock --level $* --work $(FLAT)
 
-# a slow path and a slow clock buffer, which the flat checks must refuse
+# a slow path, a slow clock buffer and a bank copy read without its parasitics, which the flat checks must refuse
 flat-case:
 	mkdir -p $(FLAT)/case
 	! python3 scripts/flat_sta.py timing --case tests/cases/top_slow_path.json --work $(FLAT)/case >$(FLAT)/case/slow_path.log 2>&1
 	grep -q "setup FAIL worst slack" $(FLAT)/case/slow_path.log
+	! python3 scripts/flat_sta.py timing --mode func --corner slow --case tests/cases/top_unread_parasitics.json \
+	    --work $(FLAT)/case >$(FLAT)/case/unread_parasitics.log 2>&1
+	grep -q "FAIL parasitics missing on drivers with a wire" $(FLAT)/case/unread_parasitics.log
 	! python3 scripts/flat_sta.py clock --case tests/cases/top_slow_clock_buffer.json --work $(FLAT)/case >$(FLAT)/case/slow_clock_buffer.log 2>&1
 	grep -q "^clk skew .*FAIL" $(FLAT)/case/slow_clock_buffer.log
 

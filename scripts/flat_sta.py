@@ -13,6 +13,13 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM_DIR = FLOW_HOME / "platforms" / "asap7"
 CORNER_LIBS = {"slow": "SLOW_LIB_FILES", "fast": "FAST_LIB_FILES"}
 
+# Drivers that physically have no wire, so that no extraction gives them parasitics. Any other driver
+# without parasitics stops the check before it reports a figure.
+NO_WIRE = {
+    "open": "an output pin on no net (the clock tree's dummy loads, clkload*)",
+    "loadless": "a net with a driver and no load (unused input bits, clock buffers left without sinks)",
+}
+
 # the specification's clock tree limits, in ps
 INSERTION = {"clk": 590.0, "cfg_clk": 700.0}
 SKEW = 100.0
@@ -124,8 +131,12 @@ class Design:
 
     def session(self, name, mode, corner, scripts, case, propagated):
         parasitics = ['""', str(self.views[self.level][1])]
+        unread = case.get("unread_parasitics", {}).get("instance")
+        if unread and unread not in {instance for _, instance in self.copies}:
+            raise Failure(f"the case names {unread}, which is no partition copy")
         for module, instance in self.copies:
-            parasitics += [instance, str(self.views[module][1])]
+            if instance != unread:
+                parasitics += [instance, str(self.views[module][1])]
         netlists = [str(self.views[level][0]) for level in self.sources if level != self.level]
         netlists.append(str(self.views[self.level][0]))
         report = self.work / f"{name}.paths"
@@ -159,17 +170,27 @@ class Design:
         return text, report
 
 
-def annotation(text, name):
-    unannotated = re.search(r"Found (\d+) unannotated drivers", text)
-    partial = re.search(r"Found (\d+) partially unannotated drivers", text)
+def annotation(text):
+    unannotated = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+    partial = re.search(r"^Found (\d+) partially unannotated drivers", text, re.M)
     if not unannotated or not partial:
-        raise Failure(f"{name}: no parasitic annotation summary")
-    return int(unannotated.group(1)), int(partial.group(1))
+        raise Failure("no parasitic annotation summary")
+    classes = {}
+    for kind, driver in re.findall(r"^parasitics (\S+) (.+)$", text, re.M):
+        classes.setdefault(kind, []).append(driver)
+    listed = sum(len(drivers) for drivers in classes.values())
+    if listed != int(unannotated.group(1)) + int(partial.group(1)):
+        raise Failure(f"{listed} drivers classed of {unannotated.group(1)} unannotated and {partial.group(1)} partly")
+    faults = [f"{len(drivers)} {kind}, first {drivers[0]}" for kind, drivers in classes.items() if kind not in NO_WIRE]
+    if faults:
+        raise Failure(f"parasitics missing on drivers with a wire: {'; '.join(faults)}")
+    counts = ", ".join(f"{len(classes.get(kind, []))} {kind}" for kind in NO_WIRE)
+    return f"{listed} drivers without parasitics, none with a wire ({counts})"
 
 
 def edits(text):
     for line in text.splitlines():
-        if line.startswith(("edit ", "case ")):
+        if line.startswith(("edit ", "case ", "exception ")):
             print(f"  {line}")
 
 
@@ -194,9 +215,12 @@ def timing(design, args, case):
                 failed = True
                 continue
             text, report = result
-            name = f"{mode} {corner}"
-            unannotated, partial = annotation(text, name)
-            print(f"{mode:5} {corner:4} parasitics: {unannotated} drivers unannotated, {partial} partly")
+            try:
+                print(f"{mode:5} {corner:4} {annotation(text)}")
+            except Failure as error:
+                print(f"{mode:5} {corner:4} FAIL {error}")
+                failed = True
+                continue
             edits(text)
             for check in ("setup", "hold"):
                 match = re.search(rf"^worst {check} (\S+) (\S+) (\S+) (\S+)$", text, re.M)
@@ -225,8 +249,7 @@ def clock(design, args, case):
         raise Failure("the clock tree check measures the built tree, not ideal clocks")
     name = f"{design.level}.clock.func.slow"
     text, _ = design.session(name, "func", "slow", ["clock_tree.tcl"], case, not args.ideal)
-    unannotated, partial = annotation(text, "clock")
-    print(f"parasitics: {unannotated} drivers unannotated, {partial} partly")
+    print(annotation(text))
     edits(text)
     failed = False
     insertions = re.findall(r"^insertion (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$", text, re.M)
