@@ -16,8 +16,8 @@ CORNER_LIBS = {"slow": "SLOW_LIB_FILES", "fast": "FAST_LIB_FILES"}
 # Drivers that physically have no wire, so that no extraction gives them parasitics. Any other driver
 # without parasitics stops the check before it reports a figure.
 NO_WIRE = {
-    "open": "an output pin on no net (the clock tree's dummy loads, clkload*)",
-    "loadless": "a net with a driver and no load (unused input bits, clock buffers left without sinks)",
+    "open": "a cell output or input port on no net (the clock tree's dummy loads, unused input bits)",
+    "loadless": "a net with a driver and no load (clock buffers left without sinks)",
 }
 
 # the specification's clock tree limits, in ps
