@@ -106,6 +106,29 @@ if {$flat_mode eq "func"} {
     [expr {[llength $flops] - [llength $scan_inputs]}] keep SI timed"
 }
 
+# clock gates held open
+# Where a gate's SE or ENA is held at 1 (every gate in shift), OpenSTA drops the kit's unconditioned arc
+# from CLK to GCLK for the conditioned one, which has a falling edge only, and so leaves each gated register
+# without its rising edge. Those pins are taken as unknown, which keeps the unconditioned arc. OpenSTA warns
+# that this differs from the propagated value, as intended here, so the warning is held back while the
+# values settle.
+set opened {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach name {SE ENA} {
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name == $name"]
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend opened $pin
+    }
+  }
+}
+if {[llength $opened] && ![dict exists $flat_case closed_gates]} {
+  suppress_msg 1521
+  set_logic_dc $opened
+  sta::pin_sim_logic_value [lindex $opened 0]
+  unsuppress_msg 1521
+  puts "gates $flat_mode: [llength $opened] clock gate enables held at 1 taken as unknown, so the gates pass both edges"
+}
+
 proc flat_ps {seconds} {
   format %.1f [expr {[sta::time_sta_ui $seconds]}]
 }

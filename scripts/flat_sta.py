@@ -188,9 +188,17 @@ def annotation(text):
     return f"{listed} drivers without parasitics, none with a wire ({counts})"
 
 
+def clocked(text):
+    unclocked = re.search(r"^unclocked (\d+) ?(.*)$", text, re.M)
+    if not unclocked:
+        raise Failure("no count of registers without a clock")
+    if int(unclocked.group(1)):
+        raise Failure(f"{unclocked.group(1)} registers get no active clock edge, first {unclocked.group(2)}")
+
+
 def edits(text):
     for line in text.splitlines():
-        if line.startswith(("edit ", "case ", "exception ")):
+        if line.startswith(("edit ", "case ", "exception ", "gates ")):
             print(f"  {line}")
 
 
@@ -217,6 +225,7 @@ def timing(design, args, case):
             text, report = result
             try:
                 print(f"{mode:5} {corner:4} {annotation(text)}")
+                clocked(text)
             except Failure as error:
                 print(f"{mode:5} {corner:4} FAIL {error}")
                 failed = True

@@ -60,6 +60,35 @@ if {[dict exists $flat_case slow_path]} {
   slow_worst_path [dict get $flat_case slow_path threshold]
 }
 
+# registers without their active clock edge
+sta::worst_slack_cmd max
+set unclocked {}
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set active ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  if {$active eq ""} continue
+  set clocked 0
+  set paths [$vertex path_iterator $active max]
+  while {[$paths has_next]} {
+    if {[regexp {\(clock (prop|ideal)\)} [[$paths next] tag]]} {
+      set clocked 1
+    }
+  }
+  $paths finish
+  if {!$clocked} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "unclocked [llength $unclocked] [lindex $unclocked 0]"
+
 # worst paths
 foreach {side check} {max setup min hold} {
   set end [worst_end $side]
