@@ -278,15 +278,15 @@ flat-clock:
 $(addprefix flat-clock-,$(PARTITIONS)): flat-clock-%:
 	python3 scripts/flat_sta.py clock --level $* --work $(FLAT)
 
-# a slow path, a slow clock buffer, a bank copy read without its parasitics and shift timed with its clock
-# gates left closed, which the flat checks must refuse
+# a slow path, a slow clock buffer, a bank copy read with the tracker's parasitics and shift timed with its
+# clock gates left closed, which the flat checks must refuse
 flat-case:
 	mkdir -p $(FLAT)/case
 	! python3 scripts/flat_sta.py timing --case tests/cases/top_slow_path.json --work $(FLAT)/case >$(FLAT)/case/slow_path.log 2>&1
 	grep -q "setup FAIL worst slack" $(FLAT)/case/slow_path.log
-	! python3 scripts/flat_sta.py timing --mode func --corner slow --case tests/cases/top_unread_parasitics.json \
-	    --work $(FLAT)/case >$(FLAT)/case/unread_parasitics.log 2>&1
-	grep -q "FAIL parasitics missing on drivers with a wire" $(FLAT)/case/unread_parasitics.log
+	! python3 scripts/flat_sta.py timing --mode func --corner slow --case tests/cases/top_swapped_parasitics.json \
+	    --work $(FLAT)/case >$(FLAT)/case/swapped_parasitics.log 2>&1
+	grep -q "FAIL parasitics missing .* missing, first .*SPEF lines that match nothing" $(FLAT)/case/swapped_parasitics.log
 	! python3 scripts/flat_sta.py timing --mode shift --corner slow --case tests/cases/top_closed_gates.json \
 	    --work $(FLAT)/case >$(FLAT)/case/closed_gates.log 2>&1
 	grep -q "FAIL [0-9]* registers get no active clock edge" $(FLAT)/case/closed_gates.log

@@ -131,12 +131,12 @@ class Design:
 
     def session(self, name, mode, corner, scripts, case, propagated):
         parasitics = ['""', str(self.views[self.level][1])]
-        unread = case.get("unread_parasitics", {}).get("instance")
-        if unread and unread not in {instance for _, instance in self.copies}:
-            raise Failure(f"the case names {unread}, which is no partition copy")
+        swap = case.get("parasitics_of", {})
+        if swap and (swap["instance"] not in {instance for _, instance in self.copies} or swap["level"] not in self.views):
+            raise Failure(f"the case's {swap['instance']} or {swap['level']} is not in this design")
         for module, instance in self.copies:
-            if instance != unread:
-                parasitics += [instance, str(self.views[module][1])]
+            level = swap["level"] if swap.get("instance") == instance else module
+            parasitics += [instance, str(self.views[level][1])]
         netlists = [str(self.views[level][0]) for level in self.sources if level != self.level]
         netlists.append(str(self.views[self.level][0]))
         report = self.work / f"{name}.paths"
@@ -182,8 +182,11 @@ def annotation(text):
     if listed != int(unannotated.group(1)) + int(partial.group(1)):
         raise Failure(f"{listed} drivers classed of {unannotated.group(1)} unannotated and {partial.group(1)} partly")
     faults = [f"{len(drivers)} {kind}, first {drivers[0]}" for kind, drivers in classes.items() if kind not in NO_WIRE]
+    unmatched = re.findall(r"^Warning \d+: (\S+\.spef line \d+, .*)$", text, re.M)
+    if unmatched:
+        faults.append(f"{len(unmatched)} SPEF lines that match nothing in the netlist, first {unmatched[0]}")
     if faults:
-        raise Failure(f"parasitics missing on drivers with a wire: {'; '.join(faults)}")
+        raise Failure(f"parasitics missing on drivers with a wire or unread: {'; '.join(faults)}")
     counts = ", ".join(f"{len(classes.get(kind, []))} {kind}" for kind in NO_WIRE)
     return f"{listed} drivers without parasitics, none with a wire ({counts})"
 
