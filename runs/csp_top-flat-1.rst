@@ -32,10 +32,9 @@ with scan_en at 0 and 1 when scan_en is set to 1 for the test. That covers all 4
 only their SI pins. D pins keep their checks, and shift mode times SI.
 
 The top's net from ``input1339`` to ``u_bank2/scan_in[4]`` has 75 fF and resistors that add up to
-14.0 kohm in the top's SPEF.
-Sign-off at the top sees it against the bank view's scalar setup on that pin (-220.9 ps in func at SS),
-but not the 1,370 ps slew that it gives the bank's hold buffer, whose delay is then read well past the
-last slew of its table. In shift the path meets setup.
+14.0 kohm in the top's SPEF. Sign-off at the top times it against the bank view's scalar setup on that
+pin (slack -220.9 ps in func at SS), but does not see the 1,370 ps slew that it gives the bank's hold
+buffer, whose delay is then read well past the last slew of its table. In shift the path meets setup.
 
 The flow SDC was left as it is. Sign-off times the same SI checks in func through the same Liberty arc,
 so its func hold (-236.6 ps at SS, -232.1 ps at FF, ``flit_data[443]`` into
@@ -97,11 +96,11 @@ shift hold, fast   -222.4 ps                    -232.1 ps                    -23
 
 The before column is the flat run of csp_top-route-2's record, and for shift setup the same scripts at
 commit 101f264, whose change applies to func only. The sign-off column is the full run on
-csp_top-route-2 (commit 3c7538f), with the partitions by their Liberty views. The worst func setup path is ``u_bank1/rsp_data[72]`` into
-``u_host_tx.data_inverted[72]/D`` at the slow corner and ``u_bank1/rsp_data[499]`` into
-``u_mem_port.wait_data[499]/D`` at the fast one. The worst func hold paths are the host flit registers
-into ``u_ingress`` (``flit_addr[19]`` into ``addr_q[1][13]`` at slow, ``flit_uqid[6]`` into
-``uqid_q[1][6]`` at fast).
+csp_top-route-2 (commit 3c7538f), with the partitions by their Liberty views. The worst func setup path
+is ``u_bank1/rsp_data[72]`` into ``u_host_tx.data_inverted[72]/D`` at the slow corner and
+``u_bank1/rsp_data[499]`` into ``u_mem_port.wait_data[499]/D`` at the fast one. The worst func hold
+paths are the host flit registers into ``u_ingress`` (``flit_addr[19]`` into ``addr_q[1][13]`` at
+slow, ``flit_uqid[6]`` into ``uqid_q[1][6]`` at fast).
 
 The clock check gave the same figures as csp_top-route-2's run (clk insertion 845.0 ps, skew
 383.5 ps). ``make flat-case`` passed, with its four cases each refused (11 minutes). The typical
