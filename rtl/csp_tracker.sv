@@ -105,7 +105,9 @@ module csp_tracker
   logic [N-1:0]       ready;
   logic [N-1:0]       wait_class;
   logic [N-1:0]       want_install;
+  logic [N-1:0]       install_out;
   logic [N-1:0]       report_wr;
+  logic [N-1:0][7:0]  report_entry_tag;
   logic [N-1:0]       state_s;
   logic [N-1:0]       state_e;
   logic [N-1:0]       state_m;
@@ -266,7 +268,9 @@ module csp_tracker
       .install_attr    (install_attr[i]),
       .no_install      (no_install[i]),
       .want_install    (want_install[i]),
-      .report_wr       (report_wr[i])
+      .install_out     (install_out[i]),
+      .report_wr       (report_wr[i]),
+      .report_tag      (report_entry_tag[i])
     );
   end
 
@@ -565,13 +569,15 @@ module csp_tracker
 
   // A line that may belong to an engine write's miss is taken from the pins whenever the register is open,
   // and written to slot 0 in the next cycle unless a fill has the port, in which case it waits here. The
-  // port closes for the cycle after a miss while an engine write is in its lookup, because a fill in that
-  // cycle, which would hold the line back, is not known from a flop. A read's miss writes slot 0 of its
-  // own entry, which no read uses. Looking up the missing entry's origin by brsp_id would not fit behind
-  // the pin.
+  // router grants no tracker response in the cycle after a miss, so a second line can only arrive two
+  // cycles after the miss. The port closes for that cycle only when the line will still be held then,
+  // that is when a fill reaches the pins as the line is taken, or while a held line meets a fill. A
+  // read's miss writes slot 0 of its own entry, which no read uses. Looking up the missing entry's origin
+  // by brsp_id would not fit behind the pin.
   logic         write_lookup;
   logic         write_miss;
   logic         hold_open;
+  logic         hold_next;
 
   always_ff @(posedge clk) begin
     write_lookup <= |(write_origin & lookup);
@@ -582,6 +588,7 @@ module csp_tracker
   assign hold_write = hold_pending && !fill_in_valid;
   assign hold_open = !hold_pending || hold_write;
   assign hold_row_id = hold_valid ? hold_id : brsp_in_id;
+  assign hold_next = write_miss || (hold_pending && fill_in_valid);
   assign hold_event = {N{hold_write}} & (N'(1) << hold_row_id);
 
   always_ff @(posedge clk) begin
@@ -592,7 +599,7 @@ module csp_tracker
     end else begin
       hold_valid <= hold_pending && fill_in_valid;
       hold_arrive <= write_miss;
-      brsp_ready <= !(write_miss || (hold_pending && fill_in_valid));
+      brsp_ready <= !(hold_next && fill_valid);
     end
   end
 
@@ -621,7 +628,7 @@ module csp_tracker
       fill_tag = fill_tag | ({8{fill_arrival[i]}} & entry_tag[i]);
     end
   end
-  assign fill_install_ok = pending & ~write_origin & ~have_data & have_go & ~no_install;
+  assign fill_install_ok = pending & ~write_origin & ~have_data & have_go & ~no_install & ~install_out;
   assign fill_load = |(fill_event & fill_install_ok);
 
   always_ff @(posedge clk) begin
@@ -763,7 +770,7 @@ module csp_tracker
   always_comb begin
     report_tag = '0;
     for (int i = 0; i < N; i++) begin
-      report_tag = report_tag | ({8{report_pick[i]}} & entry_tag[i]);
+      report_tag = report_tag | ({8{report_pick[i]}} & report_entry_tag[i]);
     end
   end
 

@@ -46,16 +46,22 @@ module csp_tracker_entry
   output logic [1:0]  install_attr,
   output logic        no_install,
   output logic        want_install,
-  output logic        report_wr
+  output logic        install_out,
+  output logic        report_wr,
+  output logic [7:0]  report_tag
 );
 
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] LOOKUP = 3'd1;
   localparam logic [2:0] UPGRADE = 3'd2;
   localparam logic [2:0] PENDING = 3'd3;
-  localparam logic [2:0] INSTALL = 3'd4;
-  localparam logic [2:0] MEMWR = 3'd5;
   localparam logic [2:0] DONE = 3'd6;
+
+  // install in flight, kept beside the entry once the entry is freed at its install's grant
+  localparam logic [1:0] OUT_IDLE = 2'd0;
+  localparam logic [1:0] OUT_RESULT = 2'd1;
+  localparam logic [1:0] OUT_MEMWR = 2'd2;
+  localparam logic [1:0] OUT_REPORT = 2'd3;
 
   logic [2:0] state;
   logic [2:0] state_next;
@@ -66,11 +72,27 @@ module csp_tracker_entry
   logic       owned;
   logic       drained;
   logic       unchecked;
+  logic       handover;
+  logic       released;
+  logic       entry_acked;
+  logic [1:0] out_state;
+  logic       out_owned;
+  logic       out_write;
+  logic [7:0] out_tag;
 
   assign lookup_done = (brsp_type == RSP_PREFETCH_HIT) || (brsp_type == RSP_ENG_RD_DATA) || (brsp_type == RSP_ENG_WR_DONE);
   assign install_result = (brsp_type == RSP_INSTALL_DONE) || (brsp_type == RSP_INSTALL_DROPPED) || (brsp_type == RSP_INSTALL_REFUSED);
   assign owned = install_attr[1] == install_attr[0];
-  assign drained = (!write_origin || reported || wr_reported) && !read_pending && !waited;
+  assign entry_acked = wr_reported && out_state != OUT_REPORT;
+  assign drained = (!write_origin || reported || entry_acked) && !read_pending && !waited;
+
+  // The entry is freed at its install's grant. The install then travels ahead of every later request
+  // to its bank, so a snoop that meets the line on its way in is answered by the bank, and the entry
+  // has nothing left to answer. Its result, a refused owned install's memory write and an engine
+  // write's completion are followed beside the entry. A forward still to be read from the buffer,
+  // or a waiting snoop, holds the entry until it is done.
+  assign handover = state == PENDING && ready && !no_install && install_granted;
+  assign released = handover && !read_pending && !waited;
 
   // lifecycle
   always_comb begin
@@ -100,19 +122,9 @@ module csp_tracker_entry
       PENDING: begin
         if (ready && no_install) begin
           state_next = DONE;
-        end else if (ready && install_granted) begin
-          state_next = INSTALL;
-        end
-      end
-      INSTALL: begin
-        if (brsp && brsp_type == RSP_INSTALL_REFUSED && owned) begin
-          state_next = MEMWR;
-        end else if (brsp && install_result) begin
-          state_next = DONE;
-        end
-      end
-      MEMWR: begin
-        if (memwr_done) begin
+        end else if (released) begin
+          state_next = FREE;
+        end else if (handover) begin
           state_next = DONE;
         end
       end
@@ -165,9 +177,57 @@ module csp_tracker_entry
       if (state != FREE && slot0_written && write_origin) begin
         have_data <= 1'b1;
       end
-      if (wr_reported) begin
+      if (entry_acked || handover) begin
         reported <= 1'b1;
       end
+    end
+  end
+
+  // install in flight
+  // The result of the install comes back with the entry's id, possibly after the entry has been taken
+  // again, and the entry's next install waits until it has, so that no two installs or memory writes
+  // of one id are in flight. A new request of the entry never takes an install result as its own,
+  // since its lookup answers with other types.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_state <= OUT_IDLE;
+    end else begin
+      case (out_state)
+        OUT_IDLE: begin
+          if (handover) begin
+            out_state <= OUT_RESULT;
+          end
+        end
+        OUT_RESULT: begin
+          if (brsp && brsp_type == RSP_INSTALL_REFUSED && out_owned) begin
+            out_state <= OUT_MEMWR;
+          end else if (brsp && install_result && out_write) begin
+            out_state <= OUT_REPORT;
+          end else if (brsp && install_result) begin
+            out_state <= OUT_IDLE;
+          end
+        end
+        OUT_MEMWR: begin
+          if (memwr_done && out_write) begin
+            out_state <= OUT_REPORT;
+          end else if (memwr_done) begin
+            out_state <= OUT_IDLE;
+          end
+        end
+        default: begin
+          if (wr_reported) begin
+            out_state <= OUT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handover) begin
+      out_owned <= owned;
+      out_write <= write_origin;
+      out_tag <= tag;
     end
   end
 
@@ -220,9 +280,11 @@ module csp_tracker_entry
   assign read_origin = !write_origin && !prefetch_origin;
   assign pending = state == PENDING;
   assign ready = pending && have_go && have_data;
-  assign memory_write = state == MEMWR;
-  assign wait_class = (pending && have_go && !have_data) || memory_write;
-  assign want_install = ready && !no_install;
-  assign report_wr = state == DONE && write_origin && !reported;
+  assign memory_write = out_state == OUT_MEMWR;
+  assign wait_class = pending && have_go && !have_data;
+  assign install_out = out_state != OUT_IDLE;
+  assign want_install = ready && !no_install && !install_out;
+  assign report_wr = (state == DONE && write_origin && !reported) || out_state == OUT_REPORT;
+  assign report_tag = out_state == OUT_REPORT ? out_tag : tag;
 
 endmodule
