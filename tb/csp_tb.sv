@@ -1061,6 +1061,39 @@ module csp_tb;
   endtask
 
   // tracker full with grants withheld
+  // a snoop at each offset from the grant, so that some meet the install on its way into the bank
+  task automatic hazard_snoop_around_install();
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        line_t a;
+        line_data_t v;
+        logic [7:0] t;
+        logic [11:0] s;
+        int seen;
+        a = fresh_away();
+        v = random_data();
+        hold_grants();
+        seen = requests_of(a);
+        if (kind == 0) t = engine_send(1, a, v);
+        else void'(host_send(OP_PREFETCH, a, 0, '0));
+        wait_request(a, seen);
+        if (kind == 0) begin
+          release_grant(a, 1, 2'd3);
+        end else begin
+          release_grant(a, 1, 2'd2);
+          release_grant(a, 0, 2'd0);
+        end
+        step(offset);
+        s = snoop(OP_SNP_DATA, a);
+        if (kind == 0) expect_snoop(s, 2'd3, v);
+        else expect_snoop(s, 2'd2, '0);
+        free_grants();
+        if (kind == 0) wait_engine(t);
+        wait_idle();
+      end
+    end
+  endtask
+
   task automatic hazard_withheld();
     logic [11:0] stashes[$];
     logic [31:0] live;
@@ -2552,6 +2585,7 @@ module csp_tb;
     hazard_withheld();
     hazard_pending_fill();
     hazard_snoop_every_entry();
+    hazard_snoop_around_install();
     clear_model_set();
     model_same_set_back_to_back();
     model_install_into_dirty_set();
