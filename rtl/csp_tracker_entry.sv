@@ -76,6 +76,8 @@ module csp_tracker_entry
   logic       released;
   logic       entry_acked;
   logic [1:0] out_state;
+  logic [1:0] out_state_next;
+  logic       out_busy;
   logic       out_owned;
   logic       out_write;
   logic [7:0] out_tag;
@@ -86,11 +88,8 @@ module csp_tracker_entry
   assign entry_acked = wr_reported && out_state != OUT_REPORT;
   assign drained = (!write_origin || reported || entry_acked) && !read_pending && !waited;
 
-  // The entry is freed at its install's grant. The install then travels ahead of every later request
-  // to its bank, so a snoop that meets the line on its way in is answered by the bank, and the entry
-  // has nothing left to answer. Its result, a refused owned install's memory write and an engine
-  // write's completion are followed beside the entry. A forward still to be read from the buffer,
-  // or a waiting snoop, holds the entry until it is done.
+  // An entry is freed at its install's grant, since the install then travels ahead of any later snoop
+  // to its bank. A forward still to be read from its slot, or a waiting snoop, holds it until done.
   assign handover = state == PENDING && ready && !no_install && install_granted;
   assign released = handover && !read_pending && !waited;
 
@@ -184,42 +183,48 @@ module csp_tracker_entry
   end
 
   // install in flight
-  // The result of the install comes back with the entry's id, possibly after the entry has been taken
-  // again, and the entry's next install waits until it has, so that no two installs or memory writes
-  // of one id are in flight. A new request of the entry never takes an install result as its own,
-  // since its lookup answers with other types.
+  // The result comes back with the entry's id, possibly after the entry was taken again, and the next
+  // install waits for it, so that no two installs or memory writes of one id are in flight.
+  always_comb begin
+    out_state_next = out_state;
+    case (out_state)
+      OUT_IDLE: begin
+        if (handover) begin
+          out_state_next = OUT_RESULT;
+        end
+      end
+      OUT_RESULT: begin
+        if (brsp && brsp_type == RSP_INSTALL_REFUSED && out_owned) begin
+          out_state_next = OUT_MEMWR;
+        end else if (brsp && install_result && out_write) begin
+          out_state_next = OUT_REPORT;
+        end else if (brsp && install_result) begin
+          out_state_next = OUT_IDLE;
+        end
+      end
+      OUT_MEMWR: begin
+        if (memwr_done && out_write) begin
+          out_state_next = OUT_REPORT;
+        end else if (memwr_done) begin
+          out_state_next = OUT_IDLE;
+        end
+      end
+      default: begin
+        if (wr_reported) begin
+          out_state_next = OUT_IDLE;
+        end
+      end
+    endcase
+  end
+
+  // the busy flag has a flop of its own, since it gates the install request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_state <= OUT_IDLE;
+      out_busy <= 1'b0;
     end else begin
-      case (out_state)
-        OUT_IDLE: begin
-          if (handover) begin
-            out_state <= OUT_RESULT;
-          end
-        end
-        OUT_RESULT: begin
-          if (brsp && brsp_type == RSP_INSTALL_REFUSED && out_owned) begin
-            out_state <= OUT_MEMWR;
-          end else if (brsp && install_result && out_write) begin
-            out_state <= OUT_REPORT;
-          end else if (brsp && install_result) begin
-            out_state <= OUT_IDLE;
-          end
-        end
-        OUT_MEMWR: begin
-          if (memwr_done && out_write) begin
-            out_state <= OUT_REPORT;
-          end else if (memwr_done) begin
-            out_state <= OUT_IDLE;
-          end
-        end
-        default: begin
-          if (wr_reported) begin
-            out_state <= OUT_IDLE;
-          end
-        end
-      endcase
+      out_state <= out_state_next;
+      out_busy <= out_state_next != OUT_IDLE;
     end
   end
 
@@ -282,7 +287,7 @@ module csp_tracker_entry
   assign ready = pending && have_go && have_data;
   assign memory_write = out_state == OUT_MEMWR;
   assign wait_class = pending && have_go && !have_data;
-  assign install_out = out_state != OUT_IDLE;
+  assign install_out = out_busy;
   assign want_install = ready && !no_install && !install_out;
   assign report_wr = (state == DONE && write_origin && !reported) || out_state == OUT_REPORT;
   assign report_tag = out_state == OUT_REPORT ? out_tag : tag;
