@@ -290,7 +290,7 @@ banks and the tracker that these rest on are in Bradawl-CSP specification, Coher
    "two engine requests, one line", "the later one enters its bank only after the earlier one's tracker entry is free, so it sees the earlier one's effect. The two responses may reach the engine in either order"
    "engine request and prefetch, one line", "an engine request waits while a prefetch's entry for the line is live. A prefetch that misses while an entry for its line is live is dropped without a read-shared"
    "stash and pending fill, one line", "the stash is written at once. A later clean install of the fill is dropped and the stash's line stays. A fill granted M installs as owned and replaces it. A waiting engine read receives the fill's line"
-   "snoop and a tracker entry", "answered by the entry's progress (Bradawl-CSP specification, Snoop answer by progress). A waiting snoop's response follows the entry's fill or the B response of its memory write, and no later snoop is answered before it"
+   "snoop and a tracker entry", "answered by the entry's progress (Bradawl-CSP specification, Snoop answer by progress). A waiting snoop's response follows the entry's fill, and no later snoop is answered before it. An entry is freed when its install is granted, and a later snoop is answered by the bank"
    "snoop and an in-flight memory write, one line", "the snoop response leaves in a cycle after the B handshake of that line's write. An upgrade request for the line is likewise held until that B, and upgrade requests behind it leave in order after it"
    "install and stash, one line", "applied in bank grant order, with the install first when both reach the arbiter in one cycle. Stash then clean install keeps the stash's line. Stash then owned install keeps the install's line. Install then stash keeps the stash's line"
    "two installs, one line", "applied in bank grant order by the install rule. A clean install never replaces the present line, and an owned install always does"
@@ -371,7 +371,7 @@ partition, except the clock, scan and reset inputs. Each partition also has ``cl
    "``ins_data_south``", "out", "512", "the install line again, on the south edge for the south row's banks"
    "``ins_ready``", "in", "1", "install granted by its bank arbiter"
    "``memwr_done_valid``, ``memwr_done_id``", "in", "1, 5", "B response of a refused owned install"
-   "``live_count``", "out", "6", "live entries, for ``TRK_LIVE``"
+   "``live_count``", "out", "6", "live entries, for ``TRK_LIVE``. An entry is free from its install's grant, while the install's result and a refused owned install's memory write are still followed"
    "``proto_err``", "out", "1", "one-cycle strobe for a GO, fill or memory write response that no entry expects"
 
 Every bank response except a stash accept reaches the top's units over one shared response bus,

@@ -112,8 +112,8 @@ arbitration, into a two-entry queue of its bank whenever the queue has room, and
 heads are arbitrated in ``csp_host_tx`` in the next cycle. A consumer whose
 ready flag stands for room for one line, ``csp_mem_wr`` and ``csp_snoop``'s pass to the host, is
 not granted a second response while the register holds one for it. The tracker is not granted a
-response while the register holds a miss, since ``brsp_ready`` falls in the cycle after it takes an
-engine write's miss. Engine read data is not granted in the cycle after a fill leaves
+response while the register holds a miss, since ``brsp_ready`` falls too late for that cycle when
+the miss's line cannot be written to the transient buffer at once (Tracker entries). Engine read data is not granted in the cycle after a fill leaves
 ``csp_host_rx``, because the tracker passes that fill to the engine's return slots in the cycle in
 which the read would arrive. Engine write completions from the tracker and from a bank may arrive
 together, and the completion queue takes both.
@@ -251,15 +251,19 @@ of GO and fill on the pins.
 
    "allocation to the request on the pins", "9", "9"
    "GO and fill on the pins to the install's grant", "4", "4"
-   "install grant to the entry's next allocation", "8", "9"
-   "total", "21", "22"
+   "install grant to the entry's next allocation", "4", "4"
+   "total", "17", "17"
 
-With the testbench host's round trip of 64 cycles an entry serves one upgrade every 85 cycles, so
-the tracker sustains ``TRK_ENTRIES`` / 85 upgrades per cycle, 24 / 85 = 0.28 at 24 entries, and
-24 / 86 = 0.28 for engine writes alone. Under load the entries queue for the bank, the shared
-response bus and the transient buffer's port, and the testbench's upgrades run measures 0.233 per
-cycle (233 per kcycle), against the statement of work's one every two cycles at 32 entries, or 0.33
-at 24. Engine reads are further bounded by the four return slots
+With the testbench host's round trip of 64 cycles an entry serves one upgrade every 81 cycles, so
+the tracker sustains ``TRK_ENTRIES`` / 81 upgrades per cycle, 24 / 81 = 0.30 at 24 entries. Under
+load the entries wait for their bank, the shared response bus and the transient buffer's port, and
+in the testbench's upgrades run an entry spends about 25 local cycles, of which about 10 pass
+between its allocation and its miss and 4 to 5 between GO and fill and the install's grant. The run
+measures 0.270 upgrades per cycle (270 per kcycle, bench ``upgrades`` on commit 82768e0), against
+the statement of work's one every two cycles at 32 entries, or 0.33 at 24. The local cycles that
+remain are mostly outside the tracker: the bank's lookup, the shared response bus, the request path
+through ``csp_host_tx`` and, in that run, the forwarded answers to the snoops that return the
+written lines, which hold their banks' response registers. Engine reads are further bounded by the four return slots
 of ``csp_eng_if``. A read miss holds its slot for about 76 cycles, from its allocation to the
 delivery of its fill, so engine read misses alone reach about 0.05 per cycle, and the tracker's
 rate is reached with prefetches and engine writes.
@@ -353,10 +357,26 @@ the tracker takes the fill, whether or not its GO has arrived.
 
 Once GO and data are complete the entry offers its install to its bank arbiter through the
 tracker's single install register, which is loaded straight from a fill or by reading the entry's
-line back from the buffer. The entry is freed by ``install_done``, ``install_dropped`` or a refused
-clean install. A refused owned install is written to memory with the entry's id, and the entry
-stays live until that write's B response. An engine write completes when its install is done,
-dropped, refused and written, or cancelled by a snoop.
+line back from the buffer. The entry is freed when its install is granted, unless a forward still
+has to be read from its slot or a waiting snoop names it, in which case it is freed when they are
+done. From the grant the install travels ahead of every later request to its bank, so a snoop
+granted after it is answered by the bank (design review, R3).
+
+The install's result is followed beside the freed entry, with the install's ownership, origin and
+engine tag. ``install_done``, ``install_dropped`` and a refused clean install end it. A refused
+owned install is written to memory with the entry's id and ends with that write's B response. An
+engine write completes when its install is done, dropped, refused and written, or cancelled by a
+snoop. The entry can be allocated again at once, but its next install is not offered until the
+previous one has ended, so that no two installs or memory writes of one id are in flight and the
+ownership that ``csp_rsp_route`` keeps per id at the grant is still that of the install it routes.
+A lookup answers with other response types, so a new request of the entry never takes an install
+result as its own.
+
+An engine write's miss carries its line, which is written to slot 0 in the next cycle unless a fill
+has the buffer port, and waits in a hold register until then. Since the router grants the tracker
+nothing in the cycle after a miss, the next line arrives two cycles after the miss at the earliest.
+``brsp_ready`` falls for that cycle only when the hold register may still be full then, that is when
+a fill reaches the tracker as the line is taken, or while a held line meets a fill.
 
 A GO with state 0 (GO-error) is taken as I. A read-shared entry still waits for its fill, delivers
 it to a waiting engine read and is then freed without an install. An own-without-data entry
@@ -381,9 +401,7 @@ depends on how far the matching entry has come.
    "upgrade not yet answered by a GO", "bank", "none"
    "GO received, data incomplete, also after a GO-error", "waits, then buffer once the data is complete", "as for buffer"
    "GO and data complete, install not yet granted", "buffer", "``snp_inv`` cancels the install, ``snp_data`` demotes it, ``snp_cur`` none"
-   "install granted to the bank ahead of the snoop", "bank", "none"
-   "refused owned install being written to memory", "waits, then bank after the B response", "none"
-   "install result received, entry being freed", "bank", "none"
+   "install granted to the bank ahead of the snoop, entry freed or held by a forward", "bank", "none"
 
 A buffer answer gives the install state, which is I after a GO-error or a cancelled install, and
 forwards the entry's line when that state is M. When several live entries hold the snoop's line,
@@ -394,6 +412,10 @@ An install is ahead of a snoop when its bank arbiter granted it in an earlier cy
 withholds its install request from a bank in the cycle a snoop to that bank is granted and in the
 snoop's match cycle, and then while the effect of a buffer answer on the held entry is pending, so
 an install is never granted between a snoop's grant and the snoop's effect on it.
+
+A snoop that follows a refused owned install meets no entry, since the entry was freed at the
+grant. The bank answers it, and ``csp_snoop`` holds its response until the memory write's B
+response, as for a declined stash (Memory writes in flight).
 
 Only one snoop waits at a time. While it waits no later snoop leaves the ingress, so snoop
 responses keep the order of arrival. A waiting snoop cannot block its own fill, because the ingress

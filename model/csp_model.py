@@ -238,8 +238,6 @@ class EntryState(Enum):
     ISSUE = 2
     UPGRADE = 3
     COMPLETE = 4
-    INSTALL = 5
-    MEMWR = 6
 
 
 class Origin(Enum):
@@ -270,6 +268,21 @@ class Entry:
 
     def line(self):
         return self.request_data if self.owned else self.fill_data
+
+
+@dataclass
+class InstallFlight:
+    index: int
+    address: int
+    origin: Origin
+    engine_tag: int
+    install_state: int
+    line: int
+    writing: bool = False
+
+    @property
+    def owned(self):
+        return self.origin == Origin.ENGINE_WRITE
 
 
 @dataclass
@@ -362,6 +375,7 @@ class Block:
         self.ingress = deque()
         self.snoops = deque()
         self.inflight = {}
+        self.flights = {}
         self.engine_returns = deque()
         self.read_slots_used = 0
         self.requests_out = deque()
@@ -466,7 +480,7 @@ class Block:
         if bresp:
             self.registers.cycle(set_bits=STATUS_MEMORY)
         if awid < DECLINE_ID_BASE:
-            self._free(self.entries[awid])
+            self._flight_done(self.flights.pop(awid))
         return self._finish()
 
     # tracker install window
@@ -635,6 +649,10 @@ class Block:
             self._engine_response(EngineResponse(entry.engine_tag, OK), read=False)
         self.entries[entry.index] = Entry(entry.index)
 
+    def _flight_done(self, flight):
+        if flight.origin == Origin.ENGINE_WRITE:
+            self._engine_response(EngineResponse(flight.engine_tag, OK), read=False)
+
     def _check_complete(self, entry):
         if not entry.have_go:
             return
@@ -664,15 +682,22 @@ class Block:
                 progress = True
         return progress
 
+    # An install waits while a snoop is queued for its bank, whose answer may still change it, and for
+    # the result of its entry's previous install. Its entry is freed as it is queued, and the install
+    # goes on in a record of its own.
     def _issue_installs(self):
         if self.install_hold:
             return False
         progress = False
         for entry in self.entries:
             bank = self.banks[split_address(entry.address)[0]]
-            if entry.state == EntryState.COMPLETE and self._room(bank, install=True):
+            snooped = any(operation.kind == "snoop" for operation in bank.queue)
+            if (entry.state == EntryState.COMPLETE and entry.index not in self.flights and not snooped
+                    and self._room(bank, install=True)):
                 bank.queue.append(BankOperation("install", entry.address, entry=entry.index, serial=entry.serial))
-                entry.state = EntryState.INSTALL
+                self.flights[entry.index] = InstallFlight(entry.index, entry.address, entry.origin, entry.engine_tag,
+                                                          entry.install_state, entry.line())
+                self.entries[entry.index] = Entry(entry.index)
                 progress = True
         return progress
 
@@ -727,13 +752,13 @@ class Block:
         inject = self.registers.inject
         entry = self.entries[operation.entry]
 
+        flight = self.flights.get(operation.entry) if operation.kind == "install" else None
+
         # a line goes to memory only with a free id and no earlier write of it in flight
         to_memory = hit is None and bank.victim(states)[0] is None and (
             operation.kind == "stash"
-            or operation.kind == "install"
-            and entry.serial == operation.serial
-            and entry.state == EntryState.INSTALL
-            and entry.install_state == M
+            or flight is not None
+            and flight.install_state == M
         )
         slot = next((slot for slot in range(DECLINE_SLOTS) if DECLINE_ID_BASE + slot not in self.inflight), None)
         if to_memory and (operation.address in self.inflight.values() or operation.kind == "stash" and slot is None):
@@ -756,11 +781,12 @@ class Block:
             self._bank_snoop(bank, operation.snoop, set_index, tag, hit, states)
             return True
 
+        if operation.kind == "install":
+            self._bank_install(bank, flight, set_index, tag, hit, states)
+            return True
         if entry.serial != operation.serial:
             return True
-        if operation.kind == "install":
-            self._bank_install(bank, entry, set_index, tag, hit, states)
-        elif hit is not None and operation.kind == "prefetch":
+        if hit is not None and operation.kind == "prefetch":
             self._free(entry)
         elif hit is not None and operation.kind == "engine_read":
             data, status = bank.read_line(set_index, hit)
@@ -775,25 +801,23 @@ class Block:
             entry.state = EntryState.ISSUE
         return True
 
-    def _bank_install(self, bank, entry, set_index, tag, hit, states):
-        if entry.state != EntryState.INSTALL:
-            return
+    def _bank_install(self, bank, flight, set_index, tag, hit, states):
         inject = self.registers.inject
         if hit is not None:
-            if entry.owned:
-                bank.write_line(set_index, hit, tag, entry.install_state, entry.line(), inject)
-            self._free(entry)
+            if flight.owned:
+                bank.write_line(set_index, hit, tag, flight.install_state, flight.line, inject)
+            self._flight_done(self.flights.pop(flight.index))
             return
         way, uses_round_robin = bank.victim(states)
         if way is not None:
             bank.round_robin ^= uses_round_robin
-            bank.write_line(set_index, way, tag, entry.install_state, entry.line(), inject)
-            self._free(entry)
-        elif entry.install_state == M:
-            self._memory_write(entry.index, entry.address, entry.line())
-            entry.state = EntryState.MEMWR
+            bank.write_line(set_index, way, tag, flight.install_state, flight.line, inject)
+            self._flight_done(self.flights.pop(flight.index))
+        elif flight.install_state == M:
+            self._memory_write(flight.index, flight.address, flight.line)
+            flight.writing = True
         else:
-            self._free(entry)
+            self._flight_done(self.flights.pop(flight.index))
 
     def _bank_snoop(self, bank, snoop, set_index, tag, hit, states):
         prior = I if hit is None else states[hit]
@@ -821,13 +845,11 @@ class Block:
                 continue
             if self._snoop_waits(entry):
                 snoop.waiting.append((entry.index, entry.serial))
-            elif entry.state in (EntryState.COMPLETE, EntryState.INSTALL):
+            elif entry.state == EntryState.COMPLETE:
                 snoop.tracker_answers.append(self._buffer_answer(entry, snoop.opcode))
         self._try_resolve(snoop)
 
     def _snoop_waits(self, entry):
-        if entry.state == EntryState.MEMWR:
-            return True
         return entry.state == EntryState.UPGRADE and entry.have_go and entry.go_state != I
 
     def _buffer_answer(self, entry, opcode):
@@ -847,7 +869,7 @@ class Block:
                 entry = self.entries[index]
                 if entry.serial != serial:
                     progress = True
-                elif entry.state in (EntryState.COMPLETE, EntryState.INSTALL):
+                elif entry.state == EntryState.COMPLETE:
                     snoop.tracker_answers.append(self._buffer_answer(entry, snoop.opcode))
                     progress = True
                 else:

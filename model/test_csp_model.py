@@ -108,7 +108,7 @@ def test_r2_install_into_dirty_set_is_refused():
     output = block.go(request.cqid, model.M)
     assert only(output, MemoryWrite) == [MemoryWrite(request.cqid, written << 6, pattern(4))]
     assert not only(output, EngineResponse)
-    assert block.read_register(model.REG_TRK_LIVE) == 1
+    assert block.read_register(model.REG_TRK_LIVE) == 0
     output = block.memory_response(request.cqid)
     assert only(output, EngineResponse) == [EngineResponse(7, model.OK)]
     assert block.read_register(model.REG_TRK_LIVE) == 0
@@ -119,6 +119,29 @@ def test_r2_install_into_dirty_set_is_refused():
     for tag in (3, 4):
         response, _ = snoop_answer(block, model.SNP_CUR, line_address(2, 5, tag))
         assert response.state == model.I
+
+
+def test_entry_reused_while_its_refused_install_is_written():
+    block = ready_block()
+    fill_set_dirty(block, 2, 5)
+    written = line_address(2, 5, 4)
+    [request] = only(block.engine_request(written, tag=7, write=True, data=pattern(4)), D2HRequest)
+    output = block.go(request.cqid, model.M)
+    assert only(output, MemoryWrite) == [MemoryWrite(request.cqid, written << 6, pattern(4))]
+    assert block.read_register(model.REG_TRK_LIVE) == 0
+
+    # the freed entry takes a prefetch, whose install waits for the write response
+    prefetched = line_address(1, 6, 9)
+    [again] = only(block.prefetch(prefetched, 20), D2HRequest)
+    assert again.cqid == request.cqid
+    block.go(again.cqid, model.E)
+    block.fill(again.cqid, pattern(9))
+    assert block.read_register(model.REG_TRK_LIVE) == 1
+    output = block.memory_response(request.cqid)
+    assert only(output, EngineResponse) == [EngineResponse(7, model.OK)]
+    assert block.read_register(model.REG_TRK_LIVE) == 0
+    response, _ = snoop_answer(block, model.SNP_CUR, prefetched)
+    assert response.state == model.E
 
 
 def test_r3_snoop_keeps_order_behind_stalled_stash_and_install():

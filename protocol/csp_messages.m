@@ -40,7 +40,8 @@ type
   dir_t: enum { DEV_I, DEV_S, DEV_OWN };
   op_t: enum { STASH, PREFETCH, SNP_INV, SNP_DATA, SNP_CUR, ENG_RD, ENG_WR, INSTALL };
   busy_t: enum { IDLE, STASHING, SNOOPING };
-  phase_t: enum { FREE, LOOKUP, ISSUE, WAIT, GRANTED, MEMWR };
+  phase_t: enum { FREE, LOOKUP, ISSUE, WAIT };
+  flight_phase_t: enum { NONE, INSTALLING, WRITING };
   origin_t: enum { FROM_ENG_RD, FROM_ENG_WR, FROM_PREFETCH };
   rsp_t: enum { ACCEPT, DECLINE, SNOOP_RSP };
   engine_phase_t: enum { ENG_IDLE, ENG_PENDING, ENG_BANK, ENG_TRACKER };
@@ -54,7 +55,7 @@ type
   d2h_rsp_index_t: 0..D2H_RSP_DEPTH - 1;
   d2h_data_count_t: 0..D2H_DATA_DEPTH;
   d2h_data_index_t: 0..D2H_DATA_DEPTH - 1;
-  holder_count_t: 0..WAY_COUNT + ENTRY_COUNT;
+  holder_count_t: 0..WAY_COUNT + 2 * ENTRY_COUNT;
 
   request_t: record
     op: op_t;
@@ -80,6 +81,14 @@ type
     have_data: boolean;
     version: version_t;
     install: mesi_t;
+  end;
+
+  -- an install granted to the bank, followed beside its freed entry
+  flight_rec_t: record
+    phase: flight_phase_t;
+    write: boolean;
+    line: line_t;
+    version: version_t;
   end;
 
   memwr_rec_t: record
@@ -135,6 +144,7 @@ var
   ways: array[way_t] of way_rec_t;
 
   entries: array[entry_t] of entry_rec_t;
+  flights: array[entry_t] of flight_rec_t;
   go_flight: array[entry_t] of boolean;
   go_state: array[entry_t] of mesi_t;
   fill_flight: array[entry_t] of boolean;
@@ -383,12 +393,21 @@ end;
 
 -- engine write completion and read return
 
-procedure engine_write_done(e: entry_t);
+procedure engine_write_done(e: entry_t; line: line_t; version: version_t);
 begin
   assert engine.phase = ENG_TRACKER & engine.write & engine.entry = e "write completion without a write";
-  engine_seen[entries[e].line] := entries[e].version;
+  engine_seen[line] := version;
   undefine engine;
   engine.phase := ENG_IDLE;
+end;
+
+procedure flight_done(e: entry_t);
+begin
+  if flights[e].write then
+    engine_write_done(e, flights[e].line, flights[e].version);
+  end;
+  undefine flights[e];
+  flights[e].phase := NONE;
 end;
 
 procedure engine_read_return(line: line_t; version: version_t);
@@ -443,20 +462,14 @@ begin
     snoop.waiting[e] := false;
     if entry_live(e, snoop.line) then
       if SNOOP_BY_PROGRESS then
-        if entries[e].phase = MEMWR then
-          snoop.waiting[e] := true;
-        elsif entries[e].phase = GRANTED | entries[e].phase = LOOKUP | !entries[e].have_go then
+        if entries[e].phase = LOOKUP | !entries[e].have_go then
         elsif !entries[e].have_data then
           snoop.waiting[e] := true;
         else
           buffer_answer(e);
         end;
       else
-        if entries[e].phase = MEMWR | entries[e].phase = GRANTED then
-          snoop.waiting[e] := true;
-        else
-          buffer_answer(e);
-        end;
+        buffer_answer(e);
       end;
     end;
   end;
@@ -482,6 +495,13 @@ begin
       end;
     end;
   end;
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].op = INSTALL & queue[i].line = line & (queue[i].state = E | queue[i].state = M) then
+        count := count + 1;
+      end;
+    end;
+  end;
   return count;
 end;
 
@@ -489,6 +509,13 @@ function device_holds(line: line_t): boolean;
 begin
   if find_way(line) != 0 then
     return true;
+  end;
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].op = INSTALL & queue[i].line = line & queue[i].state != I then
+        return true;
+      end;
+    end;
   end;
   for e: entry_t do
     if entry_live(e, line) then
@@ -556,7 +583,7 @@ function quiet(): boolean;
 begin
   return ingress_count = 0 & queue_count = 0 & !snoop.busy
     & d2h_rsp_count = 0 & d2h_data_count = 0
-    & (forall e: entry_t do entries[e].phase = FREE & !go_flight[e] & !fill_flight[e] end)
+    & (forall e: entry_t do entries[e].phase = FREE & flights[e].phase = NONE & !go_flight[e] & !fill_flight[e] end)
     & (forall i: memwr_index_t do !memwr[i].valid end)
     & (forall l: line_t do host_busy[l] = IDLE end);
 end;
@@ -581,6 +608,8 @@ begin
   snoop.busy := false;
   for e: entry_t do
     entry_free(e);
+    undefine flights[e];
+    flights[e].phase := NONE;
     go_flight[e] := false;
     fill_flight[e] := false;
   end;
@@ -852,7 +881,7 @@ ruleset e: entry_t do
 
   rule "tracker sends the install"
     entries[e].phase = WAIT & entries[e].have_go & entries[e].have_data
-    & entries[e].install != I & queue_room_install()
+    & entries[e].install != I & queue_room_install() & flights[e].phase = NONE
   ==>
   var request: request_t;
   begin
@@ -864,7 +893,11 @@ ruleset e: entry_t do
     request.state := entries[e].install;
     request.dirty := entries[e].origin = FROM_ENG_WR;
     queue_push(request);
-    entries[e].phase := GRANTED;
+    flights[e].phase := INSTALLING;
+    flights[e].write := entries[e].origin = FROM_ENG_WR;
+    flights[e].line := entries[e].line;
+    flights[e].version := entries[e].version;
+    entry_free(e);
   end;
 
   rule "entry completes without install"
@@ -872,7 +905,7 @@ ruleset e: entry_t do
   ==>
   begin
     if entries[e].origin = FROM_ENG_WR then
-      engine_write_done(e);
+      engine_write_done(e, entries[e].line, entries[e].version);
     end;
     entry_free(e);
   end;
@@ -895,14 +928,8 @@ ruleset i: memwr_index_t do
     host_mem[line] := memwr[i].version;
     if memwr[i].from_entry then
       e := memwr[i].entry;
-      assert entries[e].phase = MEMWR "B for an entry not writing";
-      if entries[e].origin = FROM_ENG_WR then
-        engine_write_done(e);
-      end;
-      entry_free(e);
-      if snoop.busy then
-        snoop.waiting[e] := false;
-      end;
+      assert flights[e].phase = WRITING "B for an entry not writing";
+      flight_done(e);
     end;
     undefine memwr[i];
     memwr[i].valid := false;
@@ -1170,33 +1197,24 @@ begin
 
   case INSTALL:
     e := request.entry;
-    assert entries[e].phase = GRANTED "install result for an entry not installing";
+    assert flights[e].phase = INSTALLING "install result for an entry not installing";
     if w != 0 then
       if request.dirty then
         way_write(w, line, request.state, request.version);
       end;
-      if entries[e].origin = FROM_ENG_WR then
-        engine_write_done(e);
-      end;
-      entry_free(e);
+      flight_done(e);
     else
       w := find_victim();
       if w != 0 then
         way_write(w, line, request.state, request.version);
-        if entries[e].origin = FROM_ENG_WR then
-          engine_write_done(e);
-        end;
-        entry_free(e);
+        flight_done(e);
       elsif request.state = M then
-        entries[e].phase := MEMWR;
+        flights[e].phase := WRITING;
         slot := memwr_add(line, request.version);
         memwr[slot].from_entry := true;
         memwr[slot].entry := e;
       else
-        if entries[e].origin = FROM_ENG_WR then
-          engine_write_done(e);
-        end;
-        entry_free(e);
+        flight_done(e);
       end;
     end;
   end;

@@ -19,7 +19,7 @@ type
   op_t: enum { STASH, SNP_INV, SNP_DATA, SNP_CUR, ENG_RD, ENG_WR, INSTALL };
   result_t: enum { ACCEPT, DECLINE, SNOOP_I, SNOOP_S, SNOOP_E, SNOOP_M,
                    READ_HIT, MISS, WRITE_DONE, INSTALL_DONE, INSTALL_DROPPED, INSTALL_REFUSED };
-  phase_t: enum { FREE, LOOKUP, WAIT, READY, GRANTED };
+  phase_t: enum { FREE, LOOKUP, WAIT, READY };
   queue_count_t: 0..BANK_DEPTH;
   queue_index_t: 0..BANK_DEPTH - 1;
 
@@ -68,6 +68,7 @@ var
   room: boolean;
   room_install: boolean;
   entries: array[entry_t] of entry_rec_t;
+  installing: array[entry_t] of boolean;
 
 -- tag decision, shared by the pipeline and the in-order reference
 
@@ -240,11 +241,21 @@ end;
 
 -- one clock edge
 
+-- An entry is freed at its install's grant, and its next install waits for the result.
 procedure tracker_takes(request: request_t; result: result_t);
 var e: entry_t;
 begin
-  if request.op = ENG_RD | request.op = ENG_WR | request.op = INSTALL then
+  if request.op = INSTALL then
     e := request.entry;
+    if !installing[e] then
+      error "install result for an entry not installing";
+    end;
+    installing[e] := false;
+  elsif request.op = ENG_RD | request.op = ENG_WR then
+    e := request.entry;
+    if entries[e].phase != LOOKUP then
+      error "lookup result for an entry not in lookup";
+    end;
     if result = MISS then
       entries[e].phase := WAIT;
     else
@@ -360,6 +371,7 @@ begin
   for e: entry_t do
     undefine entries[e];
     entries[e].phase := FREE;
+    installing[e] := false;
   end;
 end;
 
@@ -367,7 +379,7 @@ end;
 
 function install_waiting(): boolean;
 begin
-  return room_install & exists e: entry_t do entries[e].phase = READY end;
+  return room_install & exists e: entry_t do entries[e].phase = READY & !installing[e] end;
 end;
 
 function flight(): 0..BANK_DEPTH + 4;
@@ -389,7 +401,7 @@ ruleset ready: boolean do
 
   ruleset e: entry_t do
     rule "cycle, install sent"
-      room_install & entries[e].phase = READY & flight() < FLIGHT_LIMIT
+      room_install & entries[e].phase = READY & !installing[e] & flight() < FLIGHT_LIMIT
     ==>
     var request: request_t;
     begin
@@ -399,7 +411,9 @@ ruleset ready: boolean do
       request.state := entries[e].state;
       request.dirty := entries[e].write;
       request.entry := e;
-      entries[e].phase := GRANTED;
+      undefine entries[e];
+      entries[e].phase := FREE;
+      installing[e] := true;
       clock(true, request, ready);
     end;
   end;
@@ -479,4 +493,4 @@ invariant "one way per line"
 
 liveness "every request and install completes"
   !request_reg.valid & queue_count = 0 & !lookup.valid & !write.valid & !response.valid
-  & forall e: entry_t do entries[e].phase = FREE end;
+  & forall e: entry_t do entries[e].phase = FREE & !installing[e] end;
