@@ -13,22 +13,36 @@ removes.
 Running the models
 ------------------
 
-``make -C protocol model`` generates each verifier with ``rumur --threads 2
---deadlock-detection stuck``, compiles it with ``cc -O2 -mcx16 -lpthread`` and runs it under
-``timeout 300``. The target fails on any error, on a deadlock and on a run longer than five
-minutes. Binaries and logs go to ``build/protocol/``. ``make -C protocol counterexamples``
-builds one copy of a model per rule with that rule turned off and fails unless every copy
-finds an error. ``make -C protocol clean`` removes the build directory.
+``make model`` calls ``make -C protocol model``, which generates each verifier with ``rumur
+--threads 2 --deadlock-detection stuck``, compiles it with ``cc -O2 -mcx16 -lpthread`` and runs
+it under ``timeout 300``. It needs Rumur (Debian package ``rumur``) and a C compiler that accepts
+``-mcx16`` (x86-64), which gives the verifiers' 16-byte compare-and-swap a single instruction.
+The target fails on any error, on a deadlock and on a run longer than five minutes. Binaries and
+logs go to ``build/protocol/``. ``make -C protocol clean`` removes the build directory.
 
-.. csv-table:: Runs of ``make -C protocol model``
+.. csv-table:: Runs of ``make model`` on the models of commit 2f84424
    :header: "Model", "States", "Rules fired", "Time"
    :widths: 25, 20, 20, 15
 
-   "``csp_messages``", "3,326,715", "12,204,793", "40 s"
-   "``csp_pipeline``", "4,443,402", "14,382,426", "143 s"
+   "``csp_messages``", "3,279,246", "12,011,824", "40 s"
+   "``csp_pipeline``", "5,119,676", "16,770,862", "164 s"
 
-Times are wall-clock times with two threads on a shared 15-core machine. Neither run reports
-an error, a deadlock or a failed liveness property.
+Times are wall-clock times with Rumur 2025.02.02 and two threads on a shared 15-core machine.
+Neither run reports an error, a deadlock or a failed liveness property. The pipeline run takes
+55% of the five-minute limit.
+
+``make -C protocol counterexamples`` builds one copy of a model per rule, with that rule's
+constant set to false, and fails unless every copy finds an error. Four copies change more than
+their constant:
+
+* ``PREFETCH_DROP`` also turns ``PREFETCH_MATCH`` off and deepens the ingress queue to 2.
+* ``RETURN_SLOT`` sets ``ENGINE_STALLS``, an engine that never takes its responses.
+* ``ENTRY_BEFORE_BANK`` deepens the bank queue to 3. ``ENG_MATCH`` stays on, because with it
+  off the first error found is that of ``ENG_MATCH``. On the models of commit 2f84424, turning
+  ``ENTRY_BEFORE_BANK`` off at the main size finds no error (3,302,567 states), and the full
+  model with a bank queue of 3 finds none either (3,937,933 states in 49 s).
+* ``R1_STALL`` also drops the invariant that a lookup decides on the word it will overwrite,
+  which would otherwise stop the run before the dirty line is lost.
 
 Message model
 -------------
@@ -43,10 +57,10 @@ read-shared, a fill. GO and fill travel on independent channels and arrive in ei
 do snoop responses and their data. The engine issues one read or write at a time.
 
 Inside the block the model has the ingress queue, one bank with its queue (one slot kept for
-installs), the tracker entries with their transient buffer answers, one ``csp_snoop`` slot
-with its merge, the ``csp_mem_wr`` in-flight table with write responses that return in any
-order, the engine return slot, and the start-up credit exchange. A message that its receiver
-does not expect in its present state is an error.
+installs), the tracker entries with their transient buffer answers and an install record per
+entry, one ``csp_snoop`` slot with its merge, the ``csp_mem_wr`` in-flight table with write
+responses that return in any order, the engine return slot, and the start-up credit exchange.
+A message that its receiver does not expect in its present state is an error.
 
 Size
 ~~~~
@@ -68,9 +82,7 @@ Size
    "host and engine operations per run", "6"
 
 The set's other way is taken to hold a dirty line of a third address that is never touched,
-so that declines and refused installs occur with two lines. The counterexamples of the prefetch
-drop and of the return-slot reservation need a larger configuration (an ingress queue of 2, an
-engine that never takes its responses), which the ``counterexamples`` target sets.
+so that declines and refused installs occur with two lines.
 
 Properties
 ~~~~~~~~~~
@@ -79,10 +91,10 @@ Properties
    :header: "Property", "Check"
    :widths: 25, 75
 
-   "ownership", "When the host records the block as I, the block holds no valid copy and no entry that will install one. When it records S, the block holds no E or M copy. Each way holds a different line."
+   "ownership", "When the host records the block as I, the block holds no valid copy, no install in the bank queue and no entry that will install one. When it records S, none of these holds the line in E or M. Each way holds a different line."
    "data", "Each line's newest version is held somewhere: memory, a valid way, a stash or install in a queue, a live entry, a memory write or forwarded snoop data. Memory is current whenever the host does not record the block as owner, and a memory write never replaces a newer version."
    "order", "An engine read hit returns the newest version. An engine read never returns a version older than one it has already seen or written. A snoop answered without data leaves memory at least as new as the line was when the snoop was sent, and forwarded data is at least that new."
-   "deadlock", "With the six operations spent, every reachable state either can move or is quiet: every queue, entry, channel and table empty and the host idle."
+   "deadlock", "With the six operations spent, every reachable state either can move or is quiet, with every queue, entry, install record, channel and table empty and the host idle."
 
 Left out
 ~~~~~~~~
@@ -90,9 +102,16 @@ Left out
 The model leaves out the other three banks, the round-robin arbitration between ingress and
 engine, credits as counters (a channel's depth stands for its credits), GO-error from the host
 except as the answer described below, the E grant to a read-shared (the host grants S), SEC-DED
-and parity errors, and resets after start-up. Timing is abstract: the tracker match is
+and parity errors, and resets after start-up. Timing is abstract. The tracker match is
 evaluated when a snoop enters the bank queue, and a waiting snoop is answered in the same step
 as the fill that completes its entry.
+
+The model does not write a refused owned S install to memory. In the RTL an engine write's
+install that a snoop-data has demoted to S stays owned (install attribute 00), and when the bank
+refuses it, it is written to memory and the engine write completes at the write response. In the
+model such an install is dropped at the refusal and the engine write completes there, so the
+extra memory write, its hold on a later snoop of the line and the wait of the entry's next
+install behind it are not checked.
 
 Pipeline model
 --------------
@@ -110,13 +129,17 @@ the edge that starts k+1 and loads the response register at the end of k+1. A st
 request blocks the read at the edge of its write. A stall in the response register holds the
 lookup and write stages, and the macro's read data stays valid while they are held.
 
+The tracker entry is freed in the cycle its install is sent and may send a new engine request
+at once. Its next install waits for the result of the last.
+
 A ghost copy of the set is updated in the order in which requests enter the request port, and
 each request carries the answer the ghost gave it. Every answer that leaves the response
 register must equal that in-order answer, which checks R1 and R3 of the design review at the
 bank. Any write that turns a way holding a dirty line into another line or into I, other than
-by a snoop-invalidate, is an error (R2). A request that finds its queue full, or a non-install
-request that takes the install slot, is an error. A liveness property requires that every
-request and install can still complete from every reachable state.
+by a snoop-invalidate, is an error (R2). A request that finds its queue full, a non-install
+request that takes the install slot, a lookup result for an entry that is not in its lookup and
+an install result for an entry with no install outstanding are errors. A liveness property
+requires that every request and install can still complete from every reachable state.
 
 Size
 ~~~~
@@ -148,7 +171,7 @@ turns it off in the model is given.
    "A prefetch that finds no free tracker entry is dropped.", "``PREFETCH_DROP``"
    "Every engine request takes its tracker entry before it enters the bank.", "``ENTRY_BEFORE_BANK``"
    "An engine read is admitted only with a return slot reserved for it.", "``RETURN_SLOT``"
-   "The snoop answer is chosen by the matching entry's progress: before GO the bank, after GO with the fill missing wait, with the data complete the buffer, after the install entered the bank queue ahead of the snoop the bank, and in a refused owned write wait for its write response.", "``SNOOP_BY_PROGRESS``"
+   "The snoop answer is chosen by the matching entry's progress. In LOOKUP or before its GO the bank answers. After the GO the snoop waits while the fill is missing, and the buffer answers once the data is complete. An entry whose install has entered the bank queue ahead of the snoop is free and no longer matches, so the bank answers after the install. A snoop behind a refused owned install is held by the memory write table, not by the entry.", "``SNOOP_BY_PROGRESS``"
    "``csp_snoop`` sends a snoop response only when its line is not in the memory write table. The check is made when the response is sent, because a stash ahead of the snoop in the bank queue can be declined after the snoop has left the ingress.", "``MEMWR_HOLD``"
    "``csp_mem_wr`` issues no write to a line while an earlier write to that line waits for its write response.", "``MEMWR_ORDER``"
    "The merged snoop response carries the higher of the bank's and the buffer's states. Its data is the buffer's line when the buffer answers M, otherwise the bank's line when the bank held M. When both hold M the buffer's line is the newer one.", "``MERGE_BOTH``"
@@ -165,10 +188,12 @@ These further decisions are fixed in the models without a constant.
 * An install carries an overwrite flag apart from its state. The flag is set for an engine
   write's line and stays set when a snoop-data has demoted the install to S, so that the
   newer line replaces an older copy in the bank. A clean install never replaces a present line.
-* An engine write whose install was demoted to S and then refused completes without a memory
-  write, since its line has already been forwarded to the host.
 * An entry with a waiting snoop answers it as its data completes, before it requests its
   install.
+* An entry is freed as its install enters the bank queue. Its install record follows the
+  install to the bank's result, or for a refused owned install to the write response, and an
+  engine write completes there. The entry may be taken again at once, but its next install
+  waits until the record is idle.
 * After a stash decline or a refused owned install the host still records the block as owner.
   It learns that the line is in memory from a snoop answered I, which the block sends only
   after the write response.
@@ -181,29 +206,36 @@ These further decisions are fixed in the models without a constant.
 Counterexamples
 ---------------
 
-Each trace below was found with its rule turned off. Lines A and B are the modelled lines, and
-D is the dirty line that fills the other way of the set.
+Each trace below was found by a copy that ``make -C protocol counterexamples`` builds from the
+models of commit 2f84424, with the rule turned off and the other changes listed under Running
+the models. Lines A and B are the modelled lines, and D is the dirty line that fills the other
+way of the set. The error is the model's assertion or invariant that failed, or a deadlock. The
+target took 2 min 45 s, mostly in compiling, and each copy found its error within 20 s. Rumur's
+two threads race to the first error, so a copy can end in another trace, and with another state
+count, from one run to the next. Where the runs ended in two different errors, both are given.
 
 .. csv-table::
    :header: "Rule off", "Trace", "Error"
-   :widths: 18, 64, 18
+   :widths: 18, 62, 20
 
-   "``ENG_MATCH``", "Prefetch B misses (entry 1), gets GO-S and its fill, and waits to install. Engine write B misses in turn (entry 2), gets GO-M and installs, and a snoop-data demotes the line to S. A clean stash of A replaces the S copy, entry 1 then installs its older B, and an engine read of B hits it.", "stale engine read hit"
-   "``MEMWR_HOLD``", "Dirty stash B is accepted, dirty stash A is declined and goes to the memory write table. Snoop-invalidate A misses in the bank and is answered I before the write response.", "snoop answered from stale memory"
-   "``PREFETCH_DROP``", "With an ingress of two and ``PREFETCH_MATCH`` also off: dirty stash A, an engine read of B and a prefetch of B take both entries and wait for GOs. A second prefetch of B waits at the ingress head for an entry, and the host's stash of B waits behind it. The host holds the GOs for B until its stash is answered.", "deadlock"
-   "``ENTRY_BEFORE_BANK``", "With ``ENG_MATCH`` also off: prefetches of B and A hold both entries. An engine read of A enters the bank without an entry, misses and holds the queue head while no entry is free. Entry 1's install waits behind it, and the host holds the GO of entry 2 until its stash of A, which cannot enter the full queue, is answered.", "deadlock"
-   "``RETURN_SLOT``", "With an engine that stops taking responses: an engine read of A completes from its fill into the return slot. A second engine read of A is admitted, hits and holds the bank's response with no slot free, and everything behind it in the bank stops.", "deadlock"
-   "``SNOOP_BY_PROGRESS``", "Engine write A misses and sends own-without-data. The host stashes A clean (accepted, E) and snoop-invalidates A. The snoop is answered from the entry before its GO, which cancels the install. GO-M arrives and the entry completes without an install.", "engine write lost"
-   "``CREDIT_AFTER_BLOCK``", "The host returns its D2H credits while the block is in reset. A stash is then accepted by the bank but its response can never be sent.", "deadlock"
-   "``MEMWR_ORDER``", "With A dirty in the way: engine write B misses. The host stashes B clean, which is declined and written to memory. GO-M arrives, B's install is refused and B is written again. The second write's response returns first, and the older stash line lands last.", "memory goes back to an older version"
-   "``PREFETCH_MATCH``", "Engine write B misses (entry 1) and prefetch B misses (entry 2). The host grants S to the prefetch with memory data and M to the write. After a snoop-data and a clean stash of A that takes the way, entry 2 installs the older B, and an engine read hits it.", "stale engine read hit"
-   "``OWNER_READ_GO_I``", "Prefetch A misses and sends read-shared. Dirty stash A is then accepted. The host grants S with memory data, a snoop-data forwards the stash line, a clean stash of B takes the way, and the prefetch installs the older A, which an engine read hits.", "stale engine read hit"
-   "``SNOOP_BEHIND_GO``", "Prefetch A misses and the host grants GO-S, then snoop-invalidates A. The snoop passes the GO, is answered I by the bank, and the host records I. The GO then arrives and the entry goes on to install A.", "block holds a line the host records as I"
-   "``MERGE_BOTH``", "Engine read A misses, dirty stash A is accepted, the host answers the read-shared with GO-error. A snoop-invalidate finds the entry complete and takes the buffer's answer alone, so the bank's dirty A is invalidated without being forwarded.", "newest line lost"
-   "``HOST_WAITS_PER_LINE``", "The host stashes A clean, and while the stash waits in the ingress an engine write of A misses and gets GO-M. The install puts the engine's line in the way, and the older stash then overwrites it.", "newest line lost"
+   "``ENG_MATCH``", "Engine read B misses (entry 1), gets GO-S and its fill, and waits to install. A clean stash of A is accepted and an engine write makes A dirty. Engine write B then misses (entry 2) and gets GO-M, and its install is refused and written to memory. A snoop-invalidate of A empties the way, entry 1 installs its older B, and an engine read of B hits it.", "engine read hits a stale copy"
+   "``MEMWR_HOLD``", "Dirty stash B is accepted, dirty stash A is declined and goes to the memory write table. Snoop-invalidate A misses in the bank and is answered I before the write response.", "snoop answered without data while memory is stale"
+   "``PREFETCH_DROP``", "An engine read of B and a prefetch of B take both entries and wait for their GOs. A second prefetch of B waits at the ingress head for an entry, and the host's stash of B waits behind it. The host holds the GOs for B until its stash is answered.", "deadlock"
+   "``ENTRY_BEFORE_BANK``", "Prefetch B misses (entry 1). An engine write of A enters the bank queue without an entry, and a prefetch of A, which then finds no entry for A, takes entry 2 and queues behind it. The write misses at the queue head with no entry free. The host holds entry 1's GO until its stash of B is answered, and the stash cannot enter the queue, whose only free slot is kept for installs.", "deadlock"
+   "``RETURN_SLOT``", "Engine write A misses and installs A. An engine read of A hits and fills the return slot, which the engine does not empty. A second engine read of A is admitted, hits with no slot free and holds the queue head, and a dirty stash of B waits behind it.", "deadlock"
+   "``SNOOP_BY_PROGRESS``", "Engine write A misses and sends own-without-data. The host stashes A clean (accepted, E) and snoop-invalidates A. The snoop is answered from the entry before its GO, which cancels the install. GO-M arrives and the entry completes without an install, so the engine's line is lost.", "newest value held"
+   "``CREDIT_AFTER_BLOCK``", "The host returns its D2H credits while the block is in reset, and the block never gets them. A stash then reaches the bank queue, and the bank cannot serve it because its response can never be sent.", "deadlock"
+   "``MEMWR_ORDER``", "Dirty stash B is accepted into the way. The host stashes A clean, and engine write A misses. The stash is declined and written to memory. GO-M arrives, A's install is refused and A is written again. The second write's response returns first, and the older stash line lands last.", "memory write goes back to an older version"
+   "``PREFETCH_MATCH``", "Engine write A misses (entry 1) and prefetch A misses (entry 2). The host grants S to the prefetch with memory data and M to the write, whose install puts A in the way. After a snoop-data of A, the install of a prefetch of B replaces the S copy, entry 2 then installs its older A, and an engine read hits it.", "engine read hits a stale copy"
+   "``OWNER_READ_GO_I``", "Engine read A misses and sends read-shared. Dirty stash B is accepted into the way, and dirty stash A is then declined and written to memory. The host, which records the block as owner of A, grants S with the memory line from before the write, a snoop-invalidate of B empties the way, and the older A is installed, which a second engine read hits.", "engine read hits a stale copy"
+   "``SNOOP_BEHIND_GO``", "A clean stash of A is accepted and then replaced by dirty stash B. Engine write A misses, and the host grants GO-M and then snoop-invalidates A. The snoop passes the GO, is answered I by the bank, and the host records I. The GO then arrives and the entry holds an M install of A.", "host record covers the device"
+   "``MERGE_BOTH``", "Prefetch B misses and sends read-shared. Dirty stash B is accepted, and the host answers the read-shared with GO-error and the memory line. A snoop-invalidate of B finds the entry complete and takes the buffer's answer alone, so the bank's dirty B is invalidated without being forwarded.", "newest value held"
+   "``MERGE_BOTH``", "Prefetch A misses and sends read-shared, and a clean stash of A is accepted. The host answers the read-shared with GO-error. A snoop-data of A finds the entry complete and takes the buffer's answer (I) alone, while the bank keeps A in S.", "host record covers the device"
+   "``HOST_WAITS_PER_LINE``", "The host stashes A clean, and while the stash waits in the ingress an engine write of A misses and gets GO-M. The install puts the engine's line in the way, and the older stash then overwrites it.", "newest value held"
+   "``HOST_WAITS_PER_LINE``", "A clean stash of A is accepted and a snoop-data leaves it S, which the host records. While the host's snoop-invalidate of A waits for its response, an engine read of A misses and the host grants GO-S. The snoop response then makes the host record I while the entry holds an S install of A.", "host record covers the device"
    "``R1_STALL``", "In the pipeline: a lookup reads the set at the edge where the previous request writes it, decides from the old word, and its whole-word write removes a dirty line that the earlier stash had placed.", "dirty line lost"
    "``R2_REFUSE``", "In the pipeline: an engine read of C misses, dirty stashes of A and B fill the set, and the install of C takes a dirty way.", "dirty line lost"
-   "``ROOM_COUNTS_FLIGHT``", "In the pipeline: with the response port stalled, an install and two stashes are sent on flags that did not count the request in the request register, and the second stash lands in the install slot.", "install slot taken"
+   "``ROOM_COUNTS_FLIGHT``", "In the pipeline: with the response port stalled, an install and two stashes are sent on flags that did not count the request in the request register, and the second stash lands in the install slot.", "request took the install slot"
 
 Directed tests from the models
 ------------------------------

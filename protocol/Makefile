@@ -23,6 +23,7 @@ $(BUILD)/%.log: $(BUILD)/%
 	grep "states, " $@
 
 # rules whose counterexample needs a larger size than the main run
+# ENTRY_BEFORE_BANK keeps ENG_MATCH on, since with both off the first error found is ENG_MATCH's own.
 counterexamples:
 	mkdir -p $(BUILD)/variants
 	for rule in $(MESSAGE_VARIANTS); do \
@@ -31,7 +32,7 @@ counterexamples:
 	  csp_messages.m > $(BUILD)/variants/PREFETCH_DROP.m
 	sed "s/  RETURN_SLOT: true;/  RETURN_SLOT: false;/; s/  ENGINE_STALLS: false;/  ENGINE_STALLS: true;/" \
 	  csp_messages.m > $(BUILD)/variants/RETURN_SLOT.m
-	sed "s/  ENTRY_BEFORE_BANK: true;/  ENTRY_BEFORE_BANK: false;/; s/  ENG_MATCH: true;/  ENG_MATCH: false;/" \
+	sed "s/  ENTRY_BEFORE_BANK: true;/  ENTRY_BEFORE_BANK: false;/; s/BANK_DEPTH: 2;/BANK_DEPTH: 3;/" \
 	  csp_messages.m > $(BUILD)/variants/ENTRY_BEFORE_BANK.m
 	for rule in $(PIPELINE_VARIANTS); do \
 	  sed "s/  $$rule: true;/  $$rule: false;/" csp_pipeline.m > $(BUILD)/variants/$$rule.m; done
