@@ -7,7 +7,9 @@ and corners, the clock and power plans, and the design's own hazards. Each findi
 with its failing case and fixed in the plan. The changes made after the first review were
 reviewed the same way, and their findings are S1 to S6. The protocol models then found P1 to P5.
 The registered response path (a bank released a cycle after its shared-bus grant, and accepts taken
-into a queue per bank) was reviewed in the same way, and its findings are T1 and T2.
+into a queue per bank) was reviewed in the same way, and its findings are T1 and T2. So was the
+delayed data write (data and check-bit macros written from registers at the edge that starts k+2),
+and its finding is U1.
 Testbench runs are named by their ``+test=`` value and other checks by their make target, and the
 Murphi models are described in Protocol models.
 
@@ -54,6 +56,41 @@ Response path review
 
    "T1", "A forwarded snoop answer waited in bank 0 for the tracker, so the d2h channel's turn kept being asked for. A clean stash to idle bank 1 had its accept pushed into the empty queue, where the turn did not see it in the push cycle, and the turn was given back a cycle late. The accept reached the pins 9 cycles after the flit, with no contention.", "serious", "An accept entering its queue counts as waiting for the turn, as one at a queue's head does.", "``latency``"
    "T2", "A decline to bank 0 and, one cycle later, a stash to bank 1: the accept was pushed in the decline's grant cycle and waited for the turn's two cycles, reaching the pins after 9 cycles (6 before the change). The decline competes in ``csp_host_tx``, so this is contention by the interface's definition.", "minor", "The fix of T1 gives the turn back in the push cycle, and the case then takes 8 cycles by the same count (a run of the review's case on commit fa09fd5's RTL, outside the testbench).", "none"
+
+Delayed data write review
+-------------------------
+
+.. csv-table::
+   :header: "", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 36, 8, 32, 20
+
+   "U1", "The plan says that neither victim select nor an encoder stands in front of a macro, but the read row is ``{set, way}``, and ``way`` falls back to the victim when no way hits. Bit 0 of the address of all five data and check-bit macros thus still depends on the 32-bit parity trees, ``round_robin`` and victim select (the cone of ``data_addr`` in a synthesis of ``csp_bank_lookup`` contains ``round_robin``), and the path is timed although no read is enabled on a miss.", "minor", "Drive the read row with ``{set, hit[1]}``, since a read is enabled only on a hit, and keep ``way`` for the registered write row and the tag word. Until then the plan's claim holds for the write inputs only.", "none"
+
+These cases were worked through the RTL cycle by cycle and found no fault. A stash, install or
+engine write hit places a line at lookup k, and an engine read or a snoop (invalidate, data or
+current) of the same way or of the other way of the set looks up at k+2 at the earliest. It reads
+the macros at the edge that starts k+3, one edge after the write. A placing lookup also writes the
+tag, so no lookup fires in k+1 and the line register is not loaded at the end of k. The write
+therefore never meets a read on the single port, and the line written at k+2 is the one whose check
+bits were registered at the end of k. With ``rsp_ready`` low, a stage that holds read data stops
+every lookup, so a write can follow a read only after the read data has moved to the response or
+skid register. An install accepted or refused two cycles after a stash of its set, and places to
+different sets two cycles apart, keep their order. ``INJECT`` flips the line as it is written, after
+its check bits were encoded, so every later read of it reports a corrected or uncorrectable word. A
+reset asserted in cycle k drops the data write after its tag write, one asserted in k+1 lets the
+write finish, and the tag sweep after either clears every set. In scan shift the registered write
+enable and row are chain flops, as were the lookup registers that enabled the macros before, so the
+macros take arbitrary writes in shift, which the reset and sweep then make unreadable.
+
+All nine testbench runs pass on this RTL. Of these cases they reach the snoop of a line two cycles
+after its write (``hazards``, ``coherence``), the other way of the set, stalls with a write pending
+(``random``, ``upgrades``), installs after a stash (``random``) and injected writes (``errors``).
+No run reads a line with an engine read two cycles after its write or resets the bank with a write
+pending. A bank-level random run outside the testbench, on this RTL, covered both (about 1,300
+engine reads and snoops of a line two cycles after its write, 600 resets in cycles k to k+2 of a
+placing lookup, ``rsp_ready`` high in 20 to 100% of cycles, ``INJECT`` at 0, 1 and 2). It compared
+every returned line with the last line placed and every macro write's check bits with its data, and
+it found no difference and no read in a write cycle.
 
 Protocol models
 ---------------
