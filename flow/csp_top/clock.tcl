@@ -222,15 +222,17 @@ foreach iterm [$root_net getITerms] {
 # centre column and row channel
 lassign [trunk_box $tracker] tx0 ty0 tx1 ty1
 set middle 0.0
+set equator 0.0
 foreach bank $banks {
   lassign [trunk_box $bank] x0 y0 x1 y1
   set middle [expr {$middle + ($x0 + $x1) / 8.0}]
+  set equator [expr {$equator + ($y0 + $y1) / 8.0}]
 }
 set west_x1 0; set east_x0 1e9; set north_y0 1e9; set south_y1 0
 foreach bank $banks {
   lassign [trunk_box $bank] x0 y0 x1 y1
   if {$x1 <= $middle} { set west_x1 [expr {max($west_x1, $x1)}] } else { set east_x0 [expr {min($east_x0, $x0)}] }
-  if {$y0 >= $ty0} { set north_y0 [expr {min($north_y0, $y0)}] } else { set south_y1 [expr {max($south_y1, $y1)}] }
+  if {$y0 >= $equator} { set north_y0 [expr {min($north_y0, $y0)}] } else { set south_y1 [expr {max($south_y1, $y1)}] }
 }
 set xc [expr {($west_x1 + $east_x0) / 2}]
 set yc [expr {($south_y1 + $north_y0) / 2}]
@@ -256,7 +258,7 @@ foreach bank $banks {
   lassign [[$bank findITerm clk] getAvgXY] -> bx by
   set by [trunk_um $by]
   lassign [trunk_box $bank] x0 y0 x1 y1
-  set side [expr {$y0 >= $ty0 ? "n" : "s"}]
+  set side [expr {$y0 >= $equator ? "n" : "s"}]
   set dy [expr {abs($by - $y1) < abs($by - $y0) ? 2.5 : -2.5}]
   set pin_y($side) [expr {$by + $dy}]
 }
@@ -268,7 +270,7 @@ foreach bank $banks {
   lassign [$iterm getAvgXY] -> bx by
   set bx [trunk_um $bx]
   lassign [trunk_box $bank] x0 y0 x1 y1
-  set side [expr {$y0 >= $ty0 ? "n" : "s"}]
+  set side [expr {$y0 >= $equator ? "n" : "s"}]
   set name "trunk_[$bank getName]"
   set net [trunk_path $arm($side) [list [list $xc $pin_y($side)] [list $bx $pin_y($side)]] $name]
   $iterm connect $net
