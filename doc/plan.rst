@@ -628,52 +628,55 @@ faces the centre column and every bank's pin edge faces the strip beside it. Out
 numbers of placement rows and of even row count, so that mirrored instances keep their rails
 aligned.
 
-The outline follows from the partitions. A bank row is two banks of 119.34 um and the row channel of
-10.8 um, 249.48 um in all. The strips take their units' share of the top's cell area at 35%, but no
-less than 28 um for the host strip and 22 um for the engine strip, snapped to 2.16 um: 28.08 and
-23.76 um, so the core is 301.32 um tall. Across, the west column takes 30.24 um, the banks 2 x
-140.616 um, the channel 10.8 um and the tracker 110.16 um, and the centre column takes the rest of
-the 5:3 width, 69.98 um. The core is 502.42 x 301.32 um and the die 504.58 x 303.48 um, 153,130 um2
-against the specification's 165,000 um2.
+The outline follows from the partitions. A bank row is two banks of 126.36 um and the row channel of
+10.8 um, 263.52 um in all. The strips take their units' share of the top's cell area at 42%, but no
+less than 25 um for the host strip and 21 um for the engine strip, snapped to 2.16 um: 25.92 and 21.6
+um, so the core is 311.04 um tall. Across, the west column takes 30.24 um, the banks 2 x 142.992 um,
+the channel 10.8 um and the tracker 138.672 um, and the centre column takes the rest of the 5:3
+width, about 56 um. The core is then about 518.4 x 311.04 um and the die about 520.6 x 313.2 um,
+163,000 um2 against the specification's 165,000 um2. The trials of this floorplan are csp_top-grt-15
+and -16.
 
 Outlines
 ~~~~~~~~
 
 Outlines come from the utilisation targets, counted as standard-cell area over core area less macro
-area: 52% in a bank and 54% in the tracker, within 1.5 points on the routed layout. The flow's
-synthesised cells grow by about a quarter through placement repair, the clock tree and hold repair,
-so each outline is set from the routed area of the first full pass. The bank's height is the data
-macros' 84 um and two routing bands (below), and the tracker takes the same height, so that both
-stand in one row at the top.
+area: 52% in a bank and 54% in the tracker, within 1.5 points on the routed layout, inside dies of at
+most 16,800 um2 and 13,450 um2. The flow's synthesised cells grow by about a quarter through placement
+repair, the clock tree and hold repair, so each outline is set from the routed area of the first full
+pass. The bank at 52% did not route in any of three floorplans (csp_bank-grt-15 to -17), so it keeps
+the die area at which it routed before, in a shape that fits the top's rows. The tracker takes the
+widest core that its die allows, since at 54% its north pins overflowed (csp_tracker-grt-2).
 
 .. csv-table::
-   :header: "Level", "Macro area (um2)", "Routed cells (um2)", "Core (um)", "Die (um2)"
+   :header: "Level", "Macro area (um2)", "Routed cells (um2)", "Core (um)", "Die (um2)", "Utilisation"
 
-   "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "4,922 and about 190 for the stored check bits", "139.536 x 118.26", "16,781 against 16,800"
-   "``csp_tracker``", "3,112 (2 x 1,556.1)", "5,290", "109.08 x 118.26", "13,146 against 13,450"
-   "``csp_top``", "the partitions", "", "502.42 x 301.32", "153,130 against 165,000"
+   "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "4,961 and the check-bit registers", "141.912 x 125.28", "18,068 against 16,800", "46.4%"
+   "``csp_tracker``", "3,112 (2 x 1,556.1)", "5,290 (and the entry's install record)", "137.592 x 95.85", "13,441 against 13,450", "52.5%"
+   "``csp_top``", "the partitions", "", "about 518.4 x 311.04", "about 163,000 against 165,000", ""
 
 Bank
 ~~~~
 
-The data macros stand in a row with their pin edges facing two logic channels, each shared by two
-macros. From west to east the bank holds data macro 0 (MY, pins east), channel A, macro 1 (R0, pins
-west), the control column, the check-bit macro below the tag macro (R0, pins west toward the
-control), macro 2 (MY, pins east), channel B and macro 3 (R0, pins west). Channel A holds the low
-half of the line and channel B the high half, and the control column between the two pairs serves
-both, so that a wire from the control to either channel crosses one data macro. Macro pins are all on
-one vertical M4 edge, so only R0, MX, MY and R180 are allowed.
+The data macros stand in a row along the south edge with their pin edges facing two logic
+channels, each shared by two macros. From west to east the bank holds data macro 0 (MY, pins
+east), channel A, macro 1 (R0, pins west) back to back with macro 2 (MY, pins east), channel B,
+macro 3 (R0, pins west), the control region, and a column at the east edge with the check-bit
+macro and the tag macro (R0, pins west toward the control). Channel A holds the low half of the line
+and channel B the high half. Macro pins are all on one vertical M4 edge, so only R0, MX, MY and R180
+are allowed.
 
 The macros block M1 to M4 and the bank may not use M6, so nothing crosses the macro row east to
 west: over it only M5 runs, north to south. The request and response pins of bits [255:0] therefore
-stand on M5 on the north edge above channel A, those of bits [511:256] above channel B, and the
-control pins above the control column, and a band along the north edge carries every wire between
-the channels and the control column and holds the port registers (design review, R9). A narrower
-band along the south edge takes the wires that run low in the core. With the control column at the
-east end, a wire from channel A crossed three data macros in the band. Bands of 160 and 40 rows
-routed with an overflow of 116 at 44.8% (csp_bank-route-5), and in the outline of 118 um that the
-compact top needs, bands of 90 and 36 rows overflowed by 28,382 (csp_bank-grt-15), which moved the
-control column between the pairs.
+stand on M5 on the north edge above channel A, and those of bits [511:256] above channel B, and a
+band along the north edge carries every wire between the channels and the control region and holds
+the port registers (design review, R9). A band along the south edge takes the wires that run low in
+the core. With 40 rows the bank's global route overflowed over the macros (csp_bank-grt-1); with
+160 rows north and 40 south it routed with an overflow of 116 at 44.8% (csp_bank-route-5). The
+compact top needs banks no taller than about 126 um: at 52% within 16,800 um2, bands of 90 and 36
+rows overflowed by 28,382 (csp_bank-grt-15), the control column moved between the macro pairs by
+37,984 (csp_bank-grt-16), and wider channels with bands of 78 and 26 rows by 20,571 (csp_bank-grt-17).
+The bank is built at 141.912 x 125.28 um with bands of 112 and 40 rows and channels of 22.7 um.
 
 Tracker
 ~~~~~~~

@@ -71,9 +71,9 @@ export SCAN_FIRST_CHAIN = 40
 # cells need.
 export CORE_UTILIZATION = 40
 export PARTITION_CHANNEL = 10.8
-# The strips hold their cells at 38%, which keeps the die within 165,000 um2 around the banks'
-# 126.36 um rows.
-export STRIP_UTILISATION = 0.38
+# The strips hold their cells at 42%, which keeps the die within 165,000 um2 around the banks'
+# 126.36 um rows (at 38% the engine strip took 23.76 um and the die 165,300 um2).
+export STRIP_UTILISATION = 0.42
 export HOST_STRIP_MIN = 25
 export ENGINE_STRIP_MIN = 21
 export COLUMN_MIN = 30
