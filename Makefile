@@ -158,6 +158,16 @@ scan-shift-case:
 	  grep -q "^FAIL scan_out" $(BUILD)/csp_bank/reports/scan_shift_$$case.log || { echo "scan_shift.py did not refuse $$case" >&2; exit 1; }; \
 	done
 
+# scan controls that change half a shift period before a clock edge, inside their multicycle, which the shift
+# simulation must refuse
+scan-enable-case:
+	mkdir -p $(BUILD)/csp_bank/reports
+	openroad -python -exit -no_splash scripts/scan_shift.py --level csp_bank --odb $(call scan_database,csp_bank) \
+	    --case tests/cases/bank_late_scan_enable.json --work $(BUILD)/csp_bank/scan_shift_bank_late_scan_enable \
+	    >$(BUILD)/csp_bank/reports/scan_shift_bank_late_scan_enable.log 2>&1; \
+	grep -q "^FAIL scan controls changed" $(BUILD)/csp_bank/reports/scan_shift_bank_late_scan_enable.log || \
+	  { echo "scan_shift.py did not refuse a late scan enable" >&2; exit 1; }
+
 # no control output of csp_top unknown after reset, and a register left without reset refused
 four-state:
 	python3 scripts/four_state.py --work $(BUILD)/four_state
@@ -251,9 +261,9 @@ signoff: all
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
 # for its placement, and the netlist levels for their synthesis.
 CI_STEPS := mutants coverage model-tests $(addprefix bench-,$(LEVELS)) place-csp_bank check-floorplan-csp_bank check-floorplan-case \
-	check-layout-case scan-shift-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top
+	check-layout-case scan-shift-case scan-enable-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top
 ifdef CI
-check-floorplan-csp_bank check-floorplan-case check-layout-case scan-shift-case early-csp_bank: place-csp_bank
+check-floorplan-csp_bank check-floorplan-case check-layout-case scan-shift-case scan-enable-case early-csp_bank: place-csp_bank
 early-csp_tracker: synth-csp_tracker
 early-csp_top: synth-csp_top
 endif
@@ -261,7 +271,7 @@ endif
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
-.PHONY: four-state four-state-case scan-shift-case $(addprefix scan-shift-,$(LEVELS))
+.PHONY: four-state four-state-case scan-shift-case scan-enable-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
 	mkdir -p $(BUILD)

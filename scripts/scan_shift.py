@@ -19,6 +19,7 @@ CHAINS = 8
 FIRST_CHAIN = {"csp_bank": 0, "csp_tracker": 0, "csp_top": 40}
 MARGIN = 160
 PERIOD = 10.0
+CORE_PERIOD = 1.176
 TIME_LIMIT = 1500
 
 
@@ -129,6 +130,14 @@ def apply_case(block, case):
     return Path(case).stem
 
 
+# setup multiple of the scan controls in the level's flow constraints, one cycle where there is none
+def control_cycles(level):
+    sdc = ROOT / "flow" / "sdc" / f"{level}.sdc"
+    match = re.search(r"set_multicycle_path -setup (?:-end )?(\d+) -from \[get_ports \{scan_en scan_mode\}\]",
+                      sdc.read_text())
+    return int(match.group(1)) if match else 1
+
+
 def bus_ports(terms):
     buses = {}
     for name, direction in terms:
@@ -179,7 +188,7 @@ def flop_wrappers(cells):
     return lines
 
 
-def testbench(block, level, cycles, width):
+def testbench(block, level, cycles, width, lead, dead_periods):
     terms = [(bterm.getName(), bterm.getIoType().lower()) for bterm in block.getBTerms()
              if bterm.getSigType() not in ("POWER", "GROUND")]
     buses = bus_ports(terms)
@@ -189,16 +198,30 @@ def testbench(block, level, cycles, width):
             lines.append("  " + declaration("reg", bus_width, name, " = 0"))
         else:
             lines.append("  " + declaration("wire", bus_width, name))
+    pulse = [f"#{PERIOD / 2} clk = 1;", f"#{PERIOD / 2} clk = 0;"]
+    pause = [f"#{PERIOD * dead_periods};"] if dead_periods else []
     lines += [f"  reg [{width - 1}:0] pattern [0:{cycles - 1}];",
               "  integer cycle;",
               "  integer samples;",
+              "  integer early;",
+              "  realtime control_change = 0;",
               f"  {level} dut ({', '.join(f'.{name}({name})' for name in buses)});",
+              "",
+              "  // scan controls against their multicycle",
+              "  always @(scan_en or scan_mode) control_change = $realtime;",
+              "",
+              "  always @(posedge clk) begin",
+              f"    if ($realtime - control_change < {lead:.3f})",
+              '      $fdisplay(early, "%0.3f %0.3f", $realtime - control_change, $realtime);',
+              "  end",
               "",
               "  initial begin",
               '    $readmemb("pattern.txt", pattern);',
               '    samples = $fopen("samples.txt", "w");',
+              '    early = $fopen("early_edges.txt", "w");',
               "    scan_mode = 1;",
               "    scan_en = 1;",
+              f"    #{PERIOD};",
               f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
               "      scan_in = pattern[cycle];",
               f"      #{PERIOD / 4};",
@@ -206,7 +229,16 @@ def testbench(block, level, cycles, width):
               f"      #{PERIOD / 4} clk = 1;",
               f"      #{PERIOD / 2} clk = 0;",
               "    end",
-              "    $fclose(samples);",
+              "",
+              "    // capture, shift again, and leave scan",
+              "    scan_en = 0;"]
+    lines += ["    " + line for line in pause + pulse]
+    lines += ["    scan_en = 1;"]
+    lines += ["    " + line for line in pause + pulse + pulse]
+    lines += ["    scan_en = 0;", "    scan_mode = 0;"]
+    lines += ["    " + line for line in pause + pulse + pulse]
+    lines += ["    $fclose(samples);",
+              "    $fclose(early);",
               "    $finish;",
               "  end",
               "endmodule"]
@@ -250,14 +282,15 @@ def measure(samples, patterns, column):
     return found
 
 
-def simulate(block, level, work, expected_cycles):
+def simulate(block, level, work, expected_cycles, lead, dead_periods):
     netlist = work / f"{level}.v"
     text, flops = netlist_for_models(netlist.read_text())
     (work / "netlist.v").write_text(text)
     (work / "models.v").write_text("\n".join(["`timescale 1ns/1ps"] + flop_wrappers(flops) + stub_models(block)) + "\n")
     width = max(int(re.search(r"\[(\d+)\]", bterm.getName()).group(1)) for bterm in block.getBTerms()
                 if bterm.getName().startswith("scan_in[")) + 1
-    (work / "testbench.v").write_text("\n".join(["`timescale 1ns/1ps"] + testbench(block, level, expected_cycles, width)) + "\n")
+    bench = testbench(block, level, expected_cycles, width, lead, dead_periods)
+    (work / "testbench.v").write_text("\n".join(["`timescale 1ns/1ps"] + bench) + "\n")
 
     generator = random.Random(7)
     patterns = {index: "".join(generator.choice("01") for _ in range(expected_cycles)) for index in range(width)}
@@ -268,6 +301,7 @@ def simulate(block, level, work, expected_cycles):
     compile_command = ["iverilog", "-g2012", "-o", "scan_shift.vvp", "-s", "scan_shift_tb",
                        "testbench.v", "models.v", "netlist.v"] + kit
     (work / "samples.txt").unlink(missing_ok=True)
+    (work / "early_edges.txt").unlink(missing_ok=True)
     for command in (compile_command, ["vvp", "-n", "scan_shift.vvp"]):
         run = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=TIME_LIMIT)
         (work / f"{command[0]}.log").write_text(run.stdout + run.stderr)
@@ -281,7 +315,9 @@ def simulate(block, level, work, expected_cycles):
     results = {}
     for index in range(width):
         results[index] = measure(samples, patterns, width - 1 - index)
-    return results
+    early = [tuple(float(value) for value in line.split()) for line in (work / "early_edges.txt").read_text().splitlines()
+             if line.strip()]
+    return results, early
 
 
 def main():
@@ -317,8 +353,16 @@ def main():
     longest = max(lengths + [flop_count // CHAINS + 1])
     cycles = longest + MARGIN
 
-    # shift
-    results = simulate(block, level, work, cycles)
+    # shift, then capture and leave scan
+    # The controls change a shift period ahead of the next edge, which covers the setup multiple that the
+    # flow gives them. A case may take away the idle periods between a control change and its edge.
+    multiple = control_cycles(level)
+    lead = multiple * CORE_PERIOD
+    dead_periods = json.loads(Path(options.case).read_text()).get("dead_periods", 1) if options.case else 1
+    results, early = simulate(block, level, work, cycles, lead, dead_periods)
+    for gap, time in early:
+        faults.append(f"scan controls changed {gap:.3f} ns before the clock edge at {time:.3f} ns, "
+                      f"under their {multiple} core cycles ({lead:.3f} ns)")
     for index in range(first + CHAINS) if first else range(CHAINS):
         found = results.get(index, [])
         own = [(delay, inverted) for chain, delay, inverted in found if chain == index]
@@ -338,7 +382,7 @@ def main():
 
     for fault in faults:
         print(f"FAIL {fault}")
-    scope = f"{CHAINS} chains over {flop_count} flops"
+    scope = f"{CHAINS} chains over {flop_count} flops, scan controls held {multiple} core cycles before an edge"
     if lengths:
         scope += f", {min(lengths)} to {max(lengths)} flops a chain"
     if first:

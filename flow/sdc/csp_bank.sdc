@@ -20,6 +20,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   # The flow times the scan controls against the functional clock, although they change only at the shift
   # rate. Their setup gets the eight core cycles that fit in a shift period, and hold stays at the same edge.
+  # The scan shift simulation (make scan-shift-csp_bank) fails if either control changes less than eight
+  # core cycles before a clock edge.
   set_multicycle_path -setup 8 -from [get_ports {scan_en scan_mode}]
   set_multicycle_path -hold 7 -from [get_ports {scan_en scan_mode}]
 }

@@ -32,6 +32,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   # The flow times the scan controls against the functional clock, although they change only at the shift
   # rate. Their setup gets the eight core cycles that fit in a shift period, and hold stays at the same edge.
+  # The scan shift simulation (make scan-shift-csp_top) fails if either control changes less than eight
+  # core cycles before a clock edge.
   # Both count capture cycles: a hold multiple counts launch cycles by default between clocks, which put
   # the hold edge of the cfg_clk registers 8.2 ns late (csp_top-route-1, -9,176.8 ps at cfg_rst_q_n).
   set_multicycle_path -setup -end 8 -from [get_ports {scan_en scan_mode}]
