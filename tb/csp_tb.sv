@@ -24,6 +24,7 @@ module csp_tb;
   logic clk;
   logic lite_clk;
   logic clk_div_phase;
+  logic drive;
   logic sample;
   logic rst_n;
   logic cfg_rst_n;
@@ -207,7 +208,7 @@ module csp_tb;
 
   csp_tb_host host (
     .clk             (clk),
-    .sample          (sample),
+    .drive           (drive),
     .link_rst_n      (rst_n),
     .h2d_req_valid   (host_h2d_req_valid),
     .h2d_req_opcode  (host_h2d_req_opcode),
@@ -243,7 +244,7 @@ module csp_tb;
 
   csp_tb_engine engine (
     .clk           (clk),
-    .sample        (sample),
+    .drive         (drive),
     .block_rst_n   (rst_n),
     .ready_percent (engine_ready_percent),
     .req_valid     (eng_req_valid),
@@ -261,7 +262,7 @@ module csp_tb;
 
   csp_tb_memory memory (
     .clk         (clk),
-    .sample      (sample),
+    .drive       (drive),
     .block_rst_n (rst_n),
     .latency_min (memory_latency_min),
     .latency_max (memory_latency_max),
@@ -314,6 +315,7 @@ module csp_tb;
     clk = 0;
     lite_clk = 0;
     clk_div_phase = 0;
+    drive = 0;
     sample = 0;
     forever begin
       #(period_ns / 2.0);
@@ -327,11 +329,26 @@ module csp_tb;
     lite_clk = ~lite_clk;
   end
 
+  // The test process acts on the falling edge, the models of the host, engines and memory drive an
+  // eighth of a period later, and every monitor samples a quarter period after the edge. Each step has
+  // a time of its own because Verilator runs the processes of one edge in an order that changes with
+  // the optimisation level.
   always @(negedge clk) begin
     clk_div_phase <= lite_clk;
+    drive <= 0;
     sample <= 0;
-    #(period_ns / 4.0);
+    #(period_ns / 8.0);
+    drive <= 1;
+    #(period_ns / 8.0);
     sample <= 1;
+  end
+
+  // The models share the reference cache, so their sample points run in one process. The block's own
+  // flits of a cycle are taken before the memory responses that meet them at the same edge.
+  always @(posedge sample) begin
+    host.sample_point();
+    engine.sample_point();
+    memory.sample_point();
   end
 
   // watchdog
@@ -339,7 +356,7 @@ module csp_tb;
   longint last_progress;
   longint progress_mark;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     longint progress;
     progress = stash_responses + snoop_responses + engine_responses + d2h_requests + memory_writes + stash_sent;
     if (progress != progress_mark) begin
@@ -632,7 +649,7 @@ module csp_tb;
   endfunction
 
   function automatic line_t fresh_any();
-    return fresh_line(int'($urandom_range(3)), int'($urandom_range(127)));
+    return fresh_line(draw_range(STREAM_TEST, 3), draw_range(STREAM_TEST, 127));
   endfunction
 
   // a line alone in its set, so that its install cannot be refused
@@ -645,31 +662,38 @@ module csp_tb;
   endfunction
 
   // random traffic
+  // The traffic process reads the stop request as the monitors saw it, because the test process sets it
+  // on the same falling edge on which the traffic process wakes.
   bit traffic_stop;
+  bit traffic_stopped;
+
+  always @(posedge sample) traffic_stopped = traffic_stop;
+
   int pool_sets = 4;
   int pool_tags = 6;
   int traffic_percent = 60;
 
   function automatic line_t pool_line();
-    return make_line(int'($urandom_range(3)), int'($urandom_range(pool_sets - 1)) * 7,
-                     int'($urandom_range(pool_tags - 1)) + 1);
+    return make_line(draw_range(STREAM_TRAFFIC, 3), draw_range(STREAM_TRAFFIC, pool_sets - 1) * 7,
+                     draw_range(STREAM_TRAFFIC, pool_tags - 1) + 1);
   endfunction
 
   task automatic random_traffic(int cycles);
-    for (int c = 0; c < cycles && !traffic_stop && !failed; c++) begin
+    for (int c = 0; c < cycles && !failed; c++) begin
       step();
+      if (traffic_stopped) break;
       if (c % 64 == 0) retire();
-      if (int'($urandom_range(99)) >= traffic_percent) continue;
+      if (draw_range(STREAM_TRAFFIC, 99) >= traffic_percent) continue;
       begin
         line_t a;
         int pick;
         a = pool_line();
         if (!line_idle(a)) continue;
-        pick = int'($urandom_range(99));
+        pick = draw_range(STREAM_TRAFFIC, 99);
         if (pick < 50) begin
           if (host_queue.size() >= 6) continue;
-          if (pick < 16) void'(stash(a, 0, random_data()));
-          else if (pick < 32) void'(stash(a, 1, random_data()));
+          if (pick < 16) void'(stash(a, 0, random_data(STREAM_TRAFFIC)));
+          else if (pick < 32) void'(stash(a, 1, random_data(STREAM_TRAFFIC)));
           else if (pick < 38) void'(host_send(OP_PREFETCH, a, 0, '0));
           else if (pick < 42) void'(snoop(OP_SNP_INV, a));
           else if (pick < 47) void'(snoop(OP_SNP_DATA, a));
@@ -677,7 +701,7 @@ module csp_tb;
         end else begin
           if (engine_outstanding() >= 40) continue;
           if (pick < 78) void'(engine_send(0, a, '0));
-          else void'(engine_send(1, a, random_data()));
+          else void'(engine_send(1, a, random_data(STREAM_TRAFFIC)));
         end
       end
     end
@@ -687,11 +711,18 @@ module csp_tb;
   task automatic sweep_lines(int most = 100000);
     line_t all[$];
     foreach (lines[a]) all.push_back(a);
-    all.shuffle();
+    for (int i = all.size() - 1; i > 0; i--) begin
+      line_t swap;
+      int j;
+      j = draw_range(STREAM_TEST, i);
+      swap = all[i];
+      all[i] = all[j];
+      all[j] = swap;
+    end
     if (all.size() > most) all = all[0:most - 1];
     foreach (all[i]) begin
       while (host_queue.size() >= 6) step();
-      if (line_idle(all[i])) void'(snoop(($urandom_range(1) == 1) ? OP_SNP_DATA : OP_SNP_INV, all[i]));
+      if (line_idle(all[i])) void'(snoop((draw_range(STREAM_TEST, 1) == 1) ? OP_SNP_DATA : OP_SNP_INV, all[i]));
       if (i % 64 == 0) retire();
     end
     wait_idle();
@@ -724,7 +755,7 @@ module csp_tb;
       // two tags per set fit the two ways, so no stash evicts and every engine read hits
       while (host_queue.size() < 4) begin
         line_t a;
-        a = make_line(int'($urandom_range(3)), int'($urandom_range(127)), int'($urandom_range(1)));
+        a = make_line(draw_range(STREAM_TEST, 3), draw_range(STREAM_TEST, 127), draw_range(STREAM_TEST, 1));
         if (!line_idle(a)) continue;
         void'(stash(a, 0, random_data()));
         recent.push_back(a);
@@ -732,7 +763,7 @@ module csp_tb;
       end
       if (c % read_interval == 0 && recent.size() > 48 && engine_outstanding() < 4) begin
         line_t a;
-        a = recent[$urandom_range(40)];
+        a = recent[draw_range(STREAM_TEST, 40)];
         if (lines[a].states == MASK_E && line_idle(a)) begin
           void'(engine_send(0, a, '0));
           reads++;
@@ -753,9 +784,9 @@ module csp_tb;
     // snoops after the window
     for (int i = 0; i < 300; i++) begin
       line_t a;
-      a = recent[$urandom_range(recent.size() - 1)];
+      a = recent[draw_range(STREAM_TEST, recent.size() - 1)];
       while (host_queue.size() >= 4) step();
-      if (line_idle(a)) void'(snoop(3'd2 + 3'($urandom_range(2)), a));
+      if (line_idle(a)) void'(snoop(3'd2 + 3'(draw_range(STREAM_TEST, 2)), a));
       step();
       if (i % 64 == 0) retire();
     end
@@ -788,7 +819,7 @@ module csp_tb;
         line_t a;
         a = writes.pop_front();
         void'(snoop(OP_SNP_INV, a));
-      end else if (host_queue.size() < 3 && $urandom_range(1) == 1) begin
+      end else if (host_queue.size() < 3 && draw_range(STREAM_TEST, 1) == 1) begin
         void'(host_send(OP_PREFETCH, fresh_any(), 0, '0));
       end
       if (engine_outstanding() < 40 && engine_queue.size() < 2) begin
@@ -1262,7 +1293,7 @@ module csp_tb;
   endfunction
 
   function automatic line_t fresh_away();
-    return fresh_line(1 + int'($urandom_range(2)), int'($urandom_range(127)));
+    return fresh_line(1 + draw_range(STREAM_TEST, 2), draw_range(STREAM_TEST, 127));
   endfunction
 
   function automatic int requests_of(line_t a);
@@ -2334,7 +2365,7 @@ module csp_tb;
       reg_write(REG_STATUS, 32'h10);
       reg_write(REG_STATUS, 32'h10);
       if (!error_stream_on) fail("bench stream of protocol errors ended before the W1C writes");
-      while (error_stream_on) step();
+      wait (!error_stream_on);
       step(20);
       irq_must_hold = 0;
       reg_write(REG_STATUS, 32'h10);
@@ -2506,7 +2537,7 @@ module csp_tb;
     reg_expect(REG_INJECT, 3, "INJECT across a core reset");
     reg_write(REG_INJECT, 0);
     for (int bank = 0; bank < 4; bank++) begin
-      for (int k = 0; k < 3; k++) expect_snoop(snoop(OP_SNP_CUR, fresh_line(bank, int'($urandom_range(127)))), 2'd0, '0);
+      for (int k = 0; k < 3; k++) expect_snoop(snoop(OP_SNP_CUR, fresh_line(bank, draw_range(STREAM_TEST, 127))), 2'd0, '0);
     end
     reg_expect(REG_CNT_PARITY, 0, "CNT_PARITY after lookups of swept sets");
     reg_expect(REG_STATUS, 0, "STATUS after lookups of swept sets");
@@ -2693,7 +2724,7 @@ module csp_tb;
     host_go_delay_max = 60;
     host_fill_delay = 30;
     host_grant_state_rd = 2;
-    x = fresh_line(1, 50);
+    x = fresh_empty();
     t = engine_send(0, x, '0);
     while (lines[x].upgrades == 0) step();
     step(5);
@@ -2713,7 +2744,7 @@ module csp_tb;
     s3 = snoop(OP_SNP_CUR, x);
     expect_snoop(s3, 2'd2, '0);
 
-    y = fresh_line(2, 50);
+    y = fresh_empty();
     vy = random_data();
     t = engine_send(1, y, vy);
     while (lines[y].upgrades == 0) step();
@@ -2967,11 +2998,13 @@ module csp_tb;
     logic [31:0] data;
     logic [7:0] t;
     bit ok;
+    int traffic_cycles;
+    traffic_cycles = 100 + draw_range(STREAM_TEST, 300);
     traffic_stop = 0;
     fork
-      random_traffic(100 + int'($urandom_range(300)));
+      random_traffic(traffic_cycles);
     join_none
-    step(40 + int'($urandom_range(200)));
+    step(40 + draw_range(STREAM_TEST, 200));
 
     // a register write in flight when the reset comes
     lite_busy = 1;
@@ -3010,7 +3043,7 @@ module csp_tb;
       first_credit_cycle = -1;
     end
     if (cfg) cfg_rst_n = 1;
-    while (lite_busy) step();
+    wait (!lite_busy);
 
     if (cfg) begin
       lite_read(REG_ID, data, ok);
@@ -3315,7 +3348,7 @@ module csp_tb;
     tag_next = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($urandom(seed));
+    seed_streams(seed);
     trace = $test$plusargs("trace");
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)

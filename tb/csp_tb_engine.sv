@@ -2,7 +2,7 @@ module csp_tb_engine
   import csp_tb_pkg::*;
 (
   input  logic         clk,
-  input  logic         sample,
+  input  logic         drive,
   input  logic         block_rst_n,
   input  int           ready_percent,
 
@@ -39,7 +39,7 @@ module csp_tb_engine
   end
 
   // sample point
-  always @(posedge sample) begin
+  function automatic void sample_point();
     if (!block_rst_n) begin
       in_reset = 1;
       reads_open = 0;
@@ -94,10 +94,10 @@ module csp_tb_engine
         end
       end
     end
-  end
+  endfunction
 
   // drive
-  always @(negedge clk) begin
+  always @(posedge drive) begin
     if (!block_rst_n) begin
       req_valid <= 0;
     end else if (engine_queue.size() > 0) begin
@@ -111,7 +111,7 @@ module csp_tb_engine
     end else begin
       req_valid <= 0;
     end
-    rsp_ready <= (ready_percent >= 100) || (int'($urandom_range(99)) < ready_percent);
+    rsp_ready <= (ready_percent >= 100) || (draw_range(STREAM_ENGINE, 99) < ready_percent);
   end
 
 endmodule

@@ -2,7 +2,7 @@ module csp_tb_host
   import csp_tb_pkg::*;
 (
   input  logic         clk,
-  input  logic         sample,
+  input  logic         drive,
   input  logic         link_rst_n,
 
   output logic         h2d_req_valid,
@@ -133,19 +133,19 @@ module csp_tb_host
     cqid_line[q] = a;
     cqid_opcode[q] = opcode;
     parts_left[q] = (opcode == 2'd0) ? 2 : 1;
-    delay = host_go_delay_min + int'($urandom_range(host_go_delay_max - host_go_delay_min));
+    delay = host_go_delay_min + draw_range(STREAM_HOST, host_go_delay_max - host_go_delay_min);
     g.due = cycle + delay;
     g.is_go = 1;
     g.cqid = cqid;
     g.addr = a;
     if (opcode == 2'd2) g.state = 2'd3;
-    else if (host_grant_state_rd == 0) g.state = ($urandom_range(1) == 1) ? 2'd2 : 2'd1;
+    else if (host_grant_state_rd == 0) g.state = (draw_range(STREAM_HOST, 1) == 1) ? 2'd2 : 2'd1;
     else g.state = host_grant_state_rd[1:0];
     grant_queue.push_back(g);
     if (opcode == 2'd0) begin
       g.is_go = 0;
       if (host_fill_delay >= 0) g.due = cycle + delay + host_fill_delay;
-      else g.due = cycle + delay + int'($urandom_range(host_fill_offset_max)) - host_fill_offset_max / 2;
+      else g.due = cycle + delay + draw_range(STREAM_HOST, host_fill_offset_max) - host_fill_offset_max / 2;
       grant_queue.push_back(g);
     end
   endfunction
@@ -197,7 +197,7 @@ module csp_tb_host
   endfunction
 
   // sample point
-  always @(posedge sample) begin
+  function automatic void sample_point();
     if (!link_rst_n) begin
       link_reset();
     end else begin
@@ -241,10 +241,10 @@ module csp_tb_host
         block_request(d2h_req_opcode, d2h_req_addr, d2h_req_cqid);
       end
     end
-  end
+  endfunction
 
   // credit returns
-  always @(negedge clk) begin
+  always @(posedge drive) begin
     d2h_req_crd <= 0;
     d2h_rsp_crd <= 0;
     d2h_data_crd <= 0;
@@ -284,7 +284,7 @@ module csp_tb_host
   end
 
   // flits to the block
-  always @(negedge clk) begin
+  always @(posedge drive) begin
     bit data_busy;
     bit fill_owed;
     h2d_req_valid <= 0;

@@ -30,6 +30,7 @@ module csp_tb_lite
   logic [41:0] outputs_then;
   bit after_rise;
   longint rises;
+  bit reset_seen;
 
   initial begin
     awvalid = 0;
@@ -55,6 +56,7 @@ module csp_tb_lite
       fail("AXI4-Lite outputs changed on a core edge without a divided clock edge");
     outputs_then = outputs_now;
     after_rise = 0;
+    reset_seen = !lite_rst_n;
   end
 
   // master cycle: the core cycle that ends with a divided clock edge
@@ -69,7 +71,7 @@ module csp_tb_lite
     bit data_done;
     ok = 0;
     turn();
-    if (!lite_rst_n) return;
+    if (reset_seen) return;
     awvalid = 1;
     awaddr = addr;
     wvalid = 1;
@@ -90,7 +92,7 @@ module csp_tb_lite
         break;
       end
       turn();
-      if (!lite_rst_n) break;
+      if (reset_seen) break;
       if (address_done) awvalid = 0;
       if (data_done) wvalid = 0;
     end
@@ -105,7 +107,7 @@ module csp_tb_lite
     ok = 0;
     data = 'x;
     turn();
-    if (!lite_rst_n) return;
+    if (reset_seen) return;
     arvalid = 1;
     araddr = addr;
     rready = 1;
@@ -122,7 +124,7 @@ module csp_tb_lite
         break;
       end
       turn();
-      if (!lite_rst_n) break;
+      if (reset_seen) break;
       if (address_done) arvalid = 0;
     end
     @(negedge clk);
@@ -131,7 +133,8 @@ module csp_tb_lite
   endtask
 
   // cfg reset abandons a transfer in progress
-  always @(negedge clk) begin
+  // The reset pin is read at the sample point, because the test process changes it on the falling edge.
+  always @(posedge sample) begin
     if (!lite_rst_n) begin
       awvalid <= 0;
       wvalid <= 0;

@@ -2,7 +2,7 @@ module csp_tb_memory
   import csp_tb_pkg::*;
 (
   input  logic         clk,
-  input  logic         sample,
+  input  logic         drive,
   input  logic         block_rst_n,
   input  int           latency_min,
   input  int           latency_max,
@@ -74,7 +74,7 @@ module csp_tb_memory
       w.id = a.id;
       w.addr = a.addr;
       id = int'(a.id);
-      due = cycle + latency_min + int'($urandom_range(latency_max - latency_min));
+      due = cycle + latency_min + draw_range(STREAM_MEMORY, latency_max - latency_min);
       if (id_last_due.exists(id) && id_last_due[id] >= due) due = id_last_due[id] + 1;
       id_last_due[id] = due;
       w.due = due;
@@ -83,7 +83,7 @@ module csp_tb_memory
   endfunction
 
   // sample point
-  always @(posedge sample) begin
+  function automatic void sample_point();
     if (!block_rst_n) begin
       reset_samples++;
 
@@ -133,17 +133,20 @@ module csp_tb_memory
         memory_outstanding--;
       end
     end
-  end
+
+    // a response stays until taken
+    bready_seen = bvalid && bready;
+  endfunction
 
   // drive
-  always @(negedge clk) begin
+  always @(posedge drive) begin
     if (!block_rst_n) begin
       awready <= 0;
       wready <= 0;
       bvalid <= 0;
     end else begin
-      awready <= ($urandom_range(3) != 0);
-      wready <= ($urandom_range(3) != 0);
+      awready <= (draw_range(STREAM_MEMORY, 3) != 0);
+      wready <= (draw_range(STREAM_MEMORY, 3) != 0);
       if (!(bvalid && !bready_seen)) begin
         bvalid <= 0;
         if (!memory_hold_b) foreach (writes[i]) begin
@@ -157,8 +160,5 @@ module csp_tb_memory
       end
     end
   end
-
-  // a response stays until taken
-  always @(posedge sample) bready_seen = bvalid && bready;
 
 endmodule

@@ -167,6 +167,32 @@ package csp_tb_pkg;
   line_record_t lines[line_t];
   line_t set_lines[int][$];
 
+  // random streams
+  // Every process that draws has a stream of its own. Verilator keeps one generator for all processes
+  // and runs the processes that one edge wakes in an order that changes with its optimisation level, so
+  // draws from $urandom gave the same seed other traffic at -O0 than at -O3.
+  typedef enum int {STREAM_TEST, STREAM_TRAFFIC, STREAM_HOST, STREAM_ENGINE, STREAM_MEMORY} stream_t;
+  longint unsigned streams[5];
+
+  function automatic void seed_streams(int seed);
+    foreach (streams[s]) streams[s] = 64'h9e37_79b9_7f4a_7c15 * longint'(8 * seed + s + 1);
+  endfunction
+
+  // splitmix64
+  function automatic int unsigned draw(stream_t stream);
+    longint unsigned z;
+    streams[stream] += 64'h9e37_79b9_7f4a_7c15;
+    z = streams[stream];
+    z = (z ^ (z >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+    z = (z ^ (z >> 27)) * 64'h94d0_49bb_1331_11eb;
+    z = z ^ (z >> 31);
+    return z[31:0];
+  endfunction
+
+  function automatic int draw_range(stream_t stream, int most);
+    return int'(draw(stream) % (most + 1));
+  endfunction
+
   function automatic void fail(string reason);
     if (!failed) begin
       $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
@@ -196,10 +222,10 @@ package csp_tb_pkg;
     return v;
   endfunction
 
-  function automatic line_data_t random_data();
+  function automatic line_data_t random_data(stream_t stream = STREAM_TEST);
     line_data_t v;
     for (int i = 0; i < 16; i++) begin
-      v[32*i +: 32] = $urandom;
+      v[32*i +: 32] = draw(stream);
     end
     return v;
   endfunction
