@@ -2963,6 +2963,71 @@ module csp_tb;
     host_go_delay_max = 64;
   endtask
 
+  // A fill for an own-without-data entry is dropped, also when it comes after the GO while the engine
+  // write's line still waits for the buffer port behind a stream of fills. The write's set holds two
+  // dirty lines, so an install of the fill would be refused and its line written to memory. Prefetches
+  // hold the other entries, one of them frees entry 5, and a read hit moves the engine port's offer there.
+  task automatic coherence_fill_for_write();
+    localparam int ENTRY = 5;
+    line_t fills[$];
+    line_t present;
+    line_t w;
+    line_data_t vw;
+    logic [7:0] t;
+    host_grant_t g;
+    int seen;
+    wait_idle();
+    present = fresh_empty();
+    dirty_line(present, random_data());
+    dirty_line(fresh_line(int'(present[1:0]), int'(present[8:2])), random_data());
+    hold_grants();
+    for (int i = 0; i < tracker_entries - 1; i++) begin
+      line_t a;
+      a = fresh_empty();
+      seen = requests_of(a);
+      void'(host_send(OP_PREFETCH, a, 0, '0));
+      wait_request(a, seen);
+      fills.push_back(a);
+    end
+    foreach (fills[i]) begin
+      if (entry_of(fills[i]) == ENTRY) begin
+        release_grant(fills[i], 1, 2'd2);
+        release_grant(fills[i], 0, 2'd0);
+        fills.delete(i);
+        break;
+      end
+    end
+    if (fills.size() != tracker_entries - 2) fail($sformatf("no prefetch took entry %0d", ENTRY));
+    wait_live(tracker_entries - 2, "tracker after the prefetch in the entry under test completed");
+    t = engine_send(0, present, '0);
+    wait_engine(t);
+    wait_live(tracker_entries - 2, "tracker after a read hit");
+
+    // the write misses while the fills of every other prefetch stream in
+    foreach (fills[i]) release_grant(fills[i], 0, 2'd0);
+    w = fresh_line(int'(present[1:0]), int'(present[8:2]));
+    vw = random_data();
+    seen = requests_of(w);
+    t = engine_send(1, w, vw);
+    wait_request(w, seen);
+    expect_entry(w, ENTRY);
+    release_grant(w, 1, 2'd3);
+    g.due = cycle;
+    g.is_go = 0;
+    g.cqid = 12'(ENTRY);
+    g.state = 2'd0;
+    g.addr = w;
+    grant_queue.push_back(g);
+    wait_engine(t);
+    step(20);
+    reg_expect(REG_STATUS, 32'h10, "STATUS after a fill for an own-without-data entry");
+    reg_write(REG_STATUS, 32'h10);
+    expect_snoop(snoop(OP_SNP_DATA, w), 2'd0, '0);
+    free_grants();
+    wait_idle();
+    reg_expect(REG_TRK_LIVE, 0, "tracker after a fill for an own-without-data entry");
+  endtask
+
   task automatic test_coherence();
     start_block();
     coherence_second_miss();
@@ -2986,6 +3051,7 @@ module csp_tb;
     model_credits_after_reset();
     model_prefetch_behind_write();
     coherence_every_entry();
+    coherence_fill_for_write();
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
