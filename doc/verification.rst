@@ -57,7 +57,7 @@ port can cause.
    :header: "Mutant", "Reason"
    :widths: 45, 55
 
-   "``csp_secded_dec.sv`` line 56, a term of ``flip`` or of the syndrome compare in the decoders of words 1 to 3 of either half, or of word 0 of the high half (eight in the bank's draw, one in the top's)", "Only a single-bit error in that word and bit shows the term, and only ``INJECT`` can cause one, in word 0 of the low half."
+   "``csp_secded_dec.sv`` line 56, a term of ``flip`` or of the syndrome compare in a decoder of any word but word 0 of the low half, or for a bit of that word other than bits 0 and 1 (eight in the bank's draw, one in the top's)", "The term shows only with a single-bit error that ``INJECT`` cannot make, one outside bits 0 and 1 of word 0 in the low half."
    "``csp_rsp_route.sv`` line 157, reset value of ``last`` 1 in place of 3", "It changes only which bank wins the first tie on the response bus after ``rst_n``. The specification gives no order between the responses of different banks."
    "``csp_bank.sv`` line 120, ``stage_line`` taken as 1 in ``line_busy``", "A tag read does not start while a response without a line is held for want of room, so the next response leaves a cycle later. This happens only under contention, where the specification gives no cycle."
    "``csp_bank_lookup.sv`` line 159, ``BK_PREFETCH`` read as ``BK_STASH`` in ``data_enable``", "A prefetch hit also reads the data macros. Nothing takes that read, since a prefetch hit returns no line and a stash's lookup reads in either case."
