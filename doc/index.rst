@@ -11,4 +11,5 @@ at 850 MHz.
    interface
    protocol
    integration
+   verification
    design_review

@@ -176,6 +176,10 @@ the routed levels are 789 to 790 flops in each bank (csp_bank-route-5), 590 to 5
 (csp_tracker-route-5) and 1,663 to 1,664 in the top (csp_top-route-2), all shifted by
 ``make scan-shift-LEVEL``.
 
+The constraints time ``scan_en`` and ``scan_mode`` as multicycle paths of 8 core cycles, so the
+tester must change them at least 8 core cycles (9.408 ns) before the next clock edge. At the
+100 MHz shift rate one shift period covers that, and the shift simulation checks it on every level.
+
 Power
 -----
 
