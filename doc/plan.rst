@@ -685,10 +685,10 @@ The two buffer macros stand one above the other along the west edge (MY, pins fa
 the logic), taking 33.25 x 93.6 um (design review, R12) and setting the tracker's height. The
 lower macro holds the low 256 bits of every line and the upper one the high bits. Each 512-bit port
 stands whole on the edge that faces its other end at the top, on M3 and M5, interleaved bit by bit
-over the west nine tenths of the edge east of the macros: fills, snoop data and the install line
+over the west three quarters of the edge east of the macros: fills, snoop data and the install line
 on the north edge toward the host strip, and bank responses, engine fill data and a second copy of
 the install line (``ins_data_south``, driven by the same register) on the south edge toward the
-east region and the engine strip. Control takes the east tenth, host-side control and installs on
+east region and the engine strip. Control takes the east quarter, host-side control and installs on
 the north edge and the rest on the south edge. With each bus split by half over both edges
 (csp_tracker-gp-2) the top's global route overflowed over the tracker's column (csp_top-grt-2),
 since only M7 crosses it, so the tracker's own route carries the halves instead.

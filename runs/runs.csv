@@ -64,3 +64,4 @@ csp_bank-grt-17,2026-12-26,d6612cc+,csp_bank,global route of 146.9 x 112.3 um wi
 csp_tracker-grt-2,2026-12-26,d6612cc+,csp_tracker,global route of 134.6 x 95.9 um at 54% (stopped on congestion),-0.288,,,1205,,,,
 csp_top-grt-15,2026-12-26,0c1f0b7,csp_top,compact floorplan first trial: legalisation after the tree failed on 529 cells,,,,,,,,
 csp_top-grt-16,2026-12-26,5d3af85,csp_top,compact floorplan through the tree; global route stopped at congestion iteration 5 of 10,-2.951,,,55780 H + 30350 V (it. 5),,,,
+csp_tracker-grt-3,2026-12-26,0631427,csp_tracker,global route of 137.6 x 95.9 um with the new RTL stopped at congestion iteration 10 of 30,,,,4217 cells (it. 10),,,,

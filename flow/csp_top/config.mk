@@ -77,7 +77,7 @@ export STRIP_UTILISATION = 0.42
 export HOST_STRIP_MIN = 25
 export ENGINE_STRIP_MIN = 21
 export COLUMN_MIN = 30
-export CENTRE_MIN = 50
+export CENTRE_MIN = 40
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 0.54
 # Rows cut at the grids' 0.54 um halo left each partition edge's first rail without M5 vias (csp_top-ir-1).

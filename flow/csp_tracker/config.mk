@@ -12,15 +12,14 @@ export FAST_VIEWS = $(SLOW_VIEWS)
 
 # floorplan
 # The tracker stands at the east end of the top's north row, where no east-west bus of the top crosses
-# its M6 obstruction. Its height is that of the two buffer macros, as in its first outline: with the
-# bank's height (109.08 x 118.26 um) the vertical tracks fell by a quarter while the line buses between
-# its north and south edges grew longer, and its global route overflowed over the whole core
-# (csp_tracker-grt-1). At the macros' height and 54% (134.568 um wide) it overflowed by 1,205 under
-# its north pins (csp_tracker-grt-2), so it takes the widest core that the specification's 13,450 um2
-# of die allows (137.592 x 95.85 um, die 138.672 x 96.93 um, 13,441 um2), 52.5% for the 5,290 um2 of
-# cells of the routed tracker (csp_tracker-route-5).
+# its M6 obstruction. Its height is that of the two buffer macros: with the bank's height (109.08 x
+# 118.26 um) its global route overflowed over the whole core (csp_tracker-grt-1). Within the
+# specification's 13,450 um2 of die it did not route at 54% (134.568 um wide, 1,205 under its north
+# pins, csp_tracker-grt-2) nor at the widest core the die allows with the entry's install record
+# (137.592 um, about 54%, 4,217 grid cells after ten congestion iterations, csp_tracker-grt-3), so it
+# keeps the outline at which it routed and passed sign-off before (csp_tracker-route-5, -eco-2).
 export TRACKER_CORE_HEIGHT = 95.85
-export TRACKER_CORE_WIDTH = 137.592
+export TRACKER_CORE_WIDTH = 151.848
 # the stock sizing, which the outline above overrides
 export CORE_UTILIZATION = 34
 export MACRO_ROWS_HALO_X = 2.16

@@ -121,9 +121,9 @@ proc pins_on_tracks {names edge layers from to} {
 # the north row's installs on the north edge toward the host strip, bank responses, engine fills and
 # the south row's installs on the south edge toward the centre region and the engine strip. Only
 # vertical M7 crosses the tracker at the top, so a bus split over both edges would have to cross it
-# there. The buses are interleaved bit by bit over the west nine tenths of each edge, and control
-# takes the east tenth, nearest the entry array. Over three quarters of the edge at 54%, the tracks
-# under the north pins overflowed (csp_tracker-grt-2).
+# there. The buses are interleaved bit by bit over the west three quarters of each edge, and control
+# takes the east quarter, nearest the entry array. Over nine tenths of the edge the overflow under the
+# north pins spread along it and reached the control pins (csp_tracker-grt-3).
 set north_buses {fill_data snp_data ins_data}
 set south_buses {brsp_data eng_fill_data ins_data_south}
 set north {}
@@ -150,7 +150,7 @@ proc line_bits {buses low high} {
 
 set west [expr {$margin + $buffer_width + 1.0}]
 set east [expr {$margin + $width - 1.0}]
-set split [expr {$west + 0.9 * ($east - $west)}]
+set split [expr {$west + 0.75 * ($east - $west)}]
 pins_on_tracks [line_bits $south_buses 0 511] south {M3 M5} $west $split
 pins_on_tracks [lsort -dictionary $south] south {M3 M5} $split $east
 pins_on_tracks [line_bits $north_buses 0 511] north {M3 M5} $west $split
