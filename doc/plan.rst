@@ -632,10 +632,10 @@ The outline follows from the partitions. A bank row is two banks of 126.36 um an
 10.8 um, 263.52 um in all. The strips take their units' share of the top's cell area at 42%, but no
 less than 25 um for the host strip and 21 um for the engine strip, snapped to 2.16 um: 25.92 and 21.6
 um, so the core is 311.04 um tall. Across, the west column takes 30.24 um, the banks 2 x 142.992 um,
-the channel 10.8 um and the tracker 138.672 um, and the centre column takes the rest of the 5:3
-width, about 56 um. The core is then about 518.4 x 311.04 um and the die about 520.6 x 313.2 um,
-163,000 um2 against the specification's 165,000 um2. The trials of this floorplan are csp_top-grt-15
-and -16.
+the channel 10.8 um and the tracker 152.928 um, and the centre column takes the rest of the 5:3
+width, but no less than 40 um. The core is then about 520.0 x 311.04 um and the die about 522.1 x
+313.2 um, 163,500 um2 against the specification's 165,000 um2. The trials of this floorplan are
+csp_top-grt-15 and -16.
 
 Outlines
 ~~~~~~~~
@@ -645,15 +645,16 @@ area: 52% in a bank and 54% in the tracker, within 1.5 points on the routed layo
 most 16,800 um2 and 13,450 um2. The flow's synthesised cells grow by about a quarter through placement
 repair, the clock tree and hold repair, so each outline is set from the routed area of the first full
 pass. The bank at 52% did not route in any of three floorplans (csp_bank-grt-15 to -17), so it keeps
-the die area at which it routed before, in a shape that fits the top's rows. The tracker takes the
-widest core that its die allows, since at 54% its north pins overflowed (csp_tracker-grt-2).
+the die area at which it routed before, in a shape that fits the top's rows. The tracker did not route
+in three outlines within its die either (csp_tracker-grt-1 to -3), so it keeps the outline at which it
+routed and passed sign-off (csp_tracker-route-5).
 
 .. csv-table::
    :header: "Level", "Macro area (um2)", "Routed cells (um2)", "Core (um)", "Die (um2)", "Utilisation"
 
    "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "4,961 and the check-bit registers", "141.912 x 125.28", "18,068 against 16,800", "46.4%"
-   "``csp_tracker``", "3,112 (2 x 1,556.1)", "5,290 (and the entry's install record)", "137.592 x 95.85", "13,441 against 13,450", "52.5%"
-   "``csp_top``", "the partitions", "", "about 518.4 x 311.04", "about 163,000 against 165,000", ""
+   "``csp_tracker``", "3,112 (2 x 1,556.1)", "5,290 and the entries' install records", "151.848 x 95.85", "14,823 against 13,450", "about 48%"
+   "``csp_top``", "the partitions", "", "about 520.0 x 311.04", "about 163,500 against 165,000", ""
 
 Bank
 ~~~~
