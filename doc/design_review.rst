@@ -8,6 +8,10 @@ with its failing case and fixed in the plan. The changes made after the first re
 reviewed the same way, and their findings are S1 to S6. The protocol models then found P1 to P5.
 The registered response path (a bank released a cycle after its shared-bus grant, and accepts taken
 into a queue per bank) was reviewed in the same way, and its findings are T1 and T2.
+Freeing a tracker entry at its install's grant, with the install followed in a record beside the
+entry, and the narrower fall of ``brsp_ready`` were reviewed in the same way, and their findings are
+H1 to H9. They replace the parts of R2 and R3 that kept an entry live until its install's tag write
+or its memory write's B response.
 Testbench runs are named by their ``+test=`` value and other checks by their make target, and the
 Murphi models are described in Protocol models.
 
@@ -54,6 +58,23 @@ Response path review
 
    "T1", "A forwarded snoop answer waited in bank 0 for the tracker, so the d2h channel's turn kept being asked for. A clean stash to idle bank 1 had its accept pushed into the empty queue, where the turn did not see it in the push cycle, and the turn was given back a cycle late. The accept reached the pins 9 cycles after the flit, with no contention.", "serious", "An accept entering its queue counts as waiting for the turn, as one at a queue's head does.", "``latency``"
    "T2", "A decline to bank 0 and, one cycle later, a stash to bank 1: the accept was pushed in the decline's grant cycle and waited for the turn's two cycles, reaching the pins after 9 cycles (6 before the change). The decline competes in ``csp_host_tx``, so this is contention by the interface's definition.", "minor", "The fix of T1 gives the turn back in the push cycle, and the case then takes 8 cycles by the same count (a run of the review's case on commit fa09fd5's RTL, outside the testbench).", "none"
+
+Install handover review
+-----------------------
+
+.. csv-table::
+   :header: "", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 36, 8, 32, 20
+
+   "H1", "Engine write X misses in a set of two dirty lines, so its install is refused and written to memory. Its entry is free from the grant, and an engine read of X sent while the write waits for its B misses behind the refused install and sends its read-shared three cycles after the B, before the write's completion reaches the engine. Memory then holds the newest line, but the testbench's host took a line's newest data from the engine's completion and failed the read-shared.", "moderate", "The testbench's host also accepts a read-shared when memory holds the line of a refused engine write that has had its B. The RTL is unchanged.", "``hazards``"
+   "H2", "Snoops of X granted in each cycle around its install's grant, for an engine write, a prefetch fill and a write over a dirty stash of X. Before the grant the snoop meets the ready entry and is answered from the buffer, and the install is withheld from the snoop's grant through its effect. In the grant cycle the bank's arbiter takes the install instead. Later snoops enter the bank queue behind the install and are matched from two cycles after the grant, when the entry is free or held only for a forward, so the bank answers them with the install applied.", "none", "None needed. No snoop of the line is matched between the grant and the entry's release, because the arbiter grants one request per bank and cycle.", "``hazards``, ``coherence``, message model"
+   "H3", "The case of H1 with the freed entry taken at once by an engine write of Y to the same full set, and a snoop-invalidate of X and a snoop-current of Y while X's B is held. Y's GO arrives, but its install waits for the record of X, so Y's refused install is written after X's B and one memory write per entry id is in flight. The bank answers the snoop of X with I after the B, as for a declined stash, the buffer answers the snoop of Y with M and Y's line, and the read of X returns X's line.", "none", "None needed. Removing the record's hold on the next install makes the case fail on a reused memory write id.", "``hazards``"
+   "H4", "A prefetch of X enters the bank just ahead of X's install and misses there. Its miss reaches the tracker after the entry was freed, so it is not dropped and sends a read-shared after X's GO. The message model checks a prefetch against live entries as it leaves the ingress and does not contain this order.", "minor", "None needed. The host answers GO-error while it records the block as owner (P4) and otherwise grants the line that a snoop answer returned, and a clean install of it is dropped while X is present. Runs of the message model with the match moved to the prefetch's miss, or to any step before its request, find no error in 4,465,127 and 5,638,581 states and fail without the match.", "a copy of the message model with the match moved, not kept"
+   "H5", "An engine read of X while X's entry waits for its install's grant. The engine match holds it until the entry is freed two cycles after the grant, it is offered to its bank four cycles after the grant at the earliest, and it reads the installed line. A read during a refused install's memory write is the case of H1.", "none", "None needed.", "``coherence``, ``hazards``"
+   "H6", "Two installs to one bank granted two cycles apart, and a clean install refused by a set of two dirty lines. Each record takes the result that carries its entry's id, and lookups answer with other response types, so a reallocated entry never takes its predecessor's result. A refused clean install ends its record at once, and an owned one at its B, after which the write's completion is reported with the tag kept in the record.", "none", "None needed.", "``hazards``, ``upgrades``"
+   "H7", "A snoop-current of X waits for the fill of a read granted M, and the fill is followed by fills to five other entries in consecutive cycles. The waiting snoop is answered from the buffer with M, and the fills hold the buffer port, so the install is granted while the forward still waits for its read. The entry then stays live until the forward is read, the snoop returns the fill's line, and the install leaves the line M.", "none", "None needed. No other run reached an install granted ahead of its forward, so the case was added.", "``hazards``"
+   "H8", "A write's miss on the shared bus in cycle t, with fills on the pins in t, in t and t+1, or in neither, and a second write's miss in t+2. The router grants the tracker nothing in t, so the next line arrives in t+2 at the earliest. The hold register is still full in t+2 only with fills in both t and t+1, and ``brsp_ready`` is then low in t+2. It falls only after a cycle in which it was already low or the router held a miss, so no granted line meets it low.", "none", "None needed.", "``upgrades``, ``random``"
+   "H9", "A core reset while records wait for install results and a B. The records are reset with their entries, and the banks, the router and the memory write port are reset by the same core reset. A record's ownership, origin and tag are read only while it is busy.", "none", "None needed.", "``resets``"
 
 Protocol models
 ---------------

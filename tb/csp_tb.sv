@@ -1703,6 +1703,124 @@ module csp_tb;
     clear_model_set();
   endtask
 
+  // An entry freed at the grant of its refused install is taken again by a write of Y while X's
+  // memory write waits for its B. Y's install must wait for that B, since it reuses the id.
+  task automatic hazard_reuse_during_memory_write();
+    line_t x;
+    line_t y;
+    line_t present;
+    line_data_t vx;
+    line_data_t vy;
+    logic [7:0] w;
+    logic [7:0] wy;
+    logic [7:0] r;
+    logic [7:0] t;
+    logic [11:0] s1;
+    logic [11:0] s2;
+    int seen;
+    int k;
+    int n;
+    present = model_line(1);
+    x = model_line(3);
+    y = model_line(4);
+    vx = random_data();
+    vy = random_data();
+    dirty_line(present, random_data());
+    dirty_line(model_line(2), random_data());
+    wait_idle();
+
+    // X's install is refused and written to memory, and its B is held
+    hold_grants();
+    seen = requests_of(x);
+    w = engine_send(1, x, vx);
+    wait_request(x, seen);
+    k = entry_of(x);
+    memory_hold_b = 1;
+    release_grant(x, 1, 2'd3);
+    n = 0;
+    while (memory_outstanding == 0) begin
+      step();
+      n++;
+      if (n > 300) fail($sformatf("refused install of %s never reached the memory write port", hex_line(x)));
+    end
+    wait_live(0, "entry after the grant of its refused install");
+    s1 = snoop(OP_SNP_INV, x);
+
+    // a read hit takes the entry on offer, so the write of Y takes entry k
+    t = engine_send(0, present, '0);
+    wait_engine(t);
+    seen = requests_of(y);
+    wy = engine_send(1, y, vy);
+    wait_request(y, seen);
+    expect_entry(y, k);
+    seen = requests_of(x);
+    r = engine_send(0, x, '0);
+    release_grant(y, 1, 2'd3);
+    step(60);
+    s2 = snoop(OP_SNP_CUR, y);
+    step(60);
+    if (memory_outstanding != 1) fail($sformatf("%0d memory writes outstanding while entry %0d waits for a B", memory_outstanding, k));
+    if (host_pending[int'(s1)].done) fail($sformatf("snoop of %s answered before its refused install was written", hex_line(x)));
+    if (engine_pending[int'(w)].done || engine_pending[int'(wy)].done) fail("engine write answered before its memory write");
+    if (requests_of(x) != seen) fail($sformatf("read-shared of %s sent before the B of its memory write", hex_line(x)));
+
+    // the B releases the snoop of X, the read of X and then Y's install
+    free_grants();
+    memory_hold_b = 0;
+    expect_snoop(s1, 2'd0, '0);
+    if (!commit_cycle.exists(x) || host_pending[int'(s1)].rsp_cycle <= commit_cycle[x])
+      fail($sformatf("snoop of %s answered before its refused install was written", hex_line(x)));
+    expect_snoop(s2, 2'd3, vy);
+    wait_engine(w);
+    wait_engine(wy);
+    wait_engine(r);
+    if (engine_pending[int'(r)].rsp_data != vx) fail($sformatf("engine read of %s during its memory write returned stale data", hex_line(x)));
+    wait_idle();
+    if (lines[y].memory != vy) fail($sformatf("memory does not hold the engine's line of %s", hex_line(y)));
+    t = engine_send(0, y, '0);
+    wait_engine(t);
+    if (engine_pending[int'(t)].rsp_data != vy) fail($sformatf("engine read of %s returned stale data", hex_line(y)));
+    clear_model_set();
+  endtask
+
+  // A snoop that waited for a read's fill is answered from the buffer, and fills to other entries then
+  // hold the buffer port, so the read's install is granted while its forward still waits for the port.
+  task automatic hazard_install_behind_forward();
+    line_t x;
+    line_t others[$];
+    logic [7:0] r;
+    logic [11:0] s;
+    int seen;
+    wait_idle();
+    hold_grants();
+    x = fresh_empty();
+    seen = requests_of(x);
+    r = engine_send(0, x, '0);
+    wait_request(x, seen);
+    for (int i = 0; i < 5; i++) begin
+      line_t a;
+      a = fresh_away();
+      seen = requests_of(a);
+      void'(host_send(OP_PREFETCH, a, 0, '0));
+      wait_request(a, seen);
+      release_grant(a, 1, 2'd2);
+      others.push_back(a);
+    end
+    release_grant(x, 1, 2'd3);
+    step(20);
+    s = snoop(OP_SNP_CUR, x);
+    step(20);
+    if (host_pending[int'(s)].done) fail($sformatf("snoop of %s answered before its fill", hex_line(x)));
+    release_grant(x, 0, 2'd0);
+    foreach (others[i]) release_grant(others[i], 0, 2'd0, i + 1);
+    expect_snoop(s, 2'd3, lines[x].memory);
+    wait_engine(r);
+    free_grants();
+    wait_idle();
+    reg_expect(REG_TRK_LIVE, 0, "tracker after an install granted ahead of its forward");
+    expect_snoop(snoop(OP_SNP_DATA, x), 2'd3, lines[x].memory);
+  endtask
+
   // prefetches that meet a live entry of their line
   task automatic model_prefetch_behind_write();
     line_t a;
@@ -2595,6 +2713,8 @@ module csp_tb;
     model_prefetch_without_entry();
     model_stalled_engine();
     model_two_writes_of_one_line();
+    hazard_reuse_during_memory_write();
+    hazard_install_behind_forward();
     model_room_under_stall();
     hazard_prefetch_every_entry();
     hazard_forward_behind_fills();

@@ -121,7 +121,9 @@ module csp_tb_host
       // a prefetch that missed just before a stash of its line still asks
       if (!lines[a].states[0] && set_quiet(a, cycle) && lines[a].upgrades == 0 && lines[a].lock_until < cycle)
         fail($sformatf("read-shared for present %s", hex_line(a)));
-      if (lines[a].memory != lines[a].value && !checks_relaxed)
+      // an engine write whose refused install has had its B is in memory before the engine hears of it
+      if (lines[a].memory != lines[a].value && !checks_relaxed
+          && !(lines[a].write_refused && lines[a].memory == lines[a].write_data))
         fail($sformatf("read-shared for %s while its newest data is not in memory", hex_line(a)));
       engine_miss(a, 0);
     end else begin
