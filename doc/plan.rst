@@ -274,7 +274,7 @@ load the entries wait for their bank, the shared response bus and the transient 
 in the testbench's upgrades run an entry spends about 25 local cycles, of which about 10 pass
 between its allocation and its miss and 4 to 5 between GO and fill and the install's grant. The run
 measures 0.270 upgrades per cycle (270 per kcycle, bench ``upgrades`` on commit 82768e0), against
-the statement of work's one every two cycles at 32 entries, or 0.33 at 24. The local cycles that
+the statement of work's one every two cycles at 32 entries, or 0.375 at 24 (24 over the 64-cycle round trip). The local cycles that
 remain are mostly outside the tracker: the bank's lookup, the shared response bus, the request path
 through ``csp_host_tx`` and, in that run, the forwarded answers to the snoops that return the
 written lines, which hold their banks' response registers. Engine reads are further bounded by the four return slots
@@ -285,7 +285,7 @@ rate is reached with prefetches and engine writes.
 A fill is written to its slot and loaded into the install register in the same cycle, so a
 read-shared upgrade takes one access of the transient buffer's single port and an
 own-without-data upgrade two (its engine line is written to slot 0 and read back for the install).
-At 0.29 upgrades per cycle the port is busy at most 58% of the time, which leaves room for snoop
+At 0.30 upgrades per cycle (24 entries over about 81 cycles) the port is busy at most 60% of the time, which leaves room for snoop
 reads (design review, R10).
 
 Engine requests
@@ -427,8 +427,9 @@ withholds its install request from a bank in the cycle a snoop to that bank is g
 snoop's match cycle, and then while the effect of a buffer answer on the held entry is pending, so
 an install is never granted between a snoop's grant and the snoop's effect on it.
 
-A snoop that follows a refused owned install meets no entry, since the entry was freed at the
-grant. The bank answers it, and ``csp_snoop`` holds its response until the memory write's B
+A snoop that follows a refused owned install meets no entry of that install, since the entry was
+freed at the grant (it can meet an entry reused for the same line, and the bank still answers it).
+The bank answers it, and ``csp_snoop`` holds its response until the memory write's B
 response, as for a declined stash (Memory writes in flight).
 
 Only one snoop waits at a time. While it waits no later snoop leaves the ingress, so snoop
