@@ -428,8 +428,7 @@ snoop's match cycle, and then while the effect of a buffer answer on the held en
 an install is never granted between a snoop's grant and the snoop's effect on it.
 
 A snoop that follows a refused owned install meets no entry of that install, since the entry was
-freed at the grant (it can meet an entry reused for the same line, and the bank still answers it).
-The bank answers it, and ``csp_snoop`` holds its response until the memory write's B
+freed at the grant (it can meet an entry reused for the same line). The bank answers it, and ``csp_snoop`` holds its response until the memory write's B
 response, as for a declined stash (Memory writes in flight).
 
 Only one snoop waits at a time. While it waits no later snoop leaves the ingress, so snoop
