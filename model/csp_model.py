@@ -342,10 +342,13 @@ class Registers:
 
 
 class Block:
-    def __init__(self, entries=TRK_ENTRIES):
+    def __init__(self, entries=TRK_ENTRIES, revision="A"):
         if not 24 <= entries <= 32:
             raise ValueError("tracker entries must be 24 to 32")
+        if revision not in ("A", "B"):
+            raise ValueError("revision must be A or B")
         self.entry_count = entries
+        self.revision = revision
         self.registers = Registers()
         self.engine_waiting = deque()
         self.engine_ready = True
@@ -735,6 +738,8 @@ class Block:
             and entry.state == EntryState.INSTALL
             and entry.install_state == M
         )
+        if operation.kind == "stash" and hit is None and self._victim_read(bank, set_index, states):
+            to_memory = True
         slot = next((slot for slot in range(DECLINE_SLOTS) if DECLINE_ID_BASE + slot not in self.inflight), None)
         if to_memory and (operation.address in self.inflight.values() or operation.kind == "stash" and slot is None):
             return False
@@ -774,6 +779,13 @@ class Block:
             entry.opcode = OWN_NO_DATA if operation.kind == "engine_write" else RD_SHARED
             entry.state = EntryState.ISSUE
         return True
+
+    def _victim_read(self, bank, set_index, states):
+        """Revision B keeps a full set while an engine read of it waits behind the stash."""
+        if self.revision != "B" or I in states:
+            return False
+        behind = list(bank.queue)[1:]
+        return any(operation.kind == "engine_read" and split_address(operation.address)[1] == set_index for operation in behind)
 
     def _bank_install(self, bank, entry, set_index, tag, hit, states):
         if entry.state != EntryState.INSTALL:

@@ -549,3 +549,98 @@ def test_go_without_ownership_installs_nothing():
     block.go(request.cqid, model.E)
     with pytest.raises(model.StimulusError):
         block.go(request.cqid, model.E)
+
+
+def stall_bank(block, bank):
+    """Fills every decline slot from one dirty set, so that the next decline holds the bank."""
+    fill_set_dirty(block, bank, 9)
+    for tag in range(3, 3 + model.DECLINE_SLOTS):
+        block.stash(line_address(bank, 9, tag), tag, pattern(tag), dirty=True)
+    assert not only(block.stash(line_address(bank, 9, 40), 40, pattern(40), dirty=True), D2HResponse)
+
+
+def victim_set(block, bank, set_index):
+    for tag in (1, 2):
+        output = block.stash(line_address(bank, set_index, tag), 100 + tag, pattern(100 + tag))
+        assert only(output, D2HResponse) == [D2HResponse(model.STASH_ACCEPT, 100 + tag)]
+
+
+@pytest.mark.parametrize("revision", ["A", "B"])
+def test_revision_b_stash_beside_waiting_engine_read(revision):
+    block = ready_block(revision=revision)
+    victim_set(block, 1, 12)
+    stall_bank(block, 1)
+    stashed = line_address(1, 12, 3)
+    block.stash(stashed, 50, pattern(50))
+    block.engine_request(line_address(1, 12, 1), tag=5)
+    output = block.memory_response(model.DECLINE_ID_BASE)
+
+    responses = only(output, D2HResponse)
+    assert responses[0] == D2HResponse(model.STASH_DECLINE, 40)
+    if revision == "A":
+        assert responses[1] == D2HResponse(model.STASH_ACCEPT, 50)
+        assert [way.tag for way in block.banks[1].sets[12]] == [3, 2]
+        assert only(output, D2HRequest)[0].address == line_address(1, 12, 1)
+    else:
+        # the decline waits for a second free slot, and the read behind it waits with it
+        assert responses[1:] == []
+        output += block.memory_response(model.DECLINE_ID_BASE + 1)
+        assert only(output, D2HResponse)[1] == D2HResponse(model.STASH_DECLINE, 50)
+        assert [way.tag for way in block.banks[1].sets[12]] == [1, 2]
+        assert only(output, EngineResponse) == [EngineResponse(5, model.OK, pattern(101))]
+        assert not only(output, D2HRequest)
+        slot = next(awid for awid, address in block.inflight.items() if address == stashed)
+        assert MemoryWrite(slot, stashed << 6, pattern(50)) in only(output, MemoryWrite)
+
+
+@pytest.mark.parametrize("revision", ["A", "B"])
+def test_revision_b_counts_only_waiting_reads_of_the_set(revision):
+    block = ready_block(revision=revision)
+    for set_index in (12, 13, 14, 15):
+        victim_set(block, 1, set_index)
+    stall_bank(block, 1)
+
+    # a read ahead of the stash, a read of another set, an engine write and a prefetch of the set behind it
+    block.engine_request(line_address(1, 12, 1), tag=5)
+    block.stash(line_address(1, 12, 3), 50, pattern(50))
+    block.stash(line_address(1, 13, 3), 51, pattern(51))
+    block.engine_request(line_address(1, 20, 1), tag=6)
+    block.stash(line_address(1, 14, 3), 52, pattern(52))
+    block.engine_request(line_address(1, 14, 1), tag=7, write=True, data=pattern(7))
+    output = block.memory_response(model.DECLINE_ID_BASE)
+    block.prefetch(line_address(1, 15, 1), 60)
+    output += block.stash(line_address(1, 15, 3), 53, pattern(53))
+    assert [response for response in only(output, D2HResponse) if 50 <= response.uqid < 60] == [
+        D2HResponse(model.STASH_ACCEPT, uqid) for uqid in (50, 51, 52, 53)
+    ]
+
+
+@pytest.mark.parametrize("revision", ["A", "B"])
+def test_revision_b_keeps_the_base_rules(revision):
+    block = ready_block(revision=revision)
+
+    # a free way, a hit and a parity error leave the stash accepted beside a waiting read
+    block.stash(line_address(2, 30, 1), 1, pattern(1))
+    block.stash(line_address(2, 31, 1), 2, pattern(2))
+    block.write_register(model.REG_INJECT, model.INJECT_TAG_PARITY)
+    block.stash(line_address(2, 31, 2), 3, pattern(3))
+    block.write_register(model.REG_INJECT, model.INJECT_OFF)
+    victim_set(block, 2, 32)
+    stall_bank(block, 2)
+    block.stash(line_address(2, 30, 2), 10, pattern(10))
+    block.engine_request(line_address(2, 30, 1), tag=1)
+    block.stash(line_address(2, 31, 3), 11, pattern(11))
+    block.engine_request(line_address(2, 31, 2), tag=2)
+    block.stash(line_address(2, 32, 1), 12, pattern(12), dirty=True)
+    block.engine_request(line_address(2, 32, 2), tag=3)
+    output = block.memory_response(model.DECLINE_ID_BASE)
+    assert [response for response in only(output, D2HResponse) if response.uqid in (10, 11, 12)] == [
+        D2HResponse(model.STASH_ACCEPT, uqid) for uqid in (10, 11, 12)
+    ]
+    assert block.read_register(model.REG_CNT_PARITY) == 1
+    assert [way.tag for way in block.banks[2].sets[31]] == [1, 3]
+
+
+def test_revision_must_be_a_or_b():
+    with pytest.raises(ValueError):
+        model.Block(revision="C")

@@ -2959,6 +2959,81 @@ module csp_tb;
     reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
 
+  // stash beside an engine read of its set
+  // Each case fills a set of bank 0 with two clean lines, sends an engine read of the first, and times
+  // a stash of a third line so that the read reaches the bank arbiter offset cycles after the stash.
+  // The arbiter serves the ingress ahead of the engine, so a read that meets the stash there enters
+  // the bank queue right behind it.
+  localparam int ENGINE_TO_ARBITER = 4;
+
+  longint victim_decline_worst;
+
+  task automatic victim_fill(line_t first, line_t second);
+    logic [11:0] u;
+    logic [11:0] v;
+    u = stash(first, 0, random_data());
+    v = stash(second, 0, random_data());
+    expect_stash(u, 2'd0);
+    expect_stash(v, 2'd0);
+    wait_idle();
+    retire();
+  endtask
+
+  task automatic victim_case(string what, int set, line_t engine_line, bit write, int ahead, int offset, logic [1:0] outcome, bit read_hits);
+    line_t first;
+    logic [7:0] t;
+    logic [11:0] u;
+    logic [11:0] x;
+    longint arrival;
+    longint took;
+    int seen;
+    first = make_line(0, set, 1);
+    victim_fill(first, make_line(0, set, 2));
+    seen = requests_of(first);
+    t = engine_send(write, engine_line, random_data());
+    while (engine_pending[int'(t)].sent < 0) step();
+    arrival = engine_pending[int'(t)].sent + ENGINE_TO_ARBITER;
+    while (cycle + 2 + offset + ahead < arrival) step();
+    if (ahead) x = stash(make_line(0, set + 40, 1), 0, random_data());
+    u = stash(make_line(0, set, 3), 0, random_data());
+    wait_sent(u);
+    if (host_pending[int'(u)].sent + 1 + offset != arrival)
+      fail($sformatf("%s: bench sent the stash in cycle %0d for an engine request at the arbiter in cycle %0d",
+                     what, host_pending[int'(u)].sent, arrival));
+    if (ahead) begin
+      if (host_pending[int'(x)].sent + 1 != host_pending[int'(u)].sent)
+        fail($sformatf("%s: bench did not send the two stashes in consecutive cycles", what));
+    end
+    expect_stash(u, outcome);
+    took = host_pending[int'(u)].rsp_cycle - host_pending[int'(u)].sent;
+    $display("%s: stash answered %0d after %0d cycles", what, outcome, took);
+    if (outcome == 2'd1 && took > victim_decline_worst) victim_decline_worst = took;
+    wait_engine(t);
+    if (read_hits && requests_of(first) != seen) fail($sformatf("%s: engine read of a line in the set missed", what));
+    wait_idle();
+    retire();
+  endtask
+
+  task automatic test_victim();
+    start_block();
+    victim_decline_worst = 0;
+
+    // the read waits behind the stash, which a stash to another set holds back a cycle
+    victim_case("read waiting", 20, make_line(0, 20, 1), 0, 1, 0, 2'd0, 0);
+
+    // the read is looked up just ahead of the stash and leaves the queue in the stash's lookup cycle
+    victim_case("read leaving", 21, make_line(0, 21, 1), 0, 0, -1, 2'd0, 1);
+
+    // the read meets the stash at the arbiter and enters the queue in the stash's lookup cycle
+    victim_case("read entering", 22, make_line(0, 22, 1), 0, 0, 0, 2'd0, 0);
+
+    // a waiting read of another set, and a waiting engine write of the set
+    victim_case("other set waiting", 23, make_line(0, 24, 1), 0, 1, 0, 2'd0, 0);
+    victim_case("write waiting", 25, make_line(0, 25, 1), 1, 1, 0, 2'd0, 0);
+
+    check_credits();
+  endtask
+
   // resets
   bit lite_busy;
   logic [31:0] mask_kept;
@@ -3327,6 +3402,7 @@ module csp_tb;
       "resets": test_resets();
       "errors": test_errors();
       "random": test_random();
+      "victim": test_victim();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
