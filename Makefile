@@ -227,6 +227,24 @@ flat-clock-case-csp_bank:
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS)
 
+# revision B
+# eco/revb.patch is applied to a copy of rtl/ and tb/ in build/revb, beside copies of the design files that
+# name the copy and run the bench with +revision=B, so rtl/ stays the frozen base. To rebase the patch, run
+# make revb-sources, mend what did not apply in build/revb, and write the patch again with make revb-patch.
+REVB := build/revb
+revb-sources:
+	rm -rf $(REVB)
+	mkdir -p $(REVB)
+	cp -r rtl tb $(REVB)/
+	patch -p1 -s -d $(REVB) < eco/revb.patch
+	python3 eco/revb_designs.py $(REVB)
+
+revb-patch:
+	sh eco/make_patch.sh $(REVB)
+
+$(addprefix bench-revb-,csp_bank csp_top): bench-revb-%: revb-sources
+	signoff run signoff/$*.toml -D variant=revb --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$*-revb.bench
+
 # mutants are drawn at the top, over the RTL of every level, and coverage is measured there too
 mutants:
 	signoff run signoff/csp_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/csp_top.mutants
@@ -262,6 +280,7 @@ endif
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
 .PHONY: four-state four-state-case scan-shift-case $(addprefix scan-shift-,$(LEVELS))
+.PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
 	mkdir -p $(BUILD)

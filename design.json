@@ -80,7 +80,8 @@
       "+test=resets +seed=1",
       "+test=errors +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=victim +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

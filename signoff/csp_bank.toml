@@ -1,10 +1,8 @@
-include = "signoff/csp_bank.limits.toml"
-design = "designs/csp_bank.json"
+include = ["signoff/csp_bank.limits.toml", "signoff/csp_bank.$variant.toml"]
 
-[files]
-synth = "build/csp_bank/1_2_yosys.v"
-odb = "build/csp_bank/6_final.odb"
-gds = "build/csp_bank/6_final.gds"
+# design and files by revision, revision B as -D variant=revb
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"

@@ -1,11 +1,9 @@
-include = ["signoff/csp_top.limits.toml", "signoff/csp_top.bumps.toml"]
-design = "design.json"
+include = ["signoff/csp_top.limits.toml", "signoff/csp_top.bumps.toml", "signoff/csp_top.$variant.toml"]
 patience = 3
 
-[files]
-synth = "build/csp_top/1_2_yosys.v"
-odb = "build/csp_top/6_final.odb"
-gds = "build/csp_top/6_final.gds"
+# design, files and the bank's views by revision, revision B as -D variant=revb
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"
@@ -26,9 +24,9 @@ load_ff = 10
 
 [[macro]]
 name = "csp_bank"
-lef = "build/csp_bank/views/csp_bank.lef"
-gds = "build/csp_bank/6_final.gds"
-lib = { slow = "build/csp_bank/views/csp_bank_slow.lib", fast = "build/csp_bank/views/csp_bank_fast.lib", typical = "build/csp_bank/views/csp_bank_typical.lib" }
+lef = "$bank/views/csp_bank.lef"
+gds = "$bank/6_final.gds"
+lib = { slow = "$bank/views/csp_bank_slow.lib", fast = "$bank/views/csp_bank_fast.lib", typical = "$bank/views/csp_bank_typical.lib" }
 
 [[macro]]
 name = "csp_tracker"
