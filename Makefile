@@ -245,6 +245,21 @@ revb-patch:
 $(addprefix bench-revb-,csp_bank csp_top): bench-revb-%: revb-sources
 	signoff run signoff/$*.toml -D variant=revb --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$*-revb.bench
 
+# revision B without its rule, and with a rule that also counts the read leaving the queue, which the
+# bench's victim run must refuse in its read waiting and read leaving cases
+REVB_CASES := revb_rule_removed:waiting revb_counts_leaving_read:leaving
+bench-revb-case: revb-sources
+	for entry in $(REVB_CASES); do \
+	  name=$${entry%%:*}; copy=build/revb-case/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(REVB)/rtl $(REVB)/tb $$copy/ && \
+	  patch -p1 -s -d $$copy < tests/cases/$$name.patch && \
+	  python3 eco/revb_designs.py $$copy --tests victim && \
+	  { signoff run signoff/csp_bank.toml -D variant=revb -D revb=$$copy --only bench -j $(THREADS) \
+	      --out $(BUILD)/signoff/$$name >$(BUILD)/$$name.log 2>&1; \
+	    grep -q "BENCH FAIL read $${entry#*:}: " $(BUILD)/signoff/$$name/bench/run.test=victim*.log; } || \
+	  { echo "the victim run did not refuse $$name" >&2; exit 1; }; \
+	done
+
 # mutants are drawn at the top, over the RTL of every level, and coverage is measured there too
 mutants:
 	signoff run signoff/csp_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/csp_top.mutants
@@ -280,7 +295,7 @@ endif
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
 .PHONY: four-state four-state-case scan-shift-case $(addprefix scan-shift-,$(LEVELS))
-.PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top
+.PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
 	mkdir -p $(BUILD)

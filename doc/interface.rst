@@ -255,6 +255,20 @@ response competes in ``csp_host_tx`` in that cycle, that the block holds the out
 needs, and, for a snoop, that no earlier snoop is still in ``csp_snoop`` and the snoop itself does
 not wait.
 
+An engine request accepted on the pins in cycle 0 is at its bank arbiter in cycle 4 when the port
+holds no other request and no tracker entry holds its line. It enters the bank queue in cycle 5
+unless the arbiter grants an install or an ingress request for that bank in cycle 4, since the
+engine waits for a cycle that the ingress leaves free. A stash on the pins in cycle 0 is at the
+arbiter in cycle 1 and enters the bank queue in cycle 2, so an engine read that meets a stash at
+the arbiter enters right behind it. Entering the queue means being on the bank's request port.
+
+In revision B a stash is declined beside an engine read only when a request ahead of it held its
+lookup for at least one cycle. A read behind a stash that looks up at once enters the queue in the
+cycle of the stash's tag compare at the earliest, and then does not count (Ordering and
+collisions). Such a decline therefore always meets contention, and the latency limits do not bind
+it. Behind one stash to another set of the bank, sent in the cycle before, the decline is on the
+pins in cycle 9 (bench run victim with ``+revision=B``).
+
 Resets
 ------
 
@@ -292,6 +306,7 @@ banks and the tracker that these rest on are in Bradawl-CSP specification, Coher
    "stash and pending fill, one line", "the stash is written at once. A later clean install of the fill is dropped and the stash's line stays. A fill granted M installs as owned and replaces it. A waiting engine read receives the fill's line"
    "snoop and a tracker entry", "answered by the entry's progress (Bradawl-CSP specification, Snoop answer by progress). A waiting snoop's response follows the entry's fill or the B response of its memory write, and no later snoop is answered before it"
    "snoop and an in-flight memory write, one line", "the snoop response leaves in a cycle after the B handshake of that line's write. An upgrade request for the line is likewise held until that B, and upgrade requests behind it leave in order after it"
+   "stash and engine read, one set, revision B", "a stash that misses in a set whose two ways both hold a line is declined, and its line written to memory like any declined stash, when an engine read of the same set waits in its bank's queue in the cycle of the stash's tag compare. Waiting means that the read was on the bank's request port in an earlier cycle and has not yet read the tag macro, so it is behind the stash. A way that fails its parity check counts as empty. The read's tag is not compared: a read of the other way's line, or of a line that is not in the set, counts as well. A read ahead of the stash, also one whose response leaves the queue in that cycle, and a read on the request port in that cycle do not count, and neither do engine writes, prefetches or snoops. The base revision never declines for this reason"
    "install and stash, one line", "applied in bank grant order, with the install first when both reach the arbiter in one cycle. Stash then clean install keeps the stash's line. Stash then owned install keeps the install's line. Install then stash keeps the stash's line"
    "two installs, one line", "applied in bank grant order by the install rule. A clean install never replaces the present line, and an owned install always does"
    "credits at reset", "no credit pulse from the block before the sweep ends, then the initial credits as in Credits. The host's own initial credits follow the block's first pulse"

@@ -737,14 +737,84 @@ every level, and flops and clock buffers are RVT or LVT.
 Revision B
 ----------
 
-Revision B also declines a stash that misses when its victim way holds a valid line and an engine
-read to the same set is waiting in the bank's request queue at the stash's lookup. The stash's set
-is compared with the set of every queued engine read, and the result feeds victim select beside
-the tag macro, about 100 gates and two flops. The base revision already keeps each queue entry's
-op and set in flops and leaves free area around victim select.
+Revision B adds one reason to decline a stash. A stash that misses in a set whose two ways both
+hold a line is also declined when an engine read of the same set waits in the bank's request queue
+in the stash's lookup cycle k. Its line goes to memory like that of any declined stash, and the
+waiting read still finds both lines of the set. Everything else, including the install rules, is
+as in the base revision.
 
-The change is made as an ECO script on the routed bank database, proved equivalent to the patched
-RTL. It adds or moves at most 200 cells, all in the bank, keeps tracker and top placement and the
-clock tree frozen, and joins its new flops to existing clock leaves and scan chains. Revision B is
-built and signed off as the variant ``revb`` of the bank and the top. The tracker is the same in
-both revisions.
+Decline rule
+~~~~~~~~~~~~
+
+A queued request waits from the cycle after it is written into the queue until its own tag read.
+Requests leave the waiting part of the queue in order, so every waiting request is behind the
+stash. The table lists the requests that can be in the bank at cycle k.
+
+.. csv-table::
+   :header: "Request at cycle k", "Counts"
+
+   "engine read of the stash's set, written into the queue before k and not yet issued", "yes"
+   "engine read of the set on the request port in k, written into the queue at the end of k", "no"
+   "engine read ahead of the stash, in the decision stage or with its response registered in k", "no"
+   "engine read of another set", "no"
+   "engine write, prefetch, snoop, install or stash of the set", "no"
+
+The read's tag is not compared, which would take 29 bits for each entry, so a read of the line in
+the other way, or of a line that is not in the set, declines the stash as well. A stash that hits,
+or that finds a way empty (also by a parity error), is accepted as in the base revision, and a set
+with both ways in M declines it as before. A declined stash leaves the round-robin bit as it is.
+
+No request is issued in cycle k, since an updating lookup owns the tag port at the end of its
+cycle, so no read leaves the waiting part of the queue during the decision. When the stage ahead
+holds the lookup, the decision counts at the cycle in which it is registered, and reads that entered
+during the held cycles count.
+
+A read on the port in cycle k is left out on purpose. Counting it would bring the request port into
+the decision beside the tag macro, and it would still leave the read of cycle k+1 to miss.
+
+Hardware
+~~~~~~~~
+
+``csp_bank_queue`` marks entry i as waiting when (i - ``issue``) mod 8 is less than the number of
+queued requests behind the decision stage and the lookup. For each waiting entry it compares the
+kept op with engine read and the kept set with ``lookup_set``, and the OR of the eight results
+(``read_waiting``) goes to ``csp_bank_lookup``, where the stash's placement also needs the term "not
+both ways valid, or no read waiting". Every input of the compare is a flop, so the result, about ten
+gates deep, is ready before the tag compare's and joins the decision at its last gate. No register
+is added. Mapped alone with Yosys to the kit's RVT cells, as an estimate, the eight set compares
+take about 96 cells and the waiting mask and op decode about 55, against the 100 gates and two flops
+first estimated. A version with a read flag in each entry took 130 cells, eight of them flops, which
+would have to join the routed bank's clock tree and scan chains.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The RTL and testbench changes are one patch, ``eco/revb.patch``, which ``make revb-sources``
+applies to a copy of ``rtl/`` and ``tb/`` in ``build/revb``, beside copies of the design files that
+name the copy and run every bench test with ``+revision=B``. ``rtl/`` stays the frozen base, so
+make rebuilds the base database from it. The change on the layout is an ECO script on the routed
+bank partition database, proved equivalent to the patched RTL. It adds or moves at most 200 cells,
+all in the bank, and keeps tracker and top placement and the clock tree frozen. Revision B is
+signed off as the variant ``revb`` of the bank and the top (``-D variant=revb``, runs
+``csp_bank-revb`` and ``csp_top-revb``), with the base's limits and a ``[frozen]`` table against
+the base's final databases. The tracker is the same in both revisions.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model takes ``revision="B"``. The testbench's victim run sends each of the cases
+below to bank 0, in a set that holds two clean lines, with an engine read timed against a stash of
+a third line of the set, and expects the base's outcome or, with ``+revision=B``, revision B's.
+Every other run behaves as in the base, except that a decline beside an engine read of the set is
+allowed in revision B.
+
+.. csv-table::
+   :header: "Case", "Engine request", "Base", "Revision B"
+
+   "read waiting", "read of the set, enters the queue behind the stash, which a stash to another set holds back a cycle", "accept, 8 cycles", "decline, 9 cycles, and the read hits"
+   "read leaving", "read of the set, looked up the cycle before the stash, response registered in the stash's lookup cycle", "accept, 8 cycles", "accept, 8 cycles"
+   "read entering", "read of the set, on the request port in the stash's lookup cycle", "accept, 7 cycles", "accept, 7 cycles"
+   "other set waiting", "read of another set, waiting", "accept, 8 cycles", "accept, 8 cycles"
+   "write waiting", "engine write of the set, waiting", "accept, 8 cycles", "accept, 8 cycles"
+
+Cycles count from the stash's request flit on the pins to its response on the pins.

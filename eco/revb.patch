@@ -100,7 +100,7 @@ diff -ruN a/rtl/csp_bank_queue.sv b/rtl/csp_bank_queue.sv
 diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
 --- a/tb/csp_tb.sv
 +++ b/tb/csp_tb.sv
-@@ -3019,7 +3019,7 @@
+@@ -3021,7 +3021,7 @@
      victim_decline_worst = 0;
  
      // the read waits behind the stash, which a stash to another set holds back a cycle
@@ -109,7 +109,7 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
  
      // the read is looked up just ahead of the stash and leaves the queue in the stash's lookup cycle
      victim_case("read leaving", 21, make_line(0, 21, 1), 0, 0, -1, 2'd0, 1);
-@@ -3032,6 +3032,7 @@
+@@ -3034,6 +3034,7 @@
      victim_case("write waiting", 25, make_line(0, 25, 1), 1, 1, 0, 2'd0, 0);
  
      check_credits();
@@ -117,7 +117,7 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
    endtask
  
    // resets
-@@ -3392,6 +3393,12 @@
+@@ -3394,6 +3395,12 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($urandom(seed));
      trace = $test$plusargs("trace");
@@ -130,7 +130,7 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
      case (test_name)
        "workload": test_workload();
-@@ -3408,6 +3415,7 @@
+@@ -3410,6 +3417,7 @@
      $display("FIGURE cycles %0d", cycle);
      $display("checked %0d snoop responses, %0d stash responses, %0d engine responses, %0d d2h requests, %0d memory writes",
               snoop_responses, stash_responses, engine_responses, d2h_requests, memory_writes);

@@ -1,7 +1,10 @@
 # Revision B is the base bank's routed database with the victim-select ECO, on the RTL and bench that
 # make revb-sources patches into build/revb. files.synth is the patched RTL synthesised again.
 name = "csp_bank-revb"
-design = "build/revb/designs/csp_bank.json"
+design = "$revb/designs/csp_bank.json"
+
+[vars]
+revb = "build/revb"
 
 [files]
 synth = "build/csp_bank-revb/1_2_yosys.v"

@@ -1,9 +1,10 @@
 # Revision B at the top is the base top's routed database with the revision B bank in place of the
 # base bank, on the RTL and bench that make revb-sources patches into build/revb.
 name = "csp_top-revb"
-design = "build/revb/design.json"
+design = "$revb/design.json"
 
 [vars]
+revb = "build/revb"
 bank = "build/csp_bank-revb"
 
 [files]

@@ -3004,8 +3004,10 @@ module csp_tb;
       if (host_pending[int'(x)].sent + 1 != host_pending[int'(u)].sent)
         fail($sformatf("%s: bench did not send the two stashes in consecutive cycles", what));
     end
-    expect_stash(u, outcome);
+    wait_host(u);
     took = host_pending[int'(u)].rsp_cycle - host_pending[int'(u)].sent;
+    if (host_pending[int'(u)].rsp_opcode != outcome)
+      fail($sformatf("%s: stash answered %0d after %0d cycles, expected %0d", what, host_pending[int'(u)].rsp_opcode, took, outcome));
     $display("%s: stash answered %0d after %0d cycles", what, outcome, took);
     if (outcome == 2'd1 && took > victim_decline_worst) victim_decline_worst = took;
     wait_engine(t);
