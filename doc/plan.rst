@@ -806,7 +806,9 @@ The reference model takes ``revision="B"``. The testbench's victim run sends eac
 below to bank 0, in a set that holds two clean lines, with an engine read timed against a stash of
 a third line of the set, and expects the base's outcome or, with ``+revision=B``, revision B's.
 Every other run behaves as in the base, except that a decline beside an engine read of the set is
-allowed in revision B.
+allowed in revision B. The random runs (seeds 1 and 2) gave no such decline, so the victim run is
+the rule's only test. ``make bench-revb-case`` shows that the victim run refuses revision B without
+its rule and with a rule that also counts the read in the decision stage.
 
 .. csv-table::
    :header: "Case", "Engine request", "Base", "Revision B"

@@ -100,8 +100,16 @@ diff -ruN a/rtl/csp_bank_queue.sv b/rtl/csp_bank_queue.sv
 diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
 --- a/tb/csp_tb.sv
 +++ b/tb/csp_tb.sv
-@@ -3021,7 +3021,7 @@
-     victim_decline_worst = 0;
+@@ -3007,6 +3007,7 @@
+     if (host_pending[int'(u)].rsp_opcode != outcome)
+       fail($sformatf("%s: stash answered %0d after %0d cycles, expected %0d", what, host_pending[int'(u)].rsp_opcode, took, outcome));
+     $display("%s: stash answered %0d after %0d cycles", what, outcome, took);
++    if (outcome == 2'd1) $display("FIGURE victim_decline_cycles %0d", took);
+     wait_engine(t);
+     if (read_hits && requests_of(first) != seen) fail($sformatf("%s: engine read of a line in the set missed", what));
+     wait_idle();
+@@ -3017,7 +3018,7 @@
+     start_block();
  
      // the read waits behind the stash, which a stash to another set holds back a cycle
 -    victim_case("read waiting", 20, make_line(0, 20, 1), 0, 1, 0, 2'd0, 0);
@@ -109,15 +117,7 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
  
      // the read is looked up just ahead of the stash and leaves the queue in the stash's lookup cycle
      victim_case("read leaving", 21, make_line(0, 21, 1), 0, 0, -1, 2'd0, 1);
-@@ -3034,6 +3034,7 @@
-     victim_case("write waiting", 25, make_line(0, 25, 1), 1, 1, 0, 2'd0, 0);
- 
-     check_credits();
-+    if (revision_b) $display("FIGURE victim_decline_cycles %0d", victim_decline_worst);
-   endtask
- 
-   // resets
-@@ -3394,6 +3395,12 @@
+@@ -3390,6 +3391,12 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($urandom(seed));
      trace = $test$plusargs("trace");
@@ -130,7 +130,7 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
      case (test_name)
        "workload": test_workload();
-@@ -3410,6 +3417,7 @@
+@@ -3406,6 +3413,7 @@
      $display("FIGURE cycles %0d", cycle);
      $display("checked %0d snoop responses, %0d stash responses, %0d engine responses, %0d d2h requests, %0d memory writes",
               snoop_responses, stash_responses, engine_responses, d2h_requests, memory_writes);

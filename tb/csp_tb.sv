@@ -2966,8 +2966,6 @@ module csp_tb;
   // the bank queue right behind it.
   localparam int ENGINE_TO_ARBITER = 4;
 
-  longint victim_decline_worst;
-
   task automatic victim_fill(line_t first, line_t second);
     logic [11:0] u;
     logic [11:0] v;
@@ -3009,7 +3007,6 @@ module csp_tb;
     if (host_pending[int'(u)].rsp_opcode != outcome)
       fail($sformatf("%s: stash answered %0d after %0d cycles, expected %0d", what, host_pending[int'(u)].rsp_opcode, took, outcome));
     $display("%s: stash answered %0d after %0d cycles", what, outcome, took);
-    if (outcome == 2'd1 && took > victim_decline_worst) victim_decline_worst = took;
     wait_engine(t);
     if (read_hits && requests_of(first) != seen) fail($sformatf("%s: engine read of a line in the set missed", what));
     wait_idle();
@@ -3018,7 +3015,6 @@ module csp_tb;
 
   task automatic test_victim();
     start_block();
-    victim_decline_worst = 0;
 
     // the read waits behind the stash, which a stash to another set holds back a cycle
     victim_case("read waiting", 20, make_line(0, 20, 1), 0, 1, 0, 2'd0, 0);
