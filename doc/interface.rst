@@ -267,7 +267,7 @@ lookup for at least one cycle. A read behind a stash that looks up at once enter
 cycle of the stash's tag compare at the earliest, and then does not count (Ordering and
 collisions). Such a decline therefore always meets contention, and the latency limits do not bind
 it. Behind one stash to another set of the bank, sent in the cycle before, the decline is on the
-pins in cycle 9 (bench run victim with ``+revision=B``).
+pins in cycle 9 (bench run victim of ``csp_top-revb``, commit fa86b18).
 
 Resets
 ------

@@ -803,8 +803,8 @@ Verification
 ~~~~~~~~~~~~
 
 The reference model takes ``revision="B"``. The testbench's victim run sends each of the cases
-below to bank 0, in a set that holds two clean lines, with an engine read timed against a stash of
-a third line of the set, and expects the base's outcome or, with ``+revision=B``, revision B's.
+below to bank 0, in a set that holds two clean lines, with an engine request timed against a stash
+of a third line of the set, and expects the base's outcome or, with ``+revision=B``, revision B's.
 Every other run behaves as in the base, except that a decline beside an engine read of the set is
 allowed in revision B. The random runs (seeds 1 and 2) gave no such decline, so the victim run is
 the rule's only test. ``make bench-revb-case`` shows that the victim run refuses revision B without
@@ -819,4 +819,6 @@ its rule and with a rule that also counts the read in the decision stage.
    "other set waiting", "read of another set, waiting", "accept, 8 cycles", "accept, 8 cycles"
    "write waiting", "engine write of the set, waiting", "accept, 8 cycles", "accept, 8 cycles"
 
-Cycles count from the stash's request flit on the pins to its response on the pins.
+Cycles count from the stash's request flit on the pins to its response on the pins. The base
+figures come from the victim run of sign-off's bench for ``csp_bank``, and revision B's from that
+for ``csp_top-revb`` (both at commit fa86b18), where every run of the bench passed.

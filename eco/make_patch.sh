@@ -14,5 +14,8 @@ cp -r "$copy/rtl" "$copy/tb" "$work/b/"
 status=0
 (cd "$work" && diff -ruN a b) > "$work/revb.patch" || status=$?
 [ "$status" -le 1 ]
-sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' "$work/revb.patch" > eco/revb.patch
+{
+  echo "Revision B against rtl/ and tb/, written by eco/make_patch.sh from an edited copy (make revb-patch)."
+  sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' "$work/revb.patch"
+} > eco/revb.patch
 grep -c '^+++ ' eco/revb.patch | xargs printf 'eco/revb.patch: %s files\n'

@@ -1,3 +1,4 @@
+Revision B against rtl/ and tb/, written by eco/make_patch.sh from an edited copy (make revb-patch).
 diff -ruN a/rtl/csp_bank.sv b/rtl/csp_bank.sv
 --- a/rtl/csp_bank.sv
 +++ b/rtl/csp_bank.sv
