@@ -808,7 +808,8 @@ of a third line of the set, and expects the base's outcome or, with ``+revision=
 Every other run behaves as in the base, except that a decline beside an engine read of the set is
 allowed in revision B. The random runs (seeds 1 and 2) gave no such decline, so the victim run is
 the rule's only test. ``make bench-revb-case`` shows that the victim run refuses revision B without
-its rule and with a rule that also counts the read in the decision stage.
+its rule and with a rule that also counts the read in the decision stage (both refused at commit
+d243b1a, in the read waiting and read leaving cases).
 
 .. csv-table::
    :header: "Case", "Engine request", "Base", "Revision B"
