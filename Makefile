@@ -88,9 +88,12 @@ $(addprefix rename-scan-buffers-,$(PARTITIONS)): rename-scan-buffers-%:
 
 # partition views for the top
 # The LEF abstract and one Liberty model per corner, each corner in a session of its own, from the routed
-# database once there is one, from global placement until then, and from the floorplan before that.
+# database once there is one, from the clock tree or global placement until then, and from the floorplan
+# before that. A view without the partition's tree puts every clock pin of its registers on its clock
+# port (452 fF in the bank's, against 14 fF with the tree), which slowed the top's trunk to the bank
+# pins to 460 ps and to the tracker's to 1,113 ps (csp_top-grt-15).
 VIEW_CORNERS := slow fast typical
-view_source = $(notdir $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.odb 3_3_place_gp.odb)) 2_floorplan.odb))
+view_source = $(notdir $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.odb 4_cts.odb 3_3_place_gp.odb)) 2_floorplan.odb))
 
 .PHONY: views
 views: $(addprefix views-,$(PARTITIONS))
@@ -99,6 +102,65 @@ $(addprefix views-,$(PARTITIONS)): views-%:
 	$(foreach corner,$(VIEW_CORNERS),$(call orfs,$*) CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" \
 		VIEW_SOURCE=$(call view_source,$*) RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
 	@ls -l $(BUILD)/$*/views
+
+# hand-off views
+# One folder for each revision and level under build/handoff. Revision B is the bank and the top
+# rebuilt by their ECO in folders of their own, with the tracker as it stands. Liberty and the LEF come
+# from the views step above, SPEF from one extraction a corner, and the netlists and each mode's SDC from
+# the final database, all in sessions of their own. A missing or stale input stops the target.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_REVISIONS ?= base revb
+HANDOFF_LEVELS ?= $(LEVELS)
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_RC_MODEL := 0
+REVB_LEVELS := csp_bank csp_top
+handoff_source = $(BUILD)/$(2)$(if $(and $(filter revb,$(1)),$(filter $(2),$(REVB_LEVELS))),-revb)
+HANDOFF_TARGETS := $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix handoff-$(revision)-,$(LEVELS)))
+
+.PHONY: handoff $(HANDOFF_TARGETS)
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix handoff-$(revision)-,$(HANDOFF_LEVELS)))
+	@du -sh $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF)/$(revision)/,$(HANDOFF_LEVELS)))
+
+# the top is timed on the Liberty of its own revision's partitions
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval handoff-$(revision)-csp_top: | \
+	$(addprefix handoff-$(revision)-,$(filter $(PARTITIONS),$(HANDOFF_LEVELS)))))
+
+$(HANDOFF_TARGETS): REVISION = $(firstword $(subst -, ,$*))
+$(HANDOFF_TARGETS): LEVEL = $(lastword $(subst -, ,$*))
+$(HANDOFF_TARGETS): SOURCE = $(call handoff_source,$(REVISION),$(LEVEL))
+$(HANDOFF_TARGETS): OUT = $(HANDOFF)/$(REVISION)/$(LEVEL)
+$(HANDOFF_TARGETS): AT_SOURCE = RESULTS_DIR=$(SOURCE) WORK_HOME=$(SOURCE) LOG_DIR=$(SOURCE)/logs \
+	REPORTS_DIR=$(SOURCE)/reports OBJECTS_DIR=$(SOURCE)/objects HANDOFF_DIR=$(OUT) \
+	$(if $(filter csp_top,$(LEVEL)),$(foreach corner,$(HANDOFF_CORNERS),$(call upper,$(corner))_VIEWS="$(PARTITION_VIEWS_$(corner))"))
+$(HANDOFF_TARGETS): PARTITION_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_VIEWS_$(corner)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_TARGETS): PARTITION_VIEWS_$(corner) = \
+	$$(foreach block,$(PARTITIONS),$(HANDOFF)/$$(REVISION)/$$(block)/$$(block)_$(corner).lib)))
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+$(HANDOFF_TARGETS): handoff-%:
+	python3 scripts/handoff.py inputs --revision $(REVISION) --level $(LEVEL) --source $(SOURCE) \
+		$(if $(filter csp_top,$(LEVEL)),--partition-gds $(foreach block,$(PARTITIONS),$(call handoff_source,$(REVISION),$(block))/6_final.gds) \
+		--needs $(PARTITION_VIEWS))
+	rm -rf $(OUT)
+	mkdir -p $(OUT)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call orfs,$(LEVEL)) $(AT_SOURCE) CORNERS=$(corner) VIEW_CORNERS="$(HANDOFF_CORNERS)" \
+		VIEW_SOURCE=6_final.odb RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
+	cp $(SOURCE)/views/$(LEVEL).lef $(foreach corner,$(HANDOFF_CORNERS),$(SOURCE)/views/$(LEVEL)_$(corner).lib) $(OUT)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call orfs,$(LEVEL)) $(AT_SOURCE) HANDOFF_CORNER=$(corner) HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL) \
+		RUN_SCRIPT=$(CURDIR)/flow/common/handoff_spef.tcl RUN_LOG_NAME_STEM=handoff_spef_$(corner) run &&) true
+	$(foreach mode,$(HANDOFF_MODES),$(call orfs,$(LEVEL)) $(AT_SOURCE) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODE=$(mode) \
+		HANDOFF_MODES="$(HANDOFF_MODES)" RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(mode) run &&) true
+	cp $(SOURCE)/6_final.gds $(OUT)/$(LEVEL).gds
+	python3 scripts/handoff.py manifest --revision $(REVISION) --level $(LEVEL) --source $(SOURCE) --dir $(OUT) \
+		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+
+# pin order of each level from its final database
+$(addprefix pin-order-,$(LEVELS)): pin-order-%:
+	openroad -python -exit -no_splash scripts/pin_order.py --odb $(BUILD)/$*/6_final.odb --out doc/pins/$*.csv
+
+.PHONY: pin-order
+pin-order: $(addprefix pin-order-,$(LEVELS))
 
 # layout picture of a level's latest database, a quarter or half micron a pixel
 PICTURE_RESOLUTION ?= 0.5
@@ -158,6 +220,16 @@ scan-shift-case:
 	  grep -q "^FAIL scan_out" $(BUILD)/csp_bank/reports/scan_shift_$$case.log || { echo "scan_shift.py did not refuse $$case" >&2; exit 1; }; \
 	done
 
+# scan controls that change half a shift period before a clock edge, inside their multicycle, which the shift
+# simulation must refuse
+scan-enable-case:
+	mkdir -p $(BUILD)/csp_bank/reports
+	openroad -python -exit -no_splash scripts/scan_shift.py --level csp_bank --odb $(call scan_database,csp_bank) \
+	    --case tests/cases/bank_late_scan_enable.json --work $(BUILD)/csp_bank/scan_shift_bank_late_scan_enable \
+	    >$(BUILD)/csp_bank/reports/scan_shift_bank_late_scan_enable.log 2>&1; \
+	grep -q "^FAIL scan controls changed" $(BUILD)/csp_bank/reports/scan_shift_bank_late_scan_enable.log || \
+	  { echo "scan_shift.py did not refuse a late scan enable" >&2; exit 1; }
+
 # no control output of csp_top unknown after reset, and a register left without reset refused
 four-state:
 	python3 scripts/four_state.py --work $(BUILD)/four_state
@@ -185,12 +257,17 @@ check-channels:
 check-layout: check-channels $(addprefix check-utilisation-,$(PARTITIONS)) $(addprefix check-slvt-,$(LEVELS)) \
 	$(addprefix check-clock-slew-,$(LEVELS))
 
-# extra cells, SLVT cells and an open channel, which the layout checks must refuse
+# extra cells, too few cells, SLVT cells and an open channel, which the layout checks must refuse
 # The status must be 1: a 2 means the database could not be read, which is no refusal of the case.
 check-layout-case:
 	openroad -python -exit scripts/check_layout.py utilisation --level csp_bank --odb $(BUILD)/csp_bank/2_floorplan.odb \
 	    --case tests/cases/bank_extra_cells.json >$(BUILD)/csp_bank/reports/extra_cells.log 2>&1; \
 	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on a bank with extra cells" >&2; exit 1; fi
+	grep -q "FAIL, above the band" $(BUILD)/csp_bank/reports/extra_cells.log
+	openroad -python -exit scripts/check_layout.py utilisation --level csp_bank --odb $(BUILD)/csp_bank/2_floorplan.odb \
+	    --case tests/cases/bank_spare_area.json >$(BUILD)/csp_bank/reports/spare_area.log 2>&1; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on a bank with spare area" >&2; exit 1; fi
+	grep -q "FAIL, below the band" $(BUILD)/csp_bank/reports/spare_area.log
 	openroad -python -exit scripts/check_layout.py slvt --level csp_bank --odb $(BUILD)/csp_bank/3_3_place_gp.odb \
 	    --case tests/cases/bank_slvt_cells.json >$(BUILD)/csp_bank/reports/slvt_cells.log 2>&1; \
 	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on a bank of SLVT cells" >&2; exit 1; fi
@@ -211,11 +288,18 @@ flat-clock:
 $(addprefix flat-clock-,$(PARTITIONS)): flat-clock-%:
 	python3 scripts/flat_sta.py clock --level $* --work $(FLAT)
 
-# a slow path and a slow clock buffer, which the flat checks must refuse
+# a slow path, a slow clock buffer, a bank copy read with the tracker's parasitics and shift timed with its
+# clock gates left closed, which the flat checks must refuse
 flat-case:
 	mkdir -p $(FLAT)/case
 	! python3 scripts/flat_sta.py timing --case tests/cases/top_slow_path.json --work $(FLAT)/case >$(FLAT)/case/slow_path.log 2>&1
 	grep -q "setup FAIL worst slack" $(FLAT)/case/slow_path.log
+	! python3 scripts/flat_sta.py timing --mode func --corner slow --case tests/cases/top_swapped_parasitics.json \
+	    --work $(FLAT)/case >$(FLAT)/case/swapped_parasitics.log 2>&1
+	grep -q "FAIL parasitics missing .* missing, first .*SPEF lines that match nothing" $(FLAT)/case/swapped_parasitics.log
+	! python3 scripts/flat_sta.py timing --mode shift --corner slow --case tests/cases/top_closed_gates.json \
+	    --work $(FLAT)/case >$(FLAT)/case/closed_gates.log 2>&1
+	grep -q "FAIL [0-9]* registers get no active clock edge" $(FLAT)/case/closed_gates.log
 	! python3 scripts/flat_sta.py clock --case tests/cases/top_slow_clock_buffer.json --work $(FLAT)/case >$(FLAT)/case/slow_clock_buffer.log 2>&1
 	grep -q "^clk skew .*FAIL" $(FLAT)/case/slow_clock_buffer.log
 
@@ -284,9 +368,9 @@ signoff: all
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
 # for its placement, and the netlist levels for their synthesis.
 CI_STEPS := mutants coverage model-tests $(addprefix bench-,$(LEVELS)) place-csp_bank check-floorplan-csp_bank check-floorplan-case \
-	check-layout-case scan-shift-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top
+	check-layout-case scan-shift-case scan-enable-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top
 ifdef CI
-check-floorplan-csp_bank check-floorplan-case check-layout-case scan-shift-case early-csp_bank: place-csp_bank
+check-floorplan-csp_bank check-floorplan-case check-layout-case scan-shift-case scan-enable-case early-csp_bank: place-csp_bank
 early-csp_tracker: synth-csp_tracker
 early-csp_top: synth-csp_top
 endif
@@ -294,7 +378,7 @@ endif
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
-.PHONY: four-state four-state-case scan-shift-case $(addprefix scan-shift-,$(LEVELS))
+.PHONY: four-state four-state-case scan-shift-case scan-enable-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:

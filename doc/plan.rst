@@ -112,8 +112,8 @@ arbitration, into a two-entry queue of its bank whenever the queue has room, and
 heads are arbitrated in ``csp_host_tx`` in the next cycle. A consumer whose
 ready flag stands for room for one line, ``csp_mem_wr`` and ``csp_snoop``'s pass to the host, is
 not granted a second response while the register holds one for it. The tracker is not granted a
-response while the register holds a miss, since ``brsp_ready`` falls in the cycle after it takes an
-engine write's miss. Engine read data is not granted in the cycle after a fill leaves
+response while the register holds a miss, since ``brsp_ready`` falls too late for that cycle when
+the miss's line cannot be written to the transient buffer at once (Tracker entries). Engine read data is not granted in the cycle after a fill leaves
 ``csp_host_rx``, because the tracker passes that fill to the engine's return slots in the cycle in
 which the read would arrive. Engine write completions from the tracker and from a bank may arrive
 together, and the completion queue takes both.
@@ -145,12 +145,13 @@ Tag pipeline
 
 A lookup samples the tag macro at the edge that starts cycle k, with the set from the queue or
 from the request port, and loads the request's fields at the same edge. Within cycle k the bank
-checks both ways' parity, compares both tags, selects the victim, decides, and drives the inputs
-of the tag, data and check-bit macros, which are written at the edge that starts k+1. The budget
-for this logic is 1,176 ps less 35 ps of setup uncertainty, 240 ps of read data and 55 ps of macro
-setup, which leaves 846 ps. The path is about 20 gates deep (a 31-bit parity tree beside a 29-bit
-compare, then victim select, decision and the buffering of write enables and row addresses into
-five macros), so it closes at about 40 ps per gate at the slow corner.
+checks both ways' parity, compares both tags, selects the victim and decides. It drives the inputs
+of the tag macro, which is written at the edge that starts k+1, and the read enable and row of the
+data and check-bit macros. The budget for this logic is 1,176 ps less 35 ps of setup uncertainty,
+240 ps of read data and 55 ps of macro setup, which leaves 846 ps. The path is about 20 gates deep
+(a 31-bit parity tree beside a 29-bit compare, then victim select, decision and the buffering of
+the tag write and of the read enables and rows into five macros), so it closes at about 40 ps per
+gate at the slow corner.
 
 The tag macro has one port. A request that can change state (stash, install, every snoop and an
 engine write) uses it for its read at k and its write at k+1, so the bank starts no lookup at k+1
@@ -158,13 +159,20 @@ and the next lookup reads at k+2. That read returns the word just written, so no
 decision to a later compare is needed (design review, R1). Engine reads and prefetches write no
 tag and may look up in consecutive cycles.
 
-Data macros are written at k+1 by a stash, an install and an engine write hit. They are read at
-k+1 for an engine read hit and a snoop hit in M. The data and check-bit macros are enabled for every
-stash and install lookup and for every other lookup that hits except a prefetch, without waiting
-for the victim choice or the state, which keeps the enable short. The extra reads are harmless,
-because the stage that used the previous read has taken its data by then. Read data and check bits
-arrive 240 ps after the edge and are decoded, corrected and registered at the end of k+1. Since
-each lookup owns the data macros only at its own k+1, two requests never meet there.
+A stash, an install and an engine write hit write their line into the data and check-bit macros
+at the edge that starts k+2, a cycle after the tag. The write enable and the row {set, way} are
+registered at the end of k, and so are the line's check bits (see Data path). The line register
+still holds the line in cycle k+1, because a lookup that writes also writes the tag, so no lookup
+loads behind it at the end of k. Every input of a macro write therefore comes from a flop, and
+neither victim select nor an encoder stands in front of a macro. For the same reason no lookup
+fires in cycle k+1, so the write finds the macros idle.
+
+An engine read hit and a snoop hit read the data and check-bit macros at the edge that starts k+1.
+The read enable waits for the tag compare but not for the state, which keeps it short. The extra
+reads of snoop hits in S or E are harmless, because the stage that used the previous read has
+taken its data by then. No other lookup accesses the macros. Read data and check bits arrive
+240 ps after the edge and are decoded, corrected and registered at the end of k+1. A read of a line
+comes no earlier than k+3 of the lookup that wrote it, one edge after the write.
 
 Response port
 ~~~~~~~~~~~~~
@@ -181,12 +189,18 @@ so the lookup behind it waits a cycle.
 Data path
 ~~~~~~~~~
 
-Each 64-bit word of a line carries a (72,64) SEC-DED code. The encoder sits before the data and
-check-bit macros, and the decoder after them. The bank is bit-sliced: line bits [255:0] (queue
-data, words 0 to 3, request and response pins) use the logic channel between data macros 0 and 1,
-and bits [511:256] the channel between macros 2 and 3. Only control, tag traffic and the 64 check
-bits cross between the halves. After ``rst_n`` the bank writes zero set words to its 128 sets,
-one per cycle, and raises ``init_done``.
+Each 64-bit word of a line carries a (72,64) SEC-DED code. The bank is bit-sliced: line bits
+[255:0] (queue data, words 0 to 3, request and response pins) use the logic channel between data
+macros 0 and 1, and bits [511:256] the channel between macros 2 and 3. Only control, tag traffic
+and the 64 check bits cross between the halves. After ``rst_n`` the bank writes zero set words to
+its 128 sets, one per cycle, and raises ``init_done``.
+
+Each half encodes its own four words from its line register in the lookup cycle and registers the
+32 check bits next to it. The encoders for words 0 to 3 thus stand in the low half and those for
+words 4 to 7 in the high half, beside the 256 line bits that they read, and only the registered
+check bits travel to the check-bit macro at the east end, with a whole cycle for the wire. The
+queue entries hold data only, since a line's check bits are needed no earlier than its write and
+the line register holds it until then. The decoders stand in each half after the macros.
 
 Latency
 -------
@@ -199,8 +213,8 @@ end. A unit named against cycle n computes in cycle n and loads its register at 
 
    "1", "input register, ingress bypass and bank arbiter, request register in the top", "the same", "the same"
    "2", "bank request register, tag macro sampled at the end", "the same", "the same, and the tracker registers the snoop"
-   "3", "tag compare and decision, tag and data macros written at the end", "the same", "tag compare and decision, tracker match against every live entry, result registered"
-   "4", "bank response register", "the same", "bank response register, ``csp_snoop`` records the tracker's answer"
+   "3", "tag compare and decision, tag macro written at the end", "the same", "tag compare and decision, tracker match against every live entry, result registered"
+   "4", "bank response register, data and check-bit macros written at the end", "bank response register", "bank response register, ``csp_snoop`` records the tracker's answer"
    "5", "accept queue of the bank loaded at the end", "turn of the d2h response channel decided in ``csp_host_tx``", "the same"
    "6", "turn of the d2h response channel, d2h response output register loaded at the end", "grant of the shared response bus, header register loaded at the end", "the same"
    "7", "response on the pins", "shared response header register, line taken from the bank's pins, d2h response output register loaded at the end", "the same, and merge in ``csp_snoop``"
@@ -251,15 +265,19 @@ of GO and fill on the pins.
 
    "allocation to the request on the pins", "9", "9"
    "GO and fill on the pins to the install's grant", "4", "4"
-   "install grant to the entry's next allocation", "8", "9"
-   "total", "21", "22"
+   "install grant to the entry's next allocation", "4", "4"
+   "total", "17", "17"
 
-With the testbench host's round trip of 64 cycles an entry serves one upgrade every 85 cycles, so
-the tracker sustains ``TRK_ENTRIES`` / 85 upgrades per cycle, 24 / 85 = 0.28 at 24 entries, and
-24 / 86 = 0.28 for engine writes alone. Under load the entries queue for the bank, the shared
-response bus and the transient buffer's port, and the testbench's upgrades run measures 0.233 per
-cycle (233 per kcycle), against the statement of work's one every two cycles at 32 entries, or 0.33
-at 24. Engine reads are further bounded by the four return slots
+With the testbench host's round trip of 64 cycles an entry serves one upgrade every 81 cycles, so
+the tracker sustains ``TRK_ENTRIES`` / 81 upgrades per cycle, 24 / 81 = 0.30 at 24 entries. Under
+load the entries wait for their bank, the shared response bus and the transient buffer's port, and
+in the testbench's upgrades run an entry spends about 25 local cycles, of which about 10 pass
+between its allocation and its miss and 4 to 5 between GO and fill and the install's grant. The run
+measures 0.270 upgrades per cycle (270 per kcycle, bench ``upgrades`` on commit 82768e0), against
+the statement of work's one every two cycles at 32 entries, or 0.375 at 24 (24 over the 64-cycle round trip). The local cycles that
+remain are mostly outside the tracker: the bank's lookup, the shared response bus, the request path
+through ``csp_host_tx`` and, in that run, the forwarded answers to the snoops that return the
+written lines, which hold their banks' response registers. Engine reads are further bounded by the four return slots
 of ``csp_eng_if``. A read miss holds its slot for about 76 cycles, from its allocation to the
 delivery of its fill, so engine read misses alone reach about 0.05 per cycle, and the tracker's
 rate is reached with prefetches and engine writes.
@@ -267,7 +285,7 @@ rate is reached with prefetches and engine writes.
 A fill is written to its slot and loaded into the install register in the same cycle, so a
 read-shared upgrade takes one access of the transient buffer's single port and an
 own-without-data upgrade two (its engine line is written to slot 0 and read back for the install).
-At 0.29 upgrades per cycle the port is busy at most 58% of the time, which leaves room for snoop
+At 0.30 upgrades per cycle (24 entries over about 81 cycles) the port is busy at most 60% of the time, which leaves room for snoop
 reads (design review, R10).
 
 Engine requests
@@ -353,10 +371,26 @@ the tracker takes the fill, whether or not its GO has arrived.
 
 Once GO and data are complete the entry offers its install to its bank arbiter through the
 tracker's single install register, which is loaded straight from a fill or by reading the entry's
-line back from the buffer. The entry is freed by ``install_done``, ``install_dropped`` or a refused
-clean install. A refused owned install is written to memory with the entry's id, and the entry
-stays live until that write's B response. An engine write completes when its install is done,
-dropped, refused and written, or cancelled by a snoop.
+line back from the buffer. The entry is freed when its install is granted, unless a forward still
+has to be read from its slot or a waiting snoop names it, in which case it is freed when they are
+done. From the grant the install travels ahead of every later request to its bank, so a snoop
+granted after it is answered by the bank (design review, R3).
+
+The install's result is followed beside the freed entry, with the install's ownership, origin and
+engine tag. ``install_done``, ``install_dropped`` and a refused clean install end it. A refused
+owned install is written to memory with the entry's id and ends with that write's B response. An
+engine write completes when its install is done, dropped, refused and written, or cancelled by a
+snoop. The entry can be allocated again at once, but its next install is not offered until the
+previous one has ended, so that no two installs or memory writes of one id are in flight and the
+ownership that ``csp_rsp_route`` keeps per id at the grant is still that of the install it routes.
+A lookup answers with other response types, so a new request of the entry never takes an install
+result as its own.
+
+An engine write's miss carries its line, which is written to slot 0 in the next cycle unless a fill
+has the buffer port, and waits in a hold register until then. Since the router grants the tracker
+nothing in the cycle after a miss, the next line arrives two cycles after the miss at the earliest.
+``brsp_ready`` falls for that cycle only when the hold register may still be full then, that is when
+a fill reaches the tracker as the line is taken, or while a held line meets a fill.
 
 A GO with state 0 (GO-error) is taken as I. A read-shared entry still waits for its fill, delivers
 it to a waiting engine read and is then freed without an install. An own-without-data entry
@@ -381,9 +415,7 @@ depends on how far the matching entry has come.
    "upgrade not yet answered by a GO", "bank", "none"
    "GO received, data incomplete, also after a GO-error", "waits, then buffer once the data is complete", "as for buffer"
    "GO and data complete, install not yet granted", "buffer", "``snp_inv`` cancels the install, ``snp_data`` demotes it, ``snp_cur`` none"
-   "install granted to the bank ahead of the snoop", "bank", "none"
-   "refused owned install being written to memory", "waits, then bank after the B response", "none"
-   "install result received, entry being freed", "bank", "none"
+   "install granted to the bank ahead of the snoop, entry freed or held by a forward", "bank", "none"
 
 A buffer answer gives the install state, which is I after a GO-error or a cancelled install, and
 forwards the entry's line when that state is M. When several live entries hold the snoop's line,
@@ -394,6 +426,10 @@ An install is ahead of a snoop when its bank arbiter granted it in an earlier cy
 withholds its install request from a bank in the cycle a snoop to that bank is granted and in the
 snoop's match cycle, and then while the effect of a buffer answer on the held entry is pending, so
 an install is never granted between a snoop's grant and the snoop's effect on it.
+
+A snoop that follows a refused owned install meets no entry of that install, since the entry was
+freed at the grant (it can meet an entry reused for the same line). The bank answers it, and ``csp_snoop`` holds its response until the memory write's B
+response, as for a declined stash (Memory writes in flight).
 
 Only one snoop waits at a time. While it waits no later snoop leaves the ingress, so snoop
 responses keep the order of arrival. A waiting snoop cannot block its own fill, because the ingress
@@ -562,54 +598,63 @@ Top
 
 The top is a rectangle of about 5:3. The host link strip runs along the north edge, the engine
 strip along the south edge, and the memory write and configuration logic stands in a column on the
-west edge. The four banks stand in two rows of two between them. The tracker stands in the north
-row between banks 0 and 1, next to the host strip that carries its upgrades, GOs and fills, and
-the top's centre region (bank arbiters, response and return muxes) stands in the south row between
-banks 2 and 3. Because the tracker routes to M6, only vertical M7 crosses it, so the east-west
-buses between the east banks and the west column run through the centre region (design review,
-R8).
+west edge. The four banks stand in two rows of two between them, with the centre column between the
+two banks of each row. The centre column holds the line select, the bank arbiters and the return
+muxes, and carries the clock trunk, so every bank's line reaches it in one channel's width and leaves
+it toward the strip, the west column or the tracker. The tracker ends the north row on the east,
+next to the host strip that carries its upgrades, GOs and fills. Because the tracker routes to M6,
+only vertical M7 crosses it, so it stands where no east-west bus of the top has to cross it: the
+buses between the banks, the centre column and the west column run on M6 over the banks, and the
+host strip's buses end at the tracker. The region below the tracker joins the engine strip and takes
+the tracker's south edge (design review, R8).
 
 ::
 
-   +------------------------------------------------------------+
-   |  host strip: input and output registers, ingress, snoop    |
-   +------+---------------+------------+------------------------+
-   | mem  |    bank 0     |  tracker   |        bank 1          |
-   | and  +---------------+------------+------------------------+
-   | cfg  |    bank 2     | top centre |        bank 3          |
-   +------+---------------+------------+------------------------+
-   |  engine strip: request steering, return buffer             |
-   +------------------------------------------------------------+
+   +-------------------------------------------------------------------+
+   |  host strip: input and output registers, ingress, snoop           |
+   +------+------------+--------+------------+---+--------------------+
+   | mem  |   bank 0   | centre |   bank 1   |   |      tracker       |
+   | and  +------------+ column +------------+---+--------------------+
+   | cfg  |   bank 2   |        |   bank 3   |   east region          |
+   +------+------------+--------+------------+------------------------+
+   |  engine strip: request steering, return buffer                   |
+   +-------------------------------------------------------------------+
 
-Plain channels between partitions are at most 12 um wide and hold only routing and repeaters. The
+Plain channels between partitions are at most 12 um wide and hold only routing and repeaters: the
+row channel under each bank of the north row, and the channel between bank 1 and the tracker. The
 top's buses to the banks run on M6 and M7 over them. Bank instances are placed R0 (bank 0), MY
-(bank 1), MX (bank 2) and R180 (bank 3), so that every bank's control end faces the middle column
-and every bank's pin edge faces the strip beside it. Outlines are whole numbers of placement rows
-and of even row count, so that mirrored instances keep their rails aligned.
+(bank 1), MX (bank 2) and R180 (bank 3), so that every bank's control end, with its clock pin,
+faces the centre column and every bank's pin edge faces the strip beside it. Outlines are whole
+numbers of placement rows and of even row count, so that mirrored instances keep their rails
+aligned.
+
+The outline follows from the partitions. A bank row is two banks of 126.36 um and the row channel of
+10.8 um, 263.52 um in all. The strips take their units' share of the top's cell area at 42%, but no
+less than 25 um for the host strip and 21 um for the engine strip, snapped to 2.16 um: 25.92 and 21.6
+um, so the core is 311.04 um tall. Across, the west column takes 30.24 um, the banks 2 x 142.992 um,
+the channel 10.8 um and the tracker 152.928 um, and the centre column takes the rest of the 5:3
+width, but no less than 40 um. The core is then about 520.0 x 311.04 um and the die about 522.1 x
+313.2 um, 163,500 um2 against the specification's 165,000 um2. The trials of this floorplan are
+csp_top-grt-15 and -16.
 
 Outlines
 ~~~~~~~~
 
-Outlines come from the utilisation targets, counted as standard-cell area over core area less
-macro area, at most 52% in a bank and 54% in the tracker. The flow sizes each partition from its
-synthesised cells with scan flops, which grew by about a quarter through placement repair, the clock
-tree and hold repair (bank from 44% to 53.9% at the clock tree, csp_bank-grt-1), so the floorplans
-size the bank at 40% and the tracker at 34%, the tracker lower still for the top's sake (below). The
-measured utilisation after routing is the figure held to the targets.
+Outlines come from the utilisation targets, counted as standard-cell area over core area less macro
+area: 52% in a bank and 54% in the tracker, within 1.5 points on the routed layout, inside dies of at
+most 16,800 um2 and 13,450 um2. The flow's synthesised cells grow by about a quarter through placement
+repair, the clock tree and hold repair, so each outline is set from the routed area of the first full
+pass. The bank at 52% did not route in any of three floorplans (csp_bank-grt-15 to -17), so it keeps
+the die area at which it routed before, in a shape that fits the top's rows. The tracker did not route
+in three outlines within its die either (csp_tracker-grt-1 to -3), so it keeps the outline at which it
+routed and passed sign-off (csp_tracker-route-5).
 
 .. csv-table::
-   :header: "Level", "Macro area (um2)", "Sized at", "Core (um)"
+   :header: "Level", "Macro area (um2)", "Routed cells (um2)", "Core (um)", "Die (um2)", "Utilisation"
 
-   "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "40%", "see RTL freeze"
-   "``csp_tracker``", "3,112 (2 x 1,556.1)", "34%", "144.9 x 95.9 (csp_tracker-route-1)"
-   "``csp_top``", "the partitions", "5:3", "see RTL freeze"
-
-For the top, a bank row is the west column, two banks, the tracker or centre region and two
-channels of 10.8 um. The column and the two strips take their cell area at 35%, but no less than
-70 um for the column and 80 um and 44 um for the host and engine strips, which routing needs
-(csp_top-grt-3): every line bus of the host link, the north banks and the tracker's north edge meets
-in the host strip, and the memory write master's ports stand on the west edge. The column then
-widens until the outline is 5:3.
+   "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "4,961 and the check-bit registers", "141.912 x 125.28", "18,068 against 16,800", "46.4%"
+   "``csp_tracker``", "3,112 (2 x 1,556.1)", "5,290 and the entries' install records", "151.848 x 95.85", "14,823 against 13,450", "about 48%"
+   "``csp_top``", "the partitions", "", "about 520.0 x 311.04", "about 163,500 against 165,000", ""
 
 Bank
 ~~~~
@@ -618,35 +663,36 @@ The data macros stand in a row along the south edge with their pin edges facing 
 channels, each shared by two macros. From west to east the bank holds data macro 0 (MY, pins
 east), channel A, macro 1 (R0, pins west) back to back with macro 2 (MY, pins east), channel B,
 macro 3 (R0, pins west), the control region, and a column at the east edge with the check-bit
-macro and the tag macro (R0, pins west toward the control). Macro pins are all on one vertical M4
-edge, so only R0, MX, MY and R180 are allowed.
+macro and the tag macro (R0, pins west toward the control). Channel A holds the low half of the line
+and channel B the high half. Macro pins are all on one vertical M4 edge, so only R0, MX, MY and R180
+are allowed.
 
 The macros block M1 to M4 and the bank may not use M6, so nothing crosses the macro row east to
 west: over it only M5 runs, north to south. The request and response pins of bits [255:0] therefore
 stand on M5 on the north edge above channel A, and those of bits [511:256] above channel B, and a
-band of 120 rows (32.4 um) between the macros and the north edge carries every wire between the
-channels and the control region and holds the port registers (design review, R9). With 40 rows the
-bank's global route overflowed over the macros (csp_bank-grt-1); with 80 rows and scan chains in
-row bands it still did, in stripes where each chain crossed the row (csp_bank-grt-2), and with the
-chains in column bands the write data, check bits and read data between the channels and the
-check-bit macro at the east end still overflowed the band (csp_bank-grt-3). At 120 rows the overflow
-stands over the macros themselves, where the router takes the short way between the channels and
-the east end, and 160 rows did not lower it (csp_bank-grt-5).
+band along the north edge carries every wire between the channels and the control region and holds
+the port registers (design review, R9). A band along the south edge takes the wires that run low in
+the core. With 40 rows the bank's global route overflowed over the macros (csp_bank-grt-1); with
+160 rows north and 40 south it routed with an overflow of 116 at 44.8% (csp_bank-route-5). The
+compact top needs banks no taller than about 126 um: at 52% within 16,800 um2, bands of 90 and 36
+rows overflowed by 28,382 (csp_bank-grt-15), the control column moved between the macro pairs by
+37,984 (csp_bank-grt-16), and wider channels with bands of 78 and 26 rows by 20,571 (csp_bank-grt-17).
+The bank is built at 141.912 x 125.28 um with bands of 112 and 40 rows and channels of 22.7 um.
 
 Tracker
 ~~~~~~~
 
 The two buffer macros stand one above the other along the west edge (MY, pins facing east toward
-the logic), taking 33.25 x 93.6 um (design review, R12). The lower macro holds the low 256 bits of
-every line and the upper one the high bits. Each 512-bit port stands whole on the edge that faces
-its other end at the top, on M3 and M5, interleaved bit by bit over the west three quarters of the
-edge: fills, snoop data and the install line on the north edge, and bank responses, engine fill data
-and a second copy of the install line (``ins_data_south``, driven by the same register) on the south
-edge. Control takes the east quarter, host-side control and installs on the north edge and the
-rest on the south edge. At the top only vertical M7 crosses the tracker, and with each bus split by
-half over both edges (csp_tracker-gp-2) the top's global route overflowed over the tracker's column
-(csp_top-grt-2); the tracker's own route carries the halves instead, and the tracker is sized at 34%
-for more M7 tracks over it.
+the logic), taking 33.25 x 93.6 um (design review, R12) and setting the tracker's height. The
+lower macro holds the low 256 bits of every line and the upper one the high bits. Each 512-bit port
+stands whole on the edge that faces its other end at the top, on M3 and M5, interleaved bit by bit
+over the west three quarters of the edge east of the macros: fills, snoop data and the install line
+on the north edge toward the host strip, and bank responses, engine fill data and a second copy of
+the install line (``ins_data_south``, driven by the same register) on the south edge toward the
+east region and the engine strip. Control takes the east quarter, host-side control and installs on
+the north edge and the rest on the south edge. With each bus split by half over both edges
+(csp_tracker-gp-2) the top's global route overflowed over the tracker's column (csp_top-grt-2),
+since only M7 crosses it, so the tracker's own route carries the halves instead.
 
 Layers
 ~~~~~~

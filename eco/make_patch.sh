@@ -9,6 +9,7 @@ trap 'rm -rf "$work"' EXIT
 mkdir -p "$work/a" "$work/b"
 cp -r rtl tb "$work/a/"
 cp -r "$copy/rtl" "$copy/tb" "$work/b/"
+find "$work/b" \( -name '*.orig' -o -name '*.rej' \) -delete
 
 # diff gives 1 when the trees differ, 2 on trouble
 status=0

@@ -10,7 +10,7 @@ diff -ruN a/rtl/csp_bank.sv b/rtl/csp_bank.sv
  
    logic         tag_enable;
    logic         tag_write;
-@@ -149,7 +150,8 @@
+@@ -151,7 +152,8 @@
      .lookup_load      (lookup_load),
      .lookup_port      (lookup_port),
      .read_issue       (read_issue),
@@ -20,7 +20,7 @@ diff -ruN a/rtl/csp_bank.sv b/rtl/csp_bank.sv
    );
  
    csp_bank_lookup u_lookup (
-@@ -165,6 +167,7 @@
+@@ -167,6 +169,7 @@
      .tag            (lookup_tag),
      .attr           (lookup_attr),
      .read_issue     (read_issue),
@@ -47,7 +47,7 @@ diff -ruN a/rtl/csp_bank_lookup.sv b/rtl/csp_bank_lookup.sv
    logic        victim;
    logic        way;
    logic        round_robin;
-@@ -88,6 +90,9 @@
+@@ -91,6 +93,9 @@
      end
    end
  
@@ -57,7 +57,7 @@ diff -ruN a/rtl/csp_bank_lookup.sv b/rtl/csp_bank_lookup.sv
    assign way = hit[0] ? 1'b0 : (hit[1] ? 1'b1 : victim);
  
    // decision
-@@ -102,7 +107,7 @@
+@@ -105,7 +110,7 @@
      rsp_type = RSP_MISS;
      case (op)
        BK_STASH: begin
@@ -101,7 +101,7 @@ diff -ruN a/rtl/csp_bank_queue.sv b/rtl/csp_bank_queue.sv
 diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
 --- a/tb/csp_tb.sv
 +++ b/tb/csp_tb.sv
-@@ -3007,6 +3007,7 @@
+@@ -3258,6 +3258,7 @@
      if (host_pending[int'(u)].rsp_opcode != outcome)
        fail($sformatf("%s: stash answered %0d after %0d cycles, expected %0d", what, host_pending[int'(u)].rsp_opcode, took, outcome));
      $display("%s: stash answered %0d after %0d cycles", what, outcome, took);
@@ -109,7 +109,7 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
      wait_engine(t);
      if (read_hits && requests_of(first) != seen) fail($sformatf("%s: engine read of a line in the set missed", what));
      wait_idle();
-@@ -3017,7 +3018,7 @@
+@@ -3268,7 +3269,7 @@
      start_block();
  
      // the read waits behind the stash, which a stash to another set holds back a cycle
@@ -118,9 +118,9 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
  
      // the read is looked up just ahead of the stash and leaves the queue in the stash's lookup cycle
      victim_case("read leaving", 21, make_line(0, 21, 1), 0, 0, -1, 2'd0, 1);
-@@ -3390,6 +3391,12 @@
+@@ -3643,6 +3644,12 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-     void'($urandom(seed));
+     seed_streams(seed);
      trace = $test$plusargs("trace");
 +    begin
 +      string revision;
@@ -131,7 +131,7 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
      case (test_name)
        "workload": test_workload();
-@@ -3406,6 +3413,7 @@
+@@ -3659,6 +3666,7 @@
      $display("FIGURE cycles %0d", cycle);
      $display("checked %0d snoop responses, %0d stash responses, %0d engine responses, %0d d2h requests, %0d memory writes",
               snoop_responses, stash_responses, engine_responses, d2h_requests, memory_writes);
@@ -151,7 +151,7 @@ diff -ruN a/tb/csp_tb_pkg.sv b/tb/csp_tb_pkg.sv
    int host_go_delay_min = 8;
    int host_go_delay_max = 64;
    int host_fill_offset_max = 8;
-@@ -474,6 +476,16 @@
+@@ -500,6 +502,16 @@
      end
    endfunction
  
@@ -168,7 +168,7 @@ diff -ruN a/tb/csp_tb_pkg.sv b/tb/csp_tb_pkg.sv
    // stash outcome
    function automatic void stash_response(int u, logic [1:0] opcode);
      host_pending_t p;
-@@ -484,7 +496,8 @@
+@@ -510,7 +522,8 @@
      possible = possible_dirty(a, p.sent, p.definite_0, p.definite_1);
      if (opcode == 2'd1) begin
        if (p.present_at_send) fail($sformatf("stash uqid %0d to present %s declined", u, hex_line(a)));

@@ -93,7 +93,7 @@ module csp_rsp_route
   // is not used while the bus register holds a line for that consumer.
   assign memory_ready = memwr_ready && !memory_valid;
 
-  // brsp_ready falls in the cycle after a write's miss arrives, too late for a grant in the arrival cycle
+  // brsp_ready can fall only a cycle after a write's miss arrives, so the tracker is refused in that cycle
   assign tracker_ready = brsp_ready && !miss_valid;
 
   // A host fill is passed to the engine two cycles after it leaves csp_host_rx, which is the cycle

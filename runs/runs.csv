@@ -57,3 +57,11 @@ csp_bank-eco-2,2026-12-25,349ef33,csp_bank,ECO with touched-net reroute and fina
 csp_tracker-eco-2,2026-12-25,22f36e0,csp_tracker,ECO flavour swaps and final (full sign-off PASS),0.026,0.0,0.007,0,,0,5326,39919
 csp_top-route-2,2026-12-25,d40428c,csp_top,frozen RTL to GDS (7 detailed route iterations; full sign-off run 2026-12-26 FAIL),-0.624,-1130.5,-0.237,278,,2627,,
 csp_top-route-3,2026-12-26,b209284,csp_top,detailed route of csp_top-grt-14 stopped in iteration 13 of 20 (no database),,,,786,,1798,,
+csp_bank-grt-15,2026-12-26,a1595a7+,csp_bank,global route of the 139.5 x 118.3 um outline (control at the east end),-1.064,,-0.071,28382,,,,
+csp_tracker-grt-1,2026-12-26,a1595a7+,csp_tracker,global route of the 109.1 x 118.3 um outline stopped at congestion iteration 25 of 30,-0.248,,,14703 cells,,,,
+csp_bank-grt-16,2026-12-26,d6612cc,csp_bank,global route with the control column between the macro pairs (139.5 x 118.3 um),-0.816,,-0.114,37984,,,,
+csp_bank-grt-17,2026-12-26,d6612cc+,csp_bank,global route of 146.9 x 112.3 um with the control column between the pairs,-0.530,,-0.069,20571,,,,
+csp_tracker-grt-2,2026-12-26,d6612cc+,csp_tracker,global route of 134.6 x 95.9 um at 54% (stopped on congestion),-0.288,,,1205,,,,
+csp_top-grt-15,2026-12-26,0c1f0b7,csp_top,compact floorplan first trial: legalisation after the tree failed on 529 cells,,,,,,,,
+csp_top-grt-16,2026-12-26,5d3af85,csp_top,compact floorplan through the tree; global route stopped at congestion iteration 5 of 10,-2.951,,,55780 H + 30350 V (it. 5),,,,
+csp_tracker-grt-3,2026-12-26,0631427,csp_tracker,global route of 137.6 x 95.9 um with the new RTL stopped at congestion iteration 10 of 30,,,,4217 cells (it. 10),,,,

@@ -13,6 +13,13 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM_DIR = FLOW_HOME / "platforms" / "asap7"
 CORNER_LIBS = {"slow": "SLOW_LIB_FILES", "fast": "FAST_LIB_FILES"}
 
+# Drivers that physically have no wire, so that no extraction gives them parasitics. Any other driver
+# without parasitics stops the check before it reports a figure.
+NO_WIRE = {
+    "open": "a cell output or input port on no net (the clock tree's dummy loads, unused input bits)",
+    "loadless": "a net with a driver and no load (clock buffers left without sinks)",
+}
+
 # the specification's clock tree limits, in ps
 INSERTION = {"clk": 590.0, "cfg_clk": 700.0}
 SKEW = 100.0
@@ -124,8 +131,12 @@ class Design:
 
     def session(self, name, mode, corner, scripts, case, propagated):
         parasitics = ['""', str(self.views[self.level][1])]
+        swap = case.get("parasitics_of", {})
+        if swap and (swap["instance"] not in {instance for _, instance in self.copies} or swap["level"] not in self.views):
+            raise Failure(f"the case's {swap['instance']} or {swap['level']} is not in this design")
         for module, instance in self.copies:
-            parasitics += [instance, str(self.views[module][1])]
+            level = swap["level"] if swap.get("instance") == instance else module
+            parasitics += [instance, str(self.views[level][1])]
         netlists = [str(self.views[level][0]) for level in self.sources if level != self.level]
         netlists.append(str(self.views[self.level][0]))
         report = self.work / f"{name}.paths"
@@ -159,17 +170,38 @@ class Design:
         return text, report
 
 
-def annotation(text, name):
-    unannotated = re.search(r"Found (\d+) unannotated drivers", text)
-    partial = re.search(r"Found (\d+) partially unannotated drivers", text)
+def annotation(text):
+    unannotated = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+    partial = re.search(r"^Found (\d+) partially unannotated drivers", text, re.M)
     if not unannotated or not partial:
-        raise Failure(f"{name}: no parasitic annotation summary")
-    return int(unannotated.group(1)), int(partial.group(1))
+        raise Failure("no parasitic annotation summary")
+    classes = {}
+    for kind, driver in re.findall(r"^parasitics (\S+) (.+)$", text, re.M):
+        classes.setdefault(kind, []).append(driver)
+    listed = sum(len(drivers) for drivers in classes.values())
+    if listed != int(unannotated.group(1)) + int(partial.group(1)):
+        raise Failure(f"{listed} drivers classed of {unannotated.group(1)} unannotated and {partial.group(1)} partly")
+    faults = [f"{len(drivers)} {kind}, first {drivers[0]}" for kind, drivers in classes.items() if kind not in NO_WIRE]
+    unmatched = re.findall(r"^Warning \d+: (\S+\.spef line \d+, .*)$", text, re.M)
+    if unmatched:
+        faults.append(f"{len(unmatched)} SPEF lines that match nothing in the netlist, first {unmatched[0]}")
+    if faults:
+        raise Failure(f"parasitics missing on drivers with a wire or unread: {'; '.join(faults)}")
+    counts = ", ".join(f"{len(classes.get(kind, []))} {kind}" for kind in NO_WIRE)
+    return f"{listed} drivers without parasitics, none with a wire ({counts})"
+
+
+def clocked(text):
+    unclocked = re.search(r"^unclocked (\d+) ?(.*)$", text, re.M)
+    if not unclocked:
+        raise Failure("no count of registers without a clock")
+    if int(unclocked.group(1)):
+        raise Failure(f"{unclocked.group(1)} registers get no active clock edge, first {unclocked.group(2)}")
 
 
 def edits(text):
     for line in text.splitlines():
-        if line.startswith(("edit ", "case ")):
+        if line.startswith(("edit ", "case ", "exception ", "gates ")):
             print(f"  {line}")
 
 
@@ -194,9 +226,13 @@ def timing(design, args, case):
                 failed = True
                 continue
             text, report = result
-            name = f"{mode} {corner}"
-            unannotated, partial = annotation(text, name)
-            print(f"{mode:5} {corner:4} parasitics: {unannotated} drivers unannotated, {partial} partly")
+            try:
+                print(f"{mode:5} {corner:4} {annotation(text)}")
+                clocked(text)
+            except Failure as error:
+                print(f"{mode:5} {corner:4} FAIL {error}")
+                failed = True
+                continue
             edits(text)
             for check in ("setup", "hold"):
                 match = re.search(rf"^worst {check} (\S+) (\S+) (\S+) (\S+)$", text, re.M)
@@ -225,8 +261,7 @@ def clock(design, args, case):
         raise Failure("the clock tree check measures the built tree, not ideal clocks")
     name = f"{design.level}.clock.func.slow"
     text, _ = design.session(name, "func", "slow", ["clock_tree.tcl"], case, not args.ideal)
-    unannotated, partial = annotation(text, "clock")
-    print(f"parasitics: {unannotated} drivers unannotated, {partial} partly")
+    print(annotation(text))
     edits(text)
     failed = False
     insertions = re.findall(r"^insertion (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$", text, re.M)

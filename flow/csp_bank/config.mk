@@ -23,17 +23,21 @@ export SYNTH_MEMORY_ARGS = -nowiden
 export UNGATED_PORT_REGISTERS = 0
 
 # floorplan
-# The outline is sized from the synthesised cells with scan. Placement repair, the clock tree and hold
-# repair added about a quarter to them, and the routed partition must stay within the specification's 52%.
-# With the placement regions the channels carry all of the line logic, and 40% left them overflowing by
-# 30,735 at global route (csp_bank-grt-7), so the outline is a tenth wider.
-export CORE_UTILIZATION = 36
-# The top is placed on the bank's outline and pins, so the width is held at the one that the utilisation
-# gave in csp_bank-route-4. Synthesis with the split line select came out 2.8 um2 larger, which moved it
-# to 128.736 um.
-export BANK_CORE_WIDTH = 128.52
-export BANK_BAND_ROWS ?= 160
+# The outline is set by the top: two bank rows, a row channel and both strips make up three fifths of
+# the top's width, so the bank is wider and shorter than its first outline (129.6 x 139.3 um). At the
+# specification's 52% within its 16,800 um2 of die, none of three floorplans routed: 139.536 x 118.26 um
+# with the control at the east end overflowed by 28,382 at global route, with the control between the
+# macro pairs by 37,984, and 146.88 x 112.32 um with wider channels still by about 15,000 grid cells
+# (csp_bank-grt-15 to -17), against 116 for csp_bank-route-5 at 44.8%. The bank therefore keeps
+# csp_bank-route-5's die area (18,068 um2) in the shape that the top needs: wider channels for the
+# vertical demand, which they cut by two thirds in csp_bank-grt-17, and bands of 112 and 40 rows for
+# the crossings.
+# The core is 141.912 x 125.28 um and leaves 11,098 um2 beside the macros, 46.4% for 5,150 um2 of cells.
+export BANK_CORE_WIDTH = 141.912
+export BANK_BAND_ROWS ?= 112
 export BANK_SOUTH_ROWS ?= 40
+# the stock sizing, which the width above overrides
+export CORE_UTILIZATION = 36
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PIN_LAYER = M5

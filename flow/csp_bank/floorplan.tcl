@@ -31,6 +31,9 @@ puts "bank core $width x $height um"
 # macro row
 # Data macros pair up around two channels, [D0 pins east] A [pins west D1 | D2 pins east] B [pins west D3],
 # so each channel holds one half of the line. Tag and check bits stand at the east end with the control logic.
+# With the control column between the pairs, so that a wire from the control to either channel crossed
+# one data macro, the global route overflowed by 37,984 against 28,382 with it at the east end
+# (csp_bank-grt-16, -15): the channels' vertical demand, not the band's crossings, sets the overflow.
 set data [instances_of fakeram_256x128]
 set halo $::env(MACRO_ROWS_HALO_X)
 set gap [expr {2 * $halo}]

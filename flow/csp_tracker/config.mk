@@ -11,10 +11,16 @@ export SLOW_VIEWS = $(foreach macro,$(TRACKER_MACROS),$(PLATFORM_LIB)/$(macro).l
 export FAST_VIEWS = $(SLOW_VIEWS)
 
 # floorplan
-# The outline is sized from the synthesised cells with scan. Placement repair, the clock tree and hold
-# repair added about a quarter to them, and the routed partition must stay within the specification's 54%.
-# The tracker is wider still, since the top's north-south buses cross it on M7 alone: at 42% a global
-# route trial of the top overflowed over it (csp_top-grt-2).
+# The tracker stands at the east end of the top's north row, where no east-west bus of the top crosses
+# its M6 obstruction. Its height is that of the two buffer macros: with the bank's height (109.08 x
+# 118.26 um) its global route overflowed over the whole core (csp_tracker-grt-1). Within the
+# specification's 13,450 um2 of die it did not route at 54% (134.568 um wide, 1,205 under its north
+# pins, csp_tracker-grt-2) nor at the widest core the die allows with the entry's install record
+# (137.592 um, about 54%, 4,217 grid cells after ten congestion iterations, csp_tracker-grt-3), so it
+# keeps the outline at which it routed and passed sign-off before (csp_tracker-route-5, -eco-2).
+export TRACKER_CORE_HEIGHT = 95.85
+export TRACKER_CORE_WIDTH = 151.848
+# the stock sizing, which the outline above overrides
 export CORE_UTILIZATION = 34
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
