@@ -311,6 +311,39 @@ flat-clock-case-csp_bank:
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS)
 
+# revision B
+# eco/revb.patch is applied to a copy of rtl/ and tb/ in build/revb, beside copies of the design files that
+# name the copy and run the bench with +revision=B, so rtl/ stays the frozen base. To rebase the patch, run
+# make revb-sources, mend what did not apply in build/revb, and write the patch again with make revb-patch.
+REVB := build/revb
+revb-sources:
+	rm -rf $(REVB)
+	mkdir -p $(REVB)
+	cp -r rtl tb $(REVB)/
+	patch -p1 -s -d $(REVB) < eco/revb.patch
+	python3 eco/revb_designs.py $(REVB)
+
+revb-patch:
+	sh eco/make_patch.sh $(REVB)
+
+$(addprefix bench-revb-,csp_bank csp_top): bench-revb-%: revb-sources
+	signoff run signoff/$*.toml -D variant=revb --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$*-revb.bench
+
+# revision B without its rule, and with a rule that also counts the read leaving the queue, which the
+# bench's victim run must refuse in its read waiting and read leaving cases
+REVB_CASES := revb_rule_removed:waiting revb_counts_leaving_read:leaving
+bench-revb-case: revb-sources
+	for entry in $(REVB_CASES); do \
+	  name=$${entry%%:*}; copy=build/revb-case/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(REVB)/rtl $(REVB)/tb $$copy/ && \
+	  patch -p1 -s -d $$copy < tests/cases/$$name.patch && \
+	  python3 eco/revb_designs.py $$copy --tests victim && \
+	  { signoff run signoff/csp_bank.toml -D variant=revb -D revb=$$copy --only bench -j $(THREADS) \
+	      --out $(BUILD)/signoff/$$name >$(BUILD)/$$name.log 2>&1; \
+	    grep -q "BENCH FAIL read $${entry#*:}: " $(BUILD)/signoff/$$name/bench/run.test=victim*.log; } || \
+	  { echo "the victim run did not refuse $$name" >&2; exit 1; }; \
+	done
+
 # mutants are drawn at the top, over the RTL of every level, and coverage is measured there too
 mutants:
 	signoff run signoff/csp_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/csp_top.mutants
@@ -346,6 +379,7 @@ endif
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
 .PHONY: four-state four-state-case scan-shift-case scan-enable-case $(addprefix scan-shift-,$(LEVELS))
+.PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
 	mkdir -p $(BUILD)
