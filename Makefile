@@ -81,6 +81,21 @@ $(addprefix eco-,$(LEVELS)): eco-%:
 		cp $(BUILD)/$*/5_4_eco.odb $(BUILD)/$*/5_route.odb && cp $(BUILD)/$*/5_4_eco.sdc $(BUILD)/$*/5_route.sdc; \
 	else echo "eco-$*: 5_4_eco.odb is up to date"; fi
 
+# disturbance of the revision B ECO against the routed bank that it started from
+REVB := $(BUILD)/csp_bank-revb
+eco-disturbance:
+	openroad -python -exit scripts/eco_disturbance.py --level csp_bank --base $(BUILD)/csp_bank/6_final.odb \
+		--eco $(REVB)/6_final.odb
+
+# many moved cells and a flop moved to another clock leaf, which the disturbance check must refuse
+eco_disturbance_case = openroad -python -exit scripts/eco_disturbance.py --level csp_bank --base $(BUILD)/csp_bank/6_final.odb \
+	--eco $(BUILD)/csp_bank/6_final.odb --case tests/cases/$(1).json >$(BUILD)/csp_bank/reports/$(1).log 2>&1; \
+	grep -q "$(2).*: FAIL" $(BUILD)/csp_bank/reports/$(1).log || { echo "eco_disturbance.py did not refuse $(1)" >&2; exit 1; }
+eco-disturbance-case:
+	mkdir -p $(BUILD)/csp_bank/reports
+	$(call eco_disturbance_case,bank_eco_moved_cells,cells added or moved)
+	$(call eco_disturbance_case,bank_eco_clock_sink,clock tree changes)
+
 # scan input buffers renamed on a routed database that was stitched with bracketed names (before commit
 # f3aff2f); names only
 $(addprefix rename-scan-buffers-,$(PARTITIONS)): rename-scan-buffers-%:
@@ -261,6 +276,7 @@ endif
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
+.PHONY: eco-disturbance eco-disturbance-case
 .PHONY: four-state four-state-case scan-shift-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
