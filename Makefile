@@ -81,8 +81,43 @@ $(addprefix eco-,$(LEVELS)): eco-%:
 		cp $(BUILD)/$*/5_4_eco.odb $(BUILD)/$*/5_route.odb && cp $(BUILD)/$*/5_4_eco.sdc $(BUILD)/$*/5_route.sdc; \
 	else echo "eco-$*: 5_4_eco.odb is up to date"; fi
 
-# disturbance of the revision B ECO against the routed bank that it started from
+# revision B
+# The patch in eco/ is applied to a copy of the RTL, which is synthesised on its own. The ECO copies the
+# logic that differs into the routed bank (flow/common/eco_functional.tcl), and the flow finishes it in
+# $(REVB) from there, so the base bank's files stay as they are.
 REVB := $(BUILD)/csp_bank-revb
+REVB_PATCH ?= eco/revb.patch
+orfs_revb = $(call orfs,csp_bank) WORK_HOME=$(REVB) RESULTS_DIR=$(REVB) LOG_DIR=$(REVB)/logs \
+	REPORTS_DIR=$(REVB)/reports OBJECTS_DIR=$(REVB)/objects
+
+$(REVB)/source/designs/csp_bank.json: $(REVB_PATCH)
+	rm -rf $(REVB)/source
+	mkdir -p $(REVB)/source
+	cp -r rtl designs $(REVB)/source/
+	patch -d $(REVB)/source -p1 --no-backup-if-mismatch <$(REVB_PATCH)
+
+synth-revb: $(REVB)/source/designs/csp_bank.json
+	$(orfs_revb) VERILOG_FILES="$(shell python3 scripts/design_files.py $(REVB)/source designs/csp_bank.json)" \
+		$(REVB)/1_2_yosys.v
+	@grep -E "cells$$|Chip area" $(REVB)/reports/synth_stat.txt | tail -2
+
+# The ECO reads the routed bank, adds the patch beside victim select (the round-robin register), joins the
+# new flops to clock leaves and scan chains and routes the changed nets, then the flow writes the final
+# database, reports and GDS, and the views. The base database is only read.
+ECO_BASE := $(BUILD)/csp_bank/6_final.odb
+eco-revb: synth-revb
+	rm -f $(REVB)/6_1_fill.odb $(REVB)/6_final.odb
+	$(orfs_revb) RUN_SCRIPT=$(CURDIR)/flow/common/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_functional \
+		ECO_BASE=$(ECO_BASE) ECO_BASE_SDC=$(ECO_BASE:.odb=.sdc) ECO_ANCHOR="u_lookup.round_robin*" \
+		ECO_PREFIX=revb ECO_FILL_MARGIN=5 run
+	test -f $(REVB)/6_1_fill.odb
+	cp $(REVB)/6_1_fill.sdc $(REVB)/6_final.sdc
+	$(orfs_revb) do-6_report do-gds
+	$(foreach corner,$(VIEW_CORNERS),$(orfs_revb) CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" \
+		VIEW_SOURCE=6_final.odb RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
+	$(MAKE) --no-print-directory eco-disturbance
+
+# disturbance of the revision B ECO against the routed bank that it started from
 eco-disturbance:
 	openroad -python -exit scripts/eco_disturbance.py --level csp_bank --base $(BUILD)/csp_bank/6_final.odb \
 		--eco $(REVB)/6_final.odb
@@ -276,7 +311,7 @@ endif
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
-.PHONY: eco-disturbance eco-disturbance-case
+.PHONY: synth-revb eco-revb eco-disturbance eco-disturbance-case
 .PHONY: four-state four-state-case scan-shift-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:

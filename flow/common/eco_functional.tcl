@@ -1,0 +1,226 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_BASE)
+read_sdc $::env(ECO_BASE_SDC)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# patch from the new netlist
+exec $::env(OPENROAD_EXE) -no_splash -python -exit $::env(FLOW_DIR)/common/eco_patch.py --odb $::env(ECO_BASE) \
+  --netlist $::env(RESULTS_DIR)/1_2_yosys.v --liberty {*}$::env(LIB_FILES) --anchor $::env(ECO_ANCHOR) \
+  --prefix $::env(ECO_PREFIX) --out $::env(RESULTS_DIR)/eco_patch.tcl >@ stdout 2>@ stderr
+
+# instances and connections before the patch
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [eco_net_pins $net]
+}
+
+# commands of the patch
+set ::eco_added {}
+array set ::eco_leaves {}
+proc eco_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+proc eco_cell {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::eco_added $inst
+}
+proc eco_connect {inst_name pin net_name} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [$block findNet $net_name]
+}
+proc eco_remove {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+proc eco_clock {inst_name leaves} {
+  set ::eco_leaves($inst_name) $leaves
+}
+
+global_route -start_incremental
+source $::env(RESULTS_DIR)/eco_patch.tcl
+global_connect
+puts "ECO: [llength $::eco_added] cells added"
+
+# legal sites for the new cells
+# Fill and decap cells give way around the new cells, and every other cell is held while the rows are
+# legalised, so that only new cells move.
+set margin [expr {[$block micronsToDbu $::env(ECO_FILL_MARGIN)]}]
+set x_low 1e12
+set y_low 1e12
+set x_high -1e12
+set y_high -1e12
+foreach inst $::eco_added {
+  lassign [$inst getLocation] x y
+  set x_low [expr {min($x_low, $x - $margin)}]
+  set y_low [expr {min($y_low, $y - $margin)}]
+  set x_high [expr {max($x_high, $x + $margin)}]
+  set y_high [expr {max($y_high, $y + $margin)}]
+}
+set fill_removed 0
+set nearby_fill {}
+set held {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::eco_added $inst] >= 0} continue
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lassign [$inst getLocation] x y
+    if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+      continue
+    }
+    if {$x >= $x_low - 4 * $margin && $x <= $x_high + 4 * $margin && $y >= $y_low - 4 * $margin && $y <= $y_high + 4 * $margin} {
+      lappend nearby_fill $inst
+    }
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "ECO: $fill_removed fill cells taken out around the new cells"
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# fill that a new cell landed on
+set fill_removed 0
+foreach inst $::eco_added {
+  set box [$inst getBBox]
+  set kept {}
+  foreach other $nearby_fill {
+    set bounds [$other getBBox]
+    if {[$bounds xMin] < [$box xMax] && [$box xMin] < [$bounds xMax] && [$bounds yMin] < [$box yMax] && [$box yMin] < [$bounds yMax]} {
+      odb::dbInst_destroy $other
+      incr fill_removed
+    } else {
+      lappend kept $other
+    }
+  }
+  set nearby_fill $kept
+}
+puts "ECO: $fill_removed more fill cells under new cells taken out"
+check_placement -verbose
+
+# clock leaves
+# Each new flop takes the nearest existing leaf net of the clock tree whose flops see the same enable,
+# and no clock cell is added.
+proc eco_distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+foreach {name leaves} [array get ::eco_leaves] {
+  set flop [$block findInst $name]
+  set best ""
+  foreach leaf $leaves {
+    set net [$block findNet $leaf]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set distance [eco_distance $flop [$iterm getInst]]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+  }
+  [$flop findITerm CLK] connect [lindex $best 1]
+  puts "ECO: $name on clock net [[lindex $best 1] getName]"
+}
+
+# scan chains
+# Each new flop goes into the chain of the nearest scan flop, between it and its successor, and shares
+# that flop's scan enable net.
+foreach {name leaves} [array get ::eco_leaves] {
+  set flop [$block findInst $name]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm QN] getNet]
+    set successors [lmap iterm [$output getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
+    if {[llength $successors] != 1} continue
+    set distance [eco_distance $flop $inst]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst [lindex $successors 0]]
+    }
+  }
+  lassign $best distance previous successor
+  [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
+  [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
+  $successor disconnect
+  $successor connect [[$flop findITerm QN] getNet]
+  puts "ECO: $name in the scan chain after [$previous getName]"
+}
+
+# wires of the changed nets
+set touched_nets {}
+foreach inst $::eco_added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched_nets [$iterm getNet]
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [eco_net_pins $net]} {
+    lappend touched_nets $net
+  }
+}
+array set rerouted {}
+foreach net [lsort -unique $touched_nets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+  set rerouted([$net getName]) 1
+}
+puts "ECO: [array size rerouted] nets to route again"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

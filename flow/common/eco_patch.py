@@ -1,0 +1,1068 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import random
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+# Nets are compared by their values over random patterns of the registers, ports and macro outputs.
+# A match between the new netlist and the database is taken as the same function, and sign-off's
+# equivalence check proves the patched database afterwards.
+PATTERNS = 8192
+MASK = (1 << PATTERNS) - 1
+SEED = 1
+
+# held at 0 in functional mode
+TEST_PORTS = {"scan_en", "scan_mode"}
+UNCOMPARED_PORTS = ("scan_out",)
+
+FLOP = re.compile(r"^(SDFH|DFFHQN)x(\d+)_ASAP7_75t_(L|R|SL)$")
+INVERTER = "INVx2_ASAP7_75t_R"
+TIE = {"TIEHIx1_ASAP7_75t_R": MASK, "TIELOx1_ASAP7_75t_R": 0}
+
+
+class PatchError(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# register names carry the kind of flop that synthesis mapped (round_robin$_SDFFE_PN0P_), which an
+# enable or reset added by the change may alter
+def register_key(name):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", plain(name))
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+# liberty functions
+def liberty_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as text:
+            for line in text:
+                line = line.strip()
+                match = re.match(r'cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r'pin\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions.setdefault(cell, {})[pin] = compile_function(match.group(1))
+    return functions
+
+
+def compile_function(text):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def either():
+        left = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            left = f"({left} | {exclusive()})"
+        return left
+
+    def exclusive():
+        left = product()
+        while peek() == "^":
+            take()
+            left = f"({left} ^ {product()})"
+        return left
+
+    def product():
+        left = unary()
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            left = f"({left} & {unary()})"
+        return left
+
+    def unary():
+        if peek() == "!":
+            take()
+            return f"(MASK ^ {unary()})"
+        token = take()
+        if token == "(":
+            value = either()
+            take()
+        elif token == "0":
+            value = "0"
+        elif token == "1":
+            value = "MASK"
+        else:
+            value = f"pins[{token!r}]"
+        while peek() == "'":
+            take()
+            value = f"(MASK ^ {value})"
+        return value
+
+    source = either()
+    names = sorted(set(re.findall(r"pins\['([^']+)'\]", source)))
+    return names, eval(f"lambda pins: {source}", {"MASK": MASK})
+
+
+# the new netlist, as Yosys writes it: one flat module of cells with bit-level connections
+def read_netlist(path):
+    text = Path(path).read_text()
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    tokens = re.findall(r"\\\S+|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|[A-Za-z_$][A-Za-z0-9_$]*|\d+|[()\[\]{}.,;:=]", text)
+    statements = []
+    current = []
+    for token in tokens:
+        if token == ";":
+            statements.append(current)
+            current = []
+        else:
+            current.append(token)
+
+    vectors = {}
+    directions = {}
+    cells = []
+    for words in statements:
+        if not words or words[0] in ("module", "endmodule"):
+            continue
+        if words[0] in ("input", "output", "inout", "wire"):
+            low, high, rest = 0, None, words[1:]
+            if rest and rest[0] == "[":
+                high, low = int(rest[1]), int(rest[3])
+                rest = rest[5:]
+            for name in (word for word in rest if word != ","):
+                name = plain(name)
+                if high is not None:
+                    vectors[name] = (high, low)
+                if words[0] != "wire":
+                    directions[name] = words[0]
+            continue
+        if words[0] == "assign":
+            raise PatchError("the netlist has assign statements, which this reader does not take")
+        master, name, rest = words[0], plain(words[1]), words[2:]
+        connections = {}
+        index = 1
+        while index < len(rest) - 1:
+            if rest[index] == ".":
+                pin = rest[index + 1]
+                depth = 0
+                start = index + 3
+                end = start
+                while True:
+                    if rest[end] in ("(", "{"):
+                        depth += 1
+                    elif rest[end] in (")", "}"):
+                        if depth == 0:
+                            break
+                        depth -= 1
+                    end += 1
+                connections[pin] = expression_bits(rest[start:end], vectors)
+                index = end + 1
+            else:
+                index += 1
+        cells.append((name, master, connections))
+
+    ports = {}
+    for name, direction in directions.items():
+        if name in vectors:
+            high, low = vectors[name]
+            step = -1 if high >= low else 1
+            for bit in range(high, low + step, step):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    return ports, cells
+
+
+def expression_bits(words, vectors):
+    words = [word for word in words if word not in ("{", "}")]
+    bits = []
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == ",":
+            index += 1
+            continue
+        constant = re.match(r"(\d+)'([bhBH])([0-9a-fA-F_]+)", word)
+        if constant:
+            width = int(constant.group(1))
+            value = int(constant.group(3).replace("_", ""), 2 if constant.group(2) in "bB" else 16)
+            bits += [str((value >> bit) & 1) for bit in range(width - 1, -1, -1)]
+            index += 1
+            continue
+        name = plain(word)
+        if index + 1 < len(words) and words[index + 1] == "[":
+            bits.append(f"{name}[{words[index + 2]}]")
+            index += 4
+            continue
+        if name in vectors:
+            high, low = vectors[name]
+            step = -1 if high >= low else 1
+            bits += [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        else:
+            bits.append(name)
+        index += 1
+    return bits
+
+
+# pin directions and widths come from the database's masters
+def master_pins(db, master_name):
+    master = db.findMaster(master_name)
+    if master is None:
+        raise PatchError(f"no master {master_name} in the database's libraries")
+    return {term.getName(): term.getIoType() for term in master.getMTerms()
+            if term.getSigType() not in ("POWER", "GROUND")}
+
+
+def bus_pins(pins, pin, width):
+    if width == 1 and pin in pins:
+        return [pin]
+    return [f"{pin}[{bit}]" for bit in range(width - 1, -1, -1)]
+
+
+class Variables:
+    def __init__(self):
+        self.random = random.Random(SEED)
+        self.values = {}
+        self.aliases = {}
+
+    def __getitem__(self, name):
+        name = self.aliases.get(name, name)
+        if name not in self.values:
+            self.values[name] = self.random.getrandbits(PATTERNS)
+        return self.values[name]
+
+
+# A netlist as nodes: each driven signal has a kind and its inputs, and is evaluated once.
+class Graph:
+    def __init__(self, variables, functions):
+        self.variables = variables
+        self.functions = functions
+        self.driver = {}
+        self.cache = {}
+
+    def value(self, signal):
+        stack = [signal]
+        while stack:
+            top = stack[-1]
+            if top in self.cache:
+                stack.pop()
+                continue
+            kind = self.driver.get(top)
+            if kind is None or kind[0] != "cell":
+                self.cache[top] = self.source(top, kind)
+                stack.pop()
+                continue
+            _, inst, master, pin, inputs = kind
+            missing = [net for net in inputs.values() if net not in self.cache]
+            if missing:
+                stack.extend(missing)
+                continue
+            names, function = self.functions[master][pin]
+            self.cache[top] = function({name: self.cache[inputs[name]] for name in names})
+            stack.pop()
+        return self.cache[signal]
+
+    def source(self, signal, kind):
+        if kind is None:
+            return 0
+        if kind[0] == "const":
+            return kind[1]
+        if kind[0] == "var":
+            return self.variables[kind[1]]
+        if kind[0] == "inverted":
+            return MASK ^ self.variables[kind[1]]
+        if kind[0] == "clock":
+            return self.variables[kind[1]]
+        raise PatchError(f"{signal} has a driver of kind {kind[0]}")
+
+
+def combinational_kind(functions, master, inst_name, pin, inputs):
+    if master not in functions or pin not in functions[master]:
+        raise PatchError(f"{inst_name} ({master}) has no function for {pin} in the Liberty files")
+    return ("cell", inst_name, master, pin, inputs)
+
+
+# database
+class Database:
+    def __init__(self, block, variables, functions):
+        self.block = block
+        self.graph = Graph(variables, functions)
+        self.functions = functions
+        self.loads = {}
+        self.nets = {}
+        for net in block.getNets():
+            if net.getSigType() in ("POWER", "GROUND"):
+                continue
+            self.nets[net.getName()] = net
+            self.loads[net.getName()] = sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) + \
+                sum(1 for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
+            for bterm in net.getBTerms():
+                if bterm.getIoType() == "INPUT":
+                    name = bterm.getName()
+                    self.graph.driver[net.getName()] = ("const", 0) if name in TEST_PORTS else ("var", f"port:{name}")
+        self.insts = {}
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            name = inst.getName()
+            pins = {iterm.getMTerm().getName(): iterm.getNet().getName() for iterm in inst.getITerms()
+                    if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")}
+            self.insts[name] = (master.getName(), pins)
+            outputs = [iterm.getMTerm().getName() for iterm in inst.getITerms()
+                       if iterm.isOutputSignal() and iterm.getNet() is not None]
+            inputs = {pin: net for pin, net in pins.items() if pin not in outputs}
+            for pin in outputs:
+                self.graph.driver[pins[pin]] = driver_kind(master.getName(), master.isBlock(), name, pin,
+                                                           inputs, self.functions)
+
+    def clock_enable(self, net):
+        enable = MASK
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            kind = self.graph.driver.get(net)
+            if kind is None or kind[0] != "clock" and not (kind[0] == "cell" and len(kind[4]) == 1):
+                break
+            if kind[0] == "clock":
+                _, inst = kind[1].split(":", 1)
+                pins = self.insts[inst][1]
+                enable &= self.graph.value(pins["ENA"]) | self.graph.value(pins["SE"])
+                net = pins["CLK"]
+            else:
+                net = next(iter(kind[4].values()))
+        return enable
+
+    def points(self):
+        points = {}
+        for name, (master, pins) in self.insts.items():
+            flop = FLOP.match(master)
+            if flop:
+                points[f"reg:{register_key(name)}"] = ("reg", name, pins.get("D"), pins.get("CLK"))
+            elif self.block.findInst(name).getMaster().isBlock():
+                for pin, net in pins.items():
+                    iterm = self.block.findInst(name).findITerm(pin)
+                    if iterm.isInputSignal() and pin != "clk":
+                        points[f"macro:{plain(name)}/{pin}"] = ("signal", name, pin, net)
+        for bterm in self.block.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and not bterm.getName().startswith(UNCOMPARED_PORTS):
+                points[f"out:{bterm.getName()}"] = ("signal", None, bterm.getName(), bterm.getNet().getName())
+        return points
+
+
+def driver_kind(master, is_block, inst, pin, inputs, functions):
+    if is_block:
+        return ("var", f"macro:{plain(inst)}/{pin}")
+    if FLOP.match(master):
+        return ("inverted", f"reg:{register_key(inst)}")
+    if master.startswith("ICG"):
+        return ("clock", f"clock:{inst}")
+    if master in TIE:
+        return ("const", TIE[master])
+    return combinational_kind(functions, master, inst, pin, inputs)
+
+
+# new netlist
+class Netlist:
+    def __init__(self, db, path, variables, functions):
+        ports, cells = read_netlist(path)
+        self.graph = Graph(variables, functions)
+        self.ports = ports
+        self.cells = {}
+        self.blocks = {}
+        self.graph.cache["0"] = 0
+        self.graph.cache["1"] = MASK
+        for name, direction in ports.items():
+            if direction == "input":
+                self.graph.driver[name] = ("const", 0) if name in TEST_PORTS else ("var", f"port:{name}")
+        for name, master, connections in cells:
+            directions = master_pins(db, master)
+            block = db.findMaster(master).isBlock()
+            pins = {}
+            for pin, bits in connections.items():
+                for bus_pin, bit in zip(bus_pins(directions, pin, len(bits)), bits):
+                    pins[bus_pin] = bit
+            outputs = [pin for pin in pins if directions.get(pin) == "OUTPUT"]
+            inputs = {pin: bit for pin, bit in pins.items() if pin not in outputs}
+            self.cells[name] = (master, pins, outputs)
+            self.blocks[name] = block
+            for pin in outputs:
+                self.graph.driver[pins[pin]] = driver_kind(master, block, name, pin, inputs, functions)
+                if self.graph.driver[pins[pin]][0] == "cell":
+                    self.graph.driver[pins[pin]] = ("cell", name, master, pin, inputs)
+
+    def clock_enable(self, bit):
+        enable = MASK
+        seen = set()
+        while bit not in seen:
+            seen.add(bit)
+            kind = self.graph.driver.get(bit)
+            if kind is None or kind[0] != "clock" and not (kind[0] == "cell" and len(kind[4]) == 1):
+                break
+            if kind[0] == "clock":
+                inst = kind[1].split(":", 1)[1]
+                pins = self.cells[inst][1]
+                enable &= self.graph.value(pins["ENA"]) | self.graph.value(pins["SE"])
+                bit = pins["CLK"]
+            else:
+                bit = next(iter(kind[4].values()))
+        return enable
+
+    def points(self):
+        points = {}
+        for name, (master, pins, outputs) in self.cells.items():
+            if FLOP.match(master):
+                points[f"reg:{register_key(name)}"] = ("reg", name, pins.get("D"), pins.get("CLK"))
+            elif self.blocks[name]:
+                for pin, bit in pins.items():
+                    if pin not in outputs and pin != "clk":
+                        points[f"macro:{plain(name)}/{pin}"] = ("signal", name, pin, bit)
+        for name, direction in self.ports.items():
+            if direction == "output" and not name.startswith(UNCOMPARED_PORTS):
+                points[f"out:{name}"] = ("signal", None, name, name)
+        return points
+
+
+# the patch, built in the new netlist's terms and written as commands on the database
+class Patch:
+    def __init__(self, db, database, netlist, prefix, anchor):
+        self.db = db
+        self.database = database
+        self.netlist = netlist
+        self.prefix = prefix
+        self.anchor = anchor
+        self.realized = {}
+        self.cells = []
+        self.nets = []
+        self.connections = []
+        self.rewired = []
+        self.flops = {}
+        self.count = 0
+        self.reused = 0
+        self.excluded = set()
+        self.index = {}
+        for name, net in database.nets.items():
+            if net.getSigType() == "CLOCK" or name not in database.graph.driver:
+                continue
+            kind = database.graph.driver[name]
+            if kind[0] == "clock":
+                continue
+            self.index.setdefault(database.graph.value(name), []).append(name)
+
+    def new_name(self, kind):
+        self.count += 1
+        return f"{self.prefix}_{kind}_{self.count}"
+
+    def distance(self, net_name):
+        net = self.database.nets[net_name]
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                x, y = iterm.getInst().getLocation()
+                return abs(x - self.anchor[0]) + abs(y - self.anchor[1])
+        return 0
+
+    def nearest(self, names):
+        return min(names, key=lambda name: (self.distance(name), name))
+
+    def equal(self, value):
+        if value in (0, MASK):
+            return []
+        return [name for name in self.index.get(value, []) if name not in self.excluded]
+
+    # cells that realize() would add, without adding them
+    def cost(self, bit, excluded, seen):
+        if bit in self.realized or bit in seen:
+            return 0
+        seen.add(bit)
+        graph = self.netlist.graph
+        value = graph.value(bit)
+        kind = graph.driver.get(bit)
+        held = self.excluded
+        self.excluded = excluded
+        try:
+            if bit in ("0", "1") or (kind and kind[0] == "const"):
+                return 1
+            if self.equal(value):
+                return 0
+            if self.equal(MASK ^ value):
+                return 1
+            if kind is None or kind[0] != "cell":
+                return 0
+        finally:
+            self.excluded = held
+        return 1 + sum(self.cost(input_bit, excluded, seen) for input_bit in kind[4].values())
+
+    def realize(self, bit):
+        if bit in self.realized:
+            return self.realized[bit]
+        graph = self.netlist.graph
+        value = graph.value(bit)
+        kind = graph.driver.get(bit)
+        if bit in ("0", "1") or (kind and kind[0] == "const"):
+            net = self.tie(value)
+        elif self.equal(value):
+            net = ("db", self.nearest(self.equal(value)))
+            self.reused += 1
+        elif self.equal(MASK ^ value):
+            source = ("db", self.nearest(self.equal(MASK ^ value)))
+            self.reused += 1
+            net = self.add_cell(INVERTER, {"A": source}, "Y")
+        elif kind is None:
+            raise PatchError(f"{bit} has no driver in the new netlist and no equal in the database")
+        elif kind[0] == "inverted":
+            net = self.flop_output(kind[1])
+        elif kind[0] == "cell":
+            _, inst, master, pin, inputs = kind
+            net = self.copy_cell(inst, master, pin, inputs)
+        else:
+            raise PatchError(f"{bit} ({kind[0]} {kind[1]}) has no equal in the database")
+        self.realized[bit] = net
+        return net
+
+    def tie(self, value):
+        master = next(name for name, tied in TIE.items() if tied == value)
+        return self.add_cell(master, {}, "H" if value else "L")
+
+    def add_cell(self, master, inputs, output):
+        name = self.new_name("cell")
+        net = ("new", self.new_name("net"))
+        self.nets.append(net[1])
+        self.cells.append((name, master))
+        for pin, source in inputs.items():
+            self.connections.append((name, pin, source))
+        self.connections.append((name, output, net))
+        return net
+
+    def copy_cell(self, inst, master, pin, inputs):
+        _, pins, outputs = self.netlist.cells[inst]
+        name = self.new_name("cell")
+        self.cells.append((name, master))
+        result = None
+        for output in outputs:
+            net = ("new", self.new_name("net"))
+            self.nets.append(net[1])
+            self.connections.append((name, output, net))
+            self.realized[pins[output]] = net
+            if output == pin:
+                result = net
+        for input_pin, bit in inputs.items():
+            self.connections.append((name, input_pin, self.realize(bit)))
+        return result
+
+    # a new register becomes a scan flop of the same drive, whose scan pins the flow joins to a chain
+    def flop_output(self, key):
+        if key not in self.flops:
+            inst = self.netlist_register(key)
+            master, pins, _ = self.netlist.cells[inst]
+            drive, vt = FLOP.match(master).group(2, 3)
+            twin = f"SDFHx{drive}_ASAP7_75t_{'L' if vt == 'SL' else vt}"
+            output = ("new", self.new_name("net"))
+            self.nets.append(output[1])
+            self.flops[key] = (escaped(plain(inst)), twin, output, pins)
+            self.connections.append((escaped(plain(inst)), "QN", output))
+        return self.flops[key][2]
+
+    def netlist_register(self, key):
+        for name, (master, _, _) in self.netlist.cells.items():
+            if FLOP.match(master) and f"reg:{register_key(name)}" == key:
+                return name
+        raise PatchError(f"no register {key} in the new netlist")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True, help="the routed database")
+    parser.add_argument("--netlist", required=True, help="the synthesised netlist of the changed RTL")
+    parser.add_argument("--liberty", required=True, nargs="+")
+    parser.add_argument("--anchor", default="u_lookup.round_robin*",
+                        help="instances beside which the new cells are placed")
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--out", help="the patch, as Tcl commands")
+    parser.add_argument("--check", action="store_true",
+                        help="only compare, and fail where the database differs from the netlist")
+    options = parser.parse_args()
+    if not options.out and not options.check:
+        parser.error("give --out or --check")
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, options.odb)
+    block = db.getChip().getBlock()
+    functions = liberty_functions(options.liberty)
+    variables = Variables()
+
+    try:
+        database = Database(block, variables, functions)
+        netlist = Netlist(db, options.netlist, variables, functions)
+        if options.check:
+            check(database, netlist)
+            return
+        patch_text, summary = build_patch(db, block, database, netlist, options)
+    except PatchError as error:
+        print(f"ECO patch: FAIL, {error}")
+        sys.exit(1)
+    Path(options.out).write_text(patch_text)
+    for line in summary:
+        print(f"ECO patch: {line}")
+
+
+# after the ECO, every point of the database must equal the new netlist's over the same patterns
+def check(database, netlist):
+    base_points = database.points()
+    new_points = netlist.points()
+    renamed = match_renamed(database, netlist, base_points, new_points)
+    new_points = {renamed.get(key, key): point for key, point in new_points.items()}
+    changes, new_registers = compare(database, netlist, base_points, new_points)
+    missing = sorted(set(base_points) ^ set(new_points))
+    print(f"ECO check: {len(base_points)} points in the database, {len(new_points)} in the netlist, "
+          f"{len(renamed)} registers renamed")
+    for key in missing[:10]:
+        print(f"ECO check: {key} is in one of them only")
+    for key, *_ in changes[:10]:
+        print(f"ECO check: {key} differs")
+    passed = not changes and not missing
+    print(f"ECO check: {len(changes)} points differ, {len(missing)} unpaired: {'PASS' if passed else 'FAIL'}")
+    if not passed:
+        sys.exit(1)
+
+
+def anchor_location(block, pattern):
+    import fnmatch
+    places = [inst.getLocation() for inst in block.getInsts() if fnmatch.fnmatchcase(plain(inst.getName()), pattern)]
+    if not places:
+        raise PatchError(f"no instance matches {pattern}")
+    return (sum(x for x, _ in places) // len(places), sum(y for _, y in places) // len(places))
+
+
+def build_patch(db, block, database, netlist, options):
+    anchor = anchor_location(block, options.anchor)
+    base_points = database.points()
+    new_points = netlist.points()
+    summary = [f"{len(base_points)} points in the database, {len(new_points)} in the new netlist"]
+
+    renamed = match_renamed(database, netlist, base_points, new_points)
+    new_points = {renamed.get(key, key): point for key, point in new_points.items()}
+    if renamed:
+        summary.append(f"{len(renamed)} registers renamed, such as {min(renamed)} for {renamed[min(renamed)]}")
+    removed = sorted(key for key in base_points if key not in new_points)
+    if removed:
+        raise PatchError(f"{len(removed)} points of the database are gone from the new netlist, such as {removed[0]}")
+
+    changes, new_registers = compare(database, netlist, base_points, new_points)
+    summary.append(f"{len(changes)} changed points: {', '.join(key for key, *_ in changes[:12]) or 'none'}"
+                   f"{' and more' if len(changes) > 12 else ''}")
+    summary.append(f"{len(new_registers)} new registers: {', '.join(new_registers) or 'none'}")
+
+    patch = Patch(db, database, netlist, options.prefix, anchor)
+    for key in new_registers:
+        patch.flop_output(key)
+    rectifier = Rectifier(database, netlist, base_points, patch)
+    substitutions, direct = rectifier.search(changes)
+    patch.excluded = rectifier.tainted([net for net, _, _ in substitutions])
+    rewires = []
+    for net, bit, fixed in substitutions:
+        source = patch.realize(bit)
+        rewires += [(inst, pin, source) for inst, pin in rectifier.loads(net)]
+        summary.append(f"{net} takes the function of {bit} in the new netlist, for {len(fixed)} points")
+    for key, inst, pin, bit, _ in direct:
+        rewires.append((inst, pin, patch.realize(bit)))
+    if direct:
+        summary.append(f"{len(direct)} points driven from their own copied logic: {', '.join(key for key, *_ in direct)}")
+    joined = set()
+    while len(joined) < len(patch.flops):
+        for key in [key for key in patch.flops if key not in joined]:
+            joined.add(key)
+            inst, _, _, pins = patch.flops[key]
+            patch.connections.append((inst, "D", patch.realize(pins["D"])))
+
+    dead = sweep(database, rewires, patch)
+    leaves = clock_leaves(database, netlist, patch)
+
+    text = tcl_patch(database, patch, rewires, dead, leaves)
+    summary.append(f"{len(patch.cells)} cells and {len(patch.flops)} flops added, {patch.reused} database nets reused, "
+                   f"{len(dead)} cells left without loads removed")
+    return text, summary
+
+
+def compare(database, netlist, base_points, new_points):
+    changes = []
+    new_registers = []
+    for key in sorted(new_points):
+        kind = new_points[key][0]
+        if key not in base_points:
+            if kind != "reg":
+                raise PatchError(f"{key} is new, and only registers may be")
+            new_registers.append(key)
+            continue
+        if kind == "reg":
+            _, inst, bit, clock = new_points[key]
+            _, base_inst, base_net, base_clock = base_points[key]
+            state = database.graph.variables[key]
+            new_enable = netlist.clock_enable(clock)
+            base_enable = database.clock_enable(base_clock)
+            new_next = (new_enable & netlist.graph.value(bit)) | (~new_enable & state & MASK)
+            base_next = (base_enable & database.graph.value(base_net)) | (~base_enable & state & MASK)
+            if new_next == base_next:
+                continue
+            if new_enable != base_enable:
+                raise PatchError(f"{key} is clocked behind another enable in the new netlist")
+            changes.append((key, base_inst, "D", bit, new_next))
+        else:
+            _, inst, pin, bit = new_points[key]
+            _, base_inst, base_pin, base_net = base_points[key]
+            if netlist.graph.value(bit) == database.graph.value(base_net):
+                continue
+            if base_inst is None:
+                raise PatchError(f"output {pin} changes, and only a register or macro input may")
+            changes.append((key, base_inst, base_pin, bit, netlist.graph.value(bit)))
+    return changes, new_registers
+
+
+# Rectification points: a net of the database whose loads, moved to one net of the new netlist, put every
+# changed point right and leave the others as they were. The new net is looked for among those with no
+# equal in the database, beside the database nets that differ from it on the fewest patterns, so that a
+# changed select (the victim way, say) is patched once where it is made rather than at each of its loads.
+class Rectifier:
+    CANDIDATES = 8
+
+    def __init__(self, database, netlist, base_points, patch):
+        self.database = database
+        self.netlist = netlist
+        self.patch = patch
+        self.graph = database.graph
+        self.points = base_points
+        self.fanout = {}
+        self.readers = {}
+        self.order = {}
+        for net, kind in self.graph.driver.items():
+            if kind[0] == "cell":
+                for input_net in kind[4].values():
+                    self.fanout.setdefault(input_net, []).append(net)
+        self.enables = {}
+        for key, point in base_points.items():
+            if point[0] == "reg":
+                self.readers.setdefault(point[2], []).append(key)
+                self.enables[key] = database.clock_enable(point[3])
+            else:
+                self.readers.setdefault(point[3], []).append(key)
+        for index, net in enumerate(self.topological()):
+            self.order[net] = index
+        self.overrides = {}
+
+    def topological(self):
+        order = []
+        done = set()
+        for start in self.graph.driver:
+            stack = [(start, False)]
+            while stack:
+                net, expanded = stack.pop()
+                if net in done:
+                    continue
+                kind = self.graph.driver.get(net)
+                if expanded or kind is None or kind[0] != "cell":
+                    done.add(net)
+                    order.append(net)
+                    continue
+                stack.append((net, True))
+                stack += [(input_net, False) for input_net in kind[4].values() if input_net not in done]
+        return order
+
+    def cone(self, net):
+        seen = {net}
+        pending = [net]
+        while pending:
+            for output in self.fanout.get(pending.pop(), []):
+                if output not in seen:
+                    seen.add(output)
+                    pending.append(output)
+        return seen
+
+    def tainted(self, nets):
+        result = set()
+        for net in nets:
+            result |= self.cone(net)
+        return result
+
+    def loads(self, net):
+        return [(iterm.getInst().getName(), iterm.getMTerm().getName())
+                for iterm in self.database.nets[net].getITerms() if iterm.isInputSignal()]
+
+    def value(self, net, overrides):
+        if net in overrides:
+            return overrides[net]
+        return self.graph.value(net)
+
+    def point_value(self, key, overrides):
+        point = self.points[key]
+        if point[0] == "reg":
+            enable = self.enables[key]
+            state = self.graph.variables[key]
+            return (enable & self.value(point[2], overrides)) | (~enable & state & MASK)
+        return self.value(point[3], overrides)
+
+    # the points in the net's cone, with their values once the net takes the given value
+    def substitute(self, net, value):
+        overrides = dict(self.overrides)
+        overrides[net] = value
+        cone = sorted(self.cone(net) - {net}, key=lambda name: self.order.get(name, 0))
+        for output in cone:
+            _, _, master, pin, inputs = self.graph.driver[output]
+            names, function = self.graph.functions[master][pin]
+            overrides[output] = function({name: self.value(inputs[name], overrides) for name in names})
+        keys = [key for name in [net, *cone] for key in self.readers.get(name, [])]
+        return overrides, {key: self.point_value(key, overrides) for key in keys}
+
+    def search(self, changes):
+        targets = {key: target for key, _, _, _, target in changes}
+        remaining = {key for key in targets}
+        chosen = []
+        while remaining:
+            best = None
+            for bit in self.new_functions([change[3] for change in changes if change[0] in remaining]):
+                value = self.netlist.graph.value(bit)
+                for net in self.nearest_nets(value, remaining):
+                    overrides, values = self.substitute(net, value)
+                    fixed = {key for key, result in values.items() if key in remaining and result == targets[key]}
+                    broken = [key for key, result in values.items()
+                              if key not in targets and result != self.point_value(key, self.overrides)
+                              or key in targets and key not in remaining and result != targets[key]]
+                    if not fixed or broken:
+                        continue
+                    cost = self.patch.cost(bit, self.patch.excluded | self.tainted([net] + [n for n, _, _ in chosen]), set())
+                    score = (len(fixed), -cost, -len(values))
+                    if best is None or score > best[0]:
+                        best = (score, net, bit, fixed, overrides)
+            if best is None:
+                break
+            _, net, bit, fixed, overrides = best
+            chosen.append((net, bit, fixed))
+            self.overrides = overrides
+            remaining -= fixed
+        direct = [change for change in changes if change[0] in remaining]
+        return chosen, direct
+
+    # nets of the new netlist in the changed points' cones whose function the database lacks
+    def new_functions(self, bits):
+        graph = self.netlist.graph
+        found = []
+        seen = set()
+        pending = list(bits)
+        while pending:
+            bit = pending.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            value = graph.value(bit)
+            kind = graph.driver.get(bit)
+            if kind is None or kind[0] != "cell" or self.patch.equal(value):
+                continue
+            found.append(bit)
+            pending += list(kind[4].values())
+        return sorted(found)
+
+    def nearest_nets(self, value, remaining):
+        candidates = set()
+        for key in remaining:
+            point = self.points[key]
+            candidates |= self.fan_in(point[2] if point[0] == "reg" else point[3])
+        ranked = sorted(candidates, key=lambda net: (bin(self.value(net, self.overrides) ^ value).count("1"), net))
+        return ranked[:self.CANDIDATES]
+
+    def fan_in(self, net):
+        if not hasattr(self, "fan_in_cache"):
+            self.fan_in_cache = {}
+        if net not in self.fan_in_cache:
+            seen = set()
+            pending = [net]
+            while pending:
+                current = pending.pop()
+                kind = self.graph.driver.get(current)
+                if current in seen or kind is None or kind[0] != "cell":
+                    continue
+                if self.database.nets[current].getBTerms():
+                    continue
+                seen.add(current)
+                pending += list(kind[4].values())
+            self.fan_in_cache[net] = seen
+        return self.fan_in_cache[net]
+
+
+# Registers that synthesis named after another wire of the new RTL are paired with the database's by
+# their next state and enable, over a few rounds, since one pairing can reveal the next.
+def match_renamed(database, netlist, base_points, new_points):
+    renamed = {}
+    while True:
+        unmatched = {}
+        for key in base_points:
+            if key not in new_points and key not in renamed.values() and base_points[key][0] == "reg":
+                _, _, net, clock = base_points[key]
+                signature = (database.graph.value(net), database.clock_enable(clock))
+                unmatched.setdefault(signature, []).append(key)
+        found = {}
+        for key in sorted(new_points):
+            if key in base_points or key in renamed or new_points[key][0] != "reg":
+                continue
+            _, _, bit, clock = new_points[key]
+            signature = (netlist.graph.value(bit), netlist.clock_enable(clock))
+            if unmatched.get(signature):
+                found[key] = unmatched[signature].pop(0)
+        if not found:
+            return renamed
+        renamed.update(found)
+        for key, base_key in found.items():
+            netlist.graph.variables.aliases[key] = base_key
+        netlist.graph.cache = {"0": 0, "1": MASK}
+
+
+# gates of the old logic that drive nothing once the changed points are rewired
+def sweep(database, rewires, patch):
+    loads = dict(database.loads)
+    for inst, pin, _ in rewires:
+        loads[database.insts[inst][1][pin]] -= 1
+    for _, _, source in patch.connections:
+        if source[0] == "db":
+            loads[source[1]] += 1
+    dead = []
+    pending = [database.insts[inst][1][pin] for inst, pin, _ in rewires]
+    while pending:
+        net = pending.pop()
+        if loads.get(net, 1) > 0:
+            continue
+        kind = database.graph.driver.get(net)
+        if kind is None or kind[0] not in ("cell", "const") or database.nets[net].getSigType() == "CLOCK":
+            continue
+        inst = driver_instance(database, net)
+        if inst is None or inst in dead:
+            continue
+        master, pins = database.insts[inst]
+        outputs = [pin for pin in pins if database.block.findInst(inst).findITerm(pin).isOutputSignal()]
+        if any(loads.get(pins[pin], 0) > 0 for pin in outputs):
+            continue
+        dead.append(inst)
+        for pin, input_net in pins.items():
+            if pin not in outputs:
+                loads[input_net] -= 1
+                pending.append(input_net)
+    return dead
+
+
+def driver_instance(database, net):
+    for iterm in database.nets[net].getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst().getName()
+    return None
+
+
+# leaf nets of the clock tree whose registers see the same enable as the new register
+def clock_leaves(database, netlist, patch):
+    leaves = {}
+    by_enable = {}
+    for name, net in database.nets.items():
+        if net.getSigType() != "CLOCK":
+            continue
+        if not any(FLOP.match(iterm.getInst().getMaster().getName()) and iterm.getMTerm().getName() == "CLK"
+                   for iterm in net.getITerms()):
+            continue
+        by_enable.setdefault(database.clock_enable(name), []).append(name)
+    for key, (inst, _, _, pins) in patch.flops.items():
+        enable = netlist.clock_enable(pins["CLK"])
+        if enable not in by_enable:
+            raise PatchError(f"no clock leaf of the database has the enable of {key}")
+        leaves[inst] = sorted(by_enable[enable])
+    return leaves
+
+
+def tcl_name(name):
+    return "{" + name + "}"
+
+
+def tcl_patch(database, patch, rewires, dead, leaves):
+    block = database.block
+    lines = []
+    new_cells = dict(patch.cells)
+    new_cells.update({inst: master for inst, master, _, _ in patch.flops.values()})
+    positions = place(database, patch, new_cells, rewires)
+    for name in patch.nets:
+        lines.append(f"eco_net {tcl_name(name)}")
+    for name, master in new_cells.items():
+        x, y = positions[name]
+        lines.append(f"eco_cell {tcl_name(name)} {master} {x} {y}")
+    for inst, pin, source in patch.connections:
+        lines.append(f"eco_connect {tcl_name(inst)} {pin} {tcl_name(source[1])}")
+    for inst, pin, source in rewires:
+        lines.append(f"eco_connect {tcl_name(inst)} {pin} {tcl_name(source[1])}")
+    for inst in dead:
+        lines.append(f"eco_remove {tcl_name(inst)}")
+    for inst, nets in leaves.items():
+        lines.append(f"eco_clock {tcl_name(inst)} {{{' '.join(nets)}}}")
+    return "\n".join(lines) + "\n"
+
+
+# Each new cell starts between the anchor and the cells that it connects to, relaxed a few times over
+# the new cells' own connections, and the legaliser then finds it a free site.
+def place(database, patch, new_cells, rewires):
+    links = {name: [] for name in new_cells}
+    by_net = {}
+    for inst, pin, source in patch.connections:
+        by_net.setdefault(source, []).append(inst)
+    for inst, pin, source in patch.connections:
+        if source[0] == "db":
+            links[inst].append(pin_location(database, driver_pin(database, source[1])))
+        for other in by_net[source]:
+            if other != inst:
+                links[inst].append(other)
+    for inst, pin, source in rewires:
+        for driver in by_net.get(source, []):
+            if driver in links:
+                links[driver].append(pin_location(database, database.block.findInst(inst).findITerm(pin)))
+    positions = {name: patch.anchor for name in new_cells}
+    for _ in range(8):
+        for name in new_cells:
+            points = [positions[link] if isinstance(link, str) else link for link in links[name] if link]
+            points += [patch.anchor] * max(1, len(points))
+            positions[name] = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+    return positions
+
+
+def driver_pin(database, net):
+    net = database.nets[net]
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    for bterm in net.getBTerms():
+        return bterm
+    return None
+
+
+def pin_location(database, pin):
+    if pin is None:
+        return None
+    if isinstance(pin, odb.dbBTerm):
+        box = pin.getBBox()
+        return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+    if pin.getInst().getMaster().isBlock():
+        found, x, y = pin.getAvgXY()
+        if found:
+            return (x, y)
+    return tuple(pin.getInst().getLocation())
+
+
+main()
