@@ -113,9 +113,24 @@ eco-revb: synth-revb
 	test -f $(REVB)/6_1_fill.odb
 	cp $(REVB)/6_1_fill.sdc $(REVB)/6_final.sdc
 	$(orfs_revb) do-6_report do-gds
+	$(MAKE) --no-print-directory eco-check
 	$(foreach corner,$(VIEW_CORNERS),$(orfs_revb) CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" \
 		VIEW_SOURCE=6_final.odb RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
 	$(MAKE) --no-print-directory eco-disturbance
+
+# the ECO's database against the netlist of the patched RTL, point by point over the patch's random patterns
+# Sign-off's equivalence check gives the proof; this one runs in a minute.
+ECO_LIBERTY = $(filter-out %250407.lib.gz %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*))
+eco-check:
+	openroad -python -exit flow/common/eco_patch.py --odb $(REVB)/6_final.odb --netlist $(REVB)/1_2_yosys.v \
+		--liberty $(ECO_LIBERTY) --check
+
+# a register's input put on another net, which the check must refuse
+eco-check-case:
+	mkdir -p $(BUILD)/csp_bank/reports
+	openroad -python -exit flow/common/eco_patch.py --odb $(BUILD)/csp_bank/6_final.odb --netlist $(BUILD)/csp_bank/1_2_yosys.v \
+		--liberty $(ECO_LIBERTY) --check --case tests/cases/bank_eco_wrong_pin.json >$(BUILD)/csp_bank/reports/bank_eco_wrong_pin.log 2>&1; \
+	grep -q "^ECO check: .*: FAIL" $(BUILD)/csp_bank/reports/bank_eco_wrong_pin.log || { echo "eco_patch.py did not refuse bank_eco_wrong_pin" >&2; exit 1; }
 
 # disturbance of the revision B ECO against the routed bank that it started from
 eco-disturbance:
@@ -311,7 +326,7 @@ endif
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
-.PHONY: synth-revb eco-revb eco-disturbance eco-disturbance-case
+.PHONY: synth-revb eco-revb eco-check eco-check-case eco-disturbance eco-disturbance-case
 .PHONY: four-state four-state-case scan-shift-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:

@@ -73,6 +73,16 @@ def cells(block):
             for inst in block.getInsts()}
 
 
+# each routed net's wire, as a hash of its encoding
+def wiring(block):
+    wires = {}
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is not None:
+            wires[net.getName()] = hash(tuple((wire.getOpcode(index), wire.getData(index)) for index in range(wire.count())))
+    return wires
+
+
 def pin_name(iterm):
     return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
 
@@ -206,8 +216,14 @@ def main():
     print(f"{options.level} cells added or moved {changed} against at most {CHANGED_CELLS}: "
           f"{'PASS' if cells_passed else 'FAIL'}")
 
+    base_wires = wiring(base_block)
+    eco_wires = wiring(eco_block)
+    rerouted = sorted(name for name, wire in eco_wires.items() if base_wires.get(name) != wire)
+    print(f"  nets routed anew {len(rerouted)}, not counted")
+
     base_count, eco_count, changes, joins = compare_clocks(base_block, eco_block, base_cells, eco_cells)
     print(f"  clock nets {base_count} in the base, {eco_count} in the ECO, {len(joins)} new flops on existing leaf nets")
+    show("clock nets routed anew", [name for name in rerouted if eco_block.findNet(name).getSigType() == "CLOCK"])
     for line in joins:
         print(f"  {line}")
     for line in changes:

@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_BASE)
 read_sdc $::env(ECO_BASE_SDC)
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 # patch from the new netlist
@@ -10,11 +9,7 @@ exec $::env(OPENROAD_EXE) -no_splash -python -exit $::env(FLOW_DIR)/common/eco_p
   --netlist $::env(RESULTS_DIR)/1_2_yosys.v --liberty {*}$::env(LIB_FILES) --anchor $::env(ECO_ANCHOR) \
   --prefix $::env(ECO_PREFIX) --out $::env(RESULTS_DIR)/eco_patch.tcl >@ stdout 2>@ stderr
 
-# instances and connections before the patch
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+# connections before the patch
 proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {

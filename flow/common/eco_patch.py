@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import json
 import random
 import re
 import sys
@@ -22,6 +23,17 @@ UNCOMPARED_PORTS = ("scan_out",)
 FLOP = re.compile(r"^(SDFH|DFFHQN)x(\d+)_ASAP7_75t_(L|R|SL)$")
 INVERTER = "INVx2_ASAP7_75t_R"
 TIE = {"TIEHIx1_ASAP7_75t_R": MASK, "TIELOx1_ASAP7_75t_R": 0}
+
+# one gate between a pin's own net (A) and a net of the new netlist (B)
+GLUES = {
+    None: (None, lambda x, y: y),
+    "and": ("AND2x2_ASAP7_75t_R", lambda x, y: x & y),
+    "or": ("OR2x2_ASAP7_75t_R", lambda x, y: x | y),
+    "xor": ("XOR2x2_ASAP7_75t_R", lambda x, y: x ^ y),
+    "xnor": ("XNOR2x2_ASAP7_75t_R", lambda x, y: MASK ^ x ^ y),
+    "nand": ("NAND2x1_ASAP7_75t_R", lambda x, y: MASK ^ (x & y)),
+    "nor": ("NOR2x1_ASAP7_75t_R", lambda x, y: MASK ^ (x | y)),
+}
 
 
 class PatchError(Exception):
@@ -336,21 +348,7 @@ class Database:
                                                            inputs, self.functions)
 
     def clock_enable(self, net):
-        enable = MASK
-        seen = set()
-        while net not in seen:
-            seen.add(net)
-            kind = self.graph.driver.get(net)
-            if kind is None or kind[0] != "clock" and not (kind[0] == "cell" and len(kind[4]) == 1):
-                break
-            if kind[0] == "clock":
-                _, inst = kind[1].split(":", 1)
-                pins = self.insts[inst][1]
-                enable &= self.graph.value(pins["ENA"]) | self.graph.value(pins["SE"])
-                net = pins["CLK"]
-            else:
-                net = next(iter(kind[4].values()))
-        return enable
+        return clock_enable(self.graph, lambda inst: self.insts[inst][1], net)
 
     def points(self):
         points = {}
@@ -367,6 +365,26 @@ class Database:
             if bterm.getIoType() == "OUTPUT" and not bterm.getName().startswith(UNCOMPARED_PORTS):
                 points[f"out:{bterm.getName()}"] = ("signal", None, bterm.getName(), bterm.getNet().getName())
         return points
+
+
+# the product of the clock gates' enables on the way from a register's clock pin to the clock port
+def clock_enable(graph, pins_of, signal):
+    enable = MASK
+    seen = set()
+    while signal not in seen:
+        seen.add(signal)
+        kind = graph.driver.get(signal)
+        if kind is None:
+            break
+        if kind[0] == "clock":
+            pins = pins_of(kind[1].split(":", 1)[1])
+            enable &= graph.value(pins["ENA"]) | graph.value(pins["SE"])
+            signal = pins["CLK"]
+        elif kind[0] == "cell" and len(kind[4]) == 1:
+            signal = next(iter(kind[4].values()))
+        else:
+            break
+    return enable
 
 
 def driver_kind(master, is_block, inst, pin, inputs, functions):
@@ -407,25 +425,9 @@ class Netlist:
             self.blocks[name] = block
             for pin in outputs:
                 self.graph.driver[pins[pin]] = driver_kind(master, block, name, pin, inputs, functions)
-                if self.graph.driver[pins[pin]][0] == "cell":
-                    self.graph.driver[pins[pin]] = ("cell", name, master, pin, inputs)
 
     def clock_enable(self, bit):
-        enable = MASK
-        seen = set()
-        while bit not in seen:
-            seen.add(bit)
-            kind = self.graph.driver.get(bit)
-            if kind is None or kind[0] != "clock" and not (kind[0] == "cell" and len(kind[4]) == 1):
-                break
-            if kind[0] == "clock":
-                inst = kind[1].split(":", 1)[1]
-                pins = self.cells[inst][1]
-                enable &= self.graph.value(pins["ENA"]) | self.graph.value(pins["SE"])
-                bit = pins["CLK"]
-            else:
-                bit = next(iter(kind[4].values()))
-        return enable
+        return clock_enable(self.graph, lambda inst: self.cells[inst][1], bit)
 
     def points(self):
         points = {}
@@ -444,8 +446,7 @@ class Netlist:
 
 # the patch, built in the new netlist's terms and written as commands on the database
 class Patch:
-    def __init__(self, db, database, netlist, prefix, anchor):
-        self.db = db
+    def __init__(self, database, netlist, prefix, anchor):
         self.database = database
         self.netlist = netlist
         self.prefix = prefix
@@ -454,7 +455,6 @@ class Patch:
         self.cells = []
         self.nets = []
         self.connections = []
-        self.rewired = []
         self.flops = {}
         self.count = 0
         self.reused = 0
@@ -487,6 +487,25 @@ class Patch:
         if value in (0, MASK):
             return []
         return [name for name in self.index.get(value, []) if name not in self.excluded]
+
+    def equal_excluding(self, value, excluded):
+        if value in (0, MASK):
+            return []
+        return [name for name in self.index.get(value, []) if name not in excluded]
+
+    def complement(self, bit):
+        value = MASK ^ self.netlist.graph.value(bit)
+        if self.equal(value):
+            self.reused += 1
+            return ("db", self.nearest(self.equal(value)))
+        return self.add_cell(INVERTER, {"A": self.realize(bit)}, "Y")
+
+    def form(self, form, own_net):
+        bit, inverted, glue = form
+        net = self.complement(bit) if inverted else self.realize(bit)
+        if glue is None:
+            return net
+        return self.add_cell(GLUES[glue][0], {"A": ("db", own_net), "B": net}, "Y")
 
     # cells that realize() would add, without adding them
     def cost(self, bit, excluded, seen):
@@ -599,6 +618,7 @@ def main():
     parser.add_argument("--out", help="the patch, as Tcl commands")
     parser.add_argument("--check", action="store_true",
                         help="only compare, and fail where the database differs from the netlist")
+    parser.add_argument("--case", help="edits applied in memory to the database before the check")
     options = parser.parse_args()
     if not options.out and not options.check:
         parser.error("give --out or --check")
@@ -610,6 +630,8 @@ def main():
     variables = Variables()
 
     try:
+        if options.case:
+            apply_case(block, options.case)
         database = Database(block, variables, functions)
         netlist = Netlist(db, options.netlist, variables, functions)
         if options.check:
@@ -622,6 +644,23 @@ def main():
     Path(options.out).write_text(patch_text)
     for line in summary:
         print(f"ECO patch: {line}")
+
+
+# a test case puts pins on the nets of other pins (INSTANCE/PIN to INSTANCE/PIN)
+def apply_case(block, case):
+    edits = json.loads(Path(case).read_text())
+    for pin, other in edits.get("reconnect", {}).items():
+        iterms = []
+        for name in (pin, other):
+            inst_name, _, term_name = name.rpartition("/")
+            inst = block.findInst(inst_name)
+            iterm = inst.findITerm(term_name) if inst else None
+            if iterm is None or iterm.getNet() is None:
+                raise PatchError(f"{case} names {name}, which {block.getName()} lacks")
+            iterms.append(iterm)
+        net = iterms[1].getNet()
+        iterms[0].disconnect()
+        iterms[0].connect(net)
 
 
 # after the ECO, every point of the database must equal the new netlist's over the same patterns
@@ -671,21 +710,24 @@ def build_patch(db, block, database, netlist, options):
                    f"{' and more' if len(changes) > 12 else ''}")
     summary.append(f"{len(new_registers)} new registers: {', '.join(new_registers) or 'none'}")
 
-    patch = Patch(db, database, netlist, options.prefix, anchor)
+    patch = Patch(database, netlist, options.prefix, anchor)
     for key in new_registers:
         patch.flop_output(key)
     rectifier = Rectifier(database, netlist, base_points, patch)
     substitutions, direct = rectifier.search(changes)
-    patch.excluded = rectifier.tainted([net for net, _, _ in substitutions])
     rewires = []
-    for net, bit, fixed in substitutions:
-        source = patch.realize(bit)
-        rewires += [(inst, pin, source) for inst, pin in rectifier.loads(net)]
-        summary.append(f"{net} takes the function of {bit} in the new netlist, for {len(fixed)} points")
-    for key, inst, pin, bit, _ in direct:
-        rewires.append((inst, pin, patch.realize(bit)))
+    for (target, name, net), form, fixed in substitutions:
+        if name is None:
+            point = base_points[target]
+            inst, pin = (point[1], "D") if point[0] == "reg" else (point[1], point[2])
+        else:
+            inst, pin = driver_instance(database, target), name
+        rewires.append((inst, pin, patch.form(form, net)))
+        bit, inverted, glue = form
+        summary.append(f"{inst}/{pin} takes {'the complement of ' if inverted else ''}{bit}"
+                       f"{' through ' + glue.upper() + ' with its net' if glue else ''}, for {len(fixed)} points")
     if direct:
-        summary.append(f"{len(direct)} points driven from their own copied logic: {', '.join(key for key, *_ in direct)}")
+        raise PatchError(f"{len(direct)} points found no patch, such as {direct[0][0]}")
     joined = set()
     while len(joined) < len(patch.flops):
         for key in [key for key in patch.flops if key not in joined]:
@@ -795,16 +837,6 @@ class Rectifier:
                     pending.append(output)
         return seen
 
-    def tainted(self, nets):
-        result = set()
-        for net in nets:
-            result |= self.cone(net)
-        return result
-
-    def loads(self, net):
-        return [(iterm.getInst().getName(), iterm.getMTerm().getName())
-                for iterm in self.database.nets[net].getITerms() if iterm.isInputSignal()]
-
     def value(self, net, overrides):
         if net in overrides:
             return overrides[net]
@@ -830,61 +862,119 @@ class Rectifier:
         keys = [key for name in [net, *cone] for key in self.readers.get(name, [])]
         return overrides, {key: self.point_value(key, overrides) for key in keys}
 
+    # Each candidate is a pin in the changed cones, or a point's own pin, that can put every point
+    # behind it right on its own. Flipping the pin on each pattern gives the value it needs where that
+    # matters, and a net of the new netlist, its complement or either combined with the pin's own net by
+    # one gate must meet it there. The cheapest candidate for each point fixed is taken first.
     def search(self, changes):
-        targets = {key: target for key, _, _, _, target in changes}
-        remaining = {key for key in targets}
+        self.targets = {key: self.point_value(key, {}) for key in self.points}
+        self.targets.update({key: target for key, _, _, _, target in changes})
+        remaining = {key for key, *_ in changes}
+        bits = self.bits_behind([change[3] for change in changes])
         chosen = []
+        tainted = set()
         while remaining:
             best = None
-            for bit in self.new_functions([change[3] for change in changes if change[0] in remaining]):
-                value = self.netlist.graph.value(bit)
-                for net in self.nearest_nets(value, remaining):
-                    overrides, values = self.substitute(net, value)
-                    fixed = {key for key, result in values.items() if key in remaining and result == targets[key]}
-                    broken = [key for key, result in values.items()
-                              if key not in targets and result != self.point_value(key, self.overrides)
-                              or key in targets and key not in remaining and result != targets[key]]
-                    if not fixed or broken:
-                        continue
-                    cost = self.patch.cost(bit, self.patch.excluded | self.tainted([net] + [n for n, _, _ in chosen]), set())
-                    score = (len(fixed), -cost, -len(values))
-                    if best is None or score > best[0]:
-                        best = (score, net, bit, fixed, overrides)
+            for pin in self.candidate_pins(remaining):
+                found = self.candidate(pin, bits, remaining, tainted)
+                if found and (best is None or found[0] < best[0]):
+                    best = found
             if best is None:
                 break
-            _, net, bit, fixed, overrides = best
-            chosen.append((net, bit, fixed))
+            _, pin, form, fixed, overrides, cone = best
+            chosen.append((pin, form, fixed))
             self.overrides = overrides
+            tainted |= cone
+            self.patch.excluded = set(tainted)
             remaining -= fixed
         direct = [change for change in changes if change[0] in remaining]
         return chosen, direct
 
-    # nets of the new netlist in the changed points' cones whose function the database lacks
-    def new_functions(self, bits):
+    # load pins in the fan-in of the remaining points, as (driven net or point key, pin, net read)
+    def candidate_pins(self, remaining):
+        pins = []
+        nets = set()
+        for key in sorted(remaining):
+            point = self.points[key]
+            net = point[2] if point[0] == "reg" else point[3]
+            pins.append((key, None, net))
+            nets |= self.fan_in(net)
+        for output in sorted(nets):
+            kind = self.graph.driver[output]
+            for pin, net in sorted(kind[4].items()):
+                pins.append((output, pin, net))
+        return pins
+
+    def force(self, pin, value):
+        target, name, net = pin
+        if name is None:
+            overrides = dict(self.overrides)
+            point = self.points[target]
+            if point[0] == "reg":
+                enable = self.enables[target]
+                state = self.graph.variables[target]
+                result = (enable & value) | (~enable & state & MASK)
+            else:
+                result = value
+            return overrides, {target: result}, set()
+        _, _, master, output_pin, inputs = self.graph.driver[target]
+        names, function = self.graph.functions[master][output_pin]
+        output = function({input_pin: value if input_pin == name else self.value(inputs[input_pin], self.overrides)
+                           for input_pin in names})
+        overrides, values = self.substitute(target, output)
+        return overrides, values, self.cone(target)
+
+    def candidate(self, pin, bits, remaining, tainted):
+        x = self.value(pin[2], self.overrides)
+        _, kept, _ = self.force(pin, x)
+        _, flipped, _ = self.force(pin, MASK ^ x)
+        fixed = {key for key in kept if key in remaining}
+        if not fixed:
+            return None
+        good_kept = MASK
+        good_flipped = MASK
+        for key in kept:
+            good_kept &= MASK ^ (kept[key] ^ self.targets[key])
+            good_flipped &= MASK ^ (flipped[key] ^ self.targets[key])
+        if good_kept | good_flipped != MASK:
+            return None
+        need_one = (good_kept & ~good_flipped & x) | (good_flipped & ~good_kept & ~x & MASK)
+        need_zero = (good_kept & ~good_flipped & ~x & MASK) | (good_flipped & ~good_kept & x)
+        cone = set() if pin[1] is None else self.cone(pin[0])
+        excluded = tainted | cone
+        best = None
+        for bit in bits:
+            value = self.netlist.graph.value(bit)
+            for inverted in (False, True):
+                y = MASK ^ value if inverted else value
+                for glue, (_, function) in GLUES.items():
+                    result = function(x, y)
+                    if result & need_zero or ~result & need_one & MASK:
+                        continue
+                    cost = self.patch.cost(bit, excluded, set()) + (glue is not None) + \
+                        (inverted and not self.patch.equal_excluding(MASK ^ value, excluded))
+                    if best is None or cost < best[0]:
+                        best = (cost, (bit, inverted, glue), result)
+        if best is None:
+            return None
+        cost, form, result = best
+        overrides, _, cone = self.force(pin, result)
+        return ((cost + 0.5) / len(fixed), -len(fixed)), pin, form, fixed, overrides, cone
+
+    # every net of the new netlist behind the given bits
+    def bits_behind(self, bits):
         graph = self.netlist.graph
-        found = []
         seen = set()
         pending = list(bits)
         while pending:
             bit = pending.pop()
-            if bit in seen:
+            if bit in seen or bit in ("0", "1"):
                 continue
             seen.add(bit)
-            value = graph.value(bit)
             kind = graph.driver.get(bit)
-            if kind is None or kind[0] != "cell" or self.patch.equal(value):
-                continue
-            found.append(bit)
-            pending += list(kind[4].values())
-        return sorted(found)
-
-    def nearest_nets(self, value, remaining):
-        candidates = set()
-        for key in remaining:
-            point = self.points[key]
-            candidates |= self.fan_in(point[2] if point[0] == "reg" else point[3])
-        ranked = sorted(candidates, key=lambda net: (bin(self.value(net, self.overrides) ^ value).count("1"), net))
-        return ranked[:self.CANDIDATES]
+            if kind and kind[0] == "cell":
+                pending += list(kind[4].values())
+        return sorted(seen)
 
     def fan_in(self, net):
         if not hasattr(self, "fan_in_cache"):
