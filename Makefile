@@ -109,7 +109,7 @@ eco-revb: synth-revb
 	rm -f $(REVB)/6_1_fill.odb $(REVB)/6_final.odb
 	$(orfs_revb) RUN_SCRIPT=$(CURDIR)/flow/common/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_functional \
 		ECO_BASE=$(ECO_BASE) ECO_BASE_SDC=$(ECO_BASE:.odb=.sdc) ECO_ANCHOR="u_lookup.round_robin*" \
-		ECO_PREFIX=revb ECO_FILL_MARGIN=5 run
+		ECO_PREFIX=revb ECO_FILL_MARGIN=8 run
 	test -f $(REVB)/6_1_fill.odb
 	cp $(REVB)/6_1_fill.sdc $(REVB)/6_final.sdc
 	$(orfs_revb) do-6_report do-gds

@@ -106,7 +106,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $fill_removed fill cells taken out around the new cells"
+
+# A site is kept free on each side of a new gate, which leaves its pins room for access.
+set_placement_padding -instances [get_cells $::env(ECO_PREFIX)_*] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells $::env(ECO_PREFIX)_*] -left 0 -right 0
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -179,8 +183,23 @@ foreach {name leaves} [array get ::eco_leaves] {
   puts "ECO: $name in the scan chain after [$previous getName]"
 }
 
-# wires of the changed nets
+# wires of the changed nets, and of those that cross a new cell
+set boxes [open $::env(RESULTS_DIR)/eco_boxes.txt w]
+foreach inst $::eco_added {
+  set box [$inst getBBox]
+  puts $boxes "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $boxes
+set crossing [exec $::env(OPENROAD_EXE) -no_splash -python -exit $::env(FLOW_DIR)/common/eco_patch.py \
+  --odb $::env(ECO_BASE) --overlaps $::env(RESULTS_DIR)/eco_boxes.txt 2>@ stderr]
 set touched_nets {}
+foreach {label name} [regexp -all -inline -line {^ECO crossing: (.*)$} $crossing] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend touched_nets $net
+  }
+}
+puts "ECO: [llength $touched_nets] nets cross the new cells"
 foreach inst $::eco_added {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -208,9 +227,29 @@ puts "ECO: [array size rerouted] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 
+# detailed route
+# The repair passes stopped ten minutes in with DRT-1231 (a pin without access point) on the scan input
+# of a flop 14 um from the patch, whose net the ECO had not touched. A net named in that error loses its
+# wires, and the route is run again.
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+set attempts 0
+set route [list detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+while {[catch {tee -variable route_log $route} message]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[incr attempts] > 4 || $pins eq ""} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO: [$net getName] loses its wires for $pin, and the route starts again"
+  }
+}
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }

@@ -483,14 +483,11 @@ class Patch:
     def nearest(self, names):
         return min(names, key=lambda name: (self.distance(name), name))
 
-    def equal(self, value):
+    # database nets of the value that the patch may read, where the value is not a constant
+    def equal(self, value, excluded=None):
         if value in (0, MASK):
             return []
-        return [name for name in self.index.get(value, []) if name not in self.excluded]
-
-    def equal_excluding(self, value, excluded):
-        if value in (0, MASK):
-            return []
+        excluded = self.excluded if excluded is None else excluded
         return [name for name in self.index.get(value, []) if name not in excluded]
 
     def complement(self, bit):
@@ -515,19 +512,14 @@ class Patch:
         graph = self.netlist.graph
         value = graph.value(bit)
         kind = graph.driver.get(bit)
-        held = self.excluded
-        self.excluded = excluded
-        try:
-            if bit in ("0", "1") or (kind and kind[0] == "const"):
-                return 1
-            if self.equal(value):
-                return 0
-            if self.equal(MASK ^ value):
-                return 1
-            if kind is None or kind[0] != "cell":
-                return 0
-        finally:
-            self.excluded = held
+        if bit in ("0", "1") or (kind and kind[0] == "const"):
+            return 1
+        if self.equal(value, excluded):
+            return 0
+        if self.equal(MASK ^ value, excluded):
+            return 1
+        if kind is None or kind[0] != "cell":
+            return 0
         return 1 + sum(self.cost(input_bit, excluded, seen) for input_bit in kind[4].values())
 
     def realize(self, bit):
@@ -610,8 +602,8 @@ class Patch:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="the routed database")
-    parser.add_argument("--netlist", required=True, help="the synthesised netlist of the changed RTL")
-    parser.add_argument("--liberty", required=True, nargs="+")
+    parser.add_argument("--netlist", help="the synthesised netlist of the changed RTL")
+    parser.add_argument("--liberty", nargs="+")
     parser.add_argument("--anchor", default="u_lookup.round_robin*",
                         help="instances beside which the new cells are placed")
     parser.add_argument("--prefix", default="eco")
@@ -619,13 +611,21 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="only compare, and fail where the database differs from the netlist")
     parser.add_argument("--case", help="edits applied in memory to the database before the check")
+    parser.add_argument("--overlaps", metavar="BOXES",
+                        help="only list the nets whose wires on the lower layers cross these boxes (x1 y1 x2 y2 a line)")
     options = parser.parse_args()
-    if not options.out and not options.check:
-        parser.error("give --out or --check")
+    if not options.out and not options.check and not options.overlaps:
+        parser.error("give --out, --check or --overlaps")
+    if not options.overlaps and not (options.netlist and options.liberty):
+        parser.error("a patch or a check needs --netlist and --liberty")
 
     db = odb.dbDatabase.create()
     odb.read_db(db, options.odb)
     block = db.getChip().getBlock()
+    if options.overlaps:
+        for name in crossing_nets(block, options.overlaps):
+            print(f"ECO crossing: {name}")
+        return
     functions = liberty_functions(options.liberty)
     variables = Variables()
 
@@ -644,6 +644,37 @@ def main():
     Path(options.out).write_text(patch_text)
     for line in summary:
         print(f"ECO patch: {line}")
+
+
+# Wires that pass over the sites that new cells now take would meet their pins and blockages, so those
+# nets are routed again with the patch.
+CROSSED_LAYERS = ("M1", "V1", "M2")
+
+
+def crossing_nets(block, path):
+    boxes = [tuple(int(value) for value in line.split()) for line in Path(path).read_text().splitlines() if line.strip()]
+    paths = odb.dbWirePathItr()
+    wire_path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    names = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        paths.begin(wire)
+        crossed = False
+        while not crossed and paths.getNextPath(wire_path):
+            while paths.getNextShape(shape):
+                if shape.layer.getName() not in CROSSED_LAYERS:
+                    continue
+                box = shape.shape
+                if any(box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax()
+                       for x1, y1, x2, y2 in boxes):
+                    crossed = True
+                    break
+        if crossed:
+            names.append(net.getName())
+    return names
 
 
 # a test case puts pins on the nets of other pins (INSTANCE/PIN to INSTANCE/PIN)
@@ -952,7 +983,7 @@ class Rectifier:
                     if result & need_zero or ~result & need_one & MASK:
                         continue
                     cost = self.patch.cost(bit, excluded, set()) + (glue is not None) + \
-                        (inverted and not self.patch.equal_excluding(MASK ^ value, excluded))
+                        (inverted and not self.patch.equal(MASK ^ value, excluded))
                     if best is None or cost < best[0]:
                         best = (cost, (bit, inverted, glue), result)
         if best is None:
