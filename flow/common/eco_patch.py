@@ -15,6 +15,8 @@ import odb
 PATTERNS = 8192
 MASK = (1 << PATTERNS) - 1
 SEED = 1
+# the check draws its own patterns, so that a patch fitted to the first set is tried on others
+CHECK_SEED = 2
 
 # held at 0 in functional mode
 TEST_PORTS = {"scan_en", "scan_mode"}
@@ -252,17 +254,35 @@ def bus_pins(pins, pin, width):
     return [f"{pin}[{bit}]" for bit in range(width - 1, -1, -1)]
 
 
+# Uniform patterns almost never make two wide words equal, so a tag compare would read as a constant.
+# A fifth of the patterns draws each bit at 1/2, and the others at 1/32, 31/32, 1/256 and 255/256, so that
+# words are often all zeros or all ones together and the compares come true.
+BIASES = ((1, "and"), (5, "and"), (5, "or"), (8, "and"), (8, "or"))
+
+
 class Variables:
-    def __init__(self):
-        self.random = random.Random(SEED)
+    def __init__(self, seed):
+        self.random = random.Random(seed)
         self.values = {}
         self.aliases = {}
 
     def __getitem__(self, name):
         name = self.aliases.get(name, name)
         if name not in self.values:
-            self.values[name] = self.random.getrandbits(PATTERNS)
+            self.values[name] = self.draw()
         return self.values[name]
+
+    def draw(self):
+        value = 0
+        width = PATTERNS // len(BIASES)
+        for index, (words, kind) in enumerate(BIASES):
+            size = PATTERNS - width * index if index == len(BIASES) - 1 else width
+            bits = self.random.getrandbits(size)
+            for _ in range(words - 1):
+                other = self.random.getrandbits(size)
+                bits = bits & other if kind == "and" else bits | other
+            value |= bits << (width * index)
+        return value
 
 
 # A netlist as nodes: each driven signal has a kind and its inputs, and is evaluated once.
@@ -627,7 +647,7 @@ def main():
             print(f"ECO crossing: {name}")
         return
     functions = liberty_functions(options.liberty)
-    variables = Variables()
+    variables = Variables(CHECK_SEED if options.check else SEED)
 
     try:
         if options.case:
@@ -814,8 +834,6 @@ def compare(database, netlist, base_points, new_points):
 # equal in the database, beside the database nets that differ from it on the fewest patterns, so that a
 # changed select (the victim way, say) is patched once where it is made rather than at each of its loads.
 class Rectifier:
-    CANDIDATES = 8
-
     def __init__(self, database, netlist, base_points, patch):
         self.database = database
         self.netlist = netlist
@@ -839,6 +857,7 @@ class Rectifier:
         for index, net in enumerate(self.topological()):
             self.order[net] = index
         self.overrides = {}
+        self.forced = {}
 
     def topological(self):
         order = []
@@ -873,13 +892,20 @@ class Rectifier:
             return overrides[net]
         return self.graph.value(net)
 
+    # a pin that an earlier choice drives from the patch reads that, whatever its old net now carries
+    def pin_value(self, target, pin, net, overrides):
+        if (target, pin) in self.forced:
+            own_net, glue, value = self.forced[(target, pin)]
+            return GLUES[glue][1](self.value(own_net, overrides), value)
+        return self.value(net, overrides)
+
     def point_value(self, key, overrides):
         point = self.points[key]
         if point[0] == "reg":
             enable = self.enables[key]
             state = self.graph.variables[key]
-            return (enable & self.value(point[2], overrides)) | (~enable & state & MASK)
-        return self.value(point[3], overrides)
+            return (enable & self.pin_value(key, None, point[2], overrides)) | (~enable & state & MASK)
+        return self.pin_value(key, None, point[3], overrides)
 
     # the points in the net's cone, with their values once the net takes the given value
     def substitute(self, net, value):
@@ -889,7 +915,7 @@ class Rectifier:
         for output in cone:
             _, _, master, pin, inputs = self.graph.driver[output]
             names, function = self.graph.functions[master][pin]
-            overrides[output] = function({name: self.value(inputs[name], overrides) for name in names})
+            overrides[output] = function({name: self.pin_value(output, name, inputs[name], overrides) for name in names})
         keys = [key for name in [net, *cone] for key in self.readers.get(name, [])]
         return overrides, {key: self.point_value(key, overrides) for key in keys}
 
@@ -914,6 +940,9 @@ class Rectifier:
                 break
             _, pin, form, fixed, overrides, cone = best
             chosen.append((pin, form, fixed))
+            bit, inverted, glue = form
+            value = self.netlist.graph.value(bit)
+            self.forced[(pin[0], pin[1])] = (pin[2], glue, MASK ^ value if inverted else value)
             self.overrides = overrides
             tainted |= cone
             self.patch.excluded = set(tainted)
@@ -934,7 +963,7 @@ class Rectifier:
             kind = self.graph.driver[output]
             for pin, net in sorted(kind[4].items()):
                 pins.append((output, pin, net))
-        return pins
+        return [pin for pin in pins if (pin[0], pin[1]) not in self.forced]
 
     def force(self, pin, value):
         target, name, net = pin
@@ -950,8 +979,8 @@ class Rectifier:
             return overrides, {target: result}, set()
         _, _, master, output_pin, inputs = self.graph.driver[target]
         names, function = self.graph.functions[master][output_pin]
-        output = function({input_pin: value if input_pin == name else self.value(inputs[input_pin], self.overrides)
-                           for input_pin in names})
+        output = function({input_pin: value if input_pin == name else
+                           self.pin_value(target, input_pin, inputs[input_pin], self.overrides) for input_pin in names})
         overrides, values = self.substitute(target, output)
         return overrides, values, self.cone(target)
 
