@@ -858,6 +858,7 @@ class Rectifier:
             self.order[net] = index
         self.overrides = {}
         self.forced = {}
+        self.fan_in_cache = {}
 
     def topological(self):
         order = []
@@ -1037,8 +1038,6 @@ class Rectifier:
         return sorted(seen)
 
     def fan_in(self, net):
-        if not hasattr(self, "fan_in_cache"):
-            self.fan_in_cache = {}
         if net not in self.fan_in_cache:
             seen = set()
             pending = [net]
