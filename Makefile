@@ -103,10 +103,13 @@ synth-revb: $(REVB)/source/designs/csp_bank.json
 
 # The ECO reads the routed bank, adds the patch beside victim select (the round-robin register), joins the
 # new flops to clock leaves and scan chains and routes the changed nets, then the flow writes the final
-# database, reports and GDS, and the views. The base database is only read.
+# database, reports and GDS, and the views. The base database is only read. Sign-off's equivalence check
+# takes 1_2_yosys_named.v, the new netlist with its registers under the database's names.
 ECO_BASE := $(BUILD)/csp_bank/6_final.odb
 eco-revb: synth-revb
 	rm -f $(REVB)/6_1_fill.odb $(REVB)/6_final.odb
+	openroad -python -exit flow/common/eco_patch.py --odb $(ECO_BASE) --netlist $(REVB)/1_2_yosys.v \
+		--liberty $(ECO_LIBERTY) --named $(REVB)/1_2_yosys_named.v
 	$(orfs_revb) RUN_SCRIPT=$(CURDIR)/flow/common/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_functional \
 		ECO_BASE=$(ECO_BASE) ECO_BASE_SDC=$(ECO_BASE:.odb=.sdc) ECO_ANCHOR="u_lookup.round_robin*" \
 		ECO_PREFIX=revb ECO_FILL_MARGIN=8 run

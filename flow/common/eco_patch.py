@@ -631,11 +631,13 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="only compare, and fail where the database differs from the netlist")
     parser.add_argument("--case", help="edits applied in memory to the database before the check")
+    parser.add_argument("--named", metavar="NETLIST",
+                        help="only write the new netlist with its registers under the database's names")
     parser.add_argument("--overlaps", metavar="BOXES",
                         help="only list the nets whose wires on the lower layers cross these boxes (x1 y1 x2 y2 a line)")
     options = parser.parse_args()
-    if not options.out and not options.check and not options.overlaps:
-        parser.error("give --out, --check or --overlaps")
+    if not options.out and not options.check and not options.overlaps and not options.named:
+        parser.error("give --out, --check, --named or --overlaps")
     if not options.overlaps and not (options.netlist and options.liberty):
         parser.error("a patch or a check needs --netlist and --liberty")
 
@@ -656,6 +658,9 @@ def main():
         netlist = Netlist(db, options.netlist, variables, functions)
         if options.check:
             check(database, netlist)
+            return
+        if options.named:
+            write_named(database, netlist, options.netlist, options.named)
             return
         patch_text, summary = build_patch(db, block, database, netlist, options)
     except PatchError as error:
@@ -695,6 +700,25 @@ def crossing_nets(block, path):
         if crossed:
             names.append(net.getName())
     return names
+
+
+# Synthesis names a register after a wire that it drives, and a new port on that wire renames it
+# (u_queue.entry_op[7][0] became queued_op[0] in the stand-in for revision B). The equivalence check
+# then paired some of the eight symmetric queue entries wrongly, so the netlist that it is given takes
+# the database's names, paired by next state and enable as for the patch.
+def write_named(database, netlist, source, path):
+    base_points = database.points()
+    new_points = netlist.points()
+    renamed = match_renamed(database, netlist, base_points, new_points)
+    text = Path(source).read_text()
+    for key, base_key in sorted(renamed.items()):
+        old = "\\" + plain(new_points[key][1]) + " "
+        new = "\\" + plain(base_points[base_key][1]) + " "
+        if text.count(old) != 1:
+            raise PatchError(f"{plain(new_points[key][1])} is not named once in {source}")
+        text = text.replace(old, new)
+    Path(path).write_text(text)
+    print(f"ECO names: {len(renamed)} registers of {source} take the database's names in {path}")
 
 
 # a test case puts pins on the nets of other pins (INSTANCE/PIN to INSTANCE/PIN)
