@@ -12,11 +12,12 @@ import odb
 # Nets are compared by their values over random patterns of the registers, ports and macro outputs.
 # A match between the new netlist and the database is taken as the same function, and sign-off's
 # equivalence check proves the patched database afterwards.
-PATTERNS = 8192
+PATTERNS = 14336
 MASK = (1 << PATTERNS) - 1
 SEED = 1
 # the check draws its own patterns, so that a patch fitted to the first set is tried on others
 CHECK_SEED = 2
+VALIDATION_SEED = 3
 
 # held at 0 in functional mode
 TEST_PORTS = {"scan_en", "scan_mode"}
@@ -255,9 +256,13 @@ def bus_pins(pins, pin, width):
 
 
 # Uniform patterns almost never make two wide words equal, so a tag compare would read as a constant.
-# A fifth of the patterns draws each bit at 1/2, and the others at 1/32, 31/32, 1/256 and 255/256, so that
-# words are often all zeros or all ones together and the compares come true.
+# The patterns come in seven groups. In five, each bit is drawn at 1/2, 1/32, 31/32, 1/256 or 255/256, so
+# that words are often all zeros or all ones together. In the other two, each word (a name without its
+# last index) goes its own way on each pattern: it takes a value shared by bit position, or it is nearly
+# all zeros or all ones, and otherwise it is drawn at 1/2. Two words are then often equal while the rest
+# of the design varies (a tag hit beside an engine read queued for the lookup's set, say).
 BIASES = ((1, "and"), (5, "and"), (5, "or"), (8, "and"), (8, "or"))
+GROUPS = len(BIASES) + 2
 
 
 class Variables:
@@ -265,24 +270,44 @@ class Variables:
         self.random = random.Random(seed)
         self.values = {}
         self.aliases = {}
+        self.shared = {}
+        self.modes = {}
 
     def __getitem__(self, name):
         name = self.aliases.get(name, name)
         if name not in self.values:
-            self.values[name] = self.draw()
+            self.values[name] = self.draw(name)
         return self.values[name]
 
-    def draw(self):
+    def biased(self, size, words, kind):
+        bits = self.random.getrandbits(size)
+        for _ in range(words - 1):
+            other = self.random.getrandbits(size)
+            bits = bits & other if kind == "and" else bits | other
+        return bits
+
+    def draw(self, name):
+        width = PATTERNS // GROUPS
+        full = (1 << width) - 1
         value = 0
-        width = PATTERNS // len(BIASES)
         for index, (words, kind) in enumerate(BIASES):
-            size = PATTERNS - width * index if index == len(BIASES) - 1 else width
-            bits = self.random.getrandbits(size)
-            for _ in range(words - 1):
-                other = self.random.getrandbits(size)
-                bits = bits & other if kind == "and" else bits | other
-            value |= bits << (width * index)
-        return value
+            value |= self.biased(width, words, kind) << (width * index)
+
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        word, position = (match.group(1), int(match.group(2))) if match else (name, 0)
+        if position not in self.shared:
+            self.shared[position] = self.random.getrandbits(width)
+        if word not in self.modes:
+            first = self.random.getrandbits(width)
+            second = self.random.getrandbits(width)
+            third = self.random.getrandbits(width)
+            self.modes[word] = (first, second & ~first & full, third & ~first & ~second & full)
+        shared, zeros, ones = self.modes[word]
+        own = self.random.getrandbits(width)
+        value |= ((shared & self.shared[position]) | (~shared & own & full)) << (width * len(BIASES))
+        drawn = ((ones & self.biased(width, 8, "or")) | (zeros & self.biased(width, 8, "and")) |
+                 (~zeros & ~ones & own & full))
+        return value | (drawn << (width * (len(BIASES) + 1)))
 
 
 # A netlist as nodes: each driven signal has a kind and its inputs, and is evaluated once.
@@ -448,6 +473,10 @@ class Netlist:
 
     def clock_enable(self, bit):
         return clock_enable(self.graph, lambda inst: self.cells[inst][1], bit)
+
+    def next_state(self, key, point):
+        enable = self.clock_enable(point[3])
+        return (enable & self.graph.value(point[2])) | (~enable & self.graph.variables[key] & MASK)
 
     def points(self):
         points = {}
@@ -789,7 +818,7 @@ def build_patch(db, block, database, netlist, options):
     for key in new_registers:
         patch.flop_output(key)
     rectifier = Rectifier(database, netlist, base_points, patch)
-    substitutions, direct = rectifier.search(changes)
+    substitutions, direct = rectifier.search(changes, validator(block, options, database.functions, changes))
     rewires = []
     for (target, name, net), form, fixed in substitutions:
         if name is None:
@@ -948,22 +977,31 @@ class Rectifier:
     # behind it right on its own. Flipping the pin on each pattern gives the value it needs where that
     # matters, and a net of the new netlist, its complement or either combined with the pin's own net by
     # one gate must meet it there. The cheapest candidate for each point fixed is taken first.
-    def search(self, changes):
+    def set_targets(self, changes):
         self.targets = {key: self.point_value(key, {}) for key in self.points}
         self.targets.update({key: target for key, _, _, _, target in changes})
+
+    # A choice fitted to one set of patterns can be wrong on patterns that it never saw, so each one is
+    # tried on a second set (the validator, a rectifier over other patterns) before it is taken.
+    def search(self, changes, validator):
+        self.set_targets(changes)
         remaining = {key for key, *_ in changes}
         bits = self.bits_behind([change[3] for change in changes])
         chosen = []
         tainted = set()
+        rejected = set()
         while remaining:
             best = None
             for pin in self.candidate_pins(remaining):
-                found = self.candidate(pin, bits, remaining, tainted)
+                found = self.candidate(pin, bits, remaining, tainted, rejected)
                 if found and (best is None or found[0] < best[0]):
                     best = found
             if best is None:
                 break
             _, pin, form, fixed, overrides, cone = best
+            if not validator.confirm(pin, form):
+                rejected.add((pin, form))
+                continue
             chosen.append((pin, form, fixed))
             bit, inverted, glue = form
             value = self.netlist.graph.value(bit)
@@ -1009,7 +1047,19 @@ class Rectifier:
         overrides, values = self.substitute(target, output)
         return overrides, values, self.cone(target)
 
-    def candidate(self, pin, bits, remaining, tainted):
+    def confirm(self, pin, form):
+        bit, inverted, glue = form
+        value = self.netlist.graph.value(bit)
+        y = MASK ^ value if inverted else value
+        result = GLUES[glue][1](self.value(pin[2], self.overrides), y)
+        overrides, values, _ = self.force(pin, result)
+        if any(values[key] != self.targets[key] for key in values):
+            return False
+        self.forced[(pin[0], pin[1])] = (pin[2], glue, y)
+        self.overrides = overrides
+        return True
+
+    def candidate(self, pin, bits, remaining, tainted, rejected):
         x = self.value(pin[2], self.overrides)
         _, kept, _ = self.force(pin, x)
         _, flipped, _ = self.force(pin, MASK ^ x)
@@ -1033,6 +1083,8 @@ class Rectifier:
             for inverted in (False, True):
                 y = MASK ^ value if inverted else value
                 for glue, (_, function) in GLUES.items():
+                    if (pin, (bit, inverted, glue)) in rejected:
+                        continue
                     result = function(x, y)
                     if result & need_zero or ~result & need_one & MASK:
                         continue
@@ -1076,6 +1128,29 @@ class Rectifier:
                 pending += list(kind[4].values())
             self.fan_in_cache[net] = seen
         return self.fan_in_cache[net]
+
+
+# the same comparison over patterns of another seed, with the points that either set finds changed
+def validator(block, options, functions, changes):
+    variables = Variables(VALIDATION_SEED)
+    database = Database(block, variables, functions)
+    netlist = Netlist(block.getDb(), options.netlist, variables, functions)
+    base_points = database.points()
+    new_points = netlist.points()
+    renamed = match_renamed(database, netlist, base_points, new_points)
+    new_points = {renamed.get(key, key): point for key, point in new_points.items()}
+    seen, _ = compare(database, netlist, base_points, new_points)
+    keys = {key for key, *_ in changes} | {key for key, *_ in seen}
+    targets = {key: change for key, *_, change in seen}
+    for key in keys - set(targets):
+        point = new_points[key]
+        if point[0] == "reg":
+            targets[key] = netlist.next_state(key, point)
+        else:
+            targets[key] = netlist.graph.value(point[3])
+    checker = Rectifier(database, netlist, base_points, None)
+    checker.set_targets([(key, None, None, None, target) for key, target in targets.items()])
+    return checker
 
 
 # Registers that synthesis named after another wire of the new RTL are paired with the database's by
