@@ -81,6 +81,74 @@ $(addprefix eco-,$(LEVELS)): eco-%:
 		cp $(BUILD)/$*/5_4_eco.odb $(BUILD)/$*/5_route.odb && cp $(BUILD)/$*/5_4_eco.sdc $(BUILD)/$*/5_route.sdc; \
 	else echo "eco-$*: 5_4_eco.odb is up to date"; fi
 
+# revision B
+# The patch in eco/ is applied to a copy of the RTL, which is synthesised on its own. The ECO copies the
+# logic that differs into the routed bank (flow/common/eco_functional.tcl), and the flow finishes it in
+# $(REVB_BUILD) from there, so the base bank's files stay as they are.
+REVB_BUILD := $(BUILD)/csp_bank-revb
+REVB_PATCH ?= eco/revb.patch
+orfs_revb = $(call orfs,csp_bank) WORK_HOME=$(REVB_BUILD) RESULTS_DIR=$(REVB_BUILD) LOG_DIR=$(REVB_BUILD)/logs \
+	REPORTS_DIR=$(REVB_BUILD)/reports OBJECTS_DIR=$(REVB_BUILD)/objects
+
+$(REVB_BUILD)/source/designs/csp_bank.json: $(REVB_PATCH)
+	rm -rf $(REVB_BUILD)/source
+	mkdir -p $(REVB_BUILD)/source
+	cp -r rtl designs $(REVB_BUILD)/source/
+	patch -d $(REVB_BUILD)/source -p1 --no-backup-if-mismatch <$(REVB_PATCH)
+
+synth-revb: $(REVB_BUILD)/source/designs/csp_bank.json
+	$(orfs_revb) VERILOG_FILES="$(shell python3 scripts/design_files.py $(REVB_BUILD)/source designs/csp_bank.json)" \
+		$(REVB_BUILD)/1_2_yosys.v
+	@grep -E "cells$$|Chip area" $(REVB_BUILD)/reports/synth_stat.txt | tail -2
+
+# The ECO reads the routed bank, adds the patch beside victim select (the round-robin register), joins the
+# new flops to clock leaves and scan chains and routes the changed nets, then the flow writes the final
+# database, reports and GDS, and the views. The base database is only read. Sign-off's equivalence check
+# takes 1_2_yosys_named.v, the new netlist with its registers under the database's names.
+ECO_BASE := $(BUILD)/csp_bank/6_final.odb
+eco-revb: synth-revb
+	rm -f $(REVB_BUILD)/6_1_fill.odb $(REVB_BUILD)/6_final.odb
+	openroad -python -exit flow/common/eco_patch.py --odb $(ECO_BASE) --netlist $(REVB_BUILD)/1_2_yosys.v \
+		--liberty $(ECO_LIBERTY) --named $(REVB_BUILD)/1_2_yosys_named.v
+	$(orfs_revb) RUN_SCRIPT=$(CURDIR)/flow/common/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_functional \
+		ECO_BASE=$(ECO_BASE) ECO_BASE_SDC=$(ECO_BASE:.odb=.sdc) ECO_ANCHOR="u_lookup.round_robin*" \
+		ECO_PREFIX=revb ECO_FILL_MARGIN=8 run
+	test -f $(REVB_BUILD)/6_1_fill.odb
+	cp $(REVB_BUILD)/6_1_fill.sdc $(REVB_BUILD)/6_final.sdc
+	$(orfs_revb) do-6_report do-gds
+	$(MAKE) --no-print-directory eco-check
+	$(foreach corner,$(VIEW_CORNERS),$(orfs_revb) CORNERS=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" \
+		VIEW_SOURCE=6_final.odb RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
+	$(MAKE) --no-print-directory eco-disturbance
+
+# the ECO's database against the netlist of the patched RTL, point by point over the patch's random patterns
+# Sign-off's equivalence check gives the proof; this one runs in a minute.
+ECO_LIBERTY = $(filter-out %250407.lib.gz %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*))
+eco-check:
+	openroad -python -exit flow/common/eco_patch.py --odb $(REVB_BUILD)/6_final.odb --netlist $(REVB_BUILD)/1_2_yosys.v \
+		--liberty $(ECO_LIBERTY) --check
+
+# a register's input put on another net, which the check must refuse
+eco-check-case:
+	mkdir -p $(BUILD)/csp_bank/reports
+	openroad -python -exit flow/common/eco_patch.py --odb $(BUILD)/csp_bank/6_final.odb --netlist $(BUILD)/csp_bank/1_2_yosys.v \
+		--liberty $(ECO_LIBERTY) --check --case tests/cases/bank_eco_wrong_pin.json >$(BUILD)/csp_bank/reports/bank_eco_wrong_pin.log 2>&1; \
+	grep -q "^ECO check: .*: FAIL" $(BUILD)/csp_bank/reports/bank_eco_wrong_pin.log || { echo "eco_patch.py did not refuse bank_eco_wrong_pin" >&2; exit 1; }
+
+# disturbance of the revision B ECO against the routed bank that it started from
+eco-disturbance:
+	openroad -python -exit scripts/eco_disturbance.py --level csp_bank --base $(BUILD)/csp_bank/6_final.odb \
+		--eco $(REVB_BUILD)/6_final.odb
+
+# many moved cells and a flop moved to another clock leaf, which the disturbance check must refuse
+eco_disturbance_case = openroad -python -exit scripts/eco_disturbance.py --level csp_bank --base $(BUILD)/csp_bank/6_final.odb \
+	--eco $(BUILD)/csp_bank/6_final.odb --case tests/cases/$(1).json >$(BUILD)/csp_bank/reports/$(1).log 2>&1; \
+	grep -q "$(2).*: FAIL" $(BUILD)/csp_bank/reports/$(1).log || { echo "eco_disturbance.py did not refuse $(1)" >&2; exit 1; }
+eco-disturbance-case:
+	mkdir -p $(BUILD)/csp_bank/reports
+	$(call eco_disturbance_case,bank_eco_moved_cells,cells added or moved)
+	$(call eco_disturbance_case,bank_eco_clock_sink,clock tree changes)
+
 # scan input buffers renamed on a routed database that was stitched with bracketed names (before commit
 # f3aff2f); names only
 $(addprefix rename-scan-buffers-,$(PARTITIONS)): rename-scan-buffers-%:
@@ -380,6 +448,7 @@ endif
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
 .PHONY: four-state four-state-case scan-shift-case scan-enable-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case
+.PHONY: synth-revb eco-revb eco-check eco-check-case eco-disturbance eco-disturbance-case
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
 	mkdir -p $(BUILD)
