@@ -93,7 +93,7 @@ orfs_revb = $(call orfs,csp_bank) WORK_HOME=$(REVB_BUILD) RESULTS_DIR=$(REVB_BUI
 $(REVB_BUILD)/source/designs/csp_bank.json: $(REVB_PATCH)
 	rm -rf $(REVB_BUILD)/source
 	mkdir -p $(REVB_BUILD)/source
-	cp -r rtl designs $(REVB_BUILD)/source/
+	cp -r rtl tb designs $(REVB_BUILD)/source/
 	patch -d $(REVB_BUILD)/source -p1 --no-backup-if-mismatch <$(REVB_PATCH)
 
 synth-revb: $(REVB_BUILD)/source/designs/csp_bank.json
