@@ -179,7 +179,10 @@ package csp_tb_pkg;
   endfunction
 
   // splitmix64
+  // Verilator inlines a function at every call, which put 6,000 copies of this one and 30 MB of C++ into
+  // the bench, past an hour of compilation, so these functions stay calls.
   function automatic int unsigned draw(stream_t stream);
+    /*verilator no_inline_task*/
     longint unsigned z;
     streams[stream] += 64'h9e37_79b9_7f4a_7c15;
     z = streams[stream];
@@ -190,6 +193,7 @@ package csp_tb_pkg;
   endfunction
 
   function automatic int draw_range(stream_t stream, int most);
+    /*verilator no_inline_task*/
     return int'(draw(stream) % (most + 1));
   endfunction
 
@@ -215,6 +219,7 @@ package csp_tb_pkg;
   endfunction
 
   function automatic line_data_t initial_value(line_t a);
+    /*verilator no_inline_task*/
     line_data_t v;
     for (int i = 0; i < 16; i++) begin
       v[32*i +: 32] = a[31:0] * 32'h9e37_79b9 + 32'h0101_0101 * i + {26'd0, a[37:32]};
@@ -223,6 +228,7 @@ package csp_tb_pkg;
   endfunction
 
   function automatic line_data_t random_data(stream_t stream = STREAM_TEST);
+    /*verilator no_inline_task*/
     line_data_t v;
     for (int i = 0; i < 16; i++) begin
       v[32*i +: 32] = draw(stream);
