@@ -179,8 +179,8 @@ package csp_tb_pkg;
   endfunction
 
   // splitmix64
-  // Verilator inlines a function at every call, which put 6,000 copies of this one and 30 MB of C++ into
-  // the bench, past an hour of compilation, so these functions stay calls.
+  // The simulator inlines a function at every call, which put 6,000 copies of this one and 30 MB of C++
+  // into the bench, past an hour of compilation, so these functions stay calls.
   function automatic int unsigned draw(stream_t stream);
     /*verilator no_inline_task*/
     longint unsigned z;
