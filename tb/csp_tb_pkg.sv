@@ -179,21 +179,24 @@ package csp_tb_pkg;
   endfunction
 
   // splitmix64
-  // The simulator inlines a function at every call, which put 6,000 copies of this one and 30 MB of C++
-  // into the bench, past an hour of compilation, so these functions stay calls.
-  function automatic int unsigned draw(stream_t stream);
+  // The simulator inlines a function at every call, which put 6,000 copies of the mixing steps and 30 MB
+  // of C++ into the bench, past an hour of compilation, so the mixing stays a call. Only a function that
+  // reads nothing outside its arguments can.
+  function automatic longint unsigned mix(longint unsigned z);
     /*verilator no_inline_task*/
-    longint unsigned z;
-    streams[stream] += 64'h9e37_79b9_7f4a_7c15;
-    z = streams[stream];
     z = (z ^ (z >> 30)) * 64'hbf58_476d_1ce4_e5b9;
     z = (z ^ (z >> 27)) * 64'h94d0_49bb_1331_11eb;
-    z = z ^ (z >> 31);
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic int unsigned draw(stream_t stream);
+    longint unsigned z;
+    streams[stream] += 64'h9e37_79b9_7f4a_7c15;
+    z = mix(streams[stream]);
     return z[31:0];
   endfunction
 
   function automatic int draw_range(stream_t stream, int most);
-    /*verilator no_inline_task*/
     return int'(draw(stream) % (most + 1));
   endfunction
 
@@ -228,7 +231,6 @@ package csp_tb_pkg;
   endfunction
 
   function automatic line_data_t random_data(stream_t stream = STREAM_TEST);
-    /*verilator no_inline_task*/
     line_data_t v;
     for (int i = 0; i < 16; i++) begin
       v[32*i +: 32] = draw(stream);
