@@ -53,7 +53,7 @@ $(addprefix route-,$(LEVELS)): route-%:
 
 # global route, by the flow's step or, for a level whose overflow detailed routing takes up, by
 # flow/common/global_route_congested.tcl
-CONGESTED_LEVELS := csp_bank csp_top
+CONGESTED_LEVELS := csp_top
 $(addprefix grt-,$(LEVELS)): grt-%:
 	$(call orfs,$*) cts
 	@if [ -z "$(filter $*,$(CONGESTED_LEVELS))" ]; then $(call orfs,$*) $(BUILD)/$*/5_1_grt.odb; \

@@ -13,9 +13,12 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 
 # the specification's layout limits
-# Utilisation is the floorplan's target, and the final layout must lie within a point and a half of it.
+# Utilisation is counted over the placeable core, the core less the macros and their keep-out halos,
+# and the final layout must reach its target and stay within a point and a half above it.
 UTILISATION = {"csp_bank": 52.0, "csp_tracker": 54.0}
 UTILISATION_BAND = 1.5
+HALO_X = 2.16
+HALO_Y = 1.08
 PLAIN_CHANNEL = 12.0
 SLVT_SHARE = 35.0
 PARTITIONS = ("csp_bank", "csp_tracker")
@@ -109,30 +112,66 @@ def area(block, master):
     return microns(block, master.getWidth()) * microns(block, master.getHeight())
 
 
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        total += covered * (right - left)
+    return total
+
+
+# macros with their halos, clipped to the core
+# A wider halo counts only to HALO_X beside a vertical edge and HALO_Y beside a horizontal one.
+def blocked_area(block):
+    core = block.getCoreArea()
+    left, bottom = microns(block, core.xMin()), microns(block, core.yMin())
+    right, top = microns(block, core.xMax()), microns(block, core.yMax())
+    boxes = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        boxes.append((max(left, microns(block, box.xMin()) - HALO_X),
+                      max(bottom, microns(block, box.yMin()) - HALO_Y),
+                      min(right, microns(block, box.xMax()) + HALO_X),
+                      min(top, microns(block, box.yMax()) + HALO_Y)))
+    return union_area([box for box in boxes if box[0] < box[2] and box[1] < box[3]])
+
+
 def check_utilisation(level, block):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
-    macro_area = 0.0
     cell_area = 0.0
     tap_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
-            macro_area += area(block, master)
+            continue
         elif master.getType() in TAP:
             tap_area += area(block, master)
         elif master.getType() not in FILL:
             cell_area += area(block, master)
-    free = core_area - macro_area
+    blocked = blocked_area(block)
+    free = core_area - blocked
     utilisation = 100.0 * cell_area / free
     with_taps = 100.0 * (cell_area + tap_area) / free
-    target = UTILISATION[level]
-    low = target - UTILISATION_BAND
-    high = target + UTILISATION_BAND
+    low = UTILISATION[level]
+    high = low + UTILISATION_BAND
     passed = low <= utilisation <= high
     verdict = "PASS" if passed else "FAIL, " + ("below" if utilisation < low else "above") + " the band"
     print(f"{level} utilisation {utilisation:.1f}% against {low:.1f}% to {high:.1f}% "
-          f"({with_taps:.1f}% with taps; {cell_area:.0f} of {free:.0f} um2 free of macros): {verdict}")
+          f"({with_taps:.1f}% with taps; {cell_area:.0f} of {free:.0f} um2 placeable, "
+          f"{blocked:.0f} um2 of macros and halos): {verdict}")
     return passed
 
 

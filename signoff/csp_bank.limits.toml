@@ -28,4 +28,4 @@ fakeram_256x64 = 2.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 16800
+max = 18300

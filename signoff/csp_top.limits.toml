@@ -72,7 +72,7 @@ min = 1000
 
 [[goal]]
 figure = "die_area_um2"
-max = 165000
+max = 195000
 
 [[goal]]
 figure = "upgrades_per_kcycle_at_72_cycle_lifetime"

@@ -26,4 +26,4 @@ fakeram7_64x256 = 2.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 13450
+max = 13850

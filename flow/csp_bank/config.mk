@@ -23,24 +23,22 @@ export SYNTH_MEMORY_ARGS = -nowiden
 export UNGATED_PORT_REGISTERS = 0
 
 # floorplan
-# The outline is set by the top: two bank rows, a row channel and both strips make up three fifths of
-# the top's width, so the bank is wider and shorter than its first outline (129.6 x 139.3 um). At the
-# specification's 52% within its 16,800 um2 of die, none of three floorplans routed: 139.536 x 118.26 um
-# with the control at the east end overflowed by 28,382 at global route, with the control between the
-# macro pairs by 37,984, and 146.88 x 112.32 um with wider channels still by about 15,000 grid cells
-# (csp_bank-grt-15 to -17), against 116 for csp_bank-route-5 at 44.8%. The bank therefore keeps
-# csp_bank-route-5's die area (18,068 um2) in the shape that the top needs: wider channels for the
-# vertical demand, which they cut by two thirds in csp_bank-grt-17, and bands of 112 and 40 rows for
-# the crossings.
-# The core is 141.912 x 125.28 um and leaves 11,098 um2 beside the macros, 46.4% for 5,150 um2 of cells.
-export BANK_CORE_WIDTH = 141.912
-export BANK_BAND_ROWS ?= 112
+# Utilisation is counted over the core less the macros and their halos, and the bank is held between
+# 52.0% and 53.5%. It keeps the height of csp_bank-route-5 (core 128.52 x 138.24 um), the only one of
+# its shapes that came near routing, with bands of 160 and 40 rows: about 1,100 nets cross the macro
+# row east to west at its middle (placement of csp_bank-route-6), against about 1,650 horizontal tracks
+# on M2 and M4 in 54 um of bands, where the 112 and 40 rows of csp_bank-route-6 gave about 1,250 and
+# overflowed by 2,306 over the macro row. The width puts about 5,000 um2 of cells at 52.6%.
+export BANK_CORE_WIDTH = 129.168
+export BANK_BAND_ROWS ?= 160
 export BANK_SOUTH_ROWS ?= 40
 # the stock sizing, which the width above overrides
 export CORE_UTILIZATION = 36
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PIN_LAYER = M5
+# the M5 straps of flow/csp_bank/power.tcl, whose tracks the pins keep off
+export STRAPS_M5 = 0.12 0.072 0.3 5.4
 
 # routing stays below the top's bank buses on M6 and M7
 export MIN_ROUTING_LAYER = M2

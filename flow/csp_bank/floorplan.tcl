@@ -59,7 +59,9 @@ place_macro -macro_name [instances_of fakeram7_128x64] -location [list $east [ex
 
 # pins
 # Line bits run north to south over their own channel, so bits [255:0] stand above channel A and
-# bits [511:256] above channel B, with request and response bits interleaved.
+# bits [511:256] above channel B, with request and response bits interleaved. Each half spreads over
+# 50 um of M5 and keeps off the straps' tracks, since at a channel's width its 512 pins would take 91%
+# to 128% of the tracks, and pins beside a strap's end broke M5 spacing (csp_bank-route-5).
 set layer $::env(PIN_LAYER)
 set span 50
 foreach half {0 1} left {0 2} {
@@ -70,7 +72,7 @@ foreach half {0 1} left {0 2} {
   foreach request [port_bits req_data* $low $high] response [port_bits rsp_data* $low $high] {
     lappend names $request $response
   }
-  pins_on_edge $names north $layer [expr {$centre - $span / 2}] [expr {$centre + $span / 2}]
+  pins_on_tracks $names north [list [list $layer [expr {$centre - $span / 2}] [expr {$centre + $span / 2}]]]
 }
 set control {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -79,4 +81,4 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   lappend control $name
 }
 set control_west [expr {max($x(3) + $data_width, $centre + $span / 2) + 1.0}]
-pins_on_edge [lsort -dictionary $control] north $layer $control_west [expr {$margin + $width - 1.0}]
+pins_on_tracks [lsort -dictionary $control] north [list [list $layer $control_west [expr {$margin + $width - 1.0}]]]

@@ -13,13 +13,12 @@ export FAST_VIEWS = $(SLOW_VIEWS)
 # floorplan
 # The tracker stands at the east end of the top's north row, where no east-west bus of the top crosses
 # its M6 obstruction. Its height is that of the two buffer macros: with the bank's height (109.08 x
-# 118.26 um) its global route overflowed over the whole core (csp_tracker-grt-1). Within the
-# specification's 13,450 um2 of die it did not route at 54% (134.568 um wide, 1,205 under its north
-# pins, csp_tracker-grt-2) nor at the widest core the die allows with the entry's install record
-# (137.592 um, about 54%, 4,217 grid cells after ten congestion iterations, csp_tracker-grt-3), so it
-# keeps the outline at which it routed and passed sign-off before (csp_tracker-route-5, -eco-2).
+# 118.26 um) its global route overflowed over the whole core (csp_tracker-grt-1). Utilisation is counted
+# over the core less the macros and their halos and held between 54.0% and 55.5%, which puts about
+# 5,520 um2 of cells in 141.804 um of width (die 142.884 x 96.93 um, 13,850 um2). The width that routed
+# (151.848 um, csp_tracker-grt-4) gives 49.4%.
 export TRACKER_CORE_HEIGHT = 95.85
-export TRACKER_CORE_WIDTH = 151.848
+export TRACKER_CORE_WIDTH = 141.804
 # the stock sizing, which the outline above overrides
 export CORE_UTILIZATION = 34
 export MACRO_ROWS_HALO_X = 2.16
@@ -50,10 +49,11 @@ export SETUP_SLACK_MARGIN = 100
 export HOLD_SLACK_MARGIN = 20
 
 # clock tree
-# In trials of the tree on one placement, SLVT tree buffers, LVT gates hung on the nets above the leaves
-# and a buffer of its own for each SRAM clock took the estimated insertion below the clock port from 277 to
-# 219 ps, and the skew from 81 to 50 ps. The routed tree of csp_tracker-route-4 had 286 and 98 ps.
-export CTS_ARGS += -buf_list BUFx24_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
+# In trials of the tree on one placement, the largest tree buffers, LVT gates hung on the nets above the
+# leaves and a buffer of its own for each SRAM clock took the estimated insertion below the clock port from
+# 277 to 219 ps, and the skew from 81 to 50 ps (those trials used SLVT buffers, which the plan keeps off
+# the clock tree). The routed tree of csp_tracker-route-4 had 286 and 98 ps.
+export CTS_ARGS += -buf_list BUFx24_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_TAP = parent
 export MEMORY_CLOCK_BUFFER = 1
