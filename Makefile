@@ -325,7 +325,7 @@ check-channels:
 check-layout: check-channels $(addprefix check-utilisation-,$(PARTITIONS)) $(addprefix check-slvt-,$(LEVELS)) \
 	$(addprefix check-clock-slew-,$(LEVELS))
 
-# extra cells, too few cells, SLVT cells and an open channel, which the layout checks must refuse
+# extra cells, too few cells, SLVT cells, SLVT registers and an open channel, which the layout checks must refuse
 # The status must be 1: a 2 means the database could not be read, which is no refusal of the case.
 check-layout-case:
 	openroad -python -exit scripts/check_layout.py utilisation --level csp_bank --odb $(BUILD)/csp_bank/2_floorplan.odb \
@@ -339,6 +339,11 @@ check-layout-case:
 	openroad -python -exit scripts/check_layout.py slvt --level csp_bank --odb $(BUILD)/csp_bank/3_3_place_gp.odb \
 	    --case tests/cases/bank_slvt_cells.json >$(BUILD)/csp_bank/reports/slvt_cells.log 2>&1; \
 	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on a bank of SLVT cells" >&2; exit 1; fi
+	grep -q "against at most 35%: FAIL" $(BUILD)/csp_bank/reports/slvt_cells.log
+	openroad -python -exit scripts/check_layout.py slvt --level csp_bank --odb $(BUILD)/csp_bank/3_3_place_gp.odb \
+	    --case tests/cases/bank_slvt_registers.json >$(BUILD)/csp_bank/reports/slvt_registers.log 2>&1; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "check_layout.py gave $$status on a bank with SLVT registers" >&2; exit 1; fi
+	grep -q "SLVT registers and clock cells: 10: FAIL" $(BUILD)/csp_bank/reports/slvt_registers.log
 
 check-channels-case:
 	openroad -python -exit scripts/check_layout.py channels --level csp_top --odb $(BUILD)/csp_top/2_floorplan.odb \

@@ -84,6 +84,14 @@ def apply_case(db, block, case):
             if twin is not None:
                 inst.swapMaster(twin)
                 wanted -= 1
+    if "slvt_registers" in edits:
+        flops = sorted((inst for inst in block.getInsts() if counted(inst) and inst.getMaster().isSequential()
+                        and not is_slvt(inst)), key=lambda inst: inst.getName())
+        for inst in flops[:edits["slvt_registers"]]:
+            twin = db.findMaster(re.sub(r"_[A-Z]+$", "_SL", inst.getMaster().getName()))
+            if twin is None:
+                raise Unreadable(f"{inst.getMaster().getName()} has no SLVT twin")
+            inst.swapMaster(twin)
     if "remove_share" in edits:
         cells = sorted((inst for inst in block.getInsts() if counted(inst)), key=lambda inst: inst.getName())
         for inst in cells[:round(edits["remove_share"] * len(cells))]:
@@ -278,10 +286,27 @@ def slvt_line(label, slvt, cells):
     return passed
 
 
+# Flops, clock gates and the buffers that drive clock nets stay RVT or LVT.
+def clock_cell(inst):
+    master = inst.getMaster()
+    if master.isSequential() or master.getName().startswith("ICG"):
+        return True
+    return any(iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK"
+               for iterm in inst.getITerms())
+
+
+def check_clock_cells(level, block):
+    found = sorted(inst.getName() for inst in block.getInsts() if counted(inst) and is_slvt(inst) and clock_cell(inst))
+    for name in found[:10]:
+        print(f"  SLVT register or clock cell {name}")
+    print(f"{level} SLVT registers and clock cells: {len(found)}: {'PASS' if not found else 'FAIL'}")
+    return not found
+
+
 # the top counted flat takes each partition's cells once per instance
 def check_slvt(level, block, partition_dbs):
     slvt, cells = slvt_count(block)
-    passed = slvt_line(level, slvt, cells)
+    passed = slvt_line(level, slvt, cells) and check_clock_cells(level, block)
     instances = [inst.getMaster().getName() for inst in block.getInsts()
                  if inst.getMaster().isBlock() and inst.getMaster().getName() in PARTITIONS]
     if not instances:

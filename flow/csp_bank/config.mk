@@ -75,6 +75,16 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # its 40th (csp_bank-route-4), so it stops at 20.
 export DETAILED_ROUTE_END_ITERATION = 20
 
+# clock tree
+# The tree of csp_bank-route-6 reached 394.9 ps at its latest registers (the line's data registers),
+# 255.1 ps at its earliest, against the plan's 250 ps and 100 ps inside a partition. The bank takes the
+# tracker's tree: LVT gate copies hung on the nets above the leaves, and a buffer of its own for each
+# SRAM clock, which took the tracker's estimated insertion from 277 to 219 ps and its skew from 81 to
+# 50 ps.
+export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_TAP = parent
+export MEMORY_CLOCK_BUFFER = 1
+
 # ECO on the routed layout
 # Net _01036_ (rsp_data[274] into the next scan flop) was routed on M4 across data macro 3 and shorts to
 # its supply pins. Six north pins on M5 stand 12 nm beside a supply strap's end, and their wires ran down
