@@ -230,13 +230,20 @@ $(addprefix pin-order-,$(LEVELS)): pin-order-%:
 .PHONY: pin-order
 pin-order: $(addprefix pin-order-,$(LEVELS))
 
-# layout picture of a level's latest database, a quarter or half micron a pixel
-PICTURE_RESOLUTION ?= 0.5
+# layout picture of a level's latest database or of PICTURE_SOURCE, titled with RUN when given
+PICTURE_WIDTH ?= 1400
 latest = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,2_floorplan.odb 3_3_place_gp.odb 4_cts.odb 5_route.odb 6_final.odb)))
+picture_source = $(or $(PICTURE_SOURCE),$(call latest,$(1)),$(BUILD)/$(1)/6_final.odb)
 $(addprefix picture-,$(LEVELS)): picture-%:
-	QT_QPA_PLATFORM=offscreen PICTURE_SOURCE=$(call latest,$*) PICTURE=$(BUILD)/$*/reports/layout.png \
-		PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_splash -exit flow/common/picture.tcl
-	@echo "$(BUILD)/$*/reports/layout.png from $(notdir $(call latest,$*))"
+	QT_QPA_PLATFORM=offscreen openroad -python -exit -no_splash scripts/picture.py layout --odb $(call picture_source,$*) \
+		--out $(or $(PICTURE),$(BUILD)/$*/reports/layout.png) --width $(PICTURE_WIDTH) $(if $(RUN),--run $(RUN))
+
+# global route overflow of a level: a panel for each routing layer from the global-routed database, or
+# horizontal and vertical layers from CONGESTION_REPORT
+$(addprefix congestion-,$(LEVELS)): congestion-%:
+	QT_QPA_PLATFORM=offscreen openroad -python -exit -no_splash scripts/picture.py congestion \
+		--odb $(or $(CONGESTION_SOURCE),$(BUILD)/$*/5_1_grt.odb) --out $(or $(PICTURE),$(BUILD)/$*/reports/congestion.png) \
+		$(if $(CONGESTION_REPORT),--report $(CONGESTION_REPORT)) $(if $(RUN),--run $(RUN))
 
 # the top's modelled bumps, sign-off's feed points for its supply nets, from its final database
 bumps:
@@ -446,6 +453,7 @@ endif
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
+.PHONY: $(addprefix picture-,$(LEVELS)) $(addprefix congestion-,$(LEVELS))
 .PHONY: four-state four-state-case scan-shift-case scan-enable-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case
 .PHONY: synth-revb eco-revb eco-check eco-check-case eco-disturbance eco-disturbance-case
