@@ -245,6 +245,23 @@ $(addprefix congestion-,$(LEVELS)): congestion-%:
 		--odb $(or $(CONGESTION_SOURCE),$(BUILD)/$*/5_1_grt.odb) --out $(or $(PICTURE),$(BUILD)/$*/reports/congestion.png) \
 		$(if $(CONGESTION_REPORT),--report $(CONGESTION_REPORT)) $(if $(RUN),--run $(RUN))
 
+# a missing database, a database without a global route and a cut congestion report, which the picture
+# tools must refuse after drawing the placed bank
+PICTURE_CASE = $(BUILD)/csp_bank/reports/picture_case
+picture_refusal = $(1) >$(PICTURE_CASE)_$(2).log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL .*$(3)" $(PICTURE_CASE)_$(2).log; then \
+	  echo "picture tools did not refuse $(2) (status $$status)" >&2; exit 1; fi
+picture-case:
+	mkdir -p $(BUILD)/csp_bank/reports
+	QT_QPA_PLATFORM=offscreen openroad -python -exit -no_splash scripts/picture.py layout \
+		--odb $(BUILD)/csp_bank/3_3_place_gp.odb --out $(PICTURE_CASE).png
+	$(call picture_refusal,openroad -python -exit -no_splash scripts/picture.py layout --odb $(BUILD)/csp_bank/missing.odb \
+		--out $(PICTURE_CASE)_missing.png,missing_database,no database)
+	$(call picture_refusal,openroad -python -exit -no_splash scripts/picture.py congestion --odb $(BUILD)/csp_bank/3_3_place_gp.odb \
+		--out $(PICTURE_CASE)_placed.png,placed_database,global route)
+	$(call picture_refusal,python3 scripts/congestion_map.py tests/cases/congestion_cut_report.rpt 142.992 126.36 \
+		$(PICTURE_CASE)_cut.png,cut_report,unparsed line)
+
 # the top's modelled bumps, sign-off's feed points for its supply nets, from its final database
 bumps:
 	openroad -python -exit -no_splash scripts/bumps.py --odb build/csp_top/6_final.odb --out signoff/csp_top.bumps.toml
@@ -443,9 +460,9 @@ signoff: all
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
 # for its placement, and the netlist levels for their synthesis.
 CI_STEPS := mutants coverage model-tests $(addprefix bench-,$(LEVELS)) place-csp_bank check-floorplan-csp_bank check-floorplan-case \
-	check-layout-case scan-shift-case scan-enable-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top
+	check-layout-case picture-case scan-shift-case scan-enable-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top
 ifdef CI
-check-floorplan-csp_bank check-floorplan-case check-layout-case scan-shift-case scan-enable-case early-csp_bank: place-csp_bank
+check-floorplan-csp_bank check-floorplan-case check-layout-case picture-case scan-shift-case scan-enable-case early-csp_bank: place-csp_bank
 early-csp_tracker: synth-csp_tracker
 early-csp_top: synth-csp_top
 endif
@@ -453,7 +470,7 @@ endif
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
-.PHONY: $(addprefix picture-,$(LEVELS)) $(addprefix congestion-,$(LEVELS))
+.PHONY: picture-case $(addprefix picture-,$(LEVELS)) $(addprefix congestion-,$(LEVELS))
 .PHONY: four-state four-state-case scan-shift-case scan-enable-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case
 .PHONY: synth-revb eco-revb eco-check eco-check-case eco-disturbance eco-disturbance-case

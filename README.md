@@ -110,7 +110,8 @@ project's own checks on a bad design, and `signoff run --early` on every level.
 | `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`), with the ECO for the levels in `ECO_LEVELS` (tracker and bank) |
 | `make views` | LEF and one Liberty view per corner for each partition, a corner a session |
 | `make rename-scan-buffers-LEVEL` | the scan input buffers of a routed partition stitched before commit f3aff2f renamed without brackets (names only) |
-| `make picture-LEVEL` | a picture of the level's latest database |
+| `make picture-LEVEL` | the level's latest database (or `PICTURE_SOURCE`) drawn 1,400 px across into `build/LEVEL/reports/layout.png` (or `PICTURE`), macros and partitions named, titled with `RUN` when given |
+| `make congestion-LEVEL` | global route overflow of `build/LEVEL/5_1_grt.odb` (or `CONGESTION_SOURCE`), a panel per routing layer with a colour scale, into `build/LEVEL/reports/congestion.png`, or horizontal and vertical layers from `CONGESTION_REPORT` |
 | `make bumps` | the top's modelled bump positions for sign-off's IR drop, from its final database |
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and SDC by mode of every level and revision, into `build/handoff/REVISION/LEVEL` |
 | `make pin-order` | each level's pins (name, side, layer, position) into `doc/pins/LEVEL.csv` |
@@ -127,6 +128,7 @@ its input, and each has a case that it must refuse:
 | `check-utilisation-LEVEL`, `check-channels`, `check-slvt-LEVEL`, `check-clock-slew-LEVEL` | partition utilisation (52% and 54%, within 1.5 points), channels between partitions (12 um), SLVT share (35%), clock-pin slew where the SDC limits it (none does) | `check-layout-case`, `check-channels-case` |
 | `scan-shift-LEVEL` | a shift simulation through every chain of the level's netlist, with the scan controls at least 8 core cycles ahead of an edge | `scan-shift-case`, `scan-enable-case` |
 | `four-state` | control outputs of `csp_top` known after reset, in Icarus | `four-state-case` |
+| `picture-LEVEL`, `congestion-LEVEL` | no figure, only pictures, which fail on a missing database, a database without a global route or an unparsed line of a congestion report | `picture-case` |
 | `flat-timing`, `flat-clock`, `flat-clock-LEVEL` | timing across the hierarchy, clock insertion and skew over every level | `flat-case`, `flat-clock-case-csp_bank` |
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in `signoff/`),
