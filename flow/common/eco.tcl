@@ -16,6 +16,27 @@ exec $::env(OPENROAD_EXE) -no_splash -exit $::env(FLOW_DIR)/common/eco_extract.t
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
 }
+# clock cells back to LVT
+# The tree builder's repair of the clock nets took SLVT buffers even from an LVT buffer list
+# (csp_bank-grt-18), and the plan keeps registers and clock cells RVT or LVT. The twins share their
+# footprint and pins, so no wire moves.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} continue
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {!$clock && ![[$inst getMaster] isSequential]} continue
+  $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  incr swapped
+}
+puts "ECO: $swapped SLVT registers and clock cells swapped to LVT"
+
 puts "ECO: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/clock_util.tcl
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # gates and memory clocks on the built tree
 regate_registers [expr {[info exists ::env(CLOCK_GATE_TAP)] ? $::env(CLOCK_GATE_TAP) : "leaf"}]

@@ -64,11 +64,16 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 100
 
 # global route
-# The band leaves a few thousand overflows over the macros beside the control column (csp_bank-grt-4);
-# the global route keeps them and detailed routing takes them up.
+# With a quarter of every layer held back, about 30 nets of the bands spilled across the data macros at
+# their middle, where no horizontal layer is free (920 horizontal overflows after 20 congestion
+# iterations, 254 vertical at the channels' north ends), most of them check bits between the channels
+# and the check macro's west pins. The horizontal layers and M3 keep less in reserve, as the detailed
+# router found room for the 116 overflows of csp_bank-route-5 and left 16 violations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-# The incremental global route after repair_design had not ended after 50 minutes on that overflow, so
-# the bank is routed by the project's own step (CONGESTED_LEVELS in the Makefile) and repaired by the ECO.
+# The adjustments are set again ahead of global route, since the floorplan's were kept in the database.
+export LAYER_ADJUSTMENTS = M3 0.15 M4 0.15 M5 0.15
+export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
 
 # detailed route
 # From the 160 + 40-row floorplan the router reached 97 violations in 20 iterations and held at 52 from
@@ -81,6 +86,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # tracker's tree: LVT gate copies hung on the nets above the leaves, and a buffer of its own for each
 # SRAM clock, which took the tracker's estimated insertion from 277 to 219 ps and its skew from 81 to
 # 50 ps.
+# The tree builder took SLVT buffers where it was given none (csp_bank-grt-18's tree), which the plan
+# keeps off the clock tree.
+export CTS_ARGS += -buf_list BUFx24_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_TAP = parent
 export MEMORY_CLOCK_BUFFER = 1
