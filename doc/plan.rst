@@ -640,21 +640,25 @@ csp_top-grt-15 and -16.
 Outlines
 ~~~~~~~~
 
-Outlines come from the utilisation targets, counted as standard-cell area over core area less macro
-area: 52% in a bank and 54% in the tracker, within 1.5 points on the routed layout, inside dies of at
-most 16,800 um2 and 13,450 um2. The flow's synthesised cells grow by about a quarter through placement
-repair, the clock tree and hold repair, so each outline is set from the routed area of the first full
-pass. The bank at 52% did not route in any of three floorplans (csp_bank-grt-15 to -17), so it keeps
-the die area at which it routed before, in a shape that fits the top's rows. The tracker did not route
-in three outlines within its die either (csp_tracker-grt-1 to -3), so it keeps the outline at which it
-routed and passed sign-off (csp_tracker-route-5).
+Utilisation is counted as the placer sees a macro partition: standard-cell area, fill and tap cells
+aside, over the placeable core, which is the core less the macros and their keep-out halos. A halo
+counts 2.16 um beside a vertical macro edge and 1.08 um beside a horizontal one, clipped to the core
+and counted once where two overlap. The routed bank must reach 52% and stay below 53.5%, and the
+tracker 54% and below 55.5% (``check-utilisation-LEVEL``). The first outlines counted the halos as
+placeable, so 52% within 16,800 um2 asked about 64% of the bank's placeable area, and none of three
+floorplans routed (csp_bank-grt-15 to -17). Each outline is now derived at its target from the cell
+area of the first round's routed or clock-tree layouts, and its die stays within the specification's
+18,300 um2 for the bank and 13,850 um2 for the tracker.
 
 .. csv-table::
-   :header: "Level", "Macro area (um2)", "Routed cells (um2)", "Core (um)", "Die (um2)", "Utilisation"
+   :header: "Level", "Macros and halos (um2)", "Cells (um2)", "Core (um)", "Placeable (um2)", "Utilisation", "Die (um2)"
 
-   "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "4,961 and the check-bit registers", "141.912 x 125.28", "18,068 against 16,800", "46.4%"
-   "``csp_tracker``", "3,112 (2 x 1,556.1)", "5,290 and the entries' install records", "151.848 x 95.85", "14,823 against 13,450", "about 48%"
-   "``csp_top``", "the partitions", "", "about 520.0 x 311.04", "about 163,500 against 165,000", ""
+   "``csp_bank``", "6,681 and 1,666", "5,035 (csp_bank-route-6)", "129.168 x 138.24", "9,509", "53.0%", "18,146"
+   "``csp_tracker``", "3,112 and 282", "5,518 (csp_tracker-grt-4, after the tree)", "141.804 x 95.85", "10,198", "54.1%", "13,850"
+
+The same count on the first round's layouts gives 52.7% for csp_bank-route-5 (4,961 of 9,419 um2,
+its routed database as csp_bank-eco-2 kept it), 53.4% for csp_bank-route-6 (5,035 of 9,431 um2) and
+49.4% for csp_tracker-grt-4 after its tree (5,518 of 11,161 um2).
 
 Bank
 ~~~~
@@ -673,11 +677,16 @@ stand on M5 on the north edge above channel A, and those of bits [511:256] above
 band along the north edge carries every wire between the channels and the control region and holds
 the port registers (design review, R9). A band along the south edge takes the wires that run low in
 the core. With 40 rows the bank's global route overflowed over the macros (csp_bank-grt-1); with
-160 rows north and 40 south it routed with an overflow of 116 at 44.8% (csp_bank-route-5). The
-compact top needs banks no taller than about 126 um: at 52% within 16,800 um2, bands of 90 and 36
-rows overflowed by 28,382 (csp_bank-grt-15), the control column moved between the macro pairs by
-37,984 (csp_bank-grt-16), and wider channels with bands of 78 and 26 rows by 20,571 (csp_bank-grt-17).
-The bank is built at 141.912 x 125.28 um with bands of 112 and 40 rows and channels of 22.7 um.
+160 rows north and 40 south it routed with an overflow of 116 at 44.8% (csp_bank-route-5). Banks no taller than about 126 um for a compact top did not route: bands of 90 and 36 rows
+overflowed by 28,382 (csp_bank-grt-15), the control column moved between the macro pairs by
+37,984 (csp_bank-grt-16), wider channels with bands of 78 and 26 rows by 20,571 (csp_bank-grt-17),
+and bands of 112 and 40 rows by 2,392, 2,306 of them horizontal over the macro row
+(csp_bank-route-6). The bank therefore keeps the height of csp_bank-route-5. About 1,100 nets cross
+the macro row east to west at its middle (counted on csp_bank-route-6's placement: 646, 868, 1,109
+and 926 at data macros 0 to 3), against about 1,650 horizontal tracks on M2 and M4 in 54 um of bands
+and about 1,250 in the 41 um of csp_bank-route-6, so the bands stay at 160 and 40 rows and the
+channels at about 17 um. Each half's 512 line pins spread over 50 um of the north edge on M5, clear
+of the straps' tracks, which puts them on 54% of its free tracks.
 
 Tracker
 ~~~~~~~
@@ -686,11 +695,15 @@ The two buffer macros stand one above the other along the west edge (MY, pins fa
 the logic), taking 33.25 x 93.6 um (design review, R12) and setting the tracker's height. The
 lower macro holds the low 256 bits of every line and the upper one the high bits. Each 512-bit port
 stands whole on the edge that faces its other end at the top, on M3 and M5, interleaved bit by bit
-over the west three quarters of the edge east of the macros: fills, snoop data and the install line
-on the north edge toward the host strip, and bank responses, engine fill data and a second copy of
-the install line (``ins_data_south``, driven by the same register) on the south edge toward the
-east region and the engine strip. Control takes the east quarter, host-side control and installs on
-the north edge and the rest on the south edge. With each bus split by half over both edges
+over the west four fifths of the edge, on M5 over the macros and on M3 and M5 east of them: fills,
+snoop data and the install line on the north edge toward the host strip, and bank responses, engine
+fill data and a second copy of the install line (``ins_data_south``, driven by the same register) on
+the south edge toward the east region and the engine strip. Control takes the east fifth,
+host-side control and installs on the north edge and the rest on the south edge. Over 75 um east of
+the macros the pins overflowed the global route under the north edge by 1,205 (csp_tracker-grt-2),
+and over nine tenths of that length the overflow spread with them (csp_tracker-grt-3), so the pins
+now also use the M5 tracks over the macros, whose wires turn on M6, and take 36% of 4,310 free
+tracks on each edge. With each bus split by half over both edges
 (csp_tracker-gp-2) the top's global route overflowed over the tracker's column (csp_top-grt-2),
 since only M7 crosses it, so the tracker's own route carries the halves instead.
 
