@@ -250,6 +250,23 @@ $(addprefix check-floorplan-,$(PARTITIONS)): check-floorplan-%:
 check-floorplan-csp_top:
 	openroad -python -exit scripts/check_floorplan.py --level csp_top --only scan --odb $(BUILD)/csp_top/3_3_place_gp.odb
 
+# the top's bus plan against the buses of its synthesised netlist: every partition and top port bus
+# routed, and no cut line or pin edge above 70% of its tracks
+BUS_PLAN := flow/csp_top/bus_plan.toml
+bus-plan:
+	python3 scripts/bus_plan.py --plan $(BUS_PLAN) --netlist $(BUILD)/csp_top/1_2_yosys.v
+
+# a bank's half left out of the plan, and the memory write line moved onto M6 over bank 2, which the plan
+# check must refuse; status 2 is an unreadable input, no refusal
+bus_plan_case = python3 scripts/bus_plan.py --plan $(BUS_PLAN) --netlist $(BUILD)/csp_top/1_2_yosys.v \
+	--case tests/cases/$(1).json >$(BUILD)/csp_top/reports/$(1).log 2>&1; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "bus_plan.py gave $$status on $(1)" >&2; exit 1; fi; \
+	grep -q "^FAIL $(2)" $(BUILD)/csp_top/reports/$(1).log || { echo "bus_plan.py did not refuse $(1)" >&2; exit 1; }
+bus-plan-case:
+	mkdir -p $(BUILD)/csp_top/reports
+	$(call bus_plan_case,top_bus_removed,u_bank2/req_data (256 bits) has no planned route)
+	$(call bus_plan_case,top_memory_line_over_bank,V2.bank2 .*above 70%)
+
 # a turned macro and a cut scan chain, which the floorplan check must refuse
 check-floorplan-case:
 	if openroad -python -exit scripts/check_floorplan.py --level csp_bank --odb $(BUILD)/csp_bank/3_3_place_gp.odb \
@@ -436,11 +453,12 @@ signoff: all
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
 # for its placement, and the netlist levels for their synthesis.
 CI_STEPS := mutants coverage model-tests $(addprefix bench-,$(LEVELS)) place-csp_bank check-floorplan-csp_bank check-floorplan-case \
-	check-layout-case scan-shift-case scan-enable-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top
+	check-layout-case scan-shift-case scan-enable-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top \
+	bus-plan bus-plan-case
 ifdef CI
 check-floorplan-csp_bank check-floorplan-case check-layout-case scan-shift-case scan-enable-case early-csp_bank: place-csp_bank
 early-csp_tracker: synth-csp_tracker
-early-csp_top: synth-csp_top
+early-csp_top bus-plan bus-plan-case: synth-csp_top
 endif
 
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
@@ -449,6 +467,7 @@ endif
 .PHONY: four-state four-state-case scan-shift-case scan-enable-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case
 .PHONY: synth-revb eco-revb eco-check eco-check-case eco-disturbance eco-disturbance-case
+.PHONY: bus-plan bus-plan-case
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
 	mkdir -p $(BUILD)
