@@ -598,44 +598,167 @@ Top
 
 The top is a rectangle of about 5:3. The host link strip runs along the north edge, the engine
 strip along the south edge, and the memory write and configuration logic stands in a column on the
-west edge. The four banks stand in two rows of two between them, with the centre column between the
-two banks of each row. The centre column holds the line select, the bank arbiters and the return
-muxes, and carries the clock trunk, so every bank's line reaches it in one channel's width and leaves
-it toward the strip, the west column or the tracker. The tracker ends the north row on the east,
-next to the host strip that carries its upgrades, GOs and fills. Because the tracker routes to M6,
-only vertical M7 crosses it, so it stands where no east-west bus of the top has to cross it: the
-buses between the banks, the centre column and the west column run on M6 over the banks, and the
-host strip's buses end at the tracker. The region below the tracker joins the engine strip and takes
-the tracker's south edge (design review, R8).
+west edge. The four banks stand in two rows of two with a plain row channel between the rows. The
+tracker stands in the north row between banks 0 and 1, against the host strip that carries its
+fills, snoops, upgrades and GOs, with a plain channel on either side. The centre region fills the
+middle column below the tracker down to the engine strip. A column of the west column's width
+stands on the east edge, so that the middle column and the clock pin stay on the die's centre
+line. Plain channels between partitions are at most 12 um wide and hold only routing and
+repeaters: the row channel between the banks of each column and the channels beside the tracker.
 
 ::
 
-   +-------------------------------------------------------------------+
-   |  host strip: input and output registers, ingress, snoop           |
-   +------+------------+--------+------------+---+--------------------+
-   | mem  |   bank 0   | centre |   bank 1   |   |      tracker       |
-   | and  +------------+ column +------------+---+--------------------+
-   | cfg  |   bank 2   |        |   bank 3   |   east region          |
-   +------+------------+--------+------------+------------------------+
-   |  engine strip: request steering, return buffer                   |
-   +-------------------------------------------------------------------+
+   +-----------------------------------------------------------------------+
+   |  host strip: host_rx, snoop, host_tx over the tracker's line pins     |
+   +------+------------+--+-----------------------+--+------------+-------+
+   | west |  bank 0 MX |  |      tracker R0       |  |  bank 1    | east  |
+   |column|            |  +-----------------------+  |  R180      |column |
+   |      |  pins v    |   centre: ingress, request   |  pins v    |       |
+   | mem  +-row channel+   registers, line select     +row channel-+       |
+   | and  |  pins ^    |                              |  pins ^    |       |
+   | cfg  |  bank 2 R0 |   memory write buffer        |  bank 3 MY |       |
+   +------+------------+------------------------------+------------+-------+
+   |  engine strip: csp_eng_if under the tracker; memory write line west   |
+   +-----------------------------------------------------------------------+
 
-Plain channels between partitions are at most 12 um wide and hold only routing and repeaters: the
-row channel under each bank of the north row, and the channel between bank 1 and the tracker. The
-top's buses to the banks run on M6 and M7 over them. Bank instances are placed R0 (bank 0), MY
-(bank 1), MX (bank 2) and R180 (bank 3), so that every bank's control end, with its clock pin,
-faces the centre column and every bank's pin edge faces the strip beside it. Outlines are whole
-numbers of placement rows and of even row count, so that mirrored instances keep their rails
-aligned.
+Every bank's pins face the row channel: bank 0 stands MX and bank 1 R180 in the north row, bank 2
+R0 and bank 3 MY in the south row. Each bank's control end, with its clock pin, then stands beside
+the centre region, and so do the request registers, the request muxes and the arbiter of that bank.
+The line select, the last stage of ``csp_rsp_route``, stands in the middle of the centre region
+level with the row channel. A bank's lines therefore rise from its pins on M7, run on M6 over the
+bank itself to the centre region and meet the line select there, and no bank's lines run beside
+another bank. The memory write buffer (the waiting line of ``csp_mem_port``) stands in the south-west
+corner of the centre region, where the engine strip leads west to the memory port's registers at
+the west edge. The ingress stands below the tracker, between host_rx and the four request muxes.
 
-The outline follows from the partitions. A bank row is two banks of 126.36 um and the row channel of
-10.8 um, 263.52 um in all. The strips take their units' share of the top's cell area at 42%, but no
-less than 25 um for the host strip and 21 um for the engine strip, snapped to 2.16 um: 25.92 and 21.6
-um, so the core is 311.04 um tall. Across, the west column takes 30.24 um, the banks 2 x 142.992 um,
-the channel 10.8 um and the tracker 152.928 um, and the centre column takes the rest of the 5:3
-width, but no less than 40 um. The core is then about 520.0 x 311.04 um and the die about 522.1 x
-313.2 um, 163,500 um2 against the specification's 165,000 um2. The trials of this floorplan are
-csp_top-grt-15 and -16.
+The outline follows from the partitions. A bank is 130.98 x 139.32 um and the tracker 142.884 x
+96.93 um. Two bank rows, the 10.8 um row channel and strips of 25.92 um (host) and 21.6 um (engine)
+make a core 336.96 um tall, so a 5:3 core is 561.6 um wide. The middle column takes the tracker and
+two 10.8 um channels, 164.484 um, and the banks 261.96 um, which leaves 67.6 um to each side column.
+The die is then 563.76 x 339.12 um, 191,180 um2 against the specification's 195,000 um2.
+Outlines are whole numbers of placement rows and of even row count, so that mirrored instances keep
+their rails aligned.
+
+The compact floorplan of csp_top-grt-15 and -16 put the tracker at the east end of the north row
+and the line select in a centre column between the banks of each row, with the banks' pins facing
+the strips. Every bus between the centre column and the west column then crossed the west banks on
+M6 with the host strip's traffic toward the west column, and global route overflowed by 55,780
+horizontally over banks 0 and 2 (csp_top-grt-16). The present floorplan follows from the bus plan
+below.
+
+Bus plan
+^^^^^^^^
+
+The top is limited by its wiring, not by its cell area. Over a bank only M6 (horizontal) and M7
+(vertical) are the top's, over the tracker only M7. A region of the top's own offers 64.2 tracks
+per um of its width in either direction on M2 to M7 (694 in a 10.8 um channel), less the supply
+straps, and where rows stand the rails and pin access take half of M2 and a fifth of M3. Each
+strap pair blocks 8 of the 112.5 M5 tracks in its 5.4 um pitch, 12 of the 168.75 M6 tracks in
+10.8 um and 20 of the 337.5 M7 tracks in 21.6 um, so a region offers 49.2 horizontal and 56.3
+vertical tracks per um, a bank 14.5 on M6 and 14.7 on M7, and the tracker 14.7 on M7. A partition's
+pin edge is a cut too, counted on its pin layers (M3 and M5) along the pins' span. No cut is planned
+above 70% of its tracks.
+
+The plan is ``flow/csp_top/bus_plan.toml``. ``make bus-plan`` (``scripts/bus_plan.py``) reads the
+partition and top port buses from the synthesised netlist, fails when one of them has no planned
+route or a cut stands above 70%, and prints the cut table below. It gives the same widths from the
+RTL's instance connections (``--rtl``). Positions are core microns from the south-west corner.
+Vertical cut lines cross the west banks at x 133.1 (V1, the middle of the data pins) and 175.0 (V2,
+the east end of the data pins), the tracker at x 280.8 (V3), and the east banks at x 386.6 (V4) and
+428.6 (V5). Horizontal lines cross the north row through the tracker at y 262.6 (H1), the north
+banks 10 um above their pins at y 181.7 (H2), the south banks 10 um below theirs at y 150.9 (H3), and
+the south row at y 91.3 (H4).
+
+.. csv-table:: Buses of the top (b = 0 to 3 for the banks)
+   :header: "Bus", "Wires", "From", "To", "Layers and region", "Cuts crossed"
+
+   "bank b, bits 255:0 and 511:256 (``req_data``, ``rsp_data``)", "512 each", "bank b pins", "request register b, line select", "M3 and M5 at the pins, M7 up, M6 over bank b to the centre region", "pin edge, H2 or H3, V2 or V4; V1 or V5 (all of one half, 18% of the other); a quarter across V3"
+   "bank b control (request and response headers, room, inject, clock)", "118", "bank b pins", "request register b, arbiter b, line select", "centre region beside the pins", "pin edge, a quarter across V3"
+   "banks 0 and 2, scan, reset and status", "23", "bank pins", "west column", "row channel", "pin edge, V1, V2"
+   "banks 1 and 3, scan", "18", "bank pins", "east edge", "row channel", "pin edge, V4, V5"
+   "banks 1 and 3, reset and status", "5", "bank pins", "west column", "centre region, row channel", "pin edge, V3, V2, V1"
+   "tracker fill line (``fill_data``)", "512", "host_rx", "tracker north edge", "host strip, straight down", "pin edge, 5% across V3"
+   "tracker snoop line (``snp_data``)", "512", "tracker north edge", "snoop unit", "host strip, straight up", "pin edge, 5% across V3"
+   "tracker install line, north (``ins_data``)", "512", "tracker north edge", "request muxes 0 and 1", "M7 down over the tracker, then the centre region", "pin edge, H1, V3"
+   "tracker install header", "47", "tracker north edge", "bank arbiters", "M7 down over the tracker", "pin edge, H1, V3, H2"
+   "tracker snoop match and prefetch requests", "89", "ingress", "tracker north edge", "M7 up over the tracker", "pin edge, H1"
+   "tracker fills, GOs, upgrades and snoop results", "72", "tracker north edge", "host_rx, host_tx, snoop unit", "host strip", "pin edge, half across V3"
+   "tracker install line, south (``ins_data_south``)", "512", "tracker south edge", "request muxes 2 and 3", "centre region", "pin edge, V3, H2"
+   "tracker response line (``brsp_data``)", "512", "line select", "tracker south edge", "centre region, straight up", "pin edge, H2"
+   "tracker engine fill line (``eng_fill_data``)", "512", "tracker south edge", "engine return slots", "centre region, straight down", "pin edge, H2, H3, H4"
+   "tracker south control (responses, allocation, match, completions)", "130", "tracker south edge", "``csp_eng_if``, router, ``csp_mem_wr``", "centre region", "pin edge, H2, H3, H4"
+   "tracker reset and status", "8", "tracker south edge", "west column", "centre region, row channel", "pin edge, V3, V2, V1"
+   "tracker scan and clock", "19", "tracker south edge", "east edge", "centre region, row channel", "pin edge, V4, V5"
+   "host inbound and outbound lines", "512 each", "north edge, host_tx", "host_rx, north edge", "host strip, bit by bit over the tracker's line pins", "5% across V3"
+   "host inbound and outbound headers", "86, 88", "north edge beside the lines", "host_rx, host_tx", "host strip", "half across V3"
+   "engine request and response lines", "512 each", "south edge, ``csp_eng_if``", "``csp_eng_if``, south edge", "engine strip, bit by bit under the tracker's line pins", "5% across V3"
+   "engine headers", "61", "south edge beside the lines", "``csp_eng_if``", "engine strip", "half across V3"
+   "memory write and AXI4-Lite ports", "654, 108", "west edge", "memory port registers, ``csp_cfg``", "west column", ""
+   "clock, resets and test ports", "101", "north edge centre (``clk``), west and east edges", "trunk, synchronisers, chains", "side columns", ""
+   "host line to the ingress (``flit_*``)", "573", "host_rx", "ingress", "M7 down over the tracker", "H1"
+   "ingress head (``ingress_*``)", "573", "ingress", "request muxes 0 to 3", "centre region", "V3, H2"
+   "engine requests (``engine_*``)", "562", "``csp_eng_if``", "request muxes 0 to 3", "centre region", "H4, H3, H2, V3"
+   "request muxes to request registers (``grant_req_*``)", "4 x 566", "request mux b", "request register b", "centre region, beside bank b", ""
+   "shared line to the snoop unit", "524", "line select", "snoop unit", "the channels beside the tracker, half in each", "H2, H1 channels"
+   "shared line to the engine port", "521", "line select", "engine return slots", "centre region", "H3, H4"
+   "shared line to the memory write buffer", "557", "line select", "memory write buffer", "centre region", "H3, H4, half across V3"
+   "memory write line (waiting line, valid, move and pending flags)", "562", "memory write buffer", "memory port registers", "engine strip, M2, M4 and M6 under bank 2", "V2, V1"
+   "memory write responses and room", "11", "memory port registers", "``csp_mem_wr``", "engine strip", "V2, V1"
+   "snoop head (``snoop_head_*``)", "532", "snoop unit", "host_tx", "host strip, side by side", ""
+   "host port and router handshakes", "72", "``csp_rsp_route``", "host_tx", "channel west of the tracker", "H2, H1"
+   "snoop and request addresses", "78", "snoop unit, host_tx", "``csp_mem_wr``", "channel east of the tracker", "H2, H1"
+   "credits, sweep, inject mode, errors, region resets", "17", "ingress, centre, west column", "host_rx, ``csp_eng_if``, banks' inject registers, regions", "row channel, centre region, channel east of the tracker", "V1, V2, V3, H1, H3, H4"
+
+.. csv-table:: Demand at each cut, from ``make bus-plan``
+   :header: "Cut", "Region", "Tracks", "Wires", "Share"
+
+   "V1", "over bank 0, over bank 2", "2,022", "603", "30%"
+   "V1", "row channel", "531", "70", "13%"
+   "V1", "engine strip", "1,063", "573", "54%"
+   "V2", "over bank 0, over bank 2", "2,022", "1,024", "51%"
+   "V2", "row channel", "531", "70", "13%"
+   "V2", "engine strip", "1,063", "573", "54%"
+   "V1, V2", "host strip", "1,276", "0", "0%"
+   "V3", "host strip", "1,276", "225", "18%"
+   "V3", "over the tracker", "0", "0", ""
+   "V3", "centre region", "9,478", "3,650", "39%"
+   "V3", "engine strip", "1,063", "82", "8%"
+   "V4", "over bank 1, over bank 3", "2,022", "1,024", "51%"
+   "V5", "over bank 1, over bank 3", "2,022", "603", "30%"
+   "V4, V5", "row channel", "531", "55", "10%"
+   "V4, V5", "host and engine strips", "1,276 and 1,063", "0", "0%"
+   "H1", "channel west of the tracker", "607", "334", "55%"
+   "H1", "over the tracker", "2,100", "1,221", "58%"
+   "H1", "channel east of the tracker", "607", "343", "57%"
+   "H1", "over banks 0 and 1, side columns", "1,925 and 3,804", "0", "0%"
+   "H2", "over bank 0, over bank 1", "1,925", "1,024", "53%"
+   "H2", "centre region", "9,257", "3,522", "38%"
+   "H3", "over bank 2, over bank 3", "1,925", "1,024", "53%"
+   "H3", "centre region", "9,257", "2,285", "25%"
+   "H4", "centre region", "9,257", "2,285", "25%"
+   "H4", "over banks 2 and 3, side columns", "1,925 and 3,804", "0", "0%"
+   "bank pin edge, each half (50 um)", "M3 and M5", "2,356", "512", "22%"
+   "bank pin edge, control (21.3 um)", "M3 and M5", "1,003", "141", "14%"
+   "tracker north edge, lines (79.9 um)", "M3 and M5", "3,765", "1,536", "41%"
+   "tracker north edge, control (26.6 um)", "M3 and M5", "1,253", "208", "17%"
+   "tracker south edge, lines (79.9 um)", "M3 and M5", "3,765", "1,536", "41%"
+   "tracker south edge, control (26.6 um)", "M3 and M5", "1,253", "157", "13%"
+
+The fullest cuts are the vertical ones through the north row: 1,221 wires over the tracker (58%),
+and 334 and 343 in the channels beside it (55% and 57%). Three lines cross there: the host line to
+the ingress, the north copy of the install line on its way back to the request muxes of banks 0
+and 1, and the shared line to the snoop unit, which is planned through the two channels so that
+M7 over the tracker keeps room. The banks' own lines fill 51% of M6 at the banks' inner ends and
+53% of M7 where they rise from the pins.
+
+Only one wide bus crosses a bank column east to west: the memory write line, 562 wires from the
+waiting line to the memory port's registers, a full cycle apart. It runs in the engine strip under
+bank 2 on M2, M4 and M6, at 54% of the strip's tracks. On M6 over bank 2 it would join the bank's
+own 1,024 wires and take that cut to 78%, and the row channel (531 tracks) cannot hold it.
+
+Bank pins stand at 22% of their pin layers' tracks in each 50 um half and the tracker's line pins
+at 41%. The figures are the plan's, counted by ``make bus-plan`` on the top's synthesised netlist of
+commit a888cb1. No top has been placed or routed on this floorplan yet.
 
 Outlines
 ~~~~~~~~
@@ -654,7 +777,7 @@ routed and passed sign-off (csp_tracker-route-5).
 
    "``csp_bank``", "6,681 (4 x 1,404.5, 702.2, 361.2)", "4,961 and the check-bit registers", "141.912 x 125.28", "18,068 against 16,800", "46.4%"
    "``csp_tracker``", "3,112 (2 x 1,556.1)", "5,290 and the entries' install records", "151.848 x 95.85", "14,823 against 13,450", "about 48%"
-   "``csp_top``", "the partitions", "", "about 520.0 x 311.04", "about 163,500 against 165,000", ""
+   "``csp_top``", "the partitions", "", "561.6 x 336.96", "191,180 against 195,000", ""
 
 Bank
 ~~~~
@@ -702,7 +825,7 @@ Layers
 
    "``csp_bank``", "M1 to M5", "M5, north edge", "M1 and M2 rails, M3 and M5 straps, supply pins on M5"
    "``csp_tracker``", "M1 to M6", "M3 and M5, north and south", "M1 and M2 rails, M3, M5 and M6 straps, supply pins on M6"
-   "``csp_top``", "M1 to M7", "M7 on the north and south edges, M6 on the west edge", "rails in its own regions, sparse M6 and M7 straps, M8 and M9 mesh"
+   "``csp_top``", "M1 to M7", "M5 on the north and south edges, M4 on the west and east edges", "rails in its own regions, sparse M6 and M7 straps, M8 and M9 mesh"
 
 Each level's routed layout goes through an ECO stage before its GDS is written: its parasitics are
 extracted, slew, capacitance, setup and hold are repaired against them with every unchanged cell
