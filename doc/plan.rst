@@ -609,12 +609,12 @@ repeaters: the row channel between the banks of each column and the channels bes
 ::
 
    +-----------------------------------------------------------------------+
-   |  host strip: host_rx, snoop, host_tx over the tracker's line pins     |
+   |  host strip: host_rx, ingress, snoop, host_tx over the line pins     |
    +------+------------+--+-----------------------+--+------------+-------+
    | west |  bank 0 MX |  |      tracker R0       |  |  bank 1    | east  |
    |column|            |  +-----------------------+  |  R180      |column |
-   |      |  pins v    |   centre: ingress, request   |  pins v    |       |
-   | mem  +-row channel+   registers, line select     +row channel-+       |
+   |      |  pins v    |   centre: request registers, |  pins v    |       |
+   | mem  +-row channel+   line select                +row channel-+       |
    | and  |  pins ^    |                              |  pins ^    |       |
    | cfg  |  bank 2 R0 |   memory write buffer        |  bank 3 MY |       |
    +------+------------+------------------------------+------------+-------+
@@ -623,13 +623,14 @@ repeaters: the row channel between the banks of each column and the channels bes
 
 Every bank's pins face the row channel: bank 0 stands MX and bank 1 R180 in the north row, bank 2
 R0 and bank 3 MY in the south row. Each bank's control end, with its clock pin, then stands beside
-the centre region, and so do the request registers, the request muxes and the arbiter of that bank.
-The line select, the last stage of ``csp_rsp_route``, stands in the middle of the centre region
-level with the row channel. A bank's lines therefore rise from its pins on M7, run on M6 over the
+the centre region. The request registers of all four banks with their muxes, and the line select
+(the last stage of ``csp_rsp_route``), stand across the centre region level with the row channel,
+the north banks' registers above the channel's level and the south banks' below it. A bank's lines therefore rise from its pins on M7, run on M6 over the
 bank itself to the centre region and meet the line select there, and no bank's lines run beside
 another bank. The memory write buffer (the waiting line of ``csp_mem_port``) stands in the south-west
 corner of the centre region, where the engine strip leads west to the memory port's registers at
-the west edge. The ingress stands below the tracker, between host_rx and the four request muxes.
+the west edge. The ingress stands in the host strip beside host_rx, and its head line goes down
+over the tracker to the request muxes.
 
 The outline follows from the partitions. A bank is 130.98 x 139.32 um and the tracker 142.884 x
 96.93 um. Two bank rows, the 10.8 um row channel and strips of 25.92 um (host) and 21.6 um (engine)
@@ -681,7 +682,7 @@ the south row at y 91.3 (H4).
    "tracker snoop line (``snp_data``)", "512", "tracker north edge", "snoop unit", "host strip, straight up", "pin edge, 5% across V3"
    "tracker install line, north (``ins_data``)", "512", "tracker north edge", "request muxes 0 and 1", "M7 down over the tracker, then the centre region", "pin edge, H1, V3"
    "tracker install header", "47", "tracker north edge", "bank arbiters", "M7 down over the tracker", "pin edge, H1, V3, H2"
-   "tracker snoop match and prefetch requests", "89", "ingress", "tracker north edge", "M7 up over the tracker", "pin edge, H1"
+   "tracker snoop match and prefetch requests", "89", "ingress", "tracker north edge", "host strip", "pin edge, half across V3"
    "tracker fills, GOs, upgrades and snoop results", "72", "tracker north edge", "host_rx, host_tx, snoop unit", "host strip", "pin edge, half across V3"
    "tracker install line, south (``ins_data_south``)", "512", "tracker south edge", "request muxes 2 and 3", "centre region", "pin edge, V3, H2"
    "tracker response line (``brsp_data``)", "512", "line select", "tracker south edge", "centre region, straight up", "pin edge, H2"
@@ -695,8 +696,8 @@ the south row at y 91.3 (H4).
    "engine headers", "61", "south edge beside the lines", "``csp_eng_if``", "engine strip", "half across V3"
    "memory write and AXI4-Lite ports", "654, 108", "west edge", "memory port registers, ``csp_cfg``", "west column", ""
    "clock, resets and test ports", "101", "north edge centre (``clk``), west and east edges", "trunk, synchronisers, chains", "side columns", ""
-   "host line to the ingress (``flit_*``)", "573", "host_rx", "ingress", "M7 down over the tracker", "H1"
-   "ingress head (``ingress_*``)", "573", "ingress", "request muxes 0 to 3", "centre region", "V3, H2"
+   "host line to the ingress (``flit_*``)", "573", "host_rx", "ingress queue", "host strip", "a quarter across V3"
+   "ingress head (``ingress_*``)", "573", "ingress", "request muxes 0 to 3", "M7 down over the tracker, then the centre region", "H1, V3, H2"
    "engine requests (``engine_*``)", "562", "``csp_eng_if``", "request muxes 0 to 3", "centre region", "H4, H3, H2, V3"
    "request muxes to request registers (``grant_req_*``)", "4 x 566", "request mux b", "request register b", "centre region, beside bank b", ""
    "shared line to the snoop unit", "524", "line select", "snoop unit", "the channels beside the tracker, half in each", "H2, H1 channels"
@@ -719,7 +720,7 @@ the south row at y 91.3 (H4).
    "V2", "row channel", "531", "70", "13%"
    "V2", "engine strip", "1,063", "573", "54%"
    "V1, V2", "host strip", "1,276", "0", "0%"
-   "V3", "host strip", "1,276", "225", "18%"
+   "V3", "host strip", "1,276", "413", "32%"
    "V3", "over the tracker", "0", "0", ""
    "V3", "centre region", "9,478", "3,650", "39%"
    "V3", "engine strip", "1,063", "82", "8%"
@@ -728,7 +729,7 @@ the south row at y 91.3 (H4).
    "V4, V5", "row channel", "531", "55", "10%"
    "V4, V5", "host and engine strips", "1,276 and 1,063", "0", "0%"
    "H1", "channel west of the tracker", "607", "334", "55%"
-   "H1", "over the tracker", "2,100", "1,221", "58%"
+   "H1", "over the tracker", "2,100", "1,132", "54%"
    "H1", "channel east of the tracker", "607", "343", "57%"
    "H1", "over banks 0 and 1, side columns", "1,925 and 3,804", "0", "0%"
    "H2", "over bank 0, over bank 1", "1,925", "1,024", "53%"
@@ -744,11 +745,11 @@ the south row at y 91.3 (H4).
    "tracker south edge, lines (79.9 um)", "M3 and M5", "3,765", "1,536", "41%"
    "tracker south edge, control (26.6 um)", "M3 and M5", "1,253", "157", "13%"
 
-The fullest cuts are the vertical ones through the north row: 1,221 wires over the tracker (58%),
-and 334 and 343 in the channels beside it (55% and 57%). Three lines cross there: the host line to
-the ingress, the north copy of the install line on its way back to the request muxes of banks 0
-and 1, and the shared line to the snoop unit, which is planned through the two channels so that
-M7 over the tracker keeps room. The banks' own lines fill 51% of M6 at the banks' inner ends and
+The fullest cuts are the vertical ones through the north row: 1,132 wires over the tracker (54%),
+and 334 and 343 in the channels beside it (55% and 57%). Three lines cross there: the ingress head
+on its way to the request muxes, the north copy of the install line on its way back to the request
+muxes of banks 0 and 1, and the shared line to the snoop unit, which is planned through the two
+channels so that M7 over the tracker keeps room. The banks' own lines fill 51% of M6 at the banks' inner ends and
 53% of M7 where they rise from the pins.
 
 Only one wide bus crosses a bank column east to west: the memory write line, 562 wires from the
@@ -758,7 +759,11 @@ own 1,024 wires and take that cut to 78%, and the row channel (531 tracks) canno
 
 Bank pins stand at 22% of their pin layers' tracks in each 50 um half and the tracker's line pins
 at 41%. The figures are the plan's, counted by ``make bus-plan`` on the top's synthesised netlist of
-commit a888cb1. No top has been placed or routed on this floorplan yet.
+commit a888cb1. The floorplan has been taken only through global placement, on the earlier views of
+csp_bank-route-5 and csp_tracker-route-5 (129.6 and 152.928 um wide, which leave side columns of
+63.96 um). There the request registers and the line select came level with the row channel, the
+waiting line in the south-west corner of the centre region, and the ingress in the host strip. No
+top has been routed on this floorplan.
 
 Outlines
 ~~~~~~~~

@@ -242,16 +242,25 @@ set py [expr {[trunk_um [$pin_box yMin]] - 5.0}]
 puts [format "trunk column x %.1f, row channel y %.1f" $xc $yc]
 
 # root, feed and the H to the four bank pins
-# The feed runs down the centre column to the hub in the row channel, and one arm goes back up and one
-# down the column to a driver beside the bank pins, which all stand next to the column. Every bank pin
-# is then as far from the root along the wire as the farthest one is from the clock pin. The driver
-# of an endpoint is no station.
+# The feed runs down the middle column to the hub level with the row channel, and one arm goes up and
+# one down to a driver beside the bank pins, which all stand next to the column. Every bank pin is then
+# as far from the root along the wire as the farthest one is from the clock pin. The driver of an
+# endpoint is no station. Where the tracker stands below the clock pin, the feed takes the channel west
+# of it, since no trunk buffer may stand on a partition.
+proc trunk_feed {x y xc yc west tracker} {
+  lassign [trunk_box $tracker] tx0 ty0 tx1 ty1
+  if {$xc > $tx0 && $xc < $tx1 && $yc < $ty0} {
+    set side [expr {($west + $tx0) / 2}]
+    return [list [list $x $y] [list $side $y] [list $side $yc] [list $xc $yc]]
+  }
+  return [list [list $x $y] [list $xc $y] [list $xc $yc]]
+}
 set ::trunk_stations {}
 set ::trunk_pad_count [dict create]
 set_propagated_clock [all_clocks]
 set ::trunk_endpoints {}
 set root [trunk_cell $::env(TRUNK_BUFFER) $px $py $root_net trunk_root]
-set hub [trunk_path $root [list [list $px $py] [list $xc $py] [list $xc $yc]] trunk_feed]
+set hub [trunk_path $root [trunk_feed $px $py $xc $yc $west_x1 $tracker] trunk_feed]
 set pin_y(n) {}
 set pin_y(s) {}
 foreach bank $banks {
@@ -302,7 +311,8 @@ set ::trunk_branches [dict create]
 set core [[ord::get_db_block] getCoreArea]
 set ends [list [expr {[trunk_um [$core xMin]] + 15.0}] [expr {[trunk_um [$core xMax]] - 20.0}]]
 set registers [trunk_cell $::env(TRUNK_BUFFER) $px [expr {$py - 1.0}] $root trunk_registers]
-set hub [trunk_path $registers [list [list $px [expr {$py - 1.0}]] [list $xc $py] [list $xc $yc]] trunk_registers_feed]
+set hub [trunk_path $registers [trunk_feed $px [expr {$py - 1.0}] $xc $yc $west_x1 $tracker] \
+  trunk_registers_feed]
 foreach side {n s} {
   set arm($side) [trunk_path $hub [list [list $xc $yc] [list $xc $pin_y($side)]] trunk_registers_$side]
   foreach end $ends direction {west east} {

@@ -63,21 +63,22 @@ export SCAN_FIRST_CHAIN = 40
 
 # floorplan
 # The outline comes from the partitions' abstracts, channels between them and strips sized for the
-# top's own cells at STRIP_UTILISATION, and the centre column widens to make it 5:3 (floorplan.tcl).
-# With the tracker in the middle of the north row every east-west bus of the north row had to pass it
-# in the host strip or the row channel, and the strips and column were widened to give them room (80,
-# 44 and 70 um, csp_top-grt-3 to -11): the routed top measured 695 x 417 um. With the tracker at the
-# east end the buses cross the banks on M6 and M7, and the strips keep the 22 to 26 um that their
-# cells need.
+# top's own cells at STRIP_UTILISATION, and the side columns widen to make it 5:3 (floorplan.tcl). The
+# partitions and the top's units stand where the bus plan (bus_plan.toml, make bus-plan) puts them.
+# With the tracker at the east end of the north row and the banks facing the strips, every bus between
+# the centre column and the west column crossed the west banks on M6, and global route overflowed by
+# 55,780 there (csp_top-grt-16). The banks now face the row channel with their lines' ends in the centre
+# region, and only the memory write line crosses a bank column, in the engine strip.
 export CORE_UTILIZATION = 40
 export PARTITION_CHANNEL = 10.8
-# The strips hold their cells at 42%, which keeps the die within 165,000 um2 around the banks'
-# 126.36 um rows (at 38% the engine strip took 23.76 um and the die 165,300 um2).
 export STRIP_UTILISATION = 0.42
 export HOST_STRIP_MIN = 25
 export ENGINE_STRIP_MIN = 21
 export COLUMN_MIN = 30
 export CENTRE_MIN = 40
+export TOP_DIE_LIMIT = 195000
+# length of the edge beside each line bus that its headers take
+export HEADER_PIN_SPAN = 30
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 0.54
 # Rows cut at the grids' 0.54 um halo left each partition edge's first rail without M5 vias (csp_top-ir-1).
@@ -133,6 +134,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {800 200}
 export PORT_FENCES = memory engine
 export PORT_FENCE_FILL = 0.25
 export PORT_FENCE_GAP = 2.16
-# The line select's last stage and the memory port's waiting registers get a fence of their own in the
-# centre (floorplan.tcl).
+# The line select's last stage and the memory port's waiting line get fences of their own in the centre
+# region (floorplan.tcl).
 export LINE_SELECT_FENCE = 1
+export MEMORY_BUFFER_FENCE = 1
