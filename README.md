@@ -127,6 +127,7 @@ its input, and each has a case that it must refuse:
 | `check-utilisation-LEVEL`, `check-channels`, `check-slvt-LEVEL`, `check-clock-slew-LEVEL` | partition utilisation (52% and 54%, within 1.5 points), channels between partitions (12 um), SLVT share (35%), clock-pin slew where the SDC limits it (none does) | `check-layout-case`, `check-channels-case` |
 | `scan-shift-LEVEL` | a shift simulation through every chain of the level's netlist, with the scan controls at least 8 core cycles ahead of an edge | `scan-shift-case`, `scan-enable-case` |
 | `four-state` | control outputs of `csp_top` known after reset, in Icarus | `four-state-case` |
+| `bus-plan` | the top's bus plan (`flow/csp_top/bus_plan.toml`) against the buses of its synthesised netlist: every partition and top port bus planned, no cut line or partition pin edge above 70% of its tracks | `bus-plan-case` |
 | `flat-timing`, `flat-clock`, `flat-clock-LEVEL` | timing across the hierarchy, clock insertion and skew over every level | `flat-case`, `flat-clock-case-csp_bank` |
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in `signoff/`),
