@@ -30,6 +30,13 @@ export STRAPS_M5 = 0.12 0.072 0.3 5.4
 export STRAPS_M6 = 0.288 0.096 0.513 5.4
 
 # routing
+# With a quarter of every layer held back, the low half's wires from the north pins and the high half's
+# from the south pins, which cross the middle of the core to their buffer macros, overflowed M3 and M5
+# in a band at the upper macro's lower end (csp_tracker-grt-5). M3 to M5 keep less in reserve, as in the
+# bank, and the adjustments are set again ahead of global route.
+export LAYER_ADJUSTMENTS = M3 0.15 M4 0.15 M5 0.15
+export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6

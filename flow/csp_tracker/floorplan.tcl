@@ -29,8 +29,8 @@ foreach inst {u_tbuf.u_low u_tbuf.u_high} {
 # the north row's installs on the north edge toward the host strip, bank responses, engine fills and
 # the south row's installs on the south edge toward the centre region and the engine strip. Only
 # vertical M7 crosses the tracker at the top, so a bus split over both edges would have to cross it
-# there. The buses are interleaved bit by bit over the west four fifths of each edge, over the buffer
-# macros too on M5, whose wires descend over the macros and turn on M6. Control takes the east fifth.
+# there. The buses are interleaved bit by bit over the whole of each edge, over the buffer macros too on
+# M5, whose wires descend over the macros and turn on M6, and the control pins stand among them.
 # With the line pins over 75 um east of the macros, the global route overflowed by 1,205 under the north
 # pins (csp_tracker-grt-2), and spread over nine tenths of the edge east of the macros the overflow
 # spread with them (csp_tracker-grt-3): the wiring under the pins, not the pin pitch, was short.
@@ -58,13 +58,26 @@ proc line_bits {buses low high} {
   return $found
 }
 
+# control pins among the line pins
+# With control in the east fifth of each edge, the engine tag lookups, their registers and 383 hold
+# buffers gathered in the south-east corner and overflowed every layer there (csp_tracker-grt-5).
+proc mixed {line control} {
+  set step [expr {double([llength $line]) / [llength $control]}]
+  set found {}
+  set next 0
+  foreach name $line index [lsearch -all $line *] {
+    while {$next < [llength $control] && $index >= int(($next + 0.5) * $step)} {
+      lappend found [lindex $control $next]
+      incr next
+    }
+    lappend found $name
+  }
+  return [concat $found [lrange $control $next end]]
+}
+
 set over [expr {$margin + 1.0}]
 set west [expr {$margin + $buffer_width + $::env(MACRO_ROWS_HALO_X)}]
 set east [expr {$margin + $width - 1.0}]
-set split [expr {$margin + 0.8 * $width}]
-set line_spans [list [list M5 $over $west] [list {M3 M5} $west $split]]
-set control_spans [list [list {M3 M5} $split $east]]
-pins_on_tracks [line_bits $south_buses 0 511] south $line_spans
-pins_on_tracks [lsort -dictionary $south] south $control_spans
-pins_on_tracks [line_bits $north_buses 0 511] north $line_spans
-pins_on_tracks [lsort -dictionary $north] north $control_spans
+set spans [list [list M5 $over $west] [list {M3 M5} $west $east]]
+pins_on_tracks [mixed [line_bits $south_buses 0 511] [lsort -dictionary $south]] south $spans
+pins_on_tracks [mixed [line_bits $north_buses 0 511] [lsort -dictionary $north]] north $spans
