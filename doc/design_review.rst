@@ -12,7 +12,8 @@ delayed data write (data and check-bit macros written from registers at the edge
 and its finding is U1. Freeing a tracker entry at its install's grant, with the install followed in
 a record beside the entry, and the narrower fall of ``brsp_ready`` were reviewed in the same way,
 and their findings are H1 to H9. They replace the parts of R2 and R3 that kept an entry live until
-its install's tag write or its memory write's B response.
+its install's tag write or its memory write's B response. The corrected outlines and the top's bus
+plan were reviewed before their goals were locked, and their findings are O1 to O5.
 Testbench runs are named by their ``+test=`` value and other checks by their make target, and the
 Murphi models are described in Protocol models.
 
@@ -111,6 +112,23 @@ Install handover review
    "H7", "A snoop-current of X waits for the fill of a read granted M, and the fill is followed by fills to five other entries in consecutive cycles. The waiting snoop is answered from the buffer with M, and the fills hold the buffer port, so the install is granted while the forward still waits for its read. The entry then stays live until the forward is read, the snoop returns the fill's line, and the install leaves the line M.", "none", "None needed. No other run reached an install granted ahead of its forward, so the case was added.", "``hazards``"
    "H8", "A write's miss on the shared bus in cycle t, with fills on the pins in t, in t and t+1, or in neither, and a second write's miss in t+2. The router grants the tracker nothing in t, so the next line arrives in t+2 at the earliest. The hold register is still full in t+2 only with fills in both t and t+1, and ``brsp_ready`` is then low in t+2. It falls only after a cycle in which it was already low or the router held a miss, so no granted line meets it low.", "none", "None needed.", "``upgrades``, ``random``"
    "H9", "A core reset while records wait for install results and a B. The records are reset with their entries, and the banks, the router and the memory write port are reset by the same core reset. A record's ownership, origin and tag are read only while it is busy.", "none", "None needed.", "``resets``"
+
+Outline and bus plan review
+---------------------------
+
+The corrected outlines, which count utilisation over the core less the macros and their halos, and
+the top's bus plan were reviewed in the same way, with the first closure round's measured figures,
+before their goals were locked. Its findings are O1 to O5.
+
+.. csv-table::
+   :header: "", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 36, 8, 32, 20
+
+   "O1", "A top of 165,000 um2 at 5:3 (524 x 315 um) leaves two bank rows of 127.9 um, with bands of about 41 um, the shape that overflowed by 2,392 (csp_bank-route-6). The bank that came near routing (bands of 52 um) makes the top about 576 x 346 um, and the top outside its partitions kept the 76,000 um2 of the compact trial that overflowed by about 55,000 (csp_top-grt-16).", "serious", "The bank keeps a height of about 139 to 141 um (core 129.168 x 138.24 um, die 130.248 x 139.32 um) and the top is derived from it at 5:3 within 195,000 um2 (563.76 x 339.12 um, 191,180 um2).", "csp_bank-route-7's global route, csp_top-grt-17"
+   "O2", "Goals derived at 50.5% and 52.5% with a band of 1.5 points each way let a bank at 50.5% and a tracker at 52.5% pass, below the targets of 52% and 54%.", "moderate", "Goals derived at exactly 52.0% and 54.0% (bank at most 18,300 um2, tracker at most 13,850 um2) and a band from the target to 1.5 points above it.", "``check-utilisation-LEVEL``, ``check-layout-case``"
+   "O3", "512 pins above a channel of 19 to 27 um on M5 use 91% to 128% of its tracks, and the bus plan did not count pin edges.", "moderate", "Every partition pin edge is a cut under the 70% rule, and pins are spread along the edge, and over M3 and M5, until under it. The bank's halves stand on 54% of 50 um of free M5 tracks, clear of the straps, and the tracker's pins on 30% and 31% of each edge.", "``bus-plan``, ``bus-plan-case``"
+   "O4", "The memory write buffer also receives 512-bit lines from the banks' responses and the tracker, so about 560 wires cross the west bank column wherever it stands, and moving the buffer alone removes none of the traffic that overflowed.", "serious", "The plan lists that bus with its layer and region: the engine strip under the west banks, on M2, M4 and M6. On M6 over bank 2 it would reach 78%.", "``bus-plan`` (cut through banks 0 and 2), ``bus-plan-case``, csp_top-grt-17"
+   "O5", "A 10.8 um channel holds 694 tracks, not about 750, and repeater rows take part of M2 for rails and pin access.", "minor", "Channels are budgeted at about 64 tracks per um of their width, less rails and pin access where repeaters stand.", "``bus-plan`` (channel rows)"
 
 Protocol models
 ---------------
