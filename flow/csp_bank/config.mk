@@ -73,7 +73,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The adjustments are set again ahead of global route, since the floorplan's were kept in the database.
 export LAYER_ADJUSTMENTS = M3 0.15 M4 0.15 M5 0.15
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/pre_global_route.tcl
 
 # detailed route
 # From the 160 + 40-row floorplan the router reached 97 violations in 20 iterations and held at 52 from

@@ -36,13 +36,15 @@ export STRAPS_M6 = 0.288 0.096 0.513 5.4
 # bank, and the adjustments are set again ahead of global route.
 export LAYER_ADJUSTMENTS = M3 0.15 M4 0.15 M5 0.15
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.64
+# Buffers on the wires from the pins over the buffer macros are legalised up to the macros' width away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 # Every repair of slew and capacitance aims 35% under the Liberty limit. The extracted routing of
 # csp_tracker-route-4 read up to 1.51 times the slew that global route's estimate had given the same pins
 # (net2123, 17.3 fF estimated against 23.5 fF extracted), and left 1,169 pins over 320 ps at SS.
