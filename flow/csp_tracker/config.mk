@@ -45,6 +45,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.64
 # Buffers on the wires from the pins over the buffer macros are legalised up to the macros' width away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+export LEGALISE_REACH = 1000 200
 # Every repair of slew and capacitance aims 35% under the Liberty limit. The extracted routing of
 # csp_tracker-route-4 read up to 1.51 times the slew that global route's estimate had given the same pins
 # (net2123, 17.3 fF estimated against 23.5 fF extracted), and left 1,169 pins over 320 ps at SS.
