@@ -68,3 +68,4 @@ csp_tracker-grt-3,2026-12-26,0631427,csp_tracker,global route of 137.6 x 95.9 um
 csp_bank-route-6,2026-12-26,139872d,csp_bank,rebuilt RTL at 141.9 x 125.3 um routed (20 iterations) and finished without its ECO,-0.624,-216.7,-0.284,2392,,443,5035,,
 csp_tracker-grt-4,2026-12-26,5e8f41c,csp_tracker,rebuilt RTL at csp_tracker-route-5's outline: global route without overflow; stopped in the second slew pass,,,,0,,,5518,,
 csp_top-grt-17,2026-12-26,fdf0bc3,csp_top,floorplan from the bus plan; global route stopped at congestion iteration 5 of 10,-2.585,,,33175 H + 19526 V (it. 5),,,,
+csp_tracker-grt-5,2026-12-26,35eb52a,csp_tracker,global route at 141.8 x 95.9 um (54% within 13,850 um2),,,,1592,,,,
