@@ -94,7 +94,12 @@ export CLOCK_GATE_TAP = parent
 export MEMORY_CLOCK_BUFFER = 1
 
 # ECO on the routed layout
-# Net _01036_ (rsp_data[274] into the next scan flop) was routed on M4 across data macro 3 and shorts to
-# its supply pins. Six north pins on M5 stand 12 nm beside a supply strap's end, and their wires ran down
-# past it (M5.S.1, M5.S.2 at sign-off). The ECO routes these nets again with the nets that its repairs touch.
-export ECO_REROUTE_NETS = _01036_ req_data[110] req_data[112] rsp_data[111] rsp_data[280] req_data[308] req_data[418]
+# The extracted routed bank of csp_bank-route-7 (0 router violations) had setup -85.1 ps and hold -113.0
+# ps on 1,001 endpoints, the registers behind gate copies clocked up to 180 ps after the input ports'
+# reference. The repair and reroute of 758 to 1,126 cells took setup to -918 ps (hold repair allowed to
+# spend setup) and -327 ps (not allowed), with 23 and 32 router violations, since the paths into the
+# late registers carry both the hold and the setup misses. The bank keeps its routing and takes
+# flavour swaps only, and the hold misses stay open with the tree's skew, their cause.
+export ECO_SWAP_ONLY = 1
+export ECO_SETUP_TARGET = 20
+export ECO_HOLD_MARGIN = 10
