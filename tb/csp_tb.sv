@@ -1101,7 +1101,10 @@ module csp_tb;
         logic [7:0] t;
         logic [11:0] s;
         int seen;
-        a = fresh_away();
+
+        // The line is alone in its set. In a set of two dirty lines the install is refused and
+        // written to memory, and the snoop is then answered I after the B.
+        a = fresh_empty();
         v = random_data();
         hold_grants();
         seen = requests_of(a);
