@@ -34,6 +34,15 @@ proc eco_failing {target} {
   return [lsort -unique $pins]
 }
 
+# an endpoint by name, an output port as well as a pin
+proc eco_endpoint {name} {
+  set found [get_pins -quiet $name]
+  if {$found eq ""} {
+    set found [get_ports $name]
+  }
+  return $found
+}
+
 proc eco_path_insts {pin} {
   set insts {}
   set end [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
@@ -51,7 +60,7 @@ set swapped 0
 for {set round 0} {$round < 10} {incr round} {
   set count 0
   foreach pin [eco_failing $target] {
-    foreach inst [eco_path_insts [get_pins $pin]] {
+    foreach inst [eco_path_insts [eco_endpoint $pin]] {
       lassign [eco_flavour $inst] base vt
       if {$vt in {"" SL}} continue
       if {[regexp {^(SDF|DFF|ICG|HB)} $base]} continue
@@ -67,7 +76,7 @@ for {set round 0} {$round < 10} {incr round} {
 # Each step is kept only while the endpoint's own hold slack stays above the margin.
 set stepped 0
 foreach name [eco_failing $target] {
-  set pin [get_pins $name]
+  set pin [eco_endpoint $name]
   foreach inst [eco_path_insts $pin] {
     lassign [eco_flavour $inst] base vt
     if {![string match HB* $base]} continue
