@@ -43,12 +43,16 @@ proc eco_endpoint {name} {
   return $found
 }
 
+# cells of the path's data part
+# A path's pins include its launch clock's tree, whose buffers stay LVT.
 proc eco_path_insts {pin} {
   set insts {}
   set end [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
   foreach path_pin [[$end path] pins] {
     if {[$path_pin is_top_level_port]} continue
     if {[sta::pin_direction $path_pin] ne "output"} continue
+    set net [[sta::sta_to_db_pin $path_pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
     lappend insts [$path_pin instance]
   }
   return $insts
