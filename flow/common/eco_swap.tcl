@@ -51,8 +51,8 @@ proc eco_path_insts {pin} {
   foreach path_pin [[$end path] pins] {
     if {[$path_pin is_top_level_port]} continue
     if {[sta::pin_direction $path_pin] ne "output"} continue
-    set net [[sta::sta_to_db_pin $path_pin] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+    set net [lindex [get_nets -quiet -of_objects $path_pin] 0]
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
     lappend insts [$path_pin instance]
   }
   return $insts
