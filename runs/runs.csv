@@ -69,3 +69,5 @@ csp_bank-route-6,2026-12-26,139872d,csp_bank,rebuilt RTL at 141.9 x 125.3 um rou
 csp_tracker-grt-4,2026-12-26,5e8f41c,csp_tracker,rebuilt RTL at csp_tracker-route-5's outline: global route without overflow; stopped in the second slew pass,,,,0,,,5518,,
 csp_top-grt-17,2026-12-26,fdf0bc3,csp_top,floorplan from the bus plan; global route stopped at congestion iteration 5 of 10,-2.585,,,33175 H + 19526 V (it. 5),,,,
 csp_tracker-grt-5,2026-12-26,35eb52a,csp_tracker,global route at 141.8 x 95.9 um (54% within 13,850 um2),,,,1592,,,,
+csp_bank-grt-18,2026-12-26,35eb52a,csp_bank,global route at 129.2 x 138.2 um with a quarter held back (stopped at iteration 20),,,,1174 (it. 20),,,,
+csp_bank-route-7,2026-12-26,7e6e033,csp_bank,routed clean at 129.2 x 138.2 um; ECO flavour swaps only,-0.059,-0.114,-0.113,0,,0,5271,33341
