@@ -57,3 +57,27 @@ neither setting alone closes it.
 The cell area grew from 4,158 um2 after placement to 5,271 um2, of which 622 um2 are 6,605 hold
 buffers (404 um2 in csp_bank-route-6), which puts the bank at 55.4% of its placeable core, above
 the band. A tree without the gate copies' skew needs fewer hold buffers.
+
+Sign-off
+--------
+
+``signoff run signoff/csp_bank.toml --only layout,timing,decks,goals,structure,size -j 4`` on this
+layout (commit 7e6e033's checkout, 1,365 s). The checks that read only the RTL and the synthesised
+netlist (bench, coverage, mutants, equiv, rtl, gatesim, crossings) were not run on it.
+
+::
+
+   PASS  placement, grid, size, structure, parasitics, corners, exceptions, constrained, sdc, power
+         (44.3 mW), drc
+   FAIL  lvs, routing, goals: only their pending rows, which nothing fails under any more (removed)
+   FAIL  ir       drop/VSS: 1.0534 % (at most 1), 7.37 mV at clkbuf_5_5__f_clk (31.644, 64.8)
+   FAIL  clocks   port_skew/func/SS/clk: 0.13624 ns (at most 0.0588); 670 of 5690 port registers over
+   OPEN  slack    setup/func/SS -0.014864 ns, 16 of 14171 endpoints; output_setup -0.046461 ns, 4 of 584;
+                  hold/func/FF -0.1069 ns, 578 of 14171 endpoints
+   OPEN  electrical  slew/func/SS: 277 pins over; worst _39091__copy11/SE 0.4211 ns (at most 0.32)
+   figures: die_area_um2=18146 cell_area_um2=5270.8 power_mw=44.273 setup_slack_ns=-0.046461
+            hold_slack_ns=-0.1069
+
+The routing, drc and lvs rows of csp_bank-eco-2 (80 router violations, M4 shorts across data macros
+2 and 3, one short in lvs) are closed on this layout, and so is the die goal. Slack, port skew,
+electrical and the VSS drop remain, each in the pending list.
