@@ -50,6 +50,8 @@ module csp_host_rx
   logic         req_prefetch_q;
   logic [3:0]   req_bank_q;
   logic         data_valid_q;
+  logic         fill_q;
+  logic         fill_bad_q;
   logic [11:0]  data_id_q;
   logic         data_dirty_q;
   logic [511:0] data_q;
@@ -78,10 +80,12 @@ module csp_host_rx
       req_valid_q <= 1'b0;
       data_valid_q <= 1'b0;
       rsp_valid_q <= 1'b0;
+      fill_q <= 1'b0;
     end else begin
       req_valid_q <= h2d_req_valid;
       data_valid_q <= h2d_data_valid;
       rsp_valid_q <= h2d_rsp_valid;
+      fill_q <= h2d_data_valid && !(h2d_req_valid && h2d_req_opcode == H2D_STASH);
     end
   end
 
@@ -94,6 +98,7 @@ module csp_host_rx
     req_prefetch_q <= h2d_req_opcode == H2D_PREFETCH;
     req_bank_q <= 4'd1 << h2d_req_addr[7:6];
     data_id_q <= h2d_data_id;
+    fill_bad_q <= h2d_data_id[11:5] != '0;
     data_dirty_q <= h2d_data_dirty;
     data_q <= h2d_data_data;
     rsp_state_q <= h2d_rsp_state;
@@ -116,9 +121,11 @@ module csp_host_rx
   assign flit_dirty = data_dirty_q;
   assign flit_data = data_q;
 
-  assign fill = data_valid_q && !stash_req;
-  assign fill_bad = fill && data_id_q[11:5] != '0;
-  assign fill_valid = fill && !fill_bad;
+  // A fill is told apart from a stash's line ahead of the input registers, since the response router
+  // takes fill_valid into its tracker grant.
+  assign fill = fill_q;
+  assign fill_bad = fill && fill_bad_q;
+  assign fill_valid = fill && !fill_bad_q;
   assign fill_cqid = data_id_q[4:0];
 
   assign go_bad = rsp_valid_q && rsp_cqid_q[11:5] != '0;

@@ -93,8 +93,9 @@ module csp_rsp_route
   // is not used while the bus register holds a line for that consumer.
   assign memory_ready = memwr_ready && !memory_valid;
 
-  // brsp_ready can fall only a cycle after a write's miss arrives, so the tracker is refused in that cycle
-  assign tracker_ready = brsp_ready && !miss_valid;
+  // brsp_ready falls only in the cycle after a write's miss meets a fill from the host, so the tracker
+  // is refused in the cycle after a miss only when a fill arrives with it
+  assign tracker_ready = brsp_ready && !(miss_valid && fill_valid);
 
   // A host fill is passed to the engine two cycles after it leaves csp_host_rx, which is the cycle
   // in which a read granted now reaches csp_eng_if, and the return slots take one line per cycle.
