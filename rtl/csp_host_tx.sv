@@ -69,9 +69,17 @@ module csp_host_tx
   logic        rsp_send;
   logic        data_send;
   logic        req_send;
+  logic        up_take;
+  logic        head_load;
   logic        hold_valid;
   logic [1:0]  hold_opcode;
   logic [4:0]  hold_cqid;
+  logic        next_valid;
+  logic [1:0]  next_opcode;
+  logic [43:6] next_addr;
+  logic [4:0]  next_cqid;
+  logic        hold_valid_next;
+  logic        next_valid_next;
   logic [11:0] accept_pick;
   logic [511:0] data_inverted;
 
@@ -168,25 +176,44 @@ module csp_host_tx
   // drives the pins without an inverter per bit.
   assign d2h_data_data = ~data_inverted;
 
-  // request channel, held while a write of its line is in flight
-  assign up_ready = !hold_valid;
+  // request channel
+  // Upgrades queue in two places, the head and one behind it, so the tracker can hand one over in
+  // every cycle while up_ready still comes from a flop. The head waits while a write of its line is
+  // in flight.
+  assign up_take = up_valid && up_ready;
   assign req_send = hold_valid && req_credits != '0 && !hold_inflight;
+  assign head_load = !hold_valid || req_send;
+  assign hold_valid_next = head_load ? (next_valid || up_take) : 1'b1;
+  assign next_valid_next = head_load ? (next_valid && up_take) : (next_valid || up_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
+      next_valid <= 1'b0;
+      up_ready <= 1'b0;
       d2h_req_valid <= 1'b0;
     end else begin
-      hold_valid <= (hold_valid && !req_send) || (up_valid && up_ready);
+      hold_valid <= hold_valid_next;
+      next_valid <= next_valid_next;
+      up_ready <= !(hold_valid_next && next_valid_next);
       d2h_req_valid <= req_send;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (up_valid && up_ready) begin
+    if (head_load && next_valid) begin
+      hold_opcode <= next_opcode;
+      hold_addr <= next_addr;
+      hold_cqid <= next_cqid;
+    end else if (head_load) begin
       hold_opcode <= up_opcode;
       hold_addr <= up_addr;
       hold_cqid <= up_cqid;
+    end
+    if (up_take && (next_valid || !head_load)) begin
+      next_opcode <= up_opcode;
+      next_addr <= up_addr;
+      next_cqid <= up_cqid;
     end
     if (req_send) begin
       d2h_req_opcode <= hold_opcode;
