@@ -86,7 +86,7 @@ Units
    "``csp_snoop``", "four snoop slots, tracker match request, merge of bank and tracker answers, response order"
    "``csp_bank_arb`` (4)", "chooses each bank's next request among install, ingress and engine"
    "``csp_rsp_route``", "round robin of the banks' responses, other than stash accepts, onto the shared response bus, and a two-entry accept queue for each bank"
-   "``csp_host_tx``", "output registers and arbitration of the three outbound host channels, credit counters"
+   "``csp_host_tx``", "output registers and arbitration of the three outbound host channels, a two-place upgrade queue, credit counters"
    "``csp_eng_if``", "engine request stages, same-line match, entry allocation, return slots, write completion queue"
    "``csp_mem_wr``", "AXI4 write master with a two-line buffer and 16 in-flight slots"
    "``csp_cfg``", "AXI4-Lite slave, registers, error status and ``cfg_irq``"
@@ -112,8 +112,10 @@ arbitration, into a two-entry queue of its bank whenever the queue has room, and
 heads are arbitrated in ``csp_host_tx`` in the next cycle. A consumer whose
 ready flag stands for room for one line, ``csp_mem_wr`` and ``csp_snoop``'s pass to the host, is
 not granted a second response while the register holds one for it. The tracker is not granted a
-response while the register holds a miss, since ``brsp_ready`` falls too late for that cycle when
-the miss's line cannot be written to the transient buffer at once (Tracker entries). Engine read data is not granted in the cycle after a fill leaves
+response while the register holds a miss and a fill leaves ``csp_host_rx`` in the same cycle,
+since ``brsp_ready`` then falls too late for the next cycle (Tracker entries). ``csp_host_rx``
+tells a fill from a stash's line ahead of its input registers, so the router takes the fill from a
+flop. Engine read data is not granted in the cycle after a fill leaves
 ``csp_host_rx``, because the tracker passes that fill to the engine's return slots in the cycle in
 which the read would arrive. Engine write completions from the tracker and from a bank may arrive
 together, and the completion queue takes both.
@@ -270,17 +272,29 @@ of GO and fill on the pins.
 
 With the testbench host's round trip of 64 cycles an entry serves one upgrade every 81 cycles, so
 the tracker sustains ``TRK_ENTRIES`` / 81 upgrades per cycle, 24 / 81 = 0.30 at 24 entries. Under
-load the entries wait for their bank, the shared response bus and the transient buffer's port, and
-in the testbench's upgrades run an entry spends about 25 local cycles, of which about 10 pass
-between its allocation and its miss and 4 to 5 between GO and fill and the install's grant. The run
-measures 0.270 upgrades per cycle (270 per kcycle, bench ``upgrades`` on commit 82768e0), against
-the statement of work's one every two cycles at 32 entries, or 0.375 at 24 (24 over the 64-cycle round trip). The local cycles that
-remain are mostly outside the tracker: the bank's lookup, the shared response bus, the request path
-through ``csp_host_tx`` and, in that run, the forwarded answers to the snoops that return the
-written lines, which hold their banks' response registers. Engine reads are further bounded by the four return slots
-of ``csp_eng_if``. A read miss holds its slot for about 76 cycles, from its allocation to the
-delivery of its fill, so engine read misses alone reach about 0.05 per cycle, and the tracker's
-rate is reached with prefetches and engine writes.
+load the entries also wait for their bank, the shared response bus and the transient buffer's
+port. In the testbench's upgrades run an entry is live for about 82 cycles, 10.5 from its
+allocation to the request on the pins, the host's 64 and 7.4 from the GO on the pins to its
+release, and is then free for about 4.7 cycles, on offer or waiting for an offer, before it is
+taken again. The run measures 0.277 upgrades per cycle (277 per kcycle, bench ``upgrades`` on
+commit dae7c77, 271 before commit 07fd707), against the statement of work's one every two cycles
+at 32 entries, or 0.375 at 24 (24 over the 64-cycle round trip). The split of an entry's life
+comes from a monitor of the entries' live flags and of the request and GO pins in a copy of the
+testbench, which is not kept.
+
+The top no longer sets the limit. A copy of the same RTL with 32 entries reaches 333 per kcycle
+(278 before commit 07fd707), with the snoops that return the written lines keeping pace with the
+engine writes. At 24 entries the entries' own local cycles are the limit. Without contention they
+are the 17 of the table, so 24 entries sustain at most 0.296 upgrades per cycle, while 333 per
+kcycle at 24 entries needs an entry life of 72 cycles, 8 of them local. Of the 17 cycles the top
+holds five registers: the bank request register, the shared response header register,
+``csp_host_tx``'s request register, the d2h request output register and ``csp_host_rx``'s input
+register, which the GO passes. The bank's lookup takes three cycles and the tracker the other nine.
+
+Engine reads are further bounded by the four return slots of ``csp_eng_if``. A read miss holds its
+slot for about 76 cycles, from its allocation to the delivery of its fill, so engine read misses
+alone reach about 0.05 per cycle, and the tracker's rate is reached with prefetches and engine
+writes.
 
 A fill is written to its slot and loaded into the install register in the same cycle, so a
 read-shared upgrade takes one access of the transient buffer's single port and an
@@ -387,10 +401,12 @@ A lookup answers with other response types, so a new request of the entry never 
 result as its own.
 
 An engine write's miss carries its line, which is written to slot 0 in the next cycle unless a fill
-has the buffer port, and waits in a hold register until then. Since the router grants the tracker
-nothing in the cycle after a miss, the next line arrives two cycles after the miss at the earliest.
-``brsp_ready`` falls for that cycle only when the hold register may still be full then, that is when
-a fill reaches the tracker as the line is taken, or while a held line meets a fill.
+has the buffer port, and waits in a hold register until then. The hold register takes the next
+line in the cycle in which it writes the held one, so a second miss can follow in the next cycle.
+``brsp_ready`` falls only for a cycle in which the hold register will still be full, that is after
+a fill reaches the pins as a write's miss is taken, or while a held line meets a fill. The router
+sees the first case and grants the tracker nothing in the cycle after such a miss. In the second
+``brsp_ready`` is already low in the cycle of the grant.
 
 A GO with state 0 (GO-error) is taken as I. A read-shared entry still waits for its fill, delivers
 it to a waiting engine read and is then freed without an install. An own-without-data entry

@@ -61,6 +61,10 @@ port can cause.
    "``csp_rsp_route.sv`` line 157, reset value of ``last`` 1 in place of 3", "It changes only which bank wins the first tie on the response bus after ``rst_n``. The specification gives no order between the responses of different banks."
    "``csp_bank.sv`` line 120, ``stage_line`` taken as 1 in ``line_busy``", "A tag read does not start while a response without a line is held for want of room, so the next response leaves a cycle later. This happens only under contention, where the specification gives no cycle."
    "``csp_bank_lookup.sv`` line 159, ``BK_PREFETCH`` read as ``BK_STASH`` in ``data_enable``", "A prefetch hit also reads the data macros. Nothing takes that read, since a prefetch hit returns no line and a stash's lookup reads in either case."
-   "``csp_tracker.sv`` line 583, ``hold_write`` taken as 0 in ``hold_open``", "``hold_write`` is high only in a cycle in which ``brsp_ready`` is low, so no miss is taken in it. The hold register is empty in the next cycle and is loaded again there before any miss uses it."
    "``csp_tracker_entry.sv`` line 224, ``pending`` taken as 1 in ``wait_class``", "An entry leaves ``PENDING`` only with its line (``ready``), so ``have_go`` without ``have_data`` is found in ``PENDING`` alone."
    "``csp_tracker_entry.sv`` line 70, ``brsp_type == RSP_ENG_WR_DONE`` taken as 1 in ``lookup_done``", "An entry in ``LOOKUP`` gets only the response to its own lookup, which is a miss or one of the three types that the term lists."
+
+The mutant of ``csp_tracker.sv`` that takes ``hold_write`` as 0 in ``hold_open`` was listed here
+while the router granted the tracker nothing in the cycle after a miss. Since commit 07fd707 a
+second miss can arrive in that cycle, and with the mutant applied the bench's ``upgrades``,
+``random`` and ``hazards`` runs fail on a forwarded or written line with wrong data.

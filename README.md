@@ -32,7 +32,7 @@ with 5% derates and 35 ps of setup uncertainty.
 | stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench runs pass on the patched RTL | bench `workload`, sign-off's bench on commit 9816dc3; revision B: `victim` and every run, commit fa86b18 |
 | stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, sign-off's bench on commit 9816dc3; revision B commit fa86b18 |
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, sign-off's bench on commit 9816dc3 |
-| upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 813 (271 per kcycle; 227 before the tracker's early free) | as the base | bench `upgrades`, sign-off's bench on commit 9816dc3 |
+| upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 831 (277 per kcycle; 271 before the router change, 227 before the tracker's early free) | not run since the router change | bench `upgrades`, sign-off's bench on commit dae7c77 |
 | `csp_bank` die | at most 16,800 um2 | 18,068 um2 (none of three floorplans at 16,800 um2 routed: overflow 28,382, 37,984 and 20,571) | as the base | csp_bank-route-6, commit 139872d; csp_bank-grt-15 to -17 |
 | `csp_bank` utilisation | 52% within 1.5 points | 45.4% (5,035 of 11,097 um2 beside the macros) | | `check-utilisation-csp_bank` on csp_bank-route-6 |
 | `csp_bank` routed layout | 0 router violations, setup and hold met | 443 router violations after 20 iterations (global route overflow 2,392); setup -623.6 ps, hold -284.1 ps on 1,467 endpoints, 2,360 slew pins, from the flow's final report without the ECO | ECO not applied | csp_bank-route-6 |
@@ -76,8 +76,9 @@ Open, with the figures and causes in `signoff/pending`:
   has no routed layout yet (csp_tracker-grt-4).
 - The compact top: global route overflowed over the west banks (csp_top-grt-16), so the top has no
   routed layout on it, and every top-level sign-off figure above comes from csp_top-route-2.
-- The upgrade rate: 270 against 333 per kcycle, the rest held at the top (router, `csp_host_tx`,
-  the snoop path).
+- The upgrade rate: 277 against 333 per kcycle. The top no longer limits it (333 with 32 entries),
+  and at 24 entries the entries' local cycles in the tracker and the bank are the limit, 17 without
+  contention against the 8 that the goal leaves beside the host's 64.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - Revision B: specified, patched and tested on both revisions, with its ECO script and disturbance
   check, but not applied to a routed base that passes sign-off, and its sign-off variants not run.
@@ -93,6 +94,7 @@ change names the report or figure that asked for it and had a review of the plan
 |---|---|---|---|
 | the bank's data and check-bit macros written a cycle after the lookup, from registers, with check bits encoded beside each half's line register | sign-off's setup on csp_bank-eco-2: -255.8 ps over 344 endpoints, the SEC-DED encoder and victim select in front of the check macro's write data | 5675bff, dcdcaa7 | the encoder path into `wd_in` goes from 398.5 to 91.3 ps at synthesis; response latency unchanged; review: no functional fault, one minor timing note (U1) |
 | a tracker entry freed at its install's grant, with an install record per entry; `brsp_ready` falls only when a fill meets a held line | bench `upgrades`: 227 per kcycle against 333 | 82768e0, aaabe55, 2f84424 | 270 per kcycle (bench `upgrades`, commit 2f84424); both protocol models pass |
+| the response router refuses the tracker in the cycle after a miss only when a fill arrives with it, from a fill flag that `csp_host_rx` decodes ahead of its input registers; `csp_host_tx` queues upgrades in two places, so it takes one in every cycle | bench `upgrades`: 271 per kcycle against 333, with 733 of the run's 3,000 cycles without a grant on the shared response bus and an upgrade taken by `csp_host_tx` every second cycle | 07fd707, dae7c77 | 277 per kcycle (bench `upgrades`, sign-off's bench on commit dae7c77), 333 with 32 entries; every top bench run passes; the rest is the entries' life in the tracker and the bank (the specification, section Upgrades); not yet reviewed |
 
 ## Using the repository
 
