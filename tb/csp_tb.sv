@@ -1434,6 +1434,49 @@ module csp_tb;
     if (host.given[1] != 0) fail("bench left the block response credits");
   endtask
 
+  // the block then holds no request credit, and the upgrades that spent them wait for their grants
+  line_t drained_lines[$];
+  logic [7:0] drained_tags[$];
+
+  task automatic drain_request_credits();
+    longint prior;
+    int n;
+    int waited;
+    hold_grants();
+    host_hold_returns[0] = 1;
+    drained_lines.delete();
+    drained_tags.delete();
+    prior = d2h_requests;
+    n = host.given[0];
+    for (int i = 0; i < n; i++) begin
+      line_t a;
+      a = fresh_empty();
+      drained_lines.push_back(a);
+      drained_tags.push_back(engine_send(1, a, random_data()));
+    end
+    waited = 0;
+    while (d2h_requests < prior + n) begin
+      step();
+      waited++;
+      if (waited > 600) fail($sformatf("%0d of %0d upgrades sent while draining request credits", d2h_requests - prior, n));
+    end
+    step(4);
+    if (host.given[0] != 0) fail("bench left the block request credits");
+  endtask
+
+  // one pulse for each call, and consecutive calls give pulses in consecutive cycles
+  task automatic return_request_credit();
+    host_hold_returns[0] = 0;
+    step();
+    host_hold_returns[0] = 1;
+  endtask
+
+  task automatic finish_drained();
+    host_hold_returns[0] = 0;
+    free_grants();
+    foreach (drained_tags[i]) wait_engine(drained_tags[i]);
+  endtask
+
   task automatic model_match_read_then_write();
     line_t a;
     line_data_t a1;
@@ -2213,6 +2256,55 @@ module csp_tb;
     clear_model_set();
   endtask
 
+  // The read's upgrade enters the place behind the head of csp_host_tx's queue, whose upgrade waits for
+  // a request credit. Two credits in consecutive cycles send the head and move the read's upgrade up,
+  // where it still waits for the B of its line's write.
+  task automatic collision_upgrade_moved_behind_write();
+    line_t a;
+    line_t y;
+    line_data_t a1;
+    logic [11:0] u;
+    logic [7:0] t;
+    logic [7:0] ty;
+    int seen;
+    int n;
+    a = model_line(1);
+    dirty_line(model_line(4), random_data());
+    dirty_line(model_line(2), random_data());
+    wait_idle();
+    drain_request_credits();
+    y = fresh_away();
+    ty = engine_send(1, y, random_data());
+    step(40);
+    memory_hold_b = 1;
+    a1 = random_data();
+    u = stash(a, 1, a1);
+    expect_stash(u, 2'd1);
+    n = 0;
+    while (memory_outstanding == 0) begin
+      step();
+      n++;
+      if (n > 200) fail("declined line never reached the memory write port");
+    end
+    seen = requests_of(a);
+    t = engine_send(0, a, '0);
+    step(40);
+    return_request_credit();
+    return_request_credit();
+    step(20);
+    if (requests_of(y) != 1) fail($sformatf("head of the request queue, %s, not sent on a returned credit", hex_line(y)));
+    host_hold_returns[0] = 0;
+    step(110);
+    if (requests_of(a) != seen) fail("read-shared sent from the head of the queue while the line's declined write waited for its response");
+    memory_hold_b = 0;
+    release_grant(y, 1, 2'd3);
+    finish_drained();
+    wait_engine(t);
+    wait_engine(ty);
+    if (engine_pending[int'(t)].rsp_data != a1) fail("engine read of a declined line returned an older line");
+    clear_model_set();
+  endtask
+
   // the bank arbiter orders an engine write and a snoop freely, and both answers agree
   task automatic collision_write_and_snoop();
     line_t a;
@@ -2725,6 +2817,61 @@ module csp_tb;
     reg_write(REG_STATUS, 32'h1f);
   endtask
 
+  // Upgrades queue in csp_host_tx while the block holds no request credit: two in its own places, two
+  // in the tracker's output registers and the rest in their entries. A snoop of a waiting line and the
+  // GOs of sent upgrades pass meanwhile. Credits then return one at a time, and each sends exactly one
+  // upgrade.
+  task automatic hazard_upgrades_without_credits();
+    line_t waiting[$];
+    logic [7:0] tags[$];
+    logic [11:0] s;
+    longint prior;
+    int returned;
+    int waited;
+    wait_idle();
+    drain_request_credits();
+    prior = d2h_requests;
+    for (int i = 0; i < 8; i++) begin
+      waiting.push_back(fresh_empty());
+      tags.push_back(engine_send(1, waiting[i], random_data()));
+    end
+    step(80);
+    if (d2h_requests != prior) fail($sformatf("%0d upgrades sent without a request credit", d2h_requests - prior));
+
+    s = snoop(OP_SNP_INV, waiting[1]);
+    wait_host(s);
+    release_grant(drained_lines[0], 1, 2'd3);
+    release_grant(drained_lines[1], 1, 2'd3);
+    wait_engine(drained_tags[0]);
+    wait_engine(drained_tags[1]);
+
+    // four credits far apart, each with more upgrades waiting in the tracker, then four 0 to 3 cycles apart
+    returned = 0;
+    for (int i = 0; i < 8; i++) begin
+      return_request_credit();
+      returned++;
+      step(i < 4 ? 12 : i - 4);
+    end
+    waited = 0;
+    while (d2h_requests < prior + returned && waited < 40) begin
+      step();
+      waited++;
+    end
+    step(20);
+    if (d2h_requests != prior + returned)
+      fail($sformatf("%0d upgrades sent on %0d returned request credits", d2h_requests - prior, returned));
+
+    finish_drained();
+    foreach (tags[i]) wait_engine(tags[i]);
+    foreach (waiting[i]) begin
+      if (requests_of(waiting[i]) != 1)
+        fail($sformatf("engine write of %s asked for ownership %0d times", hex_line(waiting[i]), requests_of(waiting[i])));
+    end
+    wait_idle();
+    check_credits();
+    reg_expect(REG_TRK_LIVE, 0, "tracker after upgrades held for request credits");
+  endtask
+
   task automatic test_hazards();
     start_block();
     host_grant_state_rd = 2;
@@ -2749,6 +2896,7 @@ module csp_tb;
     model_room_under_stall();
     hazard_prefetch_every_entry();
     hazard_forward_behind_fills();
+    hazard_upgrades_without_credits();
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the hazard cases");
   endtask
@@ -3198,6 +3346,7 @@ module csp_tb;
     model_stash_then_write_grant();
     go_error_cases();
     collision_upgrade_behind_write();
+    collision_upgrade_moved_behind_write();
     collision_write_and_snoop();
     collision_stash_and_fill();
     collision_install_then_stash();
@@ -3385,6 +3534,24 @@ module csp_tb;
     check_credits();
   endtask
 
+  // a core reset while upgrades wait in both places of csp_host_tx's queue for a request credit
+  task automatic reset_queued_upgrades();
+    logic [7:0] t;
+    wait_idle();
+    drain_request_credits();
+    for (int i = 0; i < 4; i++) void'(engine_send(1, fresh_empty(), random_data()));
+    step(80);
+    apply_reset(1, 0, 0, RESET_CYCLES);
+    host_hold_returns[0] = 0;
+    free_grants();
+    wait_ready();
+    step(100);
+    t = engine_send(1, fresh_empty(), random_data());
+    wait_engine(t);
+    wait_idle();
+    check_credits();
+  endtask
+
   task automatic test_resets();
     longint functional_gap;
     start_block();
@@ -3400,6 +3567,7 @@ module csp_tb;
       reset_case(core, cfg, i / 3);
     end
     reset_stalled_bank();
+    reset_queued_upgrades();
 
     // both resets at once, released in either cycle of a cfg period
     for (int phase = 0; phase < 2; phase++) begin
