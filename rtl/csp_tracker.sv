@@ -569,8 +569,8 @@ module csp_tracker
 
   // A line that may belong to an engine write's miss is taken from the pins whenever the register is open,
   // and written to slot 0 in the next cycle unless a fill has the port, in which case it waits here. The
-  // router grants no tracker response in the cycle after a miss, so a second line can only arrive two
-  // cycles after the miss. The port closes for that cycle only when the line will still be held then,
+  // router refuses the tracker in the cycle after a miss only when a fill reaches the pins with it, so a
+  // second line may follow a miss at once. The port closes for a cycle only when the line is held in it,
   // that is when a fill reaches the pins as the line is taken, or while a held line meets a fill. A
   // read's miss writes slot 0 of its own entry, which no read uses. Looking up the missing entry's origin
   // by brsp_id would not fit behind the pin.
