@@ -12,7 +12,10 @@ delayed data write (data and check-bit macros written from registers at the edge
 and its finding is U1. Freeing a tracker entry at its install's grant, with the install followed in
 a record beside the entry, and the narrower fall of ``brsp_ready`` were reviewed in the same way,
 and their findings are H1 to H9. They replace the parts of R2 and R3 that kept an entry live until
-its install's tag write or its memory write's B response.
+its install's tag write or its memory write's B response. The upgrade path change (the router's
+refusal after a miss only with a fill, the fill flag decoded ahead of ``csp_host_rx``'s input
+registers, and the two-place upgrade queue of ``csp_host_tx``) was reviewed in the same way on its
+RTL, and its findings are V1 to V13.
 Testbench runs are named by their ``+test=`` value and other checks by their make target, and the
 Murphi models are described in Protocol models.
 
@@ -109,8 +112,39 @@ Install handover review
    "H5", "An engine read of X while X's entry waits for its install's grant. The engine match holds it until the entry is freed two cycles after the grant, it is offered to its bank four cycles after the grant at the earliest, and it reads the installed line. A read during a refused install's memory write is the case of H1.", "none", "None needed.", "``coherence``, ``hazards``"
    "H6", "Two installs to one bank granted two cycles apart, and a clean install refused by a set of two dirty lines. Each record takes the result that carries its entry's id, and lookups answer with other response types, so a reallocated entry never takes its predecessor's result. A refused clean install ends its record at once, and an owned one at its B, after which the write's completion is reported with the tag kept in the record.", "none", "None needed.", "``hazards``, ``upgrades``"
    "H7", "A snoop-current of X waits for the fill of a read granted M, and the fill is followed by fills to five other entries in consecutive cycles. The waiting snoop is answered from the buffer with M, and the fills hold the buffer port, so the install is granted while the forward still waits for its read. The entry then stays live until the forward is read, the snoop returns the fill's line, and the install leaves the line M.", "none", "None needed. No other run reached an install granted ahead of its forward, so the case was added.", "``hazards``"
-   "H8", "A write's miss on the shared bus in cycle t, with fills on the pins in t, in t and t+1, or in neither, and a second write's miss in t+2. The router grants the tracker nothing in t, so the next line arrives in t+2 at the earliest. The hold register is still full in t+2 only with fills in both t and t+1, and ``brsp_ready`` is then low in t+2. It falls only after a cycle in which it was already low or the router held a miss, so no granted line meets it low.", "none", "None needed.", "``upgrades``, ``random``"
+   "H8", "A write's miss on the shared bus in cycle t, with fills on the pins in t, in t and t+1, or in neither, and a second write's miss in t+2. The router grants the tracker nothing in t, so the next line arrives in t+2 at the earliest. The hold register is still full in t+2 only with fills in both t and t+1, and ``brsp_ready`` is then low in t+2. It falls only after a cycle in which it was already low or the router held a miss, so no granted line meets it low. Note that since commit 07fd707 the router refuses the tracker in t only when a fill arrives in t, so without one the next line can arrive in t+1. Those cases are V1 to V4 of the upgrade path review.", "none", "None needed.", "``upgrades``, ``random``"
    "H9", "A core reset while records wait for install results and a B. The records are reset with their entries, and the banks, the router and the memory write port are reset by the same core reset. A record's ownership, origin and tag are read only while it is busy.", "none", "None needed.", "``resets``"
+
+Upgrade path review
+-------------------
+
+The cases below were worked through the RTL of commit 7e69dfb. A line on the shared bus in cycle t
+was granted in t-1, and a fill is named by the cycle in which it leaves ``csp_host_rx``, which is
+also the cycle in which the tracker's ``fill_valid`` pin and the router see it. Counts of cycles are
+totals over the ten bench runs of that commit, before this review's three cases were added, taken by
+a monitor of the router's, the tracker's and ``csp_host_tx``'s signals in a copy of the testbench,
+which is not kept. A broken copy is a scratch copy of the RTL with one change, run through the ten
+runs and through each new case alone. Sign-off's bench passes all ten runs on commit e57b540, which
+adds the three cases to this RTL, and the cases lengthen ``hazards``, ``coherence`` and ``resets``
+from 11,199, 23,847 and 6,778 cycles to 11,595, 24,399 and 7,403.
+
+.. csv-table::
+   :header: "", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 36, 8, 32, 20
+
+   "V1", "A write's miss on the bus in t with a fill in t. The router sees both and grants the tracker nothing in t. The tracker takes the line into the hold register in t, cannot write it in t+1 because the fill has the buffer port, and drops ``brsp_ready`` for t+1, so nothing is granted in t+1 either. Without a fill in t+1 the line is written in t+2 and the next line arrives in t+3 at the earliest. A fill in each later cycle keeps the line held and ``brsp_ready`` low. The bench reaches this in 425 cycles.", "none", "None needed.", "``upgrades``, ``random``, ``resets``"
+   "V2", "A miss on the bus in t without a fill in t. The router may grant the tracker in t, and it did in 2,728 cycles. The hold register writes the first line in t+1, since the fill flag registered at the end of t is low, and takes the line of t+1 at the end of that cycle. If that line is a second write's miss and a fill arrives in t+1, the router refuses in t+1 and the case continues as V1 from t+1. Without a fill the second line is written in t+2. Back-to-back write misses occur in 591 cycles, 44 of them with a fill beside the second.", "none", "None needed.", "``upgrades``, ``random``, ``resets``, ``hazards``"
+   "V3", "A write's miss in t without a fill, a fill in t+1 and a line on the bus in t+1. The fill reaches the tracker's input register only at the end of t+1, so the held line is written in t+1 and the register takes the new line. A new line that is not a write's miss leaves nothing held in t+2, and the fill then takes the buffer port. The bench reaches this in 118 cycles.", "none", "None needed.", "``upgrades``, ``random``, ``resets``"
+   "V4", "A line granted while ``brsp_ready`` falls. ``brsp_ready`` is low in t+1 only after a write's miss met a fill in t, which the router refuses by its own term, or after a cycle t in which a held line met a fill and another fill arrived. A line is held in t only if ``hold_next`` was high in t-1, and the fill that it meets in t is the one of t-1, so ``brsp_ready`` was already low in t. No granted line therefore meets it low, and none did in the monitor. A broken copy without the refusal, and one that takes the fill flag a cycle late (``fill_due``), drop a tracker response, and ``upgrades``, ``resets`` and both ``random`` runs fail on the watchdog or a snoop answered with a wrong state.", "none", "None needed.", "``upgrades``, ``random``, ``resets``"
+   "V5", "Tracker logic other than the hold register meeting a response right after a miss, which the router never allowed before. The prefetch check takes one miss per cycle, a direct hand-over that finds the spare register full leaves its entry to wait for its upgrade, and ``write_lookup`` takes a read's miss right after a write's miss as a write's miss, whose line goes to slot 0 of its own entry, which no read uses. A miss follows a miss in 758 cycles.", "none", "None needed.", "``upgrades``, ``random``"
+   "V6", "The router refuses the tracker after any miss with a fill, while ``brsp_ready`` falls only after a miss that the tracker takes as a write's. In 198 of the 623 cycles in which the router refused, the miss was not taken as a write's, so the refusal was not needed for the hold register.", "none", "None needed. The router cannot see the origin of a miss.", "none"
+   "V7", "The fill flag decoded ahead of ``csp_host_rx``'s input registers. It gives the same ``fill``, ``fill_valid``, ``fill_bad`` and data credits as before for every input sequence, including reset, and adds no path from an input to an output port, since ``fill_valid`` is now the AND of two flops and the router takes it only into registers. An equivalence check of the module before and after (Yosys ``equiv_make``, ``equiv_simple`` and ``equiv_induct``, run outside the repository) proves all 1,225 points and fails when the stash term is removed.", "none", "None needed.", "every run but ``upgrades``, which sends no stash"
+   "V8", "Upgrades handed over in consecutive cycles while the head of ``csp_host_tx``'s queue waits for a request credit. The first goes to the head and the second to the place behind it, and ``up_ready`` is low from the next cycle. A credit sends the head and moves the second upgrade up, and ``up_ready`` is high again in the next cycle. ``up_ready`` is high only while the second place is empty, so the term that loads the second place while the head moves up never acts, and no upgrade is lost, repeated or reordered. The ten runs put an upgrade in the second place once and never while credits were held. A broken copy that takes ``up_ready`` from the present state loses an upgrade after a single credit, and only the new case finds it (5 upgrades sent on 8 credits). One that drops the second place while the head waits is found by the new case and by ``coherence``.", "none", "None needed.", "``hazards`` (``hazard_upgrades_without_credits``)"
+   "V9", "An upgrade of X in the second place, behind a head that waits for a credit, while a declined write of X waits for its B. Only the head is compared with ``csp_mem_wr``'s table and only the head is sent, and the compare is combinational from the head register, so X is checked from the cycle in which it becomes the head. Two credits in consecutive cycles send the head and leave X waiting. A broken copy with the compare registered sends X in the cycle after it moves up, and the new case fails on it, as do earlier cases of ``hazards`` and ``coherence``.", "none", "None needed. A registered compare, which V12 might suggest, must also cover the place behind the head.", "``coherence`` (``collision_upgrade_moved_behind_write``)"
+   "V10", "Snoops and GOs while upgrades queue. The tracker marks an upgrade taken when it loads its own output register, so a snoop's answer does not depend on which place holds the upgrade. A snoop-invalidate of a line whose own-without-data waits in the queue is answered I before the request reaches the host, and GOs of sent upgrades are taken while both places are full.", "none", "None needed.", "``hazards`` (``hazard_upgrades_without_credits``)"
+   "V11", "A core reset while both places of ``csp_host_tx``'s queue hold upgrades. Every region leaves reset from the same synchroniser, ``csp_host_tx`` clears both places and holds ``up_ready`` low through the reset and its first cycle after it, and the tracker's control leaves reset a cycle later. No upgrade from before the reset reaches the pins. The ten runs reset the block once with an upgrade queued and never with both places full. A broken copy that does not clear the second place sends a stale own-without-data after the reset, which only the new case finds.", "none", "None needed.", "``resets`` (``reset_queued_upgrades``)"
+   "V12", "The head's load now waits for the in-flight compare: ``hold_addr`` to a 38-bit compare against 16 slots in ``csp_mem_wr``, ``req_send``, the head's load, a 45-bit select into the head, the second place's enable and ``up_ready``. Before the change only the d2h request register's enable and the credit counter hung on ``req_send``. A synthesis of ``csp_host_tx`` with ``csp_mem_wr`` at the slow corner without wires (ABC with the flow's speed script, outside the repository) gives 14 cells and 712.5 ps to the registers of both places, against 721.6 ps to the credit counter before, and 119 endpoints beyond 650 ps against 3. In the top the path leaves ``csp_host_tx`` for ``csp_mem_wr`` and comes back. The head also loads ``up_addr`` in every cycle in which it is empty.", "minor", "None at synthesis. If the top's placed timing shows the path, compare both places a cycle ahead and count a line entering the table in the same cycle as a match, as the snoop check does (see V9).", "none"
+   "V13", "The design review's H8 and the comment at ``hold_open`` in ``csp_tracker.sv`` still said that the router grants the tracker nothing in the cycle after a miss.", "minor", "H8 carries a note, and the two comment lines were reworded with no change to logic or line numbers.", "none"
 
 Protocol models
 ---------------

@@ -94,7 +94,7 @@ change names the report or figure that asked for it and had a review of the plan
 |---|---|---|---|
 | the bank's data and check-bit macros written a cycle after the lookup, from registers, with check bits encoded beside each half's line register | sign-off's setup on csp_bank-eco-2: -255.8 ps over 344 endpoints, the SEC-DED encoder and victim select in front of the check macro's write data | 5675bff, dcdcaa7 | the encoder path into `wd_in` goes from 398.5 to 91.3 ps at synthesis; response latency unchanged; review: no functional fault, one minor timing note (U1) |
 | a tracker entry freed at its install's grant, with an install record per entry; `brsp_ready` falls only when a fill meets a held line | bench `upgrades`: 227 per kcycle against 333 | 82768e0, aaabe55, 2f84424 | 270 per kcycle (bench `upgrades`, commit 2f84424); both protocol models pass |
-| the response router refuses the tracker in the cycle after a miss only when a fill arrives with it, from a fill flag that `csp_host_rx` decodes ahead of its input registers; `csp_host_tx` queues upgrades in two places, so it takes one in every cycle | bench `upgrades`: 271 per kcycle against 333, with 733 of the run's 3,000 cycles without a grant on the shared response bus and an upgrade taken by `csp_host_tx` every second cycle | 07fd707, dae7c77 | 277 per kcycle (bench `upgrades`, sign-off's bench on commit dae7c77), 333 with 32 entries; every top bench run passes; the rest is the entries' life in the tracker and the bank (the specification, section Upgrades); not yet reviewed |
+| the response router refuses the tracker in the cycle after a miss only when a fill arrives with it, from a fill flag that `csp_host_rx` decodes ahead of its input registers; `csp_host_tx` queues upgrades in two places, so it takes one in every cycle | bench `upgrades`: 271 per kcycle against 333, with 733 of the run's 3,000 cycles without a grant on the shared response bus and an upgrade taken by `csp_host_tx` every second cycle | 07fd707, dae7c77 | 277 per kcycle (bench `upgrades`, sign-off's bench on commit dae7c77), 333 with 32 entries; every top bench run passes; the rest is the entries' life in the tracker and the bank (the specification, section Upgrades); review: no functional fault, a minor timing note on the head's load after the in-flight compare (V12) and stale comments (V13), with three bench cases for the two-place queue |
 
 ## Using the repository
 
