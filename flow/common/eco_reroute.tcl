@@ -30,12 +30,15 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-# Hold repair may not spend setup slack: allowed to, it put five 120 ps delay cells on one path into
-# data_wdata[243] and took the bank's setup from -85.1 to -918.4 ps (csp_bank-route-7's first ECO).
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+# After flavour swaps only the listed nets are routed again.
+if {![env_var_equals ECO_SWAP_ONLY 1]} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+  # Hold repair may not spend setup slack: allowed to, it put five 120 ps delay cells on one path into
+  # data_wdata[243] and took the bank's setup from -85.1 to -918.4 ps (csp_bank-route-7's first ECO).
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+}
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }

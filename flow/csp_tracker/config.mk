@@ -73,4 +73,7 @@ export MEMORY_CLOCK_BUFFER = 1
 # flavour swap mends without moving a cell or a wire: the top is routed on the tracker's LEF as it stands.
 export ECO_SWAP_ONLY = 1
 export ECO_SETUP_TARGET = 20
+# Two nets ended detailed routing with M3 spacing markers against the supply straps after 64 iterations
+# (csp_tracker-route-6), and the ECO routes them again.
+export ECO_REROUTE_NETS = _05315_ _04475_
 export ECO_HOLD_MARGIN = 10

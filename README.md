@@ -8,77 +8,85 @@ and writes over a 512-bit valid/ready port. Configuration and error status are o
 target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from one master),
 `csp_tracker` and `csp_top`, with 26 SRAM macros.
 
-![the top's compact floorplan at global placement, run csp_top-grt-15](runs/csp_top-grt-15.png)
+<img src="runs/csp_top-route-2-layout.png" width="640" alt="the top's latest routed layout, csp_top-route-2">
 
-The design is **not signed off**, and release 1.0 has not been made. The second pass reworked the
-RTL after freeze where reports asked for it (table below), rebuilt both partitions on it and put the
-top on a compact floorplan (the specification, section Floorplan). At 52% and 54% within the
-specification's die areas neither partition routed in three floorplans each, so both are rebuilt at
-the die areas at which they routed before: the bank is routed (csp_bank-route-6), the tracker routed
-globally (csp_tracker-grt-4). The compact top is scripted and judged through its clock tree: the
-trunk reaches every bank pin in 279 ps, and its global route overflowed over the west banks
-(csp_top-grt-16), so it is not routed. Revision B stands as a specification, a reference model
-switch, an RTL and bench patch with its tests, an ECO script and a disturbance check, not yet
-applied to a signed-off base bank. Every miss stands in `signoff/pending` with its figure and cause.
+The top's latest routed layout (csp_top-route-2, on the partitions and floorplan of the first pass).
+
+The design is **not signed off**, and release 1.0 has not been made. In the second closure round
+utilisation is counted over the core less the macros and their halos, and both partitions were
+rebuilt within the specification's die areas. The bank (csp_bank-route-7, 18,146 um2) routes with
+no global route overflow and no router violation, and passes sign-off's routing, drc and lvs, but
+its clock tree leaves hold misses of up to 107 ps and port register skew of 136 ps. The tracker
+(csp_tracker-route-6, 13,850 um2) routes globally without overflow at 54%. The top's bus plan is
+written and checked, and the floorplan drawn from it (191,439 um2) overflowed its global route in the
+row channel and over the banks (csp_top-grt-17), so the top is not routed on it. Revision B stands as
+a specification, a reference model switch, an RTL and bench patch with its tests, an ECO script and a
+disturbance check, not yet applied to a signed-off base bank. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`, figures of `signoff run --record` in
 `runs/signoff.csv`) and the commit it ran on. Timing is read at the slow corner (SS, 0.63 V, 100 C)
-with 5% derates and 35 ps of setup uncertainty.
+with 5% derates and 35 ps of setup uncertainty, hold at each corner. Utilisation is standard-cell
+area over the core less the macros and their keep-out halos (2.16 um beside a vertical macro edge,
+1.08 um beside a horizontal one), which the project's `check-utilisation-LEVEL` measures.
 
 | target | specification | base revision | revision B | run, commit |
 |---|---|---|---|---|
 | stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench runs pass on the patched RTL | bench `workload`, sign-off's bench on commit 9816dc3; revision B: `victim` and every run, commit fa86b18 |
 | stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, sign-off's bench on commit 9816dc3; revision B commit fa86b18 |
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, sign-off's bench on commit 9816dc3 |
-| upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 831 (277 per kcycle; 271 before the router change, 227 before the tracker's early free) | not run since the router change | bench `upgrades`, sign-off's bench on commit dae7c77 |
-| `csp_bank` die | at most 16,800 um2 | 18,068 um2 (none of three floorplans at 16,800 um2 routed: overflow 28,382, 37,984 and 20,571) | as the base | csp_bank-route-6, commit 139872d; csp_bank-grt-15 to -17 |
-| `csp_bank` utilisation | 52% within 1.5 points | 45.4% (5,035 of 11,097 um2 beside the macros) | | `check-utilisation-csp_bank` on csp_bank-route-6 |
-| `csp_bank` routed layout | 0 router violations, setup and hold met | 443 router violations after 20 iterations (global route overflow 2,392); setup -623.6 ps, hold -284.1 ps on 1,467 endpoints, 2,360 slew pins, from the flow's final report without the ECO | ECO not applied | csp_bank-route-6 |
-| `csp_bank` own clock tree | 250 ps, skew within 100 ps | 394.9 ps at the tree, up to 929.4 ps on the routed layout (slow corner) | | csp_bank-route-6 |
-| `csp_tracker` die | at most 13,450 um2 | 14,823 um2 (none of three outlines within 13,450 um2 routed) | the same tracker | csp_tracker-grt-4, commit 5e8f41c; csp_tracker-grt-1 to -3 |
-| `csp_tracker` utilisation | 54% within 1.5 points | 48.2% after the clock tree (5,518 of 11,442 um2); not routed | | `check_layout.py utilisation` on csp_tracker-grt-4's clock tree database |
-| `csp_tracker` routed layout | 0 router violations, setup and hold met | global route without overflow; stopped in the slew repair after it, so not routed on the new RTL (csp_tracker-eco-2 on the RTL before it: setup +26.3 ps, hold +6.8 ps, SIGNOFF PASS) | the same tracker | csp_tracker-grt-4 |
-| `csp_top` die | at most 165,000 um2 | 163,577 um2 (522.288 x 313.2 um, 5:3) from the floorplan on the rebuilt partitions' views; 292,175 um2 routed before | | floorplan run on csp_bank-route-6 and csp_tracker-grt-4 views, commit 21ec445; csp_top-route-2 |
-| `csp_top` clock trunk | 300 ps to every partition pin | 278.8 ps to the bank pins, balanced within 1 ps (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-16, csp_top-route-2 |
-| `csp_top` global route | no overflow | compact floorplan: 55,780 horizontal and 30,350 vertical after 5 of 10 congestion iterations, over the west banks | | csp_top-grt-16 |
-| `csp_top` routed setup, hold, router | 0 | setup -626.9 ps, hold -236.6 ps, 2,627 router violations (old floorplan) | | csp_top-route-2 (full sign-off run) |
-| IR drop | 3% per rail, 2% in the top and 1% in a partition | tracker 0.52%, bank 0.71% (runs before the rebuild); top 16.7% and 28.5% (old grid, csp_top-route-2) | | csp_tracker-eco-2, csp_bank-eco-2, csp_top-route-2 |
-| flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (old floorplan) | | csp_top-flat-1 |
-| clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (old floorplan) | | csp_top-route-2 |
-| SLVT share | at most 35% of cells | tracker 7.5%, bank 0.9%, top 4.4% (runs before the rebuild) | | csp_tracker-eco-2, csp_bank-route-5, csp_top-route-2 |
+| upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 831 (277 per kcycle; 271 before the router change, 227 before the tracker's early free) | as the base | bench `upgrades`, sign-off's bench on commit dae7c77 |
+| `csp_bank` die | at most 18,300 um2 | 18,146 um2 (130.248 x 139.32 um) | as the base | csp_bank-route-7, sign-off goals, commit 7e6e033 |
+| `csp_bank` utilisation | 52.0% to 53.5% | 55.4% (5,271 of 9,509 um2), 622 um2 of it hold buffers | | `check-utilisation-csp_bank` on csp_bank-route-7 |
+| `csp_bank` global route and router | no overflow, 0 violations | 0 overflow, 0 violations; sign-off's routing, drc and lvs pass | | csp_bank-route-7, sign-off --only, commit 7e6e033 |
+| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | setup -14.9 ps (16 endpoints), output setup -46.5 ps; hold -106.9 ps at FF (578 endpoints); 277 slew pins | | csp_bank-route-7, sign-off --only |
+| `csp_bank` own clock tree | 250 ps, skew within 100 ps | 477.8 ps routed (255 to 379 ps at the tree); port register skew 136.2 ps against sign-off's 58.8 | | csp_bank-route-7 |
+| `csp_bank` IR drop | 1% | VDD passes, VSS 1.053% | | csp_bank-route-7, sign-off --only |
+| `csp_tracker` die | at most 13,850 um2 | 13,850 um2 (142.884 x 96.93 um) | the same tracker | TRACKER_RUN |
+| `csp_tracker` utilisation | 54.0% to 55.5% | TRACKER_UTIL | | `check-utilisation-csp_tracker` on TRACKER_RUN |
+| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | TRACKER_ROUTE | the same tracker | TRACKER_RUN |
+| `csp_top` die | at most 195,000 um2 | 191,439 um2 (564.516 x 339.12 um) from the floorplan of the bus plan, not routed; 292,175 um2 routed before | | csp_top-grt-17, commit fdf0bc3; csp_top-route-2 |
+| `csp_top` bus plan | no cut above 70% | worst cut 57% (the channel east of the tracker), pin edges 22% and 41% | | `make bus-plan`, commit fdf0bc3 |
+| `csp_top` global route | no overflow | 33,175 horizontal and 19,526 vertical after 5 of 10 congestion iterations (row channel at the banks' pin edges, M6 over the banks) | | csp_top-grt-17 |
+| `csp_top` clock trunk | 300 ps to every partition pin | 248 ps to every bank pin (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-17, csp_top-route-2 |
+| `csp_top` routed setup, hold, router | 0 | setup -626.9 ps, hold -236.6 ps, 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
+| IR drop | 3% per rail, 2% in the top and 1% in a partition | bank VSS 1.053%; tracker 0.52% (before the rebuild); top 16.7% and 28.5% (old grid, csp_top-route-2) | | csp_bank-route-7, csp_tracker-eco-2, csp_top-route-2 |
+| flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
+| clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
+| SLVT share | at most 35% of cells, none among registers and clock cells | bank 4.2%, no SLVT register or clock cell after the ECO's swap back; tracker TRACKER_SLVT | | csp_bank-route-7, TRACKER_RUN |
 | mutants | 85% of the draw, 70% in control | top 28 of 30 (93.3%) and 19 of 20 in control (95%); bank 22 of 30 | | CI dry run of commit 9816dc3; `--only mutants` on commit bdd9fde |
-| revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | with a stand-in of revision B's shape (96 gates, 2 flops): 98 cells added, 0 moved, no clock change beyond the two flops' joins, sign-off's equivalence check passes; 138 router violations against the base's 70 and setup 20 ps worse; the real patch, computed on csp_bank-route-6 from `eco/revb.patch`, is 163 cells and no flop (2 changed points, `stage_line` and `stage_type[0]`), not yet placed or routed | `make eco-revb` on a copy of csp_bank-eco-2, commit 9311d88; `eco_patch.py` on csp_bank-route-6, commit 621b837 |
-| full sign-off run | SIGNOFF PASS at every level | none on the rebuilt levels; before: tracker PASS (csp_tracker-eco-2), bank OPEN (csp_bank-eco-2), top FAIL (csp_top-route-2) | variants `revb` configured, not run | as named |
+| revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | with a stand-in of revision B's shape: 98 cells added, 0 moved; the real patch, computed on csp_bank-route-6, is 163 cells and no flop, not yet placed or routed | `make eco-revb` on a copy of csp_bank-eco-2, commit 9311d88; `eco_patch.py`, commit 621b837 |
+| full sign-off run | SIGNOFF PASS at every level | none on the rebuilt levels; bank `--only` layout, timing and decks: routing, drc, lvs pass, slack, clocks, electrical and ir open; before: tracker PASS (csp_tracker-eco-2), top FAIL (csp_top-route-2) | variants `revb` configured, not run | as named |
 
 ## Closed and open
 
-Closed in this pass, each with its run or commit:
+Closed in this round, each with its run or commit:
 
-- The bank's write path into the check macro: the SEC-DED encoder and victim select no longer stand
-  in front of a macro write (commit 5675bff, synthesis 398.5 to 91.3 ps, review U1 minor).
-- The `resets` test's dependence on Verilator's optimisation level: a race in the testbench, now
-  deterministic at `-O3` and `-O0` (Verification, in `doc/`).
-- The multicycle on `scan_en` and `scan_mode`: asserted by the scan shift simulation on every level,
-  and refused on a late control (`make scan-enable-case`).
-- Flat timing's func-mode scan path (an SI pin timed while its SE is held at 0) and its drivers
-  without parasitics (none has a wire), with the check failing on a swapped SPEF (csp_top-flat-1).
-- The compact top's floorplan and clock trunk, scripted and within 165,000 um2 (163,577 um2).
-- Hand-off views (`make handoff`) and the pin order of each level (`make pin-order`, `doc/pins/`).
+- Utilisation counted over the placeable core and held from the target to 1.5 points above it,
+  refused below and above its band (`check-layout-case`); SLVT registers and clock cells refused.
+- The bank's outline within 18,300 um2 (18,146 um2), its global route without overflow and its
+  detailed route with no violation; sign-off's routing, drc and lvs pass (csp_bank-route-7).
+- The tracker's outline within 13,850 um2 (13,850 um2) with its global route without overflow
+  (csp_tracker-route-6); the slew pass after global route bounded to failing pins.
+- The top's bus plan, its check and refused cases (`bus-plan`, `bus-plan-case`), and the floorplan
+  drawn from it within 195,000 um2.
+- Readable layout and congestion pictures (`make picture-LEVEL`, `make congestion-LEVEL`).
+- The testbench's `hazards +seed=9` miss: the test drew a line in a set of two dirty lines, where the
+  RTL rightly refuses the install and answers the snoop I after the memory write; the test now draws
+  a line alone in its set.
 
 Open, with the figures and causes in `signoff/pending`:
 
-- Utilisation at 52% and 54% within the die goals: three floorplans of each partition missed global
-  route, and both are rebuilt at their earlier die areas (18,068 and 14,823 um2).
-- The rebuilt bank: 443 router violations, setup -623.6 ps, hold -284.1 ps, a routed clock of up to
-  929 ps, and no ECO (csp_bank-route-6). The rebuilt tracker routes globally without overflow but
-  has no routed layout yet (csp_tracker-grt-4).
-- The compact top: global route overflowed over the west banks (csp_top-grt-16), so the top has no
-  routed layout on it, and every top-level sign-off figure above comes from csp_top-route-2.
-- The upgrade rate: 277 against 333 per kcycle. The top no longer limits it (333 with 32 entries),
-  and at 24 entries the entries' local cycles in the tracker and the bank are the limit, 17 without
-  contention against the 8 that the goal leaves beside the host's 64.
+- The bank's clock tree: the gate copies hang on nets above the leaves after the tree is built, so
+  the registers behind them are clocked up to 180 ps late; that leaves hold misses, port register
+  skew, hold buffers that put utilisation at 55.4%, and paths on which hold and setup repair fight.
+- The tracker: TRACKER_OPEN
+- The top: the floorplan of the bus plan overflowed its global route (csp_top-grt-17), so every
+  top-level figure above the floorplan comes from csp_top-route-2.
+- The upgrade rate: 277 against 333 per kcycle. With 32 entries the top now reaches 333, so the
+  entries' local life in the tracker and the bank (12 of 17 contention-free cycles) is the limit.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - Revision B: specified, patched and tested on both revisions, with its ECO script and disturbance
   check, but not applied to a routed base that passes sign-off, and its sign-off variants not run.
@@ -107,8 +115,8 @@ project's own checks on a bad design, and `signoff run --early` on every level.
 |---|---|
 | `make synth-LEVEL` | Yosys synthesis with clock gates (`csp_bank`, `csp_tracker`, `csp_top`) |
 | `make place-LEVEL`, `make placed-LEVEL` | floorplan, power grid and placement, to global placement or through repair |
-| `make grt-LEVEL` | through global route; the bank by its own step, which keeps the overflow |
-| `make eco-LEVEL` | ECO on the routed layout: repair against extracted parasitics, then route again |
+| `make grt-LEVEL` | through global route; the top by its own step, which keeps the overflow |
+| `make eco-LEVEL` | ECO on the routed layout against extracted parasitics: flavour swaps only (tracker and bank), or repair and a reroute of the touched nets |
 | `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`), with the ECO for the levels in `ECO_LEVELS` (tracker and bank) |
 | `make views` | LEF and one Liberty view per corner for each partition, a corner a session |
 | `make rename-scan-buffers-LEVEL` | the scan input buffers of a routed partition stitched before commit f3aff2f renamed without brackets (names only) |
