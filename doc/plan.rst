@@ -841,15 +841,17 @@ The two buffer macros stand one above the other along the west edge (MY, pins fa
 the logic), taking 33.25 x 93.6 um (design review, R12) and setting the tracker's height. The
 lower macro holds the low 256 bits of every line and the upper one the high bits. Each 512-bit port
 stands whole on the edge that faces its other end at the top, on M3 and M5, interleaved bit by bit
-over the west four fifths of the edge, on M5 over the macros and on M3 and M5 east of them: fills,
-snoop data and the install line on the north edge toward the host strip, and bank responses, engine
-fill data and a second copy of the install line (``ins_data_south``, driven by the same register) on
-the south edge toward the east region and the engine strip. Control takes the east fifth,
-host-side control and installs on the north edge and the rest on the south edge. Over 75 um east of
-the macros the pins overflowed the global route under the north edge by 1,205 (csp_tracker-grt-2),
-and over nine tenths of that length the overflow spread with them (csp_tracker-grt-3), so the pins
-now also use the M5 tracks over the macros, whose wires turn on M6, and take 36% of 4,310 free
-tracks on each edge. With each bus split by half over both edges
+over the whole edge, on M5 over the macros and on M3 and M5 east of them: fills, snoop data and the
+install line on the north edge toward the host strip, and bank responses, engine fill data and a
+second copy of the install line (``ins_data_south``, driven by the same register) on the south edge
+toward the east region and the engine strip. The control pins stand among the line pins, host-side
+control and installs on the north edge and the rest on the south edge. Over 75 um east of the
+macros the line pins overflowed the global route under the north edge by 1,205 (csp_tracker-grt-2),
+over nine tenths of that length the overflow spread with them (csp_tracker-grt-3), and with control
+in the east fifth the engine tag lookups and their hold buffers gathered under it and overflowed
+every layer at the south-east corner (csp_tracker-grt-5). The pins now take 30% and 31% of 5,585
+free tracks on the south and north edges, and the tracker's global route has no overflow
+(csp_tracker-route-6). With each bus split by half over both edges
 (csp_tracker-gp-2) the top's global route overflowed over the tracker's column (csp_top-grt-2),
 since only M7 crosses it, so the tracker's own route carries the halves instead.
 
