@@ -83,11 +83,28 @@ foreach net [$block getNets] {
   }
 }
 
-# listed nets
+# listed nets, and with ECO_REROUTE_DRC those of the router's last violations
 # A pin taken off the net and put back marks it for the incremental global route, which would otherwise
 # keep its old guides.
-if {[info exists ::env(ECO_REROUTE_NETS)]} {
-  foreach name $::env(ECO_REROUTE_NETS) {
+set listed [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : {}}]
+if {[env_var_equals ECO_REROUTE_DRC 1]} {
+  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net ne "NULL" && $net ne "" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend listed $name
+      }
+    }
+  }
+  close $report
+}
+set listed [lsort -unique $listed]
+puts "ECO: [llength $listed] listed nets to route again"
+if {[llength $listed]} {
+  foreach name $listed {
     set net [$block findNet $name]
     set iterm [lindex [$net getITerms] 0]
     $iterm disconnect

@@ -73,7 +73,9 @@ export MEMORY_CLOCK_BUFFER = 1
 # flavour swap mends without moving a cell or a wire: the top is routed on the tracker's LEF as it stands.
 export ECO_SWAP_ONLY = 1
 export ECO_SETUP_TARGET = 20
-# Two nets ended detailed routing with M3 spacing markers against the supply straps after 64 iterations
-# (csp_tracker-route-6), and the ECO routes them again.
-export ECO_REROUTE_NETS = _05315_ _04475_
+# The router's violations are left to the ECO: after 43 iterations two M3 spacing markers against the
+# supply's via stacks remained, and its later iterations took 9 minutes each (csp_tracker-route-6's
+# first start), so the router stops at 20 and the ECO routes the nets of its last violations again.
+export DETAILED_ROUTE_END_ITERATION = 20
+export ECO_REROUTE_DRC = 1
 export ECO_HOLD_MARGIN = 10
