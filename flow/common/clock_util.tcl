@@ -273,3 +273,116 @@ proc regate_registers {{tap leaf}} {
   }
   puts "regated [llength $::gated_registers] clock gates on the tree's [expr {$tap eq "parent" ? "nets above the leaves" : "leaves"}]"
 }
+
+# gated registers apart from the tree
+# Gate copies hung on the built tree after it was balanced without them loaded the nets above its
+# leaves with up to 46 pins and 99 fF, and the bank's registers spread from 263 to 425 ps
+# (csp_bank-cts-3). With the registers off their gates while the tree is built, the tree
+# builder takes each gate copy as a sink and balances the gates' own clock pins. A gate copy clocks
+# its registers without a buffer, so every gated register sits one gate delay below a leaf of the tree.
+proc detach_gated_registers {} {
+  set ::detached_registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate [$inst getMaster]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+    }
+    lappend ::detached_registers [list $output $sinks]
+  }
+  puts "detached the registers of [llength $::detached_registers] clock gates"
+}
+
+proc attach_gated_registers {} {
+  foreach entry $::detached_registers {
+    lassign $entry output sinks
+    $output setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm connect $output
+    }
+  }
+  puts "attached the registers of [llength $::detached_registers] clock gates"
+}
+
+# free registers in groups, each on a buffer of its own
+# The registers that no gate clocks are grouped as a gate's are and each group gets a buffer at its
+# centre, so that they too sit one cell below a leaf. Left to the tree builder as sinks of their own,
+# they took a tree with one more level and arrived up to 355 ps (csp_bank-cts-3). The buffers stay
+# off the tree until it is built.
+proc buffer_free_registers {limit master_name} {
+  set block [ord::get_db_block]
+  set ::clock_gate_span [expr {round($::env(CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
+  set master [[ord::get_db] findMaster $master_name]
+  set roots [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate [$inst getMaster]]} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL"} {
+        dict set roots $net 1
+      }
+    }
+  }
+  set ::free_buffers {}
+  foreach net [dict keys $roots] {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink_master [[$iterm getInst] getMaster]
+      if {[$sink_master isSequential] && ![is_clock_gate $sink_master] && ![$sink_master isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+    foreach group [bisect_sinks $sinks $limit] {
+      set index [llength $::free_buffers]
+      set buffer [odb::dbInst_create $block $master "clkbuf_free_$index"]
+      set output [odb::dbNet_create $block "clknet_free_$index"]
+      $output setSigType CLOCK
+      [$buffer findITerm Y] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lassign [group_centre $group] x y
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      lappend ::free_buffers $buffer
+    }
+  }
+  puts "free registers: [llength $::free_buffers] groups of at most $limit on their own buffers"
+}
+
+# each free register buffer joins the gate net whose driver stands nearest
+proc attach_free_buffers {} {
+  set gate_nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate [$inst getMaster]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict set gate_nets $net 1
+    }
+  }
+  foreach buffer $::free_buffers {
+    lassign [[$buffer findITerm A] getAvgXY] -> x y
+    set best ""
+    set distance 1e18
+    foreach net [dict keys $gate_nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} continue
+      lassign [$driver getAvgXY] -> driver_x driver_y
+      set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set best $net
+      }
+    }
+    [$buffer findITerm A] connect $best
+  }
+  puts "attached [llength $::free_buffers] free register buffers beside the gates"
+}

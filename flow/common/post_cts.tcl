@@ -2,7 +2,13 @@ source $::env(FLOW_DIR)/common/clock_util.tcl
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # gates and memory clocks on the built tree
-regate_registers [expr {[info exists ::env(CLOCK_GATE_TAP)] ? $::env(CLOCK_GATE_TAP) : "leaf"}]
+set tap [expr {[info exists ::env(CLOCK_GATE_TAP)] ? $::env(CLOCK_GATE_TAP) : "leaf"}]
+if {$tap eq "sink"} {
+  attach_gated_registers
+  attach_free_buffers
+} else {
+  regate_registers $tap
+}
 attach_memory_clocks [expr {[info exists ::env(MEMORY_CLOCK_BUFFER)] ? $::env(MEMORY_CLOCK_BUFFER) : 0}]
 
 # port budgets from the mean clock arrival

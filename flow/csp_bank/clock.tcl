@@ -6,7 +6,8 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # memories join the register tree after it is built
 detach_memory_clocks
 
-# gates near their registers, and one tree for gated and free registers
+# gates near their registers, and a tree that ends at the gates
 split_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_SPLIT_CELL)
 global_connect
-ungate_registers
+buffer_free_registers $::env(CLOCK_GATE_SINKS) $::env(CLOCK_FREE_BUFFER)
+detach_gated_registers

@@ -82,15 +82,17 @@ export DETAILED_ROUTE_END_ITERATION = 20
 
 # clock tree
 # The tree of csp_bank-route-6 reached 394.9 ps at its latest registers (the line's data registers),
-# 255.1 ps at its earliest, against the plan's 250 ps and 100 ps inside a partition. The bank takes the
-# tracker's tree: LVT gate copies hung on the nets above the leaves, and a buffer of its own for each
-# SRAM clock, which took the tracker's estimated insertion from 277 to 219 ps and its skew from 81 to
-# 50 ps.
+# 255.1 ps at its earliest, against the plan's 250 ps and 100 ps inside a partition. The tracker's tree,
+# with the gate copies hung on the nets above the leaves after the build, spread the bank's sinks from
+# 251 to 425 ps, since its 708 gate copies loaded those nets with up to 46 pins (csp_bank-cts-3). The
+# bank's tree is built to the gate copies' clock pins instead, with the free registers in like groups
+# on buffers of their own, and reached 230 to 301 ps. Each SRAM clock keeps a buffer of its own.
 # The tree builder took SLVT buffers where it was given none (csp_bank-grt-18's tree), which the plan
 # keeps off the clock tree.
 export CTS_ARGS += -buf_list BUFx24_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export CLOCK_GATE_SPLIT_CELL = ICGx4_ASAP7_75t_L
-export CLOCK_GATE_TAP = parent
+export CLOCK_GATE_TAP = sink
+export CLOCK_FREE_BUFFER = BUFx8_ASAP7_75t_L
 export MEMORY_CLOCK_BUFFER = 1
 
 # ECO on the routed layout
