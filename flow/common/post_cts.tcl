@@ -47,6 +47,24 @@ if {[info exists ::env(POST_CTS_TREE_ONLY)]} {
   return
 }
 
+# clock cells and registers out of repair
+# Setup repair took 11 tree buffers, 8 gate copies and 2 registers of csp_bank-cts-3 to SLVT, which
+# the plan keeps off the clock tree and the registers. Only the tree's buffers are held whole, since
+# hold repair buffers the gates' enable nets, and the gates and registers keep their flavour by the
+# cells that repair may not use.
+set clock_cells {}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend clock_cells $inst
+    }
+  }
+}
+set_dont_use [get_lib_cells {*DF*_ASAP7_75t_SL *DHL*_ASAP7_75t_SL *DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}]
+puts "[llength $clock_cells] clock buffers held from repair"
+
 # timing repair
 # Without a flag repair_timing mends hold too, so a level that skips hold repair asks for setup alone.
 set skip_hold [expr {[info exists ::env(SKIP_HOLD_REPAIR)] && $::env(SKIP_HOLD_REPAIR)}]
@@ -64,6 +82,9 @@ if {!$skip_hold} {
 }
 foreach net $clock_nets {
   $net setDoNotTouch 0
+}
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
 }
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement
