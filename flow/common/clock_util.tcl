@@ -359,6 +359,9 @@ proc buffer_free_registers {limit master_name} {
 }
 
 # each free register buffer joins the gate net whose driver stands nearest
+# Every buffer already on a net counts as 5 um more distance. By distance alone 14 buffers joined one
+# leaf net, whose registers then came last at 300.8 ps, against 295.1 ps with this spread and 301.0
+# ps at 15 um (csp_bank-cts-3).
 proc attach_free_buffers {} {
   set gate_nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -368,6 +371,8 @@ proc attach_free_buffers {} {
       dict set gate_nets $net 1
     }
   }
+  set crowding [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set added [dict create]
   foreach buffer $::free_buffers {
     lassign [[$buffer findITerm A] getAvgXY] -> x y
     set best ""
@@ -377,12 +382,16 @@ proc attach_free_buffers {} {
       if {$driver eq "NULL" || $driver eq ""} continue
       lassign [$driver getAvgXY] -> driver_x driver_y
       set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {[dict exists $added $net]} {
+        set d [expr {$d + $crowding * [dict get $added $net]}]
+      }
       if {$d < $distance} {
         set distance $d
         set best $net
       }
     }
     [$buffer findITerm A] connect $best
+    dict incr added $best
   }
   puts "attached [llength $::free_buffers] free register buffers beside the gates"
 }

@@ -86,7 +86,7 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # with the gate copies hung on the nets above the leaves after the build, spread the bank's sinks from
 # 251 to 425 ps, since its 708 gate copies loaded those nets with up to 46 pins (csp_bank-cts-3). The
 # bank's tree is built to the gate copies' clock pins instead, with the free registers in like groups
-# on buffers of their own, and reached 230 to 301 ps. Each SRAM clock keeps a buffer of its own.
+# on buffers of their own, and reached 230 to 295 ps. Each SRAM clock keeps a buffer of its own.
 # The tree builder took SLVT buffers where it was given none (csp_bank-grt-18's tree), which the plan
 # keeps off the clock tree.
 export CTS_ARGS += -buf_list BUFx24_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
