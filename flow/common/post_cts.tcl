@@ -2,7 +2,13 @@ source $::env(FLOW_DIR)/common/clock_util.tcl
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # gates and memory clocks on the built tree
-regate_registers [expr {[info exists ::env(CLOCK_GATE_TAP)] ? $::env(CLOCK_GATE_TAP) : "leaf"}]
+set tap [expr {[info exists ::env(CLOCK_GATE_TAP)] ? $::env(CLOCK_GATE_TAP) : "leaf"}]
+if {$tap eq "sink"} {
+  attach_gated_registers
+  attach_free_buffers
+} else {
+  regate_registers $tap
+}
 attach_memory_clocks [expr {[info exists ::env(MEMORY_CLOCK_BUFFER)] ? $::env(MEMORY_CLOCK_BUFFER) : 0}]
 
 # port budgets from the mean clock arrival
@@ -41,6 +47,24 @@ if {[info exists ::env(POST_CTS_TREE_ONLY)]} {
   return
 }
 
+# clock cells and registers out of repair
+# Setup repair took 11 tree buffers, 8 gate copies and 2 registers of csp_bank-cts-3 to SLVT, which
+# the plan keeps off the clock tree and the registers. Only the tree's buffers are held whole, since
+# hold repair buffers the gates' enable nets, and the gates and registers keep their flavour by the
+# cells that repair may not use.
+set clock_cells {}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend clock_cells $inst
+    }
+  }
+}
+set_dont_use [get_lib_cells {*DF*_ASAP7_75t_SL *DHL*_ASAP7_75t_SL *DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}]
+puts "[llength $clock_cells] clock buffers held from repair"
+
 # timing repair
 # Without a flag repair_timing mends hold too, so a level that skips hold repair asks for setup alone.
 set skip_hold [expr {[info exists ::env(SKIP_HOLD_REPAIR)] && $::env(SKIP_HOLD_REPAIR)}]
@@ -58,6 +82,9 @@ if {!$skip_hold} {
 }
 foreach net $clock_nets {
   $net setDoNotTouch 0
+}
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
 }
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement
