@@ -903,6 +903,17 @@ a leaf behind a gate would hold back the macro's edges. In the routed tracker th
 insertion and 176 ps of skew (csp_tracker-route-2), against the budgets above, and the leaves behind
 the gate copies reach 156 ps of slew at the typical corner, against sign-off's 60 ps.
 
+In the bank, copies hung on the built tree's leaves or on the nets above them loaded nets that the
+tree builder never saw (up to 46 pins and 99 fF), so the registers behind them were clocked up to
+180 ps after free ones and missed hold from the input ports by up to 107 ps (csp_bank-route-7). The
+bank's tree is therefore built to the gate copies' clock pins alone, with the registers off their
+copies and the free registers on BUFx8 buffers of their own, which then join the nearest net that
+drives copies (``CLOCK_GATE_TAP = sink``). With placement parasitics this gives 229.5 to 295.1 ps,
+against 251.1 to 424.6 ps before (csp_bank-cts-3). About 100 ps of it go before the first branch,
+from the clock pin on the north edge to the root buffer and through it, so the bank's 250 ps needs
+a clock pin nearer the core's middle or one buffer level fewer. Timing repair after the tree leaves
+the tree's buffers alone and uses no SLVT register or gate.
+
 Power grid
 ----------
 
