@@ -72,3 +72,4 @@ csp_tracker-grt-5,2026-12-26,35eb52a,csp_tracker,global route at 141.8 x 95.9 um
 csp_bank-grt-18,2026-12-26,35eb52a,csp_bank,global route at 129.2 x 138.2 um with a quarter held back (stopped at iteration 20),,,,1174 (it. 20),,,,
 csp_bank-route-7,2026-12-26,7e6e033,csp_bank,routed clean at 129.2 x 138.2 um; ECO flavour swaps only,-0.059,-0.114,-0.113,0,,0,5271,33341
 csp_bank-cts-3,2026-12-26,b2b444c,csp_bank,clock tree to the gate copies (placement parasitics; not routed),-0.001,-0.001,-0.039,,,,4785,29065
+csp_bank-route-8,2026-12-26,5177797,csp_bank,tree built to the gate copies; routed clean; ECO flavour swaps,0.021,0.0,0.004,0,,0,4872,29805
