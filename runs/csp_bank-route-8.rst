@@ -34,3 +34,20 @@ between hold and setup repair are gone: the bank meets setup and hold on its ext
 band: 51.2% against 52.0% to 53.5%, so the outline is now about 1 um too wide (a core width of
 about 128.1 um would hold these cells at 52%). The routed latency of 304.5 ps is over the plan's
 250 ps, about 100 ps of it between the clock pin on the north edge and the first branch.
+
+Sign-off
+--------
+
+``signoff run signoff/csp_bank.toml --only layout,timing,decks,goals,structure,size -j 4`` on this
+layout (commit 5177797's checkout, 1,370 s). The checks that read only the RTL and the synthesised
+netlist (bench, coverage, mutants, equiv, rtl, gatesim, crossings) were not run on it.
+
+::
+
+   PASS  placement, grid, size, structure, lvs, parasitics, corners, routing, macros, power, exceptions,
+         constrained, sdc, drc, goals
+   FAIL  slack, clocks, ir: only their pending rows, which nothing fails under any more (removed)
+   OPEN  electrical  slew/func/SS: 90 pins over; worst _35058_/B 0.424 ns (at most 0.32)
+   SIGNOFF FAIL csp_bank (not signed off): 15 passed; failed: ir, slack, clocks; open: electrical
+
+Setup, hold, port register skew and the IR drop, which failed on csp_bank-route-7, pass here.

@@ -14,9 +14,10 @@ The top's latest routed layout (csp_top-route-2, on the partitions and floorplan
 
 The design is **not signed off**, and release 1.0 has not been made. In the second closure round
 utilisation is counted over the core less the macros and their halos, and both partitions were
-rebuilt within the specification's die areas. The bank (csp_bank-route-7, 18,146 um2) routes with
-no global route overflow and no router violation, and passes sign-off's routing, drc and lvs, but
-its clock tree leaves hold misses of up to 107 ps and port register skew of 136 ps. The tracker
+rebuilt within the specification's die areas. The bank (csp_bank-route-8, 18,146 um2) routes with
+no global route overflow and no router violation, and passes sign-off's routing, drc and lvs, and
+after its clock tree was rebuilt to its gate copies it meets setup and hold at every corner
+(csp_bank-route-8); 90 slew pins and its utilisation (51.2%, under the band) stay open. The tracker
 (csp_tracker-route-6, 13,850 um2) routes globally without overflow at 54%. The top's bus plan is
 written and checked, and the floorplan drawn from it (191,439 um2) overflowed its global route in the
 row channel and over the banks (csp_top-grt-17), so the top is not routed on it. Revision B stands as
@@ -38,12 +39,12 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, sign-off's bench on commit 9816dc3; revision B commit fa86b18 |
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, sign-off's bench on commit 9816dc3 |
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 831 (277 per kcycle; 271 before the router change, 227 before the tracker's early free) | as the base | bench `upgrades`, sign-off's bench on commit dae7c77 |
-| `csp_bank` die | at most 18,300 um2 | 18,146 um2 (130.248 x 139.32 um) | as the base | csp_bank-route-7, sign-off goals, commit 7e6e033 |
-| `csp_bank` utilisation | 52.0% to 53.5% | 55.4% (5,271 of 9,509 um2), 622 um2 of it hold buffers | | `check-utilisation-csp_bank` on csp_bank-route-7 |
-| `csp_bank` global route and router | no overflow, 0 violations | 0 overflow, 0 violations; sign-off's routing, drc and lvs pass | | csp_bank-route-7, sign-off --only, commit 7e6e033 |
-| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | setup -14.9 ps (16 endpoints), output setup -46.5 ps; hold -106.9 ps at FF (578 endpoints); 277 slew pins | | csp_bank-route-7, sign-off --only |
-| `csp_bank` own clock tree | 250 ps, skew within 100 ps | 477.8 ps routed (255 to 379 ps at the tree); port register skew 136.2 ps against sign-off's 58.8 | | csp_bank-route-7 |
-| `csp_bank` IR drop | 1% | VDD passes, VSS 1.053% | | csp_bank-route-7, sign-off --only |
+| `csp_bank` die | at most 18,300 um2 | 18,146 um2 (130.248 x 139.32 um) | as the base | csp_bank-route-8, sign-off goals, commit 5177797 |
+| `csp_bank` utilisation | 52.0% to 53.5% | 51.2% (4,872 of 9,509 um2); 55.4% with the earlier tree's 622 um2 of hold buffers (csp_bank-route-7) | | `check-utilisation-csp_bank` on csp_bank-route-8 |
+| `csp_bank` global route and router | no overflow, 0 violations | 0 overflow, 0 violations; sign-off's routing, drc and lvs pass | | csp_bank-route-8, sign-off --only, commit 5177797 |
+| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | setup and hold met at every corner; 90 slew pins at SS (worst 424 ps against 320) | | csp_bank-route-8, sign-off --only |
+| `csp_bank` own clock tree | 250 ps, skew within 100 ps | 193.8 to 304.5 ps routed (229.5 to 295.1 ps at the tree) | | csp_bank-route-8, csp_bank-cts-3 |
+| `csp_bank` IR drop | 1% | within 1% on both rails | | csp_bank-route-8, sign-off --only |
 | `csp_tracker` die | at most 13,850 um2 | 13,850 um2 (142.884 x 96.93 um) | the same tracker | TRACKER_RUN |
 | `csp_tracker` utilisation | 54.0% to 55.5% | TRACKER_UTIL | | `check-utilisation-csp_tracker` on TRACKER_RUN |
 | `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | TRACKER_ROUTE | the same tracker | TRACKER_RUN |
@@ -52,13 +53,13 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | `csp_top` global route | no overflow | 33,175 horizontal and 19,526 vertical after 5 of 10 congestion iterations (row channel at the banks' pin edges, M6 over the banks) | | csp_top-grt-17 |
 | `csp_top` clock trunk | 300 ps to every partition pin | 248 ps to every bank pin (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-17, csp_top-route-2 |
 | `csp_top` routed setup, hold, router | 0 | setup -626.9 ps, hold -236.6 ps, 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
-| IR drop | 3% per rail, 2% in the top and 1% in a partition | bank VSS 1.053%; tracker 0.52% (before the rebuild); top 16.7% and 28.5% (old grid, csp_top-route-2) | | csp_bank-route-7, csp_tracker-eco-2, csp_top-route-2 |
+| IR drop | 3% per rail, 2% in the top and 1% in a partition | bank within 1%; tracker 0.52% (before the rebuild); top 16.7% and 28.5% (old grid, csp_top-route-2) | | csp_bank-route-8, csp_tracker-eco-2, csp_top-route-2 |
 | flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
-| SLVT share | at most 35% of cells, none among registers and clock cells | bank 4.2%, no SLVT register or clock cell after the ECO's swap back; tracker TRACKER_SLVT | | csp_bank-route-7, TRACKER_RUN |
+| SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.8%, none among registers and clock cells; tracker TRACKER_SLVT | | csp_bank-route-8, TRACKER_RUN |
 | mutants | 85% of the draw, 70% in control | top 28 of 30 (93.3%) and 19 of 20 in control (95%); bank 22 of 30 | | CI dry run of commit 9816dc3; `--only mutants` on commit bdd9fde |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | with a stand-in of revision B's shape: 98 cells added, 0 moved; the real patch, computed on csp_bank-route-6, is 163 cells and no flop, not yet placed or routed | `make eco-revb` on a copy of csp_bank-eco-2, commit 9311d88; `eco_patch.py`, commit 621b837 |
-| full sign-off run | SIGNOFF PASS at every level | none on the rebuilt levels; bank `--only` layout, timing and decks: routing, drc, lvs pass, slack, clocks, electrical and ir open; before: tracker PASS (csp_tracker-eco-2), top FAIL (csp_top-route-2) | variants `revb` configured, not run | as named |
+| full sign-off run | SIGNOFF PASS at every level | none on the rebuilt levels; bank `--only` layout, timing, decks, goals: 15 checks pass (routing, drc, lvs, slack, clocks, ir, power, goals among them), electrical open (90 slew pins); before: tracker PASS (csp_tracker-eco-2), top FAIL (csp_top-route-2) | variants `revb` configured, not run | as named |
 
 ## Closed and open
 
@@ -67,7 +68,9 @@ Closed in this round, each with its run or commit:
 - Utilisation counted over the placeable core and held from the target to 1.5 points above it,
   refused below and above its band (`check-layout-case`); SLVT registers and clock cells refused.
 - The bank's outline within 18,300 um2 (18,146 um2), its global route without overflow and its
-  detailed route with no violation; sign-off's routing, drc and lvs pass (csp_bank-route-7).
+  detailed route with no violation; sign-off's routing, drc, lvs, slack and ir pass
+  (csp_bank-route-8). Its tree is built to its gate copies (csp_bank-cts-3), which removed the late
+  registers behind them: hold went from -106.9 ps to met, and the hold buffers from 622 to 342 um2.
 - The tracker's outline within 13,850 um2 (13,850 um2) with its global route without overflow
   (csp_tracker-route-6); the slew pass after global route bounded to failing pins.
 - The top's bus plan, its check and refused cases (`bus-plan`, `bus-plan-case`), and the floorplan
@@ -79,9 +82,9 @@ Closed in this round, each with its run or commit:
 
 Open, with the figures and causes in `signoff/pending`:
 
-- The bank's clock tree: the gate copies hang on nets above the leaves after the tree is built, so
-  the registers behind them are clocked up to 180 ps late; that leaves hold misses, port register
-  skew, hold buffers that put utilisation at 55.4%, and paths on which hold and setup repair fight.
+- The bank: utilisation 51.2% under its band (the outline is now about 1 um too wide), 90 slew pins,
+  own clock 304.5 ps routed against 250 (about 100 ps before the first branch), mutants 22 of 30,
+  and no full sign-off run on its layout yet.
 - The tracker: TRACKER_OPEN
 - The top: the floorplan of the bus plan overflowed its global route (csp_top-grt-17), so every
   top-level figure above the floorplan comes from csp_top-route-2.
