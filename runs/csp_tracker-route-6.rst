@@ -19,3 +19,23 @@ synthesis of csp_tracker-grt-4, THREADS=5 to 8.
    detailed route, first start: 38,838, 17,314, ... 945, 758, 531, 462, 453, ... 131, 115, 74, 28, 7,
      6, 2 violations; 2 M3 spacing markers against the supply's via stacks from iteration 35 to 46, whose
      iterations took up to 9 minutes each, so it was stopped (the router keeps no database)
+   second start, the router stopped at 20 iterations: the same first 19 counts, then 16 violations
+     (48 min at 8 threads)
+   ECO: 4 SLVT clock cells swapped to LVT; extracted setup -127.2 ps, hold +5.3 ps; 1,460 logic cells
+     to SLVT in 8 rounds and 115 hold buffer steps; the 10 nets of the router's last violations routed
+     again: 228, 49, 24, 21, 21, 4, 4, 2, 2, 1, 1, 0 violations
+   finish: setup -54.6 ps (TNS -54.6 ps), 0 hold, slew and capacitance violations, clock latency up
+     to 321.2 ps
+   check_layout.py: csp_tracker utilisation 57.1% against 54.0% to 55.5% (5823 of 10198 um2 placeable)
+   check_layout.py: csp_tracker SLVT 8.9% (3927 of 44293 cells), SLVT registers and clock cells: 0
+
+.. image:: csp_tracker-route-6.png
+
+The tracker routes at 13,850 um2: its global route has no overflow at 67.2% of the tracks once its
+control pins stand among the line pins and 15% of M3 to M5 is held back (csp_tracker-grt-5 had
+1,592), and the ECO's reroute of the nets of the router's last 16 violations ended at 0. Its cells
+grew from 5,518 um2 after the tree of csp_tracker-grt-4 to 5,823 um2: 855 um2 of hold buffers (the
+buffer macros' inputs need about 50 ps of hold at every corner) and 760 um2 of repair buffers, so it
+stands at 57.1%, above its band. Setup is 54.6 ps short after 1,460 flavour swaps. The tree reaches
+321.2 ps against the plan's 250 ps with LVT buffers, which the plan requires (the earlier trials'
+219 ps used SLVT buffers).
