@@ -18,7 +18,8 @@ rebuilt within the specification's die areas. The bank (csp_bank-route-8, 18,146
 no global route overflow and no router violation, and passes sign-off's routing, drc and lvs, and
 after its clock tree was rebuilt to its gate copies it meets setup and hold at every corner
 (csp_bank-route-8); 90 slew pins and its utilisation (51.2%, under the band) stay open. The tracker
-(csp_tracker-route-6, 13,850 um2) routes globally without overflow at 54%. The top's bus plan is
+(csp_tracker-route-6, 13,850 um2) routes without overflow or router violation, 54.6 ps short of
+setup, at 57.1% utilisation. The top's bus plan is
 written and checked, and the floorplan drawn from it (191,439 um2) overflowed its global route in the
 row channel and over the banks (csp_top-grt-17), so the top is not routed on it. Revision B stands as
 a specification, a reference model switch, an RTL and bench patch with its tests, an ECO script and a
@@ -45,9 +46,9 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | setup and hold met at every corner; 90 slew pins at SS (worst 424 ps against 320) | | csp_bank-route-8, sign-off --only |
 | `csp_bank` own clock tree | 250 ps, skew within 100 ps | 193.8 to 304.5 ps routed (229.5 to 295.1 ps at the tree) | | csp_bank-route-8, csp_bank-cts-3 |
 | `csp_bank` IR drop | 1% | within 1% on both rails | | csp_bank-route-8, sign-off --only |
-| `csp_tracker` die | at most 13,850 um2 | 13,850 um2 (142.884 x 96.93 um) | the same tracker | TRACKER_RUN |
-| `csp_tracker` utilisation | 54.0% to 55.5% | TRACKER_UTIL | | `check-utilisation-csp_tracker` on TRACKER_RUN |
-| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | TRACKER_ROUTE | the same tracker | TRACKER_RUN |
+| `csp_tracker` die | at most 13,850 um2 | 13,850 um2 (142.884 x 96.93 um) | the same tracker | csp_tracker-route-6, commit 61374c9 |
+| `csp_tracker` utilisation | 54.0% to 55.5% | 57.1% (5,823 of 10,198 um2), of it 855 um2 of hold and 760 um2 of repair buffers | | `check-utilisation-csp_tracker` on csp_tracker-route-6, commit 61374c9 |
+| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | 0 global route overflow (67.2%), 0 router violations after the ECO rerouted the nets of the router's last 16; setup -54.6 ps after 1,460 flavour swaps, hold, slew and capacitance met (flow's final report); own clock 321.2 ps | the same tracker | csp_tracker-route-6, commit 61374c9 |
 | `csp_top` die | at most 195,000 um2 | 191,439 um2 (564.516 x 339.12 um) from the floorplan of the bus plan, not routed; 292,175 um2 routed before | | csp_top-grt-17, commit fdf0bc3; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 57% (the channel east of the tracker), pin edges 22% and 41% | | `make bus-plan`, commit fdf0bc3 |
 | `csp_top` global route | no overflow | 33,175 horizontal and 19,526 vertical after 5 of 10 congestion iterations (row channel at the banks' pin edges, M6 over the banks) | | csp_top-grt-17 |
@@ -56,7 +57,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | IR drop | 3% per rail, 2% in the top and 1% in a partition | bank within 1%; tracker 0.52% (before the rebuild); top 16.7% and 28.5% (old grid, csp_top-route-2) | | csp_bank-route-8, csp_tracker-eco-2, csp_top-route-2 |
 | flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
-| SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.8%, none among registers and clock cells; tracker TRACKER_SLVT | | csp_bank-route-8, TRACKER_RUN |
+| SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.8%, none among registers and clock cells; tracker 8.9%, none among registers and clock cells | | csp_bank-route-8, csp_tracker-route-6, commit 61374c9 |
 | mutants | 85% of the draw, 70% in control | top 28 of 30 (93.3%) and 19 of 20 in control (95%); bank 22 of 30 | | CI dry run of commit 9816dc3; `--only mutants` on commit bdd9fde |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | with a stand-in of revision B's shape: 98 cells added, 0 moved; the real patch, computed on csp_bank-route-6, is 163 cells and no flop, not yet placed or routed | `make eco-revb` on a copy of csp_bank-eco-2, commit 9311d88; `eco_patch.py`, commit 621b837 |
 | full sign-off run | SIGNOFF PASS at every level | none on the rebuilt levels; bank `--only` layout, timing, decks, goals: 15 checks pass (routing, drc, lvs, slack, clocks, ir, power, goals among them), electrical open (90 slew pins); before: tracker PASS (csp_tracker-eco-2), top FAIL (csp_top-route-2) | variants `revb` configured, not run | as named |
@@ -71,8 +72,8 @@ Closed in this round, each with its run or commit:
   detailed route with no violation; sign-off's routing, drc, lvs, slack and ir pass
   (csp_bank-route-8). Its tree is built to its gate copies (csp_bank-cts-3), which removed the late
   registers behind them: hold went from -106.9 ps to met, and the hold buffers from 622 to 342 um2.
-- The tracker's outline within 13,850 um2 (13,850 um2) with its global route without overflow
-  (csp_tracker-route-6); the slew pass after global route bounded to failing pins.
+- The tracker's outline within 13,850 um2 (13,850 um2), routed with no global route overflow and no
+  router violation (csp_tracker-route-6); the slew pass after global route bounded to failing pins.
 - The top's bus plan, its check and refused cases (`bus-plan`, `bus-plan-case`), and the floorplan
   drawn from it within 195,000 um2.
 - Readable layout and congestion pictures (`make picture-LEVEL`, `make congestion-LEVEL`).
@@ -85,7 +86,8 @@ Open, with the figures and causes in `signoff/pending`:
 - The bank: utilisation 51.2% under its band (the outline is now about 1 um too wide), 90 slew pins,
   own clock 304.5 ps routed against 250 (about 100 ps before the first branch), mutants 22 of 30,
   and no full sign-off run on its layout yet.
-- The tracker: TRACKER_OPEN
+- The tracker: setup 54.6 ps short, utilisation 57.1% above its band (hold and repair buffers), own
+  clock 321.2 ps against 250, and no full sign-off run on the new RTL.
 - The top: the floorplan of the bus plan overflowed its global route (csp_top-grt-17), so every
   top-level figure above the floorplan comes from csp_top-route-2.
 - The upgrade rate: 277 against 333 per kcycle. With 32 entries the top now reaches 333, so the
