@@ -676,6 +676,13 @@ vertical tracks per um, a bank 14.5 on M6 and 14.7 on M7, and the tracker 14.7 o
 pin edge is a cut too, counted on its pin layers (M3 and M5) along the pins' span. No cut is planned
 above 70% of its tracks.
 
+The first global route of the floorplan drawn from this plan (csp_top-grt-17) did not converge,
+although no cut of the plan stands above 57%: it overflowed vertically in the row channel at every
+bank's pin edge, where the wires from the M5 pins turn before they climb to M6 and M7, and
+horizontally on M6 over both bank columns, where the wires stay near the pin edge instead of
+spreading over the bank's height. The cut model therefore still lacks the pin edges' turns as demand
+of the channel they face, and the M6 cuts over the span that the wires actually use.
+
 The plan is ``flow/csp_top/bus_plan.toml``. ``make bus-plan`` (``scripts/bus_plan.py``) reads the
 partition and top port buses from the synthesised netlist, fails when one of them has no planned
 route or a cut stands above 70%, and prints the cut table below. It gives the same widths from the
