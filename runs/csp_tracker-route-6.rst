@@ -39,3 +39,22 @@ buffer macros' inputs need about 50 ps of hold at every corner) and 760 um2 of r
 stands at 57.1%, above its band. Setup is 54.6 ps short after 1,460 flavour swaps. The tree reaches
 321.2 ps against the plan's 250 ps with LVT buffers, which the plan requires (the earlier trials'
 219 ps used SLVT buffers).
+
+Sign-off
+--------
+
+``signoff run signoff/csp_tracker.toml --only layout,timing,decks,goals,structure,size -j 6`` on this
+layout (commit a214af6's checkout, 1,191 s). The checks that read only the RTL and the synthesised
+netlist (bench, coverage, mutants, equiv, rtl, gatesim, crossings) were not run on it.
+
+::
+
+   PASS  placement, grid, size, structure, macros, lvs, parasitics, electrical, corners, exceptions,
+         clocks, constrained, sdc, routing, drc, power (26.7 mW), ir
+   FAIL  slack    output_setup/func/SS: -0.050032 ns (at least 0), ins_data[85]$_DFFE_PP_/QN to
+                  ins_data[85]; 1 of 2196 endpoints miss
+   FAIL  goals    only the die goal's pending row, which nothing fails under any more (removed)
+   SIGNOFF FAIL csp_tracker (not signed off): 17 passed; failed: slack, goals
+
+Every register path meets setup and hold at every corner; the flow's -54.6 ps is this output port,
+whose register drives both the north and the south copy of the install line.

@@ -18,8 +18,8 @@ rebuilt within the specification's die areas. The bank (csp_bank-route-8, 18,146
 no global route overflow and no router violation, and passes sign-off's routing, drc and lvs, and
 after its clock tree was rebuilt to its gate copies it meets setup and hold at every corner
 (csp_bank-route-8); 90 slew pins and its utilisation (51.2%, under the band) stay open. The tracker
-(csp_tracker-route-6, 13,850 um2) routes without overflow or router violation, 54.6 ps short of
-setup, at 57.1% utilisation. The top's bus plan is
+(csp_tracker-route-6, 13,850 um2) routes without overflow or router violation and passes every
+sign-off check run on it but one output port's setup (50.0 ps), at 57.1% utilisation. The top's bus plan is
 written and checked, and the floorplan drawn from it (191,439 um2) overflowed its global route in the
 row channel and over the banks (csp_top-grt-17), so the top is not routed on it. Revision B stands as
 a specification, a reference model switch, an RTL and bench patch with its tests, an ECO script and a
@@ -48,7 +48,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | `csp_bank` IR drop | 1% | within 1% on both rails | | csp_bank-route-8, sign-off --only |
 | `csp_tracker` die | at most 13,850 um2 | 13,850 um2 (142.884 x 96.93 um) | the same tracker | csp_tracker-route-6, commit 61374c9 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 57.1% (5,823 of 10,198 um2), of it 855 um2 of hold and 760 um2 of repair buffers | | `check-utilisation-csp_tracker` on csp_tracker-route-6, commit 61374c9 |
-| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | 0 global route overflow (67.2%), 0 router violations after the ECO rerouted the nets of the router's last 16; setup -54.6 ps after 1,460 flavour swaps, hold, slew and capacitance met (flow's final report); own clock 321.2 ps | the same tracker | csp_tracker-route-6, commit 61374c9 |
+| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | 0 global route overflow (67.2%), 0 router violations after the ECO rerouted the nets of the router's last 16; sign-off --only: 17 checks pass (routing, drc, lvs, electrical, clocks, ir, power among them), slack misses one output port by 50.0 ps (`ins_data[85]`); own clock 321.2 ps | the same tracker | csp_tracker-route-6, commit 61374c9 |
 | `csp_top` die | at most 195,000 um2 | 191,439 um2 (564.516 x 339.12 um) from the floorplan of the bus plan, not routed; 292,175 um2 routed before | | csp_top-grt-17, commit fdf0bc3; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 57% (the channel east of the tracker), pin edges 22% and 41% | | `make bus-plan`, commit fdf0bc3 |
 | `csp_top` global route | no overflow | 33,175 horizontal and 19,526 vertical after 5 of 10 congestion iterations (row channel at the banks' pin edges, M6 over the banks) | | csp_top-grt-17 |
@@ -86,8 +86,9 @@ Open, with the figures and causes in `signoff/pending`:
 - The bank: utilisation 51.2% under its band (the outline is now about 1 um too wide), 90 slew pins,
   own clock 304.5 ps routed against 250 (about 100 ps before the first branch), mutants 22 of 30,
   and no full sign-off run on its layout yet.
-- The tracker: setup 54.6 ps short, utilisation 57.1% above its band (hold and repair buffers), own
-  clock 321.2 ps against 250, and no full sign-off run on the new RTL.
+- The tracker: one output port 50.0 ps short of setup (`ins_data[85]`, whose register also drives
+  the south copy), utilisation 57.1% above its band (hold and repair buffers), own clock 321.2 ps
+  against 250, and no full sign-off run on the new RTL.
 - The top: the floorplan of the bus plan overflowed its global route (csp_top-grt-17), so every
   top-level figure above the floorplan comes from csp_top-route-2.
 - The upgrade rate: 277 against 333 per kcycle. With 32 entries the top now reaches 333, so the
