@@ -54,11 +54,11 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | `csp_top` global route | no overflow | 33,175 horizontal and 19,526 vertical after 5 of 10 congestion iterations (row channel at the banks' pin edges, M6 over the banks) | | csp_top-grt-17 |
 | `csp_top` clock trunk | 300 ps to every partition pin | 248 ps to every bank pin (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-17, csp_top-route-2 |
 | `csp_top` routed setup, hold, router | 0 | setup -626.9 ps, hold -236.6 ps, 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
-| IR drop | 3% per rail, 2% in the top and 1% in a partition | bank within 1%; tracker 0.52% (before the rebuild); top 16.7% and 28.5% (old grid, csp_top-route-2) | | csp_bank-route-8, csp_tracker-eco-2, csp_top-route-2 |
+| IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; top 16.7% and 28.5% (old grid, csp_top-route-2) | | csp_bank-route-8, csp_tracker-route-6, csp_top-route-2 |
 | flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.8%, none among registers and clock cells; tracker 8.9%, none among registers and clock cells | | csp_bank-route-8, csp_tracker-route-6, commit 61374c9 |
-| mutants | 85% of the draw, 70% in control | top 28 of 30 (93.3%) and 19 of 20 in control (95%); bank 22 of 30 | | CI dry run of commit 9816dc3; `--only mutants` on commit bdd9fde |
+| mutants | 85% of the draw, 70% in control | top 28 of 30 (93.3%) and 19 of 20 in control (95%); bank 22 of 30 | | CI dry run of commit be3e828; `--only mutants` on commit bdd9fde |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | with a stand-in of revision B's shape: 98 cells added, 0 moved; the real patch, computed on csp_bank-route-6, is 163 cells and no flop, not yet placed or routed | `make eco-revb` on a copy of csp_bank-eco-2, commit 9311d88; `eco_patch.py`, commit 621b837 |
 | full sign-off run | SIGNOFF PASS at every level | none on the rebuilt levels; bank `--only` layout, timing, decks, goals: 15 checks pass (routing, drc, lvs, slack, clocks, ir, power, goals among them), electrical open (90 slew pins); before: tracker PASS (csp_tracker-eco-2), top FAIL (csp_top-route-2) | variants `revb` configured, not run | as named |
 
