@@ -15,7 +15,7 @@ the tree's buffers alone and uses no SLVT register or gate. The rest of the flow
    detailed route (20 min, 9 iterations): 17,015, 4,414, 4,399, 355, 24, 6, 6, 5, 0 violations
    extracted, before the ECO: setup +17.5 ps, hold +3.6 ps
    ECO: 13 logic cells to SLVT; setup +21.2 ps, hold +3.6 ps, TNS 0
-   finish: clock latency 193.8 to 304.5 ps (slow corner), 90 slew pins, 0 capacitance pins
+   finish: clock latency up to 304.5 ps (slow corner), 90 slew pins, 0 capacitance pins
    check_layout.py: csp_bank utilisation 51.2% against 52.0% to 53.5% (4872 of 9509 um2 placeable)
    check_layout.py: csp_bank SLVT 2.8% (843 of 29805 cells), SLVT registers and clock cells: 0
 

@@ -44,7 +44,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | `csp_bank` utilisation | 52.0% to 53.5% | 51.2% (4,872 of 9,509 um2); 55.4% with the earlier tree's 622 um2 of hold buffers (csp_bank-route-7) | | `check-utilisation-csp_bank` on csp_bank-route-8 |
 | `csp_bank` global route and router | no overflow, 0 violations | 0 overflow, 0 violations; sign-off's routing, drc and lvs pass | | csp_bank-route-8, sign-off --only, commit 5177797 |
 | `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | setup and hold met at every corner; 90 slew pins at SS (worst 424 ps against 320) | | csp_bank-route-8, sign-off --only |
-| `csp_bank` own clock tree | 250 ps, skew within 100 ps | 193.8 to 304.5 ps routed (229.5 to 295.1 ps at the tree) | | csp_bank-route-8, csp_bank-cts-3 |
+| `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 304.5 ps routed (229.5 to 295.1 ps at the tree); skew and port register skew pass | | csp_bank-route-8, csp_bank-cts-3 |
 | `csp_bank` IR drop | 1% | within 1% on both rails | | csp_bank-route-8, sign-off --only |
 | `csp_tracker` die | at most 13,850 um2 | 13,850 um2 (142.884 x 96.93 um) | the same tracker | csp_tracker-route-6, commit 61374c9 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 57.1% (5,823 of 10,198 um2), of it 855 um2 of hold and 760 um2 of repair buffers | | `check-utilisation-csp_tracker` on csp_tracker-route-6, commit 61374c9 |
