@@ -65,6 +65,14 @@ foreach net $clock_nets {
 set_dont_use [get_lib_cells {*DF*_ASAP7_75t_SL *DHL*_ASAP7_75t_SL *DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}]
 puts "[llength $clock_cells] clock buffers held from repair"
 
+# inputs' hold margin
+# Hold repair sees the inputs PORT_HOLD_MARGIN ps earlier than the budget until it is done, so that they
+# keep that much more than the level's margin, which the scan links between neighbouring registers
+# need no more than.
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(PORT_HOLD_MARGIN)}] [all_inputs -no_clocks]
+}
+
 # timing repair
 # Without a flag repair_timing mends hold too, so a level that skips hold repair asks for setup alone.
 set skip_hold [expr {[info exists ::env(SKIP_HOLD_REPAIR)] && $::env(SKIP_HOLD_REPAIR)}]
@@ -79,6 +87,9 @@ if {$skip_hold} {
 # hold (csp_bank-cts-2). A second pass may spend setup slack down to zero.
 if {!$skip_hold} {
   repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  source $::env(LEVEL_SDC)
 }
 foreach net $clock_nets {
   $net setDoNotTouch 0
