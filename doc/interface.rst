@@ -382,8 +382,8 @@ partition, except the clock, scan and reset inputs. Each partition also has ``cl
    "``eng_fill_valid``, ``eng_fill_tag``, ``eng_fill_data``", "out", "1, 8, 512", "engine read answered from a fill, always taken"
    "``eng_wr_done_valid``, ``eng_wr_done_tag``", "out", "1, 8", "engine write completed by the tracker, always taken"
    "``ins_valid``, ``ins_bank``, ``ins_id``", "out", "1, 2, 5", "install request"
-   "``ins_set``, ``ins_tag``, ``ins_attr``, ``ins_data``", "out", "7, 29, 2, 512", "install line, ``ins_attr`` as ``req_attr``"
-   "``ins_data_south``", "out", "512", "the install line again, on the south edge for the south row's banks"
+   "``ins_set``, ``ins_tag``, ``ins_attr``", "out", "7, 29, 2", "installed line's set and tag, ``ins_attr`` as ``req_attr``"
+   "``ins_data_south``", "out", "512", "install line, on the south edge, for every bank"
    "``ins_ready``", "in", "1", "install granted by its bank arbiter"
    "``memwr_done_valid``, ``memwr_done_id``", "in", "1, 5", "B response of a refused owned install"
    "``live_count``", "out", "6", "live entries, for ``TRK_LIVE``. An entry is free from its install's grant, while the install's result and a refused owned install's memory write are still followed"

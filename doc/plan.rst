@@ -703,11 +703,10 @@ the south row at y 91.3 (H4).
    "banks 1 and 3, reset and status", "5", "bank pins", "west column", "centre region, row channel", "pin edge, V3, V2, V1"
    "tracker fill line (``fill_data``)", "512", "host_rx", "tracker north edge", "host strip, straight down", "pin edge, 5% across V3"
    "tracker snoop line (``snp_data``)", "512", "tracker north edge", "snoop unit", "host strip, straight up", "pin edge, 5% across V3"
-   "tracker install line, north (``ins_data``)", "512", "tracker north edge", "request muxes 0 and 1", "M7 down over the tracker, then the centre region", "pin edge, H1, V3"
    "tracker install header", "47", "tracker north edge", "bank arbiters", "M7 down over the tracker", "pin edge, H1, V3, H2"
    "tracker snoop match and prefetch requests", "89", "ingress", "tracker north edge", "host strip", "pin edge, half across V3"
    "tracker fills, GOs, upgrades and snoop results", "72", "tracker north edge", "host_rx, host_tx, snoop unit", "host strip", "pin edge, half across V3"
-   "tracker install line, south (``ins_data_south``)", "512", "tracker south edge", "request muxes 2 and 3", "centre region", "pin edge, V3, H2"
+   "tracker install line (``ins_data_south``)", "512", "tracker south edge", "request muxes 0 to 3", "centre region", "pin edge, V3, H2"
    "tracker response line (``brsp_data``)", "512", "line select", "tracker south edge", "centre region, straight up", "pin edge, H2"
    "tracker engine fill line (``eng_fill_data``)", "512", "tracker south edge", "engine return slots", "centre region, straight down", "pin edge, H2, H3, H4"
    "tracker south control (responses, allocation, match, completions)", "130", "tracker south edge", "``csp_eng_if``, router, ``csp_mem_wr``", "centre region", "pin edge, H2, H3, H4"
@@ -745,14 +744,14 @@ the south row at y 91.3 (H4).
    "V1, V2", "host strip", "1,276", "0", "0%"
    "V3", "host strip", "1,276", "413", "32%"
    "V3", "over the tracker", "0", "0", ""
-   "V3", "centre region", "9,478", "3,650", "39%"
+   "V3", "centre region", "9,478", "3,138", "33%"
    "V3", "engine strip", "1,063", "82", "8%"
    "V4", "over bank 1, over bank 3", "2,022", "1,024", "51%"
    "V5", "over bank 1, over bank 3", "2,022", "603", "30%"
    "V4, V5", "row channel", "531", "55", "10%"
    "V4, V5", "host and engine strips", "1,276 and 1,063", "0", "0%"
    "H1", "channel west of the tracker", "607", "334", "55%"
-   "H1", "over the tracker", "2,100", "1,132", "54%"
+   "H1", "over the tracker", "2,100", "620", "30%"
    "H1", "channel east of the tracker", "607", "343", "57%"
    "H1", "over banks 0 and 1, side columns", "1,925 and 3,804", "0", "0%"
    "H2", "over bank 0, over bank 1", "1,925", "1,024", "53%"
@@ -763,30 +762,31 @@ the south row at y 91.3 (H4).
    "H4", "over banks 2 and 3, side columns", "1,925 and 3,804", "0", "0%"
    "bank pin edge, each half (50 um)", "M3 and M5", "2,356", "512", "22%"
    "bank pin edge, control (21.3 um)", "M3 and M5", "1,003", "141", "14%"
-   "tracker north edge, lines (79.9 um)", "M3 and M5", "3,765", "1,536", "41%"
+   "tracker north edge, lines (79.9 um)", "M3 and M5", "3,765", "1,024", "27%"
    "tracker north edge, control (26.6 um)", "M3 and M5", "1,253", "208", "17%"
    "tracker south edge, lines (79.9 um)", "M3 and M5", "3,765", "1,536", "41%"
    "tracker south edge, control (26.6 um)", "M3 and M5", "1,253", "157", "13%"
 
-The fullest cuts are the vertical ones through the north row: 1,132 wires over the tracker (54%),
-and 334 and 343 in the channels beside it (55% and 57%). Three lines cross there: the ingress head
-on its way to the request muxes, the north copy of the install line on its way back to the request
-muxes of banks 0 and 1, and the shared line to the snoop unit, which is planned through the two
-channels so that M7 over the tracker keeps room. The banks' own lines fill 51% of M6 at the banks' inner ends and
-53% of M7 where they rise from the pins.
+The fullest cuts are the vertical ones through the north row: 334 and 343 wires in the channels
+beside the tracker (55% and 57%) and 620 over it (30%). Two lines cross there: the ingress head on
+its way to the request muxes, and the shared line to the snoop unit, which is planned through the two
+channels so that M7 over the tracker keeps room. The banks' own lines fill 51% of M6 at the banks'
+inner ends and 53% of M7 where they rise from the pins.
 
 Only one wide bus crosses a bank column east to west: the memory write line, 562 wires from the
 waiting line to the memory port's registers, a full cycle apart. It runs in the engine strip under
 bank 2 on M2, M4 and M6, at 54% of the strip's tracks. On M6 over bank 2 it would join the bank's
 own 1,024 wires and take that cut to 78%, and the row channel (531 tracks) cannot hold it.
 
-Bank pins stand at 22% of their pin layers' tracks in each 50 um half and the tracker's line pins
-at 41%. The figures are the plan's, counted by ``make bus-plan`` on the top's synthesised netlist of
-commit a888cb1. The floorplan has been taken only through global placement, on the earlier views of
-csp_bank-route-5 and csp_tracker-route-5 (129.6 and 152.928 um wide, which leave side columns of
-63.96 um). There the request registers and the line select came level with the row channel, the
-waiting line in the south-west corner of the centre region, and the ingress in the host strip. No
-top has been routed on this floorplan.
+Bank pins stand at 22% of their pin layers' tracks in each 50 um half and the tracker's line pins at
+41% on the south edge and 27% on the north. The figures are the plan's, counted by ``make bus-plan``
+on the top's synthesised netlist of commit a888cb1, less the north copy of the install line (512
+wires over the tracker at H1, across V3 and at the tracker's north edge), as ``scripts/bus_plan.py
+--rtl`` counts them on the RTL without it. The floorplan has been taken only through global
+placement, on the earlier views of csp_bank-route-5 and csp_tracker-route-5 (129.6 and 152.928 um
+wide, which leave side columns of 63.96 um). There the request registers and the line select came
+level with the row channel, the waiting line in the south-west corner of the centre region, and the
+ingress in the host strip. No top has been routed on this floorplan.
 
 Outlines
 ~~~~~~~~
@@ -844,23 +844,27 @@ of the straps' tracks, which puts them on 54% of its free tracks.
 Tracker
 ~~~~~~~
 
-The two buffer macros stand one above the other along the west edge (MY, pins facing east toward
-the logic), taking 33.25 x 93.6 um (design review, R12) and setting the tracker's height. The
-lower macro holds the low 256 bits of every line and the upper one the high bits. Each 512-bit port
-stands whole on the edge that faces its other end at the top, on M3 and M5, interleaved bit by bit
-over the whole edge, on M5 over the macros and on M3 and M5 east of them: fills, snoop data and the
-install line on the north edge toward the host strip, and bank responses, engine fill data and a
-second copy of the install line (``ins_data_south``, driven by the same register) on the south edge
-toward the east region and the engine strip. The control pins stand among the line pins, host-side
-control and installs on the north edge and the rest on the south edge. Over 75 um east of the
-macros the line pins overflowed the global route under the north edge by 1,205 (csp_tracker-grt-2),
-over nine tenths of that length the overflow spread with them (csp_tracker-grt-3), and with control
-in the east fifth the engine tag lookups and their hold buffers gathered under it and overflowed
-every layer at the south-east corner (csp_tracker-grt-5). The pins now take 30% and 31% of 5,585
-free tracks on the south and north edges, and the tracker's global route has no overflow
-(csp_tracker-route-6). With each bus split by half over both edges
-(csp_tracker-gp-2) the top's global route overflowed over the tracker's column (csp_top-grt-2),
-since only M7 crosses it, so the tracker's own route carries the halves instead.
+The two buffer macros stand one above the other along the west edge (MY, pins facing east toward the
+logic), taking 33.25 x 93.6 um (design review, R12) and setting the tracker's height. The lower
+macro holds the low 256 bits of every line and the upper one the high bits. Each 512-bit port stands
+whole on the edge that faces its other end at the top, on M3 and M5, interleaved bit by bit over the
+whole edge, on M5 over the macros and on M3 and M5 east of them: fills and snoop data on the north
+edge toward the host strip, and bank responses, engine fill data and the install line
+(``ins_data_south``) on the south edge toward the centre region and the engine strip. The control
+pins stand among the line pins, host-side control and the install header on the north edge and the
+rest on the south edge. A second copy of the install line (``ins_data``) stood on the north edge for
+the north bank row. One register drove both copies and missed its output budget by 50.0 ps at the
+north pin (``ins_data[85]``, sign-off ``--only`` on csp_tracker-route-6), and with every bank in one
+row south of the tracker the north copy had no load, so it was removed with its 512 pins. Over 75 um
+east of the macros the line pins overflowed the global route under the north edge by 1,205
+(csp_tracker-grt-2), over nine tenths of that length the overflow spread with them
+(csp_tracker-grt-3), and with control in the east fifth the engine tag lookups and their hold
+buffers gathered under it and overflowed every layer at the south-east corner (csp_tracker-grt-5).
+The pins took 30% and 31% of 5,585 free tracks on the south and north edges, and the tracker's
+global route had no overflow (csp_tracker-route-6, with both copies of the install line). With each
+bus split by half over both edges (csp_tracker-gp-2) the top's global route overflowed over the
+tracker's column (csp_top-grt-2), since only M7 crosses it, so the tracker's own route carries the
+halves instead.
 
 Layers
 ~~~~~~

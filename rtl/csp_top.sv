@@ -208,7 +208,6 @@ module csp_top
   logic [6:0]   ins_set;
   logic [28:0]  ins_tag;
   logic [1:0]   ins_attr;
-  logic [511:0] ins_data;
   logic [511:0] ins_data_south;
   logic         ins_ready;
   logic         memwr_done_valid;
@@ -504,7 +503,6 @@ module csp_top
     .ins_set           (ins_set),
     .ins_tag           (ins_tag),
     .ins_attr          (ins_attr),
-    .ins_data          (ins_data),
     .ins_data_south    (ins_data_south),
     .ins_ready         (ins_ready),
     .memwr_done_valid  (memwr_done_valid),
@@ -604,7 +602,7 @@ module csp_top
     .install_tag   (ins_tag),
     .install_id    (ins_id),
     .install_attr  (ins_attr),
-    .install_data  (ins_data),
+    .install_data  (ins_data_south),
     .install_grant (install_grant[0]),
     .ingress_valid (ingress_valid[0]),
     .ingress_op    (ingress_op),
@@ -640,7 +638,7 @@ module csp_top
     .install_tag   (ins_tag),
     .install_id    (ins_id),
     .install_attr  (ins_attr),
-    .install_data  (ins_data),
+    .install_data  (ins_data_south),
     .install_grant (install_grant[1]),
     .ingress_valid (ingress_valid[1]),
     .ingress_op    (ingress_op),

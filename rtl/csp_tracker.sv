@@ -69,7 +69,6 @@ module csp_tracker
   output logic [6:0]   ins_set,
   output logic [28:0]  ins_tag,
   output logic [1:0]   ins_attr,
-  output logic [511:0] ins_data,
   output logic [511:0] ins_data_south,
   input  logic         ins_ready,
 
@@ -678,7 +677,7 @@ module csp_tracker
     .ins_set      (ins_set),
     .ins_tag      (ins_tag),
     .ins_attr     (ins_attr),
-    .ins_data     (ins_data),
+    .ins_data     (ins_data_south),
     .ins_ready    (ins_ready),
     .granted      (install_granted)
   );
@@ -849,9 +848,5 @@ module csp_tracker
       live_count <= live_sum;
     end
   end
-
-  // The install line leaves on the north edge for the north row's banks and on the south edge for the
-  // south row's, so that the top does not carry it across the tracker, where only M7 is free.
-  assign ins_data_south = ins_data;
 
 endmodule

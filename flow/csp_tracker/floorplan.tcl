@@ -25,16 +25,16 @@ foreach inst {u_tbuf.u_low u_tbuf.u_high} {
 }
 
 # pins
-# Each line bus stands whole on the edge that faces its other end at the top: fills, snoop data and
-# the north row's installs on the north edge toward the host strip, bank responses, engine fills and
-# the south row's installs on the south edge toward the centre region and the engine strip. Only
-# vertical M7 crosses the tracker at the top, so a bus split over both edges would have to cross it
-# there. The buses are interleaved bit by bit over the whole of each edge, over the buffer macros too on
-# M5, whose wires descend over the macros and turn on M6, and the control pins stand among them.
+# Each line bus stands whole on the edge that faces its other end at the top: fills and snoop data on
+# the north edge toward the host strip, bank responses, engine fills and installs on the south edge
+# toward the spine and the engine strip. Only vertical M7 crosses the tracker at the top, so a bus
+# split over both edges would have to cross it there. The buses are interleaved bit by bit over the
+# whole of each edge, over the buffer macros too on M5, whose wires descend over the macros and turn on
+# M6, and the control pins stand among them.
 # With the line pins over 75 um east of the macros, the global route overflowed by 1,205 under the north
 # pins (csp_tracker-grt-2), and spread over nine tenths of the edge east of the macros the overflow
 # spread with them (csp_tracker-grt-3): the wiring under the pins, not the pin pitch, was short.
-set north_buses {fill_data snp_data ins_data}
+set north_buses {fill_data snp_data}
 set south_buses {brsp_data eng_fill_data ins_data_south}
 set north {}
 set south {}
