@@ -30,7 +30,7 @@ foreach inst {u_tbuf.u_low u_tbuf.u_high} {
 # toward the spine and the engine strip. Only vertical M7 crosses the tracker at the top, so a bus
 # split over both edges would have to cross it there. The buses are interleaved bit by bit over the
 # whole of each edge, over the buffer macros too on M5, whose wires descend over the macros and turn on
-# M6, and the control pins stand among them.
+# M6, and the control pins stand among them, the install's with its line on the south edge.
 # With the line pins over 75 um east of the macros, the global route overflowed by 1,205 under the north
 # pins (csp_tracker-grt-2), and spread over nine tenths of the edge east of the macros the overflow
 # spread with them (csp_tracker-grt-3): the wiring under the pins, not the pin pitch, was short.
@@ -43,7 +43,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {[regexp {^(\w+)\[\d+\]$} $name -> bus] && $bus in [concat $north_buses $south_buses]} continue
   switch -glob $name {
-    fill_* - go_* - up_* - snp_* - ins_* - pf_alloc_* { lappend north $name }
+    clk { }
+    fill_* - go_* - up_* - snp_* - pf_alloc_* { lappend north $name }
     default { lappend south $name }
   }
 }
@@ -79,5 +80,32 @@ set over [expr {$margin + 1.0}]
 set west [expr {$margin + $buffer_width + $::env(MACRO_ROWS_HALO_X)}]
 set east [expr {$margin + $width - 1.0}]
 set spans [list [list M5 $over $west] [list {M3 M5} $west $east]]
-pins_on_tracks [mixed [line_bits $south_buses 0 511] [lsort -dictionary $south]] south $spans
+
+# clock pin under the middle of the logic, where the tree's root stands
+# At 26 um along the south edge, over the lower buffer macro, it stood 111 um of wire from the root,
+# and the clock took 64 ps at the slow corner to reach the root buffer (csp_tracker-route-6).
+proc insert_near {names name edge spans x} {
+  set slots {}
+  foreach span $spans {
+    lassign $span layers from to
+    foreach layer $layers {
+      lappend slots {*}[edge_tracks $edge $layer $from $to]
+    }
+  }
+  set slots [lsort -integer $slots]
+  set step [expr {double([llength $slots]) / ([llength $names] + 1)}]
+  set target [expr {$x * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set best 0
+  for {set index 0} {$index <= [llength $names]} {incr index} {
+    set position [lindex $slots [expr {int(($index + 0.5) * $step)}]]
+    if {abs($position - $target) < abs([lindex $slots [expr {int(($best + 0.5) * $step)}]] - $target)} {
+      set best $index
+    }
+  }
+  return [linsert $names $best $name]
+}
+
+set south_pins [mixed [line_bits $south_buses 0 511] [lsort -dictionary $south]]
+set south_pins [insert_near $south_pins clk south $spans [expr {($west + $east) / 2}]]
+pins_on_tracks $south_pins south $spans
 pins_on_tracks [mixed [line_bits $north_buses 0 511] [lsort -dictionary $north]] north $spans
