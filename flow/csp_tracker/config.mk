@@ -15,12 +15,12 @@ export FAST_VIEWS = $(SLOW_VIEWS)
 # obstruction. Its height is that of the two buffer macros: with the bank's height (109.08 x 118.26 um)
 # its global route overflowed over the whole core (csp_tracker-grt-1). Utilisation is counted over the
 # core less the macros and their halos (3,394 um2 at this height) and held between 54.0% and 55.5%.
-# The width is derived at 54.75% from csp_tracker-route-6's routed cells (5,823 um2), less its north
-# install buffers (47 um2) and the hold buffers that the inputs' own margin saves after the tree (285
-# um2 of cells on route-6's placement), about 5,490 um2. That asks 10,030 um2 of placeable core, so
-# 140.022 um of width (die 141.102 x 96.93 um, 13,677 um2).
+# The width is derived at 54.75% from the cells after the tree, 5,289 um2 at a width of 140.022 um
+# (csp_tracker-route-7's first start), and the 140 um2 that global route's repairs added on
+# csp_tracker-route-6: about 5,430 um2 ask 9,918 um2 of placeable core, so 138.888 um of width (die
+# 139.968 x 96.93 um, 13,567 um2).
 export TRACKER_CORE_HEIGHT = 95.85
-export TRACKER_CORE_WIDTH = 140.022
+export TRACKER_CORE_WIDTH = 138.888
 # the stock sizing, which the outline above overrides
 export CORE_UTILIZATION = 34
 export MACRO_ROWS_HALO_X = 2.16
