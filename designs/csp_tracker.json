@@ -47,6 +47,7 @@
       "rtl/csp_ingress.sv",
       "rtl/csp_snoop.sv",
       "rtl/csp_bank_arb.sv",
+      "rtl/csp_rsp_pair.sv",
       "rtl/csp_rsp_route.sv",
       "rtl/csp_host_tx.sv",
       "rtl/csp_eng_if.sv",

@@ -85,7 +85,7 @@ Units
    "``csp_ingress``", "six-entry queue of stashes, prefetches and snoops, bypassed when empty, steering by address"
    "``csp_snoop``", "four snoop slots, tracker match request, merge of bank and tracker answers, response order"
    "``csp_bank_arb`` (4)", "chooses each bank's next request among install, ingress and engine"
-   "``csp_rsp_route``", "round robin of the banks' responses, other than stash accepts, onto the shared response bus, and a two-entry accept queue for each bank"
+   "``csp_rsp_route``", "round robin of the banks' responses, other than stash accepts, onto the shared response bus, the line select with a stage for each pair of banks (``csp_rsp_pair``), and a two-entry accept queue for each bank"
    "``csp_host_tx``", "output registers and arbitration of the three outbound host channels, a two-place upgrade queue, credit counters"
    "``csp_eng_if``", "engine request stages, same-line match, entry allocation, return slots, write completion queue"
    "``csp_mem_wr``", "AXI4 write master with a two-line buffer and 16 in-flight slots"
@@ -119,6 +119,19 @@ flop. Engine read data is not granted in the cycle after a fill leaves
 ``csp_host_rx``, because the tracker passes that fill to the engine's return slots in the cycle in
 which the read would arrive. Engine write completions from the tracker and from a bank may arrive
 together, and the completion queue takes both.
+
+The line select has two stages and no register between them. Banks 0 and 1 and banks 2 and 3 each
+have a pair stage (``csp_rsp_pair``, instances ``u_rsp_route.u_pair_west`` and
+``u_rsp_route.u_pair_east``) that selects the granted bank's line, and the centre stage is an OR of
+the two pair lines, since at most one bank is granted. Both pair stages take their selects from the
+router's granted register, as the single stage did, so the line still reaches its consumer in the
+cycle after the grant, and the stash and snoop latencies are unchanged (8 cycles each in bench
+``latency``). A pair stage can stand beside its two banks, and one 512-wire line for each pair
+reaches the centre in place of one for each bank. Synthesis keeps ``csp_rsp_pair`` as a module of its
+own (``keep_hierarchy``, read with ``--best-effort-hierarchy``, ``flow/csp_top/config.mk``), so
+that the floorplan finds each pair stage by its instance name (``u_rsp_route.u_pair_west/*`` in the
+placer's database). The split costs 512 OR cells and the pair stages' select buffers, 606 cells and
+86 um2 at synthesis (37,723 cells against 37,117 at commit d5e3fd8, ``make synth-csp_top``).
 
 Bank pipeline
 -------------
@@ -637,16 +650,16 @@ repeaters: the row channel between the banks of each column and the channels bes
    |  engine strip: csp_eng_if under the tracker; memory write line west   |
    +-----------------------------------------------------------------------+
 
-Every bank's pins face the row channel: bank 0 stands MX and bank 1 R180 in the north row, bank 2
-R0 and bank 3 MY in the south row. Each bank's control end, with its clock pin, then stands beside
-the centre region. The request registers of all four banks with their muxes, and the line select
-(the last stage of ``csp_rsp_route``), stand across the centre region level with the row channel,
-the north banks' registers above the channel's level and the south banks' below it. A bank's lines therefore rise from its pins on M7, run on M6 over the
-bank itself to the centre region and meet the line select there, and no bank's lines run beside
-another bank. The memory write buffer (the waiting line of ``csp_mem_port``) stands in the south-west
-corner of the centre region, where the engine strip leads west to the memory port's registers at
-the west edge. The ingress stands in the host strip beside host_rx, and its head line goes down
-over the tracker to the request muxes.
+Every bank's pins face the row channel: bank 0 stands MX and bank 1 R180 in the north row, bank 2 R0
+and bank 3 MY in the south row. Each bank's control end, with its clock pin, then stands beside the
+centre region. The request registers of all four banks with their muxes, and the line select's
+centre stage (``csp_rsp_route``), stand across the centre region level with the row channel, the
+north banks' registers above the channel's level and the south banks' below it. A bank's lines
+therefore rise from its pins on M7, run on M6 over the bank itself to the centre region and meet the
+line select there, and no bank's lines run beside another bank. The memory write buffer (the waiting
+line of ``csp_mem_port``) stands in the south-west corner of the centre region, where the engine
+strip leads west to the memory port's registers at the west edge. The ingress stands in the host
+strip beside host_rx, and its head line goes down over the tracker to the request muxes.
 
 The outline follows from the partitions. A bank is 130.98 x 139.32 um and the tracker 142.884 x
 96.93 um. Two bank rows, the 10.8 um row channel and strips of 25.92 um (host) and 21.6 um (engine)

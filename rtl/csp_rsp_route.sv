@@ -272,11 +272,23 @@ module csp_rsp_route
   end
 
   // line select
-  always_comb begin
-    shared_data = '0;
-    for (int b = 0; b < 4; b++) begin
-      shared_data = shared_data | ({512{granted[b]}} & rsp_data[b]);
-    end
-  end
+  // Each pair of banks' lines is merged beside the pair, so one line per pair reaches the centre. At
+  // most one bank is granted, so the centre's stage is a plain OR.
+  logic [511:0] pair_west_data;
+  logic [511:0] pair_east_data;
+
+  csp_rsp_pair u_pair_west (
+    .granted   (granted[1:0]),
+    .rsp_data  (rsp_data[1:0]),
+    .pair_data (pair_west_data)
+  );
+
+  csp_rsp_pair u_pair_east (
+    .granted   (granted[3:2]),
+    .rsp_data  (rsp_data[3:2]),
+    .pair_data (pair_east_data)
+  );
+
+  assign shared_data = pair_west_data | pair_east_data;
 
 endmodule

@@ -23,6 +23,12 @@ export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(BUILD_HOME)/$(block)/6_f
 # which a Liberty cell lacks, so only timing reads these views.
 export ADDITIONAL_LIBS =
 
+# synthesis
+# The reader keeps the hierarchy where it can, so that the line select's pair stages (csp_rsp_pair,
+# marked keep_hierarchy) stay modules of their own, which the floorplan finds by instance name. The
+# flatten step of synthesis then removes every other level.
+export SYNTH_SLANG_ARGS = --best-effort-hierarchy
+
 # clock gates
 # The top's line storage takes its data from the pins, and muxes in place of its gates would cost three
 # cells for each of several thousand registers (the bank went from 23,139 to 36,338 cells), which the
