@@ -111,7 +111,7 @@ change names the report or figure that asked for it and had a review of the plan
 | a tracker entry freed at its install's grant, with an install record per entry; `brsp_ready` falls only when a fill meets a held line | bench `upgrades`: 227 per kcycle against 333 | 82768e0, aaabe55, 2f84424 | 270 per kcycle (bench `upgrades`, commit 2f84424); both protocol models pass |
 | the response router refuses the tracker in the cycle after a miss only when a fill arrives with it, from a fill flag that `csp_host_rx` decodes ahead of its input registers; `csp_host_tx` queues upgrades in two places, so it takes one in every cycle | bench `upgrades`: 271 per kcycle against 333, with 733 of the run's 3,000 cycles without a grant on the shared response bus and an upgrade taken by `csp_host_tx` every second cycle | 07fd707, dae7c77 | 277 per kcycle (bench `upgrades`, sign-off's bench on commit dae7c77), 333 with 32 entries; every top bench run passes; the rest is the entries' life in the tracker and the bank (the specification, section Upgrades); review: no functional fault, a minor timing note on the head's load after the in-flight compare (V12) and stale comments (V13), with three bench cases for the two-place queue |
 | the tracker's north copy of the install line (`ins_data`) and its 512 pins removed; every bank takes its install line from `ins_data_south` | sign-off `--only` on csp_tracker-route-6: output setup -50.0 ps at `ins_data[85]`, from the register that drives both copies; with the four banks in one row south of the tracker (the plan, Floorplan) the north copy has no load | d5e3fd8 | every tracker bench run passes (sign-off's bench on commit d5e3fd8); the tracker's north edge carries 1,024 line pins in place of 1,536; no other tracker change; its layout is redone from this commit |
-| the line select's last stage split in two: a pair stage beside banks 0 and 1 and one beside banks 2 and 3 (`csp_rsp_pair`, instances `u_rsp_route.u_pair_west` and `u_pair_east`, kept whole in synthesis), selected by the router's granted register, and an OR of the two pair lines in the centre; the same function and no added register | the row floorplan's design review of the top's cuts: the spine's west cut carries about 2,950 wires, 82% of a 73 um spine, and one response line per pair takes about 510 off each cut, leaving about 2,440 (68%) (the plan, Top bus plan) | | every top and tracker bench run passes; stash response 8 and snoop response header 8 cycles (bench `latency`), upgrades 277 per kcycle, as before; synthesis 37,723 cells against 37,117 |
+| the line select's last stage split in two: a pair stage beside banks 0 and 1 and one beside banks 2 and 3 (`csp_rsp_pair`, instances `u_rsp_route.u_pair_west` and `u_pair_east`, kept whole in synthesis), selected by the router's granted register, and an OR of the two pair lines in the centre; the same function and no added register | the row floorplan's design review of the top's cuts: the spine's west cut carries about 2,950 wires, 82% of a 73 um spine, and one response line per pair takes about 510 off each cut, leaving about 2,440 (68%) (the plan, Top bus plan) | b2ce5cb | every top and tracker bench run passes (sign-off's bench on commit b2ce5cb), `make four-state` passes; stash response 8 and snoop response header 8 cycles (bench `latency`), upgrades 277 per kcycle, as before; synthesis 37,723 cells against 37,117 |
 
 ## Using the repository
 
