@@ -37,6 +37,73 @@ With commit 1532b46's testbench, built by Verilator directly at ``-O3`` and at `
 runs of the bench give the same cycle counts, figures and checked totals in both builds, and seeds 2
 to 5 of every test pass as well.
 
+Upgrade loop record
+-------------------
+
+The ``upgrades`` run keeps every tracker entry busy with engine writes of fresh lines, which
+upgrade with own-without-data, and prefetches, which upgrade with read-shared. The host model sends
+each GO 64 cycles after the request, and a read-shared's fill in the same cycle when a data credit
+allows. The upgrade rate is then the number of entries over the time that an entry takes from one
+allocation to the next.
+
+The loop record follows that time for every entry, cycle by cycle. It reads the tracker's and the
+top's internal signals by hierarchical name, which sign-off's bench must not do (a netlist has no
+such names), so it is a module of its own (``tb/csp_tb_loop.sv``), bound into ``csp_tb`` only by
+``make -f tb/loop.mk``. That build also uses behavioural models of the two kit cells in the RTL
+(``tb/csp_tb_cells.sv``). ``RTL=`` points it at another copy of ``rtl/``. It counts each loop
+whose allocation falls in the run's 3,000-cycle window and whose next allocation of the same entry
+comes before the window ends. The run fails when a loop that reached the pins misses an event or
+sees two out of order, and when no loop closes.
+
+Each event is the first cycle in which it shows, and each step runs from one event to the next,
+so the steps of a loop add up to the loop exactly.
+
+.. csv-table::
+   :header: "Step", "Ends when", "Mean", "Min", "Max"
+   :widths: 16, 60, 8, 8, 8
+
+   "``arbiter``", "the bank's request register holds the lookup (``bank_req_valid``, the entry's id); it starts at the tracker's take (``alloc_eng`` or ``alloc_pf``)", "1.0", "1", "1"
+   "``lookup``", "the bank shows the miss on its response pins", "4.1", "3", "14"
+   "``bus``", "the tracker's port holds the miss (``brsp_valid``)", "1.5", "1", "5"
+   "``tracker``", "``csp_host_tx`` takes the upgrade (``up_valid`` and ``up_ready``)", "2.8", "2", "7"
+   "``host_tx``", "the request is on ``host_d2h_req``", "2.0", "2", "2"
+   "``host``", "the GO is on ``host_h2d_rsp``", "64.0", "64", "64"
+   "``go_in``", "the entry has its GO and its line (``ready``)", "2.3", "2", "3"
+   "``install_load``", "the install register offers the entry's install (``ins_valid``)", "3.0", "0", "15"
+   "``install_grant``", "the bank arbiter grants the install (``ins_ready``)", "0.0", "0", "0"
+   "``release``", "the entry is free (``live`` low)", "2.0", "2", "2"
+   "``free``", "the tracker allocates the entry again", "3.6", "1", "13"
+   "loop", "", "86.5", "80", "103"
+
+The figures are those of seed 1 on the RTL of commit b430e25, 807 loops, 269 of them read-shared.
+Every allocation in the window upgraded. The run's rate of 277 per kcycle gives 24 entries times
+3,000 cycles over 833 upgrades, or 86.4 cycles, against the record's mean of 86.5. Grouped as the
+run prints them, the loop is 11.5 cycles from the allocation to the pins
+(``upgrade_loop_out``), the host's 64.0, 7.4 from the GO on the pins to the release
+(``upgrade_loop_back``) and 3.6 free (``upgrade_loop_free_gap``). A read-shared takes 2.0 more
+cycles than an own-without-data in ``tracker``, since a prefetch's miss waits for the prefetch
+match before its upgrade, and 1.0 more in ``go_in``, since the fill has one more input register
+than the GO.
+
+The cycles spent waiting are counted per loop and printed as a mean per upgrade.
+
+.. csv-table::
+   :header: "Figure", "Cycles counted", "Mean"
+   :widths: 28, 62, 10
+
+   "``upgrade_loop_wait_bus``", "the miss waits at the bank's pins for the shared response bus (``bus`` less its register cycle)", "0.5"
+   "``upgrade_loop_wait_tracker``", "the entry needs its upgrade and the tracker's output register and spare are taken, or ``up_ready`` is low", "0.5"
+   "``upgrade_loop_wait_host_tx``", "the upgrade waits in ``csp_host_tx`` behind another or behind a memory write of its line", "0.0"
+   "``upgrade_loop_wait_credit``", "the upgrade is at ``csp_host_tx``'s head without a request credit", "0.0"
+   "``upgrade_loop_wait_fill``", "the entry has its GO and waits for its line", "0.3"
+   "``upgrade_loop_wait_install_register``", "the entry wants its install while the install register holds another entry's", "2.2"
+   "``upgrade_loop_wait_arbiter``", "the install waits for its bank arbiter", "0.0"
+   "``upgrade_loop_wait_unoffered``", "the entry is free and not on offer to the engine port or the ingress", "1.1"
+   "``upgrade_loop_wait_offered``", "the entry is on offer and no request takes it", "2.6"
+
+The record does not look inside the bank, so the lookup's cycles above its minimum of 3 are not
+split by cause.
+
 Error injection
 ---------------
 

@@ -795,6 +795,11 @@ module csp_tb;
     $display("FIGURE workload_stashes %0d", stash_sent - sent_before);
   endtask
 
+  // the upgrades run's window, which the loop record reads
+  longint upgrade_window_start;
+  longint upgrade_window_end;
+  longint upgrade_window_requests;
+
   task automatic test_upgrades();
     longint start;
     longint requests;
@@ -810,7 +815,10 @@ module csp_tb;
     start_block();
     for (int c = 0; c < 500 + window; c++) begin
       step();
-      if (c == 500) start = d2h_requests;
+      if (c == 500) begin
+        start = d2h_requests;
+        upgrade_window_start = cycle;
+      end
       if (c >= 500) occupancy += cqid_line.size();
       if (c % 128 == 0) retire();
 
@@ -830,6 +838,8 @@ module csp_tb;
       end
     end
     requests = d2h_requests - start;
+    upgrade_window_requests = requests;
+    upgrade_window_end = upgrade_window_start + window;
     $display("FIGURE upgrades_per_kcycle %0d", requests * 1000 / window);
     $display("FIGURE upgrades_at_host %0d", occupancy / window);
     if (issue_count > 0) $display("FIGURE engine_write_to_upgrade_cycles %0d", issue_cycles / issue_count);
