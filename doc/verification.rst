@@ -104,6 +104,33 @@ The cycles spent waiting are counted per loop and printed as a mean per upgrade.
 The record does not look inside the bank, so the lookup's cycles above its minimum of 3 are not
 split by cause.
 
+Response and install paths
+--------------------------
+
+Two directed cases at the end of the ``coherence`` run check the paths that carry lines between
+the banks, the tracker and the top. ``+test=paths`` runs them alone, and ``+case=`` picks one.
+
+.. csv-table::
+   :header: "Case", "What it does"
+   :widths: 22, 78
+
+   "``install_every_bank``", "An engine write (an owned install) and a prefetch (a clean install) to unused sets of each bank in turn, then an engine read of each line, which must hit and return the installed line, and a snoop of each, which must find M with the written line and E."
+   "``pair_burst``", "Sixteen rounds, each with four snoops that forward M lines from all four banks in consecutive cycles, in one of four orders, beside a declined stash, an engine read hit, an engine write's miss and an engine read answered by a fill. The fill's arrival slides over the burst by one cycle every second round. The forwards take turns on the d2h channel, so both banks of a pair hold lines on their pins at once. Every line is checked against its id, and a round fails when its four forwards take more than 20 cycles."
+
+Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
+``make -f tb/loop.mk RTL=...``.
+
+.. csv-table::
+   :header: "Case", "Fault", "Failure"
+   :widths: 20, 45, 35
+
+   "``install_every_bank``", "bank 1's arbiter takes zero as install data", "engine read of bank 1's owned install returns wrong data"
+   "``install_every_bank``", "bank 3's arbiter never sees an install", "engine write to bank 3 unanswered after 3,000 cycles"
+   "``pair_burst``", "the line select follows ``grant`` instead of ``granted``", "first forward from bank 0 wrong"
+   "``pair_burst``", "bank 0's line is not gated by its grant", "first forward from bank 1 wrong"
+   "``pair_burst``", "the two banks of each pair swapped in the line select", "first forward from bank 0 wrong"
+   "``pair_burst``", "bank 1's line wins while bank 1 holds a response", "forward from bank 0 wrong in round 1"
+
 Error injection
 ---------------
 

@@ -3343,6 +3343,171 @@ module csp_tb;
     reg_expect(REG_TRK_LIVE, 0, "tracker after a fill for an own-without-data entry");
   endtask
 
+  // response and install paths
+  // A line alone in a set that the run has not used, so that its state after each step is exact.
+  function automatic line_t unused_line(int bank);
+    for (int set = 127; set >= 0; set--) begin
+      line_t a;
+      a = make_line(bank, set, 0);
+      if (!set_lines.exists(set_key(a)) || set_lines[set_key(a)].size() == 0) begin
+        a = fresh_line(bank, set);
+        touch(a);
+        return a;
+      end
+    end
+    fail($sformatf("no unused set left in bank %0d", bank));
+    return '0;
+  endfunction
+
+  task automatic expect_read(line_t a, line_data_t v, bit hit, string what);
+    logic [7:0] t;
+    int seen;
+    seen = requests_of(a);
+    t = engine_send(0, a, '0);
+    wait_engine(t);
+    if (engine_pending[int'(t)].rsp_data != v || engine_pending[int'(t)].status != 2'd0)
+      fail($sformatf("%s: engine read tag %0d of %s returned wrong data or status %0d", what, t, hex_line(a),
+                     engine_pending[int'(t)].status));
+    if (hit && requests_of(a) != seen) fail($sformatf("%s: engine read of %s missed, its install was lost", what, hex_line(a)));
+  endtask
+
+  // an owned and a clean install into each bank, each read back from the bank
+  task automatic paths_install_every_bank();
+    host_grant_state_rd = 2;
+    host_go_delay_min = 16;
+    host_go_delay_max = 16;
+    host_fill_delay = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      line_t w;
+      line_t p;
+      line_data_t vw;
+      logic [7:0] t;
+      string what;
+      what = $sformatf("install into bank %0d", bank);
+      w = unused_line(bank);
+      p = unused_line(bank);
+      vw = random_data();
+      t = engine_send(1, w, vw);
+      void'(host_send(OP_PREFETCH, p, 0, '0));
+      wait_engine(t);
+      wait_idle();
+      if (requests_of(w) != 1 || requests_of(p) != 1)
+        fail($sformatf("%s: %0d and %0d upgrades for a write and a prefetch", what, requests_of(w), requests_of(p)));
+      expect_read(w, vw, 1, what);
+      expect_read(p, lines[p].memory, 1, what);
+      expect_snoop(snoop(OP_SNP_DATA, w), 2'd3, vw);
+      expect_snoop(snoop(OP_SNP_CUR, p), 2'd2, '0);
+      wait_idle();
+      retire();
+    end
+    host_go_delay_min = 8;
+    host_go_delay_max = 64;
+    host_fill_delay = -1;
+  endtask
+
+  // Four snoops that forward M lines from every bank are sent in consecutive cycles, in an order that
+  // changes per round, beside a decline, an engine read hit, an engine write's miss and a fill for an
+  // engine read. The forwards take turns on the d2h channel, so both banks of a pair hold lines on
+  // their pins together while other lines pass on the shared bus, and the fill meets the bank's read
+  // data at the engine port.
+  task automatic paths_pair_burst();
+    int orders[4][4] = '{'{0, 1, 2, 3}, '{1, 0, 3, 2}, '{2, 3, 0, 1}, '{3, 2, 1, 0}};
+    int spread;
+    spread = 0;
+    host_grant_state_rd = 2;
+    host_go_delay_min = 16;
+    host_go_delay_max = 16;
+    host_fill_delay = 0;
+    for (int round = 0; round < 16; round++) begin
+      int order[4];
+      int offset;
+      line_t m[4];
+      line_data_t v[4];
+      logic [11:0] u[4];
+      line_t full_a;
+      line_t full_b;
+      line_t declined;
+      line_t hit;
+      line_t written;
+      line_t filled;
+      line_data_t vh;
+      line_data_t vw;
+      logic [11:0] ux;
+      logic [7:0] th;
+      logic [7:0] tw;
+      logic [7:0] tf;
+      int seen;
+      string what;
+      order = orders[round % 4];
+      offset = round / 2;
+      what = $sformatf("pair burst round %0d", round);
+
+      // lines in place
+      for (int b = 0; b < 4; b++) begin
+        m[b] = unused_line(b);
+        v[b] = random_data();
+        expect_stash(stash(m[b], 1, v[b]), 2'd0);
+      end
+      full_a = unused_line(order[1]);
+      full_b = fresh_line(order[1], int'(full_a[8:2]));
+      declined = fresh_line(order[1], int'(full_a[8:2]));
+      expect_stash(stash(full_a, 1, random_data()), 2'd0);
+      expect_stash(stash(full_b, 1, random_data()), 2'd0);
+      hit = unused_line(order[0]);
+      vh = random_data();
+      expect_stash(stash(hit, 0, vh), 2'd0);
+      written = unused_line(order[2]);
+      vw = random_data();
+      filled = unused_line(order[3]);
+      wait_idle();
+      retire();
+
+      // The fill reaches the pins 16 cycles after its request, and the burst's snoops reach the banks'
+      // responses about seven cycles after theirs, so the offset slides the fill across the burst.
+      seen = requests_of(filled);
+      tf = engine_send(0, filled, '0);
+      wait_request(filled, seen);
+      step(4 + offset);
+      th = engine_send(0, hit, '0);
+      tw = engine_send(1, written, vw);
+      step(3);
+      for (int k = 0; k < 4; k++) u[k] = snoop(OP_SNP_DATA, m[order[k]]);
+      ux = stash(declined, 0, random_data());
+
+      for (int k = 0; k < 4; k++) expect_snoop(u[k], 2'd3, v[order[k]]);
+
+      // the forwards take turns on the d2h channel, so the later banks hold theirs meanwhile
+      if (host_pending[int'(u[3])].data_cycle - host_pending[int'(u[0])].data_cycle > 20)
+        fail($sformatf("%s: the four forwards left over %0d cycles, so their banks did not hold them together", what,
+                       host_pending[int'(u[3])].data_cycle - host_pending[int'(u[0])].data_cycle));
+      spread += int'(host_pending[int'(u[3])].data_cycle - host_pending[int'(u[0])].data_cycle);
+      expect_stash(ux, 2'd1);
+      wait_engine(th);
+      wait_engine(tf);
+      wait_engine(tw);
+      if (engine_pending[int'(th)].rsp_data != vh) fail($sformatf("%s: engine read hit tag %0d returned wrong data", what, th));
+      if (engine_pending[int'(tf)].rsp_data != lines[filled].memory) fail($sformatf("%s: engine read tag %0d returned wrong fill", what, tf));
+      wait_idle();
+      expect_snoop(snoop(OP_SNP_DATA, written), 2'd3, vw);
+      wait_idle();
+      retire();
+    end
+    $display("pair bursts: four forwards over %0d cycles on average", spread / 16);
+    host_go_delay_min = 8;
+    host_go_delay_max = 64;
+    host_fill_delay = -1;
+  endtask
+
+  // +case= runs one of the cases alone
+  task automatic test_paths();
+    string only;
+    if (!$value$plusargs("case=%s", only)) only = "";
+    start_block();
+    if (only == "" || only == "install_every_bank") paths_install_every_bank();
+    if (only == "" || only == "pair_burst") paths_pair_burst();
+    check_credits();
+  endtask
+
   task automatic test_coherence();
     start_block();
     coherence_second_miss();
@@ -3368,6 +3533,8 @@ module csp_tb;
     model_prefetch_behind_write();
     coherence_every_entry();
     coherence_fill_for_write();
+    paths_install_every_bank();
+    paths_pair_burst();
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
@@ -3835,6 +4002,7 @@ module csp_tb;
       "errors": test_errors();
       "random": test_random();
       "victim": test_victim();
+      "paths": test_paths();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
