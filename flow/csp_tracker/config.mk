@@ -15,12 +15,12 @@ export FAST_VIEWS = $(SLOW_VIEWS)
 # obstruction. Its height is that of the two buffer macros: with the bank's height (109.08 x 118.26 um)
 # its global route overflowed over the whole core (csp_tracker-grt-1). Utilisation is counted over the
 # core less the macros and their halos (3,394 um2 at this height) and held between 54.0% and 55.5%.
-# The width is derived at 54.75% from the cells after the tree, 5,289 um2 at a width of 140.022 um
-# (csp_tracker-route-7's first start), and the 140 um2 that global route's repairs added on
-# csp_tracker-route-6: about 5,430 um2 ask 9,918 um2 of placeable core, so 138.888 um of width (die
-# 139.968 x 96.93 um, 13,567 um2).
+# The width is derived at 54.75% from the cells after the tree and the 140 um2 that global route's
+# repairs added on csp_tracker-route-6. The new netlist's tree held 5,289 um2 of cells at a width of
+# 140.022 um and 5,183 um2 at 138.888 um (csp_tracker-route-7's first two starts), so about 5,320 um2
+# ask 9,711 um2 of placeable core, and the core is 136.728 um wide (die 137.808 x 96.93 um, 13,358 um2).
 export TRACKER_CORE_HEIGHT = 95.85
-export TRACKER_CORE_WIDTH = 138.888
+export TRACKER_CORE_WIDTH = 136.728
 # the stock sizing, which the outline above overrides
 export CORE_UTILIZATION = 34
 export MACRO_ROWS_HALO_X = 2.16
