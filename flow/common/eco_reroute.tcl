@@ -129,10 +129,14 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # a copy to resume from should the detailed route be stopped
 write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 
+# With no net to route again the router does not run: on csp_tracker-route-7, whose ECO was flavour
+# swaps alone, it stopped with DRT-1231 at a scan enable pin that nothing had touched.
 set_thread_count $::env(NUM_CORES)
 set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
-puts "ECO: detailed route of at most $iterations iterations"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 -droute_end_iter $iterations
+if {[array size rerouted]} {
+  puts "ECO: detailed route of at most $iterations iterations"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 -droute_end_iter $iterations
+}
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }

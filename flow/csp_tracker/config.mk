@@ -60,7 +60,7 @@ export SETUP_SLACK_MARGIN = 100
 # The sign-off run on csp_tracker-route-4 found hold 1.8 ps short at FF on an input port with the flow at
 # 10, so the inputs keep 10 ps more after the tree. At 20 for every endpoint, 3,578 scan links between
 # neighbouring registers fell under the margin, against 940 at 10, and the hold buffers after the tree
-# took 638 um2, against 348 um2 with the inputs alone at 20 (both on csp_tracker-route-6's placement).
+# took 640 um2, against 348 um2 with the inputs alone at 20 (both on csp_tracker-route-6's placement).
 export HOLD_SLACK_MARGIN = 10
 export PORT_HOLD_MARGIN = 10
 
