@@ -818,12 +818,14 @@ area of the first round's routed or clock-tree layouts, and its die stays within
    :header: "Level", "Macros and halos (um2)", "Cells (um2)", "Core (um)", "Placeable (um2)", "Utilisation", "Die (um2)"
 
    "``csp_bank``", "6,681 and 1,666", "5,035 (csp_bank-route-6)", "129.168 x 138.24", "9,509", "53.0%", "18,146"
-   "``csp_tracker``", "3,112 and 282", "5,518 (csp_tracker-grt-4, after the tree)", "141.804 x 95.85", "10,198", "54.1%", "13,850"
+   "``csp_tracker``", "3,112 and 282", "5,277 (csp_tracker-route-7)", "136.728 x 95.85", "9,711", "54.3%", "13,358"
    "``csp_top``", "the partitions", "", "561.6 x 336.96", "", "", "191,180"
 
 The same count on the first round's layouts gives 52.7% for csp_bank-route-5 (4,961 of 9,419 um2,
 its routed database as csp_bank-eco-2 kept it), 53.4% for csp_bank-route-6 (5,035 of 9,431 um2) and
-49.4% for csp_tracker-grt-4 after its tree (5,518 of 11,161 um2).
+49.4% for csp_tracker-grt-4 after its tree (5,518 of 11,161 um2). The tracker's outline with one
+install line is derived from its own cells after the tree and the growth that global route's repairs
+added on csp_tracker-route-6 (140 um2).
 
 Bank
 ~~~~
@@ -864,8 +866,10 @@ whole on the edge that faces its other end at the top, on M3 and M5, interleaved
 whole edge, on M5 over the macros and on M3 and M5 east of them: fills and snoop data on the north
 edge toward the host strip, and bank responses, engine fill data and the install line
 (``ins_data_south``) on the south edge toward the centre region and the engine strip. The control
-pins stand among the line pins, host-side control and the install header on the north edge and the
-rest on the south edge. A second copy of the install line (``ins_data``) stood on the north edge for
+pins stand among the line pins, host-side control on the north edge and the rest, the install header
+among them, on the south edge. The clock pin stands on the south edge under the middle of the logic,
+where the tree's root is placed: over the lower buffer macro it was 111 um of wire from the root, and
+the clock took 64 ps at the slow corner to reach the root buffer (csp_tracker-route-6). A second copy of the install line (``ins_data``) stood on the north edge for
 the north bank row. One register drove both copies and missed its output budget by 50.0 ps at the
 north pin (``ins_data[85]``, sign-off ``--only`` on csp_tracker-route-6), and with every bank in one
 row south of the tracker the north copy had no load, so it was removed with its 512 pins. Over 75 um
@@ -874,7 +878,8 @@ east of the macros the line pins overflowed the global route under the north edg
 (csp_tracker-grt-3), and with control in the east fifth the engine tag lookups and their hold
 buffers gathered under it and overflowed every layer at the south-east corner (csp_tracker-grt-5).
 The pins took 30% and 31% of 5,585 free tracks on the south and north edges, and the tracker's
-global route had no overflow (csp_tracker-route-6, with both copies of the install line). With each
+global route had no overflow (csp_tracker-route-6, with both copies of the install line). On the
+narrower core of csp_tracker-route-7 they take 33% and 22% of 5,343. With each
 bus split by half over both edges (csp_tracker-gp-2) the top's global route overflowed over the
 tracker's column (csp_top-grt-2), since only M7 crosses it, so the tracker's own route carries the
 halves instead.
