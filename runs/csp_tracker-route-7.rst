@@ -52,8 +52,8 @@ nets above the leaves came up to 100 ps late on those nets' long wires, and smal
 
 The margin is now 10 ps at every endpoint and 20 ps at the inputs, whose budget the repair after
 the tree reads 10 ps earlier until it is done (``PORT_HOLD_MARGIN``). The 20 ps came from an input
-port that sign-off found 1.8 ps short with the flow at 10 (csp_tracker-route-4), and the scan links
-need no more than the level's margin. On route-6's placement the hold buffers after the tree fell
+port that sign-off found 1.8 ps short with the flow at 10 (csp_tracker-route-4). One scan link of
+this layout misses by 2.1 ps at FF in sign-off (below). On route-6's placement the hold buffers after the tree fell
 from 640 to 348 um2, and this layout has 308 um2 after its tree.
 
 Outline and clock
