@@ -48,8 +48,9 @@ module csp_host_tx
   input  logic [4:0]       up_cqid,
   output logic             up_ready,
 
-  output logic [43:6]      hold_addr,
-  input  logic             hold_inflight
+  output logic [43:6]      check_addr,
+  input  logic             check_inflight,
+  input  logic             memory_line_valid
 );
 
   logic [5:0]  req_credits;
@@ -70,9 +71,12 @@ module csp_host_tx
   logic        data_send;
   logic        req_send;
   logic        up_take;
+  logic        up_direct;
+  logic        hold_inflight;
   logic        head_load;
   logic        hold_valid;
   logic [1:0]  hold_opcode;
+  logic [43:6] hold_addr;
   logic [4:0]  hold_cqid;
   logic        next_valid;
   logic [1:0]  next_opcode;
@@ -179,11 +183,17 @@ module csp_host_tx
   // request channel
   // Upgrades queue in two places, the head and one behind it, so the tracker can hand one over in
   // every cycle while up_ready still comes from a flop. The head waits while a write of its line is
-  // in flight.
+  // in flight. An upgrade that finds the queue empty goes straight to the output register, checked
+  // against the writes in flight in the cycle it is taken, and against any line entering the table
+  // then, which the head would see in the next cycle.
   assign up_take = up_valid && up_ready;
-  assign req_send = hold_valid && req_credits != '0 && !hold_inflight;
+  assign check_addr = hold_valid ? hold_addr : up_addr;
+  assign up_direct = up_take && !hold_valid && !next_valid && req_credits != '0 && !check_inflight
+                     && !memory_line_valid;
+  assign hold_inflight = hold_valid && check_inflight;
+  assign req_send = (hold_valid && req_credits != '0 && !hold_inflight) || up_direct;
   assign head_load = !hold_valid || req_send;
-  assign hold_valid_next = head_load ? (next_valid || up_take) : 1'b1;
+  assign hold_valid_next = head_load ? (next_valid || (up_take && !up_direct)) : 1'b1;
   assign next_valid_next = head_load ? (next_valid && up_take) : (next_valid || up_take);
 
   always_ff @(posedge clk) begin
@@ -215,7 +225,11 @@ module csp_host_tx
       next_addr <= up_addr;
       next_cqid <= up_cqid;
     end
-    if (req_send) begin
+    if (up_direct) begin
+      d2h_req_opcode <= up_opcode;
+      d2h_req_addr <= up_addr;
+      d2h_req_cqid <= {7'd0, up_cqid};
+    end else if (req_send) begin
       d2h_req_opcode <= hold_opcode;
       d2h_req_addr <= hold_addr;
       d2h_req_cqid <= {7'd0, hold_cqid};

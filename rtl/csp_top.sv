@@ -292,8 +292,8 @@ module csp_top
   logic         snoop_head_take;
   logic [43:6]  snoop_head_addr;
   logic         snoop_head_inflight;
-  logic [43:6]  request_hold_addr;
-  logic         request_hold_inflight;
+  logic [43:6]  request_check_addr;
+  logic         request_check_inflight;
 
   always_ff @(posedge clk) begin
     if (!region_rst_n[RST_CENTRE]) begin
@@ -894,8 +894,9 @@ module csp_top
     .up_addr         (up_addr),
     .up_cqid         (up_cqid),
     .up_ready        (up_ready),
-    .hold_addr       (request_hold_addr),
-    .hold_inflight   (request_hold_inflight)
+    .check_addr      (request_check_addr),
+    .check_inflight  (request_check_inflight),
+    .memory_line_valid (memwr_line_valid)
   );
 
   // engine port
@@ -960,8 +961,8 @@ module csp_top
     .write_error      (write_error),
     .snoop_addr       (snoop_head_addr),
     .snoop_inflight   (snoop_head_inflight),
-    .request_addr     (request_hold_addr),
-    .request_inflight (request_hold_inflight)
+    .request_addr     (request_check_addr),
+    .request_inflight (request_check_inflight)
   );
 
   csp_mem_port u_mem_port (
