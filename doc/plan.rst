@@ -271,38 +271,68 @@ head wait with it.
 Upgrades
 ~~~~~~~~
 
-An entry is held for the host round trip plus its local cycles, which are given below for an
-upgrade without contention. The host's part is counted from the request on the pins to the later
-of GO and fill on the pins.
+An entry is held for the host round trip plus its local cycles, from its allocation to the request
+on the pins and from the GO on the pins to its next allocation. The testbench's loop record (``make
+-f tb/loop.mk``, Verification, Upgrade loop record) follows every entry of bench ``upgrades`` cycle
+by cycle, in the steps below. The budget gives each step its share of the 72 cycles that the locked
+limit asks at 24 entries (333 per kcycle,
+``csp_top:goals:upgrades_per_kcycle_at_72_cycle_lifetime``).
 
-.. csv-table:: Local cycles of an upgrade
-   :header: "Step", "Read-shared", "Own-without-data"
+.. csv-table:: An entry's loop in bench ``upgrades`` (seed 1, cycles)
+   :header: "Step", "From", "Mean, b2ce5cb", "Mean, 61346af", "Least", "Budget"
+   :widths: 14, 34, 11, 11, 8, 8
 
-   "allocation to the request on the pins", "9", "9"
-   "GO and fill on the pins to the install's grant", "4", "4"
-   "install grant to the entry's next allocation", "4", "4"
-   "total", "17", "17"
+   "arbiter", "the allocation", "1.0", "1.0", "1", "1"
+   "lookup", "the bank request register", "4.1", "4.3", "3", "3"
+   "bus", "the miss on the bank's pins", "1.5", "1.6", "1", "1"
+   "tracker", "the miss at the tracker", "2.8", "2.9", "2", "1"
+   "host_tx", "the upgrade taken by ``csp_host_tx``", "2.0", "1.0", "1", "1"
+   "host", "the request on the pins", "64.0", "64.0", "64", "64"
+   "go_in", "the GO on the pins", "2.3", "2.3", "2", "1"
+   "install_load", "the entry's GO and line", "3.0", "2.9", "0", "0"
+   "install_grant", "the install offered", "0.0", "0.0", "0", "0"
+   "release", "the install granted", "2.0", "2.0", "2", "0"
+   "free", "the entry free", "3.6", "3.8", "1", "0"
+   "loop", "", "86.5", "85.8", "77", "72"
+   "upgrades per kcycle", "", "277", "279", "", "333"
 
-With the testbench host's round trip of 64 cycles an entry serves one upgrade every 81 cycles, so
-the tracker sustains ``TRK_ENTRIES`` / 81 upgrades per cycle, 24 / 81 = 0.30 at 24 entries. Under
-load the entries also wait for their bank, the shared response bus and the transient buffer's
-port. In the testbench's upgrades run an entry is live for about 82 cycles, 10.5 from its
-allocation to the request on the pins, the host's 64 and 7.4 from the GO on the pins to its
-release, and is then free for about 4.7 cycles, on offer or waiting for an offer, before it is
-taken again. The run measures 0.277 upgrades per cycle (277 per kcycle, bench ``upgrades`` on
-commit dae7c77, 271 before commit 07fd707), against the statement of work's one every two cycles
-at 32 entries, or 0.375 at 24 (24 over the 64-cycle round trip). The split of an entry's life
-comes from a monitor of the entries' live flags and of the request and GO pins in a copy of the
-testbench, which is not kept.
+Least is each step's shortest over the run's loops. A read-shared upgrade comes from a prefetch,
+whose miss is compared with the other live entries before its upgrade, and takes 2.0 cycles more in
+tracker, while its fill passes one more register than a GO (1.0 more in go_in). The shortest loop of
+the run took 79 cycles, and the steps' least add up to 77, so 24 entries cannot pass about 0.31
+upgrades per cycle without contention. Of the 13 local cycles at their least, the top holds four
+registers (the bank request register, the shared response header register, the d2h request output
+register and ``csp_host_rx``'s input register, which the GO passes), the bank's lookup takes three
+cycles and the tracker the others. An upgrade that finds ``csp_host_tx``'s queue empty goes straight
+to the d2h request register, so the queue costs no cycle there (commit 61346af; before it, host_tx
+took 2 cycles).
 
-The top no longer sets the limit. A copy of the same RTL with 32 entries reaches 333 per kcycle
-(278 before commit 07fd707), with the snoops that return the written lines keeping pace with the
-engine writes. At 24 entries the entries' own local cycles are the limit. Without contention they
-are the 17 of the table, so 24 entries sustain at most 0.296 upgrades per cycle, while 333 per
-kcycle at 24 entries needs an entry life of 72 cycles, 8 of them local. Of the 17 cycles the top
-holds five registers: the bank request register, the shared response header register,
-``csp_host_tx``'s request register, the d2h request output register and ``csp_host_rx``'s input
-register, which the GO passes. The bank's lookup takes three cycles and the tracker the other nine.
+The budget cannot be met by the present structure, since it lies 5 cycles below the least. It asks
+for a miss that reaches ``csp_host_tx`` in the cycle after the tracker's port, a GO that acts in the
+cycle after it enters the block, and an entry that is free and taken again in the cycle in which its
+install is granted. Each of these removes a register that the tracker keeps on a port (``brsp_*``,
+``go_*`` and ``fill_*``, ``ins_ready``), which the timing budgets between levels ask for, or offers
+an entry for allocation before it is free. The loop is also loaded. At 279 per kcycle an entry waits
+2.1 cycles per upgrade for the install register, which holds another entry's install, its lookup
+waits 1.3 cycles behind other requests in the bank, its miss 0.6 cycles for the shared response bus,
+and the free entry 3.8 cycles, 2.8 of them on offer with no request to take it. A cycle taken out of
+one step partly returns in the others: the direct path in ``csp_host_tx`` takes a cycle from every
+loop, and the loop shortens by 0.7.
+
+A second line register in ``csp_eng_if``, so that an engine write could enter while another waited
+at the head (a write now enters at most every fifth cycle), was measured with the loop record on a
+copy of the RTL and not kept. The free entry's wait fell from 3.6 to 2.7 cycles, but the engine
+writes then took entries from the prefetches (106 read-shared loops of 806, against 269 of 807), and
+the own-without-data upgrades, each of which adds a snoop that returns the line and a read-back for
+the install, raised the lookup to 5.4 cycles and the install register's wait to 2.6, for 276 per
+kcycle. With the direct path in ``csp_host_tx`` as well it gave 279, the same as the direct path
+alone.
+
+The upgrade rate is that of sign-off's bench on commit 61346af. It was 271 per kcycle before commit
+07fd707 and 277 from commit dae7c77 until commit 61346af. The statement of work's one upgrade every
+two cycles at 32 entries is 0.375 at 24 (24 over the 64-cycle round trip). A copy of the RTL with 32
+entries reached 333 per kcycle on commit dae7c77 (278 before commit 07fd707), with the snoops that
+return the written lines keeping pace with the engine writes.
 
 Engine reads are further bounded by the four return slots of ``csp_eng_if``. A read miss holds its
 slot for about 76 cycles, from its allocation to the delivery of its fill, so engine read misses
@@ -312,8 +342,8 @@ writes.
 A fill is written to its slot and loaded into the install register in the same cycle, so a
 read-shared upgrade takes one access of the transient buffer's single port and an
 own-without-data upgrade two (its engine line is written to slot 0 and read back for the install).
-At 0.30 upgrades per cycle (24 entries over about 81 cycles) the port is busy at most 60% of the time, which leaves room for snoop
-reads (design review, R10).
+At 0.30 upgrades per cycle (24 entries over about 81 cycles) the port is busy at most 60% of the
+time, which leaves room for snoop reads (design review, R10).
 
 Engine requests
 ~~~~~~~~~~~~~~~
@@ -741,7 +771,7 @@ the south row at y 91.3 (H4).
    "memory write line (waiting line, valid, move and pending flags)", "562", "memory write buffer", "memory port registers", "engine strip, M2, M4 and M6 under bank 2", "V2, V1"
    "memory write responses and room", "11", "memory port registers", "``csp_mem_wr``", "engine strip", "V2, V1"
    "snoop head (``snoop_head_*``)", "532", "snoop unit", "host_tx", "host strip, side by side", ""
-   "host port and router handshakes", "72", "``csp_rsp_route``", "host_tx", "channel west of the tracker", "H2, H1"
+   "host port and router handshakes", "73", "``csp_rsp_route``", "host_tx", "channel west of the tracker", "H2, H1"
    "snoop and request addresses", "78", "snoop unit, host_tx", "``csp_mem_wr``", "channel east of the tracker", "H2, H1"
    "credits, sweep, inject mode, errors, region resets", "17", "ingress, centre, west column", "host_rx, ``csp_eng_if``, banks' inject registers, regions", "row channel, centre region, channel east of the tracker", "V1, V2, V3, H1, H3, H4"
 
@@ -763,12 +793,12 @@ the south row at y 91.3 (H4).
    "V5", "over bank 1, over bank 3", "2,022", "603", "30%"
    "V4, V5", "row channel", "531", "55", "10%"
    "V4, V5", "host and engine strips", "1,276 and 1,063", "0", "0%"
-   "H1", "channel west of the tracker", "607", "334", "55%"
+   "H1", "channel west of the tracker", "607", "335", "55%"
    "H1", "over the tracker", "2,100", "620", "30%"
    "H1", "channel east of the tracker", "607", "343", "57%"
    "H1", "over banks 0 and 1, side columns", "1,925 and 3,804", "0", "0%"
    "H2", "over bank 0, over bank 1", "1,925", "1,024", "53%"
-   "H2", "centre region", "9,257", "3,522", "38%"
+   "H2", "centre region", "9,257", "3,523", "38%"
    "H3", "over bank 2, over bank 3", "1,925", "1,024", "53%"
    "H3", "centre region", "9,257", "2,285", "25%"
    "H4", "centre region", "9,257", "2,285", "25%"
@@ -780,7 +810,7 @@ the south row at y 91.3 (H4).
    "tracker south edge, lines (79.9 um)", "M3 and M5", "3,765", "1,536", "41%"
    "tracker south edge, control (26.6 um)", "M3 and M5", "1,253", "157", "13%"
 
-The fullest cuts are the vertical ones through the north row: 334 and 343 wires in the channels
+The fullest cuts are the vertical ones through the north row: 335 and 343 wires in the channels
 beside the tracker (55% and 57%) and 620 over it (30%). Two lines cross there: the ingress head on
 its way to the request muxes, and the shared line to the snoop unit, which is planned through the two
 channels so that M7 over the tracker keeps room. The banks' own lines fill 51% of M6 at the banks'
@@ -795,7 +825,8 @@ Bank pins stand at 22% of their pin layers' tracks in each 50 um half and the tr
 41% on the south edge and 27% on the north. The figures are the plan's, counted by ``make bus-plan``
 on the top's synthesised netlist of commit a888cb1, less the north copy of the install line (512
 wires over the tracker at H1, across V3 and at the tracker's north edge), as ``scripts/bus_plan.py
---rtl`` counts them on the RTL without it. The floorplan has been taken only through global
+--rtl`` counts them on the RTL without it, and with the memory line flag that ``csp_host_tx`` now
+takes from the router (one wire at H1 and H2). The floorplan has been taken only through global
 placement, on the earlier views of csp_bank-route-5 and csp_tracker-route-5 (129.6 and 152.928 um
 wide, which leave side columns of 63.96 um). There the request registers and the line select came
 level with the row channel, the waiting line in the south-west corner of the centre region, and the

@@ -39,7 +39,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench runs pass on the patched RTL | bench `workload`, sign-off's bench on commit 9816dc3; revision B: `victim` and every run, commit fa86b18 |
 | stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, sign-off's bench on commit 9816dc3; revision B commit fa86b18 |
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, sign-off's bench on commit 9816dc3 |
-| upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 831 (277 per kcycle; 271 before the router change, 227 before the tracker's early free) | as the base | bench `upgrades`, sign-off's bench on commit dae7c77 |
+| upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 277 before `csp_host_tx`'s direct path, 271 before the router change, 227 before the tracker's early free) | as the base | bench `upgrades`, sign-off's bench on commit 61346af |
 | `csp_bank` die | at most 18,300 um2 | 18,146 um2 (130.248 x 139.32 um) | as the base | csp_bank-route-8, sign-off goals, commit 5177797 |
 | `csp_bank` utilisation | 52.0% to 53.5% | 51.2% (4,872 of 9,509 um2); 55.4% with the earlier tree's 622 um2 of hold buffers (csp_bank-route-7) | | `check-utilisation-csp_bank` on csp_bank-route-8 |
 | `csp_bank` global route and router | no overflow, 0 violations | 0 overflow, 0 violations; sign-off's routing, drc and lvs pass | | csp_bank-route-8, sign-off --only, commit 5177797 |
@@ -92,8 +92,10 @@ Open, with the figures and causes in `signoff/pending`:
   no full sign-off run on the new RTL.
 - The top: the floorplan of the bus plan overflowed its global route (csp_top-grt-17), so every
   top-level figure above the floorplan comes from csp_top-route-2.
-- The upgrade rate: 277 against 333 per kcycle. With 32 entries the top now reaches 333, so the
-  entries' local life in the tracker and the bank (12 of 17 contention-free cycles) is the limit.
+- The upgrade rate: 279 against 333 per kcycle. An entry's loop is 85.8 cycles against 72, and
+  its steps at their least already add up to 77 (13 local cycles, 9 of them in the tracker and the
+  bank); the rest is waiting for the install register (2.1), the bank (1.3), the response bus (0.6)
+  and a request to take the free entry (3.8). The plan, Upgrades, gives the loop and its budget.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - Revision B: specified, patched and tested on both revisions, with its ECO script and disturbance
   check, but not applied to a routed base that passes sign-off, and its sign-off variants not run.
@@ -103,7 +105,8 @@ Open, with the figures and causes in `signoff/pending`:
 ## RTL changes after freeze
 
 RTL freeze was declared at commit fa09fd5 (the record of the first full pass in `runs/`). Each later
-change names the report or figure that asked for it and had a review of the plan (Design review):
+change names the report or figure that asked for it, and the review of the plan that covered it
+where one was held (Design review):
 
 | change | reason | commits | result |
 |---|---|---|---|
@@ -112,6 +115,7 @@ change names the report or figure that asked for it and had a review of the plan
 | the response router refuses the tracker in the cycle after a miss only when a fill arrives with it, from a fill flag that `csp_host_rx` decodes ahead of its input registers; `csp_host_tx` queues upgrades in two places, so it takes one in every cycle | bench `upgrades`: 271 per kcycle against 333, with 733 of the run's 3,000 cycles without a grant on the shared response bus and an upgrade taken by `csp_host_tx` every second cycle | 07fd707, dae7c77 | 277 per kcycle (bench `upgrades`, sign-off's bench on commit dae7c77), 333 with 32 entries; every top bench run passes; the rest is the entries' life in the tracker and the bank (the specification, section Upgrades); review: no functional fault, a minor timing note on the head's load after the in-flight compare (V12) and stale comments (V13), with three bench cases for the two-place queue |
 | the tracker's north copy of the install line (`ins_data`) and its 512 pins removed; every bank takes its install line from `ins_data_south` | sign-off `--only` on csp_tracker-route-6: output setup -50.0 ps at `ins_data[85]`, from the register that drives both copies; with the four banks in one row south of the tracker (the plan, Floorplan) the north copy has no load | d5e3fd8 | every tracker bench run passes (sign-off's bench on commit d5e3fd8); the tracker's north edge carries 1,024 line pins in place of 1,536; no other tracker change; its layout is redone from this commit |
 | the line select's last stage split in two: a pair stage beside banks 0 and 1 and one beside banks 2 and 3 (`csp_rsp_pair`, instances `u_rsp_route.u_pair_west` and `u_pair_east`, kept whole in synthesis), selected by the router's granted register, and an OR of the two pair lines in the centre; the same function and no added register | the row floorplan's design review of the top's cuts: the spine's west cut carries about 2,950 wires, 82% of a 73 um spine, and one response line per pair takes about 510 off each cut, leaving about 2,440 (68%) (the plan, Top bus plan) | b2ce5cb | every top and tracker bench run passes (sign-off's bench on commit b2ce5cb), `make four-state` passes; stash response 8 and snoop response header 8 cycles (bench `latency`), upgrades 277 per kcycle, as before; synthesis 37,723 cells against 37,117 |
+| an upgrade that finds `csp_host_tx`'s queue empty goes straight to the d2h request register, checked against the memory writes in flight as it is taken | the upgrade loop record of bench `upgrades` on commit b2ce5cb: 86.5 cycles against 72, 2.0 of them from `csp_host_tx` taking the upgrade to the pins | 61346af | host_tx 1.0 cycle, loop 85.8 cycles, 279 per kcycle (sign-off's bench on commit 61346af); every top and tracker bench run passes; latency unchanged (stash 8, snoop header 8); `make model` passes; not reviewed |
 
 ## Using the repository
 
