@@ -326,7 +326,10 @@ writes then took entries from the prefetches (106 read-shared loops of 806, agai
 the own-without-data upgrades, each of which adds a snoop that returns the line and a read-back for
 the install, raised the lookup to 5.4 cycles and the install register's wait to 2.6, for 276 per
 kcycle. With the direct path in ``csp_host_tx`` as well it gave 279, the same as the direct path
-alone.
+alone. So two limits meet near 279 per kcycle: the engine port, which takes a write at most every
+fifth cycle (200 per kcycle, against 180 own-without-data loops per kcycle at 61346af, 541 of 815),
+and the work that each own-without-data upgrade gives the banks and the install register, which the
+second line register showed. Both must move for the rate to rise.
 
 The upgrade rate is that of sign-off's bench on commit 61346af. It was 271 per kcycle before commit
 07fd707 and 277 from commit dae7c77 until commit 61346af. The statement of work's one upgrade every
