@@ -112,7 +112,7 @@ eco-revb: synth-revb
 		--liberty $(ECO_LIBERTY) --named $(REVB_BUILD)/1_2_yosys_named.v
 	$(orfs_revb) RUN_SCRIPT=$(CURDIR)/flow/common/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_functional \
 		ECO_BASE=$(ECO_BASE) ECO_BASE_SDC=$(ECO_BASE:.odb=.sdc) ECO_ANCHOR="u_lookup.round_robin*" \
-		ECO_PREFIX=revb ECO_FILL_MARGIN=8 run
+		ECO_PREFIX=revb run
 	test -f $(REVB_BUILD)/6_1_fill.odb
 	cp $(REVB_BUILD)/6_1_fill.sdc $(REVB_BUILD)/6_final.sdc
 	$(orfs_revb) do-6_report do-gds

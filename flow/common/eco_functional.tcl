@@ -24,6 +24,10 @@ array set pins_before {}
 foreach net [$block getNets] {
   set pins_before([$net getName]) [eco_net_pins $net]
 }
+array set insts_before {}
+foreach inst [$block getInsts] {
+  set insts_before([$inst getName]) 1
+}
 
 # commands of the patch
 set ::eco_added {}
@@ -70,69 +74,93 @@ global_connect
 puts "ECO: [llength $::eco_added] cells added"
 
 # legal sites for the new cells
-# Fill and decap cells give way around the new cells, and every other cell is held while the rows are
-# legalised, so that only new cells move.
-set margin [expr {[$block micronsToDbu $::env(ECO_FILL_MARGIN)]}]
-set x_low 1e12
-set y_low 1e12
-set x_high -1e12
-set y_high -1e12
-foreach inst $::eco_added {
-  lassign [$inst getLocation] x y
-  set x_low [expr {min($x_low, $x - $margin)}]
-  set y_low [expr {min($y_low, $y - $margin)}]
-  set x_high [expr {max($x_high, $x + $margin)}]
-  set y_high [expr {max($y_high, $y + $margin)}]
-}
-set fill_removed 0
-set nearby_fill {}
-set held {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $::eco_added $inst] >= 0} continue
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lassign [$inst getLocation] x y
-    if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
-      odb::dbInst_destroy $inst
-      incr fill_removed
-      continue
-    }
-    if {$x >= $x_low - 4 * $margin && $x <= $x_high + 4 * $margin && $y >= $y_low - 4 * $margin && $y <= $y_high + 4 * $margin} {
-      lappend nearby_fill $inst
+# Fill and decap cells are taken out and placed again after the route. Every other cell is held while the
+# rows are legalised, so that only new cells move.
+remove_fillers
+proc eco_legalise {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists ::eco_new([$inst getName])]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  # A site is kept free on each side of a new gate, which leaves its pins room for access.
+  set cells [get_cells [lmap inst $::eco_added {$inst getName}]]
+  set_placement_padding -instances $cells -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $cells -left 0 -right 0
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+array set ::eco_new {}
+foreach inst $::eco_added {
+  set ::eco_new([$inst getName]) 1
+}
+eco_legalise
+
+# repair of the patch
+# Only the new cells and the nets that they read or drive may change. Every other net and cell is held, so
+# that repair cannot reach beyond the patch. Unrepaired, the patch put 18 fF of new wire on a NAND2x1 40 um
+# away and missed setup by 255 ps on the extracted layout of csp_bank-route-8.
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+array set patch_nets {}
+foreach inst $::eco_added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      set patch_nets([$net getName]) 1
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![info exists patch_nets([$net getName])] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+# the cells on those nets stay free too, since a buffer can only take loads that may be reconnected
+foreach inst [$block getInsts] {
+  if {[info exists ::eco_new([$inst getName])] || [$inst isDoNotTouch]} continue
+  set on_patch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [info exists patch_nets([$net getName])]} {
+      set on_patch 1
+    }
+  }
+  if {!$on_patch} {
+    $inst setDoNotTouch 1
     lappend held $inst
   }
 }
-puts "ECO: $fill_removed fill cells taken out around the new cells"
-
-# A site is kept free on each side of a new gate, which leaves its pins room for access.
-set_placement_padding -instances [get_cells $::env(ECO_PREFIX)_*] -left 1 -right 1
-detailed_placement
-set_placement_padding -instances [get_cells $::env(ECO_PREFIX)_*] -left 0 -right 0
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+puts "ECO: patch placed, placement parasitics"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+foreach object $held {
+  $object setDoNotTouch 0
 }
-
-# fill that a new cell landed on
-set fill_removed 0
-foreach inst $::eco_added {
-  set box [$inst getBBox]
-  set kept {}
-  foreach other $nearby_fill {
-    set bounds [$other getBBox]
-    if {[$bounds xMin] < [$box xMax] && [$box xMin] < [$bounds xMax] && [$bounds yMin] < [$box yMax] && [$box yMin] < [$bounds yMax]} {
-      odb::dbInst_destroy $other
-      incr fill_removed
-    } else {
-      lappend kept $other
-    }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER" && [$inst getPlacementStatus] eq "PLACED" &&
+      ![info exists insts_before([$inst getName])] && ![info exists ::eco_new([$inst getName])]} {
+    lappend ::eco_added $inst
+    set ::eco_new([$inst getName]) 1
   }
-  set nearby_fill $kept
 }
-puts "ECO: $fill_removed more fill cells under new cells taken out"
-check_placement -verbose
+puts "ECO: [llength $::eco_added] cells added with repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+eco_legalise
 
 # clock leaves
 # Each new flop takes the nearest existing leaf net of the clock tree whose flops see the same enable,

@@ -27,6 +27,9 @@ FLOP = re.compile(r"^(SDFH|DFFHQN)x(\d+)_ASAP7_75t_(L|R|SL)$")
 INVERTER = "INVx2_ASAP7_75t_R"
 TIE = {"TIEHIx1_ASAP7_75t_R": MASK, "TIELOx1_ASAP7_75t_R": 0}
 
+# buffers and inverters that repair may have put on a database net beyond the new netlist's gates
+DEPTH_MARGIN = 2
+
 # one gate between a pin's own net (A) and a net of the new netlist (B)
 GLUES = {
     None: (None, lambda x, y: y),
@@ -444,6 +447,32 @@ def driver_kind(master, is_block, inst, pin, inputs, functions):
     return combinational_kind(functions, master, inst, pin, inputs)
 
 
+# cells on the longest path from a register, port or macro output to a net
+def logic_depth(graph):
+    depths = {}
+
+    def depth(signal):
+        stack = [signal]
+        while stack:
+            top = stack[-1]
+            if top in depths:
+                stack.pop()
+                continue
+            kind = graph.driver.get(top)
+            if kind is None or kind[0] != "cell":
+                depths[top] = 0
+                stack.pop()
+                continue
+            missing = [net for net in kind[4].values() if net not in depths]
+            if missing:
+                stack.extend(missing)
+                continue
+            depths[top] = 1 + max((depths[net] for net in kind[4].values()), default=0)
+            stack.pop()
+        return depths[signal]
+    return depth
+
+
 # new netlist
 class Netlist:
     def __init__(self, db, path, variables, functions):
@@ -508,6 +537,8 @@ class Patch:
         self.count = 0
         self.reused = 0
         self.excluded = set()
+        self.database_depth = logic_depth(database.graph)
+        self.netlist_depth = logic_depth(netlist.graph)
         self.index = {}
         for name, net in database.nets.items():
             if net.getSigType() == "CLOCK" or name not in database.graph.driver:
@@ -529,21 +560,27 @@ class Patch:
                 return abs(x - self.anchor[0]) + abs(y - self.anchor[1])
         return 0
 
+    # the shallowest net of a value, then the nearest
     def nearest(self, names):
-        return min(names, key=lambda name: (self.distance(name), name))
+        return min(names, key=lambda name: (self.database_depth(name), self.distance(name), name))
 
-    # database nets of the value that the patch may read, where the value is not a constant
-    def equal(self, value, excluded=None):
+    # Database nets of the value that the patch may read in place of a net of the new netlist, where the
+    # value is not a constant. A net deeper than the new netlist's by more than DEPTH_MARGIN cells is not
+    # read: on csp_bank-route-8 the patch took the end of the issue pointer's buffer tree (9 cells deep, at
+    # 1,005 ps) for a net one gate from the registers, and missed setup by 293 ps at the tag macro.
+    def equal(self, value, excluded=None, bit=None):
         if value in (0, MASK):
             return []
         excluded = self.excluded if excluded is None else excluded
-        return [name for name in self.index.get(value, []) if name not in excluded]
+        limit = None if bit is None else self.netlist_depth(bit) + DEPTH_MARGIN
+        return [name for name in self.index.get(value, [])
+                if name not in excluded and (limit is None or self.database_depth(name) <= limit)]
 
     def complement(self, bit):
         value = MASK ^ self.netlist.graph.value(bit)
-        if self.equal(value):
+        if self.equal(value, bit=bit):
             self.reused += 1
-            return ("db", self.nearest(self.equal(value)))
+            return ("db", self.nearest(self.equal(value, bit=bit)))
         return self.add_cell(INVERTER, {"A": self.realize(bit)}, "Y")
 
     def form(self, form, own_net):
@@ -563,9 +600,9 @@ class Patch:
         kind = graph.driver.get(bit)
         if bit in ("0", "1") or (kind and kind[0] == "const"):
             return 1
-        if self.equal(value, excluded):
+        if self.equal(value, excluded, bit):
             return 0
-        if self.equal(MASK ^ value, excluded):
+        if self.equal(MASK ^ value, excluded, bit):
             return 1
         if kind is None or kind[0] != "cell":
             return 0
@@ -579,11 +616,11 @@ class Patch:
         kind = graph.driver.get(bit)
         if bit in ("0", "1") or (kind and kind[0] == "const"):
             net = self.tie(value)
-        elif self.equal(value):
-            net = ("db", self.nearest(self.equal(value)))
+        elif self.equal(value, bit=bit):
+            net = ("db", self.nearest(self.equal(value, bit=bit)))
             self.reused += 1
-        elif self.equal(MASK ^ value):
-            source = ("db", self.nearest(self.equal(MASK ^ value)))
+        elif self.equal(MASK ^ value, bit=bit):
+            source = ("db", self.nearest(self.equal(MASK ^ value, bit=bit)))
             self.reused += 1
             net = self.add_cell(INVERTER, {"A": source}, "Y")
         elif kind is None:
@@ -1089,7 +1126,7 @@ class Rectifier:
                     if result & need_zero or ~result & need_one & MASK:
                         continue
                     cost = self.patch.cost(bit, excluded, set()) + (glue is not None) + \
-                        (inverted and not self.patch.equal(MASK ^ value, excluded))
+                        (inverted and not self.patch.equal(MASK ^ value, excluded, bit))
                     if best is None or cost < best[0]:
                         best = (cost, (bit, inverted, glue), result)
         if best is None:
@@ -1264,8 +1301,10 @@ def tcl_patch(database, patch, rewires, dead, leaves):
     return "\n".join(lines) + "\n"
 
 
-# Each new cell starts between the anchor and the cells that it connects to, relaxed a few times over
-# the new cells' own connections, and the legaliser then finds it a free site.
+# Each new cell starts at the mean of the pins and new cells that it connects to, relaxed over the new
+# cells' own connections, and the legaliser then finds it a free site. The anchor counts as one more
+# point, which holds together cells that connect only to each other. Pulled halfway to the anchor
+# instead, the patch left long wires on the registers and gates that it reads.
 def place(database, patch, new_cells, rewires):
     links = {name: [] for name in new_cells}
     by_net = {}
@@ -1282,10 +1321,10 @@ def place(database, patch, new_cells, rewires):
             if driver in links:
                 links[driver].append(pin_location(database, database.block.findInst(inst).findITerm(pin)))
     positions = {name: patch.anchor for name in new_cells}
-    for _ in range(8):
+    for _ in range(20):
         for name in new_cells:
             points = [positions[link] if isinstance(link, str) else link for link in links[name] if link]
-            points += [patch.anchor] * max(1, len(points))
+            points.append(patch.anchor)
             positions[name] = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
     return positions
 
