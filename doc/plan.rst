@@ -1011,6 +1011,14 @@ take about 96 cells and the waiting mask and op decode about 55, against the 100
 first estimated. A version with a read flag in each entry took 130 cells, eight of them flops, which
 would have to join the routed bank's clock tree and scan chains.
 
+The routed bank needs no flop either. The two flops of the first estimate are not needed, because the
+compare reads registers that the queue and the lookup keep already: each entry's op and set,
+``issue``, the count and ``lookup_set``. Computed from ``eco/revb.patch`` on the routed bank of
+csp_bank-route-8, the patch is 166 gates and no flop. It enters the decision at one pin of the
+stash's placement term, which puts both changed registers (``stage_line`` and ``stage_type[0]``)
+right. Repair of its nets added two buffers and changed the threshold voltage of one inverter, so
+the ECO adds or changes 169 cells (run csp_bank-revb-1).
+
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
 
