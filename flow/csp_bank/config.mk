@@ -28,8 +28,12 @@ export UNGATED_PORT_REGISTERS = 0
 # its shapes that came near routing, with bands of 160 and 40 rows: about 1,100 nets cross the macro
 # row east to west at its middle (placement of csp_bank-route-6), against about 1,650 horizontal tracks
 # on M2 and M4 in 54 um of bands, where the 112 and 40 rows of csp_bank-route-6 gave about 1,250 and
-# overflowed by 2,306 over the macro row. The width puts about 5,000 um2 of cells at 52.6%.
-export BANK_CORE_WIDTH = 129.168
+# overflowed by 2,306 over the macro row. The width comes from the cells of csp_bank-route-8, 4,872 um2
+# at 51.2% of 9,509 um2: held at 52.65%, they need 9,253 um2 beside the 8,347 um2 of macros and halos,
+# which is 127.3 um over 138.24 um. At 127.44 um (a multiple of 0.216 um) they stand at 52.6% of
+# 9,270 um2, and revision B's 160 or so cells keep the bank within 53.5%. The narrowing comes off the
+# two channels, which stay at 16.6 um.
+export BANK_CORE_WIDTH = 127.44
 export BANK_BAND_ROWS ?= 160
 export BANK_SOUTH_ROWS ?= 40
 # the stock sizing, which the width above overrides

@@ -64,6 +64,7 @@ place_macro -macro_name [instances_of fakeram7_128x64] -location [list $east [ex
 # to 128% of the tracks, and pins beside a strap's end broke M5 spacing (csp_bank-route-5).
 set layer $::env(PIN_LAYER)
 set span 50
+set line_spans {}
 foreach half {0 1} left {0 2} {
   set low [expr {256 * $half}]
   set high [expr {$low + 255}]
@@ -72,13 +73,38 @@ foreach half {0 1} left {0 2} {
   foreach request [port_bits req_data* $low $high] response [port_bits rsp_data* $low $high] {
     lappend names $request $response
   }
-  pins_on_tracks $names north [list [list $layer [expr {$centre - $span / 2}] [expr {$centre + $span / 2}]]]
+  lappend line_spans [list [expr {$centre - $span / 2}] [expr {$centre + $span / 2}]]
+  pins_on_tracks $names north [list [list $layer {*}[lindex $line_spans end]]]
 }
 set control {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
   if {[string match req_data* $name] || [string match rsp_data* $name] || [$bterm getSigType] in {POWER GROUND}} continue
+  if {$name eq "clk"} continue
   lappend control $name
 }
 set control_west [expr {max($x(3) + $data_width, $centre + $span / 2) + 1.0}]
 pins_on_tracks [lsort -dictionary $control] north [list [list $layer $control_west [expr {$margin + $width - 1.0}]]]
+
+# clock pin
+# The tree's root lands near the middle of the core (63.1 um on a core centred at 65.1 um in
+# csp_bank-route-8), and the pin stands on the free M5 track nearest to it between the two line spans.
+# At the west end of the control pins, 87 um from the root, the pin took 50.5 ps of the tree's insertion
+# (csp_bank-cts-3).
+set pitch [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+set root_x [expr {$margin + $width / 2}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set clock_x ""
+foreach position [edge_tracks north $layer [expr {[lindex $line_spans 0 1] + 2 * $pitch}] [expr {[lindex $line_spans 1 0] - 2 * $pitch}]] {
+  set along [expr {double($position) / $dbu}]
+  if {$clock_x eq "" || abs($along - $root_x) < abs($clock_x - $root_x)} {
+    set clock_x $along
+  }
+}
+if {$clock_x eq ""} {
+  error "no free $layer track for clk between the line spans [lindex $line_spans 0] and [lindex $line_spans 1]"
+}
+set die [[ord::get_db_block] getDieArea]
+place_pin -pin_name clk -layer $layer -location [list $clock_x [microns [$die yMax]]] \
+  -pin_size [list [microns [[[ord::get_db_tech] findLayer $layer] getWidth]] 0.24] -force_to_die_boundary
+puts "clk on $layer at $clock_x um, [format %.1f [expr {abs($clock_x - $root_x)}]] um from the core's centre line"
