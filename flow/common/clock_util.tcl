@@ -186,7 +186,10 @@ proc group_centre {iterms} {
   return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }
 
-proc bisect_sinks {iterms limit} {
+proc bisect_sinks {iterms limit {span ""}} {
+  if {$span eq ""} {
+    set span $::clock_gate_span
+  }
   if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
@@ -197,8 +200,8 @@ proc bisect_sinks {iterms limit} {
   }
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
   set ys [lsort -integer [lmap point $points {lindex $point 2}]]
-  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $iterms] <= $limit && $span <= $::clock_gate_span} {
+  set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $iterms] <= $limit && $extent <= $span} {
     return [list $iterms]
   }
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
@@ -206,7 +209,7 @@ proc bisect_sinks {iterms limit} {
   set half [expr {[llength $points] / 2}]
   set low [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
   set high [lmap point [lrange $points $half end] {lindex $point 0}]
-  return [concat [bisect_sinks $low $limit] [bisect_sinks $high $limit]]
+  return [concat [bisect_sinks $low $limit $span] [bisect_sinks $high $limit $span]]
 }
 
 # gated registers on the register tree
@@ -394,4 +397,91 @@ proc attach_free_buffers {} {
     dict incr added $best
   }
   puts "attached [llength $::free_buffers] free register buffers beside the gates"
+}
+
+# the gates' scan_mode pins on a tree of their own
+# Every copy of a split gate hangs on its original's net of the scan_mode tree, which was built over the
+# original gates at placement, so one net reached up to 62 copies across the core. Repair buffered those
+# nets from estimates that the routed wires exceeded, and the copies' SE pins reached 354 ps of slew at
+# the slow corner against 320 (csp_bank-route-8). The pins are taken off the old tree, whose emptied
+# buffers go, and are grouped by location like a gate's registers, each group on a buffer at its
+# centre. The buffers are grouped again at twice the span, level by level, up to the port's buffer.
+proc buffer_gate_test_pins {port master_name limit span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set root [scan_port_net $port]
+  while {[llength [$root getITerms]] == 1 && [scan_is_buffer [[lindex [$root getITerms] 0] getInst]]} {
+    set root [[[[lindex [$root getITerms] 0] getInst] findITerm Y] getNet]
+  }
+
+  # SE pins that the port reaches through buffers alone
+  set loads {}
+  set old_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate [$inst getMaster]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    set above $net
+    while {$above ne "NULL" && $above ne $root} {
+      set driver [scan_driver $above]
+      if {$driver eq "" || ![scan_is_buffer [$driver getInst]]} {
+        set above "NULL"
+        break
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$above eq "NULL"} continue
+    if {$net ne $root} {
+      dict set old_nets $net 1
+    }
+    $pin disconnect
+    lappend loads $pin
+  }
+
+  # old buffers left without a load, from the leaves up
+  set removed 0
+  set pending [dict keys $old_nets]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![scan_is_buffer [$driver getInst]]} continue
+    set input [[$driver getInst] findITerm A]
+    set above [$input getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr removed
+    if {$above ne "NULL" && $above ne $root} {
+      lappend pending $above
+    }
+  }
+
+  set level 0
+  set index 0
+  set reach [expr {round($span * $dbu)}]
+  while {[llength $loads] > $limit} {
+    set next {}
+    foreach group [bisect_sinks $loads $limit $reach] {
+      set buffer [odb::dbInst_create $block $master "${port}_gate_buffer_$index"]
+      set net [odb::dbNet_create $block "${port}_gate_net_$index"]
+      incr index
+      [$buffer findITerm Y] connect $net
+      foreach pin $group {
+        $pin connect $net
+      }
+      lassign [group_centre $group] x y
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      lappend next [$buffer findITerm A]
+    }
+    set loads $next
+    set reach [expr {2 * $reach}]
+    incr level
+  }
+  foreach pin $loads {
+    $pin connect $root
+  }
+  puts "gate test pins: $removed old buffers removed, $index buffers in $level levels under [$root getName]"
 }

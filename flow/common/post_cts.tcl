@@ -37,6 +37,7 @@ puts "[llength $clock_nets] clock nets held from repair"
 # slew of the gates' shared nets
 # Every copy of a split clock gate hangs on its original's enable and scan_mode nets, which the bank
 # left unbuffered to 703 copies (17.3 ns of slew at the gates' SE pins in csp_bank-route-4's sign-off).
+# The bank's scan_mode pins get a tree of their own when the gates are split (buffer_gate_test_pins).
 repair_design_helper
 
 # A trial may stop before timing repair, to read the built tree's timing.

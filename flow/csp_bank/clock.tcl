@@ -8,6 +8,8 @@ detach_memory_clocks
 
 # gates near their registers, and a tree that ends at the gates
 split_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_SPLIT_CELL)
+source $::env(FLOW_DIR)/common/scan.tcl
+buffer_gate_test_pins scan_mode $::env(SCAN_BUFFER) $::env(SCAN_FANOUT) $::env(CLOCK_GATE_SPAN)
 global_connect
 buffer_free_registers $::env(CLOCK_GATE_SINKS) $::env(CLOCK_FREE_BUFFER)
 detach_gated_registers
