@@ -76,8 +76,17 @@ export SETUP_SLACK_MARGIN = 100
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # The adjustments are set again ahead of global route, since the floorplan's were kept in the database.
 export LAYER_ADJUSTMENTS = M3 0.15 M4 0.15 M5 0.15
+# On the 127.44 um core the cells of the north band stand closer, and global route kept 10 overflows of
+# one track each after its 30 iterations, 8 of them on M4 in the band above channel B (csp_bank-route-9's
+# first global route). Global route alone keeps 12% of M3 to M5 in reserve.
+export GRT_LAYER_ADJUSTMENTS = M3 0.12 M4 0.12 M5 0.12
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/pre_global_route.tcl
+# The extracted slews of csp_bank-route-8 read 12% above a global route's estimates at the median and 46%
+# above them at the 99th percentile, most on long nets detoured around the macros, and 90 pins that repair
+# at global route had passed failed after routing (the worst 424 ps against 320, 211 to 423 ps in a
+# fresh global route of the same placement). Slew repair at global route stops 30% below the limit.
+export GRT_SLEW_MARGIN = 30
 
 # detailed route
 # From the 160 + 40-row floorplan the router reached 97 violations in 20 iterations and held at 52 from
