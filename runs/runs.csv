@@ -75,3 +75,4 @@ csp_bank-cts-3,2026-12-26,b2b444c,csp_bank,clock tree to the gate copies (placem
 csp_bank-route-8,2026-12-26,5177797,csp_bank,tree built to the gate copies; routed clean; ECO flavour swaps,0.021,0.0,0.004,0,,0,4872,29805
 csp_tracker-grt-6,2026-12-26,0507e1a,csp_tracker,global route at 13,850 um2 without overflow (67.2%); legalisation after repair failed (DPL-0036),,,,0,,,,
 csp_tracker-route-6,2026-12-26,61374c9,csp_tracker,routed at 13,850 um2; ECO flavour swaps and reroute of the router's last violations,-0.055,-0.055,0.005,0,,0,5823,44293
+csp_bank-route-9,2026-12-26,3319956,csp_bank,127.44 um core with the clock pin over the root; 1 router violation and hold -27.9 ps left; ECO flavour swaps,0.021,0.0,-0.028,0,,1,4920,30343

@@ -76,16 +76,16 @@ export SETUP_SLACK_MARGIN = 100
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # The adjustments are set again ahead of global route, since the floorplan's were kept in the database.
 export LAYER_ADJUSTMENTS = M3 0.15 M4 0.15 M5 0.15
-# On the 127.44 um core the cells of the north band stand closer, and global route kept 10 overflows of
-# one track each after its 30 iterations, 8 of them on M4 in the band above channel B (csp_bank-route-9's
-# first global route). Global route alone keeps 12% of M3 to M5 in reserve.
+# On the 127.44 um core the north band is 1.7 um shorter for the same cells, and global route kept 10
+# overflows of one track each after its 30 iterations, 8 of them on M4 in the band above channel B
+# (csp_bank-route-9's first global route). Global route alone keeps 12% of M3 to M5 in reserve.
 export GRT_LAYER_ADJUSTMENTS = M3 0.12 M4 0.12 M5 0.12
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/pre_global_route.tcl
 # The extracted slews of csp_bank-route-8 read 12% above a global route's estimates at the median and 46%
 # above them at the 99th percentile, most on long nets detoured around the macros, and 90 pins that repair
 # at global route had passed failed after routing (the worst 424 ps against 320, 211 to 423 ps in a
-# fresh global route of the same placement). Slew repair at global route stops 30% below the limit.
+# fresh global route of the same layout). Slew repair at global route stops 30% below the limit.
 export GRT_SLEW_MARGIN = 30
 
 # detailed route
@@ -99,7 +99,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # with the gate copies hung on the nets above the leaves after the build, spread the bank's sinks from
 # 251 to 425 ps, since its 708 gate copies loaded those nets with up to 46 pins (csp_bank-cts-3). The
 # bank's tree is built to the gate copies' clock pins instead, with the free registers in like groups
-# on buffers of their own, and reached 230 to 295 ps. Each SRAM clock keeps a buffer of its own.
+# on buffers of their own, and reached 230 to 295 ps. Each SRAM clock keeps a buffer of its own. With the
+# clock pin over the root (flow/csp_bank/floorplan.tcl) the routed tree reached 186 to 273 ps, 21 ps of
+# it from the pin, against 220 to 290 ps and 45 ps (csp_bank-route-9 and -8, extracted, slow corner).
 # The tree builder took SLVT buffers where it was given none (csp_bank-grt-18's tree), which the plan
 # keeps off the clock tree.
 export CTS_ARGS += -buf_list BUFx24_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
