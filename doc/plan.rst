@@ -798,13 +798,14 @@ and counted once where two overlap. The routed bank must reach 52% and stay belo
 tracker 54% and below 55.5% (``check-utilisation-LEVEL``). The first outlines counted the halos as
 placeable, so 52% within 16,800 um2 asked about 64% of the bank's placeable area, and none of three
 floorplans routed (csp_bank-grt-15 to -17). Each outline is now derived at its target from the cell
-area of the first round's routed or clock-tree layouts, and its die stays within the specification's
-18,300 um2 for the bank and 13,850 um2 for the tracker.
+area of an earlier routed or clock-tree layout, and its die stays within the specification's
+18,300 um2 for the bank and 13,850 um2 for the tracker. The bank's comes from csp_bank-route-8, whose
+tree built to the gate copies needed fewer hold buffers, and leaves room for the cells of revision B.
 
 .. csv-table::
    :header: "Level", "Macros and halos (um2)", "Cells (um2)", "Core (um)", "Placeable (um2)", "Utilisation", "Die (um2)"
 
-   "``csp_bank``", "6,681 and 1,666", "5,035 (csp_bank-route-6)", "129.168 x 138.24", "9,509", "53.0%", "18,146"
+   "``csp_bank``", "6,681 and 1,666", "4,872 (csp_bank-route-8)", "127.44 x 138.24", "9,270", "52.6%", "17,905"
    "``csp_tracker``", "3,112 and 282", "5,518 (csp_tracker-grt-4, after the tree)", "141.804 x 95.85", "10,198", "54.1%", "13,850"
    "``csp_top``", "the partitions", "", "561.6 x 336.96", "", "", "191,180"
 
@@ -838,7 +839,7 @@ and bands of 112 and 40 rows by 2,392, 2,306 of them horizontal over the macro r
 the macro row east to west at its middle (counted on csp_bank-route-6's placement: 646, 868, 1,109
 and 926 at data macros 0 to 3), against about 1,650 horizontal tracks on M2 and M4 in 54 um of bands
 and about 1,250 in the 41 um of csp_bank-route-6, so the bands stay at 160 and 40 rows and the
-channels at about 17 um. Each half's 512 line pins spread over 50 um of the north edge on M5, clear
+channels at about 16.6 um. Each half's 512 line pins spread over 50 um of the north edge on M5, clear
 of the straps' tracks, which puts them on 54% of its free tracks.
 
 Tracker
