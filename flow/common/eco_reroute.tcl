@@ -38,9 +38,93 @@ if {![env_var_equals ECO_SWAP_ONLY 1]} {
   # data_wdata[243] and took the bank's setup from -85.1 to -918.4 ps (csp_bank-route-7's first ECO).
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+} elseif {[env_var_equals ECO_HOLD_REPAIR 1]} {
+  # Hold buffers only where hold still fails after the swaps, and never at the cost of setup, so
+  # that a handful of endpoints do not pull the whole repair and reroute into a routed partition.
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
 }
 foreach net $clock_nets {
   $net setDoNotTouch 0
+}
+
+# hold cells at the pins that repair left
+# The resizer would not buffer the tag macro's inputs that come from the request ports (csp_bank-route-9:
+# -11.0 ps at FF on addr_in[0], against 50 ps of macro hold time), so a hold cell goes straight in front
+# of each such pin. Timing is not read here, since the timer stops on the new nets while the incremental
+# global route is open; the reports after the detailed route give it.
+if {[info exists ::env(ECO_HOLD_CELL)]} {
+  set hold_master [[ord::get_db] findMaster $::env(ECO_HOLD_CELL)]
+  set added 0
+  # the path ends are taken as names first, since each edit below frees them
+  set failing {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    if {![[$end pin] is_top_level_port]} {
+      lappend failing [get_full_name [$end pin]]
+    }
+  }
+  foreach name $failing {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set inst [odb::dbInst_create $block $hold_master eco_hold_$added]
+    set out [odb::dbNet_create $block eco_hold_net_$added]
+    $iterm disconnect
+    $iterm connect $out
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    lassign [$iterm getAvgXY] found x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "ECO: hold cell at $name"
+    incr added
+  }
+  puts "ECO: $added hold cells at pins"
+}
+
+# cells beside the supply at the router's last markers
+# A marker between a signal net and a supply net that the router made again after a reroute is a pin
+# beside a strap (csp_bank-route-9: a flop's QN under the M3 strap). The cell with the signal's nearest
+# pin is mirrored about its vertical axis in its own footprint, which takes the pin to the cell's other
+# side, and the reroute below connects it there. A move of 8 sites instead left an overlap that the
+# legaliser could not clear among the held cells.
+if {[env_var_equals ECO_DRC_FLIP 1]} {
+  array set mirrored {R0 MY MY R0 MX R180 R180 MX}
+  array set moved {}
+  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set sources {}
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\)} $line -> marker_x marker_y]} continue
+    set signal ""
+    set supply 0
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL" || $net eq ""} continue
+      if {[$net getSigType] in {POWER GROUND}} {
+        set supply 1
+      } else {
+        set signal $net
+      }
+    }
+    if {!$supply || $signal eq ""} continue
+    set nearest ""
+    set best 1e9
+    foreach iterm [$signal getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {hypot($x / 1000.0 - $marker_x, $y / 1000.0 - $marker_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest [$iterm getInst]
+      }
+    }
+    if {[info exists moved([$nearest getName])]} continue
+    set moved([$nearest getName]) 1
+    lassign [$nearest getLocation] x y
+    set orient [$nearest getOrient]
+    $nearest setOrient $mirrored($orient)
+    $nearest setLocation $x $y
+    puts "ECO: [$nearest getName] mirrored from $orient to $mirrored($orient), its pin [format %.3f $best] um from the marker on [$signal getName]"
+  }
+  close $report
 }
 
 # Only the new and resized cells move: the rest are held while the rows are legalised.

@@ -118,5 +118,16 @@ export MEMORY_CLOCK_BUFFER = 1
 # late registers carry both the hold and the setup misses. The bank keeps its routing and takes
 # flavour swaps only, and the hold misses stay open with the tree's skew, their cause.
 export ECO_SWAP_ONLY = 1
+# csp_bank-route-9 kept ten hold misses of up to 27.9 ps at FF after the swaps (req_set[1] into the
+# queue's entry_set registers, whose leaf buffer sits at the end of a long wire), and one M3 spacing
+# marker. Hold buffers go on those endpoints alone, and their nets and the marker's are routed again.
+# The resizer left three of the tag macro's inputs from the request ports (-11.0 ps at FF), and an HB2
+# in front of each pin takes them to +16.5 ps or more with 12 ps or more of setup left at SS; an HB3
+# cost 10 ps of setup on addr_in[1]. The marker was made again by the reroute, at a flop's QN pin under
+# the M3 strap, so that flop is mirrored in its own footprint.
+export ECO_HOLD_REPAIR = 1
+export ECO_HOLD_CELL = HB2xp67_ASAP7_75t_R
+export ECO_REROUTE_DRC = 1
+export ECO_DRC_FLIP = 1
 export ECO_SETUP_TARGET = 20
 export ECO_HOLD_MARGIN = 10
