@@ -16,7 +16,9 @@ its install's tag write or its memory write's B response. The corrected outlines
 plan were reviewed before their goals were locked, and their findings are O1 to O5. The upgrade path change (the router's
 refusal after a miss only with a fill, the fill flag decoded ahead of ``csp_host_rx``'s input
 registers, and the two-place upgrade queue of ``csp_host_tx``) was reviewed in the same way on its
-RTL, and its findings are V1 to V13.
+RTL, and its findings are V1 to V13. The third round's RTL changes (the tracker's install line from
+its south edge only, the line select's pair stages and the direct path for an upgrade that finds
+``csp_host_tx``'s queue empty) were reviewed on their RTL, and their findings are X1 to X3.
 Testbench runs are named by their ``+test=`` value and other checks by their make target, and the
 Murphi models are described in Protocol models.
 
@@ -163,6 +165,59 @@ from 11,199, 23,847 and 6,778 cycles to 11,595, 24,399 and 7,403.
    "V11", "A core reset while both places of ``csp_host_tx``'s queue hold upgrades. Every region leaves reset from the same synchroniser, ``csp_host_tx`` clears both places and holds ``up_ready`` low through the reset and its first cycle after it, and the tracker's control leaves reset a cycle later. No upgrade from before the reset reaches the pins. The ten runs reset the block once with an upgrade queued and never with both places full. A broken copy that does not clear the second place sends a stale own-without-data after the reset, which only the new case finds.", "none", "None needed.", "``resets`` (``reset_queued_upgrades``)"
    "V12", "The head's load now waits for the in-flight compare: ``hold_addr`` to a 38-bit compare against 16 slots in ``csp_mem_wr``, ``req_send``, the head's load, a 45-bit select into the head, the second place's enable and ``up_ready``. Before the change only the d2h request register's enable and the credit counter hung on ``req_send``. A synthesis of ``csp_host_tx`` with ``csp_mem_wr`` at the slow corner without wires (ABC with the flow's speed script, outside the repository) gives 14 cells and 712.5 ps to the registers of both places, against 721.6 ps to the credit counter before, and 119 endpoints beyond 650 ps against 3. In the top the path leaves ``csp_host_tx`` for ``csp_mem_wr`` and comes back. The head also loads ``up_addr`` in every cycle in which it is empty.", "minor", "None at synthesis. If the top's placed timing shows the path, compare both places a cycle ahead and count a line entering the table in the same cycle as a match, as the snoop check does (see V9).", "none"
    "V13", "The design review's H8 and the comment at ``hold_open`` in ``csp_tracker.sv`` still said that the router grants the tracker nothing in the cycle after a miss.", "minor", "H8 carries a note, and the two comment lines were reworded with no change to logic or line numbers.", "none"
+
+Install line, pair stage and direct request review
+--------------------------------------------------
+
+The cases below were worked through the RTL of commit 17e023e, which holds commits d5e3fd8 (the
+north copy ``ins_data`` removed), b2ce5cb (the pair stages ``u_rsp_route.u_pair_west`` and
+``u_pair_east``) and 61346af (the direct request path). Sign-off's bench passes all ten runs on
+commit 17e023e, with stash and snoop response headers at 8 cycles and 279 upgrades per kcycle. A
+broken copy is a scratch copy of the RTL with one change, built as ``make -f tb/loop.mk`` builds
+the bench, with a monitor of ``csp_host_tx`` bound in, and run through the ten runs of sign-off's
+bench and ``paths``. Neither is kept. Path delays are from ``make synth-csp_top`` on each commit,
+timed at the slow corner with ideal clocks and no wires, with the partitions' slow timing views of
+a second-round build, so a path that starts at a partition pin is given from the pin onward.
+
+.. csv-table::
+   :header: "", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 36, 8, 32, 20
+
+   "X1", "Floorplan, Top still stands banks 0 and 1 in the north row on either side of the tracker, with the 164.5 um middle column between them, and banks 2 and 3 below them. The pair stages join banks 0 and 1 and banks 2 and 3, so in that floorplan neither stage can stand beside both of its banks. ``bus_plan.toml`` still takes every bank's ``rsp_data`` to the line select, and ``floorplan.tcl`` fences only the drivers of ``shared_data``, which are now the centre OR, so no cut changes. The spine's west cut, which is the reason given for the split, belongs to a floorplan with the four banks in one row, and that floorplan is not in the plan. The reason given in Floorplan, Tracker for removing ``ins_data`` (every bank in one row south of the tracker) contradicts Floorplan, Top as well, although the removal holds in both, since every bank's request mux stands in the centre region south of the tracker.", "moderate", "Floorplan, Top and its bus plan, with ``bus_plan.toml``, take in the one-row floorplan (banks 0 and 1 west, 2 and 3 east) before the top is floorplanned again, and the floorplan places each pair stage beside its banks. The RTL is right for that floorplan and stays as it is.", "none until ``bus-plan`` counts the pair lines"
+   "X2", "The direct path checks the incoming upgrade's line, so the in-flight compare now starts at the tracker's ``up_addr`` port. The path runs through the ``check_addr`` select, the 38-bit compare against 16 slots in ``csp_mem_wr``, ``up_direct`` and ``req_send`` to the d2h request register and the queue's enables. Its latest path has 14 cells and arrives 507.5 ps after the pin (``host_d2h_req_addr[36]``), where on commits d5e3fd8 and b2ce5cb ``up_addr`` met one cell before the head register (20.0 ps). It is now a partition to top path, with 741 ps for the top, and its wires run from the tracker's north edge to ``csp_mem_wr`` south of the tracker and back, over the tracker's 96.9 um height each way. The head's own compare takes 486.0 ps after its flop, within a whole cycle.", "minor", "None at synthesis. If placed timing shows the path, the direct path can be allowed only while ``csp_mem_wr``'s table is empty, from a registered flag, and no line enters it. V12's remedy, a compare a cycle ahead, does not reach the direct path, whose upgrade is first seen in the cycle in which it is taken.", "none"
+   "X3", "The term that keeps an upgrade off the direct path while a line enters the in-flight table (``memory_line_valid``) is reached by no run with the same line. A broken copy without it passes all eleven runs. With the queue empty and a credit held, a line entered the table beside a taken upgrade in 408, 341 and 25 cycles of ``random`` (seeds 1 and 2) and ``resets``, never with the upgrade's line, and the in-flight compare held an upgrade off the direct path in only three cycles, in ``coherence`` and ``hazards``.", "minor", "A directed case is needed in which a stash of X, declined by X's bank behind a prefetch's miss of X, reaches the shared bus so that its line enters the table in the cycle in which ``csp_host_tx`` takes the read-shared of X. The read-shared must then wait for the write's B, as in ``collision_upgrade_behind_write``.", "none"
+
+These cases were worked through the RTL cycle by cycle and found no fault. For the direct path, an
+upgrade of X is taken in cycle t with both places empty and a credit held. A write of X that entered
+the table in t-1 is in a slot in t, so the compare on ``up_addr`` holds the upgrade, which loads the
+head and waits there for the B as before. One that enters in t raises ``memory_line_valid`` in t,
+with the same result. One that enters in t+1 meets an upgrade already in the d2h request register,
+which is the head path's case of a line entering in its own send cycle, one cycle later. A credit that
+arrives in t is counted from t+1, so the upgrade goes to the head and is sent in t+1 as before the
+change, and the direct path and the head are never both sent, so one credit leaves per send. A reset
+in t resets ``d2h_req_valid``, the credit count, both places and ``up_ready`` at the end of t, so
+an upgrade taken in t never reaches the pins, and the tracker is reset from the same synchroniser (V11).
+With upgrades in t and t+1 the first is sent directly and the second too when a credit is left, or
+waits at the head otherwise, so order and count are kept. ``up_addr`` can be unknown only while
+``up_valid`` is low, when ``up_direct`` and ``hold_inflight`` are both low.
+
+For the pair stages, ``grant`` takes the first requesting bank in a round over four distinct
+indices and sets no bit once one is set, so it is one-hot or zero, and ``granted`` is its register,
+reset to zero. The tracker is a consumer of the shared bus, and its install grant reaches only the
+bank arbiters. The split is the same function for every value of ``granted``, including those that
+scan shift loads, and the same in four-state simulation, since AND and OR are associative there. An
+equivalence check of ``csp_rsp_route`` on commits d5e3fd8 and b2ce5cb (Yosys ``equiv_make``,
+``equiv_simple`` and ``equiv_induct``, outside the repository) proves all 844 points and fails on
+512 with the two banks of the west pair swapped. No register was added, so a line still reaches its
+consumer in the cycle after the grant (8 cycles for the stash and snoop headers in ``latency``). The
+path from a bank's ``rsp_data`` to ``csp_host_tx``'s line register shortened from 394.1 ps to 352.0
+ps at synthesis, since the pair stage is an AO22 and the centre an OR2. Every named flop of the top
+keeps its name.
+
+For the install line, ``ins_data_south`` was an assignment of the register that drove ``ins_data``,
+so banks 0 and 1 took the same value in the same cycle as banks 2 and 3 before the change, and all
+four now take that register's pin. The install header, its
+handshake and the data register's loads are unchanged. ``install_every_bank`` passes in ``coherence``.
 
 Protocol models
 ---------------
