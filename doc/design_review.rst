@@ -192,14 +192,14 @@ upgrade of X is taken in cycle t with both places empty and a credit held. A wri
 the table in t-1 is in a slot in t, so the compare on ``up_addr`` holds the upgrade, which loads the
 head and waits there for the B as before. One that enters in t raises ``memory_line_valid`` in t,
 with the same result. One that enters in t+1 meets an upgrade already in the d2h request register,
-which is the head path's case of a line entering in its own send cycle, one cycle later. A credit that
-arrives in t is counted from t+1, so the upgrade goes to the head and is sent in t+1 as before the
-change, and the direct path and the head are never both sent, so one credit leaves per send. A reset
-in t resets ``d2h_req_valid``, the credit count, both places and ``up_ready`` at the end of t, so
-an upgrade taken in t never reaches the pins, and the tracker is reset from the same synchroniser (V11).
-With upgrades in t and t+1 the first is sent directly and the second too when a credit is left, or
-waits at the head otherwise, so order and count are kept. ``up_addr`` can be unknown only while
-``up_valid`` is low, when ``up_direct`` and ``hold_inflight`` are both low.
+which is the head path's case of a line entering in its own send cycle, one cycle later. A credit
+that arrives in t is counted from t+1, so the upgrade goes to the head and is sent in t+1 as before
+the change, and the direct path and the head are never both sent, so one credit leaves per send. A
+reset in t resets ``d2h_req_valid``, the credit count, both places and ``up_ready`` at the end of t,
+so an upgrade taken in t never reaches the pins, and the tracker is reset from the same synchroniser
+(V11). With upgrades in t and t+1 the first is sent directly and the second too when a credit is
+left, or waits at the head otherwise, so order and count are kept. ``up_addr`` can be unknown only
+while ``up_valid`` is low, when ``up_direct`` and ``hold_inflight`` are both low.
 
 For the pair stages, ``grant`` takes the first requesting bank in a round over four distinct
 indices and sets no bit once one is set, so it is one-hot or zero, and ``granted`` is its register,
@@ -216,8 +216,8 @@ keeps its name.
 
 For the install line, ``ins_data_south`` was an assignment of the register that drove ``ins_data``,
 so banks 0 and 1 took the same value in the same cycle as banks 2 and 3 before the change, and all
-four now take that register's pin. The install header, its
-handshake and the data register's loads are unchanged. ``install_every_bank`` passes in ``coherence``.
+four now take that register's pin. The install header, its handshake and the data register's loads
+are unchanged. ``install_every_bank`` passes in ``coherence``.
 
 Protocol models
 ---------------
