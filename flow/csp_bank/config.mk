@@ -28,8 +28,12 @@ export UNGATED_PORT_REGISTERS = 0
 # its shapes that came near routing, with bands of 160 and 40 rows: about 1,100 nets cross the macro
 # row east to west at its middle (placement of csp_bank-route-6), against about 1,650 horizontal tracks
 # on M2 and M4 in 54 um of bands, where the 112 and 40 rows of csp_bank-route-6 gave about 1,250 and
-# overflowed by 2,306 over the macro row. The width puts about 5,000 um2 of cells at 52.6%.
-export BANK_CORE_WIDTH = 129.168
+# overflowed by 2,306 over the macro row. The width comes from the cells of csp_bank-route-8, 4,872 um2
+# at 51.2% of 9,509 um2: held at 52.65%, they need 9,253 um2 beside the 8,347 um2 of macros and halos,
+# which is 127.3 um over 138.24 um. At 127.44 um (a multiple of 0.216 um) they stand at 52.6% of
+# 9,270 um2, and revision B's 160 or so cells keep the bank within 53.5%. The narrowing comes off the
+# two channels, which stay at 16.6 um.
+export BANK_CORE_WIDTH = 127.44
 export BANK_BAND_ROWS ?= 160
 export BANK_SOUTH_ROWS ?= 40
 # the stock sizing, which the width above overrides
@@ -72,8 +76,17 @@ export SETUP_SLACK_MARGIN = 100
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # The adjustments are set again ahead of global route, since the floorplan's were kept in the database.
 export LAYER_ADJUSTMENTS = M3 0.15 M4 0.15 M5 0.15
+# On the 127.44 um core the north band is 1.7 um shorter for the same cells, and global route kept 10
+# overflows of one track each after its 30 iterations, 8 of them on M4 in the band above channel B
+# (csp_bank-route-9's first global route). Global route alone keeps 12% of M3 to M5 in reserve.
+export GRT_LAYER_ADJUSTMENTS = M3 0.12 M4 0.12 M5 0.12
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/pre_global_route.tcl
+# The extracted slews of csp_bank-route-8 read 12% above a global route's estimates at the median and 46%
+# above them at the 99th percentile, most on long nets detoured around the macros, and 90 pins that repair
+# at global route had passed failed after routing (the worst 424 ps against 320, 211 to 423 ps in a
+# fresh global route of the same layout). Slew repair at global route stops 30% below the limit.
+export GRT_SLEW_MARGIN = 30
 
 # detailed route
 # From the 160 + 40-row floorplan the router reached 97 violations in 20 iterations and held at 52 from
@@ -86,7 +99,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # with the gate copies hung on the nets above the leaves after the build, spread the bank's sinks from
 # 251 to 425 ps, since its 708 gate copies loaded those nets with up to 46 pins (csp_bank-cts-3). The
 # bank's tree is built to the gate copies' clock pins instead, with the free registers in like groups
-# on buffers of their own, and reached 230 to 295 ps. Each SRAM clock keeps a buffer of its own.
+# on buffers of their own, and reached 230 to 295 ps. Each SRAM clock keeps a buffer of its own. With the
+# clock pin over the root (flow/csp_bank/floorplan.tcl) the routed tree reached 186 to 273 ps, 21 ps of
+# it from the pin, against 220 to 290 ps and 45 ps (csp_bank-route-9 and -8, extracted, slow corner).
 # The tree builder took SLVT buffers where it was given none (csp_bank-grt-18's tree), which the plan
 # keeps off the clock tree.
 export CTS_ARGS += -buf_list BUFx24_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
@@ -103,5 +118,16 @@ export MEMORY_CLOCK_BUFFER = 1
 # late registers carry both the hold and the setup misses. The bank keeps its routing and takes
 # flavour swaps only, and the hold misses stay open with the tree's skew, their cause.
 export ECO_SWAP_ONLY = 1
+# csp_bank-route-9 kept ten hold misses of up to 27.9 ps at FF after the swaps (req_set[1] into the
+# queue's entry_set registers, whose leaf buffer sits at the end of a long wire), and one M3 spacing
+# marker. Hold buffers go on those endpoints alone, and their nets and the marker's are routed again.
+# The resizer left three of the tag macro's inputs from the request ports (-11.0 ps at FF), and an HB2
+# in front of each pin takes them to +16.5 ps or more with 12 ps or more of setup left at SS; an HB3
+# cost 10 ps of setup on addr_in[1]. The marker was made again by the reroute, at a flop's QN pin under
+# the M3 strap, so that flop is mirrored in its own footprint.
+export ECO_HOLD_REPAIR = 1
+export ECO_HOLD_CELL = HB2xp67_ASAP7_75t_R
+export ECO_REROUTE_DRC = 1
+export ECO_DRC_FLIP = 1
 export ECO_SETUP_TARGET = 20
 export ECO_HOLD_MARGIN = 10
