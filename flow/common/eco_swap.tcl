@@ -98,3 +98,51 @@ foreach name [eco_failing $target] {
   puts "ECO: $name setup [format %.1f [eco_slack $pin max]] ps, hold [format %.1f [eco_slack $pin min]] ps"
 }
 puts "ECO: $swapped logic cells to SLVT, $stepped hold buffer steps"
+
+# slower flavours on paths that still fail hold
+# A path within ECO_HOLD_MARGIN of a hold miss takes the next slower flavour of its logic cells and its
+# launching register (LVT to RVT, never SLVT), one step at a time, each kept only while the worst setup
+# path through the cell keeps ECO_SETUP_TARGET. No cell or wire moves. The margin covers the derates
+# that sign-off adds: csp_tracker-route-7 read -2.1 ps here and -4.2 ps in sign-off.
+proc eco_min_path_insts {pin} {
+  set insts {}
+  set end [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+  foreach path_pin [[$end path] pins] {
+    if {[$path_pin is_top_level_port]} continue
+    if {[sta::pin_direction $path_pin] ne "output"} continue
+    set net [lindex [get_nets -quiet -of_objects $path_pin] 0]
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    lappend insts [list [$path_pin instance] [get_full_name $path_pin]]
+  }
+  return $insts
+}
+
+if {[env_var_equals ECO_HOLD_SWAPS 1]} {
+  set slowed 0
+  set failing {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend failing [get_full_name [$end pin]]
+  }
+  foreach name $failing {
+    set pin [eco_endpoint $name]
+    foreach entry [eco_min_path_insts $pin] {
+      lassign $entry inst output
+      lassign [eco_flavour $inst] base vt
+      if {$vt in {"" R} || [regexp {^(ICG|HB)} $base]} continue
+      if {$vt eq "SL" && [regexp {^(SDF|DFF)} $base]} continue
+      while {$vt ne "R" && [eco_slack $pin min] < $hold_margin} {
+        set slower [expr {$vt eq "SL" ? "L" : "R"}]
+        eco_swap $inst $base $slower
+        set through [lindex [find_timing_paths -through [get_pins $output] -path_delay max -group_path_count 1] 0]
+        if {$through ne "" && [$through slack] * 1e12 < $target} {
+          eco_swap $inst $base $vt
+          break
+        }
+        set vt $slower
+        incr slowed
+      }
+    }
+    puts "ECO: $name hold [format %.1f [eco_slack $pin min]] ps, setup [format %.1f [eco_slack $pin max]] ps"
+  }
+  puts "ECO: $slowed flavour steps for hold"
+}

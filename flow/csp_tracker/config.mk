@@ -85,3 +85,8 @@ export ECO_SETUP_TARGET = 20
 export DETAILED_ROUTE_END_ITERATION = 20
 export ECO_REROUTE_DRC = 1
 export ECO_HOLD_MARGIN = 10
+# csp_tracker-route-7 kept 12 hold misses of up to 4.2 ps at FF after the swaps, eleven of them inputs
+# into gated entry registers and one scan link behind an HB4 hold cell. Hold buffers and a reroute of
+# their nets, as in the bank, stopped the router on a scan enable pin beside them (DRT-1231, no access
+# point), so the tracker mends them by slower flavours on the failing paths and keeps its wires.
+export ECO_HOLD_SWAPS = 1
