@@ -11,14 +11,16 @@ export SLOW_VIEWS = $(foreach macro,$(TRACKER_MACROS),$(PLATFORM_LIB)/$(macro).l
 export FAST_VIEWS = $(SLOW_VIEWS)
 
 # floorplan
-# The tracker stands at the east end of the top's north row, where no east-west bus of the top crosses
-# its M6 obstruction. Its height is that of the two buffer macros: with the bank's height (109.08 x
-# 118.26 um) its global route overflowed over the whole core (csp_tracker-grt-1). Utilisation is counted
-# over the core less the macros and their halos and held between 54.0% and 55.5%, which puts about
-# 5,520 um2 of cells in 141.804 um of width (die 142.884 x 96.93 um, 13,850 um2). The width that routed
-# (151.848 um, csp_tracker-grt-4) gives 49.4%.
+# The tracker stands above the top's spine, where no east-west bus of the top crosses its M6
+# obstruction. Its height is that of the two buffer macros: with the bank's height (109.08 x 118.26 um)
+# its global route overflowed over the whole core (csp_tracker-grt-1). Utilisation is counted over the
+# core less the macros and their halos (3,394 um2 at this height) and held between 54.0% and 55.5%.
+# The width is derived at 54.75% from the cells after the tree and the 140 um2 that global route's
+# repairs added on csp_tracker-route-6. The new netlist's tree held 5,289 um2 of cells at a width of
+# 140.022 um and 5,183 um2 at 138.888 um (csp_tracker-route-7's first two starts), so about 5,320 um2
+# ask 9,711 um2 of placeable core, and the core is 136.728 um wide (die 137.808 x 96.93 um, 13,358 um2).
 export TRACKER_CORE_HEIGHT = 95.85
-export TRACKER_CORE_WIDTH = 141.804
+export TRACKER_CORE_WIDTH = 136.728
 # the stock sizing, which the outline above overrides
 export CORE_UTILIZATION = 34
 export MACRO_ROWS_HALO_X = 2.16
@@ -55,8 +57,12 @@ export TNS_END_PERCENT = 100
 # Repair after the clock tree and global route aims 100 ps past zero: on csp_tracker-eco-1 the global
 # route's estimate read about 130 ps better than the extracted routing (-79 against -211 ps).
 export SETUP_SLACK_MARGIN = 100
-# The sign-off run on csp_tracker-route-4 found hold 1.8 ps short at FF on an input port with the flow at 10.
-export HOLD_SLACK_MARGIN = 20
+# The sign-off run on csp_tracker-route-4 found hold 1.8 ps short at FF on an input port with the flow at
+# 10, so the inputs keep 10 ps more after the tree. At 20 for every endpoint, 3,578 scan links between
+# neighbouring registers fell under the margin, against 940 at 10, and the hold buffers after the tree
+# took 640 um2, against 348 um2 with the inputs alone at 20 (both on csp_tracker-route-6's placement).
+export HOLD_SLACK_MARGIN = 10
+export PORT_HOLD_MARGIN = 10
 
 # clock tree
 # In trials of the tree on one placement, the largest tree buffers, LVT gates hung on the nets above the
@@ -79,3 +85,8 @@ export ECO_SETUP_TARGET = 20
 export DETAILED_ROUTE_END_ITERATION = 20
 export ECO_REROUTE_DRC = 1
 export ECO_HOLD_MARGIN = 10
+# csp_tracker-route-7 kept 12 hold misses of up to 4.2 ps at FF after the swaps, eleven of them inputs
+# into gated entry registers and one scan link behind an HB4 hold cell. Hold buffers and a reroute of
+# their nets, as in the bank, stopped the router on a scan enable pin beside them (DRT-1231, no access
+# point), so the tracker mends them by slower flavours on the failing paths and keeps its wires.
+export ECO_HOLD_SWAPS = 1
