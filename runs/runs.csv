@@ -79,3 +79,4 @@ csp_tracker-route-7,2026-12-26,a1437a3,csp_tracker,one install line; routed at 1
 csp_bank-revb-1,2026-12-26,a76ac51,csp_bank,revision B ECO on csp_bank-route-8 (166-cell patch and 2 repair buffers); routed clean,-0.071,-0.334,0.005,,,0,4893,29973
 csp_bank-route-9,2026-12-26,3319956,csp_bank,127.44 um core with the clock pin over the root; 1 router violation and hold -27.9 ps left; ECO flavour swaps,0.021,0.0,-0.028,0,,1,4920,30343
 csp_bank-eco-3,2026-12-26,d286fd2,csp_bank,ECO on csp_bank-route-9 with hold cells and a mirrored flop; 0 router violations,0.004,0.0,0.005,0,,0,4931,30451
+csp_tracker-eco-3,2026-12-26,3826b12,csp_tracker,ECO on csp_tracker-route-7 with hold flavour steps; routing unchanged,0.021,0.0,0.005,0,,0,5277,39328
