@@ -33,12 +33,12 @@ register, and the inputs an RVT buffer or AO21 in front of the entry register.
 
 Each corner was read in a session of its own on the final database and its SPEF:
 
-=====================  =================  =================  ============  ==========
-run                    setup SS (ps)      hold FF (ps)       router        slew pins
-=====================  =================  =================  ============  ==========
-csp_tracker-route-7    +21.4              -2.1 (-4.2 sign-off)  0          0
-csp_tracker-eco-3      +20.5              +5.1               0             0
-=====================  =================  =================  ============  ==========
+=====================  =============  ======================  ========  ==========
+run                    setup SS (ps)  hold FF (ps)            router    slew pins
+=====================  =============  ======================  ========  ==========
+csp_tracker-route-7    +21.4          -2.1 (-4.2 sign-off)    0         0
+csp_tracker-eco-3      +20.5          +5.1                    0         0
+=====================  =============  ======================  ========  ==========
 
 Hold is met at every corner (+5.1 ps fast, +17.5 typical, +21.9 slow), setup too (+20.5 slow, +135.0
 typical, +172.8 fast), with no slew or capacitance pin and the routing of csp_tracker-route-7 as it
