@@ -280,16 +280,18 @@ BUS_PLAN := flow/csp_top/bus_plan.toml
 bus-plan:
 	python3 scripts/bus_plan.py --plan $(BUS_PLAN) --netlist $(BUILD)/csp_top/1_2_yosys.v
 
-# a bank's half left out of the plan, and the memory write line moved onto M6 over bank 2, which the plan
-# check must refuse; status 2 is an unreadable input, no refusal
-bus_plan_case = python3 scripts/bus_plan.py --plan $(BUS_PLAN) --netlist $(BUILD)/csp_top/1_2_yosys.v \
-	--case tests/cases/$(1).json >$(BUILD)/csp_top/reports/$(1).log 2>&1; \
+# a bank's half left out of the plan, the memory write line moved onto M6 over bank 0, and the whole plan
+# of csp_top-grt-17, whose global route overflowed, which the plan check must refuse; status 2 is an
+# unreadable input, no refusal
+bus_plan_case = python3 scripts/bus_plan.py --netlist $(BUILD)/csp_top/1_2_yosys.v \
+	$(if $(3),--plan tests/cases/$(1).toml,--plan $(BUS_PLAN) --case tests/cases/$(1).json) >$(BUILD)/csp_top/reports/$(1).log 2>&1; \
 	status=$$?; if [ $$status -ne 1 ]; then echo "bus_plan.py gave $$status on $(1)" >&2; exit 1; fi; \
 	grep -q "^FAIL $(2)" $(BUILD)/csp_top/reports/$(1).log || { echo "bus_plan.py did not refuse $(1)" >&2; exit 1; }
 bus-plan-case:
 	mkdir -p $(BUILD)/csp_top/reports
 	$(call bus_plan_case,top_bus_removed,u_bank2/req_data (256 bits) has no planned route)
-	$(call bus_plan_case,top_memory_line_over_bank,V2.bank2 .*above 70%)
+	$(call bus_plan_case,top_memory_line_over_bank,memory write line on .* crosses V0.bank0 .*no track)
+	$(call bus_plan_case,top_two_by_two_plan,bank 0 low half on .* crosses V2.bank0 .*no track,plan)
 
 # a turned macro and a cut scan chain, which the floorplan check must refuse
 check-floorplan-case:

@@ -164,29 +164,59 @@ def load_plan(path, case):
     return plan
 
 
-def supply(plan, direction, region, length):
+# Over a partition only the vertical layer counts. On M6 over the banks the router kept every line near
+# the pin edge and overflowed in both two-by-two floorplans (csp_top-grt-16, csp_top-grt-17), and a
+# wire there costs two M7 stubs where other lines rise, so M6 over a partition is reserve.
+def offered(plan, region, direction):
     shares = plan["regions"].get(region)
     if shares is None:
         raise Unparsed(f"region {region} has no track shares")
-    tracks = 0.0
+    layers = {}
     for layer, share in shares.items():
+        if layer == "partition":
+            continue
+        if layer not in plan["layers"]:
+            raise Unparsed(f"region {region} names no layer {layer}")
         rule = plan["layers"][layer]
-        if rule["direction"] == CROSSING[direction]:
-            tracks += length / rule["pitch"] * share
-    return math.floor(tracks)
+        if rule["direction"] != CROSSING[direction]:
+            continue
+        if shares.get("partition") and rule["direction"] != "vertical":
+            continue
+        layers[layer] = share / rule["pitch"]
+    return layers
 
 
+def supply(plan, direction, region, length):
+    return math.floor(sum(offered(plan, region, direction).values()) * length)
+
+
+# A pin edge's wires leave their pins in the first gcells beyond the edge before they climb, so each
+# segment of an edge also counts its wires in the vertical tracks of the region that it faces, over
+# the same span. Two edges that face one span share its front.
 def segments(plan):
     found = {}
     for cut in plan["cut"]:
         if cut["direction"] not in CROSSING:
             raise Unparsed(f"cut {cut['name']} runs {cut['direction']}")
+        faces = cut.get("faces")
         for segment in cut["segments"]:
             name = f"{cut['name']}.{segment['name']}"
             found[name] = {"cut": cut, "region": segment["region"], "where": segment["where"],
-                           "length": segment["length"],
-                           "supply": supply(plan, cut["direction"], segment["region"], segment["length"]),
-                           "demand": 0.0, "buses": []}
+                           "length": segment["length"], "demand": 0.0, "buses": [], "front": None}
+            if cut.get("edge") and not faces:
+                raise Unparsed(f"pin edge {cut['name']} faces no region")
+            if not faces:
+                continue
+            front = segment.get("front", f"{name}.front")
+            if front in found and found[front]["region"] != faces:
+                raise Unparsed(f"front {front} is shared by edges that face different regions")
+            entry = found.setdefault(front, {"cut": cut, "region": faces, "where": "in front of ", "length": 0.0,
+                                             "demand": 0.0, "buses": [], "front": None})
+            entry["where"] += ("" if entry["length"] == 0.0 else " and ") + segment["where"]
+            entry["length"] = max(entry["length"], segment["length"])
+            found[name]["front"] = front
+    for segment in found.values():
+        segment["supply"] = supply(plan, segment["cut"]["direction"], segment["region"], segment["length"])
     return found
 
 
@@ -238,17 +268,18 @@ def bus_widths(plan, ports, rtl_signals):
 
 
 def check_layers(plan, bus, found):
+    faults = []
     for name in bus.get("cross", {}):
         if name not in found:
             raise Unparsed(f"bus {bus['name']!r} crosses {name}, which is no cut of the plan")
         segment = found[name]
-        direction = CROSSING[segment["cut"]["direction"]]
-        usable = [layer for layer in bus["layers"]
-                  if plan["layers"][layer]["direction"] == direction and layer in plan["regions"][segment["region"]]]
-        if not usable:
-            raise Unparsed(f"bus {bus['name']!r} on {'/'.join(bus['layers'])} cannot cross {name} "
-                           f"({segment['where']}), which offers {direction} tracks only on "
-                           f"{'/'.join(l for l in plan['regions'][segment['region']] if plan['layers'][l]['direction'] == direction) or 'no layer'}")
+        direction = segment["cut"]["direction"]
+        layers = offered(plan, segment["region"], direction)
+        if not any(layer in layers for layer in bus["layers"]):
+            taken = f"only {'/'.join(layers)}" if layers else "no track"
+            faults.append(f"{bus['name']} on {'/'.join(bus['layers'])} crosses {name} ({segment['where']}), "
+                          f"where the count takes {taken} across it")
+    return faults
 
 
 def main():
@@ -276,16 +307,18 @@ def main():
         _, _, rtl_signals, _ = rtl_declarations(rtl)
         found = segments(plan)
         unplanned = bus_widths(plan, ports, rtl_signals)
+        failures = []
         for bus in plan["bus"]:
-            check_layers(plan, bus, found)
+            failures += check_layers(plan, bus, found)
             for name, share in bus.get("cross", {}).items():
-                found[name]["demand"] += share * bus["width"]
-                found[name]["buses"].append(bus["name"])
+                for target in filter(None, (name, found[name]["front"])):
+                    found[target]["demand"] += share * bus["width"]
+                    if bus["name"] not in found[target]["buses"]:
+                        found[target]["buses"].append(bus["name"])
     except (Unparsed, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"bus plan: FAIL, unreadable input: {error}")
         sys.exit(2)
 
-    failures = []
     for name, bits in sorted(unplanned.items()):
         failures.append(f"{name} ({len(bits)} bits) has no planned route")
 
@@ -312,8 +345,9 @@ def main():
     shares = {name: segment["demand"] / segment["supply"] if segment["supply"] else
               (math.inf if segment["demand"] else 0.0) for name, segment in found.items()}
     worst = max(shares, key=shares.get)
+    level = "with no track" if math.isinf(shares[worst]) else f"at {100 * shares[worst]:.0f}%"
     print(f"bus plan: {'FAIL' if failures else 'PASS'}, {len(plan['bus'])} buses over {len(found)} cuts, "
-          f"worst {worst} at {100 * shares[worst]:.0f}%, {len(failures)} faults")
+          f"worst {worst} {level}, {len(failures)} faults")
     sys.exit(1 if failures else 0)
 
 
