@@ -23,11 +23,10 @@ PLAIN_CHANNEL = 12.0
 SLVT_SHARE = 35.0
 PARTITIONS = ("csp_bank", "csp_tracker")
 
-# Open areas of the top that hold its own cells: strips along the core edges (the region below the
-# tracker, which joins the engine strip, is the east one), and the centre column between the banks of
-# each row. Every other gap at the top is a plain channel.
+# Open areas of the top that hold its own cells: strips along the core edges, and the spine between the
+# bank row and the tracker. Every other gap at the top is a plain channel.
 STRIP_EDGES = {"west", "north", "south", "east"}
-OPEN_PAIRS = {frozenset(("u_bank0", "u_bank1")), frozenset(("u_bank2", "u_bank3"))}
+OPEN_PAIRS = {frozenset((f"u_bank{index}", "u_tracker")) for index in range(4)}
 
 # fill, decap and tap cells, by their LEF class
 FILL = {"CORE_SPACER"}

@@ -219,69 +219,43 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# centre column and row channel
+# spine centre
+# The hub stands in the middle of the spine under the tracker, level with the spine's middle, and the
+# bank arm runs along the spine just above the bank pins.
 lassign [trunk_box $tracker] tx0 ty0 tx1 ty1
-set middle 0.0
-set equator 0.0
+set bank_top 0.0
 foreach bank $banks {
   lassign [trunk_box $bank] x0 y0 x1 y1
-  set middle [expr {$middle + ($x0 + $x1) / 8.0}]
-  set equator [expr {$equator + ($y0 + $y1) / 8.0}]
+  set bank_top [expr {max($bank_top, $y1)}]
 }
-set west_x1 0; set east_x0 1e9; set north_y0 1e9; set south_y1 0
-foreach bank $banks {
-  lassign [trunk_box $bank] x0 y0 x1 y1
-  if {$x1 <= $middle} { set west_x1 [expr {max($west_x1, $x1)}] } else { set east_x0 [expr {min($east_x0, $x0)}] }
-  if {$y0 >= $equator} { set north_y0 [expr {min($north_y0, $y0)}] } else { set south_y1 [expr {max($south_y1, $y1)}] }
-}
-set xc [expr {($west_x1 + $east_x0) / 2}]
-set yc [expr {($south_y1 + $north_y0) / 2}]
+set xc [expr {($tx0 + $tx1) / 2}]
+set yc [expr {($bank_top + $ty0) / 2}]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set px [trunk_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set py [expr {[trunk_um [$pin_box yMin]] - 5.0}]
-puts [format "trunk column x %.1f, row channel y %.1f" $xc $yc]
+puts [format "trunk hub x %.1f y %.1f, clock pin x %.1f" $xc $yc $px]
 
-# root, feed and the H to the four bank pins
-# The feed runs down the middle column to the hub level with the row channel, and one arm goes up and
-# one down to a driver beside the bank pins, which all stand next to the column. Every bank pin is then
-# as far from the root along the wire as the farthest one is from the clock pin. The driver of an
-# endpoint is no station. Where the tracker stands below the clock pin, the feed takes the channel west
-# of it, since no trunk buffer may stand on a partition.
-proc trunk_feed {x y xc yc west tracker} {
-  lassign [trunk_box $tracker] tx0 ty0 tx1 ty1
-  if {$xc > $tx0 && $xc < $tx1 && $yc < $ty0} {
-    set side [expr {($west + $tx0) / 2}]
-    return [list [list $x $y] [list $side $y] [list $side $yc] [list $xc $yc]]
-  }
-  return [list [list $x $y] [list $xc $y] [list $xc $yc]]
+# root, feed and the arms to the four bank pins
+# The clock pin stands beside the tracker, so the feed runs down beside it to the spine's middle and
+# along the spine to the hub. The bank arm drops from the hub to just above the bank pins and runs
+# west and east to them. The driver of an endpoint is no station.
+proc trunk_feed {x y xc yc} {
+  return [list [list $x $y] [list $x $yc] [list $xc $yc]]
 }
 set ::trunk_stations {}
 set ::trunk_pad_count [dict create]
 set_propagated_clock [all_clocks]
 set ::trunk_endpoints {}
 set root [trunk_cell $::env(TRUNK_BUFFER) $px $py $root_net trunk_root]
-set hub [trunk_path $root [trunk_feed $px $py $xc $yc $west_x1 $tracker] trunk_feed]
-set pin_y(n) {}
-set pin_y(s) {}
-foreach bank $banks {
-  lassign [[$bank findITerm clk] getAvgXY] -> bx by
-  set by [trunk_um $by]
-  lassign [trunk_box $bank] x0 y0 x1 y1
-  set side [expr {$y0 >= $equator ? "n" : "s"}]
-  set dy [expr {abs($by - $y1) < abs($by - $y0) ? 2.5 : -2.5}]
-  set pin_y($side) [expr {$by + $dy}]
-}
-foreach side {n s} {
-  set arm($side) [trunk_path $hub [list [list $xc $yc] [list $xc $pin_y($side)]] trunk_$side]
-}
+set hub [trunk_path $root [trunk_feed $px $py $xc $yc] trunk_feed]
+set pin_y [expr {$bank_top + 2.5}]
+set arm [trunk_path $hub [list [list $xc $yc] [list $xc $pin_y]] trunk_banks]
 foreach bank $banks {
   set iterm [$bank findITerm clk]
   lassign [$iterm getAvgXY] -> bx by
   set bx [trunk_um $bx]
-  lassign [trunk_box $bank] x0 y0 x1 y1
-  set side [expr {$y0 >= $equator ? "n" : "s"}]
   set name "trunk_[$bank getName]"
-  set net [trunk_path $arm($side) [list [list $xc $pin_y($side)] [list $bx $pin_y($side)]] $name]
+  set net [trunk_path $arm [list [list $xc $pin_y] [list $bx $pin_y]] $name]
   $iterm connect $net
   set ::trunk_stations [lrange $::trunk_stations 0 end-1]
   set last [[$net getFirstOutput] getInst]
@@ -303,22 +277,17 @@ lappend ::trunk_endpoints [list trunk_tracker [$last findITerm A] [$tracker getN
 dict set ::trunk_pad_count trunk_tracker 0
 
 # register trunk
-# The registers and the divider get a copy of the partition trunk along the same paths, which leaves
-# the partition trunk unloaded, and arms along both strips and the row channel, from which the taps
-# reach the strips' ends, the west column and the region below the tracker.
+# The registers and the divider get a copy of the feed, which leaves the partition trunk unloaded, and
+# arms along the host strip and the spine to both ends, from which the taps reach every region.
 set ::trunk_stations {}
 set ::trunk_branches [dict create]
 set core [[ord::get_db_block] getCoreArea]
 set ends [list [expr {[trunk_um [$core xMin]] + 15.0}] [expr {[trunk_um [$core xMax]] - 20.0}]]
 set registers [trunk_cell $::env(TRUNK_BUFFER) $px [expr {$py - 1.0}] $root trunk_registers]
-set hub [trunk_path $registers [trunk_feed $px [expr {$py - 1.0}] $xc $yc $west_x1 $tracker] \
-  trunk_registers_feed]
-foreach side {n s} {
-  set arm($side) [trunk_path $hub [list [list $xc $yc] [list $xc $pin_y($side)]] trunk_registers_$side]
-  foreach end $ends direction {west east} {
-    trunk_path $arm($side) [list [list $xc $pin_y($side)] [list $end $pin_y($side)]] "trunk_registers_${side}_$direction"
-  }
+foreach end $ends direction {west east} {
+  trunk_path $registers [list [list $px [expr {$py - 1.0}]] [list $end [expr {$py - 1.0}]]] "trunk_registers_host_$direction"
 }
+set hub [trunk_path $registers [trunk_feed $px [expr {$py - 1.0}] $xc $yc] trunk_registers_feed]
 foreach end $ends direction {west east} {
   trunk_path $hub [list [list $xc $yc] [list $end $yc]] "trunk_registers_$direction"
 }

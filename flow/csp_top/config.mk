@@ -62,22 +62,24 @@ export TRUNK_DIVIDER_DELAY = 125
 export SCAN_FIRST_CHAIN = 40
 
 # floorplan
-# The outline comes from the partitions' abstracts, channels between them and strips sized for the
-# top's own cells at STRIP_UTILISATION, and the side columns widen to make it 5:3 (floorplan.tcl). The
-# partitions and the top's units stand where the bus plan (bus_plan.toml, make bus-plan) puts them.
-# With the tracker at the east end of the north row and the banks facing the strips, every bus between
-# the centre column and the west column crossed the west banks on M6, and global route overflowed by
-# 55,780 there (csp_top-grt-16). The banks now face the row channel with their lines' ends in the centre
-# region, and only the memory write line crosses a bank column, in the engine strip.
+# The four banks stand in one row along the south edge with their pins facing north into a spine of the
+# top's logic, and the tracker stands above the spine at the middle under the host strip (floorplan.tcl).
+# The spine's height comes from the bus plan (bus_plan.toml, make bus-plan): its fullest cut, just west
+# of the centre group, takes 2,374 wires of the 3,496 tracks that 71.01 um offer. The engine strip holds
+# only the engine pins and their via stacks, and the host strip the host port's registers, as in
+# csp_top-grt-17. In two rows of two every bank line turned along its pin edge and ran on M6 over the
+# bank, and global route overflowed by 33,175 horizontally there (csp_top-grt-17).
 export CORE_UTILIZATION = 40
-export PARTITION_CHANNEL = 10.8
-export STRIP_UTILISATION = 0.42
-export HOST_STRIP_MIN = 25
-export ENGINE_STRIP_MIN = 21
-export COLUMN_MIN = 30
-export CENTRE_MIN = 40
+export PARTITION_CHANNEL = 5.4
+export ENGINE_STRIP = 10.8
+export SPINE_HEIGHT = 71.01
+export HOST_STRIP = 21.6
+export SIDE_MIN = 5.4
 export TOP_DIE_LIMIT = 195000
-# length of the edge beside each line bus that its headers take
+# the centre group's edges inside the tracker's, where the bus plan's cuts W and E stand
+export CENTRE_INSET = 4.32
+export CLOCK_PIN_OFFSET = 3.0
+# length of the edge beside each host line bus that its headers take
 export HEADER_PIN_SPAN = 30
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 0.54
@@ -128,13 +130,15 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {800 200}
 
 # port fences
-# The memory write port's registers missed their west pins by up to 954 ps and the engine port's by
-# 214 ps, placed in the centre region after the buses that feed them. Each listed port unit gets a
-# fence along its edge, with a quarter of its area in registers and a gap between fences.
-export PORT_FENCES = memory engine
+# The memory write port's registers missed their west pins by up to 954 ps, placed in the centre region
+# after the buses that feed them (csp_top-grt-10). They get a fence along the west edge with a quarter
+# of its area in registers. The centre group and the memory port's waiting line get fences of their own
+# (floorplan.tcl).
+export PORT_FENCES = memory
 export PORT_FENCE_FILL = 0.25
 export PORT_FENCE_GAP = 2.16
-# The line select's last stage and the memory port's waiting line get fences of their own in the centre
-# region (floorplan.tcl).
-export LINE_SELECT_FENCE = 1
+export CENTRE_FENCE = 1
+export CENTRE_FENCE_FILL = 0.4
+export REQUEST_FENCES = 1
+export INGRESS_FENCE = 1
 export MEMORY_BUFFER_FENCE = 1

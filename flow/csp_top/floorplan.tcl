@@ -4,95 +4,49 @@ source $::env(FLOW_DIR)/common/floorplan_util.tcl
 lassign [master_size csp_bank] bank_width bank_height
 lassign [master_size csp_tracker] tracker_width tracker_height
 set channel $::env(PARTITION_CHANNEL)
-if {$tracker_height > $bank_height} {
-  error "tracker $tracker_height um tall, more than a bank row"
-}
-
-# strip areas
-# Only registers keep their unit's name after synthesis, so each region gets the share of the top's cell
-# area that its units hold of the named registers.
-proc register_share {prefixes} {
-  set named 0
-  set found 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} continue
-    incr named
-    foreach prefix $prefixes {
-      if {[string match $prefix.* [$inst getName]]} {
-        incr found
-        break
-      }
-    }
-  }
-  return [expr {double($found) / $named}]
-}
-set utilisation $::env(STRIP_UTILISATION)
-set cells [standard_cell_area]
-set west_area [expr {[register_share {u_mem_port u_mem_wr u_cfg}] * $cells / $utilisation}]
-set host_area [expr {[register_share {u_host_rx u_host_tx u_snoop}] * $cells / $utilisation}]
-set engine_area [expr {[register_share {u_eng_if}] * $cells / $utilisation}]
 
 # outline
-# The banks stand in two rows of two, their pins facing the row channel. The middle column holds the
-# tracker between two plain channels at the top of the north row and the centre region below it,
-# which takes every bank's lines beside its control end. Side columns of equal width keep the middle
-# column and the clock pin on the die's centre line: the west one holds the memory and configuration
-# units, the east one only the east scan ports. The strips take their areas, or the least height that
-# routing needs, and the side columns then widen until the outline is 5:3, or the strips grow where it
-# is wider.
-set block_height [expr {2 * $bank_height + $channel}]
-set middle [expr {max($tracker_width + 2 * $channel, $::env(CENTRE_MIN))}]
-set fixed_width [expr {2 * $bank_width + $middle}]
-set column [expr {max($west_area / $block_height, $::env(COLUMN_MIN))}]
-set host_strip [expr {max($host_area / (2 * $column + $fixed_width), $::env(HOST_STRIP_MIN))}]
-set engine_strip [expr {max($engine_area / (2 * $column + $fixed_width), $::env(ENGINE_STRIP_MIN))}]
-set host_strip [snap $host_strip 2.16]
-set engine_strip [snap $engine_strip 2.16]
-set height [expr {$host_strip + $engine_strip + $block_height}]
-set column [snap [expr {max($column, (5.0 / 3.0 * $height - $fixed_width) / 2)}] 0.432]
-set width [expr {2 * $column + $fixed_width}]
-if {$width > 5.0 / 3.0 * $height + 2.16} {
-  set extra [expr {0.6 * $width - $height}]
-  set host_strip [snap [expr {$host_strip + $extra / 2}] 2.16]
-  set engine_strip [snap [expr {$engine_strip + $extra / 2}] 2.16]
-  set height [expr {$host_strip + $engine_strip + $block_height}]
-}
+# The four banks stand in one row along the south edge, their pin edges facing north into the spine,
+# and the tracker stands above the spine at the middle under the host strip. The heights of the
+# strips and the spine are set in the configuration, and the width follows at 5:3 within the die limit.
+set engine_strip $::env(ENGINE_STRIP)
+set spine $::env(SPINE_HEIGHT)
+set host_strip $::env(HOST_STRIP)
+set height [expr {$engine_strip + $bank_height + $spine + $tracker_height + $host_strip}]
 set margin 1.08
-set die_area [expr {($width + 2 * $margin) * ($height + 2 * $margin)}]
-if {$die_area > $::env(TOP_DIE_LIMIT)} {
-  error [format "top die %.0f um2, above %s um2" $die_area $::env(TOP_DIE_LIMIT)]
+set die_height [expr {$height + 2 * $margin}]
+set die_width [expr {min(5.0 / 3.0 * $die_height, $::env(TOP_DIE_LIMIT) / $die_height)}]
+set width [expr {floor(($die_width - 2 * $margin) / 0.108) * 0.108}]
+set row_width [expr {4 * $bank_width + 3 * $channel}]
+if {$width < $row_width + 2 * $::env(SIDE_MIN)} {
+  error [format "core %.3f um wide, the bank row needs %.3f" $width [expr {$row_width + 2 * $::env(SIDE_MIN)}]]
 }
 outline $width $height $margin
-puts [format "top core %.3f x %.3f um, die %.0f um2: side columns %.3f, middle column %.3f, host strip %.3f, engine strip %.3f, channels %.3f" \
-  $width $height $die_area $column $middle $host_strip $engine_strip $channel]
+set die_area [expr {($width + 2 * $margin) * $die_height}]
+puts [format "top core %.3f x %.3f um, die %.0f um2: engine strip %.3f, bank row %.3f, spine %.3f, tracker row %.3f, host strip %.3f, channels %.3f, sides %.3f" \
+  $width $height $die_area $engine_strip $bank_height $spine $tracker_height $host_strip $channel \
+  [expr {($width - $row_width) / 2}]]
 
 # partitions
-# Bank 0 stands MX and bank 2 R0, so that their pins face the row channel and their control ends the
-# middle column, and the east banks mirror them. The tracker stands R0 against the host strip.
-set site 0.054
-set west [expr {$margin + $column}]
-set east [snap [expr {$west + $bank_width + $middle}] $site]
-set south [expr {$margin + $engine_strip}]
-set north [expr {$south + $bank_height + $channel}]
-set top_edge [expr {$north + $bank_height}]
-set tracker_x [snap [expr {$west + $bank_width + ($middle - $tracker_width) / 2}] $site]
-set tracker_y [expr {$top_edge - $tracker_height}]
-place_macro -macro_name u_bank0 -location [list $west $north] -orientation MX
-place_macro -macro_name u_bank1 -location [list $east $north] -orientation R180
-place_macro -macro_name u_bank2 -location [list $west $south] -orientation R0
-place_macro -macro_name u_bank3 -location [list $east $south] -orientation MY
+# Banks 0 and 1 stand R0 and banks 2 and 3 MY, so that the control ends of banks 1 and 2, with their
+# clock pins, face the middle. The tracker stands R0 against the host strip.
+set middle [expr {$margin + $width / 2}]
+set bank_y [expr {$margin + $engine_strip}]
+set spine_y [expr {$bank_y + $bank_height}]
+set tracker_y [expr {$spine_y + $spine}]
+set host_y [expr {$tracker_y + $tracker_height}]
+set bank_x [list \
+  [expr {$middle - 1.5 * $channel - 2 * $bank_width}] [expr {$middle - 0.5 * $channel - $bank_width}] \
+  [expr {$middle + 0.5 * $channel}] [expr {$middle + 1.5 * $channel + $bank_width}]]
+foreach index {0 1 2 3} orientation {R0 R0 MY MY} {
+  place_macro -macro_name u_bank$index -location [list [lindex $bank_x $index] $bank_y] -orientation $orientation
+}
+set tracker_x [expr {$middle - $tracker_width / 2}]
 place_macro -macro_name u_tracker -location [list $tracker_x $tracker_y] -orientation R0
 
-# plain channels
-# Soft blockages keep logic out of the channels between partitions and leave them to routing and repeaters.
-foreach region [list \
-    [list $west [expr {$south + $bank_height}] [expr {$west + $bank_width}] $north] \
-    [list $east [expr {$south + $bank_height}] [expr {$east + $bank_width}] $north] \
-    [list [expr {$west + $bank_width}] $tracker_y $tracker_x $top_edge] \
-    [list [expr {$tracker_x + $tracker_width}] $tracker_y $east $top_edge]] {
-  create_blockage -region $region -soft
-}
+# centre group, under the tracker
+set centre_west [expr {$tracker_x + $::env(CENTRE_INSET)}]
+set centre_east [expr {$tracker_x + $tracker_width - $::env(CENTRE_INSET)}]
 
 # tracker routing view
 # Global routing takes half of the layer above a block's top obstruction, and all of it when that layer
@@ -126,15 +80,12 @@ foreach box [[$tracker getMaster] getObstructions] {
 $tracker swapMaster [[[ord::get_db] findLib csp_tracker_routing] findMaster csp_tracker]
 
 # pins
-# The host and engine lines stand bit by bit above and below the tracker's line pins, inbound and
-# outbound bits side by side, so that host_rx, the snoop unit, host_tx and csp_eng_if sit between
-# them and the strips carry the lines straight across. Their headers stand beside them, inbound on
-# the west. The clock pin keeps the die's centre.
+# The host lines stand bit by bit over the tracker's north line pins, inbound and outbound bits side by
+# side, so that host_rx and host_tx sit between them in the host strip, with the inbound headers west
+# of them and the outbound ones east. The clock pin stands beside the tracker, west of the host lines,
+# so that its feed reaches the spine through the tracker's row without crossing the tracker.
 set block [ord::get_db_block]
-set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
-set centre [expr {$die_width / 2}]
-set clock_gap 2.0
 proc iterm_span {inst pattern} {
   set low {}
   set high {}
@@ -169,18 +120,12 @@ proc line_span {names low high} {
   return [list [expr {$middle - $half}] [expr {$middle + $half}]]
 }
 
+set clock_x [expr {$tracker_x - $::env(CLOCK_PIN_OFFSET)}]
 set host_lines [line_pins host_h2d_data_data host_d2h_data_data]
 lassign [line_span $host_lines {*}[iterm_span $tracker fill_data*]] line_west line_east
-# the clock pin splits the host lines, each part with its share of the span
-set west_length [expr {$centre - $clock_gap - $line_west}]
-set east_length [expr {$line_east - $centre - $clock_gap}]
-if {$west_length <= 0 || $east_length <= 0} {
-  error "host lines from $line_west to $line_east do not straddle the clock pin at $centre"
-}
-set split [expr {2 * round([llength $host_lines] / 2 * $west_length / ($west_length + $east_length))}]
-pins_on_edge [lrange $host_lines 0 [expr {$split - 1}]] north M5 $line_west [expr {$centre - $clock_gap}]
-pins_on_edge [lrange $host_lines $split end] north M5 [expr {$centre + $clock_gap}] $line_east
-place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -pin_size {0.024 0.24} -force_to_die_boundary
+set line_west [expr {max($line_west, $clock_x + 1.0)}]
+pins_on_edge $host_lines north M5 $line_west $line_east
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.24} -force_to_die_boundary
 set header_span $::env(HEADER_PIN_SPAN)
 set inbound {}
 set outbound {}
@@ -192,39 +137,39 @@ foreach name [port_bits host_*] {
     lappend outbound $name
   }
 }
-pins_on_edge $inbound north M5 [expr {$line_west - 1.0 - $header_span}] [expr {$line_west - 1.0}]
+pins_on_edge $inbound north M5 [expr {$clock_x - 1.0 - $header_span}] [expr {$clock_x - 1.0}]
 pins_on_edge $outbound north M5 [expr {$line_east + 1.0}] [expr {$line_east + 1.0 + $header_span}]
 
-set engine_lines [line_pins eng_req_data eng_rsp_data]
-lassign [line_span $engine_lines {*}[iterm_span $tracker eng_fill_data*]] line_west line_east
-pins_on_edge $engine_lines south M5 $line_west $line_east
-set requests {}
-set responses {}
-foreach name [port_bits eng_*] {
-  if {$name in $engine_lines} continue
-  if {[string match eng_req_* $name]} {
-    lappend requests $name
-  } else {
-    lappend responses $name
+# Every engine pin stands under the centre group, request headers, lines and response headers from west
+# to east, so that the lines rise on M7 over the inner ends of banks 1 and 2 straight into it.
+set engine_pins {}
+foreach name [port_bits eng_req_*] {
+  if {![string match eng_req_data* $name]} {
+    lappend engine_pins $name
   }
 }
-pins_on_edge $requests south M5 [expr {$line_west - 1.0 - $header_span}] [expr {$line_west - 1.0}]
-pins_on_edge $responses south M5 [expr {$line_east + 1.0}] [expr {$line_east + 1.0 + $header_span}]
+lappend engine_pins {*}[line_pins eng_req_data eng_rsp_data]
+foreach name [port_bits eng_rsp_*] {
+  if {![string match eng_rsp_data* $name]} {
+    lappend engine_pins $name
+  }
+}
+pins_on_edge $engine_pins south M5 $centre_west $centre_east
 
 # A partition whose scan pins stand east of the die's centre takes its chains on the east edge, which no
-# other port uses, in the order of the partitions from south to north. In func mode the scan ports keep
+# other port uses, in the order of the partitions from west to east. In func mode the scan ports keep
 # every port's 470 ps budget, and from the west edge the chains into bank 3 missed by 1,227 ps
 # (csp_top-grt-10).
 set east_partitions {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   lassign [iterm_span $inst scan_in*] low high
-  if {$low > $centre} {
-    lappend east_partitions [list [[$inst getBBox] yMin] [$inst getName]]
+  if {$low > $middle} {
+    lappend east_partitions [list $low [$inst getName]]
   }
 }
 set east_scan {}
-foreach entry [lsort -integer -index 0 $east_partitions] {
+foreach entry [lsort -real -index 0 $east_partitions] {
   set name [lindex $entry 1]
   foreach port [concat [port_bits scan_in*] [port_bits scan_out*]] {
     set net [[$block findBTerm $port] getNet]
@@ -236,10 +181,10 @@ foreach entry [lsort -integer -index 0 $east_partitions] {
     }
   }
 }
-pins_on_edge $east_scan east M4 $south $top_edge
+pins_on_edge $east_scan east M4 [expr {$spine_y + 1.0}] [expr {$host_y - 1.0}]
 
-# The memory port stands at the south end of the west edge, where the engine strip brings the memory
-# write line from the centre region under bank 2, and the other ports above it.
+# The memory write port and AXI4-Lite stand on the west edge above the bank row, the memory port
+# lowest, facing the spine and the west region, and the other ports above it.
 set west_scan {}
 foreach port [concat [port_bits scan_in*] [port_bits scan_out*]] {
   if {$port ni $east_scan} {
@@ -248,9 +193,13 @@ foreach port [concat [port_bits scan_in*] [port_bits scan_out*]] {
 }
 set control [concat rst_n clk_div_phase scan_en scan_mode $west_scan cfg_rst_n]
 set configuration [lsearch -all -inline -not -exact [port_bits cfg_*] cfg_rst_n]
-set memory_top [expr {$south + $bank_height}]
-pins_on_edge [port_bits mem_*] west M4 $margin $memory_top
-pins_on_edge [concat $control $configuration] west M4 [expr {$memory_top + 1.0}] [expr {$die_height - $margin}]
+set memory [port_bits mem_*]
+set west_low [expr {$spine_y + 1.0}]
+set west_high [expr {$die_height - $margin}]
+set memory_top [expr {$west_low + ($west_high - $west_low) * [llength $memory] / \
+  double([llength $memory] + [llength $control] + [llength $configuration])}]
+pins_on_edge $memory west M4 $west_low $memory_top
+pins_on_edge [concat $control $configuration] west M4 [expr {$memory_top + 1.0}] $west_high
 
 # port fences
 # Only registers keep their unit's name after synthesis, so a fence holds the registers of a port unit
@@ -370,16 +319,10 @@ proc blockage_area {} {
 # The registers take PORT_FENCE_FILL of a fence's area. The global placer counts every placement blockage
 # of the block as fixed area inside each fence, whatever its position, and with the channels' 5,860 um2
 # a smaller fence came out with negative free area and diverged (GPL-0302, GPL-0305). Each fence is
-# enlarged by that area.
+# enlarged by that area, and the row floorplan keeps no blockage.
 set fill $::env(PORT_FENCE_FILL)
 set blocked [blockage_area]
-set engine_top $margin
-if {"engine" in $::env(PORT_FENCES)} {
-  set registers [lsort -unique [concat [unit_registers u_eng_if] [port_registers eng_*]]]
-  set depth [expr {([register_area $registers] / $fill + $blocked) / $width}]
-  set engine_top [expr {$margin + $depth}]
-  fence engine_port [list $margin $margin [expr {$margin + $width}] $engine_top] $registers
-}
+
 # The waiting line's registers stay out of the memory port's fence, in the memory write buffer's own
 # (below). They take the line from the bank pins in the cycle after its grant, and from the port's
 # fence they were 350 to 590 um from the banks.
@@ -392,19 +335,15 @@ if {"memory" in $::env(PORT_FENCES)} {
   }
   set registers [lsort -unique [concat $unit [port_registers mem_*]]]
   lassign [pin_span mem_* y] low high
-  set low [expr {max($low, $engine_top + $::env(PORT_FENCE_GAP))}]
   set depth [expr {([register_area $registers] / $fill + $blocked) / ($high - $low)}]
   fence memory_port [list $margin $low [expr {$margin + $depth}] $high] $registers
 }
 
-# line select and request registers
-# The granted bank's line is selected from the four banks' pins in the cycle after the grant and goes to
-# the host, engine, memory and tracker ports. Placed for wirelength, the select's last stage sat beside
-# the south banks, so a north bank's line ran down to it and back up to the host port (csp_top-grt-11,
-# -581.1 ps), and each bank's request registers and their muxes followed its pins over the bank and
-# into the row channel. The select's last stage and every bank's request registers, with the cells that
-# drive them, share one fence across the centre region, level with the row channel, so that each bank's
-# lines end beside its control end.
+# centre group
+# The last stage of the line select, every bank's request registers with the cells that drive them, and
+# the registers of csp_eng_if and of the engine port share one fence across the centre group, midway up
+# the spine. The tracker's install, response and engine fill lines then drop straight into it, and each
+# bank's request and response lines cross the spine once, between its pins and the centre group.
 proc driver {net} {
   if {$net eq "NULL"} {
     return ""
@@ -418,39 +357,56 @@ proc driver {net} {
 }
 
 # the registers that drive a bank's request pins, directly or through one buffer or inverter, with
-# those cells and the cells that drive the registers
+# those buffers, and apart from them the cells that drive the registers' data
 proc request_registers {bank} {
   set registers {}
-  set cells {}
+  set drivers {}
   set pins 0
   foreach iterm [$bank getITerms] {
     if {![string match req_* [[$iterm getMTerm] getName]] || ![$iterm isInputSignal]} continue
     incr pins
     set inst [driver [$iterm getNet]]
     if {$inst ne "" && ![is_register $inst] && [llength [signal_nets $inst]] == 2} {
-      lappend cells $inst
+      lappend registers $inst
       set inst [driver [lindex [lsearch -all -inline -not [signal_nets $inst] [$iterm getNet]] 0]]
     }
     if {$inst eq "" || ![is_register $inst]} continue
     lappend registers $inst
     set data [driver [[$inst findITerm D] getNet]]
     if {$data ne "" && ![is_register $data]} {
-      lappend cells $data
+      lappend drivers $data
     }
   }
   set registers [lsort -unique $registers]
-  if {[llength $registers] != $pins} {
-    error "[$bank getName]: [llength $registers] registers drive its $pins request pins"
+  set count 0
+  foreach inst $registers {
+    incr count [is_register $inst]
   }
-  return [concat $registers $cells]
+  if {$count != $pins} {
+    error "[$bank getName]: $count registers drive its $pins request pins"
+  }
+  return [list $registers [lsort -unique $drivers]]
 }
 
+# Each bank's request registers stand in a band over its own pins, and the muxes that feed them in the
+# centre group, so that the 566 wires between the two cross the spine once and the centre keeps room.
 set block [ord::get_db_block]
-set west_box [[$block findInst u_bank2] getBBox]
-set east_box [[$block findInst u_bank3] getBBox]
-set centre_west [microns [$west_box xMax]]
-set centre_east [microns [$east_box xMin]]
-if {[info exists ::env(LINE_SELECT_FENCE)] && $::env(LINE_SELECT_FENCE)} {
+set band_top $spine_y
+set muxes {}
+if {$::env(REQUEST_FENCES)} {
+  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set bank [$block findInst $name]
+    lassign [request_registers $bank] registers drivers
+    set muxes [concat $muxes $drivers]
+    lassign [iterm_span $bank req_*] low high
+    set depth [expr {([register_area $registers] / $fill + $blocked) / ($high - $low)}]
+    set y0 [expr {$spine_y + $::env(PORT_FENCE_GAP)}]
+    fence request_$name [list $low $y0 $high [expr {$y0 + $depth}]] $registers
+    set band_top [expr {max($band_top, $y0 + $depth)}]
+  }
+}
+
+if {$::env(CENTRE_FENCE)} {
   set select {}
   for {set bit 0} {$bit < 512} {incr bit} {
     set net [$block findNet "shared_data\\\[$bit\\\]"]
@@ -459,30 +415,37 @@ if {[info exists ::env(LINE_SELECT_FENCE)] && $::env(LINE_SELECT_FENCE)} {
     }
     lappend select [driver $net]
   }
-  set requests {}
-  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
-    set requests [concat $requests [request_registers [$block findInst $name]]]
-  }
-  set members [lsort -unique [concat $select $requests]]
-  set level [expr {[microns [$west_box yMax]] + $channel / 2}]
-  set depth [expr {([register_area $members] / $fill + $blocked) / ($centre_east - $centre_west)}]
-  fence line_select [list $centre_west [expr {$level - $depth / 2}] $centre_east [expr {$level + $depth / 2}]] $members
+  set engine [concat [unit_registers u_eng_if] [port_registers eng_*]]
+  set members [lsort -unique [concat $select $muxes $engine]]
+  set y0 [expr {$band_top + $::env(PORT_FENCE_GAP)}]
+  set y1 [expr {$tracker_y - $::env(PORT_FENCE_GAP)}]
+  set depth [expr {min(([register_area $members] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($centre_east - $centre_west), $y1 - $y0)}]
+  set y0 [expr {($y0 + $y1 - $depth) / 2}]
+  fence centre [list $centre_west $y0 $centre_east [expr {$y0 + $depth}]] $members
+}
+
+# ingress
+# The ingress queue holds six lines and stands in the east region against the tracker, where the host
+# strip leaves room for host_rx, host_tx and the snoop unit over the tracker's pins. Its head drops
+# through the east region into the spine.
+if {$::env(INGRESS_FENCE)} {
+  set registers [unit_registers u_ingress]
+  set x0 [expr {$tracker_x + $tracker_width + $::env(PORT_FENCE_GAP)}]
+  set depth [expr {([register_area $registers] / $fill + $blocked) / $tracker_height}]
+  fence ingress [list $x0 $tracker_y [expr {$x0 + $depth}] $host_y] $registers
 }
 
 # memory write buffer
-# The waiting line stands in the south-west corner of the centre region, where the engine strip leads
-# west under bank 2 to the memory port's registers. It takes the line from the select a cycle before
-# the port registers take it from here, so only this full cycle crosses the west bank column.
-if {[info exists ::env(MEMORY_BUFFER_FENCE)] && $::env(MEMORY_BUFFER_FENCE)} {
+# The waiting line stands in the west region against the tracker, where the line from the select
+# leaves the spine, and its full cycle to the memory port's registers runs across the west region.
+if {$::env(MEMORY_BUFFER_FENCE)} {
   set waiting {}
   foreach inst [unit_registers u_mem_port] {
     if {[string match u_mem_port.wait_* [$inst getName]]} {
       lappend waiting $inst
     }
   }
-  set x0 $centre_west
-  set x1 [expr {($centre_west + $centre_east) / 2}]
-  set y0 [microns [$west_box yMin]]
-  set depth [expr {([register_area $waiting] / $fill + $blocked) / ($x1 - $x0)}]
-  fence memory_buffer [list $x0 $y0 $x1 [expr {$y0 + $depth}]] $waiting
+  set x1 [expr {$tracker_x - $::env(PORT_FENCE_GAP)}]
+  set depth [expr {([register_area $waiting] / $fill + $blocked) / $tracker_height}]
+  fence memory_buffer [list [expr {$x1 - $depth}] $tracker_y $x1 $host_y] $waiting
 }
