@@ -75,3 +75,6 @@ csp_bank-cts-3,2026-12-26,b2b444c,csp_bank,clock tree to the gate copies (placem
 csp_bank-route-8,2026-12-26,5177797,csp_bank,tree built to the gate copies; routed clean; ECO flavour swaps,0.021,0.0,0.004,0,,0,4872,29805
 csp_tracker-grt-6,2026-12-26,0507e1a,csp_tracker,global route at 13,850 um2 without overflow (67.2%); legalisation after repair failed (DPL-0036),,,,0,,,,
 csp_tracker-route-6,2026-12-26,61374c9,csp_tracker,routed at 13,850 um2; ECO flavour swaps and reroute of the router's last violations,-0.055,-0.055,0.005,0,,0,5823,44293
+csp_top-grt-18,2026-12-26,cabcaf4+,csp_top,row floorplan trial: global route of the global placement; stopped in congestion iteration 6 of 10,-1.370,-1245.8,,26245 H (10000 gcells listed) + 1866 V (it. 5),,,,
+csp_top-grt-19,2026-12-26,fbd2643,csp_top,row floorplan trial: request registers over their banks and the ingress beside the tracker; stopped in congestion iteration 3 of 10,-1.103,-786.4,,26152 H (10000 gcells listed) + 890 V (it. 2),,,,
+csp_top-grt-20,2026-12-26,1966fb1+,csp_top,row floorplan trial: host port and memory write table fenced; stopped after congestion iteration 5 of 10,-1.221,-1440.2,,18544 H (10000 gcells listed) + 1485 V (it. 5),,,,

@@ -141,4 +141,5 @@ export CENTRE_FENCE = 1
 export CENTRE_FENCE_FILL = 0.4
 export REQUEST_FENCES = 1
 export INGRESS_FENCE = 1
+export HOST_FENCE = 1
 export MEMORY_BUFFER_FENCE = 1

@@ -406,6 +406,31 @@ if {$::env(REQUEST_FENCES)} {
   }
 }
 
+# Each pair stage of the line select stands in a band over the data pins of the pair's inner bank,
+# bank 1 or bank 2, so that one merged line per pair runs on to the centre group.
+proc instances_like {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+foreach pair {west east} name {u_bank1 u_bank2} {
+  set members [instances_like "*u_pair_$pair*"]
+  if {![llength $members]} continue
+  lassign [iterm_span [$block findInst $name] rsp_data*] low high
+  set y0 [expr {$band_top + $::env(PORT_FENCE_GAP)}]
+  set depth [expr {([register_area $members] / $fill + $blocked) / ($high - $low)}]
+  fence pair_$pair [list $low $y0 $high [expr {$y0 + $depth}]] $members
+  set pair_top($pair) [expr {$y0 + $depth}]
+}
+foreach pair [array names pair_top] {
+  set band_top [expr {max($band_top, $pair_top($pair))}]
+}
+
 if {$::env(CENTRE_FENCE)} {
   set select {}
   for {set bit 0} {$bit < 512} {incr bit} {
@@ -425,19 +450,39 @@ if {$::env(CENTRE_FENCE)} {
 }
 
 # ingress
-# The ingress queue holds six lines and stands in the east region against the tracker, where the host
-# strip leaves room for host_rx, host_tx and the snoop unit over the tracker's pins. Its head drops
-# through the east region into the spine.
+# The ingress queue holds six lines and stands in the east region against the tracker and the host
+# strip, where the host strip leaves room for host_rx, host_tx and the snoop unit over the tracker's
+# pins. Its head drops through the east region into the spine. Spread over the region's height, the
+# flit line reached the lower entries across the tracker, on no horizontal track (csp_top-grt-20).
 if {$::env(INGRESS_FENCE)} {
   set registers [unit_registers u_ingress]
   set x0 [expr {$tracker_x + $tracker_width + $::env(PORT_FENCE_GAP)}]
-  set depth [expr {([register_area $registers] / $fill + $blocked) / $tracker_height}]
-  fence ingress [list $x0 $tracker_y [expr {$x0 + $depth}] $host_y] $registers
+  set height [expr {$tracker_height / 2}]
+  set depth [expr {([register_area $registers] / $fill + $blocked) / $height}]
+  fence ingress [list $x0 [expr {$host_y - $height}] [expr {$x0 + $depth}] $host_y] $registers
 }
 
-# memory write buffer
-# The waiting line stands in the west region against the tracker, where the line from the select
-# leaves the spine, and its full cycle to the memory port's registers runs across the west region.
+# host port
+# The registers of host_rx, the snoop unit and host_tx stand in the host strip over the tracker, between
+# the host lines and the tracker's north pins. Placed for wirelength, the snoop unit straddled the
+# tracker, half in the west region and half in the east, and the line select's output crossed the
+# tracker on no horizontal track (csp_top-grt-19).
+if {$::env(HOST_FENCE)} {
+  set registers [lsort -unique [concat [unit_registers u_host_rx] [unit_registers u_snoop] [unit_registers u_host_tx] \
+    [port_registers host_*]]]
+  set x0 [expr {$tracker_x - $::env(HEADER_PIN_SPAN)}]
+  set x1 [expr {$tracker_x + $tracker_width + $::env(HEADER_PIN_SPAN)}]
+  set y0 [expr {$host_y + $::env(PORT_FENCE_GAP)}]
+  set depth [expr {min(([register_area $registers] / $fill + $blocked) / ($x1 - $x0), $host_strip - 2 * $::env(PORT_FENCE_GAP))}]
+  fence host [list $x0 $y0 $x1 [expr {$y0 + $depth}]] $registers
+}
+
+# memory write buffer and table
+# The waiting line and csp_mem_wr's table stand in the spine west of the centre group, where the line
+# from the select arrives, and the line's full cycle to the memory port's registers runs west along
+# the spine. In the west region against the tracker, the select's line reached them across the
+# tracker, on no horizontal track (csp_top-grt-20), and placed for wirelength the table sat in the
+# spine east of the centre group, pulled by the host side's addresses (csp_top-grt-19).
 if {$::env(MEMORY_BUFFER_FENCE)} {
   set waiting {}
   foreach inst [unit_registers u_mem_port] {
@@ -445,7 +490,10 @@ if {$::env(MEMORY_BUFFER_FENCE)} {
       lappend waiting $inst
     }
   }
-  set x1 [expr {$tracker_x - $::env(PORT_FENCE_GAP)}]
-  set depth [expr {([register_area $waiting] / $fill + $blocked) / $tracker_height}]
-  fence memory_buffer [list [expr {$x1 - $depth}] $tracker_y $x1 $host_y] $waiting
+  set members [concat $waiting [unit_registers u_mem_wr]]
+  set x1 [expr {$centre_west - $::env(PORT_FENCE_GAP)}]
+  set y0 [expr {$band_top + $::env(PORT_FENCE_GAP)}]
+  set y1 [expr {$tracker_y - $::env(PORT_FENCE_GAP)}]
+  set depth [expr {([register_area $members] / $fill + $blocked) / ($y1 - $y0)}]
+  fence memory_buffer [list [expr {$x1 - $depth}] $y0 $x1 $y1] $members
 }
