@@ -13,7 +13,10 @@ and its finding is U1. Freeing a tracker entry at its install's grant, with the 
 a record beside the entry, and the narrower fall of ``brsp_ready`` were reviewed in the same way,
 and their findings are H1 to H9. They replace the parts of R2 and R3 that kept an entry live until
 its install's tag write or its memory write's B response. The corrected outlines and the top's bus
-plan were reviewed before their goals were locked, and their findings are O1 to O5. The upgrade path change (the router's
+plan were reviewed before their goals were locked, and their findings are O1 to O5. The row floorplan
+(four banks in one row under a full-width spine) was reviewed in the same way, and its findings on the
+floorplan and the bus plan are listed under their review numbers, P2, P4 and P5, apart from the protocol
+models' P1 to P5. The upgrade path change (the router's
 refusal after a miss only with a fill, the fill flag decoded ahead of ``csp_host_rx``'s input
 registers, and the two-place upgrade queue of ``csp_host_tx``) was reviewed in the same way on its
 RTL, and its findings are V1 to V13.
@@ -132,6 +135,22 @@ before their goals were locked. Its findings are O1 to O5.
    "O3", "512 pins above a channel of 19 to 27 um on M5 use 91% to 128% of its tracks, and the bus plan did not count pin edges.", "moderate", "Every partition pin edge is a cut under the 70% rule, and pins are spread along the edge, and over M3 and M5, until under it. The bank's halves stand on 54% of 50 um of free M5 tracks, clear of the straps, and the tracker's pins on 30% and 31% of each edge.", "``bus-plan``, ``bus-plan-case``"
    "O4", "The memory write buffer also receives 512-bit lines from the banks' responses and the tracker, so about 560 wires cross the west bank column wherever it stands, and moving the buffer alone removes none of the traffic that overflowed.", "serious", "The plan lists that bus with its layer and region: the engine strip under the west banks, on M2, M4 and M6. On M6 over bank 2 it would reach 78%.", "``bus-plan`` (cut through banks 0 and 2), ``bus-plan-case``, csp_top-grt-17"
    "O5", "A 10.8 um channel holds 694 tracks, not about 750, and repeater rows take part of M2 for rails and pin access.", "minor", "Channels are budgeted at about 64 tracks per um of their width, less rails and pin access where repeaters stand.", "``bus-plan`` (channel rows)"
+
+Row floorplan review
+--------------------
+
+The plan with one bank row under a full-width spine was reviewed with its Floorplan, Top bus plan and
+Clock tree and power sections, and the outline, cuts and latencies were recomputed at its distances.
+Its first and third findings, on the upgrade loop's cycle budget and the base bank's utilisation
+aim, concern neither the floorplan nor the bus plan and are not listed here.
+
+.. csv-table::
+   :header: "", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 36, 8, 32, 20
+
+   "P2", "The spine's cut just west of the centre group carries about 2,950 wires, 82% of a 73 um spine alone and 89% of 67 um. The plan met 70% only by counting M6 over bank 1, the layer that overflowed in both two-by-two trials, whose use costs two M7 stubs per wire where the engine lines rise.", "serious", "The count takes no horizontal track over a partition and counts each pin edge again in the vertical tracks of the region it faces. The response buses of each pair of banks are merged beside the pair, and the spine is sized from the count at a die of 569.70 x 341.82 um.", "``bus-plan``, ``bus-plan-case`` (``top_two_by_two_plan``), csp_top-grt-18 to csp_top-grt-20"
+   "P4", "The power paragraph put every partition's supply pins on M5, which the top cannot reach over the tracker, where it has only M7.", "minor", "The tracker's M6 straps are its supply pins, met by the top's M7 straps through a macro grid (``flow/csp_top/power.tcl``).", "sign-off's power grid check of the top with the tracker's pins connected, not yet run on the row floorplan"
+   "P5", "With a register on each side of every partition port, the first latency table is short of the bench, which measures 8 of 8 cycles for a stash's accept or decline. A register stage added for distance in the row floorplan would break the limit.", "minor", "No floorplan adds a register on those paths. The pair stages merge the response lines without a register, and the bank request registers are placed over the bank pins rather than added.", "bench ``latency`` on the top's RTL of the row floorplan"
 
 Upgrade path review
 -------------------

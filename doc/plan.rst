@@ -625,181 +625,165 @@ Floorplan
 Top
 ~~~
 
-The top is a rectangle of about 5:3. The host link strip runs along the north edge, the engine
-strip along the south edge, and the memory write and configuration logic stands in a column on the
-west edge. The four banks stand in two rows of two with a plain row channel between the rows. The
-tracker stands in the north row between banks 0 and 1, against the host strip that carries its
-fills, snoops, upgrades and GOs, with a plain channel on either side. The centre region fills the
-middle column below the tracker down to the engine strip. A column of the west column's width
-stands on the east edge, so that the middle column and the clock pin stay on the die's centre
-line. Plain channels between partitions are at most 12 um wide and hold only routing and
-repeaters: the row channel between the banks of each column and the channels beside the tracker.
+The top is a rectangle of about 5:3. The four banks stand in one row along the south edge with
+their pin edges facing north into the spine, a region of the top's own logic that runs the full
+width of the die. The tracker stands above the spine at the middle of the die, its south pins
+facing the spine and its north pins facing the host strip along the north edge. The parts of the
+tracker's row to its west and east are open regions of the top. The engine strip along the south
+edge holds only the engine pins. The channels between banks are plain, hold only routing and are at
+most 12 um wide (``check-channels``).
 
 ::
 
    +-----------------------------------------------------------------------+
-   |  host strip: host_rx, ingress, snoop, host_tx over the line pins     |
-   +------+------------+--+-----------------------+--+------------+-------+
-   | west |  bank 0 MX |  |      tracker R0       |  |  bank 1    | east  |
-   |column|            |  +-----------------------+  |  R180      |column |
-   |      |  pins v    |   centre: request registers, |  pins v    |       |
-   | mem  +-row channel+   line select                +row channel-+       |
-   | and  |  pins ^    |                              |  pins ^    |       |
-   | cfg  |  bank 2 R0 |   memory write buffer        |  bank 3 MY |       |
-   +------+------------+------------------------------+------------+-------+
-   |  engine strip: csp_eng_if under the tracker; memory write line west   |
+   |  host strip: host_rx, snoop unit and host_tx over the tracker's pins  |
+   +--------------------------+-------------------+------------------------+
+   |  west region: memory     |  tracker R0       |  east region           |
+   |  port registers, cfg     |  pins N and S     |                        |
+   +--------------------------+-------------------+------------------------+
+   |  spine: request registers over each bank's pins, pair stages over     |
+   |  banks 1 and 2, memory write buffer; centre group under the tracker   |
+   +-----------+--+-----------+--+-----------+--+-----------+--------------+
+   |  bank 0   |  |  bank 1   |  |  bank 2   |  |  bank 3   |
+   |  R0       |  |  R0       |  |  MY       |  |  MY       |
+   +-----------+--+-----------+--+-----------+--+-----------+--------------+
+   |  engine strip: engine pins under the centre group                     |
    +-----------------------------------------------------------------------+
 
-Every bank's pins face the row channel: bank 0 stands MX and bank 1 R180 in the north row, bank 2 R0
-and bank 3 MY in the south row. Each bank's control end, with its clock pin, then stands beside the
-centre region. The request registers of all four banks with their muxes, and the line select's
-centre stage (``csp_rsp_route``), stand across the centre region level with the row channel, the
-north banks' registers above the channel's level and the south banks' below it. A bank's lines
-therefore rise from its pins on M7, run on M6 over the bank itself to the centre region and meet the
-line select there, and no bank's lines run beside another bank. The memory write buffer (the waiting
-line of ``csp_mem_port``) stands in the south-west corner of the centre region, where the engine
-strip leads west to the memory port's registers at the west edge. The ingress stands in the host
-strip beside host_rx, and its head line goes down over the tracker to the request muxes.
+Banks 0 and 1 stand R0 and banks 2 and 3 MY, so the control ends of banks 1 and 2, with their
+clock pins, face the middle of the die. A bank's lines leave its pins northward into the spine and
+run along it without a turn along the pin edge, and M6 over the banks stays reserve. The centre
+group stands in the spine under the tracker. It holds the request muxes, the line select's centre
+stage and ``csp_eng_if``, with the ingress above them, so the tracker's install, response and engine
+fill lines drop straight into it and the flit line drops from host_rx to the ingress over the
+tracker. Each bank's request registers stand in a band over its own pins, so one 566-wire request
+bus for each bank crosses the spine between its mux and its registers. The line select's pair
+stages stand in bands over the data pins of banks 1 and 2, the inner bank of each pair, so one
+merged line for each pair goes on to the centre group. The registers of host_rx, the snoop unit
+and host_tx stand in the host strip over the tracker.
 
-The outline follows from the partitions. A bank is 130.98 x 139.32 um and the tracker 142.884 x
-96.93 um. Two bank rows, the 10.8 um row channel and strips of 25.92 um (host) and 21.6 um (engine)
-make a core 336.96 um tall, so a 5:3 core is 561.6 um wide. The middle column takes the tracker and
-two 10.8 um channels, 164.484 um, and the banks 261.96 um, which leaves 67.6 um to each side column.
-The die is then 563.76 x 339.12 um, 191,180 um2 against the specification's 195,000 um2.
-Outlines are whole numbers of placement rows and of even row count, so that mirrored instances keep
-their rails aligned.
+The engine pins stand under the centre group, and the engine lines rise on M7 over the inner ends
+of banks 1 and 2 straight into it, since nothing else of the top needs vertical tracks over the
+bank row. The memory write buffer (the waiting line of ``csp_mem_port``) and the table of
+``csp_mem_wr`` stand in the spine just west of the centre group, and the memory port's registers at
+the west edge. The memory write and AXI4-Lite pins stand on the west edge above the bank row, and
+the clock pin on the north edge 3 um west of the tracker, so that the trunk's feed reaches the
+spine's centre beside the tracker. The register fences steer global placement only and are dropped
+before the clock tree.
 
-The compact floorplan of csp_top-grt-15 and -16 put the tracker at the east end of the north row
-and the line select in a centre column between the banks of each row, with the banks' pins facing
-the strips. Every bus between the centre column and the west column then crossed the west banks on
-M6 with the host strip's traffic toward the west column, and global route overflowed by 55,780
-horizontally over banks 0 and 2 (csp_top-grt-16). The present floorplan follows from the bus plan
-below.
+The outline follows from the partitions. A bank is 130.248 x 139.32 um and the tracker 142.884 x
+96.93 um. Four banks and three 5.4 um channels make the row 537.19 um wide. From south to north the
+core holds the engine strip (10.8 um, the pins and their via stacks), the bank row, the spine, the
+tracker row and the host strip (21.6 um, as in csp_top-grt-17). The bus plan below needs a spine of
+at least 60.1 um, at which its fullest cut stands at 70%. The die is held at the specification's
+goal instead: a spine of 71.01 um (263 rows) makes the core 567.54 x 339.66 um, with 15.17 um beside
+the row at each end, and the die 569.70 x 341.82 um, 194,735 um2 against 195,000 um2, at 5:3. The
+top is limited by its wiring, and its own utilisation is not a target.
+
+The two-by-two floorplans did not route. A bank's pins stand on its north edge, while in two rows of
+two the line select stood beside the banks, so every line turned along the pin edge and ran the
+bank's width on M6, the only horizontal layer over a bank. Global route overflowed by 55,780 and
+33,175 horizontally on M6 over the bank columns and vertically where the pins turned
+(csp_top-grt-16, csp_top-grt-17), although the first count's cuts stood below 60%.
 
 Bus plan
 ^^^^^^^^
 
-The top is limited by its wiring, not by its cell area. Over a bank only M6 (horizontal) and M7
-(vertical) are the top's, over the tracker only M7. A region of the top's own offers 64.2 tracks
-per um of its width in either direction on M2 to M7 (694 in a 10.8 um channel), less the supply
-straps, and where rows stand the rails and pin access take half of M2 and a fifth of M3. Each
-strap pair blocks 8 of the 112.5 M5 tracks in its 5.4 um pitch, 12 of the 168.75 M6 tracks in
-10.8 um and 20 of the 337.5 M7 tracks in 21.6 um, so a region offers 49.2 horizontal and 56.3
-vertical tracks per um, a bank 14.5 on M6 and 14.7 on M7, and the tracker 14.7 on M7. A partition's
-pin edge is a cut too, counted on its pin layers (M3 and M5) along the pins' span. No cut is planned
-above 70% of its tracks.
+Over a bank only M6 (horizontal) and M7 (vertical) are the top's, over the tracker only M7. A
+region of the top's own offers 64.2 tracks per um of its width in either direction on M2 to M7,
+less the supply straps, and where rows stand the rails and pin access take half of M2 and a fifth
+of M3. Each strap pair blocks 8 of the 112.5 M5 tracks in its 5.4 um pitch, 12 of the 168.75 M6
+tracks in 10.8 um and 20 of the 337.5 M7 tracks in 21.6 um, so a region offers 49.2 horizontal and
+56.3 vertical tracks per um, and a bank or the tracker 14.7 on M7. No cut is planned above 70% of
+its tracks.
 
-The first global route of the floorplan drawn from this plan (csp_top-grt-17) did not converge,
-although no cut of the plan stands above 57%: it overflowed vertically in the row channel at every
-bank's pin edge, where the wires from the M5 pins turn before they climb to M6 and M7, and
-horizontally on M6 over both bank columns, where the wires stay near the pin edge instead of
-spreading over the bank's height. The cut model therefore still lacks the pin edges' turns as demand
-of the channel they face, and the M6 cuts over the span that the wires actually use.
+Two rules of the count follow from csp_top-grt-17. M6 over a partition is not counted, since the
+router kept the bank lines near the pin edge there and overflowed, and a wire on it costs two M7
+stubs where other lines rise. A partition's pins are demand in the region that they face, since
+every wire leaves its pin in the first gcells beyond the pin edge before it climbs. Each segment of
+a pin edge is therefore a cut on its pin layers (M5 for a bank, M3 and M5 for the tracker) and also
+a front, counted in the vertical tracks of the facing region over the same span, where the lines
+that rise past the edge count too. Under these rules the plan of csp_top-grt-17 is refused, with 24
+faults on M6 over its banks (``bus-plan-case``, ``tests/cases/top_two_by_two_plan.toml``), where
+the first count passed it at 57%.
 
 The plan is ``flow/csp_top/bus_plan.toml``. ``make bus-plan`` (``scripts/bus_plan.py``) reads the
 partition and top port buses from the synthesised netlist, fails when one of them has no planned
-route or a cut stands above 70%, and prints the cut table below. It gives the same widths from the
-RTL's instance connections (``--rtl``). Positions are core microns from the south-west corner.
-Vertical cut lines cross the west banks at x 133.1 (V1, the middle of the data pins) and 175.0 (V2,
-the east end of the data pins), the tracker at x 280.8 (V3), and the east banks at x 386.6 (V4) and
-428.6 (V5). Horizontal lines cross the north row through the tracker at y 262.6 (H1), the north
-banks 10 um above their pins at y 181.7 (H2), the south banks 10 um below theirs at y 150.9 (H3), and
-the south row at y 91.3 (H4).
+route, when a bus crosses a cut where the count takes none of its layers, or when a cut stands
+above 70%, and prints the cut table. Positions are core microns from the south-west corner. The
+vertical cuts W (x 216.6) and E (x 350.9) stand just west and east of the centre group, where the
+tracker leaves the spine and the strips. V0 (x 130.0) and V3 (x 437.5) cross the spine over the
+control ends of banks 0 and 3. H1 crosses the tracker's row at y 270.0, and H0 the bank row at
+y 80.0 over the inner ends of banks 1 and 2, where the engine lines rise.
 
 .. csv-table:: Buses of the top (b = 0 to 3 for the banks)
    :header: "Bus", "Wires", "From", "To", "Layers and region", "Cuts crossed"
 
-   "bank b, bits 255:0 and 511:256 (``req_data``, ``rsp_data``)", "512 each", "bank b pins", "request register b, line select", "M3 and M5 at the pins, M7 up, M6 over bank b to the centre region", "pin edge, H2 or H3, V2 or V4; V1 or V5 (all of one half, 18% of the other); a quarter across V3"
-   "bank b control (request and response headers, room, inject, clock)", "118", "bank b pins", "request register b, arbiter b, line select", "centre region beside the pins", "pin edge, a quarter across V3"
-   "banks 0 and 2, scan, reset and status", "23", "bank pins", "west column", "row channel", "pin edge, V1, V2"
-   "banks 1 and 3, scan", "18", "bank pins", "east edge", "row channel", "pin edge, V4, V5"
-   "banks 1 and 3, reset and status", "5", "bank pins", "west column", "centre region, row channel", "pin edge, V3, V2, V1"
-   "tracker fill line (``fill_data``)", "512", "host_rx", "tracker north edge", "host strip, straight down", "pin edge, 5% across V3"
-   "tracker snoop line (``snp_data``)", "512", "tracker north edge", "snoop unit", "host strip, straight up", "pin edge, 5% across V3"
-   "tracker install header", "47", "tracker north edge", "bank arbiters", "M7 down over the tracker", "pin edge, H1, V3, H2"
-   "tracker snoop match and prefetch requests", "89", "ingress", "tracker north edge", "host strip", "pin edge, half across V3"
-   "tracker fills, GOs, upgrades and snoop results", "72", "tracker north edge", "host_rx, host_tx, snoop unit", "host strip", "pin edge, half across V3"
-   "tracker install line (``ins_data_south``)", "512", "tracker south edge", "request muxes 0 to 3", "centre region", "pin edge, V3, H2"
-   "tracker response line (``brsp_data``)", "512", "line select", "tracker south edge", "centre region, straight up", "pin edge, H2"
-   "tracker engine fill line (``eng_fill_data``)", "512", "tracker south edge", "engine return slots", "centre region, straight down", "pin edge, H2, H3, H4"
-   "tracker south control (responses, allocation, match, completions)", "130", "tracker south edge", "``csp_eng_if``, router, ``csp_mem_wr``", "centre region", "pin edge, H2, H3, H4"
-   "tracker reset and status", "8", "tracker south edge", "west column", "centre region, row channel", "pin edge, V3, V2, V1"
-   "tracker scan and clock", "19", "tracker south edge", "east edge", "centre region, row channel", "pin edge, V4, V5"
-   "host inbound and outbound lines", "512 each", "north edge, host_tx", "host_rx, north edge", "host strip, bit by bit over the tracker's line pins", "5% across V3"
-   "host inbound and outbound headers", "86, 88", "north edge beside the lines", "host_rx, host_tx", "host strip", "half across V3"
-   "engine request and response lines", "512 each", "south edge, ``csp_eng_if``", "``csp_eng_if``, south edge", "engine strip, bit by bit under the tracker's line pins", "5% across V3"
-   "engine headers", "61", "south edge beside the lines", "``csp_eng_if``", "engine strip", "half across V3"
-   "memory write and AXI4-Lite ports", "654, 108", "west edge", "memory port registers, ``csp_cfg``", "west column", ""
-   "clock, resets and test ports", "101", "north edge centre (``clk``), west and east edges", "trunk, synchronisers, chains", "side columns", ""
-   "host line to the ingress (``flit_*``)", "573", "host_rx", "ingress queue", "host strip", "a quarter across V3"
-   "ingress head (``ingress_*``)", "573", "ingress", "request muxes 0 to 3", "M7 down over the tracker, then the centre region", "H1, V3, H2"
-   "engine requests (``engine_*``)", "562", "``csp_eng_if``", "request muxes 0 to 3", "centre region", "H4, H3, H2, V3"
-   "request muxes to request registers (``grant_req_*``)", "4 x 566", "request mux b", "request register b", "centre region, beside bank b", ""
-   "shared line to the snoop unit", "524", "line select", "snoop unit", "the channels beside the tracker, half in each", "H2, H1 channels"
-   "shared line to the engine port", "521", "line select", "engine return slots", "centre region", "H3, H4"
-   "shared line to the memory write buffer", "557", "line select", "memory write buffer", "centre region", "H3, H4, half across V3"
-   "memory write line (waiting line, valid, move and pending flags)", "562", "memory write buffer", "memory port registers", "engine strip, M2, M4 and M6 under bank 2", "V2, V1"
-   "memory write responses and room", "11", "memory port registers", "``csp_mem_wr``", "engine strip", "V2, V1"
+   "bank b, bits 255:0 and 511:256 (``req_data``, ``rsp_data``)", "512 each", "bank b pins", "request register b and mux b, pair stage", "M5 at the pins, up into the spine, along it", "pin edge and its front; V0 or V3 for banks 0 and 3; W or E as below"
+   "bank b control (request and response headers, room, inject, clock)", "118", "bank b pins", "request register b, arbiter b, router", "spine", "pin edge; W or E for banks 0 and 3, a third across V0 or V3"
+   "banks 0 and 1, scan, reset and status", "23 each", "bank pins", "west region and edge", "spine", "pin edge; V0 (bank 0), W and V0 in the west region (bank 1)"
+   "banks 2 and 3, scan", "18 each", "bank pins", "east edge", "spine", "pin edge, V3; E (bank 2)"
+   "banks 2 and 3, reset and status", "5 each", "bank pins", "west region", "spine", "pin edge, W; E (bank 3)"
+   "tracker fill and snoop lines (``fill_data``, ``snp_data``)", "512 each", "host_rx, tracker", "tracker, snoop unit", "host strip, straight down and up", "north pin edge"
+   "tracker install header", "47", "tracker north edge", "bank arbiters", "M7 down over the tracker", "north control edge, H1, south control front"
+   "tracker snoop match, prefetch and host control", "89, 72", "ingress, tracker", "tracker, host_rx, host_tx, snoop unit", "host strip", "north control edge"
+   "tracker install, response and engine fill lines", "512 each", "tracker, line select", "request muxes, tracker, return slots", "centre group, straight down and up", "south pin edge"
+   "tracker south control", "130", "tracker south edge", "``csp_eng_if``, router, ``csp_mem_wr``", "centre group", "south control edge"
+   "tracker reset and status, scan and clock", "8, 19", "tracker south edge", "west region, east edge", "spine", "south control edge; W, or E and V3"
+   "host inbound and outbound lines", "512 each", "north edge, host_tx", "host_rx, north edge", "host strip, bit by bit over the tracker's north line pins", ""
+   "host inbound and outbound headers", "86, 88", "north edge beside the lines", "host_rx, host_tx", "host strip", "W or E"
+   "engine request and response lines, headers", "512 each, 61", "south edge, ``csp_eng_if``", "``csp_eng_if``, south edge", "M7 over the inner ends of banks 1 and 2", "H0; the fronts of banks 1 and 2 (high half and control)"
+   "memory write and AXI4-Lite ports", "654, 108", "west edge", "memory port registers, ``csp_cfg``", "west region", ""
+   "clock, resets and test ports", "101", "north edge beside the tracker (``clk``), west and east edges", "trunk, synchronisers, chains", "west and east regions", ""
+   "flit line (``flit_*``)", "573", "host_rx", "ingress", "M7 down over the tracker's line pins", "north line front, H1, south line front"
+   "ingress head, engine requests (``ingress_*``, ``engine_*``)", "573, 562", "ingress, ``csp_eng_if``", "request muxes", "centre group", ""
+   "request muxes to request registers (``grant_req_*``)", "4 x 566", "request mux b", "request register b", "spine", "counted with bank b's halves"
+   "shared line to the snoop unit", "524", "line select", "snoop unit", "M7 up over the tracker's line pins", "south line front, H1, north line front"
+   "shared line to the engine port", "521", "line select", "return slots", "centre group", ""
+   "shared line to the memory write buffer", "557", "line select", "memory write buffer", "spine, west", "W"
+   "memory write line (waiting line, valid, move and pending flags)", "562", "memory write buffer", "memory port registers", "spine, west", "V0"
+   "memory write responses and room", "11", "memory port registers", "``csp_mem_wr``, room register", "spine", "V0, W"
    "snoop head (``snoop_head_*``)", "532", "snoop unit", "host_tx", "host strip, side by side", ""
-   "host port and router handshakes", "72", "``csp_rsp_route``", "host_tx", "channel west of the tracker", "H2, H1"
-   "snoop and request addresses", "78", "snoop unit, host_tx", "``csp_mem_wr``", "channel east of the tracker", "H2, H1"
-   "credits, sweep, inject mode, errors, region resets", "17", "ingress, centre, west column", "host_rx, ``csp_eng_if``, banks' inject registers, regions", "row channel, centre region, channel east of the tracker", "V1, V2, V3, H1, H3, H4"
+   "host port and router handshakes, credits and sweep", "72, 3", "``csp_rsp_route``, ingress", "host_tx, host_rx, ``csp_eng_if``", "M7 over the tracker", "H1"
+   "snoop and request addresses", "78", "snoop unit, host_tx", "``csp_mem_wr``", "host strip west, down the west region", "W"
+   "inject mode, errors, region resets", "14", "west region", "banks' inject registers, regions", "spine", "V0, W"
 
-.. csv-table:: Demand at each cut, from ``make bus-plan``
+Each pair stage stands over its inner bank's data pins, so an outer bank's response bits run to it
+and one merged line per pair goes on. Across W this leaves the requests of bank 0, of bank 1's low
+half and of the fifth of bank 1's high half that stands west of W, the merged low half and bank 0's
+high half. E is the mirror of W.
+
+.. csv-table:: Demand at each cut, from ``make bus-plan`` on the netlist of commit 11989a4
    :header: "Cut", "Region", "Tracks", "Wires", "Share"
 
-   "V1", "over bank 0, over bank 2", "2,022", "603", "30%"
-   "V1", "row channel", "531", "70", "13%"
-   "V1", "engine strip", "1,063", "573", "54%"
-   "V2", "over bank 0, over bank 2", "2,022", "1,024", "51%"
-   "V2", "row channel", "531", "70", "13%"
-   "V2", "engine strip", "1,063", "573", "54%"
-   "V1, V2", "host strip", "1,276", "0", "0%"
-   "V3", "host strip", "1,276", "413", "32%"
-   "V3", "over the tracker", "0", "0", ""
-   "V3", "centre region", "9,478", "3,138", "33%"
-   "V3", "engine strip", "1,063", "82", "8%"
-   "V4", "over bank 1, over bank 3", "2,022", "1,024", "51%"
-   "V5", "over bank 1, over bank 3", "2,022", "603", "30%"
-   "V4, V5", "row channel", "531", "55", "10%"
-   "V4, V5", "host and engine strips", "1,276 and 1,063", "0", "0%"
-   "H1", "channel west of the tracker", "607", "334", "55%"
-   "H1", "over the tracker", "2,100", "620", "30%"
-   "H1", "channel east of the tracker", "607", "343", "57%"
-   "H1", "over banks 0 and 1, side columns", "1,925 and 3,804", "0", "0%"
-   "H2", "over bank 0, over bank 1", "1,925", "1,024", "53%"
-   "H2", "centre region", "9,257", "3,522", "38%"
-   "H3", "over bank 2, over bank 3", "1,925", "1,024", "53%"
-   "H3", "centre region", "9,257", "2,285", "25%"
-   "H4", "centre region", "9,257", "2,285", "25%"
-   "H4", "over banks 2 and 3, side columns", "1,925 and 3,804", "0", "0%"
-   "bank pin edge, each half (50 um)", "M3 and M5", "2,356", "512", "22%"
-   "bank pin edge, control (21.3 um)", "M3 and M5", "1,003", "141", "14%"
-   "tracker north edge, lines (79.9 um)", "M3 and M5", "3,765", "1,024", "27%"
-   "tracker north edge, control (26.6 um)", "M3 and M5", "1,253", "208", "17%"
-   "tracker south edge, lines (79.9 um)", "M3 and M5", "3,765", "1,536", "41%"
-   "tracker south edge, control (26.6 um)", "M3 and M5", "1,253", "157", "13%"
+   "W", "spine", "3,496", "2,070", "59%"
+   "W", "host strip, engine strip", "1,063 and 531", "164 and 0", "15% and 0%"
+   "E", "spine", "3,496", "1,489", "43%"
+   "E", "host strip, engine strip", "1,063 and 531", "88 and 0", "8% and 0%"
+   "W, E", "over bank 1, bank 2 and the tracker", "none counted", "0", ""
+   "V0", "spine, west region", "3,496 and 4,772", "1,673 and 23", "48% and 0%"
+   "V3", "spine, east region", "3,496 and 4,772", "1,119 and 0", "32% and 0%"
+   "H1", "over the tracker", "2,100", "1,219", "58%"
+   "H1", "west and east regions", "11,949 each", "0", "0%"
+   "H0", "over bank 1 from W, over bank 2 to E", "947 each", "521 each", "55%"
+   "bank pin edge, each half (50 um)", "M5", "967", "512", "53%"
+   "in front of each half, banks 0 and 3, and the low halves of banks 1 and 2", "spine", "2,813", "512", "18%"
+   "in front of the high halves of banks 1 and 2", "spine", "2,813", "839", "30%"
+   "bank pin edge, control (20.8 um)", "M5", "402", "141", "35%"
+   "in front of the control of banks 1 and 2 (0 and 3)", "spine", "1,170", "309 (141)", "26% (12%)"
+   "tracker north edge, lines (112.35 um) and its front", "M3 and M5, host strip", "5,295 and 6,323", "1,024 and 2,121", "19% and 34%"
+   "tracker south edge, lines (112.35 um) and its front", "M3 and M5, spine", "5,295 and 6,323", "1,536 and 2,633", "29% and 42%"
+   "tracker control edges (27.1 um) and their fronts", "M3 and M5, host strip and spine", "1,277 and 1,525", "208 and 204 at most", "16% and 14% at most"
 
-The fullest cuts are the vertical ones through the north row: 334 and 343 wires in the channels
-beside the tracker (55% and 57%) and 620 over it (30%). Two lines cross there: the ingress head on
-its way to the request muxes, and the shared line to the snoop unit, which is planned through the two
-channels so that M7 over the tracker keeps room. The banks' own lines fill 51% of M6 at the banks'
-inner ends and 53% of M7 where they rise from the pins.
+The fullest cut is W, 2,070 wires in the spine, 59% of a 71.01 um spine, with the response lines of
+banks 0 and 1 merged (2,374 before the pair stages). Over the tracker 1,219 wires cross at 58%: the
+flit line, the shared line to the snoop unit, the install header and the host handshakes. The
+engine lines fill 55% of M7 over the inner ends of banks 1 and 2. The tracker's present view still
+has the north install pins (``ins_data``), which the top leaves unconnected.
 
-Only one wide bus crosses a bank column east to west: the memory write line, 562 wires from the
-waiting line to the memory port's registers, a full cycle apart. It runs in the engine strip under
-bank 2 on M2, M4 and M6, at 54% of the strip's tracks. On M6 over bank 2 it would join the bank's
-own 1,024 wires and take that cut to 78%, and the row channel (531 tracks) cannot hold it.
-
-Bank pins stand at 22% of their pin layers' tracks in each 50 um half and the tracker's line pins at
-41% on the south edge and 27% on the north. The figures are the plan's, counted by ``make bus-plan``
-on the top's synthesised netlist of commit a888cb1, less the north copy of the install line (512
-wires over the tracker at H1, across V3 and at the tracker's north edge), as ``scripts/bus_plan.py
---rtl`` counts them on the RTL without it. The floorplan has been taken only through global
-placement, on the earlier views of csp_bank-route-5 and csp_tracker-route-5 (129.6 and 152.928 um
-wide, which leave side columns of 63.96 um). There the request registers and the line select came
-level with the row channel, the waiting line in the south-west corner of the centre region, and the
-ingress in the host strip. No top has been routed on this floorplan.
+The floorplan has been tried only on global placement, by a global route of 3_3_place_gp.odb before
+the tree (``make grt-placed-csp_top``, csp_top-grt-18 to csp_top-grt-22). Each trial moved a unit
+that the overflow showed in the wrong place, and no trial has yet routed without overflow.
 
 Outlines
 ~~~~~~~~
@@ -819,7 +803,7 @@ area of the first round's routed or clock-tree layouts, and its die stays within
 
    "``csp_bank``", "6,681 and 1,666", "5,035 (csp_bank-route-6)", "129.168 x 138.24", "9,509", "53.0%", "18,146"
    "``csp_tracker``", "3,112 and 282", "5,518 (csp_tracker-grt-4, after the tree)", "141.804 x 95.85", "10,198", "54.1%", "13,850"
-   "``csp_top``", "the partitions", "", "561.6 x 336.96", "", "", "191,180"
+   "``csp_top``", "the partitions", "", "567.54 x 339.66", "", "", "194,735"
 
 The same count on the first round's layouts gives 52.7% for csp_bank-route-5 (4,961 of 9,419 um2,
 its routed database as csp_bank-eco-2 kept it), 53.4% for csp_bank-route-6 (5,035 of 9,431 um2) and
@@ -898,9 +882,12 @@ that stage.
 Clock tree
 ----------
 
-The clock pin is at the centre of the north edge. The top's tree is a balanced trunk to the five
-partition clock pins, the three strips and the divider in the west column, and each partition
-builds its own tree. SRAM clock pins join the register tree. Insertion is limited to 590 ps from
+The clock pin stands on the north edge just west of the tracker. The top's tree is a trunk from a
+hub at the spine's centre, under the tracker: its feed runs down beside the tracker to the hub, an
+arm drops to just above the bank pins and runs west and east to the four bank clock pins, and a
+branch reaches the tracker's clock pin on its south edge. A copy of the feed with arms along the
+host strip and the spine carries the taps of the top's own registers and the divider, and each
+partition builds its own tree. SRAM clock pins join the register tree. Insertion is limited to 590 ps from
 ``clk`` to any flop or SRAM clock pin and 700 ps in the ``cfg_clk`` domain, and skew to 100 ps
 across the block.
 

@@ -36,9 +36,10 @@ export SYNTH_SLANG_ARGS = --best-effort-hierarchy
 export UNGATED_PORT_REGISTERS = 0
 
 # clock tree
-# The top builds its own trunk (clock.tcl): an H from the clock pin to the four bank pins, the tracker
-# pin off its hub, and a copy of it with taps for groups of the top's registers and for the divider's
-# gate. The tree builder grows only the leaves below the taps, and pad buffers after it (trunk.tcl)
+# The top builds its own trunk (clock.tcl): a feed from the clock pin beside the tracker to a hub at
+# the spine's centre, an arm along the spine just above the four bank pins, the tracker pin off the
+# hub, and a copy of the feed with arms along the host strip and the spine and taps for groups of
+# the top's registers and for the divider's gate. The tree builder grows only the leaves below the taps, and pad buffers after it (trunk.tcl)
 # balance the taps against the partitions. The stock tree clocked the bank pins 1,302 to 1,382 ps after
 # the clock pin at the slow corner, and the top's registers 595 to 897 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -70,9 +71,10 @@ export SCAN_FIRST_CHAIN = 40
 # floorplan
 # The four banks stand in one row along the south edge with their pins facing north into a spine of the
 # top's logic, and the tracker stands above the spine at the middle under the host strip (floorplan.tcl).
-# The spine's height comes from the bus plan (bus_plan.toml, make bus-plan): its fullest cut, just west
-# of the centre group, takes 2,374 wires of the 3,496 tracks that 71.01 um offer. The engine strip holds
-# only the engine pins and their via stacks, and the host strip the host port's registers, as in
+# The bus plan (bus_plan.toml, make bus-plan) needs a spine of 60.1 um, at which its fullest cut, just
+# west of the centre group, stands at 70%. The spine takes the rest of the die goal's height instead,
+# 71.01 um, where that cut's 2,070 wires use 59% of 3,496 tracks. The engine strip holds only the
+# engine pins and their via stacks, and the host strip the host port's registers, as in
 # csp_top-grt-17. In two rows of two every bank line turned along its pin edge and ran on M6 over the
 # bank, and global route overflowed by 33,175 horizontally there (csp_top-grt-17).
 export CORE_UTILIZATION = 40
@@ -144,7 +146,7 @@ export PORT_FENCES = memory
 export PORT_FENCE_FILL = 0.25
 export PORT_FENCE_GAP = 2.16
 export CENTRE_FENCE = 1
-export CENTRE_FENCE_FILL = 0.4
+export CENTRE_FENCE_FILL = 0.45
 export REQUEST_FENCES = 1
 export INGRESS_FENCE = 1
 export HOST_FENCE = 1

@@ -340,10 +340,10 @@ if {"memory" in $::env(PORT_FENCES)} {
 }
 
 # centre group
-# The last stage of the line select, every bank's request registers with the cells that drive them, and
-# the registers of csp_eng_if and of the engine port share one fence across the centre group, midway up
-# the spine. The tracker's install, response and engine fill lines then drop straight into it, and each
-# bank's request and response lines cross the spine once, between its pins and the centre group.
+# The line select's centre stage, the muxes that feed every bank's request registers, and the registers
+# of csp_eng_if and of the engine port share one fence across the centre group, under the ingress. The
+# tracker's install, response and engine fill lines then drop straight into it, and each bank's
+# request and response lines cross the spine once, between its pins and the centre group.
 proc driver {net} {
   if {$net eq "NULL"} {
     return ""
@@ -431,6 +431,19 @@ foreach pair [array names pair_top] {
   set band_top [expr {max($band_top, $pair_top($pair))}]
 }
 
+# ingress
+# The ingress queue holds six lines and stands in the spine under the tracker, above the centre group,
+# so that the flit line drops to it from host_rx over the tracker on M7 and its head reaches the
+# request muxes below. In the east region against the host strip, the flit line ran 100 um along the
+# host strip and across the tracker to it, which overflowed there (csp_top-grt-21).
+set centre_top [expr {$tracker_y - $::env(PORT_FENCE_GAP)}]
+if {$::env(INGRESS_FENCE)} {
+  set registers [unit_registers u_ingress]
+  set depth [expr {([register_area $registers] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($centre_east - $centre_west)}]
+  fence ingress [list $centre_west [expr {$centre_top - $depth}] $centre_east $centre_top] $registers
+  set centre_top [expr {$centre_top - $depth - $::env(PORT_FENCE_GAP)}]
+}
+
 if {$::env(CENTRE_FENCE)} {
   set select {}
   for {set bit 0} {$bit < 512} {incr bit} {
@@ -443,23 +456,10 @@ if {$::env(CENTRE_FENCE)} {
   set engine [concat [unit_registers u_eng_if] [port_registers eng_*]]
   set members [lsort -unique [concat $select $muxes $engine]]
   set y0 [expr {$band_top + $::env(PORT_FENCE_GAP)}]
-  set y1 [expr {$tracker_y - $::env(PORT_FENCE_GAP)}]
+  set y1 $centre_top
   set depth [expr {min(([register_area $members] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($centre_east - $centre_west), $y1 - $y0)}]
   set y0 [expr {($y0 + $y1 - $depth) / 2}]
   fence centre [list $centre_west $y0 $centre_east [expr {$y0 + $depth}]] $members
-}
-
-# ingress
-# The ingress queue holds six lines and stands in the east region against the tracker and the host
-# strip, where the host strip leaves room for host_rx, host_tx and the snoop unit over the tracker's
-# pins. Its head drops through the east region into the spine. Spread over the region's height, the
-# flit line reached the lower entries across the tracker, on no horizontal track (csp_top-grt-20).
-if {$::env(INGRESS_FENCE)} {
-  set registers [unit_registers u_ingress]
-  set x0 [expr {$tracker_x + $tracker_width + $::env(PORT_FENCE_GAP)}]
-  set height [expr {$tracker_height / 2}]
-  set depth [expr {([register_area $registers] / $fill + $blocked) / $height}]
-  fence ingress [list $x0 [expr {$host_y - $height}] [expr {$x0 + $depth}] $host_y] $registers
 }
 
 # host port
