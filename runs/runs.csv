@@ -78,3 +78,5 @@ csp_tracker-route-6,2026-12-26,61374c9,csp_tracker,routed at 13,850 um2; ECO fla
 csp_top-grt-18,2026-12-26,cabcaf4+,csp_top,row floorplan trial: global route of the global placement; stopped in congestion iteration 6 of 10,-1.370,-1245.8,,26245 H (10000 gcells listed) + 1866 V (it. 5),,,,
 csp_top-grt-19,2026-12-26,fbd2643,csp_top,row floorplan trial: request registers over their banks and the ingress beside the tracker; stopped in congestion iteration 3 of 10,-1.103,-786.4,,26152 H (10000 gcells listed) + 890 V (it. 2),,,,
 csp_top-grt-20,2026-12-26,1966fb1+,csp_top,row floorplan trial: host port and memory write table fenced; stopped after congestion iteration 5 of 10,-1.221,-1440.2,,18544 H (10000 gcells listed) + 1485 V (it. 5),,,,
+csp_top-grt-21,2026-12-26,3fc5604,csp_top,row floorplan trial: ingress against the host strip and memory write buffer in the spine; stopped after congestion iteration 3 of 10,-1.185,-1073.1,,22087 H (10000 gcells listed) + 1622 V (it. 3),,,,
+csp_top-grt-22,2026-12-26,70b2a0c,csp_top,row floorplan trial on the merged RTL: ingress in the spine under the tracker; stopped after congestion iteration 3 of 10,-2.024,-1941.5,,28278 H (10000 gcells listed) + 1785 V (it. 3),,,,
