@@ -44,9 +44,14 @@ foreach index {0 1 2 3} orientation {R0 R0 MY MY} {
 set tracker_x [expr {$middle - $tracker_width / 2}]
 place_macro -macro_name u_tracker -location [list $tracker_x $tracker_y] -orientation R0
 
-# centre group, under the tracker
-set centre_west [expr {$tracker_x + $::env(CENTRE_INSET)}]
-set centre_east [expr {$tracker_x + $tracker_width - $::env(CENTRE_INSET)}]
+# centre group
+# The centre group takes the spine over banks 1 and 2. Under the tracker's width alone its muxes'
+# inputs and outputs overflowed the spine there (csp_top-grt-22). The engine pins and the ingress
+# stand under the tracker.
+set centre_west [lindex $bank_x 1]
+set centre_east [expr {[lindex $bank_x 2] + $bank_width}]
+set under_west [expr {$tracker_x + $::env(CENTRE_INSET)}]
+set under_east [expr {$tracker_x + $tracker_width - $::env(CENTRE_INSET)}]
 
 # tracker routing view
 # Global routing takes half of the layer above a block's top obstruction, and all of it when that layer
@@ -140,8 +145,9 @@ foreach name [port_bits host_*] {
 pins_on_edge $inbound north M5 [expr {$clock_x - 1.0 - $header_span}] [expr {$clock_x - 1.0}]
 pins_on_edge $outbound north M5 [expr {$line_east + 1.0}] [expr {$line_east + 1.0 + $header_span}]
 
-# Every engine pin stands under the centre group, request headers, lines and response headers from west
-# to east, so that the lines rise on M7 over the inner ends of banks 1 and 2 straight into it.
+# Every engine pin stands under the tracker, request headers, lines and response headers from west
+# to east, so that the lines rise on M7 over the inner ends of banks 1 and 2 straight into the centre
+# group.
 set engine_pins {}
 foreach name [port_bits eng_req_*] {
   if {![string match eng_req_data* $name]} {
@@ -154,7 +160,7 @@ foreach name [port_bits eng_rsp_*] {
     lappend engine_pins $name
   }
 }
-pins_on_edge $engine_pins south M5 $centre_west $centre_east
+pins_on_edge $engine_pins south M5 $under_west $under_east
 
 # A partition whose scan pins stand east of the die's centre takes its chains on the east edge, which no
 # other port uses, in the order of the partitions from west to east. In func mode the scan ports keep
@@ -340,8 +346,11 @@ if {"memory" in $::env(PORT_FENCES)} {
 }
 
 # centre group
-# The line select's centre stage, the muxes that feed every bank's request registers, and the registers
-# of csp_eng_if and of the engine port share one fence across the centre group, under the ingress. The
+# The line select's centre stage, the muxes that feed every bank's request registers with the logic in
+# front of them, and the registers of csp_eng_if and of the engine port share one fence across the
+# centre group, under the ingress. A fence keeps every other cell out, and with the muxes' last stage
+# alone in it their first stages stood beside the fence, east of the centre group, where 5,196 nets
+# crossed the spine against the 1,489 that the bus plan counts there (csp_top-grt-22). The
 # tracker's install, response and engine fill lines then drop straight into it, and each bank's
 # request and response lines cross the spine once, between its pins and the centre group.
 proc driver {net} {
@@ -439,9 +448,32 @@ foreach pair [array names pair_top] {
 set centre_top [expr {$tracker_y - $::env(PORT_FENCE_GAP)}]
 if {$::env(INGRESS_FENCE)} {
   set registers [unit_registers u_ingress]
-  set depth [expr {([register_area $registers] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($centre_east - $centre_west)}]
-  fence ingress [list $centre_west [expr {$centre_top - $depth}] $centre_east $centre_top] $registers
+  set depth [expr {([register_area $registers] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($under_east - $under_west)}]
+  fence ingress [list $under_west [expr {$centre_top - $depth}] $under_east $centre_top] $registers
   set centre_top [expr {$centre_top - $depth - $::env(PORT_FENCE_GAP)}]
+}
+
+# the combinational cells that feed the given cells, up to a depth, stopping at registers, partitions
+# and cells that another fence holds
+proc fanin_cone {insts depth taken} {
+  set found {}
+  set front $insts
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set source [driver [$iterm getNet]]
+        if {$source eq "" || [is_register $source] || [[$source getMaster] isBlock]} continue
+        if {[dict exists $taken [$source getName]]} continue
+        dict set taken [$source getName] 1
+        lappend found $source
+        lappend next $source
+      }
+    }
+    set front $next
+  }
+  return $found
 }
 
 if {$::env(CENTRE_FENCE)} {
@@ -455,6 +487,16 @@ if {$::env(CENTRE_FENCE)} {
   }
   set engine [concat [unit_registers u_eng_if] [port_registers eng_*]]
   set members [lsort -unique [concat $select $muxes $engine]]
+  set taken [dict create]
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      dict set taken [$inst getName] 1
+    }
+  }
+  foreach inst $members {
+    dict set taken [$inst getName] 1
+  }
+  set members [concat $members [fanin_cone [concat $select $muxes] $::env(CENTRE_CONE_DEPTH) $taken]]
   set y0 [expr {$band_top + $::env(PORT_FENCE_GAP)}]
   set y1 $centre_top
   set depth [expr {min(([register_area $members] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($centre_east - $centre_west), $y1 - $y0)}]
