@@ -641,8 +641,8 @@ most 12 um wide (``check-channels``).
    |  west region: memory     |  tracker R0       |  east region           |
    |  port registers, cfg     |  pins N and S     |                        |
    +--------------------------+-------------------+------------------------+
-   |  spine: request registers over each bank's pins, pair stages over     |
-   |  banks 1 and 2, memory write buffer; centre group under the tracker   |
+   |  spine: request registers over each bank's pins, pair stages, memory  |
+   |  write buffer; centre group over banks 1 and 2, ingress above it      |
    +-----------+--+-----------+--+-----------+--+-----------+--------------+
    |  bank 0   |  |  bank 1   |  |  bank 2   |  |  bank 3   |
    |  R0       |  |  R0       |  |  MY       |  |  MY       |
@@ -653,10 +653,12 @@ most 12 um wide (``check-channels``).
 Banks 0 and 1 stand R0 and banks 2 and 3 MY, so the control ends of banks 1 and 2, with their
 clock pins, face the middle of the die. A bank's lines leave its pins northward into the spine and
 run along it without a turn along the pin edge, and M6 over the banks stays reserve. The centre
-group stands in the spine under the tracker. It holds the request muxes, the line select's centre
-stage and ``csp_eng_if``, with the ingress above them, so the tracker's install, response and engine
-fill lines drop straight into it and the flit line drops from host_rx to the ingress over the
-tracker. Each bank's request registers stand in a band over its own pins, so one 566-wire request
+group stands in the spine over banks 1 and 2, under the tracker and beside it. It holds the request
+muxes with the logic in front of them, the line select's centre stage and ``csp_eng_if``, with the
+ingress above them under the tracker, so the tracker's install, response and engine fill lines drop
+straight into it and the flit line drops from host_rx to the ingress over the tracker. Its lines
+are sliced by bit across it, since the tracker's line pins, the engine pins and the host lines over
+the ingress are all interleaved bit by bit. Each bank's request registers stand in a band over its own pins, so one 566-wire request
 bus for each bank crosses the spine between its mux and its registers. The line select's pair
 stages stand in bands over the data pins of banks 1 and 2, the inner bank of each pair, so one
 merged line for each pair goes on to the centre group. The registers of host_rx, the snoop unit
@@ -675,7 +677,7 @@ The outline follows from the partitions. A bank is 130.248 x 139.32 um and the t
 96.93 um. Four banks and three 5.4 um channels make the row 537.19 um wide. From south to north the
 core holds the engine strip (10.8 um, the pins and their via stacks), the bank row, the spine, the
 tracker row and the host strip (21.6 um, as in csp_top-grt-17). The bus plan below needs a spine of
-at least 60.1 um, at which its fullest cut stands at 70%. The die is held at the specification's
+at least 61.7 um, at which its fullest cut stands at 70%. The die is held at the specification's
 goal instead: a spine of 71.01 um (263 rows) makes the core 567.54 x 339.66 um, with 15.17 um beside
 the row at each end, and the die 569.70 x 341.82 um, 194,735 um2 against 195,000 um2, at 5:3. The
 top is limited by its wiring, and its own utilisation is not a target.
@@ -711,10 +713,11 @@ The plan is ``flow/csp_top/bus_plan.toml``. ``make bus-plan`` (``scripts/bus_pla
 partition and top port buses from the synthesised netlist, fails when one of them has no planned
 route, when a bus crosses a cut where the count takes none of its layers, or when a cut stands
 above 70%, and prints the cut table. Positions are core microns from the south-west corner. The
-vertical cuts W (x 216.6) and E (x 350.9) stand just west and east of the centre group, where the
-tracker leaves the spine and the strips. V0 (x 130.0) and V3 (x 437.5) cross the spine over the
-control ends of banks 0 and 3. H1 crosses the tracker's row at y 270.0, and H0 the bank row at
-y 80.0 over the inner ends of banks 1 and 2, where the engine lines rise.
+vertical cuts W (x 145.0) and E (x 422.5) stand just west and east of the centre group, over the
+control ends of banks 0 and 3, and C (x 283.8) through its middle, where the tracker leaves only
+the spine and the strips. V0 (x 130.0) and V3 (x 437.5) cross the spine over the inner ends of
+banks 0 and 3. H1 crosses the tracker's row at y 270.0, and H0 the bank row at y 80.0 over the inner
+ends of banks 1 and 2, where the engine lines rise.
 
 .. csv-table:: Buses of the top (b = 0 to 3 for the banks)
    :header: "Bus", "Wires", "From", "To", "Layers and region", "Cuts crossed"
@@ -749,18 +752,20 @@ y 80.0 over the inner ends of banks 1 and 2, where the engine lines rise.
    "inject mode, errors, region resets", "14", "west region", "banks' inject registers, regions", "spine", "V0, W"
 
 Each pair stage stands over its inner bank's data pins, so an outer bank's response bits run to it
-and one merged line per pair goes on. Across W this leaves the requests of bank 0, of bank 1's low
-half and of the fifth of bank 1's high half that stands west of W, the merged low half and bank 0's
-high half. E is the mirror of W.
+and one merged line per pair goes on to the centre group. Across W only bank 0's lines go east, to
+the centre group and the pair stage, with the select's line west to the memory write buffer. E is
+the mirror of W without that line. Across C, since the centre group is sliced by bit, half of each
+bank's requests, half of each pair line and half of the select's line to the buffer cross.
 
 .. csv-table:: Demand at each cut, from ``make bus-plan`` on the netlist of commit 11989a4
    :header: "Cut", "Region", "Tracks", "Wires", "Share"
 
-   "W", "spine", "3,496", "2,070", "59%"
-   "W", "host strip, engine strip", "1,063 and 531", "164 and 0", "15% and 0%"
-   "E", "spine", "3,496", "1,489", "43%"
-   "E", "host strip, engine strip", "1,063 and 531", "88 and 0", "8% and 0%"
-   "W, E", "over bank 1, bank 2 and the tracker", "none counted", "0", ""
+   "W", "spine", "3,496", "1,765", "50%"
+   "W", "host strip, west region, engine strip", "1,063, 4,772 and 531", "78, 0 and 0", "7% and 0%"
+   "C", "spine", "3,496", "2,126", "61%"
+   "C", "host strip, engine strip", "1,063 and 531", "0", "0%"
+   "E", "spine", "3,496", "1,184", "34%"
+   "W, C, E", "over bank 0, the tracker, between banks 1 and 2, bank 3", "none counted", "0", ""
    "V0", "spine, west region", "3,496 and 4,772", "1,673 and 23", "48% and 0%"
    "V3", "spine, east region", "3,496 and 4,772", "1,119 and 0", "32% and 0%"
    "H1", "over the tracker", "2,100", "1,219", "58%"
@@ -775,8 +780,9 @@ high half. E is the mirror of W.
    "tracker south edge, lines (112.35 um) and its front", "M3 and M5, spine", "5,295 and 6,323", "1,536 and 2,633", "29% and 42%"
    "tracker control edges (27.1 um) and their fronts", "M3 and M5, host strip and spine", "1,277 and 1,525", "208 and 204 at most", "16% and 14% at most"
 
-The fullest cut is W, 2,070 wires in the spine, 59% of a 71.01 um spine, with the response lines of
-banks 0 and 1 merged (2,374 before the pair stages). Over the tracker 1,219 wires cross at 58%: the
+The fullest cut is C, 2,126 wires in the spine's middle, 61% of a 71.01 um spine. With the centre
+group under the tracker alone, W stood at 2,070 wires (59%) with the response lines of banks 0 and 1
+merged, and 2,374 before the pair stages. Over the tracker 1,219 wires cross at 58%: the
 flit line, the shared line to the snoop unit, the install header and the host handshakes. The
 engine lines fill 55% of M7 over the inner ends of banks 1 and 2. The tracker's present view still
 has the north install pins (``ins_data``), which the top leaves unconnected.

@@ -71,9 +71,9 @@ export SCAN_FIRST_CHAIN = 40
 # floorplan
 # The four banks stand in one row along the south edge with their pins facing north into a spine of the
 # top's logic, and the tracker stands above the spine at the middle under the host strip (floorplan.tcl).
-# The bus plan (bus_plan.toml, make bus-plan) needs a spine of 60.1 um, at which its fullest cut, just
-# west of the centre group, stands at 70%. The spine takes the rest of the die goal's height instead,
-# 71.01 um, where that cut's 2,070 wires use 59% of 3,496 tracks. The engine strip holds only the
+# The bus plan (bus_plan.toml, make bus-plan) needs a spine of 61.7 um, at which its fullest cut,
+# through the middle of the centre group, stands at 70%. The spine takes the rest of the die goal's
+# height instead, 71.01 um, where that cut's 2,126 wires use 61% of 3,496 tracks. The engine strip holds only the
 # engine pins and their via stacks, and the host strip the host port's registers, as in
 # csp_top-grt-17. In two rows of two every bank line turned along its pin edge and ran on M6 over the
 # bank, and global route overflowed by 33,175 horizontally there (csp_top-grt-17).
