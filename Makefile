@@ -65,8 +65,7 @@ $(addprefix grt-,$(LEVELS)): grt-%:
 $(addprefix grt-placed-,$(CONGESTED_LEVELS)): grt-placed-%:
 	$(call orfs,$*) $(BUILD)/$*/3_3_place_gp.odb
 	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_0_grt_placed \
-		GRT_SOURCE=3_3_place_gp GRT_RESULT=5_0_grt_placed \
-		GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 1 -verbose" run
+		GRT_SOURCE=3_3_place_gp GRT_RESULT=5_0_grt_placed run
 
 # The ECO runs on the levels in ECO_LEVELS only. The tracker's is a flavour swap that leaves every cell
 # and wire in place (ECO_SWAP_ONLY in its config). The bank's ECO repairs timing and routes the touched nets:
