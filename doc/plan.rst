@@ -642,7 +642,7 @@ most 12 um wide (``check-channels``).
    |  port registers, cfg     |  pins N and S     |                        |
    +--------------------------+-------------------+------------------------+
    |  spine: request registers over each bank's pins, pair stages, memory  |
-   |  write buffer; centre group over banks 1 and 2, ingress above it      |
+   |  write buffer; centre group over banks 1 and 2, ingress below it      |
    +-----------+--+-----------+--+-----------+--+-----------+--------------+
    |  bank 0   |  |  bank 1   |  |  bank 2   |  |  bank 3   |
    |  R0       |  |  R0       |  |  MY       |  |  MY       |
@@ -655,8 +655,10 @@ clock pins, face the middle of the die. A bank's lines leave its pins northward 
 run along it without a turn along the pin edge, and M6 over the banks stays reserve. The centre
 group stands in the spine over banks 1 and 2, under the tracker and beside it. It holds the request
 muxes with the logic in front of them, the line select's centre stage and ``csp_eng_if``, with the
-ingress above them under the tracker, so the tracker's install, response and engine fill lines drop
-straight into it and the flit line drops from host_rx to the ingress over the tracker. Its lines
+ingress below them under the tracker, so the tracker's install, response and engine fill lines drop
+straight into it and the flit line drops from host_rx to the ingress over the tracker. The 10.8 um
+of spine under the tracker's south pins hold no fence, since every line from those pins and every
+line that drops past the tracker turns there on M3 and M5 (the pin edge's front in the bus plan). Its lines
 are sliced by bit across it, since the tracker's line pins, the engine pins and the host lines over
 the ingress are all interleaved bit by bit. Each bank's request registers stand in a band over its own pins, so one 566-wire request
 bus for each bank crosses the spine between its mux and its registers. The line select's pair
@@ -787,9 +789,13 @@ flit line, the shared line to the snoop unit, the install header and the host ha
 engine lines fill 55% of M7 over the inner ends of banks 1 and 2. The tracker's present view still
 has the north install pins (``ins_data``), which the top leaves unconnected.
 
-The floorplan has been tried only on global placement, by a global route of 3_3_place_gp.odb before
-the tree (``make grt-placed-csp_top``, csp_top-grt-18 to csp_top-grt-22). Each trial moved a unit
-that the overflow showed in the wrong place, and no trial has yet routed without overflow.
+The floorplan was tried on global placement, by a global route of 3_3_place_gp.odb before the tree
+(``make grt-placed-csp_top``, csp_top-grt-18 to csp_top-grt-23 and csp_top-grt-25), and once through
+the tree (csp_top-grt-24). Each trial moved a unit that the overflow showed in the wrong place. The
+fences of the centre group, the ingress and the host port hold registers and the logic in front of
+them, and every other cell stays outside a fence, so a fence's own first stages stood beside it
+until the centre fence took its fan-in (csp_top-grt-22, csp_top-grt-23). No global route has yet
+finished without overflow.
 
 Outlines
 ~~~~~~~~

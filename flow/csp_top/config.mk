@@ -150,6 +150,7 @@ export PORT_FENCE_GAP = 2.16
 export CENTRE_FENCE = 1
 export CENTRE_FENCE_FILL = 0.45
 export CENTRE_CONE_DEPTH = 4
+export FRONT_CLEAR = 10.8
 export REQUEST_FENCES = 1
 export INGRESS_FENCE = 1
 export HOST_FENCE = 1

@@ -440,18 +440,11 @@ foreach pair [array names pair_top] {
   set band_top [expr {max($band_top, $pair_top($pair))}]
 }
 
-# ingress
-# The ingress queue holds six lines and stands in the spine under the tracker, above the centre group,
-# so that the flit line drops to it from host_rx over the tracker on M7 and its head reaches the
-# request muxes below. In the east region against the host strip, the flit line ran 100 um along the
-# host strip and across the tracker to it, which overflowed there (csp_top-grt-21).
-set centre_top [expr {$tracker_y - $::env(PORT_FENCE_GAP)}]
-if {$::env(INGRESS_FENCE)} {
-  set registers [unit_registers u_ingress]
-  set depth [expr {([register_area $registers] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($under_east - $under_west)}]
-  fence ingress [list $under_west [expr {$centre_top - $depth}] $under_east $centre_top] $registers
-  set centre_top [expr {$centre_top - $depth - $::env(PORT_FENCE_GAP)}]
-}
+# The spine under the tracker's south pins stays clear of fences for FRONT_CLEAR, since the tracker's
+# 1,536 line wires and the lines that drop past them turn there on M3 and M5. With the ingress fenced
+# against the tracker, its cells, repair and hold buffers took those tracks, and after the tree the
+# global route overflowed vertically in a band under the tracker (csp_top-grt-24).
+set centre_top [expr {$tracker_y - $::env(FRONT_CLEAR)}]
 
 # the combinational cells that feed the given cells, up to a depth, stopping at registers, partitions
 # and cells that another fence holds
@@ -497,11 +490,24 @@ if {$::env(CENTRE_FENCE)} {
     dict set taken [$inst getName] 1
   }
   set members [concat $members [fanin_cone [concat $select $muxes] $::env(CENTRE_CONE_DEPTH) $taken]]
-  set y0 [expr {$band_top + $::env(PORT_FENCE_GAP)}]
-  set y1 $centre_top
-  set depth [expr {min(([register_area $members] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($centre_east - $centre_west), $y1 - $y0)}]
-  set y0 [expr {($y0 + $y1 - $depth) / 2}]
-  fence centre [list $centre_west $y0 $centre_east [expr {$y0 + $depth}]] $members
+  set depth [expr {([register_area $members] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($centre_east - $centre_west)}]
+  set centre_bottom [expr {$centre_top - $depth}]
+  fence centre [list $centre_west $centre_bottom $centre_east $centre_top] $members
+}
+
+# ingress
+# The ingress queue holds six lines and stands under the centre group, below the tracker, so that the
+# flit line drops to it from host_rx over the tracker on M7 and its head rises to the request muxes.
+# In the east region against the host strip, the flit line ran 100 um along the host strip and across
+# the tracker to it, which overflowed there (csp_top-grt-21).
+if {$::env(INGRESS_FENCE)} {
+  set registers [unit_registers u_ingress]
+  set depth [expr {([register_area $registers] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($under_east - $under_west)}]
+  set y1 [expr {$centre_bottom - $::env(PORT_FENCE_GAP)}]
+  if {$y1 - $depth < $band_top + $::env(PORT_FENCE_GAP)} {
+    error [format "ingress fence %.2f um deep, %.2f um left above the bands" $depth [expr {$y1 - $band_top}]]
+  }
+  fence ingress [list $under_west [expr {$y1 - $depth}] $under_east $y1] $registers
 }
 
 # host port
