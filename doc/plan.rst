@@ -647,28 +647,28 @@ most 12 um wide (``check-channels``).
    |  bank 0   |  |  bank 1   |  |  bank 2   |  |  bank 3   |
    |  R0       |  |  R0       |  |  MY       |  |  MY       |
    +-----------+--+-----------+--+-----------+--+-----------+--------------+
-   |  engine strip: engine pins under the centre group                     |
+   |  engine strip: engine pins under the tracker                          |
    +-----------------------------------------------------------------------+
 
-Banks 0 and 1 stand R0 and banks 2 and 3 MY, so the control ends of banks 1 and 2, with their
-clock pins, face the middle of the die. A bank's lines leave its pins northward into the spine and
-run along it without a turn along the pin edge, and M6 over the banks stays reserve. The centre
-group stands in the spine over banks 1 and 2, under the tracker and beside it. It holds the request
-muxes with the logic in front of them, the line select's centre stage and ``csp_eng_if``, with the
-ingress below them under the tracker, so the tracker's install, response and engine fill lines drop
-straight into it and the flit line drops from host_rx to the ingress over the tracker. The 10.8 um
-of spine under the tracker's south pins hold no fence, since every line from those pins and every
-line that drops past the tracker turns there on M3 and M5 (the pin edge's front in the bus plan). Its lines
-are sliced by bit across it, since the tracker's line pins, the engine pins and the host lines over
-the ingress are all interleaved bit by bit. Each bank's request registers stand in a band over its own pins, so one 566-wire request
-bus for each bank crosses the spine between its mux and its registers. The line select's pair
-stages stand in bands over the data pins of banks 1 and 2, the inner bank of each pair, so one
-merged line for each pair goes on to the centre group. The registers of host_rx, the snoop unit
-and host_tx stand in the host strip over the tracker.
+Banks 0 and 1 stand R0 and banks 2 and 3 MY, so the control ends of banks 1 and 2, with their clock
+pins, face the middle of the die. A bank's lines leave its pins northward into the spine and run
+along it without a turn along the pin edge, and M6 over the banks stays reserve. The centre group
+stands in the spine over banks 1 and 2, under the tracker and beside it. It holds the request muxes
+with the logic in front of them, the line select's centre stage and ``csp_eng_if``, with the ingress
+below them under the tracker, so the tracker's install, response and engine fill lines drop straight
+into it and the flit line drops from host_rx to the ingress over the tracker. The group's lines are
+sliced by bit across it, since the tracker's line pins, the engine pins and the host lines over the
+ingress are all interleaved bit by bit. The 10.8 um of spine under the tracker's south pins hold no
+fence, since every line from those pins and every line that drops past the tracker turns there on M3
+and M5 (the pin edge's front in the bus plan). Each bank's request registers stand in a band over
+its own pins, so one 566-wire request bus for each bank crosses the spine between its mux and its
+registers. The line select's pair stages stand in bands over the data pins of banks 1 and 2, the
+inner bank of each pair, so one merged line for each pair goes on to the centre group. The registers
+of host_rx, the snoop unit and host_tx stand in the host strip over the tracker.
 
-The engine pins stand under the centre group, and the engine lines rise on M7 over the inner ends
-of banks 1 and 2 straight into it, since nothing else of the top needs vertical tracks over the
-bank row. The memory write buffer (the waiting line of ``csp_mem_port``) and the table of
+The engine pins stand under the tracker, and the engine lines rise on M7 over the inner ends of
+banks 1 and 2 straight into the centre group, since nothing else of the top needs vertical tracks
+over the bank row. The memory write buffer (the waiting line of ``csp_mem_port``) and the table of
 ``csp_mem_wr`` stand in the spine just west of the centre group, and the memory port's registers at
 the west edge. The memory write and AXI4-Lite pins stand on the west edge above the bank row, and
 the clock pin on the north edge 3 um west of the tracker, so that the trunk's feed reaches the
