@@ -148,7 +148,7 @@ aim, concern neither the floorplan nor the bus plan and are not listed here.
    :header: "", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 4, 36, 8, 32, 20
 
-   "P2", "The spine's cut just west of the centre group carries about 2,950 wires, 82% of a 73 um spine alone and 89% of 67 um. The plan met 70% only by counting M6 over bank 1, the layer that overflowed in both two-by-two trials, whose use costs two M7 stubs per wire where the engine lines rise.", "serious", "The count takes no horizontal track over a partition and counts each pin edge again in the vertical tracks of the region it faces. The response buses of each pair of banks are merged beside the pair, which takes the cut west of the centre group from 2,374 to 2,070 wires, and the spine is sized from the count within a die of 569.70 x 341.82 um.", "``bus-plan``, ``bus-plan-case`` (``top_two_by_two_plan``), csp_top-grt-18 to csp_top-grt-24"
+   "P2", "The spine's cut just west of the centre group carries about 2,950 wires, 82% of a 73 um spine alone and 89% of 67 um. The plan met 70% only by counting M6 over bank 1, the layer that overflowed in both two-by-two trials, whose use costs two M7 stubs per wire where the engine lines rise.", "serious", "The count takes no horizontal track over a partition and counts each pin edge again in the vertical tracks of the region it faces. The response buses of each pair of banks are merged beside the pair, which takes the cut west of the centre group from 2,374 to 2,070 wires, and the spine is sized from the count within a die of 569.70 x 341.82 um.", "``bus-plan``, ``bus-plan-case`` (``top_two_by_two_plan``), csp_top-grt-18 to csp_top-grt-25"
    "P4", "The power paragraph put every partition's supply pins on M5, which the top cannot reach over the tracker, where it has only M7.", "minor", "The tracker's M6 straps are its supply pins, met by the top's M7 straps through a macro grid (``flow/csp_top/power.tcl``).", "sign-off's power grid check of the top with the tracker's pins connected, not yet run on the row floorplan"
    "P5", "With a register on each side of every partition port, the first latency table is short of the bench, which measures 8 of 8 cycles for a stash's accept or decline. A register stage added for distance in the row floorplan would break the limit.", "minor", "No floorplan adds a register on those paths. The pair stages merge the response lines without a register, and the bank request registers are placed over the bank pins rather than added.", "bench ``latency`` on the top's RTL of the row floorplan"
 
