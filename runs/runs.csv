@@ -80,3 +80,11 @@ csp_bank-revb-1,2026-12-26,a76ac51,csp_bank,revision B ECO on csp_bank-route-8 (
 csp_bank-route-9,2026-12-26,3319956,csp_bank,127.44 um core with the clock pin over the root; 1 router violation and hold -27.9 ps left; ECO flavour swaps,0.021,0.0,-0.028,0,,1,4920,30343
 csp_bank-eco-3,2026-12-26,d286fd2,csp_bank,ECO on csp_bank-route-9 with hold cells and a mirrored flop; 0 router violations,0.004,0.0,0.005,0,,0,4931,30451
 csp_tracker-eco-3,2026-12-26,3826b12,csp_tracker,ECO on csp_tracker-route-7 with hold flavour steps; routing unchanged,0.021,0.0,0.005,0,,0,5277,39328
+csp_top-grt-18,2026-12-26,cabcaf4+,csp_top,row floorplan trial: global route of the global placement; stopped in congestion iteration 6 of 10,-1.370,-1245.8,,26245 H (10000 gcells listed) + 1866 V (it. 5),,,,
+csp_top-grt-19,2026-12-26,fbd2643,csp_top,row floorplan trial: request registers over their banks and the ingress beside the tracker; stopped in congestion iteration 3 of 10,-1.103,-786.4,,26152 H (10000 gcells listed) + 890 V (it. 2),,,,
+csp_top-grt-20,2026-12-26,1966fb1+,csp_top,row floorplan trial: host port and memory write table fenced; stopped after congestion iteration 5 of 10,-1.221,-1440.2,,18544 H (10000 gcells listed) + 1485 V (it. 5),,,,
+csp_top-grt-21,2026-12-26,3fc5604,csp_top,row floorplan trial: ingress against the host strip and memory write buffer in the spine; stopped after congestion iteration 3 of 10,-1.185,-1073.1,,22087 H (10000 gcells listed) + 1622 V (it. 3),,,,
+csp_top-grt-22,2026-12-26,70b2a0c,csp_top,row floorplan trial on the merged RTL: ingress in the spine under the tracker; stopped after congestion iteration 3 of 10,-2.024,-1941.5,,28278 H (10000 gcells listed) + 1785 V (it. 3),,,,
+csp_top-grt-23,2026-12-26,7ac9e60,csp_top,row floorplan trial: centre group over banks 1 and 2 with its fan-in fenced; global route of the global placement to its 10th congestion iteration,-2.007,-2133.0,,1481 (M2 420 + M4 489 + M6 534 H; 38 V),,,,
+csp_top-grt-24,2026-12-26,fbbf703,csp_top,row floorplan through the tree; global route stopped in congestion iteration 8 of 30,-0.306,,,9953 H + 4337 V listed (it. 7),,,,
+csp_top-grt-25,2026-12-26,316a4da,csp_top,row floorplan trial: spine under the tracker's pins clear and the ingress under the centre group; stopped after congestion iteration 14 of 30,-2.137,-2028.4,,1284 (1250 H + 34 V at it. 13; 1851 at it. 14),,,,
