@@ -14,9 +14,8 @@ a record beside the entry, and the narrower fall of ``brsp_ready`` were reviewed
 and their findings are H1 to H9. They replace the parts of R2 and R3 that kept an entry live until
 its install's tag write or its memory write's B response. The corrected outlines and the top's bus
 plan were reviewed before their goals were locked, and their findings are O1 to O5. The row floorplan
-(four banks in one row under a full-width spine) was reviewed in the same way, and its findings on the
-floorplan and the bus plan are listed under their review numbers, P2, P4 and P5, apart from the protocol
-models' P1 to P5. The upgrade path change (the router's
+(four banks in one row under a full-width spine) was reviewed in the same way, and its findings are
+F1 to F5. The upgrade path change (the router's
 refusal after a miss only with a fill, the fill flag decoded ahead of ``csp_host_rx``'s input
 registers, and the two-place upgrade queue of ``csp_host_tx``) was reviewed in the same way on its
 RTL, and its findings are V1 to V13. The third round's RTL changes (the tracker's install line from
@@ -143,16 +142,16 @@ Row floorplan review
 
 The plan with one bank row under a full-width spine was reviewed with its Floorplan, Top bus plan and
 Clock tree and power sections, and the outline, cuts and latencies were recomputed at its distances.
-Its first and third findings, on the upgrade loop's cycle budget and the base bank's utilisation
-aim, concern neither the floorplan nor the bus plan and are not listed here.
 
 .. csv-table::
    :header: "", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 4, 36, 8, 32, 20
 
-   "P2", "The spine's cut just west of the centre group carries about 2,950 wires, 82% of a 73 um spine alone and 89% of 67 um. The plan met 70% only by counting M6 over bank 1, the layer that overflowed in both two-by-two trials, whose use costs two M7 stubs per wire where the engine lines rise.", "serious", "The count takes no horizontal track over a partition and counts each pin edge again in the vertical tracks of the region it faces. The response buses of each pair of banks are merged beside the pair, which takes the cut west of the centre group from 2,374 to 2,070 wires, and the spine is sized from the count within a die of 569.70 x 341.82 um.", "``bus-plan``, ``bus-plan-case`` (``top_two_by_two_plan``), csp_top-grt-18 to csp_top-grt-25"
-   "P4", "The power paragraph put every partition's supply pins on M5, which the top cannot reach over the tracker, where it has only M7.", "minor", "The tracker's M6 straps are its supply pins, met by the top's M7 straps through a macro grid (``flow/csp_top/power.tcl``).", "sign-off's power grid check of the top with the tracker's pins connected, not yet run on the row floorplan"
-   "P5", "With a register on each side of every partition port, the first latency table is short of the bench, which measures 8 of 8 cycles for a stash's accept or decline. A register stage added for distance in the row floorplan would break the limit.", "minor", "No floorplan adds a register on those paths. The pair stages merge the response lines without a register, and the bank request registers are placed over the bank pins rather than added.", "bench ``latency`` on the top's RTL of the row floorplan"
+   "F1", "At 277 upgrades per kcycle an entry's loop is 86.6 cycles, of which the 17 contention-free local cycles explain only part (the free gap between uses is about 4.7 and contention the rest), so removing all nine of the tracker's cycles still gives about 309 per kcycle against 333.", "serious", "The loop is measured cycle by cycle on the bench and each step budgeted to a sum of 72, with cuts in the top first. The loop record gives 85.8 cycles at 279 per kcycle (10.8 to the request on the pins, 64 at the host, 7.2 from the GO to release, 3.8 free), and the shortest that each step reaches sums to 77, so 333 is not reached without removing a register from a tracker port.", "``make -f tb/loop.mk loop-record``, bench ``upgrades`` (279 per kcycle on commit 61346af), ``make model``"
+   "F2", "The spine's cut just west of the centre group carries about 2,950 wires, 82% of a 73 um spine alone and 89% of 67 um. The plan met 70% only by counting M6 over bank 1, the layer that overflowed in both two-by-two trials, whose use costs two M7 stubs per wire where the engine lines rise.", "serious", "The count takes no horizontal track over a partition and counts each pin edge again in the vertical tracks of the region it faces. The response buses of each pair of banks are merged beside the pair, which takes the cut west of the centre group from 2,374 to 2,070 wires, and the spine is sized from the count within a die of 569.70 x 341.82 um.", "``bus-plan``, ``bus-plan-case`` (``top_two_by_two_plan``), csp_top-grt-18 to csp_top-grt-25"
+   "F3", "A base bank at the top of its band (53.4% or more) goes above 53.5% when revision B adds its gates.", "minor", "The base bank is aimed at 52.3% to 53.0%. csp_bank-route-9 stands at 53.1% and, with the ECO's hold cells, csp_bank-eco-3 at 53.2%, above the aim, so revision B's cells are measured against the band on its own layout.", "``check-utilisation-csp_bank`` on csp_bank-eco-3 and on revision B's bank"
+   "F4", "The power paragraph put every partition's supply pins on M5, which the top cannot reach over the tracker, where it has only M7.", "minor", "The tracker's M6 straps are its supply pins, met by the top's M7 straps through a macro grid (``flow/csp_top/power.tcl``).", "sign-off's power grid check of the top with the tracker's pins connected, not yet run on the row floorplan"
+   "F5", "With a register on each side of every partition port, the first latency table is short of the bench, which measures 8 of 8 cycles for a stash's accept or decline. A register stage added for distance in the row floorplan would break the limit.", "minor", "No floorplan adds a register on those paths. The pair stages merge the response lines without a register, and the bank request registers are placed over the bank pins rather than added.", "bench ``latency`` on the top's RTL of the row floorplan (stash 8, snoop header 8 cycles on commit 61346af)"
 
 Upgrade path review
 -------------------
