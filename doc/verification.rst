@@ -118,18 +118,25 @@ the banks, the tracker and the top. ``+test=paths`` runs them alone, and ``+case
    "``pair_burst``", "Sixteen rounds, each with four snoops that forward M lines from all four banks in consecutive cycles, in one of four orders, beside a declined stash, an engine read hit, an engine write's miss and an engine read answered by a fill. The fill's arrival slides over the burst by one cycle every second round. The forwards take turns on the d2h channel, so both banks of a pair hold lines on their pins at once. Every line is checked against its id, and a round fails when its four forwards take more than 20 cycles."
 
 Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
-``make -f tb/loop.mk RTL=...``.
+``make -f tb/loop.mk RTL=...``. The RTL is that of commit 88a406f, where one stage selects the
+line of the granted bank, or of commit 1fc3589, where a pair stage (``csp_rsp_pair``) selects within
+each pair and the centre ORs the two pair lines.
 
 .. csv-table::
-   :header: "Case", "Fault", "Failure"
-   :widths: 20, 45, 35
+   :header: "Case", "RTL", "Fault", "Failure"
+   :widths: 18, 10, 42, 30
 
-   "``install_every_bank``", "bank 1's arbiter takes zero as install data", "engine read of bank 1's owned install returns wrong data"
-   "``install_every_bank``", "bank 3's arbiter never sees an install", "engine write to bank 3 unanswered after 3,000 cycles"
-   "``pair_burst``", "the line select follows ``grant`` instead of ``granted``", "first forward from bank 0 wrong"
-   "``pair_burst``", "bank 0's line is not gated by its grant", "first forward from bank 1 wrong"
-   "``pair_burst``", "the two banks of each pair swapped in the line select", "first forward from bank 0 wrong"
-   "``pair_burst``", "bank 1's line wins while bank 1 holds a response", "forward from bank 0 wrong in round 1"
+   "``install_every_bank``", "88a406f", "bank 1's arbiter takes zero as install data", "engine read of bank 1's owned install returns wrong data"
+   "``install_every_bank``", "88a406f", "bank 3's arbiter never sees an install", "engine write to bank 3 unanswered after 3,000 cycles"
+   "``pair_burst``", "88a406f", "the line select follows ``grant`` instead of ``granted``", "first forward from bank 0 wrong"
+   "``pair_burst``", "88a406f", "bank 0's line is not gated by its grant", "first forward from bank 1 wrong"
+   "``pair_burst``", "88a406f", "the two banks of each pair swapped in the line select", "first forward from bank 0 wrong"
+   "``pair_burst``", "88a406f", "bank 1's line wins while bank 1 holds a response", "forward from bank 0 wrong in round 1"
+   "``pair_burst``", "1fc3589", "``u_pair_east`` takes the west pair's grants", "first forward from bank 0 wrong"
+   "``pair_burst``", "1fc3589", "``u_pair_west`` takes its two grants swapped", "first forward from bank 0 wrong"
+   "``pair_burst``", "1fc3589", "``u_pair_west`` takes ``grant`` instead of ``granted``", "first forward from bank 0 wrong"
+   "``pair_burst``", "1fc3589", "the pair stage is a two-way select on its first grant, so bank 1 or 3 passes its line whenever its partner is not granted", "first forward from bank 2 wrong, while bank 1 holds a line"
+   "``pair_burst``", "1fc3589", "the centre selects the west pair only when bank 0 is granted", "first forward from bank 1 wrong"
 
 Error injection
 ---------------
