@@ -107,8 +107,9 @@ split by cause.
 Response and install paths
 --------------------------
 
-Two directed cases at the end of the ``coherence`` run check the paths that carry lines between
-the banks, the tracker and the top. ``+test=paths`` runs them alone, and ``+case=`` picks one.
+Four directed cases at the end of the ``coherence`` run check the paths that carry lines between
+the banks, the tracker and the top, and the upgrade's way to the pins. ``+test=paths`` runs them
+alone, and ``+case=`` picks one.
 
 .. csv-table::
    :header: "Case", "What it does"
@@ -116,6 +117,8 @@ the banks, the tracker and the top. ``+test=paths`` runs them alone, and ``+case
 
    "``install_every_bank``", "An engine write (an owned install) and a prefetch (a clean install) to unused sets of each bank in turn, then an engine read of each line, which must hit and return the installed line, and a snoop of each, which must find M with the written line and E."
    "``pair_burst``", "Sixteen rounds, each with four snoops that forward M lines from all four banks in consecutive cycles, in one of four orders, beside a declined stash, an engine read hit, an engine write's miss and an engine read answered by a fill. The fill's arrival slides over the burst by one cycle every second round. The forwards take turns on the d2h channel, so both banks of a pair hold lines on their pins at once. Every line is checked against its id, and a round fails when its four forwards take more than 20 cycles."
+   "``upgrade_direct``", "A read's upgrade that finds ``csp_host_tx``'s queue empty while a declined write of its line waits for its B, and one behind an upgrade held that way, must not leave before the B. Eight upgrades each reach ``csp_host_tx`` as the head leaves on a returned request credit, one cycle later in each round, and each must leave once, in order, on its own credit. An upgrade into an empty queue without a credit must wait for one."
+   "``upgrade_beside_decline``", "Ten rounds of an engine read and a dirty stash of the same line, which the set declines, sent 0 to 9 cycles apart. The host model refuses a read-shared while the line's newest data is not in memory."
 
 Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
 ``make -f tb/loop.mk RTL=...``. The RTL is that of commit 88a406f, where one stage selects the
@@ -137,6 +140,21 @@ each pair and the centre ORs the two pair lines.
    "``pair_burst``", "1fc3589", "``u_pair_west`` takes ``grant`` instead of ``granted``", "first forward from bank 0 wrong"
    "``pair_burst``", "1fc3589", "the pair stage is a two-way select on its first grant, so bank 1 or 3 passes its line whenever its partner is not granted", "first forward from bank 2 wrong, while bank 1 holds a line"
    "``pair_burst``", "1fc3589", "the centre selects the west pair only when bank 0 is granted", "first forward from bank 1 wrong"
+   "``upgrade_direct``", "7fe9d6f", "the direct load to the d2h register ignores a write in flight", "read-shared sent before the B"
+   "``upgrade_direct``", "7fe9d6f", "the direct load ignores the request credit count", "d2h request without a credit"
+   "``upgrade_direct``", "7fe9d6f", "the direct load ignores a valid head", "the head's upgrade is lost when the credit returns 9 cycles after the next write"
+
+One fault of commit 7fe9d6f's direct load is not refused: with the term that holds it for a line
+entering the write table in the same cycle removed, every run passes. That term acts only when the
+line's write was granted the shared bus one cycle before the upgrade is taken, and no case reaches
+that alignment.
+
+``upgrade_beside_decline`` fails on the RTL of commit 7fe9d6f, in round 0 (``+test=paths``, seed 1).
+The read's miss is granted the shared bus three cycles ahead of the decline, and the read's upgrade
+is taken by ``csp_host_tx`` in the cycle in which the decline is granted, so it leaves for the pins
+one cycle before the decline's line enters the write table. The RTL of commit 1fc3589, before the
+direct load, fails the same round one cycle later, when the head sends in the cycle in which the
+line enters the table. The failure is listed in ``tb/pending``.
 
 Error injection
 ---------------

@@ -3498,6 +3498,167 @@ module csp_tb;
     host_fill_delay = -1;
   endtask
 
+  // a set of two dirty lines in an unused set, and a third line of it that the set will decline
+  function automatic line_t declining_set(int bank);
+    line_t a;
+    a = unused_line(bank);
+    void'(stash(a, 1, random_data()));
+    void'(stash(fresh_line(bank, int'(a[8:2])), 1, random_data()));
+    return fresh_line(bank, int'(a[8:2]));
+  endfunction
+
+  task automatic wait_memory_write(string what);
+    int n;
+    n = 0;
+    while (memory_outstanding == 0) begin
+      step();
+      n++;
+      if (n > 200) fail($sformatf("%s: declined line never reached the memory write port", what));
+    end
+  endtask
+
+  // An upgrade that finds csp_host_tx's queue empty may go straight to the pins. It must still wait
+  // for a request credit, for the B of a memory write of its line, also of one whose line enters the
+  // write table in the cycle it is taken, and it must not pass an upgrade held in the queue.
+  task automatic paths_upgrade_direct();
+    line_t x;
+    line_t y;
+    line_data_t vx;
+    logic [11:0] u;
+    logic [7:0] t;
+    logic [7:0] ty;
+    longint prior;
+    string what;
+    host_grant_state_rd = 2;
+    host_go_delay_min = 16;
+    host_go_delay_max = 16;
+    host_fill_delay = 0;
+
+    // a read's upgrade into an empty queue while its line's declined write waits for its B
+    what = "upgrade into an empty queue beside a write in flight";
+    x = declining_set(0);
+    wait_idle();
+    memory_hold_b = 1;
+    vx = random_data();
+    u = stash(x, 1, vx);
+    expect_stash(u, 2'd1);
+    wait_memory_write(what);
+    prior = d2h_requests;
+    t = engine_send(0, x, '0);
+    step(120);
+    if (d2h_requests != prior) fail($sformatf("%s: %0d upgrades sent before the B", what, d2h_requests - prior));
+    memory_hold_b = 0;
+    wait_engine(t);
+    if (engine_pending[int'(t)].rsp_data != vx) fail($sformatf("%s: engine read returned an older line", what));
+    wait_idle();
+    retire();
+
+    // a held upgrade, then another that finds the place behind it empty, and nothing leaves before the B
+    what = "upgrade behind a held one";
+    x = declining_set(1);
+    wait_idle();
+    memory_hold_b = 1;
+    vx = random_data();
+    expect_stash(stash(x, 1, vx), 2'd1);
+    wait_memory_write(what);
+    prior = d2h_requests;
+    t = engine_send(0, x, '0);
+    step(40);
+    y = unused_line(2);
+    ty = engine_send(1, y, random_data());
+    step(80);
+    if (d2h_requests != prior) fail($sformatf("%s: %0d upgrades passed the one held for its line's write", what, d2h_requests - prior));
+    memory_hold_b = 0;
+    wait_engine(t);
+    wait_engine(ty);
+    if (engine_pending[int'(t)].rsp_data != vx) fail($sformatf("%s: engine read returned an older line", what));
+    wait_idle();
+    retire();
+
+    // The head sends on a returned credit while the next upgrade reaches csp_host_tx. The credit comes
+    // back one cycle later in each round, and each round's upgrade then waits in the head for the next.
+    what = "upgrade beside the head sending on a returned credit";
+    wait_idle();
+    drain_request_credits();
+    x = unused_line(0);
+    t = engine_send(1, x, random_data());
+    step(40);
+    for (int delay = 9; delay < 17; delay++) begin
+      prior = d2h_requests;
+      y = unused_line(1 + delay % 3);
+      ty = engine_send(1, y, random_data());
+      while (engine_pending[int'(ty)].sent < 0) step();
+      step(delay);
+      return_request_credit();
+      step(30);
+      if (d2h_requests != prior + 1 || requests_of(x) != 1 || requests_of(y) != 0)
+        fail($sformatf("%s, %0d cycles after the engine write: %0d requests, %0d of the head's line and %0d of the new one",
+                       what, delay, d2h_requests - prior, requests_of(x), requests_of(y)));
+      x = y;
+    end
+    return_request_credit();
+    step(20);
+    if (requests_of(x) != 1) fail($sformatf("%s: the last upgrade not sent on a returned credit", what));
+    finish_drained();
+    wait_idle();
+    retire();
+
+    // no request credit
+    what = "upgrade into an empty queue without a request credit";
+    wait_idle();
+    drain_request_credits();
+    prior = d2h_requests;
+    y = unused_line(3);
+    ty = engine_send(1, y, random_data());
+    step(80);
+    if (d2h_requests != prior) fail($sformatf("%s: %0d upgrades sent", what, d2h_requests - prior));
+    return_request_credit();
+    step(20);
+    if (d2h_requests != prior + 1) fail($sformatf("%s: %0d upgrades sent on one returned credit", what, d2h_requests - prior));
+    finish_drained();
+    wait_engine(ty);
+    wait_idle();
+    host_go_delay_min = 8;
+    host_go_delay_max = 64;
+    host_fill_delay = -1;
+  endtask
+
+  // A read and a dirty stash of its line, which the set declines, reach the bank a few cycles apart,
+  // the read first at the small offsets, so the decline's line goes to memory about when the read's
+  // upgrade reaches csp_host_tx. The host model refuses a read-shared while the line's newest data is
+  // not in memory.
+  task automatic paths_upgrade_beside_decline();
+    line_t x;
+    line_data_t vx;
+    logic [11:0] u;
+    logic [7:0] t;
+    string what;
+    host_grant_state_rd = 2;
+    host_go_delay_min = 16;
+    host_go_delay_max = 16;
+    host_fill_delay = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      what = $sformatf("read ahead of a declined stash, offset %0d", offset);
+      x = declining_set(offset % 4);
+      wait_idle();
+      t = engine_send(0, x, '0);
+      while (engine_pending[int'(t)].sent < 0) step();
+      step(offset);
+      vx = random_data();
+      u = stash(x, 1, vx);
+      wait_host(u);
+      wait_engine(t);
+      if (host_pending[int'(u)].rsp_opcode != 2'd1) fail($sformatf("%s: stash not declined", what));
+      if (engine_pending[int'(t)].rsp_data != vx && engine_pending[int'(t)].rsp_data != initial_value(x))
+        fail($sformatf("%s: engine read returned neither line", what));
+      wait_idle();
+      retire();
+    end
+    host_go_delay_min = 8;
+    host_go_delay_max = 64;
+    host_fill_delay = -1;
+  endtask
+
   // +case= runs one of the cases alone
   task automatic test_paths();
     string only;
@@ -3505,6 +3666,8 @@ module csp_tb;
     start_block();
     if (only == "" || only == "install_every_bank") paths_install_every_bank();
     if (only == "" || only == "pair_burst") paths_pair_burst();
+    if (only == "" || only == "upgrade_direct") paths_upgrade_direct();
+    if (only == "" || only == "upgrade_beside_decline") paths_upgrade_beside_decline();
     check_credits();
   endtask
 
@@ -3535,6 +3698,8 @@ module csp_tb;
     coherence_fill_for_write();
     paths_install_every_bank();
     paths_pair_burst();
+    paths_upgrade_direct();
+    paths_upgrade_beside_decline();
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
