@@ -567,7 +567,13 @@ Memory writes in flight
 installs. A decline in slot k is written with ``mem_awid`` 32 + k and a refused owned install with
 its tracker entry id (0 to 31). A slot holds the line's address from the bank's response until the
 write's B response. While a line is in that table a snoop response for it waits, and so does a d2h
-request for it in ``csp_host_tx``. ``csp_mem_wr`` registers the snoop's check, counting a line
+request for it in ``csp_host_tx``. A declined line enters the table in the cycle after the shared
+bus grants its decline, and an engine read ahead of the stash in the same bank can have its upgrade
+at ``csp_host_tx`` by then. A d2h request therefore also waits while its bank shows a decline at its
+response pins, from the first such cycle to the one in which the line enters the table, whatever
+the declined line is. A decline that the bank has decided but still holds in its stage or skid
+register is not seen, so an upgrade taken then leaves ahead of the write (bench case
+``upgrade_beside_decline``, its round at offset 2). ``csp_mem_wr`` registers the snoop's check, counting a line
 that enters the table in the same cycle, and the check is applied when the response is sent,
 because a stash ahead of the snoop in its bank can be declined after the snoop has left the
 ingress. A write of a line whose earlier write still waits for its B holds its AW and W until that

@@ -31,6 +31,7 @@ module csp_host_tx
   input  logic             shared_pending,
   input  logic             decline_valid,
   input  logic [11:0]      decline_uqid,
+  input  logic [3:0]       decline_shown,
 
   input  logic             snoop_valid,
   input  logic             snoop_pass,
@@ -73,6 +74,7 @@ module csp_host_tx
   logic        up_take;
   logic        up_direct;
   logic        hold_inflight;
+  logic        decline_ahead;
   logic        head_load;
   logic        hold_valid;
   logic [1:0]  hold_opcode;
@@ -186,11 +188,15 @@ module csp_host_tx
   // in flight. An upgrade that finds the queue empty goes straight to the output register, checked
   // against the writes in flight in the cycle it is taken, and against any line entering the table
   // then, which the head would see in the next cycle.
+  // Both also wait while their bank shows a decline, from its pins until the cycle in which the line
+  // enters the table, because a read ahead of the stash in the bank gets here first. Any decline of
+  // the bank holds them, which saves comparing the line.
   assign up_take = up_valid && up_ready;
   assign check_addr = hold_valid ? hold_addr : up_addr;
+  assign decline_ahead = decline_shown[check_addr[7:6]];
   assign up_direct = up_take && !hold_valid && !next_valid && req_credits != '0 && !check_inflight
-                     && !memory_line_valid;
-  assign hold_inflight = hold_valid && check_inflight;
+                     && !decline_ahead && !memory_line_valid;
+  assign hold_inflight = hold_valid && (check_inflight || decline_ahead);
   assign req_send = (hold_valid && req_credits != '0 && !hold_inflight) || up_direct;
   assign head_load = !hold_valid || req_send;
   assign hold_valid_next = head_load ? (next_valid || (up_take && !up_direct)) : 1'b1;

@@ -20,6 +20,7 @@ module csp_rsp_route
   output logic                 accept_arriving,
   input  logic [3:0]           accept_grant,
   output logic                 host_pending,
+  output logic [3:0]           decline_shown,
 
   input  logic                 brsp_ready,
   input  logic                 memwr_ready,
@@ -141,6 +142,11 @@ module csp_rsp_route
                                                                       || (rsp_type[b] == RSP_SNOOP && rsp_fwd[b])));
     end
   end
+
+  // A declined line enters the memory write table only in the cycle after its grant, while a read
+  // ahead of the stash in the bank may already have its upgrade at csp_host_tx, so each bank's
+  // decline is shown there from its pins until it is released.
+  assign decline_shown = rsp_valid & is_decline;
 
   // round robin over the banks
   always_comb begin

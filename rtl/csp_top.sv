@@ -265,6 +265,7 @@ module csp_top
   logic         accept_arriving;
   logic         shared_ok;
   logic         host_pending;
+  logic [3:0]   decline_shown;
   logic         pass_ok;
   logic [3:0]   snoop_open;
   logic         snoop_head_pass;
@@ -779,6 +780,7 @@ module csp_top
     .accept_arriving  (accept_arriving),
     .accept_grant     (accept_grant),
     .host_pending     (host_pending),
+    .decline_shown    (decline_shown),
     .brsp_ready       (brsp_ready),
     .memwr_ready      (memwr_ready),
     .shared_ok        (shared_ok),
@@ -880,6 +882,7 @@ module csp_top
     .shared_pending  (host_pending),
     .decline_valid   (decline_valid),
     .decline_uqid    (shared_id),
+    .decline_shown   (decline_shown),
     .snoop_valid     (snoop_head_valid),
     .snoop_pass      (snoop_head_pass),
     .snoop_uqid      (snoop_head_uqid),
