@@ -116,6 +116,7 @@ where one was held (Design review):
 | the tracker's north copy of the install line (`ins_data`) and its 512 pins removed; every bank takes its install line from `ins_data_south` | sign-off `--only` on csp_tracker-route-6: output setup -50.0 ps at `ins_data[85]`, from the register that drives both copies; with the four banks in one row south of the tracker (the plan, Floorplan) the north copy has no load | d5e3fd8 | every tracker bench run passes (sign-off's bench on commit d5e3fd8); the tracker's north edge carries 1,024 line pins in place of 1,536; no other tracker change; its layout is redone from this commit |
 | the line select's last stage split in two: a pair stage beside banks 0 and 1 and one beside banks 2 and 3 (`csp_rsp_pair`, instances `u_rsp_route.u_pair_west` and `u_pair_east`, kept whole in synthesis), selected by the router's granted register, and an OR of the two pair lines in the centre; the same function and no added register | the row floorplan's design review of the top's cuts: the spine's west cut carries about 2,950 wires, 82% of a 73 um spine, and one response line per pair takes about 510 off each cut, leaving about 2,440 (68%) (the plan, Top bus plan) | b2ce5cb | every top and tracker bench run passes (sign-off's bench on commit b2ce5cb), `make four-state` passes; stash response 8 and snoop response header 8 cycles (bench `latency`), upgrades 277 per kcycle, as before; synthesis 37,723 cells against 37,117 |
 | an upgrade that finds `csp_host_tx`'s queue empty goes straight to the d2h request register, checked against the memory writes in flight as it is taken | the upgrade loop record of bench `upgrades` on commit b2ce5cb: 86.5 cycles against 72, 2.0 of them from `csp_host_tx` taking the upgrade to the pins | 61346af | host_tx 1.0 cycle, loop 85.8 cycles, 279 per kcycle (sign-off's bench on commit 61346af); every top and tracker bench run passes; latency unchanged (stash 8, snoop header 8); `make model` passes; not reviewed |
+| `csp_host_tx` holds an upgrade, at the head and on its direct path, while the bank of its line shows a decline at its response pins (`csp_rsp_route`'s `decline_shown`), whatever the declined line; no added register | bench case `upgrade_beside_decline`: a read's read-shared left one cycle before the declined dirty stash of its line, behind the read in the bank, entered the memory write table | 01920e4 | the case's rounds at offsets 0 and 1 pass; it still fails at offset 2, where the decline is in the bank's stage register as the upgrade is taken (listed in signoff/pending); every other bench run passes at the top, tracker and bank levels, stash 8 and snoop header 8 cycles, upgrades 279 per kcycle (sign-off's bench on commit 01920e4); not reviewed |
 
 ## Using the repository
 
