@@ -72,4 +72,27 @@ Hold is met at every corner (+4.9 ps fast, +14.0 ps typical, +22.1 ps slow) and 
 (+4.4 ps slow, +89.0 typical, +123.1 fast), with no slew or capacitance pin. The setup figure fell
 from +21.0 to +4.4 ps in the first trial's reroute, before the hold cells. Utilisation is 53.2%
 (4,931 of 9,270 um2, ``check-utilisation-csp_bank``), SLVT 2.9% with no SLVT register or clock cell
-(``check-slvt-csp_bank``). The full sign-off run on this layout is recorded below once it ends.
+(``check-slvt-csp_bank``).
+
+Sign-off
+--------
+
+``signoff run signoff/csp_bank.toml --record -j 6`` on this layout, in a checkout of commit d644df8
+(the flow of d286fd2 and the bench of that commit), 4,504 s:
+
+::
+
+   PASS  placement, grid, size, structure, design, lvs, equiv, crossings, electrical, parasitics,
+         corners, slack, exceptions, constrained, clocks, sdc, routing, bench (13 of 13), macros,
+         power, coverage, ir, drc, gatesim (20 of 20), rtl, goals, lock
+   OPEN  mutants      22 of 30 caught (73.3%, at least 85), its pending row
+   figures: die_area_um2=17905 cell_area_um2=4930.8 power_mw=40.73 setup_slack_ns=0.005912
+            hold_slack_ns=0.002635 timed_endpoints=29526 bench_upgrades_per_kcycle=279
+   SIGNOFF OPEN csp_bank (not signed off): 27 passed; open: mutants; not applicable: frozen,
+         antenna, rebuilt, levels, faults, record
+
+Every check passes but the mutants, whose eight survivors are syndrome terms of the SEC-DED decoder
+that the ``INJECT`` register cannot reach (signoff/pending). Sign-off reads setup at +5.9 ps and hold
+at +2.6 ps with its own extraction and derates. The bench ran on the RTL of commit d644df8; the
+testbench case ``upgrade_beside_decline`` and the top's partial fix for it came later (commit
+bbad4ae), and on that RTL the coherence run fails at every level, as signoff/pending lists.
