@@ -45,3 +45,25 @@ typical, +172.8 fast), with no slew or capacitance pin and the routing of csp_tr
 was. Utilisation 54.3% (5,277 of 9,711 um2), SLVT 6.3% with no SLVT register or clock cell
 (``check-utilisation-csp_tracker``, ``check-slvt-csp_tracker``). The picture of csp_tracker-route-7
 stands for this layout, since no cell or wire moved.
+
+Sign-off
+--------
+
+``signoff run signoff/csp_tracker.toml --record -j 5`` on this layout, in a checkout of commit be079b4,
+4,880 s:
+
+::
+
+   PASS  lock, placement, grid, size, structure, design, lvs, equiv, crossings, parasitics, electrical,
+         slack, corners, macros, exceptions, clocks, constrained, sdc, power, routing, bench (12 of 12),
+         ir, coverage, drc, gatesim, rtl, mutants, goals
+   figures: die_area_um2=13358 cell_area_um2=5276.8 power_mw=24.341 setup_slack_ns=0.021406
+            hold_slack_ns=0.001099 timed_endpoints=25422 synth_cells=28641
+   SIGNOFF PASS csp_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off reads hold at +1.1 ps with its own extraction and derates, where the flow read +5.1 ps, so
+the 10 ps margin of the flavour steps was needed. The mutants check passed with four survivors in the
+tracker's entry and install logic (signoff/pending). The bench ran on the RTL of commit be079b4; on
+the RTL of commit bbad4ae the coherence run fails at ``upgrade_beside_decline``, as signoff/pending
+lists.
+

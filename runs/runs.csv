@@ -79,7 +79,7 @@ csp_tracker-route-7,2026-12-26,a1437a3,csp_tracker,one install line; routed at 1
 csp_bank-revb-1,2026-12-26,a76ac51,csp_bank,revision B ECO on csp_bank-route-8 (166-cell patch and 2 repair buffers); routed clean,-0.071,-0.334,0.005,,,0,4893,29973
 csp_bank-route-9,2026-12-26,3319956,csp_bank,127.44 um core with the clock pin over the root; 1 router violation and hold -27.9 ps left; ECO flavour swaps,0.021,0.0,-0.028,0,,1,4920,30343
 csp_bank-eco-3,2026-12-26,d286fd2,csp_bank,ECO on csp_bank-route-9 with hold cells and a mirrored flop; full sign-off run OPEN (mutants only),0.004,0.0,0.005,0,,0,4931,30451
-csp_tracker-eco-3,2026-12-26,3826b12,csp_tracker,ECO on csp_tracker-route-7 with hold flavour steps; routing unchanged,0.021,0.0,0.005,0,,0,5277,39328
+csp_tracker-eco-3,2026-12-26,3826b12,csp_tracker,ECO on csp_tracker-route-7 with hold flavour steps; full sign-off run PASS,0.021,0.0,0.005,0,,0,5277,39328
 csp_top-grt-18,2026-12-26,cabcaf4+,csp_top,row floorplan trial: global route of the global placement; stopped in congestion iteration 6 of 10,-1.370,-1245.8,,26245 H (10000 gcells listed) + 1866 V (it. 5),,,,
 csp_top-grt-19,2026-12-26,fbd2643,csp_top,row floorplan trial: request registers over their banks and the ingress beside the tracker; stopped in congestion iteration 3 of 10,-1.103,-786.4,,26152 H (10000 gcells listed) + 890 V (it. 2),,,,
 csp_top-grt-20,2026-12-26,1966fb1+,csp_top,row floorplan trial: host port and memory write table fenced; stopped after congestion iteration 5 of 10,-1.221,-1440.2,,18544 H (10000 gcells listed) + 1485 V (it. 5),,,,

@@ -45,26 +45,26 @@ csp_top,setup_slack_ns,-0.626942
 csp_top,synth_cells,37108
 csp_top,timed_endpoints,66884
 csp_top,wire_length_um,3.49203e+06
-csp_tracker,bench_cycles,5680
-csp_tracker,bench_engine_write_to_upgrade_cycles,23
-csp_tracker,bench_go_to_engine_response_cycles,22
+csp_tracker,bench_cycles,5707
+csp_tracker,bench_engine_write_to_upgrade_cycles,14
+csp_tracker,bench_go_to_engine_response_cycles,16
 csp_tracker,bench_snoop_response_cycles,8
 csp_tracker,bench_stash_lines_per_kcycle,1000
 csp_tracker,bench_stash_response_cycles,8
 csp_tracker,bench_tracker_entries,24
-csp_tracker,bench_upgrades_at_host,14
-csp_tracker,bench_upgrades_per_kcycle,227
-csp_tracker,bench_workload_engine_reads,281
+csp_tracker,bench_upgrades_at_host,17
+csp_tracker,bench_upgrades_per_kcycle,279
+csp_tracker,bench_workload_engine_reads,280
 csp_tracker,bench_workload_stashes,4603
-csp_tracker,cell_area_um2,5285.26
-csp_tracker,core_area_um2,14554.6
-csp_tracker,die_area_um2,14823.3
+csp_tracker,cell_area_um2,5276.81
+csp_tracker,core_area_um2,13105.4
+csp_tracker,die_area_um2,13357.7
 csp_tracker,excepted_endpoints,0
 csp_tracker,exceptions,2
-csp_tracker,hold_slack_ns,0.006786
+csp_tracker,hold_slack_ns,0.001099
 csp_tracker,period_ns,1.176
-csp_tracker,power_mw,26.7472
-csp_tracker,setup_slack_ns,0.026303
-csp_tracker,synth_cells,27526
-csp_tracker,timed_endpoints,24796
-csp_tracker,wire_length_um,568685
+csp_tracker,power_mw,24.341
+csp_tracker,setup_slack_ns,0.021406
+csp_tracker,synth_cells,28641
+csp_tracker,timed_endpoints,25422
+csp_tracker,wire_length_um,506721
