@@ -353,6 +353,10 @@ four-state-case:
 $(addprefix check-utilisation-,$(PARTITIONS)): check-utilisation-%:
 	openroad -python -exit scripts/check_layout.py utilisation --level $* --odb $(BUILD)/$*/6_final.odb
 
+# revision B's bank, held to the same band
+check-utilisation-csp_bank-revb:
+	openroad -python -exit scripts/check_layout.py utilisation --level csp_bank --odb $(REVB_BUILD)/6_final.odb
+
 $(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
 	openroad -python -exit scripts/check_layout.py slvt --level $* --odb $(BUILD)/$*/6_final.odb \
 		$(foreach level,$(PARTITIONS),--partition $(level)=$(BUILD)/$(level)/6_final.odb)
@@ -490,7 +494,7 @@ early-csp_tracker: synth-csp_tracker
 early-csp_top bus-plan bus-plan-case: synth-csp_top
 endif
 
-.PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
+.PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS)) check-utilisation-csp_bank-revb
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
 .PHONY: picture-case $(addprefix picture-,$(LEVELS)) $(addprefix congestion-,$(LEVELS))
