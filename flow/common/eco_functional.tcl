@@ -316,6 +316,11 @@ exec $::env(OPENROAD_EXE) -no_splash -exit $::env(FLOW_DIR)/common/eco_extract.t
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_EXTRACT_SPEF)
 }
+# The ports' reference register is chosen again on the extracted clock nets, and the final SDC keeps it.
+# Chosen on placement estimates, it put the ports' clock 7 ps early at FF, and a request port's path read
+# -0.03 ps of hold against +4.6 ps with the reference of the extracted layout.
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 puts "ECO: patch routed, extracted parasitics"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
