@@ -103,8 +103,9 @@ synth-revb: $(REVB_BUILD)/source/designs/csp_bank.json
 
 # The ECO reads the routed bank, adds the patch beside victim select (the round-robin register), joins the
 # new flops to clock leaves and scan chains and routes the changed nets, then the flow writes the final
-# database, reports and GDS, and the views. The base database is only read. Sign-off's equivalence check
-# takes 1_2_yosys_named.v, the new netlist with its registers under the database's names.
+# database, reports and GDS, and the views. The base database is only read. 1_2_yosys_named.v is the new
+# netlist with its registers under the database's names, and equals 1_2_yosys.v when synthesis renamed none
+# (csp_bank-revb-2). Sign-off's equivalence check reads 1_2_yosys.v.
 ECO_BASE := $(BUILD)/csp_bank/6_final.odb
 eco-revb: synth-revb
 	rm -f $(REVB_BUILD)/6_1_fill.odb $(REVB_BUILD)/6_final.odb
