@@ -78,3 +78,4 @@ csp_tracker-route-6,2026-12-26,61374c9,csp_tracker,routed at 13,850 um2; ECO fla
 csp_bank-revb-1,2026-12-26,a76ac51,csp_bank,revision B ECO on csp_bank-route-8 (166-cell patch and 2 repair buffers); routed clean,-0.071,-0.334,0.005,,,0,4893,29973
 csp_bank-route-9,2026-12-26,3319956,csp_bank,127.44 um core with the clock pin over the root; 1 router violation and hold -27.9 ps left; ECO flavour swaps,0.021,0.0,-0.028,0,,1,4920,30343
 csp_bank-eco-3,2026-12-26,d286fd2,csp_bank,ECO on csp_bank-route-9 with hold cells and a mirrored flop; 0 router violations,0.004,0.0,0.005,0,,0,4931,30451
+csp_bank-revb-2,2026-12-27,3c29ba2,csp_bank,revision B ECO on csp_bank-eco-3 (167-cell patch; repair on the extracted layout: 2 buffers and 3 base cells to SLVT); routed clean,0.006,0.0,0.005,,,0,4951,30620
