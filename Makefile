@@ -109,8 +109,9 @@ synth-revb: $(REVB_BUILD)/source/designs/csp_bank.json
 
 # The ECO reads the routed bank, adds the patch beside victim select (the round-robin register), joins the
 # new flops to clock leaves and scan chains and routes the changed nets, then the flow writes the final
-# database, reports and GDS, and the views. The base database is only read. Sign-off's equivalence check
-# takes 1_2_yosys_named.v, the new netlist with its registers under the database's names.
+# database, reports and GDS, and the views. The base database is only read. 1_2_yosys_named.v is the new
+# netlist with its registers under the database's names, and equals 1_2_yosys.v when synthesis renamed none
+# (csp_bank-revb-2). Sign-off's equivalence check reads 1_2_yosys.v.
 ECO_BASE := $(BUILD)/csp_bank/6_final.odb
 eco-revb: synth-revb
 	rm -f $(REVB_BUILD)/6_1_fill.odb $(REVB_BUILD)/6_final.odb
@@ -361,6 +362,10 @@ four-state-case:
 $(addprefix check-utilisation-,$(PARTITIONS)): check-utilisation-%:
 	openroad -python -exit scripts/check_layout.py utilisation --level $* --odb $(BUILD)/$*/6_final.odb
 
+# revision B's bank, held to the same band
+check-utilisation-csp_bank-revb:
+	openroad -python -exit scripts/check_layout.py utilisation --level csp_bank --odb $(REVB_BUILD)/6_final.odb
+
 $(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
 	openroad -python -exit scripts/check_layout.py slvt --level $* --odb $(BUILD)/$*/6_final.odb \
 		$(foreach level,$(PARTITIONS),--partition $(level)=$(BUILD)/$(level)/6_final.odb)
@@ -498,7 +503,7 @@ early-csp_tracker: synth-csp_tracker
 early-csp_top bus-plan bus-plan-case: synth-csp_top
 endif
 
-.PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS))
+.PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS)) check-utilisation-csp_bank-revb
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
 .PHONY: picture-case $(addprefix picture-,$(LEVELS)) $(addprefix congestion-,$(LEVELS))
