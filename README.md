@@ -12,18 +12,15 @@ target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from 
 
 The top's latest routed layout (csp_top-route-2, on the partitions and floorplan of the first pass).
 
-The design is **not signed off**, and release 1.0 has not been made. In the second closure round
-utilisation is counted over the core less the macros and their halos, and both partitions were
-rebuilt within the specification's die areas. The bank (csp_bank-route-8, 18,146 um2) routes with
-no global route overflow and no router violation, and passes sign-off's routing, drc and lvs, and
-after its clock tree was rebuilt to its gate copies it meets setup and hold at every corner
-(csp_bank-route-8); 90 slew pins and its utilisation (51.2%, under the band) stay open. The tracker
-(csp_tracker-route-6, 13,850 um2) routes without overflow or router violation and passes every
-sign-off check run on it but one output port's setup (50.0 ps), at 57.1% utilisation. The top's bus plan is
-written and checked, and the floorplan drawn from it (191,439 um2) overflowed its global route in the
-row channel and over the banks (csp_top-grt-17), so the top is not routed on it. Revision B stands as
-a specification, a reference model switch, an RTL and bench patch with its tests, an ECO script and a
-disturbance check, not yet applied to a signed-off base bank. Every miss stands in `signoff/pending`
+The design is **not signed off**, and release 1.0 has not been made. In the third closure round the
+bank was laid out once more within its band and routed clean, and its full sign-off run gives SIGNOFF
+OPEN with the mutants row alone (csp_bank-eco-3). The tracker lost its north install line and was laid
+out again at 13,358 um2 within its band (csp_tracker-route-7 and its ECO csp_tracker-eco-3);
+its full sign-off run gives SIGNOFF PASS (csp_tracker-eco-3). The top was planned and floorplanned as one bank row under a full-width spine within
+195,000 um2, but its global route has not yet converged (best 1,284 overflow, csp_top-grt-25), so it is
+not routed on that floorplan. The upgrade rate reached 279 per kcycle against 333. A testbench case
+written this round (`upgrade_beside_decline`) fails in the coherence run at every level and is listed.
+Revision B's ECO runs end to end on the base bank (csp_bank-revb-2): 171 cells added or moved, routed clean and within its timing limits, but sign-off's equivalence check leaves 10 registers undecided, so revision B is not signed off at any level. Every miss stands in `signoff/pending`
 with its figure and cause.
 
 ## Targets and results
@@ -36,71 +33,78 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 
 | target | specification | base revision | revision B | run, commit |
 |---|---|---|---|---|
-| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench runs pass on the patched RTL | bench `workload`, sign-off's bench on commit 9816dc3; revision B: `victim` and every run, commit fa86b18 |
-| stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, sign-off's bench on commit 9816dc3; revision B commit fa86b18 |
-| snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, sign-off's bench on commit 9816dc3 |
-| upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 277 before `csp_host_tx`'s direct path, 271 before the router change, 227 before the tracker's early free) | as the base | bench `upgrades`, sign-off's bench on commit 61346af |
-| `csp_bank` die | at most 18,300 um2 | 18,146 um2 (130.248 x 139.32 um) | as the base | csp_bank-route-8, sign-off goals, commit 5177797 |
-| `csp_bank` utilisation | 52.0% to 53.5% | 51.2% (4,872 of 9,509 um2); 55.4% with the earlier tree's 622 um2 of hold buffers (csp_bank-route-7) | | `check-utilisation-csp_bank` on csp_bank-route-8 |
-| `csp_bank` global route and router | no overflow, 0 violations | 0 overflow, 0 violations; sign-off's routing, drc and lvs pass | | csp_bank-route-8, sign-off --only, commit 5177797 |
-| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | setup and hold met at every corner; 90 slew pins at SS (worst 424 ps against 320) | | csp_bank-route-8, sign-off --only |
-| `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 304.5 ps routed (229.5 to 295.1 ps at the tree); skew and port register skew pass | | csp_bank-route-8, csp_bank-cts-3 |
-| `csp_bank` IR drop | 1% | within 1% on both rails | | csp_bank-route-8, sign-off --only |
-| `csp_tracker` die | at most 13,850 um2 | 13,850 um2 (142.884 x 96.93 um) | the same tracker | csp_tracker-route-6, commit 61374c9 |
-| `csp_tracker` utilisation | 54.0% to 55.5% | 57.1% (5,823 of 10,198 um2), of it 855 um2 of hold and 760 um2 of repair buffers | | `check-utilisation-csp_tracker` on csp_tracker-route-6, commit 61374c9 |
-| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | 0 global route overflow (67.2%), 0 router violations after the ECO rerouted the nets of the router's last 16; sign-off --only: 17 checks pass (routing, drc, lvs, electrical, clocks, ir, power among them), slack misses one output port by 50.0 ps (`ins_data[85]`); own clock 321.2 ps | the same tracker | csp_tracker-route-6, commit 61374c9 |
-| `csp_top` die | at most 195,000 um2 | 191,439 um2 (564.516 x 339.12 um) from the floorplan of the bus plan, not routed; 292,175 um2 routed before | | csp_top-grt-17, commit fdf0bc3; csp_top-route-2 |
-| `csp_top` bus plan | no cut above 70% | worst cut 57% (the channel east of the tracker), pin edges 22% and 41% | | `make bus-plan`, commit fdf0bc3 |
-| `csp_top` global route | no overflow | 33,175 horizontal and 19,526 vertical after 5 of 10 congestion iterations (row channel at the banks' pin edges, M6 over the banks) | | csp_top-grt-17 |
-| `csp_top` clock trunk | 300 ps to every partition pin | 248 ps to every bank pin (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-17, csp_top-route-2 |
+| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench runs pass on the patched RTL | bench `workload`, sign-off's bench on commit d644df8; revision B: `victim` and every run, commit fa86b18 |
+| stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, sign-off's bench on commit d644df8; revision B commit fa86b18 |
+| snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, sign-off's bench on commit d644df8 |
+| upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, sign-off's bench on commit d644df8; `make -f tb/loop.mk loop-record` |
+| coherence bench | every run passes | every run passes on commit d644df8; on commit bbad4ae the coherence run fails at `upgrade_beside_decline` (offsets 2 to 5) at every level, listed | | sign-off's bench; `signoff run --only bench` on commit bbad4ae |
+| `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-3, full sign-off run (goals), commit d644df8 |
+| `csp_bank` utilisation | 52.0% to 53.5% | 53.2% (4,931 of 9,270 um2) | 53.4% (4,951 of 9,270 um2) | `check-utilisation-csp_bank` on csp_bank-eco-3 |
+| `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-3, full sign-off run |
+| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | setup +5.9 ps, hold +2.6 ps (sign-off, every corner and mode); 0 slew and capacitance pins | setup +5.9 ps, hold +4.7 ps, 0 slew and capacitance pins | csp_bank-eco-3, full sign-off run |
+| `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 285.1 ps routed (185.7 to 273.0 ps nominal); skew and port register skew pass | | csp_bank-route-9, csp_bank-eco-3 |
+| `csp_bank` IR drop, power | 1% | within 1% on both rails; 40.7 mW | | csp_bank-eco-3, full sign-off run |
+| `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 19 of 20 in control | | csp_bank-eco-3, full sign-off run |
+| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | SIGNOFF OPEN: 27 checks pass, mutants open | not run in full; `--only equiv,layout,timing,decks,goals,structure,size` FAIL (equiv undecided on 10 SEC-DED registers, goals unjudged) | csp_bank-eco-3, commit d644df8 |
+| `csp_tracker` die | at most 13,850 um2 | 13,358 um2 (137.808 x 96.93 um) | the same tracker | csp_tracker-route-7, commit 3826b12 |
+| `csp_tracker` utilisation | 54.0% to 55.5% | 54.3% (5,277 of 9,711 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-3 |
+| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | 0 overflow, 0 router violations; setup +20.5 ps, hold +5.1 ps, 0 slew pins (the flow's extraction); sign-off: setup +21.4 ps, hold +1.1 ps at every corner and mode, every check passes | the same tracker | csp_tracker-eco-3, commit be079b4 |
+| `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | the same tracker | csp_tracker-eco-3, commit be079b4 |
+| `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-25, commit 316a4da; csp_top-route-2 |
+| `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), W 50%, E 34%, over the tracker 58%, bank pin edges 53%; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit 02e8be7 |
+| `csp_top` global route | no overflow | 1,284 at congestion iteration 13 of the global placement's route, 1,851 at 14, stopped (the spine under the tracker's west and east edges) | | csp_top-grt-25 |
+| `csp_top` clock trunk | 300 ps to every partition pin | 254 to 261 ps to the bank pins, 337 ps to the tracker's (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-24, csp_top-route-2 |
+| `csp_top` setup after the tree | | -305.6 ps over 2,262 endpoints (placement parasitics); -2,585 ps on the two-by-two floorplan | | csp_top-grt-24, csp_top-grt-17 |
 | `csp_top` routed setup, hold, router | 0 | setup -626.9 ps, hold -236.6 ps, 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
-| IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; top 16.7% and 28.5% (old grid, csp_top-route-2) | | csp_bank-route-8, csp_tracker-route-6, csp_top-route-2 |
+| IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; top 16.7% and 28.5% (old grid, csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-route-2 |
 | flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
-| SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.8%, none among registers and clock cells; tracker 8.9%, none among registers and clock cells | | csp_bank-route-8, csp_tracker-route-6, commit 61374c9 |
-| mutants | 85% of the draw, 70% in control | top 28 of 30 (93.3%) and 19 of 20 in control (95%); bank 22 of 30 | | CI dry run of commit be3e828; `--only mutants` on commit bdd9fde |
-| revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | with a stand-in of revision B's shape: 98 cells added, 0 moved; the real patch, computed on csp_bank-route-6, is 163 cells and no flop, not yet placed or routed | `make eco-revb` on a copy of csp_bank-eco-2, commit 9311d88; `eco_patch.py`, commit 621b837 |
-| full sign-off run | SIGNOFF PASS at every level | none on the rebuilt levels; bank `--only` layout, timing, decks, goals: 15 checks pass (routing, drc, lvs, slack, clocks, ir, power, goals among them), electrical open (90 slew pins); before: tracker PASS (csp_tracker-eco-2), top FAIL (csp_top-route-2) | variants `revb` configured, not run | as named |
+| SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.9%, tracker 6.3%, none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-3 and csp_tracker-eco-3 |
+| top mutants | 85% of the draw, 70% in control | 28 of 30 (93.3%) and 19 of 20 in control (95%) | | CI dry run of commit be3e828 |
+| revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 171 cells added or moved (sign-off's frozen check; 172 by `eco-disturbance`), clock tree unchanged, all in the bank | csp_bank-revb-2, flow of commit 3c29ba2 |
+| full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone), tracker PASS, top not run on the row floorplan (FAIL on csp_top-route-2) | bank not signed off (equiv undecided); `csp_top-revb` not run | as named |
 
 ## Closed and open
 
 Closed in this round, each with its run or commit:
 
-- Utilisation counted over the placeable core and held from the target to 1.5 points above it,
-  refused below and above its band (`check-layout-case`); SLVT registers and clock cells refused.
-- The bank's outline within 18,300 um2 (18,146 um2), its global route without overflow and its
-  detailed route with no violation; sign-off's routing, drc, lvs, slack and ir pass
-  (csp_bank-route-8). Its tree is built to its gate copies (csp_bank-cts-3), which removed the late
-  registers behind them: hold went from -106.9 ps to met, and the hold buffers from 622 to 342 um2.
-- The tracker's outline within 13,850 um2 (13,850 um2), routed with no global route overflow and no
-  router violation (csp_tracker-route-6); the slew pass after global route bounded to failing pins.
-- The top's bus plan, its check and refused cases (`bus-plan`, `bus-plan-case`), and the floorplan
-  drawn from it within 195,000 um2.
-- Readable layout and congestion pictures (`make picture-LEVEL`, `make congestion-LEVEL`).
-- The testbench's `hazards +seed=9` miss: the test drew a line in a set of two dirty lines, where the
-  RTL rightly refuses the install and answers the snoop I after the memory write; the test now draws
-  a line alone in its set.
+- The bank's layout (csp_bank-route-9, ECO csp_bank-eco-3): the core narrowed to 127.44 um (53.2%
+  within its band), the clock pin over the tree's root (port to root 27.3 ps against 50.5), a
+  scan_mode tree for the gate copies and slew repair at global route with a 30% margin (0 slew pins,
+  90 before), and the ECO's hold cells and mirrored flop (0 router violations, hold met). Its full
+  sign-off run is SIGNOFF OPEN with the mutants row alone.
+- The tracker's install line from its south edge only (commit d5e3fd8), which removed the output port
+  that missed setup by 50.0 ps; its layout within 13,850 um2 and its band, routed clean with setup and
+  hold met after the ECO's hold flavour steps (csp_tracker-eco-3). The hold buffers fell from 855 to
+  330 um2: their cause was the scan links and inputs held to a 20 ps margin, not the buffer macros.
+- The top's bus plan counts each partition pin edge in the region it faces and nothing over a
+  partition, and refuses the two-by-two plan that overflowed (`bus-plan-case`); the row floorplan
+  within 195,000 um2 passes it; the line select's pair stages (commit b2ce5cb) are placed beside
+  their pairs.
+- The upgrade loop measured cycle by cycle (`make -f tb/loop.mk loop-record`) and budgeted in the
+  plan; `csp_host_tx` takes an upgrade that finds its queue empty straight to its output register
+  (277 to 279 per kcycle).
+- The design review of the row floorplan (F1 to F5) and of this round's RTL changes (X1 to X3).
 
 Open, with the figures and causes in `signoff/pending`:
 
-- The bank: utilisation 51.2% under its band (the outline is now about 1 um too wide), 90 slew pins,
-  own clock 304.5 ps routed against 250 (about 100 ps before the first branch), mutants 22 of 30,
-  and no full sign-off run on its layout yet.
-- The tracker: one output port 50.0 ps short of setup (`ins_data[85]`, whose register also drove
-  the south copy; the north copy is gone from the RTL and the layout is redone),
-  utilisation 57.1% above its band (hold and repair buffers), own clock 321.2 ps against 250, and
-  no full sign-off run on the new RTL.
-- The top: the floorplan of the bus plan overflowed its global route (csp_top-grt-17), so every
-  top-level figure above the floorplan comes from csp_top-route-2.
-- The upgrade rate: 279 against 333 per kcycle. An entry's loop is 85.8 cycles against 72, and
-  its steps at their least already add up to 77 (13 local cycles, 9 of them in the tracker and the
-  bank); the rest is waiting for the install register (2.1), the bank (1.3), the response bus (0.6)
-  and a request to take the free entry (3.8). The plan, Upgrades, gives the loop and its budget.
+- The top: the row floorplan's global route has not converged (1,284 at best), so the top's routing,
+  timing, IR drop, decks, flat timing and clock across the levels all stand on csp_top-route-2.
+- The coherence run's `upgrade_beside_decline`: an upgrade can leave a cycle before the declined
+  stash of its line enters the memory write table. The top now holds an upgrade while its bank shows
+  a decline at its pins (offsets 0 and 1 pass); offset 2 needs a bank output, and at offsets 3 to 5
+  the host model asks more than the interface does.
+- The upgrade rate: 279 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
+  against 72; reaching 72 needs a register taken off a tracker port or an entry offered before it is
+  free.
+- The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
-- Revision B: specified, patched and tested on both revisions, with its ECO script and disturbance
-  check, but not applied to a routed base that passes sign-off, and its sign-off variants not run.
-- Release 1.0: not made, since `make signoff` from a clean checkout has not run on a base that
-  passes.
+- Test gaps: the direct upgrade path's term for a write entering the table in the take cycle is
+  reached by no run (X3), and the loop record's own checks have not been seen to fail.
+- Revision B on the base bank (csp_bank-revb-2) meets its cell limit, routing and timing, but sign-off's equivalence check leaves 10 registers of the SEC-DED logic undecided, its full sign-off run and `csp_top-revb` have not run, and no hand-off view has been built from the final layouts.
+- Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has not
+  run.
 
 ## RTL changes after freeze
 
@@ -115,7 +119,7 @@ where one was held (Design review):
 | the response router refuses the tracker in the cycle after a miss only when a fill arrives with it, from a fill flag that `csp_host_rx` decodes ahead of its input registers; `csp_host_tx` queues upgrades in two places, so it takes one in every cycle | bench `upgrades`: 271 per kcycle against 333, with 733 of the run's 3,000 cycles without a grant on the shared response bus and an upgrade taken by `csp_host_tx` every second cycle | 07fd707, dae7c77 | 277 per kcycle (bench `upgrades`, sign-off's bench on commit dae7c77), 333 with 32 entries; every top bench run passes; the rest is the entries' life in the tracker and the bank (the specification, section Upgrades); review: no functional fault, a minor timing note on the head's load after the in-flight compare (V12) and stale comments (V13), with three bench cases for the two-place queue |
 | the tracker's north copy of the install line (`ins_data`) and its 512 pins removed; every bank takes its install line from `ins_data_south` | sign-off `--only` on csp_tracker-route-6: output setup -50.0 ps at `ins_data[85]`, from the register that drives both copies; with the four banks in one row south of the tracker (the plan, Floorplan) the north copy has no load | d5e3fd8 | every tracker bench run passes (sign-off's bench on commit d5e3fd8); the tracker's north edge carries 1,024 line pins in place of 1,536; no other tracker change; its layout is redone from this commit |
 | the line select's last stage split in two: a pair stage beside banks 0 and 1 and one beside banks 2 and 3 (`csp_rsp_pair`, instances `u_rsp_route.u_pair_west` and `u_pair_east`, kept whole in synthesis), selected by the router's granted register, and an OR of the two pair lines in the centre; the same function and no added register | the row floorplan's design review of the top's cuts: the spine's west cut carries about 2,950 wires, 82% of a 73 um spine, and one response line per pair takes about 510 off each cut, leaving about 2,440 (68%) (the plan, Top bus plan) | b2ce5cb | every top and tracker bench run passes (sign-off's bench on commit b2ce5cb), `make four-state` passes; stash response 8 and snoop response header 8 cycles (bench `latency`), upgrades 277 per kcycle, as before; synthesis 37,723 cells against 37,117 |
-| an upgrade that finds `csp_host_tx`'s queue empty goes straight to the d2h request register, checked against the memory writes in flight as it is taken | the upgrade loop record of bench `upgrades` on commit b2ce5cb: 86.5 cycles against 72, 2.0 of them from `csp_host_tx` taking the upgrade to the pins | 61346af | host_tx 1.0 cycle, loop 85.8 cycles, 279 per kcycle (sign-off's bench on commit 61346af); every top and tracker bench run passes; latency unchanged (stash 8, snoop header 8); `make model` passes; not reviewed |
+| an upgrade that finds `csp_host_tx`'s queue empty goes straight to the d2h request register, checked against the memory writes in flight as it is taken | the upgrade loop record of bench `upgrades` on commit b2ce5cb: 86.5 cycles against 72, 2.0 of them from `csp_host_tx` taking the upgrade to the pins | 61346af | host_tx 1.0 cycle, loop 85.8 cycles, 279 per kcycle (sign-off's bench on commit 61346af); every top and tracker bench run passes; latency unchanged (stash 8, snoop header 8); `make model` passes; review: no functional fault, a timing note on the in-flight check's depth from the tracker's pin (X2) and a term that no run reaches (X3) |
 | `csp_host_tx` holds an upgrade, at the head and on its direct path, while the bank of its line shows a decline at its response pins (`csp_rsp_route`'s `decline_shown`), whatever the declined line; no added register | bench case `upgrade_beside_decline`: a read's read-shared left one cycle before the declined dirty stash of its line, behind the read in the bank, entered the memory write table | 01920e4 | the case's rounds at offsets 0 and 1 pass; it still fails at offset 2, where the decline is in the bank's stage register as the upgrade is taken (listed in signoff/pending); every other bench run passes at the top, tracker and bank levels, stash 8 and snoop header 8 cycles, upgrades 279 per kcycle (sign-off's bench on commit 01920e4); not reviewed |
 
 ## Using the repository
@@ -130,6 +134,7 @@ project's own checks on a bad design, and `signoff run --early` on every level.
 | `make synth-LEVEL` | Yosys synthesis with clock gates (`csp_bank`, `csp_tracker`, `csp_top`) |
 | `make place-LEVEL`, `make placed-LEVEL` | floorplan, power grid and placement, to global placement or through repair |
 | `make grt-LEVEL` | through global route; the top by its own step, which keeps the overflow |
+| `make grt-placed-csp_top` | a floorplan trial of the top: its global placement routed globally, without the tree or repair (about 20 minutes) |
 | `make eco-LEVEL` | ECO on the routed layout against extracted parasitics: flavour swaps only (tracker and bank), or repair and a reroute of the touched nets |
 | `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`), with the ECO for the levels in `ECO_LEVELS` (tracker and bank) |
 | `make views` | LEF and one Liberty view per corner for each partition, a corner a session |
@@ -141,6 +146,7 @@ project's own checks on a bad design, and `signoff run --early` on every level.
 | `make pin-order` | each level's pins (name, side, layer, position) into `doc/pins/LEVEL.csv` |
 | `make revb-sources`, `make bench-revb-LEVEL` | revision B's RTL and bench, the base with `eco/revb.patch` applied, in `build/revb`, and its testbench runs |
 | `make model` | the protocol models under rumur (not part of CI) |
+| `make -f tb/loop.mk loop-record` | bench `upgrades` with the upgrade loop recorded cycle by cycle, step by step (not part of CI, since it reads internal signals) |
 | `make ci` | the checks above |
 | `make signoff` | every level to GDS, a full `signoff run` on each, then the project's own checks (hours) |
 
