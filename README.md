@@ -61,7 +61,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.9%, tracker 6.3%, none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-3 and csp_tracker-eco-3 |
-| top mutants | 85% of the draw, 70% in control | 28 of 30 (93.3%) and 19 of 20 in control (95%) | | CI dry run of commit be3e828 |
+| top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 28 of 30 (93.3%) and 19 of 20 in control (95%); coverage passes; neither can run since commit bbad4ae, while the coherence run fails | | CI dry run of commit b6b24eb |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 171 cells added or moved (sign-off's frozen check; 172 by `eco-disturbance`), clock tree unchanged, all in the bank | csp_bank-revb-2, flow of commit 3c29ba2 |
 | full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone), tracker PASS, top not run on the row floorplan (FAIL on csp_top-route-2) | bank not signed off (equiv undecided); `csp_top-revb` not run | as named |
 
@@ -95,6 +95,8 @@ Open, with the figures and causes in `signoff/pending`:
   stash of its line enters the memory write table. The top now holds an upgrade while its bank shows
   a decline at its pins (offsets 0 and 1 pass); offset 2 needs a bank output, and at offsets 3 to 5
   the host model asks more than the interface does.
+  While it fails, sign-off can neither count coverage nor draw mutants at any level, since both need
+  every run to pass; both stand open in `signoff/pending`.
 - The upgrade rate: 279 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
   against 72; reaching 72 needs a register taken off a tracker port or an entry offered before it is
   free.
