@@ -84,7 +84,7 @@ export SPINE_HEIGHT = 71.01
 export HOST_STRIP = 21.6
 export SIDE_MIN = 5.4
 export TOP_DIE_LIMIT = 195000
-# the centre group's edges inside the tracker's, where the bus plan's cuts W and E stand
+# the engine pins' span inside the tracker's edges
 export CENTRE_INSET = 4.32
 export CLOCK_PIN_OFFSET = 3.0
 # length of the edge beside each host line bus that its headers take

@@ -44,12 +44,7 @@ foreach index {0 1 2 3} orientation {R0 R0 MY MY} {
 set tracker_x [expr {$middle - $tracker_width / 2}]
 place_macro -macro_name u_tracker -location [list $tracker_x $tracker_y] -orientation R0
 
-# centre group
-# The centre group takes the spine over banks 1 and 2. Under the tracker's width alone its muxes'
-# inputs and outputs overflowed the spine there (csp_top-grt-22). The engine pins and the ingress
-# stand under the tracker.
-set centre_west [lindex $bank_x 1]
-set centre_east [expr {[lindex $bank_x 2] + $bank_width}]
+# engine pins
 set under_west [expr {$tracker_x + $::env(CENTRE_INSET)}]
 set under_east [expr {$tracker_x + $tracker_width - $::env(CENTRE_INSET)}]
 
@@ -490,8 +485,23 @@ if {$::env(CENTRE_FENCE)} {
     dict set taken [$inst getName] 1
   }
   set members [concat $members [fanin_cone [concat $select $muxes] $::env(CENTRE_CONE_DEPTH) $taken]]
-  set depth [expr {([register_area $members] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($centre_east - $centre_west)}]
-  set centre_bottom [expr {$centre_top - $depth}]
+
+  # The centre group and the ingress stand one over the other under the tracker's south line pins,
+  # centred on them and widened evenly until both fit at CENTRE_FENCE_FILL between the bands and the
+  # clear band. Spread over banks 1 and 2 (266 um against the pins' 112 um), the cells of more than a quarter of
+  # the bits on each side stood beyond the pins' ends, and the lines they took across the spine there
+  # overflowed it in a column under each end (csp_top-grt-25).
+  set ingress_area 0.0
+  if {$::env(INGRESS_FENCE)} {
+    set ingress_area [expr {[register_area [unit_registers u_ingress]] / $::env(CENTRE_FENCE_FILL) + $blocked}]
+  }
+  set centre_area [expr {[register_area $members] / $::env(CENTRE_FENCE_FILL) + $blocked}]
+  set height [expr {$centre_top - $band_top - 2 * $::env(PORT_FENCE_GAP)}]
+  lassign [iterm_span [$block findInst u_tracker] ins_data_south*] low high
+  set centre_width [expr {max($high - $low, ($centre_area + $ingress_area) / $height)}]
+  set centre_west [expr {($low + $high - $centre_width) / 2}]
+  set centre_east [expr {$centre_west + $centre_width}]
+  set centre_bottom [expr {$centre_top - $centre_area / $centre_width}]
   fence centre [list $centre_west $centre_bottom $centre_east $centre_top] $members
 }
 
@@ -502,12 +512,12 @@ if {$::env(CENTRE_FENCE)} {
 # the tracker to it, which overflowed there (csp_top-grt-21).
 if {$::env(INGRESS_FENCE)} {
   set registers [unit_registers u_ingress]
-  set depth [expr {([register_area $registers] / $::env(CENTRE_FENCE_FILL) + $blocked) / ($under_east - $under_west)}]
+  set depth [expr {$ingress_area / $centre_width}]
   set y1 [expr {$centre_bottom - $::env(PORT_FENCE_GAP)}]
-  if {$y1 - $depth < $band_top + $::env(PORT_FENCE_GAP)} {
+  if {$y1 - $depth < $band_top + $::env(PORT_FENCE_GAP) - 0.01} {
     error [format "ingress fence %.2f um deep, %.2f um left above the bands" $depth [expr {$y1 - $band_top}]]
   }
-  fence ingress [list $under_west [expr {$y1 - $depth}] $under_east $y1] $registers
+  fence ingress [list $centre_west [expr {$y1 - $depth}] $centre_east $y1] $registers
 }
 
 # host port
@@ -526,7 +536,7 @@ if {$::env(HOST_FENCE)} {
 }
 
 # memory write buffer and table
-# The waiting line and csp_mem_wr's table stand in the spine west of the centre group, where the line
+# The waiting line and csp_mem_wr's table stand in the spine west of bank 1, where the line
 # from the select arrives, and the line's full cycle to the memory port's registers runs west along
 # the spine. In the west region against the tracker, the select's line reached them across the
 # tracker, on no horizontal track (csp_top-grt-20), and placed for wirelength the table sat in the
@@ -539,7 +549,7 @@ if {$::env(MEMORY_BUFFER_FENCE)} {
     }
   }
   set members [concat $waiting [unit_registers u_mem_wr]]
-  set x1 [expr {$centre_west - $::env(PORT_FENCE_GAP)}]
+  set x1 [expr {[lindex $bank_x 1] - $::env(PORT_FENCE_GAP)}]
   set y0 [expr {$band_top + $::env(PORT_FENCE_GAP)}]
   set y1 [expr {$tracker_y - $::env(PORT_FENCE_GAP)}]
   set depth [expr {([register_area $members] / $fill + $blocked) / ($y1 - $y0)}]
