@@ -488,9 +488,9 @@ if {$::env(CENTRE_FENCE)} {
 
   # The centre group and the ingress stand one over the other under the tracker's south line pins,
   # centred on them and widened evenly until both fit at CENTRE_FENCE_FILL between the bands and the
-  # clear band. Spread over banks 1 and 2 (266 um against the pins' 112 um), the cells of more than a quarter of
-  # the bits on each side stood beyond the pins' ends, and the lines they took across the spine there
-  # overflowed it in a column under each end (csp_top-grt-25).
+  # clear band. Spread over banks 1 and 2 (266 um against the pins' 112 um), the cells of more than
+  # a quarter of the bits on each side stood beyond the pins' ends, and the lines they took across the
+  # spine there overflowed it in a column under each end (csp_top-grt-25).
   set ingress_area 0.0
   if {$::env(INGRESS_FENCE)} {
     set ingress_area [expr {[register_area [unit_registers u_ingress]] / $::env(CENTRE_FENCE_FILL) + $blocked}]
