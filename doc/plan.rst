@@ -681,7 +681,7 @@ most 12 um wide (``check-channels``).
    |  port registers, cfg     |  pins N and S     |                        |
    +--------------------------+-------------------+------------------------+
    |  spine: request registers over each bank's pins, pair stages, memory  |
-   |  write buffer; centre group over banks 1 and 2, ingress below it      |
+   |  write buffer; centre group under the tracker's pins, ingress below   |
    +-----------+--+-----------+--+-----------+--+-----------+--------------+
    |  bank 0   |  |  bank 1   |  |  bank 2   |  |  bank 3   |
    |  R0       |  |  R0       |  |  MY       |  |  MY       |
@@ -692,10 +692,13 @@ most 12 um wide (``check-channels``).
 Banks 0 and 1 stand R0 and banks 2 and 3 MY, so the control ends of banks 1 and 2, with their clock
 pins, face the middle of the die. A bank's lines leave its pins northward into the spine and run
 along it without a turn along the pin edge, and M6 over the banks stays reserve. The centre group
-stands in the spine over banks 1 and 2, under the tracker and beside it. It holds the request muxes
-with the logic in front of them, the line select's centre stage and ``csp_eng_if``, with the ingress
-below them under the tracker, so the tracker's install, response and engine fill lines drop straight
-into it and the flit line drops from host_rx to the ingress over the tracker. The group's lines are
+stands in the spine under the tracker's south line pins. It holds the request muxes with the logic
+in front of them, the line select's centre stage and ``csp_eng_if``, with the ingress below them, so
+the tracker's install, response and engine fill lines drop straight into it and the flit line drops
+from host_rx to the ingress over the tracker. The two fences share one width, centred on the line
+pins and as wide as their cells need between the bands over the bank pins and the clear band under
+the tracker. Spread over banks 1 and 2, more than a quarter of the bits on each side stood beyond
+the ends of the line pins, and the spine overflowed in a column under each end (csp_top-grt-25). The group's lines are
 sliced by bit across it, since the tracker's line pins, the engine pins and the host lines over the
 ingress are all interleaved bit by bit. The 10.8 um of spine under the tracker's south pins hold no
 fence, since every line from those pins and every line that drops past the tracker turns there on M3
@@ -708,8 +711,7 @@ of host_rx, the snoop unit and host_tx stand in the host strip over the tracker.
 The engine pins stand under the tracker, and the engine lines rise on M7 over the inner ends of
 banks 1 and 2 straight into the centre group, since nothing else of the top needs vertical tracks
 over the bank row. The memory write buffer (the waiting line of ``csp_mem_port``) and the table of
-``csp_mem_wr`` stand in the spine just west of the centre group, and the memory port's registers at
-the west edge. The memory write and AXI4-Lite pins stand on the west edge above the bank row, and
+``csp_mem_wr`` stand in the spine west of bank 1, and the memory port's registers at the west edge. The memory write and AXI4-Lite pins stand on the west edge above the bank row, and
 the clock pin on the north edge 3 um west of the tracker, so that the trunk's feed reaches the
 spine's centre beside the tracker. The register fences steer global placement only and are dropped
 before the clock tree.
@@ -756,7 +758,9 @@ route, when a bus crosses a cut where the count takes none of its layers, or whe
 above 70%, and prints the cut table. Positions are core microns from the south-west corner. The
 vertical cuts W (x 145.0) and E (x 422.5) stand just west and east of the centre group, over the
 control ends of banks 0 and 3, and C (x 283.8) through its middle, where the tracker leaves only
-the spine and the strips. V0 (x 130.0) and V3 (x 437.5) cross the spine over the inner ends of
+the spine and the strips. TW (x 213.9) and TE (x 326.3) cross the spine at the west and east ends
+of the tracker's south line pins, where everything that the centre group sends west or east leaves
+it. V0 (x 130.0) and V3 (x 437.5) cross the spine over the inner ends of
 banks 0 and 3. H1 crosses the tracker's row at y 270.0, and H0 the bank row at y 80.0 over the inner
 ends of banks 1 and 2, where the engine lines rise.
 
@@ -796,7 +800,10 @@ Each pair stage stands over its inner bank's data pins, so an outer bank's respo
 and one merged line per pair goes on to the centre group. Across W only bank 0's lines go east, to
 the centre group and the pair stage, with the select's line west to the memory write buffer. E is
 the mirror of W without that line. Across C, since the centre group is sliced by bit, half of each
-bank's requests, half of each pair line and half of the select's line to the buffer cross.
+bank's requests, half of each pair line and half of the select's line to the buffer cross. Across
+TW cross bank 0's requests, its responses to the pair stage's bits east of TW, bank 1's requests to
+its registers west of TW, the west pair line from its bits there and the select's line to the
+buffer. TE is the mirror of TW without that line.
 
 .. csv-table:: Demand at each cut, from ``make bus-plan`` on the netlist of commit 11989a4
    :header: "Cut", "Region", "Tracks", "Wires", "Share"
@@ -806,6 +813,8 @@ bank's requests, half of each pair line and half of the select's line to the buf
    "C", "spine", "3,496", "2,126", "61%"
    "C", "host strip, engine strip", "1,063 and 531", "0", "0%"
    "E", "spine", "3,496", "1,184", "34%"
+   "TW", "spine", "3,496", "2,173", "62%"
+   "TE", "spine", "3,496", "1,595", "46%"
    "W, C, E", "over bank 0, the tracker, between banks 1 and 2, bank 3", "none counted", "0", ""
    "V0", "spine, west region", "3,496 and 4,772", "1,673 and 23", "48% and 0%"
    "V3", "spine, east region", "3,496 and 4,772", "1,119 and 0", "32% and 0%"
@@ -821,7 +830,10 @@ bank's requests, half of each pair line and half of the select's line to the buf
    "tracker south edge, lines (112.35 um) and its front", "M3 and M5, spine", "5,295 and 6,323", "1,536 and 2,633", "29% and 42%"
    "tracker control edges (27.1 um) and their fronts", "M3 and M5, host strip and spine", "1,277 and 1,525", "208 and 204 at most", "16% and 14% at most"
 
-The fullest cut is C, 2,126 wires in the spine's middle, 61% of a 71.01 um spine. With the centre
+The fullest cut is TW, 2,173 wires at the west end of the tracker's line pins, 62% of a 71.01 um
+spine: bank 0's requests and responses, bank 1's requests from west of TW, the west pair line from
+its bits west of TW and the select's line to the memory write buffer. C carries 2,126 (61%) and TE
+1,595 (46%). With the centre
 group under the tracker alone, W stood at 2,070 wires (59%) with the response lines of banks 0 and 1
 merged, and 2,374 before the pair stages. Over the tracker 1,219 wires cross at 58%: the
 flit line, the shared line to the snoop unit, the install header and the host handshakes. The
