@@ -148,7 +148,9 @@ export PORT_FENCES = memory
 export PORT_FENCE_FILL = 0.25
 export PORT_FENCE_GAP = 2.16
 export CENTRE_FENCE = 1
-export CENTRE_FENCE_FILL = 0.45
+# The centre group and the ingress fill their fences to 48%, just under the placement density, so
+# that they stand as close to the span of the tracker's line pins as the spine allows.
+export CENTRE_FENCE_FILL = 0.48
 export CENTRE_CONE_DEPTH = 4
 export FRONT_CLEAR = 10.8
 export REQUEST_FENCES = 1

@@ -474,6 +474,14 @@ if {$::env(CENTRE_FENCE)} {
     lappend select [driver $net]
   }
   set engine [concat [unit_registers u_eng_if] [port_registers eng_*]]
+  foreach bterm [$block getBTerms] {
+    if {[string match eng_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+      set inst [driver [$bterm getNet]]
+      if {$inst ne "" && ![is_register $inst]} {
+        lappend engine $inst
+      }
+    }
+  }
   set members [lsort -unique [concat $select $muxes $engine]]
   set taken [dict create]
   foreach group [$block getGroups] {
@@ -484,7 +492,10 @@ if {$::env(CENTRE_FENCE)} {
   foreach inst $members {
     dict set taken [$inst getName] 1
   }
-  set members [concat $members [fanin_cone [concat $select $muxes] $::env(CENTRE_CONE_DEPTH) $taken]]
+  # The engine's registers and the drivers of its response pins take their fan-in too. Outside the
+  # fence, 2,326 of those 4,054 cells stood in the clear band under the tracker's pins and 783 beside
+  # the fence (csp_top-grt-26).
+  set members [concat $members [fanin_cone [concat $select $muxes $engine] $::env(CENTRE_CONE_DEPTH) $taken]]
 
   # The centre group and the ingress stand one over the other under the tracker's south line pins,
   # centred on them and widened evenly until both fit at CENTRE_FENCE_FILL between the bands and the
@@ -525,9 +536,19 @@ if {$::env(INGRESS_FENCE)} {
 # the host lines and the tracker's north pins. Placed for wirelength, the snoop unit straddled the
 # tracker, half in the west region and half in the east, and the line select's output crossed the
 # tracker on no horizontal track (csp_top-grt-19).
+# Synthesis names csp_host_tx's hold address after its net, request_hold_addr, so the unit's prefix
+# misses it. Left out, its 38 registers stood east of the tracker with their loads west of it, on the
+# way to csp_mem_wr's address check, and the 38 nets crossed the tracker on no horizontal track
+# (csp_top-grt-26).
 if {$::env(HOST_FENCE)} {
+  set hold {}
+  foreach inst [instances_like request_hold_addr*] {
+    if {[is_register $inst]} {
+      lappend hold $inst
+    }
+  }
   set registers [lsort -unique [concat [unit_registers u_host_rx] [unit_registers u_snoop] [unit_registers u_host_tx] \
-    [port_registers host_*]]]
+    [port_registers host_*] $hold]]
   set x0 [expr {$tracker_x - $::env(HEADER_PIN_SPAN)}]
   set x1 [expr {$tracker_x + $tracker_width + $::env(HEADER_PIN_SPAN)}]
   set y0 [expr {$host_y + $::env(PORT_FENCE_GAP)}]
