@@ -841,12 +841,13 @@ engine lines fill 55% of M7 over the inner ends of banks 1 and 2. The tracker's 
 has the north install pins (``ins_data``), which the top leaves unconnected.
 
 The floorplan was tried on global placement, by a global route of 3_3_place_gp.odb before the tree
-(``make grt-placed-csp_top``, csp_top-grt-18 to csp_top-grt-23 and csp_top-grt-25), and once through
-the tree (csp_top-grt-24). Each trial moved a unit that the overflow showed in the wrong place. The
-fences of the centre group, the ingress and the host port hold registers and the logic in front of
-them, and every other cell stays outside a fence, so a fence's own first stages stood beside it
-until the centre fence took its fan-in (csp_top-grt-22, csp_top-grt-23). No global route has yet
-finished without overflow.
+(``make grt-placed-csp_top``, csp_top-grt-18 to csp_top-grt-23 and csp_top-grt-25 to -27), and once
+through the tree (csp_top-grt-24). Each trial moved a unit that the overflow showed in the wrong
+place. The fences of the centre group, the ingress and the host port hold registers and the logic in
+front of them, and every other cell stays outside a fence, so a fence's own first stages stood
+beside it until the centre fence took its fan-in (csp_top-grt-22, csp_top-grt-23), and its engine
+cells stood in the clear band under the tracker until it took the fan-in of the engine's registers
+and response pins too (csp_top-grt-26). No global route has yet finished without overflow.
 
 Outlines
 ~~~~~~~~
