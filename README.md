@@ -17,8 +17,8 @@ bank was laid out once more within its band and routed clean, and its full sign-
 OPEN with the mutants row alone (csp_bank-eco-3). The tracker lost its north install line and was laid
 out again at 13,358 um2 within its band (csp_tracker-route-7 and its ECO csp_tracker-eco-3);
 its full sign-off run gives SIGNOFF PASS (csp_tracker-eco-3). The top was planned and floorplanned as one bank row under a full-width spine within
-195,000 um2, but its global route has not yet converged (best 1,284 overflow, csp_top-grt-25), so it is
-not routed on that floorplan. The upgrade rate reached 279 per kcycle against 333. A testbench case
+195,000 um2, but its global route has not yet ended without overflow (290 at the fourteenth congestion
+iteration and still falling when stopped, csp_top-grt-27), so it is not routed on that floorplan. The upgrade rate reached 279 per kcycle against 333. A testbench case
 written this round (`upgrade_beside_decline`) fails in the coherence run at every level and is listed.
 Revision B's ECO runs end to end on the base bank (csp_bank-revb-2): 171 cells added or moved, routed clean and within its timing limits, but sign-off's equivalence check leaves 10 registers undecided, so revision B is not signed off at any level. Every miss stands in `signoff/pending`
 with its figure and cause.
@@ -51,9 +51,9 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | 0 overflow, 0 router violations; setup +20.5 ps, hold +5.1 ps, 0 slew pins (the flow's extraction); sign-off: setup +21.4 ps, hold +1.1 ps at every corner and mode, every check passes | the same tracker | csp_tracker-eco-3, commit be079b4 |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
 | `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | the same tracker | csp_tracker-eco-3, commit be079b4 |
-| `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-25, commit 316a4da; csp_top-route-2 |
-| `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), W 50%, E 34%, over the tracker 58%, bank pin edges 53%; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit 02e8be7 |
-| `csp_top` global route | no overflow | 1,284 at congestion iteration 13 of the global placement's route, 1,851 at 14, stopped (the spine under the tracker's west and east edges) | | csp_top-grt-25 |
+| `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-27; csp_top-route-2 |
+| `csp_top` bus plan | no cut above 70% | worst cut 62% (TW, the spine under the west end of the tracker's line pins), 73 cuts; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit 8180c80 |
+| `csp_top` global route | no overflow | 296 (290 horizontal, 6 vertical) at congestion iteration 14 of the global placement's route, falling 17% an iteration when stopped for time (the spine under the west end of the tracker's line pins); 1,284 at best before (csp_top-grt-25) | | csp_top-grt-27, commit 7c9f1a0 |
 | `csp_top` clock trunk | 300 ps to every partition pin | 254 to 261 ps to the bank pins, 337 ps to the tracker's (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-24, csp_top-route-2 |
 | `csp_top` setup after the tree | | -305.6 ps over 2,262 endpoints (placement parasitics); -2,585 ps on the two-by-two floorplan | | csp_top-grt-24, csp_top-grt-17 |
 | `csp_top` routed setup, hold, router | 0 | setup -626.9 ps, hold -236.6 ps, 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
@@ -89,7 +89,8 @@ Closed in this round, each with its run or commit:
 
 Open, with the figures and causes in `signoff/pending`:
 
-- The top: the row floorplan's global route has not converged (1,284 at best), so the top's routing,
+- The top: the row floorplan's global route has not yet ended without overflow (290 at best, still
+  falling), so the top's routing,
   timing, IR drop, decks, flat timing and clock across the levels all stand on csp_top-route-2.
 - The coherence run's `upgrade_beside_decline`: an upgrade can leave a cycle before the declined
   stash of its line enters the memory write table. The top now holds an upgrade while its bank shows
