@@ -13,15 +13,18 @@ target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from 
 The top's latest routed layout (csp_top-route-2, on the partitions and floorplan of the first pass).
 
 The design is **not signed off**, and release 1.0 has not been made. In the third closure round the
-bank was laid out once more within its band and routed clean, and its full sign-off run gives SIGNOFF
-OPEN with the mutants row alone (csp_bank-eco-3). The tracker lost its north install line and was laid
-out again at 13,358 um2 within its band (csp_tracker-route-7 and its ECO csp_tracker-eco-3);
-its full sign-off run gives SIGNOFF PASS (csp_tracker-eco-3). The top was planned and floorplanned as one bank row under a full-width spine within
-195,000 um2, but its global route has not yet ended without overflow (290 at the fourteenth congestion
-iteration and still falling when stopped, csp_top-grt-27), so it is not routed on that floorplan. The upgrade rate reached 279 per kcycle against 333. A testbench case
-written this round (`upgrade_beside_decline`) fails in the coherence run at every level and is listed.
-Revision B's ECO runs end to end on the base bank (csp_bank-revb-2): 171 cells added or moved, routed clean and within its timing limits, but sign-off's equivalence check leaves 10 registers undecided, so revision B is not signed off at any level. Every miss stands in `signoff/pending`
-with its figure and cause.
+bank was laid out once more within its band and routed clean, and its full sign-off run gives
+SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3). The tracker lost its north install line
+and was laid out again at 13,358 um2 within its band (csp_tracker-route-7 and its ECO csp_tracker-
+eco-3); its full sign-off run gives SIGNOFF PASS (csp_tracker-eco-3). The top was planned and
+floorplanned as one bank row under a full-width spine within 195,000 um2, but its global route has
+not yet ended without overflow (290 at the fourteenth congestion iteration and still falling when
+stopped, csp_top-grt-27), so it is not routed on that floorplan. The upgrade rate reached 279 per
+kcycle against 333. A testbench case written this round (`upgrade_beside_decline`) fails in the
+coherence run at every level and is listed. Revision B's ECO runs end to end on the base bank
+(csp_bank-revb-2): 171 cells added or moved, routed clean and within its timing limits, but sign-
+off's equivalence check leaves 10 registers undecided, so revision B is not signed off at any level.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -74,10 +77,11 @@ Closed in this round, each with its run or commit:
   scan_mode tree for the gate copies and slew repair at global route with a 30% margin (0 slew pins,
   90 before), and the ECO's hold cells and mirrored flop (0 router violations, hold met). Its full
   sign-off run is SIGNOFF OPEN with the mutants row alone.
-- The tracker's install line from its south edge only (commit d5e3fd8), which removed the output port
-  that missed setup by 50.0 ps; its layout within 13,850 um2 and its band, routed clean with setup and
-  hold met after the ECO's hold flavour steps (csp_tracker-eco-3). The hold buffers fell from 855 to
-  330 um2: their cause was the scan links and inputs held to a 20 ps margin, not the buffer macros.
+- The tracker's install line from its south edge only (commit d5e3fd8), which removed the output
+  port that missed setup by 50.0 ps; its layout within 13,850 um2 and its band, routed clean with
+  setup and hold met after the ECO's hold flavour steps (csp_tracker-eco-3). The hold buffers fell
+  from 855 to 330 um2: their cause was the scan links and inputs held to a 20 ps margin, not the
+  buffer macros.
 - The top's bus plan counts each partition pin edge in the region it faces and nothing over a
   partition, and refuses the two-by-two plan that overflowed (`bus-plan-case`); the row floorplan
   within 195,000 um2 passes it; the line select's pair stages (commit b2ce5cb) are placed beside
@@ -90,24 +94,27 @@ Closed in this round, each with its run or commit:
 Open, with the figures and causes in `signoff/pending`:
 
 - The top: the row floorplan's global route has not yet ended without overflow (290 at best, still
-  falling), so the top's routing,
-  timing, IR drop, decks, flat timing and clock across the levels all stand on csp_top-route-2.
+  falling), so the top's routing, timing, IR drop, decks, flat timing and clock across the levels
+  all stand on csp_top-route-2.
 - The coherence run's `upgrade_beside_decline`: an upgrade can leave a cycle before the declined
   stash of its line enters the memory write table. The top now holds an upgrade while its bank shows
   a decline at its pins (offsets 0 and 1 pass); offset 2 needs a bank output, and at offsets 3 to 5
-  the host model asks more than the interface does.
-  While it fails, sign-off can neither count coverage nor draw mutants at any level, since both need
-  every run to pass; both stand open in `signoff/pending`.
+  the host model asks more than the interface does. While it fails, sign-off can neither count
+  coverage nor draw mutants at any level, since both need every run to pass; both stand open in
+  `signoff/pending`.
 - The upgrade rate: 279 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
   against 72; reaching 72 needs a register taken off a tracker port or an entry offered before it is
   free.
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
-- Test gaps: the direct upgrade path's term for a write entering the table in the take cycle is
+- Test gaps: the tracker's full run left four mutant survivors without a test, the direct upgrade
+  path's term for a write entering the table in the take cycle is
   reached by no run (X3), and the loop record's own checks have not been seen to fail.
-- Revision B on the base bank (csp_bank-revb-2) meets its cell limit, routing and timing, but sign-off's equivalence check leaves 10 registers of the SEC-DED logic undecided, its full sign-off run and `csp_top-revb` have not run, and no hand-off view has been built from the final layouts.
-- Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has not
-  run.
+- Revision B on the base bank (csp_bank-revb-2) meets its cell limit, routing and timing, but sign-
+  off's equivalence check leaves 10 registers of the SEC-DED logic undecided, its full sign-off run
+  and `csp_top-revb` have not run, and no hand-off view has been built from the final layouts.
+- Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has
+  not run.
 
 ## RTL changes after freeze
 
