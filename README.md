@@ -15,16 +15,16 @@ The top's latest routed layout (csp_top-route-2, on the partitions and floorplan
 The design is **not signed off**, and release 1.0 has not been made. In the third closure round the
 bank was laid out once more within its band and routed clean, and its full sign-off run gives
 SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3). The tracker lost its north install line
-and was laid out again at 13,358 um2 within its band (csp_tracker-route-7 and its ECO csp_tracker-
-eco-3); its full sign-off run gives SIGNOFF PASS (csp_tracker-eco-3). The top was planned and
-floorplanned as one bank row under a full-width spine within 195,000 um2, but its global route has
-not yet ended without overflow (290 at the fourteenth congestion iteration and still falling when
-stopped, csp_top-grt-27), so it is not routed on that floorplan. The upgrade rate reached 279 per
-kcycle against 333. A testbench case written this round (`upgrade_beside_decline`) fails in the
-coherence run at every level and is listed. Revision B's ECO runs end to end on the base bank
-(csp_bank-revb-2): 171 cells added or moved, routed clean and within its timing limits, but sign-
-off's equivalence check leaves 10 registers undecided, so revision B is not signed off at any level.
-Every miss stands in `signoff/pending` with its figure and cause.
+and was laid out again at 13,358 um2 within its band (csp_tracker-route-7 and its ECO
+csp_tracker-eco-3); its full sign-off run gives SIGNOFF PASS (csp_tracker-eco-3). The top was
+planned and floorplanned as one bank row under a full-width spine within 195,000 um2, but its global
+route has not yet ended without overflow (290 at the fourteenth congestion iteration and still
+falling when stopped, csp_top-grt-27), so it is not routed on that floorplan. The upgrade rate
+reached 279 per kcycle against 333. A testbench case written this round (`upgrade_beside_decline`)
+fails in the coherence run at every level and is listed. Revision B's ECO runs end to end on the
+base bank (csp_bank-revb-2): 171 cells added or moved, routed clean and within its timing limits,
+but sign-off's equivalence check leaves 10 registers undecided, so revision B is not signed off at
+any level. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -108,11 +108,11 @@ Open, with the figures and causes in `signoff/pending`:
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - Test gaps: the tracker's full run left four mutant survivors without a test, the direct upgrade
-  path's term for a write entering the table in the take cycle is
-  reached by no run (X3), and the loop record's own checks have not been seen to fail.
-- Revision B on the base bank (csp_bank-revb-2) meets its cell limit, routing and timing, but sign-
-  off's equivalence check leaves 10 registers of the SEC-DED logic undecided, its full sign-off run
-  and `csp_top-revb` have not run, and no hand-off view has been built from the final layouts.
+  path's term for a write entering the table in the take cycle is reached by no run (X3), and the
+  loop record's own checks have not been seen to fail.
+- Revision B on the base bank (csp_bank-revb-2) meets its cell limit, routing and timing, but
+  sign-off's equivalence check leaves 10 registers of the SEC-DED logic undecided, its full sign-off
+  run and `csp_top-revb` have not run, and no hand-off view has been built from the final layouts.
 - Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has
   not run.
 
