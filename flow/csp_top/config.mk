@@ -53,14 +53,16 @@ export TRUNK_PAD_BUFFER = BUFx4_ASAP7_75t_L
 export TRUNK_PAD_DELAY = 26
 export TRUNK_GROUP_SINKS = 1000
 export TRUNK_GROUP_SPAN = 170
-# Offsets from the bank pins at the slow corner. The tracker's view carries 63 ps less insertion than
-# the bank's (288 against 351 ps). The top's registers are aimed 185 ps after the bank pins on average,
-# among the bank's own registers (187 to 351 ps inside it), which leaves about 70 ps below the 590 ps
-# limit for the spread of the leaves. A tap branches where the trunk reaches it at least
+# Offsets from the bank pins at the slow corner. The final partitions carry about the same insertion
+# (csp_bank-route-9 185.7 to 273.0 ps, csp_tracker-route-7 182.0 to 254.9 ps, nominal on the extracted
+# layouts), so the tracker pin is clocked with the bank pins; with the 63 ps that the earlier views asked
+# for, its registers would reach 618 ps against the 590 ps limit. The top's registers are aimed 230 ps
+# after the bank pins on average, the middle of the bank's own registers, which leaves about 100 ps
+# below the 590 ps limit for the spread of the leaves. A tap branches where the trunk reaches it at least
 # TRUNK_LEAF_DELAY ahead of its registers, which leaves room for its leaf tree (70 to 170 ps) and pads.
 # The divider's gate and the cfg_clk leaves take about 125 ps.
-export TRUNK_TRACKER_OFFSET = 63
-export TRUNK_REGISTER_OFFSET = 185
+export TRUNK_TRACKER_OFFSET = 0
+export TRUNK_REGISTER_OFFSET = 230
 export TRUNK_LEAF_DELAY = 230
 export TRUNK_DIVIDER_DELAY = 125
 
