@@ -92,7 +92,12 @@ export CLOCK_PIN_OFFSET = 3.0
 # length of the edge beside each host line bus that its headers take
 export HEADER_PIN_SPAN = 30
 export MACRO_PLACE_HALO = 1.08 1.08
-export MACRO_ROWS_HALO_X = 0.54
+# The channels between the banks keep no rows. With rows there, the placer filled the channel between
+# banks 1 and 2 with 1,257 of the engine ports' input buffers, midway between their pins on the south
+# edge and their registers in the spine, and the lines converging on them overflowed the tracks over
+# both banks by about 3,000 (csp_top-grt-40). A halo of 2.8 um on each side leaves no row in a 5.4 um
+# channel, and the ports' buffers go to the engine strip or the spine.
+export MACRO_ROWS_HALO_X = 2.8
 # Rows cut at the grids' 0.54 um halo left each partition edge's first rail without M5 vias (csp_top-ir-1).
 export MACRO_ROWS_HALO_Y = 1.08
 
