@@ -31,7 +31,12 @@ module csp_host_tx
   input  logic             shared_pending,
   input  logic             decline_valid,
   input  logic [11:0]      decline_uqid,
-  input  logic [3:0]       decline_shown,
+  input  logic [10:6]      decline_addr,
+
+  input  logic             stash_valid,
+  input  logic [10:6]      stash_addr,
+  input  logic [3:0]       accept_taken,
+  input  logic [3:0][2:0]  accept_set,
 
   input  logic             snoop_valid,
   input  logic             snoop_pass,
@@ -74,7 +79,9 @@ module csp_host_tx
   logic        up_take;
   logic        up_direct;
   logic        hold_inflight;
-  logic        decline_ahead;
+  logic        check_shared;
+  logic        stash_ahead;
+  logic [3:0][7:0][4:0] stash_count;
   logic        head_load;
   logic        hold_valid;
   logic [1:0]  hold_opcode;
@@ -182,21 +189,43 @@ module csp_host_tx
   // drives the pins without an inverter per bit.
   assign d2h_data_data = ~data_inverted;
 
+  // unanswered stashes
+  // Each bank counts its stashes by the low three set bits, from csp_host_rx's register until the
+  // accept is taken at its pins or the declined line enters the memory write table, which then holds
+  // a read-shared of the line by itself. A bank holds at most 16 (6 before the arbiters, which the
+  // request credits limit, 8 in its queue with the grants on their way, and its response and skid
+  // registers), so five bits never wrap.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stash_count <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < 8; k++) begin
+          stash_count[b][k] <= stash_count[b][k]
+                               + 5'(stash_valid && stash_addr == {3'(k), 2'(b)})
+                               - 5'(accept_taken[b] && accept_set[b] == 3'(k))
+                               - 5'(decline_valid && decline_addr == {3'(k), 2'(b)});
+        end
+      end
+    end
+  end
+
   // request channel
   // Upgrades queue in two places, the head and one behind it, so the tracker can hand one over in
   // every cycle while up_ready still comes from a flop. The head waits while a write of its line is
   // in flight. An upgrade that finds the queue empty goes straight to the output register, checked
   // against the writes in flight in the cycle it is taken, and against any line entering the table
   // then, which the head would see in the next cycle.
-  // Both also wait while their bank shows a decline, from its pins until the cycle in which the line
-  // enters the table, because a read ahead of the stash in the bank gets here first. Any decline of
-  // the bank holds them, which saves comparing the line.
+  // A read-shared also waits while a stash that may be of its line is unanswered, including one in
+  // csp_host_rx's register in this cycle, which is counted only from the next.
   assign up_take = up_valid && up_ready;
   assign check_addr = hold_valid ? hold_addr : up_addr;
-  assign decline_ahead = decline_shown[check_addr[7:6]];
+  assign check_shared = (hold_valid ? hold_opcode : up_opcode) == D2H_RD_SHARED;
+  assign stash_ahead = check_shared && (stash_count[check_addr[7:6]][check_addr[10:8]] != '0
+                                        || (stash_valid && stash_addr == check_addr[10:6]));
   assign up_direct = up_take && !hold_valid && !next_valid && req_credits != '0 && !check_inflight
-                     && !decline_ahead && !memory_line_valid;
-  assign hold_inflight = hold_valid && (check_inflight || decline_ahead);
+                     && !stash_ahead && !memory_line_valid;
+  assign hold_inflight = hold_valid && (check_inflight || stash_ahead);
   assign req_send = (hold_valid && req_credits != '0 && !hold_inflight) || up_direct;
   assign head_load = !hold_valid || req_send;
   assign hold_valid_next = head_load ? (next_valid || (up_take && !up_direct)) : 1'b1;

@@ -20,7 +20,7 @@ module csp_rsp_route
   output logic                 accept_arriving,
   input  logic [3:0]           accept_grant,
   output logic                 host_pending,
-  output logic [3:0]           decline_shown,
+  output logic [3:0]           accept_taken,
 
   input  logic                 brsp_ready,
   input  logic                 memwr_ready,
@@ -143,11 +143,6 @@ module csp_rsp_route
     end
   end
 
-  // A declined line enters the memory write table only in the cycle after its grant, while a read
-  // ahead of the stash in the bank may already have its upgrade at csp_host_tx, so each bank's
-  // decline is shown there from its pins until it is released.
-  assign decline_shown = rsp_valid & is_decline;
-
   // round robin over the banks
   always_comb begin
     grant = '0;
@@ -211,6 +206,7 @@ module csp_rsp_route
 
   // an accept entering its queue gives the d2h channel's turn back, as one at a queue's head does
   assign accept_arriving = accept_push != '0;
+  assign accept_taken = accept_push;
 
   // select
   always_comb begin

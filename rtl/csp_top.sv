@@ -265,7 +265,8 @@ module csp_top
   logic         accept_arriving;
   logic         shared_ok;
   logic         host_pending;
-  logic [3:0]   decline_shown;
+  logic [3:0]   accept_taken;
+  logic [3:0][2:0] accept_set;
   logic         pass_ok;
   logic [3:0]   snoop_open;
   logic         snoop_head_pass;
@@ -762,6 +763,10 @@ module csp_top
   end
 
   // bank responses
+  for (genvar b = 0; b < 4; b++) begin : g_accept_set
+    assign accept_set[b] = bank_rsp_set[b][2:0];
+  end
+
   csp_rsp_route u_rsp_route (
     .clk              (clk),
     .rst_n            (region_rst_n[RST_CENTRE]),
@@ -780,7 +785,7 @@ module csp_top
     .accept_arriving  (accept_arriving),
     .accept_grant     (accept_grant),
     .host_pending     (host_pending),
-    .decline_shown    (decline_shown),
+    .accept_taken     (accept_taken),
     .brsp_ready       (brsp_ready),
     .memwr_ready      (memwr_ready),
     .shared_ok        (shared_ok),
@@ -882,7 +887,11 @@ module csp_top
     .shared_pending  (host_pending),
     .decline_valid   (decline_valid),
     .decline_uqid    (shared_id),
-    .decline_shown   (decline_shown),
+    .decline_addr    (shared_addr[10:6]),
+    .stash_valid     (flit_valid && flit_stash),
+    .stash_addr      (flit_addr[10:6]),
+    .accept_taken    (accept_taken),
+    .accept_set      (accept_set),
     .snoop_valid     (snoop_head_valid),
     .snoop_pass      (snoop_head_pass),
     .snoop_uqid      (snoop_head_uqid),
