@@ -81,7 +81,7 @@ module csp_host_tx
   logic        hold_inflight;
   logic        check_shared;
   logic        stash_ahead;
-  logic [3:0][7:0][4:0] stash_count;
+  logic [31:0] stash_open;
   logic        head_load;
   logic        hold_valid;
   logic [1:0]  hold_opcode;
@@ -190,24 +190,25 @@ module csp_host_tx
   assign d2h_data_data = ~data_inverted;
 
   // unanswered stashes
-  // Each bank counts its stashes by the low three set bits, from csp_host_rx's register until the
-  // accept is taken at its pins or the declined line enters the memory write table, which then holds
-  // a read-shared of the line by itself. A bank holds at most 16 (6 before the arbiters, which the
-  // request credits limit, 8 in its queue with the grants on their way, and its response and skid
-  // registers), so five bits never wrap.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stash_count <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        for (int k = 0; k < 8; k++) begin
-          stash_count[b][k] <= stash_count[b][k]
-                               + 5'(stash_valid && stash_addr == {3'(k), 2'(b)})
-                               - 5'(accept_taken[b] && accept_set[b] == 3'(k))
-                               - 5'(decline_valid && decline_addr == {3'(k), 2'(b)});
-        end
+  // Counter i counts the stashes whose line address bits [10:6] (set [2:0] and bank) equal i, from
+  // csp_host_rx's register until the accept is taken at the bank's pins or the declined line enters
+  // the memory write table, which then holds a read-shared of the line by itself. A bank holds at
+  // most 16 (6 before the arbiters, which the request credits limit, 8 in its queue with the grants
+  // on their way, and its response and skid registers), so five bits never wrap.
+  for (genvar i = 0; i < 32; i++) begin : g_stash
+    logic [4:0] count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count + 5'(stash_valid && stash_addr == 5'(i))
+                 - 5'(accept_taken[i % 4] && accept_set[i % 4] == 3'(i / 4))
+                 - 5'(decline_valid && decline_addr == 5'(i));
       end
     end
+
+    assign stash_open[i] = count != '0;
   end
 
   // request channel
@@ -221,7 +222,7 @@ module csp_host_tx
   assign up_take = up_valid && up_ready;
   assign check_addr = hold_valid ? hold_addr : up_addr;
   assign check_shared = (hold_valid ? hold_opcode : up_opcode) == D2H_RD_SHARED;
-  assign stash_ahead = check_shared && (stash_count[check_addr[7:6]][check_addr[10:8]] != '0
+  assign stash_ahead = check_shared && (stash_open[check_addr[10:6]]
                                         || (stash_valid && stash_addr == check_addr[10:6]));
   assign up_direct = up_take && !hold_valid && !next_valid && req_credits != '0 && !check_inflight
                      && !stash_ahead && !memory_line_valid;
