@@ -86,7 +86,7 @@ Units
    "``csp_snoop``", "four snoop slots, tracker match request, merge of bank and tracker answers, response order"
    "``csp_bank_arb`` (4)", "chooses each bank's next request among install, ingress and engine"
    "``csp_rsp_route``", "round robin of the banks' responses, other than stash accepts, onto the shared response bus, the line select with a stage for each pair of banks (``csp_rsp_pair``), and a two-entry accept queue for each bank"
-   "``csp_host_tx``", "output registers and arbitration of the three outbound host channels, a two-place upgrade queue, credit counters"
+   "``csp_host_tx``", "output registers and arbitration of the three outbound host channels, a two-place upgrade queue, credit counters, counts of the stashes that their banks have not yet answered"
    "``csp_eng_if``", "engine request stages, same-line match, entry allocation, return slots, write completion queue"
    "``csp_mem_wr``", "AXI4 write master with a two-line buffer and 16 in-flight slots"
    "``csp_cfg``", "AXI4-Lite slave, registers, error status and ``cfg_irq``"
@@ -567,19 +567,45 @@ Memory writes in flight
 installs. A decline in slot k is written with ``mem_awid`` 32 + k and a refused owned install with
 its tracker entry id (0 to 31). A slot holds the line's address from the bank's response until the
 write's B response. While a line is in that table a snoop response for it waits, and so does a d2h
-request for it in ``csp_host_tx``. A declined line enters the table in the cycle after the shared
-bus grants its decline, and an engine read ahead of the stash in the same bank can have its upgrade
-at ``csp_host_tx`` by then. A d2h request therefore also waits while its bank shows a decline at its
-response pins, from the first such cycle to the one in which the line enters the table, whatever
-the declined line is. A decline that the bank has decided but still holds in its stage or skid
-register is not seen, so an upgrade taken then leaves ahead of the write (bench case
-``upgrade_beside_decline``, its round at offset 2). ``csp_mem_wr`` registers the snoop's check, counting a line
+request for it in ``csp_host_tx``. ``csp_mem_wr`` registers the snoop's check, counting a line
 that enters the table in the same cycle, and the check is applied when the response is sent,
 because a stash ahead of the snoop in its bank can be declined after the snoop has left the
 ingress. A write of a line whose earlier write still waits for its B holds its AW and W until that
 B, so memory always ends with the later line (design review, S2). Lines pass through a two-line
 buffer, one driving the channels and one waiting. When all 16 slots are in use or a line already
 waits, the next decline or refused owned install waits in its bank's response register.
+
+Stashes before their bank's answer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A declined dirty stash holds the line's newest data until its memory write's B, and an engine read
+of the line that is ahead of the stash in the bank can have its read-shared at ``csp_host_tx`` long
+before the decline is known at the top. Its bank may still hold the stash in the ingress, the bank
+queue, the lookup or the stage and skid registers. ``csp_host_tx`` therefore counts every stash
+from ``csp_host_rx``'s register until its bank answers it, in 32 counters of five bits, one for
+each bank and value of the set's bits [2:0]. A counter rises with the stash in ``csp_host_rx``'s
+register and falls when the accept is taken at the bank's pins into its accept queue, or when the
+declined line enters the memory write table, which holds the read-shared from the next cycle until
+the B. A read-shared at the head or on the direct path waits while its line's counter is not zero
+or while a stash of the same bank and set bits stands in ``csp_host_rx``'s register, which the
+counter shows only a cycle later. An own-without-data does not wait, since no line comes back
+with it.
+
+Sharing a counter among the lines of 16 sets and every tag only delays a read-shared behind a
+stash of another line, and never lets one pass a stash of its own line. The count of one bank is
+at most 16, which five bits hold:
+
+.. csv-table::
+   :header: "Place", "Stashes"
+   :widths: 60, 15
+
+   "``csp_host_rx``'s register and the ingress queue, together bounded by the 6 request credits", "6"
+   "the top's bank request register and the bank queue, which the bank's room flags keep within its 8 entries, including the lookup and stage registers", "8"
+   "the bank's response and skid registers", "2"
+
+The counters add no register to the accept, decline or snoop header paths. They replace a hold of
+every upgrade of a bank while that bank showed a decline at its pins, which missed a decline still
+in the bank's stage register and a stash not yet looked up.
 
 Clocks, resets and modes
 ------------------------

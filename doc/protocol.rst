@@ -106,12 +106,14 @@ and parity errors, and resets after start-up. Timing is abstract. The tracker ma
 evaluated when a snoop enters the bank queue, and a waiting snoop is answered in the same step
 as the fill that completes its entry.
 
-A declined line enters the model's memory write table in the step in which the bank declines
-it, and the tracker's upgrade of the line checks that table. In the RTL the line enters the table
-four cycles after the bank's decision at the earliest, and ``csp_host_tx`` covers the part of that
-gap in which the decline stands at the bank's response pins. While the decline is still in the
-bank's stage or skid register, one cycle or more when the response register is held, an upgrade
-of the line is not held, and the models do not check this gap.
+The model does not have the rule that a read-shared waits for a stash of its line that is not yet
+answered by its bank (Interface, Ordering and collisions, stash and upgrade), and the pipeline model
+below has no upgrades. A declined line enters the model's memory write table in the step in which
+the bank declines it, and the tracker's upgrade of the line checks only that table, so an upgrade
+may be issued while a dirty stash of its line waits in the ingress or the bank queue. The model's
+host answers such a read-shared as one for a line it records as owned by the block. The RTL holds
+the read-shared in ``csp_host_tx`` (the plan, Stashes before their bank's answer), and only the
+bench checks it.
 
 The model does not write a refused owned S install to memory. In the RTL an engine write's
 install that a snoop-data has demoted to S stays owned (install attribute 00), and when the bank

@@ -154,7 +154,10 @@ The read's miss is granted the shared bus three cycles ahead of the decline, and
 is taken by ``csp_host_tx`` in the cycle in which the decline is granted, so it leaves for the pins
 one cycle before the decline's line enters the write table. The RTL of commit 1fc3589, before the
 direct load, fails the same round one cycle later, when the head sends in the cycle in which the
-line enters the table. The failure is listed in ``tb/pending``.
+line enters the table. The RTL of commit 01920e4 passes rounds 0 and 1 and fails the round at
+offset 2 (cycle 1359), where the decline still stands in the bank's stage register as the upgrade
+is taken. Every round passes from commit f00d2f4, which holds a read-shared while a stash of its
+line is unanswered by its bank (Interface, Ordering and collisions, stash and upgrade).
 
 Error injection
 ---------------
