@@ -64,7 +64,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.9%, tracker 6.3%, none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-3 and csp_tracker-eco-3 |
-| top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 28 of 30 (93.3%) and 19 of 20 in control (95%); coverage passes; neither can run since commit bbad4ae, while the coherence run fails | | CI dry run of commit b6b24eb |
+| top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 28 of 30 (93.3%) and 19 of 20 in control (95%); coverage passes; neither could run from commit bbad4ae while the coherence run failed, and neither has run since it passes (commit f00d2f4) | | CI dry run of commit b6b24eb |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 171 cells added or moved (sign-off's frozen check; 172 by `eco-disturbance`), clock tree unchanged, all in the bank | csp_bank-revb-2, flow of commit 3c29ba2 |
 | full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone), tracker PASS, top not run on the row floorplan (FAIL on csp_top-route-2) | bank not signed off (equiv undecided); `csp_top-revb` not run | as named |
 
@@ -96,12 +96,10 @@ Open, with the figures and causes in `signoff/pending`:
 - The top: the row floorplan's global route has not yet ended without overflow (290 at best, still
   falling), so the top's routing, timing, IR drop, decks, flat timing and clock across the levels
   all stand on csp_top-route-2.
-- The coherence run's `upgrade_beside_decline`: an upgrade can leave a cycle before the declined
-  stash of its line enters the memory write table. The top now holds an upgrade while its bank shows
-  a decline at its pins (offsets 0 and 1 pass); offset 2 needs a bank output, and at offsets 3 to 5
-  the host model asks more than the interface does. While it fails, sign-off can neither count
-  coverage nor draw mutants at any level, since both need every run to pass; both stand open in
-  `signoff/pending`.
+- The coherence run's `upgrade_beside_decline` passes every round since commit f00d2f4, where
+  `csp_host_tx` holds a read-shared while a stash that may be of its line is unanswered by its bank.
+  Its row in `signoff/pending` now fails sign-off's bench as stale until it is removed, and coverage
+  and mutants, which need every run to pass, have not been run again.
 - The upgrade rate: 279 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
   against 72; reaching 72 needs a register taken off a tracker port or an entry offered before it is
   free.
@@ -131,6 +129,7 @@ where one was held (Design review):
 | the line select's last stage split in two: a pair stage beside banks 0 and 1 and one beside banks 2 and 3 (`csp_rsp_pair`, instances `u_rsp_route.u_pair_west` and `u_pair_east`, kept whole in synthesis), selected by the router's granted register, and an OR of the two pair lines in the centre; the same function and no added register | the row floorplan's design review of the top's cuts: the spine's west cut carries about 2,950 wires, 82% of a 73 um spine, and one response line per pair takes about 510 off each cut, leaving about 2,440 (68%) (the plan, Top bus plan) | b2ce5cb | every top and tracker bench run passes (sign-off's bench on commit b2ce5cb), `make four-state` passes; stash response 8 and snoop response header 8 cycles (bench `latency`), upgrades 277 per kcycle, as before; synthesis 37,723 cells against 37,117 |
 | an upgrade that finds `csp_host_tx`'s queue empty goes straight to the d2h request register, checked against the memory writes in flight as it is taken | the upgrade loop record of bench `upgrades` on commit b2ce5cb: 86.5 cycles against 72, 2.0 of them from `csp_host_tx` taking the upgrade to the pins | 61346af | host_tx 1.0 cycle, loop 85.8 cycles, 279 per kcycle (sign-off's bench on commit 61346af); every top and tracker bench run passes; latency unchanged (stash 8, snoop header 8); `make model` passes; review: no functional fault, a timing note on the in-flight check's depth from the tracker's pin (X2) and a term that no run reaches (X3) |
 | `csp_host_tx` holds an upgrade, at the head and on its direct path, while the bank of its line shows a decline at its response pins (`csp_rsp_route`'s `decline_shown`), whatever the declined line; no added register | bench case `upgrade_beside_decline`: a read's read-shared left one cycle before the declined dirty stash of its line, behind the read in the bank, entered the memory write table | 01920e4 | the case's rounds at offsets 0 and 1 pass; it still fails at offset 2, where the decline is in the bank's stage register as the upgrade is taken (listed in signoff/pending); every other bench run passes at the top, tracker and bank levels, stash 8 and snoop header 8 cycles, upgrades 279 per kcycle (sign-off's bench on commit 01920e4); not reviewed |
+| `csp_host_tx` holds a read-shared, at the head and on its direct path, while a stash that may be of its line is unanswered by its bank: 32 five-bit counters by line address bits [10:6] (bank and set bits [2:0]) count each stash from `csp_host_rx`'s register until its accept is taken at the bank's pins or its declined line enters the memory write table; the hold on a bank's shown decline (`decline_shown`) removed; no register added | bench case `upgrade_beside_decline` failed at offset 2 (cycle 1359): the read's upgrade was taken while the declined dirty stash of its line stood in the bank's stage register, and at offsets 3 to 5 the read-shared left in or before the cycle of the stash's lookup | f00d2f4, 250aaf4 | all ten rounds pass; every bench run passes at the top (sign-off's bench on commit f00d2f4) and at the tracker and bank levels (on commit 250aaf4), and the only failed item of each is the pending row of the coherence run, which now passes; stash 8 and snoop header 8 cycles, upgrades 279 per kcycle, stash lines 1,000 per kcycle; `make four-state` passes; `make model` passes (3,279,246 and 5,119,676 states); synthesis 39,587 cells against 38,408 on main's RTL (both THREADS=1); not reviewed |
 
 ## Using the repository
 
