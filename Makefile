@@ -269,9 +269,39 @@ picture-case:
 	$(call picture_refusal,python3 scripts/congestion_map.py tests/cases/congestion_cut_report.rpt 142.992 126.36 \
 		$(PICTURE_CASE)_cut.png,cut_report,unparsed line)
 
-# the top's modelled bumps, sign-off's feed points for its supply nets, from its final database
+# the top's modelled bumps, sign-off's feed points for its supply nets, from any of its databases that
+# hold the grid (BUMPS_ODB), named in the file's header by BUMPS_RUN
+BUMPS_ODB ?= $(BUILD)/csp_top/6_final.odb
+BUMPS_RUN ?=
 bumps:
-	openroad -python -exit -no_splash scripts/bumps.py --odb build/csp_top/6_final.odb --out signoff/csp_top.bumps.toml
+	openroad -python -exit -no_splash scripts/bumps.py --odb $(BUMPS_ODB) --run "$(BUMPS_RUN)" --out signoff/csp_top.bumps.toml
+
+# static drop of a trial grid (DROP_GRID, empty for the database's own) on a copy of the top's placed
+# database, fed at the modelled bumps, with the partitions at their own runs' power and the top's cells at
+# an earlier sign-off run's, scaled to DROP_TOP_MW; a table by region and a picture in DROP_DIR
+DROP_ODB ?= $(BUILD)/csp_top/3_place.odb
+DROP_GRID ?= flow/csp_top/power.tcl
+DROP_DIR ?= $(BUILD)/csp_top/drop
+DROP_INSTANCES ?= $(BUILD)/signoff/csp_top/power/instances.tsv
+DROP_TOP_MW ?= 48.77
+DROP_BANK_MW ?= 40.73
+DROP_TRACKER_MW ?= 24.34
+DROP_RUN ?= grid trial
+grid-drop:
+	mkdir -p $(DROP_DIR)
+	GRID_ODB=$(DROP_ODB) GRID_SCRIPT=$(DROP_GRID) GRID_OUT=$(DROP_DIR)/grid.odb FLOW_DIR=$(CURDIR)/flow \
+		openroad -exit -no_splash -threads $(THREADS) scripts/grid_trial.tcl > $(DROP_DIR)/grid.log 2>&1
+	openroad -python -exit -no_splash scripts/trial_power.py --odb $(DROP_DIR)/grid.odb --instances $(DROP_INSTANCES) \
+		--total $(DROP_TOP_MW) --partition csp_bank $(DROP_BANK_MW) --partition csp_tracker $(DROP_TRACKER_MW) \
+		--out $(DROP_DIR)/power.tsv
+	openroad -python -exit -no_splash scripts/bumps.py --odb $(DROP_DIR)/grid.odb --out $(DROP_DIR)/bumps.toml
+	for net in VDD VSS; do \
+	  DROP_ODB=$(DROP_DIR)/grid.odb DROP_NET=$$net DROP_POWER=$(DROP_DIR)/power.tsv DROP_BUMPS=$(DROP_DIR)/bumps.toml \
+	    DROP_OUT=$(DROP_DIR) openroad -exit -no_splash -threads $(THREADS) scripts/grid_drop.tcl > $(DROP_DIR)/$$net.log 2>&1 \
+	    || { tail -5 $(DROP_DIR)/$$net.log; exit 1; }; \
+	done
+	QT_QPA_PLATFORM=offscreen python3 scripts/drop_summary.py $(DROP_DIR) --picture $(DROP_DIR)/drop.png \
+		--title "$(DROP_RUN)" "static drop at sign-off's resistances, fed at the modelled bumps" | tee $(DROP_DIR)/drop.txt
 
 # checks
 $(addprefix check-floorplan-,$(PARTITIONS)): check-floorplan-%:
@@ -505,7 +535,7 @@ endif
 
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS)) check-utilisation-csp_bank-revb
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
-.PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
+.PHONY: bumps grid-drop flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
 .PHONY: picture-case $(addprefix picture-,$(LEVELS)) $(addprefix congestion-,$(LEVELS))
 .PHONY: four-state four-state-case scan-shift-case scan-enable-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case

@@ -1,0 +1,32 @@
+# A trial grid on a copy of one of the top's databases. With GRID_SCRIPT, the database's own supply
+# wiring is removed and that grid is built by pdngen on its placed instances. Without it, the grid is
+# kept and only the cells that placement and repair added are connected.
+read_db $::env(GRID_ODB)
+set block [ord::get_db_block]
+
+if {$::env(GRID_SCRIPT) eq ""} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+} else {
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name in $::env(GRID_ODB)"
+    }
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach port [$net getBTerms] {
+      foreach pin [$port getBPins] {
+        odb::dbBPin_destroy $pin
+      }
+    }
+  }
+  source $::env(GRID_SCRIPT)
+  pdngen
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(GRID_OUT)
