@@ -184,25 +184,29 @@ Power
 -----
 
 The block has one supply, ``VDD``, with ``VSS``. The top's M8 and M9 mesh is fed from power bumps
-on M9. For the IR-drop analysis the bumps are modelled on a 50 um grid over the die. Columns stand
-at x = 20 + 50i um and rows at y = 32.5 + 50j um, measured from the die's south-west corner, for
-every position inside the die, with ``VDD`` where i + j is even and ``VSS`` where it is odd. On the
-697.248 x 419.040 um die of csp_top-route-2 this is 14 columns and 8 rows, 56 bumps on each rail.
-Each bump stands on a 20 um square pad, which meets every M9 strap of its net lying wholly under it.
-A bump at this pitch is about 25 um across, and its pad is taken a little smaller than the bump.
+on M9. For the IR-drop analysis the bumps are modelled on a 50 um grid centred on the die, with as
+many columns and rows as fit with every pad inside the die, and with ``VDD`` where column plus row is
+even and ``VSS`` where it is odd, counted from the south-west bump. On the 569.70 x 341.82 um row
+floorplan this is 11 columns from x = 34.85 um and 7 rows from y = 20.91 um, 39 bumps on ``VDD``
+and 38 on ``VSS``. Each bump stands on a 20 um square pad, which meets every M9 strap of its net
+lying wholly under it. A bump at this pitch is about 25 um across, and its pad is taken a little
+smaller than the bump.
 
 Sign-off sees a pad as points along those straps, one strap width apart, which ``make bumps``
-(``scripts/bumps.py``) writes into ``signoff/csp_top.bumps.toml`` from the routed top. The file in
-the repository holds 1,632 points on ``VDD`` and 1,700 on ``VSS``, taken from the M9 straps of an
-earlier routed top, and it must be written again on each new routed top before sign-off
-(csp_top-ir-1). With one point on the nearest strap for each bump, the model drew a bump's whole
-current through one square of M9. On the grid of csp_top-route-1 the worst bank read 10.5% that way
-and 6.8% with the pads. The present grid, not yet routed, reads 1.80% on ``VDD`` and 1.61% on
-``VSS`` over the top's cells and up to 4.81% at the bank pin nodes in the same analysis
-(csp_top-ir-1). Sign-off's ir on csp_top-route-2, whose grid left rails without M5 vias, read 16.7%
-on ``VDD`` and 28.5% on ``VSS``. The pitch and the pad are planned values until the package is
-chosen. The specification's 3% of the supply is shared as 2% in the top and 1% in each partition,
-counted from the bumps, so the chip's drop above the bumps is outside it.
+(``scripts/bumps.py``) writes into ``signoff/csp_top.bumps.toml`` from any database of the top that
+holds its grid (``BUMPS_ODB``, the final database by default). The M9 straps depend only on the die
+and the grid settings, since no signal is routed above M7, so the file must be written again when
+either changes. The file in the repository holds 1,755 points on ``VDD`` and 1,664 on ``VSS``, from
+the placed row floorplan with the grid of csp_top-ir-2. With one point on the nearest strap for each
+bump, the model drew a bump's whole current through one square of M9. On the grid of csp_top-route-1
+the worst bank read 10.5% that way and 6.8% with the pads (csp_top-ir-1).
+
+On the placed row floorplan, in the project's own analysis at sign-off's resistances, the present
+grid reads 0.68 to 1.16% at the bank pin nodes, 1.29% at worst over the top's cells and 0.48% at
+the tracker (csp_top-ir-2). Sign-off's ir on csp_top-route-2, whose grid left rails without M5 vias,
+read 16.7% on ``VDD`` and 28.5% on ``VSS``. The pitch and the pad are planned values until the
+package is chosen. The specification's 3% of the supply is shared as 2% in the top and 1% in each
+partition, counted from the bumps, so the chip's drop above the bumps is outside it.
 
 Revisions
 ---------

@@ -1000,10 +1000,13 @@ Power grid
 
 Each partition has M1 and M2 rails under the rows, M3 and M5 straps, and supply pins on its highest
 supply layer. The top has an M8 and M9 mesh of 1.6 um straps at 5.4 um pitch, fed at the modelled
-bump pads given in Integration notes, Power. Below it, M6 pairs at 10.8 um and M7 pairs of 0.544 um
-at 21.6 um drop onto the partitions' supply pins and leave most of those layers' tracks to the bank
-buses. The top's rows stop 1.08 um from each partition, so that every rail meets an M5 strap. Macros
-connect through their M4 supply pins to the M5 straps.
+bump pads given in Integration notes, Power. Below it, over the strips, the spine and the tracker, M6
+pairs at 10.8 um and M7 pairs of 0.544 um at 21.6 um leave most of those layers' tracks to the buses.
+Over a bank the top routes nothing on M6 and only the engine lines on M7, so each bank has a grid of
+its own: M6 pairs at a 24th of its height (5.805 um), one across the south ends of its supply pins
+and one across their middles, and an M7 pair over every pin pair, except under the engine pins,
+where M7 keeps the top's 21.6 um. The top's rows stop 1.08 um from each partition, so that every rail
+meets an M5 strap. Macros connect through their M4 supply pins to the M5 straps.
 
 The static IR-drop limit of 3% per rail is 18.9 mV at 0.63 V. It is shared as 2% (12.6 mV) in the
 top, from the bumps to the partition supply pins, and 1% (6.3 mV) inside each partition, from its

@@ -11,9 +11,7 @@ if {$::env(GRID_SCRIPT) eq ""} {
 } else {
   foreach name {VDD VSS} {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "no net $name in $::env(GRID_ODB)"
-    }
+    if {$net eq "NULL"} continue
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
     }
