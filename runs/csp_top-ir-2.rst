@@ -12,7 +12,8 @@ Method
 ------
 
 Every figure comes from the steps of ``make grid-drop`` (``scripts/grid_trial.tcl``,
-``scripts/grid_drop.tcl``), run with one thread for each net on copies of the placed database. For
+``scripts/grid_drop.tcl``), run with one thread for each net on copies of the placed database.
+``make grid-drop THREADS=2`` gave the same figures for the grid after. For
 the grid before, the database's own grid was kept and the 11,261 cells that placement and repair had
 added were connected to the supply nets (``DROP_GRID=``). For the grid after, the database's supply
 wiring was removed and ``flow/csp_top/power.tcl`` was built on it by pdngen. Each net was then

@@ -1,9 +1,8 @@
-# A trial grid on a copy of one of the top's databases. With GRID_SCRIPT, the database's own supply
-# wiring is removed and that grid is built by pdngen on its placed instances. Without it, the grid is
-# kept and only the cells that placement and repair added are connected.
 read_db $::env(GRID_ODB)
 set block [ord::get_db_block]
 
+# Without a grid script the database keeps its own grid, and the cells that placement and repair
+# added are connected to it. With one, its supply wiring is removed and the script's grid is built.
 if {$::env(GRID_SCRIPT) eq ""} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
