@@ -92,3 +92,4 @@ csp_bank-revb-2,2026-12-27,3c29ba2,csp_bank,revision B ECO on csp_bank-eco-3 (16
 csp_top-grt-26,2026-12-27,e52abe0,csp_top,row floorplan trial: centre group and ingress under the tracker's line pins; stopped in congestion iteration 8 of 30,,,,2522 (2494 H + 28 V at it. 7),,,,
 csp_top-grt-27,2026-12-27,7c9f1a0,csp_top,row floorplan trial: engine fan-in in the centre fence and the hold address in the host fence; stopped in congestion iteration 15 of 30,,,,296 (290 H + 6 V at it. 14),,,,
 csp_top-grt-40,2026-12-27,bf6ef10,csp_top,row floorplan of csp_top-grt-27 through the tree on the final partitions; global route stopped after congestion iteration 5 of 30,-0.081,-50.296,,10858 H + 2778 V listed (it. 5),,,,63054
+csp_top-grt-41,2026-12-27,e30551b,csp_top,row floorplan through the tree with no rows in the channels between banks; global route stopped in congestion iteration 17 of 30,-0.052,-48.563,,3833 (2455 H + 1378 V at it. 16; 3617 at it. 13),,,,63285
