@@ -67,6 +67,14 @@ $(addprefix grt-placed-,$(CONGESTED_LEVELS)): grt-placed-%:
 	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_0_grt_placed \
 		GRT_SOURCE=3_3_place_gp GRT_RESULT=5_0_grt_placed run
 
+# the same on the placement after repair and legalisation, with the ports' and repair's buffers that the
+# global placement lacks (the engine ports' buffers filled a channel between banks in csp_top-grt-40,
+# which no trial on the global placement showed)
+$(addprefix grt-repaired-,$(CONGESTED_LEVELS)): grt-repaired-%:
+	$(call orfs,$*) $(BUILD)/$*/3_place.odb
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/global_route_congested.tcl RUN_LOG_NAME_STEM=5_0_grt_repaired \
+		GRT_SOURCE=3_place GRT_RESULT=5_0_grt_repaired run
+
 # The ECO runs on the levels in ECO_LEVELS only. The tracker's is a flavour swap that leaves every cell
 # and wire in place (ECO_SWAP_ONLY in its config). The bank's ECO repairs timing and routes the touched nets:
 # on csp_bank-eco-2 it met hold and took setup from -365.7 to -255.8 ps, and left 80 router violations

@@ -144,6 +144,7 @@ project's own checks on a bad design, and `signoff run --early` on every level.
 | `make place-LEVEL`, `make placed-LEVEL` | floorplan, power grid and placement, to global placement or through repair |
 | `make grt-LEVEL` | through global route; the top by its own step, which keeps the overflow |
 | `make grt-placed-csp_top` | a floorplan trial of the top: its global placement routed globally, without the tree or repair (about 20 minutes) |
+| `make grt-repaired-csp_top` | the same trial on the placement after repair and legalisation, with the ports' and repair's buffers (about 30 minutes) |
 | `make eco-LEVEL` | ECO on the routed layout against extracted parasitics: flavour swaps only (tracker and bank), or repair and a reroute of the touched nets |
 | `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`), with the ECO for the levels in `ECO_LEVELS` (tracker and bank) |
 | `make views` | LEF and one Liberty view per corner for each partition, a corner a session |
