@@ -3659,6 +3659,223 @@ module csp_tb;
     host_fill_delay = -1;
   endtask
 
+  // The coherence run leaves few sets unused, so the cases below empty a set of their own with
+  // invalidating snoops and use its lines again in every round. A refused line stays out of its set of
+  // two dirty lines, and each case invalidates its other lines at the end of a round.
+  task automatic emptied_set(int bank, int set, output line_t a);
+    line_t members[$];
+    wait_idle();
+    members = set_lines[set_key(make_line(bank, set, 0))];
+    foreach (members[i]) begin
+      while (host_queue.size() >= 4) step();
+      void'(snoop(OP_SNP_INV, members[i]));
+    end
+    wait_idle();
+    retire();
+    a = fresh_line(bank, set);
+    touch(a);
+  endtask
+
+  line_t refused_lines[int];
+
+  task automatic refused_line(int bank, output line_t a);
+    if (!refused_lines.exists(bank)) begin
+      emptied_set(bank, 10, a);
+      void'(stash(a, 1, random_data()));
+      void'(stash(fresh_line(bank, 10), 1, random_data()));
+      refused_lines[bank] = fresh_line(bank, 10);
+      touch(refused_lines[bank]);
+      wait_idle();
+    end
+    a = refused_lines[bank];
+  endtask
+
+  // A refused owned install and an owned install of another entry of the same bank are in flight
+  // together, the refused one granted first. The refusal must send only its own entry to the memory
+  // write, and the other entry must take its own result.
+  task automatic paths_install_beside_refusal();
+    host_fill_delay = 0;
+    for (int offset = 0; offset < 4; offset++) begin
+      line_t r;
+      line_t w;
+      line_data_t vr;
+      line_data_t vw;
+      logic [7:0] tr;
+      logic [7:0] tw;
+      int seen_r;
+      int seen_w;
+      string what;
+      what = $sformatf("install beside a refused install, offset %0d", offset);
+      refused_line(offset, r);
+      emptied_set(offset, 11, w);
+      vr = random_data();
+      vw = random_data();
+      wait_idle();
+      hold_grants();
+      seen_r = requests_of(r);
+      seen_w = requests_of(w);
+      tr = engine_send(1, r, vr);
+      tw = engine_send(1, w, vw);
+      wait_request(r, seen_r);
+      wait_request(w, seen_w);
+      release_grant(r, 1, 2'd3);
+      release_grant(w, 1, 2'd3, offset);
+      wait_engine(tr);
+      wait_engine(tw);
+      free_grants();
+      wait_idle();
+      if (lines[r].memory != vr) fail($sformatf("%s: the refused line was not written to memory", what));
+      expect_snoop(snoop(OP_SNP_INV, w), 2'd3, vw);
+      wait_idle();
+      retire();
+    end
+    host_fill_delay = -1;
+  endtask
+
+  // An engine write granted I reports without an install, as soon as its GO arrives. The GO is moved
+  // against the install result of another write in a lower entry, so that at one offset both
+  // completions want the report in the same cycle. Each write must be answered once.
+  task automatic paths_report_beside_go_error();
+    line_t first;
+    line_t second;
+    emptied_set(2, 12, first);
+    emptied_set(3, 12, second);
+    for (int offset = 0; offset < 20; offset++) begin
+      line_t low;
+      line_t high;
+      line_data_t v;
+      logic [7:0] t_low;
+      logic [7:0] t_high;
+      int seen_low;
+      int seen_high;
+      string what;
+      what = $sformatf("write granted I beside a write's install result, offset %0d", offset);
+      low = first;
+      high = second;
+      wait_idle();
+      hold_grants();
+      seen_low = requests_of(low);
+      seen_high = requests_of(high);
+      t_low = engine_send(1, low, random_data());
+      t_high = engine_send(1, high, random_data());
+      wait_request(low, seen_low);
+      wait_request(high, seen_high);
+
+      // the first entry wins the report port, so the error goes to the higher one
+      if (entry_of(low) > entry_of(high)) begin
+        logic [7:0] t;
+        low = second;
+        high = first;
+        t = t_low;
+        t_low = t_high;
+        t_high = t;
+      end
+      v = engine_pending[int'(t_low)].data;
+      release_grant(low, 1, 2'd3);
+      release_grant(high, 1, 2'd0, offset);
+      wait_engine(t_low);
+      wait_engine(t_high);
+      free_grants();
+      wait_idle();
+      wait_live(0, what);
+      expect_snoop(snoop(OP_SNP_INV, low), 2'd3, v);
+      expect_snoop(snoop(OP_SNP_CUR, high), 2'd0, '0);
+      wait_idle();
+      retire();
+    end
+  endtask
+
+  // A snoop reaches the line's bank in the cycle before the line's install is first offered, at one of
+  // the offsets. The install must carry the snoop's effect, so the line is absent after an invalidation
+  // and S after a data snoop.
+  task automatic paths_install_behind_snoop();
+    line_t a;
+    emptied_set(1, 12, a);
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        line_data_t v;
+        logic [7:0] t;
+        logic [11:0] s;
+        logic [11:0] u;
+        int seen;
+        string what;
+        what = $sformatf("%s snoop beside an install, offset %0d", kind == 0 ? "invalidating" : "data", offset);
+        v = random_data();
+        wait_idle();
+        hold_grants();
+        seen = requests_of(a);
+        t = engine_send(1, a, v);
+        wait_request(a, seen);
+        release_grant(a, 1, 2'd3);
+        step(offset);
+        s = snoop(kind == 0 ? OP_SNP_INV : OP_SNP_DATA, a);
+        expect_snoop(s, 2'd3, v);
+        free_grants();
+        wait_engine(t);
+        wait_idle();
+        u = snoop(OP_SNP_CUR, a);
+        wait_host(u);
+        if (host_pending[int'(u)].rsp_state != (kind == 0 ? 2'd0 : 2'd1))
+          fail($sformatf("%s: the line is %0d after the snoop, so its install missed the snoop's effect", what,
+                         host_pending[int'(u)].rsp_state));
+        if (kind == 1) expect_snoop(snoop(OP_SNP_INV, a), 2'd1, '0);
+        wait_idle();
+        retire();
+      end
+    end
+  endtask
+
+  // An engine write of X into a set of two dirty lines has its install refused, so X goes to memory. A
+  // prefetch of X reaches the bank just ahead of the install, misses, and finds the write's entry freed
+  // at the install's grant, so its read-shared reaches csp_host_tx's empty queue about when the refused
+  // line wins the shared bus. The read-shared must not reach the pins before the write's B.
+  task automatic prefetch_beside_refusal(int offset, string what);
+    line_t x;
+    line_data_t vx;
+    logic [7:0] t;
+    int seen;
+    int n;
+    refused_line(offset % 4, x);
+    vx = random_data();
+    wait_idle();
+    hold_grants();
+    seen = requests_of(x);
+    t = engine_send(1, x, vx);
+    wait_request(x, seen);
+    release_grant(x, 1, 2'd3, offset);
+    void'(host_send(OP_PREFETCH, x, 0, '0));
+    n = 0;
+    while (!engine_pending[int'(t)].done) begin
+      step();
+      n++;
+      if (requests_of(x) > seen + 1 && lines[x].memory != vx)
+        fail($sformatf("%s: read-shared for %s sent before the B of its refused install", what, hex_line(x)));
+      if (n > 3000) fail($sformatf("%s: engine write tag %0d unanswered", what, t));
+    end
+    free_grants();
+    wait_idle();
+    if (lines[x].memory != vx) fail($sformatf("%s: the refused line was not written to memory", what));
+    retire();
+  endtask
+
+  // The GO is sent one cycle later in the second round, when the read-shared is taken in the cycle in
+  // which the refused line enters the memory write table.
+  task automatic paths_upgrade_entering_write();
+    host_fill_delay = 0;
+    for (int offset = 0; offset < 2; offset++)
+      prefetch_beside_refusal(offset, $sformatf("read-shared beside a refused line entering the write table, offset %0d", offset));
+    host_fill_delay = -1;
+  endtask
+
+  // From two cycles late on, the read-shared is taken as the refused line is granted the shared bus, or
+  // the prefetch's lookup falls behind the install.
+  task automatic paths_upgrade_beside_refusal();
+    host_fill_delay = 0;
+    for (int offset = 2; offset < 8; offset++)
+      prefetch_beside_refusal(offset, $sformatf("read-shared beside a refused install, offset %0d", offset));
+    host_fill_delay = -1;
+  endtask
+
   // +case= runs one of the cases alone
   task automatic test_paths();
     string only;
@@ -3667,7 +3884,12 @@ module csp_tb;
     if (only == "" || only == "install_every_bank") paths_install_every_bank();
     if (only == "" || only == "pair_burst") paths_pair_burst();
     if (only == "" || only == "upgrade_direct") paths_upgrade_direct();
+    if (only == "" || only == "install_beside_refusal") paths_install_beside_refusal();
+    if (only == "" || only == "report_beside_go_error") paths_report_beside_go_error();
+    if (only == "" || only == "install_behind_snoop") paths_install_behind_snoop();
+    if (only == "" || only == "upgrade_entering_write") paths_upgrade_entering_write();
     if (only == "" || only == "upgrade_beside_decline") paths_upgrade_beside_decline();
+    if (only == "" || only == "upgrade_beside_refusal") paths_upgrade_beside_refusal();
     check_credits();
   endtask
 
@@ -3699,7 +3921,12 @@ module csp_tb;
     paths_install_every_bank();
     paths_pair_burst();
     paths_upgrade_direct();
+    paths_install_beside_refusal();
+    paths_report_beside_go_error();
+    paths_install_behind_snoop();
+    paths_upgrade_entering_write();
     paths_upgrade_beside_decline();
+    paths_upgrade_beside_refusal();
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
