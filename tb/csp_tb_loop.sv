@@ -91,6 +91,14 @@ module csp_tb_loop;
     foreach (open_loop[e].waits[w]) open_loop[e].waits[w] = 0;
   endfunction
 
+  function automatic void check_events(int e, longint at[STEPS + 1]);
+    for (int s = 0; s <= STEPS; s++) begin
+      if (at[s] < 0) fail($sformatf("loop record: entry %0d's upgrade at %0d lacks event %0d", e, at[5], s));
+      if (s > 0 && at[s] < at[s - 1])
+        fail($sformatf("loop record: entry %0d's events %0d and %0d out of order (%0d, %0d)", e, s - 1, s, at[s - 1], at[s]));
+    end
+  endfunction
+
   function automatic void close(int e, longint now);
     longint at[STEPS + 1];
     at[0] = open_loop[e].take;
@@ -114,11 +122,7 @@ module csp_tb_loop;
       short_cycles += now - at[0];
       return;
     end
-    for (int s = 0; s <= STEPS; s++) begin
-      if (at[s] < 0) fail($sformatf("loop record: entry %0d's upgrade at %0d lacks event %0d", e, at[5], s));
-      if (s > 0 && at[s] < at[s - 1])
-        fail($sformatf("loop record: entry %0d's events %0d and %0d out of order (%0d, %0d)", e, s - 1, s, at[s - 1], at[s]));
-    end
+    check_events(e, at);
     for (int s = 0; s < STEPS; s++) begin
       longint d;
       d = at[s + 1] - at[s];
@@ -184,6 +188,34 @@ module csp_tb_loop;
     if (requests > 0)
       $display("FIGURE upgrade_loop_from_rate %s", mean(longint'(entries) * (csp_tb.upgrade_window_end - csp_tb.upgrade_window_start), requests));
   endfunction
+
+  // Recorded loops given by +loop_events= are put through the same checks before the run starts, one
+  // loop a line: the entry, then the cycles of its twelve events from its take to its next take.
+  initial begin
+    string path;
+    string text;
+    int fd;
+    int e;
+    int n;
+    int count;
+    longint at[STEPS + 1];
+    if ($value$plusargs("loop_events=%s", path)) begin
+      fd = $fopen(path, "r");
+      if (fd == 0) fail($sformatf("loop record: cannot read %s", path));
+      count = 0;
+      while (fd != 0 && $fgets(text, fd) > 0) begin
+        if (text.len() < 2 || text[0] == "#") continue;
+        n = $sscanf(text, "%d %d %d %d %d %d %d %d %d %d %d %d %d", e, at[0], at[1], at[2], at[3], at[4], at[5],
+                    at[6], at[7], at[8], at[9], at[10], at[11]);
+        if (n != STEPS + 2) fail($sformatf("loop record: unread line in %s: %s", path, text));
+        check_events(e, at);
+        count++;
+      end
+      if (fd != 0) $fclose(fd);
+      if (count == 0) fail($sformatf("loop record: no loop in %s", path));
+      $display("loop record: %0d loops of %s in order", count, path);
+    end
+  end
 
   // probes
   always @(posedge csp_tb.sample) begin

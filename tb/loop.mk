@@ -8,14 +8,32 @@ LOOP := $(BUILD)/loop_record
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: loop-record
-loop-record:
+.PHONY: loop-build loop-record loop-record-case
+loop-build:
 	rm -rf $(LOOP) && mkdir -p $(LOOP)
 	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY --top-module csp_tb --prefix Vloop -o loop --Mdir $(LOOP)/obj \
 		--output-split-cfuncs 1000 -I$(RTL)/rtl -I$(CURDIR)/tb tb/csp_tb_cells.sv \
 		$(addprefix $(RTL)/,$(DESIGN_FILES)) $(BENCH_FILES) tb/csp_tb_loop.sv >$(LOOP)/verilate.log 2>&1
 	$(MAKE) -s -C $(LOOP)/obj -f Vloop.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 >$(LOOP)/compile.log 2>&1
-	$(LOOP)/obj/loop +test=upgrades +seed=$(SEED) +period_ns=1.176 >$(LOOP)/run.log 2>&1; \
-		grep "^FIGURE upgrade" $(LOOP)/run.log; ! grep -q "BENCH FAIL" $(LOOP)/run.log && \
-		grep -v "^- " $(LOOP)/run.log | tail -n 1 | grep -q "^BENCH PASS"
+
+# SEED may list several seeds
+loop-record: loop-build
+	for seed in $(SEED); do \
+		log=$(LOOP)/run_seed$$seed.log; \
+		$(LOOP)/obj/loop +test=upgrades +seed=$$seed +period_ns=1.176 >$$log 2>&1; \
+		echo "seed $$seed"; grep "^FIGURE upgrade" $$log; \
+		! grep -q "BENCH FAIL" $$log && grep -v "^- " $$log | tail -n 1 | grep -q "^BENCH PASS" || exit 1; \
+	done
+
+# Each case holds recorded loops and, on a line starting "# refused:", the failure that the record must print.
+LOOP_CASES := tests/cases/loop_missing_go.txt tests/cases/loop_grant_before_install.txt
+
+loop-record-case: loop-build
+	for case in $(LOOP_CASES); do \
+		log=$(LOOP)/$$(basename $$case .txt).log; \
+		want=$$(sed -n 's/^# refused: //p' $$case); \
+		$(LOOP)/obj/loop +test=latency +seed=1 +period_ns=1.176 +loop_events=$(CURDIR)/$$case >$$log 2>&1; \
+		test -n "$$want" && grep -qF "BENCH FAIL $$want" $$log || { echo "$$case: not refused as expected"; exit 1; }; \
+		echo "$$case: $$(grep '^BENCH FAIL' $$log)"; \
+	done
