@@ -53,7 +53,21 @@ such names), so it is a module of its own (``tb/csp_tb_loop.sv``), bound into ``
 (``tb/csp_tb_cells.sv``). ``RTL=`` points it at another copy of ``rtl/``. It counts each loop
 whose allocation falls in the run's 3,000-cycle window and whose next allocation of the same entry
 comes before the window ends. The run fails when a loop that reached the pins misses an event or
-sees two out of order, and when no loop closes.
+sees two out of order, and when no loop closes. ``SEED=`` may list several seeds, each run in turn
+on the one build.
+
+The same order and completeness checks are applied to recorded loops read from a file named by
+``+loop_events=``, one loop a line (the entry, then the cycles of its twelve events), before the run
+starts. ``make -f tb/loop.mk loop-record-case`` gives the record the two files in ``tests/cases/``
+and passes only when each is refused with the message written on its ``# refused:`` line. Each file
+holds a complete loop and a bad one.
+
+.. csv-table::
+   :header: "File", "Bad loop", "Refusal"
+   :widths: 30, 35, 35
+
+   "``loop_missing_go.txt``", "entry 7 has no GO", "``entry 7's upgrade at 1215 lacks event 6``"
+   "``loop_grant_before_install.txt``", "entry 7's install is granted before it is offered", "``entry 7's events 8 and 9 out of order (1290, 1286)``"
 
 Each event is the first cycle in which it shows, and each step runs from one event to the next,
 so the steps of a loop add up to the loop exactly.
@@ -104,12 +118,27 @@ The cycles spent waiting are counted per loop and printed as a mean per upgrade.
 The record does not look inside the bank, so the lookup's cycles above its minimum of 3 are not
 split by cause.
 
+Three seeds on the RTL of commit 5295c6d, with the bench and record of commit b4473f7, give the same
+mean loop (``make -f tb/loop.mk loop-record SEED="1 2 3"``). Every allocation in each window
+upgraded.
+
+.. csv-table::
+   :header: "Seed", "Loops", "Read-shared", "Out", "Host", "Back", "Free", "Loop", "Min", "Max", "Per kcycle"
+   :widths: 7, 8, 10, 7, 7, 7, 7, 8, 7, 7, 10
+
+   "1", "815", "274", "10.8", "64.0", "7.2", "3.8", "85.8", "79", "99", "279"
+   "2", "815", "278", "10.6", "64.0", "7.5", "3.7", "85.8", "79", "111", "280"
+   "3", "815", "276", "10.7", "64.0", "7.3", "3.8", "85.8", "79", "105", "279"
+
 Response and install paths
 --------------------------
 
-Four directed cases at the end of the ``coherence`` run check the paths that carry lines between
+Nine directed cases at the end of the ``coherence`` run check the paths that carry lines between
 the banks, the tracker and the top, and the upgrade's way to the pins. ``+test=paths`` runs them
-alone, and ``+case=`` picks one.
+alone, and ``+case=`` picks one. ``upgrade_beside_refusal`` runs last, after
+``upgrade_beside_decline``. The coherence run leaves no set unused by then, so the cases from
+``install_beside_refusal`` on empty a few sets of their own with invalidating snoops and use their
+lines again in every round.
 
 .. csv-table::
    :header: "Case", "What it does"
@@ -118,12 +147,19 @@ alone, and ``+case=`` picks one.
    "``install_every_bank``", "An engine write (an owned install) and a prefetch (a clean install) to unused sets of each bank in turn, then an engine read of each line, which must hit and return the installed line, and a snoop of each, which must find M with the written line and E."
    "``pair_burst``", "Sixteen rounds, each with four snoops that forward M lines from all four banks in consecutive cycles, in one of four orders, beside a declined stash, an engine read hit, an engine write's miss and an engine read answered by a fill. The fill's arrival slides over the burst by one cycle every second round. The forwards take turns on the d2h channel, so both banks of a pair hold lines on their pins at once. Every line is checked against its id, and a round fails when its four forwards take more than 20 cycles."
    "``upgrade_direct``", "A read's upgrade that finds ``csp_host_tx``'s queue empty while a declined write of its line waits for its B, and one behind an upgrade held that way, must not leave before the B. Eight upgrades each reach ``csp_host_tx`` as the head leaves on a returned request credit, one cycle later in each round, and each must leave once, in order, on its own credit. An upgrade into an empty queue without a credit must wait for one."
+   "``install_beside_refusal``", "Four rounds, one in each bank, of an engine write into a set of two dirty lines, whose owned install the bank refuses, and an engine write into an empty set, whose GO follows 0 to 3 cycles later, so that both installs are in flight together. The refused line must reach memory and the other write must complete with its line M."
+   "``report_beside_go_error``", "Twenty rounds of two engine writes, the lower entry granted M and the higher granted I, with the second GO 0 to 19 cycles after the first, so that at one offset the GO-error's completion and the other write's install result ask for the write-done report in the same cycle. Both writes must be answered, every entry must be free afterwards, and the line granted I must be absent."
+   "``install_behind_snoop``", "Sixteen rounds of an engine write granted M and an invalidating or a data snoop of its line sent 0 to 7 cycles after the GO, so that at one offset the snoop reaches the bank in the cycle before the install is first offered. The snoop must forward the written line, and the line must then be absent, or S."
+   "``upgrade_entering_write``", "An engine write into a set of two dirty lines, whose install is refused, and a prefetch of its line that reaches the bank just ahead of the install and misses. With the GO one cycle late, the prefetch's read-shared is taken into ``csp_host_tx``'s empty queue in the cycle in which the refused line enters the memory write table. The read-shared must not reach the pins before the write's B."
    "``upgrade_beside_decline``", "Ten rounds of an engine read and a dirty stash of the same line, which the set declines, sent 0 to 9 cycles apart. The host model refuses a read-shared while the line's newest data is not in memory."
+   "``upgrade_beside_refusal``", "The rounds of ``upgrade_entering_write`` with the GO 2 to 7 cycles late, where the read-shared is taken as the refused line is granted the shared bus, or the prefetch's lookup falls behind the install."
 
 Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
 ``make -f tb/loop.mk RTL=...``. The RTL is that of commit 88a406f, where one stage selects the
-line of the granted bank, or of commit 1fc3589, where a pair stage (``csp_rsp_pair``) selects within
-each pair and the centre ORs the two pair lines.
+line of the granted bank, of commit 1fc3589, where a pair stage (``csp_rsp_pair``) selects within
+each pair and the centre ORs the two pair lines, or of commit 5295c6d. The copies of commit 5295c6d
+were built by Verilator with the bench of commit ce93c18 alone, at ``-O0``, and each of their four
+cases passes on the unchanged RTL in the same build (``+test=paths +case=``, seed 1).
 
 .. csv-table::
    :header: "Case", "RTL", "Fault", "Failure"
@@ -143,18 +179,34 @@ each pair and the centre ORs the two pair lines.
    "``upgrade_direct``", "7fe9d6f", "the direct load to the d2h register ignores a write in flight", "read-shared sent before the B"
    "``upgrade_direct``", "7fe9d6f", "the direct load ignores the request credit count", "d2h request without a credit"
    "``upgrade_direct``", "7fe9d6f", "the direct load ignores a valid head", "the head's upgrade is lost when the credit returns 9 cycles after the next write"
+   "``install_beside_refusal``", "5295c6d", "``brsp`` taken as 1 in the refused branch of ``out_state_next`` (``csp_tracker_entry.sv`` line 197)", "the second write unanswered after 3,000 cycles at offset 0"
+   "``report_beside_go_error``", "5295c6d", "``reported`` inverted in ``drained`` (``csp_tracker_entry.sv`` line 89)", "the write granted I unanswered after 3,000 cycles in the ninth round (offset 8)"
+   "``install_behind_snoop``", "5295c6d", "``snp_bank == held_bank`` taken as 0 in ``touched`` (``csp_tracker_install.sv`` line 157)", "the line M after an invalidating snoop at offset 2"
+   "``upgrade_entering_write``", "5295c6d", "``memory_line_valid`` left out of ``up_direct`` in ``csp_host_tx``", "read-shared sent before the B at offset 1"
 
-One fault of commit 7fe9d6f's direct load is not refused: with the term that holds it for a line
-entering the write table in the same cycle removed, every run passes. That term acts only when the
-line's write was granted the shared bus one cycle before the upgrade is taken, and no case reaches
-that alignment.
+The term that holds the direct load for a line entering the write table in the cycle of the take
+(``memory_line_valid``) acts only when the line was granted the shared bus one cycle before the
+take. A bank keeps its response on its pins in the cycle after the grant, in which the line enters
+the table, so a declined stash holds the take through that cycle by ``decline_shown`` alone. A
+refused owned install is not shown that way, so ``upgrade_entering_write`` builds the alignment with
+one. This was read from a scratch build of the case's rounds that printed the banks' response pins,
+the table's entry and ``csp_host_tx``'s take.
 
 ``upgrade_beside_decline`` fails on the RTL of commit 7fe9d6f, in round 0 (``+test=paths``, seed 1).
 The read's miss is granted the shared bus three cycles ahead of the decline, and the read's upgrade
 is taken by ``csp_host_tx`` in the cycle in which the decline is granted, so it leaves for the pins
 one cycle before the decline's line enters the write table. The RTL of commit 1fc3589, before the
 direct load, fails the same round one cycle later, when the head sends in the cycle in which the
-line enters the table. The failure is listed in ``tb/pending``.
+line enters the table. The failure is listed in ``signoff/pending``.
+
+``upgrade_beside_refusal`` fails on the RTL of commit 5295c6d at offset 2 (``+test=paths
++case=upgrade_beside_refusal``, seed 1, cycle 371). The prefetch's read-shared is taken in the cycle
+in which the refused line is granted the shared bus, when neither the write table nor
+``decline_shown`` holds it, and it reaches the pins as the line enters the table. The host model
+takes an engine write's line as new only once the write is answered, so it does not refuse the
+read-shared, and the case compares the request with the write's B itself. In the coherence run the
+case follows ``upgrade_beside_decline`` and is not reached while that one fails. The failure is listed
+in ``signoff/pending`` with it.
 
 Error injection
 ---------------
@@ -172,6 +224,11 @@ Mutants without a test
 These surviving mutants change no output that the specification defines, or need an error that no
 port can cause.
 
+The tracker's full sign-off run on commit be079b4 left four survivors. Three of them are refused by
+``install_beside_refusal``, ``report_beside_go_error`` and ``install_behind_snoop`` (Response and
+install paths), and the fourth is listed below. Sign-off's mutants check has not drawn the tracker
+again, since it cannot run while the coherence run fails.
+
 .. csv-table::
    :header: "Mutant", "Reason"
    :widths: 45, 55
@@ -180,7 +237,7 @@ port can cause.
    "``csp_rsp_route.sv`` line 157, reset value of ``last`` 1 in place of 3", "It changes only which bank wins the first tie on the response bus after ``rst_n``. The specification gives no order between the responses of different banks."
    "``csp_bank.sv`` line 120, ``stage_line`` taken as 1 in ``line_busy``", "A tag read does not start while a response without a line is held for want of room, so the next response leaves a cycle later. This happens only under contention, where the specification gives no cycle."
    "``csp_bank_lookup.sv`` line 159, ``BK_PREFETCH`` read as ``BK_STASH`` in ``data_enable``", "A prefetch hit also reads the data macros. Nothing takes that read, since a prefetch hit returns no line and a stash's lookup reads in either case."
-   "``csp_tracker_entry.sv`` line 224, ``pending`` taken as 1 in ``wait_class``", "An entry leaves ``PENDING`` only with its line (``ready``), so ``have_go`` without ``have_data`` is found in ``PENDING`` alone."
+   "``csp_tracker_entry.sv`` line 289 (line 224 before the RTL moved), ``pending`` taken as 1 in ``wait_class``", "``have_go`` is set only in ``PENDING`` and cleared in ``FREE``, which every entry passes through before its next allocation, and an entry leaves ``PENDING`` only with its line (``ready``). So ``have_go`` without ``have_data`` is found in ``PENDING`` alone. On a scratch copy of commit 5295c6d's RTL with the mutant, built with the bench of commit ce93c18, every run prints the same log as without it."
    "``csp_tracker_entry.sv`` line 70, ``brsp_type == RSP_ENG_WR_DONE`` taken as 1 in ``lookup_done``", "An entry in ``LOOKUP`` gets only the response to its own lookup, which is a miss or one of the three types that the term lists."
 
 The mutant of ``csp_tracker.sv`` that takes ``hold_write`` as 0 in ``hold_open`` was listed here

@@ -107,9 +107,11 @@ Open, with the figures and causes in `signoff/pending`:
   free.
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
-- Test gaps: the tracker's full run left four mutant survivors without a test, the direct upgrade
-  path's term for a write entering the table in the take cycle is reached by no run (X3), and the
-  loop record's own checks have not been seen to fail.
+- The bench's `upgrade_beside_refusal`: a prefetch's read-shared can leave as a refused owned
+  install of its line wins the shared bus, since a refused install is not shown to `csp_host_tx` as
+  a decline is. It runs after `upgrade_beside_decline` in the coherence run.
+- The tracker's mutants have not been drawn again since three survivors got cases and the fourth a
+  written reason (`doc/verification.rst`).
 - Revision B on the base bank (csp_bank-revb-2) meets its cell limit, routing and timing, but
   sign-off's equivalence check leaves 10 registers of the SEC-DED logic undecided, its full sign-off
   run and `csp_top-revb` have not run, and no hand-off view has been built from the final layouts.
