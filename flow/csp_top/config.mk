@@ -146,11 +146,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {800 200}
 # (floorplan.tcl).
 export PORT_FENCES = memory
 export PORT_FENCE_FILL = 0.25
+export BAND_FENCE_FILL = 0.45
 export PORT_FENCE_GAP = 2.16
 export CENTRE_FENCE = 1
-# The centre group and the ingress fill their fences to 48%, just under the placement density, so
-# that they stand as close to the span of the tracker's line pins as the spine allows.
-export CENTRE_FENCE_FILL = 0.48
+# The centre group and the ingress fill their fences to 63%, at which both fit under the span of the
+# tracker's line pins. At 48% they stood 194 um wide against the pins' 134 um, and the cells beyond
+# each end took their tracker, engine, ingress and pair lines across TW and TE: 2,819 nets crossed the
+# spine at TW on the placement, about 800 more than the bus plan counts (csp_top-grt-28).
+export CENTRE_FENCE_FILL = 0.63
 export CENTRE_CONE_DEPTH = 4
 export FRONT_CLEAR = 10.8
 export REQUEST_FENCES = 1

@@ -394,7 +394,11 @@ proc request_registers {bank} {
 
 # Each bank's request registers stand in a band over its own pins, and the muxes that feed them in the
 # centre group, so that the 566 wires between the two cross the spine once and the centre keeps room.
+# The bands hold registers alone, so they fill to BAND_FENCE_FILL. At a quarter, this band and the pair
+# stages' above it stood 11.1 um deep under the centre group, three quarters of it empty and closed to
+# every other cell (csp_top-grt-28).
 set block [ord::get_db_block]
+set band_fill $::env(BAND_FENCE_FILL)
 set band_top $spine_y
 set muxes {}
 if {$::env(REQUEST_FENCES)} {
@@ -403,7 +407,7 @@ if {$::env(REQUEST_FENCES)} {
     lassign [request_registers $bank] registers drivers
     set muxes [concat $muxes $drivers]
     lassign [iterm_span $bank req_*] low high
-    set depth [expr {([register_area $registers] / $fill + $blocked) / ($high - $low)}]
+    set depth [expr {([register_area $registers] / $band_fill + $blocked) / ($high - $low)}]
     set y0 [expr {$spine_y + $::env(PORT_FENCE_GAP)}]
     fence request_$name [list $low $y0 $high [expr {$y0 + $depth}]] $registers
     set band_top [expr {max($band_top, $y0 + $depth)}]
@@ -427,7 +431,7 @@ foreach pair {west east} name {u_bank1 u_bank2} {
   if {![llength $members]} continue
   lassign [iterm_span [$block findInst $name] rsp_data*] low high
   set y0 [expr {$band_top + $::env(PORT_FENCE_GAP)}]
-  set depth [expr {([register_area $members] / $fill + $blocked) / ($high - $low)}]
+  set depth [expr {([register_area $members] / $band_fill + $blocked) / ($high - $low)}]
   fence pair_$pair [list $low $y0 $high [expr {$y0 + $depth}]] $members
   set pair_top($pair) [expr {$y0 + $depth}]
 }
@@ -473,6 +477,7 @@ if {$::env(CENTRE_FENCE)} {
     }
     lappend select [driver $net]
   }
+
   set engine [concat [unit_registers u_eng_if] [port_registers eng_*]]
   foreach bterm [$block getBTerms] {
     if {[string match eng_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
@@ -482,6 +487,24 @@ if {$::env(CENTRE_FENCE)} {
       }
     }
   }
+
+  # The select's output registers and the engine's allocation registers are named after their nets, so
+  # neither unit's prefix finds them. Left out, the 38 of shared_addr stood between the bands, the 47 of
+  # eng_alloc_* in the clear band under the tracker's pins, and snoop_bank_valid between the ingress and
+  # the centre group (csp_top-grt-28).
+  foreach {owner pattern} {select shared_* select snoop_bank_valid* engine eng_alloc_*} {
+    set found 0
+    foreach inst [instances_like $pattern] {
+      if {[is_register $inst]} {
+        lappend $owner $inst
+        incr found
+      }
+    }
+    if {!$found} {
+      error "no register named $pattern"
+    }
+  }
+
   set members [lsort -unique [concat $select $muxes $engine]]
   set taken [dict create]
   foreach group [$block getGroups] {
