@@ -758,7 +758,7 @@ route, when a bus crosses a cut where the count takes none of its layers, or whe
 above 70%, and prints the cut table. Positions are core microns from the south-west corner. The
 vertical cuts W (x 145.0) and E (x 422.5) stand just west and east of the centre group, over the
 control ends of banks 0 and 3, and C (x 283.8) through its middle, where the tracker leaves only
-the spine and the strips. TW (x 213.9) and TE (x 326.3) cross the spine at the west and east ends
+the spine and the strips. TW (x 216.5) and TE (x 351.1) cross the spine at the west and east ends
 of the tracker's south line pins, where everything that the centre group sends west or east leaves
 it. V0 (x 130.0) and V3 (x 437.5) cross the spine over the inner ends of
 banks 0 and 3. H1 crosses the tracker's row at y 270.0, and H0 the bank row at y 80.0 over the inner
@@ -803,9 +803,13 @@ the mirror of W without that line. Across C, since the centre group is sliced by
 bank's requests, half of each pair line and half of the select's line to the buffer cross. Across
 TW cross bank 0's requests, its responses to the pair stage's bits east of TW, bank 1's requests to
 its registers west of TW, the west pair line from its bits there and the select's line to the
-buffer. TE is the mirror of TW without that line.
+buffer. TE is the mirror of TW without that line. On the final partitions bank 1's pins west of TW
+hold bits 255:0 and 301:256 of each line, so 302 bits of the west pair line and 46 of bank 1's upper
+requests cross TW, and 210 of bank 0's upper responses reach the pair stage's bits east of it. Bank
+1's control pins, its arbiter and the tracker's south control pins stand east of TW, so of the
+tracker's control only the memory write completions cross it.
 
-.. csv-table:: Demand at each cut, from ``make bus-plan`` on the netlist of commit 11989a4
+.. csv-table:: Demand at each cut, from ``make bus-plan`` on the netlist of commit 5295c6d
    :header: "Cut", "Region", "Tracks", "Wires", "Share"
 
    "W", "spine", "3,496", "1,765", "50%"
@@ -813,12 +817,12 @@ buffer. TE is the mirror of TW without that line.
    "C", "spine", "3,496", "2,126", "61%"
    "C", "host strip, engine strip", "1,063 and 531", "0", "0%"
    "E", "spine", "3,496", "1,184", "34%"
-   "TW", "spine", "3,496", "2,173", "62%"
-   "TE", "spine", "3,496", "1,595", "46%"
+   "TW", "spine", "3,496", "2,056", "59%"
+   "TE", "spine", "3,496", "1,486", "43%"
    "W, C, E", "over bank 0, the tracker, between banks 1 and 2, bank 3", "none counted", "0", ""
    "V0", "spine, west region", "3,496 and 4,772", "1,673 and 23", "48% and 0%"
-   "V3", "spine, east region", "3,496 and 4,772", "1,119 and 0", "32% and 0%"
-   "H1", "over the tracker", "2,100", "1,219", "58%"
+   "V3", "spine, east region", "3,496 and 4,772", "1,101 and 0", "31% and 0%"
+   "H1", "over the tracker", "2,100", "1,220", "58%"
    "H1", "west and east regions", "11,949 each", "0", "0%"
    "H0", "over bank 1 from W, over bank 2 to E", "947 each", "521 each", "55%"
    "bank pin edge, each half (50 um)", "M5", "967", "512", "53%"
@@ -830,15 +834,16 @@ buffer. TE is the mirror of TW without that line.
    "tracker south edge, lines (112.35 um) and its front", "M3 and M5, spine", "5,295 and 6,323", "1,536 and 2,633", "29% and 42%"
    "tracker control edges (27.1 um) and their fronts", "M3 and M5, host strip and spine", "1,277 and 1,525", "208 and 204 at most", "16% and 14% at most"
 
-The fullest cut is TW, 2,173 wires at the west end of the tracker's line pins, 62% of a 71.01 um
-spine: bank 0's requests and responses, bank 1's requests from west of TW, the west pair line from
-its bits west of TW and the select's line to the memory write buffer. C carries 2,126 (61%) and TE
-1,595 (46%). With the centre
+The fullest cut is C, 2,126 wires (61%) through the middle of the centre group. TW carries 2,056
+(59%) at the west end of the tracker's line pins: bank 0's requests and responses, bank 1's requests
+from west of TW, the west pair line from its bits west of TW and the select's line to the memory
+write buffer. TE carries 1,486 (43%). The plan put 2,173 wires across TW and 1,595 across TE
+before, since it took bank 1's control and half the tracker's south control across TW and stood at
+the ends of the previous tracker's pins. With the centre
 group under the tracker alone, W stood at 2,070 wires (59%) with the response lines of banks 0 and 1
-merged, and 2,374 before the pair stages. Over the tracker 1,219 wires cross at 58%: the
+merged, and 2,374 before the pair stages. Over the tracker 1,220 wires cross at 58%: the
 flit line, the shared line to the snoop unit, the install header and the host handshakes. The
-engine lines fill 55% of M7 over the inner ends of banks 1 and 2. The tracker's present view still
-has the north install pins (``ins_data``), which the top leaves unconnected.
+engine lines fill 55% of M7 over the inner ends of banks 1 and 2.
 
 The floorplan was tried on global placement, by a global route of 3_3_place_gp.odb before the tree
 (``make grt-placed-csp_top``, csp_top-grt-18 to csp_top-grt-23 and csp_top-grt-25 to -27), and once
