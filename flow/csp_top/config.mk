@@ -149,12 +149,15 @@ export PORT_FENCE_FILL = 0.25
 export BAND_FENCE_FILL = 0.45
 export PORT_FENCE_GAP = 2.16
 export CENTRE_FENCE = 1
-# The centre group and the ingress fill their fences to 63%, at which both fit under the span of the
+# The centre group and the ingress fill their fence to 63%, at which it fits under the span of the
 # tracker's line pins. At 48% they stood 194 um wide against the pins' 134 um, and the cells beyond
 # each end took their tracker, engine, ingress and pair lines across TW and TE: 2,819 nets crossed the
 # spine at TW on the placement, about 800 more than the bus plan counts (csp_top-grt-28).
 export CENTRE_FENCE_FILL = 0.63
-export CENTRE_CONE_DEPTH = 4
+# The fence takes the fan-in of its members eight cells deep. At four, 300 cells of csp_eng_if's logic
+# and the select's outputs stood against its west edge, 235 of them within eight cells of a member, and
+# about 180 of their nets crossed TW (csp_top-grt-29).
+export CENTRE_CONE_DEPTH = 8
 export FRONT_CLEAR = 10.8
 export REQUEST_FENCES = 1
 export INGRESS_FENCE = 1
