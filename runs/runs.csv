@@ -91,3 +91,5 @@ csp_top-grt-25,2026-12-26,316a4da,csp_top,row floorplan trial: spine under the t
 csp_bank-revb-2,2026-12-27,3c29ba2,csp_bank,revision B ECO on csp_bank-eco-3 (167-cell patch; repair on the extracted layout: 2 buffers and 3 base cells to SLVT); routed clean,0.006,0.0,0.005,,,0,4951,30620
 csp_top-grt-26,2026-12-27,e52abe0,csp_top,row floorplan trial: centre group and ingress under the tracker's line pins; stopped in congestion iteration 8 of 30,,,,2522 (2494 H + 28 V at it. 7),,,,
 csp_top-grt-27,2026-12-27,7c9f1a0,csp_top,row floorplan trial: engine fan-in in the centre fence and the hold address in the host fence; stopped in congestion iteration 15 of 30,,,,296 (290 H + 6 V at it. 14),,,,
+csp_top-grt-28,2026-12-27,5295c6d,csp_top,row floorplan trial: csp_top-grt-27's floorplan on the final partitions; terminated in congestion iteration 15 of 30 after two rises,,,,618 (591 H + 27 V at it. 12; 806 at it. 14),,,,
+csp_top-grt-29,2026-12-27,a67e610,csp_top,row floorplan trial: centre group and ingress in two fences under the span of the line pins at 63%; stopped in congestion iteration 6 of 30,,,,8009 (3521 H + 4488 V at it. 5),,,,
