@@ -154,10 +154,9 @@ export CENTRE_FENCE = 1
 # each end took their tracker, engine, ingress and pair lines across TW and TE: 2,819 nets crossed the
 # spine at TW on the placement, about 800 more than the bus plan counts (csp_top-grt-28).
 export CENTRE_FENCE_FILL = 0.63
-# The fence takes the fan-in of its members eight cells deep. At four, 300 cells of csp_eng_if's logic
-# and the select's outputs stood against its west edge, 235 of them within eight cells of a member, and
-# about 180 of their nets crossed TW (csp_top-grt-29).
-export CENTRE_CONE_DEPTH = 8
+# The fence takes the fan-in of its members four cells deep. At eight, the global placement of the
+# memory write buffer's fence diverged (GPL-0305, csp_top-grt-30).
+export CENTRE_CONE_DEPTH = 4
 export FRONT_CLEAR = 10.8
 export REQUEST_FENCES = 1
 export INGRESS_FENCE = 1
