@@ -149,13 +149,11 @@ export PORT_FENCE_FILL = 0.25
 export BAND_FENCE_FILL = 0.45
 export PORT_FENCE_GAP = 2.16
 export CENTRE_FENCE = 1
-# The centre group and the ingress fill their fence to 58%, which leaves it about 5 um beyond each
-# end of the tracker's line pins. At 48% they stood 194 um wide against the pins' 134 um, and the
-# cells beyond each end took their tracker, engine, ingress and pair lines across TW and TE: 2,819
-# nets crossed the spine at TW on the placement, about 800 more than the bus plan counts
-# (csp_top-grt-28). At 63% the fence fitted the pins' span, and the global placement diverged
-# (GPL-0305, csp_top-grt-30 and -31).
-export CENTRE_FENCE_FILL = 0.58
+# The centre group and the ingress fill their fence to 63%, at which it fits under the span of the
+# tracker's line pins. At 48% they stood 194 um wide against the pins' 134 um, and the cells beyond
+# each end took their tracker, engine, ingress and pair lines across TW and TE: 2,819 nets crossed the
+# spine at TW on the placement, about 800 more than the bus plan counts (csp_top-grt-28).
+export CENTRE_FENCE_FILL = 0.63
 # The fence takes the fan-in of its members four cells deep. At eight, the global placement of the
 # memory write buffer's fence diverged (GPL-0305, csp_top-grt-30).
 export CENTRE_CONE_DEPTH = 4
@@ -163,4 +161,7 @@ export FRONT_CLEAR = 10.8
 export REQUEST_FENCES = 1
 export INGRESS_FENCE = 1
 export HOST_FENCE = 1
-export MEMORY_BUFFER_FENCE = 1
+# With the ingress in the centre fence, the global placement of the memory write buffer's fence stalled
+# at 13% overflow and diverged at 63% and 58% alike (GPL-0305, csp_top-grt-30 to -32), so the buffer
+# and the table go unfenced.
+export MEMORY_BUFFER_FENCE = 0
