@@ -15,6 +15,7 @@ global placement, and the floorplan and placement databases were removed before 
 
 The memory write buffer's fence stalled again, at an overflow of about 0.137, and the placer stopped
 at the same iteration, 2,570. Its cells stood spread over the fence, with no pile against an edge.
-With the fan-in four cells deep as in csp_top-grt-29, the difference from that trial is the shared
-fence of the centre group and the ingress at 63% under the span of the line pins. Nothing was routed.
+With the fan-in four cells deep as in csp_top-grt-29, which placed at the same fill and width, the
+difference from that trial is that the centre group and the ingress share one fence. Nothing was
+routed.
 csp_top-grt-32 lowers the shared fence's fill to 58%.

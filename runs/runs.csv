@@ -95,3 +95,4 @@ csp_top-grt-28,2026-12-27,5295c6d,csp_top,row floorplan trial: csp_top-grt-27's 
 csp_top-grt-29,2026-12-27,a67e610,csp_top,row floorplan trial: centre group and ingress in two fences under the span of the line pins at 63%; stopped in congestion iteration 6 of 30,,,,8009 (3521 H + 4488 V at it. 5),,,,
 csp_top-grt-30,2026-12-27,c2f2b47,csp_top,row floorplan trial: ingress in the centre fence and its fan-in eight cells deep; global placement diverged in the memory write buffer's fence (GPL-0305) and nothing was routed,,,,,,,,
 csp_top-grt-31,2026-12-27,9bb9abc,csp_top,row floorplan trial: ingress in the centre fence with its fan-in four cells deep; global placement diverged in the memory write buffer's fence (GPL-0305) and nothing was routed,,,,,,,,
+csp_top-grt-32,2026-12-27,4ea5223,csp_top,row floorplan trial: shared centre fence at 58%; global placement diverged in the memory write buffer's fence (GPL-0305) and nothing was routed,,,,,,,,
