@@ -16,10 +16,10 @@ microns.
 
 The fence holds 3,943.5 um2 against the 3,805.4 of csp_top-grt-29's two fences. The global placement
 of the top level and of the centre fence converged, but the memory write buffer's fence, the same as
-in csp_top-grt-29, stalled at an overflow of about 0.133 from its 1,000th iteration while its density
-penalty grew to 8e32, and the placer stopped at its 2,570th iteration. In csp_top-grt-29 that fence
-reached 0.10 at its 360th iteration. The nets between the memory write buffer's fence and the centre
-fence number 514, against 528 in csp_top-grt-29, so the deeper fan-in did not tie the two closer,
-and the cause of the stall was not found. Nothing was routed.
+in csp_top-grt-29, stalled at an overflow of about 0.133 from its 1,000th iteration while its
+density penalty grew to 8e32, and the placer stopped at its 2,570th iteration. In csp_top-grt-29
+that fence reached 0.10 at its 360th iteration. The nets between the memory write buffer's fence and
+the centre fence number 514, against 528 in csp_top-grt-29, so the deeper fan-in did not tie the two
+closer, and the cause of the stall was not found. Nothing was routed.
 
 csp_top-grt-31 takes the fan-in four cells deep again and keeps the shared fence.
