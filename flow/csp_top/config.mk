@@ -154,8 +154,10 @@ export CENTRE_FENCE = 1
 # each end took their tracker, engine, ingress and pair lines across TW and TE: 2,819 nets crossed the
 # spine at TW on the placement, about 800 more than the bus plan counts (csp_top-grt-28).
 export CENTRE_FENCE_FILL = 0.63
-# The fence takes the fan-in of its members four cells deep. At eight, the global placement of the
-# memory write buffer's fence diverged (GPL-0305, csp_top-grt-30).
+# The fence takes the fan-in of its members four cells deep. Eight cells deep it would also take 235 of
+# the 300 cells of csp_eng_if's logic that stood against its west edge in csp_top-grt-29, about 180 of
+# whose nets crossed TW, but the one trial of that (csp_top-grt-30) diverged in global placement, as
+# the shared fence did at four.
 export CENTRE_CONE_DEPTH = 4
 export FRONT_CLEAR = 10.8
 export REQUEST_FENCES = 1
