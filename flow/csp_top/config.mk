@@ -163,4 +163,7 @@ export FRONT_CLEAR = 10.8
 export REQUEST_FENCES = 1
 export INGRESS_FENCE = 1
 export HOST_FENCE = 1
-export MEMORY_BUFFER_FENCE = 1
+# With the ingress in the centre fence, the global placement of the memory write buffer's fence stalled
+# at 13% overflow and diverged at 63% and 58% alike (GPL-0305, csp_top-grt-30 to -32), so the buffer
+# and the table go unfenced.
+export MEMORY_BUFFER_FENCE = 0

@@ -565,12 +565,8 @@ if {$::env(HOST_FENCE)} {
       lappend hold $inst
     }
   }
-  # The table of csp_mem_wr stands here too, with the host side's addresses that it checks. Unfenced it
-  # went to the east region against the host strip (csp_top-grt-33), and in the memory write buffer's
-  # fence, pulled that way against the waiting line, whose lines run to the bank pins and the west
-  # edge, its global placement stalled and diverged (csp_top-grt-30 to -32).
   set registers [lsort -unique [concat [unit_registers u_host_rx] [unit_registers u_snoop] [unit_registers u_host_tx] \
-    [port_registers host_*] $hold [unit_registers u_mem_wr]]]
+    [port_registers host_*] $hold]]
   set x0 [expr {$tracker_x - $::env(HEADER_PIN_SPAN)}]
   set x1 [expr {$tracker_x + $tracker_width + $::env(HEADER_PIN_SPAN)}]
   set y0 [expr {$host_y + $::env(PORT_FENCE_GAP)}]
@@ -578,11 +574,12 @@ if {$::env(HOST_FENCE)} {
   fence host [list $x0 $y0 $x1 [expr {$y0 + $depth}]] $registers
 }
 
-# memory write buffer
-# The waiting line stands in the spine west of bank 1, where the line from the select arrives, and
-# the line's full cycle to the memory port's registers runs west along the spine. In the west region
-# against the tracker, the select's line reached it across the tracker, on no horizontal track
-# (csp_top-grt-20).
+# memory write buffer and table
+# The waiting line and csp_mem_wr's table stand in the spine west of bank 1, where the line
+# from the select arrives, and the line's full cycle to the memory port's registers runs west along
+# the spine. In the west region against the tracker, the select's line reached them across the
+# tracker, on no horizontal track (csp_top-grt-20), and placed for wirelength the table sat in the
+# spine east of the centre group, pulled by the host side's addresses (csp_top-grt-19).
 if {$::env(MEMORY_BUFFER_FENCE)} {
   set waiting {}
   foreach inst [unit_registers u_mem_port] {
@@ -590,7 +587,7 @@ if {$::env(MEMORY_BUFFER_FENCE)} {
       lappend waiting $inst
     }
   }
-  set members $waiting
+  set members [concat $waiting [unit_registers u_mem_wr]]
   set x1 [expr {[lindex $bank_x 1] - $::env(PORT_FENCE_GAP)}]
   set y0 [expr {$band_top + $::env(PORT_FENCE_GAP)}]
   set y1 [expr {$tracker_y - $::env(PORT_FENCE_GAP)}]
