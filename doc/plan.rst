@@ -717,7 +717,8 @@ banks 1 and 2 straight into the centre group, since nothing else of the top need
 over the bank row. The memory write buffer (the waiting line of ``csp_mem_port``) and the table of
 ``csp_mem_wr`` belong in the spine west of bank 1 in a fence of their own, and the memory port's
 registers at the west edge. With the ingress in the centre fence, the global placement of the
-buffer's fence stalled at 13% overflow and diverged (csp_top-grt-30 to -32). Unfenced, the table
+buffer's fence stalled at 13% overflow and diverged (csp_top-grt-30 to -32), and with the table in
+the host fence and the waiting line alone in its fence, at 27% (csp_top-grt-34). Unfenced, the table
 went to the east region against the host strip and the waiting line over the west region, and the
 select's line and the table's lines overflowed the global route over the tracker (csp_top-grt-33),
 so the fence is needed and its placement beside the shared centre fence is open. The memory write
@@ -855,7 +856,7 @@ flit line, the shared line to the snoop unit, the install header and the host ha
 engine lines fill 55% of M7 over the inner ends of banks 1 and 2.
 
 The floorplan was tried on global placement, by a global route of 3_3_place_gp.odb before the tree
-(``make grt-placed-csp_top``, csp_top-grt-18 to csp_top-grt-23 and csp_top-grt-25 to -33), and once
+(``make grt-placed-csp_top``, csp_top-grt-18 to csp_top-grt-23 and csp_top-grt-25 to -34), and once
 through the tree (csp_top-grt-24). Each trial moved a unit that the overflow showed in the wrong
 place. The fences of the centre group, the ingress and the host port hold registers and the logic in
 front of them, and every other cell stays outside a fence, so a fence's own first stages stood

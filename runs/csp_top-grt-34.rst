@@ -17,7 +17,6 @@ The top level, the centre fence and the host fence converged, the host fence at 
 The memory write buffer's fence, now with the 557 registers of the waiting line alone, stalled at an
 overflow of about 0.265 and the placer stopped at iteration 2,550. The placement's wirelength came
 out at 3.55e6 um of half-perimeter against 1.58e6 to 1.73e6 in csp_top-grt-28, -29 and -33. So the
-stall does not come from the table and the waiting line pulling one fence two ways. The waiting
-line's own lines (to the bank pins, the select and the memory port's registers) hold it, and its
-fence does not converge beside the shared centre fence. Nothing was routed. The branch's floorplan
-goes back to that of csp_top-grt-33.
+stall does not come from the table and the waiting line pulling one fence two ways, and what holds
+the waiting line's cells was not found. Nothing was routed. The branch's floorplan goes back to that
+of csp_top-grt-33.
