@@ -143,7 +143,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {800 200}
 # The memory write port's registers missed their west pins by up to 954 ps, placed in the centre region
 # after the buses that feed them (csp_top-grt-10). They get a fence along the west edge with a quarter
 # of its area in registers. The centre group and the memory port's waiting line get fences of their own
-# (floorplan.tcl).
+# (floorplan.tcl), the waiting line only where MEMORY_BUFFER_FENCE is set.
 export PORT_FENCES = memory
 export PORT_FENCE_FILL = 0.25
 export BAND_FENCE_FILL = 0.45
@@ -164,6 +164,8 @@ export REQUEST_FENCES = 1
 export INGRESS_FENCE = 1
 export HOST_FENCE = 1
 # With the ingress in the centre fence, the global placement of the memory write buffer's fence stalled
-# at 13% overflow and diverged at 63% and 58% alike (GPL-0305, csp_top-grt-30 to -32), so the buffer
-# and the table go unfenced.
+# at 13% overflow and diverged at 63% and 58% alike (GPL-0305, csp_top-grt-30 to -32), and with the
+# table in the host fence and the waiting line alone in its fence as well (csp_top-grt-34). Unfenced,
+# their lines overflow the global route over the tracker (csp_top-grt-33), so this floorplan is not
+# yet one for the full flow.
 export MEMORY_BUFFER_FENCE = 0
