@@ -707,7 +707,7 @@ most 12 um wide (``check-channels``).
    |  port registers, cfg     |  pins N and S     |                        |
    +--------------------------+-------------------+------------------------+
    |  spine: request registers over each bank's pins, pair stages, memory  |
-   |  write buffer; centre group under the tracker's pins, ingress below   |
+   |  write buffer; centre group and ingress under the tracker's pins      |
    +-----------+--+-----------+--+-----------+--+-----------+--------------+
    |  bank 0   |  |  bank 1   |  |  bank 2   |  |  bank 3   |
    |  R0       |  |  R0       |  |  MY       |  |  MY       |
@@ -719,28 +719,38 @@ Banks 0 and 1 stand R0 and banks 2 and 3 MY, so the control ends of banks 1 and 
 pins, face the middle of the die. A bank's lines leave its pins northward into the spine and run
 along it without a turn along the pin edge, and M6 over the banks stays reserve. The centre group
 stands in the spine under the tracker's south line pins. It holds the request muxes with the logic
-in front of them, the line select's centre stage and ``csp_eng_if``, with the ingress below them, so
-the tracker's install, response and engine fill lines drop straight into it and the flit line drops
-from host_rx to the ingress over the tracker. The two fences share one width, centred on the line
-pins and as wide as their cells need between the bands over the bank pins and the clear band under
-the tracker. Spread over banks 1 and 2, more than a quarter of the bits on each side stood beyond
-the ends of the line pins, and the spine overflowed in a column under each end (csp_top-grt-25). The group's lines are
-sliced by bit across it, since the tracker's line pins, the engine pins and the host lines over the
-ingress are all interleaved bit by bit. The 10.8 um of spine under the tracker's south pins hold no
-fence, since every line from those pins and every line that drops past the tracker turns there on M3
-and M5 (the pin edge's front in the bus plan). Each bank's request registers stand in a band over
-its own pins, so one 566-wire request bus for each bank crosses the spine between its mux and its
-registers. The line select's pair stages stand in bands over the data pins of banks 1 and 2, the
-inner bank of each pair, so one merged line for each pair goes on to the centre group. The registers
-of host_rx, the snoop unit and host_tx stand in the host strip over the tracker.
+in front of them, the line select's centre stage, ``csp_eng_if`` and the ingress in one fence, so
+the tracker's install, response and engine fill lines and the flit line from host_rx drop straight
+into it. The fence is centred on the line pins and exactly as wide, 134.3 um, and its cells fill it
+to 63% between the bands over the bank pins and the clear band under the tracker. Spread over banks
+1 and 2, more than a quarter of the bits on each side stood beyond the ends of the line pins, and
+the spine overflowed in a column under each end (csp_top-grt-25). At 48%, 30 um beyond each end of
+the final tracker's pins, the cells of those bits took about 750 nets across TW (csp_top-grt-28).
+With the ingress in a fence of its own under the centre group, 3,399 nets between the ingress's
+entries and the head's select crossed the line between the two fences, which overflowed vertically
+(csp_top-grt-29). The group's lines are sliced by bit across it, since the tracker's line pins, the
+engine pins and the host lines over the ingress are all interleaved bit by bit. The 10.8 um of spine
+under the tracker's south pins hold no fence, since every line from those pins and every line that
+drops past the tracker turns there on M3 and M5 (the pin edge's front in the bus plan). Each bank's
+request registers stand in a band over its own pins, so one 566-wire request bus for each bank
+crosses the spine between its mux and its registers. The line select's pair stages stand in bands
+over the data pins of banks 1 and 2, the inner bank of each pair, so one merged line for each pair
+goes on to the centre group. The bands hold registers alone, at 45% of their area. The registers of
+host_rx, the snoop unit and host_tx stand in the host strip over the tracker.
 
 The engine pins stand under the tracker, and the engine lines rise on M7 over the inner ends of
 banks 1 and 2 straight into the centre group, since nothing else of the top needs vertical tracks
 over the bank row. The memory write buffer (the waiting line of ``csp_mem_port``) and the table of
-``csp_mem_wr`` stand in the spine west of bank 1, and the memory port's registers at the west edge. The memory write and AXI4-Lite pins stand on the west edge above the bank row, and
-the clock pin on the north edge 3 um west of the tracker, so that the trunk's feed reaches the
-spine's centre beside the tracker. The register fences steer global placement only and are dropped
-before the clock tree.
+``csp_mem_wr`` belong in the spine west of bank 1 in a fence of their own, and the memory port's
+registers at the west edge. With the ingress in the centre fence, the global placement of the
+buffer's fence stalled at 13% overflow and diverged (csp_top-grt-30 to -32), and with the table in
+the host fence and the waiting line alone in its fence, at 27% (csp_top-grt-34). Unfenced, the table
+went to the east region against the host strip and the waiting line over the west region, and the
+select's line and the table's lines overflowed the global route over the tracker (csp_top-grt-33),
+so the fence is needed and its placement beside the shared centre fence is open. The memory write
+and AXI4-Lite pins stand on the west edge above the bank row, and the clock pin on the north edge 3
+um west of the tracker, so that the trunk's feed reaches the spine's centre beside the tracker. The
+register fences steer global placement only and are dropped before the clock tree.
 
 The outline follows from the partitions. A bank is 130.248 x 139.32 um and the tracker 142.884 x
 96.93 um. Four banks and three 5.4 um channels make the row 537.19 um wide. From south to north the
@@ -784,7 +794,7 @@ route, when a bus crosses a cut where the count takes none of its layers, or whe
 above 70%, and prints the cut table. Positions are core microns from the south-west corner. The
 vertical cuts W (x 145.0) and E (x 422.5) stand just west and east of the centre group, over the
 control ends of banks 0 and 3, and C (x 283.8) through its middle, where the tracker leaves only
-the spine and the strips. TW (x 213.9) and TE (x 326.3) cross the spine at the west and east ends
+the spine and the strips. TW (x 216.5) and TE (x 351.1) cross the spine at the west and east ends
 of the tracker's south line pins, where everything that the centre group sends west or east leaves
 it. V0 (x 130.0) and V3 (x 437.5) cross the spine over the inner ends of
 banks 0 and 3. H1 crosses the tracker's row at y 270.0, and H0 the bank row at y 80.0 over the inner
@@ -829,9 +839,13 @@ the mirror of W without that line. Across C, since the centre group is sliced by
 bank's requests, half of each pair line and half of the select's line to the buffer cross. Across
 TW cross bank 0's requests, its responses to the pair stage's bits east of TW, bank 1's requests to
 its registers west of TW, the west pair line from its bits there and the select's line to the
-buffer. TE is the mirror of TW without that line.
+buffer. TE is the mirror of TW without that line. On the final partitions bank 1's pins west of TW
+hold bits 255:0 and 301:256 of each line, so 302 bits of the west pair line and 46 of bank 1's upper
+requests cross TW, and 210 of bank 0's upper responses reach the pair stage's bits east of it. Bank
+1's control pins, its arbiter and the tracker's south control pins stand east of TW, so of the
+tracker's control only the memory write completions cross it.
 
-.. csv-table:: Demand at each cut, from ``make bus-plan`` on the netlist of commit 11989a4
+.. csv-table:: Demand at each cut, from ``make bus-plan`` on the netlist of commit 5295c6d
    :header: "Cut", "Region", "Tracks", "Wires", "Share"
 
    "W", "spine", "3,496", "1,765", "50%"
@@ -839,12 +853,12 @@ buffer. TE is the mirror of TW without that line.
    "C", "spine", "3,496", "2,126", "61%"
    "C", "host strip, engine strip", "1,063 and 531", "0", "0%"
    "E", "spine", "3,496", "1,184", "34%"
-   "TW", "spine", "3,496", "2,173", "62%"
-   "TE", "spine", "3,496", "1,595", "46%"
+   "TW", "spine", "3,496", "2,056", "59%"
+   "TE", "spine", "3,496", "1,486", "43%"
    "W, C, E", "over bank 0, the tracker, between banks 1 and 2, bank 3", "none counted", "0", ""
    "V0", "spine, west region", "3,496 and 4,772", "1,673 and 23", "48% and 0%"
-   "V3", "spine, east region", "3,496 and 4,772", "1,119 and 0", "32% and 0%"
-   "H1", "over the tracker", "2,100", "1,219", "58%"
+   "V3", "spine, east region", "3,496 and 4,772", "1,101 and 0", "31% and 0%"
+   "H1", "over the tracker", "2,100", "1,220", "58%"
    "H1", "west and east regions", "11,949 each", "0", "0%"
    "H0", "over bank 1 from W, over bank 2 to E", "947 each", "521 each", "55%"
    "bank pin edge, each half (50 um)", "M5", "967", "512", "53%"
@@ -856,24 +870,30 @@ buffer. TE is the mirror of TW without that line.
    "tracker south edge, lines (112.35 um) and its front", "M3 and M5, spine", "5,295 and 6,323", "1,536 and 2,633", "29% and 42%"
    "tracker control edges (27.1 um) and their fronts", "M3 and M5, host strip and spine", "1,277 and 1,525", "208 and 204 at most", "16% and 14% at most"
 
-The fullest cut is TW, 2,173 wires at the west end of the tracker's line pins, 62% of a 71.01 um
-spine: bank 0's requests and responses, bank 1's requests from west of TW, the west pair line from
-its bits west of TW and the select's line to the memory write buffer. C carries 2,126 (61%) and TE
-1,595 (46%). With the centre
+The fullest cut is C, 2,126 wires (61%) through the middle of the centre group. TW carries 2,056
+(59%) at the west end of the tracker's line pins: bank 0's requests and responses, bank 1's requests
+from west of TW, the west pair line from its bits west of TW and the select's line to the memory
+write buffer. TE carries 1,486 (43%). The plan put 2,173 wires across TW and 1,595 across TE
+before, since it took bank 1's control and half the tracker's south control across TW and stood at
+the ends of the previous tracker's pins. With the centre
 group under the tracker alone, W stood at 2,070 wires (59%) with the response lines of banks 0 and 1
-merged, and 2,374 before the pair stages. Over the tracker 1,219 wires cross at 58%: the
+merged, and 2,374 before the pair stages. Over the tracker 1,220 wires cross at 58%: the
 flit line, the shared line to the snoop unit, the install header and the host handshakes. The
-engine lines fill 55% of M7 over the inner ends of banks 1 and 2. The tracker's present view still
-has the north install pins (``ins_data``), which the top leaves unconnected.
+engine lines fill 55% of M7 over the inner ends of banks 1 and 2.
 
 The floorplan was tried on global placement, by a global route of 3_3_place_gp.odb before the tree
-(``make grt-placed-csp_top``, csp_top-grt-18 to csp_top-grt-23 and csp_top-grt-25 to -27), and once
+(``make grt-placed-csp_top``, csp_top-grt-18 to csp_top-grt-23 and csp_top-grt-25 to -34), and once
 through the tree (csp_top-grt-24). Each trial moved a unit that the overflow showed in the wrong
 place. The fences of the centre group, the ingress and the host port hold registers and the logic in
 front of them, and every other cell stays outside a fence, so a fence's own first stages stood
 beside it until the centre fence took its fan-in (csp_top-grt-22, csp_top-grt-23), and its engine
 cells stood in the clear band under the tracker until it took the fan-in of the engine's registers
-and response pins too (csp_top-grt-26). No global route has yet finished without overflow.
+and response pins too (csp_top-grt-26). On the final partitions the floorplan of csp_top-grt-27 fell
+to 618 at the twelfth iteration and rose again, with 2,819 nets across TW on the placement, 440 of
+the overflow in the spine (csp_top-grt-28). With the centre group and the ingress in one fence under
+the span of the line pins the spine's overflow fell to 71 at the eleventh iteration, but only with
+the memory write buffer unfenced, whose lines then overflowed over the tracker (csp_top-grt-33). No
+global route has yet finished without overflow.
 
 Outlines
 ~~~~~~~~

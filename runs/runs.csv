@@ -93,3 +93,10 @@ csp_top-grt-26,2026-12-27,e52abe0,csp_top,row floorplan trial: centre group and 
 csp_top-grt-27,2026-12-27,7c9f1a0,csp_top,row floorplan trial: engine fan-in in the centre fence and the hold address in the host fence; stopped in congestion iteration 15 of 30,,,,296 (290 H + 6 V at it. 14),,,,
 csp_top-grt-40,2026-12-27,bf6ef10,csp_top,row floorplan of csp_top-grt-27 through the tree on the final partitions; global route stopped after congestion iteration 5 of 30,-0.081,-50.296,,10858 H + 2778 V listed (it. 5),,,,63054
 csp_top-grt-41,2026-12-27,e30551b,csp_top,row floorplan through the tree with no rows in the channels between banks; global route stopped in congestion iteration 17 of 30,-0.052,-48.563,,3833 (2455 H + 1378 V at it. 16; 3617 at it. 13),,,,63285
+csp_top-grt-28,2026-12-27,5295c6d,csp_top,row floorplan trial: csp_top-grt-27's floorplan on the final partitions; terminated in congestion iteration 15 of 30 after two rises,,,,618 (591 H + 27 V at it. 12; 806 at it. 14),,,,
+csp_top-grt-29,2026-12-27,a67e610,csp_top,row floorplan trial: centre group and ingress in two fences under the span of the line pins at 63%; stopped in congestion iteration 6 of 30,,,,8009 (3521 H + 4488 V at it. 5),,,,
+csp_top-grt-30,2026-12-27,c2f2b47,csp_top,row floorplan trial: ingress in the centre fence and its fan-in eight cells deep; global placement diverged in the memory write buffer's fence (GPL-0305) and nothing was routed,,,,,,,,
+csp_top-grt-31,2026-12-27,9bb9abc,csp_top,row floorplan trial: ingress in the centre fence with its fan-in four cells deep; global placement diverged in the memory write buffer's fence (GPL-0305) and nothing was routed,,,,,,,,
+csp_top-grt-32,2026-12-27,4ea5223,csp_top,row floorplan trial: shared centre fence at 58%; global placement diverged in the memory write buffer's fence (GPL-0305) and nothing was routed,,,,,,,,
+csp_top-grt-33,2026-12-27,6a7730c,csp_top,row floorplan trial: centre group and ingress in one fence under the line pins with the memory write buffer unfenced; stopped in congestion iteration 12 of 30,,,,1238 (1236 H + 2 V at it. 8; spine 71 at it. 11),,,,
+csp_top-grt-34,2026-12-27,7d3a8c4,csp_top,row floorplan trial: table of csp_mem_wr in the host fence and the waiting line alone in the memory write buffer's fence; global placement diverged in that fence (GPL-0305) and nothing was routed,,,,,,,,
