@@ -707,7 +707,7 @@ most 12 um wide (``check-channels``).
    |  port registers, cfg     |  pins N and S     |                        |
    +--------------------------+-------------------+------------------------+
    |  spine: request registers over each bank's pins, pair stages, memory  |
-   |  write buffer; centre group and ingress under the tracker's pins      |
+   |  write buffer; centre group under the tracker's pins, ingress below   |
    +-----------+--+-----------+--+-----------+--+-----------+--------------+
    |  bank 0   |  |  bank 1   |  |  bank 2   |  |  bank 3   |
    |  R0       |  |  R0       |  |  MY       |  |  MY       |
@@ -719,38 +719,28 @@ Banks 0 and 1 stand R0 and banks 2 and 3 MY, so the control ends of banks 1 and 
 pins, face the middle of the die. A bank's lines leave its pins northward into the spine and run
 along it without a turn along the pin edge, and M6 over the banks stays reserve. The centre group
 stands in the spine under the tracker's south line pins. It holds the request muxes with the logic
-in front of them, the line select's centre stage, ``csp_eng_if`` and the ingress in one fence, so
-the tracker's install, response and engine fill lines and the flit line from host_rx drop straight
-into it. The fence is centred on the line pins and exactly as wide, 134.3 um, and its cells fill it
-to 63% between the bands over the bank pins and the clear band under the tracker. Spread over banks
-1 and 2, more than a quarter of the bits on each side stood beyond the ends of the line pins, and
-the spine overflowed in a column under each end (csp_top-grt-25). At 48%, 30 um beyond each end of
-the final tracker's pins, the cells of those bits took about 750 nets across TW (csp_top-grt-28).
-With the ingress in a fence of its own under the centre group, 3,399 nets between the ingress's
-entries and the head's select crossed the line between the two fences, which overflowed vertically
-(csp_top-grt-29). The group's lines are sliced by bit across it, since the tracker's line pins, the
-engine pins and the host lines over the ingress are all interleaved bit by bit. The 10.8 um of spine
-under the tracker's south pins hold no fence, since every line from those pins and every line that
-drops past the tracker turns there on M3 and M5 (the pin edge's front in the bus plan). Each bank's
-request registers stand in a band over its own pins, so one 566-wire request bus for each bank
-crosses the spine between its mux and its registers. The line select's pair stages stand in bands
-over the data pins of banks 1 and 2, the inner bank of each pair, so one merged line for each pair
-goes on to the centre group. The bands hold registers alone, at 45% of their area. The registers of
-host_rx, the snoop unit and host_tx stand in the host strip over the tracker.
+in front of them, the line select's centre stage and ``csp_eng_if``, with the ingress below them, so
+the tracker's install, response and engine fill lines drop straight into it and the flit line drops
+from host_rx to the ingress over the tracker. The two fences share one width, centred on the line
+pins and as wide as their cells need between the bands over the bank pins and the clear band under
+the tracker. Spread over banks 1 and 2, more than a quarter of the bits on each side stood beyond
+the ends of the line pins, and the spine overflowed in a column under each end (csp_top-grt-25). The group's lines are
+sliced by bit across it, since the tracker's line pins, the engine pins and the host lines over the
+ingress are all interleaved bit by bit. The 10.8 um of spine under the tracker's south pins hold no
+fence, since every line from those pins and every line that drops past the tracker turns there on M3
+and M5 (the pin edge's front in the bus plan). Each bank's request registers stand in a band over
+its own pins, so one 566-wire request bus for each bank crosses the spine between its mux and its
+registers. The line select's pair stages stand in bands over the data pins of banks 1 and 2, the
+inner bank of each pair, so one merged line for each pair goes on to the centre group. The registers
+of host_rx, the snoop unit and host_tx stand in the host strip over the tracker.
 
 The engine pins stand under the tracker, and the engine lines rise on M7 over the inner ends of
 banks 1 and 2 straight into the centre group, since nothing else of the top needs vertical tracks
 over the bank row. The memory write buffer (the waiting line of ``csp_mem_port``) and the table of
-``csp_mem_wr`` belong in the spine west of bank 1 in a fence of their own, and the memory port's
-registers at the west edge. With the ingress in the centre fence, the global placement of the
-buffer's fence stalled at 13% overflow and diverged (csp_top-grt-30 to -32), and with the table in
-the host fence and the waiting line alone in its fence, at 27% (csp_top-grt-34). Unfenced, the table
-went to the east region against the host strip and the waiting line over the west region, and the
-select's line and the table's lines overflowed the global route over the tracker (csp_top-grt-33),
-so the fence is needed and its placement beside the shared centre fence is open. The memory write
-and AXI4-Lite pins stand on the west edge above the bank row, and the clock pin on the north edge 3
-um west of the tracker, so that the trunk's feed reaches the spine's centre beside the tracker. The
-register fences steer global placement only and are dropped before the clock tree.
+``csp_mem_wr`` stand in the spine west of bank 1, and the memory port's registers at the west edge. The memory write and AXI4-Lite pins stand on the west edge above the bank row, and
+the clock pin on the north edge 3 um west of the tracker, so that the trunk's feed reaches the
+spine's centre beside the tracker. The register fences steer global placement only and are dropped
+before the clock tree.
 
 The outline follows from the partitions. A bank is 130.248 x 139.32 um and the tracker 142.884 x
 96.93 um. Four banks and three 5.4 um channels make the row 537.19 um wide. From south to north the
@@ -892,8 +882,13 @@ and response pins too (csp_top-grt-26). On the final partitions the floorplan of
 to 618 at the twelfth iteration and rose again, with 2,819 nets across TW on the placement, 440 of
 the overflow in the spine (csp_top-grt-28). With the centre group and the ingress in one fence under
 the span of the line pins the spine's overflow fell to 71 at the eleventh iteration, but only with
-the memory write buffer unfenced, whose lines then overflowed over the tracker (csp_top-grt-33). No
-global route has yet finished without overflow.
+the memory write buffer unfenced, whose lines then overflowed over the tracker (csp_top-grt-33), and
+its fence beside the shared fence diverged in global placement (csp_top-grt-30 to -32, -34), so the
+flow keeps csp_top-grt-27's fences. Through the tree on the final partitions that floorplan first
+overflowed over banks 1 and 2, where the engine ports' input buffers filled the channel between
+them (csp_top-grt-40); with no rows in the channels it levelled at about 3,800, at TW and along the
+line between the ingress and centre fences, which every line from the centre group to a bank crosses
+(csp_top-grt-41). No global route has yet finished without overflow.
 
 Outlines
 ~~~~~~~~

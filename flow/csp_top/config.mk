@@ -150,29 +150,17 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {800 200}
 # The memory write port's registers missed their west pins by up to 954 ps, placed in the centre region
 # after the buses that feed them (csp_top-grt-10). They get a fence along the west edge with a quarter
 # of its area in registers. The centre group and the memory port's waiting line get fences of their own
-# (floorplan.tcl), the waiting line only where MEMORY_BUFFER_FENCE is set.
+# (floorplan.tcl).
 export PORT_FENCES = memory
 export PORT_FENCE_FILL = 0.25
-export BAND_FENCE_FILL = 0.45
 export PORT_FENCE_GAP = 2.16
 export CENTRE_FENCE = 1
-# The centre group and the ingress fill their fence to 63%, at which it fits under the span of the
-# tracker's line pins. At 48% they stood 194 um wide against the pins' 134 um, and the cells beyond
-# each end took their tracker, engine, ingress and pair lines across TW and TE: 2,819 nets crossed the
-# spine at TW on the placement, about 800 more than the bus plan counts (csp_top-grt-28).
-export CENTRE_FENCE_FILL = 0.63
-# The fence takes the fan-in of its members four cells deep. Eight cells deep it would also take 235 of
-# the 300 cells of csp_eng_if's logic that stood against its west edge in csp_top-grt-29, about 180 of
-# whose nets crossed TW, but the one trial of that (csp_top-grt-30) diverged in global placement, as
-# the shared fence did at four.
+# The centre group and the ingress fill their fences to 48%, just under the placement density, so
+# that they stand as close to the span of the tracker's line pins as the spine allows.
+export CENTRE_FENCE_FILL = 0.48
 export CENTRE_CONE_DEPTH = 4
 export FRONT_CLEAR = 10.8
 export REQUEST_FENCES = 1
 export INGRESS_FENCE = 1
 export HOST_FENCE = 1
-# With the ingress in the centre fence, the global placement of the memory write buffer's fence stalled
-# at 13% overflow and diverged at 63% and 58% alike (GPL-0305, csp_top-grt-30 to -32), and with the
-# table in the host fence and the waiting line alone in its fence as well (csp_top-grt-34). Unfenced,
-# their lines overflow the global route over the tracker (csp_top-grt-33), so this floorplan is not
-# yet one for the full flow.
-export MEMORY_BUFFER_FENCE = 0
+export MEMORY_BUFFER_FENCE = 1

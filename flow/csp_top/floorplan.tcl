@@ -342,8 +342,8 @@ if {"memory" in $::env(PORT_FENCES)} {
 
 # centre group
 # The line select's centre stage, the muxes that feed every bank's request registers with the logic in
-# front of them, the registers of csp_eng_if and of the engine port, and the ingress share one fence
-# across the centre group. A fence keeps every other cell out, and with the muxes' last stage
+# front of them, and the registers of csp_eng_if and of the engine port share one fence across the
+# centre group, under the ingress. A fence keeps every other cell out, and with the muxes' last stage
 # alone in it their first stages stood beside the fence, east of the centre group, where 5,196 nets
 # crossed the spine against the 1,489 that the bus plan counts there (csp_top-grt-22). The
 # tracker's install, response and engine fill lines then drop straight into it, and each bank's
@@ -394,11 +394,7 @@ proc request_registers {bank} {
 
 # Each bank's request registers stand in a band over its own pins, and the muxes that feed them in the
 # centre group, so that the 566 wires between the two cross the spine once and the centre keeps room.
-# The bands hold registers alone, so they fill to BAND_FENCE_FILL. At a quarter, this band and the pair
-# stages' above it stood 11.1 um deep under the centre group, three quarters of it empty and closed to
-# every other cell (csp_top-grt-28).
 set block [ord::get_db_block]
-set band_fill $::env(BAND_FENCE_FILL)
 set band_top $spine_y
 set muxes {}
 if {$::env(REQUEST_FENCES)} {
@@ -407,7 +403,7 @@ if {$::env(REQUEST_FENCES)} {
     lassign [request_registers $bank] registers drivers
     set muxes [concat $muxes $drivers]
     lassign [iterm_span $bank req_*] low high
-    set depth [expr {([register_area $registers] / $band_fill + $blocked) / ($high - $low)}]
+    set depth [expr {([register_area $registers] / $fill + $blocked) / ($high - $low)}]
     set y0 [expr {$spine_y + $::env(PORT_FENCE_GAP)}]
     fence request_$name [list $low $y0 $high [expr {$y0 + $depth}]] $registers
     set band_top [expr {max($band_top, $y0 + $depth)}]
@@ -431,7 +427,7 @@ foreach pair {west east} name {u_bank1 u_bank2} {
   if {![llength $members]} continue
   lassign [iterm_span [$block findInst $name] rsp_data*] low high
   set y0 [expr {$band_top + $::env(PORT_FENCE_GAP)}]
-  set depth [expr {([register_area $members] / $band_fill + $blocked) / ($high - $low)}]
+  set depth [expr {([register_area $members] / $fill + $blocked) / ($high - $low)}]
   fence pair_$pair [list $low $y0 $high [expr {$y0 + $depth}]] $members
   set pair_top($pair) [expr {$y0 + $depth}]
 }
@@ -477,7 +473,6 @@ if {$::env(CENTRE_FENCE)} {
     }
     lappend select [driver $net]
   }
-
   set engine [concat [unit_registers u_eng_if] [port_registers eng_*]]
   foreach bterm [$block getBTerms] {
     if {[string match eng_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
@@ -487,36 +482,7 @@ if {$::env(CENTRE_FENCE)} {
       }
     }
   }
-
-  # The select's output registers and the engine's allocation registers are named after their nets, so
-  # neither unit's prefix finds them. Left out, the 38 of shared_addr stood between the bands, the 47 of
-  # eng_alloc_* in the clear band under the tracker's pins, and snoop_bank_valid between the ingress and
-  # the centre group (csp_top-grt-28).
-  foreach {owner pattern} {select shared_* select snoop_bank_valid* engine eng_alloc_*} {
-    set found 0
-    foreach inst [instances_like $pattern] {
-      if {[is_register $inst]} {
-        lappend $owner $inst
-        incr found
-      }
-    }
-    if {!$found} {
-      error "no register named $pattern"
-    }
-  }
-
-  # The ingress queue holds six lines and shares the fence, so that the flit line drops into it from
-  # host_rx over the tracker on M7 and its head meets the request muxes bit by bit. In the east region
-  # against the host strip, the flit line ran 100 um along the host strip and across the tracker to it,
-  # which overflowed there (csp_top-grt-21). In a fence of its own under the centre group, 3,399 of
-  # its nets crossed the line between the two fences (the entries into the head's select and the
-  # bypass), and on the width of the line pins that line overflowed vertically by 6,882 at the third
-  # iteration (csp_top-grt-29).
-  set ingress {}
-  if {$::env(INGRESS_FENCE)} {
-    set ingress [unit_registers u_ingress]
-  }
-  set members [lsort -unique [concat $select $muxes $engine $ingress]]
+  set members [lsort -unique [concat $select $muxes $engine]]
   set taken [dict create]
   foreach group [$block getGroups] {
     foreach inst [$group getInsts] {
@@ -529,24 +495,40 @@ if {$::env(CENTRE_FENCE)} {
   # The engine's registers and the drivers of its response pins take their fan-in too. Outside the
   # fence, 2,326 of those 4,054 cells stood in the clear band under the tracker's pins and 783 beside
   # the fence (csp_top-grt-26).
-  set members [concat $members [fanin_cone [concat $select $muxes $engine $ingress] $::env(CENTRE_CONE_DEPTH) $taken]]
+  set members [concat $members [fanin_cone [concat $select $muxes $engine] $::env(CENTRE_CONE_DEPTH) $taken]]
 
-  # The fence stands under the tracker's south line pins, centred on them and widened evenly until its
-  # cells fit at CENTRE_FENCE_FILL between the bands and the clear band. Spread over banks 1 and 2
-  # (266 um against the pins' 112 um), the cells of more than a quarter of the bits on each side stood
-  # beyond the pins' ends, and the lines they took across the spine there overflowed it in a column
-  # under each end (csp_top-grt-25).
+  # The centre group and the ingress stand one over the other under the tracker's south line pins,
+  # centred on them and widened evenly until both fit at CENTRE_FENCE_FILL between the bands and the
+  # clear band. Spread over banks 1 and 2 (266 um against the pins' 112 um), the cells of more than
+  # a quarter of the bits on each side stood beyond the pins' ends, and the lines they took across the
+  # spine there overflowed it in a column under each end (csp_top-grt-25).
+  set ingress_area 0.0
+  if {$::env(INGRESS_FENCE)} {
+    set ingress_area [expr {[register_area [unit_registers u_ingress]] / $::env(CENTRE_FENCE_FILL) + $blocked}]
+  }
   set centre_area [expr {[register_area $members] / $::env(CENTRE_FENCE_FILL) + $blocked}]
-  set height [expr {$centre_top - $band_top - $::env(PORT_FENCE_GAP)}]
+  set height [expr {$centre_top - $band_top - 2 * $::env(PORT_FENCE_GAP)}]
   lassign [iterm_span [$block findInst u_tracker] ins_data_south*] low high
-  set centre_width [expr {max($high - $low, $centre_area / $height)}]
+  set centre_width [expr {max($high - $low, ($centre_area + $ingress_area) / $height)}]
   set centre_west [expr {($low + $high - $centre_width) / 2}]
   set centre_east [expr {$centre_west + $centre_width}]
   set centre_bottom [expr {$centre_top - $centre_area / $centre_width}]
-  if {$centre_bottom < $band_top + $::env(PORT_FENCE_GAP) - 0.01} {
-    error [format "centre fence reaches %.2f um, the bands %.2f um" $centre_bottom $band_top]
-  }
   fence centre [list $centre_west $centre_bottom $centre_east $centre_top] $members
+}
+
+# ingress
+# The ingress queue holds six lines and stands under the centre group, below the tracker, so that the
+# flit line drops to it from host_rx over the tracker on M7 and its head rises to the request muxes.
+# In the east region against the host strip, the flit line ran 100 um along the host strip and across
+# the tracker to it, which overflowed there (csp_top-grt-21).
+if {$::env(INGRESS_FENCE)} {
+  set registers [unit_registers u_ingress]
+  set depth [expr {$ingress_area / $centre_width}]
+  set y1 [expr {$centre_bottom - $::env(PORT_FENCE_GAP)}]
+  if {$y1 - $depth < $band_top + $::env(PORT_FENCE_GAP) - 0.01} {
+    error [format "ingress fence %.2f um deep, %.2f um left above the bands" $depth [expr {$y1 - $band_top}]]
+  }
+  fence ingress [list $centre_west [expr {$y1 - $depth}] $centre_east $y1] $registers
 }
 
 # host port
