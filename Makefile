@@ -181,8 +181,10 @@ $(addprefix views-,$(PARTITIONS)): views-%:
 # hand-off views
 # One folder for each revision and level under build/handoff. Revision B is the bank and the top
 # rebuilt by their ECO in folders of their own, with the tracker as it stands. Liberty and the LEF come
-# from the views step above, SPEF from one extraction a corner, and the netlists and each mode's SDC from
+# from the views script above, SPEF from one extraction a corner, and the netlists and each mode's SDC from
 # the final database, all in sessions of their own. A missing or stale input stops the target.
+# The source folder is only read, since the base levels' build folders are shared, so the views and the
+# flow's logs go under build/handoff as well.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_REVISIONS ?= base revb
 HANDOFF_LEVELS ?= $(LEVELS)
@@ -205,8 +207,9 @@ $(HANDOFF_TARGETS): REVISION = $(firstword $(subst -, ,$*))
 $(HANDOFF_TARGETS): LEVEL = $(lastword $(subst -, ,$*))
 $(HANDOFF_TARGETS): SOURCE = $(call handoff_source,$(REVISION),$(LEVEL))
 $(HANDOFF_TARGETS): OUT = $(HANDOFF)/$(REVISION)/$(LEVEL)
-$(HANDOFF_TARGETS): AT_SOURCE = RESULTS_DIR=$(SOURCE) WORK_HOME=$(SOURCE) LOG_DIR=$(SOURCE)/logs \
-	REPORTS_DIR=$(SOURCE)/reports OBJECTS_DIR=$(SOURCE)/objects HANDOFF_DIR=$(OUT) \
+$(HANDOFF_TARGETS): WORK = $(HANDOFF)/work/$(REVISION)/$(LEVEL)
+$(HANDOFF_TARGETS): AT_SOURCE = RESULTS_DIR=$(SOURCE) WORK_HOME=$(WORK) LOG_DIR=$(WORK)/logs \
+	REPORTS_DIR=$(WORK)/reports OBJECTS_DIR=$(WORK)/objects HANDOFF_DIR=$(OUT) VIEW_DIR=$(OUT) \
 	$(if $(filter csp_top,$(LEVEL)),$(foreach corner,$(HANDOFF_CORNERS),$(call upper,$(corner))_VIEWS="$(PARTITION_VIEWS_$(corner))"))
 $(HANDOFF_TARGETS): PARTITION_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_VIEWS_$(corner)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_TARGETS): PARTITION_VIEWS_$(corner) = \
@@ -217,11 +220,10 @@ $(HANDOFF_TARGETS): handoff-%:
 	python3 scripts/handoff.py inputs --revision $(REVISION) --level $(LEVEL) --source $(SOURCE) \
 		$(if $(filter csp_top,$(LEVEL)),--partition-gds $(foreach block,$(PARTITIONS),$(call handoff_source,$(REVISION),$(block))/6_final.gds) \
 		--needs $(PARTITION_VIEWS))
-	rm -rf $(OUT)
-	mkdir -p $(OUT)
+	rm -rf $(OUT) $(WORK)
+	mkdir -p $(OUT) $(WORK)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call orfs,$(LEVEL)) $(AT_SOURCE) CORNERS=$(corner) VIEW_CORNERS="$(HANDOFF_CORNERS)" \
 		VIEW_SOURCE=6_final.odb RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
-	cp $(SOURCE)/views/$(LEVEL).lef $(foreach corner,$(HANDOFF_CORNERS),$(SOURCE)/views/$(LEVEL)_$(corner).lib) $(OUT)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call orfs,$(LEVEL)) $(AT_SOURCE) HANDOFF_CORNER=$(corner) HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL) \
 		RUN_SCRIPT=$(CURDIR)/flow/common/handoff_spef.tcl RUN_LOG_NAME_STEM=handoff_spef_$(corner) run &&) true
 	$(foreach mode,$(HANDOFF_MODES),$(call orfs,$(LEVEL)) $(AT_SOURCE) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODE=$(mode) \

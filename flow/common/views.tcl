@@ -5,6 +5,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)
 set corner $::env(CORNERS)
 set views $::env(RESULTS_DIR)/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(VIEW_DIR)
+}
 file mkdir $views
 
 # constraints without the driving cell
