@@ -156,6 +156,26 @@ eco-disturbance-case:
 	$(call eco_disturbance_case,bank_eco_moved_cells,cells added or moved)
 	$(call eco_disturbance_case,bank_eco_clock_sink,clock tree changes)
 
+# SEC-DED registers of revision B whose next state sign-off's equivalence check leaves undecided
+# (csp_bank-revb-2). Their cones in the final netlist and in the resynthesised reference are compared
+# by ABC's cec, with the scan and test ports held as in functional mode.
+REVB_CONE_REGISTERS := err_corr err_uncorr rsp_data[502] rsp_status[0] rsp_status[1] skid_status[0] skid_status[1] \
+	u_slice_high.check_wdata[1] u_slice_high.skid_data[246] u_slice_low.check_wdata[16]
+BANK_MACRO_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_128x64.lib)
+cone_check = python3 scripts/cone_cec.py --reference $(REVB_BUILD)/1_2_yosys.v --netlist $(REVB_BUILD)/6_final.v \
+	--odb $(REVB_BUILD)/6_final.odb --top csp_bank --liberty $(ECO_LIBERTY) --macros $(BANK_MACRO_LIBERTY) \
+	--hold scan_en=0 scan_mode=0 --registers $(foreach register,$(REVB_CONE_REGISTERS),'$(register)')
+revb-cone-check:
+	$(cone_check) --out $(REVB_BUILD)/cone_check
+
+# an XNOR of the final netlist's SEC-DED decoder made an XOR, which the check must refuse
+revb-cone-check-case:
+	$(cone_check) --out $(REVB_BUILD)/cone_check_case --case tests/cases/revb_cone_xnor_swapped.json \
+		>$(REVB_BUILD)/cone_check_case.log 2>&1; \
+	grep -q "^cone check: err_corr: differs: FAIL" $(REVB_BUILD)/cone_check_case.log || \
+		{ echo "cone_cec.py did not refuse revb_cone_xnor_swapped" >&2; exit 1; }
+	@tail -1 $(REVB_BUILD)/cone_check_case.log
+
 # scan input buffers renamed on a routed database that was stitched with bracketed names (before commit
 # f3aff2f); names only
 $(addprefix rename-scan-buffers-,$(PARTITIONS)): rename-scan-buffers-%:
@@ -505,6 +525,7 @@ early-csp_tracker: synth-csp_tracker
 early-csp_top bus-plan bus-plan-case: synth-csp_top
 endif
 
+.PHONY: revb-cone-check revb-cone-check-case
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS)) check-utilisation-csp_bank-revb
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
