@@ -1087,11 +1087,13 @@ would have to join the routed bank's clock tree and scan chains.
 
 The routed bank needs no flop either. The two flops of the first estimate are not needed, because the
 compare reads registers that the queue and the lookup keep already: each entry's op and set,
-``issue``, the count and ``lookup_set``. Computed from ``eco/revb.patch`` on the routed bank of
-csp_bank-route-8, the patch is 166 gates and no flop. It enters the decision at one pin of the
-stash's placement term, which puts both changed registers (``stage_line`` and ``stage_type[0]``)
-right. Repair of its nets added two buffers and changed the threshold voltage of one inverter, so
-the ECO adds or changes 169 cells (run csp_bank-revb-1).
+``issue``, the count and ``lookup_set``. Computed from ``eco/revb.patch`` on the final base bank
+csp_bank-eco-3, the patch is 167 gates and no flop (run csp_bank-revb-2). It enters the decision at
+one pin of the stash's placement term, which puts both changed registers (``stage_line`` and
+``stage_type[0]``) right. Repair of its nets on the extracted layout added two buffers and took
+three base cells to SLVT, so the ECO adds or moves 172 cells by ``make eco-disturbance`` and 171 by
+sign-off's frozen check, against the 200 allowed. On the earlier base csp_bank-route-8 the same
+patch was 166 gates (csp_bank-revb-1).
 
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
