@@ -8,10 +8,12 @@ The partitions' own views are delivered as well, for flat timing and for checks 
 hierarchy. Two revisions are delivered. They differ only inside the bank (see Revisions), so the
 DPU can change from one to the other without touching its own netlist or floorplan.
 
-The layout figures below are those of the routed top csp_top-route-2 and of its partitions
-csp_bank-eco-2 and csp_tracker-eco-2. The outlines will shrink when the levels are rebuilt to the
-die-area goals of the specification (bank 16,800 um2, tracker 13,450 um2, top 165,000 um2), and
-every position, pin file and insertion figure here will then be made again from the new databases.
+The top's layout figures below are those of the routed top csp_top-route-2, which was built on the
+partitions csp_bank-eco-2 and csp_tracker-eco-2. The figures at the partitions' own pins come from
+their final layouts, csp_bank-eco-3 and csp_tracker-eco-3, and those of revision B's bank from
+csp_bank-revb-2. The top's outline will shrink when it is rebuilt to the die-area goal of the
+specification (165,000 um2), and its positions, pin file and insertion figures will then be made
+again from the new database.
 
 Levels and instances
 --------------------
@@ -59,11 +61,12 @@ west to east, east and west pins from south to north.
    :header: "File", "Made from", "Pins"
 
    "``doc/pins/csp_top.csv``", "csp_top-route-2", "3,146"
-   "``doc/pins/csp_bank.csv``", "csp_bank-eco-2", "1,165, all on the north edge"
-   "``doc/pins/csp_tracker.csv``", "csp_tracker-eco-2", "3,437, on the north and south edges"
+   "``doc/pins/csp_bank.csv``", "csp_bank-eco-3", "1,165, all on the north edge (M5)"
+   "``doc/pins/csp_tracker.csv``", "csp_tracker-eco-3", "2,925, 1,185 on the north edge and 1,740 on the south edge (M3 and M5)"
 
-Revision B adds no port, and its ECO is limited to cells inside the bank, so its pins are expected
-where they are in the base revision. ``make pin-order`` on its databases will show it.
+Revision B adds no port, and its ECO is limited to cells inside the bank. ``scripts/pin_order.py``
+on csp_bank-revb-2's database lists the same 1,165 pins at the same places as
+``doc/pins/csp_bank.csv``.
 
 Clocks
 ------
@@ -100,10 +103,23 @@ which misses the limits, and they will change when the top is rebuilt and its tr
    "", "``cfg_clk`` registers", "509.9 ps, 13.9 ps of skew", "the same"
    "", "partition clock pins", "393.2 to 474.5 ps to the four bank pins, 452.8 ps to the tracker's", "the same"
    "", "in its Liberty view", "448.3 ps earliest, 845.0 ps latest (rising edge, with the SDC's derates)", "``make handoff`` on csp_top-route-2"
-   "``csp_bank``", "``clk``, north edge, M5, at x = 106.956 um", "259.1 to 259.8 ps to its latest register in the four copies", "csp_top-route-2 with csp_bank-eco-2 (``make flat-clock``)"
-   "", "in its Liberty view", "144.8 ps earliest, 269.0 ps latest (rising edge, with the SDC's derates)", "``make handoff`` on csp_bank-eco-2"
-   "``csp_tracker``", "``clk``, south edge, M5, at x = 124.668 um", "204.7 ps to its latest register", "csp_top-route-2 with csp_tracker-eco-2 (``make flat-clock``)"
-   "", "in its Liberty view", "157.7 ps earliest, 213.5 ps latest (rising edge, with the SDC's derates)", "``make handoff`` on csp_tracker-eco-2"
+   "``csp_bank``", "``clk`` of csp_bank-eco-2", "259.1 to 259.8 ps to its latest register in the four copies", "csp_top-route-2 with csp_bank-eco-2 (``make flat-clock``)"
+   "``csp_tracker``", "``clk`` of csp_tracker-eco-2", "204.7 ps to its latest register", "csp_top-route-2 with csp_tracker-eco-2 (``make flat-clock``)"
+
+Partition clock pins
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition's Liberty view gives the insertion from its ``clk`` pin to its registers and macros
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The figures below are the rising-edge
+values with the SDC's derates, from ``make handoff`` on each final layout. The mean arrival and the
+skew are sign-off's, over every register, in the level's full sign-off run on the same layout.
+
+.. csv-table::
+   :header: "Level", "Clock pin", "Liberty, earliest to latest, slow / typical / fast", "Mean arrival, slow / typical / fast", "Skew", "Run"
+
+   "``csp_bank``", "north edge, M5, at x = 54.684 um", "152.4 to 246.4 / 119.8 to 210.8 / 101.5 to 191.3 ps", "225.5 / 173.1 / 144.0 ps", "61.5 ps", "csp_bank-eco-3"
+   "``csp_bank``, revision B", "the same", "152.5 to 247.1 / 119.8 to 210.8 / 101.5 to 191.3 ps", "not read", "not read", "csp_bank-revb-2"
+   "``csp_tracker``", "south edge, M3, at x = 86.085 um", "148.8 to 251.3 / 123.9 to 211.5 / 107.9 to 190.5 ps", "219.8 / 172.0 / 145.5 ps", "74.3 ps", "csp_tracker-eco-3"
 
 Port timing
 -----------
@@ -140,6 +156,23 @@ centre region), and each partition receives that register's output as a synchron
 
    "``rst_n``", "16 ``clk`` cycles", "second ``clk`` edge after it falls", "3 or 4 ``clk`` edges after it rises", "128-cycle tag sweep, then ``READY`` and the first host credit, within 140 ``clk`` cycles of the rise"
    "``cfg_rst_n``", "8 ``cfg_clk`` periods (16 ``clk`` cycles)", "second ``cfg_clk`` edge after it falls", "3 or 4 ``cfg_clk`` edges after it rises", "AXI4-Lite transfers accepted"
+
+Every partition's ``rst_n`` pin is driven by its own region register, and the nine region registers
+load the core synchroniser's output at the same ``clk`` edge. The four banks and the tracker
+therefore enter and leave reset in the same cycle, and no order among the partitions needs to be
+kept. The pin is a synchronous input, timed against the partition's ``clk`` pin. Its Liberty
+checks ask for the following at the pin, from ``make handoff`` on the final layouts (rising
+``rst_n``).
+
+.. csv-table::
+   :header: "Level", "``rst_n`` pin", "Setup, slow / fast", "Hold, slow / fast", "Run"
+
+   "``csp_bank``", "north edge, M5, at x = 123.996 um", "83.0 / -6.5 ps", "82.9 / 94.0 ps", "csp_bank-eco-3"
+   "``csp_bank``, revision B", "the same", "90.1 / -3.3 ps", "83.1 / 93.1 ps", "csp_bank-revb-2"
+   "``csp_tracker``", "south edge, M3, at x = 125.829 um", "-30.7 / -46.4 ps", "61.3 / 64.8 ps", "csp_tracker-eco-3"
+
+The hold figures are large because the reset reaches registers that the partition's own tree clocks
+up to about 250 ps after its ``clk`` pin.
 
 ``clk`` must run and ``clk_div_phase`` must be valid during either reset. The two resets may be
 asserted and released in any order. The DPU resets its host link layer and memory write fabric with
@@ -210,9 +243,10 @@ Revisions
 The base revision declines a stash only when both ways of its set are dirty. Revision B also
 declines a stash that misses when its chosen victim way holds a valid line and an engine read of
 the same set is waiting in the bank's request queue. Both revisions are delivered because the extra
-declines await approval for the DPU's driver software. The change is an ECO on the routed bank of
-about 100 gates and two flops, at most 200 cells added or moved (Bradawl-CSP specification,
-Revision B).
+declines await approval for the DPU's driver software. The specification allows the change as an ECO
+on the routed bank of at most 200 cells added or moved (Bradawl-CSP specification, Revision B). On
+the final base bank csp_bank-eco-3 it is 167 gates and no flop, and 172 cells are added or moved in
+all (csp_bank-revb-2).
 
 .. csv-table::
    :header: "Level", "Base", "Revision B"
@@ -223,7 +257,9 @@ Revision B).
 
 At the ports revision B differs only in which stashes are declined (a ``host_d2h_rsp`` decline in
 place of an accept), and in the memory writes that follow each decline. Every port, clock and reset
-is the same in both.
+is the same in both. At the bank's pins the layout changes only timing. The latest clock insertion
+in the slow view rises by 0.8 ps, and the setup that ``rst_n`` asks at the slow corner by 7.1 ps
+(Partition clock pins and Resets above).
 
 Hand-off views
 --------------
@@ -260,10 +296,27 @@ In shift, ``scan_mode`` holds the test enable of every clock gate at 1, and Open
 rising edge through an ``ICGx*`` cell, so a timer that reads the shift SDC as it stands leaves the
 gated registers untimed. Sign-off times them.
 
-The base views of every level have been made, each from copies of its routed database, and timed
-alone with OpenSTA in a session of their own, the top on its partitions' hand-off Liberty. The
-netlists equal the flow's final netlists and the SPEF the flow's extraction, which for the
-partitions is also sign-off's. The partitions' Liberty and LEF equal those of the flow's views step.
+The target only reads the source build folder. It writes the views, the flow's logs and its reports
+under ``build/handoff``, because the base levels' build folders are shared by other runs. The base
+views of every level have been made, each from copies of its routed database, and timed alone with
+OpenSTA in a session of their own, the top on its partitions' hand-off Liberty. The netlists equal
+the flow's final netlists and the SPEF the flow's extraction, which for the partitions is also
+sign-off's. The partitions' Liberty and LEF equal those of the flow's views step.
+
+The partitions' views were made again from their final layouts, and revision B's bank from its ECO
+(``make handoff-base-csp_bank handoff-base-csp_tracker handoff-revb-csp_bank``, THREADS=2, 17 min in
+all). Every view was written and listed in its ``MANIFEST.csv``. Each GDS, Liberty, LEF and netlist
+equals the flow's own, and each SPEF equals the flow's extraction apart from its date line.
+
+.. csv-table::
+   :header: "Revision and level", "Database", "Folder size", "Largest view"
+
+   "base ``csp_bank``", "csp_bank-eco-3", "286 MB", "SPEF, 76.9 MB a corner"
+   "base ``csp_tracker``", "csp_tracker-eco-3", "349 MB", "SPEF, 92.6 MB a corner"
+   "revision B ``csp_bank``", "csp_bank-revb-2", "288 MB", "SPEF, 77.6 MB a corner"
+
+The timing in the table below was read on the earlier partitions and was not repeated on the final
+layouts.
 
 .. csv-table::
    :header: "Level", "Database", "Time", "func setup, slow", "func hold, fast", "Sign-off, setup and hold"
@@ -274,6 +327,5 @@ partitions is also sign-off's. The partitions' Liberty and LEF equal those of th
 
 The setup figures differ by the choice of reference register, which the handed-off SDC makes once
 for all three corners and sign-off once for each. In shift the tracker read 43.3 ps of hold against
-sign-off's 23.8 ps, for the reason above. Revision B's views cannot be made until
-``build/csp_bank-revb`` and ``build/csp_top-revb`` exist, so ``make handoff`` stops at revision B's
-bank at present.
+sign-off's 23.8 ps, for the reason above. Revision B's top cannot be handed off until
+``build/csp_top-revb`` exists, so ``make handoff`` stops there at present.
