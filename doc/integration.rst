@@ -111,8 +111,10 @@ Partition clock pins
 
 Each partition's Liberty view gives the insertion from its ``clk`` pin to its registers and macros
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The figures below are the rising-edge
-values with the SDC's derates, from ``make handoff`` on each final layout. The mean arrival and the
-skew are sign-off's, over every register, in the level's full sign-off run on the same layout.
+values with the SDC's derates, from ``make handoff`` on each final layout. The mean arrival is
+sign-off's over the port registers (5,691 in the bank, 4,067 in the tracker), which the ports'
+budgets count from, and the skew is its clock skew figure, both in the level's full
+sign-off run on the same layout.
 
 .. csv-table::
    :header: "Level", "Clock pin", "Liberty, earliest to latest, slow / typical / fast", "Mean arrival, slow / typical / fast", "Skew", "Run"
