@@ -120,7 +120,7 @@ sign-off run on the same layout.
    :header: "Level", "Clock pin", "Liberty, earliest to latest, slow / typical / fast", "Mean arrival, slow / typical / fast", "Skew", "Run"
 
    "``csp_bank``", "north edge, M5, at x = 54.684 um", "152.4 to 246.4 / 119.8 to 210.8 / 101.5 to 191.3 ps", "225.5 / 173.1 / 144.0 ps", "61.5 ps", "csp_bank-eco-3"
-   "``csp_bank``, revision B", "the same", "152.5 to 247.1 / 119.8 to 210.8 / 101.5 to 191.3 ps", "not read", "not read", "csp_bank-revb-2"
+   "``csp_bank``, revision B", "the same", "152.5 to 247.1 / 119.8 to 210.8 / 101.5 to 191.3 ps", "225.6 / 173.1 / 144.1 ps", "62.2 ps", "csp_bank-revb-2"
    "``csp_tracker``", "south edge, M3, at x = 86.085 um", "148.8 to 251.3 / 123.9 to 211.5 / 107.9 to 190.5 ps", "219.8 / 172.0 / 145.5 ps", "74.3 ps", "csp_tracker-eco-3"
 
 Port timing
@@ -260,8 +260,8 @@ all (csp_bank-revb-2).
 At the ports revision B differs only in which stashes are declined (a ``host_d2h_rsp`` decline in
 place of an accept), and in the memory writes that follow each decline. Every port, clock and reset
 is the same in both. At the bank's pins the layout changes only timing. The latest clock insertion
-in the slow view rises by 0.8 ps, and the setup that ``rst_n`` asks at the slow corner by 7.1 ps
-(Partition clock pins and Resets above).
+in the slow view rises by 0.8 ps, the mean arrival at the port registers by 0.1 ps, and the setup
+that ``rst_n`` asks at the slow corner by 7.1 ps (Partition clock pins and Resets above).
 
 Hand-off views
 --------------
