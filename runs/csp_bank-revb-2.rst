@@ -155,3 +155,106 @@ two runs leaves one goal unjudged. A run of both selections together was not mad
 
 Not run: the lock, design, bench, coverage, mutants, gatesim, rtl, crossings, rebuilt, levels, faults
 and record checks of the variant, and the top's variant ``csp_top-revb``.
+
+Equivalence again, and its cause
+--------------------------------
+
+Sign-off 1.6d gives the same result on the same layout
+(``signoff run signoff/csp_bank.toml -D variant=revb --only equiv -j 2``, 483 s)::
+
+   ERROR equiv        5 of 6 items passed, 483 s
+         error registers: 10 of 6382 registers' next states are undecided: err_corr, err_uncorr,
+         rsp_data[502], rsp_status[0], rsp_status[1] and 5 more
+
+The reference was checked for a difference of the project's own making first. The logs of the
+base's synthesis and of revision B's run the same passes with the same options, and differ only in
+the path of ``clock_period.txt`` and in run times. Synthesised again from this checkout, the base
+netlist equals csp_bank-eco-3's ``1_2_yosys.v`` byte for byte. Revision B's sources are read from
+``build/csp_bank-revb/source``, which slang records as a path outside the checkout, where the base
+records ``rtl/``. Revision B synthesised from that folder with the base's relative paths gives the
+same netlist as before, apart from the source attributes, so the path is not the cause. In the
+RTLIL that the frontend writes, each SEC-DED decoder of revision B holds the same cells as the
+base's but in another order, although the decoder's source is unchanged. The mapped XOR trees of
+the flat module differ accordingly (table above). Nothing in the flow or the Makefile was changed
+for it, and files.synth stays revision B's RTL synthesised afresh.
+
+The check is the prover's limit on two XOR mappings of the same logic, so a check of the project's
+own stands in for these ten registers. ``make revb-cone-check`` (``scripts/cone_cec.py``) takes
+each register's next state from the final netlist and from files.synth, with the enable of every
+clock gate on its clock path and with ``scan_en`` and ``scan_mode`` held at 0. Registers, macro
+outputs and ports are cut points matched by name. It then proves each pair equal with ABC's
+``&cec``, which sweeps the XOR trees by simulation and SAT::
+
+   cone check: 10 registers, 1962 reference gates and 2084 netlist gates in their cones, 656 cut points
+   cone check: err_corr: proved: PASS
+   ...
+   cone check: 10 of 10 registers proved: PASS
+
+``make revb-cone-check-case`` makes one XNOR of the final netlist's decoder an XOR
+(``tests/cases/revb_cone_xnor_swapped.json``), and the check refuses it::
+
+   cone check: err_corr: differs: FAIL
+   cone check: 2 of 10 registers proved: FAIL
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/csp_bank.toml -D variant=revb -j 3 --record`` on this layout, started on
+commit 5295c6d (9,717 s), so that the frozen check and the goals are judged in one run::
+
+   PASS  lock, placement, grid, size, structure, design, frozen, lvs, electrical, parasitics, slack
+         (36 of 36), corners, crossings, macros, power, exceptions, constrained, clocks, sdc, rtl, ir,
+         routing, drc (37 of 182 windows), gatesim (20 of 20), goals (2 of 2)
+   ERROR equiv        5 of 6 items passed, 7160 s
+         error registers: 10 of 6382 registers' next states are undecided: err_corr, err_uncorr,
+         rsp_data[502], rsp_status[0], rsp_status[1] and 5 more
+   FAIL  bench        13 of 14 items passed, 8498 s
+         fail pending/run/test=coherence,seed=1: nothing fails under the pending row
+         csp_*:bench:run/test=coherence,seed=1: remove the row
+   FAIL  coverage     3 of 4 items passed, 8799 s
+         fail pending/*: nothing fails under the pending row csp_*:coverage: remove the row
+   OPEN  mutants      1 of 2 items passed, 9710 s
+         fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+   N/A   levels, faults, record (25 figures were written to runs/signoff.csv, not compared)
+   figures: ... die_area_um2=17905 cell_area_um2=4951.2 power_mw=40.758 setup_slack_ns=0.006033
+            hold_slack_ns=0.004602 timed_endpoints=29526 eco_cells_added_or_moved=171
+   SIGNOFF FAIL csp_bank-revb (not signed off): 25 passed; failed: bench, coverage, equiv; open:
+         mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+==========================  ============================  ============================
+check                       split runs before             full run
+==========================  ============================  ============================
+frozen                      PASS (--only frozen,goals)    PASS, 5 of 5, 171 cells
+goals                       ERROR in each split run       PASS, 2 of 2 (171 of 200 cells,
+                                                          17,905 of 18,300 um2)
+equiv                       ERROR, 10 registers           ERROR, the same 10
+rtl                         not run                       PASS, 1,174 of 20,448 points on
+                                                          random cycles
+bench, coverage             not run                       FAIL, see below
+mutants                     not run                       OPEN, 22 of 30, 18 of 20 in control
+==========================  ============================  ============================
+
+The goals now pass, since the frozen check and the layout checks ran together. The bench,
+coverage, mutants and gatesim checks read the variant's sources in ``build/revb``, which this run
+took over from the previous ECO's build folder. They had been made by ``make revb-sources`` before
+commit bbad4ae, so the testbench held no ``upgrade_beside_decline`` case and the top's RTL lacked
+that commit's change to ``csp_host_tx``. The coherence run therefore passed, and the bench and
+coverage checks failed only because their pending rows found nothing to fail. The bank's own RTL
+in that folder equals the patched RTL of this commit, so files.synth, the layout and the design,
+rtl and equiv checks are not affected. The mutants' control figure (18 of 20, against 19 of 20 for
+the base) comes from revision B's RTL, whose new queue and lookup logic draws other control mutants.
+
+``make revb-sources`` then made ``build/revb`` again from this commit's RTL and testbench, and
+``signoff run signoff/csp_bank.toml -D variant=revb --only bench -j 3 --record`` ran the bench
+alone (1,788 s)::
+
+   FAIL  bench        12 of 14 items passed, 1788 s
+         fail run/test=coherence,seed=1,revision=B: BENCH FAIL read-shared for line 00000f203e
+         (bank 2 set 15) while its newest data is not in memory (cycle 31901), ...
+         fail pending/run/test=coherence,seed=1: nothing fails under the pending row
+         csp_*:bench:run/test=coherence,seed=1: remove the row
+
+The coherence run of revision B now fails with the same message as the base's, at another cycle.
+The variant's runs carry ``+revision=B`` in their names, so the pending row, which names the base's
+run, covers neither the failure nor the variant. The twelve bench figures that this run recorded
+equal those of the full run. Coverage, mutants and gatesim were not run again on the new sources.

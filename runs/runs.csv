@@ -88,6 +88,6 @@ csp_top-grt-22,2026-12-26,70b2a0c,csp_top,row floorplan trial on the merged RTL:
 csp_top-grt-23,2026-12-26,7ac9e60,csp_top,row floorplan trial: centre group over banks 1 and 2 with its fan-in fenced; global route of the global placement to its 10th congestion iteration,-2.007,-2133.0,,1481 (M2 420 + M4 489 + M6 534 H; 38 V),,,,
 csp_top-grt-24,2026-12-26,fbbf703,csp_top,row floorplan through the tree; global route stopped in congestion iteration 8 of 30,-0.306,,,9953 H + 4337 V listed (it. 7),,,,
 csp_top-grt-25,2026-12-26,316a4da,csp_top,row floorplan trial: spine under the tracker's pins clear and the ingress under the centre group; stopped after congestion iteration 14 of 30,-2.137,-2028.4,,1284 (1250 H + 34 V at it. 13; 1851 at it. 14),,,,
-csp_bank-revb-2,2026-12-27,3c29ba2,csp_bank,revision B ECO on csp_bank-eco-3 (167-cell patch; repair on the extracted layout: 2 buffers and 3 base cells to SLVT); routed clean,0.006,0.0,0.005,,,0,4951,30620
+csp_bank-revb-2,2026-12-27,3c29ba2,csp_bank,revision B ECO on csp_bank-eco-3 (167-cell patch; repair on the extracted layout: 2 buffers and 3 base cells to SLVT); routed clean; full sign-off run FAIL (equiv; bench and coverage on older sources; mutants open),0.006,0.0,0.005,,,0,4951,30620
 csp_top-grt-26,2026-12-27,e52abe0,csp_top,row floorplan trial: centre group and ingress under the tracker's line pins; stopped in congestion iteration 8 of 30,,,,2522 (2494 H + 28 V at it. 7),,,,
 csp_top-grt-27,2026-12-27,7c9f1a0,csp_top,row floorplan trial: engine fan-in in the centre fence and the hold address in the host fence; stopped in congestion iteration 15 of 30,,,,296 (290 H + 6 V at it. 14),,,,
