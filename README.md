@@ -22,9 +22,10 @@ route has not yet ended without overflow (290 at the fourteenth congestion itera
 falling when stopped, csp_top-grt-27), so it is not routed on that floorplan. The upgrade rate
 reached 279 per kcycle against 333. A testbench case written this round (`upgrade_beside_decline`)
 fails in the coherence run at every level and is listed. Revision B's ECO runs end to end on the
-base bank (csp_bank-revb-2): 171 cells added or moved, routed clean and within its timing limits,
-but sign-off's equivalence check leaves 10 registers undecided, so revision B is not signed off at
-any level. Every miss stands in `signoff/pending` with its figure and cause.
+base bank (csp_bank-revb-2): 171 cells added or moved, routed clean and within its timing limits.
+Its full sign-off run passes the frozen check and the goals together, but sign-off's equivalence
+check leaves 10 SEC-DED registers undecided, which the project's own cone check proves equal, so
+revision B is not signed off at any level. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -66,7 +67,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.9%, tracker 6.3%, none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-3 and csp_tracker-eco-3 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 28 of 30 (93.3%) and 19 of 20 in control (95%); coverage passes; neither can run since commit bbad4ae, while the coherence run fails | | CI dry run of commit b6b24eb |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 171 cells added or moved (sign-off's frozen check; 172 by `eco-disturbance`), clock tree unchanged, all in the bank | csp_bank-revb-2, flow of commit 3c29ba2 |
-| full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone), tracker PASS, top not run on the row floorplan (FAIL on csp_top-route-2) | bank not signed off (equiv undecided); `csp_top-revb` not run | as named |
+| full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone), tracker PASS, top not run on the row floorplan (FAIL on csp_top-route-2) | bank FAIL: equiv (10 registers undecided, proved by `make revb-cone-check`), bench and coverage (run on sources older than commit bbad4ae), mutants open; `csp_top-revb` not run | as named; revision B csp_bank-revb-2 |
 
 ## Closed and open
 
@@ -110,9 +111,11 @@ Open, with the figures and causes in `signoff/pending`:
 - Test gaps: the tracker's full run left four mutant survivors without a test, the direct upgrade
   path's term for a write entering the table in the take cycle is reached by no run (X3), and the
   loop record's own checks have not been seen to fail.
-- Revision B on the base bank (csp_bank-revb-2) meets its cell limit, routing and timing, but
-  sign-off's equivalence check leaves 10 registers of the SEC-DED logic undecided, its full sign-off
-  run and `csp_top-revb` have not run, and no hand-off view has been built from the final layouts.
+- Revision B on the base bank (csp_bank-revb-2) meets its cell limit, routing, timing and goals in
+  its full sign-off run, but sign-off's equivalence check leaves 10 registers of the SEC-DED logic
+  undecided at the prover's limit. `make revb-cone-check` proves them with ABC's cec, and
+  `signoff/pending` does not yet list the tool's limit. `csp_top-revb` has not run. The partitions' hand-off
+  views and revision B's bank views are built from the final layouts, the top's are not.
 - Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has
   not run.
 
