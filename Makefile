@@ -164,6 +164,26 @@ eco-disturbance-case:
 	$(call eco_disturbance_case,bank_eco_moved_cells,cells added or moved)
 	$(call eco_disturbance_case,bank_eco_clock_sink,clock tree changes)
 
+# SEC-DED registers of revision B whose next state sign-off's equivalence check leaves undecided
+# (csp_bank-revb-2). Their cones in the final netlist and in the resynthesised reference are compared
+# by ABC's cec, with the scan and test ports held as in functional mode.
+REVB_CONE_REGISTERS := err_corr err_uncorr rsp_data[502] rsp_status[0] rsp_status[1] skid_status[0] skid_status[1] \
+	u_slice_high.check_wdata[1] u_slice_high.skid_data[246] u_slice_low.check_wdata[16]
+BANK_MACRO_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_128x64.lib)
+cone_check = python3 scripts/cone_cec.py --reference $(REVB_BUILD)/1_2_yosys.v --netlist $(REVB_BUILD)/6_final.v \
+	--odb $(REVB_BUILD)/6_final.odb --top csp_bank --liberty $(ECO_LIBERTY) --macros $(BANK_MACRO_LIBERTY) \
+	--hold scan_en=0 scan_mode=0 --registers $(foreach register,$(REVB_CONE_REGISTERS),'$(register)')
+revb-cone-check:
+	$(cone_check) --out $(REVB_BUILD)/cone_check
+
+# an XNOR of the final netlist's SEC-DED decoder made an XOR, which the check must refuse
+revb-cone-check-case:
+	$(cone_check) --out $(REVB_BUILD)/cone_check_case --case tests/cases/revb_cone_xnor_swapped.json \
+		>$(REVB_BUILD)/cone_check_case.log 2>&1; \
+	grep -q "^cone check: err_corr: differs: FAIL" $(REVB_BUILD)/cone_check_case.log || \
+		{ echo "cone_cec.py did not refuse revb_cone_xnor_swapped" >&2; exit 1; }
+	@tail -1 $(REVB_BUILD)/cone_check_case.log
+
 # scan input buffers renamed on a routed database that was stitched with bracketed names (before commit
 # f3aff2f); names only
 $(addprefix rename-scan-buffers-,$(PARTITIONS)): rename-scan-buffers-%:
@@ -189,8 +209,10 @@ $(addprefix views-,$(PARTITIONS)): views-%:
 # hand-off views
 # One folder for each revision and level under build/handoff. Revision B is the bank and the top
 # rebuilt by their ECO in folders of their own, with the tracker as it stands. Liberty and the LEF come
-# from the views step above, SPEF from one extraction a corner, and the netlists and each mode's SDC from
+# from the views script above, SPEF from one extraction a corner, and the netlists and each mode's SDC from
 # the final database, all in sessions of their own. A missing or stale input stops the target.
+# The source folder is only read, since the base levels' build folders are shared, so the views and the
+# flow's logs go under build/handoff as well.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_REVISIONS ?= base revb
 HANDOFF_LEVELS ?= $(LEVELS)
@@ -213,8 +235,9 @@ $(HANDOFF_TARGETS): REVISION = $(firstword $(subst -, ,$*))
 $(HANDOFF_TARGETS): LEVEL = $(lastword $(subst -, ,$*))
 $(HANDOFF_TARGETS): SOURCE = $(call handoff_source,$(REVISION),$(LEVEL))
 $(HANDOFF_TARGETS): OUT = $(HANDOFF)/$(REVISION)/$(LEVEL)
-$(HANDOFF_TARGETS): AT_SOURCE = RESULTS_DIR=$(SOURCE) WORK_HOME=$(SOURCE) LOG_DIR=$(SOURCE)/logs \
-	REPORTS_DIR=$(SOURCE)/reports OBJECTS_DIR=$(SOURCE)/objects HANDOFF_DIR=$(OUT) \
+$(HANDOFF_TARGETS): WORK = $(HANDOFF)/work/$(REVISION)/$(LEVEL)
+$(HANDOFF_TARGETS): AT_SOURCE = RESULTS_DIR=$(SOURCE) WORK_HOME=$(WORK) LOG_DIR=$(WORK)/logs \
+	REPORTS_DIR=$(WORK)/reports OBJECTS_DIR=$(WORK)/objects HANDOFF_DIR=$(OUT) VIEW_DIR=$(OUT) \
 	$(if $(filter csp_top,$(LEVEL)),$(foreach corner,$(HANDOFF_CORNERS),$(call upper,$(corner))_VIEWS="$(PARTITION_VIEWS_$(corner))"))
 $(HANDOFF_TARGETS): PARTITION_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_VIEWS_$(corner)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_TARGETS): PARTITION_VIEWS_$(corner) = \
@@ -225,11 +248,10 @@ $(HANDOFF_TARGETS): handoff-%:
 	python3 scripts/handoff.py inputs --revision $(REVISION) --level $(LEVEL) --source $(SOURCE) \
 		$(if $(filter csp_top,$(LEVEL)),--partition-gds $(foreach block,$(PARTITIONS),$(call handoff_source,$(REVISION),$(block))/6_final.gds) \
 		--needs $(PARTITION_VIEWS))
-	rm -rf $(OUT)
-	mkdir -p $(OUT)
+	rm -rf $(OUT) $(WORK)
+	mkdir -p $(OUT) $(WORK)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call orfs,$(LEVEL)) $(AT_SOURCE) CORNERS=$(corner) VIEW_CORNERS="$(HANDOFF_CORNERS)" \
 		VIEW_SOURCE=6_final.odb RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
-	cp $(SOURCE)/views/$(LEVEL).lef $(foreach corner,$(HANDOFF_CORNERS),$(SOURCE)/views/$(LEVEL)_$(corner).lib) $(OUT)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call orfs,$(LEVEL)) $(AT_SOURCE) HANDOFF_CORNER=$(corner) HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL) \
 		RUN_SCRIPT=$(CURDIR)/flow/common/handoff_spef.tcl RUN_LOG_NAME_STEM=handoff_spef_$(corner) run &&) true
 	$(foreach mode,$(HANDOFF_MODES),$(call orfs,$(LEVEL)) $(AT_SOURCE) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODE=$(mode) \
@@ -541,6 +563,7 @@ early-csp_tracker: synth-csp_tracker
 early-csp_top bus-plan bus-plan-case: synth-csp_top
 endif
 
+.PHONY: revb-cone-check revb-cone-check-case
 .PHONY: check-layout check-layout-case check-channels check-channels-case $(addprefix check-utilisation-,$(PARTITIONS)) check-utilisation-csp_bank-revb
 .PHONY: $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-clock-slew-,$(LEVELS))
 .PHONY: bumps grid-drop flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
