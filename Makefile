@@ -471,6 +471,24 @@ bench-revb-case: revb-sources
 	  { echo "the victim run did not refuse $$name" >&2; exit 1; }; \
 	done
 
+# the stash counter cases of the coherence run on copies of rtl/ with one fault each, which they must refuse
+STASH_CASES := stash_head_compare_removed:upgrade_head_beside_stash:after.the.stash,.before.the.B \
+	stash_direct_count_removed:upgrade_crossing_stash:after.the.stash,.before.the.B \
+	stash_holds_own:upgrade_beside_stash_stream:own-without-data.of.the.stream
+STASH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STASH_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+bench-stash-case:
+	for entry in $(STASH_CASES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; picked=$${rest%%:*}; text=$${rest#*:}; copy=$(BUILD)/stash-case/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -p1 -s -d $$copy < tests/cases/$$name.patch && \
+	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module csp_tb -j $(THREADS) \
+	    --Mdir $$copy/obj -o csp_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" tb/csp_tb_cells.sv \
+	    $(addprefix $$copy/,$(STASH_RTL)) $(STASH_TB) >$$copy/build.log 2>&1 && \
+	  { $$copy/obj/csp_tb +test=paths +case=$$picked +seed=1 +period_ns=1.176 >$$copy/run.log 2>&1; \
+	    grep -q "^BENCH FAIL .*$$text" $$copy/run.log; } || \
+	  { echo "$$picked did not refuse $$name" >&2; exit 1; }; \
+	done
+
 # mutants are drawn at the top, over the RTL of every level, and coverage is measured there too
 mutants:
 	signoff run signoff/csp_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/csp_top.mutants
@@ -494,7 +512,7 @@ signoff: all
 # continuous integration
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
 # for its placement, and the netlist levels for their synthesis.
-CI_STEPS := mutants coverage model-tests $(addprefix bench-,$(LEVELS)) place-csp_bank check-floorplan-csp_bank check-floorplan-case \
+CI_STEPS := mutants coverage model-tests $(addprefix bench-,$(LEVELS)) bench-stash-case place-csp_bank check-floorplan-csp_bank check-floorplan-case \
 	check-layout-case picture-case scan-shift-case scan-enable-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top \
 	bus-plan bus-plan-case
 ifdef CI
@@ -508,7 +526,7 @@ endif
 .PHONY: bumps flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
 .PHONY: picture-case $(addprefix picture-,$(LEVELS)) $(addprefix congestion-,$(LEVELS))
 .PHONY: four-state four-state-case scan-shift-case scan-enable-case $(addprefix scan-shift-,$(LEVELS))
-.PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case
+.PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case bench-stash-case
 .PHONY: synth-revb eco-revb eco-check eco-check-case eco-disturbance eco-disturbance-case
 .PHONY: bus-plan bus-plan-case
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))

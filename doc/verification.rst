@@ -108,8 +108,10 @@ Response and install paths
 --------------------------
 
 Four directed cases at the end of the ``coherence`` run check the paths that carry lines between
-the banks, the tracker and the top, and the upgrade's way to the pins. ``+test=paths`` runs them
-alone, and ``+case=`` picks one.
+the banks, the tracker and the top, and the upgrade's way to the pins. Three more, on a read-shared
+beside stashes, run at the end of ``victim``, where unused sets remain. ``+test=paths`` runs all
+seven alone, and ``+case=`` picks one. An eighth, ``upgrade_beside_accept``, runs only when picked,
+since the host model refuses the order that it makes.
 
 .. csv-table::
    :header: "Case", "What it does"
@@ -119,11 +121,16 @@ alone, and ``+case=`` picks one.
    "``pair_burst``", "Sixteen rounds, each with four snoops that forward M lines from all four banks in consecutive cycles, in one of four orders, beside a declined stash, an engine read hit, an engine write's miss and an engine read answered by a fill. The fill's arrival slides over the burst by one cycle every second round. The forwards take turns on the d2h channel, so both banks of a pair hold lines on their pins at once. Every line is checked against its id, and a round fails when its four forwards take more than 20 cycles."
    "``upgrade_direct``", "A read's upgrade that finds ``csp_host_tx``'s queue empty while a declined write of its line waits for its B, and one behind an upgrade held that way, must not leave before the B. Eight upgrades each reach ``csp_host_tx`` as the head leaves on a returned request credit, one cycle later in each round, and each must leave once, in order, on its own credit. An upgrade into an empty queue without a credit must wait for one."
    "``upgrade_beside_decline``", "Ten rounds of an engine read and a dirty stash of the same line, which the set declines, sent 0 to 9 cycles apart. The host model refuses a read-shared while the line's newest data is not in memory."
+   "``upgrade_crossing_stash``", "24 rounds of an engine read and a dirty stash of the same line, which the set declines, with the stash sent one cycle later in each round and the write's B held. A read-shared on the pins two or more cycles after the stash fails the case. One in the stash's cycle or the next crosses it, so the host model's data check is relaxed in this case."
+   "``upgrade_head_beside_stash``", "Ten rounds in which the read-shared waits at ``csp_host_tx``'s head for a request credit, which returns one cycle later in each round, while a dirty stash of its line, which the set declines, is sent in a fixed cycle. The same check as ``upgrade_crossing_stash``."
+   "``upgrade_beside_stash_stream``", "64 clean stashes to lines of bank 1 that share the set bits [2:0] of an engine write and an engine read, which both miss. The write's own-without-data must leave during the stream, and the read-shared within 40 cycles of the last stash's answer."
+   "``upgrade_beside_accept``", "Ten rounds of an engine read and a dirty stash of the same line, which the set accepts, sent 3 to 12 cycles apart. It fails at offset 3, because the host model refuses a read-shared in or after the cycle of its line's accept, which the interface allows. It is a listed miss and not part of any sign-off run."
 
 Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
 ``make -f tb/loop.mk RTL=...``. The RTL is that of commit 88a406f, where one stage selects the
 line of the granted bank, or of commit 1fc3589, where a pair stage (``csp_rsp_pair``) selects within
-each pair and the centre ORs the two pair lines.
+each pair and the centre ORs the two pair lines. The stash counter cases ran on copies of commit 74342fa,
+built with Verilator outside the repository (Design review, Stash counter review).
 
 .. csv-table::
    :header: "Case", "RTL", "Fault", "Failure"
@@ -143,6 +150,11 @@ each pair and the centre ORs the two pair lines.
    "``upgrade_direct``", "7fe9d6f", "the direct load to the d2h register ignores a write in flight", "read-shared sent before the B"
    "``upgrade_direct``", "7fe9d6f", "the direct load ignores the request credit count", "d2h request without a credit"
    "``upgrade_direct``", "7fe9d6f", "the direct load ignores a valid head", "the head's upgrade is lost when the credit returns 9 cycles after the next write"
+   "``upgrade_crossing_stash``", "74342fa", "the stash in ``csp_host_rx``'s register is not compared on the direct path", "read-shared 2 cycles after the stash, offset 9"
+   "``upgrade_crossing_stash``", "74342fa", "the counters are not checked on the direct path", "read-shared 8 cycles after the stash, offset 3"
+   "``upgrade_crossing_stash``", "74342fa", "the counters are not checked at the head", "read-shared 9 cycles after the stash, offset 3"
+   "``upgrade_head_beside_stash``", "74342fa", "the stash in ``csp_host_rx``'s register is not compared at the head", "read-shared 2 cycles after the stash, credit at cycle 4"
+   "``upgrade_beside_stash_stream``", "74342fa", "an own-without-data is held by the counters as well", "own-without-data waited for the stream"
 
 One fault of commit 7fe9d6f's direct load is not refused: with the term that holds it for a line
 entering the write table in the same cycle removed, every run passes. That term acts only when the

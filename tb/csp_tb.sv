@@ -3659,6 +3659,227 @@ module csp_tb;
     host_fill_delay = -1;
   endtask
 
+  // A read's upgrade and a dirty stash of its line, which the set declines, with the stash sent one
+  // cycle later in each round, so that the upgrade reaches csp_host_tx before, with and after the
+  // stash's flit. The declined line's B is held. A read-shared on the pins two or more cycles after
+  // the stash must wait for that B. One on the pins in the stash's cycle or the next crosses the
+  // stash, which the host model's own check would refuse, so that check is relaxed here and the case
+  // checks the cycles itself.
+  task automatic paths_upgrade_crossing_stash();
+    int crossed;
+    int held;
+    host_grant_state_rd = 2;
+    host_go_delay_min = 16;
+    host_go_delay_max = 16;
+    host_fill_delay = 0;
+    host_stash_during_upgrade = 1;
+    crossed = 0;
+    held = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      line_t x;
+      line_data_t vx;
+      logic [11:0] u;
+      logic [7:0] t;
+      longint stash_cycle;
+      longint read_cycle;
+      int seen;
+      int n;
+      string what;
+      what = $sformatf("read-shared beside a declined stash of its line, offset %0d", offset);
+      x = declining_set(offset % 4);
+      wait_idle();
+      memory_hold_b = 1;
+      checks_relaxed = 1;
+      seen = requests_of(x);
+      t = engine_send(0, x, '0);
+      while (engine_pending[int'(t)].sent < 0) step();
+      step(offset);
+      vx = random_data();
+      u = stash(x, 1, vx);
+      read_cycle = -1;
+      n = 0;
+      while (n < 150) begin
+        step();
+        n++;
+        if (read_cycle < 0 && requests_of(x) != seen) read_cycle = lines[x].last_change;
+      end
+      stash_cycle = host_pending[int'(u)].sent;
+      if (!host_pending[int'(u)].done || host_pending[int'(u)].rsp_opcode != 2'd1) fail($sformatf("%s: stash not declined", what));
+      if (memory_outstanding == 0) fail($sformatf("%s: declined line never reached the memory write port", what));
+      if (read_cycle >= 0 && read_cycle >= stash_cycle + 2)
+        fail($sformatf("%s: read-shared on the pins %0d cycles after the stash, before the B of its write", what,
+                       read_cycle - stash_cycle));
+      if (read_cycle >= stash_cycle) crossed++;
+      if (read_cycle < 0) held++;
+      memory_hold_b = 0;
+      wait_engine(t);
+      if (engine_pending[int'(t)].rsp_data != vx && engine_pending[int'(t)].rsp_data != initial_value(x))
+        fail($sformatf("%s: engine read returned neither line", what));
+      wait_idle();
+      checks_relaxed = 0;
+      retire();
+    end
+    $display("upgrade crossing: %0d of 24 read-shareds crossed their stash, %0d waited for the B", crossed, held);
+    host_stash_during_upgrade = 0;
+    host_go_delay_min = 8;
+    host_go_delay_max = 64;
+    host_fill_delay = -1;
+  endtask
+
+  // The read-shared of a line waits at csp_host_tx's head for a request credit, and a dirty stash of
+  // the line, which the set declines, is sent in a fixed cycle while the credit returns one cycle
+  // later in each round. The declined line's B is held. The head must wait for it unless it left for
+  // the pins in the stash's cycle or the next, which crosses the stash, as in upgrade_crossing_stash.
+  task automatic paths_upgrade_head_beside_stash();
+    int crossed;
+    int held;
+    host_stash_during_upgrade = 1;
+    crossed = 0;
+    held = 0;
+    for (int credit = 0; credit < 10; credit++) begin
+      line_t x;
+      line_data_t vx;
+      logic [11:0] u;
+      logic [7:0] t;
+      longint stash_cycle;
+      longint read_cycle;
+      int seen;
+      string what;
+      what = $sformatf("read-shared at the head beside a declined stash of its line, credit at %0d", credit);
+      x = declining_set(credit % 4);
+      wait_idle();
+      drain_request_credits();
+      host_grant_state_rd = 2;
+      host_go_delay_min = 16;
+      host_go_delay_max = 16;
+      host_fill_delay = 0;
+      memory_hold_b = 1;
+      checks_relaxed = 1;
+      seen = requests_of(x);
+      t = engine_send(0, x, '0);
+      step(60);
+      if (requests_of(x) != seen) fail($sformatf("%s: read-shared sent without a request credit", what));
+      vx = random_data();
+      read_cycle = -1;
+      for (int c = 0; c < 160; c++) begin
+        if (c == 4) u = stash(x, 1, vx);
+        if (c == credit) return_request_credit();
+        else step();
+        if (read_cycle < 0 && requests_of(x) != seen) read_cycle = lines[x].last_change;
+      end
+      stash_cycle = host_pending[int'(u)].sent;
+      if (!host_pending[int'(u)].done || host_pending[int'(u)].rsp_opcode != 2'd1) fail($sformatf("%s: stash not declined", what));
+      if (read_cycle >= 0 && read_cycle >= stash_cycle + 2)
+        fail($sformatf("%s: read-shared on the pins %0d cycles after the stash, before the B of its write", what,
+                       read_cycle - stash_cycle));
+      if (read_cycle >= stash_cycle) crossed++;
+      if (read_cycle < 0) held++;
+      memory_hold_b = 0;
+      finish_drained();
+      wait_engine(t);
+      if (engine_pending[int'(t)].rsp_data != vx && engine_pending[int'(t)].rsp_data != initial_value(x))
+        fail($sformatf("%s: engine read returned neither line", what));
+      wait_idle();
+      checks_relaxed = 0;
+      retire();
+    end
+    $display("head beside stash: %0d of 10 read-shareds crossed their stash, %0d waited for the B", crossed, held);
+    host_stash_during_upgrade = 0;
+    host_go_delay_min = 8;
+    host_go_delay_max = 64;
+    host_fill_delay = -1;
+  endtask
+
+  // Clean stashes to lines of bank 1 that share the set bits [2:0] of an engine write and an engine
+  // read, which both miss, so one stash counter stays busy. The own-without-data must leave during the
+  // stream. The read-shared may wait for the stream, since its counter does not tell the lines apart,
+  // but must leave soon after the last stash is answered.
+  task automatic paths_upgrade_beside_stash_stream();
+    line_t w;
+    line_t r;
+    logic [11:0] us[$];
+    logic [7:0] tw;
+    logic [7:0] tr;
+    longint own_cycle;
+    longint read_cycle;
+    longint last_sent;
+    longint last_answer;
+    int seen_w;
+    int seen_r;
+    int n;
+    host_grant_state_rd = 2;
+    host_go_delay_min = 16;
+    host_go_delay_max = 16;
+    host_fill_delay = 0;
+    wait_idle();
+    w = fresh_line(1, 8 * 1 + 5);
+    r = fresh_line(1, 8 * 2 + 5);
+    seen_w = requests_of(w);
+    seen_r = requests_of(r);
+    for (int k = 0; k < 64; k++) us.push_back(stash(fresh_line(1, 8 * (3 + k % 13) + 5), 0, random_data()));
+    step(30);
+    tw = engine_send(1, w, random_data());
+    step(4);
+    tr = engine_send(0, r, '0);
+    own_cycle = -1;
+    read_cycle = -1;
+    n = 0;
+    while (read_cycle < 0 && n < 3000) begin
+      step();
+      n++;
+      if (own_cycle < 0 && requests_of(w) != seen_w) own_cycle = lines[w].last_change;
+      if (read_cycle < 0 && requests_of(r) != seen_r) read_cycle = lines[r].last_change;
+    end
+    foreach (us[i]) wait_host(us[i]);
+    last_sent = host_pending[int'(us[us.size() - 1])].sent;
+    last_answer = host_pending[int'(us[us.size() - 1])].rsp_cycle;
+    if (own_cycle < 0 || own_cycle > last_sent)
+      fail($sformatf("stash stream: own-without-data of the stream's set bits waited for the stream (at %0d, last stash sent at %0d)",
+                     own_cycle, last_sent));
+    if (read_cycle < 0 || read_cycle > last_answer + 40)
+      fail($sformatf("stash stream: read-shared at %0d, 40 cycles or more after the last stash was answered at %0d",
+                     read_cycle, last_answer));
+    $display("stash stream: %0d stashes sent over %0d cycles, read-shared %0d cycles after the engine read, %0d after the last answer",
+             us.size(), last_sent - host_pending[int'(us[0])].sent, read_cycle - engine_pending[int'(tr)].sent,
+             read_cycle - last_answer);
+    wait_engine(tw);
+    wait_engine(tr);
+    wait_idle();
+    retire();
+    host_go_delay_min = 8;
+    host_go_delay_max = 64;
+    host_fill_delay = -1;
+  endtask
+
+  // a read and a dirty stash of its line that the set accepts, the read first at the small offsets
+  task automatic paths_upgrade_beside_accept();
+    host_grant_state_rd = 2;
+    host_go_delay_min = 16;
+    host_go_delay_max = 16;
+    host_fill_delay = 0;
+    for (int offset = 3; offset < 13; offset++) begin
+      line_t x;
+      line_data_t vx;
+      logic [11:0] u;
+      logic [7:0] t;
+      x = unused_line(offset % 4);
+      wait_idle();
+      t = engine_send(0, x, '0);
+      while (engine_pending[int'(t)].sent < 0) step();
+      step(offset);
+      vx = random_data();
+      u = stash(x, 1, vx);
+      wait_host(u);
+      wait_engine(t);
+      if (host_pending[int'(u)].rsp_opcode != 2'd0) fail($sformatf("read beside an accepted stash, offset %0d: stash not accepted", offset));
+      wait_idle();
+      retire();
+    end
+    host_go_delay_min = 8;
+    host_go_delay_max = 64;
+    host_fill_delay = -1;
+  endtask
+
   // +case= runs one of the cases alone
   task automatic test_paths();
     string only;
@@ -3668,6 +3889,10 @@ module csp_tb;
     if (only == "" || only == "pair_burst") paths_pair_burst();
     if (only == "" || only == "upgrade_direct") paths_upgrade_direct();
     if (only == "" || only == "upgrade_beside_decline") paths_upgrade_beside_decline();
+    if (only == "" || only == "upgrade_crossing_stash") paths_upgrade_crossing_stash();
+    if (only == "" || only == "upgrade_head_beside_stash") paths_upgrade_head_beside_stash();
+    if (only == "" || only == "upgrade_beside_stash_stream") paths_upgrade_beside_stash_stream();
+    if (only == "upgrade_beside_accept") paths_upgrade_beside_accept();
     check_credits();
   endtask
 
@@ -3773,6 +3998,11 @@ module csp_tb;
     // a waiting read of another set, and a waiting engine write of the set
     victim_case("other set waiting", 23, make_line(0, 24, 1), 0, 1, 0, 2'd0, 0);
     victim_case("write waiting", 25, make_line(0, 25, 1), 1, 1, 0, 2'd0, 0);
+
+    // a read-shared beside stashes of its line and of its stash counter
+    paths_upgrade_crossing_stash();
+    paths_upgrade_head_beside_stash();
+    paths_upgrade_beside_stash_stream();
 
     check_credits();
   endtask
