@@ -21,6 +21,8 @@ registers, and the two-place upgrade queue of ``csp_host_tx``) was reviewed in t
 RTL, and its findings are V1 to V13. The third round's RTL changes (the tracker's install line from
 its south edge only, the line select's pair stages and the direct path for an upgrade that finds
 ``csp_host_tx``'s queue empty) were reviewed on their RTL, and their findings are X1 to X3.
+The stash counters, which hold a read-shared while a stash that may be of its line waits for its
+bank's answer, were reviewed on their RTL, and their findings are C1 to C11.
 Testbench runs are named by their ``+test=`` value and other checks by their make target, and the
 Murphi models are described in Protocol models.
 
@@ -236,6 +238,59 @@ For the install line, ``ins_data_south`` was an assignment of the register that 
 so banks 0 and 1 took the same value in the same cycle as banks 2 and 3 before the change, and all
 four now take that register's pin. The install header, its handshake and the data register's loads
 are unchanged. ``install_every_bank`` passes in ``coherence``.
+
+Stash counter review
+--------------------
+
+The stash counters of commits f00d2f4 and 250aaf4 were worked through the RTL of commit 74342fa
+cycle by cycle, against Interface, Ordering and collisions (stash and upgrade, one line) and the
+plan's Stashes before their bank's answer. A stash on the inbound pins in cycle s stands in
+``csp_host_rx``'s register in s+1 and is counted from s+2. Counts of cycles and events are totals
+over the ten bench runs of that commit, before this review's cases were added, taken by a monitor
+of ``csp_host_tx`` and ``csp_rsp_route`` in a scratch copy of the RTL, which is not kept. A broken
+copy is that scratch copy with one term changed, built with Verilator at -O0 outside sign-off and
+run through the ten runs and ``paths``. Path delays are from ``make synth-csp_top`` on commit
+74342fa, timed at the slow corner with ideal clocks and no wires, with the partitions' slow timing
+views of the third-round build. The IDs start at C, since S1 to S6 belong to the second review.
+
+.. csv-table::
+   :header: "", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 36, 8, 32, 20
+
+   "C1", "An accept that finds its bank's accept queue full. ``accept_taken`` is the queue's push, which is also the bank's ``rsp_ready``, so the count falls only in the cycle in which the bank lets the accept go, and a bank that holds it against a full queue keeps the count up. The bench holds accepts that way in 2,604 cycles (``workload``, ``hazards``, ``coherence``, ``random``).", "none", "None needed.", "``workload``, ``hazards``, ``coherence``"
+   "C2", "A decline granted the shared bus in cycle g. The count falls with ``decline_valid`` in g+1, while ``memory_line_valid`` keeps the upgrade off the direct path and the head still sees the count. From g+2 the line is in the write table and ``check_inflight`` holds the read-shared until the B, so the hold has no gap. A decline waiting for ``shared_ok`` or write room stays counted.", "none", "None needed.", "``coherence`` (``upgrade_beside_decline``), ``random``"
+   "C3", "Stashes that are refused, dropped or lost to a reset. A stash request without its line in the same cycle is dropped by ``csp_host_rx`` (``req_drop``) and never counted, the ingress drops only prefetches, and a lookup with bad parity still answers. A core reset clears the counters in the same cycle as the banks, the ingress, the accept queues and the write table, since every region leaves the same synchroniser. Over the ten runs 84,210 stashes were counted and 84,203 answered (79,662 accepts, 4,541 declines). The other 7 were lost to resets, and in 3 cycles a counter was non-zero when a reset arrived.", "none", "None needed.", "``resets``, ``errors``"
+   "C4", "Several stashes on one counter, and a rise and a fall in one cycle. A counter takes both in one cycle as +1-1. It cannot fall twice in one cycle, since a bank still shows its granted decline in the cycle in which ``decline_valid`` acts, so none of its accepts is taken then. The ten runs rise and fall one counter in the same cycle 245 times and reach a count of 4 (``workload``).", "none", "None needed.", "``workload``, ``random``"
+   "C5", "The bound of 16 unanswered stashes per bank (6 request credits, 8 in the bank's request register and queue, response and skid registers) holds, so five bits never wrap, while four would not. The bound rests on the bank's room flags. A request pushed into a full bank queue would be lost with its count, and every read-shared of 16 sets and every tag would then wait for good. No input reaches a wrap, so the bench cannot show one at the ports. In the scratch copy an assertion that no counter passes 31 or falls below zero holds in every run, and fires in broken copies without the accept or the decline term.", "minor", "An immediate assertion of both limits in ``csp_host_tx`` (RTL change, left to the RTL owner).", "scratch copy only"
+   "C6", "Lines that share a counter (same bank and set bits [2:0]). A counter falls only by the index of the stash that raised it (the bank's pins give set bits [2:0] and the bank, the decline's ``shared_addr[10:6]`` the same), so another line's stash can only hold a read-shared longer. The counter held a read-shared at the head in 764 cycles and on the direct path in 166, and the longest hold was 20 cycles (``random``, seed 2).", "none", "None needed.", "``random``, ``coherence``"
+   "C7", "The head's compare with ``csp_host_rx``'s register. It acted in 4 cycles of ``random`` and ``resets``, never with a stash of the head's own line, and a broken copy without it passed all eleven runs. The direct path's compare is reached by ``upgrade_beside_decline``.", "minor", "New case ``upgrade_head_beside_stash``: the read-shared waits at the head for a request credit that returns one cycle later in each round beside a declined dirty stash of its line. It fails at the round with the credit at cycle 4 without the term (read-shared on the pins 2 cycles after the stash, before the B).", "``victim`` (``upgrade_head_beside_stash``), ``bench-stash-case``"
+   "C8", "The crossing window. A read-shared on the pins in cycle s or s+1 is not held, which the interface allows, but the host model refuses every read-shared while a dirty stash's line is not in memory, so no run reached that alignment (pending row ``stash_upgrade_crossing``).", "minor", "New case ``upgrade_crossing_stash``: 24 rounds of a read and a declined dirty stash of its line, one cycle apart, with the B held. The host model's data check is relaxed there and the case checks the cycles itself. 14 rounds cross the stash and 10 wait for the B. It fails without the same-cycle compare or without either counter check.", "``victim`` (``upgrade_crossing_stash``), ``bench-stash-case``"
+   "C9", "An engine read that misses, then a dirty stash of its line that the set accepts. After the accept the interface lets the read-shared leave, and the protocol models answer it with GO-error (P2, P4). The host model refuses it, as a read-shared for a present line or for a line whose newest data is not in memory, so neither the counters' accept term nor this order is checked at the top. The new case ``upgrade_beside_accept`` fails at offset 3 (cycle 228), with the read-shared on the pins in the cycle of the stash's accept.", "moderate", "The host model should answer a read-shared after an accept of its line as the protocol models do. Until then the case stays a listed miss, run only with ``+case=upgrade_beside_accept``. Reported to the lead with the case.", "none (listed miss)"
+   "C10", "A stream of stashes to one counter. The read-shared waits while its counter is non-zero, so it waits for as long as the host keeps such stashes in flight, and every upgrade behind it in ``csp_host_tx``'s two places waits too. No cycle forms, since accepts and declines never wait for the d2h request channel. The new case sends 64 clean stashes to 13 sets of bank 1 with set bits 5, 0.57 per cycle. The read-shared left 89 cycles after its engine read, in the cycle of the last accept at the host, and the own-without-data ahead of it left during the stream. At the workload run's rate (1,000 stash lines per kcycle, spread over the banks and sets), a counter is non-zero in 15.6% of cycles, and its longest busy run is 42 cycles.", "minor", "None in RTL. Interface, stash and upgrade, should say that the hold lasts while stashes of the line's counter keep coming, and that an own-without-data waits behind a held read-shared.", "``victim`` (``upgrade_beside_stash_stream``), ``bench-stash-case``"
+   "C11", "The take path. From a counter's flop the path runs through the 32-to-1 select by ``check_addr[10:6]``, ``req_send`` and the d2h request register's enable: 13 cells after the flop, arriving at 498.3 ps (``host_d2h_req_addr[16]``, 626.6 ps slack). The latest path into the same registers is still the in-flight compare, 610.7 ps from ``hold_valid`` and 599.5 ps from the tracker's ``up_addr[7]`` pin, which the counters do not lengthen.", "none", "None at synthesis. The depth before the change was not timed on the same netlist.", "none"
+
+A broken copy of each term was run through the ten runs and ``paths``. The runs that fail are listed
+below. The counters' scratch assertion (C5) was on for the copies without the accept or the decline
+term, and the runs that it stopped are named apart. It was off for the copy without the rise. ``make bench-stash-case`` repeats three of these copies from patches in
+``tests/cases/`` and fails unless each is refused.
+
+.. csv-table::
+   :header: "Term removed", "Runs that fail", "First failure"
+   :widths: 38, 30, 32
+
+   "compare with ``csp_host_rx``'s register, head and direct path", "``coherence``, ``paths``", "read-shared while the newest data is not in memory (``upgrade_beside_decline``)"
+   "the same compare on the direct path only", "``coherence``, ``paths``", "as above"
+   "the same compare at the head only", "``paths`` with ``upgrade_head_beside_stash`` alone", "read-shared on the pins 2 cycles after the stash"
+   "counter check on the direct path", "``coherence``, ``paths``", "read-shared while the newest data is not in memory"
+   "counter check at the head", "``coherence``, ``paths``", "read-shared while the newest data is not in memory"
+   "fall on an accept", "``hazards``, ``coherence``, ``resets``, ``victim``, ``paths``, and by the assertion ``workload``, ``errors`` and both ``random`` runs", "engine request unanswered, watchdog, or a counter passing 31"
+   "fall on a decline", "``coherence``, ``hazards``, ``resets``, ``paths``, and by the assertion both ``random`` runs", "engine request unanswered, watchdog, or a counter passing 31"
+   "own-without-data held as well", "``coherence``, ``paths``", "no d2h request within 300 cycles, own-without-data waited for the stream"
+   "rise on a stash", "``coherence`` and ``hazards``, the two runs tried", "a counter falls below zero and stays non-zero, engine request unanswered"
+
+In the scratch build ``victim`` passes with the three new cases of commit 9ea40e6 and grows from 778
+to 11,601 cycles. Sign-off's bench on that commit had not finished when this section was written. ``make four-state`` passes on commit 74342fa (17 control outputs over 200
+cycles after 16 cycles of reset, 0 faults).
 
 Protocol models
 ---------------
