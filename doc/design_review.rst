@@ -288,8 +288,8 @@ term, and the runs that it stopped are named apart. It was off for the copy with
    "own-without-data held as well", "``coherence``, ``paths``", "no d2h request within 300 cycles, own-without-data waited for the stream"
    "rise on a stash", "``coherence`` and ``hazards``, the two runs tried", "a counter falls below zero and stays non-zero, engine request unanswered"
 
-In the scratch build ``victim`` passes with the three new cases of commit 9ea40e6 and grows from 778
-to 11,601 cycles. Sign-off's bench on that commit had not finished when this section was written. ``make four-state`` passes on commit 74342fa (17 control outputs over 200
+In the scratch build all eleven runs pass on commit 9ea40e6, which adds the three new cases, and
+``victim`` grows from 778 to 11,601 cycles. Sign-off's bench on that commit had not finished when this section was written. ``make four-state`` passes on commit 74342fa (17 control outputs over 200
 cycles after 16 cycles of reset, 0 faults).
 
 Protocol models
