@@ -289,10 +289,10 @@ term, and the runs that it stopped are named apart. It was off for the copy with
    "rise on a stash", "``coherence`` and ``hazards``, the two runs tried", "a counter falls below zero and stays non-zero, engine request unanswered"
 
 In the scratch build all eleven runs pass on commit 9ea40e6, which adds the three new cases, and
-``victim`` grows from 778 to 11,601 cycles. Sign-off's bench passes
-all ten runs on that commit (``signoff run signoff/csp_top.toml --only lock,design,bench``, 13 of 13
-items), with ``victim`` at 11,601 cycles and stash and snoop response headers at 8 cycles. ``make four-state`` passes on commit 74342fa (17 control outputs over 200
-cycles after 16 cycles of reset, 0 faults).
+``victim`` grows from 778 to 11,601 cycles. Sign-off's bench passes all ten runs on that commit
+(``signoff run signoff/csp_top.toml --only lock,design,bench``, 13 of 13 items), with ``victim`` at
+11,601 cycles and stash and snoop response headers at 8 cycles. ``make four-state`` passes on
+commit 74342fa (17 control outputs over 200 cycles after 16 cycles of reset, 0 faults).
 
 Protocol models
 ---------------
