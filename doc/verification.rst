@@ -138,7 +138,10 @@ the banks, the tracker and the top, and the upgrade's way to the pins. ``+test=p
 alone, and ``+case=`` picks one. ``upgrade_beside_refusal`` runs last, after
 ``upgrade_beside_decline``. The coherence run leaves no set unused by then, so the cases from
 ``install_beside_refusal`` on empty a few sets of their own with invalidating snoops and use their
-lines again in every round.
+lines again in every round. Three more, on a read-shared
+beside stashes, run at the end of ``victim``, where unused sets remain, and ``+test=paths`` runs
+them too. ``upgrade_beside_accept`` runs only when picked, since the host model refuses the order
+that it makes.
 
 .. csv-table::
    :header: "Case", "What it does"
@@ -153,13 +156,19 @@ lines again in every round.
    "``upgrade_entering_write``", "An engine write into a set of two dirty lines, whose install is refused, and a prefetch of its line that reaches the bank just ahead of the install and misses. With the GO one cycle late, the prefetch's read-shared is taken into ``csp_host_tx``'s empty queue in the cycle in which the refused line enters the memory write table. The read-shared must not reach the pins before the write's B."
    "``upgrade_beside_decline``", "Ten rounds of an engine read and a dirty stash of the same line, which the set declines, sent 0 to 9 cycles apart. The host model refuses a read-shared while the line's newest data is not in memory."
    "``upgrade_beside_refusal``", "The rounds of ``upgrade_entering_write`` with the GO 2 to 7 cycles late, where the read-shared is taken as the refused line is granted the shared bus, or the prefetch's lookup falls behind the install."
+   "``upgrade_crossing_stash``", "24 rounds of an engine read and a dirty stash of the same line, which the set declines, with the stash sent one cycle later in each round and the write's B held. A read-shared on the pins two or more cycles after the stash fails the case. One in the stash's cycle or the next crosses it, so the host model's data check is relaxed in this case."
+   "``upgrade_head_beside_stash``", "Ten rounds in which the read-shared waits at ``csp_host_tx``'s head for a request credit, which returns one cycle later in each round, while a dirty stash of its line, which the set declines, is sent in a fixed cycle. The same check as ``upgrade_crossing_stash``."
+   "``upgrade_beside_stash_stream``", "64 clean stashes to lines of bank 1 that share the set bits [2:0] of an engine write and an engine read, which both miss. The write's own-without-data must leave during the stream, and the read-shared within 40 cycles of the last stash's answer."
+   "``upgrade_beside_accept``", "Ten rounds of an engine read and a dirty stash of the same line, which the set accepts, sent 3 to 12 cycles apart. It fails at offset 3, because the host model refuses a read-shared in or after the cycle of its line's accept, which the interface allows. It is a listed miss and not part of any sign-off run."
 
 Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
 ``make -f tb/loop.mk RTL=...``. The RTL is that of commit 88a406f, where one stage selects the
 line of the granted bank, of commit 1fc3589, where a pair stage (``csp_rsp_pair``) selects within
 each pair and the centre ORs the two pair lines, or of commit 5295c6d. The copies of commit 5295c6d
 were built by Verilator with the bench of commit ce93c18 alone, at ``-O0``, and each of their four
-cases passes on the unchanged RTL in the same build (``+test=paths +case=``, seed 1).
+cases passes on the unchanged RTL in the same build (``+test=paths +case=``, seed 1). The stash
+counter cases ran on copies of commit 74342fa, built with Verilator outside the repository (Design
+review, Stash counter review).
 
 .. csv-table::
    :header: "Case", "RTL", "Fault", "Failure"
@@ -183,6 +192,11 @@ cases passes on the unchanged RTL in the same build (``+test=paths +case=``, see
    "``report_beside_go_error``", "5295c6d", "``reported`` inverted in ``drained`` (``csp_tracker_entry.sv`` line 89)", "the write granted I unanswered after 3,000 cycles in the ninth round (offset 8)"
    "``install_behind_snoop``", "5295c6d", "``snp_bank == held_bank`` taken as 0 in ``touched`` (``csp_tracker_install.sv`` line 157)", "the line M after an invalidating snoop at offset 2"
    "``upgrade_entering_write``", "5295c6d", "``memory_line_valid`` left out of ``up_direct`` in ``csp_host_tx``", "read-shared sent before the B at offset 1"
+   "``upgrade_crossing_stash``", "74342fa", "the stash in ``csp_host_rx``'s register is not compared on the direct path", "read-shared 2 cycles after the stash, offset 9"
+   "``upgrade_crossing_stash``", "74342fa", "the counters are not checked on the direct path", "read-shared 8 cycles after the stash, offset 3"
+   "``upgrade_crossing_stash``", "74342fa", "the counters are not checked at the head", "read-shared 9 cycles after the stash, offset 3"
+   "``upgrade_head_beside_stash``", "74342fa", "the stash in ``csp_host_rx``'s register is not compared at the head", "read-shared 2 cycles after the stash, credit at cycle 4"
+   "``upgrade_beside_stash_stream``", "74342fa", "an own-without-data is held by the counters as well", "own-without-data waited for the stream"
 
 The term that holds the direct load for a line entering the write table in the cycle of the take
 (``memory_line_valid``) acts only when the line was granted the shared bus one cycle before the
