@@ -3873,6 +3873,9 @@ module csp_tb;
     host_fill_delay = 0;
     for (int offset = 2; offset < 8; offset++)
       prefetch_beside_refusal(offset, $sformatf("read-shared beside a refused install, offset %0d", offset));
+    host_fill_delay = -1;
+  endtask
+
   // A read's upgrade and a dirty stash of its line, which the set declines, with the stash sent one
   // cycle later in each round, so that the upgrade reaches csp_host_tx before, with and after the
   // stash's flit. The declined line's B is held. A read-shared on the pins two or more cycles after
