@@ -100,3 +100,4 @@ csp_top-grt-31,2026-12-27,9bb9abc,csp_top,row floorplan trial: ingress in the ce
 csp_top-grt-32,2026-12-27,4ea5223,csp_top,row floorplan trial: shared centre fence at 58%; global placement diverged in the memory write buffer's fence (GPL-0305) and nothing was routed,,,,,,,,
 csp_top-grt-33,2026-12-27,6a7730c,csp_top,row floorplan trial: centre group and ingress in one fence under the line pins with the memory write buffer unfenced; stopped in congestion iteration 12 of 30,,,,1238 (1236 H + 2 V at it. 8; spine 71 at it. 11),,,,
 csp_top-grt-34,2026-12-27,7d3a8c4,csp_top,row floorplan trial: table of csp_mem_wr in the host fence and the waiting line alone in the memory write buffer's fence; global placement diverged in that fence (GPL-0305) and nothing was routed,,,,,,,,
+csp_top-grt-42,2026-12-27,26241fc+,csp_top,row floorplan through the tree with a taller spine (engine strip 5.4 and host strip 16.2 um); global route stopped in congestion iteration 9 of 30,-0.156,-55.136,,6938 (2101 H + 4837 V at it. 8),,,,66252
