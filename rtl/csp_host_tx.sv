@@ -37,6 +37,7 @@ module csp_host_tx
   input  logic [10:6]      stash_addr,
   input  logic [3:0]       accept_taken,
   input  logic [3:0][2:0]  accept_set,
+  input  logic             install_ahead,
 
   input  logic             snoop_valid,
   input  logic             snoop_pass,
@@ -218,11 +219,12 @@ module csp_host_tx
   // against the writes in flight in the cycle it is taken, and against any line entering the table
   // then, which the head would see in the next cycle.
   // A read-shared also waits while a stash that may be of its line is unanswered, including one in
-  // csp_host_rx's register in this cycle, which is counted only from the next.
+  // csp_host_rx's register in this cycle, which is counted only from the next, and while an owned
+  // install that may be of its line has no result yet (install_ahead).
   assign up_take = up_valid && up_ready;
   assign check_addr = hold_valid ? hold_addr : up_addr;
   assign check_shared = (hold_valid ? hold_opcode : up_opcode) == D2H_RD_SHARED;
-  assign stash_ahead = check_shared && (stash_open[check_addr[10:6]]
+  assign stash_ahead = check_shared && (stash_open[check_addr[10:6]] || install_ahead
                                         || (stash_valid && stash_addr == check_addr[10:6]));
   assign up_direct = up_take && !hold_valid && !next_valid && req_credits != '0 && !check_inflight
                      && !stash_ahead && !memory_line_valid;

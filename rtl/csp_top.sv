@@ -821,6 +821,46 @@ module csp_top
     end
   end
 
+  // owned installs before their result
+  // The tracker frees an entry at its install's grant, so its prefetch match no longer sees the line,
+  // and a refused owned install enters the memory write table only after its bank's lookup. Each
+  // entry's owned install is therefore marked from its grant until its result is on the tracker's
+  // response port, the cycle in which a refused line enters the table, and a read-shared of a line
+  // with the same address bits [10:6] is held meanwhile.
+  localparam int INSTALL_IDS = 24;
+
+  logic [INSTALL_IDS-1:0]      install_open;
+  logic [INSTALL_IDS-1:0][4:0] install_index;
+  logic                        install_result;
+  logic                        install_ahead;
+
+  assign install_result = brsp_valid && shared_type >= RSP_INSTALL_DONE;
+
+  for (genvar e = 0; e < INSTALL_IDS; e++) begin : g_install
+    always_ff @(posedge clk) begin
+      if (!region_rst_n[RST_CENTRE]) begin
+        install_open[e] <= 1'b0;
+      end else if (ins_ready && ins_id == 5'(e)) begin
+        install_open[e] <= ins_attr[1] == ins_attr[0];
+      end else if (install_result && shared_id[4:0] == 5'(e)) begin
+        install_open[e] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (ins_ready && ins_id == 5'(e)) begin
+        install_index[e] <= {ins_set[2:0], ins_bank};
+      end
+    end
+  end
+
+  always_comb begin
+    install_ahead = 1'b0;
+    for (int e = 0; e < INSTALL_IDS; e++) begin
+      install_ahead = install_ahead || (install_open[e] && install_index[e] == request_check_addr[10:6]);
+    end
+  end
+
   // snoops
   csp_snoop u_snoop (
     .clk                (clk),
@@ -892,6 +932,7 @@ module csp_top
     .stash_addr      (flit_addr[10:6]),
     .accept_taken    (accept_taken),
     .accept_set      (accept_set),
+    .install_ahead   (install_ahead),
     .snoop_valid     (snoop_head_valid),
     .snoop_pass      (snoop_head_pass),
     .snoop_uqid      (snoop_head_uqid),
