@@ -307,6 +307,7 @@ banks and the tracker that these rest on are in Bradawl-CSP specification, Coher
    "snoop and a tracker entry", "answered by the entry's progress (Bradawl-CSP specification, Snoop answer by progress). A waiting snoop's response follows the entry's fill, and no later snoop is answered before it. An entry is freed when its install is granted, and a later snoop is answered by the bank"
    "snoop and an in-flight memory write, one line", "the snoop response leaves in a cycle after the B handshake of that line's write. An upgrade request for the line is likewise held until that B, and upgrade requests behind it leave in order after it"
    "stash and upgrade, one line", "a read-shared for the line is held while a stash of the line that was on the pins two or more cycles earlier waits for its bank's answer, and, when that stash is declined, until the B handshake of its memory write, as for an in-flight memory write. Once the bank has accepted the stash the read-shared may leave ahead of the accept on the response channel. A read-shared on the pins in the stash's cycle or the next one crosses the stash and is not held. An own-without-data is not held by stashes"
+   "owned install and read-shared, one line", "a read-shared for the line is held from the grant of an owned install of the line until the install's result, and, when the bank refuses the install, until the B handshake of its memory write, as for an in-flight memory write. An own-without-data of the line follows the install's result in its bank"
    "stash and engine read, one set, revision B", "a stash that misses in a set whose two ways both hold a line is declined, and its line written to memory like any declined stash, when an engine read of the same set waits in its bank's queue in the cycle of the stash's tag compare. Waiting means that the read was on the bank's request port in an earlier cycle and has not yet read the tag macro, so it is behind the stash. A way that fails its parity check counts as empty. The read's tag is not compared: a read of the other way's line, or of a line that is not in the set, counts as well. A read ahead of the stash, also one whose response is registered in that cycle, and a read on the request port in that cycle do not count, and neither do engine writes, prefetches or snoops. The base revision never declines for this reason"
    "install and stash, one line", "applied in bank grant order, with the install first when both reach the arbiter in one cycle. Stash then clean install keeps the stash's line. Stash then owned install keeps the install's line. Install then stash keeps the stash's line"
    "two installs, one line", "applied in bank grant order by the install rule. A clean install never replaces the present line, and an owned install always does"

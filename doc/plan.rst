@@ -607,6 +607,26 @@ The counters add no register to the accept, decline or snoop header paths. They 
 every upgrade of a bank while that bank showed a decline at its pins, which missed a decline still
 in the bank's stage register and a stash not yet looked up.
 
+Owned installs before their result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker frees an entry at its install's grant, and from then on the prefetch match no longer
+sees the line (Prefetch drop). A prefetch that reaches the bank just ahead of an owned install of
+its line misses, and its read-shared can reach ``csp_host_tx`` before the bank has refused the
+install and the line has entered the memory write table. The top therefore marks each entry's
+owned install (M or S owned) from the install's grant until its result is on the tracker's
+response port, and keeps the install's line address bits [10:6] (the set's bits [2:0] and the
+bank) beside the mark. A refused owned install enters the write table in that same cycle, so the
+table holds the read-shared from the next cycle until the B. A read-shared at the head or on the
+direct path waits while a marked install has the same bits [10:6] as its line. An
+own-without-data is not held by the marks, because a later engine request of the line waits until
+the entry is freed and then enters the bank behind the install, so its miss follows the install's
+result.
+
+One mark and one five-bit field per tracker entry are enough, since an entry's next install waits
+for the result of the one before. The marks add no register to the accept, decline or snoop
+header paths.
+
 Clocks, resets and modes
 ------------------------
 

@@ -202,13 +202,15 @@ offset 2 (cycle 1359), where the decline still stands in the bank's stage regist
 is taken. Every round passes from commit f00d2f4, which holds a read-shared while a stash of its
 line is unanswered by its bank (Interface, Ordering and collisions, stash and upgrade).
 
-``upgrade_beside_refusal`` fails on the RTL of commit 5295c6d at offset 2 (``+test=paths
-+case=upgrade_beside_refusal``, seed 1, cycle 371). The prefetch's read-shared is taken in the cycle
-in which the refused line is granted the shared bus, when neither the write table nor
-``decline_shown`` holds it, and it reaches the pins as the line enters the table. The host model
+``upgrade_beside_refusal`` failed on the RTL of commit 5295c6d at offset 2 (``+test=paths
++case=upgrade_beside_refusal``, seed 1, cycle 371). The prefetch's read-shared was taken in the
+cycle in which the refused line was granted the shared bus, when neither the write table nor
+``decline_shown`` held it, and it reached the pins as the line entered the table. The host model
 takes an engine write's line as new only once the write is answered, so it does not refuse the
-read-shared, and the case compares the request with the write's B itself. It fails the same way on the RTL of commit f00d2f4, whose stash
-counters hold a read-shared for stashes only. The failure is listed in ``signoff/pending``.
+read-shared, and the case compares the request with the write's B itself. It failed the same way
+on the RTL of commit f00d2f4, whose stash counters hold a read-shared for stashes only. Every round
+passes from commit 2d42a7d, which holds a read-shared while an owned install that may be of its
+line has no result (the plan, Owned installs before their result).
 
 Error injection
 ---------------
