@@ -96,3 +96,18 @@ that the ``INJECT`` register cannot reach (signoff/pending). Sign-off reads setu
 at +2.6 ps with its own extraction and derates. The bench ran on the RTL of commit d644df8; the
 testbench case ``upgrade_beside_decline`` and the top's partial fix for it came later (commit
 bbad4ae), and on that RTL the coherence run fails at every level, as signoff/pending lists.
+
+The same run again on commit 74342fa, with the stash counters of commit f00d2f4 in the top's RTL and
+the case ``upgrade_beside_decline`` in the bench (``signoff run signoff/csp_bank.toml --record -j 4``
+in a checkout of that commit, beside the tracker's full run, 11,494 s):
+
+::
+
+   PASS  lock, placement, grid, size, structure, design, lvs, electrical, parasitics, corners, slack,
+         crossings, equiv, exceptions, clocks, constrained, sdc, macros, routing, bench (13 of 13),
+         rtl, coverage, power, ir, gatesim, drc, goals
+   OPEN  mutants      1 of 2 items passed: 22 of 30 caught (73.3%, at least 85), 19 of 20 in control
+   SIGNOFF OPEN csp_bank (not signed off): 27 passed; open: mutants
+
+Every recorded figure is the one above. The bench of that commit lacks the cases added later
+(``upgrade_beside_refusal`` and the tracker survivors' cases).

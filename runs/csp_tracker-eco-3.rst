@@ -67,3 +67,17 @@ tracker's entry and install logic (signoff/pending). The bench ran on the RTL of
 the RTL of commit bbad4ae the coherence run fails at ``upgrade_beside_decline``, as signoff/pending
 lists.
 
+
+The same run again on commit 74342fa, with the stash counters of commit f00d2f4 in the top's RTL
+and the case ``upgrade_beside_decline`` in the bench (``signoff run signoff/csp_tracker.toml
+--record -j 4`` in a checkout of that commit, beside the bank's full run, 11,267 s):
+
+::
+
+   PASS  lock, placement, grid, size, structure, design, lvs, equiv, electrical, parasitics, corners,
+         slack, exceptions, clocks, constrained, sdc, crossings, macros, bench (12 of 12), routing,
+         power, coverage, ir, rtl, gatesim, drc, mutants, goals
+   SIGNOFF PASS csp_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every recorded figure is the one above. The bench of that commit lacks the cases added later
+(``upgrade_beside_refusal`` and the survivors' cases), and its mutants check drew the same survivors.

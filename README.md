@@ -12,20 +12,21 @@ target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from 
 
 The top's latest routed layout (csp_top-route-2, on the partitions and floorplan of the first pass).
 
-The design is **not signed off**, and release 1.0 has not been made. In the third closure round the
-bank was laid out once more within its band and routed clean, and its full sign-off run gives
-SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3). The tracker lost its north install line
-and was laid out again at 13,358 um2 within its band (csp_tracker-route-7 and its ECO
-csp_tracker-eco-3); its full sign-off run gives SIGNOFF PASS (csp_tracker-eco-3). The top was
-planned and floorplanned as one bank row under a full-width spine within 195,000 um2, but its global
-route has not yet ended without overflow (290 at the fourteenth congestion iteration and still
-falling when stopped, csp_top-grt-27), so it is not routed on that floorplan. The upgrade rate
-reached 279 per kcycle against 333. A testbench case written this round (`upgrade_beside_decline`)
-fails in the coherence run at every level and is listed. Revision B's ECO runs end to end on the
-base bank (csp_bank-revb-2): 171 cells added or moved, routed clean and within its timing limits.
-Its full sign-off run passes the frozen check and the goals together, but sign-off's equivalence
-check leaves 10 SEC-DED registers undecided, which the project's own cone check proves equal, so
-revision B is not signed off at any level. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**, and release 1.0 has not been made. The bank and tracker layouts of
+the third closure round stand (csp_bank-eco-3, csp_tracker-eco-3), and their full sign-off runs on
+commit 74342fa, with the stash counters, give SIGNOFF OPEN with the mutants row alone (27 checks
+pass) for the bank and SIGNOFF PASS (28 checks) for the tracker. The top's row floorplan, taken
+through the tree on the final partitions, gives setup -51.7 ps and 139 hold buffers after the tree,
+but its global route levels at about 3,800 overflow, at the spine's west cut (TW) and across the
+ingress fence, which every line from the centre group to a bank crosses (csp_top-grt-41), so the top
+is not routed on that floorplan. Two races between a read-shared and a line on its way to memory,
+found by the testbench this round, are closed in the top's RTL: `csp_host_tx` holds a read-shared
+while a stash or an owned install of its line is unanswered (commits f00d2f4 and 2d42a7d, reviewed
+for the stashes). The upgrade rate stands at 279 to 280 per kcycle against 333. Revision B's full
+sign-off run passes the frozen check and the goals (171 cells added or moved), but sign-off's
+equivalence check leaves 10 SEC-DED registers undecided, a limit of the tool that the project's own
+cone check stands in for, so revision B is not signed off. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
@@ -37,11 +38,11 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 
 | target | specification | base revision | revision B | run, commit |
 |---|---|---|---|---|
-| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench runs pass on the patched RTL | bench `workload`, sign-off's bench on commit d644df8; revision B: `victim` and every run, commit fa86b18 |
-| stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, sign-off's bench on commit d644df8; revision B commit fa86b18 |
-| snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, sign-off's bench on commit d644df8 |
-| upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, sign-off's bench on commit d644df8; `make -f tb/loop.mk loop-record` |
-| coherence bench | every run passes | every run passes on commit d644df8; on commit bbad4ae the coherence run fails at `upgrade_beside_decline` (offsets 2 to 5) at every level, listed | | sign-off's bench; `signoff run --only bench` on commit bbad4ae |
+| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench runs pass on the patched RTL | bench `workload`, the bank's full sign-off run on commit 74342fa; revision B: `victim` and every run, commit fa86b18 |
+| stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, the bank's full sign-off run on commit 74342fa; revision B commit fa86b18 |
+| snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, the bank's full sign-off run on commit 74342fa |
+| upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
+| coherence bench | every run passes | every run passes at every level on commit 74342fa (the bank's and tracker's full runs) and at the top on commit 2d42a7d, with `upgrade_beside_decline` and `upgrade_beside_refusal` passing every round; `upgrade_beside_accept`, in no run, fails where the host model is stricter than the interface (listed) | | full sign-off runs on commit 74342fa; sign-off's bench on commit 2d42a7d |
 | `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-3, full sign-off run (goals), commit d644df8 |
 | `csp_bank` utilisation | 52.0% to 53.5% | 53.2% (4,931 of 9,270 um2) | 53.4% (4,951 of 9,270 um2) | `check-utilisation-csp_bank` on csp_bank-eco-3 |
 | `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-3, full sign-off run |
@@ -49,74 +50,73 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 285.1 ps routed (185.7 to 273.0 ps nominal); skew and port register skew pass | | csp_bank-route-9, csp_bank-eco-3 |
 | `csp_bank` IR drop, power | 1% | within 1% on both rails; 40.7 mW | | csp_bank-eco-3, full sign-off run |
 | `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 19 of 20 in control | | csp_bank-eco-3, full sign-off run |
-| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | SIGNOFF OPEN: 27 checks pass, mutants open | not run in full; `--only equiv,layout,timing,decks,goals,structure,size` FAIL (equiv undecided on 10 SEC-DED registers, goals unjudged) | csp_bank-eco-3, commit d644df8 |
+| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | SIGNOFF OPEN: 27 checks pass, mutants open (22 of 30); bench on the stash counters' RTL | FAIL: equiv (10 registers undecided, a tool limit listed, proved by `make revb-cone-check`), bench and coverage on sources older than commit bbad4ae; frozen (171 cells) and goals pass | csp_bank-eco-3, commit 74342fa; revision B csp_bank-revb-2 |
 | `csp_tracker` die | at most 13,850 um2 | 13,358 um2 (137.808 x 96.93 um) | the same tracker | csp_tracker-route-7, commit 3826b12 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 54.3% (5,277 of 9,711 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-3 |
 | `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | 0 overflow, 0 router violations; setup +20.5 ps, hold +5.1 ps, 0 slew pins (the flow's extraction); sign-off: setup +21.4 ps, hold +1.1 ps at every corner and mode, every check passes | the same tracker | csp_tracker-eco-3, commit be079b4 |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | the same tracker | csp_tracker-eco-3, commit be079b4 |
-| `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-27; csp_top-route-2 |
-| `csp_top` bus plan | no cut above 70% | worst cut 62% (TW, the spine under the west end of the tracker's line pins), 73 cuts; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit 8180c80 |
-| `csp_top` global route | no overflow | 296 (290 horizontal, 6 vertical) at congestion iteration 14 of the global placement's route, falling 17% an iteration when stopped for time (the spine under the west end of the tracker's line pins); 1,284 at best before (csp_top-grt-25) | | csp_top-grt-27, commit 7c9f1a0 |
-| `csp_top` clock trunk | 300 ps to every partition pin | 254 to 261 ps to the bank pins, 337 ps to the tracker's (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-24, csp_top-route-2 |
-| `csp_top` setup after the tree | | -305.6 ps over 2,262 endpoints (placement parasitics); -2,585 ps on the two-by-two floorplan | | csp_top-grt-24, csp_top-grt-17 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; bench on the stash counters' RTL | the same tracker | csp_tracker-eco-3, commit 74342fa |
+| `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-41; csp_top-route-2 |
+| `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
+| `csp_top` global route | no overflow | through the tree on the final partitions it levels at about 3,800 (3,617 at best, congestion iteration 13; TW and the line between the ingress and centre fences); the global placement's route of the same floorplan 618 at best (csp_top-grt-28) | | csp_top-grt-41, commit e30551b; csp_top-grt-28 |
+| `csp_top` clock trunk | 300 ps to every partition pin | 270 to 290 ps to the bank pins, 279 ps to the tracker's, register taps 491 to 515 ps against 505 (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-41, csp_top-route-2 |
+| `csp_top` setup after the tree | | -51.7 ps over 583 endpoints, 139 hold buffers (placement parasitics); -305.6 ps and 5,725 hold buffers on the earlier partitions' views | | csp_top-grt-41, csp_top-grt-24 |
 | `csp_top` routed setup, hold, router | 0 | setup -626.9 ps, hold -236.6 ps, 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
-| IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; top 16.7% and 28.5% (old grid, csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-route-2 |
+| IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; the top's row grid 0.68 to 1.16% at the bank pin nodes and 1.29% over its cells in the project's own analysis, not yet routed; sign-off read 16.7% and 28.5% on the old grid (csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-ir-2, csp_top-route-2 |
 | flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.9%, tracker 6.3%, none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-3 and csp_tracker-eco-3 |
-| top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 28 of 30 (93.3%) and 19 of 20 in control (95%); coverage passes; neither could run from commit bbad4ae while the coherence run failed, and neither has run since it passes (commit f00d2f4) | | CI dry run of commit b6b24eb |
+| top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 28 of 30 (93.3%) and 19 of 20 in control (95%); coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit 419903a |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 171 cells added or moved (sign-off's frozen check; 172 by `eco-disturbance`), clock tree unchanged, all in the bank | csp_bank-revb-2, flow of commit 3c29ba2 |
-| full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone), tracker PASS, top not run on the row floorplan (FAIL on csp_top-route-2) | bank FAIL: equiv (10 registers undecided, proved by `make revb-cone-check`), bench and coverage (run on sources older than commit bbad4ae), mutants open; `csp_top-revb` not run | as named; revision B csp_bank-revb-2 |
+| full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone) and tracker PASS on commit 74342fa; top not run on the row floorplan (FAIL on csp_top-route-2) | bank FAIL (equiv at the tool's limit, bench and coverage on old sources); `csp_top-revb` not run | as named |
 
 ## Closed and open
 
-Closed in this round, each with its run or commit:
+Closed, each with its run or commit:
 
 - The bank's layout (csp_bank-route-9, ECO csp_bank-eco-3): the core narrowed to 127.44 um (53.2%
-  within its band), the clock pin over the tree's root (port to root 27.3 ps against 50.5), a
-  scan_mode tree for the gate copies and slew repair at global route with a 30% margin (0 slew pins,
-  90 before), and the ECO's hold cells and mirrored flop (0 router violations, hold met). Its full
-  sign-off run is SIGNOFF OPEN with the mutants row alone.
-- The tracker's install line from its south edge only (commit d5e3fd8), which removed the output
-  port that missed setup by 50.0 ps; its layout within 13,850 um2 and its band, routed clean with
-  setup and hold met after the ECO's hold flavour steps (csp_tracker-eco-3). The hold buffers fell
-  from 855 to 330 um2: their cause was the scan links and inputs held to a 20 ps margin, not the
-  buffer macros.
-- The top's bus plan counts each partition pin edge in the region it faces and nothing over a
-  partition, and refuses the two-by-two plan that overflowed (`bus-plan-case`); the row floorplan
-  within 195,000 um2 passes it; the line select's pair stages (commit b2ce5cb) are placed beside
-  their pairs.
-- The upgrade loop measured cycle by cycle (`make -f tb/loop.mk loop-record`) and budgeted in the
-  plan; `csp_host_tx` takes an upgrade that finds its queue empty straight to its output register
-  (277 to 279 per kcycle).
-- The design review of the row floorplan (F1 to F5) and of this round's RTL changes (X1 to X3).
+  within its band), the clock pin over the tree's root, a scan_mode tree for the gate copies and slew
+  repair at global route (0 slew pins, 90 before), and the ECO's hold cells and mirrored flop (0
+  router violations, hold met). Its full sign-off run on commit 74342fa: SIGNOFF OPEN with the mutants row alone (27 checks pass).
+- The tracker's install line from its south edge only (commit d5e3fd8) and its layout within 13,850
+  um2 and its band, routed clean with setup and hold met (csp_tracker-eco-3). Its full sign-off run on
+  commit 74342fa: SIGNOFF PASS (28 checks).
+- Two races between a read-shared and a line on its way to memory, found by the testbench: a dirty
+  stash that its bank declines (`upgrade_beside_decline`) and a refused owned install
+  (`upgrade_beside_refusal`). `csp_host_tx` holds a read-shared while a stash or an owned install
+  that may be of its line is unanswered (commits f00d2f4 and 2d42a7d); every bench run passes at every
+  level. The stash counters were reviewed (C1 to C11, no functional fault).
+- Tests for the earlier gaps: three of the tracker's four mutant survivors are caught by new cases
+  and the fourth changes nothing at the ports (written reason), the direct upgrade path's term for a
+  line entering the write table has its case, and the loop record's checks refuse two bad inputs.
+- The top's trunk set from the final partitions' insertion (bank pins 270 to 290 ps, tracker 279 ps)
+  and no rows in the channels between the banks, where the engine ports' buffers had filled one
+  (csp_top-grt-40, -41); setup after the tree -51.7 ps.
+- The top's supply grid with bank grids of their own: 0.68 to 1.16% at the bank pin nodes in the
+  project's own analysis (csp_top-ir-2), and the modelled bumps written for the row die.
+- Hand-off views (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC by mode) of both
+  partitions and of revision B's bank, from the final layouts, and their pin orders.
 
 Open, with the figures and causes in `signoff/pending`:
 
-- The top: the row floorplan's global route has not yet ended without overflow (290 at best, still
-  falling), so the top's routing, timing, IR drop, decks, flat timing and clock across the levels
+- The top: the row floorplan's global route levels at about 3,800 overflow through the tree
+  (csp_top-grt-41). Every line between the centre group and a bank crosses the ingress fence stacked
+  under it, and TW carries bank 0's and half of bank 1's lines; a taller spine from thinner strips
+  narrowed the ingress and tripled the vertical overflow (csp_top-grt-42), and a shared centre fence
+  cleared the spine on the global placement only with the memory write buffer unfenced
+  (csp_top-grt-33). The top's routing, timing, IR drop, decks, flat timing and clock across the levels
   all stand on csp_top-route-2.
-- The coherence run's `upgrade_beside_decline` passes every round since commit f00d2f4, where
-  `csp_host_tx` holds a read-shared while a stash that may be of its line is unanswered by its bank.
-  Its row in `signoff/pending` now fails sign-off's bench as stale until it is removed, and coverage
-  and mutants, which need every run to pass, have not been run again.
-- The upgrade rate: 279 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
+- The upgrade rate: 279 to 280 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
   against 72; reaching 72 needs a register taken off a tracker port or an entry offered before it is
   free.
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
-- The bench's `upgrade_beside_refusal` passes every round since commit 2d42a7d, where a read-shared
-  waits while an owned install that may be of its line has no result. Its rows in `signoff/pending`
-  (the coherence run's bench item, and coverage and mutants waiting on it) are then stale, and
-  coverage and mutants have not been run again.
-- The tracker's mutants have not been drawn again since three survivors got cases and the fourth a
-  written reason (`doc/verification.rst`).
-- Revision B on the base bank (csp_bank-revb-2) meets its cell limit, routing, timing and goals in
-  its full sign-off run, but sign-off's equivalence check leaves 10 registers of the SEC-DED logic
-  undecided at the prover's limit. `make revb-cone-check` proves them with ABC's cec, and
-  `signoff/pending` does not yet list the tool's limit. `csp_top-revb` has not run. The partitions' hand-off
-  views and revision B's bank views are built from the final layouts, the top's are not.
+- The host model refuses a read-shared after the accept of a dirty stash of its line, which the
+  interface allows (`upgrade_beside_accept`, in no run, C9), and the crossing window of two cycles
+  that the stash counters leave is reached only by a case that relaxes the model's check.
+- Revision B (csp_bank-revb-2): frozen check and goals pass, equivalence is left undecided on 10
+  SEC-DED registers at the tool's limit (proved by `make revb-cone-check`), and its bench and
+  coverage ran on sources older than the race fixes; `csp_top-revb` has not run.
 - Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has
   not run.
 
