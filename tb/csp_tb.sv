@@ -4068,30 +4068,63 @@ module csp_tb;
     host_fill_delay = -1;
   endtask
 
-  // a read and a dirty stash of its line that the set accepts, the read first at the small offsets
+  // A read and a dirty stash of its line that the set accepts, with the stash one cycle later in each
+  // round. A read-shared that leaves after the stash is answered with GO-error and the memory line, so
+  // the read returns the line from before the stash and the bank keeps the stash's line.
   task automatic paths_upgrade_beside_accept();
+    int earlier;
+    int crossed;
+    int ahead;
+    int later;
     host_grant_state_rd = 2;
     host_go_delay_min = 16;
     host_go_delay_max = 16;
     host_fill_delay = 0;
+    earlier = 0;
+    crossed = 0;
+    ahead = 0;
+    later = 0;
     for (int offset = 3; offset < 13; offset++) begin
       line_t x;
       line_data_t vx;
       logic [11:0] u;
       logic [7:0] t;
+      longint read_cycle;
+      int seen;
+      int n;
+      string what;
+      what = $sformatf("read-shared beside an accepted stash of its line, offset %0d", offset);
       x = unused_line(offset % 4);
       wait_idle();
+      seen = requests_of(x);
       t = engine_send(0, x, '0);
       while (engine_pending[int'(t)].sent < 0) step();
       step(offset);
       vx = random_data();
       u = stash(x, 1, vx);
-      wait_host(u);
-      wait_engine(t);
-      if (host_pending[int'(u)].rsp_opcode != 2'd0) fail($sformatf("read beside an accepted stash, offset %0d: stash not accepted", offset));
+      read_cycle = -1;
+      n = 0;
+      while (!engine_pending[int'(t)].done || !host_pending[int'(u)].done) begin
+        step();
+        n++;
+        if (read_cycle < 0 && requests_of(x) != seen) read_cycle = lines[x].last_change;
+        if (n > 3000) fail($sformatf("%s: engine read or stash unanswered", what));
+      end
+      if (host_pending[int'(u)].rsp_opcode != 2'd0) fail($sformatf("%s: stash not accepted", what));
+      if (read_cycle < 0) fail($sformatf("%s: the read sent no read-shared", what));
+      if (engine_pending[int'(t)].rsp_data != initial_value(x))
+        fail($sformatf("%s: engine read did not return the line from before the stash", what));
+      if (read_cycle < host_pending[int'(u)].sent) earlier++;
+      else if (read_cycle < host_pending[int'(u)].sent + 2) crossed++;
+      else if (read_cycle < host_pending[int'(u)].rsp_cycle) ahead++;
+      else later++;
+      wait_idle();
+      expect_snoop(snoop(OP_SNP_DATA, x), 2'd3, vx);
       wait_idle();
       retire();
     end
+    $display("beside accept: of 10 read-shareds %0d left before the stash, %0d crossed it, %0d left ahead of its accept and %0d with or after it",
+             earlier, crossed, ahead, later);
     host_go_delay_min = 8;
     host_go_delay_max = 64;
     host_fill_delay = -1;
@@ -4114,7 +4147,7 @@ module csp_tb;
     if (only == "" || only == "upgrade_crossing_stash") paths_upgrade_crossing_stash();
     if (only == "" || only == "upgrade_head_beside_stash") paths_upgrade_head_beside_stash();
     if (only == "" || only == "upgrade_beside_stash_stream") paths_upgrade_beside_stash_stream();
-    if (only == "upgrade_beside_accept") paths_upgrade_beside_accept();
+    if (only == "" || only == "upgrade_beside_accept") paths_upgrade_beside_accept();
     check_credits();
   endtask
 
@@ -4230,6 +4263,7 @@ module csp_tb;
     paths_upgrade_crossing_stash();
     paths_upgrade_head_beside_stash();
     paths_upgrade_beside_stash_stream();
+    paths_upgrade_beside_accept();
 
     check_credits();
   endtask

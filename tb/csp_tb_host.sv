@@ -105,9 +105,40 @@ module csp_tb_host
     end
   endfunction
 
+  // the oldest engine read of the line that missed may return this fill, also after a later stash of the line
+  function automatic void fill_read(line_t a);
+    int oldest;
+    longint oldest_sent;
+    oldest = -1;
+    oldest_sent = 0;
+    foreach (engine_pending[t]) begin
+      if (engine_pending[t].done || engine_pending[t].write || engine_pending[t].addr != a || !engine_pending[t].missed) continue;
+      if (oldest < 0 || engine_pending[t].sent < oldest_sent) begin
+        oldest = t;
+        oldest_sent = engine_pending[t].sent;
+      end
+    end
+    if (oldest >= 0) begin
+      engine_pending[oldest].fill_allowed = 1;
+      engine_pending[oldest].fill_data = lines[a].memory;
+    end
+  endfunction
+
+  // an engine read or a prefetch of the line reached the block before the host's dirty stash of it
+  function automatic bit asked_before(line_t a, longint since);
+    foreach (engine_pending[t])
+      if (!engine_pending[t].done && !engine_pending[t].write && engine_pending[t].addr == a
+          && engine_pending[t].sent >= 0 && engine_pending[t].sent < since) return 1;
+    foreach (host_pending[u])
+      if (host_pending[u].op == OP_PREFETCH && host_pending[u].addr == a && host_pending[u].sent >= 0
+          && host_pending[u].sent < since && host_pending[u].sent + 400 > cycle) return 1;
+    return 0;
+  endfunction
+
   function automatic void block_request(logic [1:0] opcode, line_t a, logic [11:0] cqid);
     int q;
     int delay;
+    bit owner;
     host_grant_t g;
     q = int'(cqid);
     touch(a);
@@ -117,14 +148,22 @@ module csp_tb_host
     if (cqid[11:5] != 0) fail($sformatf("d2h request cqid %h outside the tracker", cqid));
     if (cqid_line.exists(q)) fail($sformatf("d2h request reuses live cqid %0d", q));
     if (opcode != 2'd0 && opcode != 2'd2) fail($sformatf("d2h request opcode %0d", opcode));
+    owner = 0;
     if (opcode == 2'd0) begin
-      // a prefetch that missed just before a stash of its line still asks
-      if (!lines[a].states[0] && set_quiet(a, cycle) && lines[a].upgrades == 0 && lines[a].lock_until < cycle)
-        fail($sformatf("read-shared for present %s", hex_line(a)));
-      // an engine write whose refused install has had its B is in memory before the engine hears of it
-      if (lines[a].memory != lines[a].value && !checks_relaxed
-          && !(lines[a].write_refused && lines[a].memory == lines[a].write_data))
-        fail($sformatf("read-shared for %s while its newest data is not in memory", hex_line(a)));
+      // The host answers GO-error and the memory line when its own dirty stash gave the block the line
+      // after the read reached the block. A read-shared sent while that stash is unanswered is judged at its answer.
+      owner = lines[a].owned_since >= 0 && asked_before(a, lines[a].owned_since);
+      if (owner) begin
+        if (lines[a].owned_stash >= 0) lines[a].owned_read = cycle + 1;
+      end else begin
+        // a prefetch that missed just before a stash of its line still asks
+        if (!lines[a].states[0] && set_quiet(a, cycle) && lines[a].upgrades == 0 && lines[a].lock_until < cycle)
+          fail($sformatf("read-shared for present %s", hex_line(a)));
+        // an engine write whose refused install has had its B is in memory before the engine hears of it
+        if (lines[a].memory != lines[a].value && !checks_relaxed
+            && !(lines[a].write_refused && lines[a].memory == lines[a].write_data))
+          fail($sformatf("read-shared for %s while its newest data is not in memory", hex_line(a)));
+      end
       engine_miss(a, 0);
     end else begin
       if (!lines[a].write_pending) fail($sformatf("own-without-data for %s without an engine write", hex_line(a)));
@@ -141,6 +180,7 @@ module csp_tb_host
     g.cqid = cqid;
     g.addr = a;
     if (opcode == 2'd2) g.state = 2'd3;
+    else if (owner) g.state = 2'd0;
     else if (host_grant_state_rd == 0) g.state = (draw_range(STREAM_HOST, 1) == 1) ? 2'd2 : 2'd1;
     else g.state = host_grant_state_rd[1:0];
     grant_queue.push_back(g);
@@ -336,6 +376,7 @@ module csp_tb_host
             h2d_data_id <= g.cqid;
             h2d_data_dirty <= 0;
             h2d_data_data <= cqid_line.exists(int'(g.cqid)) ? lines[g.addr].memory : '0;
+            if (cqid_line.exists(int'(g.cqid))) fill_read(g.addr);
             grant_done(int'(g.cqid));
             grant_queue.delete(i);
             i--;
@@ -386,6 +427,9 @@ module csp_tb_host
               host_pending[u].definite_1 = d1;
               lines[r.addr].value = r.data;
               if (!r.dirty) lines[r.addr].memory = r.data;
+              lines[r.addr].owned_since = r.dirty ? cycle + 1 : -1;
+              lines[r.addr].owned_stash = r.dirty ? u : -1;
+              lines[r.addr].owned_read = -1;
               stash_sent++;
               stash_times.push_back(cycle + 1);
             end

@@ -46,6 +46,9 @@ package csp_tb_pkg;
     bit write_failed;
     int host_waiting;
     longint lock_until;
+    longint owned_since;
+    int owned_stash;
+    longint owned_read;
   } line_record_t;
 
   typedef struct {
@@ -96,6 +99,8 @@ package csp_tb_pkg;
     logic [1:0] status;
     line_data_t rsp_data;
     longint rsp_cycle;
+    bit fill_allowed;
+    line_data_t fill_data;
   } engine_pending_t;
 
   typedef struct {
@@ -258,6 +263,9 @@ package csp_tb_pkg;
       r.write_failed = 0;
       r.host_waiting = 0;
       r.lock_until = 0;
+      r.owned_since = -1;
+      r.owned_stash = -1;
+      r.owned_read = -1;
       lines[a] = r;
       set_lines[set_key(a)].push_back(a);
     end
@@ -438,6 +446,7 @@ package csp_tb_pkg;
     engine_pending[int'(t)].write = write;
     engine_pending[int'(t)].addr = a;
     engine_pending[int'(t)].data = data;
+    engine_pending[int'(t)].fill_allowed = 0;
     engine_queue.push_back(r);
     touch(a);
     lines[a].busy++;
@@ -518,6 +527,13 @@ package csp_tb_pkg;
     possible = possible_dirty(a, p.sent, p.definite_0, p.definite_1);
     if (opcode == 2'd1) begin
       if (p.present_at_send) fail($sformatf("stash uqid %0d to present %s declined", u, hex_line(a)));
+      if (lines[a].owned_stash == u) begin
+        if (lines[a].owned_read >= p.sent + 2)
+          fail($sformatf("read-shared for %s on the pins %0d cycles after the stash, before the B of its declined line",
+                         hex_line(a), lines[a].owned_read - p.sent));
+        lines[a].owned_since = -1;
+        lines[a].owned_stash = -1;
+      end
       if (possible < 2) fail($sformatf("stash uqid %0d to %s declined with %0d dirty lines in its set", u, hex_line(a), possible));
       lines[a].states = MASK_I;
       decline_count++;
@@ -530,6 +546,7 @@ package csp_tb_pkg;
         lines[a].pending_writes++;
       end
     end else if (opcode == 2'd0) begin
+      if (lines[a].owned_stash == u) lines[a].owned_stash = -1;
       if (p.definite_m >= 2 && !p.present_at_send)
         fail($sformatf("stash uqid %0d to %s accepted in a set of two dirty lines", u, hex_line(a)));
       lines[a].states = p.dirty ? MASK_M : MASK_E;
@@ -589,6 +606,10 @@ package csp_tb_pkg;
     // a stash answered ahead of this snoop may have taken the clean way after the snoop's lookup
     if ((next & MASK_CLEAN) != 0 && !set_quiet(a, p.sent)) next |= MASK_I;
     if (lines[a].write_pending) lines[a].write_snooped |= next;
+    if (p.op != OP_SNP_CUR || p.rsp_state < 2'd2) begin
+      lines[a].owned_since = -1;
+      lines[a].owned_stash = -1;
+    end
     snoop_responses++;
     lines[a].states = next;
     lines[a].busy--;
@@ -641,7 +662,7 @@ package csp_tb_pkg;
       lines[a].write_failed = 0;
     end else begin
       if (p.status == 2'd3) fail($sformatf("engine read tag %0d reserved status", t));
-      if (p.status != 2'd2 && p.rsp_data != lines[a].value && !checks_relaxed)
+      if (p.status != 2'd2 && p.rsp_data != lines[a].value && !(p.fill_allowed && p.rsp_data == p.fill_data) && !checks_relaxed)
         fail($sformatf("engine read tag %0d of %s returned wrong data", t, hex_line(a)));
       if (p.status != 2'd0 && !checks_relaxed)
         fail($sformatf("engine read tag %0d of %s status %0d", t, hex_line(a), p.status));
@@ -668,6 +689,9 @@ package csp_tb_pkg;
       lines[a].write_failed = 0;
       lines[a].host_waiting = 0;
       lines[a].lock_until = 0;
+      lines[a].owned_since = -1;
+      lines[a].owned_stash = -1;
+      lines[a].owned_read = -1;
       lines[a].last_change = cycle;
     end
     host_queue.delete();
