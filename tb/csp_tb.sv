@@ -3876,6 +3876,173 @@ module csp_tb;
     host_fill_delay = -1;
   endtask
 
+  // The refused install's result waits for room in the memory write table, which sixteen declined
+  // stashes fill while their B is held. Two engine reads that hit in another bank then take the
+  // install's tracker entry again and are answered on the tracker's response port before that result.
+  // The prefetch's read-shared must still wait for the B of the refused line.
+  task automatic paths_upgrade_beside_reused_entry();
+    int sent;
+    host_fill_delay = 0;
+    sent = 0;
+    for (int offset = 2; offset < 8; offset++) begin
+      line_t x;
+      line_t h;
+      line_data_t vx;
+      logic [11:0] declines[$];
+      logic [7:0] t;
+      int seen;
+      int n;
+      string what;
+      what = $sformatf("read-shared beside a refused install whose entry is taken again, offset %0d", offset);
+      refused_line(offset % 4, x);
+      emptied_set((offset + 1) % 4, 12, h);
+      expect_stash(stash(h, 0, random_data()), 2'd0);
+      wait_idle();
+      memory_hold_b = 1;
+      for (int k = 0; k < 16; k++) declines.push_back(stash(fresh_line(offset % 4, 10), 1, random_data()));
+      foreach (declines[i]) expect_stash(declines[i], 2'd1);
+      n = 0;
+      while (memory_outstanding < 16) begin
+        step();
+        n++;
+        if (n > 400) fail($sformatf("%s: the memory write table did not fill", what));
+      end
+      vx = random_data();
+      hold_grants();
+      seen = requests_of(x);
+      t = engine_send(1, x, vx);
+      wait_request(x, seen);
+      release_grant(x, 1, 2'd3, offset);
+      void'(host_send(OP_PREFETCH, x, 0, '0));
+      step(offset + 20);
+      for (int k = 0; k < 2; k++) begin
+        logic [7:0] th;
+        th = engine_send(0, h, '0);
+        wait_engine(th);
+      end
+      step(100);
+      if (requests_of(x) > seen + 1) fail($sformatf("%s: read-shared for %s sent before the B of its refused install", what, hex_line(x)));
+      memory_hold_b = 0;
+      n = 0;
+      while (!engine_pending[int'(t)].done) begin
+        step();
+        n++;
+        if (requests_of(x) > seen + 1 && lines[x].memory != vx)
+          fail($sformatf("%s: read-shared for %s sent before the B of its refused install", what, hex_line(x)));
+        if (n > 3000) fail($sformatf("%s: engine write tag %0d unanswered", what, t));
+      end
+      free_grants();
+      wait_idle();
+      if (requests_of(x) > seen + 1) sent++;
+      if (lines[x].memory != vx) fail($sformatf("%s: the refused line was not written to memory", what));
+      retire();
+    end
+    $display("reused entry: the prefetch sent a read-shared in %0d of 6 rounds", sent);
+    host_fill_delay = -1;
+  endtask
+
+  // A data snoop sent with the GO leaves the write's install owned but S, and the bank refuses it, so
+  // the line goes to memory once more after the snoop's forward. A prefetch of the line goes 0 to 7
+  // cycles ahead of the GO, as in upgrade_beside_refusal. Its read-shared must wait for the B of the
+  // refused line.
+  task automatic paths_upgrade_beside_demoted_refusal();
+    int sent;
+    host_fill_delay = 0;
+    sent = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      line_t x;
+      line_data_t vx;
+      logic [7:0] t;
+      logic [11:0] s;
+      longint start;
+      int seen;
+      int n;
+      string what;
+      what = $sformatf("read-shared beside a refused install demoted to S, offset %0d", offset);
+      refused_line(offset % 4, x);
+      vx = random_data();
+      wait_idle();
+      hold_grants();
+      seen = requests_of(x);
+      t = engine_send(1, x, vx);
+      wait_request(x, seen);
+      start = cycle;
+      void'(host_send(OP_PREFETCH, x, 0, '0));
+      step(offset);
+      release_grant(x, 1, 2'd3);
+      s = snoop(OP_SNP_DATA, x);
+      n = 0;
+      while (!engine_pending[int'(t)].done) begin
+        step();
+        n++;
+        if (requests_of(x) > seen + 1 && !(commit_cycle.exists(x) && commit_cycle[x] > start))
+          fail($sformatf("%s: read-shared for %s sent before the B of its refused install", what, hex_line(x)));
+        if (n > 3000) fail($sformatf("%s: engine write tag %0d unanswered", what, t));
+      end
+      expect_snoop(s, 2'd3, vx);
+      free_grants();
+      wait_idle();
+      if (requests_of(x) > seen + 1) sent++;
+      if (lines[x].memory != vx) fail($sformatf("%s: the refused line was not written to memory", what));
+      retire();
+    end
+    $display("demoted refusal: the prefetch sent a read-shared in %0d of 8 rounds", sent);
+    host_fill_delay = -1;
+  endtask
+
+  // Owned installs of sixteen lines of bank 1 that share the set bits [2:0] with an engine read, whose
+  // GOs are released three cycles apart, so that one of them has no result in almost every cycle of
+  // the stream. The read's read-shared may wait for the stream but must leave within 40 cycles of the
+  // last write's answer.
+  task automatic paths_upgrade_beside_install_stream();
+    line_t writes[$];
+    logic [7:0] tags[$];
+    line_t r;
+    logic [7:0] tr;
+    longint first_go;
+    longint read_cycle;
+    longint last_done;
+    int seen;
+    int n;
+    host_fill_delay = 0;
+    wait_idle();
+    hold_grants();
+    for (int k = 0; k < 16; k++) begin
+      line_t w;
+      w = fresh_line(1, 8 * k + 5);
+      writes.push_back(w);
+      seen = requests_of(w);
+      tags.push_back(engine_send(1, w, random_data()));
+      wait_request(w, seen);
+    end
+    r = fresh_line(1, 8 * 15 + 5);
+    seen = requests_of(r);
+    first_go = cycle;
+    foreach (writes[k]) release_grant(writes[k], 1, 2'd3, 3 * k);
+    step(8);
+    tr = engine_send(0, r, '0);
+    read_cycle = -1;
+    n = 0;
+    while (read_cycle < 0 && n < 3000) begin
+      step();
+      n++;
+      if (requests_of(r) != seen) read_cycle = lines[r].last_change;
+    end
+    foreach (tags[k]) wait_engine(tags[k]);
+    last_done = 0;
+    foreach (tags[k]) if (engine_pending[int'(tags[k])].rsp_cycle > last_done) last_done = engine_pending[int'(tags[k])].rsp_cycle;
+    if (read_cycle < 0 || read_cycle > last_done + 40)
+      fail($sformatf("install stream: read-shared at %0d, 40 cycles or more after the last write was answered at %0d",
+                     read_cycle, last_done));
+    $display("install stream: 16 GOs over %0d cycles, read-shared %0d cycles after the engine read, %0d after the first GO, last write answered %0d after the first GO",
+             3 * 15, read_cycle - engine_pending[int'(tr)].sent, read_cycle - first_go, last_done - first_go);
+    free_grants();
+    wait_engine(tr);
+    wait_idle();
+    retire();
+    host_fill_delay = -1;
+  endtask
+
   // A read's upgrade and a dirty stash of its line, which the set declines, with the stash sent one
   // cycle later in each round, so that the upgrade reaches csp_host_tx before, with and after the
   // stash's flit. The declined line's B is held. A read-shared on the pins two or more cycles after
@@ -4144,9 +4311,12 @@ module csp_tb;
     if (only == "" || only == "upgrade_entering_write") paths_upgrade_entering_write();
     if (only == "" || only == "upgrade_beside_decline") paths_upgrade_beside_decline();
     if (only == "" || only == "upgrade_beside_refusal") paths_upgrade_beside_refusal();
+    if (only == "" || only == "upgrade_beside_reused_entry") paths_upgrade_beside_reused_entry();
+    if (only == "" || only == "upgrade_beside_demoted_refusal") paths_upgrade_beside_demoted_refusal();
     if (only == "" || only == "upgrade_crossing_stash") paths_upgrade_crossing_stash();
     if (only == "" || only == "upgrade_head_beside_stash") paths_upgrade_head_beside_stash();
     if (only == "" || only == "upgrade_beside_stash_stream") paths_upgrade_beside_stash_stream();
+    if (only == "" || only == "upgrade_beside_install_stream") paths_upgrade_beside_install_stream();
     if (only == "" || only == "upgrade_beside_accept") paths_upgrade_beside_accept();
     check_credits();
   endtask
@@ -4185,6 +4355,8 @@ module csp_tb;
     paths_upgrade_entering_write();
     paths_upgrade_beside_decline();
     paths_upgrade_beside_refusal();
+    paths_upgrade_beside_reused_entry();
+    paths_upgrade_beside_demoted_refusal();
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
@@ -4264,6 +4436,7 @@ module csp_tb;
     paths_upgrade_head_beside_stash();
     paths_upgrade_beside_stash_stream();
     paths_upgrade_beside_accept();
+    paths_upgrade_beside_install_stream();
 
     check_credits();
   endtask
