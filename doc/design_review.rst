@@ -22,7 +22,9 @@ RTL, and its findings are V1 to V13. The third round's RTL changes (the tracker'
 its south edge only, the line select's pair stages and the direct path for an upgrade that finds
 ``csp_host_tx``'s queue empty) were reviewed on their RTL, and their findings are X1 to X3.
 The stash counters, which hold a read-shared while a stash that may be of its line waits for its
-bank's answer, were reviewed on their RTL, and their findings are C1 to C11.
+bank's answer, were reviewed on their RTL, and their findings are C1 to C11. The owned install marks,
+which hold a read-shared while an owned install that may be of its line has no result, were reviewed
+on their RTL, and their findings are D1 to D10.
 Testbench runs are named by their ``+test=`` value and other checks by their make target, and the
 Murphi models are described in Protocol models.
 
@@ -293,6 +295,84 @@ In the scratch build all eleven runs pass on commit 9ea40e6, which adds the thre
 (``signoff run signoff/csp_top.toml --only lock,design,bench``, 13 of 13 items), with ``victim`` at
 11,601 cycles and stash and snoop response headers at 8 cycles. ``make four-state`` passes on
 commit 74342fa (17 control outputs over 200 cycles after 16 cycles of reset, 0 faults).
+
+Owned install review
+--------------------
+
+The owned install marks of commit 2d42a7d were worked through the RTL of commit 08cda73 cycle by
+cycle, against Interface, Ordering and collisions (owned install and read-shared, one line), the
+plan's Owned installs before their result and the tracker's install record. An install granted by
+its bank's arbiter in cycle g is marked from g+1. Its result is on the tracker's response port in
+cycle r, one cycle after the router's grant, and the mark is clear from r+1. Counts of cycles and
+events are totals over the ten bench runs of commit 08cda73, taken by a monitor of ``csp_top`` and
+``csp_host_tx`` in a scratch build, which is not kept. A broken copy is a copy of the RTL with one
+term changed, built with Verilator at ``-O0`` outside sign-off and run through the ten runs and
+``paths``. Path delays are from ``make synth-csp_top`` (THREADS=3) on commit 08cda73 and on the
+same RTL without the marks, timed at the slow corner with ideal clocks and no wires, with the
+partitions' slow timing views of the third-round build.
+
+.. csv-table::
+   :header: "", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 36, 8, 32, 20
+
+   "D1", "The ends of an owned install. A placed install (2,731) and a refused one (2,162) clear the mark in their result's cycle r. The refused line is on the shared bus in r, so ``memory_line_valid`` keeps the read-shared off the direct path and the mark holds the head, and the write table holds it from r+1 until the B, with no gap. An owned install is never dropped, since it replaces a present copy, and none was. An install cancelled by GO-error or by an invalidating snoop is never granted and never marked. No result came for an entry without a mark.", "none", "None needed.", "``coherence`` (``upgrade_beside_refusal``), ``random``"
+   "D2", "A reset in the middle of an install. Every region leaves the same synchroniser in the same cycle, so the marks clear with the tracker, the banks and the write table, and no result of a lost install can come later. A broken copy without the marks' reset fails ``resets`` (watchdog at cycle 7,498), where a mark left by a lost install held a read-shared of its bits for good.", "none", "None needed.", "``resets``"
+   "D3", "Two installs of one entry, one line or lines that alias. An entry's next install waits at least until the cycle after the previous result (the entry's install record), so one mark and one field per entry suffice, and no grant found its entry's mark set. A grant of one entry and the result of another fell in one cycle 1,372 times, and each acted on its own mark. Two open marks had the same bits [10:6] in 155 cycles, never for one line, and each cleared only by its own result.", "none", "None needed.", "``random``, ``upgrades``"
+   "D4", "A mark is cleared only by an install result of its entry. The entry is free from its install's grant and can be taken again, and its next request's lookup answers on the same port with the same id before the install's result when that result waits for room in the write table. That happened in 22 cycles of ``upgrades`` and ``random``, but no run depended on it, and a broken copy that clears on any response of the entry passed all ten runs.", "minor", "New case ``upgrade_beside_reused_entry``: sixteen declined stashes fill the write table with their B held, a refused install's result waits, and two engine read hits in another bank take its entry again. The prefetch's read-shared was held by the mark for 140 cycles, until a B made room for the result. It fails at offset 2 without the type check.", "``coherence``, ``paths``"
+   "D5", "An owned install demoted to S (attribute 00) by a data snoop between its GO and its install. It was marked 64 times but never held a read-shared, and a broken copy that marks M installs alone passed all ten runs. The refused line is the one that the snoop already forwarded, so the hold keeps the interface's order rather than the data.", "minor", "New case ``upgrade_beside_demoted_refusal``: a data snoop sent with the GO, a refused install and a prefetch 0 to 7 cycles ahead of the GO. The read-shared waited 4 cycles for the mark alone. It fails at offset 0 without the S-owned marks.", "``coherence``, ``paths``"
+   "D6", "What a held read-shared waits for. A mark lasts 5.0 to 6.4 cycles on average per run and 18 at most, a refused install waiting for the shared bus. A refused install's result also waits for room in the write table, so with the table full the hold lasts until a B frees a slot (140 cycles in ``upgrade_beside_reused_entry``). Installs of other lines with the same bank and set bits [2:0] hold it as well. In ``upgrades`` a mark is open in 52.3% of cycles, the longest run of one index is 17 cycles, and 10 read-shareds were held by marks alone, for 4 cycles at most (74 holds and 9 cycles at most over the ten runs).", "minor", "None in RTL. Interface, owned install and read-shared, should say that the hold covers every owned install with the line's bank and set bits [2:0] and lasts while such installs follow one another.", "``upgrades``, ``random``"
+   "D7", "A stream of owned installs to one index. The read-shared waits for as long as marks of its index overlap, and every upgrade behind it in ``csp_host_tx``'s two places waits too. A new owned install needs its own-without-data, which queues behind the held read-shared, so only installs whose requests have already left can extend the hold, and it ends within the host's GO delay for those. No cycle forms, since an install's result never waits for the d2h request channel. Sixteen GOs three cycles apart held the read-shared 36 cycles, and it left 48 cycles after its engine read.", "minor", "New case ``upgrade_beside_install_stream``: the read-shared must leave within 40 cycles of the last write's answer. It fails without the clear on the result.", "``victim``, ``paths``"
+   "D8", "The marks beside the stash counters of commits f00d2f4 and 250aaf4. Both are ORed into ``stash_ahead``, which only a read-shared sees, and neither changes the other's state. An own-without-data passed a matching mark in 74 cycles. A dirty stash and an owned install of one line each hold the read-shared until their own answer, and two writes of the line to memory are ordered by the write table.", "none", "None needed.", "``random``, ``upgrades``"
+   "D9", "The number of marks. ``INSTALL_IDS`` in ``csp_top`` is 24, written apart from the tracker's ``TRK_ENTRIES``. They agree, but a tracker built with more entries, which the specification allows up to 32, would leave entries 24 to 31 unmarked without any error.", "minor", "Derive both from one package constant, or assert that ``ins_id`` stays below ``INSTALL_IDS`` (RTL change, left to the RTL owner).", "none"
+   "D10", "The take path. The marks add 144 flops and 712 cells (40,299 against 39,587 cells, 6,765.5 against 6,652.6 um2). The latest path through the tracker's ``up_addr`` now runs through the mark compare, ``up_addr[7]`` to the enable of the clock gate of ``csp_host_tx``'s second place (45 flops of ``next_addr``, ``next_opcode`` and ``next_cqid``) in 15 cells, arriving at 600.0 ps with 482.8 ps slack, against 494.6 ps slack on the netlist without the marks (``req_credits[2]`` from ``up_addr[39]`` at 630.6 ps). From a mark's flop the path has 9 cells (309.2 ps), and from an index flop 10 (417.9 ps).", "none", "None at synthesis.", "none"
+
+A broken copy of each term was run through the ten runs and ``paths`` of commit 08cda73's
+testbench. The runs that fail are listed below, with the new case that refuses a copy that every run
+passed. The four cases added with this review were also run on the copy without the clear on the
+result, where the three install cases fail and ``upgrade_beside_accept`` passes, and on the copy
+that marks every install, where all four pass.
+
+.. csv-table::
+   :header: "Term removed", "Runs that fail", "First failure"
+   :widths: 38, 30, 32
+
+   "the marks in the read-shared check, head and direct path", "``coherence``, ``paths``", "read-shared before the B of its refused install (``upgrade_beside_refusal``, offset 2)"
+   "the marks at the head only", "``coherence``, ``paths``", "as above"
+   "the marks on the direct path only", "``coherence``, ``paths``", "as above"
+   "the clear on the result", "``coherence``, ``hazards``, ``resets``, ``upgrades``, ``victim``, both ``random`` runs, ``paths``", "engine request unanswered, watchdog, or no d2h request within 400 cycles"
+   "the clear on refused results only", "as above", "as above"
+   "the clear on any response of the entry", "``upgrade_beside_reused_entry`` alone", "read-shared before the B of its refused install, offset 2"
+   "the mark set for clean installs in place of owned ones", "``coherence``, ``paths``", "as the first row"
+   "the mark set for M installs only", "``upgrade_beside_demoted_refusal`` alone", "read-shared before the B of its refused install, offset 0"
+   "the mark set for every install", "none", "upgrades 278 per kcycle against 280, longest hold 10 cycles against 4 (``upgrades``)"
+   "set bits [3:1] in place of [2:0] in the index", "``coherence``, ``paths``", "as the first row"
+   "the marks' reset", "``resets``", "watchdog, no progress for 5,000 cycles"
+
+Marking every install changes only how long a read-shared waits, not any order that the interface
+states, so no port-level test is written for that term.
+
+The host model's answer to a read-shared after an accepted dirty stash (C9) was decided from the
+interface. Its host obligations require a read-shared of a line that the host records as owned by
+the block to be answered with GO-error and the memory line, and the stash and upgrade row lets the
+read-shared leave once the bank has accepted the stash, ahead of the accept on the response channel,
+and cross a stash in its own cycle or the next. The message model records the block as owner from
+the host's stash and answers that way (``OWNER_READ_GO_I``). The host model was therefore wrong to
+refuse the read-shared, and the interface stands as written. The host model now records the block as
+owner of a line from its dirty stash until the stash is declined or a snoop leaves the line I or S.
+A read-shared of that line from an engine read or prefetch that reached the block before the stash
+is answered with GO-error and the memory line. One that left while the stash was unanswered is
+checked at the stash's answer, and fails when the stash was declined and the read-shared was on the
+pins two or more cycles after it. An engine read that missed may return its own read-shared's fill,
+since a stash that follows it may change the line before the read is answered.
+``upgrade_beside_accept`` runs in ``victim`` and ``paths``, and all ten rounds pass. One read-shared
+left before the stash, two crossed it, and seven left with or after the accept. Each read returned
+the line from before the stash and a data snoop then found the stash's line M, as P2 and P4 require.
+With the new rule ``upgrade_crossing_stash`` and ``upgrade_head_beside_stash`` also pass with the
+model's check on, in a scratch copy of the testbench.
+
+Every bench run passes on this branch in the loop build (seed 1, and ``coherence`` with seeds 2 and
+3). ``coherence`` grows from 42,145 to 46,363 cycles, ``victim`` from 11,601 to 13,661 and
+``paths`` from 29,155 to 35,348.
 
 Protocol models
 ---------------

@@ -133,15 +133,21 @@ upgraded.
 Response and install paths
 --------------------------
 
-Nine directed cases at the end of the ``coherence`` run check the paths that carry lines between
+Eleven directed cases at the end of the ``coherence`` run check the paths that carry lines between
 the banks, the tracker and the top, and the upgrade's way to the pins. ``+test=paths`` runs them
-alone, and ``+case=`` picks one. ``upgrade_beside_refusal`` runs last, after
-``upgrade_beside_decline``. The coherence run leaves no set unused by then, so the cases from
-``install_beside_refusal`` on empty a few sets of their own with invalidating snoops and use their
-lines again in every round. Three more, on a read-shared
-beside stashes, run at the end of ``victim``, where unused sets remain, and ``+test=paths`` runs
-them too. ``upgrade_beside_accept`` runs only when picked, since the host model refuses the order
-that it makes.
+alone, and ``+case=`` picks one. ``upgrade_beside_refusal`` runs after ``upgrade_beside_decline``,
+and the two cases on the owned install marks (Design review, Owned install review) run last. The
+coherence run leaves no set unused by then, so the cases from ``install_beside_refusal`` on empty a
+few sets of their own with invalidating snoops and use their lines again in every round. Five more,
+on a read-shared beside stashes and beside a stream of owned installs, run at the end of ``victim``,
+where unused sets remain, and ``+test=paths`` runs them too.
+
+The host model answers a read-shared with GO-error and the memory line when it records the block as
+owner of the line after its own dirty stash, and the read-shared comes from an engine read or a
+prefetch that reached the block before the stash. The record ends when the stash is declined or a
+snoop leaves the line I or S. A read-shared that leaves while the stash is unanswered is checked at
+the stash's answer, and one on the pins two or more cycles after a stash that is then declined fails
+the run. An engine read that missed may return the fill of its own read-shared.
 
 .. csv-table::
    :header: "Case", "What it does"
@@ -159,7 +165,10 @@ that it makes.
    "``upgrade_crossing_stash``", "24 rounds of an engine read and a dirty stash of the same line, which the set declines, with the stash sent one cycle later in each round and the write's B held. A read-shared on the pins two or more cycles after the stash fails the case. One in the stash's cycle or the next crosses it, so the host model's data check is relaxed in this case."
    "``upgrade_head_beside_stash``", "Ten rounds in which the read-shared waits at ``csp_host_tx``'s head for a request credit, which returns one cycle later in each round, while a dirty stash of its line, which the set declines, is sent in a fixed cycle. The same check as ``upgrade_crossing_stash``."
    "``upgrade_beside_stash_stream``", "64 clean stashes to lines of bank 1 that share the set bits [2:0] of an engine write and an engine read, which both miss. The write's own-without-data must leave during the stream, and the read-shared within 40 cycles of the last stash's answer."
-   "``upgrade_beside_accept``", "Ten rounds of an engine read and a dirty stash of the same line, which the set accepts, sent 3 to 12 cycles apart. It fails at offset 3, because the host model refuses a read-shared in or after the cycle of its line's accept, which the interface allows. It is a listed miss and not part of any sign-off run."
+   "``upgrade_beside_accept``", "Ten rounds of an engine read and a dirty stash of the same line, which the set accepts, sent 3 to 12 cycles apart. The read must return the line from before the stash, and a data snoop must then find the stash's line M. In seed 1 one read-shared leaves before the stash, two cross it and seven leave with or after the accept, and the host answers those nine with GO-error."
+   "``upgrade_beside_install_stream``", "Sixteen engine writes to lines of bank 1 that share the set bits [2:0] of an engine read, with their GOs three cycles apart, so that an owned install of that index has no result in almost every cycle of the stream. The read's read-shared must leave within 40 cycles of the last write's answer."
+   "``upgrade_beside_reused_entry``", "The rounds of ``upgrade_beside_refusal`` with the memory write table filled by sixteen declined stashes whose B is held, so that the refused install's result waits, and two engine read hits in another bank, which take the install's tracker entry again and are answered first. The read-shared must not reach the pins before the refused line's B."
+   "``upgrade_beside_demoted_refusal``", "Eight rounds of a refused engine write whose GO is sent with a data snoop of its line, which leaves the install owned but S, and a prefetch of the line 0 to 7 cycles ahead of the GO. The read-shared must not reach the pins before the refused line's B."
 
 Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
 ``make -f tb/loop.mk RTL=...``. The RTL is that of commit 88a406f, where one stage selects the
@@ -167,8 +176,9 @@ line of the granted bank, of commit 1fc3589, where a pair stage (``csp_rsp_pair`
 each pair and the centre ORs the two pair lines, or of commit 5295c6d. The copies of commit 5295c6d
 were built by Verilator with the bench of commit ce93c18 alone, at ``-O0``, and each of their four
 cases passes on the unchanged RTL in the same build (``+test=paths +case=``, seed 1). The stash
-counter cases ran on copies of commit 74342fa, built with Verilator outside the repository (Design
-review, Stash counter review).
+counter cases ran on copies of commit 74342fa, and the owned install cases on copies of commit
+08cda73, built with Verilator outside the repository (Design review, Stash counter review and Owned
+install review).
 
 .. csv-table::
    :header: "Case", "RTL", "Fault", "Failure"
@@ -197,6 +207,9 @@ review, Stash counter review).
    "``upgrade_crossing_stash``", "74342fa", "the counters are not checked at the head", "read-shared 9 cycles after the stash, offset 3"
    "``upgrade_head_beside_stash``", "74342fa", "the stash in ``csp_host_rx``'s register is not compared at the head", "read-shared 2 cycles after the stash, credit at cycle 4"
    "``upgrade_beside_stash_stream``", "74342fa", "an own-without-data is held by the counters as well", "own-without-data waited for the stream"
+   "``upgrade_beside_reused_entry``", "08cda73", "a mark is cleared by any response of its entry on the tracker's port", "read-shared before the B of its refused install, offset 2"
+   "``upgrade_beside_demoted_refusal``", "08cda73", "only M installs are marked", "read-shared before the B of its refused install, offset 0"
+   "``upgrade_beside_install_stream``", "08cda73", "a mark is never cleared", "read-shared never sent"
 
 The term that holds the direct load for a line entering the write table in the cycle of the take
 (``memory_line_valid``) acts only when the line was granted the shared bus one cycle before the

@@ -85,7 +85,11 @@ Closed, each with its run or commit:
   stash that its bank declines (`upgrade_beside_decline`) and a refused owned install
   (`upgrade_beside_refusal`). `csp_host_tx` holds a read-shared while a stash or an owned install
   that may be of its line is unanswered (commits f00d2f4 and 2d42a7d); every bench run passes at every
-  level. The stash counters were reviewed (C1 to C11, no functional fault).
+  level. The stash counters were reviewed (C1 to C11, no functional fault), and so were the owned
+  install marks (D1 to D10, no functional fault, three new cases).
+- The host model answers a read-shared after its own dirty stash of the line with GO-error and the
+  memory line, as the interface and the protocol models do (C9), and `upgrade_beside_accept` runs in
+  `victim` and passes.
 - Tests for the earlier gaps: three of the tracker's four mutant survivors are caught by new cases
   and the fourth changes nothing at the ports (written reason), the direct upgrade path's term for a
   line entering the write table has its case, and the loop record's checks refuse two bad inputs.
@@ -111,9 +115,8 @@ Open, with the figures and causes in `signoff/pending`:
   free.
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
-- The host model refuses a read-shared after the accept of a dirty stash of its line, which the
-  interface allows (`upgrade_beside_accept`, in no run, C9), and the crossing window of two cycles
-  that the stash counters leave is reached only by a case that relaxes the model's check.
+- The crossing window of two cycles that the stash counters leave is reached only by cases that
+  relax the host model's check, although the model now has the rule for it.
 - Revision B (csp_bank-revb-2): frozen check and goals pass, equivalence is left undecided on 10
   SEC-DED registers at the tool's limit (proved by `make revb-cone-check`), and its bench and
   coverage ran on sources older than the race fixes; `csp_top-revb` has not run.
@@ -136,7 +139,7 @@ where one was held (Design review):
 | an upgrade that finds `csp_host_tx`'s queue empty goes straight to the d2h request register, checked against the memory writes in flight as it is taken | the upgrade loop record of bench `upgrades` on commit b2ce5cb: 86.5 cycles against 72, 2.0 of them from `csp_host_tx` taking the upgrade to the pins | 61346af | host_tx 1.0 cycle, loop 85.8 cycles, 279 per kcycle (sign-off's bench on commit 61346af); every top and tracker bench run passes; latency unchanged (stash 8, snoop header 8); `make model` passes; review: no functional fault, a timing note on the in-flight check's depth from the tracker's pin (X2) and a term that no run reaches (X3) |
 | `csp_host_tx` holds an upgrade, at the head and on its direct path, while the bank of its line shows a decline at its response pins (`csp_rsp_route`'s `decline_shown`), whatever the declined line; no added register | bench case `upgrade_beside_decline`: a read's read-shared left one cycle before the declined dirty stash of its line, behind the read in the bank, entered the memory write table | 01920e4 | the case's rounds at offsets 0 and 1 pass; it still fails at offset 2, where the decline is in the bank's stage register as the upgrade is taken (listed in signoff/pending); every other bench run passes at the top, tracker and bank levels, stash 8 and snoop header 8 cycles, upgrades 279 per kcycle (sign-off's bench on commit 01920e4); not reviewed |
 | `csp_host_tx` holds a read-shared, at the head and on its direct path, while a stash that may be of its line is unanswered by its bank: 32 five-bit counters by line address bits [10:6] (bank and set bits [2:0]) count each stash from `csp_host_rx`'s register until its accept is taken at the bank's pins or its declined line enters the memory write table; the hold on a bank's shown decline (`decline_shown`) removed; no register added | bench case `upgrade_beside_decline` failed at offset 2 (cycle 1359): the read's upgrade was taken while the declined dirty stash of its line stood in the bank's stage register, and at offsets 3 to 5 the read-shared left in or before the cycle of the stash's lookup | f00d2f4, 250aaf4 | all ten rounds pass; every bench run passes at the top (sign-off's bench on commit f00d2f4) and at the tracker and bank levels (on commit 250aaf4), and the only failed item of each is the pending row of the coherence run, which now passes; stash 8 and snoop header 8 cycles, upgrades 279 per kcycle, stash lines 1,000 per kcycle; `make four-state` passes; `make model` passes (3,279,246 and 5,119,676 states); synthesis 39,587 cells against 38,408 on main's RTL (both THREADS=1); not reviewed |
-| the top marks each tracker entry's owned install, with the line address bits [10:6] of its line, from the install's grant until its result is on the tracker's response port, and `csp_host_tx` holds a read-shared, at the head and on its direct path, while a marked install has its line's bits; no register on the accept, decline or snoop header paths | bench case `upgrade_beside_refusal` failed at offset 2 (cycle 371): a prefetch's read-shared was taken in the cycle in which a refused owned install of its line was granted the shared bus, before the line entered the memory write table, and reached the pins before the write's B | 2d42a7d | all six rounds pass; every bench run passes at the top and tracker levels (sign-off's bench on commit 2d42a7d) and at all three levels in the CI dry run of commit 419903a, with the pending rows removed; stash 8 and snoop header 8 cycles, upgrades 280 per kcycle, stash lines 1,000 per kcycle; `make four-state` passes; `make model` passes (3,279,246 and 5,119,676 states); synthesis 40,299 cells against 39,587 on main's RTL (both THREADS=1); not reviewed |
+| the top marks each tracker entry's owned install, with the line address bits [10:6] of its line, from the install's grant until its result is on the tracker's response port, and `csp_host_tx` holds a read-shared, at the head and on its direct path, while a marked install has its line's bits; no register on the accept, decline or snoop header paths | bench case `upgrade_beside_refusal` failed at offset 2 (cycle 371): a prefetch's read-shared was taken in the cycle in which a refused owned install of its line was granted the shared bus, before the line entered the memory write table, and reached the pins before the write's B | 2d42a7d | all six rounds pass; every bench run passes at the top and tracker levels (sign-off's bench on commit 2d42a7d) and at all three levels in the CI dry run of commit 419903a, with the pending rows removed; stash 8 and snoop header 8 cycles, upgrades 280 per kcycle, stash lines 1,000 per kcycle; `make four-state` passes; `make model` passes (3,279,246 and 5,119,676 states); synthesis 40,299 cells against 39,587 on main's RTL (both THREADS=1); review: no functional fault, two terms that no run depended on and a stream of installs given cases (D4, D5, D7), a minor note on the number of marks (D9) |
 
 ## Using the repository
 
