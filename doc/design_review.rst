@@ -370,9 +370,14 @@ the line from before the stash and a data snoop then found the stash's line M, a
 With the new rule ``upgrade_crossing_stash`` and ``upgrade_head_beside_stash`` also pass with the
 model's check on, in a scratch copy of the testbench.
 
-Every bench run passes on this branch in the loop build (seed 1, and ``coherence`` with seeds 2 and
-3). ``coherence`` grows from 42,145 to 46,363 cycles, ``victim`` from 11,601 to 13,661 and
-``paths`` from 29,155 to 35,348.
+Every bench run passes on commit 57e5b94 in the loop build (seed 1, and ``coherence`` with seeds 2
+and 3). ``coherence`` grows from 42,145 to 46,363 cycles, ``victim`` from 11,601 to 13,661 and
+``paths`` from 29,155 to 35,348. Sign-off's bench passes all ten runs on commit a55f246
+(``signoff run signoff/csp_top.toml --only lock,design,bench``, 13 of 13 items), with the same cycle
+counts, upgrades at 280 per kcycle and stash and snoop response headers at 8 cycles. ``make
+bench-stash-case`` refuses its three broken copies, now with the host model's own message for the
+two crossing cases, and ``make four-state`` passes (17 control outputs over 200 cycles after 16
+cycles of reset, 0 faults).
 
 Protocol models
 ---------------
