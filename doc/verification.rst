@@ -226,6 +226,24 @@ on the RTL of commit f00d2f4, whose stash counters hold a read-shared for stashe
 passes from commit 2d42a7d, which holds a read-shared while an owned install that may be of its
 line has no result (the plan, Owned installs before their result).
 
+Revision B
+----------
+
+Revision B's bench is the base's with ``eco/revb.patch`` applied, and every run carries
+``+revision=B`` (the plan, Revision B). ``make revb-sources`` applies the patch to a copy of the
+current ``rtl/`` and ``tb/``, so the top's RTL and the bench follow the base. On commit 08cda73 the
+patch applies with line offsets in the bench alone, and the three bank files that it patches equal
+the sources from which the ECO of csp_bank-revb-2 was computed.
+
+On those sources every run passes at the bank level and at the top (``make bench-revb-csp_bank``
+and ``bench-revb-csp_top``, 13 of 13 items each), the coherence run too. That run failed at cycle
+31,901 in csp_bank-revb-2's second bench run, whose sources lacked commit 2d42a7d, with the same
+read-shared beside a refused owned install that ``upgrade_beside_refusal`` shows in the base.
+The ``random`` run of seed 2 now declines two stashes beside an engine read of their set, which
+the bench allows in revision B, and the ``victim`` run one. ``make bench-revb-case`` still sees
+the victim run refuse both faulty copies. The run record csp_bank-revb-bench-1 has the tool's
+lines.
+
 Error injection
 ---------------
 
