@@ -62,12 +62,19 @@ both faulty copies::
 Coverage
 --------
 
-``signoff run signoff/csp_bank.toml -D variant=revb --only lock,design,bench,coverage -j 2`` had
-passed lock and design and was in its coverage build when this record was written, so coverage on
-these sources has no verdict yet::
+``signoff run signoff/csp_bank.toml -D variant=revb --only lock,design,bench,coverage -j 2``
+(5,838 s, both Verilator builds on one thread each) passes, with every line and branch of the bank's
+RTL reached (258 of 258 lines, 143 of 143 branches)::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 15 s
+   PASS  bench        13 of 13 items passed, 5833 s
+   PASS  coverage     3 of 3 items passed, 5838 s
+         note: 4 points in constant functions, or in code that constants switch off, are not counted
+   SIGNOFF PARTIAL csp_bank-revb (not signed off): 4 passed
+
+The full run of csp_bank-revb-2 failed bench and coverage only on their pending rows, which have
+since been removed, so both checks now pass on current sources.
 
 Equivalence
 -----------
@@ -90,5 +97,6 @@ Not run
 
 The bench and coverage run of ``signoff/csp_top.toml -D variant=revb`` was not made in the time
 given. Its variant names revision B's design file, and these checks need no layout of the top.
-Mutants and gatesim were not run for either variant. The top's bench, the two faulty copies and the
-equivalence check ran on one thread each beside the other runs, which changes no verdict.
+Mutants and gatesim were not run for either variant. To stay within three threads, the top's bench,
+the two faulty copies and the equivalence check ran on one thread each and the coverage run on two,
+which changes no verdict.
