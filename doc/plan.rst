@@ -1179,8 +1179,9 @@ The reference model takes ``revision="B"``. The testbench's victim run sends eac
 below to bank 0, in a set that holds two clean lines, with an engine request timed against a stash
 of a third line of the set, and expects the base's outcome or, with ``+revision=B``, revision B's.
 Every other run behaves as in the base, except that a decline beside an engine read of the set is
-allowed in revision B. The random runs (seeds 1 and 2) gave no such decline, so the victim run is
-the rule's only test. ``make bench-revb-case`` shows that the victim run refuses revision B without
+allowed in revision B. The random runs (seeds 1 and 2) first gave no such decline; on the sources
+of commit 08cda73 the run with seed 2 declines two stashes beside an engine read, which the rule
+allows (csp_bank-revb-bench-1). The victim run stays the rule's directed test. ``make bench-revb-case`` shows that the victim run refuses revision B without
 its rule and with a rule that also counts the read in the decision stage (both refused at commit
 d243b1a, in the read waiting and read leaving cases).
 
