@@ -101,7 +101,7 @@ diff -ruN a/rtl/csp_bank_queue.sv b/rtl/csp_bank_queue.sv
 diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
 --- a/tb/csp_tb.sv
 +++ b/tb/csp_tb.sv
-@@ -3258,6 +3258,7 @@
+@@ -4409,6 +4409,7 @@
      if (host_pending[int'(u)].rsp_opcode != outcome)
        fail($sformatf("%s: stash answered %0d after %0d cycles, expected %0d", what, host_pending[int'(u)].rsp_opcode, took, outcome));
      $display("%s: stash answered %0d after %0d cycles", what, outcome, took);
@@ -109,7 +109,7 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
      wait_engine(t);
      if (read_hits && requests_of(first) != seen) fail($sformatf("%s: engine read of a line in the set missed", what));
      wait_idle();
-@@ -3268,7 +3269,7 @@
+@@ -4419,7 +4420,7 @@
      start_block();
  
      // the read waits behind the stash, which a stash to another set holds back a cycle
@@ -118,7 +118,7 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
  
      // the read is looked up just ahead of the stash and leaves the queue in the stash's lookup cycle
      victim_case("read leaving", 21, make_line(0, 21, 1), 0, 0, -1, 2'd0, 1);
-@@ -3643,6 +3644,12 @@
+@@ -4820,6 +4821,12 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      seed_streams(seed);
      trace = $test$plusargs("trace");
@@ -131,7 +131,7 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
      case (test_name)
        "workload": test_workload();
-@@ -3659,6 +3666,7 @@
+@@ -4837,6 +4844,7 @@
      $display("FIGURE cycles %0d", cycle);
      $display("checked %0d snoop responses, %0d stash responses, %0d engine responses, %0d d2h requests, %0d memory writes",
               snoop_responses, stash_responses, engine_responses, d2h_requests, memory_writes);
@@ -142,7 +142,7 @@ diff -ruN a/tb/csp_tb.sv b/tb/csp_tb.sv
 diff -ruN a/tb/csp_tb_pkg.sv b/tb/csp_tb_pkg.sv
 --- a/tb/csp_tb_pkg.sv
 +++ b/tb/csp_tb_pkg.sv
-@@ -111,6 +111,8 @@
+@@ -116,6 +116,8 @@
    bit failed;
    bit checks_relaxed;
    bit trace;
@@ -151,7 +151,7 @@ diff -ruN a/tb/csp_tb_pkg.sv b/tb/csp_tb_pkg.sv
    int host_go_delay_min = 8;
    int host_go_delay_max = 64;
    int host_fill_offset_max = 8;
-@@ -500,6 +502,16 @@
+@@ -517,6 +519,16 @@
      end
    endfunction
  
@@ -168,10 +168,10 @@ diff -ruN a/tb/csp_tb_pkg.sv b/tb/csp_tb_pkg.sv
    // stash outcome
    function automatic void stash_response(int u, logic [1:0] opcode);
      host_pending_t p;
-@@ -510,7 +522,8 @@
-     possible = possible_dirty(a, p.sent, p.definite_0, p.definite_1);
-     if (opcode == 2'd1) begin
-       if (p.present_at_send) fail($sformatf("stash uqid %0d to present %s declined", u, hex_line(a)));
+@@ -534,7 +546,8 @@
+         lines[a].owned_since = -1;
+         lines[a].owned_stash = -1;
+       end
 -      if (possible < 2) fail($sformatf("stash uqid %0d to %s declined with %0d dirty lines in its set", u, hex_line(a), possible));
 +      if (possible < 2 && revision_b && read_beside(a, p.sent)) read_declines++;
 +      else if (possible < 2) fail($sformatf("stash uqid %0d to %s declined with %0d dirty lines in its set", u, hex_line(a), possible));
