@@ -727,7 +727,7 @@ most 12 um wide (``check-channels``).
    |  port registers, cfg     |  pins N and S     |                        |
    +--------------------------+-------------------+------------------------+
    |  spine: request registers over each bank's pins, pair stages, memory  |
-   |  write buffer; centre group under the tracker's pins, ingress below   |
+   |  write buffer; ingress under the tracker's pins, centre group below   |
    +-----------+--+-----------+--+-----------+--+-----------+--------------+
    |  bank 0   |  |  bank 1   |  |  bank 2   |  |  bank 3   |
    |  R0       |  |  R0       |  |  MY       |  |  MY       |
@@ -739,11 +739,13 @@ Banks 0 and 1 stand R0 and banks 2 and 3 MY, so the control ends of banks 1 and 
 pins, face the middle of the die. A bank's lines leave its pins northward into the spine and run
 along it without a turn along the pin edge, and M6 over the banks stays reserve. The centre group
 stands in the spine under the tracker's south line pins. It holds the request muxes with the logic
-in front of them, the line select's centre stage and ``csp_eng_if``, with the ingress below them, so
-the tracker's install, response and engine fill lines drop straight into it and the flit line drops
-from host_rx to the ingress over the tracker. The two fences share one width, centred on the line
-pins and as wide as their cells need between the bands over the bank pins and the clear band under
-the tracker. Spread over banks 1 and 2, more than a quarter of the bits on each side stood beyond
+in front of them, the line select's centre stage and ``csp_eng_if``, with the ingress over them, so
+the flit line drops from host_rx to the ingress over the tracker and the tracker's install, response
+and engine fill lines cross only the ingress to reach the centre group. With the ingress below the
+centre group, every bank's request and pair line crossed it, and the vertical tracks between the two
+fences overflowed (3,643 request and 2,657 pair-line nets listed there, csp_top-grt-41); in this
+order that overflow is 171 (csp_top-grt-44). The two fences share one width, centred on the line
+pins and filled to 40%, between the bands over the bank pins and the clear band under the tracker. Spread over banks 1 and 2, more than a quarter of the bits on each side stood beyond
 the ends of the line pins, and the spine overflowed in a column under each end (csp_top-grt-25). The group's lines are
 sliced by bit across it, since the tracker's line pins, the engine pins and the host lines over the
 ingress are all interleaved bit by bit. The 10.8 um of spine under the tracker's south pins hold no

@@ -86,6 +86,9 @@ export SPINE_HEIGHT = 71.01
 export HOST_STRIP = 21.6
 export SIDE_MIN = 5.4
 export TOP_DIE_LIMIT = 195000
+# the tracker east of the die's middle (floorplan.tcl); 29.376 um moved the overflow with it
+# (csp_top-grt-50)
+export TRACKER_SHIFT = 0
 # the engine pins' span inside the tracker's edges
 export CENTRE_INSET = 4.32
 export CLOCK_PIN_OFFSET = 3.0
@@ -139,6 +142,11 @@ export DETAILED_ROUTE_END_ITERATION = 19
 # planned onto M6 and M7.
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
+# In global placement the fences' groups converge first, and on the way to the stock overflow of 0.1
+# the other cells' wire can grow from 1.69 to 3.19 m while 10,000 of them leave the spine for the
+# regions beside the tracker (csp_top-grt-43, csp_top-grt-45). csp_top-grt-44's run ended at the
+# placer's divergence check before that spread; an overflow target of 0.3 also prevents it, but
+# routed worse (csp_top-grt-48), so none is set.
 
 # detailed placement
 # Repair buffers on the buses land over the partitions and must reach a channel or strip, up to half a
@@ -155,12 +163,23 @@ export PORT_FENCES = memory
 export PORT_FENCE_FILL = 0.25
 export PORT_FENCE_GAP = 2.16
 export CENTRE_FENCE = 1
-# The centre group and the ingress fill their fences to 48%, just under the placement density, so
-# that they stand as close to the span of the tracker's line pins as the spine allows.
-export CENTRE_FENCE_FILL = 0.48
+# The centre group and the ingress fill their fences to 40%. At 48%, just under the placement density,
+# they stood closest to the span of the tracker's line pins, but their own wiring and the lines through
+# them overflowed 19,713 tracks at the third congestion iteration against 15,138 at 40% with the rest
+# unchanged (csp_top-grt-46, csp_top-grt-48); 34% gained nothing more (csp_top-grt-49).
+export CENTRE_FENCE_FILL = 0.40
 export CENTRE_CONE_DEPTH = 4
 export FRONT_CLEAR = 10.8
 export REQUEST_FENCES = 1
 export INGRESS_FENCE = 1
+# the ingress over the centre group, under the tracker's clear band (floorplan.tcl)
+export INGRESS_ABOVE_CENTRE = 1
 export HOST_FENCE = 1
+# The memory write buffer has a fence. Its registers can be held in place through global placement
+# instead (place, with the hooks below); held, and with the overflow target, they routed worse
+# (csp_top-grt-48) than fenced (csp_top-grt-44).
 export MEMORY_BUFFER_FENCE = 1
+ifeq ($(MEMORY_BUFFER_FENCE),place)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/csp_top/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/csp_top/post_global_place.tcl
+endif

@@ -41,7 +41,11 @@ set bank_x [list \
 foreach index {0 1 2 3} orientation {R0 R0 MY MY} {
   place_macro -macro_name u_bank$index -location [list [lindex $bank_x $index] $bank_y] -orientation $orientation
 }
-set tracker_x [expr {$middle - $tracker_width / 2}]
+# TRACKER_SHIFT moves the tracker east of the middle and leaves the centre group centred on the middle,
+# so that the centre group's west part has the open region above it. Under the tracker the top has
+# only the spine for east-west wires. A shift of 29.376 um moved the column of overflow under the
+# tracker's west end along with it (csp_top-grt-50).
+set tracker_x [expr {$middle - $tracker_width / 2 + $::env(TRACKER_SHIFT)}]
 place_macro -macro_name u_tracker -location [list $tracker_x $tracker_y] -orientation R0
 
 # engine pins
@@ -510,21 +514,38 @@ if {$::env(CENTRE_FENCE)} {
   set height [expr {$centre_top - $band_top - 2 * $::env(PORT_FENCE_GAP)}]
   lassign [iterm_span [$block findInst u_tracker] ins_data_south*] low high
   set centre_width [expr {max($high - $low, ($centre_area + $ingress_area) / $height)}]
-  set centre_west [expr {($low + $high - $centre_width) / 2}]
+  set centre_west [expr {($low + $high - $centre_width) / 2 - $::env(TRACKER_SHIFT)}]
   set centre_east [expr {$centre_west + $centre_width}]
+  # With INGRESS_ABOVE_CENTRE the ingress takes the top of the stack, under the clear band, and the
+  # centre group stands under it, over the request and pair bands. With the centre group on top, every
+  # bank's request and pair line crossed the ingress between the centre group and its bank: of the nets
+  # in the band of vertical overflow between the two fences, 3,643 were grant_req_data bits and 2,657
+  # pair-line bits (csp_top-grt-41). With the ingress on top only the tracker's line wires cross it, and
+  # the host flit line still drops into it over the tracker.
+  if {$::env(INGRESS_FENCE) && $::env(INGRESS_ABOVE_CENTRE)} {
+    set ingress_top $centre_top
+    set centre_top [expr {$ingress_top - $ingress_area / $centre_width - $::env(PORT_FENCE_GAP)}]
+  }
   set centre_bottom [expr {$centre_top - $centre_area / $centre_width}]
+  if {$centre_bottom < $band_top + $::env(PORT_FENCE_GAP) - 0.01} {
+    error [format "centre fence reaches %.2f um, under the bands' top at %.2f" $centre_bottom $band_top]
+  }
   fence centre [list $centre_west $centre_bottom $centre_east $centre_top] $members
 }
 
 # ingress
-# The ingress queue holds six lines and stands under the centre group, below the tracker, so that the
-# flit line drops to it from host_rx over the tracker on M7 and its head rises to the request muxes.
+# The ingress queue holds six lines and stands under the tracker, over the centre group with
+# INGRESS_ABOVE_CENTRE and under it without, so that the flit line drops to it from host_rx over the
+# tracker on M7 and its head reaches the request muxes.
 # In the east region against the host strip, the flit line ran 100 um along the host strip and across
 # the tracker to it, which overflowed there (csp_top-grt-21).
 if {$::env(INGRESS_FENCE)} {
   set registers [unit_registers u_ingress]
   set depth [expr {$ingress_area / $centre_width}]
   set y1 [expr {$centre_bottom - $::env(PORT_FENCE_GAP)}]
+  if {$::env(INGRESS_ABOVE_CENTRE)} {
+    set y1 $ingress_top
+  }
   if {$y1 - $depth < $band_top + $::env(PORT_FENCE_GAP) - 0.01} {
     error [format "ingress fence %.2f um deep, %.2f um left above the bands" $depth [expr {$y1 - $band_top}]]
   }
@@ -562,7 +583,50 @@ if {$::env(HOST_FENCE)} {
 # the spine. In the west region against the tracker, the select's line reached them across the
 # tracker, on no horizontal track (csp_top-grt-20), and placed for wirelength the table sat in the
 # spine east of the centre group, pulled by the host side's addresses (csp_top-grt-19).
-if {$::env(MEMORY_BUFFER_FENCE)} {
+# With MEMORY_BUFFER_FENCE set to place, the registers are spread evenly over that box, held there
+# through global placement (FIRM from pre_global_place.tcl, since the macro placer refuses a fixed
+# standard cell) and released for repair and legalisation (post_global_place.tcl). As a fence its group
+# converged last and diverged in csp_top-grt-30 to -32 and -34.
+proc compare_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+proc place_spread {box insts} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {[$core xMin] + int(ceil((round($x0 * $units) - [$core xMin]) / double($site_width))) * $site_width}]
+  set x1 [expr {[$core xMin] + int(floor((round($x1 * $units) - [$core xMin]) / double($site_width))) * $site_width}]
+  set first_row [expr {int(ceil((round($y0 * $units) - [$core yMin]) / double($row_height)))}]
+  set rows [expr {int(floor((round($y1 * $units) - [$core yMin]) / double($row_height))) - $first_row}]
+  set columns [expr {int(ceil([llength $insts] / double($rows)))}]
+  set step [expr {(($x1 - $x0) / $site_width) / $columns * $site_width}]
+  foreach row [$block getRows] {
+    set orient([lindex [$row getOrigin] 1]) [$row getOrient]
+  }
+  set held [open $::env(OBJECTS_DIR)/held_registers.txt w]
+  set index 0
+  foreach inst $insts {
+    set row [expr {$first_row + $index % $rows}]
+    set column [expr {$index / $rows}]
+    set y [expr {[$core yMin] + $row * $row_height}]
+    $inst setOrient $orient($y)
+    $inst setLocation [expr {$x0 + $column * $step}] $y
+    $inst setPlacementStatus PLACED
+    puts $held [$inst getName]
+    incr index
+  }
+  close $held
+  puts [format "held: %d registers in %d rows and %d columns, %.3f um apart, (%.3f %.3f) to (%.3f %.3f)" \
+    [llength $insts] $rows $columns [expr {$step / double($units)}] [microns $x0] [microns [expr {[$core yMin] + $first_row * $row_height}]] \
+    [microns $x1] [microns [expr {[$core yMin] + ($first_row + $rows) * $row_height}]]]
+}
+
+if {$::env(MEMORY_BUFFER_FENCE) ne "0"} {
   set waiting {}
   foreach inst [unit_registers u_mem_port] {
     if {[string match u_mem_port.wait_* [$inst getName]]} {
@@ -571,8 +635,15 @@ if {$::env(MEMORY_BUFFER_FENCE)} {
   }
   set members [concat $waiting [unit_registers u_mem_wr]]
   set x1 [expr {[lindex $bank_x 1] - $::env(PORT_FENCE_GAP)}]
+  if {[info exists centre_west]} {
+    set x1 [expr {min($x1, $centre_west - $::env(PORT_FENCE_GAP))}]
+  }
   set y0 [expr {$band_top + $::env(PORT_FENCE_GAP)}]
   set y1 [expr {$tracker_y - $::env(PORT_FENCE_GAP)}]
   set depth [expr {([register_area $members] / $fill + $blocked) / ($y1 - $y0)}]
-  fence memory_buffer [list [expr {$x1 - $depth}] $y0 $x1 $y1] $members
+  if {$::env(MEMORY_BUFFER_FENCE) eq "place"} {
+    place_spread [list [expr {$x1 - $depth}] $y0 $x1 $y1] [lsort -dictionary -command compare_names $members]
+  } else {
+    fence memory_buffer [list [expr {$x1 - $depth}] $y0 $x1 $y1] $members
+  }
 }
