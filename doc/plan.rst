@@ -764,14 +764,29 @@ the clock pin on the north edge 3 um west of the tracker, so that the trunk's fe
 spine's centre beside the tracker. The register fences steer global placement only and are dropped
 before the clock tree.
 
-The outline follows from the partitions. A bank is 130.248 x 139.32 um and the tracker 142.884 x
-96.93 um. Four banks and three 5.4 um channels make the row 537.19 um wide. From south to north the
+The outline follows from the partitions. A bank is 128.52 x 139.32 um and the tracker 137.808 x
+96.93 um (csp_bank-eco-3, csp_tracker-eco-3). Four banks and three 5.4 um channels make the row
+530.28 um wide. From south to north the
 core holds the engine strip (10.8 um, the pins and their via stacks), the bank row, the spine, the
 tracker row and the host strip (21.6 um, as in csp_top-grt-17). The bus plan below needs a spine of
 at least 61.7 um, at which its fullest cut stands at 70%. The die is held at the specification's
-goal instead: a spine of 71.01 um (263 rows) makes the core 567.54 x 339.66 um, with 15.17 um beside
+goal instead: a spine of 71.01 um (263 rows) makes the core 567.54 x 339.66 um, with 18.63 um beside
 the row at each end, and the die 569.70 x 341.82 um, 194,735 um2 against 195,000 um2, at 5:3. The
 top is limited by its wiring, and its own utilisation is not a target.
+
+The row floorplan does not yet route. The limit is horizontal, in a column about 50 um wide under
+the tracker's west end, from the bank pins up to the tracker and down over bank 1 on M6. Under the
+tracker the spine is the only horizontal way, and there the lines between the centre group and the
+west half of the die meet the centre group's own wiring: 3,111 nets cross the line x = 240 um within
+the spine (2,278 of them longer than 40 um: the request buses of banks 0 and 1, the west pair line,
+the memory write line and the engine fill line), against about 2,700 horizontal tracks that global
+routing counted there with a quarter of M2 to M5 in reserve (csp_top-grt-44's tree database). The
+bus plan's 49 tracks per um of spine assume fewer taken by rows and pin access than global routing
+leaves, and it counts the planned buses only. A lower fill of the fences (csp_top-grt-49), a taller
+spine from thinner strips (csp_top-grt-42, -47) and the tracker moved 29 um east (csp_top-grt-50,
+which moved the column with it) did not reduce the overflow. Global routing's reserve on M4 and M5
+cut from a quarter to a tenth, as on M6 and M7, took it from 6,288 to 2,217 at the sixth
+iteration and to 1,087 after the twelfth, still falling (csp_top-grt-51).
 
 The two-by-two floorplans did not route. A bank's pins stand on its north edge, while in two rows of
 two the line select stood beside the banks, so every line turned along the pin edge and ran the

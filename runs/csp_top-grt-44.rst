@@ -45,3 +45,7 @@ stopped in the twelfth.
 Hold repair took 7,603 buffers, most of them on the scan inputs of the top's registers and on
 ``cfg_clk`` paths. csp_top-grt-41 took 7,055 (counted in its tree database); its record gave 139,
 the count that the repair prints for its last pass only.
+
+A second global route of the same tree database with twenty congestion iterations (eight threads)
+repeated the figures above exactly through the ninth report and wrote no report after it; it was
+stopped in its seventeenth iteration for csp_top-grt-51.

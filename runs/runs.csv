@@ -101,3 +101,12 @@ csp_top-grt-32,2026-12-27,4ea5223,csp_top,row floorplan trial: shared centre fen
 csp_top-grt-33,2026-12-27,6a7730c,csp_top,row floorplan trial: centre group and ingress in one fence under the line pins with the memory write buffer unfenced; stopped in congestion iteration 12 of 30,,,,1238 (1236 H + 2 V at it. 8; spine 71 at it. 11),,,,
 csp_top-grt-34,2026-12-27,7d3a8c4,csp_top,row floorplan trial: table of csp_mem_wr in the host fence and the waiting line alone in the memory write buffer's fence; global placement diverged in that fence (GPL-0305) and nothing was routed,,,,,,,,
 csp_top-grt-42,2026-12-27,26241fc+,csp_top,row floorplan through the tree with a taller spine (engine strip 5.4 and host strip 16.2 um); global route stopped in congestion iteration 9 of 30,-0.156,-55.136,,6938 (2101 H + 4837 V at it. 8),,,,66252
+csp_top-grt-43,2026-12-27,08cda73+,csp_top,row floorplan with the ingress over the centre group; global placement blew up (3.77 m of wire) and repair took 33866 buffers; the repaired placement's trial global route stopped in congestion iteration 4,,,,72459 (40411 H + 32048 V at it. 3),,,,77870
+csp_top-grt-44,2026-12-27,08cda73+,csp_top,ingress over the centre group with the fences at 40%; global placement ended at the divergence check; global route stopped in congestion iteration 12 of 30,-0.056,-48.461,,4791 (4590 H + 201 V at it. 8),,,,
+csp_top-grt-45,2026-12-27,08cda73+,csp_top,memory write buffer registers held through global placement; the other cells' wire still grew to 3.19 m; stopped after placement,,,,,,,,
+csp_top-grt-46,2026-12-27,08cda73+,csp_top,held memory write buffer and a global placement overflow target of 0.3 at a fill of 48%; global route stopped in congestion iteration 4,-0.195,-62.690,,19713 (16529 H + 3184 V at it. 3),,,,
+csp_top-grt-47,2026-12-27,08cda73+,csp_top,csp_top-grt-46 with a taller spine (81.81 um); global route stopped in congestion iteration 5,-0.142,-56.201,,21870 (13627 H + 8243 V at it. 4),,,,
+csp_top-grt-48,2026-12-27,08cda73+,csp_top,csp_top-grt-46 at a fill of 40%; global route stopped in congestion iteration 5,-0.262,-65.668,,12190 (9897 H + 2293 V at it. 4),,,,
+csp_top-grt-49,2026-12-27,08cda73+,csp_top,csp_top-grt-48 at a fill of 34%; global route stopped in congestion iteration 6,-0.188,-58.681,,9017 (7383 H + 1634 V at it. 5),,,,
+csp_top-grt-50,2026-12-27,df4b213+,csp_top,csp_top-grt-48 with the tracker 29.376 um east of the middle; global route stopped in congestion iteration 6,-0.344,-65.317,,16606 (16150 H + 456 V at it. 5),,,,
+csp_top-grt-51,2026-12-27,df4b213+,csp_top,global route of csp_top-grt-44's tree with a tenth of M4 and M5 in reserve; twelve congestion iterations,-0.516,,-0.234,1087 (router's total; 905 H + 25 V listed at the last iteration),,,,

@@ -16,6 +16,8 @@ if {$source eq "4_cts"} {
   load_design $source.odb 2_floorplan.sdc
 }
 
+# The layer adjustments are stored with the floorplan, so they are set again from the configuration.
+source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$result.rpt {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

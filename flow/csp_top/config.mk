@@ -118,10 +118,13 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/csp_top/final.tcl
 
 # routing
-# The buses between the strips and the partitions run on M6 and M7, whose wide pitch and few pins
-# leave detailed routing room, so global routing keeps only a tenth of their tracks in reserve.
+# The buses between the strips and the partitions run on M4 to M7, whose wide pitch and few pins
+# leave detailed routing room, so global routing keeps only a tenth of their tracks in reserve. With
+# a quarter kept on M4 and M5 as on M2 and M3, the global route of csp_top-grt-44's tree kept 6,288
+# of overflow at its sixth iteration, against 2,217 with a tenth, and 1,087 after twelve
+# (csp_top-grt-51).
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
-export LAYER_ADJUSTMENTS = M6 0.1 M7 0.1
+export LAYER_ADJUSTMENTS = M4 0.1 M5 0.1 M6 0.1 M7 0.1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

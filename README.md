@@ -15,18 +15,20 @@ The top's latest routed layout (csp_top-route-2, on the partitions and floorplan
 The design is **not signed off**, and release 1.0 has not been made. The bank and tracker layouts of
 the third closure round stand (csp_bank-eco-3, csp_tracker-eco-3), and their full sign-off runs on
 commit 74342fa, with the stash counters, give SIGNOFF OPEN with the mutants row alone (27 checks
-pass) for the bank and SIGNOFF PASS (28 checks) for the tracker. The top's row floorplan, taken
-through the tree on the final partitions, gives setup -51.7 ps and 139 hold buffers after the tree,
-but its global route levels at about 3,800 overflow, at the spine's west cut (TW) and across the
-ingress fence, which every line from the centre group to a bank crosses (csp_top-grt-41), so the top
-is not routed on that floorplan. Two races between a read-shared and a line on its way to memory,
-found by the testbench this round, are closed in the top's RTL: `csp_host_tx` holds a read-shared
-while a stash or an owned install of its line is unanswered (commits f00d2f4 and 2d42a7d, reviewed
-for the stashes). The upgrade rate stands at 279 to 280 per kcycle against 333. Revision B's full
-sign-off run passes the frozen check and the goals (171 cells added or moved), but sign-off's
-equivalence check leaves 10 SEC-DED registers undecided, a limit of the tool that the project's own
-cone check stands in for, so revision B is not signed off. Every miss stands in `signoff/pending`
-with its figure and cause.
+pass) for the bank and SIGNOFF PASS (28 checks) for the tracker. The top's row floorplan now stacks
+the ingress over the centre group, which removes the vertical overflow where every bank line crossed
+the ingress (171 against 1,551), but its global route through the tree still keeps horizontal
+overflow under the tracker's west end, where the spine carries about 3,100 nets against about 2,700
+tracks. No fill, spine height or tracker position tried this round changed that; a tenth in place of
+a quarter of M4 and M5 kept in reserve took the overflow to 1,087 after twelve iterations, still
+falling (csp_top-grt-51), so the top is not yet routed. The owned
+install marks of commit 2d42a7d were reviewed (D1 to D10, no functional fault), and the host model
+now answers a read-shared after the block's accepted dirty stash as the interface does, so
+`upgrade_beside_accept` runs and passes. The upgrade rate stands at 279 to 280 per kcycle against
+333. Revision B's bench and coverage pass on current sources and its full sign-off run passes the
+frozen check and the goals (171 cells added or moved), but sign-off's equivalence check leaves 10
+SEC-DED registers undecided, a limit of the tool that the project's own cone check stands in for,
+so revision B is not signed off. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -42,7 +44,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, the bank's full sign-off run on commit 74342fa; revision B commit fa86b18 |
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, the bank's full sign-off run on commit 74342fa |
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
-| coherence bench | every run passes | every run passes at every level on commit 74342fa (the bank's and tracker's full runs) and at the top on commit 2d42a7d, with `upgrade_beside_decline` and `upgrade_beside_refusal` passing every round; `upgrade_beside_accept`, in no run, fails where the host model is stricter than the interface (listed) | | full sign-off runs on commit 74342fa; sign-off's bench on commit 2d42a7d |
+| coherence bench | every run passes | every run passes at every level on commit 74342fa (the bank's and tracker's full runs) and at the top on commit a55f246, with `upgrade_beside_decline`, `upgrade_beside_refusal` and `upgrade_beside_accept` passing every round | every run passes at the bank and the top on the sources of commit 08cda73 | full sign-off runs on commit 74342fa; sign-off's bench on commit a55f246; revision B csp_bank-revb-bench-1 |
 | `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-3, full sign-off run (goals), commit d644df8 |
 | `csp_bank` utilisation | 52.0% to 53.5% | 53.2% (4,931 of 9,270 um2) | 53.4% (4,951 of 9,270 um2) | `check-utilisation-csp_bank` on csp_bank-eco-3 |
 | `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-3, full sign-off run |
@@ -50,17 +52,17 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 285.1 ps routed (185.7 to 273.0 ps nominal); skew and port register skew pass | | csp_bank-route-9, csp_bank-eco-3 |
 | `csp_bank` IR drop, power | 1% | within 1% on both rails; 40.7 mW | | csp_bank-eco-3, full sign-off run |
 | `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 19 of 20 in control | | csp_bank-eco-3, full sign-off run |
-| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | SIGNOFF OPEN: 27 checks pass, mutants open (22 of 30); bench on the stash counters' RTL | FAIL: equiv (10 registers undecided, a tool limit listed, proved by `make revb-cone-check`), bench and coverage on sources older than commit bbad4ae; frozen (171 cells) and goals pass | csp_bank-eco-3, commit 74342fa; revision B csp_bank-revb-2 |
+| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | SIGNOFF OPEN: 27 checks pass, mutants open (22 of 30); bench on the stash counters' RTL | FAIL: equiv (10 registers undecided, a tool limit listed, proved by `make revb-cone-check`); frozen (171 cells) and goals pass; bench and coverage pass on current sources (258 of 258 lines, 143 of 143 branches) | csp_bank-eco-3, commit 74342fa; revision B csp_bank-revb-2, csp_bank-revb-bench-1 (commit 08cda73) |
 | `csp_tracker` die | at most 13,850 um2 | 13,358 um2 (137.808 x 96.93 um) | the same tracker | csp_tracker-route-7, commit 3826b12 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 54.3% (5,277 of 9,711 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-3 |
 | `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | 0 overflow, 0 router violations; setup +20.5 ps, hold +5.1 ps, 0 slew pins (the flow's extraction); sign-off: setup +21.4 ps, hold +1.1 ps at every corner and mode, every check passes | the same tracker | csp_tracker-eco-3, commit be079b4 |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
 | `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; bench on the stash counters' RTL | the same tracker | csp_tracker-eco-3, commit 74342fa |
-| `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-41; csp_top-route-2 |
+| `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
-| `csp_top` global route | no overflow | through the tree on the final partitions it levels at about 3,800 (3,617 at best, congestion iteration 13; TW and the line between the ingress and centre fences); the global placement's route of the same floorplan 618 at best (csp_top-grt-28) | | csp_top-grt-41, commit e30551b; csp_top-grt-28 |
-| `csp_top` clock trunk | 300 ps to every partition pin | 270 to 290 ps to the bank pins, 279 ps to the tracker's, register taps 491 to 515 ps against 505 (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-41, csp_top-route-2 |
-| `csp_top` setup after the tree | | -51.7 ps over 583 endpoints, 139 hold buffers (placement parasitics); -305.6 ps and 5,725 hold buffers on the earlier partitions' views | | csp_top-grt-41, csp_top-grt-24 |
+| `csp_top` global route | no overflow | through the tree on the final partitions 1,087 after twelve congestion iterations, still falling, horizontal under the tracker's west end (3,111 nets across x = 240 um in the spine against about 2,700 tracks); the ingress over the centre group took the vertical overflow between the fences from 1,551 to 171 | | csp_top-grt-51 on csp_top-grt-44's tree, commit df4b213 with M4 and M5's reserve at a tenth |
+| `csp_top` clock trunk | 300 ps to every partition pin | 270 to 289 ps to the bank pins, 279 ps to the tracker's, register taps 491 to 516 ps against 505 (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-44, csp_top-route-2 |
+| `csp_top` setup after the tree | | -55.7 ps over 684 endpoints, 7,603 hold buffers (placement parasitics); csp_top-grt-41 -51.7 ps and 7,055 hold buffers (its record first gave 139, the repair's last pass) | | csp_top-grt-44, csp_top-grt-41 |
 | `csp_top` routed setup, hold, router | 0 | setup -626.9 ps, hold -236.6 ps, 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
 | IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; the top's row grid 0.68 to 1.16% at the bank pin nodes and 1.29% over its cells in the project's own analysis, not yet routed; sign-off read 16.7% and 28.5% on the old grid (csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-ir-2, csp_top-route-2 |
 | flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
@@ -68,7 +70,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.9%, tracker 6.3%, none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-3 and csp_tracker-eco-3 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 28 of 30 (93.3%) and 19 of 20 in control (95%); coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit 419903a |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 171 cells added or moved (sign-off's frozen check; 172 by `eco-disturbance`), clock tree unchanged, all in the bank | csp_bank-revb-2, flow of commit 3c29ba2 |
-| full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone) and tracker PASS on commit 74342fa; top not run on the row floorplan (FAIL on csp_top-route-2) | bank FAIL (equiv at the tool's limit, bench and coverage on old sources); `csp_top-revb` not run | as named |
+| full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone) and tracker PASS on commit 74342fa; top not run on the row floorplan (FAIL on csp_top-route-2) | bank FAIL (equiv at the tool's limit); `csp_top-revb` not run (its bench and coverage: see `runs/csp_bank-revb-bench-1.rst`) | as named |
 
 ## Closed and open
 
@@ -103,13 +105,16 @@ Closed, each with its run or commit:
 
 Open, with the figures and causes in `signoff/pending`:
 
-- The top: the row floorplan's global route levels at about 3,800 overflow through the tree
-  (csp_top-grt-41). Every line between the centre group and a bank crosses the ingress fence stacked
-  under it, and TW carries bank 0's and half of bank 1's lines; a taller spine from thinner strips
-  narrowed the ingress and tripled the vertical overflow (csp_top-grt-42), and a shared centre fence
-  cleared the spine on the global placement only with the memory write buffer unfenced
-  (csp_top-grt-33). The top's routing, timing, IR drop, decks, flat timing and clock across the levels
-  all stand on csp_top-route-2.
+- The top: the row floorplan's global route keeps 1,087 of overflow through the tree after twelve
+  iterations, still falling (csp_top-grt-51), horizontal under the tracker's west end, where the spine is the only east-west
+  way for the lines between the centre group and the west half of the die and carries about 3,100
+  nets against about 2,700 tracks. The ingress over the centre group removed the vertical overflow
+  (csp_top-grt-44); a lower fill, a taller spine and the tracker moved east did not reduce the
+  horizontal (csp_top-grt-47 to -50), and a tenth of M4 and M5 kept in reserve in place of a quarter
+  cut it to a third (csp_top-grt-51). The bus plan's 49 tracks per um of spine read about 39 in
+  global routing, and the plan leaves out the centre group's own wiring, so its 59% at TW is about
+  115% there. The top's routing, timing, IR drop, decks, flat timing and clock across the levels all
+  stand on csp_top-route-2.
 - The upgrade rate: 279 to 280 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
   against 72; reaching 72 needs a register taken off a tracker port or an entry offered before it is
   free.
@@ -117,9 +122,9 @@ Open, with the figures and causes in `signoff/pending`:
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - The crossing window of two cycles that the stash counters leave is reached only by cases that
   relax the host model's check, although the model now has the rule for it.
-- Revision B (csp_bank-revb-2): frozen check and goals pass, equivalence is left undecided on 10
-  SEC-DED registers at the tool's limit (proved by `make revb-cone-check`), and its bench and
-  coverage ran on sources older than the race fixes; `csp_top-revb` has not run.
+- Revision B (csp_bank-revb-2): frozen check and goals pass, bench and coverage pass on current
+  sources (csp_bank-revb-bench-1), and equivalence is left undecided on 10 SEC-DED registers at the
+  tool's limit (proved by `make revb-cone-check`); `csp_top-revb` waits for the base top.
 - Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has
   not run.
 
