@@ -925,7 +925,10 @@ flow keeps csp_top-grt-27's fences. Through the tree on the final partitions tha
 overflowed over banks 1 and 2, where the engine ports' input buffers filled the channel between
 them (csp_top-grt-40); with no rows in the channels it levelled at about 3,800, at TW and along the
 line between the ingress and centre fences, which every line from the centre group to a bank crosses
-(csp_top-grt-41). No global route has yet finished without overflow.
+(csp_top-grt-41). With the ingress over the centre group and both filled to 40% that line keeps 171
+(csp_top-grt-44), and with a tenth of M4 and M5 in global routing's reserve the horizontal column
+under the tracker's west end fell to 1,087 after twelve iterations (csp_top-grt-51). No global route
+has yet finished without overflow.
 
 Outlines
 ~~~~~~~~
