@@ -100,3 +100,21 @@ given. Its variant names revision B's design file, and these checks need no layo
 Mutants and gatesim were not run for either variant. To stay within three threads, the top's bench,
 the two faulty copies and the equivalence check ran on one thread each and the coverage run on two,
 which changes no verdict.
+
+The top of revision B
+---------------------
+
+Sign-off's bench and coverage of ``csp_top-revb`` on the revision B sources of commit 6e48dbf (its
+patch written again after the host model's rule of the owned install review), run in a checkout of
+that commit with ``signoff run signoff/csp_top.toml -D variant=revb --only lock,design,bench,coverage
+-j 3`` (6,795 s):
+
+::
+
+   PASS  bench        13 of 13 items passed, 6788 s
+   PASS  coverage     3 of 3 items passed, 6795 s
+   figures: bench_stash_lines_per_kcycle=1000 ... bench_upgrades_per_kcycle=280 ... bench_stash_response_cycles=8
+     bench_snoop_response_cycles=8 bench_tracker_entries=24 bench_victim_decline_cycles=9
+   SIGNOFF PARTIAL csp_top-revb (not signed off): 4 passed
+
+Its layout, mutants and gatesim were not run, since they wait for the base top.
