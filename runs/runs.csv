@@ -110,3 +110,4 @@ csp_top-grt-48,2026-12-27,08cda73+,csp_top,csp_top-grt-46 at a fill of 40%; glob
 csp_top-grt-49,2026-12-27,08cda73+,csp_top,csp_top-grt-48 at a fill of 34%; global route stopped in congestion iteration 6,-0.188,-58.681,,9017 (7383 H + 1634 V at it. 5),,,,
 csp_top-grt-50,2026-12-27,df4b213+,csp_top,csp_top-grt-48 with the tracker 29.376 um east of the middle; global route stopped in congestion iteration 6,-0.344,-65.317,,16606 (16150 H + 456 V at it. 5),,,,
 csp_top-grt-51,2026-12-27,df4b213+,csp_top,global route of csp_top-grt-44's tree with a tenth of M4 and M5 in reserve; twelve congestion iterations,-0.516,,-0.234,1087 (router's total; 905 H + 25 V listed at the last iteration),,,,
+csp_top-cts-1,2026-12-27,d7b21e5+,csp_top,csp_top-grt-44's placement through the tree with the scan chains stitched again by clock leaf; 2562 hold buffers against 7603,-0.055,-48.491,,,,,,

@@ -16,6 +16,13 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
+# scan chains by clock leaf
+if {[info exists ::env(SCAN_RESTITCH_CTS)] && $::env(SCAN_RESTITCH_CTS)} {
+  source $::env(FLOW_DIR)/common/scan.tcl
+  scan_restitch_by_leaf
+  estimate_parasitics -placement
+}
+
 # delay cells for hold
 # The SRAM inputs need about 50 ps of hold at every corner, and buffers alone took over 4,600 cells in
 # the tracker, more than the rows beside its macros hold. The platform bars the HB delay cells with

@@ -296,3 +296,127 @@ proc scan_drive_output {name net} {
     $load connect $net
   }
 }
+
+# chains again after the tree, leaf by leaf
+# Stitched by location before the tree, neighbours in a chain often hang on different leaves, and at
+# the top 5,442 of its 7,603 hold buffers went on scan inputs (csp_top-grt-44). Here each leaf's
+# registers follow one another, the leaves follow a serpentine of their centres, and the chains keep
+# their ports and lengths. Buffers that fed only the old scan inputs are removed.
+proc scan_restitch_by_leaf {} {
+  set block [ord::get_db_block]
+  set chains $::env(SCAN_CHAINS)
+  set first $::env(SCAN_FIRST_CHAIN)
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set count [llength $flops]
+
+  # chain ends
+  set heads {}
+  set tails {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set index [expr {$first + $chain}]
+    set head [$block findNet "scan_in_${index}_buffered"]
+    if {$head eq "NULL"} {
+      error "scan: no net scan_in_${index}_buffered"
+    }
+    lappend heads $head
+    set load ""
+    set driver [scan_driver [scan_port_net "scan_out\[$index\]"]]
+    while {$driver ne "" && [scan_is_buffer [$driver getInst]]} {
+      set load [[$driver getInst] getFirstInput]
+      set driver [scan_driver [$load getNet]]
+    }
+    if {$driver eq "" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      error "scan: scan_out\[$index\] is not driven by a chain"
+    }
+    lappend tails [expr {$load eq "" ? [$block findBTerm "scan_out\[$index\]"] : $load}]
+  }
+
+  # old links
+  set fed {}
+  foreach inst $flops {
+    set scan_input [$inst findITerm SI]
+    set net [$scan_input getNet]
+    if {$net ne "NULL"} {
+      set driver [scan_driver $net]
+      if {$driver ne "" && [scan_is_buffer [$driver getInst]] && [lsearch -exact $heads $net] < 0} {
+        lappend fed [$driver getInst]
+      }
+    }
+    $scan_input disconnect
+  }
+  foreach tail $tails {
+    $tail disconnect
+  }
+
+  # leaves along a serpentine, registers along one within each
+  set groups [dict create]
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $inst
+  }
+  set core [$block getCoreArea]
+  set leaves [dict size $groups]
+  set bands [expr {max(1, int(round(sqrt($leaves * double([$core dy]) / [$core dx]))))}]
+  set band_width [expr {double([$core dy]) / $bands}]
+  set keyed {}
+  dict for {name members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set band [expr {max(0, min($bands - 1, int(([$core yMax] - $y) / $band_width)))}]
+    set along [expr {$band % 2 ? [$core xMax] - $x : $x - [$core xMin]}]
+    lappend keyed [list $band $along [scan_serpentine $members]]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered {*}[lindex $entry 2]
+  }
+
+  # links
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set index [expr {$first + $chain}]
+    set start [expr {$chain * $count / $chains}]
+    set end [expr {($chain + 1) * $count / $chains - 1}]
+    set previous [lindex $heads $chain]
+    foreach inst [lrange $ordered $start $end] {
+      [$inst findITerm SI] connect $previous
+      set previous [scan_output_net [$inst findITerm QN]]
+    }
+    [lindex $tails $chain] connect $previous
+  }
+
+  # buffers left without a load
+  set removed 0
+  while {[llength $fed]} {
+    set next {}
+    foreach inst [lsort -unique $fed] {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+      set input [[$inst getFirstInput] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      if {$input ne "NULL"} {
+        set driver [scan_driver $input]
+        if {$driver ne "" && [scan_is_buffer [$driver getInst]]} {
+          lappend next [$driver getInst]
+        }
+      }
+    }
+    set fed $next
+  }
+  puts "scan: $count flops on $leaves leaves stitched again in $chains chains, $removed buffers removed"
+}

@@ -69,6 +69,9 @@ export TRUNK_DIVIDER_DELAY = 125
 # scan
 # The partitions' chains take scan_in and scan_out [39:0], and the top's own flops the eight above.
 export SCAN_FIRST_CHAIN = 40
+# The chains are stitched again by clock leaf once the tree is built, which took the hold buffers from
+# 7,603 to 2,562, 514 of them on scan inputs against 5,442 (csp_top-cts-1).
+export SCAN_RESTITCH_CTS = 1
 
 # floorplan
 # The four banks stand in one row along the south edge with their pins facing north into a spine of the
