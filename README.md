@@ -62,7 +62,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
 | `csp_top` global route | no overflow | through the tree on the final partitions 1,087 after twelve congestion iterations, still falling, horizontal under the tracker's west end (3,111 nets across x = 240 um in the spine against about 2,700 tracks); the ingress over the centre group took the vertical overflow between the fences from 1,551 to 171 | | csp_top-grt-51 on csp_top-grt-44's tree, commit df4b213 with M4 and M5's reserve at a tenth |
 | `csp_top` clock trunk | 300 ps to every partition pin | 270 to 289 ps to the bank pins, 279 ps to the tracker's, register taps 491 to 516 ps against 505 (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-44, csp_top-route-2 |
-| `csp_top` setup after the tree | | -55.7 ps over 684 endpoints, 7,603 hold buffers (placement parasitics); csp_top-grt-41 -51.7 ps and 7,055 hold buffers (its record first gave 139, the repair's last pass) | | csp_top-grt-44, csp_top-grt-41 |
+| `csp_top` setup after the tree | | -55.3 ps over 706 endpoints, 2,562 hold buffers with the scan chains stitched again by clock leaf (placement parasitics); -55.7 ps and 7,603 without; csp_top-grt-41 -51.7 ps and 7,055 hold buffers (its record first gave 139, the repair's last pass) | | csp_top-cts-1, csp_top-grt-44, csp_top-grt-41 |
 | `csp_top` routed setup, hold, router | 0 | setup -626.9 ps, hold -236.6 ps, 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
 | IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; the top's row grid 0.68 to 1.16% at the bank pin nodes and 1.29% over its cells in the project's own analysis, not yet routed; sign-off read 16.7% and 28.5% on the old grid (csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-ir-2, csp_top-route-2 |
 | flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
@@ -98,6 +98,8 @@ Closed, each with its run or commit:
 - The top's trunk set from the final partitions' insertion (bank pins 270 to 290 ps, tracker 279 ps)
   and no rows in the channels between the banks, where the engine ports' buffers had filled one
   (csp_top-grt-40, -41); setup after the tree -51.7 ps.
+- The top's scan chains stitched again by clock leaf after the tree: hold buffers 2,562 against 7,603,
+  514 of them on scan inputs against 5,442, setup unchanged, shift simulation passing (csp_top-cts-1).
 - The top's supply grid with bank grids of their own: 0.68 to 1.16% at the bank pin nodes in the
   project's own analysis (csp_top-ir-2), and the modelled bumps written for the row die.
 - Hand-off views (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC by mode) of both
