@@ -786,7 +786,8 @@ leaves, and it counts the planned buses only. A lower fill of the fences (csp_to
 spine from thinner strips (csp_top-grt-42, -47) and the tracker moved 29 um east (csp_top-grt-50,
 which moved the column with it) did not reduce the overflow. Global routing's reserve on M4 and M5
 cut from a quarter to a tenth, as on M6 and M7, took it from 6,288 to 2,217 at the sixth
-iteration and to 1,087 after the twelfth, still falling (csp_top-grt-51).
+iteration and to 1,087 after the twelfth (csp_top-grt-51), and thirty iterations on the tree with
+the scan chains stitched by clock leaf took it to 49 at the 29th, still falling (csp_top-grt-52).
 
 The two-by-two floorplans did not route. A bank's pins stand on its north edge, while in two rows of
 two the line select stood beside the banks, so every line turned along the pin edge and ran the
