@@ -787,7 +787,8 @@ spine from thinner strips (csp_top-grt-42, -47) and the tracker moved 29 um east
 which moved the column with it) did not reduce the overflow. Global routing's reserve on M4 and M5
 cut from a quarter to a tenth, as on M6 and M7, took it from 6,288 to 2,217 at the sixth
 iteration and to 1,087 after the twelfth (csp_top-grt-51), and thirty iterations on the tree with
-the scan chains stitched by clock leaf took it to 49 at the 29th, still falling (csp_top-grt-52).
+the scan chains stitched by clock leaf took it to 155 after the thirtieth, still falling
+(csp_top-grt-52).
 
 The two-by-two floorplans did not route. A bank's pins stand on its north edge, while in two rows of
 two the line select stood beside the banks, so every line turned along the pin edge and ran the

@@ -22,8 +22,9 @@ overflow under the tracker's west end, where the spine carries about 3,100 nets 
 tracks. No fill, spine height or tracker position tried this round changed that; a tenth in place of
 a quarter of M4 and M5 kept in reserve took the overflow to 1,087 after twelve iterations
 (csp_top-grt-51), and thirty iterations on the tree with the scan chains stitched by clock leaf took
-it to 49 at the 29th, still falling (csp_top-grt-52), so the top is close to a global route without
-overflow but not yet routed. The owned
+it to 155 after the thirtieth, still falling (csp_top-grt-52), so the top is close to a global route
+without overflow but not yet routed, and that route's timing (setup -2,673.4 ps on its parasitics,
+against -516.1 ps in csp_top-grt-51) is not yet read. The owned
 install marks of commit 2d42a7d were reviewed (D1 to D10, no functional fault), and the host model
 now answers a read-shared after the block's accepted dirty stash as the interface does, so
 `upgrade_beside_accept` runs and passes. The upgrade rate stands at 279 to 280 per kcycle against
@@ -62,7 +63,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; bench on the stash counters' RTL | the same tracker | csp_tracker-eco-3, commit 74342fa |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
-| `csp_top` global route | no overflow | through the tree on the final partitions 49 listed at the 29th of thirty congestion iterations, still falling (csp_top-grt-52 on csp_top-cts-1's tree); 1,087 after twelve (csp_top-grt-51), horizontal under the tracker's west end (3,111 nets across x = 240 um in the spine against about 2,700 tracks); the ingress over the centre group took the vertical overflow between the fences from 1,551 to 171 | | csp_top-grt-52, commit 3f33072; csp_top-grt-51 |
+| `csp_top` global route | no overflow | through the tree on the final partitions 155 (router's total) after thirty congestion iterations, still falling, with setup -2,673.4 ps and hold -1,528.2 ps on its parasitics not yet read (csp_top-grt-52 on csp_top-cts-1's tree); 1,087 after twelve (csp_top-grt-51), horizontal under the tracker's west end (3,111 nets across x = 240 um in the spine against about 2,700 tracks); the ingress over the centre group took the vertical overflow between the fences from 1,551 to 171 | | csp_top-grt-52, commit 3f33072; csp_top-grt-51 |
 | `csp_top` clock trunk | 300 ps to every partition pin | 270 to 289 ps to the bank pins, 279 ps to the tracker's, register taps 491 to 516 ps against 505 (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-44, csp_top-route-2 |
 | `csp_top` setup after the tree | | -55.3 ps over 706 endpoints, 2,562 hold buffers with the scan chains stitched again by clock leaf (placement parasitics); -55.7 ps and 7,603 without; csp_top-grt-41 -51.7 ps and 7,055 hold buffers (its record first gave 139, the repair's last pass) | | csp_top-cts-1, csp_top-grt-44, csp_top-grt-41 |
 | `csp_top` routed setup, hold, router | 0 | setup -626.9 ps, hold -236.6 ps, 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
@@ -109,8 +110,8 @@ Closed, each with its run or commit:
 
 Open, with the figures and causes in `signoff/pending`:
 
-- The top: the row floorplan's global route keeps 49 of overflow through the tree at the 29th of
-  thirty iterations, still falling (csp_top-grt-52), horizontal under the tracker's west end, where the spine is the only east-west
+- The top: the row floorplan's global route keeps 155 of overflow through the tree after thirty
+  iterations, still falling, with setup -2,673.4 ps on its parasitics not yet read (csp_top-grt-52), horizontal under the tracker's west end, where the spine is the only east-west
   way for the lines between the centre group and the west half of the die and carries about 3,100
   nets against about 2,700 tracks. The ingress over the centre group removed the vertical overflow
   (csp_top-grt-44); a lower fill, a taller spine and the tracker moved east did not reduce the
