@@ -17,12 +17,12 @@ sdc = ["flow/sdc/csp_tracker.sdc"]
 # port budgets
 # Every port is registered inside the partition, so a path across the top runs from a register in one
 # partition to a register in another with only the top's wiring and arbitration between. Each end keeps
-# 400 ps of the 1.176 ns cycle inside its partition, which leaves 776 ps outside each pin and about
-# 410 ps for the top once the path's single uncertainty is counted.
+# 300 ps of the 1.176 ns cycle inside its partition with the path's uncertainty counted here, which
+# leaves 841 ps outside each pin and 441 ps for the top beside the skew limit's 100 ps.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.776]
-output_ns = [0.0, 0.776]
+input_ns = [0.0, 0.841]
+output_ns = [0.0, 0.841]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

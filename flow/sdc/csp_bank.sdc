@@ -44,10 +44,11 @@ set_load 10 [all_outputs]
 
 # partition ports
 # Every port is registered inside the bank, and the top joins it to a register of its own or of the
-# tracker through wiring and arbitration only. Each end keeps 400 ps of the cycle inside its partition,
-# so 776 ps stand outside the pin, and the top keeps about 410 ps once the path's one uncertainty is counted.
+# tracker through wiring and arbitration only. Each end keeps 300 ps of the cycle inside its partition and the
+# path's uncertainty is counted here, so 841 ps stand outside the pin and the top keeps 441 ps beside the
+# skew limit's 100 ps.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 776 $inputs
+set_input_delay {*}$outside -max 841 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 776 [all_outputs]
+set_output_delay {*}$outside -max 841 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
