@@ -12,7 +12,7 @@ The top's layout figures below are those of the routed top csp_top-route-2, whic
 partitions csp_bank-eco-2 and csp_tracker-eco-2. The figures at the partitions' own pins come from
 their final layouts, csp_bank-eco-3 and csp_tracker-eco-3, and those of revision B's bank from
 csp_bank-revb-2. The top's outline will shrink when it is rebuilt to the die-area goal of the
-specification (165,000 um2), and its positions, pin file and insertion figures will then be made
+specification (195,000 um2), and its positions, pin file and insertion figures will then be made
 again from the new database.
 
 Levels and instances
@@ -160,11 +160,12 @@ centre region), and each partition receives that register's output as a synchron
    "``cfg_rst_n``", "8 ``cfg_clk`` periods (16 ``clk`` cycles)", "second ``cfg_clk`` edge after it falls", "3 or 4 ``cfg_clk`` edges after it rises", "AXI4-Lite transfers accepted"
 
 Every partition's ``rst_n`` pin is driven by its own region register, and the nine region registers
-load the core synchroniser's output at the same ``clk`` edge. The four banks and the tracker
-therefore enter and leave reset in the same cycle, and no order among the partitions needs to be
-kept. The pin is a synchronous input, timed against the partition's ``clk`` pin. Its Liberty
-checks ask for the following at the pin, from ``make handoff`` on the final layouts (rising
-``rst_n``).
+load the core synchroniser's output at the same ``clk`` edge. The four banks therefore enter and
+leave reset in the same cycle. The tracker registers its ``rst_n`` once more and resets all its
+state from that register, so it enters and leaves reset one ``clk`` edge after the banks. No order
+among the partitions needs to be kept. The pin is a synchronous input, timed against the partition's
+``clk`` pin. Its Liberty checks ask for the following at the pin, from ``make handoff`` on the final
+layouts (rising ``rst_n``).
 
 .. csv-table::
    :header: "Level", "``rst_n`` pin", "Setup, slow / fast", "Hold, slow / fast", "Run"
@@ -322,7 +323,8 @@ equals the flow's own, and each SPEF equals the flow's extraction apart from its
    "revision B ``csp_bank``", "csp_bank-revb-2", "288 MB", "SPEF, 77.6 MB a corner"
 
 The timing in the table below was read on the earlier partitions and was not repeated on the final
-layouts.
+layouts. Its figures are estimates, because the SRAM macros have a typical Liberty view only, which
+is read at every corner.
 
 .. csv-table::
    :header: "Level", "Database", "Time", "func setup, slow", "func hold, fast", "Sign-off, setup and hold"

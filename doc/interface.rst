@@ -70,9 +70,10 @@ slot, and outbound channels spend one credit per flit, which the host returns on
    "``host_d2h_data_crd``", "in", "1", "credit pulse from the host"
 
 A stash is a request flit and a data flit in the same cycle, with the data flit's id equal to the
-``uqid``. A data flit without a stash request in the same cycle is a fill, and its id names the
-tracker entry in bits [4:0]. A flit that breaks these rules, or names an entry that does not expect
-it, is dropped, its credit is returned, and it sets the protocol error bit (Error events). A
+``uqid``. That id is not checked, and a data flit beside a stash request is always taken as its
+line. A data flit without a stash request in the same cycle is a fill, and its id names the tracker
+entry in bits [4:0]. A flit that breaks one of the other rules, or names an entry that does not
+expect it, is dropped, its credit is returned, and it sets the protocol error bit (Error events). A
 forwarded line leaves on the data channel in the same cycle as its snoop response, so a snoop
 response with ``fwd`` set needs a response and a data credit. Snoop responses leave in the order
 the snoops arrived. The order between stash responses, and between a stash response and a snoop
@@ -279,15 +280,16 @@ Resets
    "``rst_n``", "16 ``clk`` cycles", "at the second ``clk`` edge after it falls", "3 or 4 ``clk`` edges after it rises, then the 128-cycle tag sweep", "no credit pulses, inbound flits ignored, ``d2h`` valids low, ``eng_req_ready`` and ``eng_rsp_valid`` low, ``mem_awvalid``, ``mem_wvalid`` and ``mem_bready`` low"
    "``cfg_rst_n``", "8 ``cfg_clk`` periods (16 ``clk`` cycles)", "at the second ``cfg_clk`` edge after it falls", "3 or 4 ``cfg_clk`` edges after it rises", "``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``, ``cfg_rvalid`` and ``cfg_irq`` low"
 
-``clk`` must run during either reset. A transfer that completes between a reset's fall and the
-edge at which it takes effect is lost with the rest of the state, and an engine request accepted
-before ``rst_n`` takes effect gets no response. The first host credit pulse and
-the rise of ``eng_req_ready`` come within 140 ``clk`` cycles of ``rst_n`` rising. An engine request
-or AXI4-Lite transfer held valid from the first cycle after a reset is accepted once its ready
-rises. While ``rst_n`` alone is in effect the AXI4-Lite port keeps working, ``IRQ_MASK`` and
-``INJECT`` keep their values, a W1C of ``STATUS`` has no effect, and reads of ``clk``-domain
-registers return their reset values. While ``cfg_rst_n`` alone is in effect the core keeps working
-and ``STATUS`` and the counters keep counting.
+``clk`` must run during either reset. A transfer that completes between a reset's fall and the edge
+at which it takes effect is lost with the rest of the state, and an engine request accepted before
+``rst_n`` takes effect gets no response. The cache's lines, dirty ones too, are lost with ``rst_n``.
+Whether a memory write whose AW and W handshakes are done reaches memory is the fabric's choice. The
+first host credit pulse and the rise of ``eng_req_ready`` come within 140 ``clk`` cycles of
+``rst_n`` rising. An engine request or AXI4-Lite transfer held valid from the first cycle after a
+reset is accepted once its ready rises. While ``rst_n`` alone is in effect the AXI4-Lite port keeps
+working, ``IRQ_MASK`` and ``INJECT`` keep their values, a W1C of ``STATUS`` has no effect, and reads
+of ``clk``-domain registers return their reset values. While ``cfg_rst_n`` alone is in effect the
+core keeps working and ``STATUS`` and the counters keep counting.
 
 Ordering and collisions
 -----------------------
@@ -362,10 +364,10 @@ partition, except the clock, scan and reset inputs. Each partition also has ``cl
    :header: "Port", "Dir", "Width", "Meaning"
    :widths: 22, 5, 6, 67
 
-   "``eng_alloc_avail``, ``eng_alloc_id``", "out", "1, 5", "lowest free entry, offered to the engine port"
+   "``eng_alloc_avail``, ``eng_alloc_id``", "out", "1, 5", "entry offered to the engine port. The offer stands until it is taken, and after a take, or while there is none, the lowest free entry is offered in the next cycle"
    "``eng_alloc_valid``", "in", "1", "the offered entry is taken"
    "``eng_alloc_addr``, ``eng_alloc_write``, ``eng_alloc_tag``", "in", "38, 1, 8", "line, kind and tag of the engine request"
-   "``pf_alloc_avail``, ``pf_alloc_id``", "out", "1, 5", "highest free entry other than the engine's, offered to the ingress while two are free"
+   "``pf_alloc_avail``, ``pf_alloc_id``", "out", "1, 5", "entry offered to the ingress while two are free. The offer stands until it is taken, and after a take, or while there is none, the highest free entry other than the engine's is offered in the next cycle. It passes to the engine when the engine has none and no other entry is free"
    "``pf_alloc_valid``, ``pf_alloc_addr``", "in", "1, 38", "the offered entry is taken by a prefetch"
    "``eng_match_addr``", "in", "38", "line of the engine port's oldest request"
    "``eng_match_hit``", "out", "1", "two cycles after the address, the line was held by an entry live or allocated in the address's cycle"
@@ -376,12 +378,12 @@ partition, except the clock, scan and reset inputs. Each partition also has ``cl
    "``snp_data_valid``, ``snp_data_slot``, ``snp_data``", "out", "1, 2, 512", "line of a forwarding buffer answer"
    "``brsp_valid``, ``brsp_type``, ``brsp_id``", "in", "1, 4, 5", "bank response that names an entry"
    "``brsp_state``, ``brsp_data``", "in", "2, 512", "present state and line of a miss"
-   "``brsp_ready``", "out", "1", "the tracker can take a bank response"
+   "``brsp_ready``", "out", "1", "the tracker can take a bank response. A response is taken only in a cycle in which ``brsp_valid`` and ``brsp_ready`` are both high"
    "``up_valid``, ``up_opcode``, ``up_addr``, ``up_cqid``", "out", "1, 2, 38, 5", "upgrade request"
    "``up_ready``", "in", "1", "upgrade taken by ``csp_host_tx``"
    "``go_valid``, ``go_state``, ``go_cqid``", "in", "1, 2, 5", "GO, always taken"
    "``fill_valid``, ``fill_cqid``, ``fill_data``", "in", "1, 5, 512", "fill, always taken"
-   "``eng_fill_valid``, ``eng_fill_tag``, ``eng_fill_data``", "out", "1, 8, 512", "engine read answered from a fill, always taken"
+   "``eng_fill_valid``, ``eng_fill_tag``, ``eng_fill_data``", "out", "1, 8, 512", "engine read answered from a fill, two cycles after its ``fill_valid``, always taken"
    "``eng_wr_done_valid``, ``eng_wr_done_tag``", "out", "1, 8", "engine write completed by the tracker, always taken"
    "``ins_valid``, ``ins_bank``, ``ins_id``", "out", "1, 2, 5", "install request"
    "``ins_set``, ``ins_tag``, ``ins_attr``", "out", "7, 29, 2", "installed line's set and tag, ``ins_attr`` as ``req_attr``"

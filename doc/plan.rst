@@ -195,11 +195,12 @@ Response port
 The decision is registered at the end of k and the response register is loaded at the end of k+1,
 one response per cycle. A skid register stands behind the response register, so that the stall is
 decided from flops only. A response moves on while the skid register is empty and lands in it when
-the response register is held, so the bank takes one more response after ``rsp_ready`` falls and
-stops its lookups only once the skid register is full. A stalled read keeps its data, since the
-macro output holds until the next access. A response that carries its request's own line (a
-decline, a refused install or an engine write miss) keeps that line in the lookup's line register,
-so the lookup behind it waits a cycle.
+the response register is held, so the bank takes one more response after ``rsp_ready`` falls, and
+with the skid register full a lookup still decides into an empty decision stage and only the lookup
+behind it is held. That fixes the cycle of a stash's tag compare, on which revision B's decline
+depends. A stalled read keeps its data, since the macro output holds until the next access. A
+response that carries its request's own line (a decline, a refused install or an engine write miss)
+keeps that line in the lookup's line register, so the lookup behind it waits a cycle.
 
 Data path
 ~~~~~~~~~
@@ -353,8 +354,8 @@ Engine requests
 
 ``csp_eng_if`` holds a request in an input stage and another in a head stage, and accepts reads in
 pairs of consecutive cycles, one read every two cycles on average. A write's line occupies the
-port's only line register until the write is sent to its bank, so the port accepts one write every
-four cycles. Engine writes are sent while fewer than 32 are outstanding.
+port's only line register until the write is sent to its bank, so the port accepts a write at most
+every fifth cycle. Engine writes are sent while fewer than 32 are outstanding.
 
 Coherence rules
 ---------------
@@ -417,10 +418,13 @@ Tracker entries
 ~~~~~~~~~~~~~~~
 
 An entry is allocated to an engine request as it is sent to its bank, or to a prefetch as it
-leaves the ingress, and is live until it is freed. The engine port is offered the lowest free entry
-and the ingress the highest free entry other than that one. The ingress is offered an entry only
-while at least two are free, so a prefetch never takes the last entry from the engine. Offers are
-registered, so an entry freed in one cycle is offered in the next.
+leaves the ingress, and is live until it is freed. An offer stands until its port takes it, and any
+free entry serves. A port that takes its offer in a cycle, or has none, is offered a free entry in
+the next cycle: the engine port the lowest free entry, and the ingress the highest free entry other
+than the engine's. The ingress is offered an entry only while at least two are free, and its offer
+passes to the engine when the engine has none and no other entry is free, so a prefetch never takes
+the last entry from the engine. An entry freed while both ports hold offers waits until one of them
+is taken, even when it is lower.
 
 The bank frees an entry at once for an engine read or write that completes in the bank and for a
 prefetch hit. On a miss the entry issues its upgrade, read-shared for an engine read or prefetch
@@ -450,9 +454,10 @@ An engine write's miss carries its line, which is written to slot 0 in the next 
 has the buffer port, and waits in a hold register until then. The hold register takes the next
 line in the cycle in which it writes the held one, so a second miss can follow in the next cycle.
 ``brsp_ready`` falls only for a cycle in which the hold register will still be full, that is after
-a fill reaches the pins as a write's miss is taken, or while a held line meets a fill. The router
-sees the first case and grants the tracker nothing in the cycle after such a miss. In the second
-``brsp_ready`` is already low in the cycle of the grant.
+a fill reaches the pins as a miss is taken while an engine write's entry is in its lookup, or while
+a held line meets a fill. The router grants the tracker nothing in the cycle after any miss that
+meets a fill, which covers the first case. In the second ``brsp_ready`` is already low in the cycle
+of the grant.
 
 A GO with state 0 (GO-error) is taken as I. A read-shared entry still waits for its fill, delivers
 it to a waiting engine read and is then freed without an install. An own-without-data entry

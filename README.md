@@ -24,22 +24,26 @@ a quarter of M4 and M5 kept in reserve took the overflow to 1,087 after twelve i
 (csp_top-grt-51), and thirty iterations on the tree with the scan chains stitched by clock leaf took
 it to 155 after the thirtieth, still falling (csp_top-grt-52), so the top is close to a global route
 without overflow but not yet routed, and that route's timing (setup -2,673.4 ps on its parasitics,
-against -516.1 ps in csp_top-grt-51) is not yet read. The owned
-install marks of commit 2d42a7d were reviewed (D1 to D10, no functional fault), and the host model
-now answers a read-shared after the block's accepted dirty stash as the interface does, so
-`upgrade_beside_accept` runs and passes. The upgrade rate stands at 279 to 280 per kcycle against
-333. Revision B's bench and coverage pass on current sources and its full sign-off run passes the
-frozen check and the goals (171 cells added or moved), but sign-off's equivalence check leaves 10
-SEC-DED registers undecided, a limit of the tool that the project's own cone check stands in for,
-so revision B is not signed off. Every miss stands in `signoff/pending` with its figure and cause.
+against -516.1 ps in csp_top-grt-51, estimates like every timing figure here, since the SRAM view is
+typical only) is not yet read. The owned install marks of commit 2d42a7d were reviewed (D1 to D10,
+no functional fault), and the host model now answers a read-shared after the block's accepted dirty
+stash as the interface does, so `upgrade_beside_accept` runs and passes. The upgrade rate stands at
+279 to 280 per kcycle against 333. Revision B's bench and coverage pass on current sources and its
+full sign-off run passes the frozen check and the goals (171 cells added or moved), but sign-off's
+equivalence check leaves 10 SEC-DED registers undecided, a limit of the tool that the project's own
+cone check stands in for, so revision B is not signed off. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`, figures of `signoff run --record` in
 `runs/signoff.csv`) and the commit it ran on. Timing is read at the slow corner (SS, 0.63 V, 100 C)
-with 5% derates and 35 ps of setup uncertainty, hold at each corner. Utilisation is standard-cell
-area over the core less the macros and their keep-out halos (2.16 um beside a vertical macro edge,
-1.08 um beside a horizontal one), which the project's `check-utilisation-LEVEL` measures.
+with 5% derates and 35 ps of setup uncertainty, hold at each corner. The kit's SRAM macros have a
+typical Liberty view only, which is read at every corner with a 10% derate, so every setup and hold
+figure below is an estimate: the partitions', the top's, which reads the partitions' views, and flat
+timing's. Utilisation is standard-cell area over the core less the macros and their keep-out halos
+(2.16 um beside a vertical macro edge, 1.08 um beside a horizontal one), which the project's
+`check-utilisation-LEVEL` measures.
 
 | target | specification | base revision | revision B | run, commit |
 |---|---|---|---|---|
@@ -51,24 +55,24 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 | `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-3, full sign-off run (goals), commit d644df8 |
 | `csp_bank` utilisation | 52.0% to 53.5% | 53.2% (4,931 of 9,270 um2) | 53.4% (4,951 of 9,270 um2) | `check-utilisation-csp_bank` on csp_bank-eco-3 |
 | `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-3, full sign-off run |
-| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | setup +5.9 ps, hold +2.6 ps (sign-off, every corner and mode); 0 slew and capacitance pins | setup +5.9 ps, hold +4.7 ps, 0 slew and capacitance pins | csp_bank-eco-3, full sign-off run |
+| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | estimates on the typical-only SRAM view: setup +5.9 ps, hold +2.6 ps (sign-off, every corner and mode); 0 slew and capacitance pins | estimates: setup +5.9 ps, hold +4.7 ps, 0 slew and capacitance pins | csp_bank-eco-3, full sign-off run |
 | `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 285.1 ps routed (185.7 to 273.0 ps nominal); skew and port register skew pass | | csp_bank-route-9, csp_bank-eco-3 |
 | `csp_bank` IR drop, power | 1% | within 1% on both rails; 40.7 mW | | csp_bank-eco-3, full sign-off run |
 | `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 19 of 20 in control | | csp_bank-eco-3, full sign-off run |
 | `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | SIGNOFF OPEN: 27 checks pass, mutants open (22 of 30); bench on the stash counters' RTL | FAIL: equiv (10 registers undecided, a tool limit listed, proved by `make revb-cone-check`); frozen (171 cells) and goals pass; bench and coverage pass on current sources (258 of 258 lines, 143 of 143 branches) | csp_bank-eco-3, commit 74342fa; revision B csp_bank-revb-2, csp_bank-revb-bench-1 (commit 08cda73) |
 | `csp_tracker` die | at most 13,850 um2 | 13,358 um2 (137.808 x 96.93 um) | the same tracker | csp_tracker-route-7, commit 3826b12 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 54.3% (5,277 of 9,711 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-3 |
-| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | 0 overflow, 0 router violations; setup +20.5 ps, hold +5.1 ps, 0 slew pins (the flow's extraction); sign-off: setup +21.4 ps, hold +1.1 ps at every corner and mode, every check passes | the same tracker | csp_tracker-eco-3, commit be079b4 |
+| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | 0 overflow, 0 router violations; estimates on the typical-only SRAM view: setup +20.5 ps, hold +5.1 ps, 0 slew pins (the flow's extraction); sign-off: setup +21.4 ps, hold +1.1 ps at every corner and mode, every check passes | the same tracker | csp_tracker-eco-3, commit be079b4 |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
 | `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; bench on the stash counters' RTL | the same tracker | csp_tracker-eco-3, commit 74342fa |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
-| `csp_top` global route | no overflow | through the tree on the final partitions 155 (router's total) after thirty congestion iterations, still falling, with setup -2,673.4 ps and hold -1,528.2 ps on its parasitics not yet read (csp_top-grt-52 on csp_top-cts-1's tree); 1,087 after twelve (csp_top-grt-51), horizontal under the tracker's west end (3,111 nets across x = 240 um in the spine against about 2,700 tracks); the ingress over the centre group took the vertical overflow between the fences from 1,551 to 171 | | csp_top-grt-52, commit 3f33072; csp_top-grt-51 |
+| `csp_top` global route | no overflow | through the tree on the final partitions 155 (router's total) after thirty congestion iterations, still falling, with setup -2,673.4 ps and hold -1,528.2 ps on its parasitics (estimates) not yet read (csp_top-grt-52 on csp_top-cts-1's tree); 1,087 after twelve (csp_top-grt-51), horizontal under the tracker's west end (3,111 nets across x = 240 um in the spine against about 2,700 tracks); the ingress over the centre group took the vertical overflow between the fences from 1,551 to 171 | | csp_top-grt-52, commit 3f33072; csp_top-grt-51 |
 | `csp_top` clock trunk | 300 ps to every partition pin | 270 to 289 ps to the bank pins, 279 ps to the tracker's, register taps 491 to 516 ps against 505 (placement parasitics); 393 to 475 ps routed before | | csp_top-grt-44, csp_top-route-2 |
-| `csp_top` setup after the tree | | -55.3 ps over 706 endpoints, 2,562 hold buffers with the scan chains stitched again by clock leaf (placement parasitics); -55.7 ps and 7,603 without; csp_top-grt-41 -51.7 ps and 7,055 hold buffers (its record first gave 139, the repair's last pass) | | csp_top-cts-1, csp_top-grt-44, csp_top-grt-41 |
-| `csp_top` routed setup, hold, router | 0 | setup -626.9 ps, hold -236.6 ps, 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
+| `csp_top` setup after the tree | | estimates: -55.3 ps over 706 endpoints, 2,562 hold buffers with the scan chains stitched again by clock leaf (placement parasitics); -55.7 ps and 7,603 without; csp_top-grt-41 -51.7 ps and 7,055 hold buffers (its record first gave 139, the repair's last pass) | | csp_top-cts-1, csp_top-grt-44, csp_top-grt-41 |
+| `csp_top` routed setup, hold, router | 0 | estimates: setup -626.9 ps, hold -236.6 ps; 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
 | IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; the top's row grid 0.68 to 1.16% at the bank pin nodes and 1.29% over its cells in the project's own analysis, not yet routed; sign-off read 16.7% and 28.5% on the old grid (csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-ir-2, csp_top-route-2 |
-| flat timing across the levels | met | func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
+| flat timing across the levels | met | estimates: func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.9%, tracker 6.3%, none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-3 and csp_tracker-eco-3 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 28 of 30 (93.3%) and 19 of 20 in control (95%); coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit 419903a |
@@ -100,7 +104,7 @@ Closed, each with its run or commit:
   line entering the write table has its case, and the loop record's checks refuse two bad inputs.
 - The top's trunk set from the final partitions' insertion (bank pins 270 to 290 ps, tracker 279 ps)
   and no rows in the channels between the banks, where the engine ports' buffers had filled one
-  (csp_top-grt-40, -41); setup after the tree -51.7 ps.
+  (csp_top-grt-40, -41); setup after the tree -51.7 ps (an estimate).
 - The top's scan chains stitched again by clock leaf after the tree: hold buffers 2,562 against 7,603,
   514 of them on scan inputs against 5,442, setup unchanged, shift simulation passing (csp_top-cts-1).
 - The top's supply grid with bank grids of their own: 0.68 to 1.16% at the bank pin nodes in the
@@ -111,7 +115,7 @@ Closed, each with its run or commit:
 Open, with the figures and causes in `signoff/pending`:
 
 - The top: the row floorplan's global route keeps 155 of overflow through the tree after thirty
-  iterations, still falling, with setup -2,673.4 ps on its parasitics not yet read (csp_top-grt-52), horizontal under the tracker's west end, where the spine is the only east-west
+  iterations, still falling, with setup -2,673.4 ps (an estimate) on its parasitics not yet read (csp_top-grt-52), horizontal under the tracker's west end, where the spine is the only east-west
   way for the lines between the centre group and the west half of the die and carries about 3,100
   nets against about 2,700 tracks. The ingress over the centre group removed the vertical overflow
   (csp_top-grt-44); a lower fill, a taller spine and the tracker moved east did not reduce the
@@ -141,7 +145,7 @@ where one was held (Design review):
 
 | change | reason | commits | result |
 |---|---|---|---|
-| the bank's data and check-bit macros written a cycle after the lookup, from registers, with check bits encoded beside each half's line register | sign-off's setup on csp_bank-eco-2: -255.8 ps over 344 endpoints, the SEC-DED encoder and victim select in front of the check macro's write data | 5675bff, dcdcaa7 | the encoder path into `wd_in` goes from 398.5 to 91.3 ps at synthesis; response latency unchanged; review: no functional fault, one minor timing note (U1) |
+| the bank's data and check-bit macros written a cycle after the lookup, from registers, with check bits encoded beside each half's line register | sign-off's setup on csp_bank-eco-2 (an estimate, on the typical-only SRAM view): -255.8 ps over 344 endpoints, the SEC-DED encoder and victim select in front of the check macro's write data | 5675bff, dcdcaa7 | the encoder path into `wd_in` goes from 398.5 to 91.3 ps at synthesis; response latency unchanged; review: no functional fault, one minor timing note (U1) |
 | a tracker entry freed at its install's grant, with an install record per entry; `brsp_ready` falls only when a fill meets a held line | bench `upgrades`: 227 per kcycle against 333 | 82768e0, aaabe55, 2f84424 | 270 per kcycle (bench `upgrades`, commit 2f84424); both protocol models pass |
 | the response router refuses the tracker in the cycle after a miss only when a fill arrives with it, from a fill flag that `csp_host_rx` decodes ahead of its input registers; `csp_host_tx` queues upgrades in two places, so it takes one in every cycle | bench `upgrades`: 271 per kcycle against 333, with 733 of the run's 3,000 cycles without a grant on the shared response bus and an upgrade taken by `csp_host_tx` every second cycle | 07fd707, dae7c77 | 277 per kcycle (bench `upgrades`, sign-off's bench on commit dae7c77), 333 with 32 entries; every top bench run passes; the rest is the entries' life in the tracker and the bank (the specification, section Upgrades); review: no functional fault, a minor timing note on the head's load after the in-flight compare (V12) and stale comments (V13), with three bench cases for the two-place queue |
 | the tracker's north copy of the install line (`ins_data`) and its 512 pins removed; every bank takes its install line from `ins_data_south` | sign-off `--only` on csp_tracker-route-6: output setup -50.0 ps at `ins_data[85]`, from the register that drives both copies; with the four banks in one row south of the tracker (the plan, Floorplan) the north copy has no load | d5e3fd8 | every tracker bench run passes (sign-off's bench on commit d5e3fd8); the tracker's north edge carries 1,024 line pins in place of 1,536; no other tracker change; its layout is redone from this commit |
