@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/common/clock_util.tcl
 
+# the tree and its repair keep to RVT and LVT buffers
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
 # fences
 # The fences only steer global placement. The clock gate copies and leaf buffers of the line select's
 # registers landed inside its fence, where the legaliser could not move them out (DPL-0036), and with
@@ -48,7 +51,7 @@ proc trunk_blocked {x y} {
 }
 
 # Each new cell becomes a station, with its arrival estimated from the station that drives it: at the
-# slow corner a BUFx12f_SL stage took about 20 ps and its M5 wire 0.27 ps/um.
+# slow corner a BUFx12f_L stage takes about 28 ps and its M5 wire 0.27 ps/um.
 proc trunk_cell {master x y input name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master]
@@ -62,7 +65,7 @@ proc trunk_cell {master x y input name} {
   set start 0.0
   foreach station $::trunk_stations {
     if {[lindex $station 0] eq $input} {
-      set start [expr {[lindex $station 3] + 20.0 + 0.27 * (abs([lindex $station 1] - $x) + abs([lindex $station 2] - $y))}]
+      set start [expr {[lindex $station 3] + 28.0 + 0.27 * (abs([lindex $station 1] - $x) + abs([lindex $station 2] - $y))}]
     }
   }
   lappend ::trunk_stations [list $net $x $y $start]
@@ -121,7 +124,7 @@ proc trunk_route {x y target} {
     lassign $station net sx sy start
     if {[dict exists $::trunk_branches [$net getName]] && [dict get $::trunk_branches [$net getName]] >= 2} continue
     set d [expr {abs($sx - $x) + abs($sy - $y)}]
-    set arrival [expr {$start + ceil($d / $::env(TRUNK_STEP) + 0.01) * 20.0 + 0.27 * $d}]
+    set arrival [expr {$start + ceil($d / $::env(TRUNK_STEP) + 0.01) * 28.0 + 0.27 * $d}]
     foreach corner [list [list $x $sy] [list $sx $y]] {
       set path [list [list $sx $sy] $corner [list $x $y]]
       set clear 1

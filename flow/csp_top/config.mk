@@ -42,13 +42,15 @@ export UNGATED_PORT_REGISTERS = 0
 # the top's registers and for the divider's gate. The tree builder grows only the leaves below the taps, and pad buffers after it (trunk.tcl)
 # balance the taps against the partitions. The stock tree clocked the bank pins 1,302 to 1,382 ps after
 # the clock pin at the slow corner, and the top's registers 595 to 897 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# The trunk and the leaves are LVT, as in the partitions. Timed alone on this floorplan, BUFx12f in LVT
+# 112 um apart reaches the bank pins in 306 ps at the slow corner, against 322 ps 110 um apart, where
+# the feed ends in two buffers 2 um apart, and 315 ps with BUFx16f (csp_top-trunk-1).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list BUFx24_ASAP7_75t_L \
+	-root_buf BUFx24_ASAP7_75t_L
 export POST_CTS_TCL = $(FLOW_DIR)/csp_top/trunk.tcl
 export CLOCK_GATE_TAP = parent
-# SLVT buffers 110 um apart gave the fastest trunk, 325 ps to the bank pins at the slow corner against
-# 393 ps with BUFx16f in LVT.
-export TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
-export TRUNK_STEP = 110
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TRUNK_STEP = 112
 export TRUNK_PAD_BUFFER = BUFx4_ASAP7_75t_L
 export TRUNK_PAD_DELAY = 26
 export TRUNK_GROUP_SINKS = 1000
