@@ -143,6 +143,12 @@ delays follow the built tree at every corner. Minimum delays are 0 ps. Inputs ar
 The last column is the period less the external delay and 35 ps of setup uncertainty. In shift the
 ports keep their budgets against ``clk``, and the AXI4-Lite ports are timed against ``clk`` as well.
 
+The partitions' pins are timed the same way, from each partition's own mean arrival, with 841 ps
+outside every pin. That leaves 300 ps inside the partition beside the 35 ps of uncertainty, and
+441 ps for the top between two partitions beside the 100 ps of skew, as the cycle is divided in
+Bradawl-CSP specification, Timing budgets between levels. The final partitions csp_bank-eco-3 and
+csp_tracker-eco-3 were closed with 776 ps outside every pin and have not yet been judged at 841 ps.
+
 Resets
 ------
 
