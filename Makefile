@@ -136,6 +136,21 @@ eco-revb: synth-revb
 		VIEW_SOURCE=6_final.odb RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
 	$(MAKE) --no-print-directory eco-disturbance
 
+# Revision B's top is the base top's final database, netlist, parasitics and constraints, whose own cells,
+# placement and clock tree stay frozen, with revision B's bank merged into its GDS. The bank's abstract
+# and pins are the same in both revisions, so only the merge runs again.
+TOP_REVB_BUILD := $(BUILD)/csp_top-revb
+TOP_REVB_FILES := 1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+final-csp_top-revb:
+	test -f $(REVB_BUILD)/6_final.gds && test -f $(REVB_BUILD)/views/csp_bank.lef
+	rm -rf $(TOP_REVB_BUILD)
+	mkdir -p $(TOP_REVB_BUILD)/logs
+	cp $(addprefix $(BUILD)/csp_top/,$(TOP_REVB_FILES)) $(TOP_REVB_BUILD)/
+	$(call orfs,csp_top) WORK_HOME=$(TOP_REVB_BUILD) RESULTS_DIR=$(TOP_REVB_BUILD) LOG_DIR=$(TOP_REVB_BUILD)/logs \
+		REPORTS_DIR=$(TOP_REVB_BUILD)/reports OBJECTS_DIR=$(TOP_REVB_BUILD)/objects \
+		ADDITIONAL_LEFS="$(REVB_BUILD)/views/csp_bank.lef $(BUILD)/csp_tracker/views/csp_tracker.lef" \
+		ADDITIONAL_GDS="$(REVB_BUILD)/6_final.gds $(BUILD)/csp_tracker/6_final.gds" do-gds
+
 # the ECO's database against the netlist of the patched RTL, point by point over the patch's random patterns
 # Sign-off's equivalence check gives the proof; this one runs in a minute.
 ECO_LIBERTY = $(filter-out %250407.lib.gz %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*))
@@ -563,11 +578,23 @@ model-tests:
 model:
 	$(MAKE) -C protocol model
 
-# sign-off, then the project's own checks of what the command does not measure
-OWN_CHECKS := check-layout $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing flat-clock
+# Every level of both revisions is built and judged, then the project's own checks of what the command
+# does not measure. The runs go on after a failure, which is listed in SIGNOFF_FAILED, and make signoff
+# fails at the end if any is. The sign-off runs stand on lines of their own, since make -n runs every line
+# that holds $(MAKE).
+OWN_CHECKS := check-layout $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing flat-clock \
+	check-utilisation-csp_bank-revb revb-cone-check
+SIGNOFF_FAILED := $(BUILD)/signoff/failed
 signoff: all
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml &&) true
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	$(MAKE) --no-print-directory eco-revb
+	$(MAKE) --no-print-directory final-csp_top-revb
+	$(MAKE) --no-print-directory revb-sources
+	mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || echo $$level >>$(SIGNOFF_FAILED); done
+	for level in $(REVB_LEVELS); do signoff run signoff/$$level.toml -D variant=revb -j $(THREADS) || \
+		echo $$level-revb >>$(SIGNOFF_FAILED); done
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo "own checks" >>$(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' <$(SIGNOFF_FAILED))" >&2; exit 1; fi
 
 # continuous integration
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
@@ -588,7 +615,7 @@ endif
 .PHONY: picture-case $(addprefix picture-,$(LEVELS)) $(addprefix congestion-,$(LEVELS))
 .PHONY: four-state four-state-case scan-shift-case scan-enable-case $(addprefix scan-shift-,$(LEVELS))
 .PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case bench-stash-case
-.PHONY: synth-revb eco-revb eco-check eco-check-case eco-disturbance eco-disturbance-case
+.PHONY: synth-revb eco-revb final-csp_top-revb eco-check eco-check-case eco-disturbance eco-disturbance-case
 .PHONY: bus-plan bus-plan-case
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:

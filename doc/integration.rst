@@ -341,5 +341,6 @@ is read at every corner.
 
 The setup figures differ by the choice of reference register, which the handed-off SDC makes once
 for all three corners and sign-off once for each. In shift the tracker read 43.3 ps of hold against
-sign-off's 23.8 ps, for the reason above. Revision B's top cannot be handed off until
-``build/csp_top-revb`` exists, so ``make handoff`` stops there at present.
+sign-off's 23.8 ps, for the reason above. ``make final-csp_top-revb`` makes ``build/csp_top-revb``
+from the base top's final database and revision B's bank, and until both exist ``make handoff``
+stops at revision B's top.

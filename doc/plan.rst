@@ -1197,7 +1197,9 @@ bank partition database, proved equivalent to the patched RTL. It adds or moves 
 all in the bank, and keeps tracker and top placement and the clock tree frozen. Revision B is
 signed off as the variant ``revb`` of the bank and the top (``-D variant=revb``, runs
 ``csp_bank-revb`` and ``csp_top-revb``), with the base's limits and a ``[frozen]`` table against
-the base's final databases. The tracker is the same in both revisions.
+the base's final databases. ``make signoff`` builds both after the base levels (``make eco-revb``,
+``make final-csp_top-revb``) and runs sign-off on both variants. The tracker is the same in both
+revisions.
 
 Verification
 ~~~~~~~~~~~~

@@ -179,10 +179,11 @@ project's own checks on a bad design, and `signoff run --early` on every level.
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and SDC by mode of every level and revision, into `build/handoff/REVISION/LEVEL` |
 | `make pin-order` | each level's pins (name, side, layer, position) into `doc/pins/LEVEL.csv` |
 | `make revb-sources`, `make bench-revb-LEVEL` | revision B's RTL and bench, the base with `eco/revb.patch` applied, in `build/revb`, and its testbench runs |
+| `make eco-revb`, `make final-csp_top-revb` | revision B's bank, the patch's ECO on the base bank's final database, with its GDS and views in `build/csp_bank-revb`, and revision B's top in `build/csp_top-revb`: the base top's final database with that bank merged into its GDS |
 | `make model` | the protocol models under rumur (not part of CI) |
 | `make -f tb/loop.mk loop-record` | bench `upgrades` with the upgrade loop recorded cycle by cycle, step by step (not part of CI, since it reads internal signals) |
 | `make ci` | the checks above |
-| `make signoff` | every level to GDS, a full `signoff run` on each, then the project's own checks (hours) |
+| `make signoff` | every level to GDS, revision B's bank and top, a full `signoff run` of each level in both revisions, then the project's own checks, going on after a failure (hours) |
 
 The project's own checks measure what the sign-off command does not. Each fails when it can't read
 its input, and each has a case that it must refuse:
