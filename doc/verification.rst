@@ -130,6 +130,31 @@ upgraded.
    "2", "815", "278", "10.6", "64.0", "7.5", "3.7", "85.8", "79", "111", "280"
    "3", "815", "276", "10.7", "64.0", "7.3", "3.8", "85.8", "79", "105", "279"
 
+Stash rate
+----------
+
+The ``workload`` run measures the stash rate in three cases, over a window of 4,000 cycles each,
+and counts every stash sent in the window, accepted or declined. The first sends clean stashes of
+two tags per set, which never decline, beside engine reads of them. After a core reset the second
+sends dirty stashes of lines drawn uniformly from 600 random lines, and the third, once every set
+holds two M lines, dirty stashes of new random lines, nearly all of which are declined. In these
+two the host model returns each credit one or two cycles after the flit that spent it, and the
+memory model holds ``awready`` and ``wready`` high and answers each write in the next cycle. Each
+case's rate is printed as a figure, ``stash_lines_per_kcycle`` is the least of the three, and the
+run fails when it is below 1,000.
+
+.. csv-table::
+   :header: "Case", "Figure", "Seed 1", "Declined in the window"
+   :widths: 30, 40, 12, 18
+
+   "clean, two tags per set", "``workload_clean_stash_lines_per_kcycle``", "1000", "0"
+   "dirty, 600 lines", "``workload_pool_stash_lines_per_kcycle``", "951", "576"
+   "dirty, sets full of M lines", "``workload_full_stash_lines_per_kcycle``", "331", "1,334"
+
+The rates are those of the RTL of commit e8ddd2e, built by Verilator at ``-O0`` with this bench.
+A window of 20,000 cycles gives 950 and 333. Seeds 2 and 3 draw other pools and give 969 and 940
+for the second case, and 332 and 330 for the third.
+
 Response and install paths
 --------------------------
 
@@ -140,7 +165,9 @@ and the two cases on the owned install marks (Design review, Owned install revie
 coherence run leaves no set unused by then, so the cases from ``install_beside_refusal`` on empty a
 few sets of their own with invalidating snoops and use their lines again in every round. Five more,
 on a read-shared beside stashes and beside a stream of owned installs, run at the end of ``victim``,
-where unused sets remain, and ``+test=paths`` runs them too.
+where unused sets remain, and ``+test=paths`` runs them too. ``second_fill`` and
+``prefetch_again_beside_write`` follow the eleven in the coherence run, and
+``read_beside_line_stream`` follows the five in ``victim``.
 
 The host model answers a read-shared with GO-error and the memory line when it records the block as
 owner of the line after its own dirty stash, and the read-shared comes from an engine read or a
@@ -169,6 +196,9 @@ the run. An engine read that missed may return the fill of its own read-shared.
    "``upgrade_beside_install_stream``", "Sixteen engine writes to lines of bank 1 that share the set bits [2:0] of an engine read, with their GOs three cycles apart, so that an owned install of that index has no result in almost every cycle of the stream. The read's read-shared must leave within 40 cycles of the last write's answer."
    "``upgrade_beside_reused_entry``", "The rounds of ``upgrade_beside_refusal`` with the memory write table filled by sixteen declined stashes whose B is held, so that the refused install's result waits, and two engine read hits in another bank, which take the install's tracker entry again and are answered first. The read-shared must not reach the pins before the refused line's B."
    "``upgrade_beside_demoted_refusal``", "Eight rounds of a refused engine write whose GO is sent with a data snoop of its line, which leaves the install owned but S, and a prefetch of the line 0 to 7 cycles ahead of the GO. The read-shared must not reach the pins before the refused line's B."
+   "``second_fill``", "Eight rounds of an engine read that misses, its fill, and a second fill for the same entry with another line 1 to 8 cycles later (the host model's stray fill), then a GO E. STATUS[4] must be set, the read must get the first line, and a later engine read must hit and return it."
+   "``read_beside_line_stream``", "Dirty stashes of one line back to back for 5,000 cycles, and an engine read of an absent line of the same bank and set bits [2:0] 50 cycles in. Its read-shared must reach the pins within 300 cycles of the read while the stream runs."
+   "``prefetch_again_beside_write``", "24 rounds of a prefetch of a line absent from a set of two dirty lines, an engine write of the line behind it, and a second prefetch of the line 0 to 11 cycles after the first one's GO, followed by 24 or 8 clean stashes to other sets of the bank. No two upgrades of the line may wait for their GOs at once."
 
 Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
 ``make -f tb/loop.mk RTL=...``. The RTL is that of commit 88a406f, where one stage selects the

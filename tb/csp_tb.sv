@@ -734,13 +734,20 @@ module csp_tb;
     longint window_start;
     longint window_cycles;
     longint stash_start;
-    longint stashes;
     longint sent_before;
     longint requests_before;
     int reads;
     int read_interval;
+    line_t pool[$];
+    int dirty_window;
+    int declines;
+    int clean_rate;
+    int pool_rate;
+    int full_rate;
+    int least;
     window_cycles = 4000;
     if (!$value$plusargs("read_interval=%d", read_interval)) read_interval = 16;
+    if (!$value$plusargs("dirty_window=%d", dirty_window)) dirty_window = 4000;
     start_block();
     sent_before = stash_sent;
     requests_before = d2h_requests;
@@ -771,12 +778,8 @@ module csp_tb;
       end
     end
     step(2);
-    stashes = 0;
-    foreach (stash_times[i]) if (stash_times[i] > window_start && stash_times[i] <= window_start + window_cycles) stashes++;
-    $display("FIGURE stash_lines_per_kcycle %0d", stashes * 1000 / window_cycles);
+    clean_rate = stash_rate(window_start, window_cycles);
     $display("FIGURE workload_engine_reads %0d", reads);
-    if (stashes * 1000 / window_cycles < 1000)
-      fail($sformatf("stash rate %0d per kcycle in the steady window", stashes * 1000 / window_cycles));
     if (d2h_requests != requests_before) fail("engine read of a stashed line missed in the workload");
     wait_idle();
     check_credits();
@@ -793,6 +796,84 @@ module csp_tb;
     wait_idle();
     check_credits();
     $display("FIGURE workload_stashes %0d", stash_sent - sent_before);
+
+    // dirty stashes of uniform lines, which the sets may decline
+    host_credit_delay_min = 0;
+    host_credit_delay_max = 1;
+    memory_ready_always = 1;
+    memory_latency_min = 0;
+    memory_latency_max = 0;
+    apply_reset(1, 0, 0, RESET_CYCLES);
+    wait_ready();
+    for (int i = 0; i < 600; i++) pool.push_back(make_line(draw_range(STREAM_TEST, 3), draw_range(STREAM_TEST, 127),
+                                                           100000 + draw_range(STREAM_TEST, 1000000)));
+    dirty_stashes(pool, 2000, dirty_window, declines, pool_rate);
+    $display("workload: 600-line pool, %0d stashes declined in the window", declines);
+    wait_idle();
+
+    // every set full of M lines, then new lines
+    for (int set = 0; set < 128; set++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int k = 0; k < 2; k++) begin
+          while (host_queue.size() >= 4) step();
+          void'(stash(fresh_line(bank, set), 1, random_data()));
+        end
+    wait_idle();
+    retire();
+    pool.delete();
+    dirty_stashes(pool, 200, dirty_window, declines, full_rate);
+    $display("workload: sets full of M lines, %0d stashes declined in the window", declines);
+    wait_idle();
+    check_credits();
+    host_credit_delay_min = 2;
+    host_credit_delay_max = 2;
+    memory_ready_always = 0;
+    memory_latency_min = 40;
+    memory_latency_max = 80;
+
+    // the locked goal reads the least of the three
+    $display("FIGURE workload_clean_stash_lines_per_kcycle %0d", clean_rate);
+    $display("FIGURE workload_pool_stash_lines_per_kcycle %0d", pool_rate);
+    $display("FIGURE workload_full_stash_lines_per_kcycle %0d", full_rate);
+    least = clean_rate;
+    if (pool_rate < least) least = pool_rate;
+    if (full_rate < least) least = full_rate;
+    $display("FIGURE stash_lines_per_kcycle %0d", least);
+    if (least < 1000)
+      fail($sformatf("stash rate below 1000 per kcycle: %0d clean in two tags per set, %0d dirty from 600 lines, %0d dirty into full sets",
+                     clean_rate, pool_rate, full_rate));
+  endtask
+
+  // stashes sent in the window, accepted or declined
+  function automatic int stash_rate(longint start, longint length);
+    longint stashes;
+    stashes = 0;
+    foreach (stash_times[i]) if (stash_times[i] > start && stash_times[i] <= start + length) stashes++;
+    return int'(stashes * 1000 / length);
+  endfunction
+
+  // Dirty stashes as fast as credits allow, of lines drawn from the pool, or new lines when it is empty.
+  task automatic dirty_stashes(line_t pool[$], int warmup, int window, output int declines, output int rate);
+    longint start;
+    longint declined_before;
+    for (int c = 0; c < warmup + window; c++) begin
+      if (c == warmup) begin
+        start = cycle;
+        declined_before = decline_count;
+      end
+      while (host_queue.size() < 4) begin
+        line_t a;
+        if (pool.size() > 0) a = pool[draw_range(STREAM_TEST, pool.size() - 1)];
+        else a = fresh_any();
+        if (!line_idle(a)) continue;
+        void'(stash(a, 1, random_data()));
+      end
+      step();
+      if (c % 128 == 0) retire();
+    end
+    step(2);
+    declines = int'(decline_count - declined_before);
+    rate = stash_rate(start, window);
   endtask
 
   // the upgrades run's window, which the loop record reads
@@ -4297,6 +4378,176 @@ module csp_tb;
     host_fill_delay = -1;
   endtask
 
+  // A second fill for a read-shared entry that has its fill, 1 to 8 cycles after the first and with
+  // another line, must be dropped as a protocol error. The entry installs the first fill's line, so a
+  // later engine read hits and returns it.
+  task automatic paths_second_fill();
+    host_grant_state_rd = 2;
+    for (int spacing = 1; spacing <= 8; spacing++) begin
+      line_t x;
+      line_data_t first;
+      line_data_t second;
+      host_grant_t g;
+      logic [7:0] t;
+      int seen;
+      int n;
+      string what;
+      what = $sformatf("second fill %0d cycles after the first", spacing);
+      emptied_set(spacing % 4, 53, x);
+      hold_grants();
+      seen = requests_of(x);
+      t = engine_send(0, x, '0);
+      wait_request(x, seen);
+      first = lines[x].memory;
+      second = random_data();
+      release_grant(x, 0, 2'd0);
+      g.due = cycle + spacing;
+      g.is_go = 0;
+      g.cqid = 12'(entry_of(x));
+      g.state = 2'd0;
+      g.addr = x;
+      g.stray = 1;
+      g.stray_data = second;
+      grant_queue.push_back(g);
+      release_grant(x, 1, 2'd2, spacing + 20);
+      wait_engine(t);
+      if (engine_pending[int'(t)].rsp_data != first) fail($sformatf("%s: the waiting engine read did not get the first fill's line", what));
+      n = 0;
+      while (entry_of(x) >= 0) begin
+        step();
+        n++;
+        if (n > 200) fail($sformatf("%s: bench did not send the GO", what));
+      end
+      free_grants();
+      wait_idle();
+      reg_expect(REG_STATUS, 32'h10, $sformatf("%s: STATUS", what));
+      reg_write(REG_STATUS, 32'h10);
+
+      // the reference model takes either line, so the case judges the read
+      checks_relaxed = 1;
+      t = engine_send(0, x, '0);
+      wait_engine(t);
+      checks_relaxed = 0;
+      if (engine_pending[int'(t)].rsp_data == second)
+        fail($sformatf("%s: the entry installed the second fill's line, an engine read of %s returned it", what, hex_line(x)));
+      if (engine_pending[int'(t)].rsp_data != first || engine_pending[int'(t)].status != 2'd0)
+        fail($sformatf("%s: engine read of %s returned wrong data or status %0d", what, hex_line(x), engine_pending[int'(t)].status));
+      if (requests_of(x) != seen + 1) fail($sformatf("%s: engine read of %s missed, the first fill's line was not installed", what, hex_line(x)));
+      wait_idle();
+      retire();
+    end
+    host_fill_delay = -1;
+  endtask
+
+  // Dirty stashes of line Y back to back for 5,000 cycles, and 50 cycles in an engine read of an
+  // absent line X of the same bank and set bits [2:0]. The stashes of Y hold X's read-shared for a
+  // while at most: it must leave within 300 cycles of the read while the stream runs.
+  localparam int STREAM_READ_LIMIT = 300;
+
+  task automatic paths_read_beside_line_stream();
+    line_t y;
+    line_t x;
+    logic [7:0] t;
+    longint read_cycle;
+    longint accepted;
+    bit answered;
+    int seen;
+    emptied_set(2, 33, y);
+    emptied_set(2, 41, x);
+    dirty_line(y, random_data());
+    wait_idle();
+    host_grant_state_rd = 2;
+    seen = requests_of(x);
+    read_cycle = -1;
+    accepted = -1;
+    answered = 0;
+    for (int c = 0; c < 5050; c++) begin
+      while (host_queue.size() < 4) void'(stash(y, 1, random_data()));
+      if (c == 50) t = engine_send(0, x, '0);
+      step();
+      if (c % 128 == 0) retire();
+      if (c < 50) continue;
+      if (accepted < 0 && engine_pending[int'(t)].sent >= 0) accepted = engine_pending[int'(t)].sent;
+      if (read_cycle < 0 && requests_of(x) != seen) read_cycle = lines[x].last_change;
+      if (!answered && engine_pending[int'(t)].done) answered = 1;
+      if (read_cycle < 0 && accepted >= 0 && cycle > accepted + STREAM_READ_LIMIT)
+        fail($sformatf("read beside a stream of stashes of another line: no read-shared of %s %0d cycles after its engine read, while dirty stashes of %s go on",
+                       hex_line(x), STREAM_READ_LIMIT, hex_line(y)));
+    end
+    $display("line stream: read-shared %0d cycles after the engine read, %0d stashes of the other line in the stream",
+             read_cycle - accepted, requests_of(y));
+    if (!answered) wait_engine(t);
+    wait_idle();
+    retire();
+  endtask
+
+  // Prefetch P1 of line X, absent in a set of two dirty lines, and an engine write W of X behind it.
+  // P1's install is refused and a second prefetch P2 of X follows its GO, while clean stashes to
+  // other sets of the bank keep its arbiter busy, which delays W's grant. Either W waits for P2's
+  // entry or P2 is dropped, so no two upgrades of X may wait for their GOs at once.
+  task automatic paths_prefetch_again_beside_write();
+    int sent;
+    sent = 0;
+    host_grant_state_rd = 2;
+    for (int round = 0; round < 24; round++) begin
+      line_t x;
+      line_data_t vw;
+      logic [7:0] w;
+      int bank;
+      int offset;
+      int burst;
+      int seen;
+      string what;
+      bank = round % 4;
+      offset = round % 12;
+      burst = (round < 12) ? 24 : 8;
+      what = $sformatf("second prefetch %0d cycles after the GO, %0d stashes beside", offset, burst);
+      emptied_set(bank, 54, x);
+      void'(stash(x, 1, random_data()));
+      void'(stash(fresh_line(bank, 54), 1, random_data()));
+      x = fresh_line(bank, 54);
+      touch(x);
+      wait_idle();
+      hold_grants();
+      seen = requests_of(x);
+      void'(host_send(OP_PREFETCH, x, 0, '0));
+      wait_request(x, seen);
+      vw = random_data();
+      w = engine_send(1, x, vw);
+      while (engine_pending[int'(w)].sent < 0) step();
+      step(8);
+      release_grant(x, 1, 2'd2);
+      release_grant(x, 0, 2'd0, 4);
+      step(offset);
+      void'(host_send(OP_PREFETCH, x, 0, '0));
+      for (int k = 0; k < burst; k++) void'(stash(fresh_line(bank, 60 + k), 0, random_data()));
+      for (int c = 0; c < 300; c++) begin
+        step();
+        watch_single_upgrade(x, what);
+      end
+      if (requests_of(x) > seen + 1) sent++;
+      free_grants();
+      while (!engine_pending[int'(w)].done) begin
+        step();
+        watch_single_upgrade(x, what);
+      end
+      wait_idle();
+      retire();
+    end
+    $display("prefetch again: the second prefetch or the write upgraded again in %0d of 24 rounds", sent);
+  endtask
+
+  // at most one upgrade of a line waits for its GO
+  task automatic watch_single_upgrade(line_t a, string what);
+    int waiting[$];
+    foreach (grant_queue[i])
+      if (grant_queue[i].is_go && !grant_queue[i].stray && cqid_line.exists(int'(grant_queue[i].cqid))
+          && cqid_line[int'(grant_queue[i].cqid)] == a) waiting.push_back(int'(grant_queue[i].cqid));
+    if (waiting.size() > 1)
+      fail($sformatf("%s: two upgrades of %s wait for their GOs at once, opcode %0d on cqid %0d and opcode %0d on cqid %0d",
+                     what, hex_line(a), cqid_opcode[waiting[0]], waiting[0], cqid_opcode[waiting[1]], waiting[1]));
+  endtask
+
   // +case= runs one of the cases alone
   task automatic test_paths();
     string only;
@@ -4318,6 +4569,11 @@ module csp_tb;
     if (only == "" || only == "upgrade_beside_stash_stream") paths_upgrade_beside_stash_stream();
     if (only == "" || only == "upgrade_beside_install_stream") paths_upgrade_beside_install_stream();
     if (only == "" || only == "upgrade_beside_accept") paths_upgrade_beside_accept();
+
+    // second fill, read-shared beside a stream of another line, prefetch again beside a write
+    if (only == "" || only == "second_fill") paths_second_fill();
+    if (only == "" || only == "read_beside_line_stream") paths_read_beside_line_stream();
+    if (only == "" || only == "prefetch_again_beside_write") paths_prefetch_again_beside_write();
     check_credits();
   endtask
 
@@ -4357,6 +4613,10 @@ module csp_tb;
     paths_upgrade_beside_refusal();
     paths_upgrade_beside_reused_entry();
     paths_upgrade_beside_demoted_refusal();
+
+    // second fill, prefetch again beside a write
+    paths_second_fill();
+    paths_prefetch_again_beside_write();
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
@@ -4437,6 +4697,9 @@ module csp_tb;
     paths_upgrade_beside_stash_stream();
     paths_upgrade_beside_accept();
     paths_upgrade_beside_install_stream();
+
+    // a read-shared beside a stream of stashes of another line
+    paths_read_beside_line_stream();
 
     check_credits();
   endtask

@@ -38,8 +38,6 @@ module csp_tb_host
   output logic         d2h_data_crd
 );
 
-  localparam int CREDIT_DELAY = 2;
-
   bit seen_block_credit;
   int initial_left[3];
   int given[3];
@@ -84,11 +82,14 @@ module csp_tb_host
 
   // spend one of the credits that the host gave
   function automatic void take_credit(int c, string name);
+    int delay;
     if (given[c] <= 0) fail($sformatf("d2h %s flit without a credit", name));
     given[c]--;
-    if (c == 0) owed_req.push_back(cycle + 1 + CREDIT_DELAY);
-    if (c == 1) owed_rsp.push_back(cycle + 1 + CREDIT_DELAY);
-    if (c == 2) owed_data.push_back(cycle + 1 + CREDIT_DELAY);
+    delay = host_credit_delay_min;
+    if (host_credit_delay_max > host_credit_delay_min) delay += draw_range(STREAM_HOST, host_credit_delay_max - host_credit_delay_min);
+    if (c == 0) owed_req.push_back(cycle + 1 + delay);
+    if (c == 1) owed_rsp.push_back(cycle + 1 + delay);
+    if (c == 2) owed_data.push_back(cycle + 1 + delay);
   endfunction
 
   function automatic void grant_done(int q);
@@ -375,9 +376,13 @@ module csp_tb_host
             h2d_data_valid <= 1;
             h2d_data_id <= g.cqid;
             h2d_data_dirty <= 0;
-            h2d_data_data <= cqid_line.exists(int'(g.cqid)) ? lines[g.addr].memory : '0;
-            if (cqid_line.exists(int'(g.cqid))) fill_read(g.addr);
-            grant_done(int'(g.cqid));
+            if (g.stray) begin
+              h2d_data_data <= g.stray_data;
+            end else begin
+              h2d_data_data <= cqid_line.exists(int'(g.cqid)) ? lines[g.addr].memory : '0;
+              if (cqid_line.exists(int'(g.cqid))) fill_read(g.addr);
+              grant_done(int'(g.cqid));
+            end
             grant_queue.delete(i);
             i--;
           end

@@ -145,8 +145,13 @@ module csp_tb_memory
       wready <= 0;
       bvalid <= 0;
     end else begin
-      awready <= (draw_range(STREAM_MEMORY, 3) != 0);
-      wready <= (draw_range(STREAM_MEMORY, 3) != 0);
+      if (memory_ready_always) begin
+        awready <= 1;
+        wready <= 1;
+      end else begin
+        awready <= (draw_range(STREAM_MEMORY, 3) != 0);
+        wready <= (draw_range(STREAM_MEMORY, 3) != 0);
+      end
       if (!(bvalid && !bready_seen)) begin
         bvalid <= 0;
         if (!memory_hold_b) foreach (writes[i]) begin

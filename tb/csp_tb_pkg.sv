@@ -109,6 +109,8 @@ package csp_tb_pkg;
     logic [11:0] cqid;
     logic [1:0] state;
     line_t addr;
+    bit stray;
+    line_data_t stray_data;
   } host_grant_t;
 
   // run state
@@ -127,6 +129,9 @@ package csp_tb_pkg;
   bit host_hold_returns[3];
   bit host_pulse_in_reset;
   bit memory_hold_b;
+  int host_credit_delay_min = 2;
+  int host_credit_delay_max = 2;
+  bit memory_ready_always;
 
   // host link
   host_request_t host_queue[$];
