@@ -4525,16 +4525,16 @@ module csp_tb;
         step();
         watch_single_upgrade(x, what);
       end
-      if (requests_of(x) > seen + 1) sent++;
       free_grants();
       while (!engine_pending[int'(w)].done) begin
         step();
         watch_single_upgrade(x, what);
       end
       wait_idle();
+      if (requests_of(x) == seen + 3) sent++;
       retire();
     end
-    $display("prefetch again: the second prefetch or the write upgraded again in %0d of 24 rounds", sent);
+    $display("prefetch again: the second prefetch sent a read-shared in %0d of 24 rounds", sent);
   endtask
 
   // at most one upgrade of a line waits for its GO
