@@ -4452,6 +4452,7 @@ module csp_tb;
     longint accepted;
     bit answered;
     int seen;
+    int stream;
     emptied_set(2, 33, y);
     emptied_set(2, 41, x);
     dirty_line(y, random_data());
@@ -4461,21 +4462,31 @@ module csp_tb;
     read_cycle = -1;
     accepted = -1;
     answered = 0;
+    stream = 0;
     for (int c = 0; c < 5050; c++) begin
-      while (host_queue.size() < 4) void'(stash(y, 1, random_data()));
+      while (host_queue.size() < 4) begin
+        void'(stash(y, 1, random_data()));
+        stream++;
+      end
       if (c == 50) t = engine_send(0, x, '0);
       step();
       if (c % 128 == 0) retire();
       if (c < 50) continue;
-      if (accepted < 0 && engine_pending[int'(t)].sent >= 0) accepted = engine_pending[int'(t)].sent;
+
+      // A read of a retired tag would enter it again, so the read's record is read only until it is answered.
+      if (accepted < 0) begin
+        if (engine_pending[int'(t)].sent >= 0) accepted = engine_pending[int'(t)].sent;
+      end
+      if (!answered) begin
+        if (engine_pending[int'(t)].done) answered = 1;
+      end
       if (read_cycle < 0 && requests_of(x) != seen) read_cycle = lines[x].last_change;
-      if (!answered && engine_pending[int'(t)].done) answered = 1;
       if (read_cycle < 0 && accepted >= 0 && cycle > accepted + STREAM_READ_LIMIT)
         fail($sformatf("read beside a stream of stashes of another line: no read-shared of %s %0d cycles after its engine read, while dirty stashes of %s go on",
                        hex_line(x), STREAM_READ_LIMIT, hex_line(y)));
     end
     $display("line stream: read-shared %0d cycles after the engine read, %0d stashes of the other line in the stream",
-             read_cycle - accepted, requests_of(y));
+             read_cycle - accepted, stream);
     if (!answered) wait_engine(t);
     wait_idle();
     retire();
