@@ -167,7 +167,11 @@ few sets of their own with invalidating snoops and use their lines again in ever
 on a read-shared beside stashes and beside a stream of owned installs, run at the end of ``victim``,
 where unused sets remain, and ``+test=paths`` runs them too. ``second_fill`` and
 ``prefetch_again_beside_write`` follow the eleven in the coherence run, and
-``read_beside_line_stream`` follows the five in ``victim``.
+``read_beside_line_stream`` follows the five in ``victim``. On the RTL of commit e8ddd2e all three
+fail (``+test=paths +case=``, seed 1): ``second_fill`` at spacing 1, where a later read returns the
+second fill's line, ``read_beside_line_stream`` at its limit of 300 cycles, and
+``prefetch_again_beside_write`` at offsets 8 to 10 with every burst, where the write's
+own-without-data leaves while the second prefetch's read-shared waits for its GO.
 
 The host model answers a read-shared with GO-error and the memory line when it records the block as
 owner of the line after its own dirty stash, and the read-shared comes from an engine read or a
