@@ -71,20 +71,28 @@ module csp_snoop
   logic [1:0]   merge_state;
   logic         merge_fwd;
   logic         merge_poison;
+  logic         bank_keep;
+  logic         line_bank;
 
   // One snoop may wait in the tracker, and its match result must be seen before the next goes. The
   // result comes two cycles after the issue, so pending covers both cycles.
   assign issue_slot = alloc_ptr;
   assign issue_ready = !slot_valid[alloc_ptr] && !waiting && pending == '0 && !line_reserved;
 
-  // tracker line
+  // line register
   // The tracker's snoop data has no ready, so the single line register is reserved by a forwarding
-  // buffer answer and no later snoop is issued until that response has left.
+  // buffer answer and no later snoop is issued until that response has left. A waiting snoop reserves
+  // it too and keeps its bank's forwarded line there, so that the bank does not stop until the fill
+  // arrives. Only the youngest slot can hold the register, because no snoop is issued while it is held.
   assign tracker_answer = result_valid && result_kind != KIND_WAIT;
+  assign bank_keep = bank_valid && bank_fwd && !head_pass && line_reserved && bank_slot == alloc_ptr - 2'd1
+                  && !(tracker_done[bank_slot] && tracker_fwd_q[bank_slot]);
 
   always_ff @(posedge clk) begin
     if (tracker_data_valid) begin
       line_q <= tracker_data;
+    end else if (bank_keep) begin
+      line_q <= bank_data;
     end
   end
 
@@ -116,7 +124,7 @@ module csp_snoop
       if (tracker_answer) begin
         tracker_done[result_slot] <= 1'b1;
       end
-      if (tracker_answer && result_kind == KIND_BUFFER && result_fwd) begin
+      if (result_valid && (result_kind == KIND_WAIT || (result_kind == KIND_BUFFER && result_fwd))) begin
         line_reserved <= 1'b1;
       end
       if (tracker_data_valid) begin
@@ -130,7 +138,7 @@ module csp_snoop
         bank_done[head_ptr] <= 1'b0;
         tracker_done[head_ptr] <= 1'b0;
         head_ptr <= head_ptr + 2'd1;
-        if (tracker_fwd_q[head_ptr]) begin
+        if (head_ptr == alloc_ptr - 2'd1) begin
           line_reserved <= 1'b0;
           line_full <= 1'b0;
         end
@@ -156,10 +164,11 @@ module csp_snoop
 
   // bank answers
   // An answer without data is stored at once. A forwarded line is dropped when the tracker
-  // forwards its own, and otherwise stays in the bank's response register until the head can
-  // pass it straight to the host. The in-flight check arrives a cycle after the address, so a new
-  // head waits one cycle for its own. The line is granted while the head is open and passes in the
-  // next cycle, when the shared bus delivers it on the host credits kept at the grant.
+  // forwards its own, kept in the line register while its snoop waits in the tracker, and otherwise
+  // stays in the bank's response register until the head can pass it straight to the host. The
+  // in-flight check arrives a cycle after the address, so a new head waits one cycle for its own.
+  // The line is granted while the head is open and passes in the next cycle, when the shared bus
+  // delivers it on the host credits kept at the grant.
   assign head_ready = slot_valid[head_ptr] && tracker_done[head_ptr] && !head_inflight && !head_moved
                    && (!tracker_fwd_q[head_ptr] || line_full);
   assign head_open = head_ready && !bank_done[head_ptr] && pass_ok;
@@ -168,8 +177,9 @@ module csp_snoop
   // multiplexers, since it heads the banks' rsp_ready path.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      bank_open[s] = tracker_done[s] && (tracker_fwd_q[s] || (head_ptr == 2'(s) && slot_valid[s] && !bank_done[s]
-                                                               && !head_inflight && !head_moved && pass_ok));
+      bank_open[s] = waiting && !tracker_done[s]
+                  || tracker_done[s] && (tracker_fwd_q[s] || (head_ptr == 2'(s) && slot_valid[s] && !bank_done[s]
+                                                              && !head_inflight && !head_moved && pass_ok));
     end
   end
 
@@ -199,6 +209,7 @@ module csp_snoop
   assign head_fwd = merge_fwd || tracker_fwd_q[head_ptr];
   assign head_stored_fwd = bank_fwd_q[head_ptr] || tracker_fwd_q[head_ptr];
   assign head_poison = merge_poison && !tracker_fwd_q[head_ptr];
-  assign head_data = tracker_fwd_q[head_ptr] ? line_q : bank_data;
+  assign line_bank = bank_done[head_ptr] && bank_fwd_q[head_ptr];
+  assign head_data = tracker_fwd_q[head_ptr] || line_bank ? line_q : bank_data;
 
 endmodule
