@@ -17,6 +17,7 @@ const
   PREFETCH_DROP: true;
   PREFETCH_MATCH: true;
   SNOOP_BY_PROGRESS: true;
+  SNOOP_LINE_KEPT: true;
   CREDIT_AFTER_BLOCK: true;
   RETURN_SLOT: true;
   MEMWR_ORDER: true;
@@ -186,6 +187,20 @@ begin
   end;
   undefine ingress[INGRESS_DEPTH - 1];
   ingress_count := ingress_count - 1;
+end;
+
+function ingress_stashes(): ingress_count_t;
+var count: ingress_count_t;
+begin
+  count := 0;
+  for i := 0 to INGRESS_DEPTH - 1 do
+    if i < ingress_count then
+      if ingress[i].op = STASH then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
 end;
 
 function queue_others(): queue_count_t;
@@ -418,6 +433,13 @@ begin
   return_full := true;
   undefine engine;
   engine.phase := ENG_IDLE;
+end;
+
+-- a forwarded bank answer held in its bank until the snoop's buffer answer
+function snoop_holds_bank(): boolean;
+begin
+  return snoop.busy & snoop.bank_done & snoop.bank_state = M
+    & exists e: entry_t do snoop.waiting[e] end;
 end;
 
 -- snoop answer from the transient buffer
@@ -841,8 +863,9 @@ ruleset e: entry_t do
     undefine go_state[e];
   end;
 
+  -- a fill takes a data credit, and every stash in the ingress holds one
   rule "fill arrives"
-    fill_flight[e]
+    fill_flight[e] & ingress_stashes() < INGRESS_DEPTH
     & ((!RETURN_SLOT & entries[e].phase != FREE) -> (entries[e].origin = FROM_ENG_RD -> !return_full))
   ==>
   var line: line_t;
@@ -1080,6 +1103,7 @@ end;
 
 rule "bank serves its queue head"
   queue_count > 0
+  & (!SNOOP_LINE_KEPT -> !snoop_holds_bank())
   & (queue[0].op = STASH -> d2h_rsp_room()
        & (find_way(queue[0].line) = 0 & find_victim() = 0 -> memwr_free()))
   & (queue[0].op = ENG_RD -> (find_way(queue[0].line) != 0 -> !return_full))
