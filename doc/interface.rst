@@ -304,7 +304,7 @@ banks and the tracker that these rest on are in Bradawl-CSP specification, Coher
    "two engine requests, one line", "the later one enters its bank only after the earlier one's tracker entry is free, so it sees the earlier one's effect. The two responses may reach the engine in either order"
    "engine request and prefetch, one line", "an engine request waits while a prefetch's entry for the line is live. A prefetch that misses while an entry for its line is live is dropped without a read-shared"
    "stash and pending fill, one line", "the stash is written at once. A later clean install of the fill is dropped and the stash's line stays. A fill granted M installs as owned and replaces it. A waiting engine read receives the fill's line"
-   "snoop and a tracker entry", "answered by the entry's progress (Bradawl-CSP specification, Snoop answer by progress). A waiting snoop's response follows the entry's fill, and no later snoop is answered before it. An entry is freed when its install is granted, and a later snoop is answered by the bank"
+   "snoop and a tracker entry", "answered by the entry's progress (Bradawl-CSP specification, Snoop answer by progress). A waiting snoop's response follows the entry's fill, and no later snoop is answered before it. Stashes ahead of the next snoop go on meanwhile, so the host needs no data credit in reserve for the fill. An entry is freed when its install is granted, and a later snoop is answered by the bank"
    "snoop and an in-flight memory write, one line", "the snoop response leaves in a cycle after the B handshake of that line's write. An upgrade request for the line is likewise held until that B, and upgrade requests behind it leave in order after it"
    "stash and upgrade, one line", "a read-shared for the line is held while a stash of the line that was on the pins two or more cycles earlier waits for its bank's answer, and, when that stash is declined, until the B handshake of its memory write, as for an in-flight memory write. Once the bank has accepted the stash the read-shared may leave ahead of the accept on the response channel. A read-shared on the pins in the stash's cycle or the next one crosses the stash and is not held. An own-without-data is not held by stashes"
    "owned install and read-shared, one line", "a read-shared for the line is held from the grant of an owned install of the line until the install's result, and, when the bank refuses the install, until the B handshake of its memory write, as for an in-flight memory write. An own-without-data of the line follows the install's result in its bank"

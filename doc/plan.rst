@@ -494,8 +494,11 @@ freed at the grant (it can meet an entry reused for the same line). The bank ans
 response, as for a declined stash (Memory writes in flight).
 
 Only one snoop waits at a time. While it waits no later snoop leaves the ingress, so snoop
-responses keep the order of arrival. A waiting snoop cannot block its own fill, because the ingress
-then holds at most five stashes and the host keeps at least one data credit (design review, S4).
+responses keep the order of arrival. The fill needs a data credit, which the host gets back only
+as stashes leave the ingress, so the waiting snoop's bank answer is taken from its bank at once and
+a forwarded line is kept in ``csp_snoop`` (Snoop responses). No bank then waits for a fill, every
+stash ahead of the next snoop reaches its bank, and the next snoop holds one of the six ingress
+places, so the stashes behind it hold at most five data credits.
 
 A snoop never passes an older request to its bank, since it travels in order with stashes and
 prefetches through the ingress, the arbiter and the bank queue, and its bank answer therefore
@@ -517,9 +520,12 @@ leave in the same cycle.
 A snoop leaves the ingress only when a slot is free, no snoop waits in the tracker, the previous
 snoop's match result has arrived, and ``csp_snoop``'s single line register is free. The tracker's
 snoop data has no handshake, so a buffer answer that forwards reserves that register until its
-response has left. A bank answer that forwards a line stays in its bank's response register, and
-holds that bank, until its snoop is the oldest and can be sent. It is then granted, and passes
-from the bank's pins over the shared response bus straight to the output register in the next cycle. When the buffer has forwarded, the bank's line is taken at once and dropped.
+response has left. A snoop that waits in the tracker reserves it as well, and its bank's
+forwarded line is taken at once and kept there. Any other bank answer that forwards a line stays
+in its bank's response register, and holds that bank, until its snoop is the oldest and can be
+sent. It is then granted, and passes from the bank's pins over the shared response bus straight
+to the output register in the next cycle. When the buffer forwards, the bank's line is dropped,
+or replaced in the register by the buffer's line when it was kept there.
 
 On the d2h response channel a decline, or a snoop response passed straight from a bank, goes
 first. The shared bus is granted these in its turn, which ``csp_host_tx`` decides a cycle ahead,

@@ -20,16 +20,17 @@ it under ``timeout 300``. It needs Rumur (Debian package ``rumur``) and a C comp
 The target fails on any error, on a deadlock and on a run longer than five minutes. Binaries and
 logs go to ``build/protocol/``. ``make -C protocol clean`` removes the build directory.
 
-.. csv-table:: Runs of ``make model`` on the models of commit 2f84424
-   :header: "Model", "States", "Rules fired", "Time"
-   :widths: 25, 20, 20, 15
+.. csv-table:: Runs of ``make model``
+   :header: "Model", "Commit", "States", "Rules fired", "Time"
+   :widths: 22, 12, 18, 18, 12
 
-   "``csp_messages``", "3,279,246", "12,011,824", "40 s"
-   "``csp_pipeline``", "5,119,676", "16,770,862", "164 s"
+   "``csp_messages``", "f29e1a7", "3,279,246", "12,002,967", "54 s"
+   "``csp_pipeline``", "2f84424", "5,119,676", "16,770,862", "164 s"
 
 Times are wall-clock times with Rumur 2025.02.02 and two threads on a shared 15-core machine.
 Neither run reports an error, a deadlock or a failed liveness property. The pipeline run takes
-55% of the five-minute limit.
+55% of the five-minute limit, and 258 s (86%) on the same model when the machine is loaded
+(commit f29e1a7).
 
 ``make -C protocol counterexamples`` builds one copy of a model per rule, with that rule's
 constant set to false, and fails unless every copy finds an error. Four copies change more than
@@ -102,9 +103,10 @@ Left out
 The model leaves out the other three banks, the round-robin arbitration between ingress and
 engine, credits as counters (a channel's depth stands for its credits), GO-error from the host
 except as the answer described below, the E grant to a read-shared (the host grants S), SEC-DED
-and parity errors, and resets after start-up. Timing is abstract. The tracker match is
-evaluated when a snoop enters the bank queue, and a waiting snoop is answered in the same step
-as the fill that completes its entry.
+and parity errors, and resets after start-up. A fill still needs a data credit, which each stash
+holds while it is in the ingress, so a fill arrives only while the ingress holds fewer stashes
+than its depth. Timing is abstract. The tracker match is evaluated when a snoop enters the bank
+queue, and a waiting snoop is answered in the same step as the fill that completes its entry.
 
 The model does not have the rule that a read-shared waits for a stash of its line that is not yet
 answered by its bank (Interface, Ordering and collisions, stash and upgrade), and the pipeline model
@@ -181,6 +183,7 @@ turns it off in the model is given.
    "Every engine request takes its tracker entry before it enters the bank.", "``ENTRY_BEFORE_BANK``"
    "An engine read is admitted only with a return slot reserved for it.", "``RETURN_SLOT``"
    "The snoop answer is chosen by the matching entry's progress. In LOOKUP or before its GO the bank answers. After the GO the snoop waits while the fill is missing, and the buffer answers once the data is complete. An entry whose install has entered the bank queue ahead of the snoop is free and no longer matches, so the bank answers after the install. A snoop behind a refused owned install is held by the memory write table, not by the entry.", "``SNOOP_BY_PROGRESS``"
+   "A waiting snoop's bank answer leaves its bank at once, and a forwarded line is kept in ``csp_snoop`` until the response is sent, so no bank waits for a fill.", "``SNOOP_LINE_KEPT``"
    "``csp_snoop`` sends a snoop response only when its line is not in the memory write table. The check is made when the response is sent, because a stash ahead of the snoop in the bank queue can be declined after the snoop has left the ingress.", "``MEMWR_HOLD``"
    "``csp_mem_wr`` issues no write to a line while an earlier write to that line waits for its write response.", "``MEMWR_ORDER``"
    "The merged snoop response carries the higher of the bank's and the buffer's states. Its data is the buffer's line when the buffer answers M, otherwise the bank's line when the bank held M. When both hold M the buffer's line is the newer one.", "``MERGE_BOTH``"
@@ -232,6 +235,7 @@ count, from one run to the next. Where the runs ended in two different errors, b
    "``PREFETCH_DROP``", "An engine read of B and a prefetch of B take both entries and wait for their GOs. A second prefetch of B waits at the ingress head for an entry, and the host's stash of B waits behind it. The host holds the GOs for B until its stash is answered.", "deadlock"
    "``ENTRY_BEFORE_BANK``", "Prefetch B misses (entry 1). An engine write of A enters the bank queue without an entry, and a prefetch of A, which then finds no entry for A, takes entry 2 and queues behind it. The write misses at the queue head with no entry free. The host holds entry 1's GO until its stash of B is answered, and the stash cannot enter the queue, whose only free slot is kept for installs.", "deadlock"
    "``RETURN_SLOT``", "Engine write A misses and installs A. An engine read of A hits and fills the return slot, which the engine does not empty. A second engine read of A is admitted, hits with no slot free and holds the queue head, and a dirty stash of B waits behind it.", "deadlock"
+   "``SNOOP_LINE_KEPT``", "Engine read B misses and a dirty stash of B is accepted. The host answers the read-shared with GO-error and snoop-invalidates B, which waits for the fill while its bank answer forwards B and holds the bank. A prefetch of A takes the bank queue's free place, and a clean stash of A waits in the ingress with the only data credit, so the fill cannot be sent (models of commit f29e1a7).", "deadlock"
    "``SNOOP_BY_PROGRESS``", "Engine write A misses and sends own-without-data. The host stashes A clean (accepted, E) and snoop-invalidates A. The snoop is answered from the entry before its GO, which cancels the install. GO-M arrives and the entry completes without an install, so the engine's line is lost.", "newest value held"
    "``CREDIT_AFTER_BLOCK``", "The host returns its D2H credits while the block is in reset, and the block never gets them. A stash then reaches the bank queue, and the bank cannot serve it because its response can never be sent.", "deadlock"
    "``MEMWR_ORDER``", "Dirty stash B is accepted into the way. The host stashes A clean, and engine write A misses. The stash is declined and written to memory. GO-M arrives, A's install is refused and A is written again. The second write's response returns first, and the older stash line lands last.", "memory write goes back to an older version"
