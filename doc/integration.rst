@@ -194,7 +194,8 @@ layer. For the link layer itself this means the following.
   its initial credits (Interface, Credits) only after its tag sweep, one pulse a cycle, so the link
   layer sends nothing until then.
 * The host returns its own initial credits for the three outbound channels only after it has seen
-  the block's first credit pulse after ``rst_n``. The block counts at most 63 credits a channel.
+  the block's first credit pulse after ``rst_n``. The block counts at most 63 credits a channel,
+  and any count from 1 to 63 is enough for progress.
 * A stash's request and data flits are sent in the same cycle, each against its own credit.
 * A fill is never held back waiting for a response from the block, and neither a fill nor a GO
   waits behind a request flit that waits for a credit. A snoop of a line never passes a GO for that

@@ -94,6 +94,7 @@ the sweep each output pulses once per cycle until it has returned its initial co
 each output pulses once for every freed slot, in the cycle after the slot frees and at most once
 per cycle, and returns that fall in the same cycle follow in the next cycles. The block's outbound
 credit counters start at zero with ``rst_n`` and count the host's pulses, up to 63 per channel.
+Any count from 1 to 63 per channel is enough for the block to make progress.
 
 Host obligations
 ~~~~~~~~~~~~~~~~

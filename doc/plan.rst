@@ -524,8 +524,10 @@ from the bank's pins over the shared response bus straight to the output registe
 On the d2h response channel a decline, or a snoop response passed straight from a bank, goes
 first. The shared bus is granted these in its turn, which ``csp_host_tx`` decides a cycle ahead,
 and a response granted in the turn arrives in the next cycle, which is closed to stash accepts
-and stored snoop responses. The grant keeps a response credit, and a data credit for a line, for
-that cycle beside those spent in the grant's own cycle. After a turn the next cycle is left to a
+and stored snoop responses. That cycle is marked by the router's registered grant of a decline or
+of a bank's snoop answer, so a turn in which nothing was granted closes no cycle, and one credit
+per channel is enough for progress. The grant keeps a response credit, and a data credit for a
+line, for that cycle beside those spent in the grant's own cycle. After a turn the next cycle is left to a
 waiting stash accept or snoop response, and otherwise the stash accepts of the four banks and the
 oldest snoop response take turns. A stash accept counts as waiting from the cycle in which it enters
 its bank's accept queue, so that a forwarded snoop answer that waits in another bank does not hold the

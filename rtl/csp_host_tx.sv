@@ -32,6 +32,7 @@ module csp_host_tx
   input  logic             decline_valid,
   input  logic [11:0]      decline_uqid,
   input  logic [10:6]      decline_addr,
+  input  logic             snoop_arriving,
 
   input  logic             stash_valid,
   input  logic [10:6]      stash_addr,
@@ -104,6 +105,9 @@ module csp_host_tx
   // gets a turn after a decline or a forwarded line shows at a bank, and gives it back at once when
   // accepts wait. Its grant keeps a credit of each kind for the arrival, beside whatever this cycle's
   // send spends.
+  // The arrival is taken from the router's registered grant, not from the turn, since at one credit
+  // a cycle closed after every turn would leave neither side a cycle to send in.
+  assign shared_arrival = decline_valid || snoop_arriving;
   assign shared_ok = shared_turn && (rsp_credits > 6'd1 || (rsp_credits != '0 && !shared_arrival));
   assign pass_ok = shared_ok && (data_credits > 6'd1 || (data_credits != '0 && !shared_arrival));
   assign shared_send = decline_valid || snoop_pass;
@@ -140,7 +144,6 @@ module csp_host_tx
     if (!rst_n) begin
       last <= 3'd4;
       shared_turn <= 1'b0;
-      shared_arrival <= 1'b0;
     end else begin
       for (int k = 0; k < 5; k++) begin
         if (grant[k]) begin
@@ -148,7 +151,6 @@ module csp_host_tx
         end
       end
       shared_turn <= shared_pending && !(shared_turn && direct_pending);
-      shared_arrival <= shared_turn;
     end
   end
 

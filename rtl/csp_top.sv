@@ -928,6 +928,7 @@ module csp_top
     .decline_valid   (decline_valid),
     .decline_uqid    (shared_id),
     .decline_addr    (shared_addr[10:6]),
+    .snoop_arriving  (snoop_bank_valid),
     .stash_valid     (flit_valid && flit_stash),
     .stash_addr      (flit_addr[10:6]),
     .accept_taken    (accept_taken),
