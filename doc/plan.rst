@@ -588,14 +588,19 @@ from ``csp_host_rx``'s register until its bank answers it, in 32 counters of fiv
 each bank and value of the set's bits [2:0]. A counter rises with the stash in ``csp_host_rx``'s
 register and falls when the accept is taken at the bank's pins into its accept queue, or when the
 declined line enters the memory write table, which holds the read-shared from the next cycle until
-the B. A read-shared at the head or on the direct path waits while its line's counter is not zero
-or while a stash of the same bank and set bits stands in ``csp_host_rx``'s register, which the
-counter shows only a cycle later. An own-without-data does not wait, since no line comes back
-with it.
+the B. A read-shared on the direct path, or in its first cycle at the head, waits while its line's
+counter is not zero or while a stash of the same bank and set bits stands in ``csp_host_rx``'s
+register, which the counter shows only a cycle later. The head takes a copy of that count, with
+such a stash, and then waits until as many answers of its counter have come. A bank answers its
+stashes in the order they arrived, so these are the answers of the stashes counted in the copy. A
+stash of the head's own line in ``csp_host_rx``'s register holds the head in that cycle and takes
+the copy again. An own-without-data does not wait, since no line comes back with it.
 
-Sharing a counter among the lines of 16 sets and every tag only delays a read-shared behind a
-stash of another line, and never lets one pass a stash of its own line. The count of one bank is
-at most 16, which five bits hold:
+Sharing a counter among the lines of 16 sets and every tag therefore only delays a read-shared
+behind the stashes of other lines that were counted when it reached the head, at most 16, and
+never lets one pass a stash of its own line. Stashes of other lines that arrive later do not hold
+it, and only a stream of stashes of its own line can hold it for as long as the stream lasts. The
+count of one bank is at most 16, which five bits hold:
 
 .. csv-table::
    :header: "Place", "Stashes"
@@ -605,9 +610,9 @@ at most 16, which five bits hold:
    "the top's bank request register and the bank queue, which the bank's room flags keep within its 8 entries, including the lookup and stage registers", "8"
    "the bank's response and skid registers", "2"
 
-The counters add no register to the accept, decline or snoop header paths. They replace a hold of
-every upgrade of a bank while that bank showed a decline at its pins, which missed a decline still
-in the bank's stage register and a stash not yet looked up.
+The counters and the head's copy add no register to the accept, decline or snoop header paths.
+They replace a hold of every upgrade of a bank while that bank showed a decline at its pins, which
+missed a decline still in the bank's stage register and a stash not yet looked up.
 
 Owned installs before their result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -35,7 +35,7 @@ module csp_host_tx
   input  logic             snoop_arriving,
 
   input  logic             stash_valid,
-  input  logic [10:6]      stash_addr,
+  input  logic [43:6]      stash_addr,
   input  logic [3:0]       accept_taken,
   input  logic [3:0][2:0]  accept_set,
   input  logic             install_ahead,
@@ -84,6 +84,14 @@ module csp_host_tx
   logic        check_shared;
   logic        stash_ahead;
   logic [31:0] stash_open;
+  logic [31:0] stash_rise;
+  logic [31:0] stash_fall;
+  logic [31:0][4:0] stash_count;
+  logic [4:0]  check_index;
+  logic        line_stash;
+  logic        stash_wait;
+  logic        head_fresh;
+  logic [4:0]  head_ahead;
   logic        head_load;
   logic        hold_valid;
   logic [1:0]  hold_opcode;
@@ -197,21 +205,49 @@ module csp_host_tx
   // csp_host_rx's register until the accept is taken at the bank's pins or the declined line enters
   // the memory write table, which then holds a read-shared of the line by itself. A bank holds at
   // most 16 (6 before the arbiters, which the request credits limit, 8 in its queue with the grants
-  // on their way, and its response and skid registers), so five bits never wrap.
+  // on their way, and its response and skid registers), so five bits never wrap. A bank answers its
+  // stashes in the order they arrived, so a counter's answers come in the order of its stashes.
   for (genvar i = 0; i < 32; i++) begin : g_stash
     logic [4:0] count;
+
+    assign stash_rise[i] = stash_valid && stash_addr[10:6] == 5'(i);
+    assign stash_fall[i] = (accept_taken[i % 4] && accept_set[i % 4] == 3'(i / 4))
+                           || (decline_valid && decline_addr == 5'(i));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= '0;
       end else begin
-        count <= count + 5'(stash_valid && stash_addr == 5'(i))
-                 - 5'(accept_taken[i % 4] && accept_set[i % 4] == 3'(i / 4))
-                 - 5'(decline_valid && decline_addr == 5'(i));
+        count <= count + 5'(stash_rise[i]) - 5'(stash_fall[i]);
       end
     end
 
     assign stash_open[i] = count != '0;
+    assign stash_count[i] = count;
+  end
+
+  // stashes ahead of the head
+  // In its first cycle the head waits on its counter as the direct path does, and takes the count,
+  // with the stash in csp_host_rx's register. From then on it waits only for that many answers of
+  // the counter and for a stash of its own line, which takes the count again. Stashes of other lines
+  // that arrive later would otherwise hold it for as long as they keep coming.
+  assign check_index = check_addr[10:6];
+  assign line_stash = stash_valid && stash_addr == check_addr;
+  assign stash_wait = head_fresh ? (stash_open[check_index] || stash_rise[check_index])
+                                 : (head_ahead != '0 || line_stash);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_fresh <= 1'b1;
+      head_ahead <= '0;
+    end else begin
+      head_fresh <= head_load;
+      if (head_fresh || line_stash) begin
+        head_ahead <= stash_count[check_index] + 5'(stash_rise[check_index]) - 5'(stash_fall[check_index]);
+      end else if (head_ahead != '0 && stash_fall[check_index]) begin
+        head_ahead <= head_ahead - 5'd1;
+      end
+    end
   end
 
   // request channel
@@ -222,12 +258,12 @@ module csp_host_tx
   // then, which the head would see in the next cycle.
   // A read-shared also waits while a stash that may be of its line is unanswered, including one in
   // csp_host_rx's register in this cycle, which is counted only from the next, and while an owned
-  // install that may be of its line has no result yet (install_ahead).
+  // install that may be of its line has no result yet (install_ahead). The direct path is always
+  // an upgrade's first cycle here, so it waits on the whole counter.
   assign up_take = up_valid && up_ready;
   assign check_addr = hold_valid ? hold_addr : up_addr;
   assign check_shared = (hold_valid ? hold_opcode : up_opcode) == D2H_RD_SHARED;
-  assign stash_ahead = check_shared && (stash_open[check_addr[10:6]] || install_ahead
-                                        || (stash_valid && stash_addr == check_addr[10:6]));
+  assign stash_ahead = check_shared && (stash_wait || install_ahead);
   assign up_direct = up_take && !hold_valid && !next_valid && req_credits != '0 && !check_inflight
                      && !stash_ahead && !memory_line_valid;
   assign hold_inflight = hold_valid && (check_inflight || stash_ahead);

@@ -930,7 +930,7 @@ module csp_top
     .decline_addr    (shared_addr[10:6]),
     .snoop_arriving  (snoop_bank_valid),
     .stash_valid     (flit_valid && flit_stash),
-    .stash_addr      (flit_addr[10:6]),
+    .stash_addr      (flit_addr),
     .accept_taken    (accept_taken),
     .accept_set      (accept_set),
     .install_ahead   (install_ahead),
