@@ -471,6 +471,8 @@ module csp_top
     .snp_addr          (snp_addr),
     .snp_slot          (snp_slot),
     .snp_op            (snp_op),
+    .stash_valid       (flit_valid && flit_stash),
+    .stash_addr        (flit_addr),
     .snp_res_valid     (snp_res_valid),
     .snp_res_slot      (snp_res_slot),
     .snp_res_kind      (snp_res_kind),

@@ -29,6 +29,8 @@ module csp_tracker
   input  logic [43:6]  snp_addr,
   input  logic [1:0]   snp_slot,
   input  logic [2:0]   snp_op,
+  input  logic         stash_valid,
+  input  logic [43:6]  stash_addr,
   output logic         snp_res_valid,
   output logic [1:0]   snp_res_slot,
   output logic [1:0]   snp_res_kind,
@@ -123,6 +125,7 @@ module csp_tracker
   logic [N-1:0]       upgrade_taken;
   logic [N-1:0]       install_granted;
   logic [N-1:0]       snoop_effect;
+  logic [N-1:0]       stash_hit;
   logic [2:0]         snoop_op;
   logic [N-1:0]       wr_reported;
   logic [N-1:0]       waited;
@@ -173,9 +176,11 @@ module csp_tracker
   end
 
   // match inputs
-  // Snoops and the engine's address are compared a cycle after they arrive, so the compares start from
-  // flops and see every allocation made up to the cycle of arrival.
+  // Snoops, stashes and the engine's address are compared a cycle after they arrive, so the compares
+  // start from flops and see every allocation made up to the cycle of arrival.
   logic        snoop_in_valid;
+  logic        stash_in_valid;
+  logic [43:6] stash_in_addr;
   logic [43:6] snoop_in_addr;
   logic [1:0]  snoop_in_slot;
   logic [2:0]  snoop_in_op;
@@ -184,8 +189,10 @@ module csp_tracker
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       snoop_in_valid <= 1'b0;
+      stash_in_valid <= 1'b0;
     end else begin
       snoop_in_valid <= snp_valid;
+      stash_in_valid <= stash_valid;
     end
   end
 
@@ -195,6 +202,7 @@ module csp_tracker
 
   always_ff @(posedge clk) begin
     snoop_in_addr <= snp_addr;
+    stash_in_addr <= stash_addr;
     check_in_addr <= check_key;
     snoop_in_slot <= snp_slot;
     snoop_in_op <= snp_op;
@@ -243,6 +251,7 @@ module csp_tracker
       .install_granted (install_granted[i]),
       .snoop_effect    (snoop_effect[i]),
       .snoop_op        (snoop_op),
+      .stash_hit       (stash_hit[i]),
       .memwr_done      (memwr_event[i]),
       .wr_reported     (wr_reported[i]),
       .waited          (waited[i]),
@@ -418,6 +427,29 @@ module csp_tracker
     .forward_entries (forward_entries),
     .forward_taken   (forward_taken)
   );
+
+  // stash match
+  // A stash can carry a newer line than a pending entry of its line, which then installs less or nothing
+  // (csp_tracker_entry). It is compared as it leaves csp_host_rx, where its order against GOs and fills
+  // is still that of the pins. An engine write's entry counts only once its GO is in, since no GO of the
+  // line is sent while the stash waits. The stash's bank may grant it in the cycle it leaves, so installs
+  // to that bank are held back for a cycle (csp_tracker_install), and an entry that it cancels is
+  // blocked from the compare on. An entry that wants its install has its GO, so every hit blocks it.
+  logic [N-1:0] stash_open;
+  logic [N-1:0] stash_match;
+
+  assign stash_open = pending & (~write_origin | have_go);
+
+  csp_tracker_match #(
+    .ENTRIES (N)
+  ) u_stash_match (
+    .entry_addr (entry_addr),
+    .live       (stash_open),
+    .key        (stash_in_addr),
+    .hit        (stash_match)
+  );
+
+  assign stash_hit = {N{stash_in_valid}} & stash_match;
 
   // prefetch match
   // A prefetch miss is compared with every other live entry before its upgrade, and a match frees it. The
@@ -659,7 +691,7 @@ module csp_tracker
     .install_attr (install_attr),
     .write_origin (write_origin),
     .want_install (want_install),
-    .blocked      (waited | snoop_effect),
+    .blocked      (waited | snoop_effect | stash_hit),
     .fill_load    (fill_load),
     .fill_id      (fill_in_cqid),
     .fill_data    (fill_in_data),
@@ -669,6 +701,8 @@ module csp_tracker
     .read_data    (buffer_rdata),
     .snp_valid    (snp_valid),
     .snp_bank     (snp_addr[7:6]),
+    .stash_valid  (stash_valid),
+    .stash_bank   (stash_addr[7:6]),
     .match_valid  (snoop_in_valid),
     .match_bank   (snoop_in_addr[7:6]),
     .ins_valid    (ins_valid),

@@ -21,6 +21,7 @@ module csp_tracker_entry
   input  logic        install_granted,
   input  logic        snoop_effect,
   input  logic [2:0]  snoop_op,
+  input  logic        stash_hit,
   input  logic        memwr_done,
   input  logic        wr_reported,
   input  logic        waited,
@@ -75,6 +76,9 @@ module csp_tracker_entry
   logic       handover;
   logic       released;
   logic       entry_acked;
+  logic       stash_after;
+  logic       superseded;
+  logic       stash_met;
   logic [1:0] out_state;
   logic [1:0] out_state_next;
   logic       out_busy;
@@ -247,19 +251,38 @@ module csp_tracker_entry
     end
   end
 
+  // stash of the line
+  // A stash that arrives after the GO, or after a read's fill, carries a newer line than any install of
+  // the entry. One that arrives before both still gives way to a line that the host grants in M after the
+  // stash's answer, so only a clean install is dropped. The flags outlast the sampling of the GO state.
+  assign stash_after = stash_hit && (have_go || have_data);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      superseded <= 1'b0;
+      stash_met <= 1'b0;
+    end else if (state == FREE) begin
+      superseded <= 1'b0;
+      stash_met <= 1'b0;
+    end else begin
+      superseded <= superseded || stash_after;
+      stash_met <= stash_met || stash_hit;
+    end
+  end
+
   // install attribute: 01 S clean, 10 E clean, 11 M owned, 00 S owned
   // An engine write dirties the line, so any granted ownership installs as M. A data snoop leaves an owned
   // line owned, because the bank drops a clean install when the line is present and the write would be lost.
   // The GO state is sampled in every cycle until the GO arrives, which keeps go_cqid off the enables.
   always_ff @(posedge clk) begin
     if (state == PENDING && !have_go) begin
-      no_install <= go_state == ST_I;
+      no_install <= go_state == ST_I || superseded || stash_after || ((stash_met || stash_hit) && go_state != ST_M);
       if (write_origin) begin
         install_attr <= 2'b11;
       end else begin
         install_attr <= go_state;
       end
-    end else if (snoop_effect && snoop_op == H2D_SNP_INV) begin
+    end else if (stash_hit || (snoop_effect && snoop_op == H2D_SNP_INV)) begin
       no_install <= 1'b1;
     end else if (snoop_effect && snoop_op == H2D_SNP_DATA) begin
       install_attr <= {1'b0, install_attr[1] ^ install_attr[0]};
