@@ -24,7 +24,7 @@ LEVELS = {
         "chains": 8,
         # each line bus whole on the edge that faces its other end at the top
         "edges": [("ins_data_south*", "south"), ("fill_*", "north"), ("go_*", "north"), ("up_*", "north"),
-                  ("snp_*", "north"), ("stash_*", "north"), ("ins_*", "north"), ("pf_alloc_*", "north"), ("*", "south")],
+                  ("snp_*", "north"), ("ins_*", "north"), ("pf_alloc_*", "north"), ("*", "south")],
         "orientations": {"*": "MY"},
     },
     # the top's floorplan is judged elsewhere, and only its own chains here

@@ -44,7 +44,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[regexp {^(\w+)\[\d+\]$} $name -> bus] && $bus in [concat $north_buses $south_buses]} continue
   switch -glob $name {
     clk { }
-    fill_* - go_* - up_* - snp_* - stash_* - pf_alloc_* { lappend north $name }
+    fill_* - go_* - up_* - snp_* - pf_alloc_* { lappend north $name }
     default { lappend south $name }
   }
 }
