@@ -34,6 +34,7 @@ module csp_ingress
   output logic [2:0]   snoop_op,
   output logic [43:6]  snoop_addr,
   output logic [11:0]  snoop_uqid,
+  output logic         match_issue,
 
   output logic         req_freed,
   output logic         data_freed
@@ -139,6 +140,9 @@ module csp_ingress
   assign snoop_op = head_op;
   assign snoop_addr = head_addr;
   assign snoop_uqid = head_uqid;
+
+  // the tracker compares snoops and stashes at their grant
+  assign match_issue = bank_grant && !is_prefetch;
 
   assign pop = bank_grant || prefetch_drop;
   assign req_freed = pop;

@@ -177,6 +177,7 @@ module csp_top
   logic [43:6]  eng_match_addr;
   logic         eng_match_hit;
   logic         snp_valid;
+  logic         match_issue;
   logic [43:6]  snp_addr;
   logic [1:0]   snp_slot;
   logic [2:0]   snp_op;
@@ -467,12 +468,10 @@ module csp_top
     .pf_alloc_addr     (pf_alloc_addr),
     .eng_match_addr    (eng_match_addr),
     .eng_match_hit     (eng_match_hit),
-    .snp_valid         (snp_valid),
+    .snp_valid         (match_issue),
     .snp_addr          (snp_addr),
     .snp_slot          (snp_slot),
     .snp_op            (snp_op),
-    .stash_valid       (flit_valid && flit_stash),
-    .stash_addr        (flit_addr),
     .snp_res_valid     (snp_res_valid),
     .snp_res_slot      (snp_res_slot),
     .snp_res_kind      (snp_res_kind),
@@ -591,6 +590,7 @@ module csp_top
     .snoop_op       (snp_op),
     .snoop_addr     (snp_addr),
     .snoop_uqid     (snoop_issue_uqid),
+    .match_issue    (match_issue),
     .req_freed      (req_freed),
     .data_freed     (data_freed)
   );

@@ -29,8 +29,6 @@ module csp_tracker
   input  logic [43:6]  snp_addr,
   input  logic [1:0]   snp_slot,
   input  logic [2:0]   snp_op,
-  input  logic         stash_valid,
-  input  logic [43:6]  stash_addr,
   output logic         snp_res_valid,
   output logic [1:0]   snp_res_slot,
   output logic [1:0]   snp_res_kind,
@@ -177,22 +175,27 @@ module csp_tracker
 
   // match inputs
   // Snoops, stashes and the engine's address are compared a cycle after they arrive, so the compares
-  // start from flops and see every allocation made up to the cycle of arrival.
+  // start from flops and see every allocation made up to the cycle of arrival. A stash comes on the
+  // snoop port with its own op, since the ingress grants one request per cycle.
+  logic        snoop_request;
+  logic        stash_request;
   logic        snoop_in_valid;
   logic        stash_in_valid;
-  logic [43:6] stash_in_addr;
   logic [43:6] snoop_in_addr;
   logic [1:0]  snoop_in_slot;
   logic [2:0]  snoop_in_op;
   logic [43:6] eng_match_in_addr;
+
+  assign stash_request = snp_valid && snp_op == H2D_STASH;
+  assign snoop_request = snp_valid && !stash_request;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       snoop_in_valid <= 1'b0;
       stash_in_valid <= 1'b0;
     end else begin
-      snoop_in_valid <= snp_valid;
-      stash_in_valid <= stash_valid;
+      snoop_in_valid <= snoop_request;
+      stash_in_valid <= stash_request;
     end
   end
 
@@ -202,7 +205,6 @@ module csp_tracker
 
   always_ff @(posedge clk) begin
     snoop_in_addr <= snp_addr;
-    stash_in_addr <= stash_addr;
     check_in_addr <= check_key;
     snoop_in_slot <= snp_slot;
     snoop_in_op <= snp_op;
@@ -430,11 +432,10 @@ module csp_tracker
 
   // stash match
   // A stash can carry a newer line than a pending entry of its line, which then installs less or nothing
-  // (csp_tracker_entry). It is compared as it leaves csp_host_rx, where its order against GOs and fills
-  // is still that of the pins. An engine write's entry counts only once its GO is in, since no GO of the
-  // line is sent while the stash waits. The stash's bank may grant it in the cycle it leaves, so installs
-  // to that bank are held back for a cycle (csp_tracker_install), and an entry that it cancels is
-  // blocked from the compare on. An entry that wants its install has its GO, so every hit blocks it.
+  // (csp_tracker_entry). It is compared at its grant, like a snoop, so an install is held back from its
+  // bank in the grant cycle (csp_tracker_install), and a later engine request of the line enters the
+  // bank behind the stash. An engine write's entry counts only once its GO is in, since no GO of the
+  // line is sent while the stash waits. An entry that wants its install has its GO, so every hit blocks it.
   logic [N-1:0] stash_open;
   logic [N-1:0] stash_match;
 
@@ -445,7 +446,7 @@ module csp_tracker
   ) u_stash_match (
     .entry_addr (entry_addr),
     .live       (stash_open),
-    .key        (stash_in_addr),
+    .key        (snoop_in_addr),
     .hit        (stash_match)
   );
 
@@ -493,7 +494,7 @@ module csp_tracker
       check_valid <= 1'b0;
       check_result <= '0;
     end else begin
-      check_valid <= !snp_valid && (retry_any || check_event);
+      check_valid <= !snoop_request && (retry_any || check_event);
       check_result <= {N{check_valid}} & check_entry;
     end
   end
@@ -701,8 +702,6 @@ module csp_tracker
     .read_data    (buffer_rdata),
     .snp_valid    (snp_valid),
     .snp_bank     (snp_addr[7:6]),
-    .stash_valid  (stash_valid),
-    .stash_bank   (stash_addr[7:6]),
     .match_valid  (snoop_in_valid),
     .match_bank   (snoop_in_addr[7:6]),
     .ins_valid    (ins_valid),

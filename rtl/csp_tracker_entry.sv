@@ -252,9 +252,10 @@ module csp_tracker_entry
   end
 
   // stash of the line
-  // A stash that arrives after the GO, or after a read's fill, carries a newer line than any install of
-  // the entry. One that arrives before both still gives way to a line that the host grants in M after the
-  // stash's answer, so only a clean install is dropped. The flags outlast the sampling of the GO state.
+  // A stash that meets the entry after its GO, or after a read's fill, carries a newer line than any
+  // install of the entry. One that meets it before both still gives way to a line that the host grants
+  // in M after the stash's answer, so only a clean install is dropped. The flags outlast the sampling of
+  // the GO state.
   assign stash_after = stash_hit && (have_go || have_data);
 
   always_ff @(posedge clk) begin

@@ -21,8 +21,6 @@ module csp_tracker_install #(
 
   input  logic                     snp_valid,
   input  logic [1:0]               snp_bank,
-  input  logic                     stash_valid,
-  input  logic [1:0]               stash_bank,
   input  logic                     match_valid,
   input  logic [1:0]               match_bank,
 
@@ -152,14 +150,12 @@ module csp_tracker_install #(
 
   // A snoop to the held line's bank may change the install, so the request stays down from the snoop's
   // grant through its match cycle, and then while its effect is pending (blocked). An install granted in
-  // that time would sit behind the snoop in the bank and carry the attribute from before it. A stash may
-  // cancel the install in the same way, and its bank can grant it as the tracker takes its line, so the
-  // request stays down in the next cycle, and the stash's compare blocks the entry after that. Comparing
-  // the bank alone keeps the pins off a long compare.
+  // that time would sit behind the snoop in the bank and carry the attribute from before it. A stash comes
+  // on the same port and may cancel the install, and its match blocks the entry at once, so the request
+  // stays down only in its grant cycle. Comparing the bank alone keeps the pins off a long compare.
   assign held_line = entry_addr[held_id];
   assign held_bank = held_line[7:6];
-  assign touched = (snp_valid && snp_bank == held_bank) || (match_valid && match_bank == held_bank)
-                   || (stash_valid && stash_bank == held_bank);
+  assign touched = (snp_valid && snp_bank == held_bank) || (match_valid && match_bank == held_bank);
   assign eligible = |(held & want_install & ~blocked);
 
   // A fill loaded straight in, or an early read-back, is offered at once. A fill's entry wants the install
@@ -176,7 +172,7 @@ module csp_tracker_install #(
   assign direct_line = entry_addr[direct_id];
   assign direct_bank = direct_line[7:6];
   assign direct_clear = !(|(direct_pick & blocked)) && !(snp_valid && snp_bank == direct_bank)
-                        && !(match_valid && match_bank == direct_bank) && !(stash_valid && stash_bank == direct_bank);
+                        && !(match_valid && match_bank == direct_bank);
   assign early_wanted = |(direct_pick & want_install);
 
   always_ff @(posedge clk) begin
