@@ -4,7 +4,7 @@ MODELS := csp_messages csp_pipeline
 
 # each entry turns one rule off; the run must then fail
 MESSAGE_VARIANTS := ENG_MATCH MEMWR_HOLD SNOOP_BY_PROGRESS CREDIT_AFTER_BLOCK MEMWR_ORDER \
-	PREFETCH_MATCH OWNER_READ_GO_I SNOOP_BEHIND_GO MERGE_BOTH HOST_WAITS_PER_LINE
+	PREFETCH_MATCH OWNER_READ_GO_I SNOOP_BEHIND_GO MERGE_BOTH HOST_WAITS_PER_LINE STASH_MATCH
 PIPELINE_VARIANTS := R1_STALL R2_REFUSE ROOM_COUNTS_FLIGHT
 
 .PHONY: model counterexamples clean

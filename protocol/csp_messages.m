@@ -21,6 +21,7 @@ const
   RETURN_SLOT: true;
   MEMWR_ORDER: true;
   ENTRY_BEFORE_BANK: true;
+  STASH_MATCH: true;
 
 -- host link and merge rules
   SNOOP_BEHIND_GO: true;
@@ -311,6 +312,22 @@ begin
   end;
   assert placed "memory write buffer overflow";
   return slot;
+end;
+
+-- a stash of the line still in the ingress or the bank queue, behind a request being served
+function stash_behind(line: line_t; version: version_t): boolean;
+begin
+  for i: ingress_index_t do
+    if i < ingress_count then
+      if ingress[i].op = STASH & ingress[i].line = line & ingress[i].version = version then return true; end;
+    end;
+  end;
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].op = STASH & queue[i].line = line & queue[i].version = version then return true; end;
+    end;
+  end;
+  return false;
 end;
 
 -- bank tag state
@@ -674,8 +691,10 @@ ruleset l: line_t do
   end;
 
   ruleset dirty: boolean do
+    -- a clean stash carries memory's line, so only a dirty one is sent while the block owns the line
     rule "host stashes"
-      operations < OPERATION_LIMIT & !block_reset & host_dir[l] = DEV_I & host_busy[l] = IDLE & ingress_count < INGRESS_DEPTH
+      operations < OPERATION_LIMIT & !block_reset & host_busy[l] = IDLE & ingress_count < INGRESS_DEPTH
+      & (host_dir[l] != DEV_OWN | dirty)
       & (dirty -> latest[l] + (engine.phase != ENG_IDLE & engine.write & engine.line = l ? 1 : 0) < WRITE_LIMIT)
     ==>
     var request: request_t;
@@ -945,10 +964,21 @@ end;
 
 -- ingress head
 
+-- The tracker compares the stash as it enters the bank. A read's entry whose upgrade has left drops
+-- its install (the host grants a read-shared S, never M), and so does a write's entry with its GO.
 rule "ingress sends a stash to the bank"
   ingress_count > 0 & ingress[0].op = STASH & queue_room()
 ==>
 begin
+  if STASH_MATCH then
+    for e: entry_t do
+      if entry_live(e, ingress[0].line) & entries[e].phase = WAIT then
+        if entries[e].origin != FROM_ENG_WR | entries[e].have_go then
+          entries[e].install := I;
+        end;
+      end;
+    end;
+  end;
   queue_push(ingress[0]);
   ingress_pop();
 end;
@@ -1164,7 +1194,7 @@ begin
     end;
     assert engine.phase = ENG_BANK "engine read nobody waits for";
     if w != 0 then
-      assert ways[w].version = latest[line] "engine read hits a stale copy";
+      assert ways[w].version = latest[line] | stash_behind(line, latest[line]) "engine read hits a stale copy";
       engine_read_return(line, ways[w].version);
       if !isundefined(e) then
         entry_free(e);
