@@ -303,13 +303,14 @@ banks and the tracker that these rest on are in Bradawl-CSP specification, Coher
    "engine request and snoop, one line", "served in the order in which the bank arbiter grants them, which is free. The snoop's answer and the engine's result agree with that order"
    "two engine requests, one line", "the later one enters its bank only after the earlier one's tracker entry is free, so it sees the earlier one's effect. The two responses may reach the engine in either order"
    "engine request and prefetch, one line", "an engine request waits while a prefetch's entry for the line is live. A prefetch that misses while an entry for its line is live is dropped without a read-shared"
-   "stash and pending fill, one line", "the stash is written at once. A later clean install of the fill is dropped and the stash's line stays. A fill granted M installs as owned and replaces it. A waiting engine read receives the fill's line"
+   "stash and pending fill, one line", "the stash is written at once. The pending entry's clean install is dropped, so the stash's line stays, also when the bank declines the stash. A fill granted M installs as owned and replaces it when the fill and the GO both arrive after the stash. A waiting engine read receives the fill's line"
+   "stash after a fill or a GO, one line", "a fill may carry an older line than a stash that the host sends after it. A stash that arrives after an entry of its line has its GO, or a read-shared entry its fill, is therefore the newer line, and the entry installs nothing, whether the bank accepts or declines the stash. The stash's line stays in the cache or in memory. A GO in the stash's cycle counts as earlier, and so can a fill that arrives while the stash waits in the ingress, since the tracker compares the stash at its bank grant. A waiting engine read receives the fill's line, and an engine write completes without effect"
    "snoop and a tracker entry", "answered by the entry's progress (Bradawl-CSP specification, Snoop answer by progress). A waiting snoop's response follows the entry's fill, and no later snoop is answered before it. An entry is freed when its install is granted, and a later snoop is answered by the bank"
    "snoop and an in-flight memory write, one line", "the snoop response leaves in a cycle after the B handshake of that line's write. An upgrade request for the line is likewise held until that B, and upgrade requests behind it leave in order after it"
    "stash and upgrade, one line", "a read-shared for the line is held while a stash of the line that was on the pins two or more cycles earlier waits for its bank's answer, and, when that stash is declined, until the B handshake of its memory write, as for an in-flight memory write. Once the bank has accepted the stash the read-shared may leave ahead of the accept on the response channel. A read-shared on the pins in the stash's cycle or the next one crosses the stash and is not held. An own-without-data is not held by stashes"
    "owned install and read-shared, one line", "a read-shared for the line is held from the grant of an owned install of the line until the install's result, and, when the bank refuses the install, until the B handshake of its memory write, as for an in-flight memory write. An own-without-data of the line follows the install's result in its bank"
    "stash and engine read, one set, revision B", "a stash that misses in a set whose two ways both hold a line is declined, and its line written to memory like any declined stash, when an engine read of the same set waits in its bank's queue in the cycle of the stash's tag compare. Waiting means that the read was on the bank's request port in an earlier cycle and has not yet read the tag macro, so it is behind the stash. A way that fails its parity check counts as empty. The read's tag is not compared: a read of the other way's line, or of a line that is not in the set, counts as well. A read ahead of the stash, also one whose response is registered in that cycle, and a read on the request port in that cycle do not count, and neither do engine writes, prefetches or snoops. The base revision never declines for this reason"
-   "install and stash, one line", "applied in bank grant order, with the install first when both reach the arbiter in one cycle. Stash then clean install keeps the stash's line. Stash then owned install keeps the install's line. Install then stash keeps the stash's line"
+   "install and stash, one line", "decided by the order of the stash against the entry's GO and fill, not by the order in which the bank receives them. A stash ahead of an own-without-data's GO gives way to the engine's line. A stash ahead of a read-shared's fill and GO keeps its line against a clean install and gives way to an owned one. A later stash keeps its line. The tracker compares a stash when its bank arbiter grants it and offers no install to that bank in the next cycle, so an install granted earlier enters the bank ahead of the stash, and a cancelled one never enters behind it"
    "two installs, one line", "applied in bank grant order by the install rule. A clean install never replaces the present line, and an owned install always does"
    "credits at reset", "no credit pulse from the block before the sweep ends, then the initial credits as in Credits. The host's own initial credits follow the block's first pulse"
    "engine response stall", "with ``eng_rsp_ready`` low, stashes, snoops, prefetches and installs go on. A read beyond four unanswered ones waits in the port, and the requests behind it wait with it"
@@ -369,8 +370,8 @@ partition, except the clock, scan and reset inputs. Each partition also has ``cl
    "``pf_alloc_valid``, ``pf_alloc_addr``", "in", "1, 38", "the offered entry is taken by a prefetch"
    "``eng_match_addr``", "in", "38", "line of the engine port's oldest request"
    "``eng_match_hit``", "out", "1", "two cycles after the address, the line was held by an entry live or allocated in the address's cycle"
-   "``snp_valid``, ``snp_addr``, ``snp_slot``, ``snp_op``", "in", "1, 38, 2, 3", "snoop, in the cycle it is granted to its bank"
-   "``snp_res_valid``, ``snp_res_slot``", "out", "1, 2", "snoop answer, two cycles after ``snp_valid``, and again later for a snoop that waits"
+   "``snp_valid``, ``snp_addr``, ``snp_slot``, ``snp_op``", "in", "1, 38, 2, 3", "snoop, or stash with ``snp_op`` 0 and no slot, in the cycle it is granted to its bank"
+   "``snp_res_valid``, ``snp_res_slot``", "out", "1, 2", "snoop answer, two cycles after the snoop's ``snp_valid``, and again later for a snoop that waits"
    "``snp_res_kind``", "out", "2", "0 bank, 1 buffer, 2 wait"
    "``snp_res_state``, ``snp_res_fwd``", "out", "2, 1", "buffer answer"
    "``snp_data_valid``, ``snp_data_slot``, ``snp_data``", "out", "1, 2, 512", "line of a forwarding buffer answer"

@@ -380,10 +380,11 @@ The table gives a bank's action by the line's state in the set.
 
 A snoop reports the state before the snoop and forwards the line when that state is M. A clean
 install never replaces a present line, because a present line came from a later stash and is
-newer. An owned install always replaces it, because it carries the newest line, the engine's own
-write or a line the host granted in M. The base revision declines a stash, and refuses an install,
-only when both ways of the set are M and the line is absent, so a victim is never dirty and no
-eviction needs data.
+newer. An owned install always replaces it, because the tracker cancels every install that a newer
+stash has met (Stash match), so an owned install carries the newest line, the engine's own write or a
+line the host granted in M. The base revision declines a stash, and refuses an install, only when
+both ways of the set are M and the line is absent, so a victim is never dirty and no eviction needs
+data.
 
 Victim select takes the way that holds the line. When the line is absent it takes an invalid way
 (way 0 when both are invalid), and otherwise the clean way when the other is M. When both ways are
@@ -501,6 +502,45 @@ A snoop never passes an older request to its bank, since it travels in order wit
 prefetches through the ingress, the arbiter and the bank queue, and its bank answer therefore
 includes every stash and install that was ahead of it (design review, R3).
 
+Stash match
+~~~~~~~~~~~
+
+A stash can carry a newer line than a pending entry of its line, whether its bank accepts or
+declines it. A fill may carry an older line than a stash that the host sends after it, and an engine
+write is ordered at its GO. The ingress therefore raises the tracker's ``snp_valid`` for a granted
+stash as for a snoop, with ``snp_op`` 0, and the tracker compares the stash's line in the next cycle
+with every entry whose upgrade has left, in a match unit of its own, so that the snoop match stays
+free for the prefetch match.
+
+.. csv-table::
+   :header: "Matching entry", "Effect"
+   :widths: 60, 40
+
+   "read-shared with its GO or its fill", "installs nothing"
+   "read-shared with neither", "a clean install is dropped, an owned one installs"
+   "own-without-data with its GO", "installs nothing, the engine write completes"
+   "own-without-data without its GO", "none"
+
+The host sends no GO for the line while its stash waits (Interface, Host obligations), so a GO that
+the compare sees arrived no later than the stash (a GO in the stash's cycle counts as earlier), and
+an own-without-data whose GO follows the stash installs the engine's newer line over it. A
+read-shared that the stash meets before both keeps an owned install, which the host grants with the
+newest line after the stash's answer, and drops a clean one, since its fill may still be older and
+the bank may have declined the stash. A fill that arrives while the stash waits in the ingress
+counts as earlier, and only loses an install of a line that memory holds as well. A cancelled entry
+ends as after a GO-error: a waiting engine read still receives the fill's line, an engine write
+completes, and a snoop finds the buffer's answer I.
+
+Comparing at the grant rather than at arrival keeps an engine request of the line behind the stash
+in the bank, because the request waits for the cancelled entry, which frees only after the compare.
+A stash compared as it left ``csp_host_rx`` could complete an engine write while it still waited in
+the ingress, and a read of the line could then pass it and hit an older copy. As for a snoop, the
+tracker offers no install to the stash's bank in the cycle after the grant, and the match blocks the
+cancelled entries' installs from the next cycle on. An install granted before the stash enters the
+bank ahead of it, and the stash then overwrites its line or, declined, is written to memory after
+it. The compare costs a third match unit of 24 line compares, and two flags in each entry that hold
+the result until the GO arrives.
+
 Snoop responses
 ~~~~~~~~~~~~~~~
 
@@ -542,8 +582,8 @@ presented two cycles before, is a miss and the port's own allocation of the cycl
 another line. Two engine requests to one line are therefore never in the block together, and an
 engine request also waits for a live prefetch entry of its line. A prefetch allocated in the two
 cycles before the send is not seen, and ends at its lookup, by a hit or by the prefetch match
-(Prefetch drop). Stashes are not matched, and the
-install rule keeps the newest line when a stash meets an entry of its line (design review, S1).
+(Prefetch drop). Stashes are not matched here, and are compared with the entries at their grant
+(Stash match).
 
 An engine read is sent only when one of the four return slots of ``csp_eng_if`` is free, and the
 slot stays reserved until the engine takes the response. A bank therefore never waits for the

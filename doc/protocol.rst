@@ -20,16 +20,17 @@ it under ``timeout 300``. It needs Rumur (Debian package ``rumur``) and a C comp
 The target fails on any error, on a deadlock and on a run longer than five minutes. Binaries and
 logs go to ``build/protocol/``. ``make -C protocol clean`` removes the build directory.
 
-.. csv-table:: Runs of ``make model`` on the models of commit 2f84424
+.. csv-table:: Runs of ``make model`` on the models of commit 5d8f7ea
    :header: "Model", "States", "Rules fired", "Time"
    :widths: 25, 20, 20, 15
 
-   "``csp_messages``", "3,279,246", "12,011,824", "40 s"
-   "``csp_pipeline``", "5,119,676", "16,770,862", "164 s"
+   "``csp_messages``", "5,518,143", "20,918,714", "99 s"
+   "``csp_pipeline``", "5,119,676", "16,770,862", "245 s"
 
-Times are wall-clock times with Rumur 2025.02.02 and two threads on a shared 15-core machine.
-Neither run reports an error, a deadlock or a failed liveness property. The pipeline run takes
-55% of the five-minute limit.
+Times are wall-clock times with Rumur 2025.02.02 and two threads on a shared 15-core machine,
+beside a bench run. Neither run reports an error, a deadlock or a failed liveness property. The
+pipeline run took 82% of the five-minute limit (164 s, or 55%, on a quieter machine with the same
+model at commit 2f84424).
 
 ``make -C protocol counterexamples`` builds one copy of a model per rule, with that rule's
 constant set to false, and fails unless every copy finds an error. Four copies change more than
@@ -53,7 +54,8 @@ Scope
 The host is the home agent and memory of the modelled lines. It keeps a directory entry for
 the block (I, S or owner), writes lines itself, stashes them clean or dirty, sends prefetches
 and the three snoops, and answers read-shared and own-without-data requests with a GO and, for
-read-shared, a fill. GO and fill travel on independent channels and arrive in either order, as
+read-shared, a fill. It may stash a line whose upgrade it has granted, dirty, or clean while it
+does not record the block as owner, since a clean stash carries memory's line. GO and fill travel on independent channels and arrive in either order, as
 do snoop responses and their data. The engine issues one read or write at a time.
 
 Inside the block the model has the ingress queue, one bank with its queue (one slot kept for
@@ -93,7 +95,7 @@ Properties
 
    "ownership", "When the host records the block as I, the block holds no valid copy, no install in the bank queue and no entry that will install one. When it records S, none of these holds the line in E or M. Each way holds a different line."
    "data", "Each line's newest version is held somewhere: memory, a valid way, a stash or install in a queue, a live entry, a memory write or forwarded snoop data. Memory is current whenever the host does not record the block as owner, and a memory write never replaces a newer version."
-   "order", "An engine read hit returns the newest version. An engine read never returns a version older than one it has already seen or written. A snoop answered without data leaves memory at least as new as the line was when the snoop was sent, and forwarded data is at least that new."
+   "order", "An engine read hit returns the newest version, or the one before a stash of the line that is still behind the read in the ingress or the bank queue. An engine read never returns a version older than one it has already seen or written. A snoop answered without data leaves memory at least as new as the line was when the snoop was sent, and forwarded data is at least that new."
    "deadlock", "With the six operations spent, every reachable state either can move or is quiet, with every queue, entry, install record, channel and table empty and the host idle."
 
 Left out
@@ -103,8 +105,11 @@ The model leaves out the other three banks, the round-robin arbitration between 
 engine, credits as counters (a channel's depth stands for its credits), GO-error from the host
 except as the answer described below, the E grant to a read-shared (the host grants S), SEC-DED
 and parity errors, and resets after start-up. Timing is abstract. The tracker match is
-evaluated when a snoop enters the bank queue, and a waiting snoop is answered in the same step
-as the fill that completes its entry.
+evaluated when a snoop or a stash enters the bank queue, and a waiting snoop is answered in the
+same step as the fill that completes its entry. The cycle in which the RTL withholds an install
+from a stash's bank has no counterpart, since the install and the stash enter the bank queue in
+separate steps. Since the host grants a read-shared S only, the owned install of a read-shared
+that a stash meets before its GO and fill is not checked.
 
 The model does not have the rule that a read-shared waits for a stash of its line that is not yet
 answered by its bank (Interface, Ordering and collisions, stash and upgrade), and the pipeline model
@@ -188,6 +193,7 @@ turns it off in the model is given.
    "A snoop to a line never passes a GO for that line on the host link.", "``SNOOP_BEHIND_GO``"
    "The host answers a read-shared for a line that it records as owned by the block with GO-error and the memory line. The entry completes without an install, and a waiting engine read gets the fill.", "``OWNER_READ_GO_I``"
    "The host sends no GO for a line while its stash or snoop of that line waits for the block's response. GOs for other lines are not held back.", "``HOST_WAITS_PER_LINE``"
+   "A stash is compared with the tracker entries of its line as it enters the bank queue. An entry that has its GO, or a read-shared entry its fill, installs nothing, and a read-shared entry with neither drops a clean install.", "``STASH_MATCH``"
    "A state-changing request's tag write blocks the tag read at the same edge, so the next lookup in the bank is no earlier than k+2.", "``R1_STALL``"
    "An install into a set whose both ways hold dirty lines, when its own line is absent, is refused.", "``R2_REFUSE``"
    "``req_room`` and ``req_room_install`` count the queue, the request register and the request that may be sent in the cycle they are valid.", "``ROOM_COUNTS_FLIGHT``"
@@ -216,8 +222,9 @@ Counterexamples
 ---------------
 
 Each trace below was found by a copy that ``make -C protocol counterexamples`` builds from the
-models of commit 2f84424, with the rule turned off and the other changes listed under Running
-the models. Lines A and B are the modelled lines, and D is the dirty line that fills the other
+models of commit 2f84424, or 5d8f7ea for ``STASH_MATCH``, with the rule turned off and the other
+changes listed under Running the models. On the models of commit 5d8f7ea every copy again ends in
+an error (8 min under load). Lines A and B are the modelled lines, and D is the dirty line that fills the other
 way of the set. The error is the model's assertion or invariant that failed, or a deadlock. The
 target took 2 min 45 s, mostly in compiling, and each copy found its error within 20 s. Rumur's
 two threads race to the first error, so a copy can end in another trace, and with another state
@@ -242,6 +249,7 @@ count, from one run to the next. Where the runs ended in two different errors, b
    "``MERGE_BOTH``", "Prefetch A misses and sends read-shared, and a clean stash of A is accepted. The host answers the read-shared with GO-error. A snoop-data of A finds the entry complete and takes the buffer's answer (I) alone, while the bank keeps A in S.", "host record covers the device"
    "``HOST_WAITS_PER_LINE``", "The host stashes A clean, and while the stash waits in the ingress an engine write of A misses and gets GO-M. The install puts the engine's line in the way, and the older stash then overwrites it.", "newest value held"
    "``HOST_WAITS_PER_LINE``", "A clean stash of A is accepted and a snoop-data leaves it S, which the host records. While the host's snoop-invalidate of A waits for its response, an engine read of A misses and the host grants GO-S. The snoop response then makes the host record I while the entry holds an S install of A.", "host record covers the device"
+   "``STASH_MATCH``", "A clean stash of A is accepted and an engine write makes A dirty. Prefetch B misses, and the host grants S with its fill and then stashes B dirty. GO and fill arrive, the stash is declined and written to memory, a snoop-invalidate of A empties the way, the older B is installed, and an engine read of B hits it.", "engine read hits a stale copy"
    "``R1_STALL``", "In the pipeline: a lookup reads the set at the edge where the previous request writes it, decides from the old word, and its whole-word write removes a dirty line that the earlier stash had placed.", "dirty line lost"
    "``R2_REFUSE``", "In the pipeline: an engine read of C misses, dirty stashes of A and B fill the set, and the install of C takes a dirty way.", "dirty line lost"
    "``ROOM_COUNTS_FLIGHT``", "In the pipeline: with the response port stalled, an install and two stashes are sent on flags that did not count the request in the request register, and the second stash lands in the install slot.", "request took the install slot"
