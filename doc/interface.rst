@@ -303,7 +303,7 @@ banks and the tracker that these rest on are in Bradawl-CSP specification, Coher
    "engine request and snoop, one line", "served in the order in which the bank arbiter grants them, which is free. The snoop's answer and the engine's result agree with that order"
    "two engine requests, one line", "the later one enters its bank only after the earlier one's tracker entry is free, so it sees the earlier one's effect. The two responses may reach the engine in either order"
    "engine request and prefetch, one line", "an engine request waits while a prefetch's entry for the line is live. A prefetch that misses while an entry for its line is live is dropped without a read-shared"
-   "stash and pending fill, one line", "the stash is written at once. The pending entry's clean install is dropped, so the stash's line stays, also when the bank declines the stash. A fill granted M installs as owned and replaces it when the fill and the GO both arrive after the stash. A waiting engine read receives the fill's line"
+   "stash and pending fill, one line", "the stash is written at once. The pending entry's clean install is dropped, so the stash's line stays, also when the bank declines the stash. A fill granted M installs as owned and replaces it, when the stash was granted to its bank before the fill and the GO arrived. A waiting engine read receives the fill's line"
    "stash after a fill or a GO, one line", "a fill may carry an older line than a stash that the host sends after it. A stash that arrives after an entry of its line has its GO, or a read-shared entry its fill, is therefore the newer line, and the entry installs nothing, whether the bank accepts or declines the stash. The stash's line stays in the cache or in memory. A GO in the stash's cycle counts as earlier, and so can a fill that arrives while the stash waits in the ingress, since the tracker compares the stash at its bank grant. A waiting engine read receives the fill's line, and an engine write completes without effect"
    "snoop and a tracker entry", "answered by the entry's progress (Bradawl-CSP specification, Snoop answer by progress). A waiting snoop's response follows the entry's fill, and no later snoop is answered before it. An entry is freed when its install is granted, and a later snoop is answered by the bank"
    "snoop and an in-flight memory write, one line", "the snoop response leaves in a cycle after the B handshake of that line's write. An upgrade request for the line is likewise held until that B, and upgrade requests behind it leave in order after it"
