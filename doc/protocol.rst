@@ -109,7 +109,9 @@ evaluated when a snoop or a stash enters the bank queue, and a waiting snoop is 
 same step as the fill that completes its entry. The cycle in which the RTL withholds an install
 from a stash's bank has no counterpart, since the install and the stash enter the bank queue in
 separate steps. Since the host grants a read-shared S only, the owned install of a read-shared
-that a stash meets before its GO and fill is not checked.
+that a stash meets before its GO and fill is not checked. With one write per line the host cannot
+stash a line after an engine write's GO, so an own-without-data install that a stash cancels is not
+checked either, and the bench's ``collision_install_then_stash`` is its only test.
 
 The model does not have the rule that a read-shared waits for a stash of its line that is not yet
 answered by its bank (Interface, Ordering and collisions, stash and upgrade), and the pipeline model
