@@ -150,8 +150,9 @@ module csp_tracker_install #(
 
   // A snoop to the held line's bank may change the install, so the request stays down from the snoop's
   // grant through its match cycle, and then while its effect is pending (blocked). An install granted in
-  // that time would sit behind the snoop in the bank and carry the attribute from before it. Comparing the
-  // bank alone keeps the pins off a long compare.
+  // that time would sit behind the snoop in the bank and carry the attribute from before it. A stash comes
+  // on the same port and may cancel the install, and its match blocks the entry at once, so the request
+  // stays down only in its grant cycle. Comparing the bank alone keeps the pins off a long compare.
   assign held_line = entry_addr[held_id];
   assign held_bank = held_line[7:6];
   assign touched = (snp_valid && snp_bank == held_bank) || (match_valid && match_bank == held_bank);
