@@ -20,17 +20,17 @@ it under ``timeout 300``. It needs Rumur (Debian package ``rumur``) and a C comp
 The target fails on any error, on a deadlock and on a run longer than five minutes. Binaries and
 logs go to ``build/protocol/``. ``make -C protocol clean`` removes the build directory.
 
-.. csv-table:: Runs of ``make model`` on the models of commit 5d8f7ea
+.. csv-table:: Runs of ``make model`` on the models of commit 521cca1
    :header: "Model", "States", "Rules fired", "Time"
    :widths: 25, 20, 20, 15
 
-   "``csp_messages``", "5,518,143", "20,918,714", "99 s"
-   "``csp_pipeline``", "5,119,676", "16,770,862", "245 s"
+   "``csp_messages``", "5,518,143", "20,770,071", "93 s"
+   "``csp_pipeline``", "5,119,676", "16,770,862", "241 s"
 
 Times are wall-clock times with Rumur 2025.02.02 and two threads on a shared 15-core machine,
-beside a bench run. Neither run reports an error, a deadlock or a failed liveness property. The
-pipeline run took 82% of the five-minute limit (164 s, or 55%, on a quieter machine with the same
-model at commit 2f84424).
+beside layout and bench runs. Neither run reports an error, a deadlock or a failed liveness
+property. The pipeline run took 80% of the five-minute limit (164 s, or 55%, on a quieter machine
+with the same model at commit 2f84424).
 
 ``make -C protocol counterexamples`` builds one copy of a model per rule, with that rule's
 constant set to false, and fails unless every copy finds an error. Four copies change more than
