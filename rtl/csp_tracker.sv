@@ -687,6 +687,7 @@ module csp_tracker
   logic [4:0]   forward_id;
   logic         unused_forward_any;
   logic         forward_read;
+  logic         fill_expected;
   logic         buffer_ce;
   logic         buffer_we;
   logic [5:0]   buffer_addr;
@@ -707,8 +708,11 @@ module csp_tracker
   assign forward_taken = forward_read;
   assign install_read_granted = !fill_in_valid && !hold_pending && !forward_valid;
 
+  // A fill that no entry waits for keeps its port cycle but writes nothing, so the entry's line stays.
+  assign fill_expected = |(fill_event & pending & ~write_origin & ~have_data);
+
   assign buffer_ce = fill_in_valid || hold_pending || forward_valid || install_read_request;
-  assign buffer_we = fill_in_valid || hold_pending;
+  assign buffer_we = fill_in_valid ? fill_expected : hold_pending;
   assign buffer_wdata = fill_in_valid ? fill_in_data : hold_data;
 
   always_comb begin
@@ -820,7 +824,7 @@ module csp_tracker
 
   assign go_unexpected = go_in_valid && !go_expected_last[go_in_cqid];
 
-  assign fill_unexpected = fill_in_valid && !(|(fill_event & pending & ~write_origin & ~have_data));
+  assign fill_unexpected = fill_in_valid && !fill_expected;
   assign memwr_unexpected = memwr_in_valid && !(|(memwr_event & memory_write));
 
   always_ff @(posedge clk) begin
