@@ -138,13 +138,16 @@ module csp_eng_if
                 && (head_write ? writes_outstanding < 6'(WRITE_TAGS) : reads_reserved < 3'(READ_SLOTS));
 
   // The head is offered to its bank's arbiter from a register, so the tracker's flags and the checks
-  // here settle a cycle before the grant steers the bank request lines. An offer stands until it is
-  // granted, and the next is decided in the cycle after the grant, when the tracker offers a fresh entry.
+  // here settle a cycle before the grant steers the bank request lines. While the offer waits for its
+  // grant, a result for the head that hits withdraws it, because an entry for the line may have been
+  // taken since. A cycle whose result is for the request behind leaves it standing, so the arbiter's
+  // count of lost cycles goes on. The next offer is decided in the cycle after the grant, when the
+  // tracker offers a fresh entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer <= '0;
     end else if (offer != '0) begin
-      offer <= send ? '0 : offer;
+      offer <= (send || (head_checked && match_hit)) ? '0 : offer;
     end else begin
       for (int b = 0; b < 4; b++) begin
         offer[b] <= send_ok && head_addr[7:6] == 2'(b);
