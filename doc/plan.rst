@@ -425,8 +425,9 @@ registered, so an entry freed in one cycle is offered in the next.
 The bank frees an entry at once for an engine read or write that completes in the bank and for a
 prefetch hit. On a miss the entry issues its upgrade, read-shared for an engine read or prefetch
 and own-without-data for an engine write, whose line is kept in slot 0 of the transient buffer. It
-then collects the GO and, for read-shared, the fill, which is written to slot 1. GO and fill may
-arrive in either order. An engine read receives the fill's data, with status 0, in the cycle after
+then collects the GO and, for read-shared, the fill, which is written to slot 1. A fill that no
+entry waits for keeps its cycle of the buffer port but writes nothing. GO and fill may arrive in
+either order. An engine read receives the fill's data, with status 0, in the cycle after
 the tracker takes the fill, whether or not its GO has arrived.
 
 Once GO and data are complete the entry offers its install to its bank arbiter through the
@@ -537,11 +538,16 @@ Engine request match
 ``csp_eng_if`` presents one line address to the tracker in every cycle, normally that of its head
 request. The tracker registers the address, compares it in the next cycle with every live entry and
 registers the result, so the result covers every entry allocated up to the cycle in which the
-address was presented. The head is sent to its bank only when the result for its own address,
+address was presented. The head is offered to its bank only when the result for its own address,
 presented two cycles before, is a miss and the port's own allocation of the cycle before was to
-another line. Two engine requests to one line are therefore never in the block together, and an
-engine request also waits for a live prefetch entry of its line. A prefetch allocated in the two
-cycles before the send is not seen, and ends at its lookup, by a hit or by the prefetch match
+another line. The offer stands until the bank arbiter grants it, and any later result for the head
+that is a hit withdraws it. While a request waits behind it, the head presents its address at least
+every other cycle, so the last result before the send covers every allocation made four or more
+cycles earlier. Two engine requests to one line are therefore never in the block together, and an
+engine request also waits for a live prefetch entry of its line. A prefetch allocated in the cycle
+of the send or in the three before it is not seen. Its miss reaches the prefetch match at least
+seven cycles after its allocation, when the engine's entry is live, so it ends at its lookup, by
+a hit or by the prefetch match
 (Prefetch drop). Stashes are not matched, and the
 install rule keeps the newest line when a stash meets an entry of its line (design review, S1).
 
