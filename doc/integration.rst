@@ -12,7 +12,7 @@ The top's layout figures below are those of the routed top csp_top-route-2, whic
 partitions csp_bank-eco-2 and csp_tracker-eco-2. The figures at the partitions' own pins come from
 their final layouts, csp_bank-eco-3 and csp_tracker-eco-3, and those of revision B's bank from
 csp_bank-revb-2. The top's outline will shrink when it is rebuilt to the die-area goal of the
-specification (165,000 um2), and its positions, pin file and insertion figures will then be made
+specification (195,000 um2), and its positions, pin file and insertion figures will then be made
 again from the new database.
 
 Levels and instances
@@ -143,6 +143,12 @@ delays follow the built tree at every corner. Minimum delays are 0 ps. Inputs ar
 The last column is the period less the external delay and 35 ps of setup uncertainty. In shift the
 ports keep their budgets against ``clk``, and the AXI4-Lite ports are timed against ``clk`` as well.
 
+The partitions' pins are timed the same way, from each partition's own mean arrival, with 841 ps
+outside every pin. That leaves 300 ps inside the partition beside the 35 ps of uncertainty, and
+441 ps for the top between two partitions beside the 100 ps of skew, as the cycle is divided in
+Bradawl-CSP specification, Timing budgets between levels. The final partitions csp_bank-eco-3 and
+csp_tracker-eco-3 were closed with 776 ps outside every pin and have not yet been judged at 841 ps.
+
 Resets
 ------
 
@@ -160,11 +166,12 @@ centre region), and each partition receives that register's output as a synchron
    "``cfg_rst_n``", "8 ``cfg_clk`` periods (16 ``clk`` cycles)", "second ``cfg_clk`` edge after it falls", "3 or 4 ``cfg_clk`` edges after it rises", "AXI4-Lite transfers accepted"
 
 Every partition's ``rst_n`` pin is driven by its own region register, and the nine region registers
-load the core synchroniser's output at the same ``clk`` edge. The four banks and the tracker
-therefore enter and leave reset in the same cycle, and no order among the partitions needs to be
-kept. The pin is a synchronous input, timed against the partition's ``clk`` pin. Its Liberty
-checks ask for the following at the pin, from ``make handoff`` on the final layouts (rising
-``rst_n``).
+load the core synchroniser's output at the same ``clk`` edge. The four banks therefore enter and
+leave reset in the same cycle. The tracker registers its ``rst_n`` once more and resets all its
+state from that register, so it enters and leaves reset one ``clk`` edge after the banks. No order
+among the partitions needs to be kept. The pin is a synchronous input, timed against the partition's
+``clk`` pin. Its Liberty checks ask for the following at the pin, from ``make handoff`` on the final
+layouts (rising ``rst_n``).
 
 .. csv-table::
    :header: "Level", "``rst_n`` pin", "Setup, slow / fast", "Hold, slow / fast", "Run"
@@ -194,7 +201,8 @@ layer. For the link layer itself this means the following.
   its initial credits (Interface, Credits) only after its tag sweep, one pulse a cycle, so the link
   layer sends nothing until then.
 * The host returns its own initial credits for the three outbound channels only after it has seen
-  the block's first credit pulse after ``rst_n``. The block counts at most 63 credits a channel.
+  the block's first credit pulse after ``rst_n``. The block counts at most 63 credits a channel,
+  and any count from 1 to 63 is enough for progress.
 * A stash's request and data flits are sent in the same cycle, each against its own credit.
 * A fill is never held back waiting for a response from the block, and neither a fill nor a GO
   waits behind a request flit that waits for a credit. A snoop of a line never passes a GO for that
@@ -322,7 +330,8 @@ equals the flow's own, and each SPEF equals the flow's extraction apart from its
    "revision B ``csp_bank``", "csp_bank-revb-2", "288 MB", "SPEF, 77.6 MB a corner"
 
 The timing in the table below was read on the earlier partitions and was not repeated on the final
-layouts.
+layouts. Its figures are estimates, because the SRAM macros have a typical Liberty view only, which
+is read at every corner.
 
 .. csv-table::
    :header: "Level", "Database", "Time", "func setup, slow", "func hold, fast", "Sign-off, setup and hold"
@@ -333,5 +342,6 @@ layouts.
 
 The setup figures differ by the choice of reference register, which the handed-off SDC makes once
 for all three corners and sign-off once for each. In shift the tracker read 43.3 ps of hold against
-sign-off's 23.8 ps, for the reason above. Revision B's top cannot be handed off until
-``build/csp_top-revb`` exists, so ``make handoff`` stops there at present.
+sign-off's 23.8 ps, for the reason above. ``make final-csp_top-revb`` makes ``build/csp_top-revb``
+from the base top's final database and revision B's bank, and until both exist ``make handoff``
+stops at revision B's top.

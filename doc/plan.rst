@@ -195,11 +195,12 @@ Response port
 The decision is registered at the end of k and the response register is loaded at the end of k+1,
 one response per cycle. A skid register stands behind the response register, so that the stall is
 decided from flops only. A response moves on while the skid register is empty and lands in it when
-the response register is held, so the bank takes one more response after ``rsp_ready`` falls and
-stops its lookups only once the skid register is full. A stalled read keeps its data, since the
-macro output holds until the next access. A response that carries its request's own line (a
-decline, a refused install or an engine write miss) keeps that line in the lookup's line register,
-so the lookup behind it waits a cycle.
+the response register is held, so the bank takes one more response after ``rsp_ready`` falls, and
+with the skid register full a lookup still decides into an empty decision stage and only the lookup
+behind it is held. That fixes the cycle of a stash's tag compare, on which revision B's decline
+depends. A stalled read keeps its data, since the macro output holds until the next access. A
+response that carries its request's own line (a decline, a refused install or an engine write miss)
+keeps that line in the lookup's line register, so the lookup behind it waits a cycle.
 
 Data path
 ~~~~~~~~~
@@ -353,8 +354,8 @@ Engine requests
 
 ``csp_eng_if`` holds a request in an input stage and another in a head stage, and accepts reads in
 pairs of consecutive cycles, one read every two cycles on average. A write's line occupies the
-port's only line register until the write is sent to its bank, so the port accepts one write every
-four cycles. Engine writes are sent while fewer than 32 are outstanding.
+port's only line register until the write is sent to its bank, so the port accepts a write at most
+every fifth cycle. Engine writes are sent while fewer than 32 are outstanding.
 
 Coherence rules
 ---------------
@@ -380,10 +381,11 @@ The table gives a bank's action by the line's state in the set.
 
 A snoop reports the state before the snoop and forwards the line when that state is M. A clean
 install never replaces a present line, because a present line came from a later stash and is
-newer. An owned install always replaces it, because it carries the newest line, the engine's own
-write or a line the host granted in M. The base revision declines a stash, and refuses an install,
-only when both ways of the set are M and the line is absent, so a victim is never dirty and no
-eviction needs data.
+newer. An owned install always replaces it, because the tracker cancels every install that a newer
+stash has met (Stash match), so an owned install carries the newest line, the engine's own write or a
+line the host granted in M. The base revision declines a stash, and refuses an install, only when
+both ways of the set are M and the line is absent, so a victim is never dirty and no eviction needs
+data.
 
 Victim select takes the way that holds the line. When the line is absent it takes an invalid way
 (way 0 when both are invalid), and otherwise the clean way when the other is M. When both ways are
@@ -417,10 +419,13 @@ Tracker entries
 ~~~~~~~~~~~~~~~
 
 An entry is allocated to an engine request as it is sent to its bank, or to a prefetch as it
-leaves the ingress, and is live until it is freed. The engine port is offered the lowest free entry
-and the ingress the highest free entry other than that one. The ingress is offered an entry only
-while at least two are free, so a prefetch never takes the last entry from the engine. Offers are
-registered, so an entry freed in one cycle is offered in the next.
+leaves the ingress, and is live until it is freed. An offer stands until its port takes it, and any
+free entry serves. A port that takes its offer in a cycle, or has none, is offered a free entry in
+the next cycle: the engine port the lowest free entry, and the ingress the highest free entry other
+than the engine's. The ingress is offered an entry only while at least two are free, and its offer
+passes to the engine when the engine has none and no other entry is free, so a prefetch never takes
+the last entry from the engine. An entry freed while both ports hold offers waits until one of them
+is taken, even when it is lower.
 
 The bank frees an entry at once for an engine read or write that completes in the bank and for a
 prefetch hit. On a miss the entry issues its upgrade, read-shared for an engine read or prefetch
@@ -451,9 +456,10 @@ An engine write's miss carries its line, which is written to slot 0 in the next 
 has the buffer port, and waits in a hold register until then. The hold register takes the next
 line in the cycle in which it writes the held one, so a second miss can follow in the next cycle.
 ``brsp_ready`` falls only for a cycle in which the hold register will still be full, that is after
-a fill reaches the pins as a write's miss is taken, or while a held line meets a fill. The router
-sees the first case and grants the tracker nothing in the cycle after such a miss. In the second
-``brsp_ready`` is already low in the cycle of the grant.
+a fill reaches the pins as a miss is taken while an engine write's entry is in its lookup, or while
+a held line meets a fill. The router grants the tracker nothing in the cycle after any miss that
+meets a fill, which covers the first case. In the second ``brsp_ready`` is already low in the cycle
+of the grant.
 
 A GO with state 0 (GO-error) is taken as I. A read-shared entry still waits for its fill, delivers
 it to a waiting engine read and is then freed without an install. An own-without-data entry
@@ -495,12 +501,54 @@ freed at the grant (it can meet an entry reused for the same line). The bank ans
 response, as for a declined stash (Memory writes in flight).
 
 Only one snoop waits at a time. While it waits no later snoop leaves the ingress, so snoop
-responses keep the order of arrival. A waiting snoop cannot block its own fill, because the ingress
-then holds at most five stashes and the host keeps at least one data credit (design review, S4).
+responses keep the order of arrival. The fill needs a data credit, which the host gets back only
+as stashes leave the ingress, so the waiting snoop's bank answer is taken from its bank at once and
+a forwarded line is kept in ``csp_snoop`` (Snoop responses). No bank then waits for a fill, every
+stash ahead of the next snoop reaches its bank, and the next snoop holds one of the six ingress
+places, so the stashes behind it hold at most five data credits.
 
 A snoop never passes an older request to its bank, since it travels in order with stashes and
 prefetches through the ingress, the arbiter and the bank queue, and its bank answer therefore
 includes every stash and install that was ahead of it (design review, R3).
+
+Stash match
+~~~~~~~~~~~
+
+A stash can carry a newer line than a pending entry of its line, whether its bank accepts or
+declines it. A fill may carry an older line than a stash that the host sends after it, and an engine
+write is ordered at its GO. The ingress therefore raises the tracker's ``snp_valid`` for a granted
+stash as for a snoop, with ``snp_op`` 0, and the tracker compares the stash's line in the next cycle
+with every entry whose upgrade has left, in a match unit of its own, so that the snoop match stays
+free for the prefetch match.
+
+.. csv-table::
+   :header: "Matching entry", "Effect"
+   :widths: 60, 40
+
+   "read-shared with its GO or its fill", "installs nothing"
+   "read-shared with neither", "a clean install is dropped, an owned one installs"
+   "own-without-data with its GO", "installs nothing, the engine write completes"
+   "own-without-data without its GO", "none"
+
+The host sends no GO for the line while its stash waits (Interface, Host obligations), so a GO that
+the compare sees arrived no later than the stash (a GO in the stash's cycle counts as earlier), and
+an own-without-data whose GO follows the stash installs the engine's newer line over it. A
+read-shared that the stash meets before both keeps an owned install, which the host grants with the
+newest line after the stash's answer, and drops a clean one, since its fill may still be older and
+the bank may have declined the stash. A fill that arrives while the stash waits in the ingress
+counts as earlier, and only loses an install of a line that memory holds as well. A cancelled entry
+ends as after a GO-error: a waiting engine read still receives the fill's line, an engine write
+completes, and a snoop finds the buffer's answer I.
+
+Comparing at the grant rather than at arrival keeps an engine request of the line behind the stash
+in the bank, because the request waits for the cancelled entry, which frees only after the compare.
+A stash compared as it left ``csp_host_rx`` could complete an engine write while it still waited in
+the ingress, and a read of the line could then pass it and hit an older copy. As for a snoop, the
+tracker offers no install to the stash's bank in the cycle after the grant, and the match blocks the
+cancelled entries' installs from the next cycle on. An install granted before the stash enters the
+bank ahead of it, and the stash then overwrites its line or, declined, is written to memory after
+it. The compare costs a third match unit of 24 line compares, and two flags in each entry that hold
+the result until the GO arrives.
 
 Snoop responses
 ~~~~~~~~~~~~~~~
@@ -518,15 +566,20 @@ leave in the same cycle.
 A snoop leaves the ingress only when a slot is free, no snoop waits in the tracker, the previous
 snoop's match result has arrived, and ``csp_snoop``'s single line register is free. The tracker's
 snoop data has no handshake, so a buffer answer that forwards reserves that register until its
-response has left. A bank answer that forwards a line stays in its bank's response register, and
-holds that bank, until its snoop is the oldest and can be sent. It is then granted, and passes
-from the bank's pins over the shared response bus straight to the output register in the next cycle. When the buffer has forwarded, the bank's line is taken at once and dropped.
+response has left. A snoop that waits in the tracker reserves it as well, and its bank's
+forwarded line is taken at once and kept there. Any other bank answer that forwards a line stays
+in its bank's response register, and holds that bank, until its snoop is the oldest and can be
+sent. It is then granted, and passes from the bank's pins over the shared response bus straight
+to the output register in the next cycle. When the buffer forwards, the bank's line is dropped,
+or replaced in the register by the buffer's line when it was kept there.
 
 On the d2h response channel a decline, or a snoop response passed straight from a bank, goes
 first. The shared bus is granted these in its turn, which ``csp_host_tx`` decides a cycle ahead,
 and a response granted in the turn arrives in the next cycle, which is closed to stash accepts
-and stored snoop responses. The grant keeps a response credit, and a data credit for a line, for
-that cycle beside those spent in the grant's own cycle. After a turn the next cycle is left to a
+and stored snoop responses. That cycle is marked by the router's registered grant of a decline or
+of a bank's snoop answer, so a turn in which nothing was granted closes no cycle, and one credit
+per channel is enough for progress. The grant keeps a response credit, and a data credit for a
+line, for that cycle beside those spent in the grant's own cycle. After a turn the next cycle is left to a
 waiting stash accept or snoop response, and otherwise the stash accepts of the four banks and the
 oldest snoop response take turns. A stash accept counts as waiting from the cycle in which it enters
 its bank's accept queue, so that a forwarded snoop answer that waits in another bank does not hold the
@@ -546,10 +599,9 @@ every other cycle, so the last result before the send covers every allocation ma
 cycles earlier. Two engine requests to one line are therefore never in the block together, and an
 engine request also waits for a live prefetch entry of its line. A prefetch allocated in the cycle
 of the send or in the three before it is not seen. Its miss reaches the prefetch match at least
-seven cycles after its allocation, when the engine's entry is live, so it ends at its lookup, by
-a hit or by the prefetch match
-(Prefetch drop). Stashes are not matched, and the
-install rule keeps the newest line when a stash meets an entry of its line (design review, S1).
+seven cycles after its allocation, when the engine's entry is live, so it ends at its lookup, by a
+hit or by the prefetch match (Prefetch drop). Stashes are not matched here, and are compared with
+the entries at their grant (Stash match).
 
 An engine read is sent only when one of the four return slots of ``csp_eng_if`` is free, and the
 slot stays reserved until the engine takes the response. A bank therefore never waits for the
@@ -592,14 +644,19 @@ from ``csp_host_rx``'s register until its bank answers it, in 32 counters of fiv
 each bank and value of the set's bits [2:0]. A counter rises with the stash in ``csp_host_rx``'s
 register and falls when the accept is taken at the bank's pins into its accept queue, or when the
 declined line enters the memory write table, which holds the read-shared from the next cycle until
-the B. A read-shared at the head or on the direct path waits while its line's counter is not zero
-or while a stash of the same bank and set bits stands in ``csp_host_rx``'s register, which the
-counter shows only a cycle later. An own-without-data does not wait, since no line comes back
-with it.
+the B. A read-shared on the direct path, or in its first cycle at the head, waits while its line's
+counter is not zero or while a stash of the same bank and set bits stands in ``csp_host_rx``'s
+register, which the counter shows only a cycle later. The head takes a copy of that count, with
+such a stash, and then waits until as many answers of its counter have come. A bank answers its
+stashes in the order they arrived, so these are the answers of the stashes counted in the copy. A
+stash of the head's own line in ``csp_host_rx``'s register holds the head in that cycle and takes
+the copy again. An own-without-data does not wait, since no line comes back with it.
 
-Sharing a counter among the lines of 16 sets and every tag only delays a read-shared behind a
-stash of another line, and never lets one pass a stash of its own line. The count of one bank is
-at most 16, which five bits hold:
+Sharing a counter among the lines of 16 sets and every tag therefore only delays a read-shared
+behind the stashes of other lines that were counted when it reached the head, at most 16, and
+never lets one pass a stash of its own line. Stashes of other lines that arrive later do not hold
+it, and only a stream of stashes of its own line can hold it for as long as the stream lasts. The
+count of one bank is at most 16, which five bits hold:
 
 .. csv-table::
    :header: "Place", "Stashes"
@@ -609,9 +666,9 @@ at most 16, which five bits hold:
    "the top's bank request register and the bank queue, which the bank's room flags keep within its 8 entries, including the lookup and stage registers", "8"
    "the bank's response and skid registers", "2"
 
-The counters add no register to the accept, decline or snoop header paths. They replace a hold of
-every upgrade of a bank while that bank showed a decline at its pins, which missed a decline still
-in the bank's stage register and a stash not yet looked up.
+The counters and the head's copy add no register to the accept, decline or snoop header paths.
+They replace a hold of every upgrade of a bank while that bank showed a decline at its pins, which
+missed a decline still in the bank's stage register and a stash not yet looked up.
 
 Owned installs before their result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1198,7 +1255,9 @@ bank partition database, proved equivalent to the patched RTL. It adds or moves 
 all in the bank, and keeps tracker and top placement and the clock tree frozen. Revision B is
 signed off as the variant ``revb`` of the bank and the top (``-D variant=revb``, runs
 ``csp_bank-revb`` and ``csp_top-revb``), with the base's limits and a ``[frozen]`` table against
-the base's final databases. The tracker is the same in both revisions.
+the base's final databases. ``make signoff`` builds both after the base levels (``make eco-revb``,
+``make final-csp_top-revb``) and runs sign-off on both variants. The tracker is the same in both
+revisions.
 
 Verification
 ~~~~~~~~~~~~

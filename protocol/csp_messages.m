@@ -17,10 +17,12 @@ const
   PREFETCH_DROP: true;
   PREFETCH_MATCH: true;
   SNOOP_BY_PROGRESS: true;
+  SNOOP_LINE_KEPT: true;
   CREDIT_AFTER_BLOCK: true;
   RETURN_SLOT: true;
   MEMWR_ORDER: true;
   ENTRY_BEFORE_BANK: true;
+  STASH_MATCH: true;
 
 -- host link and merge rules
   SNOOP_BEHIND_GO: true;
@@ -188,6 +190,20 @@ begin
   ingress_count := ingress_count - 1;
 end;
 
+function ingress_stashes(): ingress_count_t;
+var count: ingress_count_t;
+begin
+  count := 0;
+  for i := 0 to INGRESS_DEPTH - 1 do
+    if i < ingress_count then
+      if ingress[i].op = STASH then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 function queue_others(): queue_count_t;
 var count: queue_count_t;
 begin
@@ -313,6 +329,22 @@ begin
   return slot;
 end;
 
+-- a stash of the line still in the ingress or the bank queue, behind a request being served
+function stash_behind(line: line_t; version: version_t): boolean;
+begin
+  for i: ingress_index_t do
+    if i < ingress_count then
+      if ingress[i].op = STASH & ingress[i].line = line & ingress[i].version = version then return true; end;
+    end;
+  end;
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].op = STASH & queue[i].line = line & queue[i].version = version then return true; end;
+    end;
+  end;
+  return false;
+end;
+
 -- bank tag state
 
 function find_way(line: line_t): way_find_t;
@@ -418,6 +450,13 @@ begin
   return_full := true;
   undefine engine;
   engine.phase := ENG_IDLE;
+end;
+
+-- a forwarded bank answer held in its bank until the snoop's buffer answer
+function snoop_holds_bank(): boolean;
+begin
+  return snoop.busy & snoop.bank_done & snoop.bank_state = M
+    & exists e: entry_t do snoop.waiting[e] end;
 end;
 
 -- snoop answer from the transient buffer
@@ -674,8 +713,10 @@ ruleset l: line_t do
   end;
 
   ruleset dirty: boolean do
+    -- a clean stash carries memory's line, so only a dirty one is sent while the block owns the line
     rule "host stashes"
-      operations < OPERATION_LIMIT & !block_reset & host_dir[l] = DEV_I & host_busy[l] = IDLE & ingress_count < INGRESS_DEPTH
+      operations < OPERATION_LIMIT & !block_reset & host_busy[l] = IDLE & ingress_count < INGRESS_DEPTH
+      & (host_dir[l] != DEV_OWN | dirty)
       & (dirty -> latest[l] + (engine.phase != ENG_IDLE & engine.write & engine.line = l ? 1 : 0) < WRITE_LIMIT)
     ==>
     var request: request_t;
@@ -841,8 +882,9 @@ ruleset e: entry_t do
     undefine go_state[e];
   end;
 
+  -- a fill takes a data credit, and every stash in the ingress holds one
   rule "fill arrives"
-    fill_flight[e]
+    fill_flight[e] & ingress_stashes() < INGRESS_DEPTH
     & ((!RETURN_SLOT & entries[e].phase != FREE) -> (entries[e].origin = FROM_ENG_RD -> !return_full))
   ==>
   var line: line_t;
@@ -945,10 +987,21 @@ end;
 
 -- ingress head
 
+-- The tracker compares the stash as it enters the bank. A read's entry whose upgrade has left drops
+-- its install (the host grants a read-shared S, never M), and so does a write's entry with its GO.
 rule "ingress sends a stash to the bank"
   ingress_count > 0 & ingress[0].op = STASH & queue_room()
 ==>
 begin
+  if STASH_MATCH then
+    for e: entry_t do
+      if entry_live(e, ingress[0].line) & entries[e].phase = WAIT then
+        if entries[e].origin != FROM_ENG_WR | entries[e].have_go then
+          entries[e].install := I;
+        end;
+      end;
+    end;
+  end;
   queue_push(ingress[0]);
   ingress_pop();
 end;
@@ -1080,6 +1133,7 @@ end;
 
 rule "bank serves its queue head"
   queue_count > 0
+  & (!SNOOP_LINE_KEPT -> !snoop_holds_bank())
   & (queue[0].op = STASH -> d2h_rsp_room()
        & (find_way(queue[0].line) = 0 & find_victim() = 0 -> memwr_free()))
   & (queue[0].op = ENG_RD -> (find_way(queue[0].line) != 0 -> !return_full))
@@ -1164,7 +1218,7 @@ begin
     end;
     assert engine.phase = ENG_BANK "engine read nobody waits for";
     if w != 0 then
-      assert ways[w].version = latest[line] "engine read hits a stale copy";
+      assert ways[w].version = latest[line] | stash_behind(line, latest[line]) "engine read hits a stale copy";
       engine_read_return(line, ways[w].version);
       if !isundefined(e) then
         entry_free(e);

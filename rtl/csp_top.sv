@@ -177,6 +177,7 @@ module csp_top
   logic [43:6]  eng_match_addr;
   logic         eng_match_hit;
   logic         snp_valid;
+  logic         match_issue;
   logic [43:6]  snp_addr;
   logic [1:0]   snp_slot;
   logic [2:0]   snp_op;
@@ -467,7 +468,7 @@ module csp_top
     .pf_alloc_addr     (pf_alloc_addr),
     .eng_match_addr    (eng_match_addr),
     .eng_match_hit     (eng_match_hit),
-    .snp_valid         (snp_valid),
+    .snp_valid         (match_issue),
     .snp_addr          (snp_addr),
     .snp_slot          (snp_slot),
     .snp_op            (snp_op),
@@ -589,6 +590,7 @@ module csp_top
     .snoop_op       (snp_op),
     .snoop_addr     (snp_addr),
     .snoop_uqid     (snoop_issue_uqid),
+    .match_issue    (match_issue),
     .req_freed      (req_freed),
     .data_freed     (data_freed)
   );
@@ -928,8 +930,9 @@ module csp_top
     .decline_valid   (decline_valid),
     .decline_uqid    (shared_id),
     .decline_addr    (shared_addr[10:6]),
+    .snoop_arriving  (snoop_bank_valid),
     .stash_valid     (flit_valid && flit_stash),
-    .stash_addr      (flit_addr[10:6]),
+    .stash_addr      (flit_addr),
     .accept_taken    (accept_taken),
     .accept_set      (accept_set),
     .install_ahead   (install_ahead),

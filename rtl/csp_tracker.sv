@@ -123,6 +123,7 @@ module csp_tracker
   logic [N-1:0]       upgrade_taken;
   logic [N-1:0]       install_granted;
   logic [N-1:0]       snoop_effect;
+  logic [N-1:0]       stash_hit;
   logic [2:0]         snoop_op;
   logic [N-1:0]       wr_reported;
   logic [N-1:0]       waited;
@@ -173,19 +174,28 @@ module csp_tracker
   end
 
   // match inputs
-  // Snoops and the engine's address are compared a cycle after they arrive, so the compares start from
-  // flops and see every allocation made up to the cycle of arrival.
+  // Snoops, stashes and the engine's address are compared a cycle after they arrive, so the compares
+  // start from flops and see every allocation made up to the cycle of arrival. A stash comes on the
+  // snoop port with its own op, since the ingress grants one request per cycle.
+  logic        snoop_request;
+  logic        stash_request;
   logic        snoop_in_valid;
+  logic        stash_in_valid;
   logic [43:6] snoop_in_addr;
   logic [1:0]  snoop_in_slot;
   logic [2:0]  snoop_in_op;
   logic [43:6] eng_match_in_addr;
 
+  assign stash_request = snp_valid && snp_op == H2D_STASH;
+  assign snoop_request = snp_valid && !stash_request;
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       snoop_in_valid <= 1'b0;
+      stash_in_valid <= 1'b0;
     end else begin
-      snoop_in_valid <= snp_valid;
+      snoop_in_valid <= snoop_request;
+      stash_in_valid <= stash_request;
     end
   end
 
@@ -243,6 +253,7 @@ module csp_tracker
       .install_granted (install_granted[i]),
       .snoop_effect    (snoop_effect[i]),
       .snoop_op        (snoop_op),
+      .stash_hit       (stash_hit[i]),
       .memwr_done      (memwr_event[i]),
       .wr_reported     (wr_reported[i]),
       .waited          (waited[i]),
@@ -419,6 +430,28 @@ module csp_tracker
     .forward_taken   (forward_taken)
   );
 
+  // stash match
+  // A stash can carry a newer line than a pending entry of its line, which then installs less or nothing
+  // (csp_tracker_entry). It is compared at its grant, like a snoop, so an install is held back from its
+  // bank in the grant cycle (csp_tracker_install), and a later engine request of the line enters the
+  // bank behind the stash. An engine write's entry counts only once its GO is in, since no GO of the
+  // line is sent while the stash waits. An entry that wants its install has its GO, so every hit blocks it.
+  logic [N-1:0] stash_open;
+  logic [N-1:0] stash_match;
+
+  assign stash_open = pending & (~write_origin | have_go);
+
+  csp_tracker_match #(
+    .ENTRIES (N)
+  ) u_stash_match (
+    .entry_addr (entry_addr),
+    .live       (stash_open),
+    .key        (snoop_in_addr),
+    .hit        (stash_match)
+  );
+
+  assign stash_hit = {N{stash_in_valid}} & stash_match;
+
   // prefetch match
   // A prefetch miss is compared with every other live entry before its upgrade, and a match frees it. The
   // compare borrows the snoop match in a cycle without a snoop: the prefetch's line is registered beside
@@ -461,7 +494,7 @@ module csp_tracker
       check_valid <= 1'b0;
       check_result <= '0;
     end else begin
-      check_valid <= !snp_valid && (retry_any || check_event);
+      check_valid <= !snoop_request && (retry_any || check_event);
       check_result <= {N{check_valid}} & check_entry;
     end
   end
@@ -659,7 +692,7 @@ module csp_tracker
     .install_attr (install_attr),
     .write_origin (write_origin),
     .want_install (want_install),
-    .blocked      (waited | snoop_effect),
+    .blocked      (waited | snoop_effect | stash_hit),
     .fill_load    (fill_load),
     .fill_id      (fill_in_cqid),
     .fill_data    (fill_in_data),
