@@ -18,9 +18,11 @@ export FAST_VIEWS = $(SLOW_VIEWS)
 # The width is derived at 54.75% from the cells after the tree and the 140 um2 that global route's
 # repairs added on csp_tracker-route-6. The new netlist's tree held 5,289 um2 of cells at a width of
 # 140.022 um and 5,183 um2 at 138.888 um (csp_tracker-route-7's first two starts), so about 5,320 um2
-# ask 9,711 um2 of placeable core, and the core is 136.728 um wide (die 137.808 x 96.93 um, 13,358 um2).
+# ask 9,711 um2 of placeable core. The stash match added 247 um2 at synthesis (6,985 against 6,738 um2
+# with the macros), so about 5,570 um2 ask 10,173 um2, and the core is 141.588 um wide (die 142.668 x
+# 96.93 um, 13,829 um2).
 export TRACKER_CORE_HEIGHT = 95.85
-export TRACKER_CORE_WIDTH = 136.728
+export TRACKER_CORE_WIDTH = 141.588
 # the stock sizing, which the outline above overrides
 export CORE_UTILIZATION = 34
 export MACRO_ROWS_HALO_X = 2.16
