@@ -4297,6 +4297,259 @@ module csp_tb;
     host_fill_delay = -1;
   endtask
 
+  // one of two phrases of a message
+  function automatic string choose(bit condition, string chosen, string other);
+    if (condition) return chosen;
+    return other;
+  endfunction
+
+  // A snoop of X waits for the fill of a read that has its GO, after the host's own dirty stash of X
+  // was accepted. The host then stashes 24 dirty lines of X's bank as fast as credits allow and keeps
+  // no data credit for the fill, which it sends 40 cycles after the GO. The first round grants
+  // GO-error, as the host does for a line it records as owned by the block, and the second E.
+  task automatic paths_snoop_waiting_beside_stashes();
+    for (int round = 0; round < 2; round++) begin
+      line_t x;
+      logic [11:0] s;
+      logic [11:0] u;
+      logic [11:0] stashes[$];
+      logic [7:0] t;
+      logic [1:0] granted;
+      longint go_cycle;
+      int bank;
+      int seen;
+      int open;
+      bank = 1 + round;
+      granted = (round == 0) ? 2'd0 : 2'd2;
+      emptied_set(bank, 44, x);
+      hold_grants();
+      host_stash_during_upgrade = 1;
+      seen = requests_of(x);
+      t = engine_send(0, x, '0);
+      wait_request(x, seen);
+      expect_stash(stash(x, 1, random_data()), 2'd0);
+      step(60);
+      go_cycle = go_sent_cycle;
+      release_grant(x, 1, granted);
+      while (go_sent_cycle == go_cycle) step();
+
+      // the stream behind the snoop
+      host_keep_fill_credit = 0;
+      s = snoop(OP_SNP_CUR, x);
+      for (int i = 0; i < 24; i++) stashes.push_back(stash(fresh_line(bank, (45 + 3 * i) % 128), 1, random_data()));
+      release_grant(x, 0, 2'd0, 40);
+      for (int n = 0; n < 3000; n++) begin
+        open = 0;
+        foreach (stashes[i]) if (!host_pending[int'(stashes[i])].done) open++;
+        if (open == 0 && host_pending[int'(s)].done && engine_pending[int'(t)].done) break;
+        step();
+      end
+      if (open > 0 || !host_pending[int'(s)].done || !engine_pending[int'(t)].done)
+        fail($sformatf("snoop of %s waiting for its fill after GO %0d: %0d of 24 stashes of bank %0d unanswered, snoop %s, engine read %s, fill %s, 3000 cycles after the GO",
+                       hex_line(x), granted, open, bank, choose(host_pending[int'(s)].done, "answered", "unanswered"),
+                       choose(engine_pending[int'(t)].done, "answered", "unanswered"),
+                       choose(fill_sent_cycle > go_sent_cycle, "sent", "held for want of a data credit")));
+      host_keep_fill_credit = 1;
+      host_stash_during_upgrade = 0;
+      free_grants();
+      wait_idle();
+      retire();
+    end
+  endtask
+
+  // The fill of an engine read or a prefetch of X comes at once, and the host holds its GO (E or S)
+  // behind its own dirty stash of X, sent in the next cycle. X's set holds two dirty lines, so the stash
+  // is declined and goes to memory, and a snp_inv of one of them then frees a way. The clean install
+  // must be dropped, since the stash is newer than the fill, so a later read of X returns the stash.
+  task automatic paths_clean_install_after_decline();
+    for (int round = 0; round < 4; round++) begin
+      line_t x;
+      line_t a;
+      line_data_t filled;
+      line_data_t stashed;
+      logic [11:0] u;
+      logic [11:0] s;
+      logic [7:0] t;
+      logic [1:0] granted;
+      bit prefetch;
+      int seen;
+      prefetch = round >= 2;
+      granted = round[0] ? 2'd1 : 2'd2;
+      emptied_set(round, 45, a);
+      dirty_line(a, random_data());
+      dirty_line(fresh_line(round, 45), random_data());
+      x = fresh_line(round, 45);
+      touch(x);
+      hold_grants();
+      host_stash_during_upgrade = 1;
+      seen = requests_of(x);
+      if (prefetch) void'(host_send(OP_PREFETCH, x, 0, '0));
+      else t = engine_send(0, x, '0);
+      wait_request(x, seen);
+      release_grant(x, 0, 2'd0);
+      step();
+      filled = lines[x].memory;
+      stashed = random_data();
+      u = stash(x, 1, stashed);
+      s = snoop(OP_SNP_INV, a);
+      expect_stash(u, 2'd1);
+      wait_host(s);
+      if (!prefetch) wait_engine(t);
+      step(20);
+      release_grant(x, 1, granted);
+      host_stash_during_upgrade = 0;
+      free_grants();
+      wait_idle();
+
+      // the model allows the fill's line in a granted E or S, so the case checks the read itself
+      checks_relaxed = 1;
+      t = engine_send(0, x, '0);
+      wait_engine(t);
+      checks_relaxed = 0;
+      if (engine_pending[int'(t)].rsp_data != stashed)
+        fail($sformatf("%s of %s granted %0d after its declined stash: a later read returned %s, not the stash's line",
+                       choose(prefetch, "prefetch", "engine read"), hex_line(x), granted,
+                       choose(engine_pending[int'(t)].rsp_data == filled, "the fill's line from the clean install", "another line")));
+      retire();
+    end
+  endtask
+
+  // The GO (M) and the fill of an engine read or a prefetch of X reach the block in one cycle, and the
+  // host stashes X dirty 1, 2 or 4 cycles later. X's set holds a dirty line and a free way, or two dirty
+  // lines. The block must end with the stash's line, in the cache or in memory.
+  task automatic paths_stash_after_owned_grant();
+    for (int round = 0; round < 12; round++) begin
+      line_t x;
+      line_t a;
+      line_data_t stashed;
+      line_data_t kept;
+      logic [11:0] u;
+      logic [11:0] s;
+      logic [7:0] t;
+      bit prefetch;
+      bit full;
+      int offset;
+      int bank;
+      int seen;
+      prefetch = round[0];
+      full = round[1];
+      offset = (round < 8) ? 1 + round / 4 : 4;
+      bank = round % 4;
+      emptied_set(bank, 46, a);
+      dirty_line(a, random_data());
+      if (full) dirty_line(fresh_line(bank, 46), random_data());
+      x = fresh_line(bank, 46);
+      touch(x);
+      hold_grants();
+      host_stash_during_upgrade = 1;
+      seen = requests_of(x);
+      if (prefetch) void'(host_send(OP_PREFETCH, x, 0, '0));
+      else t = engine_send(0, x, '0);
+      wait_request(x, seen);
+      release_grant(x, 1, 2'd3);
+      release_grant(x, 0, 2'd0);
+      step(offset);
+      stashed = random_data();
+      u = stash(x, 1, stashed);
+      wait_host(u);
+      host_stash_during_upgrade = 0;
+      free_grants();
+      wait_idle();
+
+      // the model takes no owned install for a read, so the case judges the line itself
+      checks_relaxed = 1;
+      s = snoop(OP_SNP_DATA, x);
+      wait_host(s);
+      checks_relaxed = 0;
+      kept = host_pending[int'(s)].rsp_fwd ? host_pending[int'(s)].fwd_data : lines[x].memory;
+      if (kept != stashed)
+        fail($sformatf("%s of %s granted M, stash %0d cycles after the GO %s: the block ends with the fill's line %s",
+                       choose(prefetch, "prefetch", "engine read"), hex_line(x), offset,
+                       choose(host_pending[int'(u)].rsp_opcode == 2'd1, "declined", "accepted"),
+                       choose(host_pending[int'(s)].rsp_fwd, "in the cache", "in memory")));
+      lines[x].value = kept;
+      retire();
+    end
+  endtask
+
+  // the host gives the block n credits on each outbound channel from the next core reset
+  task automatic outbound_credits(int n);
+    wait_idle();
+    for (int c = 0; c < 3; c++) host_initial_credits[c] = n;
+    apply_reset(1, 0, 0, RESET_CYCLES);
+    wait_ready();
+  endtask
+
+  task automatic wait_answers(logic [11:0] us[$], int limit, string what);
+    int open;
+    for (int n = 0; n <= limit; n++) begin
+      open = 0;
+      foreach (us[i]) if (!host_pending[int'(us[i])].done) open++;
+      if (open == 0) return;
+      step();
+    end
+    fail($sformatf("%s: %0d of %0d responses not sent after %0d cycles", what, open, us.size(), limit));
+  endtask
+
+  // With one credit, then two, on each outbound channel, a stash of bank 3 and a snp_cur that
+  // forwards an M line of bank 0 are sent in consecutive cycles, the snoop 0 to 3 cycles behind.
+  task automatic paths_one_credit_forward();
+    for (int credits = 1; credits <= 2; credits++) begin
+      outbound_credits(credits);
+      for (int offset = 0; offset < 4; offset++) begin
+        line_t owned;
+        line_data_t value;
+        logic [11:0] us[$];
+        owned = fresh_line(0, 50 + offset);
+        value = random_data();
+        dirty_line(owned, value);
+        step(10);
+        us.delete();
+        us.push_back(stash(fresh_line(3, 50 + offset), 0, random_data()));
+        step(offset);
+        us.push_back(snoop(OP_SNP_CUR, owned));
+        wait_answers(us, 400, $sformatf("%0d outbound credits, stash then forwarding snoop %0d cycles later", credits, offset + 1));
+        expect_snoop(us[1], 2'd3, value);
+        wait_idle();
+      end
+    end
+    outbound_credits(HOST_CREDITS);
+  endtask
+
+  // With one credit, then two, on each outbound channel, a stash of bank 3 and 0 to 3 cycles later a
+  // snp_cur of bank 1 answered E without a line, a snp_cur that forwards an M line of bank 2 and a
+  // stash of bank 0, in consecutive cycles. The first accept spends the response credit, so the stored
+  // answer waits for it while the forwarded line shows at bank 2.
+  task automatic paths_one_credit_stored_answer();
+    for (int credits = 1; credits <= 2; credits++) begin
+      outbound_credits(credits);
+      for (int lead = 0; lead < 4; lead++) begin
+        line_t clean;
+        line_t owned;
+        line_data_t value;
+        logic [11:0] us[$];
+        clean = fresh_line(1, 54 + lead);
+        owned = fresh_line(2, 54 + lead);
+        value = random_data();
+        expect_stash(stash(clean, 0, random_data()), 2'd0);
+        dirty_line(owned, value);
+        step(10);
+        us.delete();
+        us.push_back(stash(fresh_line(3, 54 + lead), 0, random_data()));
+        step(lead);
+        us.push_back(snoop(OP_SNP_CUR, clean));
+        us.push_back(snoop(OP_SNP_CUR, owned));
+        us.push_back(stash(fresh_line(0, 54 + lead), 0, random_data()));
+        wait_answers(us, 400, $sformatf("%0d outbound credits, a stash accept and %0d cycles later a stored snoop answer, a forwarding snoop and a stash accept",
+                                        credits, lead + 1));
+        expect_snoop(us[1], 2'd2, '0);
+        expect_snoop(us[2], 2'd3, value);
+        wait_idle();
+      end
+    end
+    outbound_credits(HOST_CREDITS);
+  endtask
+
   // +case= runs one of the cases alone
   task automatic test_paths();
     string only;
@@ -4318,6 +4571,13 @@ module csp_tb;
     if (only == "" || only == "upgrade_beside_stash_stream") paths_upgrade_beside_stash_stream();
     if (only == "" || only == "upgrade_beside_install_stream") paths_upgrade_beside_install_stream();
     if (only == "" || only == "upgrade_beside_accept") paths_upgrade_beside_accept();
+
+    // waiting snoop, installs beside a stash, one outbound credit
+    if (only == "" || only == "snoop_waiting_beside_stashes") paths_snoop_waiting_beside_stashes();
+    if (only == "" || only == "clean_install_after_decline") paths_clean_install_after_decline();
+    if (only == "" || only == "stash_after_owned_grant") paths_stash_after_owned_grant();
+    if (only == "" || only == "one_credit_forward") paths_one_credit_forward();
+    if (only == "" || only == "one_credit_stored_answer") paths_one_credit_stored_answer();
     check_credits();
   endtask
 
@@ -4357,6 +4617,14 @@ module csp_tb;
     paths_upgrade_beside_refusal();
     paths_upgrade_beside_reused_entry();
     paths_upgrade_beside_demoted_refusal();
+
+    // waiting snoop, installs beside a stash, one outbound credit
+    paths_snoop_waiting_beside_stashes();
+    paths_clean_install_after_decline();
+    paths_stash_after_owned_grant();
+    paths_one_credit_forward();
+    paths_one_credit_stored_answer();
+
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask

@@ -356,6 +356,9 @@ module csp_tb_host
             h2d_rsp_cqid <= g.cqid;
             if (cqid_line.exists(int'(g.cqid))) lines[g.addr].last_grant = cycle + 1;
             if (cqid_line.exists(int'(g.cqid)) && g.state == 2'd3) lines[g.addr].write_granted = cycle + 1;
+
+            // a read-shared granted M installs owned, so a refused install is written with the entry's id
+            if (cqid_line.exists(int'(g.cqid)) && g.state == 2'd3 && cqid_opcode[int'(g.cqid)] == 2'd0) owned_fills[int'(g.cqid)] = g.addr;
             if (cqid_line.exists(int'(g.cqid)) && g.state == 2'd0 && cqid_opcode[int'(g.cqid)] == 2'd2) lines[g.addr].write_failed = 1;
             go_sent_cycle = cycle + 1;
             if (cqid_line.exists(int'(g.cqid)) && g.state != 2'd0) begin
@@ -393,7 +396,7 @@ module csp_tb_host
         if (r.op == OP_STASH && (data_busy || block_data_credits == 0)) go = 0;
 
         // the host keeps a data credit for the fills it owes
-        if (r.op == OP_STASH && fill_owed && block_data_credits < 2) go = 0;
+        if (r.op == OP_STASH && host_keep_fill_credit && fill_owed && block_data_credits < 2) go = 0;
         if (r.op == OP_STASH && lines[r.addr].upgrades > 0 && !host_stash_during_upgrade) go = 0;
         if (go) begin
           int u;

@@ -123,6 +123,7 @@ package csp_tb_pkg;
   bit host_hold_grants;
   int host_grant_state_rd = 2;
   bit host_stash_during_upgrade;
+  bit host_keep_fill_credit = 1;
   int host_initial_credits[3] = '{HOST_CREDITS, HOST_CREDITS, HOST_CREDITS};
   bit host_hold_returns[3];
   bit host_pulse_in_reset;
@@ -135,6 +136,7 @@ package csp_tb_pkg;
   host_grant_t grant_queue[$];
   logic [11:0] uqid_next;
   line_t cqid_line[int];
+  line_t owned_fills[int];
   logic [1:0] cqid_opcode[int];
   longint d2h_requests;
   longint stash_sent;
@@ -490,6 +492,8 @@ package csp_tb_pkg;
       end else begin
         decline_commits[a].push_back(data);
       end
+    end else if (!lines[a].write_pending && owned_fills.exists(int'(id)) && owned_fills[int'(id)] == a) begin
+      owned_fills.delete(int'(id));
     end else begin
       if (!lines[a].write_pending) fail($sformatf("memory write id %0d for %s without an engine write", id, hex_line(a)));
       else if (data != lines[a].write_data) fail($sformatf("refused install of %s written with wrong data", hex_line(a)));
@@ -700,6 +704,7 @@ package csp_tb_pkg;
     grant_queue.delete();
     cqid_line.delete();
     cqid_opcode.delete();
+    owned_fills.delete();
     engine_queue.delete();
     engine_pending.delete();
     declined_data.delete();
