@@ -4361,24 +4361,34 @@ module csp_tb;
   // behind its own dirty stash of X, sent in the next cycle. X's set holds two dirty lines, so the stash
   // is declined and goes to memory, and a snp_inv of one of them then frees a way. The clean install
   // must be dropped, since the stash is newer than the fill, so a later read of X returns the stash.
+  // In the last round the set holds two clean lines and an engine read of one of them waits behind the
+  // stash in the bank, as in the victim run's read waiting case, so revision B declines the stash and
+  // the base accepts it.
   task automatic paths_clean_install_after_decline();
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 5; round++) begin
       line_t x;
       line_t a;
+      line_t b;
       line_data_t filled;
       line_data_t stashed;
       logic [11:0] u;
       logic [11:0] s;
       logic [7:0] t;
+      logic [7:0] r;
       logic [1:0] granted;
       bit prefetch;
+      bit beside;
+      int bank;
       int seen;
-      prefetch = round >= 2;
+      prefetch = round == 2 || round == 3;
+      beside = round == 4;
       granted = round[0] ? 2'd1 : 2'd2;
-      emptied_set(round, 45, a);
-      dirty_line(a, random_data());
-      dirty_line(fresh_line(round, 45), random_data());
-      x = fresh_line(round, 45);
+      bank = round % 4;
+      emptied_set(bank, 45, a);
+      b = fresh_line(bank, 45);
+      expect_stash(stash(a, !beside, random_data()), 2'd0);
+      expect_stash(stash(b, !beside, random_data()), 2'd0);
+      x = fresh_line(bank, 45);
       touch(x);
       hold_grants();
       host_stash_during_upgrade = 1;
@@ -4388,11 +4398,21 @@ module csp_tb;
       wait_request(x, seen);
       release_grant(x, 0, 2'd0);
       step();
+      if (beside) begin
+        r = engine_send(0, b, '0);
+        while (engine_pending[int'(r)].sent < 0) step();
+        while (cycle + 3 < engine_pending[int'(r)].sent + ENGINE_TO_ARBITER) step();
+        void'(stash(fresh_line(bank, 85), 0, random_data()));
+      end
       filled = lines[x].memory;
       stashed = random_data();
       u = stash(x, 1, stashed);
+
+      // the arbiter serves the ingress first, so the snoop follows the read into the bank
+      if (beside) step(4);
       s = snoop(OP_SNP_INV, a);
-      expect_stash(u, 2'd1);
+      if (beside) wait_host(u);
+      else expect_stash(u, 2'd1);
       wait_host(s);
       if (!prefetch) wait_engine(t);
       step(20);
@@ -4407,8 +4427,9 @@ module csp_tb;
       wait_engine(t);
       checks_relaxed = 0;
       if (engine_pending[int'(t)].rsp_data != stashed)
-        fail($sformatf("%s of %s granted %0d after its declined stash: a later read returned %s, not the stash's line",
+        fail($sformatf("%s of %s granted %0d after its %s stash: a later read returned %s, not the stash's line",
                        choose(prefetch, "prefetch", "engine read"), hex_line(x), granted,
+                       choose(host_pending[int'(u)].rsp_opcode == 2'd1, "declined", "accepted"),
                        choose(engine_pending[int'(t)].rsp_data == filled, "the fill's line from the clean install", "another line")));
       retire();
     end
