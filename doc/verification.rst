@@ -149,6 +149,12 @@ snoop leaves the line I or S. A read-shared that leaves while the stash is unans
 the stash's answer, and one on the pins two or more cycles after a stash that is then declined fails
 the run. An engine read that missed may return the fill of its own read-shared.
 
+Five cases run after all of these at the end of the ``coherence`` run, and in ``+test=paths``:
+a snoop that waits for its fill beside a stream of stashes to its bank, installs that meet a later
+stash of their line, and one or two outbound credits per channel. For the first the host model
+keeps no data credit for the fills it owes, which it otherwise does. The model takes the memory
+write of a refused owned install of a read-shared granted M, with the entry's id, as a legal write.
+
 .. csv-table::
    :header: "Case", "What it does"
    :widths: 22, 78
@@ -169,6 +175,11 @@ the run. An engine read that missed may return the fill of its own read-shared.
    "``upgrade_beside_install_stream``", "Sixteen engine writes to lines of bank 1 that share the set bits [2:0] of an engine read, with their GOs three cycles apart, so that an owned install of that index has no result in almost every cycle of the stream. The read's read-shared must leave within 40 cycles of the last write's answer."
    "``upgrade_beside_reused_entry``", "The rounds of ``upgrade_beside_refusal`` with the memory write table filled by sixteen declined stashes whose B is held, so that the refused install's result waits, and two engine read hits in another bank, which take the install's tracker entry again and are answered first. The read-shared must not reach the pins before the refused line's B."
    "``upgrade_beside_demoted_refusal``", "Eight rounds of a refused engine write whose GO is sent with a data snoop of its line, which leaves the install owned but S, and a prefetch of the line 0 to 7 cycles ahead of the GO. The read-shared must not reach the pins before the refused line's B."
+   "``snoop_waiting_beside_stashes``", "An engine read of X misses, the host stashes X dirty and sends the read's GO (GO-error, then E in a second round), then a ``snp_cur`` of X, which waits for the fill, and 24 dirty stashes of other lines of X's bank. The host keeps no data credit for the fill, which it sends 40 cycles after the GO. Every stash, the snoop and the read must be answered within 3,000 cycles."
+   "``clean_install_after_decline``", "An engine read or a prefetch of X gets its fill at once, and its GO (E or S) is held while a dirty stash of X sent in the next cycle is declined by a set of two dirty lines, after which a ``snp_inv`` of one of them frees a way. A later engine read of X must return the stash's line. A fifth round has two clean lines in the set and an engine read of one of them waiting behind the stash, which revision B declines and the base accepts."
+   "``stash_after_owned_grant``", "An engine read or a prefetch of X gets GO M and its fill in one cycle, and a dirty stash of X follows 1, 2 or 4 cycles later, into a set of one dirty line and a free way or of two dirty lines. A data snoop of X must then forward the stash's line, or find X absent with the stash's line in memory."
+   "``one_credit_forward``", "After a core reset with one outbound credit per channel, then two, a stash of bank 3 and, 1 to 4 cycles later, a ``snp_cur`` that forwards an M line of bank 0. Both must be answered within 400 cycles."
+   "``one_credit_stored_answer``", "With one and two outbound credits per channel, a stash of bank 3 and, 1 to 4 cycles later, a ``snp_cur`` answered E without a line, a forwarding ``snp_cur`` of another bank and a stash, in consecutive cycles. The first accept spends the response credit, so the stored answer waits while the forwarded line shows at its bank. All four must be answered within 400 cycles."
 
 Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
 ``make -f tb/loop.mk RTL=...``. The RTL is that of commit 88a406f, where one stage selects the
@@ -238,6 +249,23 @@ read-shared, and the case compares the request with the write's B itself. It fai
 on the RTL of commit f00d2f4, whose stash counters hold a read-shared for stashes only. Every round
 passes from commit 2d42a7d, which holds a read-shared while an owned install that may be of its
 line has no result (the plan, Owned installs before their result).
+
+The five cases on faults at the ports fail on the RTL of commit e8ddd2e, each alone
+(``+test=paths +case=``, seed 1, Verilator at ``-O0``), and the same with revision B's patch and
+``+revision=B``. The ``coherence`` run stops at the first of them. The rounds that follow the first
+failing one were run from a copy of the bench that starts at a later round: the stash sent 2 or 4
+cycles after the GO M passes on that RTL, and revision B also fails the fifth round of
+``clean_install_after_decline``.
+
+.. csv-table::
+   :header: "Case", "Failure on commit e8ddd2e"
+   :widths: 28, 72
+
+   "``snoop_waiting_beside_stashes``", "24 of 24 stashes of bank 1, the snoop and the engine read unanswered 3,000 cycles after the GO, the fill held for want of a data credit (GO-error, and GO E in the second round)"
+   "``clean_install_after_decline``", "a read after the declined stash returns the fill's line from the clean install, with GO E and S, after an engine read and a prefetch"
+   "``stash_after_owned_grant``", "the stash sent one cycle after the GO M is replaced by the fill's line in the cache when accepted, and memory ends with the fill's line when it is declined"
+   "``one_credit_forward``", "at one credit the forwarding snoop 1 cycle behind the stash is not sent after 400 cycles"
+   "``one_credit_stored_answer``", "at one credit none of the stored answer, the forwarding snoop and the second stash is sent after 400 cycles"
 
 Revision B
 ----------
