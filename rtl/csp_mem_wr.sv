@@ -1,29 +1,31 @@
 module csp_mem_wr
   import csp_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic                      clk,
+  input  logic                      rst_n,
 
-  input  logic         line_valid,
-  input  logic         line_decline,
-  input  logic [4:0]   line_entry,
-  input  logic [43:6]  line_addr,
-  output logic         line_room,
-  output logic [5:0]   line_id,
-  output logic         wait_clear,
+  input  logic                      line_valid,
+  input  logic                      line_decline,
+  input  logic [4:0]                line_entry,
+  input  logic [43:6]               line_addr,
+  output logic                      line_room,
+  output logic                      line_room_two,
+  output logic [5:0]                line_id,
+  input  logic [MEM_WAIT_LINES-1:0] line_place,
+  output logic [MEM_WAIT_LINES-1:0] wait_clear,
 
-  input  logic         b_valid,
-  input  logic [5:0]   b_id,
-  input  logic [1:0]   b_resp,
+  input  logic                      b_valid,
+  input  logic [5:0]                b_id,
+  input  logic [1:0]                b_resp,
 
-  output logic         done_valid,
-  output logic [4:0]   done_id,
-  output logic         write_error,
+  output logic                      done_valid,
+  output logic [4:0]                done_id,
+  output logic                      write_error,
 
-  input  logic [43:6]  snoop_addr,
-  output logic         snoop_inflight,
-  input  logic [43:6]  request_addr,
-  output logic         request_inflight
+  input  logic [43:6]               snoop_addr,
+  output logic                      snoop_inflight,
+  input  logic [43:6]               request_addr,
+  output logic                      request_inflight
 );
 
   localparam int SLOTS = MEM_DECLINE_SLOTS;
@@ -107,26 +109,39 @@ module csp_mem_wr
     end
   end
 
-  // The line buffer stands beside the memory ports. The waiting line is held there until every
+  // The line buffer stands beside the memory ports. Each waiting line is held there until every
   // older write of its line has had its B, which the table tells it through a register.
-  logic [SLOTS-1:0] wait_older;
-  logic [SLOTS-1:0] wait_older_next;
+  logic [SLOTS-1:0] wait_older [MEM_WAIT_LINES];
+  logic [SLOTS-1:0] wait_older_next [MEM_WAIT_LINES];
 
-  assign wait_older_next = line_valid ? line_older : (wait_older & ~slot_free);
+  for (genvar p = 0; p < MEM_WAIT_LINES; p++) begin : g_wait
+    assign wait_older_next[p] = (line_valid && line_place[p]) ? line_older : (wait_older[p] & ~slot_free);
 
-  always_ff @(posedge clk) begin
-    wait_older <= wait_older_next;
-  end
+    always_ff @(posedge clk) begin
+      wait_older[p] <= wait_older_next[p];
+    end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_clear <= 1'b0;
-    end else begin
-      wait_clear <= wait_older_next == '0;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wait_clear[p] <= 1'b0;
+      end else begin
+        wait_clear[p] <= wait_older_next[p] == '0;
+      end
     end
   end
 
-  assign line_room = valid_next != '1;
+  // room after this cycle for one line, and for two
+  logic [$clog2(SLOTS+1)-1:0] used_next;
+
+  always_comb begin
+    used_next = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      used_next = used_next + $bits(used_next)'(valid_next[k]);
+    end
+  end
+
+  assign line_room = used_next < $bits(used_next)'(SLOTS);
+  assign line_room_two = used_next < $bits(used_next)'(SLOTS - 1);
 
   assign done_valid = b_valid && !b_id[5];
   assign done_id = b_id[4:0];

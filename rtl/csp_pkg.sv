@@ -58,5 +58,6 @@ package csp_pkg;
   // memory write ids
   localparam int MEM_DECLINE_SLOTS = 16;
   localparam logic [5:0] MEM_ID_DECLINE_BASE = 6'd32;
+  localparam int MEM_WAIT_LINES = 3;
 
 endpackage

@@ -24,6 +24,7 @@ module csp_rsp_route
 
   input  logic                 brsp_ready,
   input  logic                 memwr_ready,
+  input  logic                 memwr_ready_two,
   input  logic                 shared_ok,
   input  logic [3:0]           snoop_open,
   input  logic                 fill_valid,
@@ -91,8 +92,9 @@ module csp_rsp_route
                   owned_install[rsp_id[1][4:0]], owned_install[rsp_id[0][4:0]]};
 
   // Consumers see the bus a cycle after the grant, so a ready flag that stands for room for one line
-  // is not used while the bus register holds a line for that consumer.
-  assign memory_ready = memwr_ready && !memory_valid;
+  // is not used while the bus register holds a line for that consumer. The memory writes' flags stand
+  // for room for one line and for two, so the memory consumer can be granted in every cycle.
+  assign memory_ready = memwr_ready_two || (memwr_ready && !memory_valid);
 
   // brsp_ready falls only in the cycle after a write's miss meets a fill from the host, so the tracker
   // is refused in the cycle after a miss only when a fill arrives with it

@@ -271,11 +271,15 @@ module csp_top
   logic [3:0]   snoop_open;
   logic         snoop_head_pass;
   logic         memwr_ready;
+  logic         memwr_ready_two;
   logic         memwr_table_room;
+  logic         memwr_table_room_two;
   logic         memwr_port_room;
+  logic         memwr_port_room_two;
+  logic [MEM_WAIT_LINES-1:0] memwr_line_place;
   logic         memwr_line_valid;
   logic [5:0]   memwr_line_id;
-  logic         memwr_wait_clear;
+  logic [MEM_WAIT_LINES-1:0] memwr_wait_clear;
   logic         memwr_b_valid;
   logic [5:0]   memwr_b_id;
   logic [1:0]   memwr_b_resp;
@@ -788,6 +792,7 @@ module csp_top
     .accept_taken     (accept_taken),
     .brsp_ready       (brsp_ready),
     .memwr_ready      (memwr_ready),
+    .memwr_ready_two  (memwr_ready_two),
     .shared_ok        (shared_ok),
     .snoop_open       (snoop_open),
     .fill_valid       (fill_valid),
@@ -816,8 +821,10 @@ module csp_top
   always_ff @(posedge clk) begin
     if (!region_rst_n[RST_COLUMN]) begin
       memwr_ready <= 1'b0;
+      memwr_ready_two <= 1'b0;
     end else begin
       memwr_ready <= memwr_table_room && memwr_port_room;
+      memwr_ready_two <= memwr_table_room_two && memwr_port_room_two;
     end
   end
 
@@ -1004,7 +1011,9 @@ module csp_top
     .line_entry       (shared_id[4:0]),
     .line_addr        (shared_addr),
     .line_room        (memwr_table_room),
+    .line_room_two    (memwr_table_room_two),
     .line_id          (memwr_line_id),
+    .line_place       (memwr_line_place),
     .wait_clear       (memwr_wait_clear),
     .b_valid          (memwr_b_valid),
     .b_id             (memwr_b_id),
@@ -1019,33 +1028,35 @@ module csp_top
   );
 
   csp_mem_port u_mem_port (
-    .clk         (clk),
-    .rst_n       (region_rst_n[RST_COLUMN]),
-    .line_valid  (memwr_line_valid),
-    .line_id     (memwr_line_id),
-    .line_addr   (shared_addr),
-    .line_data   (shared_data),
-    .line_room   (memwr_port_room),
-    .wait_clear  (memwr_wait_clear),
-    .mem_awvalid (mem_awvalid),
-    .mem_awready (mem_awready),
-    .mem_awid    (mem_awid),
-    .mem_awaddr  (mem_awaddr),
-    .mem_awlen   (mem_awlen),
-    .mem_awsize  (mem_awsize),
-    .mem_awburst (mem_awburst),
-    .mem_wvalid  (mem_wvalid),
-    .mem_wready  (mem_wready),
-    .mem_wdata   (mem_wdata),
-    .mem_wstrb   (mem_wstrb),
-    .mem_wlast   (mem_wlast),
-    .mem_bvalid  (mem_bvalid),
-    .mem_bready  (mem_bready),
-    .mem_bid     (mem_bid),
-    .mem_bresp   (mem_bresp),
-    .b_valid     (memwr_b_valid),
-    .b_id        (memwr_b_id),
-    .b_resp      (memwr_b_resp)
+    .clk           (clk),
+    .rst_n         (region_rst_n[RST_COLUMN]),
+    .line_valid    (memwr_line_valid),
+    .line_id       (memwr_line_id),
+    .line_addr     (shared_addr),
+    .line_data     (shared_data),
+    .line_room     (memwr_port_room),
+    .line_room_two (memwr_port_room_two),
+    .line_place    (memwr_line_place),
+    .wait_clear    (memwr_wait_clear),
+    .mem_awvalid   (mem_awvalid),
+    .mem_awready   (mem_awready),
+    .mem_awid      (mem_awid),
+    .mem_awaddr    (mem_awaddr),
+    .mem_awlen     (mem_awlen),
+    .mem_awsize    (mem_awsize),
+    .mem_awburst   (mem_awburst),
+    .mem_wvalid    (mem_wvalid),
+    .mem_wready    (mem_wready),
+    .mem_wdata     (mem_wdata),
+    .mem_wstrb     (mem_wstrb),
+    .mem_wlast     (mem_wlast),
+    .mem_bvalid    (mem_bvalid),
+    .mem_bready    (mem_bready),
+    .mem_bid       (mem_bid),
+    .mem_bresp     (mem_bresp),
+    .b_valid       (memwr_b_valid),
+    .b_id          (memwr_b_id),
+    .b_resp        (memwr_b_resp)
   );
 
   // configuration
