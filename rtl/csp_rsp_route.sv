@@ -25,6 +25,7 @@ module csp_rsp_route
   input  logic                 brsp_ready,
   input  logic                 memwr_ready,
   input  logic                 memwr_ready_two,
+  input  logic [3:0]           bank_room,
   input  logic                 shared_ok,
   input  logic [3:0]           snoop_open,
   input  logic                 fill_valid,
@@ -58,6 +59,9 @@ module csp_rsp_route
   logic [3:0][1:0] accept_count;
   logic [3:0][11:0] accept_next;
   logic [1:0] last;
+  logic [1:0] fair_last;
+  logic       full_first;
+  logic [1:0] full_bank;
   logic [1:0] index;
   logic [1:0] shared_bank;
   logic [31:0] owned_install;
@@ -156,11 +160,34 @@ module csp_rsp_route
     end
   end
 
+  // A bank without room for a request may hold the ingress, so every second cycle the order starts
+  // at such a bank. The other cycles keep a round robin of their own, so no bank waits without bound.
+  always_comb begin
+    full_bank = '0;
+    for (int b = 3; b >= 0; b--) begin
+      if (!bank_room[b]) begin
+        full_bank = 2'(b);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last <= 2'd3;
-    end else if (grant != '0) begin
-      last <= shared_bank;
+      fair_last <= 2'd3;
+      full_first <= 1'b0;
+    end else begin
+      if (grant != '0 && !full_first) begin
+        fair_last <= shared_bank;
+      end
+      full_first <= bank_room != '1 && !full_first;
+      if (bank_room != '1 && !full_first) begin
+        last <= full_bank - 2'd1;
+      end else if (grant != '0 && !full_first) begin
+        last <= shared_bank;
+      end else begin
+        last <= fair_last;
+      end
     end
   end
 

@@ -793,6 +793,7 @@ module csp_top
     .brsp_ready       (brsp_ready),
     .memwr_ready      (memwr_ready),
     .memwr_ready_two  (memwr_ready_two),
+    .bank_room        (bank_req_room),
     .shared_ok        (shared_ok),
     .snoop_open       (snoop_open),
     .fill_valid       (fill_valid),
