@@ -162,9 +162,10 @@ Memory write port
    "``mem_bid``", "in", "6", "the write's ``mem_awid``"
    "``mem_bresp``", "in", "2", "any value other than OKAY sets the memory write error bit"
 
-Each line is one address and one data beat, and the order of their two handshakes is free. At most
-16 writes are outstanding, an id has at most one, and a line at most one. ``mem_bready`` is low
-while ``rst_n`` is in effect.
+Each line is one address and one data beat, and the order of their two handshakes is free. The next
+line can be presented in the cycle after both handshakes, so one line per cycle is written while the
+fabric is ready. At most 16 writes are outstanding, an id has at most one, and a line at most one.
+``mem_bready`` is low while ``rst_n`` is in effect.
 
 Configuration port
 ------------------

@@ -88,7 +88,7 @@ Units
    "``csp_rsp_route``", "round robin of the banks' responses, other than stash accepts, onto the shared response bus, the line select with a stage for each pair of banks (``csp_rsp_pair``), and a two-entry accept queue for each bank"
    "``csp_host_tx``", "output registers and arbitration of the three outbound host channels, a two-place upgrade queue, credit counters, counts of the stashes that their banks have not yet answered"
    "``csp_eng_if``", "engine request stages, same-line match, entry allocation, return slots, write completion queue"
-   "``csp_mem_wr``", "AXI4 write master with a two-line buffer and 16 in-flight slots"
+   "``csp_mem_wr``", "AXI4 write master with three waiting lines, the line on the channels and 16 in-flight slots"
    "``csp_cfg``", "AXI4-Lite slave, registers, error status and ``cfg_irq``"
    "``csp_clk_div``, ``csp_rst_sync``", "divided clock and reset synchronisers, behind ``csp_clk_gate`` and ``csp_sync_reset``"
    "``csp_bank``", "request queue, tag pipeline, SEC-DED encoder and decoder, data and check macros"
@@ -109,9 +109,13 @@ bank's ``rsp_type`` leaves its pin 424 ps after the clock and its ``rsp_ready`` 
 before the next edge, which left 245 ps for wire across the top and the round robin
 (csp_top-grt-9, -1,559.5 ps). For the same reason a stash accept is taken at once, without
 arbitration, into a two-entry queue of its bank whenever the queue has room, and the four queues'
-heads are arbitrated in ``csp_host_tx`` in the next cycle. A consumer whose
-ready flag stands for room for one line, ``csp_mem_wr`` and ``csp_snoop``'s pass to the host, is
-not granted a second response while the register holds one for it. The tracker is not granted a
+heads are arbitrated in ``csp_host_tx`` in the next cycle. ``csp_snoop``'s pass to the host, whose
+ready flag stands for room for one line, is not granted a second response while the register holds
+one for it. The memory write path gives two flags, room for one line and room for two, and is granted
+while the register holds a line for them only when there is room for two, so they can take a line
+in every cycle. Every second cycle the round robin starts at a bank whose ``req_room`` is low,
+since that bank may hold the ingress, and the cycles between keep a round robin of their own, so
+no bank waits more than four of them. The tracker is not granted a
 response while the register holds a miss and a fill leaves ``csp_host_rx`` in the same cycle,
 since ``brsp_ready`` then falls too late for the next cycle (Tracker entries). ``csp_host_rx``
 tells a fill from a stash's line ahead of its input registers, so the router takes the fill from a
@@ -255,6 +259,16 @@ for), a bank is full when a stash arrives with a probability of about 3 x 10\ :s
 lost cycle in 37,000, and each further entry divides that by about nine. The figure holds for
 stash traffic alone. An install granted ahead of a stash costs the ingress that cycle, while an
 engine request takes only cycles that the ingress leaves free, unless it has lost seven in a row.
+
+The rate counts every stash, accepted or declined. Sustained dirty stashes fill the sets with M
+lines, and from then on most stashes are declined. A decline takes the shared response bus and the
+memory write path, each of which takes one line per cycle (Units, and Memory writes in flight). With
+nearly every stash declined the bus has to grant in nearly every cycle, while a bank shows one
+response every second cycle. After a run of stashes to one bank has filled its queue, the ingress
+head waits for that bank, the other banks drain, and the bus idles in the cycles in which only the
+bank granted just before has a response. Such a stream therefore falls a little short of one stash
+per cycle. The router's order for banks without room reduces the loss but does not remove it, and
+the figures stand in the README with their runs.
 
 The host request credit loop is three cycles. A flit on the pins in cycle 0 leaves the ingress in
 cycle 1, its credit pulse is on the pins in cycle 2, and the host can send against it in cycle 3.
@@ -571,9 +585,13 @@ request for it in ``csp_host_tx``. ``csp_mem_wr`` registers the snoop's check, c
 that enters the table in the same cycle, and the check is applied when the response is sent,
 because a stash ahead of the snoop in its bank can be declined after the snoop has left the
 ingress. A write of a line whose earlier write still waits for its B holds its AW and W until that
-B, so memory always ends with the later line (design review, S2). Lines pass through a two-line
-buffer, one driving the channels and one waiting. When all 16 slots are in use or a line already
-waits, the next decline or refused owned install waits in its bank's response register.
+B, so memory always ends with the later line (design review, S2). Lines wait in arrival order in
+three places and then drive the channels from the port registers. The head moves on in any cycle in
+which AW and W are each empty or hand their line over, so one line per cycle reaches the fabric
+while it is ready. The room flags are registered beside the router, so a line may be granted while
+the previous one is on the bus and the head is still waiting, and the three places hold all three
+when the channels stall. When the slots or the places have no room, the next decline or refused
+owned install waits in its bank's response register.
 
 Stashes before their bank's answer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -758,7 +776,7 @@ of host_rx, the snoop unit and host_tx stand in the host strip over the tracker.
 
 The engine pins stand under the tracker, and the engine lines rise on M7 over the inner ends of
 banks 1 and 2 straight into the centre group, since nothing else of the top needs vertical tracks
-over the bank row. The memory write buffer (the waiting line of ``csp_mem_port``) and the table of
+over the bank row. The memory write buffer (the waiting lines of ``csp_mem_port``) and the table of
 ``csp_mem_wr`` stand in the spine west of bank 1, and the memory port's registers at the west edge. The memory write and AXI4-Lite pins stand on the west edge above the bank row, and
 the clock pin on the north edge 3 um west of the tracker, so that the trunk's feed reaches the
 spine's centre beside the tracker. The register fences steer global placement only and are dropped
@@ -854,8 +872,8 @@ ends of banks 1 and 2, where the engine lines rise.
    "shared line to the snoop unit", "524", "line select", "snoop unit", "M7 up over the tracker's line pins", "south line front, H1, north line front"
    "shared line to the engine port", "521", "line select", "return slots", "centre group", ""
    "shared line to the memory write buffer", "557", "line select", "memory write buffer", "spine, west", "W"
-   "memory write line (waiting line, valid, move and pending flags)", "562", "memory write buffer", "memory port registers", "spine, west", "V0"
-   "memory write responses and room", "11", "memory port registers", "``csp_mem_wr``, room register", "spine", "V0, W"
+   "memory write line (head line, valid, move and pending flags)", "562", "memory write buffer", "memory port registers", "spine, west", "V0"
+   "memory write responses and room", "13", "memory port registers", "``csp_mem_wr``, room register", "spine", "V0, W"
    "snoop head (``snoop_head_*``)", "532", "snoop unit", "host_tx", "host strip, side by side", ""
    "host port and router handshakes, credits and sweep", "72, 3", "``csp_rsp_route``, ingress", "host_tx, host_rx, ``csp_eng_if``", "M7 over the tracker", "H1"
    "snoop and request addresses", "78", "snoop unit, host_tx", "``csp_mem_wr``", "host strip west, down the west region", "W"

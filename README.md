@@ -43,7 +43,7 @@ area over the core less the macros and their keep-out halos (2.16 um beside a ve
 
 | target | specification | base revision | revision B | run, commit |
 |---|---|---|---|---|
-| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 | bench runs pass on the patched RTL | bench `workload`, the bank's full sign-off run on commit 74342fa; revision B: `victim` and every run, commit fa86b18 |
+| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 with clean stashes of two tags per set; with dirty stashes, counting declines, 998 to 999 from a pool of 600 lines and 994 to 997 in sets full of M lines (scratch bench on commit 77ed2bc, `signoff/pending`) | bench runs pass on the patched RTL | bench `workload`, the bank's full sign-off run on commit 74342fa; revision B: `victim` and every run, commit fa86b18 |
 | stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, the bank's full sign-off run on commit 74342fa; revision B commit fa86b18 |
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, the bank's full sign-off run on commit 74342fa |
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
@@ -123,6 +123,9 @@ Open, with the figures and causes in `signoff/pending`:
 - The upgrade rate: 279 to 280 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
   against 72; reaching 72 needs a register taken off a tracker port or an entry offered before it is
   free.
+- The stash rate with uniform dirty stashes: 998 to 999 per kcycle from a pool of 600 lines and 994
+  to 997 in sets full of M lines, against 1000, since the shared response bus idles after a run of
+  declines to one bank (a bank shows one response every second cycle).
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - The crossing window of two cycles that the stash counters leave is reached only by cases that
