@@ -111,9 +111,9 @@ before the next edge, which left 245 ps for wire across the top and the round ro
 arbitration, into a two-entry queue of its bank whenever the queue has room, and the four queues'
 heads are arbitrated in ``csp_host_tx`` in the next cycle. ``csp_snoop``'s pass to the host, whose
 ready flag stands for room for one line, is not granted a second response while the register holds
-one for it. The memory write path gives two flags, room for one line and room for two, and is granted
-while the register holds a line for them only when there is room for two, so they can take a line
-in every cycle. Every second cycle the round robin starts at a bank whose ``req_room`` is low,
+one for it. The memory write path gives two flags, room for one line and room for two, and is
+granted while the register holds a line for it only when there is room for two, so it can take a
+line in every cycle. Every second cycle the round robin starts at a bank whose ``req_room`` is low,
 since that bank may hold the ingress, and the cycles between keep a round robin of their own, so
 no bank waits more than four of them. The tracker is not granted a
 response while the register holds a miss and a fill leaves ``csp_host_rx`` in the same cycle,
