@@ -77,6 +77,8 @@ module csp_rsp_route
   logic [3:0] is_write_done;
   logic [3:0] is_miss;
   logic       memory_ready;
+  logic       memory_valid_last;
+  logic       snoop_waiting;
   logic       tracker_ready;
   logic [3:0]  select_type;
   logic [11:0] select_id;
@@ -98,7 +100,22 @@ module csp_rsp_route
   // Consumers see the bus a cycle after the grant, so a ready flag that stands for room for one line
   // is not used while the bus register holds a line for that consumer. The memory writes' flags stand
   // for room for one line and for two, so the memory consumer can be granted in every cycle.
-  assign memory_ready = memwr_ready_two || (memwr_ready && !memory_valid);
+  assign memory_ready = (memwr_ready_two || (memwr_ready && !memory_valid))
+                        && !(snoop_waiting && (memory_valid || memory_valid_last));
+
+  // A forwarded snoop answer needs a cycle with no memory line on the bus and none entering the
+  // table in the cycle before, whose in-flight check counts it. While one waits at a bank the memory
+  // consumer is therefore granted at most every third cycle, so back-to-back declines of other banks
+  // cannot keep it out.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_valid_last <= 1'b0;
+      snoop_waiting <= 1'b0;
+    end else begin
+      memory_valid_last <= memory_valid;
+      snoop_waiting <= (rsp_valid & ~granted & ~grant & is_snoop & rsp_fwd) != '0;
+    end
+  end
 
   // brsp_ready falls only in the cycle after a write's miss meets a fill from the host, so the tracker
   // is refused in the cycle after a miss only when a fill arrives with it
