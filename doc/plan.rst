@@ -113,7 +113,9 @@ heads are arbitrated in ``csp_host_tx`` in the next cycle. ``csp_snoop``'s pass 
 ready flag stands for room for one line, is not granted a second response while the register holds
 one for it. The memory write path gives two flags, room for one line and room for two, and is
 granted while the register holds a line for it only when there is room for two, so it can take a
-line in every cycle. Every second cycle the round robin starts at a bank whose ``req_room`` is low,
+line in every cycle. A forwarded snoop answer needs a cycle with no memory line on the bus and none
+entering the write table in the cycle before, so while one waits at a bank the memory write path is
+granted at most every third cycle. Every second cycle the round robin starts at a bank whose ``req_room`` is low,
 since that bank may hold the ingress, and the cycles between keep a round robin of their own, so
 no bank waits more than four of them. The tracker is not granted a
 response while the register holds a miss and a fill leaves ``csp_host_rx`` in the same cycle,
