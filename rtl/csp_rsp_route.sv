@@ -24,6 +24,8 @@ module csp_rsp_route
 
   input  logic                 brsp_ready,
   input  logic                 memwr_ready,
+  input  logic                 memwr_ready_two,
+  input  logic [3:0]           bank_room,
   input  logic                 shared_ok,
   input  logic [3:0]           snoop_open,
   input  logic                 fill_valid,
@@ -57,6 +59,9 @@ module csp_rsp_route
   logic [3:0][1:0] accept_count;
   logic [3:0][11:0] accept_next;
   logic [1:0] last;
+  logic [1:0] fair_last;
+  logic       full_first;
+  logic [1:0] full_bank;
   logic [1:0] index;
   logic [1:0] shared_bank;
   logic [31:0] owned_install;
@@ -72,6 +77,8 @@ module csp_rsp_route
   logic [3:0] is_write_done;
   logic [3:0] is_miss;
   logic       memory_ready;
+  logic       memory_valid_last;
+  logic       snoop_waiting;
   logic       tracker_ready;
   logic [3:0]  select_type;
   logic [11:0] select_id;
@@ -91,8 +98,24 @@ module csp_rsp_route
                   owned_install[rsp_id[1][4:0]], owned_install[rsp_id[0][4:0]]};
 
   // Consumers see the bus a cycle after the grant, so a ready flag that stands for room for one line
-  // is not used while the bus register holds a line for that consumer.
-  assign memory_ready = memwr_ready && !memory_valid;
+  // is not used while the bus register holds a line for that consumer. The memory writes' flags stand
+  // for room for one line and for two, so the memory consumer can be granted in every cycle.
+  assign memory_ready = (memwr_ready_two || (memwr_ready && !memory_valid))
+                        && !(snoop_waiting && (memory_valid || memory_valid_last));
+
+  // A forwarded snoop answer needs a cycle with no memory line on the bus and none entering the
+  // table in the cycle before, whose in-flight check counts it. While one waits at a bank the memory
+  // consumer is therefore granted at most every third cycle, so back-to-back declines of other banks
+  // cannot keep it out.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_valid_last <= 1'b0;
+      snoop_waiting <= 1'b0;
+    end else begin
+      memory_valid_last <= memory_valid;
+      snoop_waiting <= (rsp_valid & ~granted & ~grant & is_snoop & rsp_fwd) != '0;
+    end
+  end
 
   // brsp_ready falls only in the cycle after a write's miss meets a fill from the host, so the tracker
   // is refused in the cycle after a miss only when a fill arrives with it
@@ -154,11 +177,34 @@ module csp_rsp_route
     end
   end
 
+  // A bank without room for a request may hold the ingress, so every second cycle the order starts
+  // at such a bank. The other cycles keep a round robin of their own, so no bank waits without bound.
+  always_comb begin
+    full_bank = '0;
+    for (int b = 3; b >= 0; b--) begin
+      if (!bank_room[b]) begin
+        full_bank = 2'(b);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last <= 2'd3;
-    end else if (grant != '0) begin
-      last <= shared_bank;
+      fair_last <= 2'd3;
+      full_first <= 1'b0;
+    end else begin
+      if (grant != '0 && !full_first) begin
+        fair_last <= shared_bank;
+      end
+      full_first <= bank_room != '1 && !full_first;
+      if (bank_room != '1 && !full_first) begin
+        last <= full_bank - 2'd1;
+      end else if (grant != '0 && !full_first) begin
+        last <= shared_bank;
+      end else begin
+        last <= fair_last;
+      end
     end
   end
 
