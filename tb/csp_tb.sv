@@ -2487,7 +2487,7 @@ module csp_tb;
     clear_model_set();
   endtask
 
-  // an install of a line and a stash of it close behind, in either bank order
+  // an install of a line and a stash of it close by, in either bank order
   task automatic collision_install_then_stash();
     line_t a;
     line_data_t vs;
@@ -2497,7 +2497,9 @@ module csp_tb;
     logic [11:0] s;
     logic [7:0] w;
     int seen;
-    int turn;
+    int ahead;
+    int behind;
+    bit after_go;
     host_stash_during_upgrade = 1;
 
     // a clean install never replaces the stash, whichever is granted first
@@ -2519,41 +2521,50 @@ module csp_tb;
       expect_snoop(snoop(OP_SNP_DATA, a), 2'd3, vs);
     end
 
-    // An owned install replaces a stash granted ahead of it and not one behind it, so the line kept
-    // turns from the engine's to the stash's once as the stash moves later.
-    turn = -1;
-    for (int offset = 0; offset < 8; offset++) begin
+    // A stash sent ahead of the write's GO gives way to the engine's line, and one sent in the GO's cycle
+    // or later keeps its own, since the entry installs nothing once the stash meets it after its GO.
+    ahead = 0;
+    behind = 0;
+    for (int offset = -2; offset < 8; offset++) begin
       a = fresh_empty();
       hold_grants();
       vw = random_data();
       seen = requests_of(a);
       w = engine_send(1, a, vw);
       wait_request(a, seen);
-      release_grant(a, 1, 2'd3);
-      step(offset);
       vs = random_data();
-      u = stash(a, 1, vs);
+      if (offset < 0) begin
+        u = stash(a, 1, vs);
+        step(-offset);
+        release_grant(a, 1, 2'd3);
+      end else begin
+        release_grant(a, 1, 2'd3);
+        step(offset);
+        u = stash(a, 1, vs);
+      end
       expect_stash(u, 2'd0);
       wait_engine(w);
       free_grants();
       wait_idle();
       reg_expect(REG_TRK_LIVE, 0, "entry after an owned install met a stash of its line");
+      after_go = lines[a].write_granted <= host_pending[int'(u)].sent;
+      if (after_go) behind++;
+      else ahead++;
       checks_relaxed = 1;
       s = snoop(OP_SNP_DATA, a);
       wait_host(s);
       checks_relaxed = 0;
       seen_data = host_pending[int'(s)].fwd_data;
-      if (host_pending[int'(s)].rsp_state != 2'd3 || host_pending[int'(s)].poison || (seen_data != vw && seen_data != vs))
-        fail($sformatf("owned install and stash of %s %0d cycles after its GO left state %0d and neither line",
-                       hex_line(a), offset, host_pending[int'(s)].rsp_state));
-      if (seen_data == vs && turn < 0) turn = offset;
-      if (seen_data == vw && turn >= 0)
-        fail($sformatf("owned install replaced a stash sent %0d cycles after its GO, though one sent %0d cycles after was kept",
-                       offset, turn));
+      if (host_pending[int'(s)].rsp_state != 2'd3 || host_pending[int'(s)].poison || seen_data != (after_go ? vs : vw))
+        fail($sformatf("stash of %s sent %0d cycles after the GO-M of an engine write left state %0d and %s line, expected the %s",
+                       hex_line(a), host_pending[int'(u)].sent - lines[a].write_granted, host_pending[int'(s)].rsp_state,
+                       seen_data == vs ? "the stash's" : seen_data == vw ? "the engine's" : "neither",
+                       after_go ? "stash's" : "engine's"));
       lines[a].value = seen_data;
       expect_snoop(snoop(OP_SNP_CUR, a), 2'd1, '0);
     end
-    if (turn <= 0) fail($sformatf("stashes behind a GO-M all met the owned install on one side (turn %0d)", turn));
+    if (ahead == 0 || behind == 0)
+      fail($sformatf("stashes beside a GO-M met it on one side only (%0d ahead, %0d behind)", ahead, behind));
     host_stash_during_upgrade = 0;
   endtask
 
