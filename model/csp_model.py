@@ -261,13 +261,20 @@ class Entry:
     request_data: int = 0
     fill_data: int = 0
     install_state: int = I
+    superseded: bool = False
+    stash_ahead: bool = False
 
     @property
-    def owned(self):
+    def write(self):
         return self.origin == Origin.ENGINE_WRITE
 
+    # an owned install replaces a present line
+    @property
+    def owned(self):
+        return self.write or self.go_state == M
+
     def line(self):
-        return self.request_data if self.owned else self.fill_data
+        return self.request_data if self.write else self.fill_data
 
 
 @dataclass
@@ -278,11 +285,8 @@ class InstallFlight:
     engine_tag: int
     install_state: int
     line: int
+    owned: bool
     writing: bool = False
-
-    @property
-    def owned(self):
-        return self.origin == Origin.ENGINE_WRITE
 
 
 @dataclass
@@ -451,10 +455,8 @@ class Block:
         self._take_credit("h2d_data")
         self._return_credit("h2d_data")
         entry = self._live_entry(cqid)
-        if entry is None:
+        if entry is None or entry.state != EntryState.UPGRADE or entry.have_data or entry.write:
             self.registers.cycle(set_bits=STATUS_PROTOCOL)
-        elif entry.state != EntryState.UPGRADE or entry.have_data or entry.owned:
-            raise StimulusError(f"fill not expected by entry {entry.index}")
         else:
             entry.have_data = True
             entry.fill_data = data
@@ -597,6 +599,7 @@ class Block:
             progress = True
 
             if request.opcode == STASH:
+                self._match_stash(request.address)
                 operation = BankOperation("stash", request.address, request.uqid, request.dirty, request.data)
                 bank.queue.append(operation)
                 self._return_credit("h2d_data")
@@ -612,6 +615,23 @@ class Block:
                 self.registers.cycle(set_bits=STATUS_PROTOCOL)
             self._return_credit("h2d_req")
         return progress
+
+    # A stash that meets an entry after its GO, or a read-shared entry after its fill, carries the newer
+    # line, so the entry installs nothing. One that meets a read-shared entry before both drops a clean
+    # install and keeps an owned one.
+    def _match_stash(self, address):
+        for entry in self.entries:
+            if entry.address != address or entry.state not in (EntryState.UPGRADE, EntryState.COMPLETE):
+                continue
+            if entry.write:
+                if entry.have_go:
+                    self._free(entry)
+            elif entry.have_go or entry.have_data:
+                entry.superseded = True
+                if entry.state == EntryState.COMPLETE:
+                    self._free(entry)
+            else:
+                entry.stash_ahead = True
 
     def _note_lookup(self, parity_error):
         if parity_error:
@@ -659,7 +679,7 @@ class Block:
     def _check_complete(self, entry):
         if not entry.have_go:
             return
-        if entry.owned:
+        if entry.write:
             if entry.go_state != I:
                 entry.install_state = M
                 entry.state = EntryState.COMPLETE
@@ -670,7 +690,7 @@ class Block:
             return
         if entry.origin == Origin.ENGINE_READ:
             self._engine_response(EngineResponse(entry.engine_tag, OK, entry.fill_data), read=True)
-        if entry.go_state == I:
+        if entry.go_state == I or entry.superseded or entry.stash_ahead and not entry.owned:
             self._free(entry)
         else:
             entry.install_state = entry.go_state
@@ -699,7 +719,7 @@ class Block:
                     and self._room(bank, install=True)):
                 bank.queue.append(BankOperation("install", entry.address, entry=entry.index, serial=entry.serial))
                 self.flights[entry.index] = InstallFlight(entry.index, entry.address, entry.origin, entry.engine_tag,
-                                                          entry.install_state, entry.line())
+                                                          entry.install_state, entry.line(), entry.owned)
                 self.entries[entry.index] = Entry(entry.index)
                 progress = True
         return progress
@@ -761,7 +781,7 @@ class Block:
         to_memory = hit is None and bank.victim(states)[0] is None and (
             operation.kind == "stash"
             or flight is not None
-            and flight.install_state == M
+            and flight.owned
         )
         if operation.kind == "stash" and hit is None and self._victim_read(bank, set_index, states):
             to_memory = True
@@ -801,6 +821,11 @@ class Block:
         elif hit is not None and operation.kind == "engine_write" and states[hit] in (E, M):
             bank.write_line(set_index, hit, tag, M, entry.request_data, inject)
             self._free(entry)
+        elif operation.kind == "prefetch" and any(
+            other.state != EntryState.FREE and other.index != entry.index and other.address == operation.address
+            for other in self.entries
+        ):
+            self._free(entry)
         else:
             entry.opcode = OWN_NO_DATA if operation.kind == "engine_write" else RD_SHARED
             entry.state = EntryState.ISSUE
@@ -825,7 +850,7 @@ class Block:
             bank.round_robin ^= uses_round_robin
             bank.write_line(set_index, way, tag, flight.install_state, flight.line, inject)
             self._flight_done(self.flights.pop(flight.index))
-        elif flight.install_state == M:
+        elif flight.owned:
             self._memory_write(flight.index, flight.address, flight.line)
             flight.writing = True
         else:
@@ -862,7 +887,7 @@ class Block:
         self._try_resolve(snoop)
 
     def _snoop_waits(self, entry):
-        return entry.state == EntryState.UPGRADE and entry.have_go and entry.go_state != I
+        return entry.state == EntryState.UPGRADE and entry.have_go
 
     def _buffer_answer(self, entry, opcode):
         prior = entry.install_state
@@ -898,15 +923,12 @@ class Block:
         bank_state, bank_forward, bank_data, bank_poison = snoop.bank_answer
         state = max([bank_state] + [prior for prior, _, _ in snoop.tracker_answers])
         written = [data for _, data, owned in snoop.tracker_answers if data is not None and owned]
-        filled = [data for _, data, owned in snoop.tracker_answers if data is not None and not owned]
 
         # forward the line that the install rule keeps
         if written:
             snoop.answer = (state, True, written[0], False)
         elif bank_forward:
             snoop.answer = (state, True, bank_data, bank_poison)
-        elif filled:
-            snoop.answer = (state, True, filled[0], False)
         else:
             snoop.answer = (state, False, None, False)
         return True

@@ -342,11 +342,13 @@ def test_case1_second_miss_waits_and_installs_keep_newest():
     block.go(request.cqid, model.M)
     output = block.fill(request.cqid, pattern(6))
     assert only(output, EngineResponse) == [EngineResponse(3, model.OK, pattern(6))]
+
+    # the stash reached its bank before the GO and the fill, so the install granted M replaces it
     response, data = snoop_answer(block, model.SNP_CUR, stashed)
-    assert (response.state, data.data) == (model.M, pattern(60))
+    assert (response.state, data.data) == (model.M, pattern(6))
     block.set_install_hold(False)
     response, data = snoop_answer(block, model.SNP_DATA, stashed)
-    assert (response.state, data.data) == (model.M, pattern(60))
+    assert (response.state, data.data) == (model.M, pattern(6))
 
     [request] = only(block.engine_request(stashed, tag=4, write=True, data=pattern(61)), D2HRequest)
     assert request.opcode == model.OWN_NO_DATA
@@ -667,3 +669,194 @@ def test_revision_b_keeps_the_base_rules(revision):
 def test_revision_must_be_a_or_b():
     with pytest.raises(ValueError):
         model.Block(revision="C")
+
+
+def answer_writes(block, output):
+    """Answers every memory write in order and returns the last line written to each address."""
+    written = {}
+    pending = only(output, MemoryWrite)
+    while pending:
+        write = pending.pop(0)
+        written[write.address >> 6] = write.data
+        more = block.memory_response(write.awid)
+        output += more
+        pending += only(more, MemoryWrite)
+    return written
+
+
+@pytest.mark.parametrize("granted", [model.I, model.E])
+def test_waiting_snoop_lets_stashes_and_the_fill_pass(granted):
+    block = ready_block()
+    address = line_address(2, 10, 5)
+    [request] = only(block.engine_request(address, tag=1), D2HRequest)
+    assert only(block.stash(address, 1, pattern(1), dirty=True), D2HResponse) == [D2HResponse(model.STASH_ACCEPT, 1)]
+    block.go(request.cqid, granted)
+
+    # the snoop waits for the fill, and 24 dirty stashes of its bank go on
+    output = block.snoop(model.SNP_CUR, address, 2)
+    for uqid in range(3, 27):
+        output += block.stash(line_address(2, 20 + uqid, 7), uqid, pattern(uqid), dirty=True)
+    assert only(output, D2HResponse) == [D2HResponse(model.STASH_ACCEPT, uqid) for uqid in range(3, 27)]
+    assert block.host_credits["h2d_data"] == model.INITIAL_CREDITS["h2d_data"]
+
+    output = block.fill(request.cqid, pattern(5))
+    assert only(output, D2HResponse) == [D2HResponse(model.SNOOP_RESPONSE, 2, model.M, True)]
+    assert only(output, D2HData) == [D2HData(2, pattern(1))]
+    assert only(output, EngineResponse) == [EngineResponse(1, model.OK, pattern(5))]
+    assert block.read_register(model.REG_TRK_LIVE) == 0
+
+
+@pytest.mark.parametrize("granted", [model.S, model.E])
+def test_declined_stash_after_the_fill_leaves_no_install(granted):
+    block = ready_block()
+    fill_set_dirty(block, 1, 40)
+    address = line_address(1, 40, 3)
+    [request] = only(block.engine_request(address, tag=1), D2HRequest)
+    block.fill(request.cqid, pattern(30))
+
+    output = block.stash(address, 5, pattern(33), dirty=True)
+    assert only(output, D2HResponse) == [D2HResponse(model.STASH_DECLINE, 5)]
+    assert answer_writes(block, output) == {address: pattern(33)}
+    response, data = snoop_answer(block, model.SNP_INV, line_address(1, 40, 1))
+    assert (response.state, data.data) == (model.M, pattern(1))
+
+    # the way freed by the snoop stays empty
+    output = block.go(request.cqid, granted)
+    assert only(output, EngineResponse) == [EngineResponse(1, model.OK, pattern(30))]
+    assert block.read_register(model.REG_TRK_LIVE) == 0
+    [again] = only(block.engine_request(address, tag=2), D2HRequest)
+    assert again.opcode == model.RD_SHARED
+
+
+@pytest.mark.parametrize("held", [False, True])
+@pytest.mark.parametrize("full", [False, True])
+def test_stash_after_an_owned_go_keeps_its_line(full, held):
+    block = ready_block()
+    fill_set_dirty(block, 3, 50, tags=(1, 2) if full else (1,))
+    address = line_address(3, 50, 3)
+    [request] = only(block.engine_request(address, tag=1), D2HRequest)
+
+    # with the install held the stash reaches the bank first, otherwise the install does
+    block.set_install_hold(held)
+    block.go(request.cqid, model.M)
+    output = block.fill(request.cqid, pattern(30))
+    output += block.stash(address, 5, pattern(32), dirty=True)
+    output += block.set_install_hold(False)
+    assert only(output, EngineResponse) == [EngineResponse(1, model.OK, pattern(30))]
+    written = answer_writes(block, output)
+    assert block.read_register(model.REG_TRK_LIVE) == 0
+    if full:
+        assert only(output, D2HResponse) == [D2HResponse(model.STASH_DECLINE, 5)]
+        assert written == {address: pattern(32)}
+        response, _ = snoop_answer(block, model.SNP_CUR, address)
+        assert response.state == model.I
+    else:
+        assert only(output, D2HResponse) == [D2HResponse(model.STASH_ACCEPT, 5)]
+        response, data = snoop_answer(block, model.SNP_CUR, address)
+        assert (response.state, data.data) == (model.M, pattern(32))
+
+
+@pytest.mark.parametrize("granted", [model.S, model.E, model.M])
+def test_stash_ahead_of_go_and_fill_keeps_its_line_against_a_clean_install(granted):
+    block = ready_block()
+    address = line_address(0, 80, 4)
+    [request] = only(block.prefetch(address, 1), D2HRequest)
+    block.stash(address, 2, pattern(2), dirty=True)
+    block.go(request.cqid, granted)
+    block.fill(request.cqid, pattern(40))
+    assert block.read_register(model.REG_TRK_LIVE) == 0
+    response, data = snoop_answer(block, model.SNP_CUR, address)
+    assert (response.state, data.data) == (model.M, pattern(40) if granted == model.M else pattern(2))
+
+
+@pytest.mark.parametrize("after_go", [False, True])
+def test_stash_beside_an_engine_write_is_ordered_at_the_go(after_go):
+    block = ready_block()
+    address = line_address(2, 90, 6)
+    [request] = only(block.engine_request(address, tag=1, write=True, data=pattern(61)), D2HRequest)
+    assert request.opcode == model.OWN_NO_DATA
+    block.set_install_hold(True)
+    if after_go:
+        output = block.go(request.cqid, model.M)
+        output += block.stash(address, 2, pattern(62), dirty=True)
+    else:
+        output = block.stash(address, 2, pattern(62), dirty=True)
+        output += block.go(request.cqid, model.M)
+    output += block.set_install_hold(False)
+    assert only(output, EngineResponse) == [EngineResponse(1, model.OK)]
+    assert block.read_register(model.REG_TRK_LIVE) == 0
+    response, data = snoop_answer(block, model.SNP_CUR, address)
+    assert (response.state, data.data) == (model.M, pattern(62) if after_go else pattern(61))
+
+
+def test_one_credit_per_channel_makes_progress():
+    block = model.Block()
+    block.finish_sweep()
+    for channel in model.D2H_CHANNELS:
+        block.host_credit(channel)
+
+    # an accept spends the response credit ahead of a forwarding snoop response
+    stashed = line_address(0, 3, 1)
+    consume(block, block.stash(stashed, 1, pattern(1), dirty=True))
+    output = consume(block, block.stash(line_address(3, 3, 2), 2, pattern(2)) + block.snoop(model.SNP_CUR, stashed, 3))
+    assert only(output, D2HResponse) == [
+        D2HResponse(model.STASH_ACCEPT, 2),
+        D2HResponse(model.SNOOP_RESPONSE, 3, model.M, True),
+    ]
+
+    # a snoop answered without data, a forwarding one of another bank and an accept, on one credit each
+    clean = line_address(1, 4, 5)
+    consume(block, block.stash(clean, 4, pattern(4)))
+    output = block.snoop(model.SNP_CUR, clean, 5)
+    output += block.snoop(model.SNP_CUR, stashed, 6)
+    output += block.stash(line_address(2, 4, 7), 7, pattern(7))
+    output = consume(block, output)
+    assert only(output, D2HResponse) == [
+        D2HResponse(model.SNOOP_RESPONSE, 5, model.E, False),
+        D2HResponse(model.SNOOP_RESPONSE, 6, model.M, True),
+        D2HResponse(model.STASH_ACCEPT, 7),
+    ]
+    assert only(output, D2HData) == [D2HData(6, pattern(1))]
+
+
+def test_fill_for_an_entry_that_waits_for_none_changes_nothing():
+    block = ready_block()
+    address = line_address(0, 70, 4)
+    [request] = only(block.engine_request(address, tag=1), D2HRequest)
+    block.fill(request.cqid, pattern(40))
+    assert block.fill(request.cqid, pattern(41)) == [CreditReturn("h2d_data")]
+    assert block.read_register(model.REG_STATUS) == model.STATUS_PROTOCOL
+    output = block.go(request.cqid, model.M)
+    assert only(output, EngineResponse) == [EngineResponse(1, model.OK, pattern(40))]
+    [response] = only(block.engine_request(address, tag=2), EngineResponse)
+    assert response.data == pattern(40)
+
+    # an own-without-data takes no fill
+    block.write_register(model.REG_STATUS, model.STATUS_MASK)
+    written = line_address(0, 71, 4)
+    [request] = only(block.engine_request(written, tag=3, write=True, data=pattern(42)), D2HRequest)
+    assert block.fill(request.cqid, pattern(43)) == [CreditReturn("h2d_data")]
+    assert block.read_register(model.REG_STATUS) == model.STATUS_PROTOCOL
+    block.go(request.cqid, model.M)
+    response, data = snoop_answer(block, model.SNP_CUR, written)
+    assert (response.state, data.data) == (model.M, pattern(42))
+
+
+def test_prefetch_beside_a_live_write_of_its_line_is_dropped():
+    block = ready_block()
+    fill_set_dirty(block, 1, 60)
+    address = line_address(1, 60, 3)
+    [first] = only(block.prefetch(address, 10), D2HRequest)
+    assert not only(block.engine_request(address, tag=1, write=True, data=pattern(7)), D2HRequest)
+
+    # the prefetch's clean install is refused, and the write then enters and misses
+    block.go(first.cqid, model.E)
+    [write] = only(block.fill(first.cqid, pattern(3)), D2HRequest)
+    assert write.opcode == model.OWN_NO_DATA
+
+    assert not only(block.prefetch(address, 11), D2HRequest)
+    assert block.read_register(model.REG_TRK_LIVE) == 1
+    output = block.go(write.cqid, model.M)
+    assert answer_writes(block, output) == {address: pattern(7)}
+    assert only(output, EngineResponse) == [EngineResponse(1, model.OK)]
+    assert block.read_register(model.REG_TRK_LIVE) == 0
