@@ -2500,6 +2500,8 @@ module csp_tb;
     int ahead;
     int behind;
     bit after_go;
+    string kept;
+    string wanted;
     host_stash_during_upgrade = 1;
 
     // a clean install never replaces the stash, whichever is granted first
@@ -2555,11 +2557,15 @@ module csp_tb;
       wait_host(s);
       checks_relaxed = 0;
       seen_data = host_pending[int'(s)].fwd_data;
+      kept = "neither";
+      if (seen_data == vs) kept = "the stash's";
+      if (seen_data == vw) kept = "the engine's";
+      wanted = "engine's";
+      if (after_go) wanted = "stash's";
       if (host_pending[int'(s)].rsp_state != 2'd3 || host_pending[int'(s)].poison || seen_data != (after_go ? vs : vw))
         fail($sformatf("stash of %s sent %0d cycles after the GO-M of an engine write left state %0d and %s line, expected the %s",
                        hex_line(a), host_pending[int'(u)].sent - lines[a].write_granted, host_pending[int'(s)].rsp_state,
-                       seen_data == vs ? "the stash's" : seen_data == vw ? "the engine's" : "neither",
-                       after_go ? "stash's" : "engine's"));
+                       kept, wanted));
       lines[a].value = seen_data;
       expect_snoop(snoop(OP_SNP_CUR, a), 2'd1, '0);
     end
