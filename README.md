@@ -157,6 +157,11 @@ where one was held (Design review):
 | `csp_host_tx` holds an upgrade, at the head and on its direct path, while the bank of its line shows a decline at its response pins (`csp_rsp_route`'s `decline_shown`), whatever the declined line; no added register | bench case `upgrade_beside_decline`: a read's read-shared left one cycle before the declined dirty stash of its line, behind the read in the bank, entered the memory write table | 01920e4 | the case's rounds at offsets 0 and 1 pass; it still fails at offset 2, where the decline is in the bank's stage register as the upgrade is taken (listed in signoff/pending); every other bench run passes at the top, tracker and bank levels, stash 8 and snoop header 8 cycles, upgrades 279 per kcycle (sign-off's bench on commit 01920e4); not reviewed |
 | `csp_host_tx` holds a read-shared, at the head and on its direct path, while a stash that may be of its line is unanswered by its bank: 32 five-bit counters by line address bits [10:6] (bank and set bits [2:0]) count each stash from `csp_host_rx`'s register until its accept is taken at the bank's pins or its declined line enters the memory write table; the hold on a bank's shown decline (`decline_shown`) removed; no register added | bench case `upgrade_beside_decline` failed at offset 2 (cycle 1359): the read's upgrade was taken while the declined dirty stash of its line stood in the bank's stage register, and at offsets 3 to 5 the read-shared left in or before the cycle of the stash's lookup | f00d2f4, 250aaf4 | all ten rounds pass; every bench run passes at the top (sign-off's bench on commit f00d2f4) and at the tracker and bank levels (on commit 250aaf4), and the only failed item of each is the pending row of the coherence run, which now passes; stash 8 and snoop header 8 cycles, upgrades 279 per kcycle, stash lines 1,000 per kcycle; `make four-state` passes; `make model` passes (3,279,246 and 5,119,676 states); synthesis 39,587 cells against 38,408 on main's RTL (both THREADS=1); not reviewed |
 | the top marks each tracker entry's owned install, with the line address bits [10:6] of its line, from the install's grant until its result is on the tracker's response port, and `csp_host_tx` holds a read-shared, at the head and on its direct path, while a marked install has its line's bits; no register on the accept, decline or snoop header paths | bench case `upgrade_beside_refusal` failed at offset 2 (cycle 371): a prefetch's read-shared was taken in the cycle in which a refused owned install of its line was granted the shared bus, before the line entered the memory write table, and reached the pins before the write's B | 2d42a7d | all six rounds pass; every bench run passes at the top and tracker levels (sign-off's bench on commit 2d42a7d) and at all three levels in the CI dry run of commit 419903a, with the pending rows removed; stash 8 and snoop header 8 cycles, upgrades 280 per kcycle, stash lines 1,000 per kcycle; `make four-state` passes; `make model` passes (3,279,246 and 5,119,676 states); synthesis 40,299 cells against 39,587 on main's RTL (both THREADS=1); review: no functional fault, two terms that no run depended on and a stream of installs given cases (D4, D5, D7), a minor note on the number of marks (D9) |
+| a waiting snoop reserves `csp_snoop`'s line register, and its bank's forwarded line is taken at once and kept there until its response leaves; no register added | issue 31, section 1: a snoop waiting for its fill left its bank's forwarded answer in the bank's response register, the bank and then the ingress stopped with six of its stashes holding every data credit, and the fill could not be sent | 18ca911, f29e1a7, 2d4e0bc | bench case `snoop_waiting_beside_stashes` passes; every top bench run passes (sign-off's bench on the RTL of commit 18ca911, 13 of 13); stash 8 and snoop header 8 cycles, upgrades 280 per kcycle; `make four-state` and `make model` pass, and the message model's `SNOOP_LINE_KEPT` copy deadlocks; synthesis 41,904 cells against 40,299 on main's RTL (both THREADS=1); not reviewed |
+| `csp_host_tx` takes the d2h response channel's arrival cycle from the router's registered grant of a decline or a bank's snoop answer, in place of every cycle after a turn cycle; one register removed | issue 31, section 3: at one outbound credit per channel the response channel stopped for good (a forwarded snoop answer behind a spent credit; a stored snoop answer with a forwarding one and an accept behind it) | e346fb8 | both inputs answered in a scratch bench with one credit per channel; every top bench run passes (sign-off's bench on commit 76ed2aa); stash 8 and snoop header 8 cycles; Interface, Credits: any count from 1 to 63 per channel works |
+| a read-shared at `csp_host_tx`'s head copies its stash counter in its first cycle, then waits only for that many answers of the counter and for a stash of its own line, which copies it again; 6 registers added | issue 31, section 6: a stream of stashes of other lines with the same bank and set bits [2:0] held a read-shared, and every upgrade behind it, for as long as the stream ran | 76ed2aa | the section's input sends its read-shared 59 cycles after the engine read (101 with 14 lines of the index), against none within 300; every top bench run passes, upgrades 280 per kcycle, stash 8 and snoop header 8 cycles; `bench-stash-case` refuses its three faults, rewritten; synthesis 40,605 cells against 40,299 (both changes) |
+| stashes compared with the tracker's waiting entries at their bank grant, on the snoop port (`snp_op` 0, `match_issue` from `csp_ingress`), in a third `csp_tracker_match`; an entry met after its GO, or a read-shared after its fill, installs nothing, and a read-shared met before both drops a clean install; no install to the stash's bank in the cycle after its grant | issue 31 section 2: an older fill installed in a way freed after a declined stash, and an owned install replacing, or written to memory after, a stash sent after its GO | 727e06a, 5d8f7ea, 1ee64b5, 243b1c5 | the section 2 cases keep the stash's line (main keeps the fill's); tracker 30,556 cells at synthesis against 28,643; top unchanged; upgrades 280 per kcycle, stash and snoop responses 8 cycles; message model passes with `STASH_MATCH` and finds input A without it; bench `coherence` fails in `collision_install_then_stash` at offset 0 |
+| the transient buffer's write enable takes a fill only when an entry waits for it (`fill_expected`, shared with the protocol-error strobe); csp_eng_if withdraws a standing bank offer when a later match result for the head hits; no added register, no port changed | issue 31 sections 5 and 7: a second fill replaced an entry's line; an engine write granted 20 cycles after its match check sent an upgrade beside a prefetch's live entry | 73e7c70, a48e2da, d643c23 | bench cases `second_fill` and `prefetch_again_beside_write` fail on main and pass; every top bench run passes (sign-off's bench on commit d643c23, 13 of 13); stash 8 and snoop header 8 cycles, upgrades 280 per kcycle; synthesis: tracker 28,694 cells against 28,643, top 40,154 against 40,299; not reviewed |
 
 ## Using the repository
 
