@@ -4441,131 +4441,6 @@ module csp_tb;
       reg_write(REG_STATUS, 32'h10);
 
       // the reference model takes either line, so the case judges the read
-  // one of two phrases of a message
-  function automatic string choose(bit condition, string chosen, string other);
-    if (condition) return chosen;
-    return other;
-  endfunction
-
-  // A snoop of X waits for the fill of a read that has its GO, after the host's own dirty stash of X
-  // was accepted. The host then stashes 24 dirty lines of X's bank as fast as credits allow and keeps
-  // no data credit for the fill, which it sends 40 cycles after the GO. The first round grants
-  // GO-error, as the host does for a line it records as owned by the block, and the second E.
-  task automatic paths_snoop_waiting_beside_stashes();
-    for (int round = 0; round < 2; round++) begin
-      line_t x;
-      logic [11:0] s;
-      logic [11:0] u;
-      logic [11:0] stashes[$];
-      logic [7:0] t;
-      logic [1:0] granted;
-      longint go_cycle;
-      int bank;
-      int seen;
-      int open;
-      bank = 1 + round;
-      granted = (round == 0) ? 2'd0 : 2'd2;
-      emptied_set(bank, 44, x);
-      hold_grants();
-      host_stash_during_upgrade = 1;
-      seen = requests_of(x);
-      t = engine_send(0, x, '0);
-      wait_request(x, seen);
-      expect_stash(stash(x, 1, random_data()), 2'd0);
-      step(60);
-      go_cycle = go_sent_cycle;
-      release_grant(x, 1, granted);
-      while (go_sent_cycle == go_cycle) step();
-
-      // the stream behind the snoop
-      host_keep_fill_credit = 0;
-      s = snoop(OP_SNP_CUR, x);
-      for (int i = 0; i < 24; i++) stashes.push_back(stash(fresh_line(bank, (45 + 3 * i) % 128), 1, random_data()));
-      release_grant(x, 0, 2'd0, 40);
-      for (int n = 0; n < 3000; n++) begin
-        open = 0;
-        foreach (stashes[i]) if (!host_pending[int'(stashes[i])].done) open++;
-        if (open == 0 && host_pending[int'(s)].done && engine_pending[int'(t)].done) break;
-        step();
-      end
-      if (open > 0 || !host_pending[int'(s)].done || !engine_pending[int'(t)].done)
-        fail($sformatf("snoop of %s waiting for its fill after GO %0d: %0d of 24 stashes of bank %0d unanswered, snoop %s, engine read %s, fill %s, 3000 cycles after the GO",
-                       hex_line(x), granted, open, bank, choose(host_pending[int'(s)].done, "answered", "unanswered"),
-                       choose(engine_pending[int'(t)].done, "answered", "unanswered"),
-                       choose(fill_sent_cycle > go_sent_cycle, "sent", "held for want of a data credit")));
-      host_keep_fill_credit = 1;
-      host_stash_during_upgrade = 0;
-      free_grants();
-      wait_idle();
-      retire();
-    end
-  endtask
-
-  // The fill of an engine read or a prefetch of X comes at once, and the host holds its GO (E or S)
-  // behind its own dirty stash of X, sent in the next cycle. X's set holds two dirty lines, so the stash
-  // is declined and goes to memory, and a snp_inv of one of them then frees a way. The clean install
-  // must be dropped, since the stash is newer than the fill, so a later read of X returns the stash.
-  // In the last round the set holds two clean lines and an engine read of one of them waits behind the
-  // stash in the bank, as in the victim run's read waiting case, so revision B declines the stash and
-  // the base accepts it.
-  task automatic paths_clean_install_after_decline();
-    for (int round = 0; round < 5; round++) begin
-      line_t x;
-      line_t a;
-      line_t b;
-      line_data_t filled;
-      line_data_t stashed;
-      logic [11:0] u;
-      logic [11:0] s;
-      logic [7:0] t;
-      logic [7:0] r;
-      logic [1:0] granted;
-      bit prefetch;
-      bit beside;
-      int bank;
-      int seen;
-      prefetch = round == 2 || round == 3;
-      beside = round == 4;
-      granted = round[0] ? 2'd1 : 2'd2;
-      bank = round % 4;
-      emptied_set(bank, 45, a);
-      b = fresh_line(bank, 45);
-      expect_stash(stash(a, !beside, random_data()), 2'd0);
-      expect_stash(stash(b, !beside, random_data()), 2'd0);
-      x = fresh_line(bank, 45);
-      touch(x);
-      hold_grants();
-      host_stash_during_upgrade = 1;
-      seen = requests_of(x);
-      if (prefetch) void'(host_send(OP_PREFETCH, x, 0, '0));
-      else t = engine_send(0, x, '0);
-      wait_request(x, seen);
-      release_grant(x, 0, 2'd0);
-      step();
-      if (beside) begin
-        r = engine_send(0, b, '0);
-        while (engine_pending[int'(r)].sent < 0) step();
-        while (cycle + 3 < engine_pending[int'(r)].sent + ENGINE_TO_ARBITER) step();
-        void'(stash(fresh_line(bank, 85), 0, random_data()));
-      end
-      filled = lines[x].memory;
-      stashed = random_data();
-      u = stash(x, 1, stashed);
-
-      // the arbiter serves the ingress first, so the snoop follows the read into the bank
-      if (beside) step(4);
-      s = snoop(OP_SNP_INV, a);
-      if (beside) wait_host(u);
-      else expect_stash(u, 2'd1);
-      wait_host(s);
-      if (!prefetch) wait_engine(t);
-      step(20);
-      release_grant(x, 1, granted);
-      host_stash_during_upgrade = 0;
-      free_grants();
-      wait_idle();
-
-      // the model allows the fill's line in a granted E or S, so the case checks the read itself
       checks_relaxed = 1;
       t = engine_send(0, x, '0);
       wait_engine(t);
@@ -4699,6 +4574,137 @@ module csp_tb;
     if (waiting.size() > 1)
       fail($sformatf("%s: two upgrades of %s wait for their GOs at once, opcode %0d on cqid %0d and opcode %0d on cqid %0d",
                      what, hex_line(a), cqid_opcode[waiting[0]], waiting[0], cqid_opcode[waiting[1]], waiting[1]));
+  endtask
+
+  // one of two phrases of a message
+  function automatic string choose(bit condition, string chosen, string other);
+    if (condition) return chosen;
+    return other;
+  endfunction
+
+  // A snoop of X waits for the fill of a read that has its GO, after the host's own dirty stash of X
+  // was accepted. The host then stashes 24 dirty lines of X's bank as fast as credits allow and keeps
+  // no data credit for the fill, which it sends 40 cycles after the GO. The first round grants
+  // GO-error, as the host does for a line it records as owned by the block, and the second E.
+  task automatic paths_snoop_waiting_beside_stashes();
+    for (int round = 0; round < 2; round++) begin
+      line_t x;
+      logic [11:0] s;
+      logic [11:0] u;
+      logic [11:0] stashes[$];
+      logic [7:0] t;
+      logic [1:0] granted;
+      longint go_cycle;
+      int bank;
+      int seen;
+      int open;
+      bank = 1 + round;
+      granted = (round == 0) ? 2'd0 : 2'd2;
+      emptied_set(bank, 44, x);
+      hold_grants();
+      host_stash_during_upgrade = 1;
+      seen = requests_of(x);
+      t = engine_send(0, x, '0);
+      wait_request(x, seen);
+      expect_stash(stash(x, 1, random_data()), 2'd0);
+      step(60);
+      go_cycle = go_sent_cycle;
+      release_grant(x, 1, granted);
+      while (go_sent_cycle == go_cycle) step();
+
+      // the stream behind the snoop
+      host_keep_fill_credit = 0;
+      s = snoop(OP_SNP_CUR, x);
+      for (int i = 0; i < 24; i++) stashes.push_back(stash(fresh_line(bank, (45 + 3 * i) % 128), 1, random_data()));
+      release_grant(x, 0, 2'd0, 40);
+      for (int n = 0; n < 3000; n++) begin
+        open = 0;
+        foreach (stashes[i]) if (!host_pending[int'(stashes[i])].done) open++;
+        if (open == 0 && host_pending[int'(s)].done && engine_pending[int'(t)].done) break;
+        step();
+      end
+      if (open > 0 || !host_pending[int'(s)].done || !engine_pending[int'(t)].done)
+        fail($sformatf("snoop of %s waiting for its fill after GO %0d: %0d of 24 stashes of bank %0d unanswered, snoop %s, engine read %s, fill %s, 3000 cycles after the GO",
+                       hex_line(x), granted, open, bank, choose(host_pending[int'(s)].done, "answered", "unanswered"),
+                       choose(engine_pending[int'(t)].done, "answered", "unanswered"),
+                       choose(fill_sent_cycle > go_sent_cycle, "sent", "held for want of a data credit")));
+      host_keep_fill_credit = 1;
+      host_stash_during_upgrade = 0;
+      free_grants();
+      wait_idle();
+      retire();
+    end
+  endtask
+
+  // The fill of an engine read or a prefetch of X comes at once, and the host holds its GO (E or S)
+  // behind its own dirty stash of X, sent in the next cycle. X's set holds two dirty lines, so the stash
+  // is declined and goes to memory, and a snp_inv of one of them then frees a way. The clean install
+  // must be dropped, since the stash is newer than the fill, so a later read of X returns the stash.
+  // In the last round the set holds two clean lines and an engine read of one of them waits behind the
+  // stash in the bank, as in the victim run's read waiting case, so revision B declines the stash and
+  // the base accepts it.
+  task automatic paths_clean_install_after_decline();
+    for (int round = 0; round < 5; round++) begin
+      line_t x;
+      line_t a;
+      line_t b;
+      line_data_t filled;
+      line_data_t stashed;
+      logic [11:0] u;
+      logic [11:0] s;
+      logic [7:0] t;
+      logic [7:0] r;
+      logic [1:0] granted;
+      bit prefetch;
+      bit beside;
+      int bank;
+      int seen;
+      prefetch = round == 2 || round == 3;
+      beside = round == 4;
+      granted = round[0] ? 2'd1 : 2'd2;
+      bank = round % 4;
+      emptied_set(bank, 45, a);
+      b = fresh_line(bank, 45);
+      expect_stash(stash(a, !beside, random_data()), 2'd0);
+      expect_stash(stash(b, !beside, random_data()), 2'd0);
+      x = fresh_line(bank, 45);
+      touch(x);
+      hold_grants();
+      host_stash_during_upgrade = 1;
+      seen = requests_of(x);
+      if (prefetch) void'(host_send(OP_PREFETCH, x, 0, '0));
+      else t = engine_send(0, x, '0);
+      wait_request(x, seen);
+      release_grant(x, 0, 2'd0);
+      step();
+      if (beside) begin
+        r = engine_send(0, b, '0);
+        while (engine_pending[int'(r)].sent < 0) step();
+        while (cycle + 3 < engine_pending[int'(r)].sent + ENGINE_TO_ARBITER) step();
+        void'(stash(fresh_line(bank, 85), 0, random_data()));
+      end
+      filled = lines[x].memory;
+      stashed = random_data();
+      u = stash(x, 1, stashed);
+
+      // the arbiter serves the ingress first, so the snoop follows the read into the bank
+      if (beside) step(4);
+      s = snoop(OP_SNP_INV, a);
+      if (beside) wait_host(u);
+      else expect_stash(u, 2'd1);
+      wait_host(s);
+      if (!prefetch) wait_engine(t);
+      step(20);
+      release_grant(x, 1, granted);
+      host_stash_during_upgrade = 0;
+      free_grants();
+      wait_idle();
+
+      // the model allows the fill's line in a granted E or S, so the case checks the read itself
+      checks_relaxed = 1;
+      t = engine_send(0, x, '0);
+      wait_engine(t);
+      checks_relaxed = 0;
       if (engine_pending[int'(t)].rsp_data != stashed)
         fail($sformatf("%s of %s granted %0d after its %s stash: a later read returned %s, not the stash's line",
                        choose(prefetch, "prefetch", "engine read"), hex_line(x), granted,
@@ -4866,16 +4872,17 @@ module csp_tb;
     if (only == "" || only == "upgrade_beside_install_stream") paths_upgrade_beside_install_stream();
     if (only == "" || only == "upgrade_beside_accept") paths_upgrade_beside_accept();
 
-    // second fill, read-shared beside a stream of another line, prefetch again beside a write
-    if (only == "" || only == "second_fill") paths_second_fill();
-    if (only == "" || only == "read_beside_line_stream") paths_read_beside_line_stream();
-    if (only == "" || only == "prefetch_again_beside_write") paths_prefetch_again_beside_write();
     // waiting snoop, installs beside a stash, one outbound credit
     if (only == "" || only == "snoop_waiting_beside_stashes") paths_snoop_waiting_beside_stashes();
     if (only == "" || only == "clean_install_after_decline") paths_clean_install_after_decline();
     if (only == "" || only == "stash_after_owned_grant") paths_stash_after_owned_grant();
     if (only == "" || only == "one_credit_forward") paths_one_credit_forward();
     if (only == "" || only == "one_credit_stored_answer") paths_one_credit_stored_answer();
+
+    // second fill, read-shared beside a stream of another line, prefetch again beside a write
+    if (only == "" || only == "second_fill") paths_second_fill();
+    if (only == "" || only == "read_beside_line_stream") paths_read_beside_line_stream();
+    if (only == "" || only == "prefetch_again_beside_write") paths_prefetch_again_beside_write();
     check_credits();
   endtask
 
@@ -4919,13 +4926,13 @@ module csp_tb;
     // second fill, prefetch again beside a write
     paths_second_fill();
     paths_prefetch_again_beside_write();
+
     // waiting snoop, installs beside a stash, one outbound credit
     paths_snoop_waiting_beside_stashes();
     paths_clean_install_after_decline();
     paths_stash_after_owned_grant();
     paths_one_credit_forward();
     paths_one_credit_stored_answer();
-
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
