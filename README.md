@@ -12,27 +12,25 @@ target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from 
 
 The top's latest routed layout (csp_top-route-2, on the partitions and floorplan of the first pass).
 
-The design is **not signed off**, and release 1.0 has not been made. The bank and tracker layouts of
-the third closure round stand (csp_bank-eco-3, csp_tracker-eco-3), and their full sign-off runs on
-commit 74342fa, with the stash counters, give SIGNOFF OPEN with the mutants row alone (27 checks
-pass) for the bank and SIGNOFF PASS (28 checks) for the tracker. The top's row floorplan now stacks
-the ingress over the centre group, which removes the vertical overflow where every bank line crossed
-the ingress (171 against 1,551), but its global route through the tree still keeps horizontal
-overflow under the tracker's west end, where the spine carries about 3,100 nets against about 2,700
-tracks. No fill, spine height or tracker position tried this round changed that; a tenth in place of
-a quarter of M4 and M5 kept in reserve took the overflow to 1,087 after twelve iterations
-(csp_top-grt-51), and thirty iterations on the tree with the scan chains stitched by clock leaf took
-it to 155 after the thirtieth, still falling (csp_top-grt-52), so the top is close to a global route
-without overflow but not yet routed, and that route's timing (setup -2,673.4 ps on its parasitics,
-against -516.1 ps in csp_top-grt-51, estimates like every timing figure here, since the SRAM view is
-typical only) is not yet read. The owned install marks of commit 2d42a7d were reviewed (D1 to D10,
-no functional fault), and the host model now answers a read-shared after the block's accepted dirty
-stash as the interface does, so `upgrade_beside_accept` runs and passes. The upgrade rate stands at
-279 to 280 per kcycle against 333. Revision B's bench and coverage pass on current sources and its
-full sign-off run passes the frozen check and the goals (171 cells added or moved), but sign-off's
-equivalence check leaves 10 SEC-DED registers undecided, a limit of the tool that the project's own
-cone check stands in for, so revision B is not signed off. Every miss stands in `signoff/pending`
-with its figure and cause.
+The design is **not signed off**, and release 1.0 has not been made. This round mended seven faults
+found at the block's ports, each with a bench case that fails on the RTL before its mend: a snoop
+waiting for its fill stopped its bank and the host's data credits, a stash newer than a pending
+install lost to it, one outbound credit per channel stopped the response channel, a stream of stashes
+of other lines held a read-shared without bound, a second fill replaced an entry's line, a prefetch
+and an engine write of one line both upgraded, and the memory write path took a declined line only
+every third cycle (stash rate with declines now 999 to 1000 per kcycle against 331 to 951). The
+partitions' port budgets now follow the specification's split, 300 ps inside each partition and
+841 ps outside every pin, and the top's clock trunk and leaves are LVT. The bank and tracker layouts
+that passed sign-off (csp_bank-eco-3 OPEN with the mutants row alone, csp_tracker-eco-3 PASS, both on
+commit 74342fa) were closed at 776 ps, and the tracker's on RTL before the stash match, so they no
+longer stand for the design. At 841 ps the bank routes with setup -110.1 ps on its extraction
+(-69.9 ps after the ECO's flavour swaps), whose reroute then stopped (csp_bank-route-10), and the
+tracker with the stash match reads -62.0 ps at global route (csp_tracker-route-8). The top has not
+been routed: its last global route kept 155 of overflow after thirty iterations (csp_top-grt-52), on
+RTL before this round's mends. Every figure of timing here is an estimate, since the SRAM view is
+typical only. The upgrade rate stands at 280 per kcycle against 333. Revision B's patch applies to
+the mended RTL, and its ECO waits for a base bank closed at the new budgets. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -47,7 +45,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 
 | target | specification | base revision | revision B | run, commit |
 |---|---|---|---|---|
-| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 with clean stashes of two tags per set; with dirty stashes, counting declines, 998 to 999 from a pool of 600 lines and 994 to 997 in sets full of M lines (scratch bench on commit 77ed2bc, `signoff/pending`) | bench runs pass on the patched RTL | bench `workload`, the bank's full sign-off run on commit 74342fa; revision B: `victim` and every run, commit fa86b18 |
+| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 with clean stashes of two tags per set; with dirty stashes, counting declines, 1000 from a pool of 600 lines and 999 in sets full of M lines (331 and 951 before the memory write path took a line per cycle; `signoff/pending`) | bench runs pass on the patched RTL | bench `workload` on commit 28b6239 (Verilator -O0, seed 1); before: sign-off's bench on commit e8ddd2e; revision B: `victim` and every run, commit fa86b18 |
 | stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, the bank's full sign-off run on commit 74342fa; revision B commit fa86b18 |
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, the bank's full sign-off run on commit 74342fa |
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
@@ -55,16 +53,16 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-3, full sign-off run (goals), commit d644df8 |
 | `csp_bank` utilisation | 52.0% to 53.5% | 53.2% (4,931 of 9,270 um2) | 53.4% (4,951 of 9,270 um2) | `check-utilisation-csp_bank` on csp_bank-eco-3 |
 | `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-3, full sign-off run |
-| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | estimates on the typical-only SRAM view: setup +5.9 ps, hold +2.6 ps (sign-off, every corner and mode); 0 slew and capacitance pins | estimates: setup +5.9 ps, hold +4.7 ps, 0 slew and capacitance pins | csp_bank-eco-3, full sign-off run |
+| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 776 ps outside each pin, estimates on the typical-only SRAM view: setup +5.9 ps, hold +2.6 ps (sign-off, every corner and mode); 0 slew and capacitance pins. At the specification's 841 ps: setup -110.1 ps and hold -12.0 ps extracted, -69.9 ps over 51 endpoints after flavour swaps, not closed (csp_bank-route-10) | estimates: setup +5.9 ps, hold +4.7 ps, 0 slew and capacitance pins | csp_bank-eco-3, full sign-off run |
 | `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 285.1 ps routed (185.7 to 273.0 ps nominal); skew and port register skew pass | | csp_bank-route-9, csp_bank-eco-3 |
 | `csp_bank` IR drop, power | 1% | within 1% on both rails; 40.7 mW | | csp_bank-eco-3, full sign-off run |
 | `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 19 of 20 in control | | csp_bank-eco-3, full sign-off run |
-| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | SIGNOFF OPEN: 27 checks pass, mutants open (22 of 30); bench on the stash counters' RTL | FAIL: equiv (10 registers undecided, a tool limit listed, proved by `make revb-cone-check`); frozen (171 cells) and goals pass; bench and coverage pass on current sources (258 of 258 lines, 143 of 143 branches) | csp_bank-eco-3, commit 74342fa; revision B csp_bank-revb-2, csp_bank-revb-bench-1 (commit 08cda73) |
-| `csp_tracker` die | at most 13,850 um2 | 13,358 um2 (137.808 x 96.93 um) | the same tracker | csp_tracker-route-7, commit 3826b12 |
+| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | SIGNOFF OPEN at 776 ps outside each pin: 27 checks pass, mutants open (22 of 30); bench on the stash counters' RTL; not run at 841 ps | FAIL: equiv (10 registers undecided, a tool limit listed, proved by `make revb-cone-check`); frozen (171 cells) and goals pass; bench and coverage pass on current sources (258 of 258 lines, 143 of 143 branches) | csp_bank-eco-3, commit 74342fa; revision B csp_bank-revb-2, csp_bank-revb-bench-1 (commit 08cda73) |
+| `csp_tracker` die | at most 13,850 um2 | 13,358 um2 (137.808 x 96.93 um) before the stash match; 13,829 um2 (142.668 x 96.93 um) with it, in layout (csp_tracker-route-8) | the same tracker | csp_tracker-route-7, commit 3826b12 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 54.3% (5,277 of 9,711 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-3 |
-| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | 0 overflow, 0 router violations; estimates on the typical-only SRAM view: setup +20.5 ps, hold +5.1 ps, 0 slew pins (the flow's extraction); sign-off: setup +21.4 ps, hold +1.1 ps at every corner and mode, every check passes | the same tracker | csp_tracker-eco-3, commit be079b4 |
+| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | with the stash match at 841 ps: 0 overflow, setup -62.0 ps at global route (the stash match's `no_install` flags from `go_state`), csp_tracker-route-8. Before the stash match at 776 ps: 0 overflow, 0 router violations; estimates on the typical-only SRAM view: setup +20.5 ps, hold +5.1 ps, 0 slew pins (the flow's extraction); sign-off: setup +21.4 ps, hold +1.1 ps at every corner and mode, every check passes | the same tracker | csp_tracker-eco-3, commit be079b4 |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; bench on the stash counters' RTL | the same tracker | csp_tracker-eco-3, commit 74342fa |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS on RTL before the stash match, at 776 ps outside each pin: 28 checks pass; not run since | the same tracker | csp_tracker-eco-3, commit 74342fa |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
 | `csp_top` global route | no overflow | through the tree on the final partitions 155 (router's total) after thirty congestion iterations, still falling, with setup -2,673.4 ps and hold -1,528.2 ps on its parasitics (estimates) not yet read (csp_top-grt-52 on csp_top-cts-1's tree); 1,087 after twelve (csp_top-grt-51), horizontal under the tracker's west end (3,111 nets across x = 240 um in the spine against about 2,700 tracks); the ingress over the centre group took the vertical overflow between the fences from 1,551 to 171 | | csp_top-grt-52, commit 3f33072; csp_top-grt-51 |
@@ -83,6 +81,16 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 
 Closed, each with its run or commit:
 
+- Seven faults at the ports, each mended in the RTL with a bench case that fails before the mend and
+  passes after it (table below): a waiting snoop's bank answer kept in `csp_snoop`
+  (`snoop_waiting_beside_stashes`), stashes compared with the tracker's waiting entries at their bank
+  grant (`clean_install_after_decline`, `stash_after_owned_grant`), the response channel's arrival
+  from the router's grant (`one_credit_forward`, `one_credit_stored_answer`), a read-shared's bounded
+  wait on its stash counter (`read_beside_line_stream`), a fill that no entry waits for writes nothing
+  (`second_fill`), a standing engine offer withdrawn on a later hit (`prefetch_again_beside_write`),
+  and a memory write path that takes a line per cycle (the `workload` run's dirty cases). The
+  protocol models and the reference model follow the changed rules; `make model` passes on commit
+  521cca1.
 - The bank's layout (csp_bank-route-9, ECO csp_bank-eco-3): the core narrowed to 127.44 um (53.2%
   within its band), the clock pin over the tree's root, a scan_mode tree for the gate copies and slew
   repair at global route (0 slew pins, 90 before), and the ECO's hold cells and mirrored flop (0
@@ -127,9 +135,16 @@ Open, with the figures and causes in `signoff/pending`:
 - The upgrade rate: 279 to 280 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
   against 72; reaching 72 needs a register taken off a tracker port or an entry offered before it is
   free.
-- The stash rate with uniform dirty stashes: 998 to 999 per kcycle from a pool of 600 lines and 994
-  to 997 in sets full of M lines, against 1000, since the shared response bus idles after a run of
-  declines to one bank (a bank shows one response every second cycle).
+- The stash rate with uniform dirty stashes: 999 per kcycle into sets full of M lines and 1000 from
+  a pool of 600 lines (bench `workload`, commit 28b6239), against 1000, since the shared response bus
+  idles after a run of declines to one bank (a bank shows one response every second cycle).
+- The partitions at the specification's port budgets (841 ps outside every pin): the bank routes
+  with setup -110.1 ps extracted, -69.9 ps after flavour swaps, from `rsp_ready` into the response
+  register's gate enables, whose copies are clocked 73 ps ahead of the mean arrival, and from the
+  response register to the `rsp_data` pins across the core (csp_bank-route-10); the tracker with the
+  stash match reads -62.0 ps at global route, from `go_state` into the entries' `no_install` flags
+  (csp_tracker-route-8). Neither has a finished database, so the hand-off views, revision B's ECO and
+  the partitions' sign-off runs of this round wait for them.
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - The crossing window of two cycles that the stash counters leave is reached only by cases that
