@@ -175,8 +175,9 @@ where one was held (Design review):
 | a waiting snoop reserves `csp_snoop`'s line register, and its bank's forwarded line is taken at once and kept there until its response leaves; no register added | issue 31, section 1: a snoop waiting for its fill left its bank's forwarded answer in the bank's response register, the bank and then the ingress stopped with six of its stashes holding every data credit, and the fill could not be sent | 18ca911, f29e1a7, 2d4e0bc | bench case `snoop_waiting_beside_stashes` passes; every top bench run passes (sign-off's bench on the RTL of commit 18ca911, 13 of 13); stash 8 and snoop header 8 cycles, upgrades 280 per kcycle; `make four-state` and `make model` pass, and the message model's `SNOOP_LINE_KEPT` copy deadlocks; synthesis 41,904 cells against 40,299 on main's RTL (both THREADS=1); not reviewed |
 | `csp_host_tx` takes the d2h response channel's arrival cycle from the router's registered grant of a decline or a bank's snoop answer, in place of every cycle after a turn cycle; one register removed | issue 31, section 3: at one outbound credit per channel the response channel stopped for good (a forwarded snoop answer behind a spent credit; a stored snoop answer with a forwarding one and an accept behind it) | e346fb8 | both inputs answered in a scratch bench with one credit per channel; every top bench run passes (sign-off's bench on commit 76ed2aa); stash 8 and snoop header 8 cycles; Interface, Credits: any count from 1 to 63 per channel works |
 | a read-shared at `csp_host_tx`'s head copies its stash counter in its first cycle, then waits only for that many answers of the counter and for a stash of its own line, which copies it again; 6 registers added | issue 31, section 6: a stream of stashes of other lines with the same bank and set bits [2:0] held a read-shared, and every upgrade behind it, for as long as the stream ran | 76ed2aa | the section's input sends its read-shared 59 cycles after the engine read (101 with 14 lines of the index), against none within 300; every top bench run passes, upgrades 280 per kcycle, stash 8 and snoop header 8 cycles; `bench-stash-case` refuses its three faults, rewritten; synthesis 40,605 cells against 40,299 (both changes) |
-| stashes compared with the tracker's waiting entries at their bank grant, on the snoop port (`snp_op` 0, `match_issue` from `csp_ingress`), in a third `csp_tracker_match`; an entry met after its GO, or a read-shared after its fill, installs nothing, and a read-shared met before both drops a clean install; no install to the stash's bank in the cycle after its grant | issue 31 section 2: an older fill installed in a way freed after a declined stash, and an owned install replacing, or written to memory after, a stash sent after its GO | 727e06a, 5d8f7ea, 1ee64b5, 243b1c5 | the section 2 cases keep the stash's line (main keeps the fill's); tracker 30,556 cells at synthesis against 28,643; top unchanged; upgrades 280 per kcycle, stash and snoop responses 8 cycles; message model passes with `STASH_MATCH` and finds input A without it; bench `coherence` fails in `collision_install_then_stash` at offset 0 |
+| stashes compared with the tracker's waiting entries at their bank grant, on the snoop port (`snp_op` 0, `match_issue` from `csp_ingress`), in a third `csp_tracker_match`; an entry met after its GO, or a read-shared after its fill, installs nothing, and a read-shared met before both drops a clean install; no install to the stash's bank in the cycle after its grant | issue 31 section 2: an older fill installed in a way freed after a declined stash, and an owned install replacing, or written to memory after, a stash sent after its GO | 727e06a, 5d8f7ea, 1ee64b5, 243b1c5 | the section 2 cases keep the stash's line (main keeps the fill's); tracker 30,556 cells at synthesis against 28,643; top unchanged; upgrades 280 per kcycle, stash and snoop responses 8 cycles; message model passes with `STASH_MATCH` and finds input A without it; `collision_install_then_stash` rewritten to the rule (db18d9e), `coherence` passes (commit 28b6239) |
 | the transient buffer's write enable takes a fill only when an entry waits for it (`fill_expected`, shared with the protocol-error strobe); csp_eng_if withdraws a standing bank offer when a later match result for the head hits; no added register, no port changed | issue 31 sections 5 and 7: a second fill replaced an entry's line; an engine write granted 20 cycles after its match check sent an upgrade beside a prefetch's live entry | 73e7c70, a48e2da, d643c23 | bench cases `second_fill` and `prefetch_again_beside_write` fail on main and pass; every top bench run passes (sign-off's bench on commit d643c23, 13 of 13); stash 8 and snoop header 8 cycles, upgrades 280 per kcycle; synthesis: tracker 28,694 cells against 28,643, top 40,154 against 40,299; not reviewed |
+| the memory write path takes a line per cycle: `csp_mem_port` keeps three waiting lines and moves its head whenever AW and W are each empty or handshaking; table and port give room for one line and for two, and the router grants memory with room for two, or for one with no line on the bus; every second cycle the round robin starts at a bank without request room; while a forwarded snoop answer waits, memory is granted at most every third cycle | issue 31, section 4: uniform dirty stashes ran at 951 per kcycle (600 lines) and 331 (full sets), the memory path taking a declined line at most every third cycle | b4ab8c9, 77ed2bc, d47e1a8 | bench `workload` 1000 clean, 1000 from 600 lines and 999 into full sets (commit 28b6239, -O0; 1000 not met, `signoff/pending`); every top bench run passes (sign-off's bench on the RTL of d47e1a8), stash 8 and snoop header 8 cycles, upgrades 280; synthesis 42,560 cells against 40,299; not reviewed |
 
 ## Using the repository
 
