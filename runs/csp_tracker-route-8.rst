@@ -33,9 +33,9 @@ sourced after the tree:
   on the input, whose registers sit behind a gate copy clocked 147 ps after the mean arrival, leaves
   -63.4 ps of setup.
 
-csp_tracker-route-7 had +5.9 ps at global route with 776 ps outside each pin and without the stash
-match (its trial at 841 ps on commit e8ddd2e, stopped in detailed route, read +5.9 ps at global route
-as well, so the 65 ps cost the tracker nothing there and the misses come with the stash match).
+A trial of the tracker before the stash match at 841 ps (commit e8ddd2e, core 136.728 um, stopped in
+detailed route to free its cores) read -1.9 ps at global route (``ins_valid``), so the tighter budget
+cost the old tracker little and most of the miss comes with the stash match.
 
 Not reached
 -----------
