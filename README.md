@@ -66,7 +66,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
 | `csp_top` global route | no overflow | through the tree on the final partitions 155 (router's total) after thirty congestion iterations, still falling, with setup -2,673.4 ps and hold -1,528.2 ps on its parasitics (estimates) not yet read (csp_top-grt-52 on csp_top-cts-1's tree); 1,087 after twelve (csp_top-grt-51), horizontal under the tracker's west end (3,111 nets across x = 240 um in the spine against about 2,700 tracks); the ingress over the centre group took the vertical overflow between the fences from 1,551 to 171 | | csp_top-grt-52, commit 3f33072; csp_top-grt-51 |
-| `csp_top` clock trunk | 300 ps to every partition pin | 270 to 289 ps to the bank pins, 279 ps to the tracker's, register taps 491 to 516 ps against 505 (placement parasitics, SLVT trunk); 393 to 475 ps routed before; the LVT trunk that the flow now builds reaches the bank pins in 306 ps, timed alone and not yet built | | csp_top-grt-44, csp_top-route-2, csp_top-trunk-1 |
+| `csp_top` clock trunk | 300 ps to every partition pin | LVT trunk: 295 to 304 ps to the bank pins, 312 ps to the tracker's, register taps 516 to 543 ps against 531 (placement parasitics; the tracker's registers would pass 590 ps with its own tree); SLVT trunk before: 270 to 289 ps; 393 to 475 ps routed on the first floorplan | | csp_top-cts-2, csp_top-grt-44, csp_top-route-2 |
 | `csp_top` setup after the tree | | estimates: -55.3 ps over 706 endpoints, 2,562 hold buffers with the scan chains stitched again by clock leaf (placement parasitics); -55.7 ps and 7,603 without; csp_top-grt-41 -51.7 ps and 7,055 hold buffers (its record first gave 139, the repair's last pass) | | csp_top-cts-1, csp_top-grt-44, csp_top-grt-41 |
 | `csp_top` routed setup, hold, router | 0 | estimates: setup -626.9 ps, hold -236.6 ps; 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
 | IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; the top's row grid 0.68 to 1.16% at the bank pin nodes and 1.29% over its cells in the project's own analysis, not yet routed; sign-off read 16.7% and 28.5% on the old grid (csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-ir-2, csp_top-route-2 |
