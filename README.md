@@ -91,12 +91,12 @@ Closed, each with its run or commit:
   and a memory write path that takes a line per cycle (the `workload` run's dirty cases). The
   protocol models and the reference model follow the changed rules; `make model` passes on commit
   521cca1.
-- The bank's layout (csp_bank-route-9, ECO csp_bank-eco-3): the core narrowed to 127.44 um (53.2%
+- At 776 ps outside each pin, before this round: the bank's layout (csp_bank-route-9, ECO csp_bank-eco-3): the core narrowed to 127.44 um (53.2%
   within its band), the clock pin over the tree's root, a scan_mode tree for the gate copies and slew
   repair at global route (0 slew pins, 90 before), and the ECO's hold cells and mirrored flop (0
   router violations, hold met). Its full sign-off run on commit 74342fa: SIGNOFF OPEN with the mutants row alone (27 checks pass).
-- The tracker's install line from its south edge only (commit d5e3fd8) and its layout within 13,850
-  um2 and its band, routed clean with setup and hold met (csp_tracker-eco-3). Its full sign-off run on
+- The tracker's install line from its south edge only (commit d5e3fd8) and, before the stash match and at
+  776 ps outside each pin, its layout within 13,850 um2 and its band, routed clean with setup and hold met (csp_tracker-eco-3). Its full sign-off run on
   commit 74342fa: SIGNOFF PASS (28 checks).
 - Two races between a read-shared and a line on its way to memory, found by the testbench: a dirty
   stash that its bank declines (`upgrade_beside_decline`) and a refused owned install
