@@ -118,7 +118,8 @@ Closed, each with its run or commit:
 - The top's supply grid with bank grids of their own: 0.68 to 1.16% at the bank pin nodes in the
   project's own analysis (csp_top-ir-2), and the modelled bumps written for the row die.
 - Hand-off views (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC by mode) of both
-  partitions and of revision B's bank, from the final layouts, and their pin orders.
+  partitions and of revision B's bank, from the layouts closed at 776 ps (csp_bank-eco-3,
+  csp_tracker-eco-3, csp_bank-revb-2), and their pin orders; none yet of this round's partitions.
 
 Open, with the figures and causes in `signoff/pending`:
 
