@@ -15,7 +15,11 @@ Flow and sources of commit 964060d, THREADS=4, beside the bank's detailed route 
    global route:                               Total 1543806 901884 58.42%  0 / 0 / 0
    repair at global route:                     WNS -62.0 ps (no_install), 2,022 endpoints; 606 hold endpoints
    check_layout.py (5_1_grt.odb):              csp_tracker utilisation 55.3% against 54.0% to 55.5%: PASS
-   detailed route:                             25,448, 7,994, 7,799 violations after iterations 0 to 2
+   detailed route (1 h 31 min):                25,448, 7,994, 7,799 ... 6, 0 violations
+   ECO, extracted, before repair:              worst slack max -57.6, min -25.7
+   ECO: rounds 0 to 7, 720 cells to SLVT       worst slack max -57.6, min -23.0, tns max -1075.2
+   worst endpoints:                            g_entry[19].u_entry.no_install -57.6 ps, g_entry[15] -50.8 ps,
+                                               g_entry[18] -46.9 ps (56 endpoints listed below zero)
 
 .. image:: csp_tracker-route-8.png
 
@@ -40,5 +44,7 @@ cost the old tracker little and most of the miss comes with the stash match.
 Not reached
 -----------
 
-Detailed route was still running at iteration 3 when this record was written, so the tracker has no
-routed database, ECO, views from a routed layout or sign-off run at these budgets.
+The ECO's flavour swaps left the worst path where it was, since the ``no_install`` paths already run
+on SLVT logic, and its 576 hold steps left -23.0 ps. The flow went on to its finished database
+(6_final.odb), which misses setup and hold, so no views, revision B top or sign-off run were made from
+it.

@@ -114,5 +114,5 @@ csp_top-cts-1,2026-12-27,d7b21e5+,csp_top,csp_top-grt-44's placement through the
 csp_top-grt-52,2026-12-27,3f33072,csp_top,global route of csp_top-cts-1's tree with a tenth of M4 to M7 in reserve; thirty congestion iterations,-2.673,,-1.528,155 (router's total; 47 H + 2 V listed at the 29th report),,,,
 csp_top-trunk-1,2026-12-28,2b63d86+,csp_top,partition trunk copied from clock.tcl and timed alone (placement parasitics; LVT BUFx12f at 112 um: bank pins 305.8 ps),,,,,,,,
 csp_bank-route-10,2026-12-28,e8ddd2e,csp_bank,routed at the plan's port budgets (841 ps outside); ECO reroute stopped (DRT-1231),-0.070,,-0.012,0,,1,,
-csp_tracker-route-8,2026-12-28,964060d,csp_tracker,stash match at 841 ps outside every pin; global route without overflow; detailed route not finished,-0.062,,,0,,,,
+csp_tracker-route-8,2026-12-28,964060d,csp_tracker,stash match at 841 ps outside every pin; routed clean; ECO flavour swaps,-0.058,-1.075,-0.023,0,,0,,
 csp_top-cts-2,2026-12-28,532ce59,csp_top,LVT trunk on this round's partitions (tree databases); bank pins 295 to 304 ps; setup after the tree,-0.133,,-0.188,,,,6915.6,41937

@@ -25,7 +25,8 @@ that passed sign-off (csp_bank-eco-3 OPEN with the mutants row alone, csp_tracke
 commit 74342fa) were closed at 776 ps, and the tracker's on RTL before the stash match, so they no
 longer stand for the design. At 841 ps the bank routes with setup -110.1 ps on its extraction
 (-69.9 ps after the ECO's flavour swaps), whose reroute then stopped (csp_bank-route-10), and the
-tracker with the stash match reads -62.0 ps at global route (csp_tracker-route-8). The top has not
+tracker with the stash match routes clean with setup -57.6 ps and hold -23.0 ps on its extraction
+(csp_tracker-route-8). The top has not
 been routed: its last global route kept 155 of overflow after thirty iterations (csp_top-grt-52), on
 RTL before this round's mends. Every figure of timing here is an estimate, since the SRAM view is
 typical only. The upgrade rate stands at 280 per kcycle against 333. Revision B's patch applies to
@@ -60,7 +61,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | SIGNOFF OPEN at 776 ps outside each pin: 27 checks pass, mutants open (22 of 30); bench on the stash counters' RTL; not run at 841 ps | FAIL: equiv (10 registers undecided, a tool limit listed, proved by `make revb-cone-check`); frozen (171 cells) and goals pass; bench and coverage pass on current sources (258 of 258 lines, 143 of 143 branches) | csp_bank-eco-3, commit 74342fa; revision B csp_bank-revb-2, csp_bank-revb-bench-1 (commit 08cda73) |
 | `csp_tracker` die | at most 13,850 um2 | 13,358 um2 (137.808 x 96.93 um) before the stash match; 13,829 um2 (142.668 x 96.93 um) with it, in layout (csp_tracker-route-8) | the same tracker | csp_tracker-route-7, commit 3826b12 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 54.3% (5,277 of 9,711 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-3 |
-| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | with the stash match at 841 ps: 0 overflow, setup -62.0 ps at global route (the stash match's `no_install` flags from `go_state`), csp_tracker-route-8. Before the stash match at 776 ps: 0 overflow, 0 router violations; estimates on the typical-only SRAM view: setup +20.5 ps, hold +5.1 ps, 0 slew pins (the flow's extraction); sign-off: setup +21.4 ps, hold +1.1 ps at every corner and mode, every check passes | the same tracker | csp_tracker-eco-3, commit be079b4 |
+| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | with the stash match at 841 ps: 0 overflow, 0 router violations, setup -57.6 ps and hold -23.0 ps extracted after flavour swaps (the stash match's `no_install` flags from `go_state`), csp_tracker-route-8. Before the stash match at 776 ps: 0 overflow, 0 router violations; estimates on the typical-only SRAM view: setup +20.5 ps, hold +5.1 ps, 0 slew pins (the flow's extraction); sign-off: setup +21.4 ps, hold +1.1 ps at every corner and mode, every check passes | the same tracker | csp_tracker-eco-3, commit be079b4 |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
 | `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS on RTL before the stash match, at 776 ps outside each pin: 28 checks pass; not run since | the same tracker | csp_tracker-eco-3, commit 74342fa |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
@@ -143,9 +144,9 @@ Open, with the figures and causes in `signoff/pending`:
   with setup -110.1 ps extracted, -69.9 ps after flavour swaps, from `rsp_ready` into the response
   register's gate enables, whose copies are clocked 73 ps ahead of the mean arrival, and from the
   response register to the `rsp_data` pins across the core (csp_bank-route-10); the tracker with the
-  stash match reads -62.0 ps at global route, from `go_state` into the entries' `no_install` flags
-  (csp_tracker-route-8). Neither has a finished database, so the hand-off views, revision B's ECO and
-  the partitions' sign-off runs of this round wait for them.
+  stash match routes clean and reads -57.6 ps extracted, from `go_state` into the entries'
+  `no_install` flags (csp_tracker-route-8). Neither meets timing, so the hand-off views, revision B's
+  ECO and the partitions' sign-off runs of this round wait for them.
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - The crossing window of two cycles that the stash counters leave is reached only by cases that
