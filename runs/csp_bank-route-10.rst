@@ -1,5 +1,5 @@
 csp_bank-route-10: the bank at the plan's port budgets
-=====================================================
+======================================================
 
 The bank taken through the whole flow again with 841 ps outside every pin, so that 300 ps of the cycle
 stand inside the partition beside the 35 ps of uncertainty, as the specification divides it (Timing

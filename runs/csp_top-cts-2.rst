@@ -1,5 +1,5 @@
 csp_top-cts-2: the top's LVT trunk on this round's partitions
-============================================================
+=============================================================
 
 The top taken to its clock tree on the partitions of csp_bank-route-10 and csp_tracker-route-8 (views
 written from their tree databases, 4_cts.odb, since neither is finished), with the trunk and leaves

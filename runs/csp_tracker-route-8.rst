@@ -1,5 +1,5 @@
 csp_tracker-route-8: the tracker with the stash match at the plan's port budgets
-===============================================================================
+================================================================================
 
 The tracker of issue 31's mends (the stash match of section 2, the fill that writes nothing of
 section 5) taken through the flow with 841 ps outside every pin, so that 300 ps stand inside beside
