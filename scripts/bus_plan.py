@@ -17,7 +17,7 @@ class Unparsed(Exception):
     pass
 
 
-# width of a packed declaration, its bounds literal or in the module's integer parameters
+# width of a packed declaration, its bounds literal or in the integer parameters of the module or package
 def declared_width(range_text, parameters=None):
     width = 1
     for bounds in re.findall(r"\[([^\]]+)\]", range_text or ""):
@@ -105,10 +105,17 @@ def expression_bits(expression, widths):
 RTL_PORT = r"^\s*(input|output|inout)\s+logic\s*((?:\[[^\]]+\]\s*)*)(\w+)\s*,?\s*$"
 
 
+def integer_parameters(text):
+    return {name: int(value) for name, value in
+            re.findall(r"^\s*(?:localparam|parameter)\s+int\s+(\w+)\s*=\s*(\d+)\s*[;,]", text, re.M)}
+
+
+# the package's integer parameters serve every module beside it, and a module's own override them
 def rtl_declarations(path):
     text = re.sub(r"//.*", "", Path(path).read_text())
-    parameters = {name: int(value) for name, value in
-                  re.findall(r"^\s*(?:localparam|parameter)\s+int\s+(\w+)\s*=\s*(\d+)\s*[;,]", text, re.M)}
+    package = Path(path).parent / "csp_pkg.sv"
+    parameters = integer_parameters(re.sub(r"//.*", "", package.read_text())) if package.is_file() else {}
+    parameters.update(integer_parameters(text))
     ports = {}
     for kind, range_text, name in re.findall(RTL_PORT, text, re.M):
         ports[name] = range_text.strip()
