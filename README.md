@@ -74,7 +74,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | flat timing across the levels | met | estimates: func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.9%, tracker 6.3%, none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-3 and csp_tracker-eco-3 |
-| top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 28 of 30 (93.3%) and 19 of 20 in control (95%); coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit 419903a |
+| top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | not measurable on this round's RTL, since both need every bench run to pass and the workload run fails at 999 stash lines per kcycle (`signoff/pending`); before this round 28 of 30 (93.3%) and 19 of 20 in control (95%), coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit da30228; before: CI dry run of commit 419903a |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 171 cells added or moved (sign-off's frozen check; 172 by `eco-disturbance`), clock tree unchanged, all in the bank | csp_bank-revb-2, flow of commit 3c29ba2 |
 | full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone) and tracker PASS on commit 74342fa; top not run on the row floorplan (FAIL on csp_top-route-2) | bank FAIL (equiv at the tool's limit); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | as named |
 
