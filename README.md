@@ -50,7 +50,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, the bank's full sign-off run on commit 74342fa; revision B commit fa86b18 |
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, the bank's full sign-off run on commit 74342fa |
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
-| coherence bench | every run passes | every run passes at every level on commit 74342fa (the bank's and tracker's full runs) and at the top on commit a55f246, with `upgrade_beside_decline`, `upgrade_beside_refusal` and `upgrade_beside_accept` passing every round | every run passes at the bank and the top on the sources of commit 08cda73 | full sign-off runs on commit 74342fa; sign-off's bench on commit a55f246; revision B csp_bank-revb-bench-1 |
+| coherence bench | every run passes | every run but `workload` (its stash rate, 999) passes at the top with this round's cases (sign-off's bench in the CI dry run of commit da30228, 12 of 13); the bank's and tracker's bench runs of that dry run stopped at sign-off's hour of compilation, now tripled; before this round every run passed at every level on commit 74342fa | the patch applies to the mended RTL and bench; its bench not run on them (every run passed on the sources of commit 08cda73) | CI dry run of commit da30228; full sign-off runs on commit 74342fa; revision B csp_bank-revb-bench-1 |
 | `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-3, full sign-off run (goals), commit d644df8 |
 | `csp_bank` utilisation | 52.0% to 53.5% | 53.2% (4,931 of 9,270 um2) | 53.4% (4,951 of 9,270 um2) | `check-utilisation-csp_bank` on csp_bank-eco-3 |
 | `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-3, full sign-off run |
