@@ -89,9 +89,20 @@ $(addprefix final-,$(LEVELS)): final-%:
 # ECO on the routed layout (flow/common/eco.tcl): repair against the extracted parasitics, reroute the
 # touched nets, and hand the patched database to the flow's finishing steps as 5_route.odb. It runs once
 # for each new routed database.
+# A detailed route that stops on a pin without an access point (DRT-1231) is tried again with that pin's
+# net routed as well, up to ECO_ATTEMPTS times; an attempt that stops for another reason, or on a pin
+# already listed, ends the target with an error.
+ECO_ATTEMPTS ?= 6
 $(addprefix eco-,$(LEVELS)): eco-%:
 	@if [ ! $(BUILD)/$*/5_4_eco.odb -nt $(BUILD)/$*/5_3_fillcell.odb ]; then \
-		$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+		pins=$(BUILD)/$*/5_4_eco_access_pins.txt; rm -f $$pins; touch $$pins; attempt=1; \
+		while ! $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run; do \
+			new=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BUILD)/$*/logs/5_4_eco.log); \
+			if [ -z "$$new" ] || grep -qxF -- "$$new" $$pins || [ $$attempt -ge $(ECO_ATTEMPTS) ]; then \
+				echo "eco-$*: attempt $$attempt stopped"; exit 1; fi; \
+			echo "$$new" >> $$pins; attempt=$$((attempt + 1)); \
+			echo "eco-$*: attempt $$attempt with the net at $$new routed again"; \
+		done; \
 		cp $(BUILD)/$*/5_4_eco.odb $(BUILD)/$*/5_route.odb && cp $(BUILD)/$*/5_4_eco.sdc $(BUILD)/$*/5_route.sdc; \
 	else echo "eco-$*: 5_4_eco.odb is up to date"; fi
 

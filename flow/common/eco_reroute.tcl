@@ -185,6 +185,29 @@ if {[env_var_equals ECO_REROUTE_DRC 1]} {
   }
   close $report
 }
+# nets at pins that an earlier attempt's detailed route found without an access point (DRT-1231)
+# The router stops on such a pin, though the ECO touched neither it nor its net (csp_bank-route-10: a
+# queue data register's D pin); with the pin's net routed again as well, it finds one. The Makefile's eco
+# target writes the file from the log of the attempt that stopped, and tries again.
+set access_file $::env(RESULTS_DIR)/5_4_eco_access_pins.txt
+if {[file exists $access_file]} {
+  set stream [open $access_file]
+  foreach name [split [read $stream] "\n"] {
+    if {$name eq ""} continue
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "ECO: no instance for the access pin $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+      error "ECO: no net at the access pin $name"
+    }
+    puts "ECO: net [[$iterm getNet] getName] routed again for the access pin $name"
+    lappend listed [[$iterm getNet] getName]
+  }
+  close $stream
+}
 set listed [lsort -unique $listed]
 puts "ECO: [llength $listed] listed nets to route again"
 if {[llength $listed]} {

@@ -154,7 +154,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # the other cells' wire can grow from 1.69 to 3.19 m while 10,000 of them leave the spine for the
 # regions beside the tracker (csp_top-grt-43, csp_top-grt-45). csp_top-grt-44's run ended at the
 # placer's divergence check before that spread; an overflow target of 0.3 also prevents it, but
-# routed worse (csp_top-grt-48), so none is set.
+# routed worse (csp_top-grt-48). On the partitions of this round the placer stopped at that check with
+# an error (GPL-0305, csp_top-cts-2's first global placement), so the target of 0.3 is set, with which
+# csp_top-cts-2 was placed.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
 
 # detailed placement
 # Repair buffers on the buses land over the partitions and must reach a channel or strip, up to half a
