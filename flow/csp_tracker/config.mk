@@ -92,3 +92,8 @@ export ECO_HOLD_MARGIN = 10
 # their nets, as in the bank, stopped the router on a scan enable pin beside them (DRT-1231, no access
 # point), so the tracker mends them by slower flavours on the failing paths and keeps its wires.
 export ECO_HOLD_SWAPS = 1
+# On csp_tracker-route-8 the swaps left hold -23.0 ps at FF, on the fill data inputs into registers
+# clocked 70 ps after the ports' reference (fill_data[41], -17.6 ps). Hold buffers go on what the swaps
+# leave, and a reroute that stops on a pin without an access point is tried again with that pin's net
+# (the Makefile's eco target).
+export ECO_HOLD_REPAIR = 1
