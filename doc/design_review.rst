@@ -266,7 +266,7 @@ views of the third-round build. The IDs start at C, since S1 to S6 belong to the
    "C5", "The bound of 16 unanswered stashes per bank (6 request credits, 8 in the bank's request register and queue, response and skid registers) holds, so five bits never wrap, while four would not. The bound rests on the bank's room flags. A request pushed into a full bank queue would be lost with its count, and every read-shared of 16 sets and every tag would then wait for good. No input reaches a wrap, so the bench cannot show one at the ports. In the scratch copy an assertion that no counter passes 31 or falls below zero holds in every run, and fires in broken copies without the accept or the decline term.", "minor", "An immediate assertion of both limits in ``csp_host_tx`` (RTL change, left to the RTL owner).", "scratch copy only"
    "C6", "Lines that share a counter (same bank and set bits [2:0]). A counter falls only by the index of the stash that raised it (the bank's pins give set bits [2:0] and the bank, the decline's ``shared_addr[10:6]`` the same), so another line's stash can only hold a read-shared longer. The counter held a read-shared at the head in 764 cycles and on the direct path in 166, and the longest hold was 20 cycles (``random``, seed 2).", "none", "None needed.", "``random``, ``coherence``"
    "C7", "The head's compare with ``csp_host_rx``'s register. It acted in 4 cycles of ``random`` and ``resets``, never with a stash of the head's own line, and a broken copy without it passed all eleven runs. The direct path's compare is reached by ``upgrade_beside_decline``.", "minor", "New case ``upgrade_head_beside_stash``: the read-shared waits at the head for a request credit that returns one cycle later in each round beside a declined dirty stash of its line. It fails at the round with the credit at cycle 4 without the term (read-shared on the pins 2 cycles after the stash, before the B).", "``victim`` (``upgrade_head_beside_stash``), ``bench-stash-case``"
-   "C8", "The crossing window. A read-shared on the pins in cycle s or s+1 is not held, which the interface allows, but the host model refuses every read-shared while a dirty stash's line is not in memory, so no run reached that alignment (pending row ``stash_upgrade_crossing``).", "minor", "New case ``upgrade_crossing_stash``: 24 rounds of a read and a declined dirty stash of its line, one cycle apart, with the B held. The host model's data check is relaxed there and the case checks the cycles itself. 14 rounds cross the stash and 10 wait for the B. It fails without the same-cycle compare or without either counter check.", "``victim`` (``upgrade_crossing_stash``), ``bench-stash-case``"
+   "C8", "The crossing window. A read-shared on the pins in cycle s or s+1 is not held, which the interface allows, but the host model then refused every read-shared while a dirty stash's line was not in memory, so no run reached that alignment.", "minor", "New case ``upgrade_crossing_stash``: 24 rounds of a read and a declined dirty stash of its line, one cycle apart, with the B held. The case checks the cycles itself. 14 rounds cross the stash and 10 wait for the B. It fails without the same-cycle compare or without either counter check.", "``victim`` (``upgrade_crossing_stash``), ``bench-stash-case``"
    "C9", "An engine read that misses, then a dirty stash of its line that the set accepts. After the accept the interface lets the read-shared leave, and the protocol models answer it with GO-error (P2, P4). The host model refuses it, as a read-shared for a present line or for a line whose newest data is not in memory, so neither the counters' accept term nor this order is checked at the top. The new case ``upgrade_beside_accept`` fails at offset 3 (cycle 228), with the read-shared on the pins in the cycle of the stash's accept.", "moderate", "The host model should answer a read-shared after an accept of its line as the protocol models do. Until then the case stays a listed miss, run only with ``+case=upgrade_beside_accept``, and the order stands in ``signoff/pending``.", "none (listed miss)"
    "C10", "A stream of stashes to one counter. The read-shared waits while its counter is non-zero, so it waits for as long as the host keeps such stashes in flight, and every upgrade behind it in ``csp_host_tx``'s two places waits too. No cycle forms, since accepts and declines never wait for the d2h request channel. The new case sends 64 clean stashes to 13 sets of bank 1 with set bits 5, 0.57 per cycle. The read-shared left 89 cycles after its engine read, in the cycle of the last accept at the host, and the own-without-data ahead of it left during the stream. At the workload run's rate (1,000 stash lines per kcycle, spread over the banks and sets), a counter is non-zero in 15.6% of cycles, and its longest busy run is 42 cycles.", "minor", "None in RTL. Interface, stash and upgrade, should say that the hold lasts while stashes of the line's counter keep coming, and that an own-without-data waits behind a held read-shared.", "``victim`` (``upgrade_beside_stash_stream``), ``bench-stash-case``"
    "C11", "The take path. From a counter's flop the path runs through the 32-to-1 select by ``check_addr[10:6]``, ``req_send`` and the d2h request register's enable: 13 cells after the flop, arriving at 498.3 ps (``host_d2h_req_addr[16]``, 626.6 ps slack). The latest path into the same registers is still the in-flight compare, 610.7 ps from ``hold_valid`` and 599.5 ps from the tracker's ``up_addr[7]`` pin, which the counters do not lengthen.", "none", "None at synthesis. The depth before the change was not timed on the same netlist.", "none"
@@ -367,8 +367,11 @@ since a stash that follows it may change the line before the read is answered.
 ``upgrade_beside_accept`` runs in ``victim`` and ``paths``, and all ten rounds pass. One read-shared
 left before the stash, two crossed it, and seven left with or after the accept. Each read returned
 the line from before the stash and a data snoop then found the stash's line M, as P2 and P4 require.
-With the new rule ``upgrade_crossing_stash`` and ``upgrade_head_beside_stash`` also pass with the
-model's check on, in a scratch copy of the testbench.
+With the new rule the bench no longer relaxes the model's checks in ``upgrade_crossing_stash`` and
+``upgrade_head_beside_stash``, and both pass in ``victim``. A copy of ``csp_host_tx`` in which a
+write in flight does not hold a read-shared now fails both cases at the read-shared itself, by the
+model's check of the newest data in memory, where the relaxed cases stopped it only at the end of
+the round (Verification, Response and install paths).
 
 Every bench run passes on commit 57e5b94 in the loop build (seed 1, and ``coherence`` with seeds 2
 and 3). ``coherence`` grows from 42,145 to 46,363 cycles, ``victim`` from 11,601 to 13,661 and

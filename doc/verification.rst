@@ -199,8 +199,8 @@ write of a refused owned install of a read-shared granted M, with the entry's id
    "``upgrade_entering_write``", "An engine write into a set of two dirty lines, whose install is refused, and a prefetch of its line that reaches the bank just ahead of the install and misses. With the GO one cycle late, the prefetch's read-shared is taken into ``csp_host_tx``'s empty queue in the cycle in which the refused line enters the memory write table. The read-shared must not reach the pins before the write's B."
    "``upgrade_beside_decline``", "Ten rounds of an engine read and a dirty stash of the same line, which the set declines, sent 0 to 9 cycles apart. The host model refuses a read-shared while the line's newest data is not in memory."
    "``upgrade_beside_refusal``", "The rounds of ``upgrade_entering_write`` with the GO 2 to 7 cycles late, where the read-shared is taken as the refused line is granted the shared bus, or the prefetch's lookup falls behind the install."
-   "``upgrade_crossing_stash``", "24 rounds of an engine read and a dirty stash of the same line, which the set declines, with the stash sent one cycle later in each round and the write's B held. A read-shared on the pins two or more cycles after the stash fails the case. One in the stash's cycle or the next crosses it, so the host model's data check is relaxed in this case."
-   "``upgrade_head_beside_stash``", "Ten rounds in which the read-shared waits at ``csp_host_tx``'s head for a request credit, which returns one cycle later in each round, while a dirty stash of its line, which the set declines, is sent in a fixed cycle. The same check as ``upgrade_crossing_stash``."
+   "``upgrade_crossing_stash``", "24 rounds of an engine read and a dirty stash of the same line, which the set declines, with the stash sent one cycle later in each round and the write's B held. A read-shared on the pins two or more cycles after the stash fails the case. One in the stash's cycle or the next crosses it, and the host model answers it with GO-error and the memory line. The host model's own checks apply in every round. In seed 1, 14 read-shareds cross the stash and 10 wait for the B."
+   "``upgrade_head_beside_stash``", "Ten rounds in which the read-shared waits at ``csp_host_tx``'s head for a request credit, which returns one cycle later in each round, while a dirty stash of its line, which the set declines, is sent in a fixed cycle. The same checks as ``upgrade_crossing_stash``. In seed 1, two read-shareds leave before the stash, two cross it and six wait for the B."
    "``upgrade_beside_stash_stream``", "64 clean stashes to lines of bank 1 that share the set bits [2:0] of an engine write and an engine read, which both miss. The write's own-without-data must leave during the stream, and the read-shared within 40 cycles of the last stash's answer."
    "``upgrade_beside_accept``", "Ten rounds of an engine read and a dirty stash of the same line, which the set accepts, sent 3 to 12 cycles apart. The read must return the line from before the stash, and a data snoop must then find the stash's line M. In seed 1 one read-shared leaves before the stash, two cross it and seven leave with or after the accept, and the host answers those nine with GO-error."
    "``upgrade_beside_install_stream``", "Sixteen engine writes to lines of bank 1 that share the set bits [2:0] of an engine read, with their GOs three cycles apart, so that an owned install of that index has no result in almost every cycle of the stream. The read's read-shared must leave within 40 cycles of the last write's answer."
@@ -223,7 +223,9 @@ were built by Verilator with the bench of commit ce93c18 alone, at ``-O0``, and 
 cases passes on the unchanged RTL in the same build (``+test=paths +case=``, seed 1). The stash
 counter cases ran on copies of commit 74342fa, and the owned install cases on copies of commit
 08cda73, built with Verilator outside the repository (Design review, Stash counter review and Owned
-install review).
+install review). The copy of commit b41ea73 was built the same way and run with ``+test=paths
++case=``, seed 1. With the host model's checks relaxed in the two crossing cases, as they were
+before, it failed only at the end of each round, by the case's own count of cycles.
 
 .. csv-table::
    :header: "Case", "RTL", "Fault", "Failure"
@@ -251,6 +253,8 @@ install review).
    "``upgrade_crossing_stash``", "74342fa", "the counters are not checked on the direct path", "read-shared 8 cycles after the stash, offset 3"
    "``upgrade_crossing_stash``", "74342fa", "the counters are not checked at the head", "read-shared 9 cycles after the stash, offset 3"
    "``upgrade_head_beside_stash``", "74342fa", "the stash in ``csp_host_rx``'s register is not compared at the head", "read-shared 2 cycles after the stash, credit at cycle 4"
+   "``upgrade_crossing_stash``", "b41ea73", "a write in flight does not hold a read-shared in ``csp_host_tx``", "the host model's read-shared while its newest data is not in memory, offset 0"
+   "``upgrade_head_beside_stash``", "b41ea73", "as above", "as above, credit at cycle 4"
    "``upgrade_beside_stash_stream``", "74342fa", "an own-without-data is held by the counters as well", "own-without-data waited for the stream"
    "``upgrade_beside_reused_entry``", "08cda73", "a mark is cleared by any response of its entry on the tracker's port", "read-shared before the B of its refused install, offset 2"
    "``upgrade_beside_demoted_refusal``", "08cda73", "only M installs are marked", "read-shared before the B of its refused install, offset 0"

@@ -4145,8 +4145,7 @@ module csp_tb;
   // cycle later in each round, so that the upgrade reaches csp_host_tx before, with and after the
   // stash's flit. The declined line's B is held. A read-shared on the pins two or more cycles after
   // the stash must wait for that B. One on the pins in the stash's cycle or the next crosses the
-  // stash, which the host model's own check would refuse, so that check is relaxed here and the case
-  // checks the cycles itself.
+  // stash, and the host model answers it with GO-error and the memory line.
   task automatic paths_upgrade_crossing_stash();
     int crossed;
     int held;
@@ -4171,7 +4170,6 @@ module csp_tb;
       x = declining_set(offset % 4);
       wait_idle();
       memory_hold_b = 1;
-      checks_relaxed = 1;
       seen = requests_of(x);
       t = engine_send(0, x, '0);
       while (engine_pending[int'(t)].sent < 0) step();
@@ -4198,7 +4196,6 @@ module csp_tb;
       if (engine_pending[int'(t)].rsp_data != vx && engine_pending[int'(t)].rsp_data != initial_value(x))
         fail($sformatf("%s: engine read returned neither line", what));
       wait_idle();
-      checks_relaxed = 0;
       retire();
     end
     $display("upgrade crossing: %0d of 24 read-shareds crossed their stash, %0d waited for the B", crossed, held);
@@ -4236,7 +4233,6 @@ module csp_tb;
       host_go_delay_max = 16;
       host_fill_delay = 0;
       memory_hold_b = 1;
-      checks_relaxed = 1;
       seen = requests_of(x);
       t = engine_send(0, x, '0);
       step(60);
@@ -4262,7 +4258,6 @@ module csp_tb;
       if (engine_pending[int'(t)].rsp_data != vx && engine_pending[int'(t)].rsp_data != initial_value(x))
         fail($sformatf("%s: engine read returned neither line", what));
       wait_idle();
-      checks_relaxed = 0;
       retire();
     end
     $display("head beside stash: %0d of 10 read-shareds crossed their stash, %0d waited for the B", crossed, held);

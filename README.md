@@ -107,7 +107,9 @@ Closed, each with its run or commit:
   install marks (D1 to D10, no functional fault, three new cases).
 - The host model answers a read-shared after its own dirty stash of the line with GO-error and the
   memory line, as the interface and the protocol models do (C9), and `upgrade_beside_accept` runs in
-  `victim` and passes.
+  `victim` and passes. `upgrade_crossing_stash` and `upgrade_head_beside_stash`, which reach the
+  crossing window of two cycles that the stash counters leave, now run under the model's own checks
+  and pass in `victim`.
 - Tests for the earlier gaps: three of the tracker's four mutant survivors are caught by new cases
   and the fourth changes nothing at the ports (written reason), the direct upgrade path's term for a
   line entering the write table has its case, and the loop record's checks refuse two bad inputs.
@@ -149,8 +151,6 @@ Open, with the figures and causes in `signoff/pending`:
   ECO and the partitions' sign-off runs of this round wait for them.
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
-- The crossing window of two cycles that the stash counters leave is reached only by cases that
-  relax the host model's check, although the model now has the rule for it.
 - Revision B (csp_bank-revb-2): frozen check and goals pass, bench and coverage pass on current
   sources (csp_bank-revb-bench-1), and equivalence is left undecided on 10 SEC-DED registers at the
   tool's limit (proved by `make revb-cone-check`); `csp_top-revb` waits for the base top.
