@@ -38,10 +38,21 @@ if {![env_var_equals ECO_SWAP_ONLY 1]} {
   # data_wdata[243] and took the bank's setup from -85.1 to -918.4 ps (csp_bank-route-7's first ECO).
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-} elseif {[env_var_equals ECO_HOLD_REPAIR 1]} {
+} else {
+  # Swaps cannot drive a long wire harder: csp_bank-route-10 kept -69.9 ps after them, 218.5 ps of it in
+  # a BUFx3 that drives a long wire to an rsp_data pin. Drivers on failing paths are sized up, and the
+  # cells that move are legalised and their nets routed again below. Buffering is left out, since the
+  # resizer stops on it while the incremental global route is open (RSZ-0074 on net rsp_take).
+  # The new nets carry no parasitics here, so the finished database's extraction is the figure.
+  if {[env_var_equals ECO_SETUP_REPAIR 1]} {
+    repair_timing -setup -setup_margin 10 -sequence sizeup -skip_pin_swap -skip_buffer_removal \
+      -skip_gate_cloning
+  }
   # Hold buffers only where hold still fails after the swaps, and never at the cost of setup, so
   # that a handful of endpoints do not pull the whole repair and reroute into a routed partition.
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
+  if {[env_var_equals ECO_HOLD_REPAIR 1]} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
+  }
 }
 foreach net $clock_nets {
   $net setDoNotTouch 0

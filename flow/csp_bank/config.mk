@@ -126,6 +126,10 @@ export ECO_SWAP_ONLY = 1
 # cost 10 ps of setup on addr_in[1]. The marker was made again by the reroute, at a flop's QN pin under
 # the M3 strap, so that flop is mirrored in its own footprint.
 export ECO_HOLD_REPAIR = 1
+# At 841 ps outside each pin the swaps left -69.9 ps on csp_bank-route-10, rsp_ready through four wire
+# buffers into the response register's gate enables and the response register's long wires to the
+# rsp_data pins. Drivers on such paths are sized up, and their nets routed again.
+export ECO_SETUP_REPAIR = 1
 export ECO_HOLD_CELL = HB2xp67_ASAP7_75t_R
 export ECO_REROUTE_DRC = 1
 export ECO_DRC_FLIP = 1

@@ -93,7 +93,9 @@ export ECO_HOLD_MARGIN = 10
 # point), so the tracker mends them by slower flavours on the failing paths and keeps its wires.
 export ECO_HOLD_SWAPS = 1
 # On csp_tracker-route-8 the swaps left hold -23.0 ps at FF, on the fill data inputs into registers
-# clocked 70 ps after the ports' reference (fill_data[41], -17.6 ps). Hold buffers go on what the swaps
-# leave, and a reroute that stops on a pin without an access point is tried again with that pin's net
-# (the Makefile's eco target).
-export ECO_HOLD_REPAIR = 1
+# clocked 70 ps after the ports' reference (fill_data[41], -17.6 ps). The resizer's hold buffers there
+# cost more setup than its estimate of the new nets showed: an HB4 of 151.8 ps on fill_data[56] took the
+# finished tracker to -72.4 ps (csp_tracker-eco-4's first ECO), so the tracker takes no hold buffers.
+# The swaps left -57.6 ps of setup, go_state through nine SLVT levels into the entries' no_install
+# flags. Drivers on what still fails are sized up, and their nets routed again.
+export ECO_SETUP_REPAIR = 1
