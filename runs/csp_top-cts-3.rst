@@ -40,8 +40,8 @@ Setup after the tree's repair is -247.4 ps over 2,341 endpoints, against -132.9 
 csp_top-cts-2; the worst endpoints are ``u_host_tx``'s credit counters and the stash compare of
 section 6. The flow's own report after the tree (4_cts_final.rpt) reads -763.5 ps of setup and
 -462.4 ps of hold on ``mem_bid`` into ``memwr_b_id``, an input register clocked 480 ps after the port
-with the input delay counted from 0, which the repair, timed with the trunk's latencies, does not
-see; these paths are not yet read further.
+with the input delay counted from 0. The repair in the same step, which ran after the trunk script,
+reported neither, and why the two differ is not yet read.
 
 Not reached
 -----------
