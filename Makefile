@@ -575,6 +575,10 @@ bench-stash-case:
 	  { echo "$$picked did not refuse $$name" >&2; exit 1; }; \
 	done
 
+# every bench run on the loop record's build, with the prefetch match check that sign-off's bench may not bind
+probed-runs:
+	$(MAKE) --no-print-directory -f tb/loop.mk THREADS=$(THREADS) BUILD=$(BUILD) probed-runs
+
 # mutants are drawn at the top, over the RTL of every level, and coverage is measured there too
 mutants:
 	signoff run signoff/csp_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/csp_top.mutants
@@ -610,7 +614,7 @@ signoff: all
 # continuous integration
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
 # for its placement, and the netlist levels for their synthesis.
-CI_STEPS := mutants coverage model-tests $(addprefix bench-,$(LEVELS)) bench-stash-case place-csp_bank check-floorplan-csp_bank check-floorplan-case \
+CI_STEPS := mutants coverage model-tests $(addprefix bench-,$(LEVELS)) bench-stash-case probed-runs place-csp_bank check-floorplan-csp_bank check-floorplan-case \
 	check-layout-case picture-case scan-shift-case scan-enable-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top \
 	bus-plan bus-plan-case
 ifdef CI
@@ -625,7 +629,7 @@ endif
 .PHONY: bumps grid-drop flat-timing flat-clock flat-case flat-clock-case-csp_bank $(addprefix flat-clock-,$(PARTITIONS))
 .PHONY: picture-case $(addprefix picture-,$(LEVELS)) $(addprefix congestion-,$(LEVELS))
 .PHONY: four-state four-state-case scan-shift-case scan-enable-case $(addprefix scan-shift-,$(LEVELS))
-.PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case bench-stash-case
+.PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case bench-stash-case probed-runs
 .PHONY: synth-revb eco-revb final-csp_top-revb eco-check eco-check-case eco-disturbance eco-disturbance-case
 .PHONY: bus-plan bus-plan-case
 .PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))

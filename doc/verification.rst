@@ -130,6 +130,48 @@ upgraded.
    "2", "815", "278", "10.6", "64.0", "7.5", "3.7", "85.8", "79", "111", "280"
    "3", "815", "276", "10.7", "64.0", "7.3", "3.8", "85.8", "79", "105", "279"
 
+Prefetch match check
+--------------------
+
+Engine request match leaves unseen a prefetch allocated in the cycle of the engine request's send or
+in the three before it. Such a prefetch ends at its own match, which finds the engine's entry live
+only when it compares four or more cycles after the prefetch's allocation (the plan, Engine request
+match). A checker bound into ``csp_tracker`` (``tb/csp_tb_prefetch_match.sv``) fails the run when a
+prefetch compares sooner. It reads the tracker's pins alone: the prefetch's allocation
+(``pf_alloc_valid`` and ``pf_alloc_avail``, with ``pf_alloc_id``), an engine allocation that takes
+the entry again, and the miss taken at the response port (``brsp_valid``, ``brsp_ready``,
+``brsp_type`` and ``brsp_id``). A miss taken in cycle t passes the tracker's input register and is
+compared in cycle t + 2 at the earliest, or later when a snoop has the compare, so the checker takes
+t + 2 as the match. It judges nothing before it has seen a reset.
+
+Sign-off's design check refuses a ``bind`` as reaching inside the design, so the checker is built
+with the loop record, and ``make -f tb/loop.mk probed-runs`` runs every run of sign-off's bench on
+that build. Each run prints the prefetch misses compared and the least distance from allocation to
+compare. The target fails when a run fails, unless its only failure is the ``workload`` run's stash
+rate, which that run checks after all its traffic (the sign-off pending list), and when no run
+compares a prefetch miss.
+
+.. csv-table::
+   :header: "Run", "Prefetch misses compared", "Least cycles from allocation to compare"
+   :widths: 40, 30, 30
+
+   "``workload``", "0, the run sends no prefetch and stops at its stash rate", ""
+   "``upgrades``", "342", "7"
+   "``latency``", "1", "7"
+   "``hazards``", "103", "7"
+   "``coherence``", "133", "7"
+   "``resets``", "51", "7"
+   "``errors``", "0", ""
+   "``random``, seed 1", "592", "7"
+   "``random``, seed 2", "819", "7"
+   "``victim``", "0", ""
+
+The figures are those of seed 1, and seeds 1 and 2 of ``random``, on the RTL of commit a8c61af. The
+least of 7 cycles is the plan's, from the allocation in the arbiter's cycle to the compare in cycle
+8. A scratch copy of the bench with the bound raised to 8 fails each of the seven runs that compare a
+prefetch miss, ``upgrades`` with ``prefetch in tracker entry 23 compared 7 cycles after its
+allocation, fewer than 8 (cycle 186)``.
+
 Stash rate
 ----------
 
@@ -180,11 +222,14 @@ snoop leaves the line I or S. A read-shared that leaves while the stash is unans
 the stash's answer, and one on the pins two or more cycles after a stash that is then declined fails
 the run. An engine read that missed may return the fill of its own read-shared.
 
-Five cases run after all of these at the end of the ``coherence`` run, and in ``+test=paths``:
-a snoop that waits for its fill beside a stream of stashes to its bank, installs that meet a later
-stash of their line, and one or two outbound credits per channel. For the first the host model
-keeps no data credit for the fills it owes, which it otherwise does. The model takes the memory
-write of a refused owned install of a read-shared granted M, with the entry's id, as a legal write.
+Six cases run after all of these at the end of the ``coherence`` run, and in ``+test=paths``: a
+snoop that waits for its fill beside a stream of stashes to its bank, installs that meet a later
+stash of their line, one or two outbound credits per channel, and a forwarded snoop answer beside
+three banks' streams of declines. For the first the host model keeps no data credit for the fills it
+owes, which it otherwise does. For the last the host returns each credit zero or one cycle after the
+flit that spent it, and the memory model holds ``awready`` and ``wready`` high and answers each
+write in the next cycle, as in the ``workload`` run. The model takes the memory write of a refused
+owned install of a read-shared granted M, with the entry's id, as a legal write.
 
 .. csv-table::
    :header: "Case", "What it does"
@@ -214,6 +259,7 @@ write of a refused owned install of a read-shared granted M, with the entry's id
    "``stash_after_owned_grant``", "An engine read or a prefetch of X gets GO M and its fill in one cycle, and a dirty stash of X follows 1, 2 or 4 cycles later, into a set of one dirty line and a free way or of two dirty lines. A data snoop of X must then forward the stash's line, or find X absent with the stash's line in memory."
    "``one_credit_forward``", "After a core reset with one outbound credit per channel, then two, a stash of bank 3 and, 1 to 4 cycles later, a ``snp_cur`` that forwards an M line of bank 0. Both must be answered within 400 cycles."
    "``one_credit_stored_answer``", "With one and two outbound credits per channel, a stash of bank 3 and, 1 to 4 cycles later, a ``snp_cur`` answered E without a line, a forwarding ``snp_cur`` of another bank and a stash, in consecutive cycles. The first accept spends the response credit, so the stored answer waits while the forwarded line shows at its bank. All four must be answered within 400 cycles."
+   "``forward_beside_decline_streams``", "Eight rounds in which banks 0 to 2 stream dirty stashes of new lines into sets of two M lines, which decline them, as fast as credits allow, and a ``snp_cur`` of an M line of bank 3 is sent 60 to 67 cycles into the stream, which runs until the snoop is answered. The snoop must forward its line within 38 cycles of the request on the pins, and at least nine in ten of the stream's stashes must be declined. The limit adds three terms. A snoop response header without contention is on the pins by cycle 9 (Interface, Latency). At most five flits stand ahead of the snoop, since the block gives six request credits, and the ingress moves one flit per cycle while the banks have room (the plan, Throughput). At its bank the forwarded answer needs a cycle with no memory line on the bus and none entering the write table in the cycle before. While it waits the memory write path is granted at most every third cycle, so such a cycle comes at least every third cycle. Every second one of them falls among the cycles that keep a round robin of their own, in which no bank waits more than four turns (the plan, Units). The answer is therefore granted within four turns six cycles apart, 24 cycles, and 9 + 5 + 24 = 38."
 
 Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
 ``make -f tb/loop.mk RTL=...``. The RTL is that of commit 88a406f, where one stage selects the
@@ -300,6 +346,14 @@ cycles after the GO M passes on that RTL, and revision B also fails the fifth ro
    "``stash_after_owned_grant``", "the stash sent one cycle after the GO M is replaced by the fill's line in the cache when accepted, and memory ends with the fill's line when it is declined"
    "``one_credit_forward``", "at one credit the forwarding snoop 1 cycle behind the stash is not sent after 400 cycles"
    "``one_credit_stored_answer``", "at one credit none of the stored answer, the forwarding snoop and the second stash is sent after 400 cycles"
+
+``forward_beside_decline_streams`` fails on a copy of the current RTL with commit d47e1a8's change
+to ``csp_rsp_route`` reversed, where the memory write path may be granted in every cycle while a
+forwarded snoop answer waits (``+test=paths +case=forward_beside_decline_streams``, seed 1,
+Verilator at ``-O0``). In round 0 the ``snp_cur`` is unanswered 40 cycles after its request while
+the stream runs. On the current RTL every round passes, the latest answer 16 cycles after its
+request, with 686 of the case's stashes declined. A scratch bench of that commit had seen the answer
+wait up to 814 cycles at its bank before the mend and at most 19 after it.
 
 Revision B
 ----------

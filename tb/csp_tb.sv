@@ -4850,6 +4850,84 @@ module csp_tb;
     outbound_credits(HOST_CREDITS);
   endtask
 
+  // Banks 0 to 2 stream dirty stashes that their sets decline, as fast as credits allow, and a snp_cur
+  // of an M line of bank 3 is sent into the stream once it has settled, one cycle later in each round.
+  // The forwarded answer needs a cycle with no memory line on the bus and none entering the write
+  // table in the cycle before, so the stream must not keep it at its bank. The limit is derived in
+  // Verification, Response and install paths.
+  localparam int FORWARD_BESIDE_DECLINES_LIMIT = 38;
+
+  task automatic paths_forward_beside_decline_streams();
+    line_t owned;
+    line_data_t value;
+    longint worst;
+    longint took;
+    longint declined_before;
+    longint sent_before;
+    int next;
+    emptied_set(3, 112, owned);
+    value = random_data();
+    dirty_line(owned, value);
+    for (int bank = 0; bank < 3; bank++)
+      for (int set = 112; set < 116; set++) begin
+        line_t a;
+        emptied_set(bank, set, a);
+        dirty_line(a, random_data());
+        dirty_line(fresh_line(bank, set), random_data());
+      end
+    wait_idle();
+    retire();
+    host_credit_delay_min = 0;
+    host_credit_delay_max = 1;
+    memory_ready_always = 1;
+    memory_latency_min = 0;
+    memory_latency_max = 0;
+    worst = 0;
+    next = 0;
+    declined_before = decline_count;
+    sent_before = stash_sent;
+    for (int round = 0; round < 8; round++) begin
+      logic [11:0] s;
+      bit streaming;
+      streaming = 1;
+      for (int c = 0; streaming; c++) begin
+        while (host_queue.size() < 4) begin
+          void'(stash(fresh_line(next % 3, 112 + (next / 3) % 4), 1, random_data()));
+          next++;
+        end
+        if (c == 60 + round) s = snoop(OP_SNP_CUR, owned);
+        step();
+        if (c % 128 == 0) retire();
+        // reading the snoop's record before it is queued would make an empty one, which never completes
+        if (c > 60 + round) begin
+          if (host_pending[int'(s)].sent >= 0)
+            streaming = !host_pending[int'(s)].done && cycle <= host_pending[int'(s)].sent + FORWARD_BESIDE_DECLINES_LIMIT + 1;
+        end
+      end
+      if (!host_pending[int'(s)].done)
+        fail($sformatf("forward beside decline streams, round %0d: snp_cur of %s unanswered %0d cycles after it, while banks 0 to 2 stream declines",
+                       round, hex_line(owned), cycle - host_pending[int'(s)].sent));
+      took = host_pending[int'(s)].rsp_cycle - host_pending[int'(s)].sent;
+      if (took > FORWARD_BESIDE_DECLINES_LIMIT)
+        fail($sformatf("forward beside decline streams, round %0d: snp_cur of %s answered after %0d cycles, limit %0d",
+                       round, hex_line(owned), took, FORWARD_BESIDE_DECLINES_LIMIT));
+      if (took > worst) worst = took;
+      expect_snoop(s, 2'd3, value);
+      wait_idle();
+      retire();
+    end
+    if (decline_count - declined_before < (stash_sent - sent_before) * 9 / 10)
+      fail($sformatf("forward beside decline streams: %0d of %0d stashes declined", decline_count - declined_before,
+                     stash_sent - sent_before));
+    $display("forward beside decline streams: answered after %0d cycles at most, limit %0d, %0d stashes declined",
+             worst, FORWARD_BESIDE_DECLINES_LIMIT, decline_count - declined_before);
+    host_credit_delay_min = 2;
+    host_credit_delay_max = 2;
+    memory_ready_always = 0;
+    memory_latency_min = 40;
+    memory_latency_max = 80;
+  endtask
+
   // +case= runs one of the cases alone
   task automatic test_paths();
     string only;
@@ -4872,12 +4950,13 @@ module csp_tb;
     if (only == "" || only == "upgrade_beside_install_stream") paths_upgrade_beside_install_stream();
     if (only == "" || only == "upgrade_beside_accept") paths_upgrade_beside_accept();
 
-    // waiting snoop, installs beside a stash, one outbound credit
+    // waiting snoop, installs beside a stash, one outbound credit, a forward beside streams of declines
     if (only == "" || only == "snoop_waiting_beside_stashes") paths_snoop_waiting_beside_stashes();
     if (only == "" || only == "clean_install_after_decline") paths_clean_install_after_decline();
     if (only == "" || only == "stash_after_owned_grant") paths_stash_after_owned_grant();
     if (only == "" || only == "one_credit_forward") paths_one_credit_forward();
     if (only == "" || only == "one_credit_stored_answer") paths_one_credit_stored_answer();
+    if (only == "" || only == "forward_beside_decline_streams") paths_forward_beside_decline_streams();
 
     // second fill, read-shared beside a stream of another line, prefetch again beside a write
     if (only == "" || only == "second_fill") paths_second_fill();
@@ -4927,12 +5006,13 @@ module csp_tb;
     paths_second_fill();
     paths_prefetch_again_beside_write();
 
-    // waiting snoop, installs beside a stash, one outbound credit
+    // waiting snoop, installs beside a stash, one outbound credit, a forward beside streams of declines
     paths_snoop_waiting_beside_stashes();
     paths_clean_install_after_decline();
     paths_stash_after_owned_grant();
     paths_one_credit_forward();
     paths_one_credit_stored_answer();
+    paths_forward_beside_decline_streams();
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
@@ -5413,6 +5493,9 @@ module csp_tb;
       "paths": test_paths();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (prefetch_matches > 0)
+      $display("prefetch match: prefetch misses compared %0d, the earliest %0d cycles after allocation",
+               prefetch_matches, prefetch_match_least);
     $display("FIGURE cycles %0d", cycle);
     $display("checked %0d snoop responses, %0d stash responses, %0d engine responses, %0d d2h requests, %0d memory writes",
              snoop_responses, stash_responses, engine_responses, d2h_requests, memory_writes);

@@ -168,6 +168,11 @@ package csp_tb_pkg;
   logic [7:0] tag_next;
   longint engine_responses;
 
+  // prefetch match, from the checker bound into the tracker
+  localparam int PREFETCH_MATCH_LEAST = 4;
+  longint prefetch_matches;
+  longint prefetch_match_least = -1;
+
   // memory port
   line_data_t declined_data[line_t][$];
   line_data_t decline_commits[line_t][$];

@@ -1,5 +1,6 @@
-# The loop record reads the tracker and the top by hierarchical names, which sign-off's bench may not do
-# and a netlist does not have, so it is built here beside the bench and never by sign-off.
+# The loop record reads the tracker and the top by hierarchical names, and the prefetch match check is
+# bound into the tracker, which sign-off's bench may not do (its design check refuses a bind as reaching
+# inside the design), so both are built here beside the bench and never by sign-off.
 THREADS ?= 2
 BUILD ?= $(CURDIR)/build
 RTL ?= $(CURDIR)
@@ -7,14 +8,15 @@ SEED ?= 1
 LOOP := $(BUILD)/loop_record
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+PROBES := tb/csp_tb_loop.sv tb/csp_tb_prefetch_match.sv
 
-.PHONY: loop-build loop-record loop-record-case
+.PHONY: loop-build loop-record loop-record-case probed-runs
 loop-build:
 	rm -rf $(LOOP) && mkdir -p $(LOOP)
 	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY --top-module csp_tb --prefix Vloop -o loop --Mdir $(LOOP)/obj \
 		--output-split-cfuncs 1000 -I$(RTL)/rtl -I$(CURDIR)/tb tb/csp_tb_cells.sv \
-		$(addprefix $(RTL)/,$(DESIGN_FILES)) $(BENCH_FILES) tb/csp_tb_loop.sv >$(LOOP)/verilate.log 2>&1
+		$(addprefix $(RTL)/,$(DESIGN_FILES)) $(BENCH_FILES) $(PROBES) >$(LOOP)/verilate.log 2>&1
 	$(MAKE) -s -C $(LOOP)/obj -f Vloop.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 >$(LOOP)/compile.log 2>&1
 
 # SEED may list several seeds
@@ -37,3 +39,20 @@ loop-record-case: loop-build
 		test -n "$$want" && grep -qF "BENCH FAIL $$want" $$log || { echo "$$case: not refused as expected"; exit 1; }; \
 		echo "$$case: $$(grep '^BENCH FAIL' $$log)"; \
 	done
+
+# every run of sign-off's bench on this build, so the prefetch match check sees each of them
+# The workload run fails its stash rate after all its traffic (signoff/pending), so a run whose only
+# failure is that one has still been seen through.
+SEEN_THROUGH := stash rate below 1000 per kcycle
+probed-runs: loop-build
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' >$(LOOP)/runs.txt
+	failed=0; while read -r run; do \
+		log=$(LOOP)/run_$$(echo $$run | tr -c 'a-z0-9=\n' '_').log; \
+		$(LOOP)/obj/loop $$run +period_ns=1.176 >$$log 2>&1; \
+		if ! grep -q "BENCH FAIL" $$log && grep -v "^- " $$log | tail -n 1 | grep -q "^BENCH PASS"; then \
+			echo "$$run: pass, $$(grep '^prefetch match' $$log || echo 'no prefetch miss')"; \
+		elif [ "$$(grep -c '^BENCH FAIL' $$log)" = 1 ] && grep -q "^BENCH FAIL $(SEEN_THROUGH)" $$log; then \
+			echo "$$run: seen through, fails its stash rate as signoff/pending lists"; \
+		else echo "$$run: FAIL $$(grep -m 1 '^BENCH FAIL' $$log)"; failed=1; fi; \
+	done <$(LOOP)/runs.txt; test $$failed = 0
+	@cat $(LOOP)/run_*.log | grep -q "^prefetch match: " || { echo "probed-runs: no run compared a prefetch miss" >&2; exit 1; }

@@ -92,6 +92,12 @@ Closed, each with its run or commit:
   and a memory write path that takes a line per cycle (the `workload` run's dirty cases). The
   protocol models and the reference model follow the changed rules; `make model` passes on commit
   521cca1.
+- Two of the weaknesses found while mending those faults have tests. `forward_beside_decline_streams`
+  in `coherence` fails when a forwarded snoop answer beside three banks' streams of declines leaves
+  more than 38 cycles after its request (16 on this RTL, unanswered after 40 with commit d47e1a8's
+  router change reversed), and a checker bound into the tracker fails any run of `make probed-runs`
+  in which a prefetch is compared fewer than four cycles after its allocation (at least 7 in every
+  run that compares one).
 - At 776 ps outside each pin, before this round: the bank's layout (csp_bank-route-9, ECO csp_bank-eco-3): the core narrowed to 127.44 um (53.2%
   within its band), the clock pin over the tree's root, a scan_mode tree for the gate copies and slew
   repair at global route (0 slew pins, 90 before), and the ECO's hold cells and mirrored flop (0
@@ -183,10 +189,11 @@ where one was held (Design review):
 
 ## Using the repository
 
-The test command is `make ci`. It runs the reference model's tests, the testbench on the RTL of every
-level through `signoff run --only lock,design,bench`, coverage and mutants at the top, the bank
-through global placement with its floorplan and scan check, the four-state run, the refusals of the
-project's own checks on a bad design, and `signoff run --early` on every level.
+The test command is `make ci`. It runs the reference model's tests, the testbench on the RTL of
+every level through `signoff run --only lock,design,bench`, every bench run again with the prefetch
+match check, coverage and mutants at the top, the bank through global placement with its floorplan
+and scan check, the four-state run, the refusals of the project's own checks on a bad design, and
+`signoff run --early` on every level.
 
 | target | what it does |
 |---|---|
@@ -208,6 +215,7 @@ project's own checks on a bad design, and `signoff run --early` on every level.
 | `make eco-revb`, `make final-csp_top-revb` | revision B's bank, the patch's ECO on the base bank's final database, with its GDS and views in `build/csp_bank-revb`, and revision B's top in `build/csp_top-revb`: the base top's final database with that bank merged into its GDS |
 | `make model` | the protocol models under rumur (not part of CI) |
 | `make -f tb/loop.mk loop-record` | bench `upgrades` with the upgrade loop recorded cycle by cycle, step by step (not part of CI, since it reads internal signals) |
+| `make probed-runs` | every run of sign-off's bench on the loop record's build, with the checker bound into the tracker that fails a prefetch compared fewer than four cycles after its allocation (sign-off's design check refuses the bind) |
 | `make ci` | the checks above |
 | `make signoff` | every level to GDS, revision B's bank and top, a full `signoff run` of each level in both revisions, then the project's own checks, going on after a failure (hours) |
 
