@@ -8,8 +8,8 @@ here).
 
 The first ECO, with the resizer's hold buffers of commit b41ea73, routed at its third attempt, once the
 nets at two DRT-1231 pins had been routed again (``entry_addr[389]`` and ``fill_in_data[164]`` SE, on
-scan enable nets). Its 4 hold buffers put an HB4 of 151.8 ps on ``fill_data[56]``, whose register is
-clocked 263 ps after the clock pin and whose input delay counts from there, and the finished tracker
+scan enable nets). Its 4 hold buffers put an HB4 of 151.8 ps on ``fill_data[56]``, whose input delay counts
+from a reference register's clock, 263 ps after the clock pin, and the finished tracker
 read -72.38 ps of setup (TNS -4,127.9 ps) and -20.47 ps of hold. The resizer had judged the buffer
 against a new net without parasitics. The ECO of commit 9239f38 takes no hold buffers and sizes up the
 drivers on what the swaps leave failing.
