@@ -45,8 +45,25 @@ if {![env_var_equals ECO_SWAP_ONLY 1]} {
   # resizer stops on it while the incremental global route is open (RSZ-0074 on net rsp_take).
   # The new nets carry no parasitics here, so the finished database's extraction is the figure.
   if {[env_var_equals ECO_SETUP_REPAIR 1]} {
+    # Registers, clock gates and clock buffers are held, since sizing takes SLVT cells (6 of them on
+    # csp_bank-eco-4, clock buffers among them), which the plan keeps off the clock tree and registers.
+    set held_flavour {}
+    foreach inst [$block getInsts] {
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {$clock || [[$inst getMaster] isSequential]} {
+        lappend held_flavour [sta::find_instance [$inst getName]]
+      }
+    }
+    set_dont_touch $held_flavour
     repair_timing -setup -setup_margin 10 -sequence sizeup -skip_pin_swap -skip_buffer_removal \
       -skip_gate_cloning
+    unset_dont_touch $held_flavour
   }
   # Hold buffers only where hold still fails after the swaps, and never at the cost of setup, so
   # that a handful of endpoints do not pull the whole repair and reroute into a routed partition.
