@@ -27,7 +27,7 @@ Paths
 
 The worst setup path is now ``rsp_ready`` into the gate enable ``_39091__copy12/ENA``: the pin's buffer,
 an OR2 and four wire and load buffers, all SLVT and sized up, reach the enable at 1,314.3 ps, and the
-gate copy's clock comes 105 ps before the reference register's, so the gating check misses by 48.0
+gate copy's clock comes 71 ps before the reference register's, so the gating check misses by 48.0
 ps. The hold misses are ``req_set[4]`` into ``u_queue.entry_set[1][4]`` at the fast corner (-2.6 ps).
 The reroute of this ECO also cleared the M4 spacing violation beside data macro 3 that every earlier
 reroute of this database kept.
