@@ -36,8 +36,11 @@ overflow lies at x = 300 to 360 um (4,157) and 180 to 240 um (2,100).
 
 The tracker is 4.86 um wider than in csp_top-grt-52 (the stash match), and the top has 43,713 cells
 at synthesis against 40,299, the memory write path of section 4 and the stash counter copies of
-section 6 among them. Which of these made the north-east block is not yet read: the nets through its
-bins and their ends are the next step, before any change to the floorplan.
+section 6 among them. The 2,319 markers at x = 330 to 356 um and y above 253 um (the north-east block) name, besides
+unnamed repair and logic nets, ``flit_data`` 1,072 times (the host receive line from the host strip
+down to the ingress), ``u_host_tx.up_addr`` 212 times and the host strip's east trunk nets. Why this
+line now crowds beside the tracker's east end, its wider outline or the new logic of sections 4 and
+6, is not yet read: the ends of those nets are the next step, before any change to the floorplan.
 
 Not reached
 -----------

@@ -23,14 +23,14 @@ partitions' port budgets now follow the specification's split, 300 ps inside eac
 841 ps outside every pin, and the top's clock trunk and leaves are LVT. The bank and tracker layouts
 that passed sign-off (csp_bank-eco-3 OPEN with the mutants row alone, csp_tracker-eco-3 PASS, both on
 commit 74342fa) were closed at 776 ps, and the tracker's on RTL before the stash match, so they no
-longer stand for the design. At 841 ps the bank routes with setup -110.1 ps on its extraction
-(-69.9 ps after the ECO's flavour swaps), whose reroute then stopped (csp_bank-route-10), and the
-tracker with the stash match routes clean with setup -57.6 ps and hold -23.0 ps on its extraction
-(csp_tracker-route-8). The top has not
-been routed: its last global route kept 155 of overflow after thirty iterations (csp_top-grt-52), on
-RTL before this round's mends. Every figure of timing here is an estimate, since the SRAM view is
+longer stand for the design. At 841 ps both partitions are now finished, and neither meets timing:
+the bank reads setup -48.0 ps and hold -2.6 ps with 0 router violations after its ECO's flavour
+swaps, hold cells and sizing (csp_bank-eco-5), and the tracker setup -57.1 ps and hold -19.6 ps,
+routed clean (csp_tracker-eco-4). The top on this round's RTL has its LVT trunk (bank pins 295 to
+304 ps) but has not been routed: its global route rose again after sixteen congestion iterations and
+was stopped (csp_top-grt-53). Every figure of timing here is an estimate, since the SRAM view is
 typical only. The upgrade rate stands at 280 per kcycle against 333. Revision B's patch applies to
-the mended RTL, and its ECO waits for a base bank closed at the new budgets. Every miss stands in
+the mended RTL, and its ECO runs on the new base bank. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
