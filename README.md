@@ -59,21 +59,21 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | `csp_bank` IR drop, power | 1% | within 1% on both rails; 40.7 mW | | csp_bank-eco-3, full sign-off run |
 | `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 19 of 20 in control | | csp_bank-eco-3, full sign-off run |
 | `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | SIGNOFF OPEN at 776 ps outside each pin: 27 checks pass, mutants open (22 of 30); bench on the stash counters' RTL; not run at 841 ps | FAIL: equiv (10 registers undecided, a tool limit listed, proved by `make revb-cone-check`); frozen (171 cells) and goals pass; bench and coverage pass on current sources (258 of 258 lines, 143 of 143 branches) | csp_bank-eco-3, commit 74342fa; revision B csp_bank-revb-2, csp_bank-revb-bench-1 (commit 08cda73) |
-| `csp_tracker` die | at most 13,850 um2 | 13,358 um2 (137.808 x 96.93 um) before the stash match; 13,829 um2 (142.668 x 96.93 um) with it, in layout (csp_tracker-route-8) | the same tracker | csp_tracker-route-7, commit 3826b12 |
-| `csp_tracker` utilisation | 54.0% to 55.5% | 54.3% (5,277 of 9,711 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-3 |
-| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | with the stash match at 841 ps: 0 overflow, 0 router violations, setup -57.6 ps and hold -23.0 ps extracted after flavour swaps (the stash match's `no_install` flags from `go_state`), csp_tracker-route-8. Before the stash match at 776 ps: 0 overflow, 0 router violations; estimates on the typical-only SRAM view: setup +20.5 ps, hold +5.1 ps, 0 slew pins (the flow's extraction); sign-off: setup +21.4 ps, hold +1.1 ps at every corner and mode, every check passes | the same tracker | csp_tracker-eco-3, commit be079b4 |
+| `csp_tracker` die | at most 13,850 um2 | 13,829 um2 (142.668 x 96.93 um) with the stash match | the same tracker | csp_tracker-eco-4, commit 9239f38 |
+| `csp_tracker` utilisation | 54.0% to 55.5% | 55.3% (5,631 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-4 |
+| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, the flow's report on its extraction: setup -57.1 ps (TNS -1,016.8 ps, `go_state` into the entries' `no_install` flags), hold -19.6 ps (fill data inputs); the resizer's hold buffers had taken setup to -72.4 ps. Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-4, commit 9239f38 |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
 | `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS on RTL before the stash match, at 776 ps outside each pin: 28 checks pass; not run since | the same tracker | csp_tracker-eco-3, commit 74342fa |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
-| `csp_top` global route | no overflow | through the tree on the final partitions 155 (router's total) after thirty congestion iterations, still falling, with setup -2,673.4 ps and hold -1,528.2 ps on its parasitics (estimates) not yet read (csp_top-grt-52 on csp_top-cts-1's tree); 1,087 after twelve (csp_top-grt-51), horizontal under the tracker's west end (3,111 nets across x = 240 um in the spine against about 2,700 tracks); the ingress over the centre group took the vertical overflow between the fences from 1,551 to 171 | | csp_top-grt-52, commit 3f33072; csp_top-grt-51 |
-| `csp_top` clock trunk | 300 ps to every partition pin | LVT trunk: 295 to 304 ps to the bank pins, 312 ps to the tracker's, register taps 516 to 543 ps against 531 (placement parasitics; the tracker's registers would pass 590 ps with its own tree); SLVT trunk before: 270 to 289 ps; 393 to 475 ps routed on the first floorplan | | csp_top-cts-2, csp_top-grt-44, csp_top-route-2 |
-| `csp_top` setup after the tree | | estimates: -55.3 ps over 706 endpoints, 2,562 hold buffers with the scan chains stitched again by clock leaf (placement parasitics); -55.7 ps and 7,603 without; csp_top-grt-41 -51.7 ps and 7,055 hold buffers (its record first gave 139, the repair's last pass) | | csp_top-cts-1, csp_top-grt-44, csp_top-grt-41 |
+| `csp_top` global route | no overflow | on this round's RTL the congested global route of csp_top-cts-3's tree fell to about 3,300 congested gcells by its sixteenth iteration and rose again (5,481, overflow sum 9,592 at the twenty-first) and was stopped: the column under the tracker's west end, a new block at its north-east corner (`flit_data` and `u_host_tx.up_addr`) and a column between banks 1 and 2; before the round, 155 (router's total) after thirty iterations (csp_top-grt-52) | | csp_top-grt-53, commit b41ea73; csp_top-grt-52, commit 3f33072 |
+| `csp_top` clock trunk | 300 ps to every partition pin | LVT trunk: 295 to 304 ps to the bank pins, 311 ps to the tracker's, register taps 516 to 540 ps against 531, the divider's gate 391 ps against 406 (placement parasitics, this round's RTL and partitions); SLVT trunk before: 270 to 289 ps; 393 to 475 ps routed on the first floorplan | | csp_top-cts-3, csp_top-grt-44, csp_top-route-2 |
+| `csp_top` setup after the tree | | estimates: -247.4 ps over 2,341 endpoints on this round's RTL (`u_host_tx`'s credit counters and stash compare), hold met with 3,171 buffers (placement parasitics); -132.9 ps before section 4's memory path (csp_top-cts-2); -55.3 ps over 706 endpoints before the round (csp_top-cts-1) | | csp_top-cts-3, csp_top-cts-2, csp_top-cts-1 |
 | `csp_top` routed setup, hold, router | 0 | estimates: setup -626.9 ps, hold -236.6 ps; 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
 | IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; the top's row grid 0.68 to 1.16% at the bank pin nodes and 1.29% over its cells in the project's own analysis, not yet routed; sign-off read 16.7% and 28.5% on the old grid (csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-ir-2, csp_top-route-2 |
 | flat timing across the levels | met | estimates: func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
-| SLVT share | at most 35% of cells, none among registers and clock cells | bank 2.9%, tracker 6.3%, none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-3 and csp_tracker-eco-3 |
+| SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.8%, tracker 9.0%, none among registers and clock cells (csp_bank-eco-4's sizing took six, held from it since commit 0c13c3b) | | `check-slvt-LEVEL` on csp_bank-eco-5 and csp_tracker-eco-4 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | not measurable on this round's RTL, since both need every bench run to pass and the workload run fails at 999 stash lines per kcycle (`signoff/pending`); before this round 28 of 30 (93.3%) and 19 of 20 in control (95%), coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit da30228; before: CI dry run of commit 419903a |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 171 cells added or moved (sign-off's frozen check; 172 by `eco-disturbance`), clock tree unchanged, all in the bank | csp_bank-revb-2, flow of commit 3c29ba2 |
 | full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone) and tracker PASS on commit 74342fa; top not run on the row floorplan (FAIL on csp_top-route-2) | bank FAIL (equiv at the tool's limit); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | as named |
@@ -132,8 +132,10 @@ Closed, each with its run or commit:
 
 Open, with the figures and causes in `signoff/pending`:
 
-- The top: the row floorplan's global route keeps 155 of overflow through the tree after thirty
-  iterations, still falling, with setup -2,673.4 ps (an estimate) on its parasitics not yet read (csp_top-grt-52), horizontal under the tracker's west end, where the spine is the only east-west
+- The top: on this round's RTL the row floorplan's global route rose again after sixteen congestion
+  iterations and was stopped, with a new block at the tracker's north-east corner, where the host
+  receive line (`flit_data`) runs down to the ingress (csp_top-grt-53). Before the round its global route kept 155 of overflow through the tree after thirty
+  iterations, still falling, with setup -2,673.4 ps (an estimate) on its parasitics (csp_top-grt-52), horizontal under the tracker's west end, where the spine is the only east-west
   way for the lines between the centre group and the west half of the die and carries about 3,100
   nets against about 2,700 tracks. The ingress over the centre group removed the vertical overflow
   (csp_top-grt-44); a lower fill, a taller spine and the tracker moved east did not reduce the
@@ -148,13 +150,12 @@ Open, with the figures and causes in `signoff/pending`:
 - The stash rate with uniform dirty stashes: 999 per kcycle into sets full of M lines and 1000 from
   a pool of 600 lines (bench `workload`, commit 28b6239), against 1000, since the shared response bus
   idles after a run of declines to one bank (a bank shows one response every second cycle).
-- The partitions at the specification's port budgets (841 ps outside every pin): the bank routes
-  with setup -110.1 ps extracted, -69.9 ps after flavour swaps, from `rsp_ready` into the response
-  register's gate enables, whose copies are clocked 73 ps ahead of the mean arrival, and from the
-  response register to the `rsp_data` pins across the core (csp_bank-route-10); the tracker with the
-  stash match routes clean and reads -57.6 ps extracted, from `go_state` into the entries'
-  `no_install` flags (csp_tracker-route-8). Neither meets timing, so the hand-off views, revision B's
-  ECO and the partitions' sign-off runs of this round wait for them.
+- The partitions at the specification's port budgets (841 ps outside every pin), finished: the bank
+  misses setup by 48.0 ps, from `rsp_ready` into the response register's gate enables, whose copies
+  are clocked 71 ps ahead of the reference register, after the ECO's swaps and sizing, and hold by
+  2.6 ps (csp_bank-eco-5); its utilisation is 53.6%, above its band by the ECO's hold cells. The
+  tracker misses setup by 57.1 ps, from `go_state` into the entries' `no_install` flags through nine
+  SLVT levels, and hold by 19.6 ps on its fill data inputs (csp_tracker-eco-4).
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - Revision B (csp_bank-revb-2): frozen check and goals pass, bench and coverage pass on current
