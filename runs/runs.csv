@@ -121,3 +121,4 @@ csp_top-cts-3,2026-12-28,b41ea73,csp_top,tree on this round's RTL and partitions
 csp_tracker-eco-4,2026-12-28,9239f38,csp_tracker,csp_tracker-route-8's database made again; ECO with sizing and no hold buffers; finished,-0.057,-1.017,-0.020,0,,0,6985.3,41720
 csp_top-grt-53,2026-12-28,b41ea73,csp_top,global route of csp_top-cts-3's tree; stopped at iteration 22 with overflow rising,,,,9592 (report sum at iteration 21),,,,
 csp_bank-eco-5,2026-12-28,0c13c3b,csp_bank,ECO on csp_bank-eco-4's routed database with registers and clock cells held from sizing; finished,-0.048,-1.492,-0.003,0,,0,,
+csp_bank-revb-3,2026-12-28,0c13c3b,csp_bank,revision B's ECO on csp_bank-eco-5; finished; sign-off --only FAIL (slack, electrical; equiv open),-0.050,-1.580,-0.005,0,,0,,
