@@ -50,3 +50,27 @@ Not met
 Setup and hold at 841 ps outside each pin, and utilisation 0.1% above the band, from the ECO's hold
 cells (53.4% routed before the ECO). Sign-off's runs on this database are recorded in
 ``runs/signoff.csv`` and the README.
+
+Sign-off
+--------
+
+``signoff run signoff/csp_bank.toml --only`` every check but bench, coverage, mutants, gatesim, rtl,
+power, ir and the project checks that need a whole run (commit 0c13c3b, -j 4):
+
+::
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  clocks       10 of 10 items passed
+   FAIL  slack        31 of 36 items passed
+         fail setup/func/SS: -0.048672 ns (at least 0), rsp_ready to _39091__copy12/ENA; 74 of 14179 endpoints miss
+         fail hold/func/FF: -0.005425 ns (at least 0), req_set[4] to u_queue.entry_set[1][4]$_DFFE_PP_/D; 50 of 14179 endpoints miss
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 30 pins over; worst _25615_/B1 0.3656 ns (at most 0.32)
+   SIGNOFF FAIL csp_bank (not signed off): 17 passed; failed: slack, electrical
+
+A full run on csp_bank-eco-4 (the same routed database before the last ECO) was started for the
+function checks, whose testbench compilations take over an hour each at sign-off's -O1; its outcome
+is given in the README where it finished within the session.
