@@ -51,14 +51,14 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, the bank's full sign-off run on commit 74342fa |
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
 | coherence bench | every run passes | every run but `workload` (its stash rate, 999) passes at the top with this round's cases (sign-off's bench in the CI dry run of commit da30228, 12 of 13); the bank's and tracker's bench runs of that dry run stopped at sign-off's hour of compilation, now tripled; before this round every run passed at every level on commit 74342fa | the patch applies to the mended RTL and bench; its bench not run on them (every run passed on the sources of commit 08cda73) | CI dry run of commit da30228; full sign-off runs on commit 74342fa; revision B csp_bank-revb-bench-1 |
-| `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-3, full sign-off run (goals), commit d644df8 |
-| `csp_bank` utilisation | 52.0% to 53.5% | 53.2% (4,931 of 9,270 um2) | 53.4% (4,951 of 9,270 um2) | `check-utilisation-csp_bank` on csp_bank-eco-3 |
-| `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-3, full sign-off run |
-| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 776 ps outside each pin, estimates on the typical-only SRAM view: setup +5.9 ps, hold +2.6 ps (sign-off, every corner and mode); 0 slew and capacitance pins. At the specification's 841 ps: setup -110.1 ps and hold -12.0 ps extracted, -69.9 ps over 51 endpoints after flavour swaps, not closed (csp_bank-route-10) | estimates: setup +5.9 ps, hold +4.7 ps, 0 slew and capacitance pins | csp_bank-eco-3, full sign-off run |
+| `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-5, sign-off `--only` (commit 0c13c3b) |
+| `csp_bank` utilisation | 52.0% to 53.5% | 53.6% (4,966 of 9,270 um2), above the band by the ECO's 78 hold cells (53.4% routed before the ECO); 53.2% at 776 ps (csp_bank-eco-3) | 53.8% (4,986 um2) | `check-utilisation-csp_bank` on csp_bank-eco-5, `check-utilisation-csp_bank-revb` on csp_bank-revb-3 |
+| `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-5, csp_bank-revb-3, sign-off `--only` |
+| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 841 ps outside each pin, estimates on the typical-only SRAM view, sign-off: setup -48.7 ps at SS (`rsp_ready` into the response register's gate enables, 74 endpoints), hold -5.4 ps at FF (50 endpoints), 30 slew pins over at SS (worst 0.366 ns against 0.32); at 776 ps setup +5.9 ps and hold +2.6 ps (csp_bank-eco-3) | setup -50.1 ps, hold -5.7 ps, 27 slew pins over | csp_bank-eco-5, csp_bank-revb-3, sign-off `--only` (commit 0c13c3b) |
 | `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 285.1 ps routed (185.7 to 273.0 ps nominal); skew and port register skew pass | | csp_bank-route-9, csp_bank-eco-3 |
 | `csp_bank` IR drop, power | 1% | within 1% on both rails; 40.7 mW | | csp_bank-eco-3, full sign-off run |
 | `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 19 of 20 in control | | csp_bank-eco-3, full sign-off run |
-| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | SIGNOFF OPEN at 776 ps outside each pin: 27 checks pass, mutants open (22 of 30); bench on the stash counters' RTL; not run at 841 ps | FAIL: equiv (10 registers undecided, a tool limit listed, proved by `make revb-cone-check`); frozen (171 cells) and goals pass; bench and coverage pass on current sources (258 of 258 lines, 143 of 143 branches) | csp_bank-eco-3, commit 74342fa; revision B csp_bank-revb-2, csp_bank-revb-bench-1 (commit 08cda73) |
+| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: sign-off `--only` without the function, power and IR checks gives FAIL, slack and electrical, 17 checks pass (csp_bank-eco-5); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | FAIL: slack and electrical as the base, equiv open at the tool's limit (15 registers, proved by `make revb-cone-check`), frozen and goals (171 cells) pass, 18 checks pass (csp_bank-revb-3); bench and coverage passed on the sources of commit 08cda73 | csp_bank-eco-5, csp_bank-revb-3 (commit 0c13c3b); csp_bank-eco-3; csp_bank-revb-bench-1 |
 | `csp_tracker` die | at most 13,850 um2 | 13,829 um2 (142.668 x 96.93 um) with the stash match | the same tracker | csp_tracker-eco-4, commit 9239f38 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 55.3% (5,631 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-4 |
 | `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, the flow's report on its extraction: setup -57.1 ps (TNS -1,016.8 ps, `go_state` into the entries' `no_install` flags), hold -19.6 ps (fill data inputs); the resizer's hold buffers had taken setup to -72.4 ps. Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-4, commit 9239f38 |
@@ -75,7 +75,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.8%, tracker 9.0%, none among registers and clock cells (csp_bank-eco-4's sizing took six, held from it since commit 0c13c3b) | | `check-slvt-LEVEL` on csp_bank-eco-5 and csp_tracker-eco-4 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | not measurable on this round's RTL, since both need every bench run to pass and the workload run fails at 999 stash lines per kcycle (`signoff/pending`); before this round 28 of 30 (93.3%) and 19 of 20 in control (95%), coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit da30228; before: CI dry run of commit 419903a |
-| revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 171 cells added or moved (sign-off's frozen check; 172 by `eco-disturbance`), clock tree unchanged, all in the bank | csp_bank-revb-2, flow of commit 3c29ba2 |
+| revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 176 cells added or moved by `eco-disturbance` (171 by sign-off's goal), clock tree unchanged, all in the bank | csp_bank-revb-3, commit 0c13c3b |
 | full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone) and tracker PASS on commit 74342fa; top not run on the row floorplan (FAIL on csp_top-route-2) | bank FAIL (equiv at the tool's limit); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | as named |
 
 ## Closed and open
