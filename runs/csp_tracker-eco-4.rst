@@ -53,3 +53,23 @@ Not met
 
 Setup and hold at 841 ps outside each pin. Sign-off's run on this database is recorded in
 ``runs/signoff.csv`` and the README.
+
+Sign-off
+--------
+
+``signoff run signoff/csp_tracker.toml --only`` every check but bench, coverage, mutants, gatesim, rtl,
+power, ir and the project checks that need a whole run (commit 9239f38, -j 3):
+
+::
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        31 of 36 items passed
+         fail setup/func/SS: -0.052455 ns (at least 0), go_state[1] to g_entry[19].u_entry.no_install$_SDFFCE_PN1P_/D; 43 of 11110 endpoints miss
+         fail hold/func/FF: -0.027419 ns (at least 0), fill_data[41] to fill_in_data[41]$_DFF_P_/D; 70 of 11110 endpoints miss
+
+A full run on the same database was started for the function checks; its outcome is given in the
+README where it finished within the session.
