@@ -61,9 +61,9 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: sign-off `--only` without the function, power and IR checks gives FAIL, slack and electrical, 17 checks pass (csp_bank-eco-5); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | FAIL: slack and electrical as the base, equiv open at the tool's limit (15 registers, proved by `make revb-cone-check`), frozen and goals (171 cells) pass, 18 checks pass (csp_bank-revb-3); bench and coverage passed on the sources of commit 08cda73 | csp_bank-eco-5, csp_bank-revb-3 (commit 0c13c3b); csp_bank-eco-3; csp_bank-revb-bench-1 |
 | `csp_tracker` die | at most 13,850 um2 | 13,829 um2 (142.668 x 96.93 um) with the stash match | the same tracker | csp_tracker-eco-4, commit 9239f38 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 55.3% (5,631 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-4 |
-| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, the flow's report on its extraction: setup -57.1 ps (TNS -1,016.8 ps, `go_state` into the entries' `no_install` flags), hold -19.6 ps (fill data inputs); the resizer's hold buffers had taken setup to -72.4 ps. Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-4, commit 9239f38 |
+| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, sign-off: setup -52.5 ps at SS (`go_state` into the entries' `no_install` flags, 43 endpoints), hold -27.4 ps at FF (fill data inputs, 70 endpoints), 0 slew and capacitance pins; the resizer's hold buffers had taken setup to -72.4 ps. Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-4, sign-off `--only` (commit 9239f38) |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | SIGNOFF PASS on RTL before the stash match, at 776 ps outside each pin: 28 checks pass; not run since | the same tracker | csp_tracker-eco-3, commit 74342fa |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | at 841 ps with the stash match: sign-off `--only` without the function, power and IR checks fails on slack alone, and routing, drc, lvs, equiv and electrical pass (csp_tracker-eco-4); before the stash match at 776 ps SIGNOFF PASS, 28 checks (csp_tracker-eco-3, commit 74342fa) | the same tracker | csp_tracker-eco-4 (commit 9239f38); csp_tracker-eco-3 |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
 | `csp_top` global route | no overflow | on this round's RTL the congested global route of csp_top-cts-3's tree fell to about 3,300 congested gcells by its sixteenth iteration and rose again (5,481, overflow sum 9,592 at the twenty-first) and was stopped: the column under the tracker's west end, a new block at its north-east corner (`flit_data` and `u_host_tx.up_addr`) and a column between banks 1 and 2; before the round, 155 (router's total) after thirty iterations (csp_top-grt-52) | | csp_top-grt-53, commit b41ea73; csp_top-grt-52, commit 3f33072 |
