@@ -50,7 +50,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, the bank's full sign-off run on commit 74342fa; revision B commit fa86b18 |
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, the bank's full sign-off run on commit 74342fa |
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
-| coherence bench | every run passes | every run but `workload` (its stash rate, 999) passes at the top with this round's cases (sign-off's bench in the CI dry run of commit da30228, 12 of 13); the bank's and tracker's bench runs of that dry run stopped at sign-off's hour of compilation, now tripled; before this round every run passed at every level on commit 74342fa | the patch applies to the mended RTL and bench; its bench not run on them (every run passed on the sources of commit 08cda73) | CI dry run of commit da30228; full sign-off runs on commit 74342fa; revision B csp_bank-revb-bench-1 |
+| coherence bench | every run passes | every run but `workload` (its stash rate, 999) passes at the top with this round's cases, the crossing cases under the host model's own checks and `forward_beside_decline_streams` among them (sign-off's bench at the top on commits 2574b0c and 0413d34, 12 of 13); the bank's and tracker's bench runs were last read in the CI dry run of commit da30228, where they stopped at sign-off's hour of compilation, now tripled; before this round every run passed at every level on commit 74342fa | the patch applies to the mended RTL and bench, and `victim` and `coherence` pass on it (Verilator -O0, commits 2574b0c and 0413d34); its full bench not run on them (every run passed on the sources of commit 08cda73) | sign-off's bench on commits 2574b0c and 0413d34; full sign-off runs on commit 74342fa; revision B csp_bank-revb-bench-1 |
 | `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-5, sign-off `--only` (commit 0c13c3b) |
 | `csp_bank` utilisation | 52.0% to 53.5% | 53.6% (4,966 of 9,270 um2), above the band by the ECO's 78 hold cells (53.4% routed before the ECO); 53.2% at 776 ps (csp_bank-eco-3) | 53.8% (4,986 um2) | `check-utilisation-csp_bank` on csp_bank-eco-5, `check-utilisation-csp_bank-revb` on csp_bank-revb-3 |
 | `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-5, csp_bank-revb-3, sign-off `--only` |
@@ -76,7 +76,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.8%, tracker 9.0%, none among registers and clock cells (csp_bank-eco-4's sizing took six, held from it since commit 0c13c3b) | | `check-slvt-LEVEL` on csp_bank-eco-5 and csp_tracker-eco-4 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | not measurable on this round's RTL, since both need every bench run to pass and the workload run fails at 999 stash lines per kcycle (`signoff/pending`); before this round 28 of 30 (93.3%) and 19 of 20 in control (95%), coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit da30228; before: CI dry run of commit 419903a |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 176 cells added or moved by `eco-disturbance` (171 by sign-off's goal), clock tree unchanged, all in the bank | csp_bank-revb-3, commit 0c13c3b |
-| full sign-off run | SIGNOFF PASS at every level | bank OPEN (mutants alone) and tracker PASS on commit 74342fa; top not run on the row floorplan (FAIL on csp_top-route-2) | bank FAIL (equiv at the tool's limit); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | as named |
+| full sign-off run | SIGNOFF PASS at every level | at 841 ps, sign-off `--only` without the function, power and IR checks: bank FAIL (slack, electrical), tracker FAIL (slack); top not run on the row floorplan (FAIL on csp_top-route-2); at 776 ps bank OPEN (mutants alone) and tracker PASS on commit 74342fa | bank FAIL (slack, electrical; equiv at the tool's limit) on csp_bank-revb-3; `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-5, csp_tracker-eco-4, csp_bank-revb-3 |
 
 ## Closed and open
 
@@ -158,9 +158,11 @@ Open, with the figures and causes in `signoff/pending`:
   SLVT levels, and hold by 19.6 ps on its fill data inputs (csp_tracker-eco-4).
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
-- Revision B (csp_bank-revb-2): frozen check and goals pass, bench and coverage pass on current
-  sources (csp_bank-revb-bench-1), and equivalence is left undecided on 10 SEC-DED registers at the
-  tool's limit (proved by `make revb-cone-check`); `csp_top-revb` waits for the base top.
+- Revision B on this round's base bank (csp_bank-revb-3): 176 cells added or moved, clock tree
+  unchanged, router clean, frozen check and goals pass; it fails sign-off on the base bank's timing
+  and slew, and equivalence is left undecided on 15 registers at the tool's limit (proved by `make
+  revb-cone-check`); its bench passed on earlier sources (csp_bank-revb-bench-1), and `csp_top-revb`
+  waits for the base top.
 - Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has
   not run.
 
