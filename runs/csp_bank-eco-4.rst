@@ -50,5 +50,6 @@ Not met
 -------
 
 Setup at 841 ps outside each pin, and the router's one M4 spacing violation beside data macro 3
-(net ``_06577_``), which every reroute of this database has kept. Sign-off's run on this database is
-recorded in ``runs/signoff.csv`` and the README.
+(net ``_06577_``), which every reroute of this database has kept, and six SLVT registers and clock
+cells that the sizing chose (``check-slvt-csp_bank``). A full sign-off run on this database was started
+and had not finished its testbench compilation when the session ended; csp_bank-eco-5 replaced it.

@@ -48,8 +48,8 @@ Not met
 -------
 
 Setup and hold at 841 ps outside each pin, and utilisation 0.1% above the band, from the ECO's hold
-cells (53.4% routed before the ECO). Sign-off's runs on this database are recorded in
-``runs/signoff.csv`` and the README.
+cells (53.4% routed before the ECO). The sign-off run below left out the function checks, power
+and IR drop.
 
 Sign-off
 --------
@@ -72,5 +72,5 @@ power, ir and the project checks that need a whole run (commit 0c13c3b, -j 4):
    SIGNOFF FAIL csp_bank (not signed off): 17 passed; failed: slack, electrical
 
 A full run on csp_bank-eco-4 (the same routed database before the last ECO) was started for the
-function checks, whose testbench compilations take over an hour each at sign-off's -O1; its outcome
-is given in the README where it finished within the session.
+function checks, whose testbench compilations take over an hour each at sign-off's -O1, and had not
+finished when the session ended.

@@ -51,8 +51,7 @@ router             0 violations                0 violations                0
 Not met
 -------
 
-Setup and hold at 841 ps outside each pin. Sign-off's run on this database is recorded in
-``runs/signoff.csv`` and the README.
+Setup and hold at 841 ps outside each pin.
 
 Sign-off
 --------
@@ -71,5 +70,5 @@ power, ir and the project checks that need a whole run (commit 9239f38, -j 3):
          fail setup/func/SS: -0.052455 ns (at least 0), go_state[1] to g_entry[19].u_entry.no_install$_SDFFCE_PN1P_/D; 43 of 11110 endpoints miss
          fail hold/func/FF: -0.027419 ns (at least 0), fill_data[41] to fill_in_data[41]$_DFF_P_/D; 70 of 11110 endpoints miss
 
-A full run on the same database was started for the function checks; its outcome is given in the
-README where it finished within the session.
+A full run on the same database was started for the function checks and had not finished its
+testbench compilation when the session ended.
