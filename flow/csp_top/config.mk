@@ -94,6 +94,8 @@ export TOP_DIE_LIMIT = 195000
 # the tracker east of the die's middle (floorplan.tcl); 29.376 um moved the overflow with it
 # (csp_top-grt-50)
 export TRACKER_SHIFT = 0
+# one inverter for each tracker fill pin on host_rx's line register, at the pin (floorplan.tcl)
+export TRACKER_FILL_TAPS = 1
 # the engine pins' span inside the tracker's edges
 export CENTRE_INSET = 4.32
 export CLOCK_PIN_OFFSET = 3.0

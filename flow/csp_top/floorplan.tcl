@@ -83,6 +83,45 @@ foreach box [[$tracker getMaster] getObstructions] {
 }
 $tracker swapMaster [[[ord::get_db] findLib csp_tracker_routing] findMaster csp_tracker]
 
+# tracker fill taps
+# host_rx's line register stands in the host strip and drives its line through one inverter, which
+# synthesis shares between the ingress in the spine and the tracker's fill pins on its north edge.
+# Placed with the ingress's six loads, that inverter took every bit from the host strip down round the
+# tracker to the spine and back up to the tracker's north edge: 1,072 of the 2,319 overflow markers of
+# the block at the tracker's north-east corner named the line (csp_top-grt-53). With TRACKER_FILL_TAPS
+# each fill pin takes an inverter of its own on the register's output, placed at the pin, so that only
+# the ingress's copy crosses the tracker's row.
+if {$::env(TRACKER_FILL_TAPS)} {
+  set taps 0
+  foreach iterm [$tracker getITerms] {
+    if {![regexp {^fill_data\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match INVx* [[$driver getMaster] getName]]} {
+      error "fill_data\[$bit\] is not driven by an inverter"
+    }
+    set source ""
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal]} { set source [$other getNet] }
+    }
+    set tap [odb::dbInst_create [ord::get_db_block] [$driver getMaster] "fill_tap_$bit"]
+    set tap_net [odb::dbNet_create [ord::get_db_block] "fill_tap_net_$bit"]
+    [$tap findITerm A] connect $source
+    [$tap findITerm Y] connect $tap_net
+    $iterm disconnect
+    $iterm connect $tap_net
+    lassign [$iterm getAvgXY] found x y
+    $tap setLocation $x [expr {[[$tracker getBBox] yMax] + 1080}]
+    $tap setPlacementStatus PLACED
+    incr taps
+  }
+  puts "tracker fill taps: $taps"
+}
+
 # pins
 # The host lines stand bit by bit over the tracker's north line pins, inbound and outbound bits side by
 # side, so that host_rx and host_tx sit between them in the host strip, with the inbound headers west
