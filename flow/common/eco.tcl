@@ -45,7 +45,7 @@ report_check_types -max_slew -max_capacitance -violators -format end
 if {[env_var_equals ECO_SWAP_ONLY 1]} {
   source $::env(FLOW_DIR)/common/eco_swap.tcl
   if {[info exists ::env(ECO_REROUTE_NETS)] || [env_var_equals ECO_REROUTE_DRC 1] || [env_var_equals ECO_HOLD_REPAIR 1] ||
-      [env_var_equals ECO_SETUP_REPAIR 1]} {
+      [env_var_equals ECO_SETUP_REPAIR 1] || [env_var_equals ECO_DELAY_LADDER 1]} {
     source $::env(FLOW_DIR)/common/eco_reroute.tcl
   }
   puts "ECO: after repair, extracted parasitics"

@@ -75,6 +75,176 @@ foreach net $clock_nets {
   $net setDoNotTouch 0
 }
 
+# delay cells sized to the slack they move
+# With ECO_DELAY_LADDER, a register whose setup still fails gets a delay cell in front of its clock pin,
+# and a data pin whose hold still fails gets one in front of it. A register's cell is the smallest that
+# covers its setup miss at the slow corner without taking hold at the fast corner on any of its data
+# pins, or setup on the paths it launches, past the margins; where none covers the miss, the largest that
+# keeps those margins. A data pin's cell is the smallest that covers its hold miss at the fast corner and
+# leaves its setup margin at the slow corner, or else the largest that leaves it. On csp_tracker-route-8
+# the 43 setup misses (down to -52.5 ps at SS) were entry registers clocked up to 53 ps before the input
+# ports' reference register, with 19 to 50 ps of hold at FF on their data pins, and the 70 hold misses
+# (down to -27.4 ps at FF) were fill and allocation inputs with 46 to 123 ps of setup at SS (sign-off of
+# csp_tracker-eco-4). The ladder's delays are the kit's Liberty figures at 20 ps of input slew and 0.72
+# and 1.44 fF of load (eco_ladder.tcl, from scripts/ladder_delays.py), for the least and the most that a
+# cell adds, rising edges alone on a clock pin, since the timer cannot read the new nets while the
+# incremental global route is open.
+source $::env(FLOW_DIR)/common/eco_ladder.tcl
+proc eco_pin_slack {pin side {direction -to}} {
+  set paths [sta::find_timing_paths -path_delay $side $direction $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+proc is_clock_gate_master {master} {
+  return [string match ICG* [$master getName]]
+}
+proc eco_insert_delay {block iterm master name} {
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType [$net getSigType]
+  $iterm disconnect
+  $iterm connect $out
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+if {[env_var_equals ECO_DELAY_LADDER 1]} {
+  set setup_margin $::env(ECO_LADDER_SETUP_MARGIN)
+  set hold_margin $::env(ECO_LADDER_HOLD_MARGIN)
+  # every figure is read before the first edit
+  set setup_ends {}
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    lappend setup_ends [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
+  }
+  set hold_ends {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    if {![[$end pin] is_top_level_port]} {
+      lappend hold_ends [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
+    }
+  }
+  set clock_edits {}
+  set companion_edits {}
+  array set skewed {}
+  array set edited {}
+  foreach item $setup_ends {
+    lassign $item name slack
+    # the instance from the pin, since the database keeps bracketed names escaped
+    set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+    set sta_inst [get_full_name [[get_pins $name] instance]]
+    if {$inst eq "NULL" || $inst eq "" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] ||
+        [is_clock_gate_master [$inst getMaster]] || [info exists skewed([$inst getName])]} {
+      puts "ECO: ladder: $name ([format %.1f $slack] ps) is not a register's data pin, left"
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    # each data pin's hold and setup, which bound the clock cell unless the pin takes a cell of its own
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        set pin_name $sta_inst/[[$iterm getMTerm] getName]
+        lappend pins [list $pin_name [eco_pin_slack [get_pins $pin_name] min] [eco_pin_slack [get_pins $pin_name] max]]
+      }
+    }
+    set launch [eco_pin_slack [get_pins $sta_inst/CLK] max -from]
+    set need [expr {-$slack + $setup_margin}]
+    set pick ""
+    set pick_companions {}
+    set best ""
+    set best_companions {}
+    foreach step $eco_clock_ladder {
+      lassign $step master slow_least slow_most fast_least fast_most
+      if {$slow_most > $launch - $setup_margin} continue
+      # a pin left with less hold than the margin takes the smallest data cell that restores it
+      set companions {}
+      set feasible 1
+      foreach pin $pins {
+        lassign $pin pin_name pin_hold pin_setup
+        set short [expr {$fast_most - $pin_hold + $hold_margin}]
+        if {$short <= 0} continue
+        set companion ""
+        foreach data_step $eco_data_ladder {
+          lassign $data_step data_master data_slow_least data_slow_most data_fast_least data_fast_most
+          if {$data_fast_least >= $short && $data_slow_most <= $pin_setup - $setup_margin} {
+            set companion $data_master
+            break
+          }
+        }
+        if {$companion eq ""} {
+          set feasible 0
+          break
+        }
+        lappend companions [list $pin_name $companion]
+      }
+      if {!$feasible} continue
+      if {$slow_least >= $need} {
+        set pick $master
+        set pick_companions $companions
+        break
+      }
+      set best $master
+      set best_companions $companions
+    }
+    if {$pick eq ""} {
+      set pick $best
+      set pick_companions $best_companions
+    }
+    set hold [expr {min(1e9, [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]])}]
+    puts [format "ECO: ladder: %s setup %.1f ps, least hold %.1f ps, launch %.1f ps: %s on its clock%s" $name $slack $hold \
+      $launch [expr {$pick eq "" ? "none" : $pick}] [join [lmap companion $pick_companions {format ", %s on %s" [lindex $companion 1] [lindex $companion 0]}] ""]]
+    if {$pick ne ""} {
+      set skewed([$inst getName]) 1
+      lappend clock_edits [list [$inst getName] $pick]
+      foreach companion $pick_companions {
+        lappend companion_edits $companion
+        set edited([lindex $companion 0]) 1
+      }
+    }
+  }
+  set data_edits $companion_edits
+  foreach item $hold_ends {
+    lassign $item name slack
+    if {[info exists edited($name)]} continue
+    set setup [eco_pin_slack [get_pins $name] max]
+    set need [expr {-$slack + $hold_margin}]
+    set pick ""
+    set best ""
+    foreach step $eco_data_ladder {
+      lassign $step master slow_least slow_most fast_least fast_most
+      if {$slow_most > $setup - $setup_margin} continue
+      if {$fast_least >= $need} {
+        set pick $master
+        break
+      }
+      set best $master
+    }
+    if {$pick eq ""} {
+      set pick $best
+    }
+    puts [format "ECO: ladder: %s hold %.1f ps, setup %.1f ps: %s on it" $name $slack $setup [expr {$pick eq "" ? "none" : $pick}]]
+    if {$pick ne ""} {
+      lappend data_edits [list $name $pick]
+    }
+  }
+  set index 0
+  foreach edit $clock_edits {
+    lassign $edit name master
+    eco_insert_delay $block [[$block findInst $name] findITerm CLK] $master eco_clock_delay_$index
+    incr index
+  }
+  set index 0
+  foreach edit $data_edits {
+    lassign $edit name master
+    eco_insert_delay $block [sta::sta_to_db_pin [get_pins $name]] $master eco_hold_delay_$index
+    incr index
+  }
+  puts "ECO: ladder: [llength $clock_edits] clock delay cells, [llength $data_edits] data delay cells"
+}
+
 # hold cells at the pins that repair left
 # The resizer would not buffer the tag macro's inputs that come from the request ports (csp_bank-route-9:
 # -11.0 ps at FF on addr_in[0], against 50 ps of macro hold time), so a hold cell goes straight in front

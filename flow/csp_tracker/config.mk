@@ -99,3 +99,10 @@ export ECO_HOLD_SWAPS = 1
 # The swaps left -57.6 ps of setup, go_state through nine SLVT levels into the entries' no_install
 # flags. Drivers on what still fails are sized up, and their nets routed again.
 export ECO_SETUP_REPAIR = 1
+# The setup that sizing leaves is entry registers clocked up to 53 ps before the ports' reference, with
+# 19 to 50 ps of hold at FF on their data pins, and the hold misses are inputs with 46 to 123 ps of setup
+# at SS (sign-off of csp_tracker-eco-4). A delay cell sized to each goes on the register's clock pin or in
+# front of the data pin (flow/common/eco_reroute.tcl), within 5 ps of setup and 4 ps of hold.
+export ECO_DELAY_LADDER = 1
+export ECO_LADDER_SETUP_MARGIN = 5
+export ECO_LADDER_HOLD_MARGIN = 4
