@@ -122,3 +122,5 @@ csp_tracker-eco-4,2026-12-28,9239f38,csp_tracker,csp_tracker-route-8's database 
 csp_top-grt-53,2026-12-28,b41ea73,csp_top,global route of csp_top-cts-3's tree; stopped at iteration 22 with overflow rising,,,,9592 (report sum at iteration 21),,,,
 csp_bank-eco-5,2026-12-28,0c13c3b,csp_bank,ECO on csp_bank-eco-4's routed database with registers and clock cells held from sizing; finished,-0.048,-1.492,-0.003,0,,0,,
 csp_bank-revb-3,2026-12-28,0c13c3b,csp_bank,revision B's ECO on csp_bank-eco-5; finished; sign-off --only FAIL (slack, electrical; equiv open),-0.050,-1.580,-0.005,0,,0,,
+csp_top-grt-54,2026-12-29,cf9794c,csp_top,tree and thirty-iteration global route with an inverter at each tracker fill pin; total overflow 960; setup on the global route,-2.772,,-0.732,960 (router's total),,,,
+csp_tracker-eco-5,2026-12-29,1000726,csp_tracker,csp_tracker-route-8's database; ECO with sized clock and data delay cells (51 and 82); finished,-0.017,-0.069,,0,,0,,41853

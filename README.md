@@ -25,10 +25,12 @@ that passed sign-off (csp_bank-eco-3 OPEN with the mutants row alone, csp_tracke
 commit 74342fa) were closed at 776 ps, and the tracker's on RTL before the stash match, so they no
 longer stand for the design. At 841 ps both partitions are now finished, and neither meets timing:
 the bank reads setup -48.0 ps and hold -2.6 ps with 0 router violations after its ECO's flavour
-swaps, hold cells and sizing (csp_bank-eco-5), and the tracker setup -57.1 ps and hold -19.6 ps,
-routed clean (csp_tracker-eco-4). The top on this round's RTL has its LVT trunk (bank pins 295 to
-304 ps) but has not been routed: its global route rose again after sixteen congestion iterations and
-was stopped (csp_top-grt-53). Every figure of timing here is an estimate, since the SRAM view is
+swaps, hold cells and sizing (csp_bank-eco-5), and the tracker, whose ECO now puts delay cells sized to the slack they move on its early-clocked
+entry registers and its hold misses, setup -17.4 ps with hold met in the flow's report, routed clean
+(csp_tracker-eco-5; -57.1 ps in csp_tracker-eco-4). The top on this round's RTL has its LVT trunk
+(bank pins 299 to 308 ps) but has not been routed: with an inverter of its own at each tracker fill
+pin its global route ends thirty iterations at an overflow of 960, in the column beside the tracker's
+west end (csp_top-grt-54; csp_top-grt-53 without them rose again and was stopped). Every figure of timing here is an estimate, since the SRAM view is
 typical only. The upgrade rate stands at 280 per kcycle against 333. Revision B's patch applies to
 the mended RTL, and its ECO runs on the new base bank. Every miss stands in
 `signoff/pending` with its figure and cause.
@@ -60,20 +62,20 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 19 of 20 in control | | csp_bank-eco-3, full sign-off run |
 | `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: sign-off `--only` without the function, power and IR checks gives FAIL, slack and electrical, 17 checks pass (csp_bank-eco-5); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | FAIL: slack and electrical as the base, equiv open at the tool's limit (15 registers, proved by `make revb-cone-check`), frozen and goals (171 cells) pass, 18 checks pass (csp_bank-revb-3); bench and coverage passed on the sources of commit 08cda73 | csp_bank-eco-5, csp_bank-revb-3 (commit 0c13c3b); csp_bank-eco-3; csp_bank-revb-bench-1 |
 | `csp_tracker` die | at most 13,850 um2 | 13,829 um2 (142.668 x 96.93 um) with the stash match | the same tracker | csp_tracker-eco-4, commit 9239f38 |
-| `csp_tracker` utilisation | 54.0% to 55.5% | 55.3% (5,631 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-4 |
-| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, sign-off: setup -52.5 ps at SS (`go_state` into the entries' `no_install` flags, 43 endpoints), hold -27.4 ps at FF (fill data inputs, 70 endpoints), 0 slew and capacitance pins; the resizer's hold buffers had taken setup to -72.4 ps. Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-4, sign-off `--only` (commit 9239f38) |
+| `csp_tracker` utilisation | 54.0% to 55.5% | 55.4% (5,639 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-5 |
+| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, sign-off after the ECO's sized delay cells (51 on early-clocked entry registers' clock pins, 82 on data pins): setup -13.0 ps at SS (`go_state` into `g_entry[19]`'s `no_install` flag, 5 endpoints), hold -1.1 ps at FF (3 allocation address inputs), 0 slew and capacitance pins (csp_tracker-eco-5); before them -52.5 ps and -27.4 ps (csp_tracker-eco-4). Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-5, sign-off `--only` (commit 1000726); csp_tracker-eco-4 (commit 9239f38) |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | at 841 ps with the stash match: sign-off `--only` without the function, power and IR checks fails on slack alone, and routing, drc, lvs, equiv and electrical pass (csp_tracker-eco-4); before the stash match at 776 ps SIGNOFF PASS, 28 checks (csp_tracker-eco-3, commit 74342fa) | the same tracker | csp_tracker-eco-4 (commit 9239f38); csp_tracker-eco-3 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | at 841 ps with the stash match: sign-off `--only` (routing, drc, lvs, equiv, parasitics, slack, clocks, electrical, sdc, constrained) fails on slack alone, -13.0 ps setup and -1.1 ps hold (csp_tracker-eco-5; -52.5 and -27.4 ps on csp_tracker-eco-4); before the stash match at 776 ps SIGNOFF PASS, 28 checks (csp_tracker-eco-3, commit 74342fa) | the same tracker | csp_tracker-eco-4 (commit 9239f38); csp_tracker-eco-3 |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
-| `csp_top` global route | no overflow | on this round's RTL the congested global route of csp_top-cts-3's tree fell to about 3,300 congested gcells by its sixteenth iteration and rose again (5,481, overflow sum 9,592 at the twenty-first) and was stopped: the column under the tracker's west end, a new block at its north-east corner (`flit_data` and `u_host_tx.up_addr`) and a column between banks 1 and 2; before the round, 155 (router's total) after thirty iterations (csp_top-grt-52) | | csp_top-grt-53, commit b41ea73; csp_top-grt-52, commit 3f33072 |
+| `csp_top` global route | no overflow | on this round's RTL, with an inverter of its own at each tracker fill pin, total overflow 960 after thirty iterations (823 markers), in the column beside and under the tracker's west end (csp_top-grt-54, commit cf9794c); without them the congested global route of csp_top-cts-3's tree fell to about 3,300 congested gcells by its sixteenth iteration and rose again (5,481, overflow sum 9,592 at the twenty-first) and was stopped: the column under the tracker's west end, a new block at its north-east corner (`flit_data` and `u_host_tx.up_addr`) and a column between banks 1 and 2; before the round, 155 (router's total) after thirty iterations (csp_top-grt-52) | | csp_top-grt-54, commit cf9794c; csp_top-grt-53, commit b41ea73; csp_top-grt-52, commit 3f33072 |
 | `csp_top` clock trunk | 300 ps to every partition pin | LVT trunk: 295 to 304 ps to the bank pins, 311 ps to the tracker's, register taps 516 to 540 ps against 531, the divider's gate 391 ps against 406 (placement parasitics, this round's RTL and partitions); SLVT trunk before: 270 to 289 ps; 393 to 475 ps routed on the first floorplan | | csp_top-cts-3, csp_top-grt-44, csp_top-route-2 |
-| `csp_top` setup after the tree | | estimates: -247.4 ps over 2,341 endpoints on this round's RTL (`u_host_tx`'s credit counters and stash compare), hold met with 3,171 buffers (placement parasitics); -132.9 ps before section 4's memory path (csp_top-cts-2); -55.3 ps over 706 endpoints before the round (csp_top-cts-1) | | csp_top-cts-3, csp_top-cts-2, csp_top-cts-1 |
+| `csp_top` setup after the tree | | estimates: -274.4 ps over 3,108 endpoints, hold met with 964 buffers (csp_top-grt-54's tree: `u_host_tx`'s send decision, a compare with the memory write table across the die in one cycle); -247.4 ps over 2,341 endpoints on this round's RTL (`u_host_tx`'s credit counters and stash compare), hold met with 3,171 buffers (placement parasitics); -132.9 ps before section 4's memory path (csp_top-cts-2); -55.3 ps over 706 endpoints before the round (csp_top-cts-1) | | csp_top-grt-54, csp_top-cts-3, csp_top-cts-2, csp_top-cts-1 |
 | `csp_top` routed setup, hold, router | 0 | estimates: setup -626.9 ps, hold -236.6 ps; 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
 | IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; the top's row grid 0.68 to 1.16% at the bank pin nodes and 1.29% over its cells in the project's own analysis, not yet routed; sign-off read 16.7% and 28.5% on the old grid (csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-ir-2, csp_top-route-2 |
 | flat timing across the levels | met | estimates: func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
-| SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.8%, tracker 9.0%, none among registers and clock cells (csp_bank-eco-4's sizing took six, held from it since commit 0c13c3b) | | `check-slvt-LEVEL` on csp_bank-eco-5 and csp_tracker-eco-4 |
+| SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.8%, tracker 8.9% (csp_tracker-eco-5), none among registers and clock cells (csp_bank-eco-4's sizing took six, held from it since commit 0c13c3b) | | `check-slvt-LEVEL` on csp_bank-eco-5 and csp_tracker-eco-4 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | not measurable on this round's RTL, since both need every bench run to pass and the workload run fails at 999 stash lines per kcycle (`signoff/pending`); before this round 28 of 30 (93.3%) and 19 of 20 in control (95%), coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit da30228; before: CI dry run of commit 419903a |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 176 cells added or moved by `eco-disturbance` (171 by sign-off's goal), clock tree unchanged, all in the bank | csp_bank-revb-3, commit 0c13c3b |
 | full sign-off run | SIGNOFF PASS at every level | at 841 ps, sign-off `--only` without the function, power and IR checks: bank FAIL (slack, electrical), tracker FAIL (slack); top not run on the row floorplan (FAIL on csp_top-route-2); at 776 ps bank OPEN (mutants alone) and tracker PASS on commit 74342fa | bank FAIL (slack, electrical; equiv at the tool's limit) on csp_bank-revb-3; `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-5, csp_tracker-eco-4, csp_bank-revb-3 |
@@ -132,9 +134,11 @@ Closed, each with its run or commit:
 
 Open, with the figures and causes in `signoff/pending`:
 
-- The top: on this round's RTL the row floorplan's global route rose again after sixteen congestion
-  iterations and was stopped, with a new block at the tracker's north-east corner, where the host
-  receive line (`flit_data`) runs down to the ingress (csp_top-grt-53). Before the round its global route kept 155 of overflow through the tree after thirty
+- The top: on this round's RTL the row floorplan's global route ends thirty congestion iterations at
+  an overflow of 960 in the column beside the tracker's west end (csp_top-grt-54), now that each
+  tracker fill pin has an inverter of its own (the block at the tracker's north-east corner of
+  csp_top-grt-53 is gone); its setup after the tree is -274.4 ps, `u_host_tx`'s send decision across
+  the die in one cycle. Before the round its global route kept 155 of overflow through the tree after thirty
   iterations, still falling, with setup -2,673.4 ps (an estimate) on its parasitics (csp_top-grt-52), horizontal under the tracker's west end, where the spine is the only east-west
   way for the lines between the centre group and the west half of the die and carries about 3,100
   nets against about 2,700 tracks. The ingress over the centre group removed the vertical overflow
@@ -154,8 +158,8 @@ Open, with the figures and causes in `signoff/pending`:
   misses setup by 48.0 ps, from `rsp_ready` into the response register's gate enables, whose copies
   are clocked 71 ps ahead of the reference register, after the ECO's swaps and sizing, and hold by
   2.6 ps (csp_bank-eco-5); its utilisation is 53.6%, above its band by the ECO's hold cells. The
-  tracker misses setup by 57.1 ps, from `go_state` into the entries' `no_install` flags through nine
-  SLVT levels, and hold by 19.6 ps on its fill data inputs (csp_tracker-eco-4).
+  tracker misses setup by 17.4 ps in the flow's report after its ECO's sized delay cells (csp_tracker-eco-5;
+  57.1 ps before), where the hold on a register's data pins leaves no room for a larger clock cell.
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - Revision B on this round's base bank (csp_bank-revb-3): 176 cells added or moved, clock tree
