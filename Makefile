@@ -88,7 +88,9 @@ $(addprefix final-,$(LEVELS)): final-%:
 
 # ECO on the routed layout (flow/common/eco.tcl): repair against the extracted parasitics, reroute the
 # touched nets, and hand the patched database to the flow's finishing steps as 5_route.odb. It runs once
-# for each new routed database.
+# for each new routed database. A second pass extracts the result again and swaps flavours only, which
+# moves no cell and no wire: the delay cells' figures assume 20 ps of input slew, and one with 60 ps
+# read 98 ps against 64 (csp_tracker-eco-6).
 # A detailed route that stops on a pin without an access point (DRT-1231) is tried again with that pin's
 # net routed as well, up to ECO_ATTEMPTS times; an attempt that stops for another reason, or on a pin
 # already listed, ends the target with an error.
@@ -105,6 +107,10 @@ $(addprefix eco-,$(LEVELS)): eco-%:
 		done; \
 		cp $(BUILD)/$*/5_4_eco.odb $(BUILD)/$*/5_route.odb && cp $(BUILD)/$*/5_4_eco.sdc $(BUILD)/$*/5_route.sdc; \
 	else echo "eco-$*: 5_4_eco.odb is up to date"; fi
+	@if [ ! $(BUILD)/$*/5_5_eco.odb -nt $(BUILD)/$*/5_4_eco.odb ]; then \
+		$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_SWAP_PASS=1 run && \
+		cp $(BUILD)/$*/5_5_eco.odb $(BUILD)/$*/5_route.odb && cp $(BUILD)/$*/5_5_eco.sdc $(BUILD)/$*/5_route.sdc; \
+	else echo "eco-$*: 5_5_eco.odb is up to date"; fi
 
 # revision B
 # The patch in eco/ is applied to a copy of the RTL, which is synthesised on its own. The ECO copies the

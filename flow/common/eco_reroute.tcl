@@ -65,6 +65,41 @@ if {![env_var_equals ECO_SWAP_ONLY 1]} {
       -skip_gate_cloning
     unset_dont_touch $held_flavour
   }
+  # slew pins by their drivers' size
+  # Synthesis' BUFx2 drivers of 80 um nets to ten loads read up to 0.366 ns of slew against 0.32 ns in
+  # sign-off's extraction of csp_bank-eco-5, where the flow's estimate had passed them. Buffers and
+  # inverters on such nets step up one size a round, for three rounds.
+  if {[env_var_equals ECO_SLEW_SIZING 1]} {
+    set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    for {set round 0} {$round < 3} {incr round} {
+      sta::redirect_string_begin
+      report_check_types -max_slew -violators -format end
+      set text [sta::redirect_string_end]
+      set drivers {}
+      foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} continue
+        lappend drivers [$driver getInst]
+      }
+      set stepped 0
+      foreach inst [lsort -unique $drivers] {
+        if {![regexp {^((BUF|INV)x\d+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size family flavour]} continue
+        set index [lsearch -exact $sizes $size]
+        set next [lindex $sizes [expr {$index + 1}]]
+        if {$index < 0 || ![string match $family* $next]} continue
+        set sta_inst [sta::find_instance [$inst getName]]
+        if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
+        replace_cell $sta_inst ${next}_ASAP7_75t_$flavour
+        incr stepped
+      }
+      puts "ECO: slew round $round, [llength [lsort -unique $drivers]] drivers, $stepped stepped up"
+      if {!$stepped} break
+    }
+  }
   # Hold buffers only where hold still fails after the swaps, and never at the cost of setup, so
   # that a handful of endpoints do not pull the whole repair and reroute into a routed partition.
   if {[env_var_equals ECO_HOLD_REPAIR 1]} {
@@ -97,6 +132,61 @@ proc eco_pin_slack {pin side {direction -to}} {
   }
   return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
+# Where a register's data pin cannot take a cell of its own, since its setup fails, the paths that the
+# clock cell would leave short of hold may still take one further up, at the first gate input on each of
+# them whose setup allows it. On csp_tracker-eco-5 the hold of g_entry[19]'s no_install flag came
+# through a third input of its last gate from the entry's superseded flag, while its setup path came
+# through another, so the clock cell stopped at HB2 and left -13.0 ps.
+proc eco_upstream_companions {pin_name clock_fast_most hold_margin setup_margin} {
+  global eco_data_ladder
+  set limit [expr {$clock_fast_most + $hold_margin}]
+  # the paths are read out first, since a later search frees them
+  set paths {}
+  foreach end [sta::find_timing_paths -path_delay min -to [get_pins $pin_name] -group_path_count 50 \
+      -endpoint_path_count 50 -slack_max $limit] {
+    lappend paths [list [expr {$clock_fast_most - [$end slack] * 1e12 + $hold_margin}] \
+      [lmap pin [[$end path] pins] {get_full_name $pin}]]
+  }
+  set needs {}
+  foreach path $paths {
+    lassign $path short pins
+    set entry ""
+    for {set index 2} {$index < [llength $pins]} {incr index 2} {
+      set pin [get_pins -quiet [lindex $pins $index]]
+      if {$pin eq ""} break
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || $db_pin eq ""} break
+      if {[[[$db_pin getInst] getMaster] isSequential]} break
+      set setup [eco_pin_slack $pin max -through]
+      foreach data_step $eco_data_ladder {
+        lassign $data_step master slow_least slow_most fast_least fast_most
+        if {$fast_least >= $short && $slow_most <= $setup - $setup_margin} {
+          set entry [get_full_name $pin]
+          break
+        }
+      }
+      if {$entry ne ""} break
+    }
+    if {$entry eq ""} {
+      return ""
+    }
+    if {![dict exists $needs $entry] || [dict get $needs $entry] < $short} {
+      dict set needs $entry $short
+    }
+  }
+  set companions {}
+  dict for {entry short} $needs {
+    set setup [eco_pin_slack [get_pins $entry] max -through]
+    foreach data_step $eco_data_ladder {
+      lassign $data_step master slow_least slow_most fast_least fast_most
+      if {$fast_least >= $short && $slow_most <= $setup - $setup_margin} {
+        lappend companions [list $entry $master]
+        break
+      }
+    }
+  }
+  return $companions
+}
 proc is_clock_gate_master {master} {
   return [string match ICG* [$master getName]]
 }
@@ -122,7 +212,10 @@ if {[env_var_equals ECO_DELAY_LADDER 1]} {
     lappend setup_ends [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
   }
   set hold_ends {}
-  foreach end [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  # hold is read within the margin, since sign-off's extraction read up to 2 ps less than the flow's
+  # (entry_addr[42] at +0.9 ps in csp_tracker-eco-5's ECO and -1.1 ps in its sign-off)
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
     if {![[$end pin] is_top_level_port]} {
       lappend hold_ends [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
     }
@@ -133,6 +226,10 @@ if {[env_var_equals ECO_DELAY_LADDER 1]} {
   array set edited {}
   foreach item $setup_ends {
     lassign $item name slack
+    if {[get_pins -quiet $name] eq ""} {
+      puts "ECO: ladder: $name ([format %.1f $slack] ps) is a port, left"
+      continue
+    }
     # the instance from the pin, since the database keeps bracketed names escaped
     set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
     set sta_inst [get_full_name [[get_pins $name] instance]]
@@ -174,11 +271,16 @@ if {[env_var_equals ECO_DELAY_LADDER 1]} {
             break
           }
         }
-        if {$companion eq ""} {
+        if {$companion ne ""} {
+          lappend companions [list $pin_name $companion]
+          continue
+        }
+        set upstream [eco_upstream_companions $pin_name $fast_most $hold_margin $setup_margin]
+        if {![llength $upstream]} {
           set feasible 0
           break
         }
-        lappend companions [list $pin_name $companion]
+        lappend companions {*}$upstream
       }
       if {!$feasible} continue
       if {$slow_least >= $need} {
@@ -200,6 +302,7 @@ if {[env_var_equals ECO_DELAY_LADDER 1]} {
       set skewed([$inst getName]) 1
       lappend clock_edits [list [$inst getName] $pick]
       foreach companion $pick_companions {
+        if {[info exists edited([lindex $companion 0])]} continue
         lappend companion_edits $companion
         set edited([lindex $companion 0]) 1
       }
@@ -307,6 +410,7 @@ if {[env_var_equals ECO_DRC_FLIP 1]} {
     set nearest ""
     set best 1e9
     foreach iterm [$signal getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] getPlacementStatus] ne "PLACED"} continue
       lassign [$iterm getAvgXY] found x y
       set distance [expr {hypot($x / 1000.0 - $marker_x, $y / 1000.0 - $marker_y)}]
       if {$distance < $best} {
@@ -314,7 +418,7 @@ if {[env_var_equals ECO_DRC_FLIP 1]} {
         set nearest [$iterm getInst]
       }
     }
-    if {[info exists moved([$nearest getName])]} continue
+    if {$nearest eq "" || [info exists moved([$nearest getName])]} continue
     set moved([$nearest getName]) 1
     lassign [$nearest getLocation] x y
     set orient [$nearest getOrient]

@@ -41,6 +41,7 @@ export CORE_UTILIZATION = 36
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PIN_LAYER = M5
+export BANK_CENTRE_PINS = rsp_ready
 # the M5 straps of flow/csp_bank/power.tcl, whose tracks the pins keep off
 export STRAPS_M5 = 0.12 0.072 0.3 5.4
 
@@ -120,17 +121,17 @@ export MEMORY_CLOCK_BUFFER = 1
 export ECO_SWAP_ONLY = 1
 # csp_bank-route-9 kept ten hold misses of up to 27.9 ps at FF after the swaps (req_set[1] into the
 # queue's entry_set registers, whose leaf buffer sits at the end of a long wire), and one M3 spacing
-# marker. Hold buffers go on those endpoints alone, and their nets and the marker's are routed again.
-# The resizer left three of the tag macro's inputs from the request ports (-11.0 ps at FF), and an HB2
-# in front of each pin takes them to +16.5 ps or more with 12 ps or more of setup left at SS; an HB3
-# cost 10 ps of setup on addr_in[1]. The marker was made again by the reroute, at a flop's QN pin under
-# the M3 strap, so that flop is mirrored in its own footprint.
-export ECO_HOLD_REPAIR = 1
+# marker, since mirrored in its flop's own footprint. The HB2 hold cells that closed them on the tag
+# macro's request inputs cost 108 ps of setup on ce_in at 841 ps outside each pin (-50.4 ps, csp_bank-eco-5),
+# so hold misses now take the delay ladder's cells, sized to the slack they move.
+export ECO_DELAY_LADDER = 1
+export ECO_LADDER_SETUP_MARGIN = 5
+export ECO_LADDER_HOLD_MARGIN = 4
 # At 841 ps outside each pin the swaps left -69.9 ps on csp_bank-route-10, rsp_ready through four wire
 # buffers into the response register's gate enables and the response register's long wires to the
 # rsp_data pins. Drivers on such paths are sized up, and their nets routed again.
 export ECO_SETUP_REPAIR = 1
-export ECO_HOLD_CELL = HB2xp67_ASAP7_75t_R
+export ECO_SLEW_SIZING = 1
 export ECO_REROUTE_DRC = 1
 export ECO_DRC_FLIP = 1
 export ECO_SETUP_TARGET = 20

@@ -80,7 +80,7 @@ set control {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
   if {[string match req_data* $name] || [string match rsp_data* $name] || [$bterm getSigType] in {POWER GROUND}} continue
-  if {$name eq "clk"} continue
+  if {$name eq "clk" || $name in $::env(BANK_CENTRE_PINS)} continue
   lappend control $name
 }
 set control_west [expr {max($x(3) + $data_width, $centre + $span / 2) + 1.0}]
@@ -108,3 +108,26 @@ set die [[ord::get_db_block] getDieArea]
 place_pin -pin_name clk -layer $layer -location [list $clock_x [microns [$die yMax]]] \
   -pin_size [list [microns [[[ord::get_db_tech] findLayer $layer] getWidth]] 0.24] -force_to_die_boundary
 puts "clk on $layer at $clock_x um, [format %.1f [expr {abs($clock_x - $root_x)}]] um from the core's centre line"
+
+# centre pins
+# rsp_ready gates the whole response register, whose gate copies stand in both channels and at the east
+# end. From the east end of the control pins its enable tree ran 170 um to the farthest copy and missed
+# setup by 48.7 ps at SS (csp_bank-eco-5), so it stands beside the clock pin over the middle of the line.
+set centre_tracks {}
+foreach position [edge_tracks north $layer [expr {[lindex $line_spans 0 1] + 2 * $pitch}] [expr {[lindex $line_spans 1 0] - 2 * $pitch}]] {
+  set along [expr {double($position) / $dbu}]
+  if {abs($along - $clock_x) >= 2 * $pitch} {
+    lappend centre_tracks [list $along [expr {abs($along - $clock_x)}]]
+  }
+}
+set centre_tracks [lsort -real -index 1 $centre_tracks]
+if {[llength $centre_tracks] < [llength $::env(BANK_CENTRE_PINS)]} {
+  error "[llength $centre_tracks] free $layer tracks beside clk for $::env(BANK_CENTRE_PINS)"
+}
+foreach name $::env(BANK_CENTRE_PINS) track $centre_tracks {
+  if {$name eq ""} break
+  set along [lindex $track 0]
+  place_pin -pin_name $name -layer $layer -location [list $along [microns [$die yMax]]] \
+    -pin_size [list [microns [[[ord::get_db_tech] findLayer $layer] getWidth]] 0.24] -force_to_die_boundary
+  puts "$name on $layer at $along um"
+}
