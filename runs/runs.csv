@@ -124,3 +124,5 @@ csp_bank-eco-5,2026-12-28,0c13c3b,csp_bank,ECO on csp_bank-eco-4's routed databa
 csp_bank-revb-3,2026-12-28,0c13c3b,csp_bank,revision B's ECO on csp_bank-eco-5; finished; sign-off --only FAIL (slack, electrical; equiv open),-0.050,-1.580,-0.005,0,,0,,
 csp_top-grt-54,2026-12-29,cf9794c,csp_top,tree and thirty-iteration global route with an inverter at each tracker fill pin; total overflow 960; setup on the global route,-2.772,,-0.732,960 (router's total),,,,
 csp_tracker-eco-5,2026-12-29,1000726,csp_tracker,csp_tracker-route-8's database; ECO with sized clock and data delay cells (51 and 82); finished,-0.017,-0.069,,0,,0,,41853
+csp_tracker-eco-6,2026-12-29,f225c2b,csp_tracker,csp_tracker-route-8's database; ECO with upstream data cells and hold read within 4 ps (52 clock and 109 data delay cells); finished,-0.013,-0.016,,0,,0,,41881
+csp_tracker-eco-7,2026-12-29,f225c2b,csp_tracker,swap-only second ECO pass on csp_tracker-eco-6's result; finished; sign-off --only setup +2.5 ps hold +0.8 ps,-0.007,-0.062,,0,,0,,41881
