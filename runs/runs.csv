@@ -126,3 +126,5 @@ csp_top-grt-54,2026-12-29,cf9794c,csp_top,tree and thirty-iteration global route
 csp_tracker-eco-5,2026-12-29,1000726,csp_tracker,csp_tracker-route-8's database; ECO with sized clock and data delay cells (51 and 82); finished,-0.017,-0.069,,0,,0,,41853
 csp_tracker-eco-6,2026-12-29,f225c2b,csp_tracker,csp_tracker-route-8's database; ECO with upstream data cells and hold read within 4 ps (52 clock and 109 data delay cells); finished,-0.013,-0.016,,0,,0,,41881
 csp_tracker-eco-7,2026-12-29,f225c2b,csp_tracker,swap-only second ECO pass on csp_tracker-eco-6's result; finished; sign-off --only setup +2.5 ps hold +0.8 ps,-0.007,-0.062,,0,,0,,41881
+csp_bank-route-11,2026-12-29,f225c2b,csp_bank,rsp_ready beside clk and the enable's gate moved to it; global route (flow),-0.086,-0.231,,0,,5,,
+csp_bank-eco-6,2026-12-29,f225c2b+,csp_bank,ECO with hold swaps and the delay ladder plus a swap pass on csp_bank-route-11; finished; sign-off --only setup -3.7 ps hold -23.4 ps,-0.028,-0.383,,0,,0,,30673

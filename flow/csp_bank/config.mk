@@ -124,6 +124,11 @@ export ECO_SWAP_ONLY = 1
 # marker, since mirrored in its flop's own footprint. The HB2 hold cells that closed them on the tag
 # macro's request inputs cost 108 ps of setup on ce_in at 841 ps outside each pin (-50.4 ps, csp_bank-eco-5),
 # so hold misses now take the delay ladder's cells, sized to the slack they move.
+# With the ladder alone 288 data cells went in, and the reroute of their 397 nets ran some of them round
+# the channels: req_data[315]'s gate drove 43.8 fF over a 35 um span (-169.6 ps before the swap pass,
+# csp_bank-eco-6's first ECO). Slower flavours on the short paths come first, as in the tracker, so
+# that fewer nets are routed again.
+export ECO_HOLD_SWAPS = 1
 export ECO_DELAY_LADDER = 1
 export ECO_LADDER_SETUP_MARGIN = 5
 export ECO_LADDER_HOLD_MARGIN = 4
