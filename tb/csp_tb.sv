@@ -729,6 +729,9 @@ module csp_tb;
   endtask
 
   // tests
+  // The simulator inlines every task call, so a bench of plain calls is one coroutine holding every
+  // test, and g++ took over an hour on it. It builds each fork branch as a function of its own, so the
+  // test bodies and their cases each run in a fork that joins at once.
   task automatic test_workload();
     line_t recent[$];
     longint window_start;
@@ -745,103 +748,105 @@ module csp_tb;
     int pool_rate;
     int full_rate;
     int least;
-    window_cycles = 4000;
-    if (!$value$plusargs("read_interval=%d", read_interval)) read_interval = 16;
-    if (!$value$plusargs("dirty_window=%d", dirty_window)) dirty_window = 4000;
-    start_block();
-    sent_before = stash_sent;
-    requests_before = d2h_requests;
-    reads = 0;
-    for (int c = 0; c < 600 + window_cycles; c++) begin
-      step();
-      if (c == 600) begin
-        window_start = cycle;
-        stash_start = stash_sent;
-      end
-      if (c % 128 == 0) retire();
-      // two tags per set fit the two ways, so no stash evicts and every engine read hits
-      while (host_queue.size() < 4) begin
-        line_t a;
-        a = make_line(draw_range(STREAM_TEST, 3), draw_range(STREAM_TEST, 127), draw_range(STREAM_TEST, 1));
-        if (!line_idle(a)) continue;
-        void'(stash(a, 0, random_data()));
-        recent.push_back(a);
-        if (recent.size() > 96) void'(recent.pop_front());
-      end
-      if (c % read_interval == 0 && recent.size() > 48 && engine_outstanding() < 4) begin
-        line_t a;
-        a = recent[draw_range(STREAM_TEST, 40)];
-        if (lines[a].states == MASK_E && line_idle(a)) begin
-          void'(engine_send(0, a, '0));
-          reads++;
+    fork begin
+      window_cycles = 4000;
+      if (!$value$plusargs("read_interval=%d", read_interval)) read_interval = 16;
+      if (!$value$plusargs("dirty_window=%d", dirty_window)) dirty_window = 4000;
+      start_block();
+      sent_before = stash_sent;
+      requests_before = d2h_requests;
+      reads = 0;
+      for (int c = 0; c < 600 + window_cycles; c++) begin
+        step();
+        if (c == 600) begin
+          window_start = cycle;
+          stash_start = stash_sent;
+        end
+        if (c % 128 == 0) retire();
+        // two tags per set fit the two ways, so no stash evicts and every engine read hits
+        while (host_queue.size() < 4) begin
+          line_t a;
+          a = make_line(draw_range(STREAM_TEST, 3), draw_range(STREAM_TEST, 127), draw_range(STREAM_TEST, 1));
+          if (!line_idle(a)) continue;
+          void'(stash(a, 0, random_data()));
+          recent.push_back(a);
+          if (recent.size() > 96) void'(recent.pop_front());
+        end
+        if (c % read_interval == 0 && recent.size() > 48 && engine_outstanding() < 4) begin
+          line_t a;
+          a = recent[draw_range(STREAM_TEST, 40)];
+          if (lines[a].states == MASK_E && line_idle(a)) begin
+            void'(engine_send(0, a, '0));
+            reads++;
+          end
         end
       end
-    end
-    step(2);
-    clean_rate = stash_rate(window_start, window_cycles);
-    $display("FIGURE workload_engine_reads %0d", reads);
-    if (d2h_requests != requests_before) fail("engine read of a stashed line missed in the workload");
-    wait_idle();
-    check_credits();
+      step(2);
+      clean_rate = stash_rate(window_start, window_cycles);
+      $display("FIGURE workload_engine_reads %0d", reads);
+      if (d2h_requests != requests_before) fail("engine read of a stashed line missed in the workload");
+      wait_idle();
+      check_credits();
 
-    // snoops after the window
-    for (int i = 0; i < 300; i++) begin
-      line_t a;
-      a = recent[draw_range(STREAM_TEST, recent.size() - 1)];
-      while (host_queue.size() >= 4) step();
-      if (line_idle(a)) void'(snoop(3'd2 + 3'(draw_range(STREAM_TEST, 2)), a));
-      step();
-      if (i % 64 == 0) retire();
-    end
-    wait_idle();
-    check_credits();
-    $display("FIGURE workload_stashes %0d", stash_sent - sent_before);
+      // snoops after the window
+      for (int i = 0; i < 300; i++) begin
+        line_t a;
+        a = recent[draw_range(STREAM_TEST, recent.size() - 1)];
+        while (host_queue.size() >= 4) step();
+        if (line_idle(a)) void'(snoop(3'd2 + 3'(draw_range(STREAM_TEST, 2)), a));
+        step();
+        if (i % 64 == 0) retire();
+      end
+      wait_idle();
+      check_credits();
+      $display("FIGURE workload_stashes %0d", stash_sent - sent_before);
 
-    // dirty stashes of uniform lines, which the sets may decline
-    host_credit_delay_min = 0;
-    host_credit_delay_max = 1;
-    memory_ready_always = 1;
-    memory_latency_min = 0;
-    memory_latency_max = 0;
-    apply_reset(1, 0, 0, RESET_CYCLES);
-    wait_ready();
-    for (int i = 0; i < 600; i++) pool.push_back(make_line(draw_range(STREAM_TEST, 3), draw_range(STREAM_TEST, 127),
-                                                           100000 + draw_range(STREAM_TEST, 1000000)));
-    dirty_stashes(pool, 2000, dirty_window, declines, pool_rate);
-    $display("workload: 600-line pool, %0d stashes declined in the window", declines);
-    wait_idle();
+      // dirty stashes of uniform lines, which the sets may decline
+      host_credit_delay_min = 0;
+      host_credit_delay_max = 1;
+      memory_ready_always = 1;
+      memory_latency_min = 0;
+      memory_latency_max = 0;
+      apply_reset(1, 0, 0, RESET_CYCLES);
+      wait_ready();
+      for (int i = 0; i < 600; i++) pool.push_back(make_line(draw_range(STREAM_TEST, 3), draw_range(STREAM_TEST, 127),
+                                                             100000 + draw_range(STREAM_TEST, 1000000)));
+      dirty_stashes(pool, 2000, dirty_window, declines, pool_rate);
+      $display("workload: 600-line pool, %0d stashes declined in the window", declines);
+      wait_idle();
 
-    // every set full of M lines, then new lines
-    for (int set = 0; set < 128; set++)
-      for (int bank = 0; bank < 4; bank++)
-        for (int k = 0; k < 2; k++) begin
-          while (host_queue.size() >= 4) step();
-          void'(stash(fresh_line(bank, set), 1, random_data()));
-        end
-    wait_idle();
-    retire();
-    pool.delete();
-    dirty_stashes(pool, 200, dirty_window, declines, full_rate);
-    $display("workload: sets full of M lines, %0d stashes declined in the window", declines);
-    wait_idle();
-    check_credits();
-    host_credit_delay_min = 2;
-    host_credit_delay_max = 2;
-    memory_ready_always = 0;
-    memory_latency_min = 40;
-    memory_latency_max = 80;
+      // every set full of M lines, then new lines
+      for (int set = 0; set < 128; set++)
+        for (int bank = 0; bank < 4; bank++)
+          for (int k = 0; k < 2; k++) begin
+            while (host_queue.size() >= 4) step();
+            void'(stash(fresh_line(bank, set), 1, random_data()));
+          end
+      wait_idle();
+      retire();
+      pool.delete();
+      dirty_stashes(pool, 200, dirty_window, declines, full_rate);
+      $display("workload: sets full of M lines, %0d stashes declined in the window", declines);
+      wait_idle();
+      check_credits();
+      host_credit_delay_min = 2;
+      host_credit_delay_max = 2;
+      memory_ready_always = 0;
+      memory_latency_min = 40;
+      memory_latency_max = 80;
 
-    // the locked goal reads the least of the three
-    $display("FIGURE workload_clean_stash_lines_per_kcycle %0d", clean_rate);
-    $display("FIGURE workload_pool_stash_lines_per_kcycle %0d", pool_rate);
-    $display("FIGURE workload_full_stash_lines_per_kcycle %0d", full_rate);
-    least = clean_rate;
-    if (pool_rate < least) least = pool_rate;
-    if (full_rate < least) least = full_rate;
-    $display("FIGURE stash_lines_per_kcycle %0d", least);
-    if (least < 1000)
-      fail($sformatf("stash rate below 1000 per kcycle: %0d clean in two tags per set, %0d dirty from 600 lines, %0d dirty into full sets",
-                     clean_rate, pool_rate, full_rate));
+      // the locked goal reads the least of the three
+      $display("FIGURE workload_clean_stash_lines_per_kcycle %0d", clean_rate);
+      $display("FIGURE workload_pool_stash_lines_per_kcycle %0d", pool_rate);
+      $display("FIGURE workload_full_stash_lines_per_kcycle %0d", full_rate);
+      least = clean_rate;
+      if (pool_rate < least) least = pool_rate;
+      if (full_rate < least) least = full_rate;
+      $display("FIGURE stash_lines_per_kcycle %0d", least);
+      if (least < 1000)
+        fail($sformatf("stash rate below 1000 per kcycle: %0d clean in two tags per set, %0d dirty from 600 lines, %0d dirty into full sets",
+                       clean_rate, pool_rate, full_rate));
+    end join
   endtask
 
   // stashes sent in the window, accepted or declined
@@ -887,104 +892,108 @@ module csp_tb;
     int window;
     line_t writes[$];
     longint occupancy;
-    window = 3000;
-    occupancy = 0;
-    host_go_delay_min = 64;
-    host_go_delay_max = 64;
-    host_fill_delay = 0;
-    host_grant_state_rd = 2;
-    start_block();
-    for (int c = 0; c < 500 + window; c++) begin
-      step();
-      if (c == 500) begin
-        start = d2h_requests;
-        upgrade_window_start = cycle;
-      end
-      if (c >= 500) occupancy += cqid_line.size();
-      if (c % 128 == 0) retire();
+    fork begin
+      window = 3000;
+      occupancy = 0;
+      host_go_delay_min = 64;
+      host_go_delay_max = 64;
+      host_fill_delay = 0;
+      host_grant_state_rd = 2;
+      start_block();
+      for (int c = 0; c < 500 + window; c++) begin
+        step();
+        if (c == 500) begin
+          start = d2h_requests;
+          upgrade_window_start = cycle;
+        end
+        if (c >= 500) occupancy += cqid_line.size();
+        if (c % 128 == 0) retire();
 
-      // written lines go back to the host so that sets keep clean ways
-      if (writes.size() > 0 && line_idle(writes[0]) && host_queue.size() < 3) begin
-        line_t a;
-        a = writes.pop_front();
-        void'(snoop(OP_SNP_INV, a));
-      end else if (host_queue.size() < 3 && draw_range(STREAM_TEST, 1) == 1) begin
-        void'(host_send(OP_PREFETCH, fresh_any(), 0, '0));
+        // written lines go back to the host so that sets keep clean ways
+        if (writes.size() > 0 && line_idle(writes[0]) && host_queue.size() < 3) begin
+          line_t a;
+          a = writes.pop_front();
+          void'(snoop(OP_SNP_INV, a));
+        end else if (host_queue.size() < 3 && draw_range(STREAM_TEST, 1) == 1) begin
+          void'(host_send(OP_PREFETCH, fresh_any(), 0, '0));
+        end
+        if (engine_outstanding() < 40 && engine_queue.size() < 2) begin
+          line_t a;
+          a = fresh_any();
+          void'(engine_send(1, a, random_data()));
+          writes.push_back(a);
+        end
       end
-      if (engine_outstanding() < 40 && engine_queue.size() < 2) begin
-        line_t a;
-        a = fresh_any();
-        void'(engine_send(1, a, random_data()));
-        writes.push_back(a);
-      end
-    end
-    requests = d2h_requests - start;
-    upgrade_window_requests = requests;
-    upgrade_window_end = upgrade_window_start + window;
-    $display("FIGURE upgrades_per_kcycle %0d", requests * 1000 / window);
-    $display("FIGURE upgrades_at_host %0d", occupancy / window);
-    if (issue_count > 0) $display("FIGURE engine_write_to_upgrade_cycles %0d", issue_cycles / issue_count);
-    if (finish_count > 0) $display("FIGURE go_to_engine_response_cycles %0d", finish_cycles / finish_count);
-    wait_idle();
-    check_credits();
-    sweep_lines(600);
-    check_credits();
+      requests = d2h_requests - start;
+      upgrade_window_requests = requests;
+      upgrade_window_end = upgrade_window_start + window;
+      $display("FIGURE upgrades_per_kcycle %0d", requests * 1000 / window);
+      $display("FIGURE upgrades_at_host %0d", occupancy / window);
+      if (issue_count > 0) $display("FIGURE engine_write_to_upgrade_cycles %0d", issue_cycles / issue_count);
+      if (finish_count > 0) $display("FIGURE go_to_engine_response_cycles %0d", finish_cycles / finish_count);
+      wait_idle();
+      check_credits();
+      sweep_lines(600);
+      check_credits();
+    end join
   endtask
 
   task automatic test_latency();
     longint stash_worst;
     longint snoop_worst;
-    stash_worst = 0;
-    snoop_worst = 0;
-    start_block();
-    for (int bank = 0; bank < 4; bank++) begin
-      line_t a;
-      line_t b;
-      line_t c;
-      line_t d;
-      logic [11:0] u;
-      line_data_t v;
-      a = make_line(bank, 10, 1);
-      b = make_line(bank, 11, 1);
-      c = make_line(bank, 11, 2);
-      d = make_line(bank, 11, 3);
-      u = stash(a, 0, random_data());
-      expect_stash(u, 2'd0);
-      stash_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > stash_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : stash_worst;
-      step(20);
-      u = snoop(OP_SNP_CUR, a);
-      expect_snoop(u, 2'd2, '0);
-      snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
-      step(20);
-      v = random_data();
-      u = stash(b, 1, v);
-      expect_stash(u, 2'd0);
-      step(20);
-      u = stash(c, 1, random_data());
-      expect_stash(u, 2'd0);
-      step(20);
-      u = stash(d, 1, random_data());
-      expect_stash(u, 2'd1);
-      stash_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > stash_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : stash_worst;
+    fork begin
+      stash_worst = 0;
+      snoop_worst = 0;
+      start_block();
+      for (int bank = 0; bank < 4; bank++) begin
+        line_t a;
+        line_t b;
+        line_t c;
+        line_t d;
+        logic [11:0] u;
+        line_data_t v;
+        a = make_line(bank, 10, 1);
+        b = make_line(bank, 11, 1);
+        c = make_line(bank, 11, 2);
+        d = make_line(bank, 11, 3);
+        u = stash(a, 0, random_data());
+        expect_stash(u, 2'd0);
+        stash_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > stash_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : stash_worst;
+        step(20);
+        u = snoop(OP_SNP_CUR, a);
+        expect_snoop(u, 2'd2, '0);
+        snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
+        step(20);
+        v = random_data();
+        u = stash(b, 1, v);
+        expect_stash(u, 2'd0);
+        step(20);
+        u = stash(c, 1, random_data());
+        expect_stash(u, 2'd0);
+        step(20);
+        u = stash(d, 1, random_data());
+        expect_stash(u, 2'd1);
+        stash_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > stash_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : stash_worst;
+        wait_idle();
+        u = snoop(OP_SNP_DATA, b);
+        expect_snoop(u, 2'd3, v);
+        snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
+        step(20);
+        u = snoop(OP_SNP_INV, make_line(bank, 12, 5));
+        expect_snoop(u, 2'd0, '0);
+        snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
+        step(20);
+      end
+      $display("FIGURE stash_response_cycles %0d", stash_worst);
+      $display("FIGURE snoop_response_cycles %0d", snoop_worst);
+      if (stash_worst > 8) fail($sformatf("stash answered after %0d cycles", stash_worst));
+      if (snoop_worst > 9) fail($sformatf("snoop answered after %0d cycles", snoop_worst));
       wait_idle();
-      u = snoop(OP_SNP_DATA, b);
-      expect_snoop(u, 2'd3, v);
-      snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
-      step(20);
-      u = snoop(OP_SNP_INV, make_line(bank, 12, 5));
-      expect_snoop(u, 2'd0, '0);
-      snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
-      step(20);
-    end
-    $display("FIGURE stash_response_cycles %0d", stash_worst);
-    $display("FIGURE snoop_response_cycles %0d", snoop_worst);
-    if (stash_worst > 8) fail($sformatf("stash answered after %0d cycles", stash_worst));
-    if (snoop_worst > 9) fail($sformatf("snoop answered after %0d cycles", snoop_worst));
-    wait_idle();
-    check_credits();
-    latency_beside_waiting_forward();
-    wait_idle();
-    check_credits();
+      check_credits();
+      latency_beside_waiting_forward();
+      wait_idle();
+      check_credits();
+    end join
   endtask
 
   // A forwarded snoop answer that waits in its bank keeps asking for the d2h channel's turn, which
@@ -2986,28 +2995,28 @@ module csp_tb;
   task automatic test_hazards();
     start_block();
     host_grant_state_rd = 2;
-    hazard_same_set();
-    hazard_dirty_set();
-    hazard_snoop_order();
-    hazard_withheld();
-    hazard_pending_fill();
-    hazard_snoop_every_entry();
-    hazard_snoop_around_install();
+    fork hazard_same_set(); join
+    fork hazard_dirty_set(); join
+    fork hazard_snoop_order(); join
+    fork hazard_withheld(); join
+    fork hazard_pending_fill(); join
+    fork hazard_snoop_every_entry(); join
+    fork hazard_snoop_around_install(); join
     clear_model_set();
-    model_same_set_back_to_back();
-    model_install_into_dirty_set();
-    model_snoop_behind_go();
-    hazard_snoop_behind_waiting();
-    model_engine_without_entry();
-    model_prefetch_without_entry();
-    model_stalled_engine();
-    model_two_writes_of_one_line();
-    hazard_reuse_during_memory_write();
-    hazard_install_behind_forward();
-    model_room_under_stall();
-    hazard_prefetch_every_entry();
-    hazard_forward_behind_fills();
-    hazard_upgrades_without_credits();
+    fork model_same_set_back_to_back(); join
+    fork model_install_into_dirty_set(); join
+    fork model_snoop_behind_go(); join
+    fork hazard_snoop_behind_waiting(); join
+    fork model_engine_without_entry(); join
+    fork model_prefetch_without_entry(); join
+    fork model_stalled_engine(); join
+    fork model_two_writes_of_one_line(); join
+    fork hazard_reuse_during_memory_write(); join
+    fork hazard_install_behind_forward(); join
+    fork model_room_under_stall(); join
+    fork hazard_prefetch_every_entry(); join
+    fork hazard_forward_behind_fills(); join
+    fork hazard_upgrades_without_credits(); join
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the hazard cases");
   endtask
@@ -4928,86 +4937,86 @@ module csp_tb;
     string only;
     if (!$value$plusargs("case=%s", only)) only = "";
     start_block();
-    if (only == "" || only == "install_every_bank") paths_install_every_bank();
-    if (only == "" || only == "pair_burst") paths_pair_burst();
-    if (only == "" || only == "upgrade_direct") paths_upgrade_direct();
-    if (only == "" || only == "install_beside_refusal") paths_install_beside_refusal();
-    if (only == "" || only == "report_beside_go_error") paths_report_beside_go_error();
-    if (only == "" || only == "install_behind_snoop") paths_install_behind_snoop();
-    if (only == "" || only == "upgrade_entering_write") paths_upgrade_entering_write();
-    if (only == "" || only == "upgrade_beside_decline") paths_upgrade_beside_decline();
-    if (only == "" || only == "upgrade_beside_refusal") paths_upgrade_beside_refusal();
-    if (only == "" || only == "upgrade_beside_reused_entry") paths_upgrade_beside_reused_entry();
-    if (only == "" || only == "upgrade_beside_demoted_refusal") paths_upgrade_beside_demoted_refusal();
-    if (only == "" || only == "upgrade_crossing_stash") paths_upgrade_crossing_stash();
-    if (only == "" || only == "upgrade_head_beside_stash") paths_upgrade_head_beside_stash();
-    if (only == "" || only == "upgrade_beside_stash_stream") paths_upgrade_beside_stash_stream();
-    if (only == "" || only == "upgrade_beside_install_stream") paths_upgrade_beside_install_stream();
-    if (only == "" || only == "upgrade_beside_accept") paths_upgrade_beside_accept();
+    if (only == "" || only == "install_every_bank") fork paths_install_every_bank(); join
+    if (only == "" || only == "pair_burst") fork paths_pair_burst(); join
+    if (only == "" || only == "upgrade_direct") fork paths_upgrade_direct(); join
+    if (only == "" || only == "install_beside_refusal") fork paths_install_beside_refusal(); join
+    if (only == "" || only == "report_beside_go_error") fork paths_report_beside_go_error(); join
+    if (only == "" || only == "install_behind_snoop") fork paths_install_behind_snoop(); join
+    if (only == "" || only == "upgrade_entering_write") fork paths_upgrade_entering_write(); join
+    if (only == "" || only == "upgrade_beside_decline") fork paths_upgrade_beside_decline(); join
+    if (only == "" || only == "upgrade_beside_refusal") fork paths_upgrade_beside_refusal(); join
+    if (only == "" || only == "upgrade_beside_reused_entry") fork paths_upgrade_beside_reused_entry(); join
+    if (only == "" || only == "upgrade_beside_demoted_refusal") fork paths_upgrade_beside_demoted_refusal(); join
+    if (only == "" || only == "upgrade_crossing_stash") fork paths_upgrade_crossing_stash(); join
+    if (only == "" || only == "upgrade_head_beside_stash") fork paths_upgrade_head_beside_stash(); join
+    if (only == "" || only == "upgrade_beside_stash_stream") fork paths_upgrade_beside_stash_stream(); join
+    if (only == "" || only == "upgrade_beside_install_stream") fork paths_upgrade_beside_install_stream(); join
+    if (only == "" || only == "upgrade_beside_accept") fork paths_upgrade_beside_accept(); join
 
     // waiting snoop, installs beside a stash, one outbound credit, a forward beside streams of declines
-    if (only == "" || only == "snoop_waiting_beside_stashes") paths_snoop_waiting_beside_stashes();
-    if (only == "" || only == "clean_install_after_decline") paths_clean_install_after_decline();
-    if (only == "" || only == "stash_after_owned_grant") paths_stash_after_owned_grant();
-    if (only == "" || only == "one_credit_forward") paths_one_credit_forward();
-    if (only == "" || only == "one_credit_stored_answer") paths_one_credit_stored_answer();
-    if (only == "" || only == "forward_beside_decline_streams") paths_forward_beside_decline_streams();
+    if (only == "" || only == "snoop_waiting_beside_stashes") fork paths_snoop_waiting_beside_stashes(); join
+    if (only == "" || only == "clean_install_after_decline") fork paths_clean_install_after_decline(); join
+    if (only == "" || only == "stash_after_owned_grant") fork paths_stash_after_owned_grant(); join
+    if (only == "" || only == "one_credit_forward") fork paths_one_credit_forward(); join
+    if (only == "" || only == "one_credit_stored_answer") fork paths_one_credit_stored_answer(); join
+    if (only == "" || only == "forward_beside_decline_streams") fork paths_forward_beside_decline_streams(); join
 
     // second fill, read-shared beside a stream of another line, prefetch again beside a write
-    if (only == "" || only == "second_fill") paths_second_fill();
-    if (only == "" || only == "read_beside_line_stream") paths_read_beside_line_stream();
-    if (only == "" || only == "prefetch_again_beside_write") paths_prefetch_again_beside_write();
+    if (only == "" || only == "second_fill") fork paths_second_fill(); join
+    if (only == "" || only == "read_beside_line_stream") fork paths_read_beside_line_stream(); join
+    if (only == "" || only == "prefetch_again_beside_write") fork paths_prefetch_again_beside_write(); join
     check_credits();
   endtask
 
   task automatic test_coherence();
     start_block();
-    coherence_second_miss();
-    coherence_declined();
-    coherence_prefetch_full();
-    coherence_progress();
-    coherence_stalled_engine();
+    fork coherence_second_miss(); join
+    fork coherence_declined(); join
+    fork coherence_prefetch_full(); join
+    fork coherence_progress(); join
+    fork coherence_stalled_engine(); join
     clear_model_set();
-    model_match_read_then_write();
-    model_decline_snoop_waits_for_b();
-    model_snoop_before_go();
-    model_read_shared_from_owner();
-    model_merge_bank_and_buffer();
-    model_stash_then_write_grant();
-    go_error_cases();
-    collision_upgrade_behind_write();
-    collision_upgrade_moved_behind_write();
-    collision_write_and_snoop();
-    collision_stash_and_fill();
-    collision_install_then_stash();
-    collision_racing_installs();
-    model_credits_after_reset();
-    model_prefetch_behind_write();
-    coherence_every_entry();
-    coherence_fill_for_write();
-    paths_install_every_bank();
-    paths_pair_burst();
-    paths_upgrade_direct();
-    paths_install_beside_refusal();
-    paths_report_beside_go_error();
-    paths_install_behind_snoop();
-    paths_upgrade_entering_write();
-    paths_upgrade_beside_decline();
-    paths_upgrade_beside_refusal();
-    paths_upgrade_beside_reused_entry();
-    paths_upgrade_beside_demoted_refusal();
+    fork model_match_read_then_write(); join
+    fork model_decline_snoop_waits_for_b(); join
+    fork model_snoop_before_go(); join
+    fork model_read_shared_from_owner(); join
+    fork model_merge_bank_and_buffer(); join
+    fork model_stash_then_write_grant(); join
+    fork go_error_cases(); join
+    fork collision_upgrade_behind_write(); join
+    fork collision_upgrade_moved_behind_write(); join
+    fork collision_write_and_snoop(); join
+    fork collision_stash_and_fill(); join
+    fork collision_install_then_stash(); join
+    fork collision_racing_installs(); join
+    fork model_credits_after_reset(); join
+    fork model_prefetch_behind_write(); join
+    fork coherence_every_entry(); join
+    fork coherence_fill_for_write(); join
+    fork paths_install_every_bank(); join
+    fork paths_pair_burst(); join
+    fork paths_upgrade_direct(); join
+    fork paths_install_beside_refusal(); join
+    fork paths_report_beside_go_error(); join
+    fork paths_install_behind_snoop(); join
+    fork paths_upgrade_entering_write(); join
+    fork paths_upgrade_beside_decline(); join
+    fork paths_upgrade_beside_refusal(); join
+    fork paths_upgrade_beside_reused_entry(); join
+    fork paths_upgrade_beside_demoted_refusal(); join
 
     // second fill, prefetch again beside a write
-    paths_second_fill();
-    paths_prefetch_again_beside_write();
+    fork paths_second_fill(); join
+    fork paths_prefetch_again_beside_write(); join
 
     // waiting snoop, installs beside a stash, one outbound credit, a forward beside streams of declines
-    paths_snoop_waiting_beside_stashes();
-    paths_clean_install_after_decline();
-    paths_stash_after_owned_grant();
-    paths_one_credit_forward();
-    paths_one_credit_stored_answer();
-    paths_forward_beside_decline_streams();
+    fork paths_snoop_waiting_beside_stashes(); join
+    fork paths_clean_install_after_decline(); join
+    fork paths_stash_after_owned_grant(); join
+    fork paths_one_credit_forward(); join
+    fork paths_one_credit_stored_answer(); join
+    fork paths_forward_beside_decline_streams(); join
     check_credits();
     reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
@@ -5083,14 +5092,14 @@ module csp_tb;
     victim_case("write waiting", 25, make_line(0, 25, 1), 1, 1, 0, 2'd0, 0);
 
     // a read-shared beside stashes of its line and of its stash counter
-    paths_upgrade_crossing_stash();
-    paths_upgrade_head_beside_stash();
-    paths_upgrade_beside_stash_stream();
-    paths_upgrade_beside_accept();
-    paths_upgrade_beside_install_stream();
+    fork paths_upgrade_crossing_stash(); join
+    fork paths_upgrade_head_beside_stash(); join
+    fork paths_upgrade_beside_stash_stream(); join
+    fork paths_upgrade_beside_accept(); join
+    fork paths_upgrade_beside_install_stream(); join
 
     // a read-shared beside a stream of stashes of another line
-    paths_read_beside_line_stream();
+    fork paths_read_beside_line_stream(); join
 
     check_credits();
   endtask
@@ -5217,50 +5226,52 @@ module csp_tb;
 
   task automatic test_resets();
     longint functional_gap;
-    start_block();
-    reg_write(REG_IRQ_MASK, 32'h10);
-    void'(host_send(3'd5, fresh_any(), 0, '0));
-    step(20);
-    reg_expect(REG_STATUS, 32'h10, "protocol error status");
-    for (int i = 0; i < 6; i++) begin
-      bit core;
-      bit cfg;
-      core = (i % 3) != 1;
-      cfg = (i % 3) != 0;
-      reset_case(core, cfg, i / 3);
-    end
-    reset_stalled_bank();
-    reset_queued_upgrades();
+    fork begin
+      start_block();
+      reg_write(REG_IRQ_MASK, 32'h10);
+      void'(host_send(3'd5, fresh_any(), 0, '0));
+      step(20);
+      reg_expect(REG_STATUS, 32'h10, "protocol error status");
+      for (int i = 0; i < 6; i++) begin
+        bit core;
+        bit cfg;
+        core = (i % 3) != 1;
+        cfg = (i % 3) != 0;
+        fork reset_case(core, cfg, i / 3); join
+      end
+      fork reset_stalled_bank(); join
+      fork reset_queued_upgrades(); join
 
-    // both resets at once, released in either cycle of a cfg period
-    for (int phase = 0; phase < 2; phase++) begin
-      apply_reset(1, 1, phase, RESET_CYCLES + phase);
-      reg_expect(REG_READY, 0, "READY during the sweep");
-      reg_expect(REG_IRQ_MASK, 0, "IRQ_MASK after both resets");
+      // both resets at once, released in either cycle of a cfg period
+      for (int phase = 0; phase < 2; phase++) begin
+        apply_reset(1, 1, phase, RESET_CYCLES + phase);
+        reg_expect(REG_READY, 0, "READY during the sweep");
+        reg_expect(REG_IRQ_MASK, 0, "IRQ_MASK after both resets");
+        wait_ready();
+        check_credits();
+      end
+      functional_gap = release_gap;
+
+      // in scan mode the reset pin bypasses its synchroniser
+      reg_write(REG_IRQ_MASK, 32'h0);
+      reg_write(REG_STATUS, 32'h1f);
+      wait_idle();
+      scan_mode = 1;
+      step(2);
+      apply_reset(1, 0, 0, RESET_CYCLES);
+      step(6);
+      scan_mode = 0;
       wait_ready();
       check_credits();
-    end
-    functional_gap = release_gap;
 
-    // in scan mode the reset pin bypasses its synchroniser
-    reg_write(REG_IRQ_MASK, 32'h0);
-    reg_write(REG_STATUS, 32'h1f);
-    wait_idle();
-    scan_mode = 1;
-    step(2);
-    apply_reset(1, 0, 0, RESET_CYCLES);
-    step(6);
-    scan_mode = 0;
-    wait_ready();
-    check_credits();
-
-    // The pin rises half a cycle from any clock edge, so the two synchroniser stages that scan mode
-    // bypasses delay the first credit by exactly two cycles.
-    if (functional_gap - release_gap != 2)
-      fail($sformatf("first credit %0d cycles after a functional reset and %0d after a scan-mode reset, expected two apart",
-                     functional_gap, release_gap));
-    sweep_lines();
-    check_credits();
+      // The pin rises half a cycle from any clock edge, so the two synchroniser stages that scan mode
+      // bypasses delay the first credit by exactly two cycles.
+      if (functional_gap - release_gap != 2)
+        fail($sformatf("first credit %0d cycles after a functional reset and %0d after a scan-mode reset, expected two apart",
+                       functional_gap, release_gap));
+      sweep_lines();
+      check_credits();
+    end join
   endtask
 
   // errors and status
@@ -5284,177 +5295,181 @@ module csp_tb;
     logic [11:0] u;
     logic [31:0] data;
     int corrected;
-    start_block();
-    checks_relaxed = 1;
-    reg_expect(REG_ID, 32'h4353_5001, "ID");
-    reg_expect(REG_READY, 1, "READY");
-    reg_expect(REG_STATUS, 0, "STATUS after reset");
-    reg_expect(REG_CNT_CORR, 0, "CNT_CORR after reset");
-    reg_expect(REG_CNT_UNCORR, 0, "CNT_UNCORR after reset");
-    reg_expect(REG_CNT_PARITY, 0, "CNT_PARITY after reset");
-    reg_expect(REG_TRK_LIVE, 0, "TRK_LIVE at idle");
-    reg_expect(12'h100, 0, "unmapped register");
-    reg_write(REG_ID, 32'hffff_ffff);
-    reg_expect(REG_ID, 32'h4353_5001, "ID after write");
-    reg_write(REG_IRQ_MASK, 32'h1f);
-    reg_expect(REG_IRQ_MASK, 32'h1f, "IRQ_MASK");
-    expect_irq(0, "no error yet");
+    fork begin
+      start_block();
+      checks_relaxed = 1;
+      reg_expect(REG_ID, 32'h4353_5001, "ID");
+      reg_expect(REG_READY, 1, "READY");
+      reg_expect(REG_STATUS, 0, "STATUS after reset");
+      reg_expect(REG_CNT_CORR, 0, "CNT_CORR after reset");
+      reg_expect(REG_CNT_UNCORR, 0, "CNT_UNCORR after reset");
+      reg_expect(REG_CNT_PARITY, 0, "CNT_PARITY after reset");
+      reg_expect(REG_TRK_LIVE, 0, "TRK_LIVE at idle");
+      reg_expect(12'h100, 0, "unmapped register");
+      reg_write(REG_ID, 32'hffff_ffff);
+      reg_expect(REG_ID, 32'h4353_5001, "ID after write");
+      reg_write(REG_IRQ_MASK, 32'h1f);
+      reg_expect(REG_IRQ_MASK, 32'h1f, "IRQ_MASK");
+      expect_irq(0, "no error yet");
 
-    // single-bit errors
-    a = make_line(0, 1, 1);
-    va = random_data();
-    reg_write(REG_INJECT, 1);
-    reg_expect(REG_INJECT, 1, "INJECT");
-    u = stash(a, 0, va);
-    expect_stash(u, 2'd0);
-    reg_write(REG_INJECT, 0);
-    corrected = 0;
-    for (int i = 0; i < 4; i++) begin
-      error_read(a, i % 2, 2'd1);
-      corrected++;
-      reg_expect(REG_STATUS, 32'h1, "STATUS after corrected error");
-      reg_expect(REG_CNT_CORR, corrected, "CNT_CORR");
-      expect_irq(1, "corrected error");
-      reg_write(REG_STATUS, 32'h1);
-      reg_expect(REG_STATUS, 0, "STATUS after W1C");
-      expect_irq(0, "after W1C");
-    end
-
-    // a forwarded line is corrected
-    b = make_line(1, 2, 5);
-    va = random_data();
-    reg_write(REG_INJECT, 1);
-    u = stash(b, 1, va);
-    expect_stash(u, 2'd0);
-    reg_write(REG_INJECT, 0);
-    u = snoop(OP_SNP_DATA, b);
-    expect_snoop(u, 2'd3, va);
-    if (host_pending[u].poison) fail("corrected forwarded line poisoned");
-    corrected++;
-    reg_expect(REG_CNT_CORR, corrected, "CNT_CORR after a forwarded line");
-    reg_write(REG_STATUS, 32'h1);
-
-    // double-bit errors
-    b = make_line(1, 2, 1);
-    reg_write(REG_INJECT, 2);
-    u = stash(b, 1, random_data());
-    expect_stash(u, 2'd0);
-    reg_write(REG_INJECT, 0);
-    error_read(b, 1, 2'd2);
-    reg_expect(REG_STATUS, 32'h2, "STATUS after uncorrectable error");
-    reg_expect(REG_CNT_UNCORR, 1, "CNT_UNCORR");
-    expect_irq(1, "uncorrectable error");
-    u = snoop(OP_SNP_DATA, b);
-    wait_host(u);
-    if (host_pending[u].rsp_state != 2'd3 || !host_pending[u].poison) fail("snoop of a double-error line not poisoned");
-    reg_expect(REG_CNT_UNCORR, 2, "CNT_UNCORR after snoop");
-    reg_expect(REG_CNT_CORR, corrected, "CNT_CORR after uncorrectable reads");
-    reg_write(REG_STATUS, 32'h2);
-    expect_irq(0, "after W1C");
-    u = snoop(OP_SNP_INV, b);
-    wait_host(u);
-
-    // tag parity
-    c = make_line(2, 3, 1);
-    reg_write(REG_INJECT, 3);
-    u = stash(c, 0, random_data());
-    expect_stash(u, 2'd0);
-    reg_write(REG_INJECT, 0);
-    u = snoop(OP_SNP_CUR, c);
-    expect_snoop(u, 2'd0, '0);
-    reg_expect(REG_STATUS, 32'h4, "STATUS after parity error");
-    reg_expect(REG_CNT_PARITY, 1, "CNT_PARITY");
-    reg_write(REG_STATUS, 32'h4);
-
-    // memory write error
-    z = make_line(3, 4, 3);
-    error_lines[z] = 1;
-    u = stash(make_line(3, 4, 1), 1, random_data());
-    expect_stash(u, 2'd0);
-    u = stash(make_line(3, 4, 2), 1, random_data());
-    expect_stash(u, 2'd0);
-    u = stash(z, 1, random_data());
-    expect_stash(u, 2'd1);
-    wait_idle();
-    reg_expect(REG_STATUS, 32'h8, "STATUS after memory write error");
-    reg_write(REG_STATUS, 32'h8);
-
-    // protocol errors
-    reg_write(REG_IRQ_MASK, 32'h10);
-    void'(host_send(3'd5, fresh_any(), 0, '0));
-    step(20);
-    check_credits();
-    reg_expect(REG_STATUS, 32'h10, "STATUS after reserved opcode");
-    expect_irq(1, "protocol error");
-    reg_write(REG_STATUS, 32'h10);
-    reg_expect(REG_STATUS, 0, "STATUS after W1C");
-    expect_irq(0, "protocol error cleared");
-
-    // a GO and a fill for each free entry, and for each id past the tracker
-    for (int id = 0; id < TRACKER_MAX; id++) begin
-      for (int kind = 0; kind < 2; kind++) begin
-        host_grant_t g;
-        string what;
-        what = (kind == 0) ? "GO" : "fill";
-        g.due = cycle;
-        g.is_go = kind == 0;
-        g.cqid = 12'(id);
-        g.state = 2'd2;
-        g.addr = '0;
-        grant_queue.push_back(g);
-        step(20);
-        reg_expect(REG_STATUS, 32'h10, $sformatf("STATUS after a %s for idle id %0d", what, id));
-        reg_write(REG_STATUS, 32'h10);
+      // single-bit errors
+      a = make_line(0, 1, 1);
+      va = random_data();
+      reg_write(REG_INJECT, 1);
+      reg_expect(REG_INJECT, 1, "INJECT");
+      u = stash(a, 0, va);
+      expect_stash(u, 2'd0);
+      reg_write(REG_INJECT, 0);
+      corrected = 0;
+      for (int i = 0; i < 4; i++) begin
+        error_read(a, i % 2, 2'd1);
+        corrected++;
+        reg_expect(REG_STATUS, 32'h1, "STATUS after corrected error");
+        reg_expect(REG_CNT_CORR, corrected, "CNT_CORR");
+        expect_irq(1, "corrected error");
+        reg_write(REG_STATUS, 32'h1);
+        reg_expect(REG_STATUS, 0, "STATUS after W1C");
+        expect_irq(0, "after W1C");
       end
-    end
-    step(20);
-    check_credits();
 
-    // errors in both phases with the interrupt masked off and on
-    reg_write(REG_IRQ_MASK, 32'h0);
-    for (int i = 0; i < 2; i++) begin
-      error_read(a, i, 2'd1);
+      // a forwarded line is corrected
+      b = make_line(1, 2, 5);
+      va = random_data();
+      reg_write(REG_INJECT, 1);
+      u = stash(b, 1, va);
+      expect_stash(u, 2'd0);
+      reg_write(REG_INJECT, 0);
+      u = snoop(OP_SNP_DATA, b);
+      expect_snoop(u, 2'd3, va);
+      if (host_pending[u].poison) fail("corrected forwarded line poisoned");
       corrected++;
-      expect_irq(0, "masked error");
-    end
-    reg_expect(REG_CNT_CORR, corrected, "CNT_CORR in both phases");
-    reg_write(REG_IRQ_MASK, 32'h1);
-    expect_irq(1, "unmasked error");
-    reg_write(REG_STATUS, 32'h1f);
-    expect_irq(0, "all cleared");
-    errors_strobes();
-    errors_write_and_read();
-    errors_w1c_race();
-    errors_two_banks();
-    errors_write_paths();
-    errors_parity_ways();
-    errors_parity_rewrite();
-    errors_sweep_parity();
-    errors_counter_saturates();
-    checks_relaxed = 0;
-    wait_idle();
-    check_credits();
+      reg_expect(REG_CNT_CORR, corrected, "CNT_CORR after a forwarded line");
+      reg_write(REG_STATUS, 32'h1);
+
+      // double-bit errors
+      b = make_line(1, 2, 1);
+      reg_write(REG_INJECT, 2);
+      u = stash(b, 1, random_data());
+      expect_stash(u, 2'd0);
+      reg_write(REG_INJECT, 0);
+      error_read(b, 1, 2'd2);
+      reg_expect(REG_STATUS, 32'h2, "STATUS after uncorrectable error");
+      reg_expect(REG_CNT_UNCORR, 1, "CNT_UNCORR");
+      expect_irq(1, "uncorrectable error");
+      u = snoop(OP_SNP_DATA, b);
+      wait_host(u);
+      if (host_pending[u].rsp_state != 2'd3 || !host_pending[u].poison) fail("snoop of a double-error line not poisoned");
+      reg_expect(REG_CNT_UNCORR, 2, "CNT_UNCORR after snoop");
+      reg_expect(REG_CNT_CORR, corrected, "CNT_CORR after uncorrectable reads");
+      reg_write(REG_STATUS, 32'h2);
+      expect_irq(0, "after W1C");
+      u = snoop(OP_SNP_INV, b);
+      wait_host(u);
+
+      // tag parity
+      c = make_line(2, 3, 1);
+      reg_write(REG_INJECT, 3);
+      u = stash(c, 0, random_data());
+      expect_stash(u, 2'd0);
+      reg_write(REG_INJECT, 0);
+      u = snoop(OP_SNP_CUR, c);
+      expect_snoop(u, 2'd0, '0);
+      reg_expect(REG_STATUS, 32'h4, "STATUS after parity error");
+      reg_expect(REG_CNT_PARITY, 1, "CNT_PARITY");
+      reg_write(REG_STATUS, 32'h4);
+
+      // memory write error
+      z = make_line(3, 4, 3);
+      error_lines[z] = 1;
+      u = stash(make_line(3, 4, 1), 1, random_data());
+      expect_stash(u, 2'd0);
+      u = stash(make_line(3, 4, 2), 1, random_data());
+      expect_stash(u, 2'd0);
+      u = stash(z, 1, random_data());
+      expect_stash(u, 2'd1);
+      wait_idle();
+      reg_expect(REG_STATUS, 32'h8, "STATUS after memory write error");
+      reg_write(REG_STATUS, 32'h8);
+
+      // protocol errors
+      reg_write(REG_IRQ_MASK, 32'h10);
+      void'(host_send(3'd5, fresh_any(), 0, '0));
+      step(20);
+      check_credits();
+      reg_expect(REG_STATUS, 32'h10, "STATUS after reserved opcode");
+      expect_irq(1, "protocol error");
+      reg_write(REG_STATUS, 32'h10);
+      reg_expect(REG_STATUS, 0, "STATUS after W1C");
+      expect_irq(0, "protocol error cleared");
+
+      // a GO and a fill for each free entry, and for each id past the tracker
+      for (int id = 0; id < TRACKER_MAX; id++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          host_grant_t g;
+          string what;
+          what = (kind == 0) ? "GO" : "fill";
+          g.due = cycle;
+          g.is_go = kind == 0;
+          g.cqid = 12'(id);
+          g.state = 2'd2;
+          g.addr = '0;
+          grant_queue.push_back(g);
+          step(20);
+          reg_expect(REG_STATUS, 32'h10, $sformatf("STATUS after a %s for idle id %0d", what, id));
+          reg_write(REG_STATUS, 32'h10);
+        end
+      end
+      step(20);
+      check_credits();
+
+      // errors in both phases with the interrupt masked off and on
+      reg_write(REG_IRQ_MASK, 32'h0);
+      for (int i = 0; i < 2; i++) begin
+        error_read(a, i, 2'd1);
+        corrected++;
+        expect_irq(0, "masked error");
+      end
+      reg_expect(REG_CNT_CORR, corrected, "CNT_CORR in both phases");
+      reg_write(REG_IRQ_MASK, 32'h1);
+      expect_irq(1, "unmasked error");
+      reg_write(REG_STATUS, 32'h1f);
+      expect_irq(0, "all cleared");
+      fork errors_strobes(); join
+      fork errors_write_and_read(); join
+      fork errors_w1c_race(); join
+      fork errors_two_banks(); join
+      fork errors_write_paths(); join
+      fork errors_parity_ways(); join
+      fork errors_parity_rewrite(); join
+      fork errors_sweep_parity(); join
+      fork errors_counter_saturates(); join
+      checks_relaxed = 0;
+      wait_idle();
+      check_credits();
+    end join
   endtask
 
   task automatic test_random();
     int random_cycles;
-    if (!$value$plusargs("cycles=%d", random_cycles)) random_cycles = 40000;
-    start_block();
-    host_grant_state_rd = 0;
-    host_go_delay_min = 8;
-    host_go_delay_max = 80;
-    engine_ready_percent = 70;
-    if (seed % 2 == 0) begin
-      pool_sets = 16;
-      pool_tags = 4;
-      traffic_percent = 80;
-    end
-    random_traffic(random_cycles);
-    wait_idle();
-    check_credits();
-    engine_ready_percent = 100;
-    sweep_lines();
-    check_credits();
+    fork begin
+      if (!$value$plusargs("cycles=%d", random_cycles)) random_cycles = 40000;
+      start_block();
+      host_grant_state_rd = 0;
+      host_go_delay_min = 8;
+      host_go_delay_max = 80;
+      engine_ready_percent = 70;
+      if (seed % 2 == 0) begin
+        pool_sets = 16;
+        pool_tags = 4;
+        traffic_percent = 80;
+      end
+      random_traffic(random_cycles);
+      wait_idle();
+      check_credits();
+      engine_ready_percent = 100;
+      sweep_lines();
+      check_credits();
+    end join
   endtask
 
   initial begin
