@@ -225,290 +225,381 @@ package csp_tb_pkg;
     end
   endfunction
 
+  // The simulator inlines a package function at each of its calls, which the bench counts in tens of
+  // thousands, but builds a class method once. The reference model's functions are therefore static
+  // methods, and package functions of the same names call them. The response checks stay package
+  // functions, as eco/revb.patch edits them.
+  class reference;
+    static function int set_key(line_t a);
+      return int'(a[8:0]);
+    endfunction
+
+    static function line_t make_line(int bank, int set, int tag);
+      line_t a;
+      a = '0;
+      a[1:0] = bank[1:0];
+      a[8:2] = set[6:0];
+      a[37:9] = tag[28:0];
+      return a;
+    endfunction
+
+    static function line_data_t initial_value(line_t a);
+      line_data_t v;
+      for (int i = 0; i < 16; i++) begin
+        v[32*i +: 32] = a[31:0] * 32'h9e37_79b9 + 32'h0101_0101 * i + {26'd0, a[37:32]};
+      end
+      return v;
+    endfunction
+
+    static function line_data_t random_data(stream_t stream = STREAM_TEST);
+      line_data_t v;
+      for (int i = 0; i < 16; i++) begin
+        v[32*i +: 32] = draw(stream);
+      end
+      return v;
+    endfunction
+
+    static function void touch(line_t a);
+      if (!lines.exists(a)) begin
+        line_record_t r;
+        r.value = initial_value(a);
+        r.memory = r.value;
+        r.states = MASK_I;
+        r.busy = 0;
+        r.upgrades = 0;
+        r.pending_writes = 0;
+        r.last_change = -1000;
+        r.last_grant = -1000;
+        r.granted = 0;
+        r.write_pending = 0;
+        r.write_data = '0;
+        r.write_missed = 0;
+        r.write_refused = 0;
+        r.write_snooped = 0;
+        r.write_failed = 0;
+        r.host_waiting = 0;
+        r.lock_until = 0;
+        r.owned_since = -1;
+        r.owned_stash = -1;
+        r.owned_read = -1;
+        lines[a] = r;
+        set_lines[set_key(a)].push_back(a);
+      end
+    endfunction
+
+    static function string hex_line(line_t a);
+      return $sformatf("line %h (bank %0d set %0d)", a, a[1:0], a[8:2]);
+    endfunction
+
+    static function logic [3:0] state_mask(logic [1:0] s);
+      return 4'b0001 << s;
+    endfunction
+
+    static function void changed(line_t a);
+      touch(a);
+      lines[a].last_change = cycle;
+    endfunction
+
+  // no other line of the set moved during the window
+    static function bit set_quiet(line_t a, longint since);
+      int k;
+      line_t members[$];
+      k = set_key(a);
+      members = set_lines[k];
+      foreach (members[i]) begin
+        line_t o;
+        o = members[i];
+        if (o != a) begin
+          if (lines[o].busy > 0 || lines[o].upgrades > 0) return 0;
+          if (lines[o].last_change >= since - QUIET_CYCLES) return 0;
+          if (lines[o].last_grant >= since - QUIET_CYCLES) return 0;
+        end
+      end
+      return !checks_relaxed;
+    endfunction
+
+    static function bit line_idle(line_t a);
+      touch(a);
+      return lines[a].busy == 0 && lines[a].upgrades == 0 && lines[a].pending_writes == 0
+             && lines[a].lock_until < cycle && !lines[a].write_pending;
+    endfunction
+
+  // a new line takes a way of its set
+    static function void arrive(line_t a, bit certain);
+      int k;
+      line_t members[$];
+      line_t others[$];
+      bit fixed;
+      int clean;
+      k = set_key(a);
+      members = set_lines[k];
+      foreach (members[i]) begin
+        line_t o;
+        o = members[i];
+        if (o != a && lines[o].states != MASK_I) others.push_back(o);
+      end
+      if (others.size() < 2) return;
+      fixed = certain && others.size() == 2;
+      clean = 0;
+      foreach (others[i]) begin
+        logic [3:0] s;
+        s = lines[others[i]].states;
+        if (s[0] || $countones(s) != 1 || lines[others[i]].busy > 0) fixed = 0;
+        if ((s & MASK_CLEAN) != 0) clean++;
+      end
+      if (fixed && clean == 1) begin
+        foreach (others[i]) begin
+          if ((lines[others[i]].states & MASK_CLEAN) != 0) begin
+            lines[others[i]].states = MASK_I;
+            lines[others[i]].last_change = cycle;
+          end
+        end
+        return;
+      end
+      foreach (others[i]) begin
+        if ((lines[others[i]].states & MASK_CLEAN) != 0) lines[others[i]].states |= MASK_I;
+      end
+    endfunction
+
+  // an install into the set may still come and take a clean way
+    static function bit install_nearby(line_t a);
+      int k;
+      line_t members[$];
+      k = set_key(a);
+      members = set_lines[k];
+      foreach (members[i]) begin
+        line_t o;
+        o = members[i];
+        if (o != a && (lines[o].upgrades > 0 || lines[o].last_grant >= cycle - QUIET_CYCLES)) return 1;
+      end
+      return 0;
+    endfunction
+
+  // lines that are surely dirty in the set of a, apart from a
+    static function int definite_dirty(line_t a, output line_t d0, output line_t d1);
+      int k;
+      line_t members[$];
+      int n;
+      k = set_key(a);
+      n = 0;
+      d0 = '1;
+      d1 = '1;
+      members = set_lines[k];
+      foreach (members[i]) begin
+        line_t o;
+        o = members[i];
+        if (o != a && lines[o].states == MASK_M && lines[o].busy == 0 && !lines[o].write_pending) begin
+          if (n == 0) d0 = o;
+          else d1 = o;
+          n++;
+        end
+      end
+      return n;
+    endfunction
+
+    static function int possible_dirty(line_t a, longint since, line_t d0, line_t d1);
+      int k;
+      line_t members[$];
+      int n;
+      k = set_key(a);
+      n = 0;
+      members = set_lines[k];
+      foreach (members[i]) begin
+        line_t o;
+        o = members[i];
+        if (o == a) continue;
+        if (o == d0 || o == d1 || lines[o].states[3] || lines[o].busy > 0 || lines[o].write_pending
+            || lines[o].last_change >= since || lines[o].last_grant >= since) n++;
+      end
+      return n;
+    endfunction
+
+  // host side
+    static function logic [11:0] new_uqid();
+      logic [11:0] u;
+      u = uqid_next;
+      for (int n = 0; host_pending.exists(int'(u)) && !failed; n++) begin
+        if (n > 4096) fail("bench ran out of uqids");
+        u = u + 1;
+      end
+      uqid_next = u + 1;
+      return u;
+    endfunction
+
+    static function logic [11:0] host_send(logic [2:0] op, line_t a, logic dirty, line_data_t data);
+      host_request_t r;
+      r.op = op;
+      r.addr = a;
+      r.uqid = new_uqid();
+      r.dirty = dirty;
+      r.data = data;
+      host_pending[int'(r.uqid)].sent = -1;
+      host_pending[int'(r.uqid)].done = 0;
+      host_pending[int'(r.uqid)].op = op;
+      host_pending[int'(r.uqid)].addr = a;
+      host_queue.push_back(r);
+      touch(a);
+      if (op == OP_STASH || op == OP_SNP_INV || op == OP_SNP_DATA || op == OP_SNP_CUR) lines[a].busy++;
+      return r.uqid;
+    endfunction
+
+  // engine side
+    static function logic [7:0] engine_send(bit write, line_t a, line_data_t data);
+      engine_request_t r;
+      logic [7:0] t;
+      t = tag_next;
+      for (int n = 0; engine_pending.exists(int'(t)) && !failed; n++) begin
+        if (n > 256) fail("bench ran out of engine tags");
+        t = t + 1;
+      end
+      tag_next = t + 1;
+      r.write = write;
+      r.addr = a;
+      r.tag = t;
+      r.data = data;
+      engine_pending[int'(t)].sent = -1;
+      engine_pending[int'(t)].done = 0;
+      engine_pending[int'(t)].write = write;
+      engine_pending[int'(t)].addr = a;
+      engine_pending[int'(t)].data = data;
+      engine_pending[int'(t)].fill_allowed = 0;
+      engine_queue.push_back(r);
+      touch(a);
+      lines[a].busy++;
+      return t;
+    endfunction
+
+    static function int host_outstanding();
+      int n;
+      n = host_queue.size();
+      foreach (host_pending[u]) if (!host_pending[u].done && host_pending[u].op != OP_PREFETCH) n++;
+      return n;
+    endfunction
+
+    static function int writes_expected();
+      int n;
+      n = 0;
+      foreach (declined_data[a]) n += declined_data[a].size();
+      return n;
+    endfunction
+
+    static function int engine_outstanding();
+      int n;
+      n = engine_queue.size();
+      foreach (engine_pending[t]) if (!engine_pending[t].done) n++;
+      return n;
+    endfunction
+
+  // a write reached memory
+    static function void memory_commit(line_t a, line_data_t data, logic [5:0] id, bit error);
+      touch(a);
+      memory_writes++;
+      commit_cycle[a] = cycle + 1;
+      if (!error) lines[a].memory = data;
+      lines[a].last_change = cycle;
+      if (id >= 6'd32) begin
+        if (declined_data[a].size() > 0) begin
+          line_data_t d;
+          d = declined_data[a].pop_front();
+          if (d != data) fail($sformatf("declined %s written with wrong data", hex_line(a)));
+          lines[a].pending_writes--;
+        end else begin
+          decline_commits[a].push_back(data);
+        end
+      end else if (!lines[a].write_pending && owned_fills.exists(int'(id)) && owned_fills[int'(id)] == a) begin
+        owned_fills.delete(int'(id));
+      end else begin
+        if (!lines[a].write_pending) fail($sformatf("memory write id %0d for %s without an engine write", id, hex_line(a)));
+        else if (data != lines[a].write_data) fail($sformatf("refused install of %s written with wrong data", hex_line(a)));
+        lines[a].write_refused = 1;
+      end
+    endfunction
+
+  endclass
+
+  // package names of the reference functions
   function automatic int set_key(line_t a);
-    return int'(a[8:0]);
+    return reference::set_key(a);
   endfunction
 
   function automatic line_t make_line(int bank, int set, int tag);
-    line_t a;
-    a = '0;
-    a[1:0] = bank[1:0];
-    a[8:2] = set[6:0];
-    a[37:9] = tag[28:0];
-    return a;
+    return reference::make_line(bank, set, tag);
   endfunction
 
   function automatic line_data_t initial_value(line_t a);
-    /*verilator no_inline_task*/
-    line_data_t v;
-    for (int i = 0; i < 16; i++) begin
-      v[32*i +: 32] = a[31:0] * 32'h9e37_79b9 + 32'h0101_0101 * i + {26'd0, a[37:32]};
-    end
-    return v;
+    return reference::initial_value(a);
   endfunction
 
   function automatic line_data_t random_data(stream_t stream = STREAM_TEST);
-    line_data_t v;
-    for (int i = 0; i < 16; i++) begin
-      v[32*i +: 32] = draw(stream);
-    end
-    return v;
+    return reference::random_data(stream);
   endfunction
 
   function automatic void touch(line_t a);
-    if (!lines.exists(a)) begin
-      line_record_t r;
-      r.value = initial_value(a);
-      r.memory = r.value;
-      r.states = MASK_I;
-      r.busy = 0;
-      r.upgrades = 0;
-      r.pending_writes = 0;
-      r.last_change = -1000;
-      r.last_grant = -1000;
-      r.granted = 0;
-      r.write_pending = 0;
-      r.write_data = '0;
-      r.write_missed = 0;
-      r.write_refused = 0;
-      r.write_snooped = 0;
-      r.write_failed = 0;
-      r.host_waiting = 0;
-      r.lock_until = 0;
-      r.owned_since = -1;
-      r.owned_stash = -1;
-      r.owned_read = -1;
-      lines[a] = r;
-      set_lines[set_key(a)].push_back(a);
-    end
+    reference::touch(a);
   endfunction
 
   function automatic string hex_line(line_t a);
-    return $sformatf("line %h (bank %0d set %0d)", a, a[1:0], a[8:2]);
+    return reference::hex_line(a);
   endfunction
 
   function automatic logic [3:0] state_mask(logic [1:0] s);
-    return 4'b0001 << s;
+    return reference::state_mask(s);
   endfunction
 
   function automatic void changed(line_t a);
-    touch(a);
-    lines[a].last_change = cycle;
+    reference::changed(a);
   endfunction
 
-  // no other line of the set moved during the window
   function automatic bit set_quiet(line_t a, longint since);
-    int k;
-    line_t members[$];
-    k = set_key(a);
-    members = set_lines[k];
-    foreach (members[i]) begin
-      line_t o;
-      o = members[i];
-      if (o != a) begin
-        if (lines[o].busy > 0 || lines[o].upgrades > 0) return 0;
-        if (lines[o].last_change >= since - QUIET_CYCLES) return 0;
-        if (lines[o].last_grant >= since - QUIET_CYCLES) return 0;
-      end
-    end
-    return !checks_relaxed;
+    return reference::set_quiet(a, since);
   endfunction
 
   function automatic bit line_idle(line_t a);
-    touch(a);
-    return lines[a].busy == 0 && lines[a].upgrades == 0 && lines[a].pending_writes == 0
-           && lines[a].lock_until < cycle && !lines[a].write_pending;
+    return reference::line_idle(a);
   endfunction
 
-  // a new line takes a way of its set
   function automatic void arrive(line_t a, bit certain);
-    int k;
-    line_t members[$];
-    line_t others[$];
-    bit fixed;
-    int clean;
-    k = set_key(a);
-    members = set_lines[k];
-    foreach (members[i]) begin
-      line_t o;
-      o = members[i];
-      if (o != a && lines[o].states != MASK_I) others.push_back(o);
-    end
-    if (others.size() < 2) return;
-    fixed = certain && others.size() == 2;
-    clean = 0;
-    foreach (others[i]) begin
-      logic [3:0] s;
-      s = lines[others[i]].states;
-      if (s[0] || $countones(s) != 1 || lines[others[i]].busy > 0) fixed = 0;
-      if ((s & MASK_CLEAN) != 0) clean++;
-    end
-    if (fixed && clean == 1) begin
-      foreach (others[i]) begin
-        if ((lines[others[i]].states & MASK_CLEAN) != 0) begin
-          lines[others[i]].states = MASK_I;
-          lines[others[i]].last_change = cycle;
-        end
-      end
-      return;
-    end
-    foreach (others[i]) begin
-      if ((lines[others[i]].states & MASK_CLEAN) != 0) lines[others[i]].states |= MASK_I;
-    end
+    reference::arrive(a, certain);
   endfunction
 
-  // an install into the set may still come and take a clean way
   function automatic bit install_nearby(line_t a);
-    int k;
-    line_t members[$];
-    k = set_key(a);
-    members = set_lines[k];
-    foreach (members[i]) begin
-      line_t o;
-      o = members[i];
-      if (o != a && (lines[o].upgrades > 0 || lines[o].last_grant >= cycle - QUIET_CYCLES)) return 1;
-    end
-    return 0;
+    return reference::install_nearby(a);
   endfunction
 
-  // lines that are surely dirty in the set of a, apart from a
   function automatic int definite_dirty(line_t a, output line_t d0, output line_t d1);
-    int k;
-    line_t members[$];
-    int n;
-    k = set_key(a);
-    n = 0;
-    d0 = '1;
-    d1 = '1;
-    members = set_lines[k];
-    foreach (members[i]) begin
-      line_t o;
-      o = members[i];
-      if (o != a && lines[o].states == MASK_M && lines[o].busy == 0 && !lines[o].write_pending) begin
-        if (n == 0) d0 = o;
-        else d1 = o;
-        n++;
-      end
-    end
-    return n;
+    return reference::definite_dirty(a, d0, d1);
   endfunction
 
   function automatic int possible_dirty(line_t a, longint since, line_t d0, line_t d1);
-    int k;
-    line_t members[$];
-    int n;
-    k = set_key(a);
-    n = 0;
-    members = set_lines[k];
-    foreach (members[i]) begin
-      line_t o;
-      o = members[i];
-      if (o == a) continue;
-      if (o == d0 || o == d1 || lines[o].states[3] || lines[o].busy > 0 || lines[o].write_pending
-          || lines[o].last_change >= since || lines[o].last_grant >= since) n++;
-    end
-    return n;
+    return reference::possible_dirty(a, since, d0, d1);
   endfunction
 
-  // host side
   function automatic logic [11:0] new_uqid();
-    logic [11:0] u;
-    u = uqid_next;
-    for (int n = 0; host_pending.exists(int'(u)) && !failed; n++) begin
-      if (n > 4096) fail("bench ran out of uqids");
-      u = u + 1;
-    end
-    uqid_next = u + 1;
-    return u;
+    return reference::new_uqid();
   endfunction
 
   function automatic logic [11:0] host_send(logic [2:0] op, line_t a, logic dirty, line_data_t data);
-    host_request_t r;
-    r.op = op;
-    r.addr = a;
-    r.uqid = new_uqid();
-    r.dirty = dirty;
-    r.data = data;
-    host_pending[int'(r.uqid)].sent = -1;
-    host_pending[int'(r.uqid)].done = 0;
-    host_pending[int'(r.uqid)].op = op;
-    host_pending[int'(r.uqid)].addr = a;
-    host_queue.push_back(r);
-    touch(a);
-    if (op == OP_STASH || op == OP_SNP_INV || op == OP_SNP_DATA || op == OP_SNP_CUR) lines[a].busy++;
-    return r.uqid;
+    return reference::host_send(op, a, dirty, data);
   endfunction
 
-  // engine side
   function automatic logic [7:0] engine_send(bit write, line_t a, line_data_t data);
-    engine_request_t r;
-    logic [7:0] t;
-    t = tag_next;
-    for (int n = 0; engine_pending.exists(int'(t)) && !failed; n++) begin
-      if (n > 256) fail("bench ran out of engine tags");
-      t = t + 1;
-    end
-    tag_next = t + 1;
-    r.write = write;
-    r.addr = a;
-    r.tag = t;
-    r.data = data;
-    engine_pending[int'(t)].sent = -1;
-    engine_pending[int'(t)].done = 0;
-    engine_pending[int'(t)].write = write;
-    engine_pending[int'(t)].addr = a;
-    engine_pending[int'(t)].data = data;
-    engine_pending[int'(t)].fill_allowed = 0;
-    engine_queue.push_back(r);
-    touch(a);
-    lines[a].busy++;
-    return t;
+    return reference::engine_send(write, a, data);
   endfunction
 
   function automatic int host_outstanding();
-    int n;
-    n = host_queue.size();
-    foreach (host_pending[u]) if (!host_pending[u].done && host_pending[u].op != OP_PREFETCH) n++;
-    return n;
+    return reference::host_outstanding();
   endfunction
 
   function automatic int writes_expected();
-    int n;
-    n = 0;
-    foreach (declined_data[a]) n += declined_data[a].size();
-    return n;
+    return reference::writes_expected();
   endfunction
 
   function automatic int engine_outstanding();
-    int n;
-    n = engine_queue.size();
-    foreach (engine_pending[t]) if (!engine_pending[t].done) n++;
-    return n;
+    return reference::engine_outstanding();
   endfunction
 
-  // a write reached memory
   function automatic void memory_commit(line_t a, line_data_t data, logic [5:0] id, bit error);
-    touch(a);
-    memory_writes++;
-    commit_cycle[a] = cycle + 1;
-    if (!error) lines[a].memory = data;
-    lines[a].last_change = cycle;
-    if (id >= 6'd32) begin
-      if (declined_data[a].size() > 0) begin
-        line_data_t d;
-        d = declined_data[a].pop_front();
-        if (d != data) fail($sformatf("declined %s written with wrong data", hex_line(a)));
-        lines[a].pending_writes--;
-      end else begin
-        decline_commits[a].push_back(data);
-      end
-    end else if (!lines[a].write_pending && owned_fills.exists(int'(id)) && owned_fills[int'(id)] == a) begin
-      owned_fills.delete(int'(id));
-    end else begin
-      if (!lines[a].write_pending) fail($sformatf("memory write id %0d for %s without an engine write", id, hex_line(a)));
-      else if (data != lines[a].write_data) fail($sformatf("refused install of %s written with wrong data", hex_line(a)));
-      lines[a].write_refused = 1;
-    end
+    reference::memory_commit(a, data, id, error);
   endfunction
 
   // a block request for a line that an engine request found present
