@@ -730,8 +730,8 @@ module csp_tb;
 
   // tests
   // The simulator inlines every task call, so a bench of plain calls is one coroutine holding every
-  // test, and g++ took over an hour on it. It builds each fork branch as a function of its own, so the
-  // test bodies and their cases each run in a fork that joins at once.
+  // test, and g++ took over an hour on it. It builds each fork branch as a function of its own, so each
+  // test and each of its cases runs in a fork that joins at once.
   task automatic test_workload();
     line_t recent[$];
     longint window_start;
@@ -748,6 +748,7 @@ module csp_tb;
     int pool_rate;
     int full_rate;
     int least;
+    // the body forks here, since eco/revb.patch takes the test's dispatch line as context
     fork begin
       window_cycles = 4000;
       if (!$value$plusargs("read_interval=%d", read_interval)) read_interval = 16;
@@ -892,108 +893,104 @@ module csp_tb;
     int window;
     line_t writes[$];
     longint occupancy;
-    fork begin
-      window = 3000;
-      occupancy = 0;
-      host_go_delay_min = 64;
-      host_go_delay_max = 64;
-      host_fill_delay = 0;
-      host_grant_state_rd = 2;
-      start_block();
-      for (int c = 0; c < 500 + window; c++) begin
-        step();
-        if (c == 500) begin
-          start = d2h_requests;
-          upgrade_window_start = cycle;
-        end
-        if (c >= 500) occupancy += cqid_line.size();
-        if (c % 128 == 0) retire();
-
-        // written lines go back to the host so that sets keep clean ways
-        if (writes.size() > 0 && line_idle(writes[0]) && host_queue.size() < 3) begin
-          line_t a;
-          a = writes.pop_front();
-          void'(snoop(OP_SNP_INV, a));
-        end else if (host_queue.size() < 3 && draw_range(STREAM_TEST, 1) == 1) begin
-          void'(host_send(OP_PREFETCH, fresh_any(), 0, '0));
-        end
-        if (engine_outstanding() < 40 && engine_queue.size() < 2) begin
-          line_t a;
-          a = fresh_any();
-          void'(engine_send(1, a, random_data()));
-          writes.push_back(a);
-        end
+    window = 3000;
+    occupancy = 0;
+    host_go_delay_min = 64;
+    host_go_delay_max = 64;
+    host_fill_delay = 0;
+    host_grant_state_rd = 2;
+    start_block();
+    for (int c = 0; c < 500 + window; c++) begin
+      step();
+      if (c == 500) begin
+        start = d2h_requests;
+        upgrade_window_start = cycle;
       end
-      requests = d2h_requests - start;
-      upgrade_window_requests = requests;
-      upgrade_window_end = upgrade_window_start + window;
-      $display("FIGURE upgrades_per_kcycle %0d", requests * 1000 / window);
-      $display("FIGURE upgrades_at_host %0d", occupancy / window);
-      if (issue_count > 0) $display("FIGURE engine_write_to_upgrade_cycles %0d", issue_cycles / issue_count);
-      if (finish_count > 0) $display("FIGURE go_to_engine_response_cycles %0d", finish_cycles / finish_count);
-      wait_idle();
-      check_credits();
-      sweep_lines(600);
-      check_credits();
-    end join
+      if (c >= 500) occupancy += cqid_line.size();
+      if (c % 128 == 0) retire();
+
+      // written lines go back to the host so that sets keep clean ways
+      if (writes.size() > 0 && line_idle(writes[0]) && host_queue.size() < 3) begin
+        line_t a;
+        a = writes.pop_front();
+        void'(snoop(OP_SNP_INV, a));
+      end else if (host_queue.size() < 3 && draw_range(STREAM_TEST, 1) == 1) begin
+        void'(host_send(OP_PREFETCH, fresh_any(), 0, '0));
+      end
+      if (engine_outstanding() < 40 && engine_queue.size() < 2) begin
+        line_t a;
+        a = fresh_any();
+        void'(engine_send(1, a, random_data()));
+        writes.push_back(a);
+      end
+    end
+    requests = d2h_requests - start;
+    upgrade_window_requests = requests;
+    upgrade_window_end = upgrade_window_start + window;
+    $display("FIGURE upgrades_per_kcycle %0d", requests * 1000 / window);
+    $display("FIGURE upgrades_at_host %0d", occupancy / window);
+    if (issue_count > 0) $display("FIGURE engine_write_to_upgrade_cycles %0d", issue_cycles / issue_count);
+    if (finish_count > 0) $display("FIGURE go_to_engine_response_cycles %0d", finish_cycles / finish_count);
+    wait_idle();
+    check_credits();
+    sweep_lines(600);
+    check_credits();
   endtask
 
   task automatic test_latency();
     longint stash_worst;
     longint snoop_worst;
-    fork begin
-      stash_worst = 0;
-      snoop_worst = 0;
-      start_block();
-      for (int bank = 0; bank < 4; bank++) begin
-        line_t a;
-        line_t b;
-        line_t c;
-        line_t d;
-        logic [11:0] u;
-        line_data_t v;
-        a = make_line(bank, 10, 1);
-        b = make_line(bank, 11, 1);
-        c = make_line(bank, 11, 2);
-        d = make_line(bank, 11, 3);
-        u = stash(a, 0, random_data());
-        expect_stash(u, 2'd0);
-        stash_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > stash_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : stash_worst;
-        step(20);
-        u = snoop(OP_SNP_CUR, a);
-        expect_snoop(u, 2'd2, '0);
-        snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
-        step(20);
-        v = random_data();
-        u = stash(b, 1, v);
-        expect_stash(u, 2'd0);
-        step(20);
-        u = stash(c, 1, random_data());
-        expect_stash(u, 2'd0);
-        step(20);
-        u = stash(d, 1, random_data());
-        expect_stash(u, 2'd1);
-        stash_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > stash_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : stash_worst;
-        wait_idle();
-        u = snoop(OP_SNP_DATA, b);
-        expect_snoop(u, 2'd3, v);
-        snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
-        step(20);
-        u = snoop(OP_SNP_INV, make_line(bank, 12, 5));
-        expect_snoop(u, 2'd0, '0);
-        snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
-        step(20);
-      end
-      $display("FIGURE stash_response_cycles %0d", stash_worst);
-      $display("FIGURE snoop_response_cycles %0d", snoop_worst);
-      if (stash_worst > 8) fail($sformatf("stash answered after %0d cycles", stash_worst));
-      if (snoop_worst > 9) fail($sformatf("snoop answered after %0d cycles", snoop_worst));
+    stash_worst = 0;
+    snoop_worst = 0;
+    start_block();
+    for (int bank = 0; bank < 4; bank++) begin
+      line_t a;
+      line_t b;
+      line_t c;
+      line_t d;
+      logic [11:0] u;
+      line_data_t v;
+      a = make_line(bank, 10, 1);
+      b = make_line(bank, 11, 1);
+      c = make_line(bank, 11, 2);
+      d = make_line(bank, 11, 3);
+      u = stash(a, 0, random_data());
+      expect_stash(u, 2'd0);
+      stash_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > stash_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : stash_worst;
+      step(20);
+      u = snoop(OP_SNP_CUR, a);
+      expect_snoop(u, 2'd2, '0);
+      snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
+      step(20);
+      v = random_data();
+      u = stash(b, 1, v);
+      expect_stash(u, 2'd0);
+      step(20);
+      u = stash(c, 1, random_data());
+      expect_stash(u, 2'd0);
+      step(20);
+      u = stash(d, 1, random_data());
+      expect_stash(u, 2'd1);
+      stash_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > stash_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : stash_worst;
       wait_idle();
-      check_credits();
-      latency_beside_waiting_forward();
-      wait_idle();
-      check_credits();
-    end join
+      u = snoop(OP_SNP_DATA, b);
+      expect_snoop(u, 2'd3, v);
+      snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
+      step(20);
+      u = snoop(OP_SNP_INV, make_line(bank, 12, 5));
+      expect_snoop(u, 2'd0, '0);
+      snoop_worst = (host_pending[u].rsp_cycle - host_pending[u].sent > snoop_worst) ? host_pending[u].rsp_cycle - host_pending[u].sent : snoop_worst;
+      step(20);
+    end
+    $display("FIGURE stash_response_cycles %0d", stash_worst);
+    $display("FIGURE snoop_response_cycles %0d", snoop_worst);
+    if (stash_worst > 8) fail($sformatf("stash answered after %0d cycles", stash_worst));
+    if (snoop_worst > 9) fail($sformatf("snoop answered after %0d cycles", snoop_worst));
+    wait_idle();
+    check_credits();
+    latency_beside_waiting_forward();
+    wait_idle();
+    check_credits();
   endtask
 
   // A forwarded snoop answer that waits in its bank keeps asking for the d2h channel's turn, which
@@ -4932,44 +4929,77 @@ module csp_tb;
     memory_latency_max = 80;
   endtask
 
-  // +case= runs one of the cases alone
+  // path cases
+  // The coherence and victim tests end with path cases, and the paths test runs them all, or the one
+  // that +case= names. The cases are called from this task alone, so that each is built once.
   task automatic test_paths();
     string only;
-    if (!$value$plusargs("case=%s", only)) only = "";
-    start_block();
-    if (only == "" || only == "install_every_bank") fork paths_install_every_bank(); join
-    if (only == "" || only == "pair_burst") fork paths_pair_burst(); join
-    if (only == "" || only == "upgrade_direct") fork paths_upgrade_direct(); join
-    if (only == "" || only == "install_beside_refusal") fork paths_install_beside_refusal(); join
-    if (only == "" || only == "report_beside_go_error") fork paths_report_beside_go_error(); join
-    if (only == "" || only == "install_behind_snoop") fork paths_install_behind_snoop(); join
-    if (only == "" || only == "upgrade_entering_write") fork paths_upgrade_entering_write(); join
-    if (only == "" || only == "upgrade_beside_decline") fork paths_upgrade_beside_decline(); join
-    if (only == "" || only == "upgrade_beside_refusal") fork paths_upgrade_beside_refusal(); join
-    if (only == "" || only == "upgrade_beside_reused_entry") fork paths_upgrade_beside_reused_entry(); join
-    if (only == "" || only == "upgrade_beside_demoted_refusal") fork paths_upgrade_beside_demoted_refusal(); join
-    if (only == "" || only == "upgrade_crossing_stash") fork paths_upgrade_crossing_stash(); join
-    if (only == "" || only == "upgrade_head_beside_stash") fork paths_upgrade_head_beside_stash(); join
-    if (only == "" || only == "upgrade_beside_stash_stream") fork paths_upgrade_beside_stash_stream(); join
-    if (only == "" || only == "upgrade_beside_install_stream") fork paths_upgrade_beside_install_stream(); join
-    if (only == "" || only == "upgrade_beside_accept") fork paths_upgrade_beside_accept(); join
-
-    // waiting snoop, installs beside a stash, one outbound credit, a forward beside streams of declines
-    if (only == "" || only == "snoop_waiting_beside_stashes") fork paths_snoop_waiting_beside_stashes(); join
-    if (only == "" || only == "clean_install_after_decline") fork paths_clean_install_after_decline(); join
-    if (only == "" || only == "stash_after_owned_grant") fork paths_stash_after_owned_grant(); join
-    if (only == "" || only == "one_credit_forward") fork paths_one_credit_forward(); join
-    if (only == "" || only == "one_credit_stored_answer") fork paths_one_credit_stored_answer(); join
-    if (only == "" || only == "forward_beside_decline_streams") fork paths_forward_beside_decline_streams(); join
-
-    // second fill, read-shared beside a stream of another line, prefetch again beside a write
-    if (only == "" || only == "second_fill") fork paths_second_fill(); join
-    if (only == "" || only == "read_beside_line_stream") fork paths_read_beside_line_stream(); join
-    if (only == "" || only == "prefetch_again_beside_write") fork paths_prefetch_again_beside_write(); join
+    string cases[$];
+    only = "";
+    case (test_name)
+      "coherence": begin
+        coherence_cases();
+        cases = '{"install_every_bank", "pair_burst", "upgrade_direct", "install_beside_refusal",
+                  "report_beside_go_error", "install_behind_snoop", "upgrade_entering_write",
+                  "upgrade_beside_decline", "upgrade_beside_refusal", "upgrade_beside_reused_entry",
+                  "upgrade_beside_demoted_refusal", "second_fill", "prefetch_again_beside_write",
+                  "snoop_waiting_beside_stashes", "clean_install_after_decline", "stash_after_owned_grant",
+                  "one_credit_forward", "one_credit_stored_answer", "forward_beside_decline_streams"};
+      end
+      "victim": begin
+        victim_cases();
+        // read-shared beside stashes of its line and of its stash counter, then of another line
+        cases = '{"upgrade_crossing_stash", "upgrade_head_beside_stash", "upgrade_beside_stash_stream",
+                  "upgrade_beside_accept", "upgrade_beside_install_stream", "read_beside_line_stream"};
+      end
+      default: begin
+        if (!$value$plusargs("case=%s", only)) only = "";
+        start_block();
+        cases = '{"install_every_bank", "pair_burst", "upgrade_direct", "install_beside_refusal",
+                  "report_beside_go_error", "install_behind_snoop", "upgrade_entering_write",
+                  "upgrade_beside_decline", "upgrade_beside_refusal", "upgrade_beside_reused_entry",
+                  "upgrade_beside_demoted_refusal", "upgrade_crossing_stash", "upgrade_head_beside_stash",
+                  "upgrade_beside_stash_stream", "upgrade_beside_install_stream", "upgrade_beside_accept",
+                  "snoop_waiting_beside_stashes", "clean_install_after_decline", "stash_after_owned_grant",
+                  "one_credit_forward", "one_credit_stored_answer", "forward_beside_decline_streams",
+                  "second_fill", "read_beside_line_stream", "prefetch_again_beside_write"};
+      end
+    endcase
+    foreach (cases[i]) begin
+      if (only != "" && cases[i] != only) continue;
+      case (cases[i])
+        "install_every_bank": fork paths_install_every_bank(); join
+        "pair_burst": fork paths_pair_burst(); join
+        "upgrade_direct": fork paths_upgrade_direct(); join
+        "install_beside_refusal": fork paths_install_beside_refusal(); join
+        "report_beside_go_error": fork paths_report_beside_go_error(); join
+        "install_behind_snoop": fork paths_install_behind_snoop(); join
+        "upgrade_entering_write": fork paths_upgrade_entering_write(); join
+        "upgrade_beside_decline": fork paths_upgrade_beside_decline(); join
+        "upgrade_beside_refusal": fork paths_upgrade_beside_refusal(); join
+        "upgrade_beside_reused_entry": fork paths_upgrade_beside_reused_entry(); join
+        "upgrade_beside_demoted_refusal": fork paths_upgrade_beside_demoted_refusal(); join
+        "upgrade_crossing_stash": fork paths_upgrade_crossing_stash(); join
+        "upgrade_head_beside_stash": fork paths_upgrade_head_beside_stash(); join
+        "upgrade_beside_stash_stream": fork paths_upgrade_beside_stash_stream(); join
+        "upgrade_beside_install_stream": fork paths_upgrade_beside_install_stream(); join
+        "upgrade_beside_accept": fork paths_upgrade_beside_accept(); join
+        "snoop_waiting_beside_stashes": fork paths_snoop_waiting_beside_stashes(); join
+        "clean_install_after_decline": fork paths_clean_install_after_decline(); join
+        "stash_after_owned_grant": fork paths_stash_after_owned_grant(); join
+        "one_credit_forward": fork paths_one_credit_forward(); join
+        "one_credit_stored_answer": fork paths_one_credit_stored_answer(); join
+        "forward_beside_decline_streams": fork paths_forward_beside_decline_streams(); join
+        "second_fill": fork paths_second_fill(); join
+        "read_beside_line_stream": fork paths_read_beside_line_stream(); join
+        "prefetch_again_beside_write": fork paths_prefetch_again_beside_write(); join
+      endcase
+    end
     check_credits();
+    if (test_name == "coherence") reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
 
-  task automatic test_coherence();
+  task automatic coherence_cases();
     start_block();
     fork coherence_second_miss(); join
     fork coherence_declined(); join
@@ -4994,31 +5024,6 @@ module csp_tb;
     fork model_prefetch_behind_write(); join
     fork coherence_every_entry(); join
     fork coherence_fill_for_write(); join
-    fork paths_install_every_bank(); join
-    fork paths_pair_burst(); join
-    fork paths_upgrade_direct(); join
-    fork paths_install_beside_refusal(); join
-    fork paths_report_beside_go_error(); join
-    fork paths_install_behind_snoop(); join
-    fork paths_upgrade_entering_write(); join
-    fork paths_upgrade_beside_decline(); join
-    fork paths_upgrade_beside_refusal(); join
-    fork paths_upgrade_beside_reused_entry(); join
-    fork paths_upgrade_beside_demoted_refusal(); join
-
-    // second fill, prefetch again beside a write
-    fork paths_second_fill(); join
-    fork paths_prefetch_again_beside_write(); join
-
-    // waiting snoop, installs beside a stash, one outbound credit, a forward beside streams of declines
-    fork paths_snoop_waiting_beside_stashes(); join
-    fork paths_clean_install_after_decline(); join
-    fork paths_stash_after_owned_grant(); join
-    fork paths_one_credit_forward(); join
-    fork paths_one_credit_stored_answer(); join
-    fork paths_forward_beside_decline_streams(); join
-    check_credits();
-    reg_expect(REG_STATUS, 32'h0, "STATUS after the coherence cases");
   endtask
 
   // stash beside an engine read of its set
@@ -5075,7 +5080,7 @@ module csp_tb;
     retire();
   endtask
 
-  task automatic test_victim();
+  task automatic victim_cases();
     start_block();
 
     // the read waits behind the stash, which a stash to another set holds back a cycle
@@ -5090,18 +5095,6 @@ module csp_tb;
     // a waiting read of another set, and a waiting engine write of the set
     victim_case("other set waiting", 23, make_line(0, 24, 1), 0, 1, 0, 2'd0, 0);
     victim_case("write waiting", 25, make_line(0, 25, 1), 1, 1, 0, 2'd0, 0);
-
-    // a read-shared beside stashes of its line and of its stash counter
-    fork paths_upgrade_crossing_stash(); join
-    fork paths_upgrade_head_beside_stash(); join
-    fork paths_upgrade_beside_stash_stream(); join
-    fork paths_upgrade_beside_accept(); join
-    fork paths_upgrade_beside_install_stream(); join
-
-    // a read-shared beside a stream of stashes of another line
-    fork paths_read_beside_line_stream(); join
-
-    check_credits();
   endtask
 
   // resets
@@ -5226,52 +5219,50 @@ module csp_tb;
 
   task automatic test_resets();
     longint functional_gap;
-    fork begin
-      start_block();
-      reg_write(REG_IRQ_MASK, 32'h10);
-      void'(host_send(3'd5, fresh_any(), 0, '0));
-      step(20);
-      reg_expect(REG_STATUS, 32'h10, "protocol error status");
-      for (int i = 0; i < 6; i++) begin
-        bit core;
-        bit cfg;
-        core = (i % 3) != 1;
-        cfg = (i % 3) != 0;
-        fork reset_case(core, cfg, i / 3); join
-      end
-      fork reset_stalled_bank(); join
-      fork reset_queued_upgrades(); join
+    start_block();
+    reg_write(REG_IRQ_MASK, 32'h10);
+    void'(host_send(3'd5, fresh_any(), 0, '0));
+    step(20);
+    reg_expect(REG_STATUS, 32'h10, "protocol error status");
+    for (int i = 0; i < 6; i++) begin
+      bit core;
+      bit cfg;
+      core = (i % 3) != 1;
+      cfg = (i % 3) != 0;
+      fork reset_case(core, cfg, i / 3); join
+    end
+    fork reset_stalled_bank(); join
+    fork reset_queued_upgrades(); join
 
-      // both resets at once, released in either cycle of a cfg period
-      for (int phase = 0; phase < 2; phase++) begin
-        apply_reset(1, 1, phase, RESET_CYCLES + phase);
-        reg_expect(REG_READY, 0, "READY during the sweep");
-        reg_expect(REG_IRQ_MASK, 0, "IRQ_MASK after both resets");
-        wait_ready();
-        check_credits();
-      end
-      functional_gap = release_gap;
-
-      // in scan mode the reset pin bypasses its synchroniser
-      reg_write(REG_IRQ_MASK, 32'h0);
-      reg_write(REG_STATUS, 32'h1f);
-      wait_idle();
-      scan_mode = 1;
-      step(2);
-      apply_reset(1, 0, 0, RESET_CYCLES);
-      step(6);
-      scan_mode = 0;
+    // both resets at once, released in either cycle of a cfg period
+    for (int phase = 0; phase < 2; phase++) begin
+      apply_reset(1, 1, phase, RESET_CYCLES + phase);
+      reg_expect(REG_READY, 0, "READY during the sweep");
+      reg_expect(REG_IRQ_MASK, 0, "IRQ_MASK after both resets");
       wait_ready();
       check_credits();
+    end
+    functional_gap = release_gap;
 
-      // The pin rises half a cycle from any clock edge, so the two synchroniser stages that scan mode
-      // bypasses delay the first credit by exactly two cycles.
-      if (functional_gap - release_gap != 2)
-        fail($sformatf("first credit %0d cycles after a functional reset and %0d after a scan-mode reset, expected two apart",
-                       functional_gap, release_gap));
-      sweep_lines();
-      check_credits();
-    end join
+    // in scan mode the reset pin bypasses its synchroniser
+    reg_write(REG_IRQ_MASK, 32'h0);
+    reg_write(REG_STATUS, 32'h1f);
+    wait_idle();
+    scan_mode = 1;
+    step(2);
+    apply_reset(1, 0, 0, RESET_CYCLES);
+    step(6);
+    scan_mode = 0;
+    wait_ready();
+    check_credits();
+
+    // The pin rises half a cycle from any clock edge, so the two synchroniser stages that scan mode
+    // bypasses delay the first credit by exactly two cycles.
+    if (functional_gap - release_gap != 2)
+      fail($sformatf("first credit %0d cycles after a functional reset and %0d after a scan-mode reset, expected two apart",
+                     functional_gap, release_gap));
+    sweep_lines();
+    check_credits();
   endtask
 
   // errors and status
@@ -5295,181 +5286,177 @@ module csp_tb;
     logic [11:0] u;
     logic [31:0] data;
     int corrected;
-    fork begin
-      start_block();
-      checks_relaxed = 1;
-      reg_expect(REG_ID, 32'h4353_5001, "ID");
-      reg_expect(REG_READY, 1, "READY");
-      reg_expect(REG_STATUS, 0, "STATUS after reset");
-      reg_expect(REG_CNT_CORR, 0, "CNT_CORR after reset");
-      reg_expect(REG_CNT_UNCORR, 0, "CNT_UNCORR after reset");
-      reg_expect(REG_CNT_PARITY, 0, "CNT_PARITY after reset");
-      reg_expect(REG_TRK_LIVE, 0, "TRK_LIVE at idle");
-      reg_expect(12'h100, 0, "unmapped register");
-      reg_write(REG_ID, 32'hffff_ffff);
-      reg_expect(REG_ID, 32'h4353_5001, "ID after write");
-      reg_write(REG_IRQ_MASK, 32'h1f);
-      reg_expect(REG_IRQ_MASK, 32'h1f, "IRQ_MASK");
-      expect_irq(0, "no error yet");
+    start_block();
+    checks_relaxed = 1;
+    reg_expect(REG_ID, 32'h4353_5001, "ID");
+    reg_expect(REG_READY, 1, "READY");
+    reg_expect(REG_STATUS, 0, "STATUS after reset");
+    reg_expect(REG_CNT_CORR, 0, "CNT_CORR after reset");
+    reg_expect(REG_CNT_UNCORR, 0, "CNT_UNCORR after reset");
+    reg_expect(REG_CNT_PARITY, 0, "CNT_PARITY after reset");
+    reg_expect(REG_TRK_LIVE, 0, "TRK_LIVE at idle");
+    reg_expect(12'h100, 0, "unmapped register");
+    reg_write(REG_ID, 32'hffff_ffff);
+    reg_expect(REG_ID, 32'h4353_5001, "ID after write");
+    reg_write(REG_IRQ_MASK, 32'h1f);
+    reg_expect(REG_IRQ_MASK, 32'h1f, "IRQ_MASK");
+    expect_irq(0, "no error yet");
 
-      // single-bit errors
-      a = make_line(0, 1, 1);
-      va = random_data();
-      reg_write(REG_INJECT, 1);
-      reg_expect(REG_INJECT, 1, "INJECT");
-      u = stash(a, 0, va);
-      expect_stash(u, 2'd0);
-      reg_write(REG_INJECT, 0);
-      corrected = 0;
-      for (int i = 0; i < 4; i++) begin
-        error_read(a, i % 2, 2'd1);
-        corrected++;
-        reg_expect(REG_STATUS, 32'h1, "STATUS after corrected error");
-        reg_expect(REG_CNT_CORR, corrected, "CNT_CORR");
-        expect_irq(1, "corrected error");
-        reg_write(REG_STATUS, 32'h1);
-        reg_expect(REG_STATUS, 0, "STATUS after W1C");
-        expect_irq(0, "after W1C");
-      end
-
-      // a forwarded line is corrected
-      b = make_line(1, 2, 5);
-      va = random_data();
-      reg_write(REG_INJECT, 1);
-      u = stash(b, 1, va);
-      expect_stash(u, 2'd0);
-      reg_write(REG_INJECT, 0);
-      u = snoop(OP_SNP_DATA, b);
-      expect_snoop(u, 2'd3, va);
-      if (host_pending[u].poison) fail("corrected forwarded line poisoned");
+    // single-bit errors
+    a = make_line(0, 1, 1);
+    va = random_data();
+    reg_write(REG_INJECT, 1);
+    reg_expect(REG_INJECT, 1, "INJECT");
+    u = stash(a, 0, va);
+    expect_stash(u, 2'd0);
+    reg_write(REG_INJECT, 0);
+    corrected = 0;
+    for (int i = 0; i < 4; i++) begin
+      error_read(a, i % 2, 2'd1);
       corrected++;
-      reg_expect(REG_CNT_CORR, corrected, "CNT_CORR after a forwarded line");
+      reg_expect(REG_STATUS, 32'h1, "STATUS after corrected error");
+      reg_expect(REG_CNT_CORR, corrected, "CNT_CORR");
+      expect_irq(1, "corrected error");
       reg_write(REG_STATUS, 32'h1);
-
-      // double-bit errors
-      b = make_line(1, 2, 1);
-      reg_write(REG_INJECT, 2);
-      u = stash(b, 1, random_data());
-      expect_stash(u, 2'd0);
-      reg_write(REG_INJECT, 0);
-      error_read(b, 1, 2'd2);
-      reg_expect(REG_STATUS, 32'h2, "STATUS after uncorrectable error");
-      reg_expect(REG_CNT_UNCORR, 1, "CNT_UNCORR");
-      expect_irq(1, "uncorrectable error");
-      u = snoop(OP_SNP_DATA, b);
-      wait_host(u);
-      if (host_pending[u].rsp_state != 2'd3 || !host_pending[u].poison) fail("snoop of a double-error line not poisoned");
-      reg_expect(REG_CNT_UNCORR, 2, "CNT_UNCORR after snoop");
-      reg_expect(REG_CNT_CORR, corrected, "CNT_CORR after uncorrectable reads");
-      reg_write(REG_STATUS, 32'h2);
-      expect_irq(0, "after W1C");
-      u = snoop(OP_SNP_INV, b);
-      wait_host(u);
-
-      // tag parity
-      c = make_line(2, 3, 1);
-      reg_write(REG_INJECT, 3);
-      u = stash(c, 0, random_data());
-      expect_stash(u, 2'd0);
-      reg_write(REG_INJECT, 0);
-      u = snoop(OP_SNP_CUR, c);
-      expect_snoop(u, 2'd0, '0);
-      reg_expect(REG_STATUS, 32'h4, "STATUS after parity error");
-      reg_expect(REG_CNT_PARITY, 1, "CNT_PARITY");
-      reg_write(REG_STATUS, 32'h4);
-
-      // memory write error
-      z = make_line(3, 4, 3);
-      error_lines[z] = 1;
-      u = stash(make_line(3, 4, 1), 1, random_data());
-      expect_stash(u, 2'd0);
-      u = stash(make_line(3, 4, 2), 1, random_data());
-      expect_stash(u, 2'd0);
-      u = stash(z, 1, random_data());
-      expect_stash(u, 2'd1);
-      wait_idle();
-      reg_expect(REG_STATUS, 32'h8, "STATUS after memory write error");
-      reg_write(REG_STATUS, 32'h8);
-
-      // protocol errors
-      reg_write(REG_IRQ_MASK, 32'h10);
-      void'(host_send(3'd5, fresh_any(), 0, '0));
-      step(20);
-      check_credits();
-      reg_expect(REG_STATUS, 32'h10, "STATUS after reserved opcode");
-      expect_irq(1, "protocol error");
-      reg_write(REG_STATUS, 32'h10);
       reg_expect(REG_STATUS, 0, "STATUS after W1C");
-      expect_irq(0, "protocol error cleared");
+      expect_irq(0, "after W1C");
+    end
 
-      // a GO and a fill for each free entry, and for each id past the tracker
-      for (int id = 0; id < TRACKER_MAX; id++) begin
-        for (int kind = 0; kind < 2; kind++) begin
-          host_grant_t g;
-          string what;
-          what = (kind == 0) ? "GO" : "fill";
-          g.due = cycle;
-          g.is_go = kind == 0;
-          g.cqid = 12'(id);
-          g.state = 2'd2;
-          g.addr = '0;
-          grant_queue.push_back(g);
-          step(20);
-          reg_expect(REG_STATUS, 32'h10, $sformatf("STATUS after a %s for idle id %0d", what, id));
-          reg_write(REG_STATUS, 32'h10);
-        end
-      end
-      step(20);
-      check_credits();
+    // a forwarded line is corrected
+    b = make_line(1, 2, 5);
+    va = random_data();
+    reg_write(REG_INJECT, 1);
+    u = stash(b, 1, va);
+    expect_stash(u, 2'd0);
+    reg_write(REG_INJECT, 0);
+    u = snoop(OP_SNP_DATA, b);
+    expect_snoop(u, 2'd3, va);
+    if (host_pending[u].poison) fail("corrected forwarded line poisoned");
+    corrected++;
+    reg_expect(REG_CNT_CORR, corrected, "CNT_CORR after a forwarded line");
+    reg_write(REG_STATUS, 32'h1);
 
-      // errors in both phases with the interrupt masked off and on
-      reg_write(REG_IRQ_MASK, 32'h0);
-      for (int i = 0; i < 2; i++) begin
-        error_read(a, i, 2'd1);
-        corrected++;
-        expect_irq(0, "masked error");
+    // double-bit errors
+    b = make_line(1, 2, 1);
+    reg_write(REG_INJECT, 2);
+    u = stash(b, 1, random_data());
+    expect_stash(u, 2'd0);
+    reg_write(REG_INJECT, 0);
+    error_read(b, 1, 2'd2);
+    reg_expect(REG_STATUS, 32'h2, "STATUS after uncorrectable error");
+    reg_expect(REG_CNT_UNCORR, 1, "CNT_UNCORR");
+    expect_irq(1, "uncorrectable error");
+    u = snoop(OP_SNP_DATA, b);
+    wait_host(u);
+    if (host_pending[u].rsp_state != 2'd3 || !host_pending[u].poison) fail("snoop of a double-error line not poisoned");
+    reg_expect(REG_CNT_UNCORR, 2, "CNT_UNCORR after snoop");
+    reg_expect(REG_CNT_CORR, corrected, "CNT_CORR after uncorrectable reads");
+    reg_write(REG_STATUS, 32'h2);
+    expect_irq(0, "after W1C");
+    u = snoop(OP_SNP_INV, b);
+    wait_host(u);
+
+    // tag parity
+    c = make_line(2, 3, 1);
+    reg_write(REG_INJECT, 3);
+    u = stash(c, 0, random_data());
+    expect_stash(u, 2'd0);
+    reg_write(REG_INJECT, 0);
+    u = snoop(OP_SNP_CUR, c);
+    expect_snoop(u, 2'd0, '0);
+    reg_expect(REG_STATUS, 32'h4, "STATUS after parity error");
+    reg_expect(REG_CNT_PARITY, 1, "CNT_PARITY");
+    reg_write(REG_STATUS, 32'h4);
+
+    // memory write error
+    z = make_line(3, 4, 3);
+    error_lines[z] = 1;
+    u = stash(make_line(3, 4, 1), 1, random_data());
+    expect_stash(u, 2'd0);
+    u = stash(make_line(3, 4, 2), 1, random_data());
+    expect_stash(u, 2'd0);
+    u = stash(z, 1, random_data());
+    expect_stash(u, 2'd1);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h8, "STATUS after memory write error");
+    reg_write(REG_STATUS, 32'h8);
+
+    // protocol errors
+    reg_write(REG_IRQ_MASK, 32'h10);
+    void'(host_send(3'd5, fresh_any(), 0, '0));
+    step(20);
+    check_credits();
+    reg_expect(REG_STATUS, 32'h10, "STATUS after reserved opcode");
+    expect_irq(1, "protocol error");
+    reg_write(REG_STATUS, 32'h10);
+    reg_expect(REG_STATUS, 0, "STATUS after W1C");
+    expect_irq(0, "protocol error cleared");
+
+    // a GO and a fill for each free entry, and for each id past the tracker
+    for (int id = 0; id < TRACKER_MAX; id++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        host_grant_t g;
+        string what;
+        what = (kind == 0) ? "GO" : "fill";
+        g.due = cycle;
+        g.is_go = kind == 0;
+        g.cqid = 12'(id);
+        g.state = 2'd2;
+        g.addr = '0;
+        grant_queue.push_back(g);
+        step(20);
+        reg_expect(REG_STATUS, 32'h10, $sformatf("STATUS after a %s for idle id %0d", what, id));
+        reg_write(REG_STATUS, 32'h10);
       end
-      reg_expect(REG_CNT_CORR, corrected, "CNT_CORR in both phases");
-      reg_write(REG_IRQ_MASK, 32'h1);
-      expect_irq(1, "unmasked error");
-      reg_write(REG_STATUS, 32'h1f);
-      expect_irq(0, "all cleared");
-      fork errors_strobes(); join
-      fork errors_write_and_read(); join
-      fork errors_w1c_race(); join
-      fork errors_two_banks(); join
-      fork errors_write_paths(); join
-      fork errors_parity_ways(); join
-      fork errors_parity_rewrite(); join
-      fork errors_sweep_parity(); join
-      fork errors_counter_saturates(); join
-      checks_relaxed = 0;
-      wait_idle();
-      check_credits();
-    end join
+    end
+    step(20);
+    check_credits();
+
+    // errors in both phases with the interrupt masked off and on
+    reg_write(REG_IRQ_MASK, 32'h0);
+    for (int i = 0; i < 2; i++) begin
+      error_read(a, i, 2'd1);
+      corrected++;
+      expect_irq(0, "masked error");
+    end
+    reg_expect(REG_CNT_CORR, corrected, "CNT_CORR in both phases");
+    reg_write(REG_IRQ_MASK, 32'h1);
+    expect_irq(1, "unmasked error");
+    reg_write(REG_STATUS, 32'h1f);
+    expect_irq(0, "all cleared");
+    fork errors_strobes(); join
+    fork errors_write_and_read(); join
+    fork errors_w1c_race(); join
+    fork errors_two_banks(); join
+    fork errors_write_paths(); join
+    fork errors_parity_ways(); join
+    fork errors_parity_rewrite(); join
+    fork errors_sweep_parity(); join
+    fork errors_counter_saturates(); join
+    checks_relaxed = 0;
+    wait_idle();
+    check_credits();
   endtask
 
   task automatic test_random();
     int random_cycles;
-    fork begin
-      if (!$value$plusargs("cycles=%d", random_cycles)) random_cycles = 40000;
-      start_block();
-      host_grant_state_rd = 0;
-      host_go_delay_min = 8;
-      host_go_delay_max = 80;
-      engine_ready_percent = 70;
-      if (seed % 2 == 0) begin
-        pool_sets = 16;
-        pool_tags = 4;
-        traffic_percent = 80;
-      end
-      random_traffic(random_cycles);
-      wait_idle();
-      check_credits();
-      engine_ready_percent = 100;
-      sweep_lines();
-      check_credits();
-    end join
+    if (!$value$plusargs("cycles=%d", random_cycles)) random_cycles = 40000;
+    start_block();
+    host_grant_state_rd = 0;
+    host_go_delay_min = 8;
+    host_go_delay_max = 80;
+    engine_ready_percent = 70;
+    if (seed % 2 == 0) begin
+      pool_sets = 16;
+      pool_tags = 4;
+      traffic_percent = 80;
+    end
+    random_traffic(random_cycles);
+    wait_idle();
+    check_credits();
+    engine_ready_percent = 100;
+    sweep_lines();
+    check_credits();
   endtask
 
   initial begin
@@ -5492,15 +5479,13 @@ module csp_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": test_workload();
-      "upgrades": test_upgrades();
-      "latency": test_latency();
-      "hazards": test_hazards();
-      "coherence": test_coherence();
-      "resets": test_resets();
-      "errors": test_errors();
-      "random": test_random();
-      "victim": test_victim();
-      "paths": test_paths();
+      "upgrades": fork test_upgrades(); join
+      "latency": fork test_latency(); join
+      "hazards": fork test_hazards(); join
+      "resets": fork test_resets(); join
+      "errors": fork test_errors(); join
+      "random": fork test_random(); join
+      "coherence", "victim", "paths": fork test_paths(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (prefetch_matches > 0)
