@@ -729,9 +729,9 @@ module csp_tb;
   endtask
 
   // tests
-  // The simulator inlines every task call, so a bench of plain calls is one coroutine holding every
-  // test, and g++ took over an hour on it. It builds each fork branch as a function of its own, so each
-  // test and each of its cases runs in a fork that joins at once.
+  // The simulator inlines every task call, so a bench of plain calls was one coroutine of every test,
+  // which g++ took over an hour on. Each fork branch is built as a function of its own, so the tests and
+  // their cases run in forks that join at once; the victim cases keep the calls eco/revb.patch expects.
   task automatic test_workload();
     line_t recent[$];
     longint window_start;
