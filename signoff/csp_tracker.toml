@@ -1,6 +1,6 @@
 include = "signoff/csp_tracker.limits.toml"
-# The testbench's C++ takes about an hour to compile at sign-off's -O1, and make ci builds it for
-# three levels, coverage and mutants at once, so every time-out is tripled as at the top.
+# make ci builds the testbench for three levels, coverage and mutants at once, so every time-out is
+# tripled as at the top.
 patience = 3
 design = "designs/csp_tracker.json"
 

@@ -23,11 +23,7 @@ partitions' port budgets now follow the specification's split, 300 ps inside eac
 841 ps outside every pin, and the top's clock trunk and leaves are LVT. The bank and tracker layouts
 that passed sign-off (csp_bank-eco-3 OPEN with the mutants row alone, csp_tracker-eco-3 PASS, both on
 commit 74342fa) were closed at 776 ps, and the tracker's on RTL before the stash match, so they no
-longer stand for the design. At 841 ps both partitions are now finished, and neither meets timing:
-the bank reads setup -48.0 ps and hold -2.6 ps with 0 router violations after its ECO's flavour
-swaps, hold cells and sizing (csp_bank-eco-5), and the tracker, whose ECO now puts delay cells sized to the slack they move on its early-clocked
-entry registers and its hold misses, setup -17.4 ps with hold met in the flow's report, routed clean
-(csp_tracker-eco-5; -57.1 ps in csp_tracker-eco-4). The top on this round's RTL has its LVT trunk
+longer stand for the design. At 841 ps the tracker now meets timing in sign-off (setup +2.5 ps, hold +0.8 ps, csp_tracker-eco-7): its ECO puts delay cells sized to the slack they move on its early-clocked entry registers and its hold misses, upstream of a data pin where that pin cannot take one, and a second pass swaps flavours on the extracted result. The bank, with `rsp_ready` moved beside its clock pin so that the response register's gate enables meet setup, misses setup by 3.7 ps on two request line bits and hold by 23.4 ps on 83 port-to-register paths at the fast corner, with slew and utilisation now within their limits (csp_bank-eco-6; -48.7 ps and -5.4 ps in csp_bank-eco-5). The top on this round's RTL has its LVT trunk
 (bank pins 299 to 308 ps) but has not been routed: with an inverter of its own at each tracker fill
 pin its global route ends thirty iterations at an overflow of 960, in the column beside the tracker's
 west end (csp_top-grt-54; csp_top-grt-53 without them rose again and was stopped). Every figure of timing here is an estimate, since the SRAM view is
@@ -54,16 +50,16 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
 | coherence bench | every run passes | every run but `workload` (its stash rate, 999) passes at the top with this round's cases, the crossing cases under the host model's own checks and `forward_beside_decline_streams` among them (sign-off's bench at the top on commits 2574b0c and 0413d34, 12 of 13); the bank's and tracker's bench runs were last read in the CI dry run of commit da30228, where they stopped at sign-off's hour of compilation, now tripled; before this round every run passed at every level on commit 74342fa | the patch applies to the mended RTL and bench, and `victim` and `coherence` pass on it (Verilator -O0, commits 2574b0c and 0413d34); its full bench not run on them (every run passed on the sources of commit 08cda73) | sign-off's bench on commits 2574b0c and 0413d34; full sign-off runs on commit 74342fa; revision B csp_bank-revb-bench-1 |
 | `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-5, sign-off `--only` (commit 0c13c3b) |
-| `csp_bank` utilisation | 52.0% to 53.5% | 53.6% (4,966 of 9,270 um2), above the band by the ECO's 78 hold cells (53.4% routed before the ECO); 53.2% at 776 ps (csp_bank-eco-3) | 53.8% (4,986 um2) | `check-utilisation-csp_bank` on csp_bank-eco-5, `check-utilisation-csp_bank-revb` on csp_bank-revb-3 |
-| `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-5, csp_bank-revb-3, sign-off `--only` |
-| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 841 ps outside each pin, estimates on the typical-only SRAM view, sign-off: setup -48.7 ps at SS (`rsp_ready` into the response register's gate enables, 74 endpoints), hold -5.4 ps at FF (50 endpoints), 30 slew pins over at SS (worst 0.366 ns against 0.32); at 776 ps setup +5.9 ps and hold +2.6 ps (csp_bank-eco-3) | setup -50.1 ps, hold -5.7 ps, 27 slew pins over | csp_bank-eco-5, csp_bank-revb-3, sign-off `--only` (commit 0c13c3b) |
+| `csp_bank` utilisation | 52.0% to 53.5% | 53.4% (4,950 of 9,270 um2), with the ECO's 144 data delay cells (53.3% routed before it); 53.6% on csp_bank-eco-5 with its 78 HB2 hold cells | 53.8% (4,986 um2) on csp_bank-revb-3 | `check-utilisation-csp_bank` on csp_bank-eco-6, `check-utilisation-csp_bank-revb` on csp_bank-revb-3 |
+| `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-6, csp_bank-revb-3, sign-off `--only` |
+| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 841 ps outside each pin, estimates on the typical-only SRAM view, sign-off: setup -3.7 ps at SS (two request line bits into their line registers), hold -23.4 ps at FF (83 input ports into their first registers, `rst_n` into `req_room_install` the worst), slew and capacitance within limits (csp_bank-eco-6); -48.7 ps (`rsp_ready` into the response register's gate enables), -5.4 ps and 30 slew pins on csp_bank-eco-5; at 776 ps setup +5.9 ps and hold +2.6 ps (csp_bank-eco-3) | on csp_bank-eco-5: setup -50.1 ps, hold -5.7 ps, 27 slew pins over | csp_bank-eco-6 (commit 2f324fe), csp_bank-revb-3 (commit 0c13c3b), sign-off `--only` |
 | `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 285.1 ps routed (185.7 to 273.0 ps nominal); skew and port register skew pass | | csp_bank-route-9, csp_bank-eco-3 |
 | `csp_bank` IR drop, power | 1% | within 1% on both rails; 40.7 mW | | csp_bank-eco-3, full sign-off run |
 | `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 19 of 20 in control | | csp_bank-eco-3, full sign-off run |
-| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: sign-off `--only` without the function, power and IR checks gives FAIL, slack and electrical, 17 checks pass (csp_bank-eco-5); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | FAIL: slack and electrical as the base, equiv open at the tool's limit (15 registers, proved by `make revb-cone-check`), frozen and goals (171 cells) pass, 18 checks pass (csp_bank-revb-3); bench and coverage passed on the sources of commit 08cda73 | csp_bank-eco-5, csp_bank-revb-3 (commit 0c13c3b); csp_bank-eco-3; csp_bank-revb-bench-1 |
+| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: sign-off `--only` without the function, power and IR checks gives OPEN on slack alone, 11 checks pass (csp_bank-eco-6); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | FAIL: slack and electrical as the base, equiv open at the tool's limit (15 registers, proved by `make revb-cone-check`), frozen and goals (171 cells) pass, 18 checks pass (csp_bank-revb-3); bench and coverage passed on the sources of commit 08cda73 | csp_bank-eco-6 (commit 2f324fe), csp_bank-revb-3 (commit 0c13c3b); csp_bank-eco-3; csp_bank-revb-bench-1 |
 | `csp_tracker` die | at most 13,850 um2 | 13,829 um2 (142.668 x 96.93 um) with the stash match | the same tracker | csp_tracker-eco-4, commit 9239f38 |
-| `csp_tracker` utilisation | 54.0% to 55.5% | 55.4% (5,639 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-5 |
-| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, sign-off after the ECO's sized delay cells (51 on early-clocked entry registers' clock pins, 82 on data pins): setup -13.0 ps at SS (`go_state` into `g_entry[19]`'s `no_install` flag, 5 endpoints), hold -1.1 ps at FF (3 allocation address inputs), 0 slew and capacitance pins (csp_tracker-eco-5); before them -52.5 ps and -27.4 ps (csp_tracker-eco-4). Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-5, sign-off `--only` (commit 1000726); csp_tracker-eco-4 (commit 9239f38) |
+| `csp_tracker` utilisation | 54.0% to 55.5% | 55.4% (5,641 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-7 |
+| `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, sign-off: setup +2.5 ps at SS (`go_cqid[4]` into `g_entry[15]`'s `have_go`), hold +0.8 ps at FF (`fill_data[84]`), 0 slew and capacitance pins (csp_tracker-eco-7: 52 clock and 109 data delay cells, then a swap-only pass); -9.0 ps and +0.8 ps before the swap pass (csp_tracker-eco-6), -13.0 ps and -1.1 ps (csp_tracker-eco-5), -52.5 ps and -27.4 ps (csp_tracker-eco-4). Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-7, sign-off `--only` (commit f225c2b) |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
 | `csp_tracker` full sign-off run | SIGNOFF PASS | at 841 ps with the stash match: sign-off `--only` (routing, drc, lvs, equiv, parasitics, slack, clocks, electrical, sdc, constrained) fails on slack alone, -13.0 ps setup and -1.1 ps hold (csp_tracker-eco-5; -52.5 and -27.4 ps on csp_tracker-eco-4); before the stash match at 776 ps SIGNOFF PASS, 28 checks (csp_tracker-eco-3, commit 74342fa) | the same tracker | csp_tracker-eco-4 (commit 9239f38); csp_tracker-eco-3 |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
@@ -75,7 +71,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; the top's row grid 0.68 to 1.16% at the bank pin nodes and 1.29% over its cells in the project's own analysis, not yet routed; sign-off read 16.7% and 28.5% on the old grid (csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-ir-2, csp_top-route-2 |
 | flat timing across the levels | met | estimates: func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
-| SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.8%, tracker 8.9% (csp_tracker-eco-5), none among registers and clock cells (csp_bank-eco-4's sizing took six, held from it since commit 0c13c3b) | | `check-slvt-LEVEL` on csp_bank-eco-5 and csp_tracker-eco-4 |
+| SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.7% (csp_bank-eco-6), tracker 9.3% (csp_tracker-eco-7), none among registers and clock cells (csp_bank-eco-4's sizing took six, held from it since commit 0c13c3b) | | `check-slvt-LEVEL` on csp_bank-eco-6 and csp_tracker-eco-7 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | not measurable on this round's RTL, since both need every bench run to pass and the workload run fails at 999 stash lines per kcycle (`signoff/pending`); before this round 28 of 30 (93.3%) and 19 of 20 in control (95%), coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit da30228; before: CI dry run of commit 419903a |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 176 cells added or moved by `eco-disturbance` (171 by sign-off's goal), clock tree unchanged, all in the bank | csp_bank-revb-3, commit 0c13c3b |
 | full sign-off run | SIGNOFF PASS at every level | at 841 ps, sign-off `--only` without the function, power and IR checks: bank FAIL (slack, electrical), tracker FAIL (slack); top not run on the row floorplan (FAIL on csp_top-route-2); at 776 ps bank OPEN (mutants alone) and tracker PASS on commit 74342fa | bank FAIL (slack, electrical; equiv at the tool's limit) on csp_bank-revb-3; `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-5, csp_tracker-eco-4, csp_bank-revb-3 |
@@ -154,12 +150,10 @@ Open, with the figures and causes in `signoff/pending`:
 - The stash rate with uniform dirty stashes: 999 per kcycle into sets full of M lines and 1000 from
   a pool of 600 lines (bench `workload`, commit 28b6239), against 1000, since the shared response bus
   idles after a run of declines to one bank (a bank shows one response every second cycle).
-- The partitions at the specification's port budgets (841 ps outside every pin), finished: the bank
-  misses setup by 48.0 ps, from `rsp_ready` into the response register's gate enables, whose copies
-  are clocked 71 ps ahead of the reference register, after the ECO's swaps and sizing, and hold by
-  2.6 ps (csp_bank-eco-5); its utilisation is 53.6%, above its band by the ECO's hold cells. The
-  tracker misses setup by 17.4 ps in the flow's report after its ECO's sized delay cells (csp_tracker-eco-5;
-  57.1 ps before), where the hold on a register's data pins leaves no room for a larger clock cell.
+- The bank at the specification's port budgets (841 ps outside every pin), finished: it misses setup
+  by 3.7 ps on two request line bits and hold by 23.4 ps at the fast corner on 83 paths from input
+  ports into their first registers, which its ECO's own timing read as met (csp_bank-eco-6). Sign-off
+  times those ports from a register clocked about 50 ps before the capturing one.
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - Revision B on this round's base bank (csp_bank-revb-3): 176 cells added or moved, clock tree
