@@ -197,11 +197,12 @@ eco-disturbance-case:
 	$(call eco_disturbance_case,bank_eco_clock_sink,clock tree changes)
 
 # SEC-DED registers of revision B whose next state sign-off's equivalence check leaves undecided
-# (csp_bank-revb-2 and -3). Their cones in the final netlist and in the resynthesised reference are compared
+# (csp_bank-revb-2, -3 and -4). Their cones in the final netlist and in the resynthesised reference are compared
 # by ABC's cec, with the scan and test ports held as in functional mode.
 REVB_CONE_REGISTERS := err_corr err_uncorr rsp_data[452] rsp_data[458] rsp_data[468] rsp_data[483] rsp_data[494] \
 	rsp_data[498] rsp_data[499] rsp_data[500] rsp_data[502] rsp_status[0] rsp_status[1] skid_status[0] skid_status[1] \
-	u_slice_high.check_wdata[1] u_slice_high.skid_data[246] u_slice_low.check_wdata[16]
+	u_slice_high.check_wdata[1] u_slice_high.skid_data[246] u_slice_low.check_wdata[16] rsp_data[507] rsp_data[508] \
+	rsp_data[509] rsp_data[510] u_slice_high.check_wdata[2] u_slice_high.skid_data[251]
 BANK_MACRO_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_128x64.lib)
 cone_check = python3 scripts/cone_cec.py --reference $(REVB_BUILD)/1_2_yosys.v --netlist $(REVB_BUILD)/6_final.v \
 	--odb $(REVB_BUILD)/6_final.odb --top csp_bank --liberty $(ECO_LIBERTY) --macros $(BANK_MACRO_LIBERTY) \

@@ -128,3 +128,4 @@ csp_tracker-eco-6,2026-12-29,f225c2b,csp_tracker,csp_tracker-route-8's database;
 csp_tracker-eco-7,2026-12-29,f225c2b,csp_tracker,swap-only second ECO pass on csp_tracker-eco-6's result; finished; sign-off --only setup +2.5 ps hold +0.8 ps,-0.007,-0.062,,0,,0,,41881
 csp_bank-route-11,2026-12-29,f225c2b,csp_bank,rsp_ready beside clk and the enable's gate moved to it; global route (flow),-0.086,-0.231,,0,,5,,
 csp_bank-eco-6,2026-12-29,f225c2b+,csp_bank,ECO with hold swaps and the delay ladder plus a swap pass on csp_bank-route-11; finished; sign-off --only setup -3.7 ps hold -23.4 ps,-0.028,-0.383,,0,,0,,30673
+csp_bank-revb-4,2026-12-29,8c8b63c+,csp_bank,revision B's ECO on csp_bank-eco-6; finished; full sign-off FAIL on a stale pending row alone,-0.004,-0.008,,0,,0,,

@@ -338,7 +338,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set held [eco_hold_beyond $::eco_added]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+# sizing only, since buffering stops the resizer while the incremental global route is open (RSZ-0074
+# on u_queue.after[0], revision B on csp_bank-eco-6)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -repair_tns 100 -sequence sizeup -skip_buffer_removal \
+  -skip_pin_swap -skip_gate_cloning
 foreach object $held {
   $object setDoNotTouch 0
 }

@@ -48,20 +48,20 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, the bank's full sign-off run on commit 74342fa; revision B commit fa86b18 |
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, the bank's full sign-off run on commit 74342fa |
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
-| coherence bench | every run passes | every run but `workload` (its stash rate, 999) passes at the top with this round's cases, the crossing cases under the host model's own checks and `forward_beside_decline_streams` among them (sign-off's bench at the top on commits 2574b0c and 0413d34, 12 of 13); the bank's and tracker's bench runs were last read in the CI dry run of commit da30228, where they stopped at sign-off's hour of compilation, now tripled; before this round every run passed at every level on commit 74342fa | the patch applies to the mended RTL and bench, and `victim` and `coherence` pass on it (Verilator -O0, commits 2574b0c and 0413d34); its full bench not run on them (every run passed on the sources of commit 08cda73) | sign-off's bench on commits 2574b0c and 0413d34; full sign-off runs on commit 74342fa; revision B csp_bank-revb-bench-1 |
+| coherence bench | every run passes | every run but `workload` (its stash rate, 999) passes at the top with this round's cases, the crossing cases under the host model's own checks and `forward_beside_decline_streams` among them (sign-off's bench at the top on commits 2574b0c and 0413d34, 12 of 13); in the full sign-off runs of the bank and the tracker every run but `workload` passes as well (12 of 13 and 11 of 12, commit ba115d7), with the bench now built in about 80 s against about 85 minutes; before this round every run passed at every level on commit 74342fa | the patch applies to the mended RTL and bench, and `victim` and `coherence` pass on it (Verilator -O0, commits 2574b0c and 0413d34); its full bench not run on them (every run passed on the sources of commit 08cda73) | sign-off's bench on commits 2574b0c and 0413d34; full sign-off runs of csp_bank-eco-6 and csp_tracker-eco-7 (commit ba115d7) and on commit 74342fa; revision B csp_bank-revb-bench-1 |
 | `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-5, sign-off `--only` (commit 0c13c3b) |
-| `csp_bank` utilisation | 52.0% to 53.5% | 53.4% (4,950 of 9,270 um2), with the ECO's 144 data delay cells (53.3% routed before it); 53.6% on csp_bank-eco-5 with its 78 HB2 hold cells | 53.8% (4,986 um2) on csp_bank-revb-3 | `check-utilisation-csp_bank` on csp_bank-eco-6, `check-utilisation-csp_bank-revb` on csp_bank-revb-3 |
-| `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-6, csp_bank-revb-3, sign-off `--only` |
-| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 841 ps outside each pin, estimates on the typical-only SRAM view, sign-off: setup -3.7 ps at SS (two request line bits into their line registers), hold -23.4 ps at FF (83 input ports into their first registers, `rst_n` into `req_room_install` the worst), slew and capacitance within limits (csp_bank-eco-6); -48.7 ps (`rsp_ready` into the response register's gate enables), -5.4 ps and 30 slew pins on csp_bank-eco-5; at 776 ps setup +5.9 ps and hold +2.6 ps (csp_bank-eco-3) | on csp_bank-eco-5: setup -50.1 ps, hold -5.7 ps, 27 slew pins over | csp_bank-eco-6 (commit 2f324fe), csp_bank-revb-3 (commit 0c13c3b), sign-off `--only` |
+| `csp_bank` utilisation | 52.0% to 53.5% | 53.4% (4,950 of 9,270 um2), with the ECO's 144 data delay cells (53.3% routed before it); 53.6% on csp_bank-eco-5 with its 78 HB2 hold cells | 53.6% (4,971 um2), above the band by the patch's 169 cells | `check-utilisation-csp_bank` on csp_bank-eco-6, `check-utilisation-csp_bank-revb` on csp_bank-revb-4 |
+| `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-6, csp_bank-revb-4 |
+| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 841 ps outside each pin, estimates on the typical-only SRAM view, sign-off: setup -3.7 ps at SS (two request line bits into their line registers), hold -23.4 ps at FF (83 input ports into their first registers, `rst_n` into `req_room_install` the worst), slew and capacitance within limits (csp_bank-eco-6); -48.7 ps (`rsp_ready` into the response register's gate enables), -5.4 ps and 30 slew pins on csp_bank-eco-5; at 776 ps setup +5.9 ps and hold +2.6 ps (csp_bank-eco-3) | setup -3.8 ps, hold -23.6 ps (81 endpoints), slew within limits | csp_bank-eco-6 (commit 2f324fe), csp_bank-revb-4, full runs |
 | `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 285.1 ps routed (185.7 to 273.0 ps nominal); skew and port register skew pass | | csp_bank-route-9, csp_bank-eco-3 |
 | `csp_bank` IR drop, power | 1% | within 1% on both rails; 40.7 mW | | csp_bank-eco-3, full sign-off run |
 | `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 19 of 20 in control | | csp_bank-eco-3, full sign-off run |
-| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: sign-off `--only` without the function, power and IR checks gives OPEN on slack alone, 11 checks pass (csp_bank-eco-6); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | FAIL: slack and electrical as the base, equiv open at the tool's limit (15 registers, proved by `make revb-cone-check`), frozen and goals (171 cells) pass, 18 checks pass (csp_bank-revb-3); bench and coverage passed on the sources of commit 08cda73 | csp_bank-eco-6 (commit 2f324fe), csp_bank-revb-3 (commit 0c13c3b); csp_bank-eco-3; csp_bank-revb-bench-1 |
+| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: SIGNOFF OPEN, 21 checks pass; open are slack (-3.7 ps setup, -23.4 ps hold), the bench (the workload run's stash rate, 999 per kcycle) and the checks that need every run to pass, coverage, mutants, gate-level simulation, power and IR (csp_bank-eco-6, commit ba115d7); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | OPEN on its listed misses: the full run read FAIL on a stale pending row alone (electrical, removed), 20 checks pass, frozen among them, with the base bank's slack, equiv open at the tool's limit (13 registers, proved with the earlier lists' 11 by `make revb-cone-check`) and the checks held back by the workload run (csp_bank-revb-4) | csp_bank-eco-6, csp_bank-revb-4 (full runs); csp_bank-eco-3 |
 | `csp_tracker` die | at most 13,850 um2 | 13,829 um2 (142.668 x 96.93 um) with the stash match | the same tracker | csp_tracker-eco-4, commit 9239f38 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 55.4% (5,641 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-7 |
 | `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, sign-off: setup +2.5 ps at SS (`go_cqid[4]` into `g_entry[15]`'s `have_go`), hold +0.8 ps at FF (`fill_data[84]`), 0 slew and capacitance pins (csp_tracker-eco-7: 52 clock and 109 data delay cells, then a swap-only pass); -9.0 ps and +0.8 ps before the swap pass (csp_tracker-eco-6), -13.0 ps and -1.1 ps (csp_tracker-eco-5), -52.5 ps and -27.4 ps (csp_tracker-eco-4). Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-7, sign-off `--only` (commit f225c2b) |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | at 841 ps with the stash match: sign-off `--only` (routing, drc, lvs, equiv, parasitics, slack, clocks, electrical, sdc, constrained) fails on slack alone, -13.0 ps setup and -1.1 ps hold (csp_tracker-eco-5; -52.5 and -27.4 ps on csp_tracker-eco-4); before the stash match at 776 ps SIGNOFF PASS, 28 checks (csp_tracker-eco-3, commit 74342fa) | the same tracker | csp_tracker-eco-4 (commit 9239f38); csp_tracker-eco-3 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | at 841 ps with the stash match: SIGNOFF OPEN, 22 checks pass, with slack met; open are the bench (the workload run's stash rate, 999 per kcycle) and the checks that need every run to pass, coverage, mutants, gate-level simulation, power and IR (csp_tracker-eco-7, commit ba115d7); before the stash match at 776 ps SIGNOFF PASS, 28 checks (csp_tracker-eco-3, commit 74342fa) | the same tracker | csp_tracker-eco-7 (full run, commit ba115d7); csp_tracker-eco-3 |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
 | `csp_top` global route | no overflow | on this round's RTL, with an inverter of its own at each tracker fill pin, total overflow 960 after thirty iterations (823 markers), in the column beside and under the tracker's west end (csp_top-grt-54, commit cf9794c); without them the congested global route of csp_top-cts-3's tree fell to about 3,300 congested gcells by its sixteenth iteration and rose again (5,481, overflow sum 9,592 at the twenty-first) and was stopped: the column under the tracker's west end, a new block at its north-east corner (`flit_data` and `u_host_tx.up_addr`) and a column between banks 1 and 2; before the round, 155 (router's total) after thirty iterations (csp_top-grt-52) | | csp_top-grt-54, commit cf9794c; csp_top-grt-53, commit b41ea73; csp_top-grt-52, commit 3f33072 |
@@ -73,8 +73,8 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.7% (csp_bank-eco-6), tracker 9.3% (csp_tracker-eco-7), none among registers and clock cells (csp_bank-eco-4's sizing took six, held from it since commit 0c13c3b) | | `check-slvt-LEVEL` on csp_bank-eco-6 and csp_tracker-eco-7 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | not measurable on this round's RTL, since both need every bench run to pass and the workload run fails at 999 stash lines per kcycle (`signoff/pending`); before this round 28 of 30 (93.3%) and 19 of 20 in control (95%), coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit da30228; before: CI dry run of commit 419903a |
-| revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 176 cells added or moved by `eco-disturbance` (171 by sign-off's goal), clock tree unchanged, all in the bank | csp_bank-revb-3, commit 0c13c3b |
-| full sign-off run | SIGNOFF PASS at every level | at 841 ps, sign-off `--only` without the function, power and IR checks: bank FAIL (slack, electrical), tracker FAIL (slack); top not run on the row floorplan (FAIL on csp_top-route-2); at 776 ps bank OPEN (mutants alone) and tracker PASS on commit 74342fa | bank FAIL (slack, electrical; equiv at the tool's limit) on csp_bank-revb-3; `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-5, csp_tracker-eco-4, csp_bank-revb-3 |
+| revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 173 cells added or moved by `eco-disturbance`, clock tree unchanged, all in the bank | csp_bank-revb-4 |
+| full sign-off run | SIGNOFF PASS at every level | at 841 ps: tracker OPEN with slack met, bank OPEN with slack, both on the checks that the workload run's stash rate (999 per kcycle) holds back; top not run on the row floorplan (FAIL on csp_top-route-2); at 776 ps bank OPEN (mutants alone) and tracker PASS on commit 74342fa | bank OPEN on its listed misses (csp_bank-revb-4, with a stale row removed after the run); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-6, csp_tracker-eco-7, csp_bank-revb-4 (full runs, commit ba115d7) |
 
 ## Closed and open
 
@@ -124,6 +124,15 @@ Closed, each with its run or commit:
   514 of them on scan inputs against 5,442, setup unchanged, shift simulation passing (csp_top-cts-1).
 - The top's supply grid with bank grids of their own: 0.68 to 1.16% at the bank pin nodes in the
   project's own analysis (csp_top-ir-2), and the modelled bumps written for the row die.
+- The testbench's C++ now builds in about 80 s at sign-off's -O1 (Verilator 38.6 s and g++ 40.4 s at
+  -j 3), against about 85 minutes, most of it one 23 MB coroutine: each test and case runs in a fork
+  of its own, the reference model's functions are static methods of a class, and each path case has
+  one call site (commits 2456edd to ba115d7). Every test and seed of the three levels, each path
+  case, the probed runs and revision B's runs print the same lines as before, and the bench's refusal
+  cases still refuse.
+- The tracker at the specification's split (841 ps outside every pin), meeting setup and hold in
+  sign-off (csp_tracker-eco-7); its full sign-off run is OPEN on the checks that the workload run's
+  stash rate holds back.
 - Hand-off views (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC by mode) of both
   partitions and of revision B's bank, from the layouts closed at 776 ps (csp_bank-eco-3,
   csp_tracker-eco-3, csp_bank-revb-2), and their pin orders; none yet of this round's partitions.
@@ -156,11 +165,14 @@ Open, with the figures and causes in `signoff/pending`:
   times those ports from a register clocked about 50 ps before the capturing one.
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
-- Revision B on this round's base bank (csp_bank-revb-3): 176 cells added or moved, clock tree
-  unchanged, router clean, frozen check and goals pass; it fails sign-off on the base bank's timing
-  and slew, and equivalence is left undecided on 15 registers at the tool's limit (proved by `make
-  revb-cone-check`); its bench passed on earlier sources (csp_bank-revb-bench-1), and `csp_top-revb`
-  waits for the base top.
+- Revision B on this round's base bank (csp_bank-revb-4): 173 cells added or moved, clock tree
+  unchanged, router clean, frozen check passes; its full run stands open on the base bank's timing,
+  on 13 registers left undecided at the prover's limit (proved by `make revb-cone-check`) and on the
+  checks that the workload run holds back; its utilisation is 53.6%, and `csp_top-revb` waits for
+  the base top.
+- The stash rate holds back every function check past the bench: coverage, mutants, gate-level
+  simulation, power and IR need every bench run to pass, and the workload run fails at 999 lines per
+  kcycle, at every level.
 - Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has
   not run.
 
