@@ -115,9 +115,10 @@ one for it. The memory write path gives two flags, room for one line and room fo
 granted while the register holds a line for it only when there is room for two, so it can take a
 line in every cycle. A forwarded snoop answer needs a cycle with no memory line on the bus and none
 entering the write table in the cycle before, so while one waits at a bank the memory write path is
-granted at most every third cycle. Every second cycle the round robin starts at a bank whose ``req_room`` is low,
-since that bank may hold the ingress, and the cycles between keep a round robin of their own, so
-no bank waits more than four of them. The tracker is not granted a
+granted at most every third cycle. The router counts each bank's requests, from the requests at
+the bank's pins and the responses it gives up, and every second cycle its order starts at the bank
+that holds the most, since that bank may hold the ingress. The cycles between keep a round robin of
+their own, so no bank waits more than four of them. The tracker is not granted a
 response while the register holds a miss and a fill leaves ``csp_host_rx`` in the same cycle,
 since ``brsp_ready`` then falls too late for the next cycle (Tracker entries). ``csp_host_rx``
 tells a fill from a stash's line ahead of its input registers, so the router takes the fill from a
@@ -267,11 +268,14 @@ The rate counts every stash, accepted or declined. Sustained dirty stashes fill 
 lines, and from then on most stashes are declined. A decline takes the shared response bus and the
 memory write path, each of which takes one line per cycle (Units, and Memory writes in flight). With
 nearly every stash declined the bus has to grant in nearly every cycle, while a bank shows one
-response every second cycle. After a run of stashes to one bank has filled its queue, the ingress
-head waits for that bank, the other banks drain, and the bus idles in the cycles in which only the
-bank granted just before has a response. Such a stream therefore falls a little short of one stash
-per cycle. The router's order for banks without room reduces the loss but does not remove it, and
-the figures stand in the README with their runs.
+response every second cycle. Two rules keep it granting. The d2h response channel's turn, decided a
+cycle ahead, counts a decline that was granted in the cycle before and still shows, so a bank that
+alone holds declines passes one every second cycle and not every third. And every second cycle the
+router's order starts at the bank that holds the most requests, so that bank drains at its full
+rate whatever the others hold, before its queue fills and holds the ingress head while the other
+banks drain. A cycle is still lost when a run of stashes to one bank fills its queue before it
+drains: over 20,000 cycles of new lines into sets full of M lines, four to seven, and the figures
+stand in the README with their runs.
 
 The host request credit loop is three cycles. A flit on the pins in cycle 0 leaves the ingress in
 cycle 1, its credit pulse is on the pins in cycle 2, and the host can send against it in cycle 3.

@@ -25,7 +25,7 @@ module csp_rsp_route
   input  logic                 brsp_ready,
   input  logic                 memwr_ready,
   input  logic                 memwr_ready_two,
-  input  logic [3:0]           bank_room,
+  input  logic [3:0]           bank_push,
   input  logic                 shared_ok,
   input  logic [3:0]           snoop_open,
   input  logic                 fill_valid,
@@ -60,8 +60,9 @@ module csp_rsp_route
   logic [3:0][11:0] accept_next;
   logic [1:0] last;
   logic [1:0] fair_last;
-  logic       full_first;
-  logic [1:0] full_bank;
+  logic       held_first;
+  logic [1:0] held_most;
+  logic [3:0][4:0] held;
   logic [1:0] index;
   logic [1:0] shared_bank;
   logic [31:0] owned_install;
@@ -158,11 +159,14 @@ module csp_rsp_route
   end
 
   // a decline or a forwarded snoop line waits for a turn on the host response channel
+  // A granted bank still shows its line in the cycle after its grant and may hold another behind it,
+  // which it shows in the next cycle; counting the granted line keeps the turn for that one, so a bank
+  // that alone holds declines passes one every second cycle, not every third.
   always_comb begin
     host_pending = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      host_pending = host_pending || (rsp_valid[b] && !granted[b] && (rsp_type[b] == RSP_STASH_DECLINE
-                                                                      || (rsp_type[b] == RSP_SNOOP && rsp_fwd[b])));
+      host_pending = host_pending || (rsp_valid[b] && (rsp_type[b] == RSP_STASH_DECLINE
+                                                       || (rsp_type[b] == RSP_SNOOP && rsp_fwd[b])));
     end
   end
 
@@ -177,31 +181,49 @@ module csp_rsp_route
     end
   end
 
-  // A bank without room for a request may hold the ingress, so every second cycle the order starts
-  // at such a bank. The other cycles keep a round robin of their own, so no bank waits without bound.
-  always_comb begin
-    full_bank = '0;
-    for (int b = 3; b >= 0; b--) begin
-      if (!bank_room[b]) begin
-        full_bank = 2'(b);
+  // Each bank's requests in its queue, pipeline and response registers, counted from the requests at
+  // its pins and the responses it gives up. The counts saturate, since they only order the banks.
+  for (genvar b = 0; b < 4; b++) begin : g_held
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held[b] <= '0;
+      end else if (bank_push[b] && !rsp_ready[b] && held[b] != '1) begin
+        held[b] <= held[b] + 5'd1;
+      end else if (!bank_push[b] && rsp_ready[b] && held[b] != '0) begin
+        held[b] <= held[b] - 5'd1;
       end
     end
   end
 
+  always_comb begin
+    logic [4:0] most;
+    held_most = '0;
+    most = held[0];
+    for (int b = 1; b < 4; b++) begin
+      if (held[b] > most) begin
+        held_most = 2'(b);
+        most = held[b];
+      end
+    end
+  end
+
+  // The ingress keeps arrival order, so a bank whose queue fills holds every stash behind the head,
+  // the other banks drain, and the bank left alone passes a response only every second cycle.
+  // Every second cycle the order therefore starts at the bank that holds the most, which then drains
+  // at its full rate whatever the others hold. The other cycles keep a round robin of their own, so
+  // no bank waits without bound.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last <= 2'd3;
       fair_last <= 2'd3;
-      full_first <= 1'b0;
+      held_first <= 1'b0;
     end else begin
-      if (grant != '0 && !full_first) begin
+      if (grant != '0 && !held_first) begin
         fair_last <= shared_bank;
       end
-      full_first <= bank_room != '1 && !full_first;
-      if (bank_room != '1 && !full_first) begin
-        last <= full_bank - 2'd1;
-      end else if (grant != '0 && !full_first) begin
-        last <= shared_bank;
+      held_first <= !held_first;
+      if (!held_first) begin
+        last <= held_most - 2'd1;
       end else begin
         last <= fair_last;
       end

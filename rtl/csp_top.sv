@@ -795,7 +795,7 @@ module csp_top
     .brsp_ready       (brsp_ready),
     .memwr_ready      (memwr_ready),
     .memwr_ready_two  (memwr_ready_two),
-    .bank_room        (bank_req_room),
+    .bank_push        (bank_req_valid),
     .shared_ok        (shared_ok),
     .snoop_open       (snoop_open),
     .fill_valid       (fill_valid),
