@@ -23,6 +23,45 @@ exec $::env(OPENROAD_EXE) -no_splash -exit $::env(FLOW_DIR)/common/eco_extract.t
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_EXTRACT_SPEF)
 }
+# port budgets against sign-off's reference registers
+# The SDC gives the ports' budgets against the register nearest the mean clock arrival. With both corners
+# loaded, and before the parasitics, that is one register for both; sign-off reads one corner at a time
+# and takes the register nearest that corner's mean. On csp_bank-eco-6 the ECO read 83 input-to-register
+# paths at +5 to +11 ps of hold and sign-off at down to -23.4 ps. With ECO_PORT_BUDGET (the SDC's budget
+# outside every pin, in ps) the delays are set again against the same register, shifted by the arrival of
+# sign-off's register at the fast corner for hold and at the slow corner for setup.
+if {[info exists ::env(ECO_PORT_BUDGET)]} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set eco_reference ""
+  foreach key [array names ::clock_arrival::chosen clk,*] {
+    set eco_reference $::clock_arrival::chosen($key)
+  }
+  if {$eco_reference eq "" || ![dict size $means]} {
+    error "ECO: no reference register for the port budgets"
+  }
+  set eco_times [::clock_arrival::at_vertex [lindex [$eco_reference vertices] 0] rise 1]
+  array set port_shift {}
+  dict for {corner mean} $means {
+    set ranked {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising clk $corner]} continue
+      lappend ranked [list [expr {abs([dict get $rising clk $corner] - $mean)}] [sta::get_full_name $pin] \
+        [dict get $rising clk $corner]]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label time
+    set port_shift($corner) [sta::time_sta_ui [expr {$time - [dict get $eco_times clk $corner]}]]
+    puts [format "ECO: sign-off's reference at %s: %s, %.1f ps from the SDC's (%s)" $corner $label \
+      $port_shift($corner) [sta::get_full_name $eco_reference]]
+  }
+  set budget $::env(ECO_PORT_BUDGET)
+  set reference [list -clock clk -reference_pin $eco_reference]
+  set inputs [all_inputs -no_clocks]
+  set_input_delay {*}$reference -max [expr {$budget + $port_shift(slow)}] $inputs
+  set_input_delay {*}$reference -min [expr {$port_shift(fast)}] $inputs
+  set_output_delay {*}$reference -max [expr {$budget - $port_shift(slow)}] [all_outputs]
+  set_output_delay {*}$reference -min [expr {-$port_shift(fast)}] [all_outputs]
+}
 # clock cells back to LVT
 # The tree builder's repair of the clock nets took SLVT buffers even from an LVT buffer list
 # (csp_bank-grt-18), and the plan keeps registers and clock cells RVT or LVT. The twins share their

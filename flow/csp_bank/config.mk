@@ -141,3 +141,7 @@ export ECO_REROUTE_DRC = 1
 export ECO_DRC_FLIP = 1
 export ECO_SETUP_TARGET = 20
 export ECO_HOLD_MARGIN = 10
+# The ports' budgets against sign-off's reference register at each corner (flow/common/eco.tcl): the ECO of
+# csp_bank-eco-6 read its 83 input-to-register hold paths at +5 to +11 ps, and sign-off at down to -23.4 ps.
+# The figure is the SDC's budget outside every pin.
+export ECO_PORT_BUDGET = 841
