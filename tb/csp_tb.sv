@@ -4929,6 +4929,78 @@ module csp_tb;
     memory_latency_max = 80;
   endtask
 
+  // Every tracker entry holds an engine read of its own line, answered by its fill while the host holds
+  // the GO. The host then stashes each line dirty and grants each read M. Each stash came after its
+  // entry's fill, so no entry may install, and the block must end with every stash's line, in the cache
+  // or in memory. The second round takes the complement of each line, so every address bit of every
+  // entry's stash compare is tried at 0 and at 1.
+  task automatic paths_stash_after_fill_every_entry();
+    line_t base[$];
+
+    // the paths test has not filled the tracker yet, so it counts the entries here
+    if (tracker_entries == 0) begin
+      logic [7:0] held[$];
+      longint requests_start;
+      hold_grants();
+      requests_start = d2h_requests;
+      for (int i = 0; i < TRACKER_MAX; i++) held.push_back(engine_send(1, fresh_any(), random_data()));
+      step(400);
+      tracker_entries = int'(d2h_requests - requests_start);
+      free_grants();
+      foreach (held[i]) wait_engine(held[i]);
+    end
+
+    for (int k = 0; k < tracker_entries; k++) base.push_back(fresh_any());
+    for (int round = 0; round < 2; round++) begin
+      line_t wanted[$];
+      line_data_t stashed[$];
+      logic [7:0] tags[$];
+      logic [11:0] us[$];
+      int entries[$];
+      int seen;
+      wait_idle();
+      retire();
+      hold_grants();
+      host_stash_during_upgrade = 1;
+      foreach (base[k]) begin
+        wanted.push_back((round == 0) ? base[k] : ~base[k]);
+        seen = requests_of(wanted[k]);
+        tags.push_back(engine_send(0, wanted[k], '0));
+        wait_request(wanted[k], seen);
+        entries.push_back(entry_of(wanted[k]));
+        release_grant(wanted[k], 0, 2'd0);
+      end
+      foreach (tags[k]) wait_engine(tags[k]);
+      reg_expect(REG_TRK_LIVE, tracker_entries, "tracker with every read waiting for its GO");
+
+      foreach (wanted[k]) begin
+        stashed.push_back(random_data());
+        us.push_back(stash(wanted[k], 1, stashed[k]));
+      end
+      foreach (us[k]) wait_host(us[k]);
+      foreach (wanted[k]) release_grant(wanted[k], 1, 2'd3);
+      host_stash_during_upgrade = 0;
+      free_grants();
+      wait_idle();
+
+      // the model takes no owned install for a read, so the case judges each line itself
+      foreach (wanted[k]) begin
+        logic [11:0] s;
+        line_data_t kept;
+        checks_relaxed = 1;
+        s = snoop(OP_SNP_DATA, wanted[k]);
+        wait_host(s);
+        checks_relaxed = 0;
+        kept = host_pending[int'(s)].rsp_fwd ? host_pending[int'(s)].fwd_data : lines[wanted[k]].memory;
+        if (kept != stashed[k])
+          fail($sformatf("stash after fill, round %0d: read of %s in tracker entry %0d granted M after its fill and a later %s stash: the block ends with the fill's line %s",
+                         round, hex_line(wanted[k]), entries[k], choose(host_pending[int'(us[k])].rsp_opcode == 2'd1, "declined", "accepted"),
+                         choose(host_pending[int'(s)].rsp_fwd, "in the cache", "in memory")));
+        lines[wanted[k]].value = kept;
+      end
+    end
+  endtask
+
   // path cases
   // The coherence and victim tests end with path cases, and the paths test runs them all, or the one
   // that +case= names. The cases are called from this task alone, so that each is built once.
@@ -4944,7 +5016,8 @@ module csp_tb;
                   "upgrade_beside_decline", "upgrade_beside_refusal", "upgrade_beside_reused_entry",
                   "upgrade_beside_demoted_refusal", "second_fill", "prefetch_again_beside_write",
                   "snoop_waiting_beside_stashes", "clean_install_after_decline", "stash_after_owned_grant",
-                  "one_credit_forward", "one_credit_stored_answer", "forward_beside_decline_streams"};
+                  "one_credit_forward", "one_credit_stored_answer", "forward_beside_decline_streams",
+                  "stash_after_fill_every_entry"};
       end
       "victim": begin
         victim_cases();
@@ -4962,7 +5035,8 @@ module csp_tb;
                   "upgrade_beside_stash_stream", "upgrade_beside_install_stream", "upgrade_beside_accept",
                   "snoop_waiting_beside_stashes", "clean_install_after_decline", "stash_after_owned_grant",
                   "one_credit_forward", "one_credit_stored_answer", "forward_beside_decline_streams",
-                  "second_fill", "read_beside_line_stream", "prefetch_again_beside_write"};
+                  "second_fill", "read_beside_line_stream", "prefetch_again_beside_write",
+                  "stash_after_fill_every_entry"};
       end
     endcase
     foreach (cases[i]) begin
@@ -4993,6 +5067,7 @@ module csp_tb;
         "second_fill": fork paths_second_fill(); join
         "read_beside_line_stream": fork paths_read_beside_line_stream(); join
         "prefetch_again_beside_write": fork paths_prefetch_again_beside_write(); join
+        "stash_after_fill_every_entry": fork paths_stash_after_fill_every_entry(); join
       endcase
     end
     check_credits();
