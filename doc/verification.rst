@@ -231,9 +231,10 @@ flit that spent it, and the memory model holds ``awready`` and ``wready`` high a
 write in the next cycle, as in the ``workload`` run. The model takes the memory write of a refused
 owned install of a read-shared granted M, with the entry's id, as a legal write.
 
-One more follows them, in the ``coherence`` run and in ``+test=paths``: a stash after the fill of
-an engine read in every tracker entry. In ``+test=paths`` it counts the tracker's entries itself,
-with grants withheld, as the ``coherence`` run does before it.
+Two more follow them, in the ``coherence`` run and in ``+test=paths``: a stash after the fill of an
+engine read in every tracker entry, and declines behind a memory write whose B is held. In
+``+test=paths`` the first counts the tracker's entries itself, with grants withheld, as the
+``coherence`` run does before it.
 
 .. csv-table::
    :header: "Case", "What it does"
@@ -265,6 +266,7 @@ with grants withheld, as the ``coherence`` run does before it.
    "``one_credit_stored_answer``", "With one and two outbound credits per channel, a stash of bank 3 and, 1 to 4 cycles later, a ``snp_cur`` answered E without a line, a forwarding ``snp_cur`` of another bank and a stash, in consecutive cycles. The first accept spends the response credit, so the stored answer waits while the forwarded line shows at its bank. All four must be answered within 400 cycles."
    "``forward_beside_decline_streams``", "Eight rounds in which banks 0 to 2 stream dirty stashes of new lines into sets of two M lines, which decline them, as fast as credits allow, and a ``snp_cur`` of an M line of bank 3 is sent 60 to 67 cycles into the stream, which runs until the snoop is answered. The snoop must forward its line within 38 cycles of the request on the pins, and at least nine in ten of the stream's stashes must be declined. The limit adds three terms. A snoop response header without contention is on the pins by cycle 9 (Interface, Latency). At most five flits stand ahead of the snoop, since the block gives six request credits, and the ingress moves one flit per cycle while the banks have room (the plan, Throughput). At its bank the forwarded answer needs a cycle with no memory line on the bus and none entering the write table in the cycle before. While it waits the memory write path is granted at most every third cycle, so such a cycle comes at least every third cycle. Every second one of them falls among the cycles that keep a round robin of their own, in which no bank waits more than four turns (the plan, Units). The answer is therefore granted within four turns six cycles apart, 24 cycles, and 9 + 5 + 24 = 38."
    "``stash_after_fill_every_entry``", "Two rounds in which every tracker entry holds an engine read of a line of its own, answered by its fill while the GO is held. A dirty stash of each line follows, and then a GO M for each read. The second round takes the complement of every address bit of each line. No entry may install, since each stash came after its fill: a data snoop of each line must forward the stash's line, or find it absent with the stash's line in memory."
+   "``declines_behind_held_write``", "A dirty stash of X, which its set of two dirty lines declines, with the B of its memory write held, then a second dirty stash of X and six of other lines of the set, all declined. The second line of X waits for the first one's B at the head of the line buffer beside the memory ports, and the others fill the buffer behind it. The B is released after 150 cycles. Within 400 cycles of the last answer every declined line must be in memory with its own data, and X must end with the second stash's line."
 
 Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
 ``make -f tb/loop.mk RTL=...``. The RTL is that of commit 88a406f, where one stage selects the
@@ -276,11 +278,11 @@ counter cases ran on copies of commit 74342fa, and the owned install cases on co
 08cda73, built with Verilator outside the repository (Design review, Stash counter review and Owned
 install review). The copy of commit b41ea73 was built the same way and run with ``+test=paths
 +case=``, seed 1. With the host model's checks relaxed in the two crossing cases, as they were
-before, it failed only at the end of each round, by the case's own count of cycles. The copy of
-commit d033405 carries one surviving mutant of sign-off's mutants check on that commit, applied by
-hand, and was built by Verilator at ``-O0`` with this bench. The case fails on it alone
-(``+test=paths +case=``, seed 1) and in the ``coherence`` run, and passes on the unchanged RTL in the
-same build.
+before, it failed only at the end of each round, by the case's own count of cycles. The two copies
+of commit d033405 each carry one surviving mutant of sign-off's mutants check on that commit,
+applied by hand, and were built by Verilator at ``-O0`` with this bench. Each case fails on its copy
+alone (``+test=paths +case=``, seed 1) and in the ``coherence`` run, and passes on the unchanged RTL
+in the same build.
 
 .. csv-table::
    :header: "Case", "RTL", "Fault", "Failure"
@@ -315,6 +317,7 @@ same build.
    "``upgrade_beside_demoted_refusal``", "08cda73", "only M installs are marked", "read-shared before the B of its refused install, offset 0"
    "``upgrade_beside_install_stream``", "08cda73", "a mark is never cleared", "read-shared never sent"
    "``stash_after_fill_every_entry``", "d033405", "bit 24 of tracker entry 9's line taken as 1 in the stash compare (``csp_tracker_match.sv`` line 12 in ``u_stash_match``, mutant 23 of that check)", "``stash after fill, round 0: read of line 000008137d (bank 1 set 95) in tracker entry 9 granted M after its fill and a later accepted stash: the block ends with the fill's line in the cache`` (cycle 1148, and 74,036 in the ``coherence`` run)"
+   "``declines_behind_held_write``", "d033405", "``valid_next[1]`` taken as 0 in ``count_next`` (``csp_mem_port.sv`` line 70, mutant 11), so the line buffer counts one line too few", "``declines behind a held write: 3 declined lines not written 401 cycles after the held B`` (cycle 873, and 75,573 in the ``coherence`` run)"
 
 The term that holds the direct load for a line entering the write table in the cycle of the take
 (``memory_line_valid``) acts only when the line was granted the shared bus one cycle before the

@@ -5001,6 +5001,43 @@ module csp_tb;
     end
   endtask
 
+  // A declined line whose own earlier write waits for its B stands at the head of the line buffer
+  // beside the memory ports, and the declines behind it fill the buffer. No further line may enter
+  // until the B, and every declined line must then reach memory, the held line last of its two.
+  task automatic paths_declines_behind_held_write();
+    line_t x;
+    line_data_t newest;
+    logic [11:0] us[$];
+    int n;
+    emptied_set(0, 47, x);
+    dirty_line(x, random_data());
+    dirty_line(fresh_line(0, 47), random_data());
+    x = fresh_line(0, 47);
+    touch(x);
+    wait_idle();
+    retire();
+    memory_hold_b = 1;
+    us.push_back(stash(x, 1, random_data()));
+    wait_memory_write("declines behind a held write");
+    newest = random_data();
+    us.push_back(stash(x, 1, newest));
+    for (int i = 0; i < 6; i++) us.push_back(stash(fresh_line(0, 47), 1, random_data()));
+    step(150);
+    memory_hold_b = 0;
+    foreach (us[i]) expect_stash(us[i], 2'd1);
+    n = 0;
+    while (memory_outstanding > 0 || writes_expected() > 0) begin
+      step();
+      n++;
+      if (n > 400)
+        fail($sformatf("declines behind a held write: %0d declined lines not written %0d cycles after the held B of %s",
+                       writes_expected(), n, hex_line(x)));
+    end
+    if (lines[x].memory != newest)
+      fail($sformatf("declines behind a held write: memory ends with an older line of %s", hex_line(x)));
+    wait_idle();
+  endtask
+
   // path cases
   // The coherence and victim tests end with path cases, and the paths test runs them all, or the one
   // that +case= names. The cases are called from this task alone, so that each is built once.
@@ -5017,7 +5054,7 @@ module csp_tb;
                   "upgrade_beside_demoted_refusal", "second_fill", "prefetch_again_beside_write",
                   "snoop_waiting_beside_stashes", "clean_install_after_decline", "stash_after_owned_grant",
                   "one_credit_forward", "one_credit_stored_answer", "forward_beside_decline_streams",
-                  "stash_after_fill_every_entry"};
+                  "stash_after_fill_every_entry", "declines_behind_held_write"};
       end
       "victim": begin
         victim_cases();
@@ -5036,7 +5073,7 @@ module csp_tb;
                   "snoop_waiting_beside_stashes", "clean_install_after_decline", "stash_after_owned_grant",
                   "one_credit_forward", "one_credit_stored_answer", "forward_beside_decline_streams",
                   "second_fill", "read_beside_line_stream", "prefetch_again_beside_write",
-                  "stash_after_fill_every_entry"};
+                  "stash_after_fill_every_entry", "declines_behind_held_write"};
       end
     endcase
     foreach (cases[i]) begin
@@ -5068,6 +5105,7 @@ module csp_tb;
         "read_beside_line_stream": fork paths_read_beside_line_stream(); join
         "prefetch_again_beside_write": fork paths_prefetch_again_beside_write(); join
         "stash_after_fill_every_entry": fork paths_stash_after_fill_every_entry(); join
+        "declines_behind_held_write": fork paths_declines_behind_held_write(); join
       endcase
     end
     check_credits();
