@@ -411,13 +411,20 @@ The tracker's full sign-off run on commit be079b4 left four survivors. Three of 
 install paths), and the fourth is listed below. Sign-off's mutants check has not drawn the tracker
 again, since it cannot run while the coherence run fails.
 
+Sign-off's mutants check of the top on commit d033405 left five survivors. Mutants 11 and 23 are
+refused by ``declines_behind_held_write`` and ``stash_after_fill_every_entry`` (Response and install
+paths), and mutants 15, 94 and 99 are listed below. Their figures come from scratch builds of that
+commit at ``-O0`` with this bench, each mutant applied by hand to the named instance alone and
+probes bound into the design outside the repository, over every run of sign-off's bench.
+
 .. csv-table::
    :header: "Mutant", "Reason"
    :widths: 45, 55
 
-   "``csp_secded_dec.sv`` line 56, a term of ``flip`` or of the syndrome compare in a decoder of any word but word 0 of the low half, or for a bit of that word other than bits 0 and 1 (eight in the bank's draw, one in the top's)", "The term shows only with a single-bit error that ``INJECT`` cannot make, one outside bits 0 and 1 of word 0 in the low half."
+   "``csp_secded_dec.sv`` line 56, a term of ``flip`` or of the syndrome compare in a decoder of any word but word 0 of the low half, or for a bit of that word other than bits 0 and 1 (eight in the bank's draw, one in the top's). Mutant 15 on commit d033405 takes the compare of check bit 4 for data bit 33 as 1 in word 3 of bank 2's low half", "The term shows only with a single-bit error that ``INJECT`` cannot make, one outside bits 0 and 1 of word 0 in the low half. Mutant 15 also flips data bit 33 for syndrome 0x78, a double error, which needs two errors in word 3. The probes saw a decoded line with a nonzero syndrome only in word 0 of the low half, in 4,593 cycles of bank 0 and 1,090 of bank 1 in the ``errors`` run, and never in another word."
    "``csp_rsp_route.sv`` line 157, reset value of ``last`` 1 in place of 3", "It changes only which bank wins the first tie on the response bus after ``rst_n``. The specification gives no order between the responses of different banks."
-   "``csp_bank.sv`` line 120, ``stage_line`` taken as 1 in ``line_busy``", "A tag read does not start while a response without a line is held for want of room, so the next response leaves a cycle later. This happens only under contention, where the specification gives no cycle."
+   "``csp_bank.sv`` line 122 (line 120 before), ``stage_line`` taken as 1 in ``line_busy``, or ``stage_valid && stage_line`` (mutant 94 on commit d033405, in bank 2)", "A tag read does not start while a response without a line is held for want of room, or, with mutant 94, whenever the skid register holds a response, also with the stage register empty, so the next response leaves later. This happens only under contention, where the specification gives no cycle. With mutant 94 bank 2's tag reads waited for room 571 cycles in 279 stretches of at most 12 cycles in the ``workload`` run, 195 in ``random`` seed 2 and 124 in ``coherence``, where the unchanged RTL starts each at once. Every run passes, with the same latency figures (8 and 8 cycles) and stash rates (1,000 lines per kcycle)."
+   "``csp_rsp_route.sv`` line 168, the decline and forwarded snoop term of ``host_pending`` taken as 1 (mutant 99 on commit d033405)", "The d2h response channel's turn then stands in every cycle in which no stash accept or snoop response waits, so the shared bus takes a decline or a bank's snoop answer a cycle sooner. In the ``latency`` run declines and snoop responses are on the pins in cycle 7 instead of 8, and accepts stay in cycle 7. A turn in which nothing is granted closes no cycle, so a stash accept or stored snoop answer loses a cycle only at one response credit, when the turn falls in its cycle: 15 such cycles in the ``coherence`` run and one in ``hazards``, against 5 and none on the unchanged RTL. The specification bounds these latencies from above only (Interface, Latency), one credit per channel still makes progress, and every run passes."
    "``csp_bank_lookup.sv`` line 159, ``BK_PREFETCH`` read as ``BK_STASH`` in ``data_enable``", "A prefetch hit also reads the data macros. Nothing takes that read, since a prefetch hit returns no line and a stash's lookup reads in either case."
    "``csp_tracker_entry.sv`` line 289 (line 224 before the RTL moved), ``pending`` taken as 1 in ``wait_class``", "``have_go`` is set only in ``PENDING`` and cleared in ``FREE``, which every entry passes through before its next allocation, and an entry leaves ``PENDING`` only with its line (``ready``). So ``have_go`` without ``have_data`` is found in ``PENDING`` alone. On a scratch copy of commit 5295c6d's RTL with the mutant, built with the bench of commit ce93c18, every run prints the same log as without it."
    "``csp_tracker_entry.sv`` line 70, ``brsp_type == RSP_ENG_WR_DONE`` taken as 1 in ``lookup_done``", "An entry in ``LOOKUP`` gets only the response to its own lookup, which is a miss or one of the three types that the term lists."
