@@ -95,22 +95,32 @@ $(addprefix final-,$(LEVELS)): final-%:
 # net routed as well, up to ECO_ATTEMPTS times; an attempt that stops for another reason, or on a pin
 # already listed, ends the target with an error.
 ECO_ATTEMPTS ?= 6
-$(addprefix eco-,$(LEVELS)): eco-%:
-	@if [ ! $(BUILD)/$*/5_4_eco.odb -nt $(BUILD)/$*/5_3_fillcell.odb ]; then \
-		pins=$(BUILD)/$*/5_4_eco_access_pins.txt; rm -f $$pins; touch $$pins; attempt=1; \
-		while ! $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run; do \
-			new=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BUILD)/$*/logs/5_4_eco.log); \
+# eco_pass,LEVEL,STEM,INPUT,SETTINGS: one repair pass with the DRT-1231 retries
+define eco_pass
+	@if [ ! $(BUILD)/$(1)/$(2).odb -nt $(BUILD)/$(1)/$(3).odb ]; then \
+		pins=$(BUILD)/$(1)/$(2)_access_pins.txt; rm -f $$pins; touch $$pins; attempt=1; \
+		while ! $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(2) $(4) run; do \
+			new=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BUILD)/$(1)/logs/$(2).log); \
 			if [ -z "$$new" ] || grep -qxF -- "$$new" $$pins || [ $$attempt -ge $(ECO_ATTEMPTS) ]; then \
-				echo "eco-$*: attempt $$attempt stopped"; exit 1; fi; \
+				echo "eco-$(1): $(2) attempt $$attempt stopped"; exit 1; fi; \
 			echo "$$new" >> $$pins; attempt=$$((attempt + 1)); \
-			echo "eco-$*: attempt $$attempt with the net at $$new routed again"; \
+			echo "eco-$(1): $(2) attempt $$attempt with the net at $$new routed again"; \
 		done; \
-		cp $(BUILD)/$*/5_4_eco.odb $(BUILD)/$*/5_route.odb && cp $(BUILD)/$*/5_4_eco.sdc $(BUILD)/$*/5_route.sdc; \
-	else echo "eco-$*: 5_4_eco.odb is up to date"; fi
+		cp $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/5_route.odb && cp $(BUILD)/$(1)/$(2).sdc $(BUILD)/$(1)/5_route.sdc; \
+	else echo "eco-$(1): $(2).odb is up to date"; fi
+endef
+
+# A third pass, on the levels in ECO_LADDER_PASS_LEVELS, repairs what the second pass's extraction still
+# reads as failing: on csp_bank-eco-7's second pass, hold -21.2 ps on three input-to-register paths and
+# setup -5.1 ps on data_wdata[166], which sign-off read as -19.7 and -3.7 ps.
+ECO_LADDER_PASS_LEVELS := csp_bank
+$(addprefix eco-,$(LEVELS)): eco-%:
+	$(call eco_pass,$*,5_4_eco,5_3_fillcell,)
 	@if [ ! $(BUILD)/$*/5_5_eco.odb -nt $(BUILD)/$*/5_4_eco.odb ]; then \
 		$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_SWAP_PASS=1 run && \
 		cp $(BUILD)/$*/5_5_eco.odb $(BUILD)/$*/5_route.odb && cp $(BUILD)/$*/5_5_eco.sdc $(BUILD)/$*/5_route.sdc; \
 	else echo "eco-$*: 5_5_eco.odb is up to date"; fi
+	$(if $(filter $*,$(ECO_LADDER_PASS_LEVELS)),$(call eco_pass,$*,5_6_eco,5_5_eco,ECO_LADDER_PASS=1))
 
 # revision B
 # The patch in eco/ is applied to a copy of the RTL, which is synthesised on its own. The ECO copies the

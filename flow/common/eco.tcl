@@ -1,9 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # A second pass (ECO_SWAP_PASS) takes the first pass's result and swaps flavours only, so that the
 # first pass's delay cells are timed on their extracted wires.
+# A third pass (ECO_LADDER_PASS) repairs again what the swap pass's extraction still reads as failing.
 set swap_pass [env_var_equals ECO_SWAP_PASS 1]
 set input [expr {$swap_pass ? "5_4_eco.odb" : "5_3_fillcell.odb"}]
 set stem [expr {$swap_pass ? "5_5_eco" : "5_4_eco"}]
+if {[env_var_equals ECO_LADDER_PASS 1]} {
+  set input 5_5_eco.odb
+  set stem 5_6_eco
+}
+set ::env(ECO_STEM) $stem
 load_design $input 5_route.sdc
 set block [ord::get_db_block]
 

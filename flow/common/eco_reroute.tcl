@@ -491,7 +491,7 @@ if {[env_var_equals ECO_REROUTE_DRC 1]} {
 # The router stops on such a pin, though the ECO touched neither it nor its net (csp_bank-route-10: a
 # queue data register's D pin); with the pin's net routed again as well, it finds one. The Makefile's eco
 # target writes the file from the log of the attempt that stopped, and tries again.
-set access_file $::env(RESULTS_DIR)/5_4_eco_access_pins.txt
+set access_file $::env(RESULTS_DIR)/$::env(ECO_STEM)_access_pins.txt
 if {[file exists $access_file]} {
   set stream [open $access_file]
   foreach name [split [read $stream] "\n"] {
@@ -536,7 +536,7 @@ puts "ECO: $touched_insts instances added, resized or moved, [array size reroute
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # a copy to resume from should the detailed route be stopped
-write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_unrouted.odb
 
 # With no net to route again the router does not run: on csp_tracker-route-7, whose ECO was flavour
 # swaps alone, it stopped with DRT-1231 at a scan enable pin that nothing had touched.
