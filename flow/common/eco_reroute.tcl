@@ -151,11 +151,13 @@ proc eco_upstream_companions {pin_name clock_fast_most hold_margin setup_margin}
   foreach path $paths {
     lassign $path short pins
     set entry ""
-    for {set index 2} {$index < [llength $pins]} {incr index 2} {
+    # gate inputs only, after a register's output or an input port
+    for {set index 1} {$index < [llength $pins]} {incr index} {
       set pin [get_pins -quiet [lindex $pins $index]]
       if {$pin eq ""} break
       set db_pin [sta::sta_to_db_pin $pin]
       if {$db_pin eq "NULL" || $db_pin eq ""} break
+      if {![$db_pin isInputSignal]} continue
       if {[[[$db_pin getInst] getMaster] isSequential]} break
       set setup [eco_pin_slack $pin max -through]
       foreach data_step $eco_data_ladder {
@@ -328,9 +330,20 @@ if {[env_var_equals ECO_DELAY_LADDER 1]} {
     if {$pick eq ""} {
       set pick $best
     }
-    puts [format "ECO: ladder: %s hold %.1f ps, setup %.1f ps: %s on it" $name $slack $setup [expr {$pick eq "" ? "none" : $pick}]]
+    # a pin that cannot take a cell is delayed upstream, on each short path's first gate input that can
+    set upstream {}
+    if {$pick eq ""} {
+      set upstream [eco_upstream_companions $name 0 $hold_margin $setup_margin]
+    }
+    puts [format "ECO: ladder: %s hold %.1f ps, setup %.1f ps: %s on it%s" $name $slack $setup [expr {$pick eq "" ? "none" : $pick}] \
+      [join [lmap companion $upstream {format ", %s on %s" [lindex $companion 1] [lindex $companion 0]}] ""]]
     if {$pick ne ""} {
       lappend data_edits [list $name $pick]
+    }
+    foreach companion $upstream {
+      if {[info exists edited([lindex $companion 0])]} continue
+      lappend data_edits $companion
+      set edited([lindex $companion 0]) 1
     }
   }
   set index 0
