@@ -5,9 +5,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set swap_pass [env_var_equals ECO_SWAP_PASS 1]
 set input [expr {$swap_pass ? "5_4_eco.odb" : "5_3_fillcell.odb"}]
 set stem [expr {$swap_pass ? "5_5_eco" : "5_4_eco"}]
+# its delay cells take names of their own, since the first pass's are in the database
+set eco_cell_prefix eco
 if {[env_var_equals ECO_LADDER_PASS 1]} {
   set input 5_5_eco.odb
   set stem 5_6_eco
+  set eco_cell_prefix eco_third
 }
 set ::env(ECO_STEM) $stem
 load_design $input 5_route.sdc

@@ -349,13 +349,13 @@ if {[env_var_equals ECO_DELAY_LADDER 1]} {
   set index 0
   foreach edit $clock_edits {
     lassign $edit name master
-    eco_insert_delay $block [[$block findInst $name] findITerm CLK] $master eco_clock_delay_$index
+    eco_insert_delay $block [[$block findInst $name] findITerm CLK] $master ${eco_cell_prefix}_clock_delay_$index
     incr index
   }
   set index 0
   foreach edit $data_edits {
     lassign $edit name master
-    eco_insert_delay $block [sta::sta_to_db_pin [get_pins $name]] $master eco_hold_delay_$index
+    eco_insert_delay $block [sta::sta_to_db_pin [get_pins $name]] $master ${eco_cell_prefix}_hold_delay_$index
     incr index
   }
   puts "ECO: ladder: [llength $clock_edits] clock delay cells, [llength $data_edits] data delay cells"
