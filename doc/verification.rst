@@ -417,6 +417,12 @@ paths), and mutants 15, 94 and 99 are listed below. Their figures come from scra
 commit at ``-O0`` with this bench, each mutant applied by hand to the named instance alone and
 probes bound into the design outside the repository, over every run of sign-off's bench.
 
+Sign-off's mutants check of the bank on commit 3194036 left mutants 103 and 108 in its control
+draw, besides decoder terms of the first row, and both are listed below. Their figures come from
+scratch builds of that commit at ``-O0`` with this bench, each mutant applied by hand to
+``csp_bank`` and so to all four banks, and probes bound into the design outside the repository,
+over every run of sign-off's bench. Counts are summed over the four banks.
+
 .. csv-table::
    :header: "Mutant", "Reason"
    :widths: 45, 55
@@ -424,8 +430,10 @@ probes bound into the design outside the repository, over every run of sign-off'
    "``csp_secded_dec.sv`` line 56, a term of ``flip`` or of the syndrome compare in a decoder of any word but word 0 of the low half, or for a bit of that word other than bits 0 and 1 (eight in the bank's draw, one in the top's). Mutant 15 on commit d033405 takes the compare of check bit 4 for data bit 33 as 1 in word 3 of bank 2's low half", "The term shows only with a single-bit error that ``INJECT`` cannot make, one outside bits 0 and 1 of word 0 in the low half. Mutant 15 also flips data bit 33 for syndrome 0x78, a double error, which needs two errors in word 3. The probes saw a decoded line with a nonzero syndrome only in word 0 of the low half, in 4,593 cycles of bank 0 and 1,090 of bank 1 in the ``errors`` run, and never in another word."
    "``csp_rsp_route.sv`` line 157, reset value of ``last`` 1 in place of 3", "It changes only which bank wins the first tie on the response bus after ``rst_n``. The specification gives no order between the responses of different banks."
    "``csp_bank.sv`` line 122 (line 120 before), ``stage_line`` taken as 1 in ``line_busy``, or ``stage_valid && stage_line`` (mutant 94 on commit d033405, in bank 2)", "A tag read does not start while a response without a line is held for want of room, or, with mutant 94, whenever the skid register holds a response, also with the stage register empty, so the next response leaves later. This happens only under contention, where the specification gives no cycle. With mutant 94 bank 2's tag reads waited for room 571 cycles in 279 stretches of at most 12 cycles in the ``workload`` run, 195 in ``random`` seed 2 and 124 in ``coherence``, where the unchanged RTL starts each at once. Every run passes, with the same latency figures (8 and 8 cycles) and stash rates (1,000 lines per kcycle)."
+   "``csp_bank.sv`` line 121, ``!stage_line`` inverted in ``advance`` (mutant 108 on commit 3194036)", "A lookup then fires only into an empty decision stage. The release of a lookup behind a leaving response that carries its request's line never acts: only a stash, an install or an engine write returns its line, each can change state, and the bank starts no lookup in the cycle after such a lookup (the plan, Tag pipeline), so in neither build was a lookup ever waiting behind such a response. A lookup behind a leaving response without a line waits one cycle, so a bank's lookups, and the responses it registers, come at least two cycles apart, where the plan lets engine reads and prefetches look up in consecutive cycles and gives one response per cycle (Tag pipeline, Response port). Responses keep their content and order and leave later only behind an earlier request of the same bank, which is contention, where the specification gives no cycle (Interface, Latency), and no rate that it states rests on lookups in consecutive cycles. The unchanged RTL looked up in consecutive cycles 920 times in ``random`` seed 2, 491 in seed 1, 114 in ``upgrades``, 92 in ``workload``, 29 in ``coherence``, 21 in ``resets``, 6 in ``victim`` and 5 in ``hazards``, and registered responses in consecutive cycles 799 and 431 times in ``random`` seeds 2 and 1. The mutant did neither, and held 1,025, 484, 168, 671, 30, 28, 6 and 7 lookups for a cycle in those runs, and ``random`` seeds 1 and 2 took 72 and 65 cycles longer. Every run passes, with the same latency figures (8 and 8 cycles), stash rates (1,000 lines per kcycle), upgrade rate (281 per kcycle) and cycles of the ``victim`` cases."
    "``csp_rsp_route.sv`` line 168, the decline and forwarded snoop term of ``host_pending`` taken as 1 (mutant 99 on commit d033405)", "The d2h response channel's turn then stands in every cycle in which no stash accept or snoop response waits, so the shared bus takes a decline or a bank's snoop answer a cycle sooner. In the ``latency`` run declines and snoop responses are on the pins in cycle 7 instead of 8, and accepts stay in cycle 7. A turn in which nothing is granted closes no cycle, so a stash accept or stored snoop answer loses a cycle only at one response credit, when the turn falls in its cycle: 15 such cycles in the ``coherence`` run and one in ``hazards``, against 5 and none on the unchanged RTL. The specification bounds these latencies from above only (Interface, Latency), one credit per channel still makes progress, and every run passes."
    "``csp_bank_lookup.sv`` line 159, ``BK_PREFETCH`` read as ``BK_STASH`` in ``data_enable``", "A prefetch hit also reads the data macros. Nothing takes that read, since a prefetch hit returns no line and a stash's lookup reads in either case."
+   "``csp_bank_lookup.sv`` line 174, ``lookup_fire`` taken as 1 as the load condition of ``write_row`` (mutant 103 on commit 3194036)", "``write_row`` then loads ``{set, way}`` in every cycle. Only a write of the data and check-bit macros reads it, in the cycle after a lookup that places a line, and at the end of that lookup the register takes the same row with or without the mutant. The macros see the same rows, so nothing changes at any port. Over every run the mutant's ``write_row`` differed from the unchanged register in 840,360 cycles and in none of the 96,707 macro writes, and every run prints the same log as without it."
    "``csp_tracker_entry.sv`` line 289 (line 224 before the RTL moved), ``pending`` taken as 1 in ``wait_class``", "``have_go`` is set only in ``PENDING`` and cleared in ``FREE``, which every entry passes through before its next allocation, and an entry leaves ``PENDING`` only with its line (``ready``). So ``have_go`` without ``have_data`` is found in ``PENDING`` alone. On a scratch copy of commit 5295c6d's RTL with the mutant, built with the bench of commit ce93c18, every run prints the same log as without it."
    "``csp_tracker_entry.sv`` line 70, ``brsp_type == RSP_ENG_WR_DONE`` taken as 1 in ``lookup_done``", "An entry in ``LOOKUP`` gets only the response to its own lookup, which is a miss or one of the three types that the term lists."
 
