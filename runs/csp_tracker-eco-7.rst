@@ -37,3 +37,16 @@ reads -7.0 ps where sign-off reads +2.5 ps, as on the earlier runs (its extracti
 
 Not run: the function checks (bench, coverage, mutants, gatesim, rtl), power and IR of a full
 sign-off run; the tracker's views of this database are made after this record.
+
+Made again on a new machine
+---------------------------
+
+The tracker was made again from commit 3194036's sources (tracker sources unchanged since commit
+964060d) through routing, the ECO and the swap pass, THREADS=4, and reproduced this record: 52 clock
+and 109 data delay cells (DRT-1231 at the same three scan and enable pins), -18.6 ps before the swap
+pass and -7.0 ps after it in the flow's extraction, utilisation 55.4%, SLVT 9.3%. Its full sign-off
+run, ``signoff run signoff/csp_tracker.toml -j 6 --record`` on commit 9607384, passed every check
+now that the workload run passes (bench, coverage 99.6% of lines and 99.5% of branches, mutants 26
+of 30 and 20 of 20 in control, gate-level simulation, power 26.8 mW, IR 0.51%, slack +2.5 ps setup
+and +0.8 ps hold), and failed only on the five pending rows that held those checks back, which are
+removed with this note.
