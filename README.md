@@ -10,26 +10,33 @@ target is ASAP7 at 850 MHz, in three levels: `csp_bank` (placed four times from 
 
 <img src="runs/csp_top-route-2-layout.png" width="640" alt="the top's latest routed layout, csp_top-route-2">
 
-The top's latest routed layout (csp_top-route-2, on the partitions and floorplan of the first pass).
+The top's latest routed layout, csp_top-route-2, made from the RTL of commit fa09fd5 on the
+partitions and floorplan of the first pass. It carries none of the mends below.
 
-The design is **not signed off**, and release 1.0 has not been made. This round mended seven faults
-found at the block's ports, each with a bench case that fails on the RTL before its mend: a snoop
-waiting for its fill stopped its bank and the host's data credits, a stash newer than a pending
-install lost to it, one outbound credit per channel stopped the response channel, a stream of stashes
-of other lines held a read-shared without bound, a second fill replaced an entry's line, a prefetch
-and an engine write of one line both upgraded, and the memory write path took a declined line only
-every third cycle (stash rate with declines now 999 to 1000 per kcycle against 331 to 951). The
-partitions' port budgets now follow the specification's split, 300 ps inside each partition and
-841 ps outside every pin, and the top's clock trunk and leaves are LVT. The bank and tracker layouts
-that passed sign-off (csp_bank-eco-3 OPEN with the mutants row alone, csp_tracker-eco-3 PASS, both on
-commit 74342fa) were closed at 776 ps, and the tracker's on RTL before the stash match, so they no
-longer stand for the design. At 841 ps the tracker now meets timing in sign-off (setup +2.5 ps, hold +0.8 ps, csp_tracker-eco-7): its ECO puts delay cells sized to the slack they move on its early-clocked entry registers and its hold misses, upstream of a data pin where that pin cannot take one, and a second pass swaps flavours on the extracted result. The bank, with `rsp_ready` moved beside its clock pin so that the response register's gate enables meet setup, misses setup by 3.7 ps on two request line bits and hold by 23.4 ps on 83 port-to-register paths at the fast corner, with slew and utilisation now within their limits (csp_bank-eco-6; -48.7 ps and -5.4 ps in csp_bank-eco-5). The top on this round's RTL has its LVT trunk
-(bank pins 299 to 308 ps) but has not been routed: with an inverter of its own at each tracker fill
-pin its global route ends thirty iterations at an overflow of 960, in the column beside the tracker's
-west end (csp_top-grt-54; csp_top-grt-53 without them rose again and was stopped). Every figure of timing here is an estimate, since the SRAM view is
-typical only. The upgrade rate stands at 280 per kcycle against 333. Revision B's patch applies to
-the mended RTL, and its ECO runs on the new base bank. Every miss stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**, and release 1.0 has not been made. The RTL mends eight faults found
+at the block's ports, each with a bench case or run that fails before its mend (RTL changes after
+freeze, below): a snoop waiting for its fill stopped its bank and the host's data credits, a stash
+newer than a pending install lost to it, one outbound credit per channel stopped the response
+channel, a stream of stashes of other lines held a read-shared without bound, a second fill replaced
+an entry's line, a prefetch and an engine write of one line both upgraded, the memory write path took
+a declined line only every third cycle, and the shared response bus idled while declines waited. The
+bench's workload run now reads 1000 stash lines per kcycle in each of its cases, declines counted;
+over 20,000 cycles of new lines into sets full of M lines 999.7 to 999.8, since a run of stashes to
+one bank can still fill its queue and hold the ingress.
+
+The partitions are finished from this RTL at the specification's split, 300 ps inside each partition
+and 841 ps outside every pin. The tracker (csp_tracker-eco-7, tracker sources of commit 964060d)
+passes every check of its full sign-off run but for the pending rows that held back its function
+checks, which are removed. The bank (csp_bank-eco-7, bank sources of commit 0c13c3b) is OPEN on hold,
+-8.7 ps at the fast corner on one path (`rst_n` into `req_room_install`), and on its mutants limit
+(22 of 30, SEC-DED terms that the `INJECT` register cannot reach). Its ECO now times the ports against
+sign-off's own reference register at each corner, which took the 83 hold misses of csp_bank-eco-6 to
+that one. The top has not been laid out on this RTL. On the mended RTL, csp_top-grt-54 (sources of
+commit b41ea73) reached global route only, with an overflow of 960 in the column beside the tracker's
+west end and setup -274.4 ps after the tree in `csp_host_tx`'s send decision. Revision B's ECO runs
+on the new base bank; its top has never been laid out. Every timing figure here is an estimate, since
+the SRAM view is typical only. The upgrade rate stands at 281 per kcycle against 333. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -44,24 +51,24 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 
 | target | specification | base revision | revision B | run, commit |
 |---|---|---|---|---|
-| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 with clean stashes of two tags per set; with dirty stashes, counting declines, 1000 from a pool of 600 lines and 999 in sets full of M lines (331 and 951 before the memory write path took a line per cycle; `signoff/pending`) | bench runs pass on the patched RTL | bench `workload` on commit 28b6239 (Verilator -O0, seed 1); before: sign-off's bench on commit e8ddd2e; revision B: `victim` and every run, commit fa86b18 |
+| stash rate, uniform addresses | at least 1000 lines per kcycle | 1000 in each case of the workload run: clean stashes of two tags per set, and dirty stashes counting declines from a pool of 600 lines and into sets full of M lines (seeds 1 to 16; 999 before the router change); over 20,000 cycles 999.7 to 999.8 into full sets (`signoff/pending`) | bench runs pass on the patched RTL | sign-off's bench at the top and the full runs of the bank and tracker (commits 265d816, 9607384); 20,000 cycles: bench `workload` with `+dirty_window=20000`, seeds 1 to 4, commit 265d816 (Verilator -O0); revision B: `victim` and every run, commit fa86b18 |
 | stash accept or decline latency | at most 8 cycles | 8 | accept 8; its own decline 9, which always meets a waiting engine read and so counts as contention (`victim`, five directed cases) | bench `latency`, the bank's full sign-off run on commit 74342fa; revision B commit fa86b18 |
 | snoop response header latency | at most 9 cycles | 8 | as the base | bench `latency`, the bank's full sign-off run on commit 74342fa |
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
-| coherence bench | every run passes | every run but `workload` (its stash rate, 999) passes at the top with this round's cases, the crossing cases under the host model's own checks and `forward_beside_decline_streams` among them (sign-off's bench at the top on commits 2574b0c and 0413d34, 12 of 13); in the full sign-off runs of the bank and the tracker every run but `workload` passes as well (12 of 13 and 11 of 12, commit ba115d7), with the bench now built in about 80 s against about 85 minutes; before this round every run passed at every level on commit 74342fa | the patch applies to the mended RTL and bench, and `victim` and `coherence` pass on it (Verilator -O0, commits 2574b0c and 0413d34); its full bench not run on them (every run passed on the sources of commit 08cda73) | sign-off's bench on commits 2574b0c and 0413d34; full sign-off runs of csp_bank-eco-6 and csp_tracker-eco-7 (commit ba115d7) and on commit 74342fa; revision B csp_bank-revb-bench-1 |
+| coherence bench | every run passes | every run passes at the top (sign-off's bench on commit 265d816, 14 of 14 items), and in the full sign-off runs of the bank and the tracker (commit 9607384), with the cases for the top's mutant survivors (`stash_after_fill_every_entry`, `declines_behind_held_write`) | the patch applies to the mended RTL and bench, and `victim` and `coherence` pass on it (Verilator -O0, commits 2574b0c and 0413d34); its full bench not run on them (every run passed on the sources of commit 08cda73) | sign-off's bench, commit 265d816; full sign-off runs of csp_bank-eco-7 and csp_tracker-eco-7, commit 9607384; revision B csp_bank-revb-bench-1 |
 | `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-5, sign-off `--only` (commit 0c13c3b) |
-| `csp_bank` utilisation | 52.0% to 53.5% | 53.4% (4,950 of 9,270 um2), with the ECO's 144 data delay cells (53.3% routed before it); 53.6% on csp_bank-eco-5 with its 78 HB2 hold cells | 53.6% (4,971 um2), above the band by the patch's 169 cells | `check-utilisation-csp_bank` on csp_bank-eco-6, `check-utilisation-csp_bank-revb` on csp_bank-revb-4 |
-| `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-6, csp_bank-revb-4 |
-| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 841 ps outside each pin, estimates on the typical-only SRAM view, sign-off: setup -3.7 ps at SS (two request line bits into their line registers), hold -23.4 ps at FF (83 input ports into their first registers, `rst_n` into `req_room_install` the worst), slew and capacitance within limits (csp_bank-eco-6); -48.7 ps (`rsp_ready` into the response register's gate enables), -5.4 ps and 30 slew pins on csp_bank-eco-5; at 776 ps setup +5.9 ps and hold +2.6 ps (csp_bank-eco-3) | setup -3.8 ps, hold -23.6 ps (81 endpoints), slew within limits | csp_bank-eco-6 (commit 2f324fe), csp_bank-revb-4, full runs |
+| `csp_bank` utilisation | 52.0% to 53.5% | 53.4% (4,948 of 9,270 um2), with the ECO's 119 data delay cells | 53.6% (4,971 um2) on csp_bank-revb-4, above the band by the patch's 169 cells | `check-utilisation-csp_bank` on csp_bank-eco-7, `check-utilisation-csp_bank-revb` on csp_bank-revb-4 |
+| `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-7, csp_bank-revb-4 |
+| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 841 ps outside each pin, estimates on the typical-only SRAM view, sign-off: setup met, hold -8.7 ps at FF on one endpoint (`rst_n` into `req_room_install`), slew and capacitance within limits (csp_bank-eco-7); setup -3.7 ps and hold -23.4 ps on 83 input-to-register paths on csp_bank-eco-6; at 776 ps setup +5.9 ps and hold +2.6 ps (csp_bank-eco-3) | setup -3.8 ps, hold -23.6 ps (81 endpoints), slew within limits, on csp_bank-eco-6 | csp_bank-eco-7 (full run, commit 9607384), csp_bank-revb-4 |
 | `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 285.1 ps routed (185.7 to 273.0 ps nominal); skew and port register skew pass | | csp_bank-route-9, csp_bank-eco-3 |
-| `csp_bank` IR drop, power | 1% | within 1% on both rails; 40.7 mW | | csp_bank-eco-3, full sign-off run |
-| `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 19 of 20 in control | | csp_bank-eco-3, full sign-off run |
-| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: SIGNOFF OPEN, 21 checks pass; open are slack (-3.7 ps setup, -23.4 ps hold), the bench (the workload run's stash rate, 999 per kcycle) and the checks that need every run to pass, coverage, mutants, gate-level simulation, power and IR (csp_bank-eco-6, commit ba115d7); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | OPEN on its listed misses: the full run read FAIL on a stale pending row alone (electrical, removed), 20 checks pass, frozen among them, with the base bank's slack, equiv open at the tool's limit (13 registers, proved with the earlier lists' 11 by `make revb-cone-check`) and the checks held back by the workload run (csp_bank-revb-4) | csp_bank-eco-6, csp_bank-revb-4 (full runs); csp_bank-eco-3 |
+| `csp_bank` IR drop, power | 1% | 0.48% (3.4 mV); 40.7 mW | | csp_bank-eco-7, full sign-off run |
+| `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 18 of 20 in control: the SEC-DED terms that `INJECT` cannot reach, and two control mutants that change no required behaviour | | csp_bank-eco-7, full sign-off run |
+| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: SIGNOFF OPEN, 26 checks pass; open are slack (hold -8.7 ps on one endpoint) and mutants (csp_bank-eco-7, commit 9607384); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | OPEN on its listed misses on csp_bank-eco-6 (csp_bank-revb-4) | csp_bank-eco-7, csp_bank-revb-4 (full runs); csp_bank-eco-3 |
 | `csp_tracker` die | at most 13,850 um2 | 13,829 um2 (142.668 x 96.93 um) with the stash match | the same tracker | csp_tracker-eco-4, commit 9239f38 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 55.4% (5,641 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-7 |
 | `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, sign-off: setup +2.5 ps at SS (`go_cqid[4]` into `g_entry[15]`'s `have_go`), hold +0.8 ps at FF (`fill_data[84]`), 0 slew and capacitance pins (csp_tracker-eco-7: 52 clock and 109 data delay cells, then a swap-only pass); -9.0 ps and +0.8 ps before the swap pass (csp_tracker-eco-6), -13.0 ps and -1.1 ps (csp_tracker-eco-5), -52.5 ps and -27.4 ps (csp_tracker-eco-4). Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-7, sign-off `--only` (commit f225c2b) |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | at 841 ps with the stash match: SIGNOFF OPEN, 22 checks pass, with slack met; open are the bench (the workload run's stash rate, 999 per kcycle) and the checks that need every run to pass, coverage, mutants, gate-level simulation, power and IR (csp_tracker-eco-7, commit ba115d7); before the stash match at 776 ps SIGNOFF PASS, 28 checks (csp_tracker-eco-3, commit 74342fa) | the same tracker | csp_tracker-eco-7 (full run, commit ba115d7); csp_tracker-eco-3 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | at 841 ps with the stash match: every check passes (23, with bench, coverage, mutants 26 of 30, gate-level simulation, power 26.8 mW and IR 0.51%), and the run read FAIL only on the five pending rows that had held those checks back, removed after it (csp_tracker-eco-7, commit 9607384); before the stash match at 776 ps SIGNOFF PASS, 28 checks (csp_tracker-eco-3, commit 74342fa) | the same tracker | csp_tracker-eco-7 (full run, commit 9607384); csp_tracker-eco-3 |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
 | `csp_top` global route | no overflow | on this round's RTL, with an inverter of its own at each tracker fill pin, total overflow 960 after thirty iterations (823 markers), in the column beside and under the tracker's west end (csp_top-grt-54, commit cf9794c); without them the congested global route of csp_top-cts-3's tree fell to about 3,300 congested gcells by its sixteenth iteration and rose again (5,481, overflow sum 9,592 at the twenty-first) and was stopped: the column under the tracker's west end, a new block at its north-east corner (`flit_data` and `u_host_tx.up_addr`) and a column between banks 1 and 2; before the round, 155 (router's total) after thirty iterations (csp_top-grt-52) | | csp_top-grt-54, commit cf9794c; csp_top-grt-53, commit b41ea73; csp_top-grt-52, commit 3f33072 |
@@ -71,23 +78,24 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; the top's row grid 0.68 to 1.16% at the bank pin nodes and 1.29% over its cells in the project's own analysis, not yet routed; sign-off read 16.7% and 28.5% on the old grid (csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-ir-2, csp_top-route-2 |
 | flat timing across the levels | met | estimates: func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
-| SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.7% (csp_bank-eco-6), tracker 9.3% (csp_tracker-eco-7), none among registers and clock cells (csp_bank-eco-4's sizing took six, held from it since commit 0c13c3b) | | `check-slvt-LEVEL` on csp_bank-eco-6 and csp_tracker-eco-7 |
-| top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | not measurable on this round's RTL, since both need every bench run to pass and the workload run fails at 999 stash lines per kcycle (`signoff/pending`); before this round 28 of 30 (93.3%) and 19 of 20 in control (95%), coverage 99.7% of lines and 99.5% of branches | | CI dry run of commit da30228; before: CI dry run of commit 419903a |
+| SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.0% (csp_bank-eco-7), tracker 9.3% (csp_tracker-eco-7), none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-7 and csp_tracker-eco-7 |
+| top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 27 of 30 (90%), 18 of 20 in control (90%); coverage 99.8% of lines and 99.7% of branches; two of the five survivors now have bench cases, three change no required behaviour (Verification, Mutants without a test) | | sign-off `--only mutants` and `--only coverage` at the top, commit 265d816 |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 173 cells added or moved by `eco-disturbance`, clock tree unchanged, all in the bank | csp_bank-revb-4 |
-| full sign-off run | SIGNOFF PASS at every level | at 841 ps: tracker OPEN with slack met, bank OPEN with slack, both on the checks that the workload run's stash rate (999 per kcycle) holds back; top not run on the row floorplan (FAIL on csp_top-route-2); at 776 ps bank OPEN (mutants alone) and tracker PASS on commit 74342fa | bank OPEN on its listed misses (csp_bank-revb-4, with a stale row removed after the run); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-6, csp_tracker-eco-7, csp_bank-revb-4 (full runs, commit ba115d7) |
+| full sign-off run | SIGNOFF PASS at every level | at 841 ps: tracker with every check passing (its removed rows aside), bank OPEN on one hold path and mutants (commit 9607384); top not run on this RTL (FAIL on csp_top-route-2) | bank OPEN on its listed misses (csp_bank-revb-4 on csp_bank-eco-6); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-7, csp_tracker-eco-7 (full runs, commit 9607384), csp_bank-revb-4 |
 
 ## Closed and open
 
 Closed, each with its run or commit:
 
-- Seven faults at the ports, each mended in the RTL with a bench case that fails before the mend and
-  passes after it (table below): a waiting snoop's bank answer kept in `csp_snoop`
+- Eight faults at the ports, each mended in the RTL with a bench case or run that fails before the
+  mend and passes after it (table below): a waiting snoop's bank answer kept in `csp_snoop`
   (`snoop_waiting_beside_stashes`), stashes compared with the tracker's waiting entries at their bank
   grant (`clean_install_after_decline`, `stash_after_owned_grant`), the response channel's arrival
   from the router's grant (`one_credit_forward`, `one_credit_stored_answer`), a read-shared's bounded
   wait on its stash counter (`read_beside_line_stream`), a fill that no entry waits for writes nothing
   (`second_fill`), a standing engine offer withdrawn on a later hit (`prefetch_again_beside_write`),
-  and a memory write path that takes a line per cycle (the `workload` run's dirty cases). The
+  a memory write path that takes a line per cycle, and a response router that keeps the shared bus
+  granting while declines wait (the `workload` run's dirty cases). The
   protocol models and the reference model follow the changed rules; `make model` passes on commit
   521cca1.
 - Two of the weaknesses found while mending those faults have tests. `forward_beside_decline_streams`
@@ -131,8 +139,11 @@ Closed, each with its run or commit:
   case, the probed runs and revision B's runs print the same lines as before, and the bench's refusal
   cases still refuse.
 - The tracker at the specification's split (841 ps outside every pin), meeting setup and hold in
-  sign-off (csp_tracker-eco-7); its full sign-off run is OPEN on the checks that the workload run's
-  stash rate holds back.
+  sign-off, with every check of its full sign-off run passing (csp_tracker-eco-7, commit 9607384).
+- Sign-off's mutants and coverage at the top (27 of 30, 18 of 20 in control; 99.8% of lines): two of
+  the five survivors are refused by new cases (`stash_after_fill_every_entry`,
+  `declines_behind_held_write`), and the other three, with the bank's two control survivors, change
+  no behaviour that the documents require (Verification, Mutants without a test).
 - Hand-off views (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC by mode) of both
   partitions and of revision B's bank, from the layouts closed at 776 ps (csp_bank-eco-3,
   csp_tracker-eco-3, csp_bank-revb-2), and their pin orders; none yet of this round's partitions.
@@ -153,16 +164,17 @@ Open, with the figures and causes in `signoff/pending`:
   global routing, and the plan leaves out the centre group's own wiring, so its 59% at TW is about
   115% there. The top's routing, timing, IR drop, decks, flat timing and clock across the levels all
   stand on csp_top-route-2.
-- The upgrade rate: 279 to 280 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
+- The upgrade rate: 281 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
   against 72; reaching 72 needs a register taken off a tracker port or an entry offered before it is
   free.
-- The stash rate with uniform dirty stashes: 999 per kcycle into sets full of M lines and 1000 from
-  a pool of 600 lines (bench `workload`, commit 28b6239), against 1000, since the shared response bus
-  idles after a run of declines to one bank (a bank shows one response every second cycle).
-- The bank at the specification's port budgets (841 ps outside every pin), finished: it misses setup
-  by 3.7 ps on two request line bits and hold by 23.4 ps at the fast corner on 83 paths from input
-  ports into their first registers, which its ECO's own timing read as met (csp_bank-eco-6). Sign-off
-  times those ports from a register clocked about 50 ps before the capturing one.
+- The stash rate over long runs: the workload run's cases read 1000 per kcycle, but over 20,000
+  cycles of new lines into sets full of M lines 19,993 to 19,996 stashes go in (999.7 to 999.8 per
+  kcycle). The ingress keeps arrival order, so a run of stashes to one bank that fills its queue
+  holds the ingress head while the other banks drain.
+- The bank at the specification's port budgets (841 ps outside every pin), finished: it misses hold
+  by 8.7 ps at the fast corner on one path, `rst_n` into `req_room_install`, whose clock arrives
+  66.5 ps after the ports' reference register and whose setup left no room for a delay cell on its own
+  input (csp_bank-eco-7).
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - Revision B on this round's base bank (csp_bank-revb-4): 173 cells added or moved, clock tree
@@ -170,9 +182,6 @@ Open, with the figures and causes in `signoff/pending`:
   on 13 registers left undecided at the prover's limit (proved by `make revb-cone-check`) and on the
   checks that the workload run holds back; its utilisation is 53.6%, and `csp_top-revb` waits for
   the base top.
-- The stash rate holds back every function check past the bench: coverage, mutants, gate-level
-  simulation, power and IR need every bench run to pass, and the workload run fails at 999 lines per
-  kcycle, at every level.
 - Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has
   not run.
 
@@ -199,6 +208,7 @@ where one was held (Design review):
 | stashes compared with the tracker's waiting entries at their bank grant, on the snoop port (`snp_op` 0, `match_issue` from `csp_ingress`), in a third `csp_tracker_match`; an entry met after its GO, or a read-shared after its fill, installs nothing, and a read-shared met before both drops a clean install; no install to the stash's bank in the cycle after its grant | issue 31 section 2: an older fill installed in a way freed after a declined stash, and an owned install replacing, or written to memory after, a stash sent after its GO | 727e06a, 5d8f7ea, 1ee64b5, 243b1c5 | the section 2 cases keep the stash's line (main keeps the fill's); tracker 30,556 cells at synthesis against 28,643; top unchanged; upgrades 280 per kcycle, stash and snoop responses 8 cycles; message model passes with `STASH_MATCH` and finds input A without it; `collision_install_then_stash` rewritten to the rule (db18d9e), `coherence` passes (commit 28b6239) |
 | the transient buffer's write enable takes a fill only when an entry waits for it (`fill_expected`, shared with the protocol-error strobe); csp_eng_if withdraws a standing bank offer when a later match result for the head hits; no added register, no port changed | issue 31 sections 5 and 7: a second fill replaced an entry's line; an engine write granted 20 cycles after its match check sent an upgrade beside a prefetch's live entry | 73e7c70, a48e2da, d643c23 | bench cases `second_fill` and `prefetch_again_beside_write` fail on main and pass; every top bench run passes (sign-off's bench on commit d643c23, 13 of 13); stash 8 and snoop header 8 cycles, upgrades 280 per kcycle; synthesis: tracker 28,694 cells against 28,643, top 40,154 against 40,299; not reviewed |
 | the memory write path takes a line per cycle: `csp_mem_port` keeps three waiting lines and moves its head whenever AW and W are each empty or handshaking; table and port give room for one line and for two, and the router grants memory with room for two, or for one with no line on the bus; every second cycle the round robin starts at a bank without request room; while a forwarded snoop answer waits, memory is granted at most every third cycle | issue 31, section 4: uniform dirty stashes ran at 951 per kcycle (600 lines) and 331 (full sets), the memory path taking a declined line at most every third cycle | b4ab8c9, 77ed2bc, d47e1a8 | bench `workload` 1000 clean, 1000 from 600 lines and 999 into full sets (commit 28b6239, -O0; 1000 not met, `signoff/pending`); every top bench run passes (sign-off's bench on the RTL of d47e1a8), stash 8 and snoop header 8 cycles, upgrades 280; synthesis 42,560 cells against 40,299; not reviewed |
+| the d2h response channel's turn counts a decline or forwarded line that its bank still shows in the cycle after its grant; the router counts each bank's requests (at the bank's pins, less the responses it gives up) and every second cycle its order starts at the bank that holds the most, in place of a bank without request room; 20 registers added | issue 41, section 3: with every stash declined the shared bus idled while declines waited (995 per kcycle over 20,000 cycles): the turn was off when a bank alone showed its next decline, and a bank whose queue filled held the ingress while the other banks drained | 265d816 | bench `workload` 1000 in its three cases at seeds 1 to 16 (999 before), 999.7 to 999.8 per kcycle over 20,000 cycles (`signoff/pending`); every top bench run passes (sign-off's bench on commit 265d816), upgrades 281 per kcycle, stash 8 and snoop header 8 cycles; top coverage and mutants pass; synthesis 43,945 cells (THREADS=2); not reviewed |
 
 ## Using the repository
 
@@ -215,7 +225,7 @@ and scan check, the four-state run, the refusals of the project's own checks on 
 | `make grt-LEVEL` | through global route; the top by its own step, which keeps the overflow |
 | `make grt-placed-csp_top` | a floorplan trial of the top: its global placement routed globally, without the tree or repair (about 20 minutes) |
 | `make grt-repaired-csp_top` | the same trial on the placement after repair and legalisation, with the ports' and repair's buffers (about 30 minutes) |
-| `make eco-LEVEL` | ECO on the routed layout against extracted parasitics: flavour swaps only (tracker and bank), or repair and a reroute of the touched nets |
+| `make eco-LEVEL` | ECO on the routed layout against extracted parasitics, with the ports timed against sign-off's reference register at each corner (bank): flavour swaps, delay cells sized to the slack they move and a reroute of the touched nets, then a swap-only pass on the extracted result, and for the bank a third repair pass |
 | `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`), with the ECO for the levels in `ECO_LEVELS` (tracker and bank) |
 | `make views` | LEF and one Liberty view per corner for each partition, a corner a session |
 | `make rename-scan-buffers-LEVEL` | the scan input buffers of a routed partition stitched before commit f3aff2f renamed without brackets (names only) |
