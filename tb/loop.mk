@@ -41,9 +41,6 @@ loop-record-case: loop-build
 	done
 
 # every run of sign-off's bench on this build, so the prefetch match check sees each of them
-# The workload run fails its stash rate after all its traffic (signoff/pending), so a run whose only
-# failure is that one has still been seen through.
-SEEN_THROUGH := stash rate below 1000 per kcycle
 probed-runs: loop-build
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' >$(LOOP)/runs.txt
 	failed=0; while read -r run; do \
@@ -51,8 +48,6 @@ probed-runs: loop-build
 		$(LOOP)/obj/loop $$run +period_ns=1.176 >$$log 2>&1; \
 		if ! grep -q "BENCH FAIL" $$log && grep -v "^- " $$log | tail -n 1 | grep -q "^BENCH PASS"; then \
 			echo "$$run: pass, $$(grep '^prefetch match' $$log || echo 'no prefetch miss')"; \
-		elif [ "$$(grep -c '^BENCH FAIL' $$log)" = 1 ] && grep -q "^BENCH FAIL $(SEEN_THROUGH)" $$log; then \
-			echo "$$run: seen through, fails its stash rate as signoff/pending lists"; \
 		else echo "$$run: FAIL $$(grep -m 1 '^BENCH FAIL' $$log)"; failed=1; fi; \
 	done <$(LOOP)/runs.txt; test $$failed = 0
 	@cat $(LOOP)/run_*.log | grep -q "^prefetch match: " || { echo "probed-runs: no run compared a prefetch miss" >&2; exit 1; }
