@@ -231,10 +231,11 @@ flit that spent it, and the memory model holds ``awready`` and ``wready`` high a
 write in the next cycle, as in the ``workload`` run. The model takes the memory write of a refused
 owned install of a read-shared granted M, with the entry's id, as a legal write.
 
-Two more follow them, in the ``coherence`` run and in ``+test=paths``: a stash after the fill of an
-engine read in every tracker entry, and declines behind a memory write whose B is held. In
-``+test=paths`` the first counts the tracker's entries itself, with grants withheld, as the
-``coherence`` run does before it.
+Five more follow them, in the ``coherence`` run and in ``+test=paths``: a stash after the fill of an
+engine read in every tracker entry, a stash of another line beside such reads, an owned install
+beside a refused one in every entry, a write-done report beside a GO-error in every entry, and
+declines behind a memory write whose B is held. In ``+test=paths`` the first four count the
+tracker's entries themselves, with grants withheld, as the ``coherence`` run does before them.
 
 .. csv-table::
    :header: "Case", "What it does"
@@ -266,6 +267,9 @@ engine read in every tracker entry, and declines behind a memory write whose B i
    "``one_credit_stored_answer``", "With one and two outbound credits per channel, a stash of bank 3 and, 1 to 4 cycles later, a ``snp_cur`` answered E without a line, a forwarding ``snp_cur`` of another bank and a stash, in consecutive cycles. The first accept spends the response credit, so the stored answer waits while the forwarded line shows at its bank. All four must be answered within 400 cycles."
    "``forward_beside_decline_streams``", "Eight rounds in which banks 0 to 2 stream dirty stashes of new lines into sets of two M lines, which decline them, as fast as credits allow, and a ``snp_cur`` of an M line of bank 3 is sent 60 to 67 cycles into the stream, which runs until the snoop is answered. The snoop must forward its line within 38 cycles of the request on the pins, and at least nine in ten of the stream's stashes must be declined. The limit adds three terms. A snoop response header without contention is on the pins by cycle 9 (Interface, Latency). At most five flits stand ahead of the snoop, since the block gives six request credits, and the ingress moves one flit per cycle while the banks have room (the plan, Throughput). At its bank the forwarded answer needs a cycle with no memory line on the bus and none entering the write table in the cycle before. While it waits the memory write path is granted at most every third cycle, so such a cycle comes at least every third cycle. Every second one of them falls among the cycles that keep a round robin of their own, in which no bank waits more than four turns (the plan, Units). The answer is therefore granted within four turns six cycles apart, 24 cycles, and 9 + 5 + 24 = 38."
    "``stash_after_fill_every_entry``", "Two rounds in which every tracker entry holds an engine read of a line of its own, answered by its fill while the GO is held. A dirty stash of each line follows, and then a GO M for each read. The second round takes the complement of every address bit of each line. No entry may install, since each stash came after its fill: a data snoop of each line must forward the stash's line, or find it absent with the stash's line in memory."
+   "``stash_beside_every_entry``", "Every tracker entry holds an engine read of a line of its own, alone in its set, answered by its fill while the GO is held. A dirty stash of a line that no entry holds follows, and then a GO E for each read. The stash meets no entry, so a ``snp_cur`` of each line must find it E."
+   "``install_beside_refusal_every_entry``", "Two passes in which every tracker entry takes an engine write of bank 1, in entry order, with the GOs held, and the pairs of entries 2j and 2j+1 are then granted M one pair at a time. One write of each pair goes into a set of two dirty lines, whose owned install the bank refuses, and its GO comes a cycle before that of the other, whose line is alone in its set, so the refusal reaches the tracker while the other install waits for its result. The second pass swaps the roles, so every entry waits beside a refusal. Each refused line must reach memory, and each other write must complete with its line M."
+   "``report_beside_go_error_every_entry``", "Every tracker entry takes an engine write, in entry order, with the GOs held. In pairs of adjacent entries the lower write, into a set with room in bank 2, is granted M, and the higher one is granted I 7 to 9 cycles later. At 8 cycles both ask for the write-done report in the same cycle and the lower entry wins it, in every pair on the RTL of commit 9607384, where 4 to 15 cycles were tried (seed 1). The pairs start at entry 0 in one pass and at entry 1 in the next, so every entry but entry 0, which always wins the report, meets a lower entry's report. Each write must be answered, each line granted I must be absent, and each line granted M must be M with its write."
    "``declines_behind_held_write``", "A dirty stash of X, which its set of two dirty lines declines, with the B of its memory write held, then a second dirty stash of X and six of other lines of the set, all declined. The second line of X waits for the first one's B at the head of the line buffer beside the memory ports, and the others fill the buffer behind it. The B is released after 150 cycles. Within 400 cycles of the last answer every declined line must be in memory with its own data, and X must end with the second stash's line."
 
 Each case was seen to fail on a copy of the RTL with one deliberate fault, built with
@@ -282,7 +286,9 @@ before, it failed only at the end of each round, by the case's own count of cycl
 of commit d033405 each carry one surviving mutant of sign-off's mutants check on that commit,
 applied by hand, and were built by Verilator at ``-O0`` with this bench. Each case fails on its copy
 alone (``+test=paths +case=``, seed 1) and in the ``coherence`` run, and passes on the unchanged RTL
-in the same build.
+in the same build. The three copies of commit 9607384 carry surviving mutants of sign-off's mutants
+check of the tracker on that commit, each applied by hand to the named entry alone, and were built
+and run the same way.
 
 .. csv-table::
    :header: "Case", "RTL", "Fault", "Failure"
@@ -317,6 +323,9 @@ in the same build.
    "``upgrade_beside_demoted_refusal``", "08cda73", "only M installs are marked", "read-shared before the B of its refused install, offset 0"
    "``upgrade_beside_install_stream``", "08cda73", "a mark is never cleared", "read-shared never sent"
    "``stash_after_fill_every_entry``", "d033405", "bit 24 of tracker entry 9's line taken as 1 in the stash compare (``csp_tracker_match.sv`` line 12 in ``u_stash_match``, mutant 23 of that check)", "``stash after fill, round 0: read of line 000008137d (bank 1 set 95) in tracker entry 9 granted M after its fill and a later accepted stash: the block ends with the fill's line in the cache`` (cycle 1148, and 74,036 in the ``coherence`` run)"
+   "``stash_beside_every_entry``", "9607384", "tracker entry 19's line compare taken as 1 in the stash match (``csp_tracker_match.sv`` line 12 in ``u_stash_match``, mutant 5 of that check)", "``stash beside every entry: read of line 00000837e2 (bank 2 set 120) in tracker entry 19 granted E after a stash of line 000008437d (bank 1 set 95): the line is 0, not E`` (cycle 3174, and 77,588 in the ``coherence`` run)"
+   "``install_beside_refusal_every_entry``", "9607384", "``brsp`` taken as 1 in the refused branch of tracker entry 21's ``out_state_next`` (``csp_tracker_entry.sv`` line 201, mutant 16)", "``install beside a refusal, pass 0: the write in tracker entry 21 unanswered after 3000 cycles`` (cycle 6369, and 83,434 in the ``coherence`` run)"
+   "``report_beside_go_error_every_entry``", "9607384", "``reported`` inverted in tracker entry 16's ``drained`` (``csp_tracker_entry.sv`` line 93, mutant 2)", "``write granted I beside a write's install result, offset 8, pass 1: the write in tracker entry 16 unanswered after 3000 cycles`` (cycle 9171, and 91,252 in the ``coherence`` run)"
    "``declines_behind_held_write``", "d033405", "``valid_next[1]`` taken as 0 in ``count_next`` (``csp_mem_port.sv`` line 70, mutant 11), so the line buffer counts one line too few", "``declines behind a held write: 3 declined lines not written 401 cycles after the held B`` (cycle 873, and 75,573 in the ``coherence`` run)"
 
 The term that holds the direct load for a line entering the write table in the cycle of the take
@@ -408,8 +417,14 @@ port can cause.
 
 The tracker's full sign-off run on commit be079b4 left four survivors. Three of them are refused by
 ``install_beside_refusal``, ``report_beside_go_error`` and ``install_behind_snoop`` (Response and
-install paths), and the fourth is listed below. Sign-off's mutants check has not drawn the tracker
-again, since it cannot run while the coherence run fails.
+install paths), and the fourth is listed below.
+
+Sign-off's mutants check of the tracker on commit 9607384 left four survivors. The same faults in
+``drained`` and in the refused branch of ``out_state_next`` had been refused by
+``report_beside_go_error`` and ``install_beside_refusal``, but only in the entries that those cases
+reach, and the check drew them in entries 16 and 21. Mutants 2, 5 and 16 are now refused by
+``report_beside_go_error_every_entry``, ``stash_beside_every_entry`` and
+``install_beside_refusal_every_entry`` (Response and install paths), and mutant 27 is listed below.
 
 Sign-off's mutants check of the top on commit d033405 left five survivors. Mutants 11 and 23 are
 refused by ``declines_behind_held_write`` and ``stash_after_fill_every_entry`` (Response and install

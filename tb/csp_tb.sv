@@ -4929,6 +4929,20 @@ module csp_tb;
     memory_latency_max = 80;
   endtask
 
+  // the paths test has not filled the tracker yet, so its cases count the entries here
+  task automatic count_entries();
+    logic [7:0] held[$];
+    longint requests_start;
+    if (tracker_entries > 0) return;
+    hold_grants();
+    requests_start = d2h_requests;
+    for (int i = 0; i < TRACKER_MAX; i++) held.push_back(engine_send(1, fresh_any(), random_data()));
+    step(400);
+    tracker_entries = int'(d2h_requests - requests_start);
+    free_grants();
+    foreach (held[i]) wait_engine(held[i]);
+  endtask
+
   // Every tracker entry holds an engine read of its own line, answered by its fill while the host holds
   // the GO. The host then stashes each line dirty and grants each read M. Each stash came after its
   // entry's fill, so no entry may install, and the block must end with every stash's line, in the cache
@@ -4936,20 +4950,7 @@ module csp_tb;
   // entry's stash compare is tried at 0 and at 1.
   task automatic paths_stash_after_fill_every_entry();
     line_t base[$];
-
-    // the paths test has not filled the tracker yet, so it counts the entries here
-    if (tracker_entries == 0) begin
-      logic [7:0] held[$];
-      longint requests_start;
-      hold_grants();
-      requests_start = d2h_requests;
-      for (int i = 0; i < TRACKER_MAX; i++) held.push_back(engine_send(1, fresh_any(), random_data()));
-      step(400);
-      tracker_entries = int'(d2h_requests - requests_start);
-      free_grants();
-      foreach (held[i]) wait_engine(held[i]);
-    end
-
+    count_entries();
     for (int k = 0; k < tracker_entries; k++) base.push_back(fresh_any());
     for (int round = 0; round < 2; round++) begin
       line_t wanted[$];
@@ -4997,6 +4998,201 @@ module csp_tb;
                          round, hex_line(wanted[k]), entries[k], choose(host_pending[int'(us[k])].rsp_opcode == 2'd1, "declined", "accepted"),
                          choose(host_pending[int'(s)].rsp_fwd, "in the cache", "in memory")));
         lines[wanted[k]].value = kept;
+      end
+    end
+  endtask
+
+  // Every tracker entry holds an engine read of its own line, answered by its fill while the host holds
+  // the GO, each line alone in its set. A stash of a line that no entry holds follows, and each read is
+  // then granted E. The stash meets no entry, so every read must install its line in E.
+  task automatic paths_stash_beside_every_entry();
+    line_t wanted[$];
+    logic [7:0] tags[$];
+    int entries[$];
+    line_t other;
+    int seen;
+    count_entries();
+    for (int k = 0; k < tracker_entries; k++) begin
+      line_t a;
+      emptied_set(k % 4, 116 + k / 4, a);
+      wanted.push_back(a);
+    end
+    hold_grants();
+    for (int k = 0; k < tracker_entries; k++) begin
+      seen = requests_of(wanted[k]);
+      tags.push_back(engine_send(0, wanted[k], '0));
+      wait_request(wanted[k], seen);
+      entries.push_back(entry_of(wanted[k]));
+      release_grant(wanted[k], 0, 2'd0);
+    end
+    foreach (tags[k]) wait_engine(tags[k]);
+    reg_expect(REG_TRK_LIVE, tracker_entries, "tracker with every read waiting for its GO");
+
+    other = fresh_any();
+    wait_host(stash(other, 1, random_data()));
+    foreach (wanted[k]) release_grant(wanted[k], 1, 2'd2);
+    free_grants();
+    wait_idle();
+
+    foreach (wanted[k]) begin
+      logic [11:0] s;
+      s = snoop(OP_SNP_CUR, wanted[k]);
+      wait_host(s);
+      if (host_pending[int'(s)].rsp_state != 2'd2)
+        fail($sformatf("stash beside every entry: read of %s in tracker entry %0d granted E after a stash of %s: the line is %0d, not E",
+                       hex_line(wanted[k]), entries[k], hex_line(other), host_pending[int'(s)].rsp_state));
+    end
+  endtask
+
+  // Every tracker entry takes an engine write, in entry order, with the GOs held. Held writes fill the
+  // tracker first, and entry 0 is freed first and the last entry next, so that the engine port is then
+  // offered entry 0 and the ingress the last entry, which the engine takes over at the end. The held
+  // writes are granted I, so that they install nothing in the sets that the cases use.
+  task automatic fill_entries(line_t order[$], line_data_t values[$], output logic [7:0] tags[$]);
+    line_t held[$];
+    logic [7:0] held_tags[$];
+    int held_entries[$];
+    wait_idle();
+    retire();
+    hold_grants();
+    for (int i = 0; i < tracker_entries; i++) begin
+      int seen;
+      held.push_back(fresh_away());
+      seen = requests_of(held[i]);
+      held_tags.push_back(engine_send(1, held[i], random_data()));
+      wait_request(held[i], seen);
+      held_entries.push_back(entry_of(held[i]));
+    end
+    foreach (held[i]) begin
+      if (held_entries[i] == 0) begin
+        release_grant(held[i], 1, 2'd0);
+        wait_engine(held_tags[i]);
+      end
+    end
+    foreach (held[i]) begin
+      if (held_entries[i] == tracker_entries - 1) begin
+        release_grant(held[i], 1, 2'd0);
+        wait_engine(held_tags[i]);
+      end
+    end
+    foreach (held[i]) if (held_entries[i] != 0 && held_entries[i] != tracker_entries - 1) release_grant(held[i], 1, 2'd0);
+    foreach (held_tags[i]) wait_engine(held_tags[i]);
+    wait_idle();
+    retire();
+
+    foreach (order[e]) begin
+      int seen;
+      seen = requests_of(order[e]);
+      tags.push_back(engine_send(1, order[e], values[e]));
+      wait_request(order[e], seen);
+      expect_entry(order[e], e);
+    end
+  endtask
+
+  task automatic wait_write(logic [7:0] t, int e, string what);
+    int n;
+    n = 0;
+    while (!engine_pending[int'(t)].done) begin
+      step();
+      n++;
+      if (n > 3000) fail($sformatf("%s: the write in tracker entry %0d unanswered after 3000 cycles", what, e));
+    end
+  endtask
+
+  // In each pair an engine write into a set of two dirty lines, whose owned install is refused, has its
+  // GO a cycle before that of a write into an empty set of the same bank, so the refusal reaches the
+  // tracker while the other entry's install waits for its result. The two passes swap the roles, so
+  // that every entry waits beside a refusal. Each refused line must reach memory and each other write
+  // must complete with its line M.
+  task automatic paths_install_beside_refusal_every_entry();
+    line_t owned[$];
+    line_t r;
+    count_entries();
+    emptied_set(1, 99, r);
+    dirty_line(r, random_data());
+    dirty_line(fresh_line(1, 99), random_data());
+    for (int j = 0; j < tracker_entries / 2; j++) begin
+      emptied_set(1, 100 + j, r);
+      owned.push_back(r);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      line_t order[$];
+      line_data_t values[$];
+      logic [7:0] tags[$];
+      string what;
+      what = $sformatf("install beside a refusal, pass %0d", pass);
+      for (int e = 0; e < tracker_entries; e++) begin
+        if (e % 2 == pass) begin
+          order.push_back(fresh_line(1, 99));
+          touch(order[e]);
+        end else begin
+          order.push_back(owned[e / 2]);
+        end
+        values.push_back(random_data());
+      end
+      fill_entries(order, values, tags);
+      for (int e = pass; e < tracker_entries; e += 2) begin
+        int other;
+        other = e ^ 1;
+        release_grant(order[e], 1, 2'd3);
+        release_grant(order[other], 1, 2'd3, 1);
+        wait_write(tags[e], e, what);
+        wait_write(tags[other], other, what);
+      end
+      free_grants();
+      wait_idle();
+      for (int e = 0; e < tracker_entries; e++) begin
+        if (e % 2 == pass) begin
+          if (lines[order[e]].memory != values[e])
+            fail($sformatf("%s: the refused line of tracker entry %0d was not written to memory", what, e));
+        end else begin
+          expect_snoop(snoop(OP_SNP_INV, order[e]), 2'd3, values[e]);
+        end
+      end
+    end
+  endtask
+
+  // In each pair the lower entry's write is granted M and the higher one's GO-error follows 7 to 9
+  // cycles later. At 8 both ask for the write-done report in the same cycle, and the lower one wins it.
+  // The pairs start at entry 0 and then at entry 1, so every entry but the first meets a lower one's
+  // report. Each write must be answered, and each line granted I must be absent.
+  task automatic paths_report_beside_go_error_every_entry();
+    line_t owned[$];
+    line_t a;
+    count_entries();
+    for (int j = 0; j < tracker_entries / 2 + 1; j++) begin
+      emptied_set(2, 100 + j, a);
+      owned.push_back(a);
+    end
+    for (int offset = 7; offset < 10; offset++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        line_t order[$];
+        line_data_t values[$];
+        logic [7:0] tags[$];
+        string what;
+        what = $sformatf("write granted I beside a write's install result, offset %0d, pass %0d", offset, pass);
+        for (int e = 0; e < tracker_entries; e++) begin
+          if ((e + pass) % 2 == 1 && e > 0) begin
+            order.push_back(fresh_line(3, draw_range(STREAM_TEST, 127)));
+            touch(order[e]);
+          end else begin
+            order.push_back(owned[(e + 1) / 2]);
+          end
+          values.push_back(random_data());
+        end
+        fill_entries(order, values, tags);
+        for (int e = pass + 1; e < tracker_entries; e += 2) begin
+          release_grant(order[e - 1], 1, 2'd3);
+          release_grant(order[e], 1, 2'd0, offset);
+          wait_write(tags[e - 1], e - 1, what);
+          wait_write(tags[e], e, what);
+        end
+        free_grants();
+        wait_idle();
+        foreach (order[e]) begin
+          if ((e + pass) % 2 == 1 && e > 0) expect_snoop(snoop(OP_SNP_CUR, order[e]), 2'd0, '0);
+          else expect_snoop(snoop(OP_SNP_INV, order[e]), 2'd3, values[e]);
+        end
       end
     end
   endtask
@@ -5054,7 +5250,8 @@ module csp_tb;
                   "upgrade_beside_demoted_refusal", "second_fill", "prefetch_again_beside_write",
                   "snoop_waiting_beside_stashes", "clean_install_after_decline", "stash_after_owned_grant",
                   "one_credit_forward", "one_credit_stored_answer", "forward_beside_decline_streams",
-                  "stash_after_fill_every_entry", "declines_behind_held_write"};
+                  "stash_after_fill_every_entry", "stash_beside_every_entry", "install_beside_refusal_every_entry",
+                  "report_beside_go_error_every_entry", "declines_behind_held_write"};
       end
       "victim": begin
         victim_cases();
@@ -5073,7 +5270,8 @@ module csp_tb;
                   "snoop_waiting_beside_stashes", "clean_install_after_decline", "stash_after_owned_grant",
                   "one_credit_forward", "one_credit_stored_answer", "forward_beside_decline_streams",
                   "second_fill", "read_beside_line_stream", "prefetch_again_beside_write",
-                  "stash_after_fill_every_entry", "declines_behind_held_write"};
+                  "stash_after_fill_every_entry", "stash_beside_every_entry", "install_beside_refusal_every_entry",
+                  "report_beside_go_error_every_entry", "declines_behind_held_write"};
       end
     endcase
     foreach (cases[i]) begin
@@ -5105,6 +5303,9 @@ module csp_tb;
         "read_beside_line_stream": fork paths_read_beside_line_stream(); join
         "prefetch_again_beside_write": fork paths_prefetch_again_beside_write(); join
         "stash_after_fill_every_entry": fork paths_stash_after_fill_every_entry(); join
+        "stash_beside_every_entry": fork paths_stash_beside_every_entry(); join
+        "install_beside_refusal_every_entry": fork paths_install_beside_refusal_every_entry(); join
+        "report_beside_go_error_every_entry": fork paths_report_beside_go_error_every_entry(); join
         "declines_behind_held_write": fork paths_declines_behind_held_write(); join
       endcase
     end
