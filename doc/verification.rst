@@ -449,7 +449,7 @@ over every run of sign-off's bench. Counts are summed over the four banks.
    "``csp_rsp_route.sv`` line 168, the decline and forwarded snoop term of ``host_pending`` taken as 1 (mutant 99 on commit d033405)", "The d2h response channel's turn then stands in every cycle in which no stash accept or snoop response waits, so the shared bus takes a decline or a bank's snoop answer a cycle sooner. In the ``latency`` run declines and snoop responses are on the pins in cycle 7 instead of 8, and accepts stay in cycle 7. A turn in which nothing is granted closes no cycle, so a stash accept or stored snoop answer loses a cycle only at one response credit, when the turn falls in its cycle: 15 such cycles in the ``coherence`` run and one in ``hazards``, against 5 and none on the unchanged RTL. The specification bounds these latencies from above only (Interface, Latency), one credit per channel still makes progress, and every run passes."
    "``csp_bank_lookup.sv`` line 159, ``BK_PREFETCH`` read as ``BK_STASH`` in ``data_enable``", "A prefetch hit also reads the data macros. Nothing takes that read, since a prefetch hit returns no line and a stash's lookup reads in either case."
    "``csp_bank_lookup.sv`` line 174, ``lookup_fire`` taken as 1 as the load condition of ``write_row`` (mutant 103 on commit 3194036)", "``write_row`` then loads ``{set, way}`` in every cycle. Only a write of the data and check-bit macros reads it, in the cycle after a lookup that places a line, and at the end of that lookup the register takes the same row with or without the mutant. The macros see the same rows, so nothing changes at any port. Over every run the mutant's ``write_row`` differed from the unchanged register in 840,360 cycles and in none of the 96,707 macro writes, and every run prints the same log as without it."
-   "``csp_tracker_entry.sv`` line 289 (line 224 before the RTL moved), ``pending`` taken as 1 in ``wait_class``", "``have_go`` is set only in ``PENDING`` and cleared in ``FREE``, which every entry passes through before its next allocation, and an entry leaves ``PENDING`` only with its line (``ready``). So ``have_go`` without ``have_data`` is found in ``PENDING`` alone. On a scratch copy of commit 5295c6d's RTL with the mutant, built with the bench of commit ce93c18, every run prints the same log as without it."
+   "``csp_tracker_entry.sv`` line 313 (lines 289 and 224 before the RTL moved), ``pending`` taken as 1 in ``wait_class`` (mutant 27 on commit 9607384, in entry 20)", "``have_go`` is set only in ``PENDING`` and cleared in ``FREE``, which every entry passes through before its next allocation, and an entry leaves ``PENDING`` only with its line (``ready``), for ``DONE`` or ``FREE``, keeping ``have_data`` until ``FREE``. So ``have_go`` without ``have_data`` is found in ``PENDING`` alone, and the mutant gives the same ``wait_class`` in every cycle. On a scratch copy of commit 5295c6d's RTL with the mutant, built with the bench of commit ce93c18, every run prints the same log as without it. On a copy of commit 9607384's RTL with mutant 27 in entry 20, built with this bench and with probes bound into every entry, every run prints the same log as without it, and over all runs the probes saw ``wait_class`` high in 12,584 entry cycles, 397 of them in entry 20, and ``have_go`` without ``have_data`` outside ``PENDING`` in none."
    "``csp_tracker_entry.sv`` line 70, ``brsp_type == RSP_ENG_WR_DONE`` taken as 1 in ``lookup_done``", "An entry in ``LOOKUP`` gets only the response to its own lookup, which is a miss or one of the three types that the term lists."
 
 The mutant of ``csp_tracker.sv`` that takes ``hold_write`` as 0 in ``hold_open`` was listed here
