@@ -20,6 +20,7 @@ three hours on csp_top-grt-54 and would not end within the session.
 
 The worst endpoint is the enable of the clock gate over csp_host_tx's 525 forwarded-line registers
 (``u_host_tx.data_send``, the snoop pass decision); csp_top-grt-54's worst, the send decision into
-``req_credits``, is among the failing endpoints again. The divider's tap is 69 ps late against its
-target, where csp_top-grt-54 met it. The router's request counts of commit 265d816 are not among
-the worst paths. Not reached: global and detailed route, the ECO and sign-off of the top.
+``req_credits``, was the repair's worst endpoint in 34 of its iterations, beside the engine port's
+response gate (_62464_, 153) and ``cfg_rdata`` (218). The divider's tap is 69 ps late against its
+target, where csp_top-grt-54 met it. The router's request counts of commit 265d816 were the worst
+endpoint in no iteration. Not reached: global and detailed route, the ECO and sign-off of the top.
