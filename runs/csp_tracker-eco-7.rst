@@ -50,3 +50,7 @@ now that the workload run passes (bench, coverage 99.6% of lines and 99.5% of br
 of 30 and 20 of 20 in control, gate-level simulation, power 26.8 mW, IR 0.51%, slack +2.5 ps setup
 and +0.8 ps hold), and failed only on the five pending rows that held those checks back, which are
 removed with this note.
+
+After the bench's cases for the tracker's four mutant survivors (commits 983ebc3 and 9df1ab1) the
+full run on commit 9df1ab1 (``--record``) reads SIGNOFF PASS, 28 checks: mutants 29 of 30 and 20 of
+20 in control, the survivor (entry 20's ``pending`` in ``wait_class``) changing no value.

@@ -26,8 +26,7 @@ one bank can still fill its queue and hold the ingress.
 
 The partitions are finished from this RTL at the specification's split, 300 ps inside each partition
 and 841 ps outside every pin. The tracker (csp_tracker-eco-7, tracker sources of commit 964060d)
-passes every check of its full sign-off run but for the pending rows that held back its function
-checks, which are removed. The bank (csp_bank-eco-7, bank sources of commit 0c13c3b) is OPEN on hold,
+is signed off: its full sign-off run reads SIGNOFF PASS, 28 checks (commit 9df1ab1). The bank (csp_bank-eco-7, bank sources of commit 0c13c3b) is OPEN on hold,
 -8.7 ps at the fast corner on one path (`rst_n` into `req_room_install`), and on its mutants limit
 (22 of 30, SEC-DED terms that the `INJECT` register cannot reach). Its ECO now times the ports against
 sign-off's own reference register at each corner, which took the 83 hold misses of csp_bank-eco-6 to
@@ -70,7 +69,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | `csp_tracker` utilisation | 54.0% to 55.5% | 55.4% (5,641 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-7 |
 | `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, sign-off: setup +2.5 ps at SS (`go_cqid[4]` into `g_entry[15]`'s `have_go`), hold +0.8 ps at FF (`fill_data[84]`), 0 slew and capacitance pins (csp_tracker-eco-7: 52 clock and 109 data delay cells, then a swap-only pass); -9.0 ps and +0.8 ps before the swap pass (csp_tracker-eco-6), -13.0 ps and -1.1 ps (csp_tracker-eco-5), -52.5 ps and -27.4 ps (csp_tracker-eco-4). Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-7, sign-off `--only` (commit f225c2b) |
 | `csp_tracker` own clock tree | 250 ps | up to 291.0 ps routed (321.2 ps on csp_tracker-route-6) | | csp_tracker-route-7 |
-| `csp_tracker` full sign-off run | SIGNOFF PASS | at 841 ps with the stash match: every check passes (23, with bench, coverage, mutants 26 of 30, gate-level simulation, power 26.8 mW and IR 0.51%), and the run read FAIL only on the five pending rows that had held those checks back, removed after it (csp_tracker-eco-7, commit 9607384); before the stash match at 776 ps SIGNOFF PASS, 28 checks (csp_tracker-eco-3, commit 74342fa) | the same tracker | csp_tracker-eco-7 (full run, commit 9607384); csp_tracker-eco-3 |
+| `csp_tracker` full sign-off run | SIGNOFF PASS | at 841 ps with the stash match: SIGNOFF PASS, 28 checks, with coverage 99.6% of lines and 99.5% of branches, mutants 29 of 30 and 20 of 20 in control (the survivor changes no value), power 26.8 mW and IR 0.51% (csp_tracker-eco-7, commit 9df1ab1); before the stash match at 776 ps SIGNOFF PASS, 28 checks (csp_tracker-eco-3, commit 74342fa) | the same tracker | csp_tracker-eco-7 (full run, commit 9df1ab1); csp_tracker-eco-3 |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
 | `csp_top` global route | no overflow | on this round's RTL, with an inverter of its own at each tracker fill pin, total overflow 960 after thirty iterations (823 markers), in the column beside and under the tracker's west end (csp_top-grt-54, commit cf9794c); without them the congested global route of csp_top-cts-3's tree fell to about 3,300 congested gcells by its sixteenth iteration and rose again (5,481, overflow sum 9,592 at the twenty-first) and was stopped: the column under the tracker's west end, a new block at its north-east corner (`flit_data` and `u_host_tx.up_addr`) and a column between banks 1 and 2; before the round, 155 (router's total) after thirty iterations (csp_top-grt-52) | | csp_top-grt-54, commit cf9794c; csp_top-grt-53, commit b41ea73; csp_top-grt-52, commit 3f33072 |
@@ -83,7 +82,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.0% (csp_bank-eco-7), tracker 9.3% (csp_tracker-eco-7), none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-7 and csp_tracker-eco-7 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 27 of 30 (90%), 18 of 20 in control (90%); coverage 99.8% of lines and 99.7% of branches; two of the five survivors now have bench cases, three change no required behaviour (Verification, Mutants without a test) | | sign-off `--only mutants` and `--only coverage` at the top, commit 265d816 |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 173 cells added or moved by `eco-disturbance`, clock tree unchanged, all in the bank | csp_bank-revb-4 |
-| full sign-off run | SIGNOFF PASS at every level | at 841 ps: tracker with every check passing (its removed rows aside), bank OPEN on one hold path and mutants (commit 9607384); top not run on this RTL (FAIL on csp_top-route-2) | bank OPEN on its listed misses (csp_bank-revb-4 on csp_bank-eco-6); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-7, csp_tracker-eco-7 (full runs, commit 9607384), csp_bank-revb-4 |
+| full sign-off run | SIGNOFF PASS at every level | at 841 ps: tracker SIGNOFF PASS (commit 9df1ab1), bank OPEN on one hold path and mutants (commit 9607384); top not run on this RTL (FAIL on csp_top-route-2) | bank OPEN on its listed misses (csp_bank-revb-4 on csp_bank-eco-6); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-7, csp_tracker-eco-7 (full runs, commit 9607384), csp_bank-revb-4 |
 
 ## Closed and open
 
@@ -141,7 +140,7 @@ Closed, each with its run or commit:
   case, the probed runs and revision B's runs print the same lines as before, and the bench's refusal
   cases still refuse.
 - The tracker at the specification's split (841 ps outside every pin), meeting setup and hold in
-  sign-off, with every check of its full sign-off run passing (csp_tracker-eco-7, commit 9607384).
+  sign-off, and SIGNOFF PASS in its full sign-off run (csp_tracker-eco-7, commit 9df1ab1).
 - Sign-off's mutants and coverage at the top (27 of 30, 18 of 20 in control; 99.8% of lines): two of
   the five survivors are refused by new cases (`stash_after_fill_every_entry`,
   `declines_behind_held_write`), and the other three, with the bank's two control survivors, change
