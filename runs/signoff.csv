@@ -25,27 +25,34 @@ csp_bank,setup_slack_ns,0.001746
 csp_bank,synth_cells,23428
 csp_bank,timed_endpoints,29532
 csp_bank,wire_length_um,362412
-csp_bank-revb,bench_cycles,5657
+csp_bank-revb,bench_cycles,17289
 csp_bank-revb,bench_engine_write_to_upgrade_cycles,14
 csp_bank-revb,bench_go_to_engine_response_cycles,16
 csp_bank-revb,bench_snoop_response_cycles,8
+csp_bank-revb,bench_stash_lines_per_kcycle,1000
 csp_bank-revb,bench_stash_response_cycles,8
 csp_bank-revb,bench_tracker_entries,24
-csp_bank-revb,bench_upgrades_at_host,17
-csp_bank-revb,bench_upgrades_per_kcycle,280
+csp_bank-revb,bench_upgrades_at_host,18
+csp_bank-revb,bench_upgrades_per_kcycle,281
 csp_bank-revb,bench_victim_decline_cycles,9
-csp_bank-revb,cell_area_um2,4970.64
+csp_bank-revb,bench_workload_clean_stash_lines_per_kcycle,1000
+csp_bank-revb,bench_workload_engine_reads,280
+csp_bank-revb,bench_workload_full_stash_lines_per_kcycle,1000
+csp_bank-revb,bench_workload_pool_stash_lines_per_kcycle,1000
+csp_bank-revb,bench_workload_stashes,4603
+csp_bank-revb,cell_area_um2,4969.14
 csp_bank-revb,core_area_um2,17617.3
 csp_bank-revb,die_area_um2,17905.4
-csp_bank-revb,eco_cells_added_or_moved,172
+csp_bank-revb,eco_cells_added_or_moved,173
 csp_bank-revb,excepted_endpoints,0
 csp_bank-revb,exceptions,2
-csp_bank-revb,hold_slack_ns,-0.023621
+csp_bank-revb,hold_slack_ns,-0.007954
 csp_bank-revb,period_ns,1.176
-csp_bank-revb,setup_slack_ns,-0.003758
+csp_bank-revb,power_mw,40.7179
+csp_bank-revb,setup_slack_ns,0.000989
 csp_bank-revb,synth_cells,23709
 csp_bank-revb,timed_endpoints,29532
-csp_bank-revb,wire_length_um,364782
+csp_bank-revb,wire_length_um,364711
 csp_top,bench_cycles,5680
 csp_top,bench_engine_write_to_upgrade_cycles,23
 csp_top,bench_go_to_engine_response_cycles,22
