@@ -4,7 +4,11 @@ csp_bank-eco-7: port budgets against sign-off's reference, and a third ECO pass
 The bank made again from its sources on a new machine (commit 3194036, bank sources unchanged since
 commit 0c13c3b), through floorplan, placement, tree and routing with THREADS=4. The routed database
 reproduces csp_bank-route-11: global route -86.13 ps at 0 overflow, 5 router violations. Its ECO
-then ran in three passes, with the flow of commit 9607384, and the finishing steps.
+then ran in three passes and the finishing steps: the first two with the ECO scripts of commit
+31bf74b, the third with those of commit 9607384, which also give a hold end that cannot take a cell
+of its own cells upstream. The first pass read req_room_install (-19.4 ps) and req_room (-5.9 ps) as
+such ends and left them; a rebuild from this commit would put upstream cells there in the first pass,
+so it would not repeat this database exactly (not run).
 
 Cause, from csp_bank-eco-6: the SDC sets the ports' budgets against the register nearest the mean
 clock arrival. The ECO chose that register with both corners loaded and before its parasitics were
