@@ -34,8 +34,9 @@ that one. The top has not been laid out on this RTL. On the mended RTL, csp_top-
 commit b41ea73) reached global route only, with an overflow of 960 in the column beside the tracker's
 west end and setup -274.4 ps after the tree in `csp_host_tx`'s send decision; on this RTL and the
 final partitions' views a trial reached the tree at -259.3 ps, with 2,167 hold buffers
-(csp_top-cts-4), and was not routed. Revision B's ECO runs
-on the new base bank; its top has never been laid out. Every timing figure here is an estimate, since
+(csp_top-cts-4), and was not routed. Revision B's bank (csp_bank-revb-5, on csp_bank-eco-7) is
+OPEN on the base bank's hold path, its mutants and the prover's limit; its top has never been laid
+out. Every timing figure here is an estimate, since
 the SRAM view is typical only. The upgrade rate stands at 281 per kcycle against 333. Every miss
 stands in `signoff/pending` with its figure and cause.
 
