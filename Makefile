@@ -250,6 +250,28 @@ $(addprefix views-,$(PARTITIONS)): views-%:
 		VIEW_SOURCE=$(call view_source,$*) RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
 	@ls -l $(BUILD)/$*/views
 
+# The top is built on its partitions' final views: final-csp_top makes each partition to GDS, then its
+# views from 6_final.odb unless every view is newer than that database. The flow remakes the top from
+# synthesis when a partition's LEF is newer than its databases.
+PARTITION_VIEW_FILES = $(addprefix $(BUILD)/$(1)/views/,$(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib))
+$(addprefix final-views-,$(PARTITIONS)): final-views-%: final-%
+	@if ls $(call PARTITION_VIEW_FILES,$*) >/dev/null 2>&1 && \
+	    [ -z "$$(find $(call PARTITION_VIEW_FILES,$*) ! -newer $(BUILD)/$*/6_final.odb)" ]; then \
+		echo "final-views-$*: the views are newer than 6_final.odb"; \
+	else $(MAKE) --no-print-directory views-$*; fi
+final-csp_top: $(addprefix final-views-,$(PARTITIONS))
+.PHONY: $(addprefix final-views-,$(PARTITIONS)) partition-views-present
+
+# The top's stages after synthesis read the partitions' LEF and Liberty views, from whatever stage each
+# partition has reached (make views); without them the flow cannot place a partition.
+TOP_STAGES := $(addsuffix -csp_top,floorplan place placed cts grt route grt-placed grt-repaired)
+$(TOP_STAGES): partition-views-present
+partition-views-present:
+	@for view in $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW_FILES,$(block))); do \
+		test -f $$view || { echo "csp_top: no $$view: the top reads its partitions' views, which make final-csp_top \
+makes from the final partitions and make views from each partition's latest stage" >&2; exit 1; }; \
+	done
+
 # hand-off views
 # One folder for each revision and level under build/handoff. Revision B is the bank and the top
 # rebuilt by their ECO in folders of their own, with the tracker as it stands. Liberty and the LEF come
@@ -611,28 +633,67 @@ model-tests:
 model:
 	$(MAKE) -C protocol model
 
-# Every level of both revisions is built and judged, then the project's own checks of what the command
-# does not measure. The runs go on after a failure, which is listed in SIGNOFF_FAILED, and make signoff
-# fails at the end if any is. The sign-off runs stand on lines of their own, since make -n runs every line
-# that holds $(MAKE).
+# Every level of both revisions is built and judged, each sign-off run as soon as its layout is built,
+# then the project's own checks of what the command does not measure. A failed layout leaves its run
+# out and the others go on (make -k); make -j3 signoff lets the partitions' layouts and sign-off runs go
+# side by side with the top's flow. Each run's output and exit status, and each own check's status, go
+# to SIGNOFF_VERDICTS, from which scripts/signoff_summary.py prints one line for each, with its open and
+# failed items; make signoff fails when a run is missing or reads other than SIGNOFF PASS or OPEN, or an
+# own check fails. The sign-off runs stand on lines of their own, since make -n runs every line that
+# holds $(MAKE).
 OWN_CHECKS := check-layout $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing flat-clock \
 	check-utilisation-csp_bank-revb revb-cone-check
-SIGNOFF_FAILED := $(BUILD)/signoff/failed
-signoff: all
+SIGNOFF_RUNS := $(LEVELS) $(addsuffix -revb,$(REVB_LEVELS))
+SIGNOFF_VERDICTS := $(BUILD)/signoff/verdicts
+signoff_summary = python3 scripts/signoff_summary.py --verdicts $(1) --runs $(SIGNOFF_RUNS) --checks $(OWN_CHECKS)
+.PHONY: signoff own-checks layout-csp_bank-revb layout-csp_top-revb $(addprefix signoff-,$(SIGNOFF_RUNS))
+signoff:
+	rm -rf $(SIGNOFF_VERDICTS)
+	mkdir -p $(SIGNOFF_VERDICTS)
+	-$(MAKE) --no-print-directory -k $(addprefix signoff-,$(SIGNOFF_RUNS))
+	-$(MAKE) --no-print-directory own-checks
+	$(call signoff_summary,$(SIGNOFF_VERDICTS))
+
+# one full sign-off run of a level: its output in NAME.log and its exit status in NAME.status
+signoff_run = mkdir -p $(SIGNOFF_VERDICTS); \
+	{ signoff run signoff/$(1).toml $(2) -j $(THREADS); echo $$? >$(SIGNOFF_VERDICTS)/$(3).status; } 2>&1 | \
+	tee $(SIGNOFF_VERDICTS)/$(3).log; exit $$(cat $(SIGNOFF_VERDICTS)/$(3).status)
+$(addprefix signoff-,$(LEVELS)): signoff-%: final-%
+	$(call signoff_run,$*,,$*)
+
+# revision B's runs, with folders of their own beside the base's; revb-sources runs once for both
+layout-csp_bank-revb: final-csp_bank
 	$(MAKE) --no-print-directory eco-revb
+layout-csp_top-revb: layout-csp_bank-revb final-csp_top
 	$(MAKE) --no-print-directory final-csp_top-revb
-	$(MAKE) --no-print-directory revb-sources
-	mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || echo $$level >>$(SIGNOFF_FAILED); done
-	for level in $(REVB_LEVELS); do signoff run signoff/$$level.toml -D variant=revb -j $(THREADS) || \
-		echo $$level-revb >>$(SIGNOFF_FAILED); done
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo "own checks" >>$(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' <$(SIGNOFF_FAILED))" >&2; exit 1; fi
+$(addprefix signoff-,$(addsuffix -revb,$(REVB_LEVELS))): signoff-%-revb: layout-%-revb revb-sources
+	$(call signoff_run,$*,-D variant=revb --out $(BUILD)/signoff/$*-revb,$*-revb)
+
+# each own check after every layout, failed or not, with its status in own-CHECK
+own-checks:
+	mkdir -p $(SIGNOFF_VERDICTS)
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check; echo $$? >$(SIGNOFF_VERDICTS)/own-$$check; done
+
+# a run that is missing, one that failed, an own check that failed and one with an unparsed status,
+# which the summary must refuse; a pass and an open run beside them, which it must pass
+signoff-summary-case:
+	rm -rf $(BUILD)/signoff-summary-case && mkdir -p $(BUILD)/signoff-summary-case
+	cp tests/cases/signoff_summary/* $(BUILD)/signoff-summary-case/
+	$(call signoff_summary,$(BUILD)/signoff-summary-case) >$(BUILD)/signoff-summary-case.log 2>&1; \
+	status=$$?; cat $(BUILD)/signoff-summary-case.log; if [ $$status -ne 1 ]; then echo "signoff_summary.py gave $$status" >&2; exit 1; fi
+	grep -qx "  csp_bank: SIGNOFF PASS csp_bank (exit 0): pass" $(BUILD)/signoff-summary-case.log
+	grep -qx "  csp_tracker: SIGNOFF OPEN csp_tracker (exit 0): pass" $(BUILD)/signoff-summary-case.log
+	grep -q "^  csp_top: no sign-off run: .*: FAIL" $(BUILD)/signoff-summary-case.log
+	grep -qx "  csp_bank-revb: SIGNOFF FAIL csp_bank (exit 1): FAIL" $(BUILD)/signoff-summary-case.log
+	grep -q "^  csp_top-revb: .*unparsed status.*: FAIL" $(BUILD)/signoff-summary-case.log
+	grep -qx "  four-state: exit 2: FAIL" $(BUILD)/signoff-summary-case.log
+	grep -qx "  flat-clock: did not run: FAIL" $(BUILD)/signoff-summary-case.log
+	grep -qx "make signoff: FAIL: csp_top csp_bank-revb csp_top-revb .*" $(BUILD)/signoff-summary-case.log
 
 # continuous integration
 # Every step runs even after a failure elsewhere, and make ci fails if any did. The bank's checks wait
 # for its placement, and the netlist levels for their synthesis.
-CI_STEPS := mutants coverage model-tests $(addprefix bench-,$(LEVELS)) bench-stash-case probed-runs place-csp_bank check-floorplan-csp_bank check-floorplan-case \
+CI_STEPS := mutants coverage model-tests signoff-summary-case $(addprefix bench-,$(LEVELS)) bench-stash-case probed-runs place-csp_bank check-floorplan-csp_bank check-floorplan-case \
 	check-layout-case picture-case scan-shift-case scan-enable-case four-state four-state-case early-csp_bank early-csp_tracker early-csp_top \
 	bus-plan bus-plan-case
 ifdef CI
@@ -650,7 +711,7 @@ endif
 .PHONY: revb-sources revb-patch bench-revb-csp_bank bench-revb-csp_top bench-revb-case bench-stash-case probed-runs
 .PHONY: synth-revb eco-revb final-csp_top-revb eco-check eco-check-case eco-disturbance eco-disturbance-case
 .PHONY: bus-plan bus-plan-case
-.PHONY: ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: signoff-summary-case ci ci-steps mutants coverage model model-tests check-floorplan-csp_top check-floorplan-case $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci:
 	mkdir -p $(BUILD)
 	touch $(CI_STAMP)

@@ -227,7 +227,7 @@ and scan check, the four-state run, the refusals of the project's own checks on 
 | `make grt-placed-csp_top` | a floorplan trial of the top: its global placement routed globally, without the tree or repair (about 20 minutes) |
 | `make grt-repaired-csp_top` | the same trial on the placement after repair and legalisation, with the ports' and repair's buffers (about 30 minutes) |
 | `make eco-LEVEL` | ECO on the routed layout against extracted parasitics, with the ports timed against sign-off's reference register at each corner (bank): flavour swaps, delay cells sized to the slack they move and a reroute of the touched nets, then a swap-only pass on the extracted result, and for the bank a third repair pass |
-| `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`), with the ECO for the levels in `ECO_LEVELS` (tracker and bank) |
+| `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.gds`), with the ECO for the levels in `ECO_LEVELS` (tracker and bank); `make final-csp_top` first makes both partitions to GDS and their views from their final databases (`final-views-PARTITION`), and the top's stages after synthesis stop with a message when a partition's views are missing |
 | `make views` | LEF and one Liberty view per corner for each partition, a corner a session |
 | `make rename-scan-buffers-LEVEL` | the scan input buffers of a routed partition stitched before commit f3aff2f renamed without brackets (names only) |
 | `make picture-LEVEL` | the level's latest database (or `PICTURE_SOURCE`) drawn 1,400 px across into `build/LEVEL/reports/layout.png` (or `PICTURE`), macros and partitions named, titled with `RUN` when given |
@@ -241,7 +241,7 @@ and scan check, the four-state run, the refusals of the project's own checks on 
 | `make -f tb/loop.mk loop-record` | bench `upgrades` with the upgrade loop recorded cycle by cycle, step by step (not part of CI, since it reads internal signals) |
 | `make probed-runs` | every run of sign-off's bench on the loop record's build, with the checker bound into the tracker that fails a prefetch compared fewer than four cycles after its allocation (sign-off's design check refuses the bind) |
 | `make ci` | the checks above |
-| `make signoff` | every level to GDS, revision B's bank and top, a full `signoff run` of each level in both revisions, then the project's own checks, going on after a failure (hours) |
+| `make signoff` | every level to GDS, revision B's bank and top, a full `signoff run` of each level in both revisions as soon as its layout is built (`make signoff-NAME` for one), then the project's own checks, going on after a failure, and a closing table of every run's verdict with its open and failed items and every own check's status; it fails when a run is missing or reads other than SIGNOFF PASS or OPEN, or an own check fails (many hours; `make -j3 signoff` builds the partitions side by side) |
 
 The project's own checks measure what the sign-off command does not. Each fails when it can't read
 its input, and each has a case that it must refuse:
@@ -254,6 +254,7 @@ its input, and each has a case that it must refuse:
 | `picture-LEVEL`, `congestion-LEVEL` | no figure, only pictures, which fail on a missing database, a database without a global route or an unparsed line of a congestion report | `picture-case` |
 | `bus-plan` | the top's bus plan (`flow/csp_top/bus_plan.toml`) against the buses of its synthesised netlist: every partition and top port bus planned, no cut line or partition pin edge above 70% of its tracks | `bus-plan-case` |
 | `flat-timing`, `flat-clock`, `flat-clock-LEVEL` | timing across the hierarchy, clock insertion and skew over every level | `flat-case`, `flat-clock-case-csp_bank` |
+| `signoff` (its closing table, `scripts/signoff_summary.py`) | no figure: each sign-off run's verdict and each own check's status, a run or check that did not run counted as failed | `signoff-summary-case` |
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in `signoff/`),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
