@@ -18,10 +18,10 @@ csp_bank,core_area_um2,17617.3
 csp_bank,die_area_um2,17905.4
 csp_bank,excepted_endpoints,0
 csp_bank,exceptions,2
-csp_bank,hold_slack_ns,-0.008676
+csp_bank,hold_slack_ns,0.002854
 csp_bank,period_ns,1.176
 csp_bank,power_mw,40.689
-csp_bank,setup_slack_ns,0.001746
+csp_bank,setup_slack_ns,0.002027
 csp_bank,synth_cells,23428
 csp_bank,timed_endpoints,29532
 csp_bank,wire_length_um,362412

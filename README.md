@@ -26,11 +26,13 @@ one bank can still fill its queue and hold the ingress.
 
 The partitions are finished from this RTL at the specification's split, 300 ps inside each partition
 and 841 ps outside every pin. The tracker (csp_tracker-eco-7, tracker sources of commit 964060d)
-is signed off: its full sign-off run reads SIGNOFF PASS, 28 checks (commit 9df1ab1). The bank (csp_bank-eco-7, bank sources of commit 0c13c3b) is OPEN on hold,
--8.7 ps at the fast corner on one path (`rst_n` into `req_room_install`), and on its mutants limit
-(22 of 30, SEC-DED terms that the `INJECT` register cannot reach). Its ECO now times the ports against
-sign-off's own reference register at each corner, which took the 83 hold misses of csp_bank-eco-6 to
-that one. The top has not been laid out on this RTL. On the mended RTL, csp_top-grt-54 (sources of
+is signed off: its full sign-off run reads SIGNOFF PASS, 28 checks (commit 9df1ab1), and made again
+from a clean checkout it reads SIGNOFF PASS, 29 checks, in `make signoff` (commit 53a87c9). The bank
+(csp_bank-eco-8, made from a clean checkout on commit 805d1a7, bank sources of commit 0c13c3b) meets
+setup (+2.0 ps) and hold (+2.9 ps) at every corner in sign-off, with its ECO timing the ports against
+sign-off's own reference register at each corner; its full run in `make signoff` failed only on the
+pending row of the hold miss that this layout no longer has (since removed), and it stays open on its
+mutants limit (22 of 30, SEC-DED terms that the `INJECT` register cannot reach). The top has not been laid out on this RTL. On the mended RTL, csp_top-grt-54 (sources of
 commit b41ea73) reached global route only, with an overflow of 960 in the column beside the tracker's
 west end and setup -274.4 ps after the tree in `csp_host_tx`'s send decision; on this RTL and the
 final partitions' views a trial reached the tree at -259.3 ps, with 2,167 hold buffers
@@ -59,13 +61,13 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
 | coherence bench | every run passes | every run passes at the top (sign-off's bench on commit 265d816, 14 of 14 items), and in the full sign-off runs of the bank and the tracker (commit 9607384), with the cases for the top's mutant survivors (`stash_after_fill_every_entry`, `declines_behind_held_write`) | the patch applies to the mended RTL and bench, and `victim` and `coherence` pass on it (Verilator -O0, commits 2574b0c and 0413d34); its full bench not run on them (every run passed on the sources of commit 08cda73) | sign-off's bench, commit 265d816; full sign-off runs of csp_bank-eco-7 and csp_tracker-eco-7, commit 9607384; revision B csp_bank-revb-bench-1 |
 | `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-5, sign-off `--only` (commit 0c13c3b) |
-| `csp_bank` utilisation | 52.0% to 53.5% | 53.4% (4,948 of 9,270 um2), with the ECO's 119 data delay cells | 53.6% (4,969 um2), above the band by the patch's 169 cells | `check-utilisation-csp_bank` on csp_bank-eco-7, `check-utilisation-csp_bank-revb` on csp_bank-revb-5 |
-| `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-7, csp_bank-revb-5 |
-| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 841 ps outside each pin, estimates on the typical-only SRAM view, sign-off: setup met, hold -8.7 ps at FF on one endpoint (`rst_n` into `req_room_install`), slew and capacitance within limits (csp_bank-eco-7); setup -3.7 ps and hold -23.4 ps on 83 input-to-register paths on csp_bank-eco-6; at 776 ps setup +5.9 ps and hold +2.6 ps (csp_bank-eco-3) | hold -8.0 ps on the same endpoint, setup met, slew within limits | csp_bank-eco-7 (full run, commit 9607384), csp_bank-revb-5 (full run, commit 9df1ab1) |
+| `csp_bank` utilisation | 52.0% to 53.5% | 53.4% (4,949 of 9,270 um2), with the ECO's 120 data delay cells | 53.6% (4,969 um2), above the band by the patch's 169 cells | `check-utilisation-csp_bank` on csp_bank-eco-8, `check-utilisation-csp_bank-revb` on csp_bank-revb-5 |
+| `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-8 (full run in `make signoff`, commit 53a87c9), csp_bank-revb-5 |
+| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 841 ps outside each pin, estimates on the typical-only SRAM view, sign-off: setup +2.0 ps at SS (`req_valid` into `req_room`), hold +2.9 ps at FF (`req_attr[1]`), slew and capacitance within limits (csp_bank-eco-8); hold -8.7 ps at FF on one endpoint (csp_bank-eco-7, without upstream hold cells in the first ECO pass); setup -3.7 ps and hold -23.4 ps on 83 input-to-register paths on csp_bank-eco-6; at 776 ps setup +5.9 ps and hold +2.6 ps (csp_bank-eco-3) | hold -8.0 ps on the same endpoint, setup met, slew within limits | csp_bank-eco-8 (full run in `make signoff`, commit 53a87c9), csp_bank-eco-7 (full run, commit 9607384), csp_bank-revb-5 (full run, commit 9df1ab1) |
 | `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 285.1 ps routed (185.7 to 273.0 ps nominal); skew and port register skew pass | | csp_bank-route-9, csp_bank-eco-3 |
-| `csp_bank` IR drop, power | 1% | 0.48% (3.4 mV); 40.7 mW | | csp_bank-eco-7, full sign-off run |
-| `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 18 of 20 in control: the SEC-DED terms that `INJECT` cannot reach, and two control mutants that change no required behaviour | | csp_bank-eco-7, full sign-off run |
-| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: SIGNOFF OPEN, 26 checks pass; open are slack (hold -8.7 ps on one endpoint) and mutants (csp_bank-eco-7, commit 9607384); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | SIGNOFF OPEN, 26 checks pass, frozen among them; open are the base bank's hold path, mutants and equiv at the tool's limit (13 registers, all proved by `make revb-cone-check`) (csp_bank-revb-5, commit 9df1ab1) | csp_bank-eco-7, csp_bank-revb-5 (full runs); csp_bank-eco-3 |
+| `csp_bank` IR drop, power | 1% | 0.48% (3.4 mV); 40.7 mW | | csp_bank-eco-8, full sign-off run |
+| `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 18 of 20 in control: the SEC-DED terms that `INJECT` cannot reach, and two control mutants that change no required behaviour | | csp_bank-eco-8 and csp_bank-eco-7, full sign-off run |
+| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: SIGNOFF FAIL, 27 checks pass; failed slack on its pending row alone, under which nothing failed (row since removed, and slack passes in a run `--only slack` with the list as it stands), open mutants (csp_bank-eco-8, `make signoff` on commit 53a87c9); SIGNOFF OPEN on slack (hold -8.7 ps on one endpoint) and mutants (csp_bank-eco-7, commit 9607384); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | SIGNOFF OPEN, 26 checks pass, frozen among them; open are the base bank's hold path, mutants and equiv at the tool's limit (13 registers, all proved by `make revb-cone-check`) (csp_bank-revb-5, commit 9df1ab1) | csp_bank-eco-7, csp_bank-revb-5 (full runs); csp_bank-eco-3 |
 | `csp_tracker` die | at most 13,850 um2 | 13,829 um2 (142.668 x 96.93 um) with the stash match | the same tracker | csp_tracker-eco-4, commit 9239f38 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 55.4% (5,641 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-7 |
 | `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, sign-off: setup +2.5 ps at SS (`go_cqid[4]` into `g_entry[15]`'s `have_go`), hold +0.8 ps at FF (`fill_data[84]`), 0 slew and capacitance pins (csp_tracker-eco-7: 52 clock and 109 data delay cells, then a swap-only pass); -9.0 ps and +0.8 ps before the swap pass (csp_tracker-eco-6), -13.0 ps and -1.1 ps (csp_tracker-eco-5), -52.5 ps and -27.4 ps (csp_tracker-eco-4). Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-7, sign-off `--only` (commit f225c2b) |
@@ -80,7 +82,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | IR drop | 3% per rail, 2% in the top and 1% in a partition | bank and tracker within 1%; the top's row grid 0.68 to 1.16% at the bank pin nodes and 1.29% over its cells in the project's own analysis, not yet routed; sign-off read 16.7% and 28.5% on the old grid (csp_top-route-2) | | csp_bank-eco-3, csp_tracker-eco-3, csp_top-ir-2, csp_top-route-2 |
 | flat timing across the levels | met | estimates: func setup -638.0 ps, hold -208.6 ps at the slow corner (first pass's floorplan) | | csp_top-flat-1 |
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
-| SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.0% (csp_bank-eco-7), tracker 9.3% (csp_tracker-eco-7), none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-7 and csp_tracker-eco-7 |
+| SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.0% (csp_bank-eco-8), tracker 9.3% (csp_tracker-eco-7), none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-8 and csp_tracker-eco-7 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 27 of 30 (90%), 18 of 20 in control (90%); coverage 99.8% of lines and 99.7% of branches; two of the five survivors now have bench cases, three change no required behaviour (Verification, Mutants without a test) | | sign-off `--only mutants` and `--only coverage` at the top, commit 265d816 |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 175 cells added or moved by `eco-disturbance`, clock tree unchanged, all in the bank | csp_bank-revb-5 |
 | full sign-off run | SIGNOFF PASS at every level | at 841 ps: tracker SIGNOFF PASS (commit 9df1ab1), bank OPEN on one hold path and mutants (commit 9607384); top not run on this RTL (FAIL on csp_top-route-2) | bank SIGNOFF OPEN on its listed misses (csp_bank-revb-5 on csp_bank-eco-7); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-7, csp_tracker-eco-7 (full runs, commits 9607384 and 9df1ab1), csp_bank-revb-5 |
@@ -141,7 +143,10 @@ Closed, each with its run or commit:
   case, the probed runs and revision B's runs print the same lines as before, and the bench's refusal
   cases still refuse.
 - The tracker at the specification's split (841 ps outside every pin), meeting setup and hold in
-  sign-off, and SIGNOFF PASS in its full sign-off run (csp_tracker-eco-7, commit 9df1ab1).
+  sign-off, and SIGNOFF PASS in its full sign-off run (csp_tracker-eco-7, commit 9df1ab1; made again
+  from a clean checkout, SIGNOFF PASS in `make signoff` on commit 53a87c9).
+- The bank at the specification's port budgets (841 ps outside every pin), finished from a clean
+  checkout: setup +2.0 ps and hold +2.9 ps in sign-off (csp_bank-eco-8).
 - Sign-off's mutants and coverage at the top (27 of 30, 18 of 20 in control; 99.8% of lines): two of
   the five survivors are refused by new cases (`stash_after_fill_every_entry`,
   `declines_behind_held_write`), and the other three, with the bank's two control survivors, change
@@ -173,10 +178,6 @@ Open, with the figures and causes in `signoff/pending`:
   cycles of new lines into sets full of M lines 19,993 to 19,996 stashes go in (999.7 to 999.8 per
   kcycle). The ingress keeps arrival order, so a run of stashes to one bank that fills its queue
   holds the ingress head while the other banks drain.
-- The bank at the specification's port budgets (841 ps outside every pin), finished: it misses hold
-  by 8.7 ps at the fast corner on one path, `rst_n` into `req_room_install`, whose clock arrives
-  66.5 ps after the ports' reference register and whose setup left no room for a delay cell on its own
-  input (csp_bank-eco-7).
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
 - Revision B on this round's base bank (csp_bank-revb-5): 175 cells added or moved, clock tree
