@@ -46,10 +46,10 @@ csp_bank-revb,die_area_um2,17905.4
 csp_bank-revb,eco_cells_added_or_moved,173
 csp_bank-revb,excepted_endpoints,0
 csp_bank-revb,exceptions,2
-csp_bank-revb,hold_slack_ns,-0.007954
+csp_bank-revb,hold_slack_ns,0.00161
 csp_bank-revb,period_ns,1.176
 csp_bank-revb,power_mw,40.7179
-csp_bank-revb,setup_slack_ns,0.000989
+csp_bank-revb,setup_slack_ns,-5e-06
 csp_bank-revb,synth_cells,23709
 csp_bank-revb,timed_endpoints,29532
 csp_bank-revb,wire_length_um,364711

@@ -36,9 +36,9 @@ mutants limit (22 of 30, SEC-DED terms that the `INJECT` register cannot reach).
 commit b41ea73) reached global route only, with an overflow of 960 in the column beside the tracker's
 west end and setup -274.4 ps after the tree in `csp_host_tx`'s send decision; on this RTL and the
 final partitions' views a trial reached the tree at -259.3 ps, with 2,167 hold buffers
-(csp_top-cts-4), and was not routed. Revision B's bank (csp_bank-revb-5, on csp_bank-eco-7) is
-OPEN on the base bank's hold path, its mutants and the prover's limit; its top has never been laid
-out. Every timing figure here is an estimate, since
+(csp_top-cts-4), and was not routed. Revision B's bank (csp_bank-revb-6, on csp_bank-eco-8, in `make signoff`) is
+OPEN on setup (-0.005 ps on one input path), its mutants and the prover's limit; its top has never
+been laid out. Every timing figure here is an estimate, since
 the SRAM view is typical only. The upgrade rate stands at 281 per kcycle against 333. Every miss
 stands in `signoff/pending` with its figure and cause.
 
@@ -61,13 +61,13 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | upgrade rate, `upgrades * 72 / entries` | at least 1000 (333 per kcycle at 24 entries) | 837 (279 per kcycle; 280 on commit 2d42a7d; an entry's loop 85.8 cycles against 72) | as the base | bench `upgrades`, the bank's full sign-off run on commit 74342fa; `make -f tb/loop.mk loop-record` on seeds 1 to 3 |
 | coherence bench | every run passes | every run passes at the top (sign-off's bench on commit 265d816, 14 of 14 items), and in the full sign-off runs of the bank and the tracker (commit 9607384), with the cases for the top's mutant survivors (`stash_after_fill_every_entry`, `declines_behind_held_write`) | the patch applies to the mended RTL and bench, and `victim` and `coherence` pass on it (Verilator -O0, commits 2574b0c and 0413d34); its full bench not run on them (every run passed on the sources of commit 08cda73) | sign-off's bench, commit 265d816; full sign-off runs of csp_bank-eco-7 and csp_tracker-eco-7, commit 9607384; revision B csp_bank-revb-bench-1 |
 | `csp_bank` die | at most 18,300 um2 | 17,905 um2 (128.52 x 139.32 um) | the base's outline | csp_bank-eco-5, sign-off `--only` (commit 0c13c3b) |
-| `csp_bank` utilisation | 52.0% to 53.5% | 53.4% (4,949 of 9,270 um2), with the ECO's 120 data delay cells | 53.6% (4,969 um2), above the band by the patch's 169 cells | `check-utilisation-csp_bank` on csp_bank-eco-8, `check-utilisation-csp_bank-revb` on csp_bank-revb-5 |
+| `csp_bank` utilisation | 52.0% to 53.5% | 53.4% (4,949 of 9,270 um2), with the ECO's 120 data delay cells | 53.6% (4,969 um2), above the band by the patch's 169 cells | `check-utilisation-csp_bank` on csp_bank-eco-8, `check-utilisation-csp_bank-revb` on csp_bank-revb-6 |
 | `csp_bank` routing, drc, lvs | no overflow, 0 violations, clean decks | 0 overflow, 0 router violations; sign-off's routing, drc and lvs pass | 0 router violations; sign-off's routing, drc and lvs pass | csp_bank-eco-8 (full run in `make signoff`, commit 53a87c9), csp_bank-revb-5 |
-| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 841 ps outside each pin, estimates on the typical-only SRAM view, sign-off: setup +2.0 ps at SS (`req_valid` into `req_room`), hold +2.9 ps at FF (`req_attr[1]`), slew and capacitance within limits (csp_bank-eco-8); hold -8.7 ps at FF on one endpoint (csp_bank-eco-7, without upstream hold cells in the first ECO pass); setup -3.7 ps and hold -23.4 ps on 83 input-to-register paths on csp_bank-eco-6; at 776 ps setup +5.9 ps and hold +2.6 ps (csp_bank-eco-3) | hold -8.0 ps on the same endpoint, setup met, slew within limits | csp_bank-eco-8 (full run in `make signoff`, commit 53a87c9), csp_bank-eco-7 (full run, commit 9607384), csp_bank-revb-5 (full run, commit 9df1ab1) |
+| `csp_bank` timing | setup and hold met at every corner, slew and capacitance within limits | at 841 ps outside each pin, estimates on the typical-only SRAM view, sign-off: setup +2.0 ps at SS (`req_valid` into `req_room`), hold +2.9 ps at FF (`req_attr[1]`), slew and capacitance within limits (csp_bank-eco-8); hold -8.7 ps at FF on one endpoint (csp_bank-eco-7, without upstream hold cells in the first ECO pass); setup -3.7 ps and hold -23.4 ps on 83 input-to-register paths on csp_bank-eco-6; at 776 ps setup +5.9 ps and hold +2.6 ps (csp_bank-eco-3) | setup -0.005 ps at SS on one endpoint (`req_valid` into `req_room`, the ports' reference register 0.7 ps later with revision B's registers), hold +1.6 ps, slew within limits (csp_bank-revb-6); hold -8.0 ps on csp_bank-revb-5 | csp_bank-eco-8 (full run in `make signoff`, commit 53a87c9), csp_bank-eco-7 (full run, commit 9607384), csp_bank-revb-6 (full run in `make signoff`, commit 53a87c9) |
 | `csp_bank` own clock tree | 250 ps, skew within 100 ps | up to 285.1 ps routed (185.7 to 273.0 ps nominal); skew and port register skew pass | | csp_bank-route-9, csp_bank-eco-3 |
 | `csp_bank` IR drop, power | 1% | 0.48% (3.4 mV); 40.7 mW | | csp_bank-eco-8, full sign-off run |
 | `csp_bank` mutants | 85% of the draw, 70% in control | 22 of 30 (73.3%), 18 of 20 in control: the SEC-DED terms that `INJECT` cannot reach, and two control mutants that change no required behaviour | | csp_bank-eco-8 and csp_bank-eco-7, full sign-off run |
-| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: SIGNOFF FAIL, 27 checks pass; failed slack on its pending row alone, under which nothing failed (row since removed, and slack passes in a run `--only slack` with the list as it stands), open mutants (csp_bank-eco-8, `make signoff` on commit 53a87c9); SIGNOFF OPEN on slack (hold -8.7 ps on one endpoint) and mutants (csp_bank-eco-7, commit 9607384); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | SIGNOFF OPEN, 26 checks pass, frozen among them; open are the base bank's hold path, mutants and equiv at the tool's limit (13 registers, all proved by `make revb-cone-check`) (csp_bank-revb-5, commit 9df1ab1) | csp_bank-eco-7, csp_bank-revb-5 (full runs); csp_bank-eco-3 |
+| `csp_bank` full sign-off run | SIGNOFF PASS (or OPEN with the mutants row alone) | at 841 ps: SIGNOFF FAIL, 27 checks pass; failed slack on its pending row alone, under which nothing failed (row since removed, and slack passes in a run `--only slack` with the list as it stands), open mutants (csp_bank-eco-8, `make signoff` on commit 53a87c9); SIGNOFF OPEN on slack (hold -8.7 ps on one endpoint) and mutants (csp_bank-eco-7, commit 9607384); at 776 ps SIGNOFF OPEN with the mutants row alone (csp_bank-eco-3, commit 74342fa) | SIGNOFF OPEN, 27 checks pass, frozen among them; open are setup (-0.005 ps on one endpoint), mutants and equiv at the tool's limit (13 registers, all proved by `make revb-cone-check`) (csp_bank-revb-6, `make signoff` on commit 53a87c9) | csp_bank-eco-8, csp_bank-revb-6 (full runs in `make signoff`); csp_bank-eco-7; csp_bank-eco-3 |
 | `csp_tracker` die | at most 13,850 um2 | 13,829 um2 (142.668 x 96.93 um) with the stash match | the same tracker | csp_tracker-eco-4, commit 9239f38 |
 | `csp_tracker` utilisation | 54.0% to 55.5% | 55.4% (5,641 of 10,177 um2) | | `check-utilisation-csp_tracker` on csp_tracker-eco-7 |
 | `csp_tracker` routed layout and timing | 0 router violations, setup and hold met | at 841 ps outside each pin, with the stash match: 0 overflow, 0 router violations; estimates on the typical-only SRAM view, sign-off: setup +2.5 ps at SS (`go_cqid[4]` into `g_entry[15]`'s `have_go`), hold +0.8 ps at FF (`fill_data[84]`), 0 slew and capacitance pins (csp_tracker-eco-7: 52 clock and 109 data delay cells, then a swap-only pass); -9.0 ps and +0.8 ps before the swap pass (csp_tracker-eco-6), -13.0 ps and -1.1 ps (csp_tracker-eco-5), -52.5 ps and -27.4 ps (csp_tracker-eco-4). Before the stash match at 776 ps: setup +21.4 ps and hold +1.1 ps in sign-off (csp_tracker-eco-3, commit be079b4) | the same tracker | csp_tracker-eco-7, sign-off `--only` (commit f225c2b) |
@@ -84,8 +84,8 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | clock insertion and skew across the levels | 590 ps (700 for `cfg_clk`), skew within 100 ps | clk 845.0 ps, skew 383.5 ps (first pass's floorplan) | | csp_top-route-2 |
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.0% (csp_bank-eco-8), tracker 9.3% (csp_tracker-eco-7), none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-8 and csp_tracker-eco-7 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 27 of 30 (90%), 18 of 20 in control (90%); coverage 99.8% of lines and 99.7% of branches; two of the five survivors now have bench cases, three change no required behaviour (Verification, Mutants without a test) | | sign-off `--only mutants` and `--only coverage` at the top, commit 265d816 |
-| revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 175 cells added or moved by `eco-disturbance`, clock tree unchanged, all in the bank | csp_bank-revb-5 |
-| full sign-off run | SIGNOFF PASS at every level | at 841 ps: tracker SIGNOFF PASS (commit 9df1ab1), bank OPEN on one hold path and mutants (commit 9607384); top not run on this RTL (FAIL on csp_top-route-2) | bank SIGNOFF OPEN on its listed misses (csp_bank-revb-5 on csp_bank-eco-7); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-7, csp_tracker-eco-7 (full runs, commits 9607384 and 9df1ab1), csp_bank-revb-5 |
+| revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 177 cells added or moved by `eco-disturbance`, clock tree unchanged, all in the bank | csp_bank-revb-6 |
+| full sign-off run | SIGNOFF PASS at every level | at 841 ps, in `make signoff` on commit 53a87c9: tracker SIGNOFF PASS, bank FAIL on a pending row under which nothing failed any more (since removed; open on mutants); top not run on this RTL (FAIL on csp_top-route-2) | bank SIGNOFF OPEN on its listed misses (csp_bank-revb-6 on csp_bank-eco-8); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-8, csp_tracker-eco-7 and csp_bank-revb-6 (full runs in `make signoff`, commit 53a87c9) |
 
 ## Closed and open
 
@@ -180,8 +180,9 @@ Open, with the figures and causes in `signoff/pending`:
   holds the ingress head while the other banks drain.
 - The partitions' own clocks: bank 285.1 ps and tracker 291.0 ps against the plan's 250 ps guide.
 - The bank's mutants, 22 of 30: the SEC-DED survivors need word and bit select fields in `INJECT`.
-- Revision B on this round's base bank (csp_bank-revb-5): 175 cells added or moved, clock tree
-  unchanged, router clean, frozen check passes; its full run stands open on the base bank's hold path,
+- Revision B on this round's base bank (csp_bank-revb-6): 177 cells added or moved, clock tree
+  unchanged, router clean, frozen check passes; its full run stands open on setup, -0.005 ps on one
+  input path whose reference register moved with revision B's registers,
   the mutants limit and 13 registers left undecided at the prover's limit (proved by
   `make revb-cone-check`); its utilisation is 53.6%, and `csp_top-revb` waits for the base top.
 - Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has
