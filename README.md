@@ -185,8 +185,11 @@ Open, with the figures and causes in `signoff/pending`:
   input path whose reference register moved with revision B's registers,
   the mutants limit and 13 registers left undecided at the prover's limit (proved by
   `make revb-cone-check`); its utilisation is 53.6%, and `csp_top-revb` waits for the base top.
-- Release 1.0: not made, since no top passes sign-off and `make signoff` from a clean checkout has
-  not run.
+- Release 1.0: not made, since no top passes sign-off. `make signoff` from a clean checkout
+  (commit 53a87c9, `runs/make-signoff-1.rst`) built the partitions and revision B's bank and signed
+  them off (tracker PASS, revision B's bank OPEN, the bank FAIL on a pending row that it no longer
+  needed, since removed), and the top through its tree; the top's route, its sign-off, revision B's
+  top, the own checks that read the top and the closing table did not run before the session ended.
 
 ## RTL changes after freeze
 
