@@ -80,9 +80,13 @@ $(addprefix grt-repaired-,$(CONGESTED_LEVELS)): grt-repaired-%:
 # on csp_bank-eco-2 it met hold and took setup from -365.7 to -255.8 ps, and left 80 router violations
 # against 18, M4 shorts of five nets across data macros 2 and 3.
 ECO_LEVELS := csp_tracker csp_bank
+# The top's detailed route runs on TOP_ROUTE_THREADS threads, pinned like THREADS, since at four it
+# would take most of a session.
+TOP_ROUTE_THREADS := 12
+route_threads = $(if $(filter csp_top,$(1)),NUM_CORES=$(TOP_ROUTE_THREADS))
 $(addprefix final-,$(LEVELS)): final-%:
 	$(MAKE) --no-print-directory grt-$*
-	$(call orfs,$*) route
+	$(call orfs,$*) $(call route_threads,$*) route
 	$(if $(filter $*,$(ECO_LEVELS)),$(MAKE) --no-print-directory eco-$*)
 	$(call orfs,$*) finish
 

@@ -140,10 +140,11 @@ export MAX_ROUTING_LAYER = M7
 # detailed route (csp_top-route-1, from a global route overflow of 1,261) was stopped after four
 # iterations with 11,909 violations left; from the frozen RTL's overflow of 278 (csp_top-grt-11),
 # seven iterations left 2,627 (csp_top-route-2), still falling at the last, so the
-# router now has twenty. On the row floorplan the trial global route fell in every one of its ten
-# congestion iterations and still by 13% in the last (csp_top-grt-23), so global routing gets thirty,
-# with a congestion report after each.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 1 -verbose
+# router now has twenty. Global routing gets twelve congestion iterations, with a report after each:
+# on this floorplan and RTL (make-signoff-1) the reports' overflow markers fell to 3,092 at the
+# twelfth and stayed between 3,176 and 3,542 up to the twenty-first, while an iteration's time grew
+# from 3 to 19 minutes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 1 -verbose
 export DETAILED_ROUTE_END_ITERATION = 19
 
 # placement
