@@ -659,8 +659,12 @@ signoff:
 	$(call signoff_summary,$(SIGNOFF_VERDICTS))
 
 # one full sign-off run of a level: its output in NAME.log and its exit status in NAME.status
+# The two top runs take turns on TOP_SIGNOFF_THREADS cores: csp_top-route-2's full run held 12 GB in its
+# own process, 7 GB in its ir step and 4 GB in each routing tile.
+TOP_SIGNOFF_THREADS := 8
 signoff_run = mkdir -p $(SIGNOFF_VERDICTS); \
-	{ signoff run signoff/$(1).toml $(2) -j $(THREADS); echo $$? >$(SIGNOFF_VERDICTS)/$(3).status; } 2>&1 | \
+	{ $(if $(filter csp_top,$(1)),flock $(BUILD)/signoff/top.lock) signoff run signoff/$(1).toml $(2) \
+	-j $(if $(filter csp_top,$(1)),$(TOP_SIGNOFF_THREADS),$(THREADS)); echo $$? >$(SIGNOFF_VERDICTS)/$(3).status; } 2>&1 | \
 	tee $(SIGNOFF_VERDICTS)/$(3).log; exit $$(cat $(SIGNOFF_VERDICTS)/$(3).status)
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
 	$(call signoff_run,$*,,$*)
