@@ -131,3 +131,4 @@ csp_bank-eco-6,2026-12-29,f225c2b+,csp_bank,ECO with hold swaps and the delay la
 csp_bank-revb-4,2026-12-29,8c8b63c+,csp_bank,revision B's ECO on csp_bank-eco-6; finished; full sign-off FAIL on a stale pending row alone,-0.004,-0.008,,0,,0,,
 csp_bank-eco-8,2026-12-31,805d1a7,csp_bank,from a clean checkout: csp_bank-route-11 again; ECO of three passes with upstream hold cells in the first; finished; full sign-off setup +2.0 ps hold +2.9 ps (make signoff at 53a87c9),0.002,0.000,0.003,0,,0,4948.5,30650
 csp_bank-revb-6,2026-12-31,53a87c9,csp_bank,revision B's ECO on csp_bank-eco-8 in make signoff; finished; full sign-off OPEN setup -0.005 ps hold +1.6 ps,-0.000,-0.000,0.002,0,,0,4969.2,30819
+csp_top-route-4,2026-12-31,014fe55,csp_top,tree of make-signoff-1 and twelve-iteration global route in make-signoff-2; detailed route stopped at its ninth iteration (24632 violations),-0.704,,-0.170,4486 (router total),,,,
