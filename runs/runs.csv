@@ -132,3 +132,6 @@ csp_bank-revb-4,2026-12-29,8c8b63c+,csp_bank,revision B's ECO on csp_bank-eco-6;
 csp_bank-eco-8,2026-12-31,805d1a7,csp_bank,from a clean checkout: csp_bank-route-11 again; ECO of three passes with upstream hold cells in the first; finished; full sign-off setup +2.0 ps hold +2.9 ps (make signoff at 53a87c9),0.002,0.000,0.003,0,,0,4948.5,30650
 csp_bank-revb-6,2026-12-31,53a87c9,csp_bank,revision B's ECO on csp_bank-eco-8 in make signoff; finished; full sign-off OPEN setup -0.005 ps hold +1.6 ps,-0.000,-0.000,0.002,0,,0,4969.2,30819
 csp_top-route-4,2026-12-31,014fe55,csp_top,tree of make-signoff-1 and twelve-iteration global route in make-signoff-2; detailed route stopped at its ninth iteration (24632 violations),-0.704,,-0.170,4486 (router total),,,,
+csp_top-grt-55,2027-01-01,014fe55+,csp_top,trial global route of the repaired placement (partitions' floorplan views); the column over the tracker's west end,-1.043,,-0.009,1997 (router total),,,,
+csp_top-grt-56,2027-01-01,014fe55+,csp_top,csp_top-grt-55's placement with M6 over the tracker open between its supply straps (bound),-1.075,,-0.009,291 (router total),,,,
+csp_top-grt-57,2027-01-01,014fe55+,csp_top,csp_top-grt-55's placement with M6 over the tracker open between the routed tracker's own M6 shapes,-1.233,,-0.009,376 (router total),,,,

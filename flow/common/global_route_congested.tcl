@@ -16,6 +16,10 @@ if {$source eq "4_cts"} {
   load_design $source.odb 2_floorplan.sdc
 }
 
+if {[info exists ::env(TRACKER_M6_ROUTING)] && $::env(TRACKER_M6_ROUTING)} {
+  source $::env(FLOW_DIR)/csp_top/tracker_m6.tcl
+}
+
 # The layer adjustments are stored with the floorplan, so they are set again from the configuration.
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$result.rpt {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion

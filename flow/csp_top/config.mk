@@ -145,6 +145,12 @@ export MAX_ROUTING_LAYER = M7
 # twelfth and stayed between 3,176 and 3,542 up to the twenty-first, while an iteration's time grew
 # from 3 to 19 minutes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 1 -verbose
+# The top's east-west wires may cross the tracker on M6 between the tracker's own M6 shapes
+# (flow/csp_top/tracker_m6.tcl). With the whole layer obstructed, the wires that the spine under the
+# tracker's west end cannot take were routed over the tracker's west end at capacity 0: on one
+# repaired placement the total overflow fell from 1,997 to 376 with the routed tracker's 8,111 M6
+# shapes (csp_top-grt-55, csp_top-grt-57).
+export TRACKER_M6_ROUTING = 1
 export DETAILED_ROUTE_END_ITERATION = 19
 
 # placement

@@ -33,7 +33,10 @@ puts [format "top core %.3f x %.3f um, die %.0f um2: engine strip %.3f, bank row
 set middle [expr {$margin + $width / 2}]
 set bank_y [expr {$margin + $engine_strip}]
 set spine_y [expr {$bank_y + $bank_height}]
-set tracker_y [expr {$spine_y + $spine}]
+# The tracker's south edge stands on the top's M6 track grid (pitch 0.064 um from the die's edge, as in
+# the tracker), so that the top's M6 wires over it run on the tracks of the tracker's own M6 wires and
+# not 2 nm beside them, where each would take three of the top's tracks.
+set tracker_y [expr {floor(($spine_y + $spine) / 0.064 + 1e-6) * 0.064}]
 set host_y [expr {$tracker_y + $tracker_height}]
 set bank_x [list \
   [expr {$middle - 1.5 * $channel - 2 * $bank_width}] [expr {$middle - 0.5 * $channel - $bank_width}] \
@@ -57,8 +60,7 @@ set under_east [expr {$tracker_x + $tracker_width - $::env(CENTRE_INSET)}]
 # is the top's highest, so it saw no M7 over the tracker, the one layer the plan leaves the top there.
 # On csp_top-grt-6's placement the trial global route overflowed by 396,096 with the tracker's view as
 # read, three quarters of it over the tracker, and by 167,524 with its M6 obstruction moved. The tracker
-# is read again without that obstruction, which the top's block takes instead, where detailed routing
-# keeps to it as before. The tracker stands R0, so the obstruction keeps its offsets.
+# is read again without its M6 obstruction, and the top's block takes an M6 obstruction instead.
 set tracker [[ord::get_db_block] findInst u_tracker]
 set view $::env(OBJECTS_DIR)/csp_tracker_routing.lef
 set in [open [lsearch -inline $::env(ADDITIONAL_LEFS) */csp_tracker.lef]]
@@ -73,14 +75,12 @@ foreach line [split [read $in] \n] {
 }
 close $in
 close $out
+# The block's obstruction covers the whole tracker on M6, so that the supply grid keeps its M6 straps
+# off it; with TRACKER_M6_ROUTING the global route step puts the tracker's own M6 shapes in its place.
 read_lef -library $view
 set bbox [$tracker getBBox]
-foreach box [[$tracker getMaster] getObstructions] {
-  if {[[$box getTechLayer] getName] eq "M6"} {
-    odb::dbObstruction_create [ord::get_db_block] [$box getTechLayer] [expr {[$bbox xMin] + [$box xMin]}] \
-      [expr {[$bbox yMin] + [$box yMin]}] [expr {[$bbox xMin] + [$box xMax]}] [expr {[$bbox yMin] + [$box yMax]}]
-  }
-}
+set m6 [[ord::get_db_tech] findLayer M6]
+odb::dbObstruction_create [ord::get_db_block] $m6 [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]
 $tracker swapMaster [[[ord::get_db] findLib csp_tracker_routing] findMaster csp_tracker]
 
 # tracker fill taps

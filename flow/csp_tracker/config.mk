@@ -11,9 +11,9 @@ export SLOW_VIEWS = $(foreach macro,$(TRACKER_MACROS),$(PLATFORM_LIB)/$(macro).l
 export FAST_VIEWS = $(SLOW_VIEWS)
 
 # floorplan
-# The tracker stands above the top's spine, where no east-west bus of the top crosses its M6
-# obstruction. Its height is that of the two buffer macros: with the bank's height (109.08 x 118.26 um)
-# its global route overflowed over the whole core (csp_tracker-grt-1). Utilisation is counted over the
+# The tracker stands above the top's spine, where the top's east-west buses need not cross it. Its
+# height is that of the two buffer macros: with the bank's height (109.08 x 118.26 um) its global
+# route overflowed over the whole core (csp_tracker-grt-1). Utilisation is counted over the
 # core less the macros and their halos (3,394 um2 at this height) and held between 54.0% and 55.5%.
 # The width is derived at 54.75% from the cells after the tree and the 140 um2 that global route's
 # repairs added on csp_tracker-route-6. The new netlist's tree held 5,289 um2 of cells at a width of
@@ -32,6 +32,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 # The floorplan keeps pins off the tracks that these straps take where they reach the edges.
 export STRAPS_M5 = 0.12 0.072 0.3 5.4
 export STRAPS_M6 = 0.288 0.096 0.513 5.4
+# The abstract's M6 obstruction is the tracker's own shapes there (flow/common/views.tcl), so that the
+# top can route between them: its supply straps and its own wires cover 24.7% of the layer
+# (csp_top-grt-57).
+export VIEW_DETAIL_LAYERS = M6
 
 # routing
 # With a quarter of every layer held back, the low half's wires from the north pins and the high half's
