@@ -27,16 +27,21 @@ one bank can still fill its queue and hold the ingress.
 The partitions are finished from this RTL at the specification's split, 300 ps inside each partition
 and 841 ps outside every pin. The tracker (csp_tracker-eco-7, tracker sources of commit 964060d)
 is signed off: its full sign-off run reads SIGNOFF PASS, 28 checks (commit 9df1ab1), and made again
-from a clean checkout it reads SIGNOFF PASS, 29 checks, in `make signoff` (commit 53a87c9). The bank
-(csp_bank-eco-8, made from a clean checkout on commit 805d1a7, bank sources of commit 0c13c3b) meets
-setup (+2.0 ps) and hold (+2.9 ps) at every corner in sign-off, with its ECO timing the ports against
-sign-off's own reference register at each corner; its full run in `make signoff` failed only on the
-pending row of the hold miss that this layout no longer has (since removed), and it stays open on its
-mutants limit (22 of 30, SEC-DED terms that the `INJECT` register cannot reach). The top has not been laid out on this RTL. On the mended RTL, csp_top-grt-54 (sources of
-commit b41ea73) reached global route only, with an overflow of 960 in the column beside the tracker's
-west end and setup -274.4 ps after the tree in `csp_host_tx`'s send decision; on this RTL and the
-final partitions' views a trial reached the tree at -259.3 ps, with 2,167 hold buffers
-(csp_top-cts-4), and was not routed. Revision B's bank (csp_bank-revb-6, on csp_bank-eco-8, in `make signoff`) is
+from a clean checkout it reads SIGNOFF PASS, 29 checks, in `make signoff` (commits 53a87c9 and
+014fe55). The bank (csp_bank-eco-8, made from a clean checkout on commit 805d1a7, bank sources of
+commit 0c13c3b) meets setup (+2.0 ps) and hold (+2.9 ps) at every corner in sign-off, with its ECO
+timing the ports against sign-off's own reference register at each corner; its full run in `make
+signoff` on commit 014fe55 reads SIGNOFF OPEN on its mutants limit alone (22 of 30, SEC-DED terms
+that the `INJECT` register cannot reach). The top has not been routed on this RTL. In `make signoff`
+on commit 014fe55 (make-signoff-2) its global route of twelve iterations ended at a total overflow
+of 4,486, in the column beside and over the tracker's west end (csp_top-route-4), and its detailed
+route was at its ninth iteration with 24,632 violations when the session ended; after the tree's
+repair its setup was -161.7 ps, `csp_host_tx`'s send decision. Over the tracker the top had no
+horizontal layer, since the tracker's abstract obstructed all of M6, where the routed tracker holds
+only its supply straps and 24.7% of the layer in all: with M6 open between the tracker's own shapes
+(commit 54eebe5) a trial global route of one repaired placement ends at an overflow of 376, against
+1,997 with the layer obstructed (csp_top-grt-55, csp_top-grt-57). No top has been laid out with that
+change. Revision B's bank (csp_bank-revb-6, on csp_bank-eco-8, in `make signoff`) is
 OPEN on setup (-0.005 ps on one input path), its mutants and the prover's limit; its top has never
 been laid out. Every timing figure here is an estimate, since
 the SRAM view is typical only. The upgrade rate stands at 281 per kcycle against 333. Every miss
@@ -75,7 +80,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | `csp_tracker` full sign-off run | SIGNOFF PASS | at 841 ps with the stash match: SIGNOFF PASS, 28 checks, with coverage 99.6% of lines and 99.5% of branches, mutants 29 of 30 and 20 of 20 in control (the survivor changes no value), power 26.8 mW and IR 0.51% (csp_tracker-eco-7, commit 9df1ab1); before the stash match at 776 ps SIGNOFF PASS, 28 checks (csp_tracker-eco-3, commit 74342fa) | the same tracker | csp_tracker-eco-7 (full run, commit 9df1ab1); csp_tracker-eco-3 |
 | `csp_top` die | at most 195,000 um2 | 194,735 um2 (569.70 x 341.82 um), the row floorplan, not routed; 292,175 um2 routed before | | csp_top-grt-44; csp_top-route-2 |
 | `csp_top` bus plan | no cut above 70% | worst cut 61% (C, through the centre group), TW 59% and TE 43% at the final tracker's pin ends; the two-by-two plan of csp_top-grt-17 refused | | `make bus-plan`, `bus-plan-case`, commit a67e610 |
-| `csp_top` global route | no overflow | on this round's RTL, with an inverter of its own at each tracker fill pin, total overflow 960 after thirty iterations (823 markers), in the column beside and under the tracker's west end (csp_top-grt-54, commit cf9794c); without them the congested global route of csp_top-cts-3's tree fell to about 3,300 congested gcells by its sixteenth iteration and rose again (5,481, overflow sum 9,592 at the twenty-first) and was stopped: the column under the tracker's west end, a new block at its north-east corner (`flit_data` and `u_host_tx.up_addr`) and a column between banks 1 and 2; before the round, 155 (router's total) after thirty iterations (csp_top-grt-52) | | csp_top-grt-54, commit cf9794c; csp_top-grt-53, commit b41ea73; csp_top-grt-52, commit 3f33072 |
+| `csp_top` global route | no overflow | on this RTL, total overflow 4,486 after twelve iterations from the tree (csp_top-route-4, in make-signoff-2, commit 014fe55), in the column beside and over the tracker's west end; on one repaired placement before the tree (trials), 1,997 with M6 over the tracker obstructed and 376 with it open between the tracker's own M6 shapes (csp_top-grt-55, csp_top-grt-57, commit 54eebe5). Before: on this round's RTL, with an inverter of its own at each tracker fill pin, total overflow 960 after thirty iterations (823 markers), in the column beside and under the tracker's west end (csp_top-grt-54, commit cf9794c); without them the congested global route of csp_top-cts-3's tree fell to about 3,300 congested gcells by its sixteenth iteration and rose again (5,481, overflow sum 9,592 at the twenty-first) and was stopped: the column under the tracker's west end, a new block at its north-east corner (`flit_data` and `u_host_tx.up_addr`) and a column between banks 1 and 2; before the round, 155 (router's total) after thirty iterations (csp_top-grt-52) | | csp_top-route-4, commit 014fe55; csp_top-grt-55 and csp_top-grt-57, commit 54eebe5; csp_top-grt-54, commit cf9794c; csp_top-grt-53, commit b41ea73; csp_top-grt-52, commit 3f33072 |
 | `csp_top` clock trunk | 300 ps to every partition pin | LVT trunk: 295 to 304 ps to the bank pins, 311 ps to the tracker's, register taps 516 to 540 ps against 531, the divider's gate 391 ps against 406 (placement parasitics, this round's RTL and partitions); SLVT trunk before: 270 to 289 ps; 393 to 475 ps routed on the first floorplan | | csp_top-cts-3, csp_top-grt-44, csp_top-route-2 |
 | `csp_top` setup after the tree | | estimates: -274.4 ps over 3,108 endpoints, hold met with 964 buffers (csp_top-grt-54's tree: `u_host_tx`'s send decision, a compare with the memory write table across the die in one cycle); -247.4 ps over 2,341 endpoints on this round's RTL (`u_host_tx`'s credit counters and stash compare), hold met with 3,171 buffers (placement parasitics); -132.9 ps before section 4's memory path (csp_top-cts-2); -55.3 ps over 706 endpoints before the round (csp_top-cts-1) | | csp_top-grt-54, csp_top-cts-3, csp_top-cts-2, csp_top-cts-1 |
 | `csp_top` routed setup, hold, router | 0 | estimates: setup -626.9 ps, hold -236.6 ps; 2,627 router violations (first pass's floorplan) | | csp_top-route-2 (full sign-off run) |
@@ -157,20 +162,18 @@ Closed, each with its run or commit:
 
 Open, with the figures and causes in `signoff/pending`:
 
-- The top: on this round's RTL the row floorplan's global route ends thirty congestion iterations at
-  an overflow of 960 in the column beside the tracker's west end (csp_top-grt-54), now that each
-  tracker fill pin has an inverter of its own (the block at the tracker's north-east corner of
-  csp_top-grt-53 is gone); its setup after the tree is -274.4 ps, `u_host_tx`'s send decision across
-  the die in one cycle. Before the round its global route kept 155 of overflow through the tree after thirty
-  iterations, still falling, with setup -2,673.4 ps (an estimate) on its parasitics (csp_top-grt-52), horizontal under the tracker's west end, where the spine is the only east-west
-  way for the lines between the centre group and the west half of the die and carries about 3,100
-  nets against about 2,700 tracks. The ingress over the centre group removed the vertical overflow
-  (csp_top-grt-44); a lower fill, a taller spine and the tracker moved east did not reduce the
-  horizontal (csp_top-grt-47 to -50), and a tenth of M4 and M5 kept in reserve in place of a quarter
-  cut it to a third (csp_top-grt-51). The bus plan's 49 tracks per um of spine read about 39 in
-  global routing, and the plan leaves out the centre group's own wiring, so its 59% at TW is about
-  115% there. The top's routing, timing, IR drop, decks, flat timing and clock across the levels all
-  stand on csp_top-route-2.
+- The top: on this RTL the row floorplan's global route of twelve iterations from the tree ends at
+  a total overflow of 4,486 (csp_top-route-4, commit 014fe55), and its detailed route had 24,632
+  violations at its ninth iteration when it was stopped; setup after the tree's repair is -161.7 ps,
+  `u_host_tx`'s send decision across the die in one cycle. The overflow stood over the tracker's west
+  end, where the spine is the only east-west way for the lines between the centre group and the west
+  half of the die and the top had no horizontal track over the tracker. M6 over the tracker is now
+  open between the tracker's own shapes (commit 54eebe5): on one repaired placement before the tree
+  the overflow fell from 1,997 to 376, most of what is left in the spine under the tracker's west end
+  (csp_top-grt-55, csp_top-grt-57); the tree, detailed routing over the tracker and sign-off of such
+  a top have not run. The bus plan's 49 tracks per um of spine read about 39 in global routing, and
+  the plan leaves out the centre group's own wiring. The top's routing, timing, IR drop, decks, flat
+  timing and clock across the levels all stand on csp_top-route-2.
 - The upgrade rate: 281 against 333 per kcycle. The loop's steps at their least sum to 77 cycles
   against 72; reaching 72 needs a register taken off a tracker port or an entry offered before it is
   free.
