@@ -41,7 +41,9 @@ horizontal layer, since the tracker's abstract obstructed all of M6, where the r
 only its supply straps and 24.7% of the layer in all: with M6 open between the tracker's own shapes
 (commit 54eebe5) a trial global route of one repaired placement ends at an overflow of 376, against
 1,997 with the layer obstructed (csp_top-grt-55, csp_top-grt-57). No top has been laid out with that
-change. Revision B's bank (csp_bank-revb-6, on csp_bank-eco-8, in `make signoff`) is
+change. On a new machine both partitions were made again from a clean checkout and reproduced
+csp_bank-eco-8 and csp_tracker-eco-7 (partitions-rebuild-1); the session ended before the tracker's
+and revision B's sign-off runs and the top's flow on those views finished. Revision B's bank (csp_bank-revb-6, on csp_bank-eco-8, in `make signoff`) is
 OPEN on setup (-0.005 ps on one input path), its mutants and the prover's limit; its top has never
 been laid out. Every timing figure here is an estimate, since
 the SRAM view is typical only. The upgrade rate stands at 281 per kcycle against 333. Every miss
@@ -90,7 +92,7 @@ timing's. Utilisation is standard-cell area over the core less the macros and th
 | SLVT share | at most 35% of cells, none among registers and clock cells | bank 3.0% (csp_bank-eco-8), tracker 9.3% (csp_tracker-eco-7), none among registers and clock cells | | `check-slvt-LEVEL` on csp_bank-eco-8 and csp_tracker-eco-7 |
 | top mutants and coverage | 85% of the draw, 70% in control; 90% of lines and branches | 27 of 30 (90%), 18 of 20 in control (90%); coverage 99.8% of lines and 99.7% of branches; two of the five survivors now have bench cases, three change no required behaviour (Verification, Mutants without a test) | | sign-off `--only mutants` and `--only coverage` at the top, commit 265d816 |
 | revision B ECO disturbance | at most 200 cells added or moved, clock tree unchanged | | 177 cells added or moved by `eco-disturbance`, clock tree unchanged, all in the bank | csp_bank-revb-6 |
-| full sign-off run | SIGNOFF PASS at every level | at 841 ps, in `make signoff` on commit 53a87c9: tracker SIGNOFF PASS, bank FAIL on a pending row under which nothing failed any more (since removed; open on mutants); top not run on this RTL (FAIL on csp_top-route-2) | bank SIGNOFF OPEN on its listed misses (csp_bank-revb-6 on csp_bank-eco-8); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-8, csp_tracker-eco-7 and csp_bank-revb-6 (full runs in `make signoff`, commit 53a87c9) |
+| full sign-off run | SIGNOFF PASS at every level | at 841 ps: tracker SIGNOFF PASS (`make signoff`, commits 53a87c9 and 014fe55); bank SIGNOFF OPEN, 28 passed, on its mutants alone (`make signoff` on commit 014fe55, and `make signoff-csp_bank` on commit ad04057 after a rebuild on a new machine, partitions-rebuild-1); top not run on this RTL (FAIL on csp_top-route-2) | bank SIGNOFF OPEN on its listed misses (csp_bank-revb-6 on csp_bank-eco-8); `csp_top-revb` not run in full (its bench 13 of 13 and coverage pass on commit 6e48dbf, `runs/csp_bank-revb-bench-1.rst`) | csp_bank-eco-8, csp_tracker-eco-7 and csp_bank-revb-6 (full runs in `make signoff`, commits 53a87c9 and 014fe55; make-signoff-2, partitions-rebuild-1) |
 
 ## Closed and open
 
@@ -189,10 +191,13 @@ Open, with the figures and causes in `signoff/pending`:
   the mutants limit and 13 registers left undecided at the prover's limit (proved by
   `make revb-cone-check`); its utilisation is 53.6%, and `csp_top-revb` waits for the base top.
 - Release 1.0: not made, since no top passes sign-off. `make signoff` from a clean checkout
-  (commit 53a87c9, `runs/make-signoff-1.rst`) built the partitions and revision B's bank and signed
-  them off (tracker PASS, revision B's bank OPEN, the bank FAIL on a pending row that it no longer
-  needed, since removed), and the top through its tree; the top's route, its sign-off, revision B's
-  top, the own checks that read the top and the closing table did not run before the session ended.
+  (commit 53a87c9, `runs/make-signoff-1.rst`) and again from its build (commit 014fe55,
+  `runs/make-signoff-2.rst`) built the partitions and revision B's bank and ran their sign-off
+  (tracker PASS, bank and revision B's bank OPEN), and took the top through its global route into its
+  detailed route; the top's sign-off, revision B's top, the own checks that read the top and the
+  closing table did not run before the session ended. A whole run from a clean checkout takes longer
+  than one session: the partitions about five hours here, the top's flow and detailed route several
+  more, and the two top sign-off runs, in turn, over two hours each (csp_top-route-2's took 2 h 17).
 
 ## RTL changes after freeze
 
