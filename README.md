@@ -196,8 +196,8 @@ Open, with the figures and causes in `signoff/pending`:
   (tracker PASS, bank and revision B's bank OPEN), and took the top through its global route into its
   detailed route; the top's sign-off, revision B's top, the own checks that read the top and the
   closing table did not run before the session ended. A whole run from a clean checkout takes longer
-  than one session: the partitions about five hours here, the top's flow and detailed route several
-  more, and the two top sign-off runs, in turn, over two hours each (csp_top-route-2's took 2 h 17).
+  than one session: the partitions 2 h 40 min side by side (make-signoff-1), the top's flow and
+  detailed route several hours more, and the two top sign-off runs, in turn, over two hours each (csp_top-route-2's took 2 h 17).
 
 ## RTL changes after freeze
 
